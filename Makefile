@@ -18,8 +18,10 @@ endef
 
 # Staged ORFS run of one block
 # $(1) make prefix, $(2) build folder, $(3) design name, $(4) flow config, $(5) cores, $(6) rtl files
+# Each stage holds a lock on the build folder, so that a second make (a later stage's target started meanwhile) waits
+# instead of writing the same results at the same time.
 define orfs_block
-$(1)_ORFS = $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(abspath $(4)) \
+$(1)_ORFS = mkdir -p $(2) && flock $(2)/.flow.lock $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(abspath $(4)) \
 	WORK_HOME=$$(abspath $(2)) NUM_CORES=$(5) $(if $(6),PKTBUF_RTL="$$(abspath $(6))")
 $(1)_RESULTS = $$(abspath $(2))/results/asap7/$(3)/base
 $(1)_SETTINGS = $(sort $(4) $(dir $(4))config.mk)
@@ -27,7 +29,7 @@ $(1)_SETTINGS = $(sort $(4) $(dir $(4))config.mk)
 $(2)/stamps/synth.sha: FORCE
 	$$(call stamp,$(6) $$($(1)_SETTINGS) $$(dir $(4))pktbuf.sdc)
 $(2)/stamps/floorplan.sha: FORCE
-	$$(call stamp,$$($(1)_SETTINGS) $$(dir $(4))pdn.tcl)
+	$$(call stamp,$$($(1)_SETTINGS) $$(dir $(4))macro_place.tcl $$(dir $(4))pdn.tcl)
 $(2)/stamps/place.sha: FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
 $(2)/stamps/cts.sha: FORCE

@@ -7,7 +7,7 @@ cells = 45000
 ir_drop_pct = 3.0
 
 [timing]
-max_delay_ns = 0.9
+max_delay_ns = 0.88
 
 [[timing.clock]]
 name = "*"
@@ -16,7 +16,7 @@ period_ns = 2.0
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.9
+period_ns = 0.88
 
 [[timing.clock]]
 name = "clk_line"

@@ -186,6 +186,26 @@ proc gridpatch::job::worse_figures {start end eps} {
     return $worse
 }
 
+# Whether a signal wire of a wanted net lies within a micrometre of the unit's shapes, on their layer or two layers off
+proc gridpatch::job::near_nets {unit wanted} {
+    set reach [gridpatch::tech::um2dbu 1.0]
+    set routing [gridpatch::tech::routing_layers]
+    foreach record [dict get $unit records] {
+        lassign $record - layer xlo ylo xhi yhi
+        set at [lsearch -exact $routing $layer]
+        if {$at < 0} continue
+        set box [gridpatch::geometry::grow [list $xlo $ylo $xhi $yhi] $reach]
+        foreach other [lrange $routing [expr {max(0, $at - 2)}] [expr {$at + 2}]] {
+            foreach near [gridpatch::index::query $other {*}$box] {
+                if {[dict exists $wanted [lindex $near 7]]} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+
 # Endpoints that lost slack and now lie below the start's worst, or below zero
 proc gridpatch::job::worse_endpoints {start end eps} {
     set worst_setup Inf
@@ -969,6 +989,18 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
                 if {$name in $loaded} {
                     lappend culprits $index
                     break
+                }
+            }
+        }
+        # Where the estimate names none, any strap with a wire of those paths nearby is taken instead
+        if {![llength $culprits]} {
+            set wanted [dict create]
+            foreach name $nets {
+                dict set wanted $name 1
+            }
+            for {set index 0} {$index < [llength $units]} {incr index} {
+                if {[near_nets [lindex $units $index] $wanted]} {
+                    lappend culprits $index
                 }
             }
         }

@@ -99,10 +99,13 @@ proc gridpatch::timing::load {views_file} {
             read_liberty -corner $corner $lib
         }
     }
-    read_sdc [dict get $views sdc]
+    # The parasitics come before the SDC, and the SDC is told that the tree is built, as sign-off
+    # reads them: its port budgets then count from the routed tree's mean arrival.
     foreach corner $corners {
         read_spef_file $corner [dict get $views corners $corner spef]
     }
+    set ::clock_tree_built 1
+    read_sdc [dict get $views sdc]
     foreach clock [all_clocks] {
         if {![$clock is_virtual]} { set_propagated_clock $clock }
     }

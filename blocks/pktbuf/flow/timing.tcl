@@ -62,9 +62,11 @@ read_verilog $::env(PKTBUF_NETLIST)
 regexp -line {^module\s+(\S+)} [exec grep -m1 {^module } $::env(PKTBUF_NETLIST)] -> top
 link_design $top
 
+# Parasitics before the SDC, as sign-off reads them: the port budgets count from the tree's mean arrival,
+# which the SDC measures while it is read.
+read_spef $::env(PKTBUF_SPEF)
 set ::clock_tree_built 1
 read_sdc $flow/pktbuf.sdc
-read_spef $::env(PKTBUF_SPEF)
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

@@ -10,7 +10,8 @@ set stack_step_um 0.54
 set stack_reach_um 0.54
 set bin_um 2.0
 
-# Cut spacing kept to every other cut, the larger of the technology LEF's and the deck's
+# Spacing from a new cut to every other cut: the larger of the technology LEF's rule and the deck's, and on V6
+# the gap that the deck's cut pitch leaves
 set cut_spacing_um {V2 0.030 V3 0.034 V4 0.034 V5 0.034 V6 0.048}
 
 # Vias between crossing straps, drawn as the stock grid draws them. V5 is a row of bars (short side, pitch) that
@@ -80,7 +81,8 @@ foreach name [lrange $routing [expr {[level $rail_layer] + 1}] $top_level] {
 }
 
 # Required spacing between two shapes of the given widths and parallel run on one layer. End-of-line, keep-out
-# and corner rules are applied whether or not the end faces the neighbour, which only errs on the safe side.
+# and corner rules are applied whether or not the end faces the neighbour. That errs on the safe side, and it
+# also keeps the deck's 25 to 31 nm rules on M3, which the technology LEF does not state.
 proc spacing {name width_a width_b run} {
     set key $name,$width_a,$width_b,$run
     if {[info exists ::spacing_cache($key)]} { return $::spacing_cache($key) }
@@ -902,6 +904,7 @@ foreach id $straps {
         }
     }
 }
+set via_counts [dict create $cut_above($rail_layer) 0]
 foreach id [lsort -integer [array names placed]] {
     lassign $placed($id) via x y net
     odb::dbSBox_create $new_wire($net) $via $x $y STRIPE
@@ -910,6 +913,7 @@ foreach id [lsort -integer [array names placed]] {
 }
 set seconds [expr {([clock milliseconds] - $started) / 1000.0}]
 set owner_summary [list straps $written_straps strap_um [format %.1f [expr {double($length) / $dbu}]] \
-    vias $written_vias pads $written_pads stacks $stack_count dropped $dropped seconds $seconds]
-foreach {cut count} [lsort -stride 2 [expr {[info exists via_counts] ? $via_counts : {}}]] { lappend owner_summary vias_$cut $count }
+    vias $written_vias pads $written_pads stacks [dict get $via_counts $cut_above($rail_layer)] dropped $dropped \
+    seconds $seconds]
+foreach {cut count} [lsort -stride 2 $via_counts] { lappend owner_summary vias_$cut $count }
 puts "owner straps: $owner_summary"

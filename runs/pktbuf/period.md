@@ -71,9 +71,26 @@ estimated parasitics.
 ## Third choice, 860 ps
 
 Between 940 ps and 900 ps the tree-stage path shortened by 16 ps, 0.4 ps for each picosecond of period, and the routed
-path is 25 ps shorter than that. At 860 ps this gives a tree-stage path near 950 ps and a routed one near 925 ps, a
-WNS of -65 ps (-7.6%). That run also repairs slew with a 20% margin (SLEW_MARGIN), so that routing cannot push a net
-over the limit again. It had not finished when this record was written, and the committed settings still give 900 ps.
+path is 25 ps shorter than that. At 860 ps this gave a tree-stage path near 950 ps and a routed one near 925 ps, a
+WNS of -65 ps (-7.6%). The flow now also repairs slew with a 20% margin (SLEW_MARGIN), so that routing cannot push a
+net over the limit again.
+
+The placement of that run came out slower. Its first pass after the tree read -309 ps at an SRAM's write data, and the
+repair was still at -120 ps (-14%) after 1,245 passes, with 2,382 endpoints failing. (From 15:39 a second make, started
+for another target, ran the same placement and tree stage on the same inputs in the same folder, so the stage log holds
+both. Both were stopped at 16:03.) The tree-stage path was 980 ps,
+about as long as at 940 ps, so the tree-stage path varies by some 15 ps from one placement to the next rather than
+following the period. Routed, 25 ps shorter, it would have read near -95 ps (-11%), and the run was stopped.
+
+| Run | Core period | Stage | Slow setup WNS | Slow setup TNS | Path length |
+|---|---|---|---|---|---|
+| 8 | 860 ps | tree, first pass | -309.4 ps | -29,747 ps | 1,169 ps |
+| 8 | 860 ps | tree, after 1,245 passes | -120.3 ps | -17,795 ps | 980 ps |
+
+## Final choice, 880 ps
+
+Over runs 6 to 8 the tree-stage path at the end of repair was 966 to 982 ps, and the routed one 25 ps shorter, 940 to
+957 ps. At 880 ps that is a WNS of -60 to -77 ps (-6.8% to -8.8%), inside the window at both ends.
 
 The line clock stays at 1,000 ps and the register clock at 2,000 ps. Their paths keep positive slack at these periods
 (line 92 ps after placement, register over 900 ps), so the core clock sets the start's WNS.
