@@ -183,9 +183,31 @@ Method
    worst counted drop. On ASAP7 only standard-cell pins count, because the
    SRAM abstracts carry no power data, and a group of SRAM pins alone is
    recorded as ``not_counted`` and left. On IHP the SRAMs count.
-#. **Make candidates.** For each hot spot in rank order, on every strap
-   layer, a candidate is a strap of a legal width on a track that crosses
-   the hot spot, over the longest free span. Its connections are every
+#. **Make candidates.** For each hot spot in rank order, every strap layer
+   is scanned twice, in tracks of every legal width.
+
+   * The local scan takes tracks within a quarter of the reserve window of
+     the hot spot, and the free span that covers most of the hot spot,
+     reaching at most one reserve window beyond it.
+   * The feed scan centres on the hot spot's worst point, since a hot spot
+     can spread over much of a block. It takes the free span that runs
+     furthest towards the rail's feed points, between the nearest feed
+     positions on either side of the worst point and one reserve window
+     beyond them. On the layer that carries the feed points, a span runs
+     along the landing straps between two rows of points, and its track may
+     lie anywhere from a quarter window beside the worst point to a quarter
+     window past the nearest landing strap. On the other layers, a span runs
+     from the worst point to the nearest landing straps on either side, in
+     tracks within a quarter window of the worst point. Along its track, a
+     feed-scan span must reach to within one window of the worst point, and
+     it must be at least two windows long.
+
+   The two scans answer the two parts of the drop. A static solve on pktbuf
+   with each layer's resistance cut to a hundredth in turn showed that over
+   half of the worst drop comes from the landing straps between the rows of
+   feed points, which a short strap across the hot spot cannot relieve
+   (``runs/pktbuf/attribution.md``). Feed-scan candidates therefore come
+   ahead of local ones in the batch. A candidate's connections are every
    same-net shape it can reach through a legal via or via stack: straps on
    the layers above and below, grid straps further down, and followpins. A
    via stack is legal only where a landing pad fits on every layer between.
@@ -196,7 +218,8 @@ Method
 #. **Score** what is left by estimated benefit per track taken. A strap
    between two grid points at different voltages carries current from the
    cooler one, so its benefit grows with the voltage difference between its
-   connections and with its conductance.
+   connections and with its conductance. Feed-scan candidates are ranked by
+   the estimated current alone, since what they add is conductance.
 #. **Commit a batch.** The best candidates of the hot spot are committed
    together. The capacitance they add is charged to every net beside them on
    their own layer and to every wire they cross up to two layers above and
@@ -209,7 +232,8 @@ Method
 
    * its own hot spot's worst drop fell,
    * the rail's worst counted drop has not risen,
-   * no counted pin that was within the target is now above it,
+   * no counted pin that was within the target is now above both the
+     target and the hot spot's new worst drop,
    * on a kit with current limits, no wire or cut of the rail is over its
      limit that was not before, and no excess has grown.
 
@@ -403,9 +427,9 @@ crossing of a parent strap with a landing strap of the same net, so the array
 is 21.6 um by *P* for each rail. The same file of feed points serves the
 start, the owner's script and the tool.
 
-**Open:** *P* and the resulting number of feed points are taken from the
-start's feed-point note when the start is frozen. *P* must give a start drop
-that is real but no more than 4% (next section).
+*P* is 32.4 um (six M6 pitches), which gives the start a drop above the
+block's share and below 4% (next section). The sweep that chose it is in the
+feed-point record (``runs/pktbuf/feeds.md``).
 
 Drop budget
 ~~~~~~~~~~~

@@ -55,8 +55,8 @@ dict set kit settings {
     target_share 0.75
     track_reserve 0.25
     reserve_window_um 5.4
-    timing_margin_ps 5.0
-    solver_tolerance_pct 5.0
+    timing_margin_ps 3.0
+    solver_tolerance_pct 2.0
     max_batches 200
     batch_size 8
     count_macros 0

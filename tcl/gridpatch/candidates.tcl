@@ -538,47 +538,63 @@ proc gridpatch::candidates::generate {context} {
     set radius [gridpatch::tech::um2dbu [expr {[dict exists $settings feed_radius_um] ? [dict get $settings feed_radius_um] : 3.0}]]
     set feeds [expr {[dict exists $context feeds] ? [dict get $context feeds] : {}}]
 
+    # Two scans of each strap layer. The local scan takes short straps across the hot spot. The feed scan takes
+    # straps that run from the hot spot to the rail's nearest feed points, which doubles the upper grid where its
+    # current is densest: on the layer that carries the feed points, along the landing straps between two rows of
+    # points, and on the other layers, from the hot spot to the nearest landing straps on either side.
+    set margin [expr {$window / 4}]
+    set scans {}
     foreach layer [dict get $kit strap_layers] {
         set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
-        set pitch [gridpatch::tech::get $layer pitch]
-        set margin [expr {$window / 4}]
         if {$horizontal} {
-            set across_lo [expr {$hylo - $margin}]
-            set across_hi [expr {$hyhi + $margin}]
-            set lo [expr {max($dxlo, $hxlo - $window)}]
-            set hi [expr {min($dxhi, $hxhi + $window)}]
-            set spot_lo $hxlo
-            set spot_hi $hxhi
+            lappend scans [list local $layer [expr {$hylo - $margin}] [expr {$hyhi + $margin}] \
+                [expr {max($dxlo, $hxlo - $window)}] [expr {min($dxhi, $hxhi + $window)}] $hxlo $hxhi]
         } else {
-            set across_lo [expr {$hxlo - $margin}]
-            set across_hi [expr {$hxhi + $margin}]
-            set lo [expr {max($dylo, $hylo - $window)}]
-            set hi [expr {min($dyhi, $hyhi + $window)}]
-            set spot_lo $hylo
-            set spot_hi $hyhi
+            lappend scans [list local $layer [expr {$hxlo - $margin}] [expr {$hxhi + $margin}] \
+                [expr {max($dylo, $hylo - $window)}] [expr {min($dyhi, $hyhi + $window)}] $hylo $hyhi]
         }
+        set scan [feed_scan $layer $feeds $focus [list $hxlo $hylo $hxhi $hyhi] $window]
+        if {$scan ne {}} {
+            lappend scans $scan
+        }
+    }
+
+    foreach scan $scans {
+        lassign $scan mode layer across_lo across_hi lo hi spot_lo spot_hi
+        set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
         foreach width_um [dict get $kit strap_widths $layer] {
             set width [gridpatch::tech::um2dbu $width_um]
             set half [expr {$width / 2}]
             # Tracks nearest the spot's worst cell first, then a spread over the rest; tracks already tried drop out
             set open {}
             foreach axis [track_positions $layer $across_lo $across_hi] {
-                if {![dict exists $rejected [list $layer $width $axis]]} { lappend open $axis }
+                set key [expr {$mode eq "local" ? [list $layer $width $axis] : [list $layer $width $axis $mode]}]
+                if {![dict exists $rejected $key]} { lappend open $axis }
             }
             set focus_axis [expr {$horizontal ? [lindex $focus 1] : [lindex $focus 0]}]
             set near [lrange [lsort -integer -command [list gridpatch::candidates::closer $focus_axis] $open] 0 [expr {$max_tracks / 2 - 1}]]
             set rest [lmap axis $open { if {$axis in $near} continue; set axis }]
             foreach axis [concat $near [spread $rest [expr {$max_tracks - [llength $near]}]]] {
-                set key [list $layer $width $axis]
+                set key [expr {$mode eq "local" ? [list $layer $width $axis] : [list $layer $width $axis $mode]}]
                 set best {}
                 set best_overlap 0
                 foreach span [gridpatch::rules::free_spans $net $layer $width $axis $lo $hi] {
                     lassign $span start end
-                    set overlap [expr {min($end, $spot_hi) - max($start, $spot_lo)}]
+                    if {$mode eq "local"} {
+                        set overlap [expr {min($end, $spot_hi) - max($start, $spot_lo)}]
+                    } elseif {min($end, $spot_hi + $window) > max($start, $spot_lo - $window)} {
+                        # A feed strap must come near the hot spot, and the longer it runs towards the feed the better
+                        set overlap [expr {$end - $start}]
+                    } else {
+                        set overlap 0
+                    }
                     if {$overlap > $best_overlap} {
                         set best $span
                         set best_overlap $overlap
                     }
+                }
+                if {$mode ne "local" && $best_overlap < 2 * $window} {
+                    set best {}
                 }
                 if {$best eq {}} {
                     dict incr stats no_track
@@ -615,12 +631,83 @@ proc gridpatch::candidates::generate {context} {
                     continue
                 }
                 lappend found [dict create key $key layer $layer width $width axis $axis rect $rect sites $sites \
-                    score $value current $current tracks $tracks]
+                    score $value current $current tracks $tracks mode $mode]
             }
         }
     }
-    set ranked [lsort -command gridpatch::candidates::by_score $found]
-    list $ranked $stats
+    # Feed straps come first: the upper grid between the feed points and the hot spots carries most of the drop,
+    # which a short strap across the hot spot cannot relieve
+    # and among them the strap that carries the most current goes first, since it is conductance that they add
+    set feed_first {}
+    set local_only {}
+    foreach candidate [lsort -command gridpatch::candidates::by_score $found] {
+        if {[dict get $candidate mode] eq "local"} { lappend local_only $candidate } else { lappend feed_first $candidate }
+    }
+    set feed_first [lsort -command gridpatch::candidates::by_current $feed_first]
+    list [concat $feed_first $local_only] $stats
+}
+
+proc gridpatch::candidates::by_current {a b} {
+    set ca [dict get $a current]
+    set cb [dict get $b current]
+    if {$ca != $cb} { return [expr {$ca > $cb ? -1 : 1}] }
+    string compare [dict get $a key] [dict get $b key]
+}
+
+# The feed scan of LAYER for a hot spot: {feed LAYER ACROSS_LO ACROSS_HI LO HI SPOT_LO SPOT_HI}, or {} when the rail
+# has no feed point to run towards. Along the layer, the strap may run from the nearest feed position below the
+# focus to the nearest above (rows of points on the feed layer, landing straps on the others), a window beyond
+# each. Across, it stays within a quarter window of the focus, the hot spot's worst point, and on the feed layer it
+# may also lie anywhere between the focus and a quarter window past the nearest landing strap.
+proc gridpatch::candidates::feed_scan {layer feeds focus spot window} {
+    if {![llength $feeds]} {
+        return {}
+    }
+    set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
+    lassign $focus fx fy
+    lassign $spot hxlo hylo hxhi hyhi
+    lassign [gridpatch::index::die] dxlo dylo dxhi dyhi
+    set along_at [expr {$horizontal ? $fx : $fy}]
+    set across_at [expr {$horizontal ? $fy : $fx}]
+    set below {}
+    set above {}
+    set nearest {}
+    set on_layer 0
+    foreach feed $feeds {
+        lassign $feed feed_layer x y
+        if {$feed_layer eq $layer} { set on_layer 1 }
+        set along [expr {$horizontal ? $x : $y}]
+        if {$along <= $along_at && ($below eq {} || $along > $below)} { set below $along }
+        if {$along >= $along_at && ($above eq {} || $along < $above)} { set above $along }
+        if {$feed_layer eq $layer} {
+            set across [expr {$horizontal ? $y : $x}]
+            if {$nearest eq {} || abs($across - $across_at) < abs($nearest - $across_at)} { set nearest $across }
+        }
+    }
+    # A hot spot can spread over much of a block, so the scan centres on its worst point
+    set margin [expr {$window / 4}]
+    if {$horizontal} {
+        set lo [expr {$below eq {} ? $dxlo : max($dxlo, $below - $window)}]
+        set hi [expr {$above eq {} ? $dxhi : min($dxhi, $above + $window)}]
+    } else {
+        set lo [expr {$below eq {} ? $dylo : max($dylo, $below - $window)}]
+        set hi [expr {$above eq {} ? $dyhi : min($dyhi, $above + $window)}]
+    }
+    set across_lo [expr {$across_at - $margin}]
+    set across_hi [expr {$across_at + $margin}]
+    set spot_lo $along_at
+    set spot_hi $along_at
+    if {$on_layer && $nearest ne {}} {
+        set across_lo [expr {min($across_lo, $nearest - $margin)}]
+        set across_hi [expr {max($across_hi, $nearest + $margin)}]
+    }
+    # Nothing to gain when the feed positions lie within the local scan's reach anyway
+    set local_lo [expr {$horizontal ? $hxlo : $hylo}]
+    set local_hi [expr {$horizontal ? $hxhi : $hyhi}]
+    if {$lo >= $local_lo - $window && $hi <= $local_hi + $window && !$on_layer} {
+        return {}
+    }
+    list feed $layer $across_lo $across_hi $lo $hi $spot_lo $spot_hi
 }
 
 proc gridpatch::candidates::closer {focus a b} {

@@ -173,6 +173,53 @@ proc gridpatch::job::path_nets {pins} {
     dict keys $nets
 }
 
+# Nets of the worst paths at each corner whose figure got worse. Endpoint slacks are taken over all corners, so a
+# corner's own worst path is found here.
+proc gridpatch::job::corner_path_nets {start end eps} {
+    set nets [dict create]
+    dict for {corner figures} $end {
+        foreach delay {max min} prefix {setup hold} {
+            set worse 0
+            dict for {key value} $figures {
+                if {[string match $prefix* $key] && $value < [dict get $start $corner $key] - $eps} { set worse 1 }
+            }
+            if {!$worse} continue
+            if {[catch {find_timing_paths -path_delay $delay -scenes $corner -group_path_count 20 -endpoint_path_count 1} ends]} {
+                set ends [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1]
+            }
+            foreach path_end $ends {
+                set steps [[$path_end path] pins]
+                set clock [$path_end target_clk_path]
+                if {$clock ne "NULL" && $clock ne ""} {
+                    lappend steps {*}[$clock pins]
+                }
+                foreach step $steps {
+                    set net [$step net]
+                    if {$net ne "NULL" && $net ne ""} {
+                        dict set nets [get_full_name $net] 1
+                    }
+                }
+            }
+        }
+    }
+    dict keys $nets
+}
+
+# Indices of the units whose estimated loads include one of the nets
+proc gridpatch::job::loading_units {units nets} {
+    set found {}
+    for {set index 0} {$index < [llength $units]} {incr index} {
+        set loaded [dict get [lindex $units $index] loads]
+        foreach name $nets {
+            if {[dict exists $loaded $name]} {
+                lappend found $index
+                break
+            }
+        }
+    }
+    return $found
+}
+
 proc gridpatch::job::worse_figures {start end eps} {
     set worse {}
     dict for {corner figures} $end {
@@ -332,7 +379,7 @@ proc gridpatch::job::body {options state_name} {
     set settings [dict get $kit settings]
     foreach {key value} {reserve_window_um 5.4 timing_margin_ps 0 solver_tolerance_pct 5.0 max_batches 100 batch_size 8
         count_macros 0 gcell_um 1.0 time_limit_min 30 timing_noise_ps 0 target_guard 0.05 feed_radius_um 3.0
-        pin_limit_share 0.8 spot_attempts 6} {
+        spot_attempts 6} {
         if {![dict exists $settings $key]} { dict set settings $key $value }
     }
     dict set kit settings $settings
@@ -446,20 +493,16 @@ proc gridpatch::job::body {options state_name} {
     }
     foreach net $rails {
         set target [expr {[dict get $settings target_share] * [dict get $rail_state $net start]}]
-        set limit [expr {[dict get $settings pin_limit_share] * [dict get $rail_state $net start] * (1.0 - $margin)}]
         if {[dict exists $passed $net]} {
             set given [expr {[dict get $passed $net] / 1e3 * (1.0 - $margin)}]
             set target [expr {min($target, $given)}]
-            set limit [expr {min($limit, $given)}]
         }
-        # A cell that met the target may rise a little under a new strap, but never past the bar itself
-        dict set rail_state $net limit [expr {max($limit, $target)}]
         # Hot spots start a guard band below the target, because cells just under it rise a little wherever
         # a new strap draws current from the grid
         dict set rail_state $net target $target
         dict set rail_state $net threshold [expr {$target * (1.0 - [dict get $settings target_guard])}]
         dict set summary target_mv_$net [mv $target]
-        log "$net: target [mv $target] mV, hot spots from [mv [dict get $rail_state $net threshold]] mV, cells under the target stay under [mv [dict get $rail_state $net limit]] mV"
+        log "$net: target [mv $target] mV, hot spots from [mv [dict get $rail_state $net threshold]] mV"
     }
 
     # Timing snapshot
@@ -787,6 +830,11 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                     dict set spot rejected [dict get $unit key] kept
                 }
                 log "batch $batches on $net kept: hot spot [mv $before] -> [mv [dict get $spot now]] mV, rail worst [mv [dict get $rail_state $net worst]] mV ($straps straps, $vias vias)"
+                foreach unit $made {
+                    lassign [lindex [dict get $unit records] 0] - layer xlo ylo xhi yhi
+                    set scan [expr {[llength [dict get $unit key]] > 3 ? [lindex [dict get $unit key] 3] : "local"}]
+                    log "  $scan strap on $layer ([join [lmap value [list $xlo $ylo $xhi $yhi] { format %.3f [gridpatch::tech::dbu2um $value] }] {, }]), [dict get $unit connections] connections"
+                }
                 lset spots $index $spot
                 for {set other 0} {$other < [llength $spots]} {incr other} {
                     set entry [lindex $spots $other]
@@ -918,7 +966,8 @@ proc gridpatch::job::timed_batch {made rails margin spot_name} {
 }
 
 # A batch stays when its own hot spot improves, the rail's worst counted drop has not risen, no counted
-# pin that met the target rises past the rail's limit, and no segment newly breaks a current density limit
+# pin that met the target is now above it, and no segment newly breaks a current density limit or
+# breaks it by more than before
 proc gridpatch::job::keep_verdict {spot net drops rail_name current_file} {
     upvar 1 $rail_name rail_state
     set entry [dict get $rail_state $net]
@@ -934,11 +983,13 @@ proc gridpatch::job::keep_verdict {spot net drops rail_name current_file} {
     if {$worst > [dict get $entry worst] + $eps} {
         return [list 0 worst_rose "rail worst [mv [dict get $entry worst]] -> [mv $worst] mV at $where" {}]
     }
-    set limit [dict get $entry limit]
+    # A pin that met the target may pass it only while it stays under what is left of this hot spot. Straps that
+    # double the landing straps draw their current near the feed points, so a strict target here refused them all.
+    set bound [expr {max($target, $after)}]
     foreach name [dict get $entry names] {
         if {![dict exists $old $name] || ![dict exists $drops $name]} continue
-        if {[dict get $old $name] <= $target && [dict get $drops $name] > $limit + $eps} {
-            return [list 0 worst_rose "$name met the target at [mv [dict get $old $name]] mV and rose to [mv [dict get $drops $name]] mV" {}]
+        if {[dict get $old $name] <= $target && [dict get $drops $name] > $bound + $eps} {
+            return [list 0 worst_rose "$name met the target of [mv $target] mV at [mv [dict get $old $name]] mV and rose to [mv [dict get $drops $name]] mV, above the hot spot's [mv $after] mV" {}]
         }
     }
     set em {}
@@ -946,11 +997,17 @@ proc gridpatch::job::keep_verdict {spot net drops rail_name current_file} {
         set em [gridpatch::solver::em_violations $net $current_file]
         set known [dict create]
         foreach item [dict get $entry em] {
-            dict set known [lrange $item 0 2] 1
+            dict set known [lrange $item 0 2] [lindex $item 3]
         }
         foreach item $em {
-            if {![dict exists $known [lrange $item 0 2]]} {
-                return [list 0 em "[lindex $item 0] at [lindex $item 1],[lindex $item 2] carries [lindex $item 3] against [lindex $item 4]" $em]
+            lassign $item layer x y density limit
+            set key [lrange $item 0 2]
+            if {![dict exists $known $key]} {
+                return [list 0 em "$layer at $x,$y carries $density against $limit" $em]
+            }
+            # Currents and densities both come to four figures, so a rise within 0.1% is rounding and not growth.
+            if {$density > 1.001 * [dict get $known $key]} {
+                return [list 0 em "$layer at $x,$y carries $density against $limit, up from [dict get $known $key]" $em]
             }
         }
     }
@@ -981,16 +1038,11 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         log "timing is worse than the start's extraction: [join $worse {; }]"
         set pins [worse_endpoints $slacks_start $slacks $eps]
         set nets [path_nets $pins]
-        set culprits {}
-        for {set index 0} {$index < [llength $units]} {incr index} {
-            set unit [lindex $units $index]
-            set loaded [dict keys [dict get $unit loads]]
-            foreach name $nets {
-                if {$name in $loaded} {
-                    lappend culprits $index
-                    break
-                }
-            }
+        set culprits [loading_units $units $nets]
+        # A corner's worst figure can move on an endpoint whose worst slack is at another corner
+        if {![llength $culprits]} {
+            set nets [lsort -unique [concat $nets [corner_path_nets $figures_start $figures $eps]]]
+            set culprits [loading_units $units $nets]
         }
         # Where the estimate names none, any strap with a wire of those paths nearby is taken instead
         if {![llength $culprits]} {

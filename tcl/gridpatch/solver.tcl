@@ -360,7 +360,8 @@ proc gridpatch::solver::worst {drops counted} {
     list $worst $where
 }
 
-# Segments above the technology's DC current density limit: {LAYER X Y DENSITY LIMIT} in um, mA/um or mA per cut
+# Segments above the technology's DC current density limit: {LAYER X Y DENSITY LIMIT} in um, mA/um or mA per
+# cut. A wire is named by its first node and a via by the centre of the cuts that carry its current.
 proc gridpatch::solver::em_violations {net current_file} {
     variable limits
     if {![dict size $limits]} {
@@ -377,11 +378,25 @@ proc gridpatch::solver::em_violations {net current_file} {
             dict set floor $name $limit
         }
     }
+
+    # Wires are judged as they are read, vias are grouped by cut layer as {LOWER_X LOWER_Y UPPER_X UPPER_Y MA} in DBU
     set channel [open $current_file]
-    gets $channel
+    set header [gets $channel]
+    if {![string match "Node0 Layer,*,Current" $header]} {
+        close $channel
+        error "gridpatch: $current_file is not a segment current file (header \"$header\")"
+    }
     set found {}
+    set vias [dict create]
+    set pairs [dict create]
     while {[gets $channel line] >= 0} {
-        lassign [split $line ,] layer0 x0 y0 layer1 x1 y1 amps
+        if {[string trim $line] eq ""} continue
+        set fields [split $line ,]
+        lassign $fields layer0 x0 y0 layer1 x1 y1 amps
+        if {[llength $fields] != 7 || ![string is double -strict $amps]} {
+            close $channel
+            error "gridpatch: cannot read the line \"$line\" of $current_file"
+        }
         set milliamps [expr {abs($amps) * 1e3}]
         if {$layer0 eq $layer1} {
             # Below this current no width of the layer can break its limit.
@@ -390,37 +405,76 @@ proc gridpatch::solver::em_violations {net current_file} {
             if {$width <= 0} continue
             set density [expr {$milliamps / $width}]
             if {$density > [dict get $limits $layer0]} {
-                lappend found [list $layer0 $x0 $y0 [format %.4g $density] [dict get $limits $layer0]]
+                lappend found [list $layer0 [format %.4f $x0] [format %.4f $y0] [format %.4g $density] [dict get $limits $layer0]]
             }
-        } else {
-            set cut [cut_between $layer0 $layer1]
-            if {$cut eq "" || ![dict exists $limits $cut] || $milliamps <= [dict get $limits $cut]} continue
-            set cuts [cut_count $net $cut $x0 $y0]
-            set density [expr {$milliamps / max(1, $cuts)}]
-            if {$density > [dict get $limits $cut]} {
-                lappend found [list $cut $x0 $y0 [format %.4g $density] [dict get $limits $cut]]
+            continue
+        }
+        if {![dict exists $pairs $layer0,$layer1]} {
+            dict set pairs $layer0,$layer1 [cut_between $layer0 $layer1]
+        }
+        lassign [dict get $pairs $layer0,$layer1] cut flipped
+        if {$cut eq ""} {
+            close $channel
+            error "gridpatch: no cut layer joins $layer0 and $layer1 in the line \"$line\" of $current_file"
+        }
+        if {![dict exists $limits $cut]} continue
+        if {$flipped} {
+            lassign [list $x1 $y1 $x0 $y0] x0 y0 x1 y1
+        }
+        dict lappend vias $cut [list [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+            [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] $milliamps]
+    }
+    close $channel
+
+    foreach cut [lsort [dict keys $vias]] {
+        set limit [dict get $limits $cut]
+        set segments [dict get $vias $cut]
+        set heavy {}
+        for {set index 0} {$index < [llength $segments]} {incr index} {
+            if {[lindex $segments $index 4] > $limit} { lappend heavy $index }
+        }
+        if {![llength $heavy]} continue
+        set shares [cut_shares $net $cut $segments $heavy]
+        foreach index $heavy {
+            set milliamps [lindex $segments $index 4]
+            lassign [dict get $shares $index] count xlo ylo xhi yhi
+            if {$count} {
+                set x [expr {($xlo + $xhi) / 2.0 / $units}]
+                set y [expr {($ylo + $yhi) / 2.0 / $units}]
+            } else {
+                # A via that no cut of the net explains is charged to a single cut, to stay on the safe side.
+                set count 1
+                lassign [lindex $segments $index] x y
+                set x [expr {$x / double($units)}]
+                set y [expr {$y / double($units)}]
+            }
+            set density [expr {$milliamps / $count}]
+            if {$density > $limit} {
+                lappend found [list $cut [format %.4f $x] [format %.4f $y] [format %.4g $density] $limit]
             }
         }
     }
-    close $channel
     return $found
 }
 
-proc gridpatch::solver::cut_between {lower upper} {
+# Cut layer between two routing layers, and whether the first of them is the upper one
+proc gridpatch::solver::cut_between {first second} {
     set tech [ord::get_db_tech]
-    set below [$tech findLayer $lower]
-    set above [$tech findLayer $upper]
+    set below [$tech findLayer $first]
+    set above [$tech findLayer $second]
     if {$below eq "NULL" || $above eq "NULL"} {
-        return ""
+        return {"" 0}
     }
+    set flipped 0
     if {[$below getRoutingLevel] > [$above getRoutingLevel]} {
         lassign [list $above $below] below above
+        set flipped 1
     }
     set cut [$below getUpperLayer]
     if {$cut ne "NULL" && [$cut getType] eq "CUT" && [$cut getUpperLayer] eq $above} {
-        return [$cut getName]
+        return [list [$cut getName] $flipped]
     }
-    return ""
+    return {"" 0}
 }
 
 proc gridpatch::solver::segment_width {net layer x0 y0 x1 y1} {
@@ -440,26 +494,128 @@ proc gridpatch::solver::segment_width {net layer x0 y0 x1 y1} {
     expr {$width / double($units)}
 }
 
-proc gridpatch::solver::cut_count {net cut x y} {
+# Distance within which the solver may move a via's node on a layer away from the via's cuts. PSM puts
+# a small via's nodes at its centre and then merges nodes within half its node pitch (ten layer pitches,
+# at most 10 um), so a node can end up a whole node pitch from a cut.
+proc gridpatch::solver::node_reach {name} {
+    set layer [[ord::get_db_tech] findLayer $name]
     set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set x [expr {round($x * $units)}]
-    set y [expr {round($y * $units)}]
-    # A via node sits inside its cut array, and stands for the whole array.
-    set reach 1
-    set count 0
-    foreach id [gridpatch::index::query_ids $cut [expr {$x - $reach}] [expr {$y - $reach}] [expr {$x + $reach}] [expr {$y + $reach}]] {
-        set record [gridpatch::index::get $id]
-        if {[lindex $record 7] ne $net} continue
+    expr {min(10 * $units, 10 * max(1, [$layer getPitch]))}
+}
+
+# Cuts of the net that carry each heavy via segment: {INDEX {COUNT XLO YLO XHI YHI}}. One segment of the
+# solver may stand for a whole cut array, for part of one or for several arrays, and its nodes need not
+# lie on any cut. Each cut goes to the segment whose nodes lie nearest to it on both layers, among
+# those within the solver's node reach.
+proc gridpatch::solver::cut_shares {net cut segments heavy} {
+    set tech [ord::get_db_tech]
+    set cut_layer [$tech findLayer $cut]
+    set lower_reach [node_reach [[$cut_layer getLowerLayer] getName]]
+    set upper_reach [node_reach [[$cut_layer getUpperLayer] getName]]
+    set size [expr {max($lower_reach, $upper_reach)}]
+    set buckets [dict create]
+    for {set index 0} {$index < [llength $segments]} {incr index} {
+        lassign [lindex $segments $index] x y
+        dict lappend buckets "[expr {$x / $size}],[expr {$y / $size}]" $index
+    }
+
+    set owners [dict create]
+    set shares [dict create]
+    foreach index $heavy {
+        lassign [lindex $segments $index] lower_x lower_y upper_x upper_y
+        set xlo [expr {max($lower_x - $lower_reach, $upper_x - $upper_reach)}]
+        set ylo [expr {max($lower_y - $lower_reach, $upper_y - $upper_reach)}]
+        set xhi [expr {min($lower_x + $lower_reach, $upper_x + $upper_reach)}]
+        set yhi [expr {min($lower_y + $lower_reach, $upper_y + $upper_reach)}]
+        set share [list 0 0 0 0 0]
+        if {$xlo <= $xhi && $ylo <= $yhi} {
+            foreach entry [net_cuts $net $cut $xlo $ylo $xhi $yhi] {
+                lassign $entry key cxlo cylo cxhi cyhi
+                if {![dict exists $owners $key]} {
+                    set x [expr {($cxlo + $cxhi) / 2}]
+                    set y [expr {($cylo + $cyhi) / 2}]
+                    set best -1
+                    set best_distance 0.0
+                    foreach dx {-1 0 1} {
+                        foreach dy {-1 0 1} {
+                            set bucket "[expr {$x / $size + $dx}],[expr {$y / $size + $dy}]"
+                            if {![dict exists $buckets $bucket]} continue
+                            foreach other [dict get $buckets $bucket] {
+                                lassign [lindex $segments $other] ax ay bx by
+                                if {max(abs($ax - $x), abs($ay - $y)) > $lower_reach} continue
+                                if {max(abs($bx - $x), abs($by - $y)) > $upper_reach} continue
+                                set distance [expr {hypot($ax - $x, $ay - $y) + hypot($bx - $x, $by - $y)}]
+                                if {$best < 0 || $distance < $best_distance || ($distance == $best_distance && $other < $best)} {
+                                    set best $other
+                                    set best_distance $distance
+                                }
+                            }
+                        }
+                    }
+                    dict set owners $key $best
+                }
+                if {[dict get $owners $key] != $index} continue
+                lassign $share count sxlo sylo sxhi syhi
+                if {$count} {
+                    set share [list [incr count] [expr {min($sxlo, $cxlo)}] [expr {min($sylo, $cylo)}] \
+                        [expr {max($sxhi, $cxhi)}] [expr {max($syhi, $cyhi)}]]
+                } else {
+                    set share [list 1 $cxlo $cylo $cxhi $cyhi]
+                }
+            }
+        }
+        dict set shares $index $share
+    }
+    return $shares
+}
+
+# Cuts of the net on a cut layer whose centres lie in a box: {KEY XLO YLO XHI YHI}, keyed by record and place
+proc gridpatch::solver::net_cuts {net cut xlo ylo xhi yhi} {
+    set found {}
+    foreach id [gridpatch::index::query_ids $cut $xlo $ylo $xhi $yhi {c}] {
+        lassign [gridpatch::index::get $id] - - axlo aylo axhi ayhi kind owner
+        if {$owner ne $net || $kind ni {supply tool pin}} continue
         set array [gridpatch::index::cut_array $id]
         if {[lindex $array 0] eq "cuts"} {
-            incr count [llength [lindex $array 1]]
+            set boxes [lindex $array 1]
         } elseif {[llength $array] == 6} {
-            incr count [expr {[lindex $array 0] * [lindex $array 1]}]
+            lassign $array rows cols width height pitch_x pitch_y
+            # Only the rows and columns that can have a centre inside the box
+            set first_col 0
+            set last_col [expr {$cols - 1}]
+            if {$pitch_x > 0} {
+                set first_col [expr {max(0, ($xlo - $axlo - $width / 2 + $pitch_x - 1) / $pitch_x)}]
+                set last_col [expr {min($cols - 1, ($xhi - $axlo - $width / 2) / $pitch_x)}]
+            }
+            set first_row 0
+            set last_row [expr {$rows - 1}]
+            if {$pitch_y > 0} {
+                set first_row [expr {max(0, ($ylo - $aylo - $height / 2 + $pitch_y - 1) / $pitch_y)}]
+                set last_row [expr {min($rows - 1, ($yhi - $aylo - $height / 2) / $pitch_y)}]
+            }
+            set boxes {}
+            for {set row $first_row} {$row <= $last_row} {incr row} {
+                for {set col $first_col} {$col <= $last_col} {incr col} {
+                    set x [expr {$axlo + $col * $pitch_x}]
+                    set y [expr {$aylo + $row * $pitch_y}]
+                    lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $height}] $row,$col]
+                }
+            }
         } else {
-            incr count
+            set boxes [list [list $axlo $aylo $axhi $ayhi]]
+        }
+        set number 0
+        foreach box $boxes {
+            lassign $box bxlo bylo bxhi byhi place
+            if {$place eq ""} { set place $number }
+            incr number
+            set x [expr {($bxlo + $bxhi) / 2}]
+            set y [expr {($bylo + $byhi) / 2}]
+            if {$x < $xlo || $x > $xhi || $y < $ylo || $y > $yhi} continue
+            lappend found [list $id/$place $bxlo $bylo $bxhi $byhi]
         }
     }
-    return $count
+    return $found
 }
 
 # The script each child runs; it alters only its own copy of the design

@@ -8,8 +8,8 @@ harness::start ihp_em
 #
 # Five counted cells on one rail. The hot spot is c1 and c2 at 30 and 28 mV,
 # c3 is a second region at 26 mV, c4 met the target at 20 mV. The target is
-# 0.75 of the start (22.5 mV), and the pin limit is stored as gridpatch::run
-# stores it with its default pin_limit_share of 0.8 (24 mV). Each batch below
+# 0.75 of the start (22.5 mV). The rail also carries the pin limit of 24 mV
+# (0.8 of the start) that earlier runs stored and the verdict no longer reads. Each batch below
 # lowers its own hot spot, so a tool that judged the hot spot alone would
 # keep all of them.
 
