@@ -149,9 +149,9 @@ cover says what has been run; the unit results are those of the suite in CI.
        violation remains (reason ``em``). (Method, step 8.
        Electromigration.)
      - ``tests/unit/cases.test.tcl``: an IHP via stack near its limit under
-       a new strap. The batch is removed, but the current is read per via
-       rather than per cut and a growing excess is not refused, so three of
-       its tests fail and are listed. hdrparse bar not run yet.
+       a new strap, read per cut of the array that carries the current, and
+       an excess that grows. These pass. Widening or adding cuts before the
+       removal is not built. hdrparse bar not run yet.
    * - R10
      - A strap joins a hot spot to a cooler grid point near the rail's
        second-worst region. Current now flows from that region into the hot
@@ -161,10 +161,14 @@ cover says what has been run; the unit results are those of the suite in CI.
      - High
      - A batch is kept only if its hot spot improves, the rail's worst
        counted drop has not risen and no counted pin that met the target
-       now exceeds it (reason ``worst_rose``). (Method, step 8.)
+       now exceeds both the target and the hot spot's new worst drop
+       (reason ``worst_rose``). A pin held under the target alone refused
+       every batch of straps along the landing straps on the reduced block,
+       because those straps draw their current near the feed points.
+       (Method, step 8.)
      - ``tests/unit/cases.test.tcl``: a batch that raises the rail's worst
-       drop is removed (passes). A pin that met the target may still rise
-       to 0.8 of the start, so the met-pin test fails and is listed.
+       drop is removed, and so is one that lifts a met pin over the target
+       and over what is left of the hot spot. These pass.
    * - R11
      - Batch 3 of 12 loads a net on a path that fails only after
        extraction. The final repair removes batches 12, 11 and 10, which

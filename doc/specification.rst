@@ -413,6 +413,12 @@ flow adds its cells, so the floorplan is set near 58% to end near 65%
 (65 / 1.12). A 5.4 um square of the core away from the SRAMs then holds about
 100 cells.
 
+The frozen start came out larger in cells and about as planned in area.
+Synthesis gave 49,602 cells and the routed block has 57,366 (taps and fill
+left out), 27% over the estimate, with most of the excess already in the
+synthesized netlist. They take 7,887 um²,
+so cells, taps and SRAMs fill 63% of the 19,457 um² core.
+
 Grid and feed points
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -531,8 +537,10 @@ Each test block goes through the stock flow with its core clock near its
 limit. The start's slow-corner setup WNS after routing, as sign-off reports
 it, must be negative and between 5% and 10% of the core period in size.
 
-**Open:** the start's period and WNS are entered here when the start is
-signed off.
+The frozen start of pktbuf has a core period of 880 ps. Sign-off reads a
+slow-corner setup WNS of -84.2 ps (-9.6% of the period, 825 of 9,645 endpoints
+failing, -11.3 ns in all) and a hold WNS of +19.7 ps. The trials that chose the
+period are in the period record (``runs/pktbuf/period.md``).
 
 Settings
 ~~~~~~~~

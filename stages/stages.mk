@@ -2,6 +2,8 @@
 # $(1) build folder, $(2) design name, $(3) signoff configuration, $(4) Vt flavours
 
 JUDGE_CHECKS ?= power,ir,routing,lvs,timing
+# The tool's time limit in minutes; CI gives the reduced block a shorter one
+TOOL_MINUTES ?= 30
 
 define block_stages
 
@@ -29,6 +31,7 @@ $(1)/tool/$(2).gds: $(1)/judged/start.done $(1)/judged/baseline.done
 		-power build/signoff/$(2)-start/power/instances.tsv -sources signoff/$(2).feeds.toml \
 		-reference $(1)/results/asap7/$(2)/base/2_floorplan.odb \
 		-target "$$$$(awk 'NR > 1 { printf "%s %s ", $$$$1, $$$$2 }' $(1)/judged/baseline.drop.tsv)" \
+		-settings "time_limit_min $$(TOOL_MINUTES)" \
 		-out $(1)/tool/run > $(1)/tool/run.log 2>&1 || { tail -n 30 $(1)/tool/run.log; exit 1; }
 	cp $(1)/tool/run/patched.odb $(1)/tool/$(2).odb
 	blocks/pktbuf/flow/stream.sh $(1)/tool/$(2).odb $$@

@@ -30,28 +30,39 @@ step() {
 
 # Freeze
 step manifest sh tests/check_manifest.sh
+cat "$results" > "$logs/part_freeze.txt"
 
-# Unit suite
-sh tests/run.sh -j "$cores" > "$logs/unit.log" 2>&1
-grep -E '^(PASS|FAIL) ' "$logs/unit.log" | sed 's/^\(PASS\|FAIL\) /\1 unit:/' | tee -a "$results"
-grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/unit.log" || item FAIL "unit:closing_line"
+# The unit suite and then the planted faults run beside the reduced block, each writing its own part
+unit_jobs=$((cores / 3 > 2 ? cores / 3 : 2))
+flow_cores=$((cores - unit_jobs > 2 ? cores - unit_jobs : 2))
+(
+    part=$logs/part_unit.txt
+    : > "$part"
+    sh tests/run.sh -j "$unit_jobs" > "$logs/unit.log" 2>&1
+    grep -E '^(PASS|FAIL) ' "$logs/unit.log" | sed 's/^\(PASS\|FAIL\) /\1 unit:/' >> "$part"
+    grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/unit.log" || echo "FAIL unit:closing_line" >> "$part"
+    GRIDPATCH_CLEAN_LOG=$root/$logs/unit.log sh tests/faults/run.sh > "$logs/faults.log" 2>&1
+    grep -E '^(PASS|FAIL) ' "$logs/faults.log" >> "$part"
+    grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/faults.log" || echo "FAIL faults:closing_line" >> "$part"
+) &
+side=$!
 
-# Reduced pktbuf end to end
-if step mini_flow make pktbuf-mini-start PKTBUF_MINI_CORES="$cores" &&
+# Reduced pktbuf end to end; the start's and the baseline's judges run together
+: > "$results"
+if step mini_flow make pktbuf-mini-start PKTBUF_MINI_CORES="$flow_cores" &&
    step mini_baseline make pktbuf-mini-baseline &&
-   step mini_judge_start make build/pktbuf_mini/judged/start.done &&
-   step mini_judge_baseline make build/pktbuf_mini/judged/baseline.done &&
-   step mini_tool make pktbuf-mini-tool &&
+   step mini_judge_start_baseline make -j 2 build/pktbuf_mini/judged/start.done build/pktbuf_mini/judged/baseline.done &&
+   step mini_tool make pktbuf-mini-tool TOOL_MINUTES="${CI_TOOL_MINUTES:-10}" &&
    step mini_judge_tool make build/pktbuf_mini/judged/tool.done; then
     tclsh tests/compare.tcl build/pktbuf_mini/judged build/signoff/pktbuf_mini-tool > "$logs/compare.log" 2>&1
     grep -E '^(PASS|FAIL) ' "$logs/compare.log" | sed 's/^\(PASS\|FAIL\) /\1 mini:/' | tee -a "$results"
     grep -q '^PASS \|^FAIL ' "$logs/compare.log" || item FAIL "mini:compare"
 fi
+cp "$results" "$logs/part_mini.txt"
 
-# Planted faults
-GRIDPATCH_CLEAN_LOG=$root/$logs/unit.log sh tests/faults/run.sh > "$logs/faults.log" 2>&1
-grep -E '^(PASS|FAIL) ' "$logs/faults.log" | tee -a "$results"
-grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/faults.log" || item FAIL "faults:closing_line"
+wait "$side"
+cat "$logs/part_unit.txt"
+cat "$logs/part_freeze.txt" "$logs/part_unit.txt" "$logs/part_mini.txt" > "$results"
 
 # Verdict
 passed=$(grep -c '^PASS ' "$results")

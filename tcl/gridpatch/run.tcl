@@ -173,7 +173,7 @@ proc gridpatch::job::path_nets {pins} {
     dict keys $nets
 }
 
-# Nets of the worst paths at each corner whose figure got worse. Endpoint slacks are taken over all corners, so a
+# Nets of the worst path at each corner whose figure got worse. Endpoint slacks are taken over all corners, so a
 # corner's own worst path is found here.
 proc gridpatch::job::corner_path_nets {start end eps} {
     set nets [dict create]
@@ -184,8 +184,8 @@ proc gridpatch::job::corner_path_nets {start end eps} {
                 if {[string match $prefix* $key] && $value < [dict get $start $corner $key] - $eps} { set worse 1 }
             }
             if {!$worse} continue
-            if {[catch {find_timing_paths -path_delay $delay -scenes $corner -group_path_count 20 -endpoint_path_count 1} ends]} {
-                set ends [find_timing_paths -path_delay $delay -group_path_count 20 -endpoint_path_count 1]
+            if {[catch {find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1} ends]} {
+                set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
             }
             foreach path_end $ends {
                 set steps [[$path_end path] pins]
