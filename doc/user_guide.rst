@@ -135,11 +135,25 @@ gives the straps and vias kept for it and its drop before and after. A
    * - ``not_counted``
      - Only pins that the drop bar does not count, such as ASAP7's SRAMs
    * - ``limit``
-     - The run reached its batch limit first
+     - The run reached its batch or time limit first
 
 A hot spot left for ``no_track``, ``reserve`` or ``slack`` is one where the
 routing or the timing leaves no room, and is usually better fixed at the
 floorplan than by a later strap.
+
+``gridpatch.log`` follows the batches. Each kept batch is followed by one
+line a strap, naming the scan that found it (``feed`` for a strap along or
+towards the landing straps, ``local`` for one across the hot spot), its layer
+and box in micrometres and the connections it made::
+
+    batch 1 on VDD kept: hot spot 8.902 -> 8.344 mV, rail worst 8.566 mV (8 straps, 268 vias)
+      feed strap on M7 (48.640, 12.960, 48.800, 56.160), 9 connections
+      local strap on M5 (12.384, 33.367, 12.504, 41.057), 13 connections
+
+A hot spot can cover much of a block when most of it is above the target.
+The feed scan then still works from the hot spot's worst point, so its
+straps stay near that point, while local straps spread over the whole hot
+spot.
 
 ``rails_start/`` and ``rails_end/`` hold the connectivity report before and
 after. ``rails.rpt`` gives each rail's shapes, components, shorts and opens,

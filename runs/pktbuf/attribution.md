@@ -29,8 +29,8 @@ taken along the 0.544 um M7 landing straps over those 16 um, which a strap acros
 
 ## Full block
 
-This run was made on the 900 ps trial (`runs/pktbuf/period.md`, run 7), with the power of its sign-off run and the
-voltage files of the 32.4 um feed sweep, on five layers only. It has not been repeated on the frozen 880 ps start.
+The first run was made on the 900 ps trial (`runs/pktbuf/period.md`, run 7), with the power of its sign-off run and
+the voltage files of the 32.4 um feed sweep, on five layers only:
 
 | Layer | VDD worst (mV) | VDD share | VSS worst (mV) | VSS share |
 |---|---|---|---|---|
@@ -41,9 +41,23 @@ voltage files of the 32.4 um feed sweep, on five layers only. It has not been re
 | M5 | 16.512 | 8.8% | 14.358 | 8.2% |
 | V6 | 16.603 | 8.3% | 14.063 | 10.1% |
 
+The frozen 880 ps start, with its own sign-off files, on six layers:
+
+| Layer | VDD worst (mV) | VDD share | VSS worst (mV) | VSS share |
+|---|---|---|---|---|
+| none | 17.293 | | 17.946 | |
+| M7 | 11.175 | 35.4% | 11.962 | 33.3% |
+| M6 | 12.666 | 26.8% | 13.402 | 25.3% |
+| M2 | 12.710 | 26.5% | 12.691 | 29.3% |
+| M1 | 12.817 | 25.9% | 12.743 | 29.0% |
+| M5 | 15.677 | 9.3% | 16.626 | 7.4% |
+| V6 | 15.749 | 8.9% | 16.339 | 9.0% |
+
 On the full block the worst VDD cell is a clock leaf buffer (`clkbuf_leaf_1_clk_core`) in the channel between two
 SRAM columns. Its drop divides more evenly: M7 and M6 carry the current from the landing straps to the channel, and
-the followpins (M1 and M2) carry the buffer's own current along its row.
+the followpins (M1 and M2) carry the buffer's own current along its row. At the frozen start the cell lies 3 um
+below a row of feed points, and the landing strap still takes a third of its drop, because the whole current of
+that feed point runs through the strap's first micrometres.
 
 Two scans of candidates follow from this (`doc/specification.rst`, *Method*): straps that double the landing
 straps between rows of feed points, and straps that run from the hot spot to the nearest landing straps, ahead of

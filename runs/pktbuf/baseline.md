@@ -136,7 +136,7 @@ Two faults were found and fixed on the way.
 
 ## What was not checked
 
-The frozen full-size start (core clock 860 ps) is not built yet, so its baseline
-has not been built or signed off; the figures above are from the 900 ps block.
+The figures of the full block above are from the 900 ps trial. The frozen
+880 ps start and its baseline are recorded in `runs/pktbuf/full.md`.
 The `drc` check samples 42 of the full block's 210 windows, and the whole-die run
 of the deck was made on the mini only.

@@ -29,7 +29,10 @@ moves with the phase of the array. That is why 32.4 um reads worse than 43.2 um.
 is within 11 um of a fed M7 strap and the drop is set by the M1 and M2 followpins near the hot cells. From 64.8 um on,
 the M7 straps carry the current of two or three rows of SRAMs and logic over 30 um or more and the start passes 4%.
 
-We took *P* = 32.4 um (six M6 pitches), which gives the start a drop above the block's share and below 4%. The
+We took *P* = 32.4 um (six M6 pitches), which gave the 900 ps trial a drop above the block's share and below 4%. The
 reduced block uses the same rule on its own straps (`signoff/pktbuf_mini.feeds.toml`, two rows of points).
 
-The start at 880 ps is judged with this array; its figures are in runs/pktbuf/baseline.md.
+The frozen 880 ps start, judged with this array, came out lower: 17.293 mV (2.470%) on VDD and 17.946 mV (2.564%)
+on VSS, within the block's share of 21 mV (`runs/pktbuf/full.md`). Its placement and power differ from the trial's
+(64.5 mW against 66.2 mW). The array was kept, since the feed points
+are frozen with the start, and the bar is a cut against the start's own figure.

@@ -1,0 +1,110 @@
+# pktbuf at full size: start, owner's script, rerun and tool
+
+The frozen start was built by `make pktbuf-start` from the settings of commit `7269e47` (core clock 880 ps, slew
+margin 20%), frozen by `blocks/pktbuf/MANIFEST.sha256` in `184436b`. Every stage was judged by
+`make build/pktbuf/judged/STAGE.done`, which runs signoff on the stage, then `stages/drop.tcl` for the worst
+standard-cell drop and `blocks/pktbuf/flow/timing.tcl` for TNS (OpenSTA in a fresh process on signoff's SPEF).
+
+## Start
+
+| Figure | Value |
+|---|---|
+| Cells after routing | 57,366 (taps and fill left out); 49,602 from synthesis |
+| Area | 7,887 um² of cells and 4,213 um² of SRAMs in a 19,457 um² core (63% with taps) |
+| SRAMs | 12 fakeram7_256x32 |
+| Slow setup WNS (signoff) | -84.2 ps, -9.6% of 880 ps; 825 of 9,645 endpoints, -11.33 ns in all |
+| Setup TNS, `timing.tcl` | slow -11,329.0 ps, fast 0 |
+| Hold WNS | +19.7 ps (fast), +27.4 ps (slow) |
+| Power at the workload | 64.5 mW |
+| Worst VDD drop, standard cells | 17.293 mV (2.470%) at `clkbuf_leaf_1_clk_core` (130.2, 112.6 um) |
+| Worst VSS drop, standard cells | 17.946 mV (2.564%), same cell |
+| DRC | no judged marker on 42 of the 210 windows; 22,150 markers in 16 rules that stock blocks break too |
+| LVS, routing | pass |
+| Signoff run time | 1,464 s (placement, macros, grid, routing, lvs, drc, power, ir, timing, equiv, structure, crossings, size) |
+
+Signoff passes 19 checks and fails `slack` only, which the start must fail:
+
+    FAIL  slack        23 of 24 items passed, 422 s
+            fail setup/func/SS: -0.084176 ns (at least 0), g_port[1].in_fifo.rd_bin[0]$_DFF_PN0_/QN to core.rx_cut[95]$_DFFE_PN0P_/D; 825 of 9645 endpoints miss, by 11.33 ns in all
+    PASS  ir           2 of 2 items passed, 1325 s
+            note: static, with ideal supplies: VDD at the 28 points of power.sources; VSS at the 28 points of power.sources
+
+The flow took about 2 h 15 min on 11 and 12 cores: an hour of it is the timing repair after the tree, and 41
+minutes detailed routing (0 violations after 64 iterations at most). The run was stopped once during detailed
+routing and resumed from the global-route database of the same inputs.
+
+The worst cell sits in the 12 um channel between the right-hand SRAM columns, 3 um below a row of feed points, beside
+the landing straps at x = 135.6 (VSS) and 136.7 um (VDD).
+
+## Owner's script (baseline)
+
+| Item | Count |
+|---|---|
+| Straps on M6 and M7 | 131 (9 more dropped as dead ends), 6,214.8 um |
+| Via stacks to the followpins | 1,345 |
+| Vias | 7,288 (V2, V3 and V4 1,345 each, V5 2,290, V6 963) |
+| Pads | 4,241 |
+| Script run time | 94 s |
+
+Signoff (`power,ir,routing,lvs,timing,drc`, 1,521 s) passes routing, LVS and DRC (no judged marker on 42 windows,
+25,665 stock markers), and fails `slack` as the start does.
+
+## Unedited rerun
+
+`make pktbuf-rerun` reads the start and writes it again, then streams it as any patched database. Its signoff
+figures equal the start's to the last digit: WNS -0.084176 ns, hold +0.019651 ns, TNS -11,329.0 ps slow, drop 17.293
+and 17.946 mV. The noise of every timing figure is therefore zero, and the bar reads "plainly no worse".
+
+## Comparison
+
+| Figure | Start | Owner's script | Change |
+|---|---|---|---|
+| Worst VDD drop | 17.293 mV | 14.392 mV | -16.8% |
+| Worst VSS drop | 17.946 mV | 16.734 mV | -6.8% |
+| Slow setup WNS | -84.2 ps | -84.9 ps | -0.75 ps |
+| Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -670 ps |
+| Hold WNS, fast / slow | 19.7 / 27.4 ps | 19.6 / 27.0 ps | |
+
+The owner's script loses timing on 37 more endpoints and falls short of a 20% cut on both rails.
+
+## gridpatch
+
+`make pktbuf-tool` ran the tool on the frozen start at commit `184436b`, with the owner's figures passed in as the
+targets (VDD 14.392 mV, VSS 16.734 mV). Its own targets were the lower 75% of the start, 12.970 and 13.459 mV.
+The result was judged by signoff (`power,ir,routing,lvs,timing,drc,placement,equiv`, 1,079 s).
+
+| Figure | Start | Owner's script | gridpatch |
+|---|---|---|---|
+| Worst VDD drop | 17.293 mV | 14.392 mV (-16.8%) | 17.272 mV (-0.1%) |
+| Worst VSS drop | 17.946 mV | 16.734 mV (-6.8%) | 17.947 mV (0.0%) |
+| Slow setup WNS | -84.176 ps | -84.929 ps | -84.176 ps |
+| Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -11,329.0 ps |
+| Hold WNS, fast | +19.651 ps | +19.634 ps | +19.651 ps |
+| Routing, LVS, DRC, placement, equiv | pass | pass (no placement or equiv run) | pass |
+
+The tool kept 3 straps, 12 pads and 25 vias, all for one VDD hot spot at (131, 127 um). It ran 28 min 22 s with a
+peak of 8.3 GB (`summary.tsv`: 1,696 s, 8,450 MB), within the 30 minutes and 16 GB of the bar. Of the run, 470 s
+went to reading the views, the index (3.7 million records), the start's connectivity, the calibration and the start
+solve, and 730 s to the router's checker, three extractions and the end connectivity. Each solve of a rail took
+112 s on average, so the 430 s left for batches gave four.
+
+| Hot-spot record | Count |
+|---|---|
+| Patched | 1 |
+| Left at the time limit (`limit`) | 9 |
+| Left within the target (`at_target`) | 8 |
+| SRAM pins only (`not_counted`) | 7 |
+| Straps taken out by the final timing repair (`timing_backout`) | 2 |
+| Every candidate near a clock net (`clock`) | 1 |
+
+Both rails' worst hot spots surround the clock leaf buffer `clkbuf_leaf_1_clk_core`. For VSS, one M7 strap beside
+the landing straps (x = 136.2 um) took the worst drop from 17.946 to 16.104 mV, -10.3%, and the final extraction then
+timed the slow corner's TNS 0.275 ps worse than the start's. The repair took out six of the nine straps in two
+passes, this one among them. For VDD, every strap near the buffer either loaded a clock net, which the tool never
+loads, or lost setup slack on a failing endpoint. The owner's script places its straps and stacks there as well, and pays
+for it with 670 ps of TNS.
+
+The layer shares of the start's worst drop (`stages/attribution.tcl` on the frozen start, layers M1, M2, M5, M6,
+M7 and V6) are M7 35%, M6 27%, M2 27%, M1 26%, M5 9% and V6 9% on VDD, and M7 33%, M6 25%, M2 29%, M1 29%, M5 7%
+and V6 9% on VSS. The landing straps and the M6 straps into the channel carry most of the drop, as on the reduced
+block, but the only free tracks beside them in the channel pass over clock wiring and failing paths.
