@@ -8,6 +8,7 @@ namespace eval gridpatch::solver {
     variable rails {}
     variable watts {}
     variable sources {}
+    variable placed {}
     variable threads 1
     variable times {}
     variable lef_cache
@@ -145,6 +146,7 @@ proc gridpatch::solver::setup {kit inputs work_dir} {
     variable times
 
     set work $work_dir
+    set placed {}
     file mkdir $work
     set rails [dict get $kit rails]
     set ohms [resistances $kit]
@@ -205,6 +207,7 @@ proc gridpatch::solver::solve {nets tag {odb ""}} {
     variable work
     variable threads
     variable times
+    variable placed
 
     set start [clock milliseconds]
     set own [expr {$odb eq ""}]
@@ -222,6 +225,10 @@ proc gridpatch::solver::solve {nets tag {odb ""}} {
         puts $driver [list set ::gridpatch_solve(odb) $odb]
         puts $driver [list set ::gridpatch_solve(stem) $stem]
         puts $driver [list source [file join $work setup.tcl]]
+        # Sources already moved onto solver nodes by an earlier solve save the child a second solve
+        if {[dict exists $placed $net]} {
+            puts $driver [list set ::gridpatch_solve(sources,$net) [dict get $placed $net]]
+        }
         puts $driver [list source [file join $work child.tcl]]
         close $driver
         file delete -force $stem.voltage.csv $stem.current.csv
@@ -247,9 +254,10 @@ proc gridpatch::solver::solve {nets tag {odb ""}} {
         if {[regexp {PSM-007[123]\]} $log]} {
             error "gridpatch: the solver found no node under the feed points of $net and made up its own; see $stem.log"
         }
-        if {![regexp {GRIDPATCH_SOLVED} $log]} {
+        if {![regexp -line "^GRIDPATCH_SOLVED $net sources (.*)\$" $log - moved]} {
             error "gridpatch: the solver gave no result for $net; see $stem.log"
         }
+        dict set placed $net $moved
         dict set results $net [dict create drops [read_voltages $net $stem.voltage.csv] \
             voltage $stem.voltage.csv current $stem.current.csv]
     }
