@@ -20,8 +20,13 @@ $(1)/judged/%.done: $(1)/%/$(2).gds
 	cat $(1)/judged/$$*.timing.tsv
 	touch $$@
 
-# gridpatch on the start, with the owner's figure passed in as each rail's target
-$(1)/tool/$(2).gds: $(1)/judged/start.done $(1)/judged/baseline.done
+# gridpatch on the start, with the owner's figure passed in as each rail's target; it runs again when the
+# tool's sources, the kit or the time limit change
+$(1)/stamps/tool.sha: FORCE
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/asap7.tcl stages/views.tcl; echo "minutes $$(TOOL_MINUTES)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
+$(1)/tool/$(2).gds: $(1)/judged/start.done $(1)/judged/baseline.done $(1)/stamps/tool.sha
 	rm -rf $(1)/tool
 	mkdir -p $(1)/tool
 	tclsh stages/views.tcl $(1)/tool/views blocks/pktbuf/flow/pktbuf.sdc build/signoff/$(2)-start $(4) -- \
