@@ -1027,9 +1027,11 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
     for {set pass 1} {$pass <= 8} {incr pass} {
         set odb [file join $work final$pass.odb]
         write_db $odb
+        set extract_started [elapsed]
         set spefs [gridpatch::timing::extract_finish [gridpatch::timing::extract_spawn $kit [file join $work extract] final$pass $odb $cut_ohms]]
         file delete -force $odb
         lassign [gridpatch::timing::annotate $spefs] figures slacks
+        set extract_seconds [expr {[elapsed] - $extract_started}]
         log "extraction after the edits (pass $pass): $figures"
         set worse [worse_figures $figures_start $figures $eps]
         if {![llength $worse]} {
@@ -1044,8 +1046,9 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
             set nets [lsort -unique [concat $nets [corner_path_nets $figures_start $figures $eps]]]
             set culprits [loading_units $units $nets]
         }
-        # Where the estimate names none, any strap with a wire of those paths nearby is taken instead
-        if {![llength $culprits]} {
+        # Where the estimate names none, or has not converged in two passes, any strap with a wire of those
+        # paths nearby is taken as well
+        if {![llength $culprits] || $pass > 2} {
             set wanted [dict create]
             foreach name $nets {
                 dict set wanted $name 1
@@ -1059,8 +1062,10 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         if {![llength $units]} {
             error "gridpatch: the extraction times worse than the start with no tool shape left ([join $worse {; }])"
         }
-        if {$pass == 7} {
-            # The repair has not converged, so every strap goes and the design is the start again
+        set limit [expr {[dict exists $settings time_limit_min] ? 60.0 * [dict get $settings time_limit_min] : Inf}]
+        if {$pass == 7 || [elapsed] + 1.5 * $extract_seconds > $limit} {
+            # The repair has not converged, or another pass would run past the time limit, so every strap goes
+            # and the design is the start again
             set culprits [lsearch -all $units *]
         } elseif {![llength $culprits]} {
             # No strap loads those paths by the estimate, so the newest goes, as the only move left
