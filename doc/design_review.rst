@@ -32,7 +32,9 @@ cover says what has been run; the unit results are those of the suite in CI.
        first and passes its figure. The tool still knows no block.
        (Method, step 9. Solver tolerance and margin.)
      - Full-size run of each block, tool against baseline and start per
-       rail. Not run yet.
+       rail. Made on pktbuf (``runs/pktbuf/full.md``): the tool took the
+       owner's figures as targets and missed them on both rails. hdrparse
+       not run yet.
    * - R2
      - A path has +12 ps of slack through ten nets, and the margin is 3 ps.
        Three hot spots each put a strap beside a different net of the path,
@@ -48,7 +50,10 @@ cover says what has been run; the unit results are those of the suite in CI.
        steps 8 and 10.)
      - ``tests/unit/method.test.tcl``: one path threaded by several
        candidate straps. Full-size timing comparison against the start's
-       own extraction. The unit case passes; the full-size comparison is not run yet.
+       own extraction. The unit case passes. On the full pktbuf the final
+       extraction found TNS 0.275 ps worse than the start, the repair took
+       the straps out, and signoff's timing equals the start's
+       (``runs/pktbuf/full.md``).
    * - R3
      - Every fakeram7 abstract obstructs M1 to M4 over its whole footprint,
        with its VDD and VSS pins inside. If obstructions conduct, VDD, the
@@ -135,7 +140,9 @@ cover says what has been run; the unit results are those of the suite in CI.
        the global router's own. The narrowest strap fits up to 92% track
        usage. (Track reserve.)
      - ``tests/unit/rules.test.tcl``: a strap at the reserve's edge. The
-       hot-spot record's reasons on the full block. The unit cases pass; the full-block record is not made yet.
+       hot-spot record's reasons on the full block. The unit cases pass. On
+       the full pktbuf no hot spot was left for ``reserve``, and one candidate
+       was turned down for it (``runs/pktbuf/full.md``).
    * - R9
      - On hdrparse a new TopMetal2 strap over an SRAM edge sends its current
        down an existing single-cut Via1 to Via4 stack onto a followpin. The
@@ -181,8 +188,9 @@ cover says what has been run; the unit results are those of the suite in CI.
        and returns to candidate generation if a target is lost (reason
        ``timing_backout``). (Method, step 10.)
      - ``tests/unit/cases.test.tcl``: only an early batch loads the
-       worsened path, and only it goes (passes). Full-size timing
-       comparison not run yet.
+       worsened path, and only it goes (passes). Full pktbuf: two passes of
+       the repair took out six of nine straps, and the rails were solved
+       again (``runs/pktbuf/full.md``).
    * - R12
      - A new M5 strap lies in a 4 um free span between two M6 straps, so it
        crosses no same-net shape on M4 or M6. Via stacks onto the M2

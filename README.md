@@ -41,64 +41,97 @@ and signoff, and the planted faults. Each item prints PASS or FAIL and the last
 line is `N passed, N failed`. The command fails when a failure is not listed in
 `tests/known_failures.tsv`, which gives each listed one its reason.
 
-Full-size runs are outside CI: `make pktbuf-start` builds the frozen start,
-`make pktbuf-baseline` the owner's script on it, `make pktbuf-tool` the tool's
-result and `make pktbuf-judged` judges every stage with signoff.
+The unit suite and the planted faults run beside the reduced block, and the
+tool gets 10 minutes on it (`CI_TOOL_MINUTES`). Full-size runs are outside CI:
+`make pktbuf-start` builds the frozen start, `make pktbuf-baseline` the owner's
+script on it, `make pktbuf-rerun` the unedited rerun, `make pktbuf-tool` the
+tool's result and `make pktbuf-judged` builds and judges every stage. The flow
+stages and the tool stage run again only when the content of their inputs changes.
 
 ## Status
 
-Nothing of the first release is met yet. The tool runs end to end on the
-reduced pktbuf in CI, with no short or open and timing unchanged, but it keeps
-no metal there and misses the drop bar. The full-size pktbuf is not frozen
-yet and the tool has not been run on it. The local run of `.ci/run` at
-`df9d40d` gave 176 passed, 13 failed, every failure listed in
-`tests/known_failures.tsv`; the four planted faults were all caught.
-
-### Reduced pktbuf (CI)
-
-Two ports, two SRAMs, core clock 900 ps, 10,085 counted standard-cell pins,
-same kit and settings as the full block. Figures from the stage judges of the
-local run of `.ci/run` at commit `df9d40d` (folders `build/pktbuf_mini/judged`
-and `build/signoff/pktbuf_mini-*` of that run). The tool kept no metal there,
-for the reason under known issues, so its column equals the start.
-
-| Figure | Start | Owner's script | gridpatch |
-|---|---|---|---|
-| Worst VDD drop, standard cells | 7.073 mV (1.010%) | 5.773 mV (0.825%) | 7.073 mV, no change |
-| Worst VSS drop, standard cells | 7.282 mV (1.040%) | 5.846 mV (0.835%) | 7.282 mV, no change |
-| Slow setup WNS / TNS | +48.3 ps / 0 | +47.6 ps / 0 | +48.3 ps / 0 |
-| Fast hold WNS | +10.7 ps | +10.7 ps | +10.7 ps |
+The first release is not met. On the full-size pktbuf the tool runs end to
+end with no short or open and timing unchanged, but it cuts the worst drop by
+0.1% on VDD and not at all on VSS, where the bar asks for 20% and the owner's
+script takes 16.8% and 6.8%. Its first run kept three straps in 28 minutes; the
+two later runs made more batches (VSS down 10.3% before the final checks), but
+the final timing repair took every strap out again, and the latest ran 33
+minutes against the limit of 30. The start is frozen and signed off, with its
+baseline and an unedited rerun. Figures below name the commit and the run they
+came from.
 
 ### Full-size pktbuf
 
-The block is not frozen yet. Its start must miss slow-corner setup by 5 to 10%
-of the core period, and the trials at 940 ps and 900 ps both ended at -4.5%
-(`runs/pktbuf/period.md`). Its start and baseline figures, the noise of an
-unedited rerun and the tool run on it are open.
+Four ports, three queues a port, 12 SRAMs, core clock 880 ps, 57,366 cells
+after routing (taps and fill left out), 63% of the core with taps and SRAMs.
+The start was built from the settings of `7269e47` and frozen in `184436b`
+(`blocks/pktbuf/MANIFEST.sha256`, checked in CI). The gridpatch column is the
+tool's first run, at `184436b`; runs at `f44af6c` and `1ab952e` kept no metal
+and are described in `runs/pktbuf/full.md`.
+Each figure is from signoff's run of that stage (`make
+build/pktbuf/judged/STAGE.done`), with TNS from `blocks/pktbuf/flow/timing.tcl`
+on signoff's SPEF. The record is `runs/pktbuf/full.md`, the placement picture
+`runs/pktbuf/start.png`.
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch |
+|---|---|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 17.272 mV (-0.1%) |
+| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 17.947 mV (0.0%) |
+| Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.176 ps |
+| Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -11,329.0 ps | -11,329.0 ps |
+| Hold WNS (fast) | +19.651 ps | +19.634 ps | +19.651 ps | +19.651 ps |
+| Routing and LVS | pass | pass | pass | pass |
+| DRC (42 of 210 windows) | pass | pass | not run | pass |
+| Shapes added | | 131 straps, 7,288 vias | none | 3 straps, 25 vias, 12 pads |
+| Run time | flow about 2 h 15 min | 94 s | | 28 min 22 s, 8.3 GB |
+
+### Reduced pktbuf (CI)
+
+Two ports, two SRAMs, core clock 880 ps, 7,549 cells from synthesis and
+10,083 counted standard-cell pins, same kit and settings as the full block.
+CI gives the tool 10 minutes there; the 30-minute run was made by hand with
+`make pktbuf-mini-tool TOOL_MINUTES=30` at `e4667e5` and judged the same way.
+The CI figures are from the local run of `.ci/run` at `d832705` (folders
+`build/pktbuf_mini/judged` and `build/signoff/pktbuf_mini-*` of that clone).
+
+| Figure | Start | Owner's script | gridpatch, 10 min (CI) | gridpatch, 30 min |
+|---|---|---|---|---|
+| Worst VDD drop, standard cells | 8.902 mV (1.272%) | 7.324 mV (-17.7%) | 8.487 mV (-4.7%) | 7.844 mV (-11.9%) |
+| Worst VSS drop, standard cells | 9.386 mV (1.341%) | 7.666 mV (-18.3%) | 8.924 mV (-4.9%) | 7.902 mV (-15.8%) |
+| Slow setup WNS / TNS | +32.4 ps / 0 | +31.9 ps / 0 | +32.4 ps / 0 | +32.4 ps / 0 |
+| Hold WNS, slow / fast | +26.1 / +11.1 ps | +26.1 / +11.1 ps | +26.3 / +11.1 ps | +26.9 / +11.3 ps |
+| Shapes added | | 29 straps, 2,964 vias | 19 straps, 115 vias, 38 pads | 120 straps, 1,023 vias, 438 pads |
+| Tool run | | 18 s | 625 s | 1,916 s, 1.9 GB |
+
+The same local CI run gave 192 passed, 7 failed, every failure listed in
+`tests/known_failures.tsv`, and caught all four planted faults.
 
 ### Bars
 
-| Bar | Reduced block | Full block |
+| Bar | Full block | Reduced block |
 |---|---|---|
-| Drop 20% below the start on both rails, no worse than the owner's script | Not met: 0% on both rails (owner's script 18.4% and 19.7%) | not run |
-| No short or open (signoff routing and LVS) | Met: signoff routing and LVS pass | not run |
-| Timing no worse than the start beyond the noise | Met, trivially, since nothing was added | not run |
-| Tool run within 30 minutes and 16 GB | 17 minutes on the reduced block | not run |
+| Drop at most 80% of the start on both rails | Not met: VDD -0.1%, VSS 0.0% | Not met: -11.9% and -15.8% in 30 minutes, -4.7% and -4.9% in CI's 10 |
+| Drop no worse than the owner's script | Not met: 17.272 against 14.392 mV, 17.947 against 16.734 mV | Not met: 7.844 against 7.324 mV, 7.902 against 7.666 mV |
+| No short or open (signoff routing and LVS) | Met | Met: signoff routing and LVS pass |
+| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS and TNS equal the start's, hold better |
+| Placement, DRC and equivalence | Met | not run in CI |
+| Tool run within 30 minutes and 16 GB | Met at `184436b` (28 min 22 s, 8.3 GB); not met at `1ab952e` (33 min 13 s, 9.8 GB) | 32 minutes for a 30-minute limit: the final steps ran past it |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Full-size pktbuf not frozen | Its routed start must miss slow-corner setup by 5 to 10% of the core period. At 940 ps the tree stage ended at -4.5%, and at 900 ps the routed start signed off at -40.6 ps (-4.5%) with one net over the slew limit. The next run is at 860 ps with a slew margin (`runs/pktbuf/period.md`); the committed settings still give 900 ps. The placement picture `runs/pktbuf/start.png` is of the 900 ps start. |
-| Tool not run on the full pktbuf | Waits on the signed-off start and the owner's figure. |
-| Every strap backed out on the reduced block | The run's own timing session reads the SDC without `::clock_tree_built`, so the port budgets count from the clock source, and it times hold about 90 ps worse than signoff. The final check then backs out every strap near those endpoints (`mini:drop_*`). Setting the variable before `read_sdc` in `gridpatch::timing::load` is the fix; it is not in this landing because it has not been through CI. |
-| Tool weak against the owner's script | In runs on the reduced block without the back-out, the worst standard-cell drop fell 13 to 15% on VDD, against 18% for the owner's script. Candidates near the worst hot spot run out, and local straps do little against drop that comes from the sparse M7 feed straps. |
-| Timing rule too strict on positive slack | The run treats any loss of the worst positive setup slack as worse than the start and backs straps out until none is left near a critical path (`unit:metal_was_added`, `unit:worst_drop_falls_somewhere`). The bar reads "no worse than the start beyond the noise", which the rule follows literally; on a block with negative WNS it binds less. |
-| Met pins may rise to 0.8 of the start | The keep rule does not yet hold a pin that met the target below it (`unit:verdict_removes_a_batch_that_pushes_a_met_pin_just_over_the_target`). |
-| Current density reading | Via currents are charged to one cut when the solver's node lies away from the cuts, and a growing existing excess is not refused (three `unit:em_*` tests). ASAP7 has no current limits, so the pktbuf bars are not touched; the IHP block will be. |
+| Drop bar missed on the full block | Both rails' worst cells surround the clock leaf buffer `clkbuf_leaf_1_clk_core` in the channel between two SRAM columns. The tool never loads a clock net and never lets a failing endpoint lose slack, and every strap near the buffer does one or the other. The one strap that cut VSS by 10.3% was taken out because the extraction timed TNS 0.275 ps worse. Of the 30 minutes, 430 s were left for batches at 112 s a solve, and 9 hot spots were left at the time limit (`runs/pktbuf/full.md`). With one analysis a solve (68 s) the later runs made six to eight batches, and the final repair then took out every strap: the capacitance estimate does not name the straps behind the last 0.07 ps of TNS, so they are found only by removing everything near the worsened paths. |
+| Run time over the limit on the full block | At `1ab952e` the final repair stops once another extraction would pass 30 minutes, but the end connectivity check (211 s) and the rails' solves after it are not counted, and the run took 33 min 13 s. |
+| Drop bar missed on the reduced block | Over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`). Straps that double them cut the worst drop by 12 to 16% in 30 minutes, and the hot spots spread over most of the block, so most batches after the first few gain under 1%. Batches near the feed rows are also refused when they lift a pin that met the target above what is left of the hot spot. |
+| Unit test `feed_scan_offers_no_strap_beyond_a_window` | The test holds feed-scan straps within one reserve window of the hot spot across the track, where the specification bounds the feed layer's tracks by the nearest landing strap and puts the one-window limit along the track. Listed in `tests/known_failures.tsv`. |
 | Two V6 rule tests | Their premise, a square V6 cut on a 0.288 um M7 strap, is illegal under the deck's V6.M7.AUX.2, which the rules enforce (`unit:v6_cut_*`). |
-| Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. Holding V2 to V4 to the wire's width would refuse the stock grid's own square V4 pairs. |
-| Freeze manifest | `blocks/pktbuf/MANIFEST.sha256` is written once the full start is routed; until then the `manifest` item fails. |
-| CI time | The local run of `.ci/run` took 75 minutes (unit suite 5, reduced block's flow 15, four sign-off stages 30, tool 17, planted faults 10), against the aim of 20. |
-| Reduced block size | 7,549 cells from synthesis, more than the few thousand aimed at; the register path and FIFOs set the floor. |
-| IHP SG13G2 block | Not started (second release). |
+| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the reduced block 10 minutes instead of 30. The final steps are budgeted from the start's solve and extraction times and overran the limit by 2 minutes on the reduced block. |
+| Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
+| Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
+| Block size | The full block has 57,366 cells after routing against the planned 45,000, and the reduced one 7,549 from synthesis against a few thousand. |
+| Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
+| Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
+| DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
+| CI time | The local run of `.ci/run` at `d832705` took 43 minutes against the aim of 20, on a machine shared with a full-block sign-off. The reduced block's flow took 25 of them (12 in detailed routing), its tool 10 and its three judges 12; the unit suite and the planted faults run beside it. |
+| IHP SG13G2 block | Not started. |

@@ -67,7 +67,7 @@ and 17.946 mV. The noise of every timing figure is therefore zero, and the bar r
 
 The owner's script loses timing on 37 more endpoints and falls short of a 20% cut on both rails.
 
-## gridpatch
+## gridpatch, first run
 
 `make pktbuf-tool` ran the tool on the frozen start at commit `184436b`, with the owner's figures passed in as the
 targets (VDD 14.392 mV, VSS 16.734 mV). Its own targets were the lower 75% of the start, 12.970 and 13.459 mV.
@@ -108,3 +108,21 @@ The layer shares of the start's worst drop (`stages/attribution.tcl` on the froz
 M7 and V6) are M7 35%, M6 27%, M2 27%, M1 26%, M5 9% and V6 9% on VDD, and M7 33%, M6 25%, M2 29%, M1 29%, M5 7%
 and V6 9% on VSS. The landing straps and the M6 straps into the channel carry most of the drop, as on the reduced
 block, but the only free tracks beside them in the channel pass over clock wiring and failing paths.
+
+## gridpatch, later runs
+
+Two more runs were made with `make pktbuf-tool` after the solver started reusing the feed points' nodes (one
+analysis a solve instead of two, 68 s a rail on average). Their batches went further, but the final repair took out
+every strap, so neither kept any metal and neither was judged by signoff: each wrote its start unchanged.
+
+| Run | Commit | Batches (kept) | Best rail worst before the repair | Repair | Kept | Run time, peak memory |
+|---|---|---|---|---|---|---|
+| 2 | `f44af6c` | 8 (6) | VDD 17.165 mV (-0.7%), VSS 16.103 mV (-10.3%) | 8 passes, every strap out at the last | none | about 36 min |
+| 3 | `1ab952e` | 6 (5) | VDD 17.165 mV (-0.7%), VSS 16.104 mV (-10.3%) | 6 passes, every strap out once another pass would pass the limit | none | 33 min 13 s, 9.8 GB |
+
+Each pass of run 3 took out the straps that loaded the worsened paths (1, 1, 9, 1 and 4 straps), and the slow
+corner's TNS went from -11,329.487 ps (0.476 ps worse than the start) to -11,329.082 ps and then stayed 0.071 ps
+worse until the last straps went. The capacitance estimate does not name the straps behind that last loss, so the
+repair found them only by removing everything near the worsened paths. The end connectivity check (211 s) after the
+last pass took the run past the 30-minute limit. Run 2's folder was overwritten by run 3, so its figures here are
+from its log as it ran.
