@@ -154,23 +154,28 @@ proc gridpatch::job::path_nets {pins} {
         }
         if {![llength $pin]} continue
         foreach delay {max min} {
-            foreach end [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] {
-                set steps [[$end path] pins]
-                # The capture clock's tree counts as well, since its load moves the required time
-                set clock [$end target_clk_path]
-                if {$clock ne "NULL" && $clock ne ""} {
-                    lappend steps {*}[$clock pins]
-                }
-                foreach step $steps {
-                    set net [$step net]
-                    if {$net ne "NULL" && $net ne ""} {
-                        dict set nets [get_full_name $net] 1
-                    }
-                }
-            }
+            ends_nets [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] nets
         }
     }
     dict keys $nets
+}
+
+# Nets along each path end, the capture clock's tree too, since its load moves the required time
+proc gridpatch::job::ends_nets {ends nets_name} {
+    upvar 1 $nets_name nets
+    foreach end $ends {
+        set steps [[$end path] pins]
+        set clock [$end target_clk_path]
+        if {$clock ne "NULL" && $clock ne ""} {
+            lappend steps {*}[$clock pins]
+        }
+        foreach step $steps {
+            set net [$step net]
+            if {$net ne "NULL" && $net ne ""} {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
 }
 
 # Nets of the worst path at each corner whose figure got worse. Endpoint slacks are taken over all corners, so a
@@ -187,19 +192,7 @@ proc gridpatch::job::corner_path_nets {start end eps} {
             if {[catch {find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1} ends]} {
                 set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
             }
-            foreach path_end $ends {
-                set steps [[$path_end path] pins]
-                set clock [$path_end target_clk_path]
-                if {$clock ne "NULL" && $clock ne ""} {
-                    lappend steps {*}[$clock pins]
-                }
-                foreach step $steps {
-                    set net [$step net]
-                    if {$net ne "NULL" && $net ne ""} {
-                        dict set nets [get_full_name $net] 1
-                    }
-                }
-            }
+            ends_nets $ends nets
         }
     }
     dict keys $nets
