@@ -47,12 +47,14 @@ flow_cores=$((cores - unit_jobs > 2 ? cores - unit_jobs : 2))
 ) &
 side=$!
 
-# Reduced pktbuf end to end; the start's and the baseline's judges run together
+# Reduced pktbuf end to end; the start's and the baseline's judges run together, and the tool has a shorter
+# time limit, which every make call below must see so that the tool stage is not run again
 : > "$results"
+export TOOL_MINUTES="${CI_TOOL_MINUTES:-10}"
 if step mini_flow make pktbuf-mini-start PKTBUF_MINI_CORES="$flow_cores" &&
    step mini_baseline make pktbuf-mini-baseline &&
    step mini_judge_start_baseline make -j 2 build/pktbuf_mini/judged/start.done build/pktbuf_mini/judged/baseline.done &&
-   step mini_tool make pktbuf-mini-tool TOOL_MINUTES="${CI_TOOL_MINUTES:-10}" &&
+   step mini_tool make pktbuf-mini-tool &&
    step mini_judge_tool make build/pktbuf_mini/judged/tool.done; then
     tclsh tests/compare.tcl build/pktbuf_mini/judged build/signoff/pktbuf_mini-tool > "$logs/compare.log" 2>&1
     grep -E '^(PASS|FAIL) ' "$logs/compare.log" | sed 's/^\(PASS\|FAIL\) /\1 mini:/' | tee -a "$results"
