@@ -559,16 +559,24 @@ Settings
      - 0.25
    * - ``reserve_window_um``
      - 5.4
-     - Open (one stock grid pitch)
+     - 75.6 (one stock grid pitch)
    * - ``solver_tolerance_pct``
      - 2
      - 2
    * - ``timing_margin_ps``
      - 3
-     - Open
+     - 10, until the IHP block's extraction confirms a figure
    * - ``count_macros``
      - 0
      - 1
+   * - ``time_limit_min``
+     - 30
+     - 30
+
+The time limit is the bar's. Batches stop early enough for the final checks,
+which are budgeted from the start's own solve and extraction times, and the
+final timing repair takes every strap out once another extraction would run
+past the limit.
 
 Electromigration
 ~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ dict set kit settings {
     track_reserve 0.25
     reserve_window_um 75.6
     timing_margin_ps 10.0
-    solver_tolerance_pct 5.0
+    solver_tolerance_pct 2.0
     max_batches 200
     batch_size 8
     count_macros 1
