@@ -91,8 +91,12 @@ Two ports, two SRAMs, core clock 880 ps, 7,549 cells from synthesis and
 10,083 counted standard-cell pins, same kit and settings as the full block.
 CI gives the tool 10 minutes there; the 30-minute run was made by hand with
 `make pktbuf-mini-tool TOOL_MINUTES=30` at `e4667e5` and judged the same way.
-The CI figures are from the local run of `.ci/run` at `d832705` (folders
+The CI column is from the local run of `.ci/run` at `d832705` (folders
 `build/pktbuf_mini/judged` and `build/signoff/pktbuf_mini-*` of that clone).
+In the later local run at `05b579e` the 10-minute run kept no metal: the
+router's checker took 250 s, the first extraction then found the slow
+corner's worst setup slack 0.035 ps lower, and since another extraction would
+have passed the limit, the repair took out all 64 straps.
 
 | Figure | Start | Owner's script | gridpatch, 10 min (CI) | gridpatch, 30 min |
 |---|---|---|---|---|
@@ -103,14 +107,14 @@ The CI figures are from the local run of `.ci/run` at `d832705` (folders
 | Shapes added | | 29 straps, 2,964 vias | 19 straps, 115 vias, 38 pads | 120 straps, 1,023 vias, 438 pads |
 | Tool run | | 18 s | 625 s | 1,916 s, 1.9 GB |
 
-The same local CI run gave 192 passed, 7 failed, every failure listed in
+Both local CI runs gave 192 passed, 7 failed, every failure listed in
 `tests/known_failures.tsv`, and caught all four planted faults.
 
 ### Bars
 
 | Bar | Full block | Reduced block |
 |---|---|---|
-| Drop at most 80% of the start on both rails | Not met: VDD -0.1%, VSS 0.0% | Not met: -11.9% and -15.8% in 30 minutes, -4.7% and -4.9% in CI's 10 |
+| Drop at most 80% of the start on both rails | Not met: VDD -0.1%, VSS 0.0% | Not met: -11.9% and -15.8% in 30 minutes, -4.7% and -4.9% in CI's 10 at `d832705`, none at `05b579e` |
 | Drop no worse than the owner's script | Not met: 17.272 against 14.392 mV, 17.947 against 16.734 mV | Not met: 7.844 against 7.324 mV, 7.902 against 7.666 mV |
 | No short or open (signoff routing and LVS) | Met | Met: signoff routing and LVS pass |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS and TNS equal the start's, hold better |
@@ -133,5 +137,6 @@ The same local CI run gave 192 passed, 7 failed, every failure listed in
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
 | Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
-| CI time | The local run of `.ci/run` at `d832705` took 43 minutes against the aim of 20, on a machine shared with a full-block sign-off. The reduced block's flow took 25 of them (12 in detailed routing), its tool 10 and its three judges 12; the unit suite and the planted faults run beside it. |
+| CI time | The local run of `.ci/run` at `05b579e` took 38 minutes on an idle machine against the aim of 20 (43 at `d832705` on a shared one). The reduced block's flow takes 21 to 25 minutes (12 in detailed routing), its tool 10 and its three judges about 10; the unit suite and the planted faults run beside it. |
+| Final checks on a short limit | The batch phase budgets the router's checker as one extraction, but on the reduced block it took 250 s against 22 s, so with CI's 10 minutes the repair's time guard took every strap out. |
 | IHP SG13G2 block | Not started. |
