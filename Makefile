@@ -79,15 +79,20 @@ endef
 # pktbuf
 PKTBUF_CORES ?= 11
 PKTBUF_MINI_CORES ?= 2
-PKTBUF_MINI_RTL := $(sort $(wildcard blocks/pktbuf/rtl/*.sv))
-PKTBUF_RTL := $(filter-out %/pktbuf_mini.sv,$(PKTBUF_MINI_RTL))
+PKTBUF_SMALL_CORES ?= 2
+PKTBUF_TOPS := blocks/pktbuf/rtl/pktbuf_mini.sv blocks/pktbuf/rtl/pktbuf_small.sv
+PKTBUF_RTL := $(filter-out $(PKTBUF_TOPS),$(sort $(wildcard blocks/pktbuf/rtl/*.sv)))
+PKTBUF_MINI_RTL := $(sort $(PKTBUF_RTL) blocks/pktbuf/rtl/pktbuf_mini.sv)
+PKTBUF_SMALL_RTL := $(sort $(PKTBUF_RTL) blocks/pktbuf/rtl/pktbuf_small.sv)
 
 $(eval $(call orfs_block,PKTBUF,build/pktbuf,pktbuf,blocks/pktbuf/flow/config.mk,$(PKTBUF_CORES),$(PKTBUF_RTL)))
 $(eval $(call orfs_block,PKTBUF_MINI,build/pktbuf_mini,pktbuf_mini,blocks/pktbuf/flow/config_mini.mk,$(PKTBUF_MINI_CORES),$(PKTBUF_MINI_RTL)))
+$(eval $(call orfs_block,PKTBUF_SMALL,build/pktbuf_small,pktbuf_small,blocks/pktbuf/flow/config_small.mk,$(PKTBUF_SMALL_CORES),$(PKTBUF_SMALL_RTL)))
 
-.PHONY: pktbuf-start pktbuf-mini-start pktbuf-rerun pktbuf-mini-rerun
+.PHONY: pktbuf-start pktbuf-mini-start pktbuf-small-start pktbuf-rerun pktbuf-mini-rerun
 pktbuf-start: build/pktbuf/start/pktbuf.gds
 pktbuf-mini-start: build/pktbuf_mini/start/pktbuf_mini.gds
+pktbuf-small-start: build/pktbuf_small/start/pktbuf_small.gds
 pktbuf-rerun: build/pktbuf/rerun/pktbuf.gds
 pktbuf-mini-rerun: build/pktbuf_mini/rerun/pktbuf_mini.gds
 
@@ -105,8 +110,10 @@ endef
 
 $(eval $(call owner_baseline,build/pktbuf,pktbuf))
 $(eval $(call owner_baseline,build/pktbuf_mini,pktbuf_mini))
+$(eval $(call owner_baseline,build/pktbuf_small,pktbuf_small))
 
-.PHONY: pktbuf-baseline pktbuf-mini-baseline
+.PHONY: pktbuf-baseline pktbuf-mini-baseline pktbuf-small-baseline
 pktbuf-baseline: build/pktbuf/baseline/pktbuf.gds
 pktbuf-mini-baseline: build/pktbuf_mini/baseline/pktbuf_mini.gds
+pktbuf-small-baseline: build/pktbuf_small/baseline/pktbuf_small.gds
 include stages/stages.mk

@@ -9,8 +9,10 @@ queues by deficit round robin. The line ports run on ``clk_line``, the buffer,
 queues and scheduler on ``clk_core``, and a register port for counters and
 settings on ``clk_reg``.
 
-The RTL is in ``blocks/pktbuf/rtl``. ``pktbuf_mini`` is the same design with
-smaller parameters, used in CI.
+The RTL is in ``blocks/pktbuf/rtl``. ``pktbuf_mini`` and ``pktbuf_small`` are
+the same design with smaller parameters. We develop the tool on
+``pktbuf_mini``, and CI takes ``pktbuf_small`` through the flow, because a
+7,500-cell block alone needs 21 to 25 minutes of flow on the CI machine.
 
 Operation
 ---------
@@ -79,38 +81,47 @@ Parameters
    * - Parameter
      - pktbuf
      - pktbuf_mini
+     - pktbuf_small
      - Meaning
    * - ``PORTS``
      - 4
      - 2
+     - 1
      - Receive and transmit ports
    * - ``QUEUES``
      - 3
+     - 2
      - 2
      - Queues per transmit port
    * - ``BANKS``
      - 12
      - 2
+     - 2
      - ``fakeram7_256x32`` macros. One holds link words
    * - ``CELLS``
      - 256
      - 32
+     - 16
      - Cells, one bank row each
    * - ``MAX_WORDS``
      - 64
      - 8
+     - 4
      - Longest packet in words
    * - ``QUANTUM``
+     - 64
      - 64
      - 64
      - Reset value of every queue's quantum, in words
    * - ``FIFO_DEPTH``
      - 8
      - 4
+     - 4
      - Words in each port FIFO
    * - ``COUNTER_WIDTH``
      - 32
      - 12
+     - 8
      - Bits of each statistics counter
 
 At full size the buffer holds 256 cells of 11 words, 2816 words in all.
@@ -428,6 +439,7 @@ Size
 
 A quick Yosys synthesis with the ASAP7 RVT slow Liberty files and the banks as
 black boxes gives 39,858 cells for ``pktbuf`` and 7,549 for ``pktbuf_mini``.
+The flow's own synthesis gives 4,234 cells for ``pktbuf_small``.
 The flow adds buffers, clock tree and hold fixes on top. Most of the area is
 in the port FIFOs, the cell assembly and drain registers (11 words per port
 each way), and the 32-bit counters (four per queue and four per port).
@@ -437,7 +449,9 @@ Verification
 
 ``blocks/pktbuf/tb/pktbuf_tb.sv`` is a self-checking testbench with a
 reference model. The same bench serves ``pktbuf_mini`` with the define
-``MINI``. ``blocks/pktbuf/tb/fakeram7_256x32.sv`` models the macro with a
+``MINI`` and ``pktbuf_small`` with ``SMALL``. The drr run fills one queue from
+each receive port, so it needs two ports and is left out of
+``pktbuf_small``'s runs. ``blocks/pktbuf/tb/fakeram7_256x32.sv`` models the macro with a
 plain write, since the kit's model ORs new data into the old word.
 
 Each sender keeps a book of the packets it offers. A packet enters the model

@@ -44,12 +44,15 @@ $(1)/tool/$(2).gds: $(1)/judged/start.done $(1)/judged/baseline.done $(1)/stamps
 endef
 
 $(eval $(call block_stages,build/pktbuf_mini,pktbuf_mini,signoff/pktbuf_mini.toml,RVT LVT))
+$(eval $(call block_stages,build/pktbuf_small,pktbuf_small,signoff/pktbuf_small.toml,RVT LVT))
 $(eval $(call block_stages,build/pktbuf,pktbuf,signoff/pktbuf.toml,RVT LVT))
 
-.PHONY: pktbuf-mini-tool pktbuf-tool pktbuf-mini-judged pktbuf-judged test
+.PHONY: pktbuf-mini-tool pktbuf-small-tool pktbuf-tool pktbuf-mini-judged pktbuf-small-judged pktbuf-judged test
 pktbuf-mini-tool: build/pktbuf_mini/tool/pktbuf_mini.gds
+pktbuf-small-tool: build/pktbuf_small/tool/pktbuf_small.gds
 pktbuf-tool: build/pktbuf/tool/pktbuf.gds
 pktbuf-mini-judged: build/pktbuf_mini/judged/start.done build/pktbuf_mini/judged/baseline.done build/pktbuf_mini/judged/tool.done
+pktbuf-small-judged: build/pktbuf_small/judged/start.done build/pktbuf_small/judged/baseline.done build/pktbuf_small/judged/tool.done
 pktbuf-judged: build/pktbuf/judged/start.done build/pktbuf/judged/baseline.done build/pktbuf/judged/tool.done build/pktbuf/judged/rerun.done
 
 test:

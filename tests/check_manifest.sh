@@ -12,7 +12,7 @@ manifest=blocks/pktbuf/MANIFEST.sha256
 # Frozen files: sources, bench and workload, flow settings, owner's script, sign-off settings and feed points
 frozen() {
     find blocks/pktbuf -type f ! -name MANIFEST.sha256 ! -name '*~' -print
-    find signoff -maxdepth 1 -type f \( -name 'pktbuf.*' -o -name 'pktbuf_mini.*' \) -print
+    find signoff -maxdepth 1 -type f \( -name 'pktbuf.*' -o -name 'pktbuf_mini.*' -o -name 'pktbuf_small.*' \) -print
 }
 
 if [ "${1:-}" = "--write" ]; then

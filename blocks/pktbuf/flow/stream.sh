@@ -27,6 +27,7 @@ design=$(openroad -exit -no_init "$work/def.tcl" 2>&1 | tee "$work/def.log" | aw
 case "$design" in
     pktbuf) config=$flow/config.mk ;;
     pktbuf_mini) config=$flow/config_mini.mk ;;
+    pktbuf_small) config=$flow/config_small.mk ;;
     *) echo "stream.sh: $input holds '$design', not a pktbuf block" >&2; exit 1 ;;
 esac
 

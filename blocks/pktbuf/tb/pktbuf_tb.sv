@@ -5,6 +5,9 @@ module pktbuf_tb;
 `ifdef MINI
   localparam int PORTS = 2, QUEUES = 2, BANKS = 2, CELLS = 32, MAX_WORDS = 8, COUNT_BITS = 12;
   localparam int QW = 1;
+`elsif SMALL
+  localparam int PORTS = 1, QUEUES = 2, BANKS = 2, CELLS = 16, MAX_WORDS = 4, COUNT_BITS = 8;
+  localparam int QW = 1;
 `else
   localparam int PORTS = 4, QUEUES = 3, BANKS = 12, CELLS = 256, MAX_WORDS = 64, COUNT_BITS = 32;
   localparam int QW = 2;
@@ -33,6 +36,8 @@ module pktbuf_tb;
 
 `ifdef MINI
   pktbuf_mini dut (.*);
+`elsif SMALL
+  pktbuf_small dut (.*);
 `else
   pktbuf dut (.*);
 `endif
