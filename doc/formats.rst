@@ -118,7 +118,9 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
      - Run settings with defaults: ``target_share 0.75``,
        ``track_reserve 0.25``, ``reserve_window_um``, ``timing_margin_ps``,
        ``solver_tolerance_pct``, ``max_batches``, ``batch_size``,
-       ``count_macros`` (0 on ASAP7)
+       ``count_macros`` (0 on ASAP7), ``time_limit_min 30``,
+       ``checker_processes 4`` (router's checker processes a design in the
+       final checks)
 
 The kit's hash is the SHA-256 of the file's bytes.
 

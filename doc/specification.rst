@@ -251,8 +251,16 @@ Method
    left as stubs, straps left as dead ends), bars them from coming back, and
    extracts again. Both rails are then solved again, and if a target is no
    longer met the run returns to step 5 with the barred shapes left out.
-   Because every round bars at least one shape, the repair ends. Last, the
-   connectivity check runs again. A new short or open is a fault of the tool:
+   Because every round bars at least one shape, the repair ends. The shapes
+   to remove are found from the extraction itself: each net's total
+   capacitance is read from the start's SPEF and the new one, and a strap is
+   taken out when a net that grew lies within coupling reach of it (the
+   calibrated same-layer reach, or overlapping it up to two layers away, three
+   from the third pass on) and that net is on the data path or either clock
+   path of an endpoint that got worse. OpenRCX couples a wire to the nearest
+   conductor above and below, which can be three layers off where the layers
+   between are empty. The estimate of step 7 is used only for endpoints that
+   no grown net explains. Last, the connectivity check runs again. A new short or open is a fault of the tool:
    the run fails, every tool shape is removed in reverse order, the start
    fingerprint is checked and no database or change list is written.
 
@@ -574,9 +582,14 @@ Settings
      - 30
 
 The time limit is the bar's. Batches stop early enough for the final checks,
-which are budgeted from the start's own solve and extraction times, and the
-final timing repair takes every strap out once another extraction would run
-past the limit.
+which are budgeted from times measured earlier in the same run: the start's
+connectivity check for the final one, the start's solve for each of three
+solves, the start's extraction for each of three extraction passes, and the
+router's checker at the rate that a probe of the start around the worst hot
+spots gave, spread over up to ``checker_processes`` (4) processes a design. A
+batch starts only when the longest batch so far and this budget still fit in
+the limit. The final timing repair takes every strap out once another
+extraction would run past the limit.
 
 Electromigration
 ~~~~~~~~~~~~~~~~

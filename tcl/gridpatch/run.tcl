@@ -11,6 +11,7 @@ namespace eval gridpatch::job {
     variable levels {}
     variable drc {}
     variable feeds {}
+    variable costs {}
 }
 
 proc gridpatch::job::log {message} {
@@ -178,26 +179,6 @@ proc gridpatch::job::ends_nets {ends nets_name} {
     }
 }
 
-# Nets of the worst path at each corner whose figure got worse. Endpoint slacks are taken over all corners, so a
-# corner's own worst path is found here.
-proc gridpatch::job::corner_path_nets {start end eps} {
-    set nets [dict create]
-    dict for {corner figures} $end {
-        foreach delay {max min} prefix {setup hold} {
-            set worse 0
-            dict for {key value} $figures {
-                if {[string match $prefix* $key] && $value < [dict get $start $corner $key] - $eps} { set worse 1 }
-            }
-            if {!$worse} continue
-            if {[catch {find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1} ends]} {
-                set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
-            }
-            ends_nets $ends nets
-        }
-    }
-    dict keys $nets
-}
-
 # Indices of the units whose estimated loads include one of the nets
 proc gridpatch::job::loading_units {units nets} {
     set found {}
@@ -354,6 +335,7 @@ proc gridpatch::job::body {options state_name} {
     variable work
     variable final_figures
     variable instances
+    variable costs
     set final_figures {}
     set gridpatch::job::levels {}
     set dry [expr {[dict exists $options -dry] && [dict get $options -dry] ni {0 false no}}]
@@ -372,7 +354,7 @@ proc gridpatch::job::body {options state_name} {
     set settings [dict get $kit settings]
     foreach {key value} {reserve_window_um 5.4 timing_margin_ps 0 solver_tolerance_pct 5.0 max_batches 100 batch_size 8
         count_macros 0 gcell_um 1.0 time_limit_min 30 timing_noise_ps 0 target_guard 0.05 feed_radius_um 3.0
-        spot_attempts 6} {
+        spot_attempts 6 checker_processes 4} {
         if {![dict exists $settings $key]} { dict set settings $key $value }
     }
     dict set kit settings $settings
@@ -411,9 +393,12 @@ proc gridpatch::job::body {options state_name} {
     log "shape index: [gridpatch::index::count] records"
     set sources_dbu [gridpatch::connect::read_sources [dict get $options -sources]]
     set gridpatch::job::feeds $sources_dbu
+    set costs [dict create timing $timing_on processes [dict get $settings checker_processes]]
+    set connect_started [elapsed]
     set start_rails [gridpatch::connect::check $rails $sources_dbu]
     # The start's report stays even when the run fails, since it describes the design as given
     gridpatch::connect::write_report $start_rails $rails [file join $gridpatch::job::out rails_start]
+    dict set costs connect [expr {[elapsed] - $connect_started}]
     set shorts [llength [dict get $start_rails shorts]]
     set opens [llength [dict get $start_rails opens]]
     log "start connectivity: $shorts shorts, $opens opens (rails_start/)"
@@ -434,16 +419,21 @@ proc gridpatch::job::body {options state_name} {
         file copy -force [file join $work calibration calibration.tsv] [output calibration.tsv]
     }
     set start_odb [file join $work start.odb]
+    set write_started [elapsed]
     write_db $start_odb
+    dict set costs write [expr {[elapsed] - $write_started}]
     if {$timing_on} {
         set extraction [gridpatch::timing::extract_spawn $kit [file join $work extract] start $start_odb $cut_ohms]
     }
     set solved [gridpatch::solver::solve $rails start $start_odb]
+    set start_solved $solved
     set start_spefs {}
     if {$timing_on} {
         set start_spefs [gridpatch::timing::extract_finish $extraction]
+        dict set costs extract [extraction_seconds $extraction]
     }
     set start_solve [dict get $solved [lindex $rails 0] seconds]
+    dict set costs solve $start_solve
     log "start solve of [join $rails { and }] in [format %.1f $start_solve] s"
 
     set tolerance [dict get $settings solver_tolerance_pct]
@@ -501,7 +491,10 @@ proc gridpatch::job::body {options state_name} {
     # Timing snapshot
     set figures_start {}
     if {$timing_on} {
+        set snapshot_started [elapsed]
         set figures_start [gridpatch::timing::snapshot]
+        # Annotating a new extraction reads its SPEF and times the design afresh, about twice the first update
+        dict set costs annotate [expr {2.0 * ([elapsed] - $snapshot_started)}]
         log "timing snapshot: $figures_start"
     }
 
@@ -527,29 +520,48 @@ proc gridpatch::job::body {options state_name} {
     set spots [lsort -command gridpatch::hotspots::compare $spots]
     set left_out [uncounted_spots $inputs $rail_state $rails $settings]
 
+    # The checker's rate is measured on the start around the worst hot spots while the first batches run
     set gridpatch::job::drc [dict create start_odb $start_odb]
+    if {!$dry && [llength $spots]} {
+        drc_probe $spots $rail_state
+    }
 
     # Batches, and again after a repair that leaves a target unmet
     set units {}
     set batches 0
     set kept 0
     set removed 0
-    # The batches stop early enough for the final extraction, a repair or two, and the outputs
     set limit [expr {[dict get $settings time_limit_min] * 60.0}]
-    # The router's checker around the edits takes about as long as an extraction.
-    set final [expr {$timing_on ? 5.0 * $gridpatch::timing::extract_seconds + 6.0 * $start_solve + 60.0 : 4.0 * $start_solve + 60.0}]
-    set deadline [expr {max(0.5 * $limit, $limit - $final)}]
+    set budget [final_budget $units]
+    set deadline [expr {$limit - [dict get $budget total] - [dict get $costs solve] - [dict get $costs write]}]
     log "batches stop at [format %.0f $deadline] s of the [format %.0f $limit] s limit"
+    set spent [dict create checker 0.0 extraction 0.0 solves 0.0 connectivity 0.0 outputs 0.0]
+    set verified {}
     for {set round 1} {$round <= 3} {incr round} {
-        set stop [batch_loop $kit $settings $rails $dry $timing_on spots rail_state units batches kept removed $deadline]
+        set stop [batch_loop $kit $settings $rails $dry $timing_on spots rail_state units batches kept removed $limit]
         if {$dry} break
+        # A later round that kept nothing new leaves the design as the last checks found it
+        if {$round > 1 && [gridpatch::edit::live] eq $verified} break
+        set budget [final_budget $units]
+        log "final checks budgeted at [format %.0f [dict get $budget total]] s: [budget_text $budget]"
+        set step_started [elapsed]
         set repaired [drc_guard $round spots units]
+        dict set spent checker [expr {[dict get $spent checker] + [elapsed] - $step_started}]
+        set step_started [elapsed]
         if {$timing_on && [final_timing $kit $settings $rails $start_spefs $cut_ohms spots rail_state units]} {
             set repaired 1
         }
+        dict set spent extraction [expr {[dict get $spent extraction] + [elapsed] - $step_started}]
+        set verified [gridpatch::edit::live]
         if {!$repaired} break
-        # Shapes came out, so both rails are solved again
-        set solved [gridpatch::solver::solve $rails repair$round]
+        # Shapes came out, so both rails are solved again, unless none is left and the start's solve stands
+        set step_started [elapsed]
+        if {[llength $verified]} {
+            set solved [gridpatch::solver::solve $rails repair$round]
+        } else {
+            set solved $start_solved
+        }
+        dict set spent solves [expr {[dict get $spent solves] + [elapsed] - $step_started}]
         set unmet 0
         foreach net $rails {
             update_rail rail_state $net [dict get $solved $net drops]
@@ -573,7 +585,9 @@ proc gridpatch::job::body {options state_name} {
     }
     if {$dry || !$timing_on} {
         if {$timing_on} {
+            set step_started [elapsed]
             final_timing $kit $settings $rails $start_spefs $cut_ohms spots rail_state units
+            dict set spent extraction [expr {[dict get $spent extraction] + [elapsed] - $step_started}]
         }
     }
     foreach net $rails {
@@ -581,8 +595,11 @@ proc gridpatch::job::body {options state_name} {
     }
 
     # Final connectivity and current density, then the outputs
+    drc_settle
+    set step_started [elapsed]
     set end_rails [gridpatch::connect::check $rails $sources_dbu]
     gridpatch::connect::write_report $end_rails $rails [output rails_end]
+    dict set spent connectivity [expr {[elapsed] - $step_started}]
     set end_shorts [llength [dict get $end_rails shorts]]
     set end_opens [llength [dict get $end_rails opens]]
     log "end connectivity: $end_shorts shorts, $end_opens opens (rails_end/)"
@@ -623,11 +640,14 @@ proc gridpatch::job::body {options state_name} {
         dict set summary solve_seconds_max [format %.1f [tcl::mathfunc::max {*}[lmap entry $times { lindex $entry 3 }]]]
     }
 
+    set step_started [elapsed]
     set used [dict merge $settings [dict create dry $dry targets [list {*}$passed] margin_pct [format %.3f $difference]]]
     gridpatch::changes::write [output changes.tcl] $used
     write_db [output patched.odb]
     write_def [output patched.def]
     write_hotspots [output hotspots.tsv] $spots $left_out
+    dict set spent outputs [expr {[elapsed] - $step_started}]
+    log "final checks took [format %.0f [tcl::mathop::+ {*}[dict values $spent]]] s against [format %.0f [dict get $budget total]] s budgeted: [spent_text $spent]"
     dict set summary run_seconds [format %.1f [elapsed]]
     dict set summary peak_memory_mb [peak_mb]
     set channel [open [output summary.tsv] w]
@@ -700,20 +720,29 @@ proc gridpatch::job::uncounted_spots {inputs rail_state rails settings} {
 }
 
 # Batches: one per rail at a time, both rails solved together
-proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rail_name units_name batches_name kept_name removed_name deadline} {
+proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rail_name units_name batches_name kept_name removed_name limit} {
     upvar 1 $spots_name spots $rail_name rail_state $units_name units
     upvar 1 $batches_name batches $kept_name kept $removed_name removed
+    variable costs
     set batch_size [dict get $settings batch_size]
     set margin [dict get $settings timing_margin_ps]
     set stop done
     set round_number $batches
+    # A batch is begun only when it and the final checks of everything committed so far still fit in the limit
+    set longest [expr {[dict get $costs solve] + [dict get $costs write]}]
+    set began ""
     while 1 {
+        if {$began ne ""} {
+            set longest [expr {max($longest, [elapsed] - $began)}]
+        }
         if {$batches >= [dict get $settings max_batches]} {
             set stop limit
             log "stopping at the batch limit [dict get $settings max_batches]"
             break
         }
-        if {[elapsed] > $deadline} {
+        set final [dict get [final_budget $units] total]
+        set began [elapsed]
+        if {$began + $longest + $final > $limit} {
             set stop limit
             log "stopping at the time limit"
             break
@@ -1019,8 +1048,8 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
     set repaired 0
     for {set pass 1} {$pass <= 8} {incr pass} {
         set odb [file join $work final$pass.odb]
-        write_db $odb
         set extract_started [elapsed]
+        write_db $odb
         set spefs [gridpatch::timing::extract_finish [gridpatch::timing::extract_spawn $kit [file join $work extract] final$pass $odb $cut_ohms]]
         file delete -force $odb
         lassign [gridpatch::timing::annotate $spefs] figures slacks
@@ -1031,17 +1060,28 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
             break
         }
         log "timing is worse than the start's extraction: [join $worse {; }]"
-        set pins [worse_endpoints $slacks_start $slacks $eps]
-        set nets [path_nets $pins]
-        set culprits [loading_units $units $nets]
-        # A corner's worst figure can move on an endpoint whose worst slack is at another corner
-        if {![llength $culprits]} {
-            set nets [lsort -unique [concat $nets [corner_path_nets $figures_start $figures $eps]]]
-            set culprits [loading_units $units $nets]
+        # Culprits from the extraction: straps within coupling reach of a net that grew on a worsened path
+        set pins [lsort -unique [concat [worse_endpoints $slacks_start $slacks $eps] \
+            [gridpatch::repair::corner_pins $figures_start $figures $eps]]]
+        set paths [gridpatch::repair::path_nets $pins]
+        set nets [gridpatch::repair::nets_of $paths]
+        set grown [gridpatch::repair::grown $start_spefs $spefs 0.01]
+        log [gridpatch::repair::summary $grown $nets]
+        # OpenRCX couples a wire to the nearest conductor above and below, which can be three layers off where
+        # the layers between are empty, so a repair that has not converged in two passes looks that far
+        set gridpatch::repair::span [expr {$pass > 2 ? 3 : 2}]
+        lassign [gridpatch::repair::culprits $units $grown $nets] culprits reasons
+        dict for {index reason} $reasons {
+            set key [dict get [lindex $units $index] key]
+            log "  strap [lindex $key 0] at [format %.3f [gridpatch::tech::dbu2um [lindex $key 2]]]: [dict get $reason net] +[format %.3f [dict get $reason delta]] fF on [dict get $reason layer]"
         }
-        # Where the estimate names none, or has not converged in two passes, any strap with a wire of those
-        # paths nearby is taken as well
-        if {![llength $culprits] || $pass > 2} {
+        # Endpoints that no grown net explains fall back on the estimate
+        set rest [gridpatch::repair::unexplained $paths $reasons]
+        if {[dict size $rest]} {
+            set culprits [lsort -integer -unique [concat $culprits [loading_units $units [gridpatch::repair::nets_of $rest]]]]
+        }
+        # Where neither names a strap, any strap with a wire of those paths nearby is taken
+        if {![llength $culprits]} {
             set wanted [dict create]
             foreach name $nets {
                 dict set wanted $name 1
@@ -1056,9 +1096,9 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
             error "gridpatch: the extraction times worse than the start with no tool shape left ([join $worse {; }])"
         }
         set limit [expr {[dict exists $settings time_limit_min] ? 60.0 * [dict get $settings time_limit_min] : Inf}]
-        if {$pass == 7 || [elapsed] + 1.5 * $extract_seconds > $limit} {
-            # The repair has not converged, or another pass would run past the time limit, so every strap goes
-            # and the design is the start again
+        if {$pass == 7 || [elapsed] + 1.5 * $extract_seconds + [after_repair_seconds] > $limit} {
+            # The repair has not converged, or another pass with the solve and the end connectivity after it
+            # would run past the time limit, so every strap goes and the design is the start again
             set culprits [lsearch -all $units *]
         } elseif {![llength $culprits]} {
             # No strap loads those paths by the estimate, so the newest goes, as the only move left
@@ -1085,6 +1125,13 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         }
         log "took out [llength $culprits] straps with their vias for the timing of [llength $pins] endpoints"
         set repaired 1
+        if {![llength [gridpatch::edit::live]]} {
+            # With no tool shape left the design is the start, so the start's extraction stands for it
+            lassign [gridpatch::timing::annotate $start_spefs] figures slacks
+            set worse {}
+            log "no tool shape is left, so the start's extraction stands for the design"
+            break
+        }
     }
     if {[llength $worse]} {
         error "gridpatch: the extraction still times worse than the start after the repair ([join $worse {; }])"
@@ -1134,6 +1181,65 @@ proc gridpatch::job::drc_boxes {units} {
     return $boxes
 }
 
+# Checker tiles along x and y. The router's checker works on squares of seven gcells, so a box costs every
+# tile it reaches, however little of it the box covers.
+proc gridpatch::job::drc_tiles {} {
+    variable drc
+    if {[dict exists $drc tiles]} {
+        return [dict get $drc tiles]
+    }
+    lassign [gridpatch::index::die] dxlo dylo dxhi dyhi
+    set grid [[ord::get_db_block] getGCellGrid]
+    set tiles {}
+    if {$grid ne "NULL" && $grid ne ""} {
+        foreach lines [list [$grid getGridX] [$grid getGridY]] high [list $dxhi $dyhi] {
+            set edges {}
+            for {set index 0} {$index < [llength $lines]} {incr index 7} {
+                lappend edges [lindex $lines $index]
+            }
+            if {[lindex $edges end] < $high} {
+                lappend edges $high
+            }
+            lappend tiles $edges
+        }
+    }
+    dict set drc tiles $tiles
+    return $tiles
+}
+
+# Square micrometres of the tiles that a box reaches
+proc gridpatch::job::checked_area {box} {
+    lassign [drc_tiles] xs ys
+    if {[llength $xs] < 2 || [llength $ys] < 2} {
+        lassign $box xlo ylo xhi yhi
+        return [expr {[gridpatch::tech::dbu2um [expr {$xhi - $xlo}]] * [gridpatch::tech::dbu2um [expr {$yhi - $ylo}]]}]
+    }
+    set area 1.0
+    foreach edges [list $xs $ys] lo [lrange $box 0 1] hi [lrange $box 2 3] {
+        set last [expr {[llength $edges] - 2}]
+        set first [expr {min($last, max(0, [lsearch -integer -sorted -bisect $edges $lo]))}]
+        set final [expr {min($last, max($first, [lsearch -integer -sorted -bisect $edges [expr {$hi - 1}]]))}]
+        set area [expr {$area * [gridpatch::tech::dbu2um [expr {[lindex $edges $final+1] - [lindex $edges $first]}]]}]
+    }
+    return $area
+}
+
+# Box indices in groups, one a process, the costliest box first onto the least loaded group
+proc gridpatch::job::drc_share {costs count} {
+    set count [expr {max(1, min($count, [llength $costs]))}]
+    set loads [lrepeat $count 0.0]
+    set groups [lrepeat $count {}]
+    foreach index [lsort -real -decreasing -indices $costs] {
+        set least 0
+        for {set group 1} {$group < $count} {incr group} {
+            if {[lindex $loads $group] < [lindex $loads $least]} { set least $group }
+        }
+        lset loads $least [expr {[lindex $loads $least] + [lindex $costs $index]}]
+        lset groups $least [concat [lindex $groups $least] $index]
+    }
+    list [lmap group $groups { lsort -integer $group }] $loads
+}
+
 proc gridpatch::job::drc_spawn {odb boxes indices tag} {
     variable work
     set stem [file join $work drc.$tag]
@@ -1142,36 +1248,277 @@ proc gridpatch::job::drc_spawn {odb boxes indices tag} {
     puts $channel [list set boxes $boxes]
     puts $channel [list set indices $indices]
     puts $channel [list set stem $stem]
-    puts $channel {foreach index $indices {
-    drt::check_drc -box [lindex $boxes $index] -output_file $stem.$index.rpt -marker_name gridpatch$index
+    puts $channel {proc peak_kb {} {
+    if {[catch {open /proc/self/status} channel]} { return 0 }
+    set text [read $channel]
+    close $channel
+    expr {[regexp {VmHWM:\s+(\d+)} $text - kb] ? $kb : 0}
 }
-puts GRIDPATCH_DRC_DONE}
+foreach index $indices {
+    set started [clock milliseconds]
+    drt::check_drc -box [lindex $boxes $index] -output_file $stem.$index.rpt -marker_name gridpatch$index
+    puts "GRIDPATCH_DRC_BOX $index [expr {[clock milliseconds] - $started}] [peak_kb]"
+}
+puts "GRIDPATCH_DRC_DONE [clock milliseconds]"}
     close $channel
     dict create pipe [gridpatch::solver::spawn [list openroad -exit -no_init -threads 1 $stem.run.tcl] $stem.log] \
-        stem $stem indices $indices
+        stem $stem indices $indices spawned [clock milliseconds]
 }
 
-# Markers of a finished check: dict INDEX {{TYPE LAYER X0 Y0 X1 Y1 SOURCES} ...}
-proc gridpatch::job::drc_collect {check} {
-    if {[llength [gridpatch::solver::wait_all [list [dict get $check pipe]]]]} {
-        error "gridpatch: the router's checker failed; see [dict get $check stem].log"
-    }
-    set stem [dict get $check stem]
-    if {![regexp {GRIDPATCH_DRC_DONE} [gridpatch::solver::read_file $stem.log]]} {
-        error "gridpatch: the router's checker gave no verdict; see $stem.log"
-    }
+# Markers of finished checks, dict INDEX {{TYPE LAYER X0 Y0 X1 Y1 SOURCES} ...}, with each box's seconds, the
+# process's peak memory after it in MB, and the longest process's seconds
+proc gridpatch::job::drc_collect {checks} {
+    set broken [gridpatch::solver::wait_all [lmap check $checks { dict get $check pipe }]]
     set found [dict create]
-    foreach index [dict get $check indices] {
-        set markers {}
-        if {[file exists $stem.$index.rpt]} {
-            set text [gridpatch::solver::read_file $stem.$index.rpt]
-            foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n(?:\s*comment:[^\n]*\n)?\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
-                lappend markers [list [string trim $type] $layer $x0 $y0 $x1 $y1 [string trim $sources]]
-            }
+    set seconds [dict create]
+    set memory [dict create]
+    set wall 0.0
+    foreach check $checks {
+        set stem [dict get $check stem]
+        if {[dict get $check pipe] in $broken} {
+            error "gridpatch: the router's checker failed; see $stem.log"
         }
-        dict set found $index [lsort -unique $markers]
+        set log [gridpatch::solver::read_file $stem.log]
+        if {![regexp -line {^GRIDPATCH_DRC_DONE (\d+)} $log - done]} {
+            error "gridpatch: the router's checker gave no verdict; see $stem.log"
+        }
+        set wall [expr {max($wall, ($done - [dict get $check spawned]) / 1000.0)}]
+        foreach {- index milliseconds kb} [regexp -all -line -inline {^GRIDPATCH_DRC_BOX (\d+) (\d+) (\d+)} $log] {
+            dict set seconds $index [expr {$milliseconds / 1000.0}]
+            dict set memory $index [expr {$kb / 1024.0}]
+        }
+        foreach index [dict get $check indices] {
+            if {![dict exists $seconds $index]} {
+                error "gridpatch: the router's checker gave no verdict on box $index; see $stem.log"
+            }
+            set markers {}
+            if {[file exists $stem.$index.rpt]} {
+                set text [gridpatch::solver::read_file $stem.$index.rpt]
+                foreach {- type sources x0 y0 x1 y1 layer} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n(?:\s*comment:[^\n]*\n)?\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $text] {
+                    lappend markers [list [string trim $type] $layer $x0 $y0 $x1 $y1 [string trim $sources]]
+                }
+            }
+            dict set found $index [lsort -unique $markers]
+        }
     }
-    return $found
+    dict create markers $found seconds $seconds memory $memory wall $wall
+}
+
+# The probe checks the start on a tile-sized box at the worst point of each rail's worst hot spot, after two
+# boxes beyond the die. The first call reads the design for the router, and the second gives the cost that
+# every call pays again.
+proc gridpatch::job::drc_probe {spots rail_state} {
+    variable drc
+    lassign [gridpatch::index::die] dxlo dylo dxhi dyhi
+    lassign [drc_tiles] xs
+    set side [expr {[llength $xs] > 1 ? [lindex $xs 1] - [lindex $xs 0] : [gridpatch::tech::um2dbu 4.0]}]
+    set away [gridpatch::tech::um2dbu 1.0]
+    set outside [list [expr {$dxhi + $away}] [expr {$dyhi + $away}] [expr {$dxhi + 2 * $away}] [expr {$dyhi + 2 * $away}]]
+    set boxes [list $outside $outside]
+    set nets {}
+    foreach spot $spots {
+        set net [dict get $spot net]
+        if {$net in $nets} continue
+        lappend nets $net
+        lassign [worst_point $spot [dict get $rail_state $net drops]] x y
+        set half [expr {$side / 2}]
+        lappend boxes [list [expr {max($dxlo, $x - $half)}] [expr {max($dylo, $y - $half)}] \
+            [expr {min($dxhi, $x + $half)}] [expr {min($dyhi, $y + $half)}]]
+    }
+    dict set drc probe [dict create check [drc_spawn [dict get $drc start_odb] $boxes [lsearch -all $boxes *] probe] \
+        areas [lmap box [lrange $boxes 2 end] { checked_area $box }]]
+}
+
+# Measured cost of the checker, dict fixed S call S rate S_PER_UM2 base MB growth MB_PER_UM2, once the probe is in
+proc gridpatch::job::drc_rates {} {
+    variable drc
+    if {[dict exists $drc rates]} {
+        return [dict get $drc rates]
+    }
+    set probe [dict get $drc probe]
+    set result [drc_collect [list [dict get $probe check]]]
+    set seconds [dict get $result seconds]
+    set call [dict get $seconds 1]
+    set checked 0.0
+    set area 0.0
+    foreach index [lrange [dict keys $seconds] 2 end] box_area [dict get $probe areas] {
+        set checked [expr {$checked + [dict get $seconds $index]}]
+        set area [expr {$area + $box_area}]
+    }
+    set boxes [llength [dict get $probe areas]]
+    set rate [expr {max(0.0, $checked - $boxes * $call) / max(1e-3, $area)}]
+    set fixed [expr {max(0.0, [dict get $result wall] - $checked - 2.0 * $call)}]
+    # Memory grows with the largest box a process has checked
+    set memory [dict get $result memory]
+    set base [dict get $memory 1]
+    set peak [tcl::mathfunc::max {*}[dict values $memory]]
+    set growth [expr {max(0.0, $peak - $base) / max(1e-3, [tcl::mathfunc::max {*}[dict get $probe areas]])}]
+    set rates [dict create fixed $fixed call $call rate $rate base $base growth $growth]
+    dict set drc rates $rates
+    log "router's checker on the start: $boxes boxes ([format %.1f $area] um2 checked) in [format %.1f $checked] s, [format %.3f $rate] s per um2, [format %.1f $call] s a box and [format %.1f $fixed] s to start, [format %.0f $peak] MB"
+    return $rates
+}
+
+# A probe that no budget needed is waited for, so that it does not outlive its folder
+proc gridpatch::job::drc_settle {} {
+    variable drc
+    if {[dict exists $drc probe] && ![dict exists $drc rates]} {
+        gridpatch::solver::wait_all [list [dict get $drc probe check pipe]]
+    }
+}
+
+# A box cut across its longer side into about COUNT pieces at tile edges. The checker takes in every tile that
+# comes within 500 database units of a box, so each cut lies 600 units below a tile edge: the piece below then
+# stays out of the tile above, and only the piece above takes in one more row of tiles.
+proc gridpatch::job::drc_cut {box count} {
+    lassign [drc_tiles] xs ys
+    lassign $box xlo ylo xhi yhi
+    set spans {}
+    foreach edges [list $xs $ys] lo [list $xlo $ylo] hi [list $xhi $yhi] {
+        set first [expr {max(0, [lsearch -integer -sorted -bisect $edges $lo])}]
+        set final [expr {min([llength $edges] - 2, [lsearch -integer -sorted -bisect $edges [expr {$hi - 1}]])}]
+        lappend spans [list $edges $first $final]
+    }
+    set axis [expr {[lindex $spans 1 2] - [lindex $spans 1 1] > [lindex $spans 0 2] - [lindex $spans 0 1] ? 1 : 0}]
+    lassign [lindex $spans $axis] edges first final
+    set tiles [expr {$final - $first + 1}]
+    set count [expr {min($count, $tiles)}]
+    if {$count < 2 || ![llength $xs]} {
+        return [list $box]
+    }
+    set lo [lindex $box $axis]
+    set end [lindex $box [expr {$axis + 2}]]
+    set cuts {}
+    for {set part 1} {$part < $count} {incr part} {
+        set cut [expr {[lindex $edges [expr {$first + round(double($part) * $tiles / $count)}]] - 600}]
+        if {$cut > $lo && $cut < $end} {
+            lappend cuts $cut
+        }
+    }
+    set pieces {}
+    foreach hi [concat $cuts [list $end]] {
+        set piece $box
+        lset piece $axis $lo
+        lset piece [expr {$axis + 2}] $hi
+        lappend pieces $piece
+        set lo $hi
+    }
+    return $pieces
+}
+
+# Estimated seconds of each box and the groups that share them out. A box that would hold up the others is cut
+# first. Fewer processes are used where those of both designs, each sized for its largest box, would take more
+# than half the memory now free.
+proc gridpatch::job::drc_plan {boxes} {
+    variable costs
+    set rates [drc_rates]
+    set estimate {expr {[dict get $rates call] + [checked_area $box] * [dict get $rates rate]}}
+    set estimates [lmap box $boxes $estimate]
+    set free [free_mb]
+    for {set count [dict get $costs processes]} {$count >= 1} {incr count -1} {
+        set share [expr {max(1e-3, [tcl::mathop::+ {*}$estimates] / $count)}]
+        set pieces {}
+        foreach box $boxes seconds $estimates {
+            lappend pieces {*}[drc_cut $box [expr {int(ceil($seconds / $share))}]]
+        }
+        set areas [lmap box $pieces { checked_area $box }]
+        set each [expr {[dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas]}]
+        if {$count == 1 || $free <= 0 || 2 * $count * $each <= 0.5 * $free} break
+    }
+    set boxes $pieces
+    set estimates [lmap box $boxes $estimate]
+    lassign [drc_share $estimates $count] groups loads
+    set seconds [expr {[dict get $rates fixed] + [tcl::mathfunc::max {*}$loads]}]
+    dict create boxes $boxes groups $groups areas $areas seconds $seconds memory $each
+}
+
+proc gridpatch::job::free_mb {} {
+    if {[catch {open /proc/meminfo} channel]} {
+        return 0
+    }
+    set text [read $channel]
+    close $channel
+    expr {[regexp {MemAvailable:\s+(\d+)} $text - kb] ? $kb / 1024.0 : 0}
+}
+
+# Seconds of the final checks for the committed units, by part
+proc gridpatch::job::final_budget {units} {
+    variable costs
+    set write [dict get $costs write]
+    set budget [dict create checker 0.0 boxes 0 area 0.0 processes 0]
+    if {[llength $units]} {
+        set plan [drc_plan [drc_boxes $units]]
+        dict set budget checker [expr {$write + [dict get $plan seconds]}]
+        dict set budget boxes [llength [dict get $plan boxes]]
+        dict set budget area [tcl::mathop::+ {*}[dict get $plan areas]]
+        dict set budget processes [llength [dict get $plan groups]]
+    }
+    # Each pass writes a copy, extracts and annotates, and the start's own extraction is annotated once first
+    set pass 0.0
+    set annotate 0.0
+    if {[dict get $costs timing]} {
+        set annotate [dict get $costs annotate]
+        set pass [expr {$write + [dict get $costs extract] + $annotate}]
+    }
+    dict set budget pass $pass
+    dict set budget extraction [expr {3 * $pass + $annotate}]
+    dict set budget solve [expr {[dict get $costs solve] + $write}]
+    dict set budget connectivity [dict get $costs connect]
+    # The DEF takes about half as long again as the database
+    dict set budget outputs [expr {3.0 * $write}]
+    dict set budget margin 30.0
+    dict set budget total [expr {[dict get $budget checker] + [dict get $budget extraction] + 3 * [dict get $budget solve] \
+        + [dict get $budget connectivity] + [dict get $budget outputs] + [dict get $budget margin]}]
+    return $budget
+}
+
+proc gridpatch::job::budget_text {budget} {
+    set parts {}
+    if {[dict get $budget boxes]} {
+        lappend parts [format "router's checker %.0f s (%d boxes, %.0f um2 checked, %d processes a design)" \
+            [dict get $budget checker] [dict get $budget boxes] [dict get $budget area] [dict get $budget processes]]
+    } else {
+        lappend parts "router's checker 0 s (nothing committed)"
+    }
+    if {[dict get $budget pass] > 0} {
+        lappend parts [format "3 extractions at %.0f s and the start's annotation" [dict get $budget pass]]
+    }
+    lappend parts [format "3 solves at %.0f s" [dict get $budget solve]]
+    foreach {key name} {connectivity "end connectivity" outputs outputs margin margin} {
+        lappend parts [format "%s %.0f s" $name [dict get $budget $key]]
+    }
+    join $parts {, }
+}
+
+proc gridpatch::job::spent_text {spent} {
+    set parts {}
+    foreach {key name} {checker "router's checker" extraction "extraction and repair" solves "solves after a repair"
+        connectivity "end connectivity" outputs outputs} {
+        lappend parts [format "%s %.0f s" $name [dict get $spent $key]]
+    }
+    join $parts {, }
+}
+
+# What follows a final timing repair: both rails solved, the end connectivity and the outputs. Nothing is
+# known when the repair runs outside a whole run.
+proc gridpatch::job::after_repair_seconds {} {
+    variable costs
+    if {![dict exists $costs solve]} {
+        return 0.0
+    }
+    expr {[dict get $costs solve] + 4.0 * [dict get $costs write] + [dict get $costs connect]}
+}
+
+# Seconds that the extraction itself took. It runs beside the start's solve and is collected after it, so its
+# children's logs tell when it ended.
+proc gridpatch::job::extraction_seconds {extraction} {
+    set ended 0
+    foreach spef [dict values [dict get $extraction jobs]] {
+        set ended [expr {max($ended, [file mtime [file rootname $spef].log])}]
+    }
+    # Modification times are whole seconds
+    set seconds [expr {$ended + 1 - [dict get $extraction started] / 1000.0}]
+    expr {min($gridpatch::timing::extract_seconds, max(0.0, $seconds))}
 }
 
 # A marker that only the edited design has and that names a rail is put right by taking out the straps whose
@@ -1180,19 +1527,34 @@ proc gridpatch::job::drc_guard {round spots_name units_name} {
     upvar 1 $spots_name spots $units_name units
     variable work
     variable drc
+    variable costs
     if {![llength $units]} {
         return 0
     }
-    # The start and the edited design are checked on the same boxes, side by side
-    set boxes [drc_boxes $units]
+    # The start and the edited design are checked on the same boxes, side by side, each over a few processes
+    set started [elapsed]
+    set plan [drc_plan [drc_boxes $units]]
+    set boxes [dict get $plan boxes]
     set indices [lsearch -all $boxes *]
     set edited [file join $work drc$round.odb]
     write_db $edited
-    set start_check [drc_spawn [dict get $drc start_odb] $boxes $indices start$round]
-    set edited_check [drc_spawn $edited $boxes $indices edited$round]
-    set start [drc_collect $start_check]
-    set found [drc_collect $edited_check]
+    set start_checks {}
+    set edited_checks {}
+    set part 0
+    foreach group [dict get $plan groups] {
+        incr part
+        lappend start_checks [drc_spawn [dict get $drc start_odb] $boxes $group start$round.$part]
+        lappend edited_checks [drc_spawn $edited $boxes $group edited$round.$part]
+    }
+    set start_result [drc_collect $start_checks]
+    set edited_result [drc_collect $edited_checks]
+    set start [dict get $start_result markers]
+    set found [dict get $edited_result markers]
+    set peak [tcl::mathfunc::max {*}[dict values [dict get $start_result memory]] {*}[dict values [dict get $edited_result memory]]]
     file delete -force $edited
+    log [format "router's checker on %d boxes (%.0f um2 checked) in %d processes a design: %.1f s and %.0f MB a process at most, %.1f s and %.0f MB estimated" \
+        [llength $boxes] [tcl::mathop::+ {*}[dict get $plan areas]] [llength [dict get $plan groups]] \
+        [expr {[elapsed] - $started}] $peak [expr {[dict get $costs write] + [dict get $plan seconds]}] [dict get $plan memory]]
 
     set rails [gridpatch::kit::rails]
     set new {}

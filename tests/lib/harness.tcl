@@ -82,6 +82,7 @@ proc test {name body expected} {
     if {$ok} {
         incr ::harness::passed
         puts "PASS $name"
+        flush stdout
     } else {
         incr ::harness::failed
         puts "FAIL $name"
@@ -92,6 +93,7 @@ proc test {name body expected} {
                 puts "    | $line"
             }
         }
+        flush stdout
     }
 }
 

@@ -284,8 +284,9 @@ test em_hot_run_ends_with_no_more_violations_and_no_grown_excess {
 # made-up loads: the first loads long_n7 on the long path, the later two load
 # nets of short paths. The extraction is replaced by one that times the long
 # path 4 ps worse while the first strap is in and like the start once it is
-# out. A repair that took out the newest batches would remove the third and
-# the second before the first, and lose all three.
+# out. Its SPEF shows no net grown, so the repair falls back on the
+# estimate. A repair that took out the newest batches would remove the third
+# and the second before the first, and lose all three.
 
 set repair_script {
     set kit [gridpatch::kit::load [harness::kit_file asap7]]
@@ -312,18 +313,24 @@ set repair_script {
     set first [lindex [dict get [lindex $units 0] ids] 0]
     set rails {}
 
+    # Every extraction gives the same capacitance, so no net grew and the estimate names the culprit
+    source [harness::repo tests lib repair.tcl]
+    set same {{long_n7 1.0} {b3_n2 1.0} {a1_n1 1.0}}
+    set start_spefs [dict create slow [repair::spef {1 FF} $same]]
+    set ::same_spef [repair::spef {1 FF} $same]
     proc ::gridpatch::timing::extract_spawn {kit work tag odb cut_ohms} { return $tag }
-    proc ::gridpatch::timing::extract_finish {extraction} { return $extraction }
+    proc ::gridpatch::timing::extract_finish {extraction} { dict create slow $::same_spef }
     set ::first_strap $first
+    set ::start_spefs $start_spefs
     proc ::gridpatch::timing::annotate {spefs} {
         set setup -5.0
-        if {$spefs ne "start" && $::first_strap in [gridpatch::edit::live]} { set setup -9.0 }
+        if {$spefs ne $::start_spefs && $::first_strap in [gridpatch::edit::live]} { set setup -9.0 }
         set figures [dict create slow [dict create setup_wns_ps $setup setup_tns_ps $setup hold_wns_ps 0.0]]
         set slacks [dict create long_dst/D [list $setup 20.0] b3_dst/D {40.0 20.0} a1_dst/D {40.0 20.0}]
         list $figures $slacks
     }
 
-    set repaired [gridpatch::job::final_timing $kit $settings {VDD VSS} start {} spots rails units]
+    set repaired [gridpatch::job::final_timing $kit $settings {VDD VSS} $start_spefs {} spots rails units]
     set kept [lmap unit $units { lindex [dict get $unit key] 2 }]
     set records [lmap spot $spots {
         list [dict get $spot status] [expr {[dict exists $spot reason] ? [dict get $spot reason] : ""}]
