@@ -1,5 +1,5 @@
 #!/bin/sh
-# make test: manifest, unit suite, the reduced pktbuf end to end, planted faults.
+# make test: manifest, unit suite, the small pktbuf end to end, planted faults.
 # Every item prints PASS or FAIL; the last line is "N passed, N failed". The exit
 # status is 0 only when every failure is listed in tests/known_failures.tsv.
 
@@ -32,7 +32,7 @@ step() {
 step manifest sh tests/check_manifest.sh
 cat "$results" > "$logs/part_freeze.txt"
 
-# The unit suite and then the planted faults run beside the reduced block, each writing its own part
+# The unit suite and then its planted faults run beside the small block's flow, each writing its own part
 unit_jobs=$((cores / 3 > 2 ? cores / 3 : 2))
 flow_cores=$((cores - unit_jobs > 2 ? cores - unit_jobs : 2))
 (
@@ -41,30 +41,42 @@ flow_cores=$((cores - unit_jobs > 2 ? cores - unit_jobs : 2))
     sh tests/run.sh -j "$unit_jobs" > "$logs/unit.log" 2>&1
     grep -E '^(PASS|FAIL) ' "$logs/unit.log" | sed 's/^\(PASS\|FAIL\) /\1 unit:/' >> "$part"
     grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/unit.log" || echo "FAIL unit:closing_line" >> "$part"
-    GRIDPATCH_CLEAN_LOG=$root/$logs/unit.log sh tests/faults/run.sh > "$logs/faults.log" 2>&1
-    grep -E '^(PASS|FAIL) ' "$logs/faults.log" >> "$part"
-    grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/faults.log" || echo "FAIL faults:closing_line" >> "$part"
+    GRIDPATCH_CLEAN_LOG=$root/$logs/unit.log GRIDPATCH_FAULT_JOBS=$unit_jobs sh tests/faults/run.sh --check unit \
+        > "$logs/faults_unit.log" 2>&1
+    grep -E '^(PASS|FAIL) ' "$logs/faults_unit.log" >> "$part"
+    grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/faults_unit.log" || echo "FAIL faults:unit_closing_line" >> "$part"
 ) &
 side=$!
 
-# Reduced pktbuf end to end; the start's and the baseline's judges run together, and the tool has a shorter
-# time limit, which every make call below must see so that the tool stage is not run again
+# Small pktbuf end to end. The SDC faults need its start, and run beside its judges. The tool has a shorter time
+# limit, which every make call below must see so that the tool stage is not run again.
 : > "$results"
-export TOOL_MINUTES="${CI_TOOL_MINUTES:-10}"
-if step mini_flow make pktbuf-mini-start PKTBUF_MINI_CORES="$flow_cores" &&
-   step mini_baseline make pktbuf-mini-baseline &&
-   step mini_judge_start_baseline make -j 2 build/pktbuf_mini/judged/start.done build/pktbuf_mini/judged/baseline.done &&
-   step mini_tool make pktbuf-mini-tool &&
-   step mini_judge_tool make build/pktbuf_mini/judged/tool.done; then
-    tclsh tests/compare.tcl build/pktbuf_mini/judged build/signoff/pktbuf_mini-tool > "$logs/compare.log" 2>&1
-    grep -E '^(PASS|FAIL) ' "$logs/compare.log" | sed 's/^\(PASS\|FAIL\) /\1 mini:/' | tee -a "$results"
-    grep -q '^PASS \|^FAIL ' "$logs/compare.log" || item FAIL "mini:compare"
+: > "$logs/part_sdc.txt"
+export TOOL_MINUTES="${CI_TOOL_MINUTES:-5}"
+if step small_flow make pktbuf-small-start PKTBUF_SMALL_CORES="$flow_cores"; then
+    (
+        sh tests/faults/run.sh --check sdc > "$logs/faults_sdc.log" 2>&1
+        grep -E '^(PASS|FAIL) ' "$logs/faults_sdc.log" > "$logs/part_sdc.txt"
+        grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/faults_sdc.log" || echo "FAIL faults:sdc_closing_line" >> "$logs/part_sdc.txt"
+    ) &
+    sdc=$!
+    if step small_baseline make pktbuf-small-baseline &&
+       step small_judge_start_baseline make -j 2 build/pktbuf_small/judged/start.done build/pktbuf_small/judged/baseline.done &&
+       step small_tool make pktbuf-small-tool &&
+       step small_judge_tool make build/pktbuf_small/judged/tool.done; then
+        tclsh tests/compare.tcl build/pktbuf_small/judged build/signoff/pktbuf_small-tool > "$logs/compare.log" 2>&1
+        grep -E '^(PASS|FAIL) ' "$logs/compare.log" | sed 's/^\(PASS\|FAIL\) /\1 small:/' | tee -a "$results"
+        grep -q '^PASS \|^FAIL ' "$logs/compare.log" || item FAIL "small:compare"
+    fi
+    wait "$sdc"
+else
+    echo "FAIL fault sdc rows: the small block's start was not built" > "$logs/part_sdc.txt"
 fi
-cp "$results" "$logs/part_mini.txt"
+cp "$results" "$logs/part_small.txt"
 
 wait "$side"
-cat "$logs/part_unit.txt"
-cat "$logs/part_freeze.txt" "$logs/part_unit.txt" "$logs/part_mini.txt" > "$results"
+cat "$logs/part_unit.txt" "$logs/part_sdc.txt"
+cat "$logs/part_freeze.txt" "$logs/part_unit.txt" "$logs/part_sdc.txt" "$logs/part_small.txt" > "$results"
 
 # Verdict
 passed=$(grep -c '^PASS ' "$results")

@@ -2,24 +2,36 @@
 # Plants each row of tests/faults/table.tsv in its own copy of the project and runs
 # the row's check there. A row is caught when that check fails. The last line is
 # "N passed, N failed", a caught fault counting as passed.
-#   tests/faults/run.sh [ROW ...]
+#   tests/faults/run.sh [--check unit|sdc] [ROW ...]
 
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 table=$root/tests/faults/table.tsv
 work=${GRIDPATCH_FAULT_BUILD:-$root/build/faults}
+only=""
+if [ "${1:-}" = "--check" ]; then
+    only=$2
+    shift 2
+fi
 rows=$(grep -v -e '^#' -e '^file' "$table" | grep -c .)
 if [ $# -gt 0 ]; then list="$*"; else list=$(seq 1 "$rows"); fi
+if [ -n "$only" ]; then
+    list=$(for row in $list; do
+        [ "$(grep -v -e '^#' -e '^file' "$table" | sed -n "${row}p" | cut -f4)" = "$only" ] && echo "$row"
+    done)
+fi
+units=$(for row in $list; do grep -v -e '^#' -e '^file' "$table" | sed -n "${row}p" | cut -f4; done | grep -c '^unit$')
 
 # the clean project's unit results, against which a unit row is judged
 # (GRIDPATCH_CLEAN_LOG names the output of a unit run made just before, else one is made)
 clean=${GRIDPATCH_CLEAN_LOG:-}
-if [ -z "$clean" ]; then
+if [ -z "$clean" ] && [ "$units" -gt 0 ]; then
     clean=$work/clean.log
     mkdir -p "$work"
     (cd "$root" && sh tests/run.sh -j 4) > "$clean" 2>&1
 fi
 
+unit_jobs=${GRIDPATCH_FAULT_JOBS:-4}
 caught=0
 missed=0
 for row in $list; do
@@ -42,14 +54,29 @@ for row in $list; do
         # a hang counts as a failure, so a shorter time-out serves
         mkdir -p "$copy/build/tests"
         cp -a "$root/build/tests/cases" "$copy/build/tests/" 2>/dev/null
-        (cd "$copy" && GRIDPATCH_TEST_BUILD=$copy/build/tests GRIDPATCH_TEST_TIMEOUT=300 sh tests/run.sh -j 4) >> "$log" 2>&1
-        # caught only when a test that passes on the clean project does not pass here
-        lost=$(grep '^PASS ' "$clean" | while read -r line; do grep -qxF "$line" "$log" || echo "$line"; done | head -n 3)
+        (cd "$copy" && GRIDPATCH_TEST_BUILD=$copy/build/tests GRIDPATCH_TEST_TIMEOUT=300 exec setsid sh tests/run.sh -j "$unit_jobs") >> "$log" 2>&1 &
+        suite=$!
+        # The suite stops at the first test that passes on the clean project and fails here
+        lost=""
+        while kill -0 "$suite" 2>/dev/null; do
+            sleep 5
+            lost=$(cat "$copy"/build/tests/logs/*.log 2>/dev/null | sed -n 's/^FAIL \([^ ]*\).*/PASS \1/p' | grep -xF -f - "$clean" | head -n 3)
+            if [ -n "$lost" ]; then
+                pkill -TERM -s "$suite" 2>/dev/null
+                break
+            fi
+        done
+        wait "$suite" 2>/dev/null
+        # after a whole run, caught also when a test that passes on the clean project did not run here
+        if [ -z "$lost" ]; then
+            lost=$(grep '^PASS ' "$clean" | while read -r line; do grep -qxF "$line" "$log" || echo "$line"; done | head -n 3)
+        fi
         if [ -n "$lost" ]; then verdict=1; else verdict=0; fi
         echo "lost: $lost" >> "$log" ;;
     sdc)
+        # caught only when signoff ran and failed its sdc or constrained check; a check that could not run is a miss
         (cd "$copy" && sh tests/faults/check_sdc.sh "$root") >> "$log" 2>&1
-        verdict=$? ;;
+        if tail -n 1 "$log" | grep -qE '^SIGNOFF FAIL .*failed: ([a-z_]+, )*(sdc|constrained)\b'; then verdict=1; else verdict=0; fi ;;
     *)
         echo "FAIL fault $row: unknown check '$check'"
         missed=$((missed + 1))

@@ -36,13 +36,16 @@ connectivity report of both rails with a short tracer.
 
 The test command is `make test` (`.ci/run` installs the Debian packages it
 needs and calls it). It runs the freeze check of pktbuf, the unit suite, the
-reduced pktbuf from RTL through the stock flow, the owner's script, the tool
-and signoff, and the planted faults. Each item prints PASS or FAIL and the last
-line is `N passed, N failed`. The command fails when a failure is not listed in
-`tests/known_failures.tsv`, which gives each listed one its reason.
+small pktbuf (`pktbuf_small`) from RTL through the stock flow, the owner's
+script, the tool and signoff, and the planted faults. Each item prints PASS or
+FAIL and the last line is `N passed, N failed`. The command fails when a
+failure is not listed in `tests/known_failures.tsv`, which gives each listed
+one its reason.
 
-The unit suite and the planted faults run beside the reduced block, and the
-tool gets 10 minutes on it (`CI_TOOL_MINUTES`). Full-size runs are outside CI:
+The unit suite and its planted faults run beside the small block's flow, and a
+unit fault stops its suite at the first test that it breaks. The SDC fault runs
+beside the small block's judges, and the tool gets 5 minutes on the block
+(`CI_TOOL_MINUTES`). Full-size runs are outside CI:
 `make pktbuf-start` builds the frozen start, `make pktbuf-baseline` the owner's
 script on it, `make pktbuf-rerun` the unedited rerun, `make pktbuf-tool` the
 tool's result and `make pktbuf-judged` builds and judges every stage. The flow

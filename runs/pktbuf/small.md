@@ -32,3 +32,9 @@ side by side in 2 min 53 s with the owner's script.
 Adding the `SMALL` configuration changed the shared bench file, which the freeze covers. The preprocessed bench of
 `pktbuf` and of `pktbuf_mini` (`verilator -E`, with no define and with `MINI`) is identical before and after the
 change, 757 lines each.
+
+To show that the frozen starts are unchanged, the starts of `pktbuf` and `pktbuf_mini` were judged again after the
+change (signoff `--only power,ir,routing,lvs,timing` into folders of their own). Every figure those checks give (58
+of them on each block) equals the earlier run's, and so does the worst standard-cell drop: 17.293 / 17.946 mV on
+`pktbuf`, 8.902 / 9.386 mV on `pktbuf_mini`. `blocks/pktbuf/flow/stream.sh` also gained the new block's settings
+file, so the make targets stream and judge the owner's script and the rerun of each block again.
