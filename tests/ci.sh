@@ -33,7 +33,7 @@ step manifest sh tests/check_manifest.sh
 cat "$results" > "$logs/part_freeze.txt"
 
 # The unit suite and then its planted faults run beside the small block's flow, each writing its own part
-unit_jobs=$((cores / 3 > 2 ? cores / 3 : 2))
+unit_jobs=$((cores / 5 > 2 ? cores / 5 : 2))
 flow_cores=$((cores - unit_jobs > 2 ? cores - unit_jobs : 2))
 (
     part=$logs/part_unit.txt

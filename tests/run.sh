@@ -48,11 +48,20 @@ if [ $# -gt 0 ]; then
 else
     files=$(ls "$here"/unit/method.test.tcl; ls "$here"/unit/*.test.tcl | grep -v '/method\.test\.tcl$')
 fi
+# With GRIDPATCH_TEST_CLEAN_TIMES naming the logs of an earlier run, each file gets twice its time there and a
+# minute, so that a hang shows early without cutting a long file short
+export GRIDPATCH_TEST_CLEAN_TIMES=${GRIDPATCH_TEST_CLEAN_TIMES:-}
 for file in $files; do echo "$file"; done | xargs -r -P "$jobs" -I{} sh -c '
     name=$(basename "{}" .test.tcl)
-    timeout ${GRIDPATCH_TEST_TIMEOUT:-900} openroad -exit -no_init -no_splash -threads 1 "{}" \
+    limit=${GRIDPATCH_TEST_TIMEOUT:-900}
+    if [ -n "$GRIDPATCH_TEST_CLEAN_TIMES" ] && [ -s "$GRIDPATCH_TEST_CLEAN_TIMES/$name.seconds" ]; then
+        limit=$((2 * $(cat "$GRIDPATCH_TEST_CLEAN_TIMES/$name.seconds") + 60))
+    fi
+    started=$(date +%s)
+    timeout "$limit" openroad -exit -no_init -no_splash -threads 1 "{}" \
         > "$GRIDPATCH_TEST_BUILD/logs/$name.log" 2>&1
-    echo $? > "$GRIDPATCH_TEST_BUILD/logs/$name.status"'
+    echo $? > "$GRIDPATCH_TEST_BUILD/logs/$name.status"
+    echo $(($(date +%s) - started)) > "$GRIDPATCH_TEST_BUILD/logs/$name.seconds"'
 
 passed=0
 failed=0

@@ -32,6 +32,8 @@ if [ -z "$clean" ] && [ "$units" -gt 0 ]; then
 fi
 
 unit_jobs=${GRIDPATCH_FAULT_JOBS:-4}
+# the clean run's per-file statuses and times, from its own build folder
+clean_logs=${GRIDPATCH_CLEAN_LOGS:-$root/build/tests/logs}
 caught=0
 missed=0
 for row in $list; do
@@ -54,13 +56,22 @@ for row in $list; do
         # a hang counts as a failure, so a shorter time-out serves
         mkdir -p "$copy/build/tests"
         cp -a "$root/build/tests/cases" "$copy/build/tests/" 2>/dev/null
-        (cd "$copy" && GRIDPATCH_TEST_BUILD=$copy/build/tests GRIDPATCH_TEST_TIMEOUT=300 exec setsid sh tests/run.sh -j "$unit_jobs") >> "$log" 2>&1 &
+        (cd "$copy" && GRIDPATCH_TEST_BUILD=$copy/build/tests GRIDPATCH_TEST_CLEAN_TIMES=$clean_logs \
+            exec setsid sh tests/run.sh -j "$unit_jobs") >> "$log" 2>&1 &
         suite=$!
-        # The suite stops at the first test that passes on the clean project and fails here
+        # The suite stops at the first test that passes on the clean project and fails here, or at the first
+        # file that ends badly here and ended well on the clean project
         lost=""
         while kill -0 "$suite" 2>/dev/null; do
             sleep 5
             lost=$(cat "$copy"/build/tests/logs/*.log 2>/dev/null | sed -n 's/^FAIL \([^ ]*\).*/PASS \1/p' | grep -xF -f - "$clean" | head -n 3)
+            for status in "$copy"/build/tests/logs/*.status; do
+                [ -f "$status" ] || continue
+                name=$(basename "$status" .status)
+                if [ "$(cat "$status")" != 0 ] && [ "$(cat "$clean_logs/$name.status" 2>/dev/null)" = 0 ]; then
+                    lost="$lost${lost:+ }file $name ended with status $(cat "$status")"
+                fi
+            done
             if [ -n "$lost" ]; then
                 pkill -TERM -s "$suite" 2>/dev/null
                 break
