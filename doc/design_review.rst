@@ -188,9 +188,11 @@ cover says what has been run; the unit results are those of the suite in CI.
        and returns to candidate generation if a target is lost (reason
        ``timing_backout``). (Method, step 10.)
      - ``tests/unit/cases.test.tcl``: only an early batch loads the
-       worsened path, and only it goes (passes). Full pktbuf: two passes of
-       the repair took out six of nine straps, and the rails were solved
-       again (``runs/pktbuf/full.md``).
+       worsened path, and only it goes (passes).
+       ``tests/unit/repair.test.tcl``: the nets that grew between two SPEF
+       files, and the straps within reach of those on the worsened paths
+       (passes). Full pktbuf: two passes of the repair took out six of nine
+       straps, and the rails were solved again (``runs/pktbuf/full.md``).
    * - R12
      - A new M5 strap lies in a 4 um free span between two M6 straps, so it
        crosses no same-net shape on M4 or M6. Via stacks onto the M2

@@ -150,6 +150,21 @@ and box in micrometres and the connections it made::
       feed strap on M7 (48.640, 12.960, 48.800, 56.160), 9 connections
       local strap on M5 (12.384, 33.367, 12.504, 41.057), 13 connections
 
+After the batches the log shows the final checks. The first line gives their
+budget, measured on the start earlier in the run, and the batches stop early
+enough for it. When an extraction times the design worse than the start's,
+the log names the nets on the worsened paths whose capacitance grew, and each
+strap taken out for one of them::
+
+    final checks budgeted at 266 s: router's checker 102 s (6 boxes, 3073 um2 checked, 4 processes a design), ...
+    timing is worse than the start's extraction: setup_worst_ps slow 32.358 -> 32.323 ps
+    11 nets on the worsened paths grew: clk_core +0.081 fF (slow), clknet_0_clk_core_regs +0.070 fF (slow), ...
+      strap M7 at 18.960: clknet_0_clk_line +0.074 fF on M4
+    final checks took 190 s against 266 s budgeted: router's checker 85 s, extraction and repair 69 s, ...
+
+Nets of the clock tree in such a list mean that straps cross the tree's
+trunk, which moves every register's clock a little.
+
 A hot spot can cover much of a block when most of it is above the target.
 The feed scan then still works from the hot spot's worst point, so its
 straps stay near that point, while local straps spread over the whole hot

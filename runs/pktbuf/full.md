@@ -126,3 +126,33 @@ worse until the last straps went. The capacitance estimate does not name the str
 repair found them only by removing everything near the worsened paths. The end connectivity check (211 s) after the
 last pass took the run past the 30-minute limit. Run 2's folder was overwritten by run 3, so its figures here are
 from its log as it ran.
+
+## gridpatch, run 4
+
+Run 4 was made at `870bc62` (tool sources of `4346fd0`) with the final checks budgeted from times measured in the
+run and the repair's culprits read from the extraction: the straps within coupling reach of a net that grew on a
+worsened path, and the estimate only for endpoints that no grown net explains. It ended in 27 min 28 s with a peak of
+9.6 GB (`summary.tsv`: 1,643 s, 9,373 MB), inside the limit, where run 3 took 33 min 13 s. The final checks were
+budgeted at 919 s and took 786 s: 19 s for the router's checker on 4 processes, 633 s for four extractions with the
+repair, 124 s for the end connectivity and 10 s for the outputs.
+
+The batches came out as in run 3: VSS 17.946 to 16.104 mV with one M7 strap, and two VDD batches at hot spots
+away from the worst cell, 9 straps in all. The repair then went as follows.
+
+| Pass | Slow setup TNS after the pass's extraction | Nets on the worsened paths that grew (over 0.01 fF) | Taken out |
+|---|---|---|---|
+| 1 | -11,329.286 ps (0.275 worse than the start) | `net12135`, +0.022 fF, within reach of no strap | 5 straps, by the estimate |
+| 2 | -11,329.082 ps | none | 1 strap, by the estimate |
+| 3 | -11,329.089 ps | none | 1 strap, by the estimate |
+| 4 | -11,329.091 ps | none | the last 2 straps, at the time guard |
+
+The last 0.07 to 0.08 ps of TNS came with no net on the worsened paths growing by more than 0.01 fF, and taking one
+more strap out made TNS worse, not better (pass 2 to 3). Below that level the extraction does not behave as the sum
+of the straps' couplings, so neither the estimate nor the grown nets can name a culprit. The run wrote its start
+unchanged. Hot-spot record: 8 `at_target`, 9 `limit`, 7 `not_counted`, 3 `timing_backout` and 1 `clock`.
+
+On the small and the reduced block the same repair named its culprits by the nets that grew, clock trunk nets among
+them (`clknet_0_clk_line` +0.074 fF under M7 straps three layers up), and converged in three or four passes with a
+third to a quarter of the straps left. A trial that charges crossings three layers away at batch time made the final
+extraction pass at once on both, but kept less metal on the reduced block (8.876 / 9.340 mV against 8.591 / 9.291 mV
+in 10 minutes), so it was not adopted.
