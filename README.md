@@ -54,92 +54,119 @@ stages and the tool stage run again only when the content of their inputs change
 ## Status
 
 The first release is not met. On the full-size pktbuf the tool runs end to
-end with no short or open and timing unchanged, but it cuts the worst drop by
-0.1% on VDD and not at all on VSS, where the bar asks for 20% and the owner's
-script takes 16.8% and 6.8%. Its first run kept three straps in 28 minutes; the
-two later runs made more batches (VSS down 10.3% before the final checks), but
-the final timing repair took every strap out again, and the latest ran 33
-minutes against the limit of 30. The start is frozen and signed off, with its
-baseline and an unedited rerun. Figures below name the commit and the run they
-came from.
+end within its 30 minutes with no short or open and timing unchanged, but it
+keeps little or no metal: its first run cut the worst drop by 0.1% on VDD and
+not at all on VSS, and the latest run (run 4) wrote the start unchanged, where
+the bar asks for 20% and the owner's script takes 16.8% and 6.8%. In every run
+the final timing repair takes out the straps near the worst cells, because
+they cost the failing endpoints a fraction of a picosecond of TNS. CI runs the
+whole chain on a small one-port pktbuf in about 20 minutes (20 min 19 s
+locally). The starts are frozen and
+signed off, with their baselines and an unedited rerun of the full block.
+Figures below name the commit and the run they came from.
 
 ### Full-size pktbuf
 
 Four ports, three queues a port, 12 SRAMs, core clock 880 ps, 57,366 cells
 after routing (taps and fill left out), 63% of the core with taps and SRAMs.
 The start was built from the settings of `7269e47` and frozen in `184436b`
-(`blocks/pktbuf/MANIFEST.sha256`, checked in CI). The gridpatch column is the
-tool's first run, at `184436b`; runs at `f44af6c` and `1ab952e` kept no metal
-and are described in `runs/pktbuf/full.md`.
+(`blocks/pktbuf/MANIFEST.sha256`, checked in CI). The manifest was written
+again in `fcc0809` when the shared bench gained the small block's
+configuration. The start and the owner's script were judged again after that
+change and gave the same figures (`runs/pktbuf/small.md`).
 Each figure is from signoff's run of that stage (`make
 build/pktbuf/judged/STAGE.done`), with TNS from `blocks/pktbuf/flow/timing.tcl`
 on signoff's SPEF. The record is `runs/pktbuf/full.md`, the placement picture
 `runs/pktbuf/start.png`.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch |
-|---|---|---|---|---|
-| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 17.272 mV (-0.1%) |
-| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 17.947 mV (0.0%) |
-| Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.176 ps |
-| Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -11,329.0 ps | -11,329.0 ps |
-| Hold WNS (fast) | +19.651 ps | +19.634 ps | +19.651 ps | +19.651 ps |
-| Routing and LVS | pass | pass | pass | pass |
-| DRC (42 of 210 windows) | pass | pass | not run | pass |
-| Shapes added | | 131 straps, 7,288 vias | none | 3 straps, 25 vias, 12 pads |
-| Run time | flow about 2 h 15 min | 94 s | | 28 min 22 s, 8.3 GB |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 1 (`184436b`) | gridpatch, run 4 (`870bc62`) |
+|---|---|---|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 17.272 mV (-0.1%) | 17.293 mV (0.0%) |
+| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 17.947 mV (0.0%) | 17.946 mV (0.0%) |
+| Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.176 ps | -84.176 ps |
+| Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -11,329.0 ps | -11,329.0 ps | -11,329.0 ps |
+| Hold WNS (fast) | +19.651 ps | +19.634 ps | +19.651 ps | +19.651 ps | +19.651 ps |
+| Routing and LVS | pass | pass | pass | pass | pass |
+| DRC (42 of 210 windows) | pass | pass | not run | pass | pass |
+| Shapes added | | 131 straps, 7,288 vias | none | 3 straps, 25 vias, 12 pads | none |
+| Run time | flow about 2 h 15 min | 94 s | | 28 min 22 s, 8.3 GB | 27 min 28 s, 9.6 GB |
 
-### Reduced pktbuf (CI)
+Run 4 made the same batches as run 3 (VSS down 10.3% with one strap), and its
+repair named the straps from the extraction at first. The last 0.07 ps of TNS
+came with no net on the worsened paths growing by more than 0.01 fF, and
+taking one more strap out made TNS worse, so the repair took every strap out.
+
+### Small pktbuf (CI)
+
+One port, two SRAMs, 16 cells of 4 words, core clock 880 ps, 4,234 cells from
+synthesis, the same SDC, flow settings and owner's script as the full block.
+It was frozen in `fcc0809` with its start and owner's figures before the tool
+ran on it (`runs/pktbuf/small.md`, placement picture `runs/pktbuf/small.png`).
+The gridpatch column is from the local run of `.ci/run` at `9ca02d6` (5-minute
+limit, folders `build/pktbuf_small/judged` and `build/signoff/pktbuf_small-*`
+of that clone).
+
+| Figure | Start | Owner's script | gridpatch, 5 min (CI) |
+|---|---|---|---|
+| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.620 mV (-0.6%) |
+| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.683 mV (-0.5%) |
+| Slow setup WNS / TNS | +152.0 ps / 0 | +151.1 ps / 0 | +152.0 ps / 0 |
+| Hold WNS, slow / fast | +21.4 / +15.4 ps | +21.9 / +15.4 ps | +21.4 / +15.4 ps |
+| Routing and LVS | pass | pass | pass |
+| Shapes added | | 28 straps, 3,442 vias | 4 straps, 21 vias |
+| Tool run | | 14 s | 220 s, 1.6 GB |
+
+The tool kept 2 batches of 15 straps, and the repair took 11 of them out in
+three passes for clock trunk nets that they cross (`clknet_0_clk_line`
++0.074 fF). The local run of `.ci/run` at `9ca02d6` took 20 min 19 s on an
+idle machine (20 min 4 s at `870bc62`): 223 passed, 7 failed, every failure
+listed in `tests/known_failures.tsv`, and all four planted faults caught.
+The flow took 11 min 39 s of it.
+
+### Reduced pktbuf (development)
 
 Two ports, two SRAMs, core clock 880 ps, 7,549 cells from synthesis and
-10,083 counted standard-cell pins, same kit and settings as the full block.
-CI gives the tool 10 minutes there; the 30-minute run was made by hand with
-`make pktbuf-mini-tool TOOL_MINUTES=30` at `e4667e5` and judged the same way.
-The CI column is from the local run of `.ci/run` at `d832705` (folders
-`build/pktbuf_mini/judged` and `build/signoff/pktbuf_mini-*` of that clone).
-In the later local run at `05b579e` the 10-minute run kept no metal: the
-router's checker took 250 s, the first extraction then found the slow
-corner's worst setup slack 0.035 ps lower, and since another extraction would
-have passed the limit, the repair took out all 64 straps.
+10,083 counted standard-cell pins. The figures are from `make
+pktbuf-mini-tool TOOL_MINUTES=30` at `e4667e5`, judged by signoff the same
+way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
+9.291 mV by the tool's own solve (not judged by signoff).
 
-| Figure | Start | Owner's script | gridpatch, 10 min (CI) | gridpatch, 30 min |
-|---|---|---|---|---|
-| Worst VDD drop, standard cells | 8.902 mV (1.272%) | 7.324 mV (-17.7%) | 8.487 mV (-4.7%) | 7.844 mV (-11.9%) |
-| Worst VSS drop, standard cells | 9.386 mV (1.341%) | 7.666 mV (-18.3%) | 8.924 mV (-4.9%) | 7.902 mV (-15.8%) |
-| Slow setup WNS / TNS | +32.4 ps / 0 | +31.9 ps / 0 | +32.4 ps / 0 | +32.4 ps / 0 |
-| Hold WNS, slow / fast | +26.1 / +11.1 ps | +26.1 / +11.1 ps | +26.3 / +11.1 ps | +26.9 / +11.3 ps |
-| Shapes added | | 29 straps, 2,964 vias | 19 straps, 115 vias, 38 pads | 120 straps, 1,023 vias, 438 pads |
-| Tool run | | 18 s | 625 s | 1,916 s, 1.9 GB |
-
-Both local CI runs gave 192 passed, 7 failed, every failure listed in
-`tests/known_failures.tsv`, and caught all four planted faults.
+| Figure | Start | Owner's script | gridpatch, 30 min |
+|---|---|---|---|
+| Worst VDD drop, standard cells | 8.902 mV (1.272%) | 7.324 mV (-17.7%) | 7.844 mV (-11.9%) |
+| Worst VSS drop, standard cells | 9.386 mV (1.341%) | 7.666 mV (-18.3%) | 7.902 mV (-15.8%) |
+| Slow setup WNS / TNS | +32.4 ps / 0 | +31.9 ps / 0 | +32.4 ps / 0 |
+| Hold WNS, slow / fast | +26.1 / +11.1 ps | +26.1 / +11.1 ps | +26.9 / +11.3 ps |
+| Shapes added | | 29 straps, 2,964 vias | 120 straps, 1,023 vias, 438 pads |
+| Tool run | | 18 s | 1,916 s, 1.9 GB |
 
 ### Bars
 
-| Bar | Full block | Reduced block |
+| Bar | Full block | Small block (CI) |
 |---|---|---|
-| Drop at most 80% of the start on both rails | Not met: VDD -0.1%, VSS 0.0% | Not met: -11.9% and -15.8% in 30 minutes, -4.7% and -4.9% in CI's 10 at `d832705`, none at `05b579e` |
-| Drop no worse than the owner's script | Not met: 17.272 against 14.392 mV, 17.947 against 16.734 mV | Not met: 7.844 against 7.324 mV, 7.902 against 7.666 mV |
-| No short or open (signoff routing and LVS) | Met | Met: signoff routing and LVS pass |
-| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS and TNS equal the start's, hold better |
+| Drop at most 80% of the start on both rails | Not met: run 1 VDD -0.1%, VSS 0.0%; run 4 none | Not met: -0.6% and -0.5% in 5 minutes |
+| Drop no worse than the owner's script | Not met: 17.272 against 14.392 mV, 17.947 against 16.734 mV | Not met: 7.620 against 6.226 mV, 7.683 against 6.282 mV |
+| No short or open (signoff routing and LVS) | Met | Met |
+| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's |
 | Placement, DRC and equivalence | Met | not run in CI |
-| Tool run within 30 minutes and 16 GB | Met at `184436b` (28 min 22 s, 8.3 GB); not met at `1ab952e` (33 min 13 s, 9.8 GB) | 32 minutes for a 30-minute limit: the final steps ran past it |
+| Tool run within 30 minutes and 16 GB | Met: run 4 27 min 28 s, 9.6 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 220 s of a 5-minute limit |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Drop bar missed on the full block | Both rails' worst cells surround the clock leaf buffer `clkbuf_leaf_1_clk_core` in the channel between two SRAM columns. The tool never loads a clock net and never lets a failing endpoint lose slack, and every strap near the buffer does one or the other. The one strap that cut VSS by 10.3% was taken out because the extraction timed TNS 0.275 ps worse. Of the 30 minutes, 430 s were left for batches at 112 s a solve, and 9 hot spots were left at the time limit (`runs/pktbuf/full.md`). With one analysis a solve (68 s) the later runs made six to eight batches, and the final repair then took out every strap: the capacitance estimate does not name the straps behind the last 0.07 ps of TNS, so they are found only by removing everything near the worsened paths. |
-| Run time over the limit on the full block | At `1ab952e` the final repair stops once another extraction would pass 30 minutes, but the end connectivity check (211 s) and the rails' solves after it are not counted, and the run took 33 min 13 s. |
-| Drop bar missed on the reduced block | Over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`). Straps that double them cut the worst drop by 12 to 16% in 30 minutes, and the hot spots spread over most of the block, so most batches after the first few gain under 1%. Batches near the feed rows are also refused when they lift a pin that met the target above what is left of the hot spot. |
+| Drop bar missed on the full block | Both rails' worst cells surround the clock leaf buffer `clkbuf_leaf_1_clk_core` in the channel between two SRAM columns, among 825 failing endpoints. The tool never lets a failing endpoint lose slack, and the bar's noise is zero. The one strap that cut VSS by 10.3% (runs 2 to 4) costs the slow corner's TNS 0.2 to 0.3 ps in the extraction. In run 4 the repair named culprits from the extraction, but the last 0.07 ps came with no net on the worsened paths growing by more than 0.01 fF, and taking a strap out made TNS worse, so every strap went (`runs/pktbuf/full.md`). Below that level the extraction does not add up strap by strap, so neither the estimate nor the grown nets name the straps. |
+| Drop bar missed on the reduced and small blocks | On the reduced block over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`); straps that double them cut the worst drop by 12 to 16% in 30 minutes. On the small block (CI, 5 minutes) the worst cells sit at clock buffers, and the repair takes out most straps because they cross clock trunk nets (`clknet_0_clk_line` +0.074 fF under M7 straps three layers up). The batch-time estimate charges crossings up to two layers away only. A trial that charged three layers made the extraction pass at once but kept less metal on the reduced block, and was not adopted (`runs/pktbuf/full.md`). |
 | Unit test `feed_scan_offers_no_strap_beyond_a_window` | The test holds feed-scan straps within one reserve window of the hot spot across the track, where the specification bounds the feed layer's tracks by the nearest landing strap and puts the one-window limit along the track. Listed in `tests/known_failures.tsv`. |
 | Two V6 rule tests | Their premise, a square V6 cut on a 0.288 um M7 strap, is illegal under the deck's V6.M7.AUX.2, which the rules enforce (`unit:v6_cut_*`). |
-| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the reduced block 10 minutes instead of 30. The final steps are budgeted from the start's solve and extraction times and overran the limit by 2 minutes on the reduced block. |
+| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 5 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches, so a batch longer than every earlier one can carry the run past its limit. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
 | Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
-| Block size | The full block has 57,366 cells after routing against the planned 45,000, and the reduced one 7,549 from synthesis against a few thousand. |
+| Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
 | Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
-| CI time | The local run of `.ci/run` at `05b579e` took 38 minutes on an idle machine against the aim of 20 (43 at `d832705` on a shared one). The reduced block's flow takes 21 to 25 minutes (12 in detailed routing), its tool 10 and its three judges about 10; the unit suite and the planted faults run beside it. |
-| Final checks on a short limit | The batch phase budgets the router's checker as one extraction, but on the reduced block it took 250 s against 22 s, so with CI's 10 minutes the repair's time guard took every strap out. |
+| CI time | The local run of `.ci/run` at `9ca02d6` took 20 min 19 s on an idle machine against the aim of 20 (20 min 4 s at `870bc62`). The small block's flow takes 11.5 minutes, 5 of them in detailed routing, which did not get faster with 12 threads instead of 10, and its tool and three judges about 8. |
+| Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
+| Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script were judged again with the same figures (`runs/pktbuf/small.md`). The full block's unedited rerun was not judged again after `blocks/pktbuf/flow/stream.sh` gained the small block's settings file. |
 | IHP SG13G2 block | Not started. |

@@ -156,3 +156,8 @@ them (`clknet_0_clk_line` +0.074 fF under M7 straps three layers up), and conver
 third to a quarter of the straps left. A trial that charges crossings three layers away at batch time made the final
 extraction pass at once on both, but kept less metal on the reduced block (8.876 / 9.340 mV against 8.591 / 9.291 mV
 in 10 minutes), so it was not adopted.
+
+Signoff judged run 4's result (`make build/pktbuf/judged/tool.done
+JUDGE_CHECKS=power,ir,routing,lvs,timing,drc,placement,equiv`, 16 min 53 s): 14 checks pass and `slack` is open as
+on the start, with WNS -84.176 ps, hold +19.651 ps, TNS -11,329.0 ps and the worst drop 17.293 / 17.946 mV, all
+the start's own figures.
