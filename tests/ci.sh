@@ -52,7 +52,7 @@ side=$!
 # limit, which every make call below must see so that the tool stage is not run again.
 : > "$results"
 : > "$logs/part_sdc.txt"
-export TOOL_MINUTES="${CI_TOOL_MINUTES:-5}"
+export TOOL_MINUTES="${CI_TOOL_MINUTES:-4}"
 if step small_flow make pktbuf-small-start PKTBUF_SMALL_CORES="$flow_cores"; then
     (
         sh tests/faults/run.sh --check sdc > "$logs/faults_sdc.log" 2>&1
