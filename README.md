@@ -72,8 +72,8 @@ after routing (taps and fill left out), 63% of the core with taps and SRAMs.
 The start was built from the settings of `7269e47` and frozen in `184436b`
 (`blocks/pktbuf/MANIFEST.sha256`, checked in CI). The manifest was written
 again in `fcc0809` when the shared bench gained the small block's
-configuration. The start and the owner's script were judged again after that
-change and gave the same figures (`runs/pktbuf/small.md`).
+configuration. The start, the owner's script and the rerun were judged again
+after that change and gave the same figures (`runs/pktbuf/small.md`).
 Each figure is from signoff's run of that stage (`make
 build/pktbuf/judged/STAGE.done`), with TNS from `blocks/pktbuf/flow/timing.tcl`
 on signoff's SPEF. The record is `runs/pktbuf/full.md`, the placement picture
@@ -168,5 +168,5 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
 | CI time | The local run of `.ci/run` at `9ca02d6` took 20 min 19 s on an idle machine against the aim of 20 (20 min 4 s at `870bc62`). The small block's flow takes 11.5 minutes, 5 of them in detailed routing, which did not get faster with 12 threads instead of 10, and its tool and three judges about 8. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
-| Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script were judged again with the same figures (`runs/pktbuf/small.md`). The full block's unedited rerun was not judged again after `blocks/pktbuf/flow/stream.sh` gained the small block's settings file. |
+| Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
 | IHP SG13G2 block | Not started. |

@@ -37,4 +37,6 @@ To show that the frozen starts are unchanged, the starts of `pktbuf` and `pktbuf
 change (signoff `--only power,ir,routing,lvs,timing` into folders of their own). Every figure those checks give (58
 of them on each block) equals the earlier run's, and so does the worst standard-cell drop: 17.293 / 17.946 mV on
 `pktbuf`, 8.902 / 9.386 mV on `pktbuf_mini`. `blocks/pktbuf/flow/stream.sh` also gained the new block's settings
-file, so the make targets stream and judge the owner's script and the rerun of each block again.
+file, so the make targets streamed and judged the full block's owner's script and unedited rerun again: the owner's
+script gave 14.392 / 16.734 mV, WNS -84.929 ps and TNS -11,999.1 ps, and the rerun 17.293 / 17.946 mV, WNS
+-84.176 ps and TNS -11,329.0 ps, as before.
