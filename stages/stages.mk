@@ -4,6 +4,8 @@
 JUDGE_CHECKS ?= power,ir,routing,lvs,timing
 # The tool's time limit in minutes; CI gives the reduced block a shorter one
 TOOL_MINUTES ?= 30
+# Further tool settings, such as more checker processes where the machine has the cores to spare
+TOOL_SETTINGS ?=
 
 define block_stages
 
@@ -24,7 +26,7 @@ $(1)/judged/%.done: $(1)/%/$(2).gds
 # tool's sources, the kit or the time limit change
 $(1)/stamps/tool.sha: FORCE
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/asap7.tcl stages/views.tcl; echo "minutes $$(TOOL_MINUTES)"; } | sha256sum > $$@.new
+	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/asap7.tcl stages/views.tcl; echo "minutes $$(TOOL_MINUTES)$$(if $$(TOOL_SETTINGS), $$(TOOL_SETTINGS))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
 $(1)/tool/$(2).gds: $(1)/judged/start.done $(1)/judged/baseline.done $(1)/stamps/tool.sha
 	rm -rf $(1)/tool
@@ -36,7 +38,7 @@ $(1)/tool/$(2).gds: $(1)/judged/start.done $(1)/judged/baseline.done $(1)/stamps
 		-power build/signoff/$(2)-start/power/instances.tsv -sources signoff/$(2).feeds.toml \
 		-reference $(1)/results/asap7/$(2)/base/2_floorplan.odb \
 		-target "$$$$(awk 'NR > 1 { printf "%s %s ", $$$$1, $$$$2 }' $(1)/judged/baseline.drop.tsv)" \
-		-settings "time_limit_min $$(TOOL_MINUTES)" \
+		-settings "time_limit_min $$(TOOL_MINUTES) $$(TOOL_SETTINGS)" \
 		-out $(1)/tool/run > $(1)/tool/run.log 2>&1 || { tail -n 30 $(1)/tool/run.log; exit 1; }
 	cp $(1)/tool/run/patched.odb $(1)/tool/$(2).odb
 	blocks/pktbuf/flow/stream.sh $(1)/tool/$(2).odb $$@

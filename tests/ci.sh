@@ -33,7 +33,7 @@ step manifest sh tests/check_manifest.sh
 cat "$results" > "$logs/part_freeze.txt"
 
 # The unit suite and then its planted faults run beside the small block's flow, each writing its own part
-unit_jobs=$((cores / 5 > 2 ? cores / 5 : 2))
+unit_jobs=2
 flow_cores=$((cores - unit_jobs > 2 ? cores - unit_jobs : 2))
 (
     part=$logs/part_unit.txt
@@ -53,6 +53,8 @@ side=$!
 : > "$results"
 : > "$logs/part_sdc.txt"
 export TOOL_MINUTES="${CI_TOOL_MINUTES:-4}"
+# The unit suite is done by then, so the router's checker gets twice the default processes
+export TOOL_SETTINGS="checker_processes $((cores / 2 > 4 ? cores / 2 : 4))"
 if step small_flow make pktbuf-small-start PKTBUF_SMALL_CORES="$flow_cores"; then
     (
         sh tests/faults/run.sh --check sdc > "$logs/faults_sdc.log" 2>&1
