@@ -44,7 +44,7 @@ one its reason.
 
 The unit suite and its planted faults run beside the small block's flow, and a
 unit fault stops its suite at the first test that it breaks. The SDC fault runs
-beside the small block's judges, and the tool gets 5 minutes on the block
+beside the small block's judges, and the tool gets 4 minutes on the block
 (`CI_TOOL_MINUTES`). Full-size runs are outside CI:
 `make pktbuf-start` builds the frozen start, `make pktbuf-baseline` the owner's
 script on it, `make pktbuf-rerun` the unedited rerun, `make pktbuf-tool` the
@@ -60,8 +60,8 @@ not at all on VSS, and the latest run (run 4) wrote the start unchanged, where
 the bar asks for 20% and the owner's script takes 16.8% and 6.8%. In every run
 the final timing repair takes out the straps near the worst cells, because
 they cost the failing endpoints a fraction of a picosecond of TNS. CI runs the
-whole chain on a small one-port pktbuf in about 20 minutes (20 min 19 s
-locally). The starts are frozen and
+whole chain on a small one-port pktbuf in 20 to 22 minutes, against an aim
+of 20. The starts are frozen and
 signed off, with their baselines and an unedited rerun of the full block.
 Figures below name the commit and the run they came from.
 
@@ -102,11 +102,11 @@ One port, two SRAMs, 16 cells of 4 words, core clock 880 ps, 4,234 cells from
 synthesis, the same SDC, flow settings and owner's script as the full block.
 It was frozen in `fcc0809` with its start and owner's figures before the tool
 ran on it (`runs/pktbuf/small.md`, placement picture `runs/pktbuf/small.png`).
-The gridpatch column is from the local run of `.ci/run` at `9ca02d6` (5-minute
+The gridpatch column is from the local run of `.ci/run` at `05ce30c` (4-minute
 limit, folders `build/pktbuf_small/judged` and `build/signoff/pktbuf_small-*`
 of that clone).
 
-| Figure | Start | Owner's script | gridpatch, 5 min (CI) |
+| Figure | Start | Owner's script | gridpatch, 4 min (CI) |
 |---|---|---|---|
 | Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.620 mV (-0.6%) |
 | Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.683 mV (-0.5%) |
@@ -114,14 +114,17 @@ of that clone).
 | Hold WNS, slow / fast | +21.4 / +15.4 ps | +21.9 / +15.4 ps | +21.4 / +15.4 ps |
 | Routing and LVS | pass | pass | pass |
 | Shapes added | | 28 straps, 3,442 vias | 4 straps, 21 vias |
-| Tool run | | 14 s | 220 s, 1.6 GB |
+| Tool run | | 14 s | 226 s, 1.3 GB |
 
 The tool kept 2 batches of 15 straps, and the repair took 11 of them out in
 three passes for clock trunk nets that they cross (`clknet_0_clk_line`
-+0.074 fF). The local run of `.ci/run` at `9ca02d6` took 20 min 19 s on an
-idle machine (20 min 4 s at `870bc62`): 223 passed, 7 failed, every failure
-listed in `tests/known_failures.tsv`, and all four planted faults caught.
-The flow took 11 min 39 s of it.
++0.074 fF). The 5-minute runs at `870bc62` and `9ca02d6` gave the same
+figures. Local runs of `.ci/run` on an otherwise idle machine took 20 min 4 s
+(`870bc62`), 20 min 19 s (`9ca02d6`), 21 min 5 s (`04c058a`) and 21 min 47 s
+(`05ce30c`), each with 223 passed and 7 failed, every failure listed in
+`tests/known_failures.tsv`, and all four planted faults caught. The small
+block's flow took 11 min 23 s to 13 min 7 s of it, with the same start each
+time.
 
 ### Reduced pktbuf (development)
 
@@ -144,29 +147,29 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 
 | Bar | Full block | Small block (CI) |
 |---|---|---|
-| Drop at most 80% of the start on both rails | Not met: run 1 VDD -0.1%, VSS 0.0%; run 4 none | Not met: -0.6% and -0.5% in 5 minutes |
+| Drop at most 80% of the start on both rails | Not met: run 1 VDD -0.1%, VSS 0.0%; run 4 none | Not met: -0.6% and -0.5% in 4 minutes |
 | Drop no worse than the owner's script | Not met: 17.272 against 14.392 mV, 17.947 against 16.734 mV | Not met: 7.620 against 6.226 mV, 7.683 against 6.282 mV |
 | No short or open (signoff routing and LVS) | Met | Met |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's |
 | Placement, DRC and equivalence | Met | not run in CI |
-| Tool run within 30 minutes and 16 GB | Met: run 4 27 min 28 s, 9.6 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 220 s of a 5-minute limit |
+| Tool run within 30 minutes and 16 GB | Met: run 4 27 min 28 s, 9.6 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 226 s of a 4-minute limit |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
 | Drop bar missed on the full block | Both rails' worst cells surround the clock leaf buffer `clkbuf_leaf_1_clk_core` in the channel between two SRAM columns, among 825 failing endpoints. The tool never lets a failing endpoint lose slack, and the bar's noise is zero. The one strap that cut VSS by 10.3% (runs 2 to 4) costs the slow corner's TNS 0.2 to 0.3 ps in the extraction. In run 4 the repair named culprits from the extraction, but the last 0.07 ps came with no net on the worsened paths growing by more than 0.01 fF, and taking a strap out made TNS worse, so every strap went (`runs/pktbuf/full.md`). Below that level the extraction does not add up strap by strap, so neither the estimate nor the grown nets name the straps. |
-| Drop bar missed on the reduced and small blocks | On the reduced block over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`); straps that double them cut the worst drop by 12 to 16% in 30 minutes. On the small block (CI, 5 minutes) the worst cells sit at clock buffers, and the repair takes out most straps because they cross clock trunk nets (`clknet_0_clk_line` +0.074 fF under M7 straps three layers up). The batch-time estimate charges crossings up to two layers away only. A trial that charged three layers made the extraction pass at once but kept less metal on the reduced block, and was not adopted (`runs/pktbuf/full.md`). |
+| Drop bar missed on the reduced and small blocks | On the reduced block over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`); straps that double them cut the worst drop by 12 to 16% in 30 minutes. On the small block (CI, 4 minutes) the worst cells sit at clock buffers, and the repair takes out most straps because they cross clock trunk nets (`clknet_0_clk_line` +0.074 fF under M7 straps three layers up). The batch-time estimate charges crossings up to two layers away only. A trial that charged three layers made the extraction pass at once but kept less metal on the reduced block, and was not adopted (`runs/pktbuf/full.md`). |
 | Unit test `feed_scan_offers_no_strap_beyond_a_window` | The test holds feed-scan straps within one reserve window of the hot spot across the track, where the specification bounds the feed layer's tracks by the nearest landing strap and puts the one-window limit along the track. Listed in `tests/known_failures.tsv`. |
 | Two V6 rule tests | Their premise, a square V6 cut on a 0.288 um M7 strap, is illegal under the deck's V6.M7.AUX.2, which the rules enforce (`unit:v6_cut_*`). |
-| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 5 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches, so a batch longer than every earlier one can carry the run past its limit. |
+| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 4 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches, so a batch longer than every earlier one can carry the run past its limit. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
 | Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
 | Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
-| CI time | The local run of `.ci/run` at `9ca02d6` took 20 min 19 s on an idle machine against the aim of 20 (20 min 4 s at `870bc62`). The small block's flow takes 11.5 minutes, 5 of them in detailed routing, which did not get faster with 12 threads instead of 10, and its tool and three judges about 8. |
+| CI time | Local runs of `.ci/run` took 20 min 4 s to 21 min 47 s against the aim of 20 minutes (`870bc62` to `05ce30c`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
 | IHP SG13G2 block | Not started. |
