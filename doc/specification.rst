@@ -692,8 +692,10 @@ before the tool is tuned on them.
      - 1.0, and again after a netlist change that adds a queue
      - 2.0
 
-A reduced pktbuf (two ports, two SRAMs, a few thousand cells, same kit and
-settings) runs through the flow and the tool in CI.
+A small pktbuf (one port, two SRAMs, about 4,000 cells, same kit and
+settings) runs through the flow and the tool in CI. A reduced one with two
+ports and 7,500 cells serves development, since its flow alone takes longer
+than CI's twenty minutes.
 
 Each of pktbuf's clock domains has its own reset. A reset of one domain alone
 clears both sides of every crossing that it touches and holds that
