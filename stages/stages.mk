@@ -2,7 +2,7 @@
 # $(1) build folder, $(2) design name, $(3) signoff configuration, $(4) Vt flavours
 
 JUDGE_CHECKS ?= power,ir,routing,lvs,timing
-# The tool's time limit in minutes; CI gives the reduced block a shorter one
+# The tool's time limit in minutes; CI gives the small block a shorter one
 TOOL_MINUTES ?= 30
 # Further tool settings, such as more checker processes where the machine has the cores to spare
 TOOL_SETTINGS ?=
@@ -11,13 +11,17 @@ define block_stages
 
 # signoff of a stage, and the worst standard-cell drop from its voltage files; a failing
 # check still leaves its figures, so only a missing voltage file stops the stage
-$(1)/judged/%.done: $(1)/%/$(2).gds
+$(1)/judged/%.drop.tsv: $(1)/%/$(2).gds
 	mkdir -p $(1)/judged
 	-signoff run $(3) -D stage=$$* --only $$(JUDGE_CHECKS) --out build/signoff/$(2)-$$* > $(1)/judged/$$*.log 2>&1
 	tail -n 1 $(1)/judged/$$*.log
-	DROP_ODB=$(1)/$$*/$(2).odb DROP_DIR=build/signoff/$(2)-$$*/ir DROP_VOLTS=0.7 DROP_OUT=$(1)/judged/$$*.drop.tsv \
+	DROP_ODB=$(1)/$$*/$(2).odb DROP_DIR=build/signoff/$(2)-$$*/ir DROP_VOLTS=0.7 DROP_OUT=$$@.new \
 		openroad -exit -no_init -no_splash stages/drop.tcl > $(1)/judged/$$*.drop.log 2>&1
-	cat $(1)/judged/$$*.drop.tsv
+	mv $$@.new $$@
+	cat $$@
+
+# TNS from signoff's SPEF, which the tool stage does not wait for
+$(1)/judged/%.done: $(1)/judged/%.drop.tsv
 	tclsh blocks/pktbuf/flow/timing.tcl build/signoff/$(2)-$$* $(1)/judged/$$*.timing.tsv > $(1)/judged/$$*.timing.log 2>&1
 	cat $(1)/judged/$$*.timing.tsv
 	touch $$@
@@ -28,7 +32,7 @@ $(1)/stamps/tool.sha: FORCE
 	@mkdir -p $$(dir $$@)
 	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/asap7.tcl stages/views.tcl; echo "minutes $$(TOOL_MINUTES)$$(if $$(TOOL_SETTINGS), $$(TOOL_SETTINGS))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
-$(1)/tool/$(2).gds: $(1)/judged/start.done $(1)/judged/baseline.done $(1)/stamps/tool.sha
+$(1)/tool/$(2).gds: $(1)/judged/start.drop.tsv $(1)/judged/baseline.drop.tsv $(1)/stamps/tool.sha
 	rm -rf $(1)/tool
 	mkdir -p $(1)/tool
 	tclsh stages/views.tcl $(1)/tool/views blocks/pktbuf/flow/pktbuf.sdc build/signoff/$(2)-start $(4) -- \

@@ -63,8 +63,8 @@ if step small_flow make pktbuf-small-start PKTBUF_SMALL_CORES="$flow_cores"; the
     ) &
     sdc=$!
     if step small_baseline make pktbuf-small-baseline &&
-       step small_judge_start_baseline make -j 2 build/pktbuf_small/judged/start.done build/pktbuf_small/judged/baseline.done &&
-       step small_tool make pktbuf-small-tool &&
+       step small_judge_start_baseline make -j 2 build/pktbuf_small/judged/start.drop.tsv build/pktbuf_small/judged/baseline.drop.tsv &&
+       step small_tool make -j 3 pktbuf-small-tool build/pktbuf_small/judged/start.done build/pktbuf_small/judged/baseline.done &&
        step small_judge_tool make build/pktbuf_small/judged/tool.done; then
         tclsh tests/compare.tcl build/pktbuf_small/judged build/signoff/pktbuf_small-tool > "$logs/compare.log" 2>&1
         grep -E '^(PASS|FAIL) ' "$logs/compare.log" | sed 's/^\(PASS\|FAIL\) /\1 small:/' | tee -a "$results"
