@@ -21,6 +21,7 @@ $(1)/judged/%.drop.tsv: $(1)/%/$(2).gds
 	cat $$@
 
 # TNS from signoff's SPEF, which the tool stage does not wait for
+.PRECIOUS: $(1)/judged/%.drop.tsv
 $(1)/judged/%.done: $(1)/judged/%.drop.tsv
 	tclsh blocks/pktbuf/flow/timing.tcl build/signoff/$(2)-$$* $(1)/judged/$$*.timing.tsv > $(1)/judged/$$*.timing.log 2>&1
 	cat $(1)/judged/$$*.timing.tsv
