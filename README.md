@@ -102,7 +102,7 @@ One port, two SRAMs, 16 cells of 4 words, core clock 880 ps, 4,234 cells from
 synthesis, the same SDC, flow settings and owner's script as the full block.
 It was frozen in `fcc0809` with its start and owner's figures before the tool
 ran on it (`runs/pktbuf/small.md`, placement picture `runs/pktbuf/small.png`).
-The gridpatch column is from the local run of `.ci/run` at `05ce30c` (4-minute
+The gridpatch column is from the local run of `.ci/run` at `23e6679` (4-minute
 limit, folders `build/pktbuf_small/judged` and `build/signoff/pktbuf_small-*`
 of that clone).
 
@@ -120,11 +120,13 @@ The tool kept 2 batches of 15 straps, and the repair took 11 of them out in
 three passes for clock trunk nets that they cross (`clknet_0_clk_line`
 +0.074 fF). The 5-minute runs at `870bc62` and `9ca02d6` gave the same
 figures. Local runs of `.ci/run` on an otherwise idle machine took 20 min 4 s
-(`870bc62`), 20 min 19 s (`9ca02d6`), 21 min 5 s (`04c058a`) and 21 min 47 s
-(`05ce30c`), each with 223 passed and 7 failed, every failure listed in
-`tests/known_failures.tsv`, and all four planted faults caught. The small
-block's flow took 11 min 23 s to 13 min 7 s of it, with the same start each
-time.
+(`870bc62`), 20 min 19 s (`9ca02d6`), 21 min 5 s (`04c058a`), 21 min 47 s
+(`05ce30c`) and 20 min 2 s (`23e6679`), each with 223 passed and 7 failed,
+every failure listed in `tests/known_failures.tsv`, and all four planted
+faults caught. The small block's flow took 11 min 23 s to 13 min 7 s of it,
+with the same start each time. The run at `614729e` (20 min 12 s) failed
+because make deleted the tool's drop file before the comparison read it,
+which `23e6679` fixed.
 
 ### Reduced pktbuf (development)
 
@@ -169,7 +171,7 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
 | Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
-| CI time | Local runs of `.ci/run` took 20 min 4 s to 21 min 47 s against the aim of 20 minutes (`870bc62` to `05ce30c`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
+| CI time | Local runs of `.ci/run` took 20 min 2 s to 21 min 47 s against the aim of 20 minutes (`870bc62` to `23e6679`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
 | IHP SG13G2 block | Not started. |
