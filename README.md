@@ -114,7 +114,7 @@ of that clone).
 | Hold WNS, slow / fast | +21.4 / +15.4 ps | +21.9 / +15.4 ps | +21.4 / +15.4 ps |
 | Routing and LVS | pass | pass | pass |
 | Shapes added | | 28 straps, 3,442 vias | 4 straps, 21 vias |
-| Tool run | | 14 s | 226 s, 1.3 GB |
+| Tool run | | 14 s | 211 s, 1.3 GB |
 
 The tool kept 2 batches of 15 straps, and the repair took 11 of them out in
 three passes for clock trunk nets that they cross (`clknet_0_clk_line`
@@ -154,7 +154,7 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | No short or open (signoff routing and LVS) | Met | Met |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's |
 | Placement, DRC and equivalence | Met | not run in CI |
-| Tool run within 30 minutes and 16 GB | Met: run 4 27 min 28 s, 9.6 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 226 s of a 4-minute limit |
+| Tool run within 30 minutes and 16 GB | Met: run 4 27 min 28 s, 9.6 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 211 s of a 4-minute limit |
 
 ## Known issues
 
