@@ -60,8 +60,8 @@ not at all on VSS, and the latest run (run 4) wrote the start unchanged, where
 the bar asks for 20% and the owner's script takes 16.8% and 6.8%. In every run
 the final timing repair takes out the straps near the worst cells, because
 they cost the failing endpoints a fraction of a picosecond of TNS. CI runs the
-whole chain on a small one-port pktbuf in 20 to 22 minutes, against an aim
-of 20. The starts are frozen and
+whole chain on a small one-port pktbuf within its 20 minutes (18 min 29 s on
+the CI runner for `ff51f8c`). The starts are frozen and
 signed off, with their baselines and an unedited rerun of the full block.
 Figures below name the commit and the run they came from.
 
@@ -171,7 +171,7 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
 | Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
-| CI time | Local runs of `.ci/run` took 20 min 2 s to 21 min 47 s against the aim of 20 minutes (`870bc62` to `23e6679`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
+| CI time margin | The CI runner took 1,109 s (18 min 29 s) for `ff51f8c`, within the aim of 20 minutes, but local runs of `.ci/run` on this machine took 20 min 2 s to 21 min 47 s (`870bc62` to `23e6679`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
 | IHP SG13G2 block | Not started. |
