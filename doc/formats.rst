@@ -120,7 +120,8 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
        ``solver_tolerance_pct``, ``max_batches``, ``batch_size``,
        ``count_macros`` (0 on ASAP7), ``time_limit_min 30``,
        ``checker_processes 4`` (router's checker processes a design in the
-       final checks)
+       final checks), ``verify_rounds 1`` (extract and time every round
+       against the start's own extraction; 0 leaves it to the final check)
 
 The kit's hash is the SHA-256 of the file's bytes.
 
@@ -241,8 +242,8 @@ Hot-spot record
    * - ``reason``
      - For ``left``: one of ``at_target``, ``no_track``, ``dead_end``,
        ``rules``, ``keepout``, ``clock``, ``slack``, ``reserve``,
-       ``no_gain``, ``worst_rose``, ``timing_backout``, ``em``,
-       ``not_counted``, ``limit``
+       ``no_gain``, ``worst_rose``, ``timing_extracted``,
+       ``timing_backout``, ``em``, ``not_counted``, ``limit``
    * - ``detail``
      - Free text, the counts behind the reason
 
@@ -285,7 +286,8 @@ Other outputs of a run
      - The change list, written only after every final check passes
    * - ``summary.tsv``
      - ``key value`` rows: start, target and end drop per rail, solver
-       tolerance, shapes added, timing figures per corner, run time, peak
-       memory
+       tolerance, shapes added, timing figures per corner, rounds checked
+       by extraction and rounds that failed (``round_checks``,
+       ``round_failures``), run time, peak memory
    * - ``gridpatch.log``
      - Every step with its time

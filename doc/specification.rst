@@ -222,8 +222,9 @@ Method
    the estimated current alone, since what they add is conductance.
 #. **Commit a batch.** The best candidates of the hot spot are committed
    together. The capacitance they add is charged to every net beside them on
-   their own layer and to every wire they cross up to two layers above and
-   below, and the design is retimed incrementally at every corner. The batch
+   their own layer and to every wire they cross or run over up to four layers
+   above and below, except where a supply shape lies between, and the design
+   is retimed incrementally at every corner. The batch
    is removed if an endpoint that failed at the start gets worse, if any
    other endpoint falls below the timing margin, or if hold gets worse
    anywhere. Slack is thus debited along whole paths and across batches. The
@@ -240,6 +241,25 @@ Method
    An electromigration failure is first met by widening the strap or adding
    cuts where the rules allow, followed by another solve. A batch that still
    fails is removed and its hot spot recorded with the reason.
+
+   A round commits one batch on each rail that has an open hot spot. With
+   ``verify_rounds`` on (the default when timing is checked), the round is
+   also extracted with OpenRCX from the same written copy that the solver
+   reads, while the rails are solved, and timed at every corner. Before the
+   first round the session takes the start's own extraction in place of the
+   given SPEF, and the estimates of each later round are charged on top of
+   the last extraction. A round whose setup WNS, TNS or hold figure at any
+   corner is worse than the start's own extraction loses every batch it
+   committed, with the reason ``timing_extracted``, because a batch left in
+   would stand unchecked. Each is tried again at half its size, as after any
+   other removal, and the session returns to the last extraction that
+   passed. A round that passed and lost no batch to
+   the solve is an exact check of the shapes that stand, so when no shape
+   has been added or taken out since, step 10 uses its figures instead of
+   extracting again. Because every check is made against the start, the
+   final timing then holds by construction, and the repair of step 10 is
+   left for shapes that the router's checker took out or that a round
+   extracted together with a batch that the solve removed.
 #. **Stop** when both rails are at or below their targets or no candidate is
    left. A rail's target is the lower of ``target_share`` (0.75) of its start
    and the target passed in, less the solver margin.
@@ -304,7 +324,14 @@ Rules for a shape or via
 
 The added capacitance comes from a calibration pattern extracted once per kit
 with OpenRCX: a strap beside a wire at each spacing on its own layer, and
-wires crossing it up to two layers above and below. Adding load to data nets
+wires crossing it or running under it up to four layers above and below.
+OpenRCX couples a supply shape to signal wiring that far unless a supply shape
+lies between, and signal wiring between shields nothing. On the ASAP7 rules
+an M7 strap adds 0.0077 fF to each M4 wire it crosses, with or without an M5
+or M6 signal wire between, and nothing under an M6 supply shape. It adds
+0.035 fF to 10 um of M3 wire under it, and nothing to M2
+(``runs/rcx_reach.md``). A clock trunk on M4 below an M7 strap with empty M5
+and M6 is loaded in this way. Adding load to data nets
 does not put hold at risk, but coupling to a clock does, which is why clocks
 are kept clear.
 
@@ -588,7 +615,9 @@ solves, the start's extraction for each of three extraction passes, and the
 router's checker at the rate that a probe of the start around the worst hot
 spots gave, spread over up to ``checker_processes`` (4) processes a design. A
 batch starts only when the longest batch so far and this budget still fit in
-the limit. The final timing repair takes every strap out once another
+the limit. With round checks, a round's time includes its extraction, and
+the budget holds no extraction while the last check saw exactly the shapes
+that stand. The final timing repair takes every strap out once another
 extraction would run past the limit.
 
 Electromigration

@@ -12,6 +12,9 @@ namespace eval gridpatch::job {
     variable drc {}
     variable feeds {}
     variable costs {}
+    # Round checks by extraction: on, the start's figures and slacks, the SPEFs of the last round that
+    # passed and the tool shapes that the last exact check saw
+    variable verification {}
 }
 
 proc gridpatch::job::log {message} {
@@ -336,7 +339,9 @@ proc gridpatch::job::body {options state_name} {
     variable final_figures
     variable instances
     variable costs
+    variable verification
     set final_figures {}
+    set verification [dict create on 0]
     set gridpatch::job::levels {}
     set dry [expr {[dict exists $options -dry] && [dict get $options -dry] ni {0 false no}}]
 
@@ -354,7 +359,7 @@ proc gridpatch::job::body {options state_name} {
     set settings [dict get $kit settings]
     foreach {key value} {reserve_window_um 5.4 timing_margin_ps 0 solver_tolerance_pct 5.0 max_batches 100 batch_size 8
         count_macros 0 gcell_um 1.0 time_limit_min 30 timing_noise_ps 0 target_guard 0.05 feed_radius_um 3.0
-        spot_attempts 6 checker_processes 4} {
+        spot_attempts 6 checker_processes 4 verify_rounds 1} {
         if {![dict exists $settings $key]} { dict set settings $key $value }
     }
     dict set kit settings $settings
@@ -498,6 +503,19 @@ proc gridpatch::job::body {options state_name} {
         log "timing snapshot: $figures_start"
     }
 
+    # Every round is then timed on its own extraction against the start's, so the session holds the start's
+    # extraction from here and the estimates charge on top of it
+    if {$timing_on && !$dry && [dict get $settings verify_rounds]} {
+        set annotate_started [elapsed]
+        lassign [gridpatch::timing::annotate $start_spefs] figures_extracted slacks_extracted
+        set gridpatch::timing::start $slacks_extracted
+        set gridpatch::timing::figures_start $figures_extracted
+        dict set costs annotate [expr {[elapsed] - $annotate_started}]
+        set verification [dict create on 1 kit $kit cut_ohms $cut_ohms start_spefs $start_spefs \
+            figures $figures_extracted slacks $slacks_extracted passed $start_spefs live {}]
+        log "start extraction: $figures_extracted"
+    }
+
     # Hot spots
     set spots {}
     foreach net $rails {
@@ -548,7 +566,10 @@ proc gridpatch::job::body {options state_name} {
         set repaired [drc_guard $round spots units]
         dict set spent checker [expr {[dict get $spent checker] + [elapsed] - $step_started}]
         set step_started [elapsed]
-        if {$timing_on && [final_timing $kit $settings $rails $start_spefs $cut_ohms spots rail_state units]} {
+        if {[verified]} {
+            log "the last round's extraction saw exactly the shapes that stand, so it is the final timing"
+            verified_figures
+        } elseif {$timing_on && [final_timing $kit $settings $rails $start_spefs $cut_ohms spots rail_state units]} {
             set repaired 1
         }
         dict set spent extraction [expr {[dict get $spent extraction] + [elapsed] - $step_started}]
@@ -623,6 +644,11 @@ proc gridpatch::job::body {options state_name} {
     dict set summary batches $batches
     dict set summary batches_kept $kept
     dict set summary batches_removed $removed
+    if {[dict get $verification on]} {
+        foreach key {checks failures} {
+            dict set summary round_$key [expr {[dict exists $verification $key] ? [dict get $verification $key] : 0}]
+        }
+    }
     foreach {name figures} [list start $figures_start] {
         dict for {corner values} $figures {
             dict for {key value} $values {
@@ -724,6 +750,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
     upvar 1 $spots_name spots $rail_name rail_state $units_name units
     upvar 1 $batches_name batches $kept_name kept $removed_name removed
     variable costs
+    variable verification
     set batch_size [dict get $settings batch_size]
     set margin [dict get $settings timing_margin_ps]
     set stop done
@@ -819,15 +846,32 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
             continue
         }
 
-        # Solve the rails that changed, together
+        # Solve the rails that changed, together, while the round is extracted from the same copy
         incr round_number
-        set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number]
+        set blamed {}
+        set annotated [dict get $verification on]
+        if {$annotated} {
+            set odb [file join $gridpatch::job::work round$round_number.odb]
+            write_db $odb
+            set check [gridpatch::timing::extract_spawn [dict get $verification kit] [file join $gridpatch::job::work extract] \
+                round$round_number $odb [dict get $verification cut_ohms]]
+            set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number $odb]
+            set blamed [round_check $check $batch]
+            file delete -force $odb
+        } else {
+            set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number]
+        }
+        set dropped 0
         dict for {net entry} $batch {
             lassign $entry index made
             set spot [lindex $spots $index]
             set drops [dict get $solved $net drops]
             dict set spot now [gridpatch::hotspots::worst $spot [dict get $rail_state $net drops]]
-            set verdict [keep_verdict $spot $net $drops rail_state [dict get $solved $net current]]
+            if {[dict exists $blamed $net]} {
+                set verdict [list 0 timing_extracted [dict get $blamed $net] {}]
+            } else {
+                set verdict [keep_verdict $spot $net $drops rail_state [dict get $solved $net current]]
+            }
             lassign $verdict keep reason detail em
             set ids [concat {*}[lmap unit $made { dict get $unit ids }]]
             lassign [shape_counts $ids] straps pads vias
@@ -868,8 +912,10 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                 set spot [lindex $spots $index]
             } else {
                 incr removed
+                set dropped 1
                 undo_ids $ids
-                if {$timing_on} {
+                # A round's extraction has already taken the place of its charges
+                if {$timing_on && !$annotated} {
                     foreach unit $made {
                         gridpatch::timing::uncharge [dict get $unit loads]
                     }
@@ -895,6 +941,9 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                 log "batch $batches on $net removed: $reason ($detail); next batch [dict get $spot size] straps"
             }
             lset spots $index $spot
+        }
+        if {$annotated} {
+            round_settle $blamed $dropped
         }
     }
     # Whatever is still above its target is left, with its reason
@@ -985,6 +1034,83 @@ proc gridpatch::job::timed_batch {made rails margin spot_name} {
         }
     }
     return {}
+}
+
+# The round's extraction against the start's. Returns dict NET DETAIL of the batches to take out, which is every
+# batch of a round that times worse, since a batch left in would stand unchecked.
+proc gridpatch::job::round_check {check batch} {
+    variable verification
+    set spefs [gridpatch::timing::extract_finish $check]
+    lassign [gridpatch::timing::annotate $spefs] figures slacks
+    set worse [worse_figures [dict get $verification figures] $figures $gridpatch::timing::eps_ps]
+    dict incr verification checks
+    if {![llength $worse]} {
+        log "round extraction: $figures"
+        set_passed $spefs
+        dict set verification round_figures $figures
+        return {}
+    }
+    dict incr verification failures
+    log "the round's extraction times worse than the start's: [join $worse {; }]"
+    set grown [gridpatch::repair::grown [dict get $verification passed] $spefs 0.01]
+    set pins [lsort -unique [concat [worse_endpoints [dict get $verification slacks] $slacks $gridpatch::timing::eps_ps] \
+        [gridpatch::repair::corner_pins [dict get $verification figures] $figures $gridpatch::timing::eps_ps]]]
+    log [gridpatch::repair::summary $grown [gridpatch::repair::nets_of [gridpatch::repair::path_nets $pins]]]
+    foreach spef [lsort -unique [dict values $spefs]] {
+        file delete -force $spef
+    }
+    set blamed [dict create]
+    foreach net [dict keys $batch] {
+        dict set blamed $net "extraction: [join $worse {; }]"
+    }
+    return $blamed
+}
+
+# SPEFs of the last round that timed no worse than the start; the older ones go, except the start's
+proc gridpatch::job::set_passed {spefs} {
+    variable verification
+    set keep [concat [dict values [dict get $verification start_spefs]] [dict values $spefs]]
+    foreach spef [dict values [dict get $verification passed]] {
+        if {$spef ni $keep} {
+            file delete -force $spef
+        }
+    }
+    dict set verification passed $spefs
+}
+
+# After the round: a failed round's parasitics give way to the last passed ones, and a round that passed with
+# nothing taken out is the exact state of the design
+proc gridpatch::job::round_settle {blamed dropped} {
+    variable verification
+    if {[dict size $blamed]} {
+        gridpatch::timing::annotate [dict get $verification passed]
+    } elseif {!$dropped} {
+        dict set verification live [gridpatch::edit::live]
+        dict set verification end_figures [dict get $verification round_figures]
+    }
+}
+
+# Whether an extraction has timed exactly the tool shapes that stand
+proc gridpatch::job::verified {} {
+    variable verification
+    if {![dict exists $verification on] || ![dict get $verification on]} {
+        return 0
+    }
+    expr {[lsort [gridpatch::edit::live]] eq [lsort [dict get $verification live]]}
+}
+
+proc gridpatch::job::verified_figures {} {
+    variable verification
+    variable final_figures
+    set end [expr {[dict exists $verification end_figures] ? [dict get $verification end_figures] : [dict get $verification figures]}]
+    set final_figures {}
+    foreach {name values} [list extracted_start [dict get $verification figures] extracted_end $end] {
+        dict for {corner entries} $values {
+            dict for {key value} $entries {
+                dict set final_figures ${name}_${key}_$corner $value
+            }
+        }
+    }
 }
 
 # A batch stays when its own hot spot improves, the rail's worst counted drop has not risen, no counted
@@ -1128,6 +1254,7 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         if {![llength [gridpatch::edit::live]]} {
             # With no tool shape left the design is the start, so the start's extraction stands for it
             lassign [gridpatch::timing::annotate $start_spefs] figures slacks
+            set spefs $start_spefs
             set worse {}
             log "no tool shape is left, so the start's extraction stands for the design"
             break
@@ -1138,6 +1265,12 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
     }
     # Later batches are judged on this extraction, against the start's own
     set gridpatch::timing::start $slacks_start
+    variable verification
+    if {[dict exists $verification on] && [dict get $verification on]} {
+        set_passed $spefs
+        dict set verification live [gridpatch::edit::live]
+        dict set verification end_figures $figures
+    }
     set final_figures {}
     foreach {name values} [list extracted_start $figures_start extracted_end $figures] {
         dict for {corner entries} $values {
@@ -1456,7 +1589,7 @@ proc gridpatch::job::final_budget {units} {
     # Each pass writes a copy, extracts and annotates, and the start's own extraction is annotated once first
     set pass 0.0
     set annotate 0.0
-    if {[dict get $costs timing]} {
+    if {[dict get $costs timing] && ![verified]} {
         set annotate [dict get $costs annotate]
         set pass [expr {$write + [dict get $costs extract] + $annotate}]
     }

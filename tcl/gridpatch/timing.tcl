@@ -14,6 +14,10 @@ namespace eval gridpatch::timing {
     variable disabled 0
     variable extract_seconds 0
     variable annotate_seconds 0
+    # Routing layers above and below a strap that the calibration and the estimate cover. OpenRCX couples a
+    # supply shape to signal wiring four layers off (an ASAP7 M7 strap to M3) unless a supply shape lies between,
+    # and signal wiring between shields nothing.
+    variable depth 4
 }
 
 proc gridpatch::timing::expand {path base} {
@@ -307,9 +311,10 @@ proc gridpatch::timing::clear {} {
     set nets {}
 }
 
-# Calibration by OpenRCX on a pattern: same-layer coupling per um by gap, crossings and overlaps two layers up and down
+# Calibration by OpenRCX on a pattern: same-layer coupling per um by gap, crossings and overlaps up to the depth
 proc gridpatch::timing::calibrate {kit work} {
     variable calibration
+    variable depth
     file mkdir $work
     set tech_lef [file join $work calibration_tech.lef]
     odb::write_tech_lef [ord::get_db_tech] $tech_lef
@@ -334,7 +339,7 @@ proc gridpatch::timing::calibrate {kit work} {
             }
             foreach other [$tech getLayers] {
                 if {[$other getType] ne "ROUTING" || $other eq $layer} continue
-                if {abs([$other getRoutingLevel] - $level) > 2} continue
+                if {abs([$other getRoutingLevel] - $level) > $depth} continue
                 set kind [expr {[$other getDirection] eq [$layer getDirection] ? "over" : "cross"}]
                 lappend cells [list $kind $layer_name $width [$other getName] $x]
                 incr x $step
@@ -583,18 +588,25 @@ proc gridpatch::timing::loads {records rails} {
             }
         }
 
-        # Crossings and overlaps up to two layers away
+        # Crossings and overlaps on the layers above and below, except where a supply shape lies between
+        set level [$layer getRoutingLevel]
         foreach {kind entries} [list cross [dict get $table cross] over [dict get $table over]] {
             dict for {other value} $entries {
+                if {$value <= 0} continue
+                set other_level [[$tech findLayer $other] getRoutingLevel]
+                set shields [shields $level $other_level $xlo $ylo $xhi $yhi]
                 foreach near [gridpatch::index::query $other $xlo $ylo $xhi $yhi] {
                     lassign $near - - nxlo nylo nxhi nyhi nkind owner
                     if {$nkind ni {signal clock shield} || $owner in $rails} continue
                     if {$nxhi <= $xlo || $nxlo >= $xhi || $nyhi <= $ylo || $nylo >= $yhi} continue
+                    set box [list [expr {max($xlo, $nxlo)}] [expr {max($ylo, $nylo)}] [expr {min($xhi, $nxhi)}] [expr {min($yhi, $nyhi)}]]
+                    set length [unshielded_length $shields $box $vertical]
+                    if {$length <= 0} continue
                     if {$kind eq "cross"} {
-                        set femtofarads $value
+                        set overlap [expr {$vertical ? [lindex $box 3] - [lindex $box 1] : [lindex $box 2] - [lindex $box 0]}]
+                        set femtofarads [expr {$value * $length / double(max(1, $overlap))}]
                     } else {
-                        set overlap [expr {$vertical ? min($yhi, $nyhi) - max($ylo, $nylo) : min($xhi, $nxhi) - max($xlo, $nxlo)}]
-                        set femtofarads [expr {$value * $overlap / double($units)}]
+                        set femtofarads [expr {$value * $length / double($units)}]
                     }
                     add_load loads $owner $femtofarads
                 }
@@ -602,6 +614,40 @@ proc gridpatch::timing::loads {records rails} {
         }
     }
     return $loads
+}
+
+# Supply shapes on the routing layers strictly between two levels, over a box: {xlo ylo xhi yhi ...}
+proc gridpatch::timing::shields {level other_level xlo ylo xhi yhi} {
+    set shields {}
+    set tech [ord::get_db_tech]
+    foreach name [gridpatch::tech::routing_layers] {
+        set between [[$tech findLayer $name] getRoutingLevel]
+        if {$between <= min($level, $other_level) || $between >= max($level, $other_level)} continue
+        foreach near [gridpatch::index::query $name $xlo $ylo $xhi $yhi c] {
+            lassign $near - - nxlo nylo nxhi nyhi nkind
+            if {$nkind in {supply tool}} {
+                lappend shields [list $nxlo $nylo $nxhi $nyhi]
+            }
+        }
+    }
+    return $shields
+}
+
+# Length of an overlap box along the strap that no shield covers across its whole width
+proc gridpatch::timing::unshielded_length {shields box vertical} {
+    lassign $box xlo ylo xhi yhi
+    set covered {}
+    foreach shield $shields {
+        lassign $shield sxlo sylo sxhi syhi
+        if {$vertical} {
+            if {$sxlo > $xlo || $sxhi < $xhi || $syhi <= $ylo || $sylo >= $yhi} continue
+            lappend covered [list $sylo $syhi]
+        } else {
+            if {$sylo > $ylo || $syhi < $yhi || $sxhi <= $xlo || $sxlo >= $xhi} continue
+            lappend covered [list $sxlo $sxhi]
+        }
+    }
+    expr {$vertical ? [uncovered_length $covered $ylo $yhi] : [uncovered_length $covered $xlo $xhi]}
 }
 
 proc gridpatch::timing::add_load {name owner femtofarads} {
