@@ -248,18 +248,23 @@ Method
    reads, while the rails are solved, and timed at every corner. Before the
    first round the session takes the start's own extraction in place of the
    given SPEF, and the estimates of each later round are charged on top of
-   the last extraction. A round whose setup WNS, TNS or hold figure at any
-   corner is worse than the start's own extraction loses every batch it
-   committed, with the reason ``timing_extracted``, because a batch left in
-   would stand unchecked. Each is tried again at half its size, as after any
-   other removal, and the session returns to the last extraction that
-   passed. A round that passed and lost no batch to
-   the solve is an exact check of the shapes that stand, so when no shape
-   has been added or taken out since, step 10 uses its figures instead of
-   extracting again. Because every check is made against the start, the
-   final timing then holds by construction, and the repair of step 10 is
-   left for shapes that the router's checker took out or that a round
-   extracted together with a batch that the solve removed.
+   the last extraction. The round's extraction is judged exactly as a batch
+   is judged above, against the start's own extraction, so that a round that
+   passes leaves nothing for the next batch's check to find. A round that
+   fails loses the batches that hold a strap within coupling reach of a net
+   that grew on a worsened path (as in step 10), with the reason
+   ``timing_extracted``. Those straps are barred, and the rest of their
+   batch comes back at the same size. A batch that no grown net names stays,
+   unchecked until the next round's extraction. When no strap is named at
+   all, every batch of the round is taken out and tried again at half its
+   size, as after any other removal. The session then returns to the last
+   extraction that passed, with the estimates of the batches that stay
+   charged on top. A round that passed and lost no batch to the solve is an
+   exact check of the shapes that stand, so when no shape has been added or
+   taken out since, step 10 uses its figures instead of extracting again.
+   Step 10 is otherwise left for shapes that the router's checker took out
+   and for a last round that was not an exact check.
+
 #. **Stop** when both rails are at or below their targets or no candidate is
    left. A rail's target is the lower of ``target_share`` (0.75) of its start
    and the target passed in, less the solver margin.
@@ -326,7 +331,9 @@ The added capacitance comes from a calibration pattern extracted once per kit
 with OpenRCX: a strap beside a wire at each spacing on its own layer, and
 wires crossing it or running under it up to four layers above and below.
 OpenRCX couples a supply shape to signal wiring that far unless a supply shape
-lies between, and signal wiring between shields nothing. On the ASAP7 rules
+lies between. A single signal wire between shields little, and the estimate
+charges the crossing in full unless a supply shape covers it, which
+overcharges under dense signal wiring. On the ASAP7 rules
 an M7 strap adds 0.0077 fF to each M4 wire it crosses, with or without an M5
 or M6 signal wire between, and nothing under an M6 supply shape. It adds
 0.035 fF to 10 um of M3 wire under it, and nothing to M2
@@ -616,9 +623,10 @@ router's checker at the rate that a probe of the start around the worst hot
 spots gave, spread over up to ``checker_processes`` (4) processes a design. A
 batch starts only when the longest batch so far and this budget still fit in
 the limit. With round checks, a round's time includes its extraction, and
-the budget holds no extraction while the last check saw exactly the shapes
-that stand. The final timing repair takes every strap out once another
-extraction would run past the limit.
+the budget holds one extraction pass and no annotation of the start. The
+final timing repair takes every strap out once another extraction would run
+past the limit, or, with round checks, goes back to the shapes of the last
+round that passed where they all still stand.
 
 Electromigration
 ~~~~~~~~~~~~~~~~

@@ -130,6 +130,8 @@ gives the straps and vias kept for it and its drop before and after. A
      - The batch raised the rail's worst drop or put a pin over the target
    * - ``em``
      - The batch overloaded a wire or via, even when widened
+   * - ``timing_extracted``
+     - The round's extraction timed the design worse than the start's
    * - ``timing_backout``
      - Its shapes were removed by the final timing repair
    * - ``not_counted``
@@ -150,9 +152,21 @@ and box in micrometres and the connections it made::
       feed strap on M7 (48.640, 12.960, 48.800, 56.160), 9 connections
       local strap on M5 (12.384, 33.367, 12.504, 41.057), 13 connections
 
+Each round is extracted while its rails are solved, and the log gives the
+round's timing figures, or the figure that got worse and the nets that grew
+on the worsened paths. A round that times worse loses its batches, which come
+back at half their size::
+
+    round extraction: slow {setup_wns_ps 0.000 setup_tns_ps 0.000 ... hold_worst_ps 21.391} fast {...}
+    the round's extraction times worse than the start's: hold_worst_ps slow 21.391 -> 21.379 ps
+    3 nets on the worsened paths grew: clknet_0_clk_line +0.074 fF (slow), clk_line +0.027 fF (slow), ...
+    batch 1 on VDD removed: timing_extracted (extraction: hold_worst_ps slow 21.391 -> 21.379 ps); next batch 4 straps
+
 After the batches the log shows the final checks. The first line gives their
 budget, measured on the start earlier in the run, and the batches stop early
-enough for it. When an extraction times the design worse than the start's,
+enough for it. When the last round's extraction saw exactly the shapes that
+stand, the log says so and no further extraction is made. Otherwise the
+design is extracted again, and when that extraction times it worse than the start's,
 the log names the nets on the worsened paths whose capacitance grew, and each
 strap taken out for one of them::
 

@@ -15,6 +15,8 @@ set cases {
     m4_cross_empty      M4 h none       M7
     m4_cross_m5_signal  M4 h m5_signal  M7
     m4_cross_m6_signal  M4 h m6_signal  M7
+    m4_cross_m6_dense   M4 h m6_dense   M7
+    m4_cross_m5m6_dense M4 h m5m6_dense M7
     m4_cross_m5_supply  M4 h m5_supply  M7
     m4_cross_m6_supply  M4 h m6_supply  M7
     m2_cross_empty      M2 h none       M7
@@ -24,6 +26,7 @@ set cases {
     m3_under_m4_supply  M3 v m4_supply  M7
     m1_under_empty      M1 v none       M7
     m2_under_m6_strap   M2 h none       M6
+    m2_under_m3m4_dense M2 h m3m4_dense M6
 }
 
 set script [file join $work pattern.tcl]
@@ -73,6 +76,28 @@ foreach {name layer direction blocker strap} $cases {
     switch $blocker {
         m5_signal { wire blocker_$name M5 $centre 20 $centre 40 }
         m6_signal { wire blocker_$name M6 [expr {$centre - 1}] 30 [expr {$centre + 1}] 30 }
+        m6_dense {
+            foreach dy {-0.128 -0.064 0 0.064 0.128} {
+                wire blocker_${name}_$dy M6 [expr {$centre - 1}] [expr {30 + $dy}] [expr {$centre + 1}] [expr {30 + $dy}]
+            }
+        }
+        m5m6_dense {
+            foreach offset {-0.144 -0.096 -0.048 0 0.048 0.096 0.144} {
+                wire blocker_${name}_v$offset M5 [expr {$centre + $offset}] 20 [expr {$centre + $offset}] 40
+            }
+            foreach dy {-0.128 -0.064 0 0.064 0.128} {
+                wire blocker_${name}_h$dy M6 [expr {$centre - 1}] [expr {30 + $dy}] [expr {$centre + 1}] [expr {30 + $dy}]
+            }
+        }
+        m3m4_dense {
+            foreach offset {-0.144 -0.096 -0.048 0 0.048 0.096 0.144} {
+                wire blocker_${name}_h$offset M4 $x [expr {30 + $offset}] [expr {$x + 10}] [expr {30 + $offset}]
+            }
+            for {set step 0} {$step < 10} {incr step} {
+                set wx [expr {$x + 0.5 + $step}]
+                wire blocker_${name}_v$step M3 $wx 29 $wx 31
+            }
+        }
         m5_supply { box VDD M5 [expr {$centre - 0.012}] 20 [expr {$centre + 0.012}] 40 }
         m6_supply { box VDD M6 [expr {$centre - 1}] 29.856 [expr {$centre + 1}] 30.144 }
         m4_supply { box VDD M4 [expr {$centre - 1}] 25 [expr {$centre + 1}] 35 }

@@ -512,7 +512,8 @@ proc gridpatch::job::body {options state_name} {
         set gridpatch::timing::figures_start $figures_extracted
         dict set costs annotate [expr {[elapsed] - $annotate_started}]
         set verification [dict create on 1 kit $kit cut_ohms $cut_ohms start_spefs $start_spefs \
-            figures $figures_extracted slacks $slacks_extracted passed $start_spefs live {}]
+            figures $figures_extracted slacks $slacks_extracted passed $start_spefs live {} \
+            margin [dict get $settings timing_margin_ps] end_figures $figures_extracted]
         log "start extraction: $figures_extracted"
     }
 
@@ -862,13 +863,16 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
             set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number]
         }
         set dropped 0
+        set round_kept {}
         dict for {net entry} $batch {
             lassign $entry index made
             set spot [lindex $spots $index]
             set drops [dict get $solved $net drops]
             dict set spot now [gridpatch::hotspots::worst $spot [dict get $rail_state $net drops]]
+            set named {}
             if {[dict exists $blamed $net]} {
-                set verdict [list 0 timing_extracted [dict get $blamed $net] {}]
+                set named [dict get $blamed $net units]
+                set verdict [list 0 timing_extracted [dict get $blamed $net detail] {}]
             } else {
                 set verdict [keep_verdict $spot $net $drops rail_state [dict get $solved $net current]]
             }
@@ -893,6 +897,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                 foreach unit $made {
                     lassign [shape_counts [dict get $unit ids]] unit_straps unit_pads unit_vias
                     lappend units [dict merge $unit [dict create net $net spot $index straps $unit_straps pads $unit_pads vias $unit_vias]]
+                    lappend round_kept [dict get $unit loads]
                     dict set spot rejected [dict get $unit key] kept
                 }
                 log "batch $batches on $net kept: hot spot [mv $before] -> [mv [dict get $spot now]] mV, rail worst [mv [dict get $rail_state $net worst]] mV ($straps straps, $vias vias)"
@@ -920,8 +925,13 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                         gridpatch::timing::uncharge [dict get $unit loads]
                     }
                 }
-                # A batch of several straps is tried again at half the size, and only a single strap is refused for good
-                if {[llength $made] > 1} {
+                # A batch of several straps is tried again at half the size, and only a single strap is refused for good.
+                # Straps that the round's extraction named are refused at once, and the rest keep the batch's size.
+                if {[llength $named]} {
+                    foreach at [with_dependents $made $named] {
+                        dict set spot rejected [dict get [lindex $made $at] key] timing_extracted
+                    }
+                } elseif {[llength $made] > 1} {
                     dict set spot size [expr {max(1, [llength $made] / 2)}]
                 } else {
                     dict set spot size 1
@@ -943,7 +953,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
             lset spots $index $spot
         }
         if {$annotated} {
-            round_settle $blamed $dropped
+            round_settle $blamed $dropped $round_kept
         }
     }
     # Whatever is still above its target is left, with its reason
@@ -1036,32 +1046,62 @@ proc gridpatch::job::timed_batch {made rails margin spot_name} {
     return {}
 }
 
-# The round's extraction against the start's. Returns dict NET DETAIL of the batches to take out, which is every
-# batch of a round that times worse, since a batch left in would stand unchecked.
+# The round's extraction judged as a batch is judged, against the start's own extraction, so that the next
+# batch's verdict starts clean. Returns dict NET {detail TEXT units INDICES}: the straps of each batch that lie
+# within coupling reach of a net that grew on a worsened path, or, where no strap is named, every batch of the
+# round with no indices, since a batch left in would stand unchecked.
 proc gridpatch::job::round_check {check batch} {
     variable verification
+    set eps $gridpatch::timing::eps_ps
     set spefs [gridpatch::timing::extract_finish $check]
     lassign [gridpatch::timing::annotate $spefs] figures slacks
-    set worse [worse_figures [dict get $verification figures] $figures $gridpatch::timing::eps_ps]
+    set reasons [gridpatch::timing::verdict [dict get $verification margin]]
     dict incr verification checks
-    if {![llength $worse]} {
+    if {![llength $reasons]} {
         log "round extraction: $figures"
         set_passed $spefs
         dict set verification round_figures $figures
         return {}
     }
     dict incr verification failures
-    log "the round's extraction times worse than the start's: [join $worse {; }]"
+    set detail "extraction: [lindex $reasons 0]"
+    log "the round's extraction times worse than the start's: [join [lrange $reasons 0 2] {; }][expr {[llength $reasons] > 3 ? " and [expr {[llength $reasons] - 3}] more" : ""}]"
+
+    # Straps named by the nets that grew on the worsened paths
     set grown [gridpatch::repair::grown [dict get $verification passed] $spefs 0.01]
-    set pins [lsort -unique [concat [worse_endpoints [dict get $verification slacks] $slacks $gridpatch::timing::eps_ps] \
-        [gridpatch::repair::corner_pins [dict get $verification figures] $figures $gridpatch::timing::eps_ps]]]
-    log [gridpatch::repair::summary $grown [gridpatch::repair::nets_of [gridpatch::repair::path_nets $pins]]]
+    set pins [concat [worse_endpoints [dict get $verification slacks] $slacks $eps] \
+        [gridpatch::repair::corner_pins [dict get $verification figures] $figures $eps]]
+    foreach reason $reasons {
+        if {[regexp {^(?:setup|hold) at (\S+) } $reason - pin]} {
+            lappend pins $pin
+        }
+    }
+    set pins [lrange [lsort -unique $pins] 0 49]
+    set on_paths [gridpatch::repair::nets_of [gridpatch::repair::path_nets $pins]]
+    log [gridpatch::repair::summary $grown $on_paths]
+    set units {}
+    set owners {}
+    dict for {net entry} $batch {
+        set made [lindex $entry 1]
+        for {set index 0} {$index < [llength $made]} {incr index} {
+            lappend units [lindex $made $index]
+            lappend owners [list $net $index]
+        }
+    }
+    lassign [gridpatch::repair::culprits $units $grown $on_paths] indices why
+    set blamed [dict create]
+    foreach index $indices {
+        lassign [lindex $owners $index] net at
+        dict set blamed $net detail "$detail; [dict get $why $index net] +[format %.3f [dict get $why $index delta]] fF on [dict get $why $index layer]"
+        dict lappend blamed $net units $at
+    }
+    if {![dict size $blamed]} {
+        foreach net [dict keys $batch] {
+            dict set blamed $net [dict create detail $detail units {}]
+        }
+    }
     foreach spef [lsort -unique [dict values $spefs]] {
         file delete -force $spef
-    }
-    set blamed [dict create]
-    foreach net [dict keys $batch] {
-        dict set blamed $net "extraction: [join $worse {; }]"
     }
     return $blamed
 }
@@ -1078,12 +1118,15 @@ proc gridpatch::job::set_passed {spefs} {
     dict set verification passed $spefs
 }
 
-# After the round: a failed round's parasitics give way to the last passed ones, and a round that passed with
-# nothing taken out is the exact state of the design
-proc gridpatch::job::round_settle {blamed dropped} {
+# After the round: a failed round's parasitics give way to the last passed ones with the batches that stay
+# charged on top, and a round that passed with nothing taken out is the exact state of the design
+proc gridpatch::job::round_settle {blamed dropped round_kept} {
     variable verification
     if {[dict size $blamed]} {
         gridpatch::timing::annotate [dict get $verification passed]
+        foreach loads $round_kept {
+            gridpatch::timing::charge $loads
+        }
     } elseif {!$dropped} {
         dict set verification live [gridpatch::edit::live]
         dict set verification end_figures [dict get $verification round_figures]
@@ -1168,9 +1211,16 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
     upvar 1 $spots_name spots $rail_name rail_state $units_name units
     variable work
     variable final_figures
+    variable verification
     set eps $gridpatch::timing::eps_ps
-    lassign [gridpatch::timing::annotate $start_spefs] figures_start slacks_start
-    log "start extraction: $figures_start"
+    set checked [expr {[dict exists $verification on] && [dict get $verification on]}]
+    if {$checked} {
+        set figures_start [dict get $verification figures]
+        set slacks_start [dict get $verification slacks]
+    } else {
+        lassign [gridpatch::timing::annotate $start_spefs] figures_start slacks_start
+        log "start extraction: $figures_start"
+    }
     set repaired 0
     for {set pass 1} {$pass <= 8} {incr pass} {
         set odb [file join $work final$pass.odb]
@@ -1222,10 +1272,41 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
             error "gridpatch: the extraction times worse than the start with no tool shape left ([join $worse {; }])"
         }
         set limit [expr {[dict exists $settings time_limit_min] ? 60.0 * [dict get $settings time_limit_min] : Inf}]
+        set revert 0
         if {$pass == 7 || [elapsed] + 1.5 * $extract_seconds + [after_repair_seconds] > $limit} {
             # The repair has not converged, or another pass with the solve and the end connectivity after it
-            # would run past the time limit, so every strap goes and the design is the start again
+            # would run past the time limit. The design goes back to the last shapes that a round's extraction
+            # passed where they all stand, and to the start otherwise.
             set culprits [lsearch -all $units *]
+            if {$checked} {
+                set standing [dict create]
+                foreach id [gridpatch::edit::live] {
+                    dict set standing $id 1
+                }
+                set checked_ids [dict get $verification live]
+                set gone 0
+                foreach id $checked_ids {
+                    if {![dict exists $standing $id]} {
+                        incr gone
+                    }
+                }
+                if {!$gone} {
+                    set kept_ids [dict create]
+                    foreach id $checked_ids {
+                        dict set kept_ids $id 1
+                    }
+                    set culprits {}
+                    for {set index 0} {$index < [llength $units]} {incr index} {
+                        foreach id [dict get [lindex $units $index] ids] {
+                            if {![dict exists $kept_ids $id]} {
+                                lappend culprits $index
+                                break
+                            }
+                        }
+                    }
+                    set revert 1
+                }
+            }
         } elseif {![llength $culprits]} {
             # No strap loads those paths by the estimate, so the newest goes, as the only move left
             set culprits [list [expr {[llength $units] - 1}]]
@@ -1251,6 +1332,14 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         }
         log "took out [llength $culprits] straps with their vias for the timing of [llength $pins] endpoints"
         set repaired 1
+        if {$revert && [verified]} {
+            # The shapes that stand are those of the last round that passed, so its extraction stands for them
+            set figures [dict get $verification end_figures]
+            set spefs [dict get $verification passed]
+            set worse {}
+            log "back to the shapes of the last round that passed, whose extraction stands for the design"
+            break
+        }
         if {![llength [gridpatch::edit::live]]} {
             # With no tool shape left the design is the start, so the start's extraction stands for it
             lassign [gridpatch::timing::annotate $start_spefs] figures slacks
@@ -1587,14 +1676,24 @@ proc gridpatch::job::final_budget {units} {
         dict set budget processes [llength [dict get $plan groups]]
     }
     # Each pass writes a copy, extracts and annotates, and the start's own extraction is annotated once first
+    variable verification
     set pass 0.0
     set annotate 0.0
-    if {[dict get $costs timing] && ![verified]} {
+    set passes 3
+    if {[dict get $costs timing]} {
         set annotate [dict get $costs annotate]
         set pass [expr {$write + [dict get $costs extract] + $annotate}]
     }
+    # With round checks the start's extraction is already in hand, and one pass covers a last round that the
+    # solve or the router's checker left unchecked, since a repair that does not fit goes back to the last
+    # checked shapes
+    if {[dict exists $verification on] && [dict get $verification on]} {
+        set annotate 0.0
+        set passes 1
+    }
     dict set budget pass $pass
-    dict set budget extraction [expr {3 * $pass + $annotate}]
+    dict set budget passes $passes
+    dict set budget extraction [expr {$passes * $pass + $annotate}]
     dict set budget solve [expr {[dict get $costs solve] + $write}]
     dict set budget connectivity [dict get $costs connect]
     # The DEF takes about half as long again as the database
@@ -1613,8 +1712,10 @@ proc gridpatch::job::budget_text {budget} {
     } else {
         lappend parts "router's checker 0 s (nothing committed)"
     }
-    if {[dict get $budget pass] > 0} {
-        lappend parts [format "3 extractions at %.0f s and the start's annotation" [dict get $budget pass]]
+    if {[dict get $budget pass] > 0 && [dict get $budget passes] > 1} {
+        lappend parts [format "%d extractions at %.0f s and the start's annotation" [dict get $budget passes] [dict get $budget pass]]
+    } elseif {[dict get $budget pass] > 0} {
+        lappend parts [format "1 extraction at %.0f s" [dict get $budget pass]]
     }
     lappend parts [format "3 solves at %.0f s" [dict get $budget solve]]
     foreach {key name} {connectivity "end connectivity" outputs outputs margin margin} {
