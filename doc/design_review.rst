@@ -243,3 +243,211 @@ cover says what has been run; the unit results are those of the suite in CI.
      - The kit figures and the reserve window use 5.4 um. (Grid and feed
        points.)
      - pktbuf's grid script has both at 5.4 um.
+
+Round checks
+------------
+
+Each round was later extracted and timed against the start's own extraction,
+beside its solve, and the batch-time estimate was taken four layers deep
+(Method, step 8). That change went through the same review before it was
+used on a full-size block. The reviewer read the change and the logs of the
+full-size run 4 and of a small-block run with the change, and repeated the
+reach cases of ``runs/rcx_reach.md`` with dense signal wiring between.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Run 4 has an endpoint at +2.473 ps, inside the 3 ps margin. A round's
+       extraction moves it to +2.470 ps while WNS and TNS hold, so the round
+       passes. Every later batch is then judged against the start's
+       slacks, finds that endpoint worse whatever it loads, and sheds every
+       strap.
+     - High
+     - A round's extraction is judged by the batch verdict itself, endpoint
+       by endpoint, so a round that passes leaves nothing for the next
+       batch to find. (Method, step 8.)
+     - ``tests/unit/rounds.test.tcl``: every round that passed times no worse
+       than the start. The endpoint rule is checked only through the
+       figures there.
+   * - R16
+     - A VDD feed strap crosses a clock trunk. The round fails, both rails'
+       batches go and come back at half size with the same strap first,
+       and four rounds pass before the strap is barred, which is more than a
+       full-size run has.
+     - High
+     - The nets that grew on the worsened paths name the straps within
+       reach. Those are barred, the rest of their batch keeps its size, and
+       a batch that no net names stays until the next round's check. Only
+       when no strap is named does every batch go at half size.
+     - ``tests/unit/rounds.test.tcl``: a failed round that names no strap
+       loses every batch and is retried at half size. No case there names a
+       strap, so the barring is not covered by a test.
+   * - R17
+     - The last round loses a batch to the solve, or the router's checker
+       takes a strap out, so the final extraction runs unbudgeted, and a
+       repair that does not fit takes every strap out.
+     - High
+     - The final checks budget one extraction pass, the start's extraction
+       is not annotated again, and a repair that does not fit goes back to
+       the shapes of the last round that passed where they all still stand.
+       (Settings.)
+     - Full-size run 5 ended on an exact round (``runs/pktbuf/full.md``).
+       The fallback has no test.
+   * - R18
+     - Full M5 and M6 signal tracks between an M7 strap and an M4 wire take
+       the coupling to zero in OpenRCX, and full M3 and M4 tracks halve the
+       M2 charge under an M6 strap. The estimate charges both in full.
+     - Medium
+     - None. The overcharge is safe and costs metal. Shielding by signal
+       wiring depends on how fully it fills the layer right above the
+       victim, which the estimate does not model.
+     - ``runs/rcx_reach.md``, made by ``stages/rcx_reach.tcl``.
+   * - R19
+     - No test could fail a round check, and none covered the deeper
+       estimate.
+     - Medium
+     - Tests added.
+     - ``tests/unit/rounds.test.tcl``: whole runs with and without round
+       checks, and the estimate's reach case by case.
+   * - R20
+     - The final repair still names straps two layers from a grown net
+       (three from its third pass), while the estimate reaches four. An M6
+       strap over M2, the largest coupling measured, is named only by the
+       estimate's fallback.
+     - Low
+     - None yet. The repair now runs only after a round that was not an
+       exact check.
+     - Listed in the README's known issues.
+   * - R21
+     - A strap widened for current density after the round's extraction
+       would stand unchecked, since the exact check compares shape ids.
+     - Low
+     - None. Widening is not built.
+     - Listed in the README's known issues.
+
+hdrparse
+--------
+
+The specification of hdrparse was reviewed before any RTL was written, by a
+reviewer who had no part in it. Concrete cases were worked through it cycle
+by cycle, its budgets were recomputed, and small pieces were synthesized at
+the slow corner and timed. No RTL or bench exists yet, so none of the covers
+below has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Learning is switched off while a new flow's packet is in the hash
+       stage and its bucket is full. The descriptor is the same either way,
+       but ``TABLE_FULL`` counts the packet only if it saw learning on.
+     - Medium
+     - A write to ``CONTROL`` follows the ``TABLE_CMD`` ordering rule. The
+       model accepts ``TABLE_FULL`` within the range that packets in flight
+       allow. (Registers.)
+     - Bench run ``table``. Not run yet.
+   * - H2
+     - With ``out_ready`` low every stage holds a finished packet. If a
+       table access waits for an empty stage it never runs, and even a read
+       of ``PACKETS`` waits behind it.
+     - Medium
+     - A table access waits only for a lookup or counter update in progress
+       and goes first. Every access completes within 8 cycles. (Register
+       port. Registers.)
+     - Bench runs ``table`` and ``stalls``, with the ``reg_done`` monitor.
+       Not run yet.
+   * - H3
+     - The CRC step written as a loop synthesized to 10.78 ns, 4.6 ns over
+       the 6.4 ns period, which repair cannot rebalance. The start's WNS
+       would be the CRC's, not the SRAM read's.
+     - Medium
+     - Every XOR network is a constant matrix with a reduction XOR per bit
+       (1.95 ns). A synthesis check holds each unit to 2.5 ns. (Key, hash
+       and tag. Verification.)
+     - Synthesis check of the units, and the flow trial's slow-corner
+       paths. Not run yet.
+   * - H4
+     - No input or output delay, driver, load or hold uncertainty, and no
+       rule against port-to-port paths such as ``out_ready`` to
+       ``in_ready``.
+     - Medium
+     - Port timing table, outputs from flip-flops, no port-to-port path.
+       (Port timing.)
+     - Sign-off's timing check of the first flow trial. Not run yet.
+   * - H5
+     - No stock grid, feed points, power, corner or start target for the
+       block, so the drop bar has no start to be measured against.
+     - Medium
+     - Grid, macro grid, a 302.4 by 75.6 um feed array on TopMetal2, about
+       47 mW and an estimated start of 4 mV at the typical corner, target at
+       most 48 mV. (Grid and feed points. Power and drop.)
+     - Feed-point sweep on the first routed trial with sign-off's drop
+       script. Not run yet.
+   * - H6
+     - The 258-cycle sweep holds only if the macro controls follow the
+       synchronized reset directly. Registered, the rows are written at
+       edges 4 to 259.
+     - Low
+     - The ready outputs may rise after edge 259 and must by edge 300.
+       (Clocks and resets.)
+     - Bench run ``reset`` and the ready monitors. Not run yet.
+   * - H7
+     - The hash numbers secret bits from the MSB, the register table from
+       351 down, and the text does not say which end of the window is
+       ``hash[31]``.
+     - Low
+     - ``hash[31]`` comes from bit *i*, with a worked vector. (Key, hash and
+       tag.)
+     - Bench run ``regs`` with that key and the reset secret. Not run yet.
+   * - H8
+     - A TCP data offset of 4 was tested but not listed as malformed, and
+       ``tags`` for a third tag, ``flow`` on a miss, the first fragment's
+       layer 4, unused register bits and ``reg_rdata`` after a write were
+       undefined, though mutants are judged on every output.
+     - Low
+     - Each is stated, zero by default. (Parse graph. Descriptors.
+       Registers.)
+     - Bench runs ``malformed`` and ``regs``. Not run yet.
+   * - H9
+     - The rate sentence added up to 11 cycles against 8 and left out the
+       read latency.
+     - Low
+     - Cycle count per stage, at most 6 with the hand-off, and the 60-byte
+       shortest frame. (Rate.)
+     - Bench run ``linerate``. Not run yet.
+   * - H10
+     - The macros cover 784 of the 886 um of the top and bottom edges, so a
+       pin there crosses 118.78 um of macro on Metal5 alone.
+     - Low
+     - Inputs on the left edge, outputs on the right. (Area and core. Flow
+       settings.)
+     - First flow trial's pin placement and routing. Not run yet.
+   * - H11
+     - Software clears a counter row while a packet of its flow is in
+       flight. Nothing shows which came first, so the model cannot follow.
+     - Low
+     - The bench clears a row only with no packet of its flow in the
+       pipeline. (Verification.)
+     - Bench run ``table``. Not run yet.
+   * - H12
+     - Every key field starts at a byte that is 2 modulo 4, so it sits at
+       two places, not four (1,400 cells fewer). About 1,000 cells of held
+       descriptor bits, key-word select and register-port flip-flops were
+       left out.
+     - Low
+     - Both rows corrected. The total stays about 25,000 cells, with the
+       core at 66%. (Cells. Area and core.)
+     - Cell count of the first flow trial. Not run yet.
