@@ -375,7 +375,8 @@ below has run.
        would be the CRC's, not the SRAM read's.
      - Medium
      - Every XOR network is a constant matrix with a reduction XOR per bit
-       (1.95 ns). A synthesis check holds each unit to 2.5 ns. (Key, hash
+       (1.95 ns). A synthesis check holds every path that does not start at
+       a macro's output to 4.5 ns. (Key, hash
        and tag. Verification.)
      - Synthesis check of the units, and the flow trial's slow-corner
        paths. Not run yet.

@@ -789,7 +789,9 @@ At 6.4 ns this path fails by about 0.5 ns, or 7.7% of the period, which is
 where the start's setup WNS must lie. The macro's own delay is fixed, so
 repair can take back only the comparison's share. Every other unit measured
 below 2.5 ns on its piece, apart from the checksum's carry chain at 5.2 ns,
-and needs no more than repair to meet 6.4 ns. The counter table's read data
+and needs no more than repair to meet 6.4 ns. In the first RTL the comparison
+and decision took 1.7 ns after ``A_DOUT`` against the 1.04 ns above, and the
+path came to 6.86 ns unplaced, without wires or the derate. The counter table's read data
 goes straight into a register (5.8 ns with setup and derate) and meets.
 
 If trials show the start outside the window, the period moves and not the
@@ -951,11 +953,13 @@ runs under 40 seconds together.
        cycle after the release. Both must be taken once the sweep has
        finished, within 300 cycles of the release
 
-A synthesis check runs ahead of the flow. It synthesizes each unit alone as
+A synthesis check runs ahead of the flow. It synthesizes the block as
 under "Cells" and times it with OpenSTA at the slow corner, unplaced, with
-inputs driven by ``sg13g2_buf_4``. It fails if a unit's longest path exceeds
-2.5 ns, or 5.5 ns in the checksum accumulator, whose carry chain measured
-5.2 ns and still closes at 6.4 ns with setup and the derate.
+inputs driven by ``sg13g2_buf_4``. It fails if a path that does not start at
+a macro's ``A_DOUT`` exceeds 4.5 ns (70% of the period), which leaves 1.9 ns
+for wires, the derate, setup and uncertainty, so that the flow-table read
+sets the start's WNS. A CRC written as a loop (10.8 ns) fails it. The first
+RTL's longest such path was the statistics increment at 3.83 ns.
 
 The goal is sign-off's: 90% of lines and branches covered over all runs,
 and 26 of 30 mutants and 14 of 20 control mutants caught. Gate-level runs

@@ -55,11 +55,13 @@ stages and the tool stage run again only when the content of their inputs change
 
 The first release is not met. On the full-size pktbuf the tool runs end to
 end within its 30 minutes with no short or open and timing unchanged, but it
-keeps little or no metal: its first run cut the worst drop by 0.1% on VDD and
-not at all on VSS, and the latest run (run 4) wrote the start unchanged, where
-the bar asks for 20% and the owner's script takes 16.8% and 6.8%. In every run
-the final timing repair takes out the straps near the worst cells, because
-they cost the failing endpoints a fraction of a picosecond of TNS. CI runs the
+keeps little metal: the latest run (run 5) cut the worst drop by 0.9% on VDD
+and not at all on VSS, where the bar asks for 20% and the owner's script takes
+16.8% and 6.8%. Every strap near the worst cells either loads a clock net,
+which the tool never loads, or costs a failing endpoint a fraction of a
+picosecond of TNS. Since run 5 each round of straps is extracted and timed as
+it is made, so what the final timing check used to take out afterwards is now
+turned down before it is committed. CI runs the
 whole chain on a small one-port pktbuf within its 20 minutes (18 min 29 s on
 the CI runner for `ff51f8c`). The starts are frozen and
 signed off, with their baselines and an unedited rerun of the full block.
@@ -79,22 +81,25 @@ build/pktbuf/judged/STAGE.done`), with TNS from `blocks/pktbuf/flow/timing.tcl`
 on signoff's SPEF. The record is `runs/pktbuf/full.md`, the placement picture
 `runs/pktbuf/start.png`.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 1 (`184436b`) | gridpatch, run 4 (`870bc62`) |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`870bc62`) | gridpatch, run 5 (`77004fe`) |
 |---|---|---|---|---|---|
-| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 17.272 mV (-0.1%) | 17.293 mV (0.0%) |
-| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 17.947 mV (0.0%) | 17.946 mV (0.0%) |
+| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 17.293 mV (0.0%) | 17.144 mV (-0.9%) |
+| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 17.946 mV (0.0%) | 17.939 mV (0.0%) |
 | Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.176 ps | -84.176 ps |
 | Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -11,329.0 ps | -11,329.0 ps | -11,329.0 ps |
 | Hold WNS (fast) | +19.651 ps | +19.634 ps | +19.651 ps | +19.651 ps | +19.651 ps |
 | Routing and LVS | pass | pass | pass | pass | pass |
 | DRC (42 of 210 windows) | pass | pass | not run | pass | pass |
-| Shapes added | | 131 straps, 7,288 vias | none | 3 straps, 25 vias, 12 pads | none |
-| Run time | flow about 2 h 15 min | 94 s | | 28 min 22 s, 8.3 GB | 27 min 28 s, 9.6 GB |
+| Shapes added | | 131 straps, 7,288 vias | none | none | 5 straps, 24 vias, 7 pads |
+| Run time | flow about 2 h 15 min | 94 s | | 27 min 28 s, 9.6 GB | 17 min 58 s, 8.0 GB |
 
 Run 4 made the same batches as run 3 (VSS down 10.3% with one strap), and its
-repair named the straps from the extraction at first. The last 0.07 ps of TNS
-came with no net on the worsened paths growing by more than 0.01 fF, and
-taking one more strap out made TNS worse, so the repair took every strap out.
+final repair then took every strap out, since the last 0.07 ps of TNS came
+with no net that the extraction named. Run 5 extracted each round beside its
+solve and charged couplings four layers deep at batch time. Both of its rounds
+passed their extraction, so the final checks made no extraction of their own,
+and it stopped at 966 s because every hot spot above the target had run out
+of candidates. Run 1 (`184436b`) kept 3 straps for -0.1% on VDD.
 
 ### Small pktbuf (CI)
 
@@ -149,22 +154,25 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 
 | Bar | Full block | Small block (CI) |
 |---|---|---|
-| Drop at most 80% of the start on both rails | Not met: run 1 VDD -0.1%, VSS 0.0%; run 4 none | Not met: -0.6% and -0.5% in 4 minutes |
-| Drop no worse than the owner's script | Not met: 17.272 against 14.392 mV, 17.947 against 16.734 mV | Not met: 7.620 against 6.226 mV, 7.683 against 6.282 mV |
+| Drop at most 80% of the start on both rails | Not met: run 5 VDD -0.9%, VSS 0.0% | Not met: -0.6% and -0.5% in 4 minutes |
+| Drop no worse than the owner's script | Not met: 17.144 against 14.392 mV, 17.939 against 16.734 mV | Not met: 7.620 against 6.226 mV, 7.683 against 6.282 mV |
 | No short or open (signoff routing and LVS) | Met | Met |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's |
 | Placement, DRC and equivalence | Met | not run in CI |
-| Tool run within 30 minutes and 16 GB | Met: run 4 27 min 28 s, 9.6 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 211 s of a 4-minute limit |
+| Tool run within 30 minutes and 16 GB | Met: run 5 17 min 58 s, 8.0 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 211 s of a 4-minute limit |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Drop bar missed on the full block | Both rails' worst cells surround the clock leaf buffer `clkbuf_leaf_1_clk_core` in the channel between two SRAM columns, among 825 failing endpoints. The tool never lets a failing endpoint lose slack, and the bar's noise is zero. The one strap that cut VSS by 10.3% (runs 2 to 4) costs the slow corner's TNS 0.2 to 0.3 ps in the extraction. In run 4 the repair named culprits from the extraction, but the last 0.07 ps came with no net on the worsened paths growing by more than 0.01 fF, and taking a strap out made TNS worse, so every strap went (`runs/pktbuf/full.md`). Below that level the extraction does not add up strap by strap, so neither the estimate nor the grown nets name the straps. |
-| Drop bar missed on the reduced and small blocks | On the reduced block over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`); straps that double them cut the worst drop by 12 to 16% in 30 minutes. On the small block (CI, 4 minutes) the worst cells sit at clock buffers, and the repair takes out most straps because they cross clock trunk nets (`clknet_0_clk_line` +0.074 fF under M7 straps three layers up). The batch-time estimate charges crossings up to two layers away only. A trial that charged three layers made the extraction pass at once but kept less metal on the reduced block, and was not adopted (`runs/pktbuf/full.md`). |
+| Drop bar missed on the full block | Both rails' worst cells surround the clock leaf buffer `clkbuf_leaf_1_clk_core` in the channel between two SRAM columns, among 825 failing endpoints. The tool never loads a clock net and never lets a failing endpoint lose slack, and the bar's noise is zero. Four attempts missed: straps across the hot spots (run 1, -0.1%), straps that double the landing straps between feed points (runs 2 to 4, VSS -10.3% in the batches, all taken out by the final repair for 0.07 to 0.3 ps of TNS), and, in run 5, couplings charged four layers deep with every round checked by its own extraction (-0.9% VDD, 0.0% VSS). In run 5 every candidate at the worst cells loads a clock net that OpenRCX couples up to four layers away, or costs TNS (`runs/pktbuf/full.md`). |
+| Drop bar missed on the reduced and small blocks | On the reduced block over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`); straps that double them cut the worst drop by 12 to 16% in 30 minutes (`e4667e5`, before round checks). On the small block the worst cells sit at clock buffers, and OpenRCX couples almost every strap near them to a clock trunk up to four layers down (`runs/rcx_reach.md`), so the clock rule turns them down (364 of 368 candidates at the worst VDD hot spot in a 4-minute run). |
 | Unit test `feed_scan_offers_no_strap_beyond_a_window` | The test holds feed-scan straps within one reserve window of the hot spot across the track, where the specification bounds the feed layer's tracks by the nearest landing strap and puts the one-window limit along the track. Listed in `tests/known_failures.tsv`. |
 | Two V6 rule tests | Their premise, a square V6 cut on a 0.288 um M7 strap, is illegal under the deck's V6.M7.AUX.2, which the rules enforce (`unit:v6_cut_*`). |
 | Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 4 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches, so a batch longer than every earlier one can carry the run past its limit. |
+| Estimate under dense signal wiring | The batch-time estimate charges a wire up to four layers from a strap unless a supply shape lies between. Full signal tracks on the layer right above the wire shield it in OpenRCX too, which the estimate does not model, so it overcharges there and turns down straps that would pass (`runs/rcx_reach.md`). |
+| Final repair's reach | The final repair names straps up to two layers from a net that grew (three from its third pass), while the estimate and OpenRCX reach four. With round checks the repair runs only after a round that was not an exact check. |
+| Round checks untested in part | No unit case makes a failing round name a strap, so the barring of named straps is not covered by a test, nor is the final repair's fallback to the shapes of the last round that passed (`tests/unit/rounds.test.tcl`). A strap widened after a round's extraction would stand unchecked, but widening is not built. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
 | Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |

@@ -161,3 +161,45 @@ Signoff judged run 4's result (`make build/pktbuf/judged/tool.done
 JUDGE_CHECKS=power,ir,routing,lvs,timing,drc,placement,equiv`, 16 min 53 s): 14 checks pass and `slack` is open as
 on the start, with WNS -84.176 ps, hold +19.651 ps, TNS -11,329.0 ps and the worst drop 17.293 / 17.946 mV, all
 the start's own figures.
+
+## gridpatch, run 5
+
+Run 4's final extraction found what the batches had not charged: a strap three layers above a wire still loads it in
+OpenRCX where the layers between hold no supply shape (`runs/rcx_reach.md`). Run 5 was made at `77004fe` with two
+changes. The estimate charges wires up to four layers off, except where a supply shape lies between, and each round
+is extracted beside its solve and judged as a batch is, against the start's own extraction, so that the final
+timing holds when the last round passed.
+
+| Figure | Start | Owner's script | gridpatch, run 5 |
+|---|---|---|---|
+| Worst VDD drop | 17.293 mV | 14.392 mV (-16.8%) | 17.144 mV (-0.9%) |
+| Worst VSS drop | 17.946 mV | 16.734 mV (-6.8%) | 17.939 mV (0.0%) |
+| Slow setup WNS | -84.176 ps | -84.929 ps | -84.176 ps |
+| Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -11,329.0 ps |
+| Hold WNS, fast | +19.651 ps | +19.634 ps | +19.651 ps |
+| Routing, LVS, DRC, placement, equiv | pass | pass | pass |
+| Shapes added | | 131 straps, 7,288 vias | 5 straps, 24 vias, 7 pads |
+| Run time, peak memory | | 94 s | 17 min 58 s, 8.0 GB |
+
+The run ended in 1,078 s with a peak of 7,964 MB (`summary.tsv`). It made three batches in two rounds, both of which
+its extraction passed, so the final checks took 112 s against 495 s budgeted and made no extraction of their own:
+
+    round extraction: slow {setup_wns_ps -84.176 setup_tns_ps -11329.011 ...}
+    batch 1 on VSS kept: hot spot 13.945 -> 13.912 mV, rail worst 17.940 mV (3 straps, 12 vias)
+    round extraction: slow {setup_wns_ps -84.176 setup_tns_ps -11329.012 ...}
+    batch 2 on VDD kept: hot spot 13.685 -> 13.221 mV, rail worst 17.144 mV (1 straps, 7 vias)
+    batch 3 on VSS kept: hot spot 13.912 -> 12.532 mV, rail worst 17.939 mV (1 straps, 5 vias)
+    the last round's extraction saw exactly the shapes that stand, so it is the final timing
+
+The second round's TNS is 0.001 ps below the start's in the tool's own extraction, which is its resolution
+(`timing_noise_ps` 0, so the tolerance is 0.001 ps). Sign-off's WNS and hold and `timing.tcl`'s TNS equal the
+start's. The worst hot spots were not touched: the batches stopped at 966 s, of 1,231 s allowed, because every hot
+spot above the target had run out of candidates. Hot-spot record: 8 `clock`, 3 `no_track`, 8 `at_target`,
+7 `not_counted` and 2 patched. At the worst VDD cell, every one of 238 candidates either loads a clock net, such as
+`clknet_leaf_185_clk_core_regs` (0.025 fF), or costs a failing endpoint TNS. The rule that a clock net takes no load
+at all now sees the four-layer coupling, so what run 4's repair took out afterwards is turned down before it is
+committed.
+
+Signoff judged the result (`make build/pktbuf/judged/tool.done
+JUDGE_CHECKS=power,ir,routing,lvs,timing,drc,placement,equiv`): 14 checks pass and `slack` is open as on the
+start.
