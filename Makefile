@@ -117,4 +117,4 @@ pktbuf-baseline: build/pktbuf/baseline/pktbuf.gds
 pktbuf-mini-baseline: build/pktbuf_mini/baseline/pktbuf_mini.gds
 pktbuf-small-baseline: build/pktbuf_small/baseline/pktbuf_small.gds
 include stages/stages.mk
-include blocks/hdrparse/flow/hdrparse.mk
+-include blocks/hdrparse/flow/hdrparse.mk
