@@ -107,24 +107,28 @@ One port, two SRAMs, 16 cells of 4 words, core clock 880 ps, 4,234 cells from
 synthesis, the same SDC, flow settings and owner's script as the full block.
 It was frozen in `fcc0809` with its start and owner's figures before the tool
 ran on it (`runs/pktbuf/small.md`, placement picture `runs/pktbuf/small.png`).
-The gridpatch column is from the local run of `.ci/run` at `23e6679` (4-minute
+The gridpatch column is from the local run of `.ci/run` at `07368e4` (4-minute
 limit, folders `build/pktbuf_small/judged` and `build/signoff/pktbuf_small-*`
 of that clone).
 
 | Figure | Start | Owner's script | gridpatch, 4 min (CI) |
 |---|---|---|---|
-| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.620 mV (-0.6%) |
-| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.683 mV (-0.5%) |
+| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.604 mV (-0.8%) |
+| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.725 mV (0.0%) |
 | Slow setup WNS / TNS | +152.0 ps / 0 | +151.1 ps / 0 | +152.0 ps / 0 |
 | Hold WNS, slow / fast | +21.4 / +15.4 ps | +21.9 / +15.4 ps | +21.4 / +15.4 ps |
 | Routing and LVS | pass | pass | pass |
-| Shapes added | | 28 straps, 3,442 vias | 4 straps, 21 vias |
-| Tool run | | 14 s | 211 s, 1.3 GB |
+| Shapes added | | 28 straps, 3,442 vias | 2 straps, 9 vias |
+| Tool run | | 14 s | 166 s, 1.1 GB |
 
-The tool kept 2 batches of 15 straps, and the repair took 11 of them out in
-three passes for clock trunk nets that they cross (`clknet_0_clk_line`
-+0.074 fF). The 5-minute runs at `870bc62` and `9ca02d6` gave the same
-figures. Local runs of `.ci/run` on an otherwise idle machine took 20 min 4 s
+The tool's one round passed its extraction. At the worst hot spots 364 of 368
+VDD candidates load a clock trunk up to four layers down and are turned down
+by the clock rule, and no VSS candidate passes. Before round checks, at
+`23e6679`, the tool committed 15 straps and the final repair took 11 out for
+the same clock trunks (`clknet_0_clk_line` +0.074 fF), for -0.6% and -0.5%.
+The local run at `07368e4` took 20 min 26 s on a machine that was running
+other work (load average near 10), with 252 passed and 7 failed, every
+failure listed. Earlier local runs on an otherwise idle machine took 20 min 4 s
 (`870bc62`), 20 min 19 s (`9ca02d6`), 21 min 5 s (`04c058a`), 21 min 47 s
 (`05ce30c`) and 20 min 2 s (`23e6679`), each with 223 passed and 7 failed,
 every failure listed in `tests/known_failures.tsv`, and all four planted
