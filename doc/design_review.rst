@@ -332,6 +332,67 @@ reach cases of ``runs/rcx_reach.md`` with dense signal wiring between.
      - None. Widening is not built.
      - Listed in the README's known issues.
 
+Clock load
+----------
+
+With the estimate four layers deep, almost every strap near a clock buffer
+loads some clock net by 0.004 to 0.1 fF and is refused. A change was proposed
+and reviewed before use: clock nets (not shielded or dont_touch ones) would
+take load from other layers, judged by the retiming and the round's
+extraction as data nets are, with the same-layer clearance kept. A full-size
+trial with the refusal switched off (not committed) kept one VDD batch at the
+worst hot spot for -1.2%, and a fresh timing of its result found TNS
+0.024 ps better than the start's. The review found the change unsound, and
+it was not adopted. The rule that a clock net takes no load stays.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22
+     - The SDC sets every port budget from one register's clock arrival.
+       The tool's session holds both corners and picks a different register
+       than sign-off, which times one corner a session. A batch that delays
+       the tool's register and a port path's flop alike shows no hold
+       change in the tool, while sign-off's hold WNS gets worse.
+     - High
+     - Not adopted. Clock load needs each round judged in fresh sessions of
+       one corner each that read the SDC after the round's SPEF.
+     - The rule stays, so nothing moves a clock.
+   * - R23
+     - A 20 fF load on a divided clock's master net: OpenSTA's incremental
+       update moved the divided clock's capture latency by 0.012 ps, where a
+       fresh session gives 99.8 ps more.
+     - High
+     - Not adopted. The fan-in tree of every generated clock's source would
+       have to stay refused.
+     - As R22.
+   * - R24
+     - The estimate adds the same delay to every sink of a clock net, so two
+       flops on one leaf never see a skew change, while the extraction gave
+       0.0068 to 0.0137 ps at four sinks of one net.
+     - Medium
+     - Not adopted. Clock nets would need charges per sink.
+     - As R22.
+   * - R25
+     - Clock loads of 0.004 to 0.1 fF sit under the 0.01 fF growth by which
+       a failed round names its straps, so a round would lose every batch.
+     - Medium
+     - Not adopted. Growth on a worsened path's clock path would have to
+       name straps at any size.
+     - As R22.
+   * - R26
+     - The tool checks slack only. A clock leaf at its slew limit could break
+       sign-off's slew check after a strap loads it.
+     - Low
+     - None yet. The same holds for data nets today.
+     - Listed in the README's known issues.
+
 hdrparse
 --------
 
