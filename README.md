@@ -178,7 +178,7 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | Final repair's reach | The final repair names straps up to two layers from a net that grew (three from its third pass), while the estimate and OpenRCX reach four. With round checks the repair runs only after a round that was not an exact check. |
 | Round checks untested in part | No unit case makes a failing round name a strap, so the barring of named straps is not covered by a test, nor is the final repair's fallback to the shapes of the last round that passed (`tests/unit/rounds.test.tcl`). A strap widened after a round's extraction would stand unchecked, but widening is not built. |
 | Clock load refused | The worst cells of every block sit at clock buffers, where almost every strap loads a clock net up to four layers away. Letting clock nets take load judged by timing was tried on the full block (one VDD batch at the worst hot spot, -1.2%, TNS 0.024 ps better in a fresh timing) and not adopted: the tool's two-corner session picks other reference registers for the port budgets than sign-off, and incremental timing misses a generated clock's latency (`doc/design_review.rst`, R22 to R25). It needs each round timed in fresh sessions of one corner each. |
-| Slew and capacitance not checked | The tool checks slack only, so a strap that loads a net at its slew or capacitance limit would be kept and fail sign-off's electrical check. None did on pktbuf (`electrical` passes on every result). |
+| Slew and capacitance not checked | The tool checks slack only, so a strap that loads a net at its slew or capacitance limit would be kept and fail sign-off's electrical check. Sign-off's `electrical` check passes on the full block's run 5. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
 | Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |
