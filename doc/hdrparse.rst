@@ -414,9 +414,9 @@ at one period, with no hold check.
    * - Item
      - Value
    * - Input delay, least and most
-     - 0.2 ns, 1.92 ns (30% of the period)
+     - 0.2 ns, 2.34 ns (30% of the period)
    * - Output delay, least and most
-     - 0 ns, 1.92 ns
+     - 0 ns, 2.34 ns
    * - Driver and load
      - ``sg13g2_buf_4`` on every input, ``clk`` included, 10 fF on outputs
    * - Clock uncertainty, hold and setup
@@ -799,6 +799,14 @@ logic. At 6.4 ns the block takes 19.5 million frames a second, against the
 14.88 million of 10 Gb/s Ethernet at minimum size (60 bytes without the FCS,
 84 byte times on the line).
 
+The routed trials did move it. At 6.4 ns the routed path was 8.36 ns long
+(5.48 ns in the macro, 2.49 ns of comparison and decision through 13 gates
+that the kit offers in one strength only), so sign-off read a setup WNS of
+-1.96 ns, or -30.6%. The middle of the window is then 8.36 / 1.075 = 7.8 ns,
+and the start is built at 7.8 ns (128.2 MHz). There the block takes 16.0
+million frames a second, which still covers the 14.88 million of minimum-size
+frames. The trials are recorded in ``runs/hdrparse/trials.md``.
+
 Grid and feed points
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -822,7 +830,8 @@ Power and drop
 
 Drop is analysed at sign-off's power corner, the typical one (1.20 V, 25 °C),
 with the typical Liberty of the cells and macros, the workload run's activity
-at 6.4 ns and the technology LEF's resistances. The power below comes from
+at the period and the technology LEF's resistances. The power below was estimated at 6.4 ns and
+falls by about a fifth at the 7.8 ns of the start, apart from leakage. It comes from
 the pieces under "Cells", timed with OpenSTA on the typical Liberty at 0.2
 toggles a cycle on their inputs, without wires.
 
@@ -956,7 +965,7 @@ runs under 40 seconds together.
 A synthesis check runs ahead of the flow. It synthesizes the block as
 under "Cells" and times it with OpenSTA at the slow corner, unplaced, with
 inputs driven by ``sg13g2_buf_4``. It fails if a path that does not start at
-a macro's ``A_DOUT`` exceeds 4.5 ns (70% of the period), which leaves 1.9 ns
+a macro's ``A_DOUT`` exceeds 4.5 ns (70% of the 6.4 ns target), which leaves 1.9 ns
 for wires, the derate, setup and uncertainty, so that the flow-table read
 sets the start's WNS. A CRC written as a loop (10.8 ns) fails it. The first
 RTL's longest such path was the statistics increment at 3.83 ns.

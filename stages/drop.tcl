@@ -1,14 +1,15 @@
 # Worst static drop of each rail over standard-cell pins, from signoff's voltage files.
 #   openroad -exit -no_init stages/drop.tcl   with DROP_ODB, DROP_DIR (signoff's ir folder), DROP_VOLTS, DROP_OUT
-# A cell counts when it sits in a row and has a signal pin, as in signoff's own count;
-# macros are left out, since the ASAP7 SRAM abstracts carry no real power data.
+# A cell counts when it sits in a row and has a signal pin, as in signoff's own count. Macros count only with
+# DROP_MACROS=1, since the ASAP7 SRAM abstracts carry no real power data.
 
 read_db $::env(DROP_ODB)
 set volts $::env(DROP_VOLTS)
+set macros [expr {[info exists ::env(DROP_MACROS)] && $::env(DROP_MACROS)}]
 
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master isPad]} continue
+    if {[$master isPad] || ([$master isBlock] && !$macros)} continue
     foreach term [$master getMTerms] {
         if {[$term getSigType] ni {POWER GROUND}} {
             set counted([string map {\\ {}} [$inst getName]]) 1

@@ -1,0 +1,69 @@
+# Setup and hold of an hdrparse layout on sign-off's own parasitics, one fresh sta per corner.
+# Usage: tclsh timing.tcl SIGNOFF_OUT [REPORT]
+#   SIGNOFF_OUT is the --out folder of a signoff run that timed the layout (layout/final.v, parasitics/CORNER.spef).
+# Prints and writes one line per corner: corner setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns.
+
+set flow [file dirname [file normalize [info script]]]
+
+if {[info commands read_liberty] eq ""} {
+  if {[llength $argv] < 1} {
+    puts stderr "usage: tclsh timing.tcl SIGNOFF_OUT \[REPORT\]"
+    exit 2
+  }
+  set out [file normalize [lindex $argv 0]]
+  set report [expr {[llength $argv] > 1 ? [lindex $argv 1] : "$out/timing.tsv"}]
+  set netlist $out/layout/final.v
+  if {![file exists $netlist]} {
+    puts stderr "timing.tcl: no $netlist"
+    exit 1
+  }
+
+  # Corners by sign-off's parasitics files
+  set lines [list "corner\tsetup_wns_ns\tsetup_tns_ns\thold_wns_ns\thold_tns_ns"]
+  foreach corner {slow fast} {
+    set spef [lindex [lsort [glob -nocomplain -directory $out/parasitics $corner*.spef]] 0]
+    if {$spef eq ""} {
+      puts stderr "timing.tcl: no $corner corner parasitics in $out/parasitics"
+      exit 1
+    }
+    set ::env(HDRPARSE_CORNER) $corner
+    set ::env(HDRPARSE_NETLIST) $netlist
+    set ::env(HDRPARSE_SPEF) $spef
+    set log [exec sta -no_init -exit [info script] 2>@1]
+    if {![regexp -line {^HDRPARSE_TIMING (.*)$} $log -> figures]} {
+      puts stderr $log
+      puts stderr "timing.tcl: no figures from the $corner corner"
+      exit 1
+    }
+    lappend lines [join [concat $corner $figures] "\t"]
+  }
+
+  set file [open $report w]
+  puts $file [join $lines "\n"]
+  close $file
+  puts [join $lines "\n"]
+  exit 0
+}
+
+# Inside sta: one corner
+set corner $::env(HDRPARSE_CORNER)
+set libs $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set condition [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55C}} $corner]
+read_liberty $libs/sg13g2_stdcell_${corner}_[lindex $condition 0].lib
+read_liberty $libs/RM_IHPSG13_1P_256x64_c2_bm_bist_${corner}_[lindex $condition 1].lib
+
+read_verilog $::env(HDRPARSE_NETLIST)
+regexp -line {^module\s+(\S+)} [exec grep -m1 {^module } $::env(HDRPARSE_NETLIST)] -> top
+link_design $top
+
+# Parasitics before the SDC, as sign-off reads them: the port budgets count from the tree's mean arrival,
+# which the SDC measures while it is read.
+read_spef $::env(HDRPARSE_SPEF)
+set ::clock_tree_built 1
+read_sdc $flow/hdrparse.sdc
+
+set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+puts [format "HDRPARSE_TIMING %.3f %.3f %.3f %.3f" $setup_wns $setup_tns $hold_wns $hold_tns]

@@ -188,4 +188,5 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | CI time margin | The CI runner took 1,109 s (18 min 29 s) for `ff51f8c`, within the aim of 20 minutes, but local runs of `.ci/run` on this machine took 20 min 2 s to 21 min 47 s (`870bc62` to `23e6679`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
-| IHP SG13G2 block | Not started. |
+| IHP SG13G2 block: start not frozen | `make hdrparse-start` builds the header parser from `blocks/hdrparse` in about 11 minutes. The start at 7.8 ns (see the clock period in `doc/hdrparse.rst` and `runs/hdrparse/trials.md`, trial 5) is routed, and signoff passes routing, lvs, drc, placement, macros, grid, antenna, equiv, electrical and the rest of the timing group; `slack` fails at -0.609 ns (-7.8%, in the window) with hold +0.011 ns. It is not frozen, because its testbench fails every run from the first frame (under investigation: bench or RTL), so `bench`, `coverage`, `mutants`, `gatesim`, `power` and `ir` fail and the start drop is not measured. The owner's script for this block and the tool run on it are not built yet. |
+| Drop judged with the SRAMs | `stages/drop.tcl` counts the SRAMs only with `DROP_MACROS=1`, which the hdrparse targets set; no hdrparse stage has been judged with it yet. |
