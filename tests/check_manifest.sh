@@ -1,18 +1,27 @@
 #!/bin/sh
-# Checks the frozen pktbuf inputs against blocks/pktbuf/MANIFEST.sha256.
+# Checks a frozen block's inputs against blocks/BLOCK/MANIFEST.sha256.
 #
-#   tests/check_manifest.sh           fails on any changed, missing or added file
-#   tests/check_manifest.sh --write   rewrites the manifest (only when the block is frozen again)
+#   tests/check_manifest.sh [BLOCK]           fails on any changed, missing or added file (BLOCK: pktbuf)
+#   tests/check_manifest.sh [BLOCK] --write   rewrites the manifest (only when the block is frozen again)
 
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root" || exit 1
-manifest=blocks/pktbuf/MANIFEST.sha256
+block=pktbuf
+case "${1:-}" in
+    ""|--write) ;;
+    *) block=$1; shift ;;
+esac
+if [ ! -d "blocks/$block" ]; then
+    echo "FAIL no block $block"
+    exit 1
+fi
+manifest=blocks/$block/MANIFEST.sha256
 
 # Frozen files: sources, bench and workload, flow settings, owner's script, sign-off settings and feed points
 frozen() {
-    find blocks/pktbuf -type f ! -name MANIFEST.sha256 ! -name '*~' -print
-    find signoff -maxdepth 1 -type f \( -name 'pktbuf.*' -o -name 'pktbuf_mini.*' -o -name 'pktbuf_small.*' \) -print
+    find "blocks/$block" -type f ! -name MANIFEST.sha256 ! -name '*~' -print
+    find signoff -maxdepth 1 -type f \( -name "$block.*" -o -name "${block}_*.*" \) -print
 }
 
 if [ "${1:-}" = "--write" ]; then
@@ -43,8 +52,8 @@ if [ -n "$added" ]; then
 fi
 
 if [ "$status" -eq 0 ]; then
-    echo "PASS manifest: $(wc -l < "$listed") files unchanged"
+    echo "PASS manifest $block: $(wc -l < "$listed") files unchanged"
 else
-    echo "FAIL manifest differs from the frozen block"
+    echo "FAIL manifest $block differs from the frozen block"
 fi
 exit "$status"

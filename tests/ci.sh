@@ -29,7 +29,8 @@ step() {
 }
 
 # Freeze
-step manifest sh tests/check_manifest.sh
+step manifest sh tests/check_manifest.sh pktbuf
+step manifest_fault sh tests/manifest_fault.sh pktbuf
 cat "$results" > "$logs/part_freeze.txt"
 
 # The unit suite and then its planted faults run beside the small block's flow, each writing its own part

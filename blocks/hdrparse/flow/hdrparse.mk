@@ -80,6 +80,16 @@ $(HDRPARSE_BUILD)/rerun/hdrparse.gds: $(HDRPARSE_BUILD)/stamps/rerun.sha $(HDRPA
 		openroad -exit -no_init $(HDRPARSE_FLOW)/rewrite.tcl
 	$(HDRPARSE_FLOW)/stream.sh $(HDRPARSE_BUILD)/rerun/hdrparse.odb $@
 
+# Owner's straps (the baseline): the start with the block owner's straps, streamed as any patched database
+$(HDRPARSE_BUILD)/stamps/baseline.sha: FORCE $(HDRPARSE_BUILD)/start/hdrparse.gds
+	$(call stamp,$(HDRPARSE_BUILD)/start/hdrparse.odb blocks/hdrparse/owner/straps.tcl blocks/hdrparse/owner/run.tcl $(HDRPARSE_FLOW)/stream.sh)
+$(HDRPARSE_BUILD)/baseline/hdrparse.gds: $(HDRPARSE_BUILD)/stamps/baseline.sha
+	mkdir -p $(dir $@)
+	OWNER_IN=$(HDRPARSE_BUILD)/start/hdrparse.odb OWNER_OUT=$(HDRPARSE_BUILD)/baseline/hdrparse.odb \
+		openroad -exit -no_init blocks/hdrparse/owner/run.tcl > $(HDRPARSE_BUILD)/baseline/straps.log 2>&1 \
+		|| { tail -20 $(HDRPARSE_BUILD)/baseline/straps.log; exit 1; }
+	$(HDRPARSE_FLOW)/stream.sh $(HDRPARSE_BUILD)/baseline/hdrparse.odb $@
+
 # Judging a stage: signoff, the worst drop over every supply pin (the SRAMs' count here), and TNS
 HDRPARSE_JUDGE_CHECKS ?= power,ir,routing,lvs,timing
 .PRECIOUS: $(HDRPARSE_BUILD)/judged/%.drop.tsv
@@ -120,7 +130,8 @@ $(HDRPARSE_BUILD)/tool/hdrparse.gds: $(HDRPARSE_BUILD)/judged/start.drop.tsv $(H
 	cp $(HDRPARSE_BUILD)/tool/run/patched.odb $(HDRPARSE_BUILD)/tool/hdrparse.odb
 	$(HDRPARSE_FLOW)/stream.sh $(HDRPARSE_BUILD)/tool/hdrparse.odb $@
 
-.PHONY: hdrparse-rerun hdrparse-tool hdrparse-judged
+.PHONY: hdrparse-rerun hdrparse-baseline hdrparse-tool hdrparse-judged
+hdrparse-baseline: $(HDRPARSE_BUILD)/baseline/hdrparse.gds
 hdrparse-rerun: $(HDRPARSE_BUILD)/rerun/hdrparse.gds
 hdrparse-tool: $(HDRPARSE_BUILD)/tool/hdrparse.gds
 hdrparse-judged: $(addprefix $(HDRPARSE_BUILD)/judged/,start.done baseline.done rerun.done tool.done)
