@@ -372,8 +372,9 @@ Register port
        write returns 0
 
 One access is in flight at a time, and ``reg_ready`` stays low from the
-accepted request until its ``reg_done``. Every access gets its ``reg_done``
-within 8 cycles of its acceptance, whatever ``out_ready`` does.
+accepted request until the cycle of its ``reg_done``. Every access gets
+its ``reg_done`` within 8 cycles of its acceptance, whatever ``out_ready``
+does.
 
 Clock and reset
 ~~~~~~~~~~~~~~~
@@ -914,7 +915,8 @@ access while packets are in flight), the model accepts either outcome and
 goes on with the one observed. Where a change of ``LEARN`` meets packets in
 flight, it counts those that missed on a full bucket and accepts
 ``TABLE_FULL`` anywhere in that range. The bench clears a counter row only
-while no packet of its flow is in the pipeline.
+while no packet of its flow is in the pipeline, and writes a flow-table row
+again only after the packets in flight at its last write have left.
 
 Monitors check that ``in_ready`` and ``reg_ready`` are low while ``rst_n`` is
 low and up to edge 259 after the release and high by edge 300, that
@@ -938,8 +940,10 @@ runs under 40 seconds together.
      - As workload with 65% input gaps and 70% output stalls
    * - linerate
      - Frames of the shortest length taken at full rate, back to back with
-       ``out_ready`` high. ``in_ready`` must never fall, and descriptors
-       must leave at the frame rate
+       ``out_ready`` high, with table reads of both macros. ``in_ready``
+       must never fall, and descriptors must leave at the frame rate. Their
+       latency may vary by the lookup and counter cycles that a malformed
+       frame skips, 10 cycles at most
    * - malformed
      - Every malformed case of the parse graph, bad checksums, frames of 1
        to 13 bytes, a third tag, options up to IHL 15, TCP data offsets 4

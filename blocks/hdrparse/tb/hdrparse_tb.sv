@@ -30,6 +30,23 @@ module hdrparse_tb;
 
   hdrparse dut (.*);
 
+  // Stimulus is built inside the class and put on the ports by the module's own processes below,
+  // because Verilator does not re-evaluate the design after a write made by a class method.
+  typedef struct packed {
+    logic        in_valid;
+    logic [63:0] in_data;
+    logic        in_last;
+    logic [2:0]  in_empty;
+    logic        out_ready;
+    logic        reg_valid;
+    logic        reg_write;
+    logic [5:0]  reg_addr;
+    logic [31:0] reg_wdata;
+  } drive_t;
+  drive_t drive = '0;
+  logic   reset_level = 0;
+  event   reset_change;
+
   // run settings
   string       test = "workload";
   string       plant = "";
@@ -101,7 +118,7 @@ module hdrparse_tb;
   change_t changes [$];
 
   // table reads waiting for the packets that may have come before them
-  localparam int SLOTS = 8, CANDIDATES = 64;
+  localparam int SLOTS = 32, CANDIDATES = 64;
   bit          slot_busy [SLOTS];
   bit          slot_counter [SLOTS];
   logic [7:0]  slot_row [SLOTS];
@@ -719,31 +736,31 @@ module hdrparse_tb;
         // held until taken
       end else if (offer.size() != 0 && !chance(gap_percent)) begin
         f = offer[0];
-        in_valid = 1;
-        in_data = frame_word(f, word_index);
-        in_last = word_index == words_of(f) - 1;
-        in_empty = in_last ? 3'(words_of(f) * 8 - frames[f].bytes) : 3'(random());
+        drive.in_valid = 1;
+        drive.in_data = frame_word(f, word_index);
+        drive.in_last = word_index == words_of(f) - 1;
+        drive.in_empty = drive.in_last ? 3'(words_of(f) * 8 - frames[f].bytes) : 3'(random());
       end else begin
-        in_valid = 0;
-        in_data = {random(), random()};
-        in_last = 1'(random());
-        in_empty = 3'(random());
+        drive.in_valid = 0;
+        drive.in_data = {random(), random()};
+        drive.in_last = 1'(random());
+        drive.in_empty = 3'(random());
       end
-      out_ready = hold_output ? 1'b0 : !chance(stall_percent);
+      drive.out_ready = hold_output ? 1'b0 : !chance(stall_percent);
       if (reg_phase == 0 && requests.size() != 0 && rst_n) begin
         current = requests.pop_front();
         reg_phase = 1;
       end
       if (reg_phase == 1) begin
-        reg_valid = 1;
-        reg_write = current.write;
-        reg_addr = current.address;
-        reg_wdata = current.data;
+        drive.reg_valid = 1;
+        drive.reg_write = current.write;
+        drive.reg_addr = current.address;
+        drive.reg_wdata = current.data;
       end else begin
-        reg_valid = 0;
-        reg_write = 1'(random());
-        reg_addr = 6'(random());
-        reg_wdata = random();
+        drive.reg_valid = 0;
+        drive.reg_write = 1'(random());
+        drive.reg_addr = 6'(random());
+        drive.reg_wdata = random();
       end
 
       seen_in_ready = in_ready;
@@ -753,6 +770,17 @@ module hdrparse_tb;
     endfunction
 
     // control helpers
+    static function void set_reset(bit level);
+      reset_level = level;
+      -> reset_change;
+    endfunction
+
+    // Set through a call: the lifetime pass of Verilator 5.046 dropped a plain store here, since
+    // its only reader is cycle(), which runs from another process.
+    static function void set_line_rate(bit on);
+      line_rate = on;
+    endfunction
+
     static task tick(int count = 1);
       repeat (count) @(negedge clk);
     endtask
@@ -760,13 +788,13 @@ module hdrparse_tb;
     static task release_reset();
       @(posedge clk);
       #(period_ns * (0.1 + 0.3 * pick(1000) / 1000.0));
-      rst_n = 1;
+      set_reset(1);
     endtask
 
     static task assert_reset();
       @(negedge clk);
       #(period_ns * (chance(50) ? 0.1 + 0.3 * pick(1000) / 1000.0 : 0.6 + 0.3 * pick(1000) / 1000.0));
-      rst_n = 0;
+      set_reset(0);
     endtask
 
     static task wait_release(int edges);
@@ -774,7 +802,7 @@ module hdrparse_tb;
     endtask
 
     static task power_on();
-      rst_n = 0;
+      set_reset(0);
       tick(6);
       release_reset();
       wait_release(301);
@@ -917,7 +945,7 @@ module hdrparse_tb;
     endtask
 
     static task run_linerate();
-      int first = flow_count, count = 0, f, id;
+      int first = flow_count, count = 0, f, id, row;
       gap_percent = 0;
       stall_percent = 0;
       for (int k = 0; k < 64; k++)
@@ -935,15 +963,34 @@ module hdrparse_tb;
         if (frames[f].bytes != 60) fail("bench: line-rate frame is not 60 bytes");
         send(f);
       end
-      line_rate = 1;
+      set_line_rate(1);
       while (traffic()) begin
-        tick(150 + pick(150));
-        table_read(0, pick(256));
+        tick(20 + pick(40));
+        row = known_counter_row();
+        if (row < 0 || chance(50)) table_read(0, pick(256));
+        else table_read(1, row);
       end
-      line_rate = 0;
-      if (latency_high - latency_low > 8 || planted("latency"))
+      set_line_rate(0);
+
+      // A malformed frame skips the lookup and an uncounted one the counter update. Each of those
+      // stages takes 1 to 6 cycles, so descriptor latency may spread by 10 cycles at full rate.
+      if (latency_high - latency_low > 10 || planted("latency"))
         fail($sformatf("descriptor latency from %0d to %0d cycles at line rate", latency_low, latency_high));
       $display("line rate: %0d frames, descriptor latency %0d to %0d cycles", start_seq, latency_low, latency_high);
+    endtask
+
+    // A frame cut after every byte up to its whole length, and one pad byte past it. The loop
+    // lives in its own method because Verilator 5.046's lifetime pass can drop an assignment
+    // whose only reader is a loop that calls a method, once the variable is assigned again.
+    static task send_truncations(int id, int ihl, int data_offset, int payload, bit sparse);
+      int whole;
+      build(id, ihl, data_offset, payload, 0);
+      whole = pool_top - built_start;
+      for (int bytes = 1; bytes <= whole + 1; bytes += sparse ? 1 + pick(2) : 1) begin
+        build(id, ihl, data_offset, payload, 0);
+        truncate(bytes);
+        send(commit(bytes < whole ? MALFORMED : VALID, id));
+      end
     endtask
 
     // malformed and edge-case frames, each checked against the model's own reading
@@ -953,27 +1000,11 @@ module hdrparse_tb;
       stall_percent = 20;
       bad_sum_percent = 0;
 
-      // frames of 1 to 13 bytes, and the shortest valid one
-      id = new_flow(OTHER, 0, 0, 0);
-      for (int bytes = 1; bytes <= 14; bytes++) begin
-        build(id, 5, 5, 0, 0);
-        truncate(bytes);
-        send(commit(bytes < 14 ? MALFORMED : VALID, id));
-      end
-
-      // every truncation of tagged IPv4 TCP and IPv6 UDP frames
-      id = new_flow(IPV4, TCP, 2, 0);
-      for (int bytes = 1; bytes < 80; bytes++) begin
-        build(id, 6, 6, 8, 0);
-        truncate(bytes);
-        send(commit(MALFORMED, id));
-      end
-      id = new_flow(IPV6, UDP, 2, 0);
-      for (int bytes = 1; bytes < 80; bytes += 1 + pick(2)) begin
-        build(id, 5, 5, 8, 0);
-        truncate(bytes);
-        send(commit(bytes < 78 ? MALFORMED : VALID, id));
-      end
+      // frames of 1 to 13 bytes, the shortest valid one, and every truncation of tagged IPv4 TCP
+      // and IPv6 UDP frames
+      send_truncations(new_flow(OTHER, 0, 0, 0), 5, 5, 0, 0);
+      send_truncations(new_flow(IPV4, TCP, 2, 0), 6, 6, 8, 0);
+      send_truncations(new_flow(IPV6, UDP, 2, 0), 5, 5, 8, 1);
 
       // third tag, and non-IP types after tags
       for (int k = 0; k < 4; k++) begin
@@ -1195,7 +1226,7 @@ module hdrparse_tb;
       while (traffic()) begin
         tick(10 + pick(40));
         row = busy_row();
-        if (rows[row][63]) table_write(0, row, 64'h0);
+        if (rows[row][63] && !row_pending(row)) table_write(0, row, 64'h0);
       end
       drain();
 
@@ -1407,7 +1438,7 @@ module hdrparse_tb;
       id = post(1, TABLE_CMD, 32'h200 | pick(256));
       while (!(reg_phase == 2 && current.id == 16'(id)) && reg_status[id] == 0) tick();
       #(period_ns * 0.2);
-      rst_n = 0;
+      set_reset(0);
       tick(2);
       release_with_offers(first);
 
@@ -1794,6 +1825,15 @@ module hdrparse_tb;
     return -1;
   endfunction
 
+  // A row is written again only once its last write has settled. A packet that learns into the
+  // row between two writes gives the same descriptor in either order, so the model could not tell
+  // what the row holds.
+  function automatic bit row_pending(int row);
+    foreach (changes[k])
+      if (!changes[k].control && changes[k].row == 8'(row)) return 1;
+    return 0;
+  endfunction
+
   function automatic bit bucket_busy(int bucket);
     foreach (offer[k])
       if (!frames[offer[k]].malformed && frames[offer[k]].fixed[70:64] == 7'(bucket)) return 1;
@@ -1891,7 +1931,12 @@ module hdrparse_tb;
     end
   end
 
-  always @(negedge clk) Bench::cycle();
+  always @(negedge clk) begin
+    Bench::cycle();
+    {in_valid, in_data, in_last, in_empty, out_ready, reg_valid, reg_write, reg_addr, reg_wdata} = drive;
+  end
+
+  always @(reset_change) rst_n = reset_level;
 
   initial begin
     void'($value$plusargs("test=%s", test));
