@@ -31,6 +31,7 @@ step() {
 # Freeze
 step manifest sh tests/check_manifest.sh pktbuf
 step manifest_fault sh tests/manifest_fault.sh pktbuf
+step em_judge sh tests/em_test.sh
 cat "$results" > "$logs/part_freeze.txt"
 
 # The unit suite and then its planted faults run beside the small block's flow, each writing its own part

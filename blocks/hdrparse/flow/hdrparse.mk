@@ -90,7 +90,7 @@ $(HDRPARSE_BUILD)/baseline/hdrparse.gds: $(HDRPARSE_BUILD)/stamps/baseline.sha
 		|| { tail -20 $(HDRPARSE_BUILD)/baseline/straps.log; exit 1; }
 	$(HDRPARSE_FLOW)/stream.sh $(HDRPARSE_BUILD)/baseline/hdrparse.odb $@
 
-# Judging a stage: signoff, the worst drop over every supply pin (the SRAMs' count here), and TNS
+# Judging a stage: signoff, the worst drop over every supply pin (the SRAMs' count here), current density and TNS
 HDRPARSE_JUDGE_CHECKS ?= power,ir,routing,lvs,timing
 .PRECIOUS: $(HDRPARSE_BUILD)/judged/%.drop.tsv
 $(HDRPARSE_BUILD)/judged/%.drop.tsv: $(HDRPARSE_BUILD)/%/hdrparse.gds
@@ -103,6 +103,11 @@ $(HDRPARSE_BUILD)/judged/%.drop.tsv: $(HDRPARSE_BUILD)/%/hdrparse.gds
 	mv $@.new $@
 	cat $@
 $(HDRPARSE_BUILD)/judged/%.done: $(HDRPARSE_BUILD)/judged/%.drop.tsv
+	EM_LEF=$(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef EM_DIR=build/signoff/hdrparse-$* \
+		EM_ODB=$(HDRPARSE_BUILD)/$*/hdrparse.odb EM_OUT=$(HDRPARSE_BUILD)/judged/$*.em.tsv \
+		EM_VIOLATIONS=$(HDRPARSE_BUILD)/judged/$*.em.violations.tsv \
+		openroad -exit -no_init -no_splash stages/em.tcl > $(HDRPARSE_BUILD)/judged/$*.em.log 2>&1
+	cat $(HDRPARSE_BUILD)/judged/$*.em.tsv
 	tclsh $(HDRPARSE_FLOW)/timing.tcl build/signoff/hdrparse-$* $(HDRPARSE_BUILD)/judged/$*.timing.tsv \
 		> $(HDRPARSE_BUILD)/judged/$*.timing.log 2>&1
 	cat $(HDRPARSE_BUILD)/judged/$*.timing.tsv
