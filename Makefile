@@ -118,3 +118,6 @@ pktbuf-mini-baseline: build/pktbuf_mini/baseline/pktbuf_mini.gds
 pktbuf-small-baseline: build/pktbuf_small/baseline/pktbuf_small.gds
 include stages/stages.mk
 -include blocks/hdrparse/flow/hdrparse.mk
+ifneq ($(wildcard blocks/hdrparse/flow/hdrparse.mk),)
+include stages/hdrparse.mk
+endif

@@ -1,5 +1,5 @@
 #!/bin/sh
-# make test: manifest, unit suite, the small pktbuf end to end, planted faults.
+# make test: freeze checks, unit suite, the small pktbuf end to end, planted faults.
 # Every item prints PASS or FAIL; the last line is "N passed, N failed". The exit
 # status is 0 only when every failure is listed in tests/known_failures.tsv.
 
@@ -30,6 +30,7 @@ step() {
 
 # Freeze
 step manifest sh tests/check_manifest.sh pktbuf
+step manifest_hdrparse sh tests/check_manifest.sh hdrparse
 step manifest_fault sh tests/manifest_fault.sh pktbuf
 step em_judge sh tests/em_test.sh
 cat "$results" > "$logs/part_freeze.txt"
