@@ -5,6 +5,11 @@ margin 20%), frozen by `blocks/pktbuf/MANIFEST.sha256` in `184436b`. Every stage
 `make build/pktbuf/judged/STAGE.done`, which runs signoff on the stage, then `stages/drop.tcl` for the worst
 standard-cell drop and `blocks/pktbuf/flow/timing.tcl` for TNS (OpenSTA in a fresh process on signoff's SPEF).
 
+The start was built again from an empty build folder at `67a0401` (`make pktbuf-start PKTBUF_CORES=7`, 84 minutes
+beside other runs) and judged with `make build/pktbuf/judged/start.done`. Every judged figure equals the frozen
+start's: drop 17.293 / 17.946 mV at `clkbuf_leaf_1_clk_core`, WNS -84.176 ps, TNS -11,329.0 ps, hold +19.651 ps
+(fast) and +27.4 ps (slow), 64.538 mW.
+
 ## Start
 
 | Figure | Value |

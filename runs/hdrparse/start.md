@@ -1,0 +1,97 @@
+# hdrparse: frozen start, feed points, owner's script, rerun and tool
+
+The start is trial 5 of `trials.md`, built again by `make hdrparse-start` (8 cores, about 11 minutes) after the
+bench was fixed in `badd6a5`. The bench change touched no RTL, so the routed start is the same as trial 5's and
+gave the same timing to the last digit. The block was frozen in `06a8bd6` (`blocks/hdrparse/MANIFEST.sha256`,
+checked in CI). Every stage was judged by `make build/hdrparse/judged/STAGE.done`, which runs signoff's power, ir,
+routing, lvs and timing checks, then `stages/drop.tcl` over every supply pin with the SRAMs counted,
+`stages/em.tcl` for current density, and `blocks/hdrparse/flow/timing.tcl` for TNS.
+
+## Start
+
+Signoff with every check and `--record` (figures in `runs/signoff.csv`):
+
+    SIGNOFF OPEN hdrparse-start (not signed off): 26 passed; open: frozen, slack; not applicable: lock, rebuilt, levels, goals, faults, record
+    OPEN  slack        20 of 21 items passed, 63 s
+    PASS  drc          3 of 3 items passed, 636 s
+
+| Figure | Value |
+|---|---|
+| Cells from synthesis | 20,563; cell area 361,871 um² in a 783,755 um² core |
+| Slow setup WNS / TNS | -0.609 ns (-7.8% of 7.8 ns), 6 of 2,930 endpoints, -3.030 ns |
+| Hold WNS, fast / slow | +0.011 / +0.054 ns |
+| Power at the workload | 36.7 mW (34,413 bench cycles) |
+| Worst VDD drop | 1.946 mV (0.162%) at `clkbuf_6_45__f_clk_regs` (759.6, 325.6 um) |
+| Worst VSS drop | 1.912 mV (0.159%) at `clkbuf_5_9_0_clk_regs` (141.4, 510.7 um) |
+| Current density | 0 violations; worst 0.269 (VDD) and 0.317 (VSS) of the Metal1 limit |
+| Bench, coverage, mutants | 11 of 11 runs; 100% of lines and branches; 30 of 30 and 19 of 20 mutants |
+
+`slack` and `frozen` are open as `signoff/pending` lists them. `drc` runs the kit's main rules. Its extra rules
+(a release run) and the density rules, which need metal fill, were not run.
+
+The drop is half of the 4 mV estimated in the specification. The workload draws 36.7 mW against the estimate of
+about 47 mW at 6.4 ns, and the worst cells are clock buffers, as on pktbuf.
+
+## Feed points
+
+The specification keeps the 302.4 um array unless the start passes 4% there. We ran signoff's `ir` with each array
+of `blocks/hdrparse/flow/feeds.tcl` (`FEEDS_EVERY` 2, 4 and 6) on the start and read the worst drop with
+`stages/drop.tcl`:
+
+| Feed pitch | VDD worst drop | VSS worst drop |
+|---|---|---|
+| 151.2 um | 1.786 mV | 1.797 mV |
+| 302.4 um (kept) | 1.946 mV | 1.912 mV |
+| 453.6 um | 2.161 mV | 2.146 mV |
+
+Halving the pitch takes only 8% off, so most of the drop lies in the followpins and the via stacks under the
+TopMetal1 straps, not in the upper straps.
+
+## Owner's script
+
+`blocks/hdrparse/owner/straps.tcl` halves the pitch of the TopMetal1 and TopMetal2 straps (75.6 to 37.8 um), puts
+TopVia2 at each crossing of a rail's straps and a Via1 to TopVia1 stack onto each Metal1 followpin of the new
+TopMetal1 straps where it is legal. It ran in 20 s:
+
+    straps 48 straps_TopMetal1 24 straps_TopMetal2 24 strap_um 43687.7 vias 3780 stacks 500 stacks_refused 1332
+
+| Figure | Start | Owner's script | Unedited rerun |
+|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.697 mV (-12.8%) | 1.946 mV |
+| Worst VSS drop | 1.912 mV | 1.724 mV (-9.8%) | 1.912 mV |
+| Slow setup WNS / TNS | -0.609 / -3.030 ns | -0.612 / -3.047 ns | -0.609 / -3.030 ns |
+| Hold WNS, fast | +0.0105 ns | +0.0107 ns | +0.0105 ns |
+| Current density violations | 0 | 0 | 0 |
+| Routing, LVS | pass | pass | pass |
+| DRC, placement, antenna, electrical, frozen | pass (frozen open) | pass | not run |
+
+The owner's script loses 2.9 ps of WNS and 17 ps of TNS. The unedited rerun gives every figure of the start, so the
+noise allowed by the timing bar is zero here too.
+
+## gridpatch, run 1
+
+`make hdrparse-tool` at `67a0401`, before the freeze commit but on the same frozen files, with the owner's
+figures passed in as targets. The tool's own targets were 75% of the start (1.460 and 1.434 mV), which the bar's
+20% cut and the owner's figures both lie above. It ran in 5 min 43 s with 2.5 GB and wrote no shape:
+
+    gridpatch: start solve of VDD and VSS in 48.5 s
+    gridpatch: VDD: worst counted drop 1.946 mV at _19361_, drop map 1.946 mV at _19361_, 0.00% apart
+    gridpatch: hot spot 14.400,216.000 of VDD at 1.946 mV: 218 candidates, 0 committed
+    gridpatch: wrote 0 shapes (0 straps, 0 pads, 0 vias) to changes.tcl, patched.odb and patched.def
+
+Every hot spot was left. The hot-spot record gives the clock rule for the five worst and no free track for the
+next seven, with details such as `clknet_leaf_189_clk_regs (clock net) would take 0.1255 fF` and
+`_15041_ (slack 4.0 ps) would keep no free track beside it`. OpenRCX couples a TopMetal1 strap to every Metal3 and
+Metal5 wire that it crosses (0.006 to 0.17 fF a crossing in the tool's calibration) and to Metal2 and Metal4 wires
+below it (0.004 to 0.007 fF/um), so nearly every strap over the logic crosses a clock wire. Signoff judged the
+result with the start's figures throughout (0 violations of current density, routing and LVS pass).
+
+The drop maps are flat. With the worst cell at 1.946 mV, 2,582 tiles of VDD lie above the tool's hot-spot
+threshold of 1.387 mV, so the worst hot spot covers most of the core.
+
+A trial run from a scratch copy of the tool at `67a0401` with the clock-load refusal switched off (not committed,
+3 min 19 s) kept nothing either. The next rule bound at every hot spot: a net within the 10 ps timing margin may
+take no load and keeps a free track beside it, and the flow's repair left many nets there
+(`_15041_ (slack 4.0 ps) would keep no free track beside it`, `net6440 would lose 2.620 ps of 4.5 ps slack`).
+The specification sets IHP's margin at 10 ps until this block's extraction confirms a figure, which has not been
+done, since no batch has been committed on the block.
