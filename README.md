@@ -18,6 +18,7 @@ connectivity report of both rails with a short tracer.
 | `doc/user_guide.rst` | Running the tool on a routed block and reading its outputs |
 | `doc/design_review.rst` | Failing cases found in the plan, their fixes and what covers them |
 | `doc/pktbuf.rst` | The first test block, a shared-memory packet buffer on ASAP7 |
+| `doc/hdrparse.rst` | The second test block, a packet header parser on IHP SG13G2 |
 
 ## Repository
 
@@ -26,16 +27,18 @@ connectivity report of both rails with a short tracer.
 | `tcl/gridpatch/` | The package (`package require gridpatch`) |
 | `bin/gridpatch` | Shell wrapper around OpenROAD |
 | `kits/` | Kit files for ASAP7 and IHP SG13G2 |
-| `blocks/pktbuf/` | RTL, bench, flow settings, owner's strap script and freeze manifest of the test block |
+| `blocks/pktbuf/`, `blocks/hdrparse/` | RTL, bench, flow settings, owner's strap script and freeze manifest of each test block |
 | `signoff/` | Sign-off configurations of each block and stage, feed points |
 | `stages/` | Judging of a stage (signoff, worst standard-cell drop, TNS) and the tool stage |
 | `tests/` | Unit suite, its case builders, planted faults, CI driver |
-| `runs/` | Figures and a short record of each run that decided something |
+| `runs/` | Figures and a short record of each run that decided something; `runs/signoff.csv` is written by `signoff run --record` |
 
 ## Testing
 
 The test command is `make test` (`.ci/run` installs the Debian packages it
-needs and calls it). It runs the freeze check of pktbuf, the unit suite, the
+needs and calls it). It runs the freeze checks of both blocks (and a planted
+change, removal and addition that the check must catch), the current density
+judge on typed-in cases, the unit suite, the
 small pktbuf (`pktbuf_small`) from RTL through the stock flow, the owner's
 script, the tool and signoff, and the planted faults. Each item prints PASS or
 FAIL and the last line is `N passed, N failed`. The command fails when a
@@ -48,7 +51,8 @@ beside the small block's judges, and the tool gets 4 minutes on the block
 (`CI_TOOL_MINUTES`). Full-size runs are outside CI:
 `make pktbuf-start` builds the frozen start, `make pktbuf-baseline` the owner's
 script on it, `make pktbuf-rerun` the unedited rerun, `make pktbuf-tool` the
-tool's result and `make pktbuf-judged` builds and judges every stage. The flow
+tool's result and `make pktbuf-judged` builds and judges every stage. The
+`hdrparse-` targets do the same for the IHP block. The flow
 stages and the tool stage run again only when the content of their inputs changes.
 
 ## Status
@@ -65,7 +69,11 @@ turned down before it is committed. CI runs the
 whole chain on a small one-port pktbuf within its 20 minutes (18 min 29 s on
 the CI runner for `ff51f8c`). The starts are frozen and
 signed off, with their baselines and an unedited rerun of the full block.
-Figures below name the commit and the run they came from.
+
+The IHP SG13G2 block, hdrparse, is frozen and signed off with its owner's
+script and rerun (`06a8bd6`, `runs/hdrparse/start.md`). The tool's first run on
+it kept no shape, because every candidate loads a clock net or a net within the
+10 ps timing margin. Figures below name the commit and the run they came from.
 
 ### Full-size pktbuf
 
@@ -154,16 +162,37 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | Shapes added | | 29 straps, 2,964 vias | 120 straps, 1,023 vias, 438 pads |
 | Tool run | | 18 s | 1,916 s, 1.9 GB |
 
+### hdrparse (IHP SG13G2)
+
+One clock at 7.8 ns, two 256 x 64 SRAMs, 20,563 cells from synthesis. The start
+(trial 5 of `runs/hdrparse/trials.md`, built again by `make hdrparse-start`) was
+frozen in `06a8bd6` and passes 26 signoff checks with `slack` and `frozen` open
+(`signoff/pending`). The drop counts every supply pin, SRAMs included
+(`stages/drop.tcl` with `DROP_MACROS=1`). Figures are from `make
+build/hdrparse/judged/STAGE.done` at `67a0401` (`runs/hdrparse/start.md`).
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 1 (`67a0401`) |
+|---|---|---|---|---|
+| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.946 mV (0.0%) |
+| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.912 mV (0.0%) |
+| Slow setup WNS / TNS | -0.609 / -3.030 ns | -0.612 / -3.047 ns | -0.609 / -3.030 ns | -0.609 / -3.030 ns |
+| Hold WNS, fast | +0.0105 ns | +0.0107 ns | +0.0105 ns | +0.0105 ns |
+| Current density violations | 0 | 0 | 0 | 0 |
+| Routing and LVS | pass | pass | pass | pass |
+| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | none |
+| Run time | flow about 11 min | 20 s | | 5 min 43 s, 2.5 GB |
+
 ### Bars
 
-| Bar | Full block | Small block (CI) |
-|---|---|---|
-| Drop at most 80% of the start on both rails | Not met: run 5 VDD -0.9%, VSS 0.0% | Not met: -0.6% and -0.5% in 4 minutes |
-| Drop no worse than the owner's script | Not met: 17.144 against 14.392 mV, 17.939 against 16.734 mV | Not met: 7.620 against 6.226 mV, 7.683 against 6.282 mV |
-| No short or open (signoff routing and LVS) | Met | Met |
-| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's |
-| Placement, DRC and equivalence | Met | not run in CI |
-| Tool run within 30 minutes and 16 GB | Met: run 5 17 min 58 s, 8.0 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 211 s of a 4-minute limit |
+| Bar | Full pktbuf | Small pktbuf (CI) | hdrparse |
+|---|---|---|---|
+| Drop at most 80% of the start on both rails | Not met: run 5 VDD -0.9%, VSS 0.0% | Not met: -0.6% and -0.5% in 4 minutes | Not met: run 1 0.0% on both |
+| Drop no worse than the owner's script | Not met: 17.144 against 14.392 mV, 17.939 against 16.734 mV | Not met: 7.620 against 6.226 mV, 7.683 against 6.282 mV | Not met: 1.946 against 1.697 mV, 1.912 against 1.724 mV |
+| No short or open (signoff routing and LVS) | Met | Met | Met |
+| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's | Met: equal to the start's |
+| Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | Met: 0 violations, as at the start |
+| Placement, DRC and equivalence | Met | not run in CI | not run on the tool's result, which has no shape |
+| Tool run within 30 minutes and 16 GB | Met: run 5 17 min 58 s, 8.0 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 211 s of a 4-minute limit | Met: 5 min 43 s, 2.5 GB |
 
 ## Known issues
 
@@ -188,5 +217,7 @@ way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
 | CI time margin | The CI runner took 1,109 s (18 min 29 s) for `ff51f8c`, within the aim of 20 minutes, but local runs of `.ci/run` on this machine took 20 min 2 s to 21 min 47 s (`870bc62` to `23e6679`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
-| IHP SG13G2 block: start not frozen | `make hdrparse-start` builds the header parser from `blocks/hdrparse` in about 11 minutes. The start at 7.8 ns (see the clock period in `doc/hdrparse.rst` and `runs/hdrparse/trials.md`, trial 5) is routed, and signoff passes routing, lvs, drc, placement, macros, grid, antenna, equiv, electrical and the rest of the timing group; `slack` fails at -0.609 ns (-7.8%, in the window) with hold +0.011 ns. It is not frozen, because its testbench fails every run from the first frame (under investigation: bench or RTL), so `bench`, `coverage`, `mutants`, `gatesim`, `power` and `ir` fail and the start drop is not measured. The owner's script for this block and the tool run on it are not built yet. |
-| Drop judged with the SRAMs | `stages/drop.tcl` counts the SRAMs only with `DROP_MACROS=1`, which the hdrparse targets set; no hdrparse stage has been judged with it yet. |
+| Drop bar missed on hdrparse | Run 1 kept no shape. The worst cells are clock buffers, the drop map is flat (2,582 tiles of VDD above the hot-spot threshold), and every candidate crosses a clock wire that OpenRCX couples to it, or loads a net within the 10 ps timing margin that the flow's repair left many nets in. With the clock refusal switched off in a scratch copy the margin rule bound at every hot spot instead (`runs/hdrparse/start.md`). The specification's IHP margin of 10 ps has not been confirmed against this block's extraction. |
+| hdrparse checks not run | `drc` ran the kit's main rules only; the extra rules (a release run) and the density rules, which need metal fill, were not run. The tool's result was judged with power, ir, routing, lvs and timing only, since it has no shape. |
+| hdrparse counter stage | The bench measured a counted packet holding the counter stage for 6 cycles, 7 with a counter-table access, where the specification's rate section gives at most 6 of 8. The rate holds, and neither the RTL nor the sentence was changed. |
+| hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs, and its lifetime pass dropped some of the bench's assignments. A check of the bench's build for dropped assignments was run by hand, not in CI. |
