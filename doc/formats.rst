@@ -104,6 +104,9 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
    * - ``spanning_cuts``
      - Cut layers whose cuts must be exactly as wide as the wire above
        them (ASAP7 V5 and V6)
+   * - ``upgrade_cuts``
+     - Cut layers whose vias at crossings of the rails' own shapes may get
+       more cuts (crossing scan); empty or absent for none
    * - ``resistance``
      - ``{LAYER OHMS}`` sheet or cut resistances the static analysis uses
        where the technology LEF has none (on ASAP7 every layer, since its LEF

@@ -202,7 +202,22 @@ Method
      feed-scan span must reach to within one window of the worst point, and
      it must be at least two windows long.
 
-   The two scans answer the two parts of the drop. A static solve on pktbuf
+   * The crossing scan takes every via of the rail that joins two supply
+     shapes at a crossing on a cut layer that the kit names in
+     ``upgrade_cuts``, within one reserve window of the worst point. Its
+     candidate fills the sites of a larger cut array, centred on the
+     crossing and on the cut pitch of the layer (cut width plus cut
+     spacing), that no cut of the rail covers yet, with single-cut vias, and
+     adds a pad on either layer wherever the new cuts need more metal than the
+     two shapes give. Arrays are tried from the most cuts down, and the first
+     whose every via and pad passes the rules of the next section is the
+     candidate. The old via stays. For example, two 2.2 um straps on IHP
+     cross with one TopVia2 cut of 2.2 ohms. A 3 x 1 array along the lower
+     strap adds two cuts and a TopMetal2 pad that lies wholly over the
+     TopMetal1 strap. A 3 x 3 array adds eight cuts and 5.82 um pads on both
+     layers, and gives the crossing a ninth of the old resistance.
+
+   The two strap scans answer the two parts of the drop. A static solve on pktbuf
    with each layer's resistance cut to a hundredth in turn showed that over
    half of the worst drop comes from the landing straps between the rows of
    feed points, which a short strap across the hot spot cannot relieve
@@ -219,7 +234,10 @@ Method
    between two grid points at different voltages carries current from the
    cooler one, so its benefit grows with the voltage difference between its
    connections and with its conductance. Feed-scan candidates are ranked by
-   the estimated current alone, since what they add is conductance.
+   the estimated current alone, since what they add is conductance. A crossing
+   upgrade is scored by the voltage it saves, the solved drop across the old
+   via times one less the ratio of old to new cuts, and comes ahead of the
+   straps when it saves more than the best strap's estimate.
 #. **Commit a batch.** The best candidates of the hot spot are committed
    together. The capacitance they add is charged to every net beside them on
    their own layer and to every wire they cross or run over up to four layers
@@ -614,6 +632,15 @@ Settings
    * - ``time_limit_min``
      - 30
      - 30
+
+``upgrade_cuts`` is ``TopVia2`` on IHP and empty on ASAP7. On hdrparse's start
+the drop between the TopMetal1 and TopMetal2 straps comes mostly from the
+single TopVia2 cut at each crossing. A static solve with that cut's resistance
+divided by nine (a 3 x 3 array everywhere) gave 1.546 and 1.471 mV against
+1.946 and 1.912 mV, and one with the resistances of Via1 to TopVia1 halved gave
+1.582 and 1.555 mV (``runs/hdrparse/start.md``). Upgrades of TopVia2 need pads
+on TopMetal1 and TopMetal2 only, which carry no signal wire, while the stacks
+below would need pads on Metal2 to Metal5 among the signal routes.
 
 The time limit is the bar's. Batches stop early enough for the final checks,
 which are budgeted from times measured earlier in the same run: the start's

@@ -95,3 +95,19 @@ take no load and keeps a free track beside it, and the flow's repair left many n
 (`_15041_ (slack 4.0 ps) would keep no free track beside it`, `net6440 would lose 2.620 ps of 4.5 ps slack`).
 The specification sets IHP's margin at 10 ps until this block's extraction confirms a figure, which has not been
 done, since no batch has been committed on the block.
+
+## Where the drop lies
+
+Signoff's own `ir` scripts for the start (`build/signoff/hdrparse-start/ir/NET.tcl`) were run again from copies
+with one cut layer's resistance changed, and the worst drop read with `stages/drop.tcl`:
+
+| Change to the start's solve | VDD worst drop | VSS worst drop |
+|---|---|---|
+| none | 1.946 mV | 1.912 mV |
+| TopVia2 2.2 to 0.55 ohm (a 2 x 2 array at every crossing) | 1.616 mV (-17.0%) | 1.541 mV (-19.4%) |
+| TopVia2 2.2 to 0.244 ohm (3 x 3) | 1.546 mV (-20.6%) | 1.471 mV (-23.1%) |
+| Via1 to Via4 20 to 10 ohm and TopVia1 4 to 2 ohm | 1.582 mV (-18.7%) | 1.555 mV (-18.7%) |
+
+The single TopVia2 cut at each crossing of the TopMetal1 and TopMetal2 straps carries a fifth of the worst drop,
+and the stacks under the TopMetal1 straps as much again. More cuts at those crossings need pads on the top two
+layers only, where no signal runs, so the tool gained a crossing scan for them.
