@@ -234,10 +234,10 @@ Method
    between two grid points at different voltages carries current from the
    cooler one, so its benefit grows with the voltage difference between its
    connections and with its conductance. Feed-scan candidates are ranked by
-   the estimated current alone, since what they add is conductance. A crossing
-   upgrade is scored by the voltage it saves, the solved drop across the old
-   via times one less the ratio of old to new cuts, and comes ahead of the
-   straps when it saves more than the best strap's estimate.
+   the estimated current alone, since what they add is conductance. Crossing
+   upgrades come ahead of straps in a batch, since they take no track, and
+   are ranked by the voltage they save: the solved current through the old
+   via times its resistance, times one less the ratio of old to new cuts.
 #. **Commit a batch.** The best candidates of the hot spot are committed
    together. The capacitance they add is charged to every net beside them on
    their own layer and to every wire they cross or run over up to four layers
