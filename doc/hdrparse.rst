@@ -894,7 +894,11 @@ start near the share (one feed point per rail gives about 25 mV), so the
 pitch models the parent, and at 302.4 um the followpins, vias and upper
 straps all carry part of the worst drop. The first routed trial sweeps 151.2,
 302.4 and 453.6 um with sign-off's drop script, as on pktbuf, and keeps
-302.4 um unless the start passes 4% there.
+302.4 um unless the start passes 4% there. The frozen start reads 1.946 mV
+on VDD and 1.912 mV on VSS at 302.4 um, and 1.786 and 2.161 mV on VDD at the
+other two pitches, so 302.4 um was kept (``runs/hdrparse/start.md``). The
+estimate above was twice the measured drop, because the workload draws 36.7 mW
+at 7.8 ns rather than 47 mW.
 
 Verification
 ------------
