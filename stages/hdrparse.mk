@@ -45,7 +45,7 @@ $(HDRPARSE_BUILD)/judged/%.done: $(HDRPARSE_BUILD)/judged/%.drop.tsv
 # gridpatch on the start, with the owner's figure passed in as each rail's target
 $(HDRPARSE_BUILD)/stamps/tool.sha: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/ihp-sg13g2.tcl $(HDRPARSE_FLOW)/views.tcl; \
+	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/ihp-sg13g2.tcl $(HDRPARSE_FLOW)/views.tcl stages/cap_scale.tcl; \
 		echo "minutes $(TOOL_MINUTES)$(if $(TOOL_SETTINGS), $(TOOL_SETTINGS))"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 $(HDRPARSE_BUILD)/tool/hdrparse.gds: $(HDRPARSE_BUILD)/judged/start.drop.tsv $(HDRPARSE_BUILD)/judged/baseline.drop.tsv \
@@ -53,6 +53,7 @@ $(HDRPARSE_BUILD)/tool/hdrparse.gds: $(HDRPARSE_BUILD)/judged/start.drop.tsv $(H
 	rm -rf $(HDRPARSE_BUILD)/tool
 	mkdir -p $(HDRPARSE_BUILD)/tool
 	tclsh $(HDRPARSE_FLOW)/views.tcl $(HDRPARSE_BUILD)/tool/views build/signoff/hdrparse-start $(HDRPARSE_BUILD)/views
+	tclsh stages/cap_scale.tcl $(HDRPARSE_BUILD)/tool/views slow 1.12 fast 0.88
 	/usr/bin/time -v bin/gridpatch run -db $(HDRPARSE_BUILD)/start/hdrparse.odb -views $(HDRPARSE_BUILD)/tool/views \
 		-kit kits/ihp-sg13g2.tcl \
 		-drop_map "VDD build/signoff/hdrparse-start/ir/VDD.voltage.csv VSS build/signoff/hdrparse-start/ir/VSS.voltage.csv" \
