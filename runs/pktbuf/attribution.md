@@ -62,3 +62,23 @@ that feed point runs through the strap's first micrometres.
 Two scans of candidates follow from this (`doc/specification.rst`, *Method*): straps that double the landing
 straps between rows of feed points, and straps that run from the hot spot to the nearest landing straps, ahead of
 the short straps across the hot spot that feed the followpins.
+
+## Cut layers on the full block
+
+To see whether more cuts at the grid's own crossings would pay on ASAP7, as they do on hdrparse
+(`runs/hdrparse/start.md`), signoff's `ir` scripts of the full start (`build/signoff/pktbuf-start/ir`) were run
+from copies with one cut layer's resistance divided by four, and the worst standard-cell drop read with
+`stages/drop.tcl`:
+
+| Cut layer at a quarter | VDD worst (mV) | Change | VSS worst (mV) | Change |
+|---|---|---|---|---|
+| V1 | 15.671 | -9.4% | 17.791 | -0.9% |
+| V2 | 16.715 | -3.3% | 17.344 | -3.4% |
+| V3 | 16.426 | -5.0% | 17.043 | -5.0% |
+| V4 | 16.683 | -3.5% | 17.317 | -3.5% |
+| V5 | 17.183 | -0.6% | 17.834 | -0.6% |
+| V6 | 16.145 | -6.6% | 16.751 | -6.7% |
+| V7 | 17.293 | 0.0% | 17.946 | 0.0% |
+
+No cut layer carries more than a tenth of the drop, and the cuts from V1 to V4 sit among the signal routes, so the
+crossing scan is left off on ASAP7 (`upgrade_cuts` is empty in `kits/asap7.tcl`).
