@@ -393,6 +393,62 @@ it was not adopted. The rule that a clock net takes no load stays.
      - None yet. The same holds for data nets today.
      - Listed in the README's known issues.
 
+Crossing upgrades
+-----------------
+
+The crossing scan (more cuts at the rails' own crossings, on the kit's
+``upgrade_cuts`` layers) was reviewed before it was built, against the frozen
+hdrparse start, by a reviewer who had no part in it. The rows below were shown
+with ``gridpatch::check_shape`` on that database, apart from R30, which was
+found by reading ``stages/em.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R27
+     - Every interior TopVia2 crossing of hdrparse has one cut at its centre.
+       A 2 x 2 or 3 x 2 array centred on the crossing puts a site 0.98 um
+       from the old cut, which breaks the 1.06 um cut spacing, so those
+       arrays can never be built and the 2 x 2 figure of the run record is
+       not reachable.
+     - Medium
+     - Sites lie on the old via's own grid, its cut centres plus whole
+       multiples of the cut pitch.
+     - tests/unit/upgrade.test.tcl
+   * - R28
+     - A strap's crossing with the ring already holds a two-cut array. An odd
+       array's centre site overlaps it and its other sites stand 0.08 um from
+       the old cuts, and a 3 x 3 TopMetal2 pad comes 1.59 um from the other
+       rail's ring, where 2.0 um is needed.
+     - Low
+     - As R27, and the rules refuse the pad. No ring crossing lies within
+       reach of either rail's worst point on the start.
+     - The rules' tests (tests/unit/rules.test.tcl)
+   * - R29
+     - The specification sized the 3 x 3 pads at 5.82 um on both layers.
+       TopVia2 needs 0.55 um of TopMetal2 all round, so the TopMetal2 pad must
+       be 5.92 um, and a 3 x 1 pad on TopMetal2 2.0 um wide.
+     - Low
+     - Pads are sized by the via rule's enclosure and are at least the
+       layer's minimum width; the example was corrected.
+     - tests/unit/upgrade.test.tcl
+   * - R30
+     - The solver's nodes on the top layers lie about 10 um apart, so all
+       cuts of an upgraded crossing fall into one current row of
+       ``ir/NET.current.csv``. ``stages/em.tcl`` gives that row to the
+       nearest via, the old single cut, and can overstate its ratio to the
+       limit up to ninefold.
+     - Low
+     - Group the vias of one cut layer within the solver's node reach and
+       judge the summed current against the summed cuts.
+     - Open: listed in the README's known issues.
+
 hdrparse
 --------
 

@@ -205,17 +205,22 @@ Method
    * The crossing scan takes every via of the rail that joins two supply
      shapes at a crossing on a cut layer that the kit names in
      ``upgrade_cuts``, within one reserve window of the worst point. Its
-     candidate fills the sites of a larger cut array, centred on the
-     crossing and on the cut pitch of the layer (cut width plus cut
-     spacing), that no cut of the rail covers yet, with single-cut vias, and
-     adds a pad on either layer wherever the new cuts need more metal than the
-     two shapes give. Arrays are tried from the most cuts down, and the first
+     candidate fills the sites of a larger cut array that no cut of the rail
+     covers yet, with single-cut vias, and adds a pad on either layer
+     wherever the new cuts need more metal than the two shapes give. The
+     sites lie on the old via's own grid, its cut centres plus whole
+     multiples of the layer's cut pitch (cut width plus cut spacing), since
+     a site off that grid breaks the cut spacing to the old cuts. Pads are
+     sized by the via rule's enclosure and are at least the layer's minimum
+     width. Arrays are tried from the most cuts down, and the first
      whose every via and pad passes the rules of the next section is the
      candidate. The old via stays. For example, two 2.2 um straps on IHP
      cross with one TopVia2 cut of 2.2 ohms. A 3 x 1 array along the lower
      strap adds two cuts and a TopMetal2 pad that lies wholly over the
-     TopMetal1 strap. A 3 x 3 array adds eight cuts and 5.82 um pads on both
-     layers, and gives the crossing a ninth of the old resistance.
+     TopMetal1 strap. A 3 x 3 array adds eight cuts, a 5.82 um pad on TopMetal1
+     and a 5.92 um pad on TopMetal2, whose enclosure is 0.55 um, and gives
+     the crossing a ninth of the old resistance. A 2 x 2 array cannot be
+     centred on the old cut and would stand beside it.
 
    The two strap scans answer the two parts of the drop. A static solve on pktbuf
    with each layer's resistance cut to a hundredth in turn showed that over
