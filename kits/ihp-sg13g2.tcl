@@ -18,6 +18,9 @@ dict set kit strap_widths {
 dict set kit cut_pitch {}
 dict set kit resistance {}
 
+# The single TopVia2 cut where the TopMetal1 and TopMetal2 straps cross carries much of the drop
+dict set kit upgrade_cuts {TopVia2}
+
 # The SRAM layouts use nothing above Metal4, although the Metal5 macro grid runs over them
 dict set kit macros {RM_IHPSG13_1P_* {layout yes top_layer Metal4 halo 1.0}}
 dict set kit keepout_margin 1

@@ -133,8 +133,9 @@ proc gridpatch::candidates::legal_width {layer width} {
     return {}
 }
 
-# Pad on LAYER that holds every box in BOXES, of legal width and minimum area
-proc gridpatch::candidates::pad_rect {layer boxes} {
+# Pad on LAYER that holds every box in BOXES, of legal width and minimum area. A square pad is at least as
+# long as it is wide; otherwise its length need only reach the layer's minimum width.
+proc gridpatch::candidates::pad_rect {layer boxes {square 1}} {
     set cover {}
     foreach box $boxes {
         set cover [union $cover $box]
@@ -148,7 +149,8 @@ proc gridpatch::candidates::pad_rect {layer boxes} {
         return {}
     }
     set area [gridpatch::tech::get $layer min_area]
-    set along [snap_up [expr {max($along, $width, $width > 0 ? int(ceil(double($area) / $width)) : 0)}]]
+    set shortest [expr {$square ? $width : [gridpatch::tech::get $layer min_width]}]
+    set along [snap_up [expr {max($along, $shortest, $width > 0 ? int(ceil(double($area) / $width)) : 0)}]]
     if {$horizontal} {
         set centre_x [expr {($xlo + $xhi) / 2}]
         set centre_y [expr {($ylo + $yhi) / 2}]
@@ -644,7 +646,13 @@ proc gridpatch::candidates::generate {context} {
         if {[dict get $candidate mode] eq "local"} { lappend local_only $candidate } else { lappend feed_first $candidate }
     }
     set feed_first [lsort -command gridpatch::candidates::by_current $feed_first]
-    list [concat $feed_first $local_only] $stats
+
+    # Crossing upgrades lead the batch, since they take no track
+    lassign [gridpatch::upgrades::scan $context $focus] upgrades upgrade_stats
+    dict for {reason count} $upgrade_stats {
+        dict incr stats $reason $count
+    }
+    list [concat $upgrades $feed_first $local_only] $stats
 }
 
 proc gridpatch::candidates::by_current {a b} {
@@ -841,6 +849,9 @@ proc gridpatch::candidates::build_site {net layer strap site} {
 
 # Commit one candidate: strap, then its connections. Returns a dict: ok, ids, connections, records, or reason and detail.
 proc gridpatch::candidates::commit {candidate context} {
+    if {[dict exists $candidate mode] && [dict get $candidate mode] eq "upgrade"} {
+        return [gridpatch::upgrades::commit $candidate $context]
+    }
     set net [dict get $context net]
     set settings [dict get $context settings]
     set rails [dict get $context rails]

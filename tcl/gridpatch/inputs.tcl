@@ -221,6 +221,14 @@ proc gridpatch::inputs::check {kit drop_files power_file sources_file} {
         }
     }
 
+    set upgrade_cuts [expr {[dict exists $kit upgrade_cuts] ? [dict get $kit upgrade_cuts] : {}}]
+    foreach cut_name $upgrade_cuts {
+        set cut [$tech findLayer $cut_name]
+        if {$cut eq "NULL" || [$cut getType] ne "CUT" || [$cut getLowerLayer] eq "NULL" || [$cut getUpperLayer] eq "NULL"} {
+            error "gridpatch: the kit's upgrade cut layer $cut_name is no cut layer between two routing layers of this technology"
+        }
+    }
+
     # Instance power
     set power [read_power $power_file]
     set unknown {}

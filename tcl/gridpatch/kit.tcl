@@ -6,8 +6,8 @@ namespace eval gridpatch::kit {
     variable file {}
 
     variable required {name rails strap_layers strap_widths macros clock_clearance settings}
-    variable known {name rails rail_pins strap_layers strap_widths cut_pitch cut_enclosure spanning_cuts resistance
-        macros keepout_margin clock_clearance settings tech_lef rcx supply_volts}
+    variable known {name rails rail_pins strap_layers strap_widths cut_pitch cut_enclosure spanning_cuts upgrade_cuts
+        resistance macros keepout_margin clock_clearance settings tech_lef rcx supply_volts}
     variable defaults {target_share 0.75 track_reserve 0.25}
 }
 
@@ -65,7 +65,7 @@ proc gridpatch::kit::load {path} {
         dict set settings $key $value
     }
     dict set kit settings $settings
-    foreach {key value} {rail_pins {} cut_pitch {} cut_enclosure {} spanning_cuts {} resistance {} keepout_margin 1} {
+    foreach {key value} {rail_pins {} cut_pitch {} cut_enclosure {} spanning_cuts {} upgrade_cuts {} resistance {} keepout_margin 1} {
         if {![dict exists $kit $key]} {
             dict set kit $key $value
         }
@@ -119,6 +119,12 @@ proc gridpatch::kit::validate {} {
     foreach cut [dict get $current spanning_cuts] {
         if {![gridpatch::tech::exists $cut] || [gridpatch::tech::get $cut type] ne "CUT"} {
             error "gridpatch: kit file $file names $cut under spanning_cuts, which is no cut layer"
+        }
+    }
+    foreach cut [dict get $current upgrade_cuts] {
+        if {![gridpatch::tech::exists $cut] || [gridpatch::tech::get $cut type] ne "CUT"
+                || [gridpatch::tech::get $cut below] eq "" || [gridpatch::tech::get $cut above] eq ""} {
+            error "gridpatch: kit file $file names $cut under upgrade_cuts, which is no cut layer between two routing layers"
         }
     }
     dict for {pattern rule} [dict get $current macros] {

@@ -317,6 +317,8 @@ proc gridpatch::repair::neighbours {records} {
         foreach other [lrange $routing [expr {max(0, $at - $span)}] [expr {$at + $span}]] {
             if {$other eq $layer} {
                 set box [gridpatch::geometry::grow [list $xlo $ylo $xhi $yhi] $grow]
+            } elseif {[shielded $layer $other [list $xlo $ylo $xhi $yhi]]} {
+                continue
             } else {
                 set box [list $xlo $ylo $xhi $yhi]
             }
@@ -333,6 +335,26 @@ proc gridpatch::repair::neighbours {records} {
     }
     dict set neighbours $records $found
     return $found
+}
+
+# Whether supply shapes on the layers between cover RECT wholly, as a pad over its own strap is covered
+proc gridpatch::repair::shielded {layer other rect} {
+    set level [gridpatch::tech::get $layer level]
+    set other_level [gridpatch::tech::get $other level]
+    foreach between [gridpatch::tech::routing_layers] {
+        set at [gridpatch::tech::get $between level]
+        if {$at <= min($level, $other_level) || $at >= max($level, $other_level)} continue
+        set shields {}
+        foreach near [gridpatch::index::query $between {*}$rect c] {
+            if {[lindex $near 6] in {supply tool}} {
+                lappend shields [lrange $near 2 5]
+            }
+        }
+        if {[llength $shields] && [gridpatch::geometry::covered $rect $shields]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Units with a net within coupling reach that grew and lies on the paths. Returns {INDICES REASONS},

@@ -128,6 +128,20 @@ proc gridpatch::job::with_dependents {units indices} {
     lsort -integer -unique $result
 }
 
+# Whether any shape of a hot spot's kept batches still stands; a crossing upgrade has vias and pads only
+proc gridpatch::job::standing {spot} {
+    expr {[dict get $spot straps] + [dict get $spot vias] > 0}
+}
+
+# A unit's name in the log, from its candidate key
+proc gridpatch::job::label {key} {
+    if {[lindex $key 3] eq "upgrade"} {
+        lassign $key cut x y
+        return [format "upgrade of %s at %.3f, %.3f" $cut [gridpatch::tech::dbu2um $x] [gridpatch::tech::dbu2um $y]]
+    }
+    format "strap %s at %.3f" [lindex $key 0] [gridpatch::tech::dbu2um [lindex $key 2]]
+}
+
 proc gridpatch::job::undo_ids {ids} {
     foreach id [lreverse $ids] {
         if {$id in [gridpatch::edit::live]} {
@@ -467,7 +481,7 @@ proc gridpatch::job::body {options state_name} {
             log "$net: [llength $em] segments above the current density limit at the start"
         }
         dict set rail_state $net [dict create names $names drops [dict get $solved $net drops] worst $ours \
-            start $ours em $em em_start [llength $em] \
+            start $ours em $em em_start [llength $em] current [dict get $solved $net current] \
             tiles [gridpatch::hotspots::tiles [dict get $solved $net drops] [dict get $inputs instances] [dict keys [dict get $solved $net drops]]]]
     }
 
@@ -586,7 +600,7 @@ proc gridpatch::job::body {options state_name} {
         dict set spent solves [expr {[dict get $spent solves] + [elapsed] - $step_started}]
         set unmet 0
         foreach net $rails {
-            update_rail rail_state $net [dict get $solved $net drops]
+            update_rail rail_state $net [dict get $solved $net drops] [dict get $solved $net current]
             if {[dict get $rail_state $net worst] > [dict get $rail_state $net target]} { incr unmet }
         }
         for {set index 0} {$index < [llength $spots]} {incr index} {
@@ -708,12 +722,13 @@ proc gridpatch::job::worst_point {spot drops} {
     list [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]
 }
 
-proc gridpatch::job::update_rail {state_name net drops} {
+proc gridpatch::job::update_rail {state_name net drops current} {
     upvar 1 $state_name rail_state
     set entry [dict get $rail_state $net]
     lassign [gridpatch::solver::worst $drops [dict get $entry names]] worst
     dict set entry drops $drops
     dict set entry worst $worst
+    dict set entry current $current
     dict set rail_state $net $entry
 }
 
@@ -801,18 +816,29 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
             set context [dict create net $net spot $spot kit $kit settings $settings rails $rails focus $focus \
                 feeds [expr {[dict exists $gridpatch::job::feeds $net] ? [dict get $gridpatch::job::feeds $net] : {}}] \
                 tiles [dict get $rail_state $net tiles] top_level [feed_level $net] rejected [dict get $spot rejected] \
-                threshold [dict get $rail_state $net threshold]]
+                threshold [dict get $rail_state $net threshold] current [dict get $rail_state $net current]]
             lassign [gridpatch::candidates::generate $context] candidates stats
             dict for {reason count} $stats {
                 dict set spot reasons $reason [expr {([dict exists $spot reasons $reason] ? [dict get $spot reasons $reason] : 0) + $count}]
             }
             set made {}
             set size [expr {[dict exists $spot size] ? [dict get $spot size] : $batch_size}]
+            set upgrades 0
+            set upgrades_made 0
+            set refused [dict create]
+            foreach candidate $candidates {
+                if {[dict get $candidate mode] ne "upgrade"} continue
+                incr upgrades
+                foreach reason [dict get $candidate refused] {
+                    dict incr refused $reason
+                }
+            }
             if {!$dry} {
                 foreach candidate $candidates {
                     if {[llength $made] >= $size} break
                     set result [gridpatch::candidates::commit $candidate $context]
                     if {[dict get $result ok]} {
+                        if {[dict get $candidate mode] eq "upgrade"} { incr upgrades_made }
                         lappend made [dict create key [dict get $candidate key] ids [dict get $result ids] \
                             records [dict get $result records] connections [dict get $result connections] \
                             loads [dict get $result loads] depends [dict get $result depends]]
@@ -824,14 +850,14 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                     }
                 }
             }
-            log "hot spot [format %.3f [gridpatch::tech::dbu2um [lindex [dict get $spot box] 0]]],[format %.3f [gridpatch::tech::dbu2um [lindex [dict get $spot box] 1]]] of $net at [mv [dict get $spot now]] mV: [llength $candidates] candidates, [llength $made] committed[expr {$dry ? " (dry run, none committed)" : ""}]"
+            log "hot spot [format %.3f [gridpatch::tech::dbu2um [lindex [dict get $spot box] 0]]],[format %.3f [gridpatch::tech::dbu2um [lindex [dict get $spot box] 1]]] of $net at [mv [dict get $spot now]] mV: [llength $candidates] candidates, [llength $made] committed (crossing upgrades: $upgrades candidates, $upgrades_made committed[expr {[dict size $refused] ? ", larger arrays refused for [join [lmap {name count} $refused {format "%s %d" $name $count}] {, }]" : ""}])[expr {$dry ? " (dry run, none committed)" : ""}]"
 
             # Timing of the batch, shedding the riskiest strap until no endpoint is worse
             if {$timing_on && [llength $made]} {
                 set made [timed_batch $made $rails $margin spot]
             }
             if {![llength $made]} {
-                if {[dict get $spot status] eq "open" && [dict get $spot straps] <= 0} {
+                if {[dict get $spot status] eq "open" && ![standing $spot]} {
                     dict set spot status left
                     dict set spot reason [dominant [dict get $spot reasons] no_track]
                 } else {
@@ -886,7 +912,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                 dict set spot size [expr {min($batch_size, 2 * $size)}]
                 incr kept
                 set before [dict get $spot now]
-                update_rail rail_state $net $drops
+                update_rail rail_state $net $drops [dict get $solved $net current]
                 dict set rail_state $net em $em
                 dict set rail_state $net tiles [gridpatch::hotspots::tiles $drops $gridpatch::job::instances [dict keys $drops]]
                 dict set spot now [gridpatch::hotspots::worst $spot $drops]
@@ -904,6 +930,11 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                 foreach unit $made {
                     lassign [lindex [dict get $unit records] 0] - layer xlo ylo xhi yhi
                     set scan [expr {[llength [dict get $unit key]] > 3 ? [lindex [dict get $unit key] 3] : "local"}]
+                    if {$scan eq "upgrade"} {
+                        lassign [shape_counts [dict get $unit ids]] - unit_pads
+                        log "  [label [dict get $unit key]]: [dict get $unit connections] new cuts, $unit_pads pads"
+                        continue
+                    }
                     log "  $scan strap on $layer ([join [lmap value [list $xlo $ylo $xhi $yhi] { format %.3f [gridpatch::tech::dbu2um $value] }] {, }]), [dict get $unit connections] connections"
                 }
                 lset spots $index $spot
@@ -940,7 +971,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                     dict set spot fails [expr {([dict exists $spot fails] ? [dict get $spot fails] : 0) + 1}]
                     if {[dict get $spot fails] >= [dict get $settings spot_attempts]} {
                         dict set spot exhausted 1
-                        if {[dict get $spot straps] <= 0} {
+                        if {![standing $spot]} {
                             dict set spot status left
                             dict set spot reason $reason
                         }
@@ -960,7 +991,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
     for {set index 0} {$index < [llength $spots]} {incr index} {
         set spot [lindex $spots $index]
         set net [dict get $spot net]
-        if {[dict get $spot status] eq "open" && [dict get $spot straps] > 0} {
+        if {[dict get $spot status] eq "open" && [standing $spot]} {
             dict set spot status patched
             lset spots $index $spot
         } elseif {[dict get $spot status] eq "open"} {
@@ -1032,7 +1063,7 @@ proc gridpatch::job::timed_batch {made rails margin spot_name} {
             set worst $best
         }
         set unit [lindex $made $worst]
-        log "timing: strap [lindex [dict get $unit key] 0] at [format %.3f [gridpatch::tech::dbu2um [lindex [dict get $unit key] 2]]] taken out ([lindex $reasons 0])"
+        log "timing: [label [dict get $unit key]] taken out ([lindex $reasons 0])"
         dict set spot rejected [dict get $unit key] slack
         dict set spot reasons slack [expr {([dict exists $spot reasons slack] ? [dict get $spot reasons slack] : 0) + 1}]
         dict set spot detail [lindex $reasons 0]
@@ -1248,8 +1279,7 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         set gridpatch::repair::span [expr {$pass > 2 ? 3 : 2}]
         lassign [gridpatch::repair::culprits $units $grown $nets] culprits reasons
         dict for {index reason} $reasons {
-            set key [dict get [lindex $units $index] key]
-            log "  strap [lindex $key 0] at [format %.3f [gridpatch::tech::dbu2um [lindex $key 2]]]: [dict get $reason net] +[format %.3f [dict get $reason delta]] fF on [dict get $reason layer]"
+            log "  [label [dict get [lindex $units $index] key]]: [dict get $reason net] +[format %.3f [dict get $reason delta]] fF on [dict get $reason layer]"
         }
         # Endpoints that no grown net explains fall back on the estimate
         set rest [gridpatch::repair::unexplained $paths $reasons]
@@ -1322,7 +1352,7 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
             dict incr spot vias [expr {-[dict get $unit vias]}]
             dict set spot rejected [dict get $unit key] timing_backout
             dict set spot reasons timing_backout [expr {([dict exists $spot reasons timing_backout] ? [dict get $spot reasons timing_backout] : 0) + 1}]
-            if {[dict get $spot straps] <= 0} {
+            if {![standing $spot]} {
                 dict set spot status left
                 dict set spot reason timing_backout
                 dict set spot detail "its straps loaded paths that the extraction timed worse"
@@ -1845,7 +1875,7 @@ proc gridpatch::job::drc_guard {round spots_name units_name} {
         dict incr spot vias [expr {-[dict get $unit vias]}]
         dict set spot rejected [dict get $unit key] rules
         dict set spot reasons rules [expr {([dict exists $spot reasons rules] ? [dict get $spot reasons rules] : 0) + 1}]
-        if {[dict get $spot straps] <= 0} {
+        if {![standing $spot]} {
             dict set spot status left
             dict set spot reason rules
             dict set spot detail "the router's checker found markers at its straps"
@@ -1869,7 +1899,7 @@ proc gridpatch::job::write_hotspots {path spots left_out} {
     foreach spot $all {
         incr rank
         lassign [dict get $spot box] xlo ylo xhi yhi
-        set action [expr {[dict get $spot status] eq "patched" && [dict get $spot straps] > 0 ? "patched" : "left"}]
+        set action [expr {[dict get $spot status] eq "patched" && [standing $spot] ? "patched" : "left"}]
         set reason [expr {$action eq "patched" ? "" : ([dict exists $spot reason] ? [dict get $spot reason] : "no_gain")}]
         set detail [string map {\t { } \n { }} [dict get $spot detail]]
         set counts [join [lmap {name count} [dict get $spot reasons] {format "%s %d" $name $count}] {, }]

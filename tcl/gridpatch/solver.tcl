@@ -251,7 +251,9 @@ proc gridpatch::solver::solve {nets tag {odb ""}} {
     foreach net $nets {
         set stem [file join $work $tag.$net]
         set log [read_file $stem.log]
-        if {[regexp {PSM-007[123]\]} $log]} {
+        # Only the last round counts, since the child moves any source that found no node and solves again
+        set last [string last "GRIDPATCH_ROUND " $log]
+        if {[regexp {PSM-007[123]\]} [string range $log [expr {max(0, $last)}] end]]} {
             error "gridpatch: the solver found no node under the feed points of $net and made up its own; see $stem.log"
         }
         if {![regexp -line "^GRIDPATCH_SOLVED $net sources (.*)\$" $log - moved]} {
@@ -670,6 +672,7 @@ set sources $::gridpatch_solve(sources,$net_name)
 
 # A source that covers no node of the solver is dropped by it, so each is stretched along its wire to the nearest node.
 for {set round 0} {$round < 4} {incr round} {
+    puts "GRIDPATCH_ROUND $round"
     set pin [odb::dbBPin_create $port]
     foreach source $sources { odb::dbBox_create $pin [$tech findLayer [lindex $source 0]] {*}[lindex $source 1] }
     $pin setPlacementStatus FIRM
