@@ -445,9 +445,10 @@ found by reading ``stages/em.tcl``.
        nearest via, the old single cut, and can overstate its ratio to the
        limit up to ninefold.
      - Low
-     - Group the vias of one cut layer within the solver's node reach and
-       judge the summed current against the summed cuts.
-     - Open: listed in the README's known issues.
+     - Vias of one layer pair within half the solver's node pitch of each
+       other are judged as one group, on the summed current against the
+       summed cuts.
+     - tests/em_test.sh (neighbouring_cuts_share_the_current)
 
 hdrparse
 --------

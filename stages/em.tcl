@@ -179,6 +179,62 @@ proc node_pitch {layer} {
     expr {min(10 * $::units, 10 * max(1, [$layer getPitch]))}
 }
 
+# Vias no further apart than GAP, joined into one {XLO YLO XHI YHI CUTS AREA CUT_LAYER} each
+proc group_vias {vias gap} {
+    set count [llength $vias]
+    for {set index 0} {$index < $count} {incr index} { set parent($index) $index }
+    set cells {}
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [lindex $vias $index] xlo ylo xhi yhi
+        for {set x [expr {($xlo - $gap) / $gap}]} {$x <= ($xhi + $gap) / $gap} {incr x} {
+            for {set y [expr {($ylo - $gap) / $gap}]} {$y <= ($yhi + $gap) / $gap} {incr y} {
+                dict lappend cells [list $x $y] $index
+            }
+        }
+    }
+    dict for {cell members} $cells {
+        foreach first $members {
+            lassign [lindex $vias $first] axlo aylo axhi ayhi
+            foreach second $members {
+                if {$second <= $first} continue
+                lassign [lindex $vias $second] bxlo bylo bxhi byhi
+                if {max($axlo - $bxhi, $bxlo - $axhi, $aylo - $byhi, $bylo - $ayhi) > $gap} continue
+                set a [find_root parent $first]
+                set b [find_root parent $second]
+                if {$a != $b} { set parent($b) $a }
+            }
+        }
+    }
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        dict lappend groups [find_root parent $index] [lindex $vias $index]
+    }
+    set joined {}
+    dict for {root members} $groups {
+        lassign [lindex $members 0] xlo ylo xhi yhi cuts area cut_layer
+        foreach member [lrange $members 1 end] {
+            lassign $member bxlo bylo bxhi byhi bcuts barea
+            set xlo [expr {min($xlo, $bxlo)}]
+            set ylo [expr {min($ylo, $bylo)}]
+            set xhi [expr {max($xhi, $bxhi)}]
+            set yhi [expr {max($yhi, $byhi)}]
+            incr cuts $bcuts
+            set area [expr {min($area, $barea)}]
+        }
+        lappend joined [list $xlo $ylo $xhi $yhi $cuts $area $cut_layer]
+    }
+    return $joined
+}
+
+proc find_root {name index} {
+    upvar 1 $name parent
+    while {$parent($index) != $index} {
+        set parent($index) $parent($parent($index))
+        set index $parent($index)
+    }
+    return $index
+}
+
 # Shape index of one rail
 set bucket_size [expr {5 * $units}]
 
@@ -400,8 +456,14 @@ foreach name [lsort [dict keys $files]] {
     # Vias
     # The solver moves a via's nodes onto neighbours up to half its node pitch away, splits a via as wide as
     # that pitch into cuts, and adds up the cuts that end on the same two nodes. Its rows therefore need not
-    # match the vias of the layout. So each row goes to the nearest via of its layer pair, and a via is
-    # judged on the sum of its rows over all of its cuts.
+    # match the vias of the layout. So vias of a layer pair within half a node pitch of each other are judged
+    # as one (the cuts of an upgraded crossing share the solver's nodes), each row goes to the nearest such
+    # group, and a group is judged on the sum of its rows over all of its cuts.
+    dict for {pair list} $vias_of_pair {
+        lassign $pair layer0 layer1
+        set gap [expr {max([node_pitch [$tech findLayer $layer0]], [node_pitch [$tech findLayer $layer1]]) / 2}]
+        dict set vias_of_pair $pair [group_vias $list $gap]
+    }
     set index_of_pair {}
     dict for {pair list} $vias_of_pair {
         lassign $pair layer0 layer1

@@ -80,6 +80,26 @@ check table
     && [ "$(field "$build/table.tsv" VDD x0_um)" = 40.0000 ]
 verdict $? width_table "$build/table.log"
 
+# Cuts that share the solver's nodes are judged together. The Via2 row at (20, 20) carries 0.6 mA, over one
+# cut's 0.4 mA: alone the via breaks its limit, and with a second single-cut Via2 0.6 um away the pair holds it.
+check grouped
+[ $? -eq 0 ] && [ "$(field "$build/grouped.tsv" VDD violations)" = 1 ] \
+    && [ "$(field "$build/grouped.tsv" VDD layer)" = Via2 ]
+verdict $? via_alone_over_its_limit "$build/grouped.log"
+sed 's|NEW Metal2 0 + SHAPE STRIPE ( 20000 20000 ) Via2_1cut|&\
+    NEW Metal2 0 + SHAPE STRIPE ( 20000 20600 ) Via2_1cut|' "$cases/rails.def" > "$build/grouped.def"
+cat > "$build/grouped.tcl" <<EOF
+read_lef $cases/tech.lef
+read_def $build/grouped.def
+write_db $build/grouped.odb
+EOF
+timeout 300 openroad -exit -no_init -no_splash "$build/grouped.tcl" > "$build/grouped_db.log" 2>&1
+rm -f "$build/grouped.tsv"
+EM_LEF=$cases/tech.lef EM_DIR=$cases/grouped EM_ODB=$build/grouped.odb EM_OUT=$build/grouped.tsv \
+    timeout 300 openroad -exit -no_init -no_splash "$root/stages/em.tcl" > "$build/grouped.log" 2>&1
+[ $? -eq 0 ] && [ "$(field "$build/grouped.tsv" VDD violations)" = 0 ]
+verdict $? neighbouring_cuts_share_the_current "$build/grouped.log"
+
 # Broken inputs must stop the check and leave no summary
 for case in malformed missing empty; do
     check $case
