@@ -100,7 +100,12 @@ difference usually means the power file, the feed points or the resistances
 do not match the sign-off run.
 
 ``hotspots.tsv`` has one row per hot spot, worst first. A ``patched`` row
-gives the straps and vias kept for it and its drop before and after. A
+gives the straps and vias kept for it and its drop before and after. On a kit
+with ``upgrade_cuts`` (IHP), many of the vias are crossing upgrades, extra cuts
+beside a stock via where two straps of the rail cross. The log names each one
+(``upgrade of TopVia2 at 749.560, 297.100: 8 new cuts, 1 pads``), and each hot
+spot's line counts the upgrades offered and committed and why larger arrays
+were turned down. A
 ``left`` row gives the reason, with the counts behind it in ``detail``.
 
 .. list-table::

@@ -111,3 +111,48 @@ with one cut layer's resistance changed, and the worst drop read with `stages/dr
 The single TopVia2 cut at each crossing of the TopMetal1 and TopMetal2 straps carries a fifth of the worst drop,
 and the stacks under the TopMetal1 straps as much again. More cuts at those crossings need pads on the top two
 layers only, where no signal runs, so the tool gained a crossing scan for them.
+
+## gridpatch, run 2: crossing upgrades
+
+`make hdrparse-tool` at `bc033fa`, the first commit with the crossing scan (`upgrade_cuts` TopVia2, arrays of up
+to nine cuts, a long array along the TopMetal1 strap first), and with the views carrying signoff's capacitance
+scale (`fd45d45`). The tool's extraction of the start now reads signoff's slow WNS of -609.240 ps exactly. It ran
+in 7 min 0 s with 3.7 GB and stopped at 420 s of its 30 minutes, because every hot spot above its target had run
+out of candidates:
+
+    gridpatch: batch 10 on VDD kept: hot spot 1.538 -> 1.447 mV, rail worst 1.716 mV (0 straps, 24 vias)
+    gridpatch: wrote 378 shapes (0 straps, 42 pads, 336 vias) to changes.tcl, patched.odb and patched.def
+
+All 42 upgrades are 9 x 1 arrays along the TopMetal1 strap (eight new cuts and a TopMetal2 pad over the strap).
+Eleven batches were kept, none removed, and every round's extraction timed exactly as the start. No strap passed:
+the worst hot spot's strap candidates were turned down for the clock rule (399), no free track (219), dead ends
+(210), the reserve (162) and the slack rule (11).
+
+Signoff judged the result (`make build/hdrparse/judged/tool.done` with power, ir, routing, lvs, timing, drc,
+placement, frozen, antenna and electrical): 15 checks pass and `slack` is open as on the start.
+
+| Figure | Start | Owner's script | gridpatch, run 2 |
+|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.697 mV (-12.8%) | 1.716 mV (-11.8%) |
+| Worst VSS drop | 1.912 mV | 1.724 mV (-9.8%) | 1.676 mV (-12.3%) |
+| Slow setup WNS / TNS | -0.609 / -3.030 ns | -0.612 / -3.047 ns | -0.609 / -3.030 ns |
+| Hold WNS, fast | +0.0105 ns | +0.0107 ns | +0.0105 ns |
+| Current density violations | 0 | 0 | 0 |
+| Routing, LVS, DRC | pass | pass | pass |
+
+Both rails miss the 20% bar, and VDD misses the owner's figure by 0.019 mV. After the run, signoff's `ir` scripts
+of the result were run again with one layer's resistance cut to a hundredth:
+
+| Layer at a hundredth | VDD worst drop | VSS worst drop |
+|---|---|---|
+| none | 1.716 mV | 1.676 mV |
+| Via1 to Via4 | 1.108 mV | 0.994 mV |
+| Metal1 | 1.301 mV | 1.262 mV |
+| TopVia2 | 1.479 mV | 1.411 mV |
+| TopMetal2 | 1.527 mV | 1.479 mV |
+| TopMetal1 | 1.596 mV | 1.577 mV |
+| TopVia1 | 1.626 mV | 1.584 mV |
+
+What is left lies mostly in the stacks from the followpins to TopMetal1 and in the followpins themselves. More
+of them means straps with stacks through Metal2 to Metal5, among the signal and clock routes, which the clock and
+slack rules turn down at every hot spot.
