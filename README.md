@@ -71,9 +71,12 @@ the CI runner for `ff51f8c`). The starts are frozen and
 signed off, with their baselines and an unedited rerun of the full block.
 
 The IHP SG13G2 block, hdrparse, is frozen and signed off with its owner's
-script and rerun (`06a8bd6`, `runs/hdrparse/start.md`). The tool's first run on
-it kept no shape, because every candidate loads a clock net or a net within the
-10 ps timing margin. Figures below name the commit and the run they came from.
+script and rerun (`06a8bd6`, `runs/hdrparse/start.md`). There the tool adds
+cuts beside the single TopVia2 cut where the top two straps of a rail cross,
+with pads on signal-free layers only. Its run 2 cut the worst drop by 11.8%
+on VDD and 12.3% on VSS with timing, LVS and DRC unchanged, which beats the
+owner's script on VSS but not on VDD (1.716 against 1.697 mV) and misses the
+20% bar on both. Figures below name the commit and the run they came from.
 
 ### Full-size pktbuf
 
@@ -115,35 +118,27 @@ One port, two SRAMs, 16 cells of 4 words, core clock 880 ps, 4,234 cells from
 synthesis, the same SDC, flow settings and owner's script as the full block.
 It was frozen in `fcc0809` with its start and owner's figures before the tool
 ran on it (`runs/pktbuf/small.md`, placement picture `runs/pktbuf/small.png`).
-The gridpatch column is from the local run of `.ci/run` at `07368e4` (4-minute
+The gridpatch column is from the local run of `.ci/run` at `bc033fa` (4-minute
 limit, folders `build/pktbuf_small/judged` and `build/signoff/pktbuf_small-*`
 of that clone).
 
 | Figure | Start | Owner's script | gridpatch, 4 min (CI) |
 |---|---|---|---|
-| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.604 mV (-0.8%) |
-| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.725 mV (0.0%) |
+| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.583 mV (-1.1%) |
+| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.651 mV (-1.0%) |
 | Slow setup WNS / TNS | +152.0 ps / 0 | +151.1 ps / 0 | +152.0 ps / 0 |
 | Hold WNS, slow / fast | +21.4 / +15.4 ps | +21.9 / +15.4 ps | +21.4 / +15.4 ps |
 | Routing and LVS | pass | pass | pass |
-| Shapes added | | 28 straps, 3,442 vias | 2 straps, 9 vias |
-| Tool run | | 14 s | 166 s, 1.1 GB |
+| Shapes added | | 28 straps, 3,442 vias | 25 straps, 157 vias, 58 pads |
+| Tool run | | 14 s | 171 s, 1.4 GB |
 
-The tool's one round passed its extraction. At the worst hot spots 364 of 368
-VDD candidates load a clock trunk up to four layers down and are turned down
-by the clock rule, and no VSS candidate passes. Before round checks, at
-`23e6679`, the tool committed 15 straps and the final repair took 11 out for
-the same clock trunks (`clknet_0_clk_line` +0.074 fF), for -0.6% and -0.5%.
-The local run at `07368e4` took 20 min 26 s on a machine that was running
-other work (load average near 10), with 252 passed and 7 failed, every
-failure listed. Earlier local runs on an otherwise idle machine took 20 min 4 s
-(`870bc62`), 20 min 19 s (`9ca02d6`), 21 min 5 s (`04c058a`), 21 min 47 s
-(`05ce30c`) and 20 min 2 s (`23e6679`), each with 223 passed and 7 failed,
-every failure listed in `tests/known_failures.tsv`, and all four planted
-faults caught. The small block's flow took 11 min 23 s to 13 min 7 s of it,
-with the same start each time. The run at `614729e` (20 min 12 s) failed
-because make deleted the tool's drop file before the comparison read it,
-which `23e6679` fixed.
+At the worst hot spots most candidates load a clock trunk up to four layers
+down and are turned down by the clock rule. The local runs of `.ci/run` at
+`9fe358c` and `bc033fa` took 10 min 2 s and 10 min 34 s on this machine, with
+255 and 275 passed and 7 failed each, every failure listed in
+`tests/known_failures.tsv`, and all four planted faults caught. Both gave the
+tool's figures above. Earlier runs on a slower machine took 20 to 22 minutes
+(`870bc62` to `07368e4`), and the CI runner took 18 min 29 s for `ff51f8c`.
 
 ### Reduced pktbuf (development)
 
@@ -169,30 +164,36 @@ One clock at 7.8 ns, two 256 x 64 SRAMs, 20,563 cells from synthesis. The start
 frozen in `06a8bd6` and passes 26 signoff checks with `slack` and `frozen` open
 (`signoff/pending`). The drop counts every supply pin, SRAMs included
 (`stages/drop.tcl` with `DROP_MACROS=1`). Figures are from `make
-build/hdrparse/judged/STAGE.done` at `67a0401` (`runs/hdrparse/start.md`).
+build/hdrparse/judged/STAGE.done` (`runs/hdrparse/start.md`): the start, owner's
+script and rerun at `67a0401`, the tool's runs at the commits named.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 1 (`67a0401`) |
-|---|---|---|---|---|
-| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.946 mV (0.0%) |
-| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.912 mV (0.0%) |
-| Slow setup WNS / TNS | -0.609 / -3.030 ns | -0.612 / -3.047 ns | -0.609 / -3.030 ns | -0.609 / -3.030 ns |
-| Hold WNS, fast | +0.0105 ns | +0.0107 ns | +0.0105 ns | +0.0105 ns |
-| Current density violations | 0 | 0 | 0 | 0 |
-| Routing and LVS | pass | pass | pass | pass |
-| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | none |
-| Run time | flow about 11 min | 20 s | | 5 min 43 s, 2.5 GB |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 1 (`67a0401`) | gridpatch, run 2 (`bc033fa`) |
+|---|---|---|---|---|---|
+| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.946 mV (0.0%) | 1.716 mV (-11.8%) |
+| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.912 mV (0.0%) | 1.676 mV (-12.3%) |
+| Slow setup WNS / TNS | -0.609 / -3.030 ns | -0.612 / -3.047 ns | -0.609 / -3.030 ns | -0.609 / -3.030 ns | -0.609 / -3.030 ns |
+| Hold WNS, fast | +0.0105 ns | +0.0107 ns | +0.0105 ns | +0.0105 ns | +0.0105 ns |
+| Current density violations | 0 | 0 | 0 | 0 | 0 |
+| Routing and LVS | pass | pass | pass | pass | pass |
+| DRC, placement, frozen | pass (frozen open) | pass | not run | not run | pass |
+| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | none | 42 crossing upgrades: 336 vias, 42 pads |
+| Run time | flow about 11 min | 20 s | | 5 min 43 s, 2.5 GB | 7 min 0 s, 3.7 GB |
+
+Run 2 stopped at 420 s because every hot spot above its target had run out of
+candidates. No strap passed, and what is left of the drop lies mostly in the
+Via1 to Via4 stacks and the followpins.
 
 ### Bars
 
 | Bar | Full pktbuf | Small pktbuf (CI) | hdrparse |
 |---|---|---|---|
-| Drop at most 80% of the start on both rails | Not met: run 5 VDD -0.9%, VSS 0.0% | Not met: -0.6% and -0.5% in 4 minutes | Not met: run 1 0.0% on both |
-| Drop no worse than the owner's script | Not met: 17.144 against 14.392 mV, 17.939 against 16.734 mV | Not met: 7.620 against 6.226 mV, 7.683 against 6.282 mV | Not met: 1.946 against 1.697 mV, 1.912 against 1.724 mV |
+| Drop at most 80% of the start on both rails | Not met: run 5 VDD -0.9%, VSS 0.0% | Not met: -1.1% and -1.0% in 4 minutes | Not met: run 2 VDD -11.8%, VSS -12.3% |
+| Drop no worse than the owner's script | Not met: 17.144 against 14.392 mV, 17.939 against 16.734 mV | Not met: 7.583 against 6.226 mV, 7.651 against 6.282 mV | VSS met (1.676 against 1.724 mV), VDD not met (1.716 against 1.697 mV) |
 | No short or open (signoff routing and LVS) | Met | Met | Met |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's | Met: equal to the start's |
 | Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | Met: 0 violations, as at the start |
-| Placement, DRC and equivalence | Met | not run in CI | not run on the tool's result, which has no shape |
-| Tool run within 30 minutes and 16 GB | Met: run 5 17 min 58 s, 8.0 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 211 s of a 4-minute limit | Met: 5 min 43 s, 2.5 GB |
+| Placement, DRC and equivalence | Met | not run in CI | Placement, DRC and frozen met; equivalence not run (the netlist is frozen and signoff's frozen check holds it) |
+| Tool run within 30 minutes and 16 GB | Met: run 5 17 min 58 s, 8.0 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 211 s of a 4-minute limit | Met: run 2 7 min 0 s, 3.7 GB |
 
 ## Known issues
 
@@ -214,10 +215,12 @@ build/hdrparse/judged/STAGE.done` at `67a0401` (`runs/hdrparse/start.md`).
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
 | Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
-| CI time margin | The CI runner took 1,109 s (18 min 29 s) for `ff51f8c`, within the aim of 20 minutes, but local runs of `.ci/run` on this machine took 20 min 2 s to 21 min 47 s (`870bc62` to `23e6679`). The small block's flow takes 11.5 to 13 minutes of it, 5 in detailed routing, and the spread comes from the same steps running slower from one run to the next; the tool and the three judges take about 8 more. The unit suite and the planted faults finish beside the flow. |
+| CI time on slower machines | The CI runner took 18 min 29 s for `ff51f8c`, and local runs on an earlier, slower machine 20 min 2 s to 21 min 47 s (`870bc62` to `23e6679`), against the aim of 20 minutes. On the present machine `.ci/run` takes about 10.5 minutes. The small block's flow is the longest part, with 5 minutes of detailed routing on the slower machine. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
-| Drop bar missed on hdrparse | Run 1 kept no shape. The worst cells are clock buffers, the drop map is flat (2,582 tiles of VDD above the hot-spot threshold), and every candidate crosses a clock wire that OpenRCX couples to it, or loads a net within the 10 ps timing margin that the flow's repair left many nets in. With the clock refusal switched off in a scratch copy the margin rule bound at every hot spot instead (`runs/hdrparse/start.md`). The specification's IHP margin of 10 ps has not been confirmed against this block's extraction. |
+| Drop bar missed on hdrparse | Run 2 (`bc033fa`) reached -11.8% on VDD and -12.3% on VSS with crossing upgrades alone, and VDD stays 0.019 mV above the owner's script. The worst cells are clock buffers and the drop map is flat (2,582 tiles of VDD above the hot-spot threshold). What is left lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`), which only more straps with stacks through the signal layers can relieve, and every such strap crosses a clock wire that OpenRCX couples to it, or loads a net within the 10 ps timing margin that the flow's repair left many nets in. With the clock refusal switched off in a scratch copy (run 1's code) the margin rule bound at every hot spot instead. Two attempts on this block: straps alone (run 1, nothing kept) and crossing upgrades (run 2). |
+| Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. Run 2's upgrades loaded no net, so its rounds gave no estimate error to measure. |
+| Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within one reserve window of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing, whose two-cut arrays leave no site on their grid (R28). |
 | hdrparse checks not run | `drc` ran the kit's main rules only; the extra rules (a release run) and the density rules, which need metal fill, were not run. The tool's result was judged with power, ir, routing, lvs and timing only, since it has no shape. |
 | hdrparse counter stage | The bench measured a counted packet holding the counter stage for 6 cycles, 7 with a counter-table access, where the specification's rate section gives at most 6 of 8. The rate holds, and neither the RTL nor the sentence was changed. |
 | hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs, and its lifetime pass dropped some of the bench's assignments. A check of the bench's build for dropped assignments was run by hand, not in CI. |
