@@ -204,7 +204,7 @@ Method
 
    * The crossing scan takes every via of the rail that joins two supply
      shapes at a crossing on a cut layer that the kit names in
-     ``upgrade_cuts``, within one reserve window of the worst point. Its
+     ``upgrade_cuts``, within two reserve windows of the worst point. Its
      candidate fills the sites of a larger cut array that no cut of the rail
      covers yet, with single-cut vias, and adds a pad on either layer
      wherever the new cuts need more metal than the two shapes give. The
@@ -645,7 +645,11 @@ divided by nine (a 3 x 3 array everywhere) gave 1.546 and 1.471 mV against
 1.946 and 1.912 mV, and one with the resistances of Via1 to TopVia1 halved gave
 1.582 and 1.555 mV (``runs/hdrparse/start.md``). Upgrades of TopVia2 need pads
 on TopMetal1 and TopMetal2 only, which carry no signal wire, while the stacks
-below would need pads on Metal2 to Metal5 among the signal routes.
+below would need pads on Metal2 to Metal5 among the signal routes. The scan
+reaches two reserve windows, because the worst cell draws through crossings
+well beyond the nearest ones. With one window the scan ran out of crossings at
+-11.8% and -12.3%, against -20.6% and -23.1% for every crossing upgraded, and
+with two it reached -17.2% and -20.9% by the tool's own solve.
 
 The time limit is the bar's. Batches stop early enough for the final checks,
 which are budgeted from times measured earlier in the same run: the start's

@@ -369,9 +369,9 @@ proc gridpatch::upgrades::scan {context focus} {
     set net [dict get $context net]
     set rejected [dict get $context rejected]
     set file [expr {[dict exists $context current] ? [dict get $context current] : ""}]
-    set window [gridpatch::tech::um2dbu [dict get $context settings reserve_window_um]]
+    set reach [expr {2 * [gridpatch::tech::um2dbu [dict get $context settings reserve_window_um]]}]
     lassign $focus fx fy
-    set box [list [expr {$fx - $window}] [expr {$fy - $window}] [expr {$fx + $window}] [expr {$fy + $window}]]
+    set box [list [expr {$fx - $reach}] [expr {$fy - $reach}] [expr {$fx + $reach}] [expr {$fy + $reach}]]
 
     set found {}
     foreach crossing [crossings $net $cuts $box] {

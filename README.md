@@ -220,7 +220,7 @@ Via1 to Via4 stacks and the followpins.
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
 | Drop bar missed on hdrparse | Run 2 (`bc033fa`) reached -11.8% on VDD and -12.3% on VSS with crossing upgrades alone, and VDD stays 0.019 mV above the owner's script. The worst cells are clock buffers and the drop map is flat (2,582 tiles of VDD above the hot-spot threshold). What is left lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`), which only more straps with stacks through the signal layers can relieve, and every such strap crosses a clock wire that OpenRCX couples to it, or loads a net within the 10 ps timing margin that the flow's repair left many nets in. With the clock refusal switched off in a scratch copy (run 1's code) the margin rule bound at every hot spot instead. Two attempts on this block: straps alone (run 1, nothing kept) and crossing upgrades (run 2). |
 | Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. Run 2's upgrades loaded no net, so its rounds gave no estimate error to measure. |
-| Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within one reserve window of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing, whose two-cut arrays leave no site on their grid (R28). |
+| Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within two reserve windows of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing, whose two-cut arrays leave no site on their grid (R28). |
 | hdrparse checks not run | `drc` ran the kit's main rules only; the extra rules (a release run) and the density rules, which need metal fill, were not run. The tool's result was judged with power, ir, routing, lvs and timing only, since it has no shape. |
 | hdrparse counter stage | The bench measured a counted packet holding the counter stage for 6 cycles, 7 with a counter-table access, where the specification's rate section gives at most 6 of 8. The rate holds, and neither the RTL nor the sentence was changed. |
 | hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs, and its lifetime pass dropped some of the bench's assignments. A check of the bench's build for dropped assignments was run by hand, not in CI. |
