@@ -250,7 +250,9 @@ Method
    is retimed incrementally at every corner. The batch
    is removed if an endpoint that failed at the start gets worse, if any
    other endpoint falls below the timing margin, or if hold gets worse
-   anywhere. Slack is thus debited along whole paths and across batches. The
+   anywhere. The worst setup slack of the corner where sign-off's slack lies
+   (the lowest of the corners) may not fall even where it is positive, while
+   another corner's worst path is held to the margin as any endpoint is. Slack is thus debited along whole paths and across batches. The
    rail is then solved again, and the batch is kept only if all of these
    hold:
 

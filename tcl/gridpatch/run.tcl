@@ -211,19 +211,6 @@ proc gridpatch::job::loading_units {units nets} {
     return $found
 }
 
-proc gridpatch::job::worse_figures {start end eps} {
-    set worse {}
-    dict for {corner figures} $end {
-        dict for {key value} $figures {
-            set before [dict get $start $corner $key]
-            if {$value < $before - $eps} {
-                lappend worse "$key $corner [format %.3f $before] -> [format %.3f $value] ps"
-            }
-        }
-    }
-    return $worse
-}
-
 # Whether a signal wire of a wanted net lies within a micrometre of the unit's shapes, on their layer or two layers off
 proc gridpatch::job::near_nets {unit wanted} {
     set reach [gridpatch::tech::um2dbu 1.0]
@@ -1244,6 +1231,7 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
     variable final_figures
     variable verification
     set eps $gridpatch::timing::eps_ps
+    set margin [dict get $settings timing_margin_ps]
     set checked [expr {[dict exists $verification on] && [dict get $verification on]}]
     if {$checked} {
         set figures_start [dict get $verification figures]
@@ -1262,7 +1250,7 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         lassign [gridpatch::timing::annotate $spefs] figures slacks
         set extract_seconds [expr {[elapsed] - $extract_started}]
         log "extraction after the edits (pass $pass): $figures"
-        set worse [worse_figures $figures_start $figures $eps]
+        set worse [gridpatch::timing::worse_figures $figures_start $figures $margin]
         if {![llength $worse]} {
             break
         }

@@ -157,21 +157,40 @@ proc gridpatch::timing::snapshot {} {
     return $figures_start
 }
 
+# Figures of END worse than those of START. Sign-off's setup slack is the lowest over the corners, so another
+# corner's worst path, well clear of the margin, is held to the margin as any endpoint is.
+proc gridpatch::timing::worse_figures {start end margin_ps} {
+    variable eps_ps
+    set worsts {}
+    dict for {corner values} $start {
+        if {[dict exists $values setup_worst_ps]} { lappend worsts [dict get $values setup_worst_ps] }
+    }
+    set judged [expr {[llength $worsts] ? [tcl::mathfunc::min {*}$worsts] : Inf}]
+    set worse {}
+    dict for {corner values} $end {
+        dict for {key value} $values {
+            set before [dict get $start $corner $key]
+            if {$key eq "setup_worst_ps" && $before > $judged && $before >= $margin_ps} {
+                if {$value < $margin_ps} {
+                    lappend worse "$key $corner [format %.3f $before] -> [format %.3f $value] ps, below the margin"
+                }
+                continue
+            }
+            if {$value < $before - $eps_ps} {
+                lappend worse "$key $corner [format %.3f $before] -> [format %.3f $value] ps"
+            }
+        }
+    }
+    return $worse
+}
+
 # Why the design now times worse than the snapshot, or "" when it does not
 proc gridpatch::timing::verdict {margin_ps} {
     variable start
     variable figures_start
     variable eps_ps
     set now [endpoint_slacks]
-    set reasons {}
-    dict for {corner values} [figures] {
-        dict for {key value} $values {
-            set before [dict get $figures_start $corner $key]
-            if {$value < $before - $eps_ps} {
-                lappend reasons "$key $corner [format %.3f $before] -> [format %.3f $value] ps"
-            }
-        }
-    }
+    set reasons [worse_figures $figures_start [figures] $margin_ps]
     dict for {pin pair} $now {
         if {![dict exists $start $pin]} continue
         lassign [dict get $start $pin] setup0 hold0
