@@ -32,10 +32,10 @@ close $stream
 read_verilog [file join $out $name.v]
 link_design $name
 
-set width 200000
+set width 250000
 set height 60480
 initialize_floorplan -die_area [list 0 0 [expr {$width / 1000.0}] [expr {$height / 1000.0}]] \
-    -core_area {4.8 3.78 195.36 56.7} -site CoreSite
+    -core_area [list 4.8 3.78 [expr {$width / 1000.0 - 4.64}] 56.7] -site CoreSite
 source [file join $platform make_tracks.tcl]
 case::adopt ihp-sg13g2
 [case::net clk] setSigType CLOCK
@@ -44,14 +44,15 @@ case::adopt ihp-sg13g2
 #
 # Fourteen rows from y 3.78 um. VDD straps on TopMetal1 cross a VDD strap on
 # TopMetal2 with one TopVia2 cut each: A beside the hot cells, B over the
-# clock's row, C with its cut off the array grid, D far from the hot cells.
-# VSS has the same straps 6 um to the right of each VDD one.
+# clock's row, C with its cut off the array grid, E between one and two
+# reserve windows (75.6 um) from the worst cell and D beyond two. VSS has
+# the same straps 6 um to the right of each VDD one.
 
 set row_y0 3780
 set row_height 3780
 set rows 14
 set core_left 4800
-set core_right 195360
+set core_right [expr {$width - 4640}]
 set low_y 13230
 set vss_y 28350
 set high_y 43470
@@ -59,11 +60,13 @@ set crossings [dict create \
     A [list VDD 30000 $low_y 0 0] \
     B [list VDD 52000 $high_y 0 0] \
     C [list VDD 66000 $low_y 150 -100] \
-    D [list VDD 180000 $low_y 0 0] \
+    E [list VDD 140000 $low_y 0 0] \
+    D [list VDD 236000 $low_y 0 0] \
     A_VSS [list VSS 36000 $vss_y 0 0] \
     B_VSS [list VSS 58000 $vss_y 0 0] \
     C_VSS [list VSS 72000 $vss_y 0 0] \
-    D_VSS [list VSS 186000 $vss_y 0 0]]
+    E_VSS [list VSS 146000 $vss_y 0 0] \
+    D_VSS [list VSS 242000 $vss_y 0 0]]
 
 # Metal1 followpins, VSS on the even boundaries
 for {set row 0} {$row <= $rows} {incr row} {
@@ -87,9 +90,10 @@ proc stack {net x y} {
 
 # TopMetal2 straps across the die and TopMetal1 straps over every row, with
 # their stacks; 2.2 um wide, as the stock grid draws them
-case::stripe VDD TopMetal2 4000 [expr {$low_y - 1100}] 196000 [expr {$low_y + 1100}]
-case::stripe VDD TopMetal2 4000 [expr {$high_y - 1100}] 196000 [expr {$high_y + 1100}]
-case::stripe VSS TopMetal2 4000 [expr {$vss_y - 1100}] 196000 [expr {$vss_y + 1100}]
+set strap_right [expr {$width - 4000}]
+case::stripe VDD TopMetal2 4000 [expr {$low_y - 1100}] $strap_right [expr {$low_y + 1100}]
+case::stripe VDD TopMetal2 4000 [expr {$high_y - 1100}] $strap_right [expr {$high_y + 1100}]
+case::stripe VSS TopMetal2 4000 [expr {$vss_y - 1100}] $strap_right [expr {$vss_y + 1100}]
 dict for {label crossing} $crossings {
     lassign $crossing net x y dx dy
     case::stripe $net TopMetal1 [expr {$x - 1100}] 2000 [expr {$x + 1100}] 58500
@@ -120,7 +124,7 @@ for {set row 0} {$row < $rows} {incr row} {
         lappend hot hot_${row}_[llength $hot]
     }
     if {$row in {9 10}} continue
-    foreach x {47520 61440 174720} {
+    foreach x {47520 61440 230720} {
         place sg13g2_inv_1 quiet_${row}_[llength $quiet] $x $row
         lappend quiet quiet_${row}_[llength $quiet]
     }
@@ -219,7 +223,7 @@ close $stream
 # Feed points at both ends of every TopMetal2 strap
 set sources [dict create VDD {} VSS {}]
 foreach {net y} [list VDD $low_y VDD $high_y VSS $vss_y] {
-    foreach x {6.0 194.0} { dict lappend sources $net [list TopMetal2 $x [expr {$y / 1000.0}]] }
+    foreach x [list 6.0 [expr {$width / 1000.0 - 6.0}]] { dict lappend sources $net [list TopMetal2 $x [expr {$y / 1000.0}]] }
 }
 case::write_sources $name $sources
 

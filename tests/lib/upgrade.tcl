@@ -18,7 +18,7 @@ proc upgrade::crossing {label} {
 }
 
 # Options of a normal run, any given ones replacing them. The tool's solver
-# and the case's maps are 3.6% apart on VDD here, so the tolerance is
+# and the case's maps are 5.6% apart on VSS here, so the tolerance is
 # widened, since the run's solver agreement is not what these tests judge.
 proc upgrade::options {out args} {
     set options [dict create \
@@ -27,7 +27,7 @@ proc upgrade::options {out args} {
         -power [input power.tsv] \
         -sources [input sources] \
         -views [input views] \
-        -settings {max_batches 2 solver_tolerance_pct 5.0} \
+        -settings {max_batches 2 solver_tolerance_pct 8.0} \
         -out $out]
     foreach {key value} $args {
         if {$value eq "-"} {

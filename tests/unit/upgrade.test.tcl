@@ -11,7 +11,7 @@ set window [expr {round([harness::kit_setting $kit_values reserve_window_um] * 1
 set pitch 1960
 # Enclosures of the LEF's TopVia2 via rule
 set enclosure {TopMetal1 500 TopMetal2 550}
-set labels {A B C D A_VSS B_VSS C_VSS D_VSS}
+set labels {A B C D E A_VSS B_VSS C_VSS D_VSS E_VSS}
 
 # Premises of the case
 
@@ -28,7 +28,7 @@ test upgrade_premise_one_cut_per_crossing {
         lappend found $label [llength $here]
     }
     list [llength $start] $found
-} {8 {A 1 B 1 C 1 D 1 A_VSS 1 B_VSS 1 C_VSS 1 D_VSS 1}}
+} {10 {A 1 B 1 C 1 D 1 E 1 A_VSS 1 B_VSS 1 C_VSS 1 D_VSS 1 E_VSS 1}}
 
 # The single cuts must carry a good part of the drop: dividing their
 # resistance by nine, as a 3 x 3 array at every crossing would, cuts the
@@ -45,19 +45,28 @@ test upgrade_premise_single_cuts_carry_the_drop {
     set result
 } {VDD 1 VSS 1}
 
-# A, B and C lie within one reserve window of their rail's worst cell in
-# the drop map, D well beyond it.
+# A, B and C lie within 0.8 of a reserve window of their rail's worst cell
+# in the drop map, E between 1.2 and 1.8 windows, and D beyond 2.3. The
+# distance is taken both straight and along the longer axis, and a crossing
+# must fall in the same band by both.
 test upgrade_premise_crossings_against_the_worst_point {
     set result {}
     foreach label $labels {
         lassign [upgrade::crossing $label] rail x y
         lassign [upgrade::worst [upgrade::input $rail.voltage.csv] $rail] - where
         lassign $where - wx wy
-        set distance [expr {hypot($x - $wx * 1000, $y - $wy * 1000)}]
-        lappend result $label [expr {$distance < 0.8 * $window ? "near" : ($distance > 1.5 * $window ? "far" : "edge")}]
+        set dx [expr {abs($x - $wx * 1000)}]
+        set dy [expr {abs($y - $wy * 1000)}]
+        set bands {}
+        foreach distance [list [expr {hypot($dx, $dy)}] [expr {max($dx, $dy)}]] {
+            set windows [expr {$distance / $window}]
+            lappend bands [expr {$windows < 0.8 ? "near" : ($windows > 1.2 && $windows < 1.8 ? "between" \
+                : ($windows > 2.3 ? "far" : "edge"))}]
+        }
+        lappend result $label [expr {[lindex $bands 0] eq [lindex $bands 1] ? [lindex $bands 0] : "edge"}]
     }
     set result
-} {A near B near C near D far A_VSS near B_VSS near C_VSS near D_VSS far}
+} {A near B near C near D far E between A_VSS near B_VSS near C_VSS near D_VSS far E_VSS between}
 
 # The clock runs on Metal5 under the part of a 3 x 3 array's TopMetal1 pad
 # (5.82 um) at B that lies beside the strap, while a 3 x 1 array's
@@ -136,7 +145,7 @@ test upgrade_keeps_every_old_cut_and_the_cut_spacing {
             [expr {3 * $pitch}] $spacing]
     }
     set result
-} {A {} B {} C {} D {} A_VSS {} B_VSS {} C_VSS {} D_VSS {}}
+} {A {} B {} C {} D {} E {} A_VSS {} B_VSS {} C_VSS {} D_VSS {} E_VSS {}}
 
 # The cut grown by the via rule's enclosure, and the via's own metal,
 # must lie on straps and pads of its net, not on via metal alone.
@@ -235,10 +244,27 @@ test upgrade_leaves_the_clock_without_load {
     list $over $unshielded $across
 } {{} {} {}}
 
-test upgrade_skips_a_crossing_beyond_one_window {
+test upgrade_skips_a_crossing_beyond_two_windows {
     list [upgrade::added_near $start_cuts [end_cuts] [upgrade::centre D] [expr {3 * $pitch}]] \
         [upgrade::added_near $start_cuts [end_cuts] [upgrade::centre D_VSS] [expr {3 * $pitch}]]
 } {{} {}}
+
+# E stands clear of the clock and the data routes, so nothing bars its
+# upgrade. Only cuts on the old cut's own grid are counted, because a new
+# strap across E's TopMetal1 strap can get a TopVia2 of its own nearby.
+test upgrade_reaches_a_crossing_between_one_and_two_windows {
+    set result {}
+    foreach label {E E_VSS} {
+        lassign [upgrade::centre $label] x y
+        set sites 0
+        foreach cut [upgrade::added_near $start_cuts [end_cuts] [list $x $y] [expr {3 * $pitch}]] {
+            lassign $cut - xlo ylo xhi yhi
+            if {(($xlo + $xhi) / 2 - $x) % $pitch == 0 && (($ylo + $yhi) / 2 - $y) % $pitch == 0} { incr sites }
+        }
+        lappend result $label [expr {$sites >= 2}]
+    }
+    set result
+} {E 1 E_VSS 1}
 
 # Drop
 
@@ -304,7 +330,7 @@ test upgrade_cuts_empty_adds_no_cut_at_a_crossing {
         lappend result $label $sites
     }
     set result
-} {A 0 B 0 C 0 D 0 A_VSS 0 B_VSS 0 C_VSS 0 D_VSS 0}
+} {A 0 B 0 C 0 D 0 E 0 A_VSS 0 B_VSS 0 C_VSS 0 D_VSS 0 E_VSS 0}
 
 # Planted faults: the judge of the crossings must see a deleted old cut and
 # a cut laid over the old one. The old cut is removed from a fresh copy of
