@@ -160,7 +160,6 @@ proc gridpatch::timing::snapshot {} {
 # Figures of END worse than those of START. Sign-off's setup slack is the lowest over the corners, so another
 # corner's worst path, well clear of the margin, is held to the margin as any endpoint is.
 proc gridpatch::timing::worse_figures {start end margin_ps} {
-    variable eps_ps
     set worsts {}
     dict for {corner values} $start {
         if {[dict exists $values setup_worst_ps]} { lappend worsts [dict get $values setup_worst_ps] }
@@ -176,7 +175,8 @@ proc gridpatch::timing::worse_figures {start end margin_ps} {
                 }
                 continue
             }
-            if {$value < $before - $eps_ps} {
+            # At the judge's resolution and with no allowance, since an unedited rerun shows no noise
+            if {[format %.3f $value] < [format %.3f $before]} {
                 lappend worse "$key $corner [format %.3f $before] -> [format %.3f $value] ps"
             }
         }
