@@ -252,9 +252,11 @@ Method
    other endpoint falls below the timing margin, or if hold gets worse
    anywhere. The worst setup slack of the corner where sign-off's slack lies
    (the lowest of the corners) may not fall even where it is positive, while
-   another corner's worst path is held to the margin as any endpoint is. Slack is thus debited along whole paths and across batches. The
-   rail is then solved again, and the batch is kept only if all of these
-   hold:
+   another corner's worst path is held to the margin as any endpoint is.
+   These figures are compared at the 0.001 ps to which sign-off gives them,
+   with no allowance, because an unedited rerun shows no noise. Slack is
+   thus debited along whole paths and across batches. The rail is then
+   solved again, and the batch is kept only if all of these hold:
 
    * its own hot spot's worst drop fell,
    * the rail's worst counted drop has not risen,
