@@ -156,3 +156,25 @@ of the result were run again with one layer's resistance cut to a hundredth:
 What is left lies mostly in the stacks from the followpins to TopMetal1 and in the followpins themselves. More
 of them means straps with stacks through Metal2 to Metal5, among the signal and clock routes, which the clock and
 slack rules turn down at every hot spot.
+
+## gridpatch, run 3: two windows
+
+A trial from a scratch copy with the crossing scan reaching two reserve windows kept 20 of 30 batches for -17.2%
+and -20.9% by the tool's own solve. Ten batches were removed for the fast corner's worst setup slack, +3,558 ps,
+falling by 0.008 ps, which no judged figure shows. Both points went into the tool: the two-window reach
+(`f06d13e`) and a verdict that holds only the corner with sign-off's slack to its positive worst slack and the
+others to the margin (`9f62550`). Run 3 was made at `c52df32` (8 min 47 s, 3.8 GB, 15 batches, none removed,
+1,003 shapes: 115 pads and 888 vias). Signoff, with the same checks as run 2: 15 pass and `slack` is open.
+
+| Figure | Start | Owner's script | gridpatch, run 3 |
+|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.697 mV (-12.8%) | 1.610 mV (-17.3%) |
+| Worst VSS drop | 1.912 mV | 1.724 mV (-9.8%) | 1.512 mV (-20.9%) |
+| Slow setup WNS / TNS | -0.60924 / -3.030 ns | -0.61211 / -3.047 ns | -0.60924 / -3.030 ns |
+| Hold WNS, fast | +0.010504 ns | +0.010692 ns | +0.010503 ns |
+| Current density violations | 0 | 0 | 0 |
+| Routing, LVS, DRC, placement, frozen | pass | pass | pass |
+
+Run 3 beats the owner's script on both rails and meets the 20% cut on VSS. Its hold WNS is 1 fs below the start's
+in signoff's last digit. The tool had allowed 0.001 ps on each figure, and its own extraction read 10.504 and
+10.503 ps. The figures are now compared at signoff's 0.001 ps with no allowance (`38cae1b`).
