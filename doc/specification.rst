@@ -249,10 +249,11 @@ Method
    above and below, except where a supply shape lies between, and the design
    is retimed incrementally at every corner. The batch
    is removed if an endpoint that failed at the start gets worse, if any
-   other endpoint falls below the timing margin, or if hold gets worse
-   anywhere. The worst setup slack of the corner where sign-off's slack lies
-   (the lowest of the corners) may not fall even where it is positive, while
-   another corner's worst path is held to the margin as any endpoint is.
+   other endpoint falls below the timing margin, or if an endpoint's hold
+   gets worse where it was within the margin. The worst setup and hold
+   slacks of the corner where sign-off's figure lies (the lowest of the
+   corners) may not fall even where they are positive, while another
+   corner's worst path is held to the margin as any endpoint is.
    These figures are compared at the 0.001 ps to which sign-off gives them,
    with no allowance, because an unedited rerun shows no noise. Slack is
    thus debited along whole paths and across batches. The rail is then

@@ -157,19 +157,21 @@ proc gridpatch::timing::snapshot {} {
     return $figures_start
 }
 
-# Figures of END worse than those of START. Sign-off's setup slack is the lowest over the corners, so another
-# corner's worst path, well clear of the margin, is held to the margin as any endpoint is.
+# Figures of END worse than those of START. Sign-off's setup and hold slacks are the lowest over the corners, so
+# another corner's worst path, well clear of the margin, is held to the margin as any endpoint is.
 proc gridpatch::timing::worse_figures {start end margin_ps} {
-    set worsts {}
-    dict for {corner values} $start {
-        if {[dict exists $values setup_worst_ps]} { lappend worsts [dict get $values setup_worst_ps] }
+    foreach key {setup_worst_ps hold_worst_ps} {
+        set worsts {}
+        dict for {corner values} $start {
+            if {[dict exists $values $key]} { lappend worsts [dict get $values $key] }
+        }
+        set judged($key) [expr {[llength $worsts] ? [tcl::mathfunc::min {*}$worsts] : Inf}]
     }
-    set judged [expr {[llength $worsts] ? [tcl::mathfunc::min {*}$worsts] : Inf}]
     set worse {}
     dict for {corner values} $end {
         dict for {key value} $values {
             set before [dict get $start $corner $key]
-            if {$key eq "setup_worst_ps" && $before > $judged && $before >= $margin_ps} {
+            if {[info exists judged($key)] && $before > $judged($key) && $before >= $margin_ps} {
                 if {$value < $margin_ps} {
                     lappend worse "$key $corner [format %.3f $before] -> [format %.3f $value] ps, below the margin"
                 }
