@@ -60,9 +60,9 @@ test slow_setup_tns_falls_with_wns_unchanged {
     judge $failing [changed $failing slow setup_tns_ps -41260]
 } worse
 
-test slow_hold_worst_falls_while_positive {
+test slow_hold_worst_falls_above_the_margin {
     judge $failing [changed $failing slow hold_worst_ps 20]
-} worse
+} none
 
 test fast_hold_worst_falls_while_positive {
     judge $failing [changed $failing fast hold_worst_ps 5.5]
@@ -87,7 +87,8 @@ test every_figure_improves {
 #
 # The lowest corner carries sign-off's slack, so its worst path may not fall
 # at all. Below, the lowest corner is named slow and then fast, so the verdict
-# must find it from the figures and not from the name.
+# must find it from the figures and not from the name. Here fast also has the
+# lower hold slack, within the margin.
 
 set clear [dict create \
     slow [corner 152 21] \
@@ -109,6 +110,10 @@ test other_corner_worst_falls_by_0.01 {
     judge $clear [changed $clear fast setup_worst_ps 398.99]
 } none
 
+test lowest_corner_positive_worst_falls_by_0.001 {
+    judge $clear [changed $clear slow setup_worst_ps 151.999]
+} worse
+
 test lowest_corner_positive_worst_falls_under_eps {
     judge $clear [changed $clear slow setup_worst_ps 151.9996]
 } none
@@ -127,6 +132,40 @@ test other_corner_worst_falls_below_the_margin {
 
 test hold_worst_falls_with_setup_clear {
     judge $clear [changed $clear fast hold_worst_ps 5]
+} worse
+
+# Hold clear of the margin at both corners
+#
+# Sign-off's hold figure is the lowest worst hold slack over the corners. It
+# lies at fast, while slow has the lower setup slack, so each figure must find
+# its own lowest corner. Slow's hold is held to the margin only.
+
+set hold_clear [dict create \
+    slow [corner 152 53.657] \
+    fast [corner 399 10.504]]
+
+test nothing_changes_with_hold_clear {
+    judge $hold_clear $hold_clear
+} none
+
+test lowest_hold_corner_worst_falls_by_0.001 {
+    judge $hold_clear [changed $hold_clear fast hold_worst_ps 10.503]
+} worse
+
+test lowest_hold_corner_worst_falls_under_eps {
+    judge $hold_clear [changed $hold_clear fast hold_worst_ps 10.5036]
+} none
+
+test other_hold_corner_worst_falls_by_0.001 {
+    judge $hold_clear [changed $hold_clear slow hold_worst_ps 53.656]
+} none
+
+test other_hold_corner_worst_falls_a_long_way_but_stays_above_the_margin {
+    judge $hold_clear [changed $hold_clear slow hold_worst_ps 10.6]
+} none
+
+test other_hold_corner_worst_falls_below_the_margin {
+    judge $hold_clear [changed $hold_clear slow hold_worst_ps 9.99]
 } worse
 
 # Both corners failing setup, fast with hold failing too
