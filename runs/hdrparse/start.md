@@ -178,3 +178,29 @@ others to the margin (`9f62550`). Run 3 was made at `c52df32` (8 min 47 s, 3.8 G
 Run 3 beats the owner's script on both rails and meets the 20% cut on VSS. Its hold WNS is 1 fs below the start's
 in signoff's last digit. The tool had allowed 0.001 ps on each figure, and its own extraction read 10.504 and
 10.503 ps. The figures are now compared at signoff's 0.001 ps with no allowance (`38cae1b`).
+
+## gridpatch, run 4: no allowance on the figures
+
+With figures compared at 0.001 ps and no allowance, a first trial lost every batch to the slow corner's worst hold
+slack (+53.657 ps, not sign-off's hold figure) falling by 0.001 ps, so hold took the same corner rule as setup
+(`56f0d96`). Run 4 was made at `56f0d96`: 18 min 38 s, 7.1 GB, 40 batches of which 14 were removed by their
+round's extraction (the fast corner's hold, sign-off's figure, 10.504 -> 10.503 ps), 1,023 shapes (119 pads and
+904 vias at 119 crossings):
+
+    gridpatch: wrote 1023 shapes (0 straps, 119 pads, 904 vias) to changes.tcl, patched.odb and patched.def
+    gridpatch: done in 1117.3 s
+
+Signoff with the same checks as runs 2 and 3: 15 pass and `slack` is open as on the start.
+
+| Figure | Start | Owner's script | gridpatch, run 4 |
+|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.697 mV (-12.8%) | 1.610 mV (-17.3%) |
+| Worst VSS drop | 1.912 mV | 1.724 mV (-9.8%) | 1.504 mV (-21.3%) |
+| Slow setup WNS / TNS | -0.60924 / -3.030 ns | -0.61211 / -3.047 ns | -0.60924 / -3.030 ns |
+| Hold WNS, fast | +0.010504 ns | +0.010692 ns | +0.010504 ns |
+| Current density violations | 0 | 0 | 0 (worst 0.260 and 0.289 of the Metal1 limit) |
+| Routing, LVS, DRC, placement, frozen | pass | pass | pass |
+
+Run 4 beats the owner's script on both rails with every timing figure equal to the start's. VSS meets the 20% cut;
+VDD misses it (1.610 against 1.557 mV). The worst VDD hot spot ran out of crossings within two windows at
+1.621 mV, and its strap candidates were turned down as in run 2.
