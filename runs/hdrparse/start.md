@@ -184,8 +184,8 @@ in signoff's last digit. The tool had allowed 0.001 ps on each figure, and its o
 With figures compared at 0.001 ps and no allowance, a first trial lost every batch to the slow corner's worst hold
 slack (+53.657 ps, not sign-off's hold figure) falling by 0.001 ps, so hold took the same corner rule as setup
 (`56f0d96`). Run 4 was made at `56f0d96`: 18 min 38 s, 7.1 GB, 40 batches of which 14 were removed by their
-round's extraction (the fast corner's hold, sign-off's figure, 10.504 -> 10.503 ps), 1,023 shapes (119 pads and
-904 vias at 119 crossings):
+round's extraction (the fast corner's hold, sign-off's figure, 10.504 -> 10.503 ps), 1,023 shapes (119 TopMetal2 pads and
+904 single-cut TopVia2 vias):
 
     gridpatch: wrote 1023 shapes (0 straps, 119 pads, 904 vias) to changes.tcl, patched.odb and patched.def
     gridpatch: done in 1117.3 s
