@@ -138,7 +138,8 @@ down and are turned down by the clock rule. The local runs of `.ci/run` at
 `9fe358c`, `bc033fa` and `9dced71` took 10 min 2 s, 10 min 34 s and 11 min 3 s
 on this machine, with 255, 275 and 307 passed and 7 failed each, every failure
 listed in `tests/known_failures.tsv`, and all four planted faults caught. The
-first two gave the tool's figures above. Earlier runs on a slower machine took 20 to 22 minutes
+first two gave the tool's figures above, and `9dced71`, whose timing verdict
+allows no loss of 0.001 ps, gave 7.604 and 7.673 mV (-0.8% and -0.7%). Earlier runs on a slower machine took 20 to 22 minutes
 (`870bc62` to `07368e4`), and the CI runner took 18 min 29 s for `ff51f8c`.
 
 ### Reduced pktbuf (development)
