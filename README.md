@@ -225,7 +225,7 @@ stacks and the followpins.
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
 | Drop bar missed on hdrparse VDD | Run 4 (`56f0d96`) cut VDD by 17.3% (1.610 against the bar's 1.557 mV) and VSS by 21.3%. The worst VDD hot spot ran out of crossings within two windows at 1.621 mV. What is left lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`), which only more straps with stacks through the signal layers can relieve, and every such strap crosses a clock wire that OpenRCX couples to it, or loads a net within the 10 ps timing margin that the flow's repair left many nets in. With the clock refusal switched off in a scratch copy (run 1's code) the margin rule bound at every hot spot instead. Attempts on this block: straps alone (run 1, nothing kept), crossing upgrades within one window (run 2, -11.8%) and within two (runs 3 and 4, -17.3%). |
 | Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. The upgrades' pads lie over their own straps and load no net by the estimate, so the rounds gave no estimate error to measure. |
-| Full pktbuf not run with the latest tool | Run 5 (`77004fe`) is the latest full-size pktbuf run. The crossing scan is off on ASAP7, but the timing verdict changed since (corner rule, no allowance at 0.001 ps), and the full block was not run or judged again with it. The small block in CI was. |
+| Full pktbuf with the latest tool judged in part | Run 6 (`4b904dd`, `runs/pktbuf/full.md`) gave run 5's figures again (17.144 / 17.940 mV, timing equal to the start, routing and LVS pass), but DRC, placement and equivalence were not run on it. |
 | Solver tolerance of the upgrade case | The `ihp_upgrade` unit case's own drop map and the tool's solver differ by up to 5.6% on VSS, where the two agree to 0.00% on the real block, so the crossing-scan tests run at an 8% solver tolerance instead of the kit's 2%. The cause was not found. |
 | Hold figure at one corner only | The verdict holds the worst setup and hold slack strictly only at the corner where sign-off's figure lies, and other corners to the timing margin. Run 4 lowered no judged figure, but the slow corner's worst hold slack may fall by fractions of a picosecond (+53.657 ps at the start). |
 | Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within two reserve windows of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing, whose two-cut arrays leave no site on their grid (R28). |

@@ -208,3 +208,24 @@ committed.
 Signoff judged the result (`make build/pktbuf/judged/tool.done
 JUDGE_CHECKS=power,ir,routing,lvs,timing,drc,placement,equiv`): 14 checks pass and `slack` is open as on the
 start.
+
+## gridpatch, run 6
+
+Run 6 was made at `4b904dd` (the tool of `56f0d96`: crossing scan, which ASAP7 leaves off, and the timing verdict
+that compares corner figures at 0.001 ps with no allowance), after the owner's script was built and judged again
+on the rebuilt start (14.392 / 16.734 mV, as frozen). `make pktbuf-tool`, then `make build/pktbuf/judged/tool.done`
+with power, ir, routing, lvs and timing: 11 checks pass and `slack` is open as on the start.
+
+| Figure | Start | gridpatch, run 6 |
+|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV | 17.144 mV (-0.9%) |
+| Worst VSS drop, standard cells | 17.946 mV | 17.940 mV (0.0%) |
+| Slow setup WNS / TNS | -84.176 / -11,329.0 ps | -84.176 / -11,329.0 ps |
+| Hold WNS, fast | +19.651 ps | +19.651 ps |
+| Routing, LVS | pass | pass |
+| Shapes added | | 4 straps, 19 vias, 5 pads |
+| Run time, peak memory | | 10 min 16 s, 8.1 GB |
+
+Two batches were kept and none removed. Both worst hot spots were left by the clock rule
+(`clknet_3_4__leaf_clk_reg (clock net) would take 0.0074 fF`), as in run 5. DRC, placement and equivalence were not
+run on this result.
