@@ -47,6 +47,10 @@ dict set kit keepout_margin 1
 
 dict set kit clock_clearance 0.128
 
+# Sign-off's clock checks
+dict set kit clock_slew_limit_ps 60
+dict set kit port_window {0.05 30}
+
 dict set kit tech_lef {$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef}
 dict set kit rcx {$FLOW_HOME/platforms/asap7/rcx_patterns.rules}
 dict set kit supply_volts 0.7

@@ -27,6 +27,11 @@ dict set kit keepout_margin 1
 
 dict set kit clock_clearance 0.84
 
+# Sign-off's clock checks. The window is the one for a block with macros, which is wider than the 0.02 and 300 ps
+# of a block without.
+dict set kit clock_slew_limit_ps 150
+dict set kit port_window {0.03 500}
+
 dict set kit tech_lef {$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef}
 dict set kit rcx {$FLOW_HOME/platforms/ihp-sg13g2/rcx_patterns.rules}
 dict set kit supply_volts 1.2

@@ -13,3 +13,38 @@ hdrparse-start,setup_slack_ns,-0.60924
 hdrparse-start,synth_cells,20563
 hdrparse-start,timed_endpoints,5838
 hdrparse-start,wire_length_um,1.02149e+06
+pktbuf-ceiling1,cell_area_um2,7886.74
+pktbuf-ceiling1,core_area_um2,19457.3
+pktbuf-ceiling1,die_area_um2,20649.7
+pktbuf-ceiling1,excepted_endpoints,4256
+pktbuf-ceiling1,exceptions,10
+pktbuf-ceiling1,hold_slack_ns,0.019651
+pktbuf-ceiling1,max_delays_ns,0.88
+pktbuf-ceiling1,period_ns,0.88
+pktbuf-ceiling1,power_mw,64.54
+pktbuf-ceiling1,setup_slack_ns,-0.084077
+pktbuf-ceiling1,timed_endpoints,13651
+pktbuf-ceiling1,wire_length_um,264591
+pktbuf-start,bench_cycles,3449
+pktbuf-start,cell_area_um2,7886.74
+pktbuf-start,core_area_um2,19457.3
+pktbuf-start,die_area_um2,20649.7
+pktbuf-start,excepted_endpoints,4256
+pktbuf-start,exceptions,10
+pktbuf-start,hold_slack_ns,0.019651
+pktbuf-start,max_delays_ns,0.88
+pktbuf-start,period_ns,0.88
+pktbuf-start,power_mw,64.5381
+pktbuf-start,setup_slack_ns,-0.084176
+pktbuf-start,synth_cells,49602
+pktbuf-start,timed_endpoints,13651
+pktbuf-start,wire_length_um,264591
+pktbuf_small-start,excepted_endpoints,488
+pktbuf_small-start,exceptions,10
+pktbuf_small-start,hold_slack_ns,0.015385
+pktbuf_small-start,max_delays_ns,0.88
+pktbuf_small-start,period_ns,0.88
+pktbuf_small-start,power_mw,8.80744
+pktbuf_small-start,setup_slack_ns,0.151958
+pktbuf_small-start,timed_endpoints,1494
+pktbuf_small-start,wire_length_um,16466.8

@@ -24,7 +24,7 @@ HDRPARSE_JUDGE_CHECKS ?= power,ir,routing,lvs,timing
 .PRECIOUS: $(HDRPARSE_BUILD)/judged/%.drop.tsv
 $(HDRPARSE_BUILD)/judged/%.drop.tsv: $(HDRPARSE_BUILD)/%/hdrparse.gds
 	mkdir -p $(dir $@)
-	-signoff run signoff/hdrparse.toml -D stage=$* --only $(HDRPARSE_JUDGE_CHECKS) --out build/signoff/hdrparse-$* \
+	-signoff run signoff/hdrparse.toml -D stage=$* --only $(HDRPARSE_JUDGE_CHECKS) --record --out build/signoff/hdrparse-$* \
 		> $(HDRPARSE_BUILD)/judged/$*.log 2>&1
 	tail -n 1 $(HDRPARSE_BUILD)/judged/$*.log
 	DROP_ODB=$(HDRPARSE_BUILD)/$*/hdrparse.odb DROP_DIR=build/signoff/hdrparse-$*/ir DROP_VOLTS=1.2 DROP_MACROS=1 \
@@ -45,15 +45,18 @@ $(HDRPARSE_BUILD)/judged/%.done: $(HDRPARSE_BUILD)/judged/%.drop.tsv
 # gridpatch on the start, with the owner's figure passed in as each rail's target
 $(HDRPARSE_BUILD)/stamps/tool.sha: FORCE
 	@mkdir -p $(dir $@)
-	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/ihp-sg13g2.tcl $(HDRPARSE_FLOW)/views.tcl stages/cap_scale.tcl; \
+	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/ihp-sg13g2.tcl $(HDRPARSE_FLOW)/views.tcl stages/cap_scale.tcl stages/views_typical.tcl; \
 		echo "minutes $(TOOL_MINUTES)$(if $(TOOL_SETTINGS), $(TOOL_SETTINGS))"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 $(HDRPARSE_BUILD)/tool/hdrparse.gds: $(HDRPARSE_BUILD)/judged/start.drop.tsv $(HDRPARSE_BUILD)/judged/baseline.drop.tsv \
-		$(HDRPARSE_BUILD)/stamps/tool.sha $(HDRPARSE_SRAM_LIBS)
+		$(HDRPARSE_BUILD)/stamps/tool.sha $(HDRPARSE_SRAM_LIBS) $(HDRPARSE_BUILD)/views/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib
 	rm -rf $(HDRPARSE_BUILD)/tool
 	mkdir -p $(HDRPARSE_BUILD)/tool
 	tclsh $(HDRPARSE_FLOW)/views.tcl $(HDRPARSE_BUILD)/tool/views build/signoff/hdrparse-start $(HDRPARSE_BUILD)/views
 	tclsh stages/cap_scale.tcl $(HDRPARSE_BUILD)/tool/views slow 1.12 fast 0.88
+	tclsh stages/views_typical.tcl $(HDRPARSE_BUILD)/tool/views typical \
+		$(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+		$(HDRPARSE_BUILD)/views/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib -- build/signoff/hdrparse-start/parasitics/typ_1p20V_25C.spef
 	/usr/bin/time -v bin/gridpatch run -db $(HDRPARSE_BUILD)/start/hdrparse.odb -views $(HDRPARSE_BUILD)/tool/views \
 		-kit kits/ihp-sg13g2.tcl \
 		-drop_map "VDD build/signoff/hdrparse-start/ir/VDD.voltage.csv VSS build/signoff/hdrparse-start/ir/VSS.voltage.csv" \

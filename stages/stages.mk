@@ -13,7 +13,7 @@ define block_stages
 # check still leaves its figures, so only a missing voltage file stops the stage
 $(1)/judged/%.drop.tsv: $(1)/%/$(2).gds
 	mkdir -p $(1)/judged
-	-signoff run $(3) -D stage=$$* --only $$(JUDGE_CHECKS) --out build/signoff/$(2)-$$* > $(1)/judged/$$*.log 2>&1
+	-signoff run $(3) -D stage=$$* --only $$(JUDGE_CHECKS) --record --out build/signoff/$(2)-$$* > $(1)/judged/$$*.log 2>&1
 	tail -n 1 $(1)/judged/$$*.log
 	DROP_ODB=$(1)/$$*/$(2).odb DROP_DIR=build/signoff/$(2)-$$*/ir DROP_VOLTS=0.7 DROP_OUT=$$@.new \
 		openroad -exit -no_init -no_splash stages/drop.tcl > $(1)/judged/$$*.drop.log 2>&1
@@ -31,13 +31,17 @@ $(1)/judged/%.done: $(1)/judged/%.drop.tsv
 # tool's sources, the kit or the time limit change
 $(1)/stamps/tool.sha: FORCE
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/asap7.tcl stages/views.tcl; echo "minutes $$(TOOL_MINUTES)$$(if $$(TOOL_SETTINGS), $$(TOOL_SETTINGS))"; } | sha256sum > $$@.new
+	@{ sha256sum bin/gridpatch tcl/gridpatch/*.tcl kits/asap7.tcl stages/views.tcl stages/views_typical.tcl; echo "minutes $$(TOOL_MINUTES)$$(if $$(TOOL_SETTINGS), $$(TOOL_SETTINGS))"; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
 $(1)/tool/$(2).gds: $(1)/judged/start.drop.tsv $(1)/judged/baseline.drop.tsv $(1)/stamps/tool.sha
 	rm -rf $(1)/tool
 	mkdir -p $(1)/tool
 	tclsh stages/views.tcl $(1)/tool/views blocks/pktbuf/flow/pktbuf.sdc build/signoff/$(2)-start $(4) -- \
 		$$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+	tclsh stages/views_typical.tcl $(1)/tool/views typical \
+		$$(foreach vt,$(4),$$(foreach group,AO INVBUF OA SEQ SIMPLE,$$(wildcard \
+			$$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$$(group)_$$(vt)_TT_nldm_2*.lib*))) \
+		$$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib -- build/signoff/$(2)-start/parasitics/TT.spef
 	/usr/bin/time -v bin/gridpatch run -db $(1)/start/$(2).odb -views $(1)/tool/views -kit kits/asap7.tcl \
 		-drop_map "VDD build/signoff/$(2)-start/ir/VDD.voltage.csv VSS build/signoff/$(2)-start/ir/VSS.voltage.csv" \
 		-power build/signoff/$(2)-start/power/instances.tsv -sources signoff/$(2).feeds.toml \

@@ -18,10 +18,15 @@ if [ ! -d "blocks/$block" ]; then
 fi
 manifest=blocks/$block/MANIFEST.sha256
 
-# Frozen files: sources, bench and workload, flow settings, owner's script, sign-off settings and feed points
+# Frozen files: sources, bench and workload, flow settings, owner's script, sign-off settings and feed points,
+# and the judges that turn sign-off's files into the bars' figures
 frozen() {
     find "blocks/$block" -type f ! -name MANIFEST.sha256 ! -name '*~' -print
     find signoff -maxdepth 1 -type f \( -name "$block.*" -o -name "${block}_*.*" \) -print
+    for judge in stages/drop.tcl stages/em.tcl stages/views.tcl stages/views_typical.tcl stages/cap_scale.tcl \
+        stages/stages.mk stages/hdrparse.mk; do
+        echo "$judge"
+    done
 }
 
 if [ "${1:-}" = "--write" ]; then

@@ -6,7 +6,7 @@ namespace eval gridpatch::kit {
     variable file {}
 
     variable required {name rails strap_layers strap_widths macros clock_clearance settings}
-    variable known {name rails rail_pins strap_layers strap_widths cut_pitch cut_enclosure spanning_cuts upgrade_cuts
+    variable known {name rails rail_pins strap_layers strap_widths cut_pitch cut_enclosure spanning_cuts upgrade_cuts clock_slew_limit_ps port_window
         resistance macros keepout_margin clock_clearance settings tech_lef rcx supply_volts}
     variable defaults {target_share 0.75 track_reserve 0.25}
 }

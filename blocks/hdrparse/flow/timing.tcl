@@ -1,7 +1,7 @@
 # Setup and hold of an hdrparse layout on sign-off's own parasitics, one fresh sta per corner.
 # Usage: tclsh timing.tcl SIGNOFF_OUT [REPORT]
 #   SIGNOFF_OUT is the --out folder of a signoff run that timed the layout (layout/final.v, parasitics/CORNER.spef).
-# Prints and writes one line per corner: corner setup_wns_ns setup_tns_ns hold_wns_ns hold_tns_ns.
+# Prints and writes one line per corner: corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps, to 0.001 ps.
 
 set flow [file dirname [file normalize [info script]]]
 
@@ -19,7 +19,7 @@ if {[info commands read_liberty] eq ""} {
   }
 
   # Corners by sign-off's parasitics files
-  set lines [list "corner\tsetup_wns_ns\tsetup_tns_ns\thold_wns_ns\thold_tns_ns"]
+  set lines [list "corner\tsetup_wns_ps\tsetup_tns_ps\thold_wns_ps\thold_tns_ps"]
   foreach corner {slow fast} {
     set spef [lindex [lsort [glob -nocomplain -directory $out/parasitics $corner*.spef]] 0]
     if {$spef eq ""} {
@@ -62,8 +62,9 @@ read_spef $::env(HDRPARSE_SPEF)
 set ::clock_tree_built 1
 read_sdc $flow/hdrparse.sdc
 
-set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-set hold_wns [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set hold_tns [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+# Seconds to ps, at the 0.001 ps to which sign-off gives its figures
+set setup_wns [expr {[sta::worst_slack_cmd max] * 1e12}]
+set setup_tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+set hold_wns [expr {[sta::worst_slack_cmd min] * 1e12}]
+set hold_tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
 puts [format "HDRPARSE_TIMING %.3f %.3f %.3f %.3f" $setup_wns $setup_tns $hold_wns $hold_tns]
