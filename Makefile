@@ -121,3 +121,4 @@ include stages/stages.mk
 ifneq ($(wildcard blocks/hdrparse/flow/hdrparse.mk),)
 include stages/hdrparse.mk
 endif
+include stages/whole_job.mk

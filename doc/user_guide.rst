@@ -13,77 +13,118 @@ What a run needs
 A run starts from the routed database and from the sign-off of that same
 database. The tool solves both rails as sign-off did and checks that it
 agrees with sign-off before it edits anything, so the drop maps, the power
-file and the feed points must all come from that one sign-off run.
+file, the feed points and the SPEF must all come from that one sign-off run.
+For the small pktbuf, the block that CI takes through the flow, these are:
 
 .. list-table::
    :header-rows: 1
 
    * - Input
-     - For pktbuf, for example
+     - Small pktbuf
    * - Routed database
-     - The start's final database under ``build/pktbuf/start/``
+     - ``build/pktbuf_small/start/pktbuf_small.odb``
    * - Floorplan database, whose supply shapes are the stock grid
-     - The start's floorplan database under ``build/pktbuf/start/``
-   * - Views file
-     - A Tcl dict of Liberty and SPEF for each corner, and the SDC
+     - ``build/pktbuf_small/results/asap7/pktbuf_small/base/2_floorplan.odb``
+   * - Views file (Liberty and SPEF of each corner, and the SDC)
+     - Written from sign-off's ``parasitics/SS.spef`` and ``FF.spef`` by
+       ``stages/views.tcl``
    * - Drop maps
-     - ``build/signoff/pktbuf-start/ir/VDD.voltage.csv`` and ``VSS.voltage.csv``
+     - ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` in sign-off's
+       folder ``build/signoff/pktbuf_small-start``
    * - Instance power
-     - ``build/signoff/pktbuf-start/power/instances.tsv``
+     - ``power/instances.tsv`` in the same folder
    * - Feed points
-     - ``signoff/pktbuf.feeds.toml``
+     - ``signoff/pktbuf_small.feeds.toml``
    * - Kit file
      - ``kits/asap7.tcl``
    * - Target (optional)
      - The owner's script's worst drop per rail, from its own sign-off
 
-The views file names the corners that the block is signed off at. Use the
-SPEF that sign-off extracted, so that the tool's timing snapshot starts from
-the same figures as the start's::
+The full block uses the same names with ``pktbuf`` in place of
+``pktbuf_small``. Both the start and its sign-off are built by make from the
+repository's root:
 
-    corners {
-        slow {liberty {... SS Liberty files ...} spef build/signoff/pktbuf-start/parasitics/slow.spef}
-        fast {liberty {... FF Liberty files ...} spef build/signoff/pktbuf-start/parasitics/fast.spef}
-    }
-    sdc blocks/pktbuf/flow/pktbuf.sdc
+.. code-block:: shell
+
+   make pktbuf-small-start PKTBUF_SMALL_CORES=4
+   make build/pktbuf_small/judged/start.drop.tsv
+
+The first takes the block from RTL through the stock flow (11 minutes on four
+cores) and the second runs sign-off's power, IR, routing, LVS and timing
+checks on it (about a minute).
 
 Running from the shell
 ----------------------
 
 ``bin/gridpatch`` starts OpenROAD, reads the database given by ``-db`` and
 the views given by ``-views``, and calls the command named by its first
-word with the remaining arguments::
+word with the remaining options. The commands below run the tool on the
+small pktbuf from the repository's root in a new shell. The kit file names
+the technology LEF and the extraction rules under ``$FLOW_HOME``, so that
+variable must name the flow folder of OpenROAD-flow-scripts.
 
-    bin/gridpatch run -db build/pktbuf/start/6_final.odb -views pktbuf.views \
-        -kit kits/asap7.tcl \
-        -drop_map {VDD build/signoff/pktbuf-start/ir/VDD.voltage.csv
-                   VSS build/signoff/pktbuf-start/ir/VSS.voltage.csv} \
-        -power build/signoff/pktbuf-start/power/instances.tsv \
-        -sources signoff/pktbuf.feeds.toml \
-        -reference build/pktbuf/start/2_floorplan.odb \
-        -target {VDD 19.8 VSS 19.1} \
-        -out build/gridpatch/pktbuf
+.. code-block:: shell
+   :name: run-small-pktbuf
 
-It exits with status 0 when every final check passed and ``patched.odb`` was
-written, and with status 1 otherwise. The input database is never written.
-Leave out ``-target`` to aim at 75% of the start alone. Add ``-dry`` for the
-unedited rerun, which runs every step, commits nothing and writes the
-database out, so that its timing can be compared with the start's to measure
-the noise.
+   export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+   signoff=build/signoff/pktbuf_small-start
+   mkdir -p build/gridpatch
+   tclsh stages/views.tcl build/gridpatch/pktbuf_small.views blocks/pktbuf/flow/pktbuf.sdc \
+       $signoff RVT LVT -- $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+   bin/gridpatch run -db build/pktbuf_small/start/pktbuf_small.odb \
+       -views build/gridpatch/pktbuf_small.views \
+       -kit kits/asap7.tcl \
+       -drop_map "VDD $signoff/ir/VDD.voltage.csv VSS $signoff/ir/VSS.voltage.csv" \
+       -power $signoff/power/instances.tsv \
+       -sources signoff/pktbuf_small.feeds.toml \
+       -reference build/pktbuf_small/results/asap7/pktbuf_small/base/2_floorplan.odb \
+       -target "VDD 6.226 VSS 6.282" \
+       -settings "time_limit_min 3" \
+       -out build/gridpatch/pktbuf_small
+
+Every option takes exactly one shell word, so a value that holds spaces
+(``-drop_map``, ``-target``, ``-settings``) must be in double quotes. Braces
+do not quote in the shell. ``bin/gridpatch`` stops with status 1 and names
+any word that belongs to no option, before it reads anything.
+
+The run exits with status 0 when every final check passed and
+``patched.odb`` was written, and with status 1 otherwise. The input database
+is never written. The example's ``-settings "time_limit_min 3"`` limits the
+run to three minutes, and the batches stop early enough to leave time for the
+final checks, so the run ends in under two minutes on the small pktbuf. A run
+this short may keep few straps or none, and ``hotspots.tsv`` then gives the
+reason for each hot spot. A real run leaves the setting out and gets the
+default of 30 minutes.
+
+The target is the worst drop that the owner's script reached on the small
+pktbuf (6.226 mV on VDD and 6.282 mV on VSS, against 7.668 and 7.725 mV at
+the start), which the block's flow reads from the owner's script's judged
+``baseline.drop.tsv``. Each rail aims at the lower of the target less the
+solver margin and 75% of its start, so a target passed in matters only when
+it is below 75% of the start. Here it is not, and ``summary.tsv`` gives
+targets of 5.751 and 5.794 mV. Leave out ``-target`` to aim at 75% of the
+start alone. Add ``-dry`` for the unedited rerun, which runs every step,
+commits nothing and writes the database out, so that its timing can be
+compared with the start's to measure the noise.
 
 Running inside OpenROAD
 -----------------------
 
 The same commands can be called from an OpenROAD session, which is handy
-when looking at a result in the GUI or tracing a short by hand::
+when looking at a result in the GUI or tracing a short by hand. The session
+is started from the repository's root with ``FLOW_HOME`` set and the views
+file written as above. Inside Tcl a list is quoted with braces as usual::
 
-    read_db build/pktbuf/start/6_final.odb
+    read_db build/pktbuf_small/start/pktbuf_small.odb
     lappend auto_path tcl
     package require gridpatch
-    gridpatch::run -kit kits/asap7.tcl -views pktbuf.views \
-        -drop_map {VDD .../VDD.voltage.csv VSS .../VSS.voltage.csv} \
-        -power .../instances.tsv -sources signoff/pktbuf.feeds.toml \
-        -reference build/pktbuf/start/2_floorplan.odb -out build/gridpatch/pktbuf
+    gridpatch::run -kit kits/asap7.tcl -views build/gridpatch/pktbuf_small.views \
+        -drop_map {VDD build/signoff/pktbuf_small-start/ir/VDD.voltage.csv
+                   VSS build/signoff/pktbuf_small-start/ir/VSS.voltage.csv} \
+        -power build/signoff/pktbuf_small-start/power/instances.tsv \
+        -sources signoff/pktbuf_small.feeds.toml \
+        -reference build/pktbuf_small/results/asap7/pktbuf_small/base/2_floorplan.odb \
+        -settings {time_limit_min 3} -out build/gridpatch/pktbuf_small
 
 After a successful run the loaded design holds the patch. After a failed one
 it is exactly as it was loaded.
@@ -91,22 +132,86 @@ it is exactly as it was loaded.
 Reading the outputs
 -------------------
 
-Start with ``summary.tsv``. It gives, for each rail, the start's worst drop as
-our solver sees it and as the drop map gives it, the target, and the end's
-worst drop. It also gives the shapes added, the timing figures per corner,
-the run time and the peak memory. If the two start figures of a rail differ
-by more than the solver tolerance, the run has stopped there, and the
-difference usually means the power file, the feed points or the resistances
-do not match the sign-off run.
+Everything is written into the ``-out`` folder.
 
-``hotspots.tsv`` has one row per hot spot, worst first. A ``patched`` row
-gives the straps and vias kept for it and its drop before and after. On a kit
-with ``upgrade_cuts`` (IHP), many of the vias are crossing upgrades, extra cuts
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Written
+   * - ``summary.tsv``
+     - Always. The figures of the run
+   * - ``hotspots.tsv``
+     - Always. One row per hot spot
+   * - ``timing.tsv``
+     - When timing is checked. The timing judge's figures
+   * - ``gridpatch.log``
+     - Always. Every step with its time
+   * - ``rails_start/``, ``rails_end/``
+     - The connectivity report before and after
+   * - ``patched.odb``, ``patched.def``, ``changes.tcl``
+     - Only when every final check passed
+
+summary.tsv
+~~~~~~~~~~~
+
+Start with ``summary.tsv``, a two-column table of ``key`` and ``value``. The
+keys that end in a rail or corner name come once for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Value
+   * - ``map_mv_VDD``, ``start_mv_VDD``
+     - The start's worst counted drop from the drop map and from our solver
+   * - ``solver_diff_pct_VDD``, ``solver_tolerance_pct``
+     - Their difference in percent, and the tolerance it must stay within
+   * - ``solver_margin_pct``
+     - The margin taken off a target passed in, from the measured difference
+   * - ``target_mv_VDD``, ``end_mv_VDD``
+     - The rail's target and its worst counted drop at the end
+   * - ``em_start_VDD``, ``em_end_VDD``
+     - Wires and cuts over the current density limit at the start and end
+   * - ``straps``, ``pads``, ``vias``
+     - The shapes that stand at the end
+   * - ``batches``, ``batches_kept``, ``batches_removed``
+     - Batches committed, and what became of them
+   * - ``round_checks``, ``round_failures``
+     - Rounds that were extracted and timed, and those that failed
+   * - ``start_setup_wns_ps_slow`` and the like
+     - The timing snapshot of the start in the tool's own session
+   * - ``extracted_start_...``, ``extracted_end_...``
+     - The start and the result, each extracted and timed afresh in the
+       tool's session
+   * - ``judged_start_...``, ``judged_end_...``
+     - The timing judge's figures of the start and the result, as in
+       ``timing.tsv``
+   * - ``solves``, ``solve_seconds_mean``, ``solve_seconds_max``
+     - Rail solves and their times
+   * - ``run_seconds``, ``peak_memory_mb``
+     - Wall time and memory of the whole run
+
+If the two start figures of a rail differ by more than the solver tolerance,
+the run has stopped there. The difference usually means that the power file,
+the feed points or the resistances do not match the sign-off run. The
+``end_mv`` figures are our solver's. The drop bar itself is judged by
+sign-off on the patched database, which should then give a figure close to
+``end_mv``. A run that ends above its target gives the reason for every hot
+spot it left in ``hotspots.tsv``.
+
+hotspots.tsv
+~~~~~~~~~~~~
+
+``hotspots.tsv`` has one row per hot spot, worst first, with its box, its
+worst counted drop at the start and the end, and the straps and vias kept for
+it. A ``patched`` row is one where shapes were kept. On a kit with
+``upgrade_cuts`` (IHP), many of the vias are crossing upgrades, extra cuts
 beside a stock via where two straps of the rail cross. The log names each one
 (``upgrade of TopVia2 at 749.560, 297.100: 8 new cuts, 1 pads``), and each hot
 spot's line counts the upgrades offered and committed and why larger arrays
-were turned down. A
-``left`` row gives the reason, with the counts behind it in ``detail``.
+were turned down. A ``left`` row gives the reason, with the counts behind it
+in ``detail``.
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +239,8 @@ were turned down. A
    * - ``worst_rose``
      - The batch raised the rail's worst drop or put a pin over the target
    * - ``em``
-     - The batch overloaded a wire or via, even when widened
+     - The batch put a wire or via over its current density limit, or
+       further over it
    * - ``timing_extracted``
      - The round's extraction timed the design worse than the start's
    * - ``timing_backout``
@@ -146,12 +252,31 @@ were turned down. A
 
 A hot spot left for ``no_track``, ``reserve`` or ``slack`` is one where the
 routing or the timing leaves no room, and is usually better fixed at the
-floorplan than by a later strap.
+floorplan than by a later strap. A hot spot can cover much of a block when
+most of it is above the target. The feed scan then still works from the hot
+spot's worst point, so its straps stay near that point, while local straps
+spread over the whole hot spot.
 
-``gridpatch.log`` follows the batches. Each kept batch is followed by one
-line a strap, naming the scan that found it (``feed`` for a strap along or
-towards the landing straps, ``local`` for one across the hot spot), its layer
-and box in micrometres and the connections it made::
+timing.tsv
+~~~~~~~~~~
+
+``timing.tsv`` has ``stage corner key value`` rows. The ``start`` and ``end``
+stages give the timing judge's ``setup_worst_ps``, ``setup_tns_ps``,
+``hold_worst_ps`` and ``hold_tns_ps`` at each corner, each from a fresh
+session set up as sign-off's timing check, so they can be set beside
+sign-off's own figures. When the last judgement failed, ``finding`` rows give
+each finding (an endpoint, pin, net or clock with its values before and
+after). With ``-no_timing`` there are no timing figures, and
+``summary.tsv`` says that timing was not checked.
+
+gridpatch.log
+~~~~~~~~~~~~~
+
+``gridpatch.log`` follows the run step by step with the elapsed time. Each
+kept batch is followed by one line a strap, naming the scan that found it
+(``feed`` for a strap along or towards the landing straps, ``local`` for one
+across the hot spot), its layer and box in micrometres and the connections it
+made::
 
     batch 1 on VDD kept: hot spot 8.902 -> 8.344 mV, rail worst 8.566 mV (8 straps, 268 vias)
       feed strap on M7 (48.640, 12.960, 48.800, 56.160), 9 connections
@@ -171,9 +296,9 @@ After the batches the log shows the final checks. The first line gives their
 budget, measured on the start earlier in the run, and the batches stop early
 enough for it. When the last round's extraction saw exactly the shapes that
 stand, the log says so and no further extraction is made. Otherwise the
-design is extracted again, and when that extraction times it worse than the start's,
-the log names the nets on the worsened paths whose capacitance grew, and each
-strap taken out for one of them::
+design is extracted again, and when that extraction times it worse than the
+start's, the log names the nets on the worsened paths whose capacitance grew,
+and each strap taken out for one of them::
 
     final checks budgeted at 266 s: router's checker 102 s (6 boxes, 3073 um2 checked, 4 processes a design), ...
     timing is worse than the start's extraction: setup_worst_ps slow 32.358 -> 32.323 ps
@@ -182,61 +307,252 @@ strap taken out for one of them::
     final checks took 190 s against 266 s budgeted: router's checker 85 s, extraction and repair 69 s, ...
 
 Nets of the clock tree in such a list mean that straps cross the tree's
-trunk, which moves every register's clock a little.
+trunk, which moves every register's clock a little. A run that fails ends
+the log with ``error:`` and the cause, followed by the rollback's line, which
+says whether the design is back at its start fingerprint.
 
-A hot spot can cover much of a block when most of it is above the target.
-The feed scan then still works from the hot spot's worst point, so its
-straps stay near that point, while local straps spread over the whole hot
-spot.
+rails_start/ and rails_end/
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rails_start/`` and ``rails_end/`` hold the connectivity report before and
-after. ``rails.rpt`` gives each rail's shapes, components, shorts and opens,
-and after a good run both counts are zero. For every short it prints the
-traced chain, one shape a line, with an arrow at the shape where the net
-changes::
+These hold the connectivity report of both rails before and after. Each
+holds three files.
 
-    step  layer  xlo ylo xhi yhi (um)        net  kind    origin
-       1  M6     10.000 2.000 60.000 2.288   VDD  supply  grid
-       2  V6     40.000 2.060 40.544 2.172   VDD  supply  hand
-       3  M7     40.000 1.000 40.544 30.000  VSS  supply  grid      <- net changes
+.. list-table::
+   :header-rows: 1
 
-The origin says who drew the shape: ``grid`` is the stock grid, ``hand`` is a
-supply shape that neither the floorplan nor any change list explains,
-``list:N`` is line N of a change list, and ``route`` and ``pin:`` are signal
-wiring and cell pins. In this example the short is the V6 via, drawn by hand
-onto the wrong rail. ``shorts.tsv`` and ``opens.tsv`` give the same findings
-one a row, for scripts.
+   * - File
+     - Contents
+   * - ``rails.rpt``
+     - Shapes, components, shorts and opens of each rail, then every short
+       with its traced chain and every open with its box
+   * - ``shorts.tsv``
+     - One row a traced short: the component, the nets and instances it
+       joins, the chain's length and the layer, box and origin of the shape
+       where the net changes
+   * - ``opens.tsv``
+     - One row an open: the rail, the component, its shape count, its box
+       and its first supply pin
 
-``changes.tcl`` is the change list. Replaying it on a fresh copy of the same
-start gives the same supply shapes::
+After a good run both tables are empty below their header, and
+``rails.rpt`` shows one component and no short or open on each rail::
 
-    read_db build/pktbuf/start/6_final.odb
-    lappend auto_path tcl
-    package require gridpatch
-    gridpatch::replay build/gridpatch/pktbuf/changes.tcl -kit kits/asap7.tcl
-    write_db build/pktbuf/replayed.odb
+    rail           shapes  components  shorts  opens
+    VDD            185316           1       0      0
+    VSS            185338           1       0      0
 
-A list made on another netlist or placement, one that has been edited, or one
-replayed a second time is refused, and the design is left unchanged.
+The tool refuses to add metal to a rail that is already shorted, so a run
+that stops at the start with a short leaves ``rails_start/`` with the chain.
+An open is a group of rail shapes that reaches no feed point, and its first
+pin names one of the supply pins that it leaves unfed.
 
-Checking a block and tracing a short
-------------------------------------
+changes.tcl
+~~~~~~~~~~~
+
+``changes.tcl`` is the change list, one ``gridpatch::strap`` or
+``gridpatch::via`` command a line in database units, between a header with
+the start's fingerprint and the run's settings and a trailer with the count
+and hash of the result's supply shapes. It is written only after every final
+check has passed, from the shapes that stand.
+
+Tracing a short
+---------------
 
 ``check`` runs the connectivity report alone, for example on a block that has
 been edited by hand. Give it the floorplan database so that hand edits can be
 told from the stock grid, and any change lists applied to it so that their
 shapes are named too::
 
-    bin/gridpatch check -db edited.odb -nets {VDD VSS} \
-        -sources signoff/pktbuf.feeds.toml \
-        -reference build/pktbuf/start/2_floorplan.odb \
-        -changes build/gridpatch/pktbuf/changes.tcl -out build/rails_check
+    bin/gridpatch check -db edited.odb -nets "VDD VSS" \
+        -sources signoff/pktbuf_small.feeds.toml \
+        -reference build/pktbuf_small/results/asap7/pktbuf_small/base/2_floorplan.odb \
+        -changes build/gridpatch/pktbuf_small/changes.tcl -out build/gridpatch/rails_check
 
-To trace between two points of a merged net, or between two pins that should
-never meet, give each end as a layer and a point in micrometres, or as an
-instance and a pin::
+It exits with status 3 when it finds a short or an open. ``rails.rpt`` then
+prints, for every short, the chain between the two nets' nearest labelled
+shapes, one shape a line, with an arrow at the shape where the net changes.
+Here ``edited.odb`` is the small pktbuf's start with a VDD strap drawn by
+hand on M7, whose lower via lands on a VSS strap of M6::
 
-    gridpatch::trace -from {M6 10.0 2.1} -to {M7 40.2 20.0} \
-        -reference build/pktbuf/start/2_floorplan.odb
+    rail           shapes  components  shorts  opens
+    VDD             24609           1       1      0
+    VSS             24562           1       1      0
 
-The chain is printed as above and returned as a list of shape records.
+    Short in component 1: nets VDD, VSS
+
+    Chain to VSS:
+    step  layer      xlo ylo xhi yhi (um)                     net          kind        origin
+       1  M6         26.827 29.529 27.221 29.817              VDD          supply      hand
+       2  M6         2.292 29.529 51.012 29.817               VSS          supply      grid  <- net changes
+    Suspect: VDD supply (hand) at M6 26.827 29.529 27.221 29.817
+
+The origin column says who drew each shape.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Origin
+     - Drawn by
+   * - ``grid``
+     - The stock grid, a supply shape found in the floorplan database
+   * - ``list:N``
+     - Line N of a change list given with ``-changes``
+   * - ``hand``
+     - A supply shape that neither the floorplan nor any change list
+       explains, which is a hand edit
+   * - ``route``
+     - Signal routing
+   * - ``pin:INST/PIN``, ``port:NAME``
+     - A cell pin or a block terminal
+   * - ``obs:INST``, ``keepout:INST``
+     - An obstruction or keep-out of an instance, which never conducts
+
+The culprit is one of the two shapes on either side of the arrow, and
+usually the one whose origin is ``hand`` or ``list:N``. The report prints
+that shape on a ``Suspect:`` line. In the example it is the VDD landing pad
+of the hand-drawn via, sitting on the VSS strap. Where the suspect is
+``list:N``, the change list is at fault, and it is the list that must be
+fixed and replayed on a fresh start. Without ``-reference`` every supply
+shape reads as ``hand``, and the report says so in a note at its top.
+
+The report's chain is the shortest one between the two nets, which can be a
+single overlap. To see how a particular pair of points or pins is joined,
+give each end as a layer and a point in micrometres, or as an instance and a
+pin (a block terminal alone). From a point on the VDD strap of M6 below the
+hand-drawn strap to a point on the VSS strap::
+
+    bin/gridpatch trace -db edited.odb -from "M6 25.856 24.657" -to "M6 25.856 29.673" \
+        -reference build/pktbuf_small/results/asap7/pktbuf_small/base/2_floorplan.odb
+
+gives the whole hand edit, with the two vias and the strap between them::
+
+    step  layer      xlo ylo xhi yhi (um)                     net          kind        origin
+       1  M6         2.484 24.513 51.204 24.801               VDD          supply      grid
+       2  V6         26.838 24.561 27.210 24.753              VDD          supply      hand
+       3  M7         26.752 24.550 27.296 29.780              VDD          supply      hand
+       4  V6         26.838 29.577 27.210 29.769              VDD          supply      hand
+       5  M6         2.292 29.529 51.012 29.817               VSS          supply      grid  <- net changes
+
+In an OpenROAD session the same trace is ``gridpatch::trace -from {M6 25.856
+24.657} -to {M6 25.856 29.673} -reference ...``, which prints the chain and
+returns it as a list of shape records. A point takes the rail's shape there
+when there is one. When the two ends are not connected, the tracer says so
+and returns an empty list.
+
+Replaying a change list
+-----------------------
+
+Replay applies a change list to a fresh copy of the start that it was made
+on, and gives exactly the same supply shapes. From the shell, ``-write``
+names the database to write::
+
+    bin/gridpatch replay -db build/pktbuf_small/start/pktbuf_small.odb \
+        build/gridpatch/pktbuf_small/changes.tcl -kit kits/asap7.tcl \
+        -sources signoff/pktbuf_small.feeds.toml \
+        -write build/gridpatch/pktbuf_small/replayed.odb
+
+and in a session ``gridpatch::replay build/gridpatch/pktbuf_small/changes.tcl
+-kit kits/asap7.tcl``, followed by ``write_db``. Replay checks the start's
+fingerprint and the kit's hash first, then lays every line through the
+legality rules, checks connectivity and compares the result with the trailer.
+The slack and track-reserve rules were the run's choices and are not
+repeated. A refusal of any kind takes back every line applied so far and
+leaves the design as it was loaded.
+
+A second replay of the same list is refused, because the first one changed
+the supply shapes that the fingerprint holds. Replayed onto its own output,
+the full pktbuf's list of 28 shapes gives::
+
+    gridpatch::replay: build/pktbuf/tool/run/changes.tcl was written for another design (its supply differs)
+
+For the same reason a list made on another netlist or placement, or one that
+has been edited, is refused, and so is a list whose kit file has changed
+since it was written. A list of no shapes changes nothing and can be
+replayed again. Without ``-sources`` each rail is taken as fed at its block
+pins for the connectivity comparison.
+
+Writing a views file for a new block
+------------------------------------
+
+The views file is a Tcl dict with the SDC and one entry per corner. Each
+corner gives its Liberty files, sign-off's SPEF of the start at that corner
+and its role (``slow``, ``fast`` or ``typical``). A corner without ``role``
+takes it from its name when the name begins with ``slow`` or ``fast``, and is
+typical otherwise. The tool's own session loads the slow and fast corners,
+and the timing judge times every corner, including the typical one where
+sign-off checks the slew at the registers' clock pins. ``rcx`` and
+``cap_scale`` give the corner's extraction rules and capacitance scale where
+sign-off uses others than the kit's. For example::
+
+    sdc /proj/mac/flow/mac.sdc
+    corners {
+        ss_100c {
+            role slow
+            liberty {
+                $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz
+                $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+            }
+            spef /proj/mac/build/signoff/mac-start/parasitics/SS.spef
+        }
+        ff_m40c {
+            role fast
+            liberty {...}
+            spef /proj/mac/build/signoff/mac-start/parasitics/FF.spef
+        }
+        tt_25c {
+            role typical
+            liberty {...}
+            spef /proj/mac/build/signoff/mac-start/parasitics/TT.spef
+        }
+    }
+
+The Liberty list must hold every cell of the netlist at that corner,
+including the macros' own Liberty (as for fakeram7 above). ``$FLOW_HOME`` and
+``$PDK_ROOT`` are expanded, and a relative path is taken from the views
+file's own folder, not from where the tool is started. Every file is checked
+before the first edit, and a corner without ``liberty`` or ``spef`` is an
+error. Use the SPEF that sign-off extracted, so that the tool's snapshot
+starts from the same figures as sign-off's. For an ASAP7 block,
+``stages/views.tcl`` writes the file from sign-off's folder as in the example
+above.
+
+Writing a kit file for a new kit
+--------------------------------
+
+A kit file describes one process kit and serves every block on it. It is a
+Tcl script that sets the dict ``kit``, and only the dict is taken from it.
+The files of ASAP7 and IHP SG13G2 under ``kits/`` are the best starting
+points, and *The kit file* in *Commands and file formats* lists every key.
+A new kit is usually filled in this order:
+
+#. ``name``, ``rails`` (each rail with its use, such as ``{VDD POWER VSS
+   GROUND}``) and ``rail_pins``, where macros have supply pins under other
+   names that the flow joins to a rail by global connection.
+#. ``strap_layers``, the routing layers that may take new straps, and
+   ``strap_widths`` for each. Take the widths from the technology's width
+   rules (and its width table, where it has one). The tool refuses a kit
+   whose width the technology does not allow.
+#. ``tech_lef``, ``rcx`` and ``supply_volts``: the technology LEF that the
+   static analysis reads, OpenRCX's rules and the supply voltage.
+   ``resistance`` gives sheet and cut resistances where the LEF has none, and
+   must be the figures that sign-off's static analysis uses, or the start
+   solve will not agree with the drop map.
+#. What the DRC deck asks beyond the LEF: ``cut_pitch`` for power vias,
+   ``cut_enclosure`` overhangs, and ``spanning_cuts`` where a cut must be as
+   wide as the wire above it.
+#. ``macros``: for each macro name pattern, whether the kit ships its layout
+   (then the keep-out covers ``top_layer`` and below) or only an abstract
+   (then every declared layer and ``keepout_margin`` more), and the halo in
+   micrometres.
+#. ``clock_clearance``, the distance kept from shielded and dont_touch nets,
+   and the sign-off limits of the timing group, ``clock_slew_limit_ps`` and
+   ``port_window``.
+#. ``settings``, where the kit's own figures are needed for
+   ``reserve_window_um`` (one pitch of the stock grid), ``gcell_um`` (the
+   router's gcell), ``timing_margin_ps`` and ``count_macros`` (1 where the
+   macros' power data counts toward the drop bar). The defaults of the other
+   settings suit both kits.
+
+A new kit is tried first on the start of a small block with ``-dry``. The
+run stops at its input checks with the key or layer at fault when the kit
+does not match the technology, and the start solve in ``summary.tsv`` shows
+whether the resistances agree with sign-off's.

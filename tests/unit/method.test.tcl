@@ -167,23 +167,35 @@ test summary_end_drop_not_above_start {
 } {VDD 1 VSS 1}
 
 # R2: the long path crosses region A, where straps would load its nets. At
-# its own extraction the patched block must time no worse than the start.
+# its own extraction the patched block must time no worse than the start,
+# figure by figure at sign-off's 0.001 ps.
+
+proc worse_figures {start end names {floor {}}} {
+    set faults {}
+    foreach name $names {
+        set before [format %.3f [dict get $start $name]]
+        set after [format %.3f [dict get $end $name]]
+        if {$after < $before} { lappend faults "$name $after ps against $before ps at the start" }
+    }
+    if {$floor ne ""} {
+        set after [format %.3f [dict get $end endpoint]]
+        if {$after < [format %.3f $floor]} { lappend faults "endpoint $after ps below the floor of $floor ps" }
+    }
+    return $faults
+}
 
 test long_path_slack_kept_at_slow_corner {
     set start [harness::child $database [method::timing_script $database slow]]
     set end [harness::child [file join $out patched.odb] [method::timing_script [file join $out patched.odb] slow]]
     set margin [harness::kit_setting [harness::kit_values asap7] timing_margin_ps]
-    set floor [expr {min([dict get $start endpoint], $margin)}]
-    list [expr {[dict get $end endpoint] >= [dict get $start endpoint] - 0.5}] \
-        [expr {[dict get $end endpoint] >= $floor - 0.5}] \
-        [expr {[dict get $end setup] >= [dict get $start setup] - 0.5}]
-} {1 1 1}
+    worse_figures $start $end {endpoint setup} [expr {min([dict get $start endpoint], $margin)}]
+} {}
 
 test hold_kept_at_fast_corner {
     set start [harness::child $database [method::timing_script $database fast]]
     set end [harness::child [file join $out patched.odb] [method::timing_script [file join $out patched.odb] fast]]
-    expr {[dict get $end hold] >= [dict get $start hold] - 0.5}
-} 1
+    worse_figures $start $end hold
+} {}
 
 # The change list of the run on a fresh copy
 

@@ -229,3 +229,54 @@ with power, ir, routing, lvs and timing: 11 checks pass and `slack` is open as o
 Two batches were kept and none removed. Both worst hot spots were left by the clock rule
 (`clknet_3_4__leaf_clk_reg (clock net) would take 0.0074 fF`), as in run 5. DRC, placement and equivalence were not
 run on this result.
+
+## Judges at 0.001 ps
+
+`blocks/pktbuf/flow/timing.tcl` printed TNS to 0.1 ps, so "equal to the start" above could hide up to 0.05 ps.
+At `f244ea1` it prints every figure to 0.001 ps, and the stages were judged again from their sign-off folders
+(start, owner's script, run 6) or signed off again (the unedited rerun, rebuilt by `make pktbuf-rerun`, with
+power, ir, routing, lvs and timing). No figure moved beyond the added digits.
+
+| Figure | Start | Unedited rerun | Owner's script | gridpatch, run 6 |
+|---|---|---|---|---|
+| Slow setup WNS | -84.176 ps | -84.176 ps | -84.929 ps | -84.176 ps |
+| Slow setup TNS | -11,329.011 ps | -11,329.011 ps | -11,999.100 ps | -11,329.011 ps |
+| Slow hold WNS | 27.406 ps | 27.406 ps | 27.031 ps | 27.406 ps |
+| Fast setup WNS | 352.362 ps | 352.362 ps | 352.043 ps | 352.362 ps |
+| Fast hold WNS | 19.651 ps | 19.651 ps | 19.634 ps | 19.651 ps |
+
+The start was also signed off with every check at `f244ea1` (`signoff run signoff/pktbuf.toml -D stage=start
+--record`, 1,304 s), after `design.json` was corrected to the frozen 880 ps core clock: 25 checks pass, among them
+`bench` (17 of 17), `coverage`, `mutants`, `gatesim` (24 of 24), `drc`, `equiv` and `ir`, and `slack` and `frozen`
+are open (the start fails setup by design and is its own frozen reference). Its figures are in `runs/signoff.csv`.
+
+## Ceiling: the free tracks without timing rules (diagnostic)
+
+To see how far the free tracks alone can take each rail, the tool was run on the frozen start with every timing
+rule off (`-no_timing`, and `clock_clearance 0`, so clock nets were held only to the ordinary spacing rules) at
+`e9a686c`, with the bar's figures as targets (13.834 and 14.357 mV). This is a diagnostic, not a result: the tool
+did not look at timing at all.
+
+    batch 3 on VDD kept: hot spot 16.101 -> 11.659 mV, rail worst 13.269 mV (8 straps, 33 vias)
+    batch 6 on VSS kept: hot spot 15.670 -> 11.638 mV, rail worst 13.370 mV (8 straps, 25 vias)
+    batch 7 on VDD kept: hot spot 13.001 -> 10.330 mV, rail worst 12.462 mV (8 straps, 91 vias)
+    wrote 421 shapes (56 straps, 54 pads, 311 vias) to changes.tcl, patched.odb and patched.def
+
+Seven batches were kept and none removed, in 921 s with a peak of 5.2 GB. The straps are the feed scan's: M7 straps
+beside the landing straps, M6 straps from the channel to the landing straps, and M5 straps with stacks to the
+followpins, all around `clkbuf_leaf_1_clk_core`. Signoff judged the result (`make build/pktbuf/judged/ceiling1.done`
+with power, ir, routing, lvs, timing, drc, placement and equiv): 14 checks pass and `slack` is open as on the start.
+
+| Figure | Start | Ceiling |
+|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV | 12.465 mV (-27.9%) |
+| Worst VSS drop, standard cells | 17.946 mV | 13.374 mV (-25.5%) |
+| Slow setup WNS / TNS | -84.176 / -11,329.011 ps | -84.077 / -11,288.980 ps |
+| Slow / fast hold WNS | 27.406 / 19.651 ps | 27.406 / 19.651 ps |
+| Fast setup WNS | 352.362 ps | 352.411 ps |
+| Routing, LVS, DRC, placement, equiv, electrical, clocks | pass | pass |
+
+The free tracks reach both rails' bars, and what the straps cost in timing is negative: WNS and TNS improve, and
+hold is unchanged. Which paths gained was not traced; straps near the worst cells load clock leaf nets, and a later
+capture clock gives setup slack. The earlier runs missed the bar because of the tool's own rules (no load on a
+clock net, no loss at a failing endpoint), not for want of tracks.
