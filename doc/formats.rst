@@ -58,8 +58,13 @@ Options of ``gridpatch::run``:
        solver margin and ``target_share`` of the start.
    * - ``-views FILE``
      - none
-     - Tcl dict: ``corners {NAME {liberty {...} spef FILE}} sdc FILE``.
-       Without it the timing steps fail the run, unless ``-no_timing``.
+     - Tcl dict: ``corners {NAME {liberty {...} spef FILE ?role R?
+       ?rcx FILE? ?cap_scale X?}} sdc FILE``. ``role`` is ``slow``,
+       ``fast`` or ``typical``; without it a name that begins with ``slow``
+       or ``fast`` gives the role and any other name is typical. The tool's
+       own session loads the slow and fast corners, and the timing judge
+       every corner. Without ``-views`` the timing steps fail the run, unless
+       ``-no_timing``.
    * - ``-reference ODB``
      - none
      - The floorplan database, whose supply shapes are the stock grid.
@@ -116,7 +121,15 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
        makes the keep-out cover every layer up to the highest declared one
        plus ``keepout_margin`` layers
    * - ``clock_clearance``
-     - Distance in micrometres kept from clock, shield and dont_touch nets
+     - Distance in micrometres kept from shielded and dont_touch nets
+   * - ``clock_slew_limit_ps``
+     - Sign-off's limit on the slew at registers' clock pins at a typical
+       corner (60 on ASAP7, 150 on IHP)
+   * - ``port_window``
+     - ``{SHARE FLOOR_PS}``: how far a register on a port path may lie from
+       its clock's mean arrival, the larger of SHARE of the period and the
+       floor (ASAP7 ``{0.05 30}``, IHP ``{0.03 500}`` for a block with
+       macros)
    * - ``settings``
      - Run settings with defaults: ``target_share 0.75``,
        ``track_reserve 0.25``, ``reserve_window_um``, ``timing_margin_ps``,
@@ -294,3 +307,40 @@ Other outputs of a run
        ``round_failures``), run time, peak memory
    * - ``gridpatch.log``
      - Every step with its time
+   * - ``timing.tsv``
+     - ``stage corner key value`` rows: the timing judge's figures of the
+       start and of the result (``setup_worst_ps``, ``setup_tns_ps``,
+       ``hold_worst_ps``, ``hold_tns_ps``), and ``finding`` rows for every
+       finding of the last judge that failed
+
+Timing judge sessions
+---------------------
+
+Each session writes ``CORNER.tsv`` in its folder, one tab-separated record a
+line, and ends with the line ``end``. A file without it is a failed session,
+and the run stops. Times are in ps at 0.001 ps, capacitance in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Fields
+   * - ``role``
+     - ``ROLE``, the corner's role (``slow``, ``fast`` or ``typical``), first
+   * - ``figure``
+     - ``KEY VALUE``, KEY one of ``setup_worst_ps``, ``setup_tns_ps``,
+       ``hold_worst_ps``, ``hold_tns_ps``
+   * - ``endpoint``
+     - ``PIN SETUP HOLD``; ``inf`` where the pin has no such check
+   * - ``arrival``
+     - ``CLOCK PIN EARLY LATE``, at each register's clock pin
+   * - ``reference``
+     - ``CLOCK PIN``, each reference pin of a port budget
+   * - ``limit``
+     - ``KIND PIN LIMIT VALUE``, every pin over a ``slew``,
+       ``capacitance`` or ``fanout`` limit
+   * - ``clock_slew``
+     - ``PIN SLEW``, at a typical corner only
+   * - ``window``
+     - ``CLOCK PERIOD MEAN PIN OFF``: the port register furthest from the
+       clock's mean arrival and its distance

@@ -88,8 +88,11 @@ supply pin of that net or on an existing same-net supply shape over it.
 
 Clock and shielded nets come from the timer's clock network (without timing
 views, from the nets' CLOCK signal type), and ``dont_touch`` nets from their
-property. All three are kept clear by the kit's
-``clock_clearance``.
+property. Shielded and ``dont_touch`` nets are kept clear by the kit's
+``clock_clearance`` and take no load. A clock net that is neither may take
+load like any other net, judged by the timing judge below. Where a clock net
+has a non-default rule, new metal keeps that rule's spacing from it on each
+layer the rule names, so the tree's own clearance is never narrowed.
 
 The origin of a supply shape is decided in this order:
 
@@ -247,17 +250,11 @@ Method
    together. The capacitance they add is charged to every net beside them on
    their own layer and to every wire they cross or run over up to four layers
    above and below, except where a supply shape lies between, and the design
-   is retimed incrementally at every corner. The batch
-   is removed if an endpoint that failed at the start gets worse, if any
-   other endpoint falls below the timing margin, or if an endpoint's hold
-   gets worse where it was within the margin. The worst setup and hold
-   slacks of the corner where sign-off's figure lies (the lowest of the
-   corners) may not fall even where they are positive, while another
-   corner's worst path is held to the margin as any endpoint is.
-   These figures are compared at the 0.001 ps to which sign-off gives them,
-   with no allowance, because an unedited rerun shows no noise. Slack is
-   thus debited along whole paths and across batches. The rail is then
-   solved again, and the batch is kept only if all of these hold:
+   is retimed incrementally at every corner in the tool's own session. This
+   estimate is a screen only. While the estimated figures break the timing
+   verdict below, the strap that loads the first worsened path most is taken
+   out. The rail is then solved again, and the batch is kept only if all of
+   these hold:
 
    * its own hot spot's worst drop fell,
    * the rail's worst counted drop has not risen,
@@ -266,56 +263,120 @@ Method
    * on a kit with current limits, no wire or cut of the rail is over its
      limit that was not before, and no excess has grown.
 
-   An electromigration failure is first met by widening the strap or adding
-   cuts where the rules allow, followed by another solve. A batch that still
-   fails is removed and its hot spot recorded with the reason.
+   A batch that fails is removed and its hot spot recorded with the reason.
 
    A round commits one batch on each rail that has an open hot spot. With
    ``verify_rounds`` on (the default when timing is checked), the round is
-   also extracted with OpenRCX from the same written copy that the solver
-   reads, while the rails are solved, and timed at every corner. Before the
-   first round the session takes the start's own extraction in place of the
-   given SPEF, and the estimates of each later round are charged on top of
-   the last extraction. The round's extraction is judged exactly as a batch
-   is judged above, against the start's own extraction, so that a round that
-   passes leaves nothing for the next batch's check to find. A round that
-   fails loses the batches that hold a strap within coupling reach of a net
-   that grew on a worsened path (as in step 10), with the reason
-   ``timing_extracted``. Those straps are barred, and the rest of their
-   batch comes back at the same size. A batch that no grown net names stays,
-   unchecked until the next round's extraction. When no strap is named at
-   all, every batch of the round is taken out and tried again at half its
-   size, as after any other removal. The session then returns to the last
-   extraction that passed, with the estimates of the batches that stay
-   charged on top. A round that passed and lost no batch to the solve is an
-   exact check of the shapes that stand, so when no shape has been added or
-   taken out since, step 10 uses its figures instead of extracting again.
-   Step 10 is otherwise left for shapes that the router's checker took out
-   and for a last round that was not an exact check.
+   written once, and from that copy the rails are solved while the round is
+   extracted and timed by the timing judge (*Timing judge*), exactly as
+   sign-off times a layout. A round whose judged figures pass the verdict is
+   kept. A round that fails loses the straps that the judge's findings name
+   (*Naming the straps of a failed round*), with the reason
+   ``timing_extracted``. Those straps are barred, and the rest of their batch
+   comes back at the same size. When no strap is named at all, every batch
+   of the round is taken out and tried again at half its size. The tool's
+   own session then takes the last passed round's extraction, with the
+   estimates of the batches that stay charged on top. A round that passed
+   and lost no batch to the solve is an exact check of the shapes that
+   stand, so when no shape has been added or taken out since, step 10 uses
+   its figures instead of judging again.
 
 #. **Stop** when both rails are at or below their targets or no candidate is
    left. A rail's target is the lower of ``target_share`` (0.75) of its start
    and the target passed in, less the solver margin.
-#. **Verify before writing.** The patched design is extracted with OpenRCX
-   and timed at every corner. While any setup WNS, TNS or hold figure is
-   worse than the start's own extraction, the tool finds the endpoints that
-   got worse and the tool shapes that load nets on their worst paths. It
-   removes those shapes and everything that depends on them (vias and pads
-   left as stubs, straps left as dead ends), bars them from coming back, and
-   extracts again. Both rails are then solved again, and if a target is no
-   longer met the run returns to step 5 with the barred shapes left out.
-   Because every round bars at least one shape, the repair ends. The shapes
-   to remove are found from the extraction itself: each net's total
-   capacitance is read from the start's SPEF and the new one, and a strap is
-   taken out when a net that grew lies within coupling reach of it (the
-   calibrated same-layer reach, or overlapping it up to two layers away, three
-   from the third pass on) and that net is on the data path or either clock
-   path of an endpoint that got worse. OpenRCX couples a wire to the nearest
-   conductor above and below, which can be three layers off where the layers
-   between are empty. The estimate of step 7 is used only for endpoints that
-   no grown net explains. Last, the connectivity check runs again. A new short or open is a fault of the tool:
-   the run fails, every tool shape is removed in reverse order, the start
-   fingerprint is checked and no database or change list is written.
+#. **Verify before writing.** Unless the last round was an exact check,
+   the patched design is extracted and timed by the timing judge, and the
+   whole verdict is applied, not only the slack figures. While it fails, the
+   straps that its findings name are removed with everything that depends on
+   them (vias and pads left as stubs, straps left as dead ends), barred from
+   coming back, and the design is judged again. When the findings name no
+   strap, the straps within coupling reach of any net on a worsened path go.
+   Both rails are then solved again, and if a target is no longer met the run
+   returns to step 5 with the barred shapes left out. Because every pass
+   bars at least one shape, the repair ends. Last, the connectivity check
+   runs again. A new short or open is a fault of the tool: the run fails,
+   every tool shape is removed in reverse order, the start fingerprint is
+   checked and no database or change list is written.
+
+Timing judge
+------------
+
+Sign-off times a layout in a fresh OpenROAD session for each corner. Its
+parasitics are extracted afresh with the corner's rules and capacitance
+scale, the SDC is read after the parasitics with ``::clock_tree_built`` set,
+every clock is propagated, and the port budgets are taken from the register
+nearest each clock's mean arrival at that corner. A session that holds two
+corners picks another reference register, and an incremental update misses a
+generated clock's latency (review rows R22 and R23). Supply metal beside a
+clock net moves its sinks' arrivals by different amounts (R24). The tool
+therefore judges each round in the same way, and compares the result with
+the start judged the same way, never with its own session.
+
+For each corner of the views, the judge starts one session, all of them side
+by side, on the round's written copy. A session reads the corner's Liberty,
+the database and the corner's SPEF, sets ``::clock_tree_built 1``, sources
+the SDC from its own folder with ``SIGNOFF_CORNER`` (the corner's name),
+``SIGNOFF_ROLE`` (slow, fast or typical) and ``SIGNOFF_MODE`` (``func``)
+set, propagates every clock that is not virtual, sets on-chip variation and
+enables recovery, removal and clock-gating checks, and reads the SPEF again.
+A latency that the SDC puts on a pin is ignored, and a load on a supply port
+is dropped, as sign-off does. The session writes what the verdict needs:
+
+* the worst setup slack, setup TNS, worst hold slack and hold TNS, in ps at
+  0.001 ps,
+* each endpoint's worst setup and hold slack,
+* the early and late clock arrival at each register's clock pin,
+* the reference pin of every port budget, by clock,
+* every pin over a slew, capacitance or fanout limit (Liberty's or the
+  SDC's), with its limit and value,
+* at a typical corner, the slew at each register's clock pin,
+* for each clock, the mean arrival at its registers and the largest distance
+  from it of a register on a port path.
+
+On the start, each corner's setup and hold figures equal sign-off's timing
+report to 0.001 ps.
+
+The verdict compares a round with the start, corner by corner. A round
+fails when:
+
+* the worst setup slack, the setup TNS or the worst hold slack is lower than
+  the start's at 0.001 ps (an unedited rerun gives no noise),
+* an endpoint whose setup or hold slack was at least the timing margin at
+  the start is now below it,
+* a pin over a slew, capacitance or fanout limit is over it by more than at
+  the start, or a pin that met the limit no longer does,
+* at a typical corner, a register's clock-pin slew is over the kit's
+  ``clock_slew_limit_ps`` and was not, or is further over,
+* a port register's distance from its clock's mean arrival passes the kit's
+  ``port_window`` (a share of the period or a floor in ps, the larger) where
+  it was within it, or grows where it was not.
+
+Within these, a failing endpoint may lose slack where others gain, because
+the bar is the block's figures. Each failure is a finding with its kind,
+corner, subject (an endpoint, pin, net or clock) and the values before and
+after, and the log prints its text.
+
+Naming the straps of a failed round
+-----------------------------------
+
+Each net's total capacitance is read from the start's SPEF and the round's,
+and a net has grown when it rose by 0.01 fF, or by any amount on a clock
+path (R25). A strap is named when a grown net lies within its coupling reach
+(the calibrated same-layer reach, or overlapping it up to four layers away)
+and the findings point at that net as follows.
+
+* A worsened endpoint points at the nets of its worst data path at that
+  corner. It points at its clock paths only on the side that hurts the
+  check, and only where the arrival there moved that way: a later launch or
+  an earlier capture for setup, a later capture or an earlier launch for
+  hold. A strap that loads the capture clock of a setup loss and gave it
+  slack is thus never barred for a loss on the data path.
+* A port budget whose reference pin changed points at the clock paths of the
+  old and the new reference register. A round that keeps the reference but
+  moves its arrival points at that register's clock path.
+* A slew, capacitance, fanout or margin breach points at the net of the pin.
+* A clock-pin slew or port-window breach points at the register's clock
+  path.
 
 Rules for a shape or via
 ------------------------
@@ -344,12 +405,14 @@ Rules for a shape or via
        the macro's own supply pin or a same-net supply shape over it, with
        every spacing rule still applied
      - A VSS via onto an SRAM's VDD pin
-   * - No shape within ``clock_clearance`` of a clock, shielded or
-       ``dont_touch`` net
-     - A strap that would change a clock's skew
-   * - The estimated delay added to each neighbouring net stays below its
-       slack less the timing margin
-     - A strap beside a net on a failing path
+   * - No shape within ``clock_clearance`` of a shielded or ``dont_touch``
+       net, and no shape nearer a clock net than its non-default rule's
+       spacing on that layer
+     - A strap beside a clock root routed at double spacing
+   * - Shielded and ``dont_touch`` nets take no load, and the estimated
+       delay added to a net whose slack is at least the timing margin leaves
+       it at the margin or above
+     - A strap that takes a met path into the margin
    * - Every reserve window across the strap keeps the reserved share of its
        free tracks, and a net whose slack is within the timing margin keeps a
        free track beside it
@@ -366,9 +429,9 @@ an M7 strap adds 0.0077 fF to each M4 wire it crosses, with or without an M5
 or M6 signal wire between, and nothing under an M6 supply shape. It adds
 0.035 fF to 10 um of M3 wire under it, and nothing to M2
 (``runs/rcx_reach.md``). A clock trunk on M4 below an M7 strap with empty M5
-and M6 is loaded in this way. Adding load to data nets
-does not put hold at risk, but coupling to a clock does, which is why clocks
-are kept clear.
+and M6 is loaded in this way. Load on a clock net moves its sinks'
+arrivals by different amounts, which the estimate cannot see, so only the
+timing judge decides whether such a strap stays.
 
 Change list and replay
 ----------------------
@@ -503,9 +566,27 @@ crossing of a parent strap with a landing strap of the same net, so the array
 is 21.6 um by *P* for each rail. The same file of feed points serves the
 start, the owner's script and the tool.
 
-*P* is 32.4 um (six M6 pitches), which gives the start a drop above the
-block's share and below 4% (next section). The sweep that chose it is in the
-feed-point record (``runs/pktbuf/feeds.md``).
+Each feed point is one ideal node of the analysis, so the whole current of
+a point enters its landing strap at one place.
+
+*P* is 32.4 um (six M6 pitches). It was chosen on the 900 ps trial, where it
+gave a drop above the block's share and below 4% (next section). The sweep is
+not monotonic, because the worst cell moves with the phase of the array
+(32.4 um read worse than 43.2 um), and its record is in
+``runs/pktbuf/feeds.md``. The frozen 880 ps start, with the same points, drops
+17.293 mV (2.47%) on VDD and 17.946 mV (2.56%) on VSS, which is below the
+block's share of 3%. The points stay frozen with the start, since the bar is a
+cut against the start's own figure.
+
+Most of the block's power is in the SRAMs. The fakeram7 Liberty charges
+1.345 pJ on each clock edge, whatever ``ce_in`` is, which is about 3 mW a
+macro at 880 ps. Sign-off's instance power of the start gives the 12 macros
+38.5 mW of the block's 64.5 mW (60%), and that current reaches them through
+the grid beside the worst cells in the channels between SRAM columns. The
+power model and the feed points are frozen with the start.
+
+hdrparse's start drops 1.946 mV on VDD and 1.912 mV on VSS, 0.16% of its
+1.2 V supply, far below its share.
 
 Drop budget
 ~~~~~~~~~~~
@@ -537,9 +618,10 @@ the block's limit is 3%.
      - 24 mV
      - 36 mV
 
-The start may exceed the block's share, which is the drop the tool is for.
+A start may exceed the block's share, which is the drop the tool is for.
 The tool aims at 75% of the start, so the feed points must give a start of
-at most 4% (28 mV on ASAP7), where a 25% cut lands within the share.
+at most 4% (28 mV on ASAP7), where a 25% cut lands within the share. Both
+frozen starts are below their share.
 
 Track reserve
 ~~~~~~~~~~~~~

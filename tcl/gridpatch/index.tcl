@@ -15,8 +15,14 @@ namespace eval gridpatch::index {
     array set sizes {}
     variable built 0
     variable die {0 0 0 0}
+    # Kind of each clock, shielded and dont_touch net (clock or shield)
     variable clock_nets
     array set clock_nets {}
+    # Non-default rule spacing by net, a dict of layer and DBU, and the largest per layer
+    variable ndr_spacing
+    array set ndr_spacing {}
+    variable ndr_reach
+    array set ndr_reach {}
     variable signal_hash ""
     variable counts
     array set counts {}
@@ -33,12 +39,16 @@ proc gridpatch::index::clear {} {
     variable next_id
     variable built
     variable clock_nets
+    variable ndr_spacing
+    variable ndr_reach
     variable counts
     variable signal_hash
     array unset records
     array unset buckets
     array unset cuts
     array unset clock_nets
+    array unset ndr_spacing
+    array unset ndr_reach
     array unset counts
     set next_id 1
     set built 0
@@ -235,12 +245,18 @@ proc gridpatch::index::net_kind {net name supply} {
 # Clock, shield and dont_touch nets
 #
 # The timer's clock network is used when a design with clocks is loaded;
-# otherwise the nets' own signal type stands in. Nets with a non-default rule,
-# shielded nets and dont_touch nets are kept clear like clocks.
+# otherwise the nets' own signal type stands in. Shielded and dont_touch nets
+# are marked shield, even where they carry a clock, and are kept at the kit's
+# clearance. Other clock nets are plain clocks, and only their non-default
+# rule's spacing is kept.
 
 proc gridpatch::index::mark_clocks {block} {
     variable clock_nets
+    variable ndr_spacing
+    variable ndr_reach
     array unset clock_nets
+    array unset ndr_spacing
+    array unset ndr_reach
     set from_timer 0
     set clocks {}
     if {[llength [info commands ::sta::find_all_clk_nets]] && ![catch {sta::all_clocks} clocks] && [llength $clocks]} {
@@ -254,10 +270,7 @@ proc gridpatch::index::mark_clocks {block} {
         if {!$from_timer && [$net getSigType] eq "CLOCK"} {
             set clock_nets($name) clock
         }
-        if {[info exists clock_nets($name)]} {
-            continue
-        }
-        if {[$net isDoNotTouch] || [$net getNonDefaultRule] ne "NULL"} {
+        if {[$net isDoNotTouch]} {
             set clock_nets($name) shield
         }
     }
@@ -265,14 +278,66 @@ proc gridpatch::index::mark_clocks {block} {
         foreach swire [$net getSWires] {
             set shielded [$swire getShield]
             if {$shielded ne "NULL" && $shielded ne ""} {
-                set name [$shielded getName]
-                if {![info exists clock_nets($name)]} {
-                    set clock_nets($name) shield
-                }
+                set clock_nets([$shielded getName]) shield
             }
         }
     }
+
+    # Spacing of each net's non-default rule on the routing layers it names
+    set tech [[ord::get_db] getTech]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || $rule eq ""} {
+            continue
+        }
+        set spacing {}
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] ne "ROUTING" || ![gridpatch::tech::exists [$layer getName]]} {
+                continue
+            }
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL" || $layer_rule eq "" || [$layer_rule getSpacing] <= 0} {
+                continue
+            }
+            set layer_name [$layer getName]
+            set space [$layer_rule getSpacing]
+            dict set spacing $layer_name $space
+            if {![info exists ndr_reach($layer_name)] || $ndr_reach($layer_name) < $space} {
+                set ndr_reach($layer_name) $space
+            }
+        }
+        if {[dict size $spacing]} {
+            set ndr_spacing([$net getName]) $spacing
+        }
+    }
     return $from_timer
+}
+
+# Spacing in DBU that the non-default rule of net NAME asks on LAYER, 0 without one
+proc gridpatch::index::ndr_spacing {name layer} {
+    variable ndr_spacing
+    if {[info exists ndr_spacing($name)] && [dict exists $ndr_spacing($name) $layer]} {
+        return [dict get $ndr_spacing($name) $layer]
+    }
+    return 0
+}
+
+# Largest non-default rule spacing of any net on LAYER
+proc gridpatch::index::ndr_reach {layer} {
+    variable ndr_reach
+    if {[info exists ndr_reach($layer)]} {
+        return $ndr_reach($layer)
+    }
+    return 0
+}
+
+# Kind of a clock net (clock or shield), empty for any other net
+proc gridpatch::index::clock_kind {name} {
+    variable clock_nets
+    if {[info exists clock_nets($name)]} {
+        return $clock_nets($name)
+    }
+    return ""
 }
 
 # Shapes of a via definition relative to its origin, cached per definition:

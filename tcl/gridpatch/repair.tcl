@@ -1,15 +1,21 @@
-# Final timing repair from the extraction: nets that grew, worsened paths and the straps beside them
+# Naming the straps of a failed round: nets that grew, the paths and clocks that the findings point at, and the
+# straps beside them
 
 namespace eval gridpatch::repair {
-    # Net totals of the SPEF files read last, by path, size and time of change
+    # Net totals of the SPEF files read last, by path, size and time of change. A round reads one file per corner
+    # against the start's, so the start's stay.
     variable totals {}
-    variable kept_files 4
+    variable kept_files 8
     variable neighbours {}
     variable reaches {}
     # Index, calibration and layer span that the two caches above were made on
     variable made_on {}
     # Routing layers above and below a shape whose overlapping wires count as within reach
-    variable span 2
+    variable span 4
+    # Growth in fF by which a net off the clock paths counts as grown
+    variable threshold_ff 0.01
+    # Endpoints followed for each finding on a corner's figure
+    variable endpoint_count 50
 }
 
 # SPEF names escape every special character with a backslash, the timer and the database do not
@@ -176,88 +182,6 @@ proc gridpatch::repair::grown {start_spefs spefs threshold_ff} {
     return $result
 }
 
-# Nets of the worst setup and hold path into each pin at each corner, data path and both clock paths:
-# dict PIN {NET ...}
-proc gridpatch::repair::path_nets {pins} {
-    set corners $gridpatch::timing::corners
-    if {![llength $corners]} {
-        error "gridpatch: no timing corners are loaded"
-    }
-    set paths [dict create]
-    foreach name $pins {
-        set pin [get_pins -quiet $name]
-        if {![llength $pin]} {
-            set pin [get_ports -quiet $name]
-        }
-        if {![llength $pin]} {
-            error "gridpatch: the endpoint $name is neither a pin nor a port of the design"
-        }
-        set nets [dict create]
-        foreach corner $corners {
-            foreach delay {max min} {
-                foreach end [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1] {
-                    foreach step [end_pins $end $delay] {
-                        set net [$step net]
-                        if {$net ne "NULL" && $net ne ""} {
-                            dict set nets [plain [get_full_name $net]] 1
-                        }
-                    }
-                }
-            }
-        }
-        dict set paths $name [lsort [dict keys $nets]]
-    }
-    return $paths
-}
-
-# Pins of a path end with its launch and capture clock paths
-#
-# With propagated clocks the path runs back through the launch tree to the clock source. Where
-# it stops at the launching register's clock pin instead, the worst arrival there gives the tree.
-proc gridpatch::repair::end_pins {end delay} {
-    set pins [[$end path] pins]
-    set first [lindex $pins end]
-    if {$first ne "" && ![sta::Pin_is_top_level_port $first] && ![sta::is_clock_src $first]} {
-        set vertex [lindex [sta::Pin_vertices $first] 0]
-        if {$vertex ne "NULL" && $vertex ne ""} {
-            set launch [sta::vertex_worst_arrival_path $vertex $delay]
-            if {$launch ne "NULL" && $launch ne ""} {
-                lappend pins {*}[lrange [$launch pins] 1 end]
-            }
-        }
-    }
-    set capture [$end target_clk_path]
-    if {$capture ne "NULL" && $capture ne ""} {
-        lappend pins {*}[$capture pins]
-    }
-    return $pins
-}
-
-proc gridpatch::repair::nets_of {paths} {
-    lsort -unique [concat {*}[dict values $paths]]
-}
-
-# Endpoints of the worst path of each corner and check whose figure got worse. A corner's figure can
-# move on an endpoint whose worst slack over all corners did not.
-proc gridpatch::repair::corner_pins {start end eps} {
-    set pins {}
-    dict for {corner figures} $end {
-        foreach delay {max min} prefix {setup hold} {
-            set worse 0
-            dict for {key value} $figures {
-                if {[string match $prefix* $key] && $value < [dict get $start $corner $key] - $eps} {
-                    set worse 1
-                }
-            }
-            if {!$worse} continue
-            foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
-                lappend pins [get_full_name [[$path_end path] pin]]
-            }
-        }
-    }
-    lsort -unique $pins
-}
-
 # Same-layer coupling reach of a shape in DBU: the widest gap of the calibration at the nearest width
 proc gridpatch::repair::reach {layer width} {
     variable reaches
@@ -277,24 +201,6 @@ proc gridpatch::repair::reach {layer width} {
         set result [expr {5 * [$object getPitch] - [$object getWidth]}]
     }
     dict set reaches $layer $width $result
-    return $result
-}
-
-# Largest growth over the corners of each net on the paths: dict NET {delta fF corner C}
-proc gridpatch::repair::grown_on {grown nets} {
-    set wanted [dict create]
-    foreach name $nets {
-        dict set wanted [plain $name] {}
-    }
-    set result [dict create]
-    dict for {corner deltas} $grown {
-        dict for {name delta} $deltas {
-            if {![dict exists $wanted $name]} continue
-            if {![dict exists $result $name] || $delta > [dict get $result $name delta]} {
-                dict set result $name [dict create delta $delta corner $corner]
-            }
-        }
-    }
     return $result
 }
 
@@ -357,10 +263,8 @@ proc gridpatch::repair::shielded {layer other rect} {
     return 0
 }
 
-# Units with a net within coupling reach that grew and lies on the paths. Returns {INDICES REASONS},
-# REASONS being dict INDEX {net NET delta fF layer LAYER nets {NET ...}}: the largest growth that the
-# unit explains, the layer where that net passes it, and every such net.
-proc gridpatch::repair::culprits {units grown nets} {
+# Signal nets within reach of each unit, one dict NET LAYER a unit
+proc gridpatch::repair::unit_neighbours {units} {
     variable neighbours
     variable reaches
     variable made_on
@@ -371,74 +275,382 @@ proc gridpatch::repair::culprits {units grown nets} {
         set reaches {}
         set made_on $now
     }
-    set wanted [grown_on $grown $nets]
-    set indices {}
-    set reasons [dict create]
-    if {![dict size $wanted]} {
-        return [list $indices $reasons]
+    lmap unit $units { neighbours [dict get $unit records] }
+}
+
+# Largest rise of each net's total capacitance over the corners, in fF, for every net that rose at all
+proc gridpatch::repair::growth {start_spefs spefs} {
+    set result [dict create]
+    dict for {corner deltas} [grown $start_spefs $spefs 0.0] {
+        dict for {name delta} $deltas {
+            if {![dict exists $result $name] || $delta > [dict get $result $name]} {
+                dict set result $name $delta
+            }
+        }
     }
-    for {set index 0} {$index < [llength $units]} {incr index} {
+    return $result
+}
+
+# Endpoints that the findings make worsened: {CORNER PIN CHECK} each. An endpoint finding names its own; a
+# corner's worst slack or TNS names the endpoints that lost slack and now set the worst figure or add to the TNS,
+# those that lost most first.
+proc gridpatch::repair::worsened {start now findings} {
+    variable endpoint_count
+    set result {}
+    foreach finding $findings {
+        set corner [dict get $finding corner]
+        set kind [dict get $finding kind]
+        switch -- $kind {
+            endpoint_setup - endpoint_hold {
+                lappend result [list $corner [dict get $finding subject] [string range $kind 9 end]]
+                continue
+            }
+            setup_worst - setup_tns { set check setup }
+            hold_worst { set check hold }
+            default continue
+        }
+        if {![dict exists $start $corner endpoints] || ![dict exists $now $corner endpoints]} continue
+        set column [expr {$check eq "setup" ? 0 : 1}]
+        set floor 0.0
+        if {$kind ne "setup_tns"} {
+            set floor [dict get $start $corner figures ${check}_worst_ps]
+        }
+        set losses {}
+        dict for {pin pair} [dict get $now $corner endpoints] {
+            if {![dict exists $start $corner endpoints $pin]} continue
+            set after [lindex $pair $column]
+            set before [lindex [dict get $start $corner endpoints $pin] $column]
+            if {![string is double -strict $after] || ![string is double -strict $before]} continue
+            if {$after < $before && $after < $floor} {
+                lappend losses [list $pin [expr {$before - $after}]]
+            }
+        }
+        foreach entry [lrange [lsort -real -decreasing -index 1 $losses] 0 [expr {$endpoint_count - 1}]] {
+            lappend result [list $corner [lindex $entry 0] $check]
+        }
+    }
+    lsort -unique $result
+}
+
+# Whether a timer pin is a register's clock pin. Ports are asked nothing, since the property query fails on them.
+proc gridpatch::repair::register_clock {pin} {
+    expr {![sta::Pin_is_top_level_port $pin] && [get_property $pin is_register_clock]}
+}
+
+proc gridpatch::repair::pin_net {pin} {
+    set net [$pin net]
+    if {$net eq "NULL" || $net eq ""} {
+        return ""
+    }
+    plain [get_full_name $net]
+}
+
+proc gridpatch::repair::find_pin {name} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+        if {[llength $pin]} {
+            set pin [sta::get_port_pin $pin]
+        }
+    }
+    if {![llength $pin]} {
+        return ""
+    }
+    lindex $pin 0
+}
+
+# Nets of the clock tree from its source to a register's clock pin, early and late
+proc gridpatch::repair::clock_path_nets {name} {
+    set pin [find_pin $name]
+    if {$pin eq ""} {
+        return {}
+    }
+    set nets [dict create]
+    set vertex [lindex [sta::Pin_vertices $pin] 0]
+    if {$vertex eq "NULL" || $vertex eq ""} {
+        return {}
+    }
+    foreach delay {max min} {
+        set path [sta::vertex_worst_arrival_path $vertex $delay]
+        if {$path eq "NULL" || $path eq ""} continue
+        foreach step [$path pins] {
+            set net [pin_net $step]
+            if {$net ne ""} { dict set nets $net 1 }
+        }
+    }
+    dict keys $nets
+}
+
+# Worst path into an endpoint at one corner of the session, split at the registers' clock pins:
+# {data NETS launch PIN launch_nets NETS capture PIN capture_nets NETS}
+proc gridpatch::repair::path_split {pin corner check} {
+    set delay [expr {$check eq "setup" ? "max" : "min"}]
+    set end [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1] 0]
+    set facts [dict create data {} launch "" launch_nets {} capture "" capture_nets {}]
+    if {$end eq ""} {
+        return $facts
+    }
+    # The path runs from the endpoint back through the launching register to the clock source
+    set data {}
+    set launch_nets {}
+    set launch ""
+    foreach step [[$end path] pins] {
+        if {$launch eq "" && [register_clock $step]} {
+            set launch [get_full_name $step]
+        }
+        set net [pin_net $step]
+        if {$net eq ""} continue
+        if {$launch eq ""} { lappend data $net } else { lappend launch_nets $net }
+    }
+    # Where the path stops at the launching register's clock pin, the tree comes from its arrival
+    if {$launch ne ""} {
+        lappend launch_nets {*}[clock_path_nets $launch]
+    }
+    set capture ""
+    set capture_nets {}
+    set clock [$end target_clk_path]
+    if {$clock ne "NULL" && $clock ne ""} {
+        foreach step [$clock pins] {
+            if {$capture eq "" && [register_clock $step]} {
+                set capture [get_full_name $step]
+            }
+            set net [pin_net $step]
+            if {$net ne ""} { lappend capture_nets $net }
+        }
+    }
+    dict create data [lsort -unique $data] launch $launch launch_nets [lsort -unique $launch_nets] \
+        capture $capture capture_nets [lsort -unique $capture_nets]
+}
+
+# Facts of the loaded session for the naming, a dict of
+#   paths {CORNER {PIN {setup|hold {data NETS launch PIN launch_nets NETS capture PIN capture_nets NETS}}}}
+#   clocks {PIN NETS}: the clock tree of each register clock pin that a reference, window or clock finding names
+#   pins {PIN {net NET clock 0|1}}: the net of each pin that a limit or endpoint finding names
+#   references {CORNER {CLOCK {PIN ...}}} and windows {CORNER {CLOCK PIN}}: the round's, from its judge
+# A corner that the session does not hold (the typical one) takes its paths from the session's corners.
+proc gridpatch::repair::facts {endpoints findings start now} {
+    set loaded $gridpatch::timing::corners
+    set paths [dict create]
+    foreach entry $endpoints {
+        lassign $entry corner name check
+        set pin [find_pin $name]
+        if {$pin eq ""} continue
+        set merged {}
+        foreach scene [expr {$corner in $loaded ? [list $corner] : $loaded}] {
+            set split [path_split $pin $scene $check]
+            if {![dict size $merged]} {
+                set merged $split
+                continue
+            }
+            foreach key {data launch_nets capture_nets} {
+                dict set merged $key [lsort -unique [concat [dict get $merged $key] [dict get $split $key]]]
+            }
+            foreach key {launch capture} {
+                if {[dict get $merged $key] eq ""} { dict set merged $key [dict get $split $key] }
+            }
+        }
+        dict set paths $corner $name $check $merged
+    }
+
+    set registers [dict create]
+    set references [dict create]
+    set windows [dict create]
+    foreach {stage result} [list start $start now $now] {
+        dict for {corner entry} $result {
+            if {[dict exists $entry references]} {
+                dict for {clock pins} [dict get $entry references] {
+                    foreach pin $pins { dict set registers $pin 1 }
+                    if {$stage eq "now"} { dict set references $corner $clock $pins }
+                }
+            }
+            if {[dict exists $entry windows]} {
+                dict for {clock window} [dict get $entry windows] {
+                    if {![dict exists $window pin]} continue
+                    dict set registers [dict get $window pin] 1
+                    if {$stage eq "now"} { dict set windows $corner $clock [dict get $window pin] }
+                }
+            }
+        }
+    }
+    set pins [dict create]
+    foreach finding $findings {
+        set subject [dict get $finding subject]
+        switch -- [dict get $finding kind] {
+            clock_slew - port_window {
+                # A window finding may name its clock, whose furthest register is among the windows above
+                set corner [dict get $finding corner]
+                if {![dict exists $now $corner windows $subject] && [find_pin $subject] ne ""} {
+                    dict set registers $subject 1
+                }
+            }
+            slew - capacitance - fanout - endpoint_setup - endpoint_hold {
+                set pin [find_pin $subject]
+                if {$pin eq ""} continue
+                set net [pin_net $pin]
+                if {$net eq ""} continue
+                set clock [expr {[info exists gridpatch::index::clock_nets($net)] || [register_clock $pin]}]
+                dict set pins $subject [dict create net $net clock $clock]
+            }
+        }
+    }
+    set clocks [dict create]
+    foreach pin [dict keys $registers] {
+        dict set clocks $pin [clock_path_nets $pin]
+    }
+    dict create paths $paths clocks $clocks pins $pins references $references windows $windows
+}
+
+# One key of a dict, empty where it is missing
+proc gridpatch::repair::part {values key} {
+    expr {[dict exists $values $key] ? [dict get $values $key] : {}}
+}
+
+proc gridpatch::repair::point {name nets clock why} {
+    upvar 1 $name pointed
+    foreach net $nets {
+        if {![dict exists $pointed $net]} {
+            dict set pointed $net [dict create clock $clock why $why]
+        } elseif {$clock} {
+            dict set pointed $net clock 1
+        }
+    }
+}
+
+# FINDINGS and MOVES as gridpatch::judge gives them, FACTS as gridpatch::repair::facts gives them. Returns the nets
+# they point at, dict NET {clock 0|1 why TEXT}, clock 1 where the net is pointed at as part of a clock path.
+proc gridpatch::repair::pointed_nets {findings moves facts} {
+    set pointed [dict create]
+    set arrivals [part $moves arrivals]
+    set clocks [part $facts clocks]
+
+    # Worsened endpoints: the data path, and a clock path only on the side that hurts and only where it moved so
+    dict for {corner pins} [part $facts paths] {
+        dict for {pin checks} $pins {
+            dict for {check path} $checks {
+                point pointed [dict get $path data] 0 "$check at $pin ($corner)"
+                foreach side {launch capture} {
+                    set register [dict get $path $side]
+                    if {$register eq "" || ![dict exists $arrivals $corner $register]} continue
+                    lassign [dict get $arrivals $corner $register] early late
+                    # Setup sees the launch late and the capture early, hold the other way round
+                    if {($check eq "setup") == ($side eq "launch")} {
+                        set hurts [expr {$late > 0}]
+                    } else {
+                        set hurts [expr {$early < 0}]
+                    }
+                    if {$hurts} {
+                        point pointed [dict get $path ${side}_nets] 1 "$side clock of $check at $pin ($corner)"
+                    }
+                }
+            }
+        }
+    }
+
+    # Port budgets: a changed reference points at the old and the new register, a moved one at itself
+    foreach change [part $moves references] {
+        lassign $change corner clock old new
+        foreach register [concat $old $new] {
+            if {[dict exists $clocks $register]} {
+                point pointed [dict get $clocks $register] 1 "reference of $clock ($corner) $old -> $new"
+            }
+        }
+    }
+    dict for {corner references} [part $facts references] {
+        dict for {clock registers} $references {
+            foreach register $registers {
+                if {[dict exists $arrivals $corner $register] && [dict exists $clocks $register]} {
+                    point pointed [dict get $clocks $register] 1 "reference $register of $clock moved ($corner)"
+                }
+            }
+        }
+    }
+
+    # Limits and margins at the pin's net, clock checks at the register's clock path
+    foreach finding $findings {
+        set corner [dict get $finding corner]
+        set subject [dict get $finding subject]
+        set kind [dict get $finding kind]
+        switch -- $kind {
+            slew - capacitance - fanout - endpoint_setup - endpoint_hold {
+                if {[dict exists $facts pins $subject]} {
+                    set pin [dict get $facts pins $subject]
+                    point pointed [list [dict get $pin net]] [dict get $pin clock] "$kind at $subject ($corner)"
+                }
+            }
+            clock_slew - port_window {
+                set register $subject
+                if {$kind eq "port_window" && [dict exists $facts windows $corner $subject]} {
+                    set register [dict get $facts windows $corner $subject]
+                }
+                if {[dict exists $clocks $register]} {
+                    point pointed [dict get $clocks $register] 1 "$kind at $register ($corner)"
+                }
+            }
+        }
+    }
+    return $pointed
+}
+
+# FINDINGS, MOVES and FACTS as for pointed_nets, GROWN dict NET fF (largest rise over the corners), NEIGHBOURS one dict
+# NET LAYER per strap. Returns the named straps, dict INDEX {net NET delta fF layer LAYER nets {NET ...} why TEXT}.
+proc gridpatch::repair::name_straps {findings moves facts grown neighbours} {
+    variable threshold_ff
+    set wanted [dict create]
+    dict for {net entry} [pointed_nets $findings $moves $facts] {
+        if {![dict exists $grown $net]} continue
+        set delta [dict get $grown $net]
+        # Clock loads of a few thousandths of a fF move arrivals, so growth on a clock path counts at any size
+        if {$delta <= 0 || (![dict get $entry clock] && $delta < $threshold_ff - 1e-9)} continue
+        dict set wanted $net [dict merge $entry [dict create delta $delta]]
+    }
+    set named [dict create]
+    set index 0
+    foreach near $neighbours {
         set best {}
         set hits {}
-        dict for {name layer} [neighbours [dict get [lindex $units $index] records]] {
-            if {![dict exists $wanted $name]} continue
-            lappend hits $name
-            set delta [dict get $wanted $name delta]
+        dict for {net layer} $near {
+            if {![dict exists $wanted $net]} continue
+            lappend hits $net
+            set delta [dict get $wanted $net delta]
             if {$best eq {} || $delta > [dict get $best delta]} {
-                set best [dict create net $name delta $delta layer $layer]
+                set best [dict create net $net delta $delta layer $layer why [dict get $wanted $net why]]
             }
         }
         if {$best ne {}} {
-            lappend indices $index
             dict set best nets $hits
-            dict set reasons $index $best
+            dict set named $index $best
         }
+        incr index
     }
-    list $indices $reasons
+    return $named
 }
 
-# Endpoints whose paths hold no net that a culprit explains, left to the estimate: dict PIN {NET ...}
-proc gridpatch::repair::unexplained {paths reasons} {
-    set explained [dict create]
-    dict for {index reason} $reasons {
-        foreach name [dict get $reason nets] {
-            dict set explained $name 1
+# Straps within reach of any net of the worsened paths or of the findings' clock paths, grown or not: the last
+# resort of the final check. FACTS and NEIGHBOURS as for name_straps. Returns the indices.
+proc gridpatch::repair::near_paths {facts neighbours} {
+    set nets [dict create]
+    dict for {corner pins} [part $facts paths] {
+        dict for {pin checks} $pins {
+            dict for {check path} $checks {
+                foreach net [concat [dict get $path data] [dict get $path launch_nets] [dict get $path capture_nets]] {
+                    dict set nets $net 1
+                }
+            }
         }
     }
-    set rest [dict create]
-    dict for {pin nets} $paths {
-        set found 0
-        foreach name $nets {
-            if {[dict exists $explained $name]} {
-                set found 1
+    dict for {pin entry} [part $facts pins] {
+        dict set nets [dict get $entry net] 1
+    }
+    set found {}
+    set index 0
+    foreach near $neighbours {
+        foreach net [dict keys $near] {
+            if {[dict exists $nets $net]} {
+                lappend found $index
                 break
             }
         }
-        if {!$found} {
-            dict set rest $pin $nets
-        }
+        incr index
     }
-    return $rest
-}
-
-# One line for the log: the nets on the paths that grew most
-proc gridpatch::repair::summary {grown nets {count 10}} {
-    set wanted [grown_on $grown $nets]
-    if {![dict size $wanted]} {
-        return "no net on the worsened paths grew in the extraction"
-    }
-    set rows {}
-    dict for {name entry} $wanted {
-        lappend rows [list $name [dict get $entry delta] [dict get $entry corner]]
-    }
-    set rows [lsort -real -decreasing -index 1 $rows]
-    set shown [lmap row [lrange $rows 0 [expr {$count - 1}]] {
-        lassign $row name delta corner
-        format "%s +%.3f fF (%s)" $name $delta $corner
-    }]
-    set text "[llength $rows] nets on the worsened paths grew: [join $shown {, }]"
-    if {[llength $rows] > $count} {
-        append text ", and [expr {[llength $rows] - $count}] more"
-    }
-    return $text
+    return $found
 }

@@ -22,6 +22,31 @@ proc gridpatch::rules::clearance {} {
     gridpatch::tech::um2dbu [gridpatch::kit::get clock_clearance 0]
 }
 
+# Distance that new metal on LAYER keeps from a wire of OWNER beyond the
+# spacing table: the kit's clearance from a shielded or dont_touch net, and
+# the net's own non-default rule spacing
+proc gridpatch::rules::kept_distance {kind owner layer clearance} {
+    set distance [gridpatch::index::ndr_spacing $owner $layer]
+    if {$kind eq "shield"} {
+        set distance [expr {max($distance, $clearance)}]
+    }
+    return $distance
+}
+
+# Reason and wording when new metal comes nearer than kept_distance
+proc gridpatch::rules::kept_reason {kind owner layer clearance gap record} {
+    set name [expr {$kind in {clock shield} ? "clock" : "spacing"}]
+    if {$kind eq "shield" && $gap < $clearance} {
+        return [list $name "[um $gap] um from [describe $record], inside the clearance of [um $clearance] um"]
+    }
+    return [list $name "[um $gap] um from [describe $record], inside its non-default spacing of [um [gridpatch::index::ndr_spacing $owner $layer]] um"]
+}
+
+# How far to look around new metal on LAYER for rules of any kind
+proc gridpatch::rules::reach {layer} {
+    expr {max([gridpatch::tech::max_spacing $layer], [clearance], [gridpatch::index::ndr_reach $layer])}
+}
+
 # Same-net conducting rectangles on LAYER near RECT
 proc gridpatch::rules::same_net_metal {net layer rect} {
     set result {}
@@ -383,7 +408,7 @@ proc gridpatch::rules::strap {net layer rect args} {
 
     # Neighbours
     set self_width [gridpatch::geometry::width $rect]
-    set reach [expr {max([gridpatch::tech::max_spacing $layer], [clearance])}]
+    set reach [reach $layer]
     set neighbours [gridpatch::index::query $layer {*}[gridpatch::geometry::grow $rect $reach]]
     set same {}
     set groups {}
@@ -437,8 +462,11 @@ proc gridpatch::rules::strap {net layer rect args} {
                 if {$covered} {
                     continue
                 }
-                if {!$same_net && $kind in {clock shield} && [gridpatch::geometry::distance $rect $other] < $clearance} {
-                    lappend reasons [list clock "[um [expr {int([gridpatch::geometry::distance $rect $other])}]] um from [describe $record]"]
+                if {!$same_net && $kind in {signal clock shield}} {
+                    set gap [expr {int([gridpatch::geometry::distance $rect $other])}]
+                    if {$gap < [kept_distance $kind $owner $layer $clearance]} {
+                        lappend reasons [kept_reason $kind $owner $layer $clearance $gap $record]
+                    }
                 }
             }
         }
@@ -503,7 +531,7 @@ proc gridpatch::rules::free_spans {net layer width axis lo hi} {
         return {}
     }
     set clearance [clearance]
-    set reach [expr {max([gridpatch::tech::max_spacing $layer], $clearance)}]
+    set reach [reach $layer]
     if {$horizontal} {
         set box [list [expr {$lo - $reach}] [expr {$low - $reach}] [expr {$hi + $reach}] [expr {$high + $reach}]]
     } else {
@@ -593,9 +621,10 @@ proc gridpatch::rules::free_spans {net layer width axis lo hi} {
                 set along_needed [expr {max($along_needed, $space + $within)}]
             }
         }
-        if {$conducting && $owner ne $net && $kind in {clock shield}} {
-            set along_needed [expr {max($along_needed, $clearance)}]
-            set side_needed [expr {max($side_needed, $clearance)}]
+        if {$conducting && $owner ne $net && $kind in {signal clock shield}} {
+            set kept [kept_distance $kind $owner $layer $clearance]
+            set along_needed [expr {max($along_needed, $kept)}]
+            set side_needed [expr {max($side_needed, $kept)}]
         }
         if {$gap >= $side_needed && $gap >= $along_needed} {
             continue
@@ -930,7 +959,7 @@ proc gridpatch::rules::via {net cut rect array} {
     foreach layer [list $lower $upper] pair [expr {$choice eq {} ? {{0 0} {0 0}} : [list [dict get $choice below] [dict get $choice above]]}] {
         set metal [gridpatch::geometry::grow $rect {*}$pair]
         set on_net [expr {$layer in $landed}]
-        foreach record [gridpatch::index::query $layer {*}[gridpatch::geometry::grow $metal $clearance]] {
+        foreach record [gridpatch::index::query $layer {*}[gridpatch::geometry::grow $metal [expr {max($clearance, [gridpatch::index::ndr_reach $layer])}]]] {
             lassign $record id - a b c d kind owner
             set other [list $a $b $c $d]
             set touching [gridpatch::geometry::touches $metal $other]
@@ -951,8 +980,12 @@ proc gridpatch::rules::via {net cut rect array} {
                     }
                     if {$touching} {
                         lappend reasons [list short "via end on $layer touches [describe $record]"]
-                    } elseif {!$on_net && $kind in {clock shield} && [gridpatch::geometry::distance $metal $other] < $clearance} {
-                        lappend reasons [list clock "via end on $layer near [describe $record]"]
+                    } elseif {!$on_net && $kind in {signal clock shield}} {
+                        set gap [expr {int([gridpatch::geometry::distance $metal $other])}]
+                        if {$gap < [kept_distance $kind $owner $layer $clearance]} {
+                            lassign [kept_reason $kind $owner $layer $clearance $gap $record] name detail
+                            lappend reasons [list $name "via end on $layer $detail"]
+                        }
                     }
                 }
             }

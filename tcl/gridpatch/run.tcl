@@ -12,9 +12,11 @@ namespace eval gridpatch::job {
     variable drc {}
     variable feeds {}
     variable costs {}
-    # Round checks by extraction: on, the start's figures and slacks, the SPEFs of the last round that
-    # passed and the tool shapes that the last exact check saw
+    # Round checks by extraction: on, the start's figures and slacks in the session, the SPEFs of the last
+    # round that passed and the tool shapes that the last exact check saw
     variable verification {}
+    # Timing judge: kit, margin, the start's extraction and its judged result, the end's, and the last failure
+    variable judged {}
 }
 
 proc gridpatch::job::log {message} {
@@ -196,64 +198,6 @@ proc gridpatch::job::ends_nets {ends nets_name} {
     }
 }
 
-# Indices of the units whose estimated loads include one of the nets
-proc gridpatch::job::loading_units {units nets} {
-    set found {}
-    for {set index 0} {$index < [llength $units]} {incr index} {
-        set loaded [dict get [lindex $units $index] loads]
-        foreach name $nets {
-            if {[dict exists $loaded $name]} {
-                lappend found $index
-                break
-            }
-        }
-    }
-    return $found
-}
-
-# Whether a signal wire of a wanted net lies within a micrometre of the unit's shapes, on their layer or two layers off
-proc gridpatch::job::near_nets {unit wanted} {
-    set reach [gridpatch::tech::um2dbu 1.0]
-    set routing [gridpatch::tech::routing_layers]
-    foreach record [dict get $unit records] {
-        lassign $record - layer xlo ylo xhi yhi
-        set at [lsearch -exact $routing $layer]
-        if {$at < 0} continue
-        set box [gridpatch::geometry::grow [list $xlo $ylo $xhi $yhi] $reach]
-        foreach other [lrange $routing [expr {max(0, $at - 2)}] [expr {$at + 2}]] {
-            foreach near [gridpatch::index::query $other {*}$box] {
-                if {[dict exists $wanted [lindex $near 7]]} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-
-# Endpoints that lost slack and now lie below the start's worst, or below zero
-proc gridpatch::job::worse_endpoints {start end eps} {
-    set worst_setup Inf
-    set worst_hold Inf
-    dict for {pin pair} $start {
-        lassign $pair setup hold
-        if {$setup ne "Inf" && ($worst_setup eq "Inf" || $setup < $worst_setup)} { set worst_setup $setup }
-        if {$hold ne "Inf" && ($worst_hold eq "Inf" || $hold < $worst_hold)} { set worst_hold $hold }
-    }
-    set pins {}
-    dict for {pin pair} $end {
-        if {![dict exists $start $pin]} continue
-        lassign [dict get $start $pin] setup0 hold0
-        lassign $pair setup hold
-        set lost_setup [expr {$setup0 ne "Inf" && $setup ne "Inf" && $setup < $setup0 - $eps}]
-        set lost_hold [expr {$hold0 ne "Inf" && $hold ne "Inf" && $hold < $hold0 - $eps}]
-        if {($lost_setup && ($setup < 0 || $setup < $worst_setup + $eps)) || ($lost_hold && ($hold < 0 || $hold < $worst_hold + $eps))} {
-            lappend pins $pin
-        }
-    }
-    return $pins
-}
-
 proc gridpatch::run {args} {
     # -dry and -no_timing may stand alone
     set words {}
@@ -283,7 +227,7 @@ proc gridpatch::run {args} {
     set gridpatch::job::work [file join $out work]
     file delete -force $gridpatch::job::work
     file mkdir $gridpatch::job::work
-    foreach name {changes.tcl patched.odb patched.def hotspots.tsv summary.tsv rails_start rails_end} {
+    foreach name {changes.tcl patched.odb patched.def hotspots.tsv summary.tsv timing.tsv rails_start rails_end} {
         file delete -force [file join $out $name]
     }
     set gridpatch::job::log [open [file join $out gridpatch.log] w]
@@ -341,8 +285,10 @@ proc gridpatch::job::body {options state_name} {
     variable instances
     variable costs
     variable verification
+    variable judged
     set final_figures {}
     set verification [dict create on 0]
+    set judged {}
     set gridpatch::job::levels {}
     set dry [expr {[dict exists $options -dry] && [dict get $options -dry] ni {0 false no}}]
 
@@ -359,7 +305,7 @@ proc gridpatch::job::body {options state_name} {
     }
     set settings [dict get $kit settings]
     foreach {key value} {reserve_window_um 5.4 timing_margin_ps 0 solver_tolerance_pct 5.0 max_batches 100 batch_size 8
-        count_macros 0 gcell_um 1.0 time_limit_min 30 timing_noise_ps 0 target_guard 0.05 feed_radius_um 3.0
+        count_macros 0 gcell_um 1.0 time_limit_min 30 target_guard 0.05 feed_radius_um 3.0
         spot_attempts 6 checker_processes 4 verify_rounds 1} {
         if {![dict exists $settings $key]} { dict set settings $key $value }
     }
@@ -380,7 +326,6 @@ proc gridpatch::job::body {options state_name} {
     } else {
         error "gridpatch::run: give -views FILE, or -no_timing to run without the timing steps"
     }
-    set gridpatch::timing::eps_ps [expr {max(1e-3, [dict get $settings timing_noise_ps])}]
 
     # Inputs
     log "checking the inputs"
@@ -434,9 +379,14 @@ proc gridpatch::job::body {options state_name} {
     set solved [gridpatch::solver::solve $rails start $start_odb]
     set start_solved $solved
     set start_spefs {}
+    set judging {}
     if {$timing_on} {
         set start_spefs [gridpatch::timing::extract_finish $extraction]
         dict set costs extract [extraction_seconds $extraction]
+        # The judge times the start's own extraction once, as the reference of every verdict, while the
+        # session takes its snapshot
+        set judge_started [elapsed]
+        set judging [gridpatch::judge::spawn $gridpatch::timing::views $start_odb $start_spefs [file join $work judge] start]
     }
     set start_solve [dict get $solved [lindex $rails 0] seconds]
     dict set costs solve $start_solve
@@ -516,6 +466,12 @@ proc gridpatch::job::body {options state_name} {
             figures $figures_extracted slacks $slacks_extracted passed $start_spefs live {} \
             margin [dict get $settings timing_margin_ps] end_figures $figures_extracted]
         log "start extraction: $figures_extracted"
+    }
+    if {$timing_on} {
+        set judged [dict create kit $kit margin [dict get $settings timing_margin_ps] spefs $start_spefs \
+            start [gridpatch::judge::finish $judging]]
+        dict set costs judge [expr {[elapsed] - $judge_started}]
+        log "start judged: [judged_text [dict get $judged start]]"
     }
 
     # Hot spots
@@ -660,6 +616,9 @@ proc gridpatch::job::body {options state_name} {
     }
     foreach {key value} [dict get $gridpatch::job::final_figures] {
         dict set summary $key $value
+    }
+    if {$timing_on} {
+        write_timing [output timing.tsv]
     }
     set times $gridpatch::solver::times
     dict set summary solves [llength $times]
@@ -870,7 +829,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
             set check [gridpatch::timing::extract_spawn [dict get $verification kit] [file join $gridpatch::job::work extract] \
                 round$round_number $odb [dict get $verification cut_ohms]]
             set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number $odb]
-            set blamed [round_check $check $batch]
+            set blamed [round_check $check $odb $batch round$round_number]
             file delete -force $odb
         } else {
             set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number]
@@ -949,6 +908,7 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
                     foreach at [with_dependents $made $named] {
                         dict set spot rejected [dict get [lindex $made $at] key] timing_extracted
                     }
+                    dict set spot size $size
                 } elseif {[llength $made] > 1} {
                     dict set spot size [expr {max(1, [llength $made] / 2)}]
                 } else {
@@ -996,7 +956,27 @@ proc gridpatch::job::batch_loop {kit settings rails dry timing_on spots_name rai
     return $stop
 }
 
-# Charge a batch's loads; while an endpoint is worse, take out the strap with the largest delay estimate against slack
+# Endpoint of the session that lost most slack since the start, those below the margin first; "" when none lost any
+proc gridpatch::job::most_lost {margin} {
+    set start $gridpatch::timing::start
+    set best ""
+    set best_key {0 0.0}
+    dict for {pin pair} [gridpatch::timing::endpoint_slacks] {
+        if {![dict exists $start $pin]} continue
+        foreach before [dict get $start $pin] after $pair {
+            if {$before eq "Inf" || $after eq "Inf" || $after >= $before} continue
+            set key [list [expr {$after < $margin}] [expr {$before - $after}]]
+            if {[lindex $key 0] > [lindex $best_key 0] || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+                set best $pin
+                set best_key $key
+            }
+        }
+    }
+    return $best
+}
+
+# Charge a batch's loads; while the estimate breaks the verdict, take out the strap that loads the first worsened
+# path most
 proc gridpatch::job::timed_batch {made rails margin spot_name} {
     upvar 1 $spot_name spot
     set loads_of {}
@@ -1016,6 +996,10 @@ proc gridpatch::job::timed_batch {made rails margin spot_name} {
         set pin ""
         foreach reason $reasons {
             if {[regexp {^(?:setup|hold) at (\S+) } $reason - pin]} break
+        }
+        # A corner's figure names no endpoint, so the one that lost most stands for its path
+        if {$pin eq ""} {
+            set pin [most_lost $margin]
         }
         if {$pin ne ""} {
             set nets [path_nets [list $pin]]
@@ -1064,39 +1048,90 @@ proc gridpatch::job::timed_batch {made rails margin spot_name} {
     return {}
 }
 
-# The round's extraction judged as a batch is judged, against the start's own extraction, so that the next
-# batch's verdict starts clean. Returns dict NET {detail TEXT units INDICES}: the straps of each batch that lie
-# within coupling reach of a net that grew on a worsened path, or, where no strap is named, every batch of the
-# round with no indices, since a batch left in would stand unchecked.
-proc gridpatch::job::round_check {check batch} {
-    variable verification
-    set eps $gridpatch::timing::eps_ps
-    set spefs [gridpatch::timing::extract_finish $check]
+# Figures of a judged result as one line for the log
+proc gridpatch::job::judged_text {result} {
+    set parts {}
+    dict for {corner figures} [gridpatch::judge::figures $result] {
+        lappend parts "$corner {$figures}"
+    }
+    join $parts { }
+}
+
+# The judge times a written copy from its extraction, one session a corner, while the loaded session annotates the
+# same extraction for the estimates and the path facts. Returns {RESULT FINDINGS FIGURES SLACKS}, the last two
+# being the session's.
+proc gridpatch::job::judge_copy {odb spefs tag} {
+    variable judged
+    variable work
+    set judging [gridpatch::judge::spawn $gridpatch::timing::views $odb $spefs [file join $work judge] $tag]
     lassign [gridpatch::timing::annotate $spefs] figures slacks
-    set reasons [gridpatch::timing::verdict [dict get $verification margin]]
+    set result [gridpatch::judge::finish $judging]
+    # A full block's sessions write megabytes each, and a run has many rounds
+    foreach file [glob -nocomplain -directory [file join $work judge] $tag.*] {
+        file delete -force $file
+    }
+    set findings [gridpatch::judge::verdict [dict get $judged start] $result [dict get $judged margin] [dict get $judged kit]]
+    if {[llength $findings]} {
+        dict set judged failed [list $tag $findings]
+    }
+    list $result $findings $figures $slacks
+}
+
+proc gridpatch::job::findings_text {findings {count 3}} {
+    set texts [lmap finding [lrange $findings 0 [expr {$count - 1}]] { dict get $finding text }]
+    set text [join $texts {; }]
+    if {[llength $findings] > $count} {
+        append text " and [expr {[llength $findings] - $count}] more"
+    }
+    return $text
+}
+
+# Straps among UNITS that a failed judge names, with the session annotated with the same extraction.
+# Returns {NAMED FACTS NEIGHBOURS}, NAMED as gridpatch::repair::name_straps gives it.
+proc gridpatch::job::named {units result findings spefs} {
+    variable judged
+    set start [dict get $judged start]
+    set endpoints [gridpatch::repair::worsened $start $result $findings]
+    set facts [gridpatch::repair::facts $endpoints $findings $start $result]
+    set moves [gridpatch::judge::moves $start $result]
+    set grown [gridpatch::repair::growth [dict get $judged spefs] $spefs]
+    set neighbours [gridpatch::repair::unit_neighbours $units]
+    set named [gridpatch::repair::name_straps $findings $moves $facts $grown $neighbours]
+    set moved 0
+    if {[dict exists $moves arrivals]} {
+        dict for {corner pins} [dict get $moves arrivals] {
+            incr moved [dict size $pins]
+        }
+    }
+    set references [expr {[dict exists $moves references] ? [llength [dict get $moves references]] : 0}]
+    log "naming: [llength $endpoints] worsened endpoints, $references changed references, $moved moved clock arrivals,\
+        [dict size $grown] nets grew; [dict size $named] of [llength $units] straps named"
+    list $named $facts $neighbours
+}
+
+proc gridpatch::job::named_text {reason} {
+    format "%s +%.4f fF on %s, %s" [dict get $reason net] [dict get $reason delta] [dict get $reason layer] [dict get $reason why]
+}
+
+# The round's extraction judged against the start's. Returns dict NET {detail TEXT units INDICES}: the straps of
+# each batch that the findings name, or, where none is named, every batch of the round with no indices.
+proc gridpatch::job::round_check {check odb batch tag} {
+    variable verification
+    set spefs [gridpatch::timing::extract_finish $check]
+    lassign [judge_copy $odb $spefs $tag] result findings figures
     dict incr verification checks
-    if {![llength $reasons]} {
+    log "round judged: [judged_text $result]"
+    if {![llength $findings]} {
         log "round extraction: $figures"
         set_passed $spefs
         dict set verification round_figures $figures
+        dict set verification round_result $result
         return {}
     }
     dict incr verification failures
-    set detail "extraction: [lindex $reasons 0]"
-    log "the round's extraction times worse than the start's: [join [lrange $reasons 0 2] {; }][expr {[llength $reasons] > 3 ? " and [expr {[llength $reasons] - 3}] more" : ""}]"
+    set detail "judge: [dict get [lindex $findings 0] text]"
+    log "the round's extraction times worse than the start's: [findings_text $findings]"
 
-    # Straps named by the nets that grew on the worsened paths
-    set grown [gridpatch::repair::grown [dict get $verification passed] $spefs 0.01]
-    set pins [concat [worse_endpoints [dict get $verification slacks] $slacks $eps] \
-        [gridpatch::repair::corner_pins [dict get $verification figures] $figures $eps]]
-    foreach reason $reasons {
-        if {[regexp {^(?:setup|hold) at (\S+) } $reason - pin]} {
-            lappend pins $pin
-        }
-    }
-    set pins [lrange [lsort -unique $pins] 0 49]
-    set on_paths [gridpatch::repair::nets_of [gridpatch::repair::path_nets $pins]]
-    log [gridpatch::repair::summary $grown $on_paths]
     set units {}
     set owners {}
     dict for {net entry} $batch {
@@ -1106,11 +1141,12 @@ proc gridpatch::job::round_check {check batch} {
             lappend owners [list $net $index]
         }
     }
-    lassign [gridpatch::repair::culprits $units $grown $on_paths] indices why
+    lassign [named $units $result $findings $spefs] named
     set blamed [dict create]
-    foreach index $indices {
+    dict for {index reason} $named {
         lassign [lindex $owners $index] net at
-        dict set blamed $net detail "$detail; [dict get $why $index net] +[format %.3f [dict get $why $index delta]] fF on [dict get $why $index layer]"
+        log "  [label [dict get [lindex $units $index] key]]: [named_text $reason]"
+        dict set blamed $net detail "$detail; [dict get $reason net] +[format %.4f [dict get $reason delta]] fF on [dict get $reason layer]"
         dict lappend blamed $net units $at
     }
     if {![dict size $blamed]} {
@@ -1148,6 +1184,7 @@ proc gridpatch::job::round_settle {blamed dropped round_kept} {
     } elseif {!$dropped} {
         dict set verification live [gridpatch::edit::live]
         dict set verification end_figures [dict get $verification round_figures]
+        dict set verification end_result [dict get $verification round_result]
     }
 }
 
@@ -1162,16 +1199,49 @@ proc gridpatch::job::verified {} {
 
 proc gridpatch::job::verified_figures {} {
     variable verification
-    variable final_figures
+    variable judged
     set end [expr {[dict exists $verification end_figures] ? [dict get $verification end_figures] : [dict get $verification figures]}]
+    set result [expr {[dict exists $verification end_result] ? [dict get $verification end_result] : [dict get $judged start]}]
+    set_final_figures [dict get $verification figures] $end $result
+}
+
+# Summary figures: the session's on the start's extraction and the end's, and the judge's on both
+proc gridpatch::job::set_final_figures {start end result} {
+    variable final_figures
+    variable judged
+    dict set judged end $result
     set final_figures {}
-    foreach {name values} [list extracted_start [dict get $verification figures] extracted_end $end] {
+    foreach {name values} [list extracted_start $start extracted_end $end \
+        judged_start [gridpatch::judge::figures [dict get $judged start]] judged_end [gridpatch::judge::figures $result]] {
         dict for {corner entries} $values {
             dict for {key value} $entries {
                 dict set final_figures ${name}_${key}_$corner $value
             }
         }
     }
+}
+
+# timing.tsv: the judge's figures of the start and the end, and the findings of the last judge that failed
+proc gridpatch::job::write_timing {path} {
+    variable judged
+    set channel [open $path w]
+    puts $channel "stage\tcorner\tkey\tvalue"
+    foreach stage {start end} {
+        if {![dict exists $judged $stage]} continue
+        dict for {corner figures} [gridpatch::judge::figures [dict get $judged $stage]] {
+            dict for {key value} $figures {
+                puts $channel [join [list $stage $corner $key $value] \t]
+            }
+        }
+    }
+    if {[dict exists $judged failed]} {
+        lassign [dict get $judged failed] tag findings
+        foreach finding $findings {
+            set text [string map {\t " " \n " "} "[dict get $finding kind] [dict get $finding text]"]
+            puts $channel [join [list $tag [dict get $finding corner] finding $text] \t]
+        }
+    }
+    close $channel
 }
 
 # A batch stays when its own hot spot improves, the rail's worst counted drop has not risen, no counted
@@ -1223,15 +1293,13 @@ proc gridpatch::job::keep_verdict {spot net drops rail_name current_file} {
     list 1 {} {} $em
 }
 
-# Final timing: extract, time every corner against the start's own extraction, and take out the straps
-# that load the worsened paths until nothing is worse. Returns 1 when shapes were taken out.
+# Final timing: the judge times the extraction against the start's, with the whole verdict, and the straps that
+# its findings name are taken out until it passes. Returns 1 when shapes were taken out.
 proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots_name rail_name units_name} {
     upvar 1 $spots_name spots $rail_name rail_state $units_name units
     variable work
-    variable final_figures
     variable verification
-    set eps $gridpatch::timing::eps_ps
-    set margin [dict get $settings timing_margin_ps]
+    variable judged
     set checked [expr {[dict exists $verification on] && [dict get $verification on]}]
     if {$checked} {
         set figures_start [dict get $verification figures]
@@ -1243,57 +1311,35 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
     set repaired 0
     for {set pass 1} {$pass <= 8} {incr pass} {
         set odb [file join $work final$pass.odb]
-        set extract_started [elapsed]
+        set pass_started [elapsed]
         write_db $odb
         set spefs [gridpatch::timing::extract_finish [gridpatch::timing::extract_spawn $kit [file join $work extract] final$pass $odb $cut_ohms]]
+        lassign [judge_copy $odb $spefs final$pass] result findings figures
         file delete -force $odb
-        lassign [gridpatch::timing::annotate $spefs] figures slacks
-        set extract_seconds [expr {[elapsed] - $extract_started}]
+        set pass_seconds [expr {[elapsed] - $pass_started}]
         log "extraction after the edits (pass $pass): $figures"
-        set worse [gridpatch::timing::worse_figures $figures_start $figures $margin]
-        if {![llength $worse]} {
+        log "judged after the edits (pass $pass): [judged_text $result]"
+        if {![llength $findings]} {
             break
         }
-        log "timing is worse than the start's extraction: [join $worse {; }]"
-        # Culprits from the extraction: straps within coupling reach of a net that grew on a worsened path
-        set pins [lsort -unique [concat [worse_endpoints $slacks_start $slacks $eps] \
-            [gridpatch::repair::corner_pins $figures_start $figures $eps]]]
-        set paths [gridpatch::repair::path_nets $pins]
-        set nets [gridpatch::repair::nets_of $paths]
-        set grown [gridpatch::repair::grown $start_spefs $spefs 0.01]
-        log [gridpatch::repair::summary $grown $nets]
-        # OpenRCX couples a wire to the nearest conductor above and below, which can be three layers off where
-        # the layers between are empty, so a repair that has not converged in two passes looks that far
-        set gridpatch::repair::span [expr {$pass > 2 ? 3 : 2}]
-        lassign [gridpatch::repair::culprits $units $grown $nets] culprits reasons
-        dict for {index reason} $reasons {
-            log "  [label [dict get [lindex $units $index] key]]: [dict get $reason net] +[format %.3f [dict get $reason delta]] fF on [dict get $reason layer]"
-        }
-        # Endpoints that no grown net explains fall back on the estimate
-        set rest [gridpatch::repair::unexplained $paths $reasons]
-        if {[dict size $rest]} {
-            set culprits [lsort -integer -unique [concat $culprits [loading_units $units [gridpatch::repair::nets_of $rest]]]]
-        }
-        # Where neither names a strap, any strap with a wire of those paths nearby is taken
-        if {![llength $culprits]} {
-            set wanted [dict create]
-            foreach name $nets {
-                dict set wanted $name 1
-            }
-            for {set index 0} {$index < [llength $units]} {incr index} {
-                if {[near_nets [lindex $units $index] $wanted]} {
-                    lappend culprits $index
-                }
-            }
-        }
+        log "the judge finds the design worse than the start: [findings_text $findings]"
         if {![llength $units]} {
-            error "gridpatch: the extraction times worse than the start with no tool shape left ([join $worse {; }])"
+            error "gridpatch: the judge finds the design worse than the start with no tool shape left ([findings_text $findings])"
+        }
+        lassign [named $units $result $findings $spefs] named facts neighbours
+        set culprits [dict keys $named]
+        dict for {index reason} $named {
+            log "  [label [dict get [lindex $units $index] key]]: [named_text $reason]"
+        }
+        if {![llength $culprits]} {
+            set culprits [gridpatch::repair::near_paths $facts $neighbours]
+            log "no strap is named, so the [llength $culprits] straps within reach of the worsened paths go"
         }
         set limit [expr {[dict exists $settings time_limit_min] ? 60.0 * [dict get $settings time_limit_min] : Inf}]
         set revert 0
-        if {$pass == 7 || [elapsed] + 1.5 * $extract_seconds + [after_repair_seconds] > $limit} {
+        if {$pass == 7 || [elapsed] + 1.5 * $pass_seconds + [after_repair_seconds] > $limit} {
             # The repair has not converged, or another pass with the solve and the end connectivity after it
-            # would run past the time limit. The design goes back to the last shapes that a round's extraction
+            # would run past the time limit. The design goes back to the last shapes that a round's judge
             # passed where they all stand, and to the start otherwise.
             set culprits [lsearch -all $units *]
             if {$checked} {
@@ -1326,7 +1372,7 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
                 }
             }
         } elseif {![llength $culprits]} {
-            # No strap loads those paths by the estimate, so the newest goes, as the only move left
+            # Nothing lies near those paths, so the newest goes, as the only move left
             set culprits [list [expr {[llength $units] - 1}]]
         }
         set culprits [with_dependents $units $culprits]
@@ -1343,49 +1389,46 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
             if {![standing $spot]} {
                 dict set spot status left
                 dict set spot reason timing_backout
-                dict set spot detail "its straps loaded paths that the extraction timed worse"
+                dict set spot detail "its straps were named by the judge's findings: [dict get [lindex $findings 0] text]"
             }
             lset spots $spot_index $spot
             set units [lreplace $units $index $index]
         }
-        log "took out [llength $culprits] straps with their vias for the timing of [llength $pins] endpoints"
+        log "took out [llength $culprits] straps with their vias for [llength $findings] findings"
         set repaired 1
         if {$revert && [verified]} {
-            # The shapes that stand are those of the last round that passed, so its extraction stands for them
+            # The shapes that stand are those of the last round that passed, so its judge stands for them
             set figures [dict get $verification end_figures]
+            set result [dict get $verification end_result]
             set spefs [dict get $verification passed]
-            set worse {}
-            log "back to the shapes of the last round that passed, whose extraction stands for the design"
+            gridpatch::timing::annotate $spefs
+            set findings {}
+            log "back to the shapes of the last round that passed, whose judge stands for the design"
             break
         }
         if {![llength [gridpatch::edit::live]]} {
-            # With no tool shape left the design is the start, so the start's extraction stands for it
+            # With no tool shape left the design is the start, so the start's judge stands for it
             lassign [gridpatch::timing::annotate $start_spefs] figures slacks
+            set result [dict get $judged start]
             set spefs $start_spefs
-            set worse {}
+            set findings {}
             log "no tool shape is left, so the start's extraction stands for the design"
             break
         }
     }
-    if {[llength $worse]} {
-        error "gridpatch: the extraction still times worse than the start after the repair ([join $worse {; }])"
+    if {[llength $findings]} {
+        error "gridpatch: the judge still finds the design worse than the start after the repair ([findings_text $findings])"
     }
-    # Later batches are judged on this extraction, against the start's own
+    # Later batches are screened on this extraction, against the start's own
     set gridpatch::timing::start $slacks_start
-    variable verification
-    if {[dict exists $verification on] && [dict get $verification on]} {
+    set gridpatch::timing::figures_start $figures_start
+    if {$checked} {
         set_passed $spefs
         dict set verification live [gridpatch::edit::live]
         dict set verification end_figures $figures
+        dict set verification end_result $result
     }
-    set final_figures {}
-    foreach {name values} [list extracted_start $figures_start extracted_end $figures] {
-        dict for {corner entries} $values {
-            dict for {key value} $entries {
-                dict set final_figures ${name}_${key}_$corner $value
-            }
-        }
-    }
+    set_final_figures $figures_start $figures $result
     return $repaired
 }
 
@@ -1693,14 +1736,16 @@ proc gridpatch::job::final_budget {units} {
         dict set budget area [tcl::mathop::+ {*}[dict get $plan areas]]
         dict set budget processes [llength [dict get $plan groups]]
     }
-    # Each pass writes a copy, extracts and annotates, and the start's own extraction is annotated once first
+    # Each pass writes a copy, extracts, and annotates the session while the judge times it, and the start's own
+    # extraction is annotated once first
     variable verification
     set pass 0.0
     set annotate 0.0
     set passes 3
     if {[dict get $costs timing]} {
         set annotate [dict get $costs annotate]
-        set pass [expr {$write + [dict get $costs extract] + $annotate}]
+        set judge [expr {[dict exists $costs judge] ? [dict get $costs judge] : 0.0}]
+        set pass [expr {$write + [dict get $costs extract] + max($annotate, $judge)}]
     }
     # With round checks the start's extraction is already in hand, and one pass covers a last round that the
     # solve or the router's checker left unchecked, since a repair that does not fit goes back to the last

@@ -10,7 +10,6 @@ namespace eval gridpatch::timing {
     variable models {}
     variable nets {}
     variable calibration {}
-    variable eps_ps 0.001
     variable disabled 0
     variable extract_seconds 0
     variable annotate_seconds 0
@@ -28,7 +27,7 @@ proc gridpatch::timing::expand {path base} {
     file normalize $path
 }
 
-# Views file: corners {NAME {liberty {...} spef FILE ?rcx FILE? ?cap_scale X?}} sdc FILE
+# Views file: corners {NAME {liberty {...} spef FILE ?role R? ?rcx FILE? ?cap_scale X?}} sdc FILE
 proc gridpatch::timing::read_views {file} {
     if {![file readable $file]} {
         error "gridpatch: cannot read the views file $file"
@@ -52,6 +51,19 @@ proc gridpatch::timing::read_views {file} {
                 dict set clean $key [expr {$key eq "rcx" ? [expand [dict get $entry $key] $base] : [dict get $entry $key]}]
             }
         }
+        if {[dict exists $entry role]} {
+            set role [dict get $entry role]
+            if {$role ni {slow fast typical}} {
+                error "gridpatch: $file: the corner $corner has the role $role, which is none of slow, fast and typical"
+            }
+        } elseif {[string match slow* $corner]} {
+            set role slow
+        } elseif {[string match fast* $corner]} {
+            set role fast
+        } else {
+            set role typical
+        }
+        dict set clean role $role
         foreach path [concat [dict get $clean liberty] [list [dict get $clean spef]]] {
             if {![file readable $path]} {
                 error "gridpatch: $file: the corner $corner names $path, which cannot be read"
@@ -84,7 +96,22 @@ proc gridpatch::timing::read_spef_file {corner spef} {
     sta::set_path_divider /
 }
 
-# Liberty, SDC and SPEF of every corner, once per session
+# Corners of the session: the slow and fast roles. A typical corner is timed by the judge alone.
+proc gridpatch::timing::session_corners {views} {
+    set names {}
+    dict for {corner entry} [dict get $views corners] {
+        set role [expr {[dict exists $entry role] ? [dict get $entry role] : [gridpatch::judge::default_role $corner]}]
+        if {$role in {slow fast}} {
+            lappend names $corner
+        }
+    }
+    if {![llength $names]} {
+        error "gridpatch: the views give no slow or fast corner"
+    }
+    return $names
+}
+
+# Liberty, SDC and SPEF of the slow and fast corners, once per session
 proc gridpatch::timing::load {views_file} {
     variable views
     variable loaded
@@ -96,7 +123,7 @@ proc gridpatch::timing::load {views_file} {
         error "gridpatch: the session already holds the views of $loaded"
     }
     set views [read_views $views_file]
-    set corners [dict keys [dict get $views corners]]
+    set corners [session_corners $views]
     define_corners {*}$corners
     foreach corner $corners {
         foreach lib [dict get $views corners $corner liberty] {
@@ -117,14 +144,25 @@ proc gridpatch::timing::load {views_file} {
     set loaded [file normalize $views_file]
 }
 
-# Worst setup and hold slack of each endpoint over all corners, in ps
+# Picoseconds per unit of the timer's answers, which follow the first Liberty read (ns on IHP)
+proc gridpatch::timing::ps_per_unit {} {
+    expr {[sta::unit_scale time] / 1e-12}
+}
+
+proc gridpatch::timing::in_ps {value scale} {
+    if {![string is double -strict $value] || abs($value) >= 1e30} {
+        return Inf
+    }
+    expr {$value * $scale}
+}
+
+# Worst setup and hold slack of each endpoint over the session's corners, in ps
 proc gridpatch::timing::endpoint_slacks {} {
+    set scale [ps_per_unit]
     set slacks [dict create]
     foreach pin [sta::endpoints] {
-        set setup [get_property $pin slack_max]
-        set hold [get_property $pin slack_min]
-        if {![string is double -strict $setup]} { set setup Inf }
-        if {![string is double -strict $hold]} { set hold Inf }
+        set setup [in_ps [get_property $pin slack_max] $scale]
+        set hold [in_ps [get_property $pin slack_min] $scale]
         dict set slacks [get_full_name $pin] [list $setup $hold]
     }
     return $slacks
@@ -138,7 +176,6 @@ proc gridpatch::timing::figures {} {
         set scene [sta::find_scene $corner]
         set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
         set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
-        # The worst slack counts even where it is positive: a met design may not lose slack at its worst path either
         dict set result $corner [dict create \
             setup_wns_ps [format %.3f [expr {min(0.0, $setup)}]] \
             setup_tns_ps [format %.3f [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]] \
@@ -157,63 +194,35 @@ proc gridpatch::timing::snapshot {} {
     return $figures_start
 }
 
-# Figures of END worse than those of START. Sign-off's setup and hold slacks are the lowest over the corners, so
-# another corner's worst path, well clear of the margin, is held to the margin as any endpoint is.
-proc gridpatch::timing::worse_figures {start end margin_ps} {
-    foreach key {setup_worst_ps hold_worst_ps} {
-        set worsts {}
-        dict for {corner values} $start {
-            if {[dict exists $values $key]} { lappend worsts [dict get $values $key] }
-        }
-        set judged($key) [expr {[llength $worsts] ? [tcl::mathfunc::min {*}$worsts] : Inf}]
-    }
+# Figures of END worse than those of START: every corner's worst setup slack, setup TNS and worst hold slack,
+# positive or not, at the judge's 0.001 ps and with no allowance, since an unedited rerun shows no noise
+proc gridpatch::timing::worse_figures {start end} {
     set worse {}
     dict for {corner values} $end {
-        dict for {key value} $values {
-            set before [dict get $start $corner $key]
-            if {[info exists judged($key)] && $before > $judged($key) && $before >= $margin_ps} {
-                if {$value < $margin_ps} {
-                    lappend worse "$key $corner [format %.3f $before] -> [format %.3f $value] ps, below the margin"
-                }
-                continue
-            }
-            # At the judge's resolution and with no allowance, since an unedited rerun shows no noise
-            if {[format %.3f $value] < [format %.3f $before]} {
-                lappend worse "$key $corner [format %.3f $before] -> [format %.3f $value] ps"
+        foreach key {setup_worst_ps setup_tns_ps hold_worst_ps} {
+            if {![dict exists $values $key] || ![dict exists $start $corner $key]} continue
+            set before [format %.3f [dict get $start $corner $key]]
+            set after [format %.3f [dict get $values $key]]
+            if {$after < $before} {
+                lappend worse "$key $corner $before -> $after ps"
             }
         }
     }
     return $worse
 }
 
-# Why the design now times worse than the snapshot, or "" when it does not
+# Why the estimate breaks the timing verdict, or "" when it does not. A failing endpoint may trade slack with
+# others as long as the corner's figures hold, but an endpoint that met the margin must stay at or above it.
 proc gridpatch::timing::verdict {margin_ps} {
     variable start
     variable figures_start
-    variable eps_ps
-    set now [endpoint_slacks]
-    set reasons [worse_figures $figures_start [figures] $margin_ps]
-    dict for {pin pair} $now {
+    set reasons [worse_figures $figures_start [figures]]
+    dict for {pin pair} [endpoint_slacks] {
         if {![dict exists $start $pin]} continue
-        lassign [dict get $start $pin] setup0 hold0
-        lassign $pair setup hold
-        if {$setup0 ne "Inf" && $setup ne "Inf"} {
-            if {$setup0 < $margin_ps} {
-                if {$setup < $setup0 - $eps_ps} {
-                    lappend reasons "setup at $pin [format %.3f $setup0] -> [format %.3f $setup] ps"
-                }
-            } elseif {$setup < $margin_ps} {
-                lappend reasons "setup at $pin [format %.3f $setup0] -> [format %.3f $setup] ps, below the margin"
-            }
-        }
-        # Hold is judged as setup is: no worse where it was within the margin, and never into the margin
-        if {$hold0 ne "Inf" && $hold ne "Inf"} {
-            if {$hold0 < $margin_ps} {
-                if {$hold < $hold0 - $eps_ps} {
-                    lappend reasons "hold at $pin [format %.3f $hold0] -> [format %.3f $hold] ps"
-                }
-            } elseif {$hold < $margin_ps} {
-                lappend reasons "hold at $pin [format %.3f $hold0] -> [format %.3f $hold] ps, below the margin"
+        foreach check {setup hold} before [dict get $start $pin] after $pair {
+            if {$before eq "Inf" || $after eq "Inf"} continue
+            if {$before >= $margin_ps && $after < $margin_ps} {
+                lappend reasons "$check at $pin [format %.3f $before] -> [format %.3f $after] ps, below the margin"
             }
         }
     }
@@ -242,9 +251,10 @@ proc gridpatch::timing::net {name} {
         }
         set slack Inf
         set resistance 0.0
+        set scale [ps_per_unit]
         foreach pin $drivers {
-            set value [get_property $pin slack_max]
-            if {[string is double -strict $value] && ($slack eq "Inf" || $value < $slack)} { set slack $value }
+            set value [in_ps [get_property $pin slack_max] $scale]
+            if {$value ne "Inf" && ($slack eq "Inf" || $value < $slack)} { set slack $value }
             set port [$pin liberty_port]
             if {$port ne "NULL" && $port ne ""} {
                 set value [get_property $port drive_resistance]
@@ -301,6 +311,9 @@ proc gridpatch::timing::apply {name} {
 proc gridpatch::timing::charge {loads {sign 1}} {
     variable charged
     dict for {name femtofarads} $loads {
+        # A clock net's load is left to the timing judge. The estimate would give every sink the same delay, and
+        # on a port-driven root it moved the worst setup slack by hundreds of ps.
+        if {[gridpatch::index::clock_kind $name] eq "clock"} continue
         set total [expr {([dict exists $charged $name] ? [dict get $charged $name] : 0.0) + $sign * $femtofarads}]
         if {abs($total) < 1e-9} { set total 0.0 }
         dict set charged $name $total
@@ -803,13 +816,14 @@ proc gridpatch::timing::fix_spef {raw spef scale} {
     close $out
 }
 
-# Annotate the session with SPEF per corner and give its figures and endpoint slacks
+# Annotate the session's corners with their SPEFs and give its figures and endpoint slacks
 proc gridpatch::timing::annotate {spefs} {
     variable annotate_seconds
+    variable corners
     set start [clock milliseconds]
     clear
-    dict for {corner spef} $spefs {
-        read_spef_file $corner $spef
+    foreach corner $corners {
+        read_spef_file $corner [dict get $spefs $corner]
     }
     set result [list [figures] [endpoint_slacks]]
     set annotate_seconds [expr {([clock milliseconds] - $start) / 1000.0}]

@@ -185,4 +185,152 @@ test run_lowers_the_drop_and_keeps_a_long_m7_strap {
     list drop_fell $fell long_m7_strap [expr {$longest >= 10800}]
 } {drop_fell {VDD 1 VSS 1} long_m7_strap 1}
 
+# Feed scan bounds measured from the worst point
+#
+# The feed layer's tracks run from a quarter window beside the worst point
+# to a quarter window past the nearest landing strap, however far that strap
+# lies from the hot spot. On the other layers a track stays within a quarter
+# window of the worst point. Along its track a span comes within one window
+# of the worst point and is at least two windows long. The worst point is
+# the centre of the cluster's worst cell, which the context holds as focus.
+set settled_limits {
+    proc settled_faults {context candidate} {
+        set window [feeds::window $context]
+        set quarter [expr {$window / 4.0}]
+        set layer [dict get $candidate layer]
+        set rect [dict get $candidate rect]
+        lassign [feeds::along $layer $rect] lo hi
+        lassign [feeds::across $layer $rect] left right
+        set axis [expr {($left + $right) / 2.0}]
+        lassign [dict get $context focus] focus_x focus_y
+        set focus_along [expr {[feeds::vertical $layer] ? $focus_y : $focus_x}]
+        set focus_across [expr {[feeds::vertical $layer] ? $focus_x : $focus_y}]
+        set faults {}
+
+        if {$lo > $focus_along + $window || $hi < $focus_along - $window} { lappend faults reach }
+        if {$hi - $lo < 2 * $window} { lappend faults short }
+
+        set feed_layers [lsort -unique [lmap point [dict get $context feeds] { lindex $point 0 }]]
+        if {$layer in $feed_layers} {
+            set strap ""
+            foreach position [feeds::feed_positions $context $layer across] {
+                if {$strap eq "" || abs($position - $focus_across) < abs($strap - $focus_across)} {
+                    set strap $position
+                }
+            }
+            set low [expr {min($focus_across, $strap) - $quarter}]
+            set high [expr {max($focus_across, $strap) + $quarter}]
+            if {$axis < $low || $axis > $high} { lappend faults track_range }
+        } elseif {abs($axis - $focus_across) > $quarter} {
+            lappend faults track
+        }
+        return $faults
+    }
+
+    # Feed-scan candidates sorted by what the limits find: counts on the feed
+    # layer and the others, the feed-layer rectangles further than a window
+    # from the hot spot's box, and {LAYER RECT} of each candidate per fault
+    proc settled_summary {context candidates} {
+        set window [feeds::window $context]
+        set feed_layers [lsort -unique [lmap point [dict get $context feeds] { lindex $point 0 }]]
+        set summary [dict create feed_layer 0 other_layers 0 distant {} reach {} short {} track_range {} track {}]
+        foreach candidate $candidates {
+            if {[dict get $candidate mode] eq "local"} continue
+            set layer [dict get $candidate layer]
+            set rect [dict get $candidate rect]
+            if {$layer in $feed_layers} {
+                dict incr summary feed_layer
+                if {[feeds::gap $rect [dict get $context spot box]] > $window} {
+                    dict lappend summary distant $rect
+                }
+            } else {
+                dict incr summary other_layers
+            }
+            foreach fault [settled_faults $context $candidate] {
+                dict lappend summary $fault [list $layer $rect]
+            }
+        }
+        return $summary
+    }
+}
+eval $settled_limits
+
+# Cluster A on the open block, cluster B (7 um from its landing strap) on
+# the blocked one
+set settled_a {}
+set settled_b {}
+set settled_error ""
+if {[catch {
+    set settled_a [settled_summary $context $candidates]
+    set settled_b [harness::child asap7_feeds_blocked [string cat $settled_limits {
+        source [harness::repo tests lib feeds.tcl]
+        feeds::prepare
+        set context [feeds::context VDD b_ 0.9]
+        settled_summary $context [feeds::candidates $context]
+    }]]
+} message]} {
+    set settled_error $message
+}
+
+proc settled {cluster key} {
+    if {$::settled_error ne ""} { error "feed scan summary: $::settled_error" }
+    dict get [set ::settled_$cluster] $key
+}
+
+# The free M7 tracks between the landing straps at x 4.048 and 5.136 um are
+# more than a window from cluster B, and inside a quarter window past the
+# VDD one.
+test feed_layer_offers_tracks_beside_a_distant_landing_strap {
+    set outside {}
+    foreach rect [settled b distant] {
+        if {[list M7 $rect] in [settled b track_range]} { lappend outside $rect }
+    }
+    list offered [expr {[llength [settled b distant]] > 0}] outside $outside
+} {offered 1 outside {}}
+
+# On both blocks the free M7 tracks left of the VSS landing strap (centres
+# at x 3.624 um and below) lie more than a quarter window past the VDD one.
+test feed_layer_tracks_end_a_quarter_window_past_the_landing_strap {
+    list a [expr {[settled a feed_layer] > 0}] b [expr {[settled b feed_layer] > 0}] \
+        outside [concat [settled a track_range] [settled b track_range]]
+} {a 1 b 1 outside {}}
+
+test other_layer_feed_tracks_stay_a_quarter_window_from_the_worst_point {
+    list a [expr {[settled a other_layers] > 0}] b [expr {[settled b other_layers] > 0}] \
+        outside [concat [settled a track] [settled b track]]
+} {a 1 b 1 outside {}}
+
+test feed_spans_come_within_a_window_of_the_worst_point {
+    concat [settled a reach] [settled b reach]
+} {}
+
+test feed_spans_are_at_least_two_windows_long {
+    concat [settled a short] [settled b short]
+} {}
+
+# The limits above flag made-up candidates for cluster A (worst point at
+# x 6.345, y 27.675 um): M7 tracks 0.2 um outside the feed layer's range on
+# either side (past the landing strap at x 5.136 um, and past the worst
+# point), an M6 track 0.2 um outside the quarter window, an M7 span that
+# stops 0.4 um short of a window below the worst point, and a 10 um M7 span
+# over it.
+test settled_limits_flag_bad_candidates {
+    lassign [dict get $context focus] focus_x focus_y
+    set made {}
+    foreach {layer axis lo hi} [list \
+            M7 [expr {5136 - 1350 - 200}] 7800 47520 \
+            M7 [expr {$focus_x + 1350 + 200}] 7800 47520 \
+            M6 [expr {$focus_y + 1350 + 200}] 0 30240 \
+            M7 6016 7800 [expr {$focus_y - 5400 - 400}] \
+            M7 6016 [expr {$focus_y - 5000}] [expr {$focus_y + 5000}]] {
+        if {[feeds::vertical $layer]} {
+            set rect [list [expr {$axis - 80}] $lo [expr {$axis + 80}] $hi]
+        } else {
+            set rect [list $lo [expr {$axis - 80}] $hi [expr {$axis + 80}]]
+        }
+        lappend made [settled_faults $context [dict create layer $layer mode feed rect $rect]]
+    }
+    return $made
+} {track_range track_range track reach short}
+
 harness::finish

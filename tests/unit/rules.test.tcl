@@ -309,4 +309,46 @@ test ihp_two_by_two_via_at_lef_cut_spacing {
     harness::verdict [ihp via4_two_by_two]
 } legal
 
+# Cut pitch with bar cuts
+#
+# The deck's V6 cut must be exactly as wide as the M7 wire above it, so a
+# new via on the 0.288 um VDD strap at x 32832 to 33120 uses 0.288 by
+# 0.032 um bar cuts. They go on the strap's crossing with the M6 VDD strap
+# (y 15872 to 16160), above the stock cuts that end at y 15993. The kit's
+# 0.077 um pitch leaves 0.045 um between cuts, and the closer cases keep
+# 0.040 um, which the technology LEF's 0.034 um allows.
+
+proc v6_pitch {} {
+    set values [kit_figure { harness::kit_values asap7 }]
+    harness::dbu [lindex [dict get $values cut_pitch V6] 1]
+}
+
+# Two bar cuts of one via, stacked along the strap from y 16040
+proc v6_bar_pair {pitch} {
+    judged -net VDD -cut V6 -rect [list 32832 16040 33120 [expr {16040 + $pitch + 32}]] \
+        -array [list 2 1 288 32 $pitch $pitch]
+}
+
+# One bar cut a pitch above the top row of the stock cuts
+proc v6_bar_above_stock {pitch} {
+    set low [expr {15993 + $pitch - 32}]
+    judged -net VDD -cut V6 -rect [list 32832 $low 33120 [expr {$low + 32}]] -array {1 1 288 32 77 77}
+}
+
+test v6_bar_cuts_at_deck_pitch {
+    v6_bar_pair [v6_pitch]
+} legal
+
+test v6_bar_cuts_inside_deck_pitch {
+    v6_bar_pair [expr {[v6_pitch] - 5}]
+} {illegal cut_spacing}
+
+test v6_bar_cut_at_deck_pitch_from_stock_cuts {
+    v6_bar_above_stock [v6_pitch]
+} legal
+
+test v6_bar_cut_inside_deck_pitch_from_stock_cuts {
+    v6_bar_above_stock [expr {[v6_pitch] - 5}]
+} {illegal cut_spacing}
+
 harness::finish

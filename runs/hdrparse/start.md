@@ -204,3 +204,22 @@ Signoff with the same checks as runs 2 and 3: 15 pass and `slack` is open as on 
 Run 4 beats the owner's script on both rails with every timing figure equal to the start's. VSS meets the 20% cut;
 VDD misses it (1.610 against 1.557 mV). The worst VDD hot spot ran out of crossings within two windows at
 1.621 mV, and its strap candidates were turned down as in run 2.
+
+## Judges again at 0.001 ps and with the grouped current density check
+
+`blocks/hdrparse/flow/timing.tcl` gave ns to three places (1 ps), which could hide up to 0.5 ps. At `f244ea1` it
+gives ps to three places, and it was run again on the sign-off folders of the start, owner's script, rerun and
+tool run 4. Run 4's fast-corner worst setup slack is 0.008 ps below the start's, which the 1 ps print hid; every
+other figure equals the start's.
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 |
+|---|---|---|---|---|
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
+| Slow hold WNS | 53.657 ps | 54.232 ps | 53.657 ps | 53.657 ps |
+| Fast setup WNS | 3,558.455 ps | 3,557.832 ps | 3,558.455 ps | 3,558.447 ps |
+| Fast hold WNS | 10.504 ps | 10.692 ps | 10.504 ps | 10.504 ps |
+
+The current density judge `stages/em.tcl` groups the cuts of one layer pair that lie within half the solver's node
+pitch (review row R30) since `fe7c76b`. It was run again on the same four stages: 0 violations on each, worst ratio
+0.269 / 0.317 (start and rerun), 0.299 / 0.291 (owner's script) and 0.260 / 0.289 (run 4) of the Metal1 limit on
+VDD / VSS.
