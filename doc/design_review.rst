@@ -342,8 +342,10 @@ take load from other layers, judged by the retiming and the round's
 extraction as data nets are, with the same-layer clearance kept. A full-size
 trial with the refusal switched off (not committed) kept one VDD batch at the
 worst hot spot for -1.2%, and a fresh timing of its result found TNS
-0.024 ps better than the start's. The review found the change unsound, and
-it was not adopted. The rule that a clock net takes no load stays.
+0.024 ps better than the start's. The review found the change unsound as
+proposed, and it was not adopted then. It was adopted later with each round
+timed in fresh single-corner sessions (*Timing judged as sign-off judges it*
+below), which answers the rows that follow.
 
 .. list-table::
    :header-rows: 1
@@ -361,37 +363,133 @@ it was not adopted. The rule that a clock net takes no load stays.
        the tool's register and a port path's flop alike shows no hold
        change in the tool, while sign-off's hold WNS gets worse.
      - High
-     - Not adopted. Clock load needs each round judged in fresh sessions of
-       one corner each that read the SDC after the round's SPEF.
-     - The rule stays, so nothing moves a clock.
+     - Adopted later: each round is judged in fresh sessions of one corner
+       each that read the SDC after the round's SPEF, and the port budgets'
+       reference pins are recorded (T2 below).
+     - tests/judge_start.sh on both starts: every corner and reference equal
+       to sign-off's.
    * - R23
      - A 20 fF load on a divided clock's master net: OpenSTA's incremental
        update moved the divided clock's capture latency by 0.012 ps, where a
        fresh session gives 99.8 ps more.
      - High
-     - Not adopted. The fan-in tree of every generated clock's source would
-       have to stay refused.
+     - Adopted later: a fresh session per corner gives the generated
+       clock's latency in full, and the estimate no longer charges clock
+       nets at all.
      - As R22.
    * - R24
      - The estimate adds the same delay to every sink of a clock net, so two
        flops on one leaf never see a skew change, while the extraction gave
        0.0068 to 0.0137 ps at four sinks of one net.
      - Medium
-     - Not adopted. Clock nets would need charges per sink.
+     - Adopted later: clock loads are judged only by the extraction, which
+       gives each sink its own delay.
      - As R22.
    * - R25
      - Clock loads of 0.004 to 0.1 fF sit under the 0.01 fF growth by which
        a failed round names its straps, so a round would lose every batch.
      - Medium
-     - Not adopted. Growth on a worsened path's clock path would have to
-       name straps at any size.
-     - As R22.
+     - Adopted later: growth on a clock path names a strap at any size.
+     - tests/unit/naming.test.tcl
    * - R26
      - The tool checks slack only. A clock leaf at its slew limit could break
        sign-off's slew check after a strap loads it.
      - Low
-     - None yet. The same holds for data nets today.
-     - Listed in the README's known issues.
+     - The judge holds every slew, capacitance and fanout item that the
+       start passes, at every corner.
+     - tests/unit/judge.test.tcl (slew_*, capacitance_*, new_fanout_violator)
+
+Timing judged as sign-off judges it
+-----------------------------------
+
+The first full-size runs kept almost no metal at pktbuf's worst cells, because
+every candidate there loaded a clock net or cost a failing endpoint slack.
+The plan was changed so that each round is timed by fresh single-corner
+sessions set up as sign-off's timing check, clock nets may take load, and the
+verdict holds the block's figures instead of every endpoint's (*Timing
+judge* and *Naming the straps of a failed round* in the specification). A
+reviewer who had no part in the change worked the cases below through it
+before it was built. Rows R22 to R26 above were answered by the same change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Endpoint E (-40 ps) is captured on leaf net Lq. Strap S1 loads Lq
+       and gives E 0.01 ps, and strap S2 in another batch loads a data net
+       of E and costs 0.02 ps. TNS falls 0.01 ps, and both straps are barred
+       because Lq grew, though S2 alone explains the loss.
+     - High
+     - The clock arrivals at the worsened endpoint's launch and capture pins
+       are compared between the two extractions, and a clock strap is named
+       only on the side that hurts the check (a later launch or earlier
+       capture for setup, a later capture or earlier launch for hold).
+     - tests/unit/naming.test.tcl
+   * - T2
+     - Sign-off's SDC takes the register nearest the mean clock arrival as
+       the port budgets' reference. A strap moves one register by
+       0.0137 ps, another becomes the reference, and every line input
+       arrives 0.012 ps earlier. Fast hold on a line input path falls with
+       no strap on that path, and both rails' batches are halved until
+       empty.
+     - Medium
+     - The judge records each port budget's reference pin. When it changes,
+       the clock paths of the old and new reference are named, and when it
+       stays but its arrival moves, its own clock path.
+     - tests/unit/judge.test.tcl (reference_register_changes),
+       tests/unit/naming.test.tcl
+   * - T3
+     - Batch A costs a failing endpoint 0.3 ps and batch C raises a clock
+       leaf's slew by about 0.03 ps where it was 0.01 ps under its limit.
+       Only A is named, C stays, and the final check, which looked at WNS,
+       TNS and hold only, lets C through to fail sign-off's electrical
+       check.
+     - Medium
+     - The final check applies the whole verdict, and a slew, capacitance or
+       margin breach names the straps within coupling reach of the pin's
+       net.
+     - tests/unit/judge.test.tcl
+       (failing_endpoint_loss_and_clock_leaf_slew),
+       tests/unit/naming.test.tcl
+   * - T4
+     - On hdrparse sign-off extracts the slow corner at maximum and the fast
+       corner at minimum RC, about 11% from nominal. A capture-clock gain and
+       a data loss that net +0.005 ps at nominal RC net -0.030 ps at maximum
+       RC, so a tool that times nominal RC keeps a round that sign-off fails.
+     - High
+     - Each round is extracted once per distinct rule file and scale of the
+       views, with sign-off's scale on each corner, and each corner is judged
+       on its own extraction.
+     - tests/judge_start.sh hdrparse: every corner equals sign-off at
+       0.001 ps on the tool's own extraction. tests/unit/judge.test.tcl
+       (trade_that_holds_at_typical_fails_at_slow).
+   * - T5
+     - Sign-off limits clock-pin slew at the typical corner to 60 ps on
+       ASAP7 and holds port registers within a window of the mean arrival.
+       A clock pin at 59.98 ps whose leaf takes a strap rises to 60.01 ps,
+       and the ``clocks`` check newly fails while slow and fast pass.
+     - Medium
+     - The judge times the typical corner too, and the verdict holds every
+       item of the timing group that the start passes, clock-pin slew and
+       the port window included.
+     - tests/unit/judge.test.tcl (clock_pin_slew_*, port_register_*)
+
+The candidates at the worst cells were left as they were. The attribution
+puts pktbuf's worst drop in the M7 landing strap next to the feed point
+(35%), the M6 straps into the channel (27%) and the followpins (about half).
+Widening a landing strap is illegal on ASAP7, where the M7 width table ends at
+the landing strap's own 0.544 um and M7 shapes must be rectangles. The feed
+scan already makes the other forms (M7 straps beside the landing straps, M6
+straps from the channel to them, M5 straps with stacks to the followpins), and
+a run with every timing rule off cut both rails by over 25% with those straps
+alone (``runs/pktbuf/full.md``, ceiling). No new candidate form was built, so
+none was reviewed.
 
 Crossing upgrades
 -----------------

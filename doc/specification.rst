@@ -251,9 +251,13 @@ Method
    their own layer and to every wire they cross or run over up to four layers
    above and below, except where a supply shape lies between, and the design
    is retimed incrementally at every corner in the tool's own session. This
-   estimate is a screen only. While the estimated figures break the timing
-   verdict below, the strap that loads the first worsened path most is taken
-   out. The rail is then solved again, and the batch is kept only if all of
+   estimate is a screen only. While an endpoint that met the timing margin at
+   the start is estimated below it, the strap that loads its path most is
+   taken out. The slack figures are left to the timing judge, because the
+   estimate charges no clock net (a clock net's load moves its sinks by
+   different amounts, review row R24) and so would count a strap's losses on
+   the data paths without the setup slack that its load on a capture clock
+   gives back. The rail is then solved again, and the batch is kept only if all of
    these hold:
 
    * its own hot spot's worst drop fell,

@@ -986,7 +986,9 @@ proc gridpatch::job::timed_batch {made rails margin spot_name} {
         gridpatch::timing::charge $loads
     }
     while {[llength $made]} {
-        set reasons [gridpatch::timing::verdict $margin]
+        # The figures are left to the judge. The estimate charges no clock net, so it would count a strap's
+        # losses on the data paths and never the setup that its load on a capture clock gives back.
+        set reasons [gridpatch::timing::verdict $margin 0]
         if {![llength $reasons]} {
             return $made
         }

@@ -213,10 +213,14 @@ proc gridpatch::timing::worse_figures {start end} {
 
 # Why the estimate breaks the timing verdict, or "" when it does not. A failing endpoint may trade slack with
 # others as long as the corner's figures hold, but an endpoint that met the margin must stay at or above it.
-proc gridpatch::timing::verdict {margin_ps} {
+# Without the figures only that last rule is judged.
+proc gridpatch::timing::verdict {margin_ps {with_figures 1}} {
     variable start
     variable figures_start
-    set reasons [worse_figures $figures_start [figures]]
+    set reasons {}
+    if {$with_figures} {
+        set reasons [worse_figures $figures_start [figures]]
+    }
     dict for {pin pair} [endpoint_slacks] {
         if {![dict exists $start $pin]} continue
         foreach check {setup hold} before [dict get $start $pin] after $pair {

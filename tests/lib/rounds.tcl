@@ -187,6 +187,75 @@ proc rounds::worse_end {summary} {
     return $worse
 }
 
+# A run's written design timed afresh
+#
+# A child extracts OUT/patched.odb with OpenRCX at every corner of the views
+# and times it in the judge's own sessions, as a run times its start. Returns
+# dict CORNER {KEY ps}.
+proc rounds::fresh_judge {out views} {
+    set odb [file join $out patched.odb]
+    if {![file exists $odb]} { error "no $odb" }
+    set work [harness::scratch fresh_[file tail $out]]
+    file delete -force $work
+    set script [string map [list @VIEWS@ [list $views] @KIT@ [list [harness::kit_file asap7]] \
+        @ODB@ [list $odb] @WORK@ [list $work]] {
+        set views [gridpatch::timing::read_views @VIEWS@]
+        set kit [gridpatch::kit::load @KIT@]
+        set cut_ohms {}
+        dict for {layer ohms} [gridpatch::solver::resistances $kit] {
+            if {[[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} { dict set cut_ohms $layer $ohms }
+        }
+        set gridpatch::timing::views $views
+        set spefs [gridpatch::timing::extract_finish \
+            [gridpatch::timing::extract_spawn $kit [file join @WORK@ extract] fresh @ODB@ $cut_ohms]]
+        gridpatch::judge::figures [gridpatch::judge::finish \
+            [gridpatch::judge::spawn $views @ODB@ $spefs [file join @WORK@ judge] fresh]]
+    }]
+    harness::child $odb $script
+}
+
+# Rows of one stage of a run's timing.tsv: dict CORNER {KEY VALUE}
+proc rounds::timing_stage {out stage} {
+    set path [file join $out timing.tsv]
+    set lines [split [string trimright [harness::read_text $path] \n] \n]
+    if {[lindex $lines 0] ne "stage\tcorner\tkey\tvalue"} {
+        error "timing.tsv starts with [lindex $lines 0]"
+    }
+    set rows {}
+    foreach line [lrange $lines 1 end] {
+        set fields [split $line \t]
+        if {[llength $fields] != 4} { error "timing.tsv row $line" }
+        lassign $fields name corner key value
+        if {$name eq $stage} { dict set rows $corner $key $value }
+    }
+    return $rows
+}
+
+# Where a run's end figures and a fresh judge's differ at 0.001 ps, or a
+# figure of either is missing
+proc rounds::end_against_fresh {out fresh} {
+    set written [timing_stage $out end]
+    if {![dict size $fresh]} { return "the fresh judge gave no figures" }
+    if {![dict size $written]} { return "timing.tsv has no end figures" }
+    set faults {}
+    foreach corner [lsort -unique [concat [dict keys $fresh] [dict keys $written]]] {
+        foreach key {setup_worst_ps setup_tns_ps hold_worst_ps hold_tns_ps} {
+            if {![dict exists $fresh $corner $key]} {
+                lappend faults "no fresh $key at $corner"
+            } elseif {![dict exists $written $corner $key]} {
+                lappend faults "no end $key at $corner in timing.tsv"
+            } else {
+                set ours [dict get $written $corner $key]
+                set theirs [dict get $fresh $corner $key]
+                if {round($ours * 1000) != round($theirs * 1000)} {
+                    lappend faults "$key $corner $ours in timing.tsv, $theirs fresh"
+                }
+            }
+        }
+    }
+    return $faults
+}
+
 # Reach of the estimate
 #
 # Each column of the block holds one M7 strap site with the wiring around it,

@@ -109,7 +109,10 @@ test checked_summary_counts_rounds {
         [dict exists $summary round_failures]
 } {1 1}
 
+# A log in which no round is found fails here, even where the summary
+# counts none either.
 test checked_summary_counts_agree_with_the_log {
+    if {![llength $round_list]} { return "no round in the log" }
     list [dict get $summary round_checks] [dict get $summary round_failures]
 } [list [llength $round_list] [llength [lsearch -all -inline -index 1 $round_list failed]]]
 
@@ -162,6 +165,12 @@ test checked_end_figures_are_the_last_passed_round {
 
 test checked_end_figures_no_worse_than_start {
     rounds::worse_end $summary
+} {}
+
+# The end figures that the run writes must be those of its written design,
+# extracted and judged again in a fresh process.
+test checked_end_timing_equals_a_fresh_judge {
+    rounds::end_against_fresh $checked [rounds::fresh_judge $checked [method::input views]]
 } {}
 
 # Rounds turned down by the extraction. On this case the estimate passes
@@ -300,6 +309,10 @@ test unchecked_final_extraction_after_the_batches {
 
 test unchecked_end_figures_no_worse_than_start {
     rounds::worse_end $plain_summary
+} {}
+
+test unchecked_end_timing_equals_a_fresh_judge {
+    rounds::end_against_fresh $unchecked [rounds::fresh_judge $unchecked [method::input views]]
 } {}
 
 harness::finish
