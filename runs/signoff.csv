@@ -1,4 +1,28 @@
 name,figure,value
+hdrparse-baseline,cell_area_um2,361871
+hdrparse-baseline,core_area_um2,783755
+hdrparse-baseline,die_area_um2,850010
+hdrparse-baseline,excepted_endpoints,4
+hdrparse-baseline,exceptions,2
+hdrparse-baseline,hold_slack_ns,0.010692
+hdrparse-baseline,max_delays_ns,7.8
+hdrparse-baseline,period_ns,7.8
+hdrparse-baseline,power_mw,36.7338
+hdrparse-baseline,setup_slack_ns,-0.612112
+hdrparse-baseline,timed_endpoints,5838
+hdrparse-baseline,wire_length_um,1.02149e+06
+hdrparse-rerun,cell_area_um2,361871
+hdrparse-rerun,core_area_um2,783755
+hdrparse-rerun,die_area_um2,850010
+hdrparse-rerun,excepted_endpoints,4
+hdrparse-rerun,exceptions,2
+hdrparse-rerun,hold_slack_ns,0.010504
+hdrparse-rerun,max_delays_ns,7.8
+hdrparse-rerun,period_ns,7.8
+hdrparse-rerun,power_mw,36.7294
+hdrparse-rerun,setup_slack_ns,-0.60924
+hdrparse-rerun,timed_endpoints,5838
+hdrparse-rerun,wire_length_um,1.02149e+06
 hdrparse-start,bench_cycles,34413
 hdrparse-start,cell_area_um2,361871
 hdrparse-start,core_area_um2,783755
@@ -13,6 +37,15 @@ hdrparse-start,setup_slack_ns,-0.60924
 hdrparse-start,synth_cells,20563
 hdrparse-start,timed_endpoints,5838
 hdrparse-start,wire_length_um,1.02149e+06
+pktbuf-baseline,excepted_endpoints,4256
+pktbuf-baseline,exceptions,10
+pktbuf-baseline,hold_slack_ns,0.019634
+pktbuf-baseline,max_delays_ns,0.88
+pktbuf-baseline,period_ns,0.88
+pktbuf-baseline,power_mw,64.5558
+pktbuf-baseline,setup_slack_ns,-0.084929
+pktbuf-baseline,timed_endpoints,13651
+pktbuf-baseline,wire_length_um,264591
 pktbuf-ceiling1,cell_area_um2,7886.74
 pktbuf-ceiling1,core_area_um2,19457.3
 pktbuf-ceiling1,die_area_um2,20649.7
@@ -25,6 +58,15 @@ pktbuf-ceiling1,power_mw,64.54
 pktbuf-ceiling1,setup_slack_ns,-0.084077
 pktbuf-ceiling1,timed_endpoints,13651
 pktbuf-ceiling1,wire_length_um,264591
+pktbuf-rerun,excepted_endpoints,4256
+pktbuf-rerun,exceptions,10
+pktbuf-rerun,hold_slack_ns,0.019651
+pktbuf-rerun,max_delays_ns,0.88
+pktbuf-rerun,period_ns,0.88
+pktbuf-rerun,power_mw,64.5381
+pktbuf-rerun,setup_slack_ns,-0.084176
+pktbuf-rerun,timed_endpoints,13651
+pktbuf-rerun,wire_length_um,264591
 pktbuf-start,bench_cycles,3449
 pktbuf-start,cell_area_um2,7886.74
 pktbuf-start,core_area_um2,19457.3
@@ -39,6 +81,15 @@ pktbuf-start,setup_slack_ns,-0.084176
 pktbuf-start,synth_cells,49602
 pktbuf-start,timed_endpoints,13651
 pktbuf-start,wire_length_um,264591
+pktbuf_small-baseline,excepted_endpoints,488
+pktbuf_small-baseline,exceptions,10
+pktbuf_small-baseline,hold_slack_ns,0.015437
+pktbuf_small-baseline,max_delays_ns,0.88
+pktbuf_small-baseline,period_ns,0.88
+pktbuf_small-baseline,power_mw,8.81005
+pktbuf_small-baseline,setup_slack_ns,0.151134
+pktbuf_small-baseline,timed_endpoints,1494
+pktbuf_small-baseline,wire_length_um,16466.8
 pktbuf_small-start,excepted_endpoints,488
 pktbuf_small-start,exceptions,10
 pktbuf_small-start,hold_slack_ns,0.015385

@@ -280,3 +280,30 @@ The free tracks reach both rails' bars, and what the straps cost in timing is ne
 hold is unchanged. Which paths gained was not traced; straps near the worst cells load clock leaf nets, and a later
 capture clock gives setup slack. The earlier runs missed the bar because of the tool's own rules (no load on a
 clock net, no loss at a failing endpoint), not for want of tracks.
+
+## gridpatch with the timing judge, run 7 (stopped)
+
+Run 7 was made at `82d4d4f`, the first commit in which every round is timed by the timing judge (one fresh
+session per corner, slow, fast and typical, set up as sign-off's check) and clock nets may take load. The start
+judged as sign-off does, to the last digit:
+
+    start judged: slow {setup_worst_ps -84.176 setup_tns_ps -11329.011 hold_worst_ps 27.406 ...} fast {setup_worst_ps 352.362 ... hold_worst_ps 19.651 ...} typical {...}
+
+It was stopped after 13 minutes, because the estimate screen took out nearly every strap at the worst hot spots
+before the judge saw them, for TNS losses of 0.001 to 30 ps a strap:
+
+    timing: strap M5 at 134.172 taken out (setup_tns_ps slow -11329.011 -> -11357.643 ps)
+    timing: strap M7 at 136.144 taken out (setup_tns_ps slow -11329.011 -> -11329.015 ps)
+
+The screen charges the data nets that a strap loads, but no clock net, since a clock net's load is left to the
+judge. It therefore counts the losses and never the setup that the same strap's load on a capture clock gives
+back, which the ceiling run shows to be the larger. The fix (`3df4230`) leaves the slack figures to the judge; the
+screen keeps only endpoints that met the margin above it.
+
+## Run 8 (failed)
+
+Run 8 was started at `3df4230` in the same folder before run 7's OpenROAD process had ended (stopping the make
+and the wrapper had left it running). Both processes wrote into `build/pktbuf/tool/run`, run 7's deleted the
+work folder at its end, and run 8 stopped in its second round on a missing solver log, with every shape taken back.
+Its first round had passed the judge (slow WNS -84.074 ps and TNS -11,323.458 ps, both better than the start). Full
+runs are now made from a separate worktree of the committed tree, in their own process group.
