@@ -51,6 +51,11 @@ Options of ``gridpatch::run``:
    * - Option
      - Default
      - Meaning
+   * - ``-rails {NET ...}``
+     - the drop map's nets
+     - The rails to reinforce, each a supply net with special wiring and a
+       drop map. Where the kit gives rail kinds, each rail must be of one of
+       them and each kind must have a rail.
    * - ``-target {VDD MV VSS MV}``
      - none
      - Target worst drop per rail passed in by the flow (the owner's
@@ -92,8 +97,13 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
    * - ``name``
      - ``asap7`` or ``ihp-sg13g2``
    * - ``rails``
-     - ``{VDD POWER VSS GROUND}``; pins joined to a rail by global connection
-       are listed under ``rail_pins {VDD {VDD VDDARRAY!} ...}``
+     - Optional rail kinds under the kit's own names, ``{VDD POWER VSS
+       GROUND}``. A run takes its rails from the drop map or ``-rails`` and
+       checks them against these kinds, so a block may name its rails as it
+       likes. Pins joined to a rail by global connection are listed under
+       ``rail_pins {VDD {VDD VDDARRAY!} ...}`` and go to the run's rail of
+       the same kind. Commands given no nets take the kit's names where the
+       design has them, else the design's supply nets of the kit's kinds.
    * - ``strap_layers``
      - Routing layers the tool may add straps on, lowest first
    * - ``strap_widths``
@@ -131,13 +141,16 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
        floor (ASAP7 ``{0.05 30}``, IHP ``{0.03 500}`` for a block with
        macros)
    * - ``settings``
-     - Run settings with defaults: ``target_share 0.75``,
-       ``track_reserve 0.25``, ``reserve_window_um``, ``timing_margin_ps``,
-       ``solver_tolerance_pct``, ``max_batches``, ``batch_size``,
-       ``count_macros`` (0 on ASAP7), ``time_limit_min 30``,
-       ``checker_processes 4`` (router's checker processes a design in the
-       final checks), ``verify_rounds 1`` (extract and time every round
-       against the start's own extraction; 0 leaves it to the final check)
+     - Run settings. ``reserve_window_um``, ``gcell_um``,
+       ``timing_margin_ps`` and ``count_macros`` (0 on ASAP7) depend on the
+       kit and have no default, so a run fails when neither the kit nor
+       ``-settings`` gives them. The others have defaults:
+       ``target_share 0.75``, ``track_reserve 0.25``,
+       ``solver_tolerance_pct 5.0``, ``max_batches 100``, ``batch_size 8``,
+       ``time_limit_min 30``, ``checker_processes 4`` (router's checker
+       processes a design in the final checks), ``verify_rounds 1`` (extract
+       and time every round against the start's own extraction; 0 leaves it
+       to the final check)
 
 The kit's hash is the SHA-256 of the file's bytes.
 
@@ -187,8 +200,10 @@ Inside the tool a shape is a Tcl list, always in this order::
      - Net name for conducting kinds; ``inst:NAME`` or ``block`` for
        obstructions and keep-outs
    * - ``origin``
-     - ``grid`` (supply shape present in the reference), ``hand`` (supply
-       shape not in the reference nor in a change list), ``route`` (signal
+     - ``grid`` (supply shape present in the reference, or any supply
+       shape that no change list explains when there is no reference),
+       ``hand`` (supply shape not in the reference nor in a change list),
+       ``route`` (signal
        wiring), ``pin:INST/PIN``, ``port:NAME``, ``list:LINE`` (line LINE of
        a change list), ``obs:INST``, ``keepout:INST``
 
@@ -199,7 +214,7 @@ record with the same owner and origin. ``gridpatch::index::cut_array ID``
 gives the array as ``{ROWS COLS CUTW CUTH PITCHX PITCHY}``. One record per
 cut would not fit, since the ASAP7 followpin via arrays alone hold about
 4,000 cuts a row. Without ``-reference`` every supply shape that no change
-list or tool property explains reads as ``hand``, and the report says so.
+list or tool property explains reads as ``grid``, and the report says so.
 
 Change list
 -----------
@@ -259,7 +274,8 @@ Hot-spot record
      - For ``left``: one of ``at_target``, ``no_track``, ``dead_end``,
        ``rules``, ``keepout``, ``clock``, ``slack``, ``reserve``,
        ``no_gain``, ``worst_rose``, ``timing_extracted``,
-       ``timing_backout``, ``em``, ``not_counted``, ``limit``
+       ``timing_backout``, ``em``, ``not_counted``, ``limit``, or
+       ``failed`` when the run failed and took its metal back
    * - ``detail``
      - Free text, the counts behind the reason
 
@@ -283,7 +299,7 @@ Connectivity report
      - ``net component shapes xlo ylo xhi yhi first_pin``
 
 ``gridpatch::run`` writes it twice, as ``DIR/rails_start/`` and
-``DIR/rails_end/``. A chain prints one shape a line::
+``DIR/rails_end/``, and a failed run keeps both. A chain prints one shape a line::
 
     step  layer  xlo ylo xhi yhi (um)  net  kind  origin
        1  M6     10.000 2.000 10.144 60.000  VDD  supply  grid
@@ -301,7 +317,11 @@ Other outputs of a run
    * - ``changes.tcl``
      - The change list, written only after every final check passes
    * - ``summary.tsv``
-     - ``key value`` rows: start, target and end drop per rail, solver
+     - ``key value`` rows, first ``status`` (``passed`` or ``failed``). A
+       failed run adds ``error`` (the message) and ``restored`` (``yes``
+       when the design is back at its start fingerprint) and gives only the
+       figures measured before the failure. Then start, target and end drop
+       per rail, solver
        tolerance, shapes added, timing figures per corner, rounds checked
        by extraction and rounds that failed (``round_checks``,
        ``round_failures``), run time, peak memory

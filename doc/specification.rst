@@ -40,6 +40,10 @@ Inputs and outputs
    * - Feed points
      - The rails' source points
      - *Input files*
+   * - Rails
+     - The supply nets to reinforce, by default the nets that the drop map
+       names
+     - ``-rails``, under *Options of gridpatch::run*
    * - Kit file
      - One per kit, never one per block
      - *The kit file*
@@ -59,7 +63,16 @@ Inputs and outputs
    * - ``hotspots.tsv``, ``summary.tsv``, ``gridpatch.log``
      - Always, also by a run that fails
    * - ``rails_start/``, ``rails_end/``
-     - The connectivity report before and after
+     - The connectivity report before and after, kept by a run that fails
+       once it has reached the check
+
+A failed run removes its design outputs and keeps the rest as evidence. Its
+``summary.tsv`` says that it failed, gives the error and whether the design
+is back at its start fingerprint, and holds every figure measured before the
+failure. Its ``hotspots.tsv`` lists each hot spot found so far as left, with
+reason ``failed`` and the metal that was taken back there. When the end
+connectivity check finds a new short, ``rails_end/`` keeps the traced chain
+through the tool's own shape, although that shape is gone from the design.
 
 Data model
 ----------
@@ -109,6 +122,10 @@ The origin of a supply shape is decided in this order:
 
 Without a reference database, shapes that are not the tool's are reported as
 ``grid`` and the report's header says that hand edits could not be told apart.
+We take the stock grid as the default because the suspect of a short is the
+shape labelled ``hand`` or ``list:LINE`` where the net changes. Were every
+stock shape labelled ``hand``, a short made by the tool's own via onto a stock
+strap could name that strap as the suspect.
 
 Shapes are filed per layer in fixed buckets, a long rail in every bucket it
 crosses. Every iteration is in sorted order of coordinates and never in hash
@@ -162,8 +179,11 @@ bar of four, so its vias dominate its resistance.
 Method
 ------
 
-#. **Check the inputs.** The design must be placed and routed, both rails
-   must exist, every feed point must lie on a wire of its rail, and every
+#. **Check the inputs.** The design must be placed and routed. The rails
+   are the nets that the drop map names, or those given with ``-rails``.
+   Each must be a supply net with special wiring, and where the kit file
+   gives rail kinds, every rail must be of one of them and every kind must
+   have a rail. Every feed point must lie on a wire of its rail, and every
    strap layer must have a via to its neighbours. Every drop-map row that
    names an instance must sit within that instance's placed box, and every
    powered instance must be covered by the map and the power file. Any
@@ -300,7 +320,8 @@ Method
    bars at least one shape, the repair ends. Last, the connectivity check
    runs again. A new short or open is a fault of the tool: the run fails,
    every tool shape is removed in reverse order, the start fingerprint is
-   checked and no database or change list is written.
+   checked and no database or change list is written. The log, the
+   reports and the records stay, as under *Inputs and outputs*.
 
 Timing judge
 ------------

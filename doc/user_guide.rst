@@ -69,8 +69,10 @@ variable must name the flow folder of OpenROAD-flow-scripts.
    export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
    signoff=build/signoff/pktbuf_small-start
    mkdir -p build/gridpatch
-   tclsh stages/views.tcl build/gridpatch/pktbuf_small.views blocks/pktbuf/flow/pktbuf.sdc \
-       $signoff RVT LVT -- $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib
+   lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+   tclsh stages/views.tcl build/gridpatch/pktbuf_small.views blocks/pktbuf/flow/pktbuf.sdc $signoff \
+       slow SS $lib/asap7sc7p5t_*_[RL]VT_SS_nldm_2*.lib* $lib/fakeram7_256x32.lib -- \
+       fast FF $lib/asap7sc7p5t_*_[RL]VT_FF_nldm_2*.lib* $lib/fakeram7_256x32.lib
    bin/gridpatch run -db build/pktbuf_small/start/pktbuf_small.odb \
        -views build/gridpatch/pktbuf_small.views \
        -kit kits/asap7.tcl \

@@ -1,25 +1,31 @@
 # Writes the timing views of a block for gridpatch: Liberty of each corner, the SDC and
 # the sign-off SPEF of each corner.
-#   tclsh stages/views.tcl OUT SDC SIGNOFF_DIR VT... -- MACRO_LIB...
-# ASAP7 only: slow is the SS Liberty with signoff's SS.spef, fast the FF one with FF.spef.
+#   tclsh stages/views.tcl OUT SDC SIGNOFF_DIR CORNER SPEF_CORNER LIBERTY... ?-- CORNER SPEF_CORNER LIBERTY...?
+# A corner such as "slow SS" takes signoff's parasitics/SS.spef. The stage makefile gives the kit's cell
+# Liberty of each corner and the block's macro Liberty.
 
-set separator [lsearch $argv --]
 lassign $argv out sdc signoff
-set flavours [lrange $argv 3 [expr {$separator - 1}]]
-set macros [lrange $argv [expr {$separator + 1}] end]
-set library $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set groups {}
+set group {}
+foreach word [lrange $argv 3 end] {
+    if {$word eq "--"} {
+        lappend groups $group
+        set group {}
+    } else {
+        lappend group $word
+    }
+}
+lappend groups $group
 
 set corners {}
-foreach {corner letters} {slow SS fast FF} {
-    set files {}
-    foreach flavour $flavours {
-        set tag [string map {VT ""} $flavour]
-        foreach group {AO INVBUF OA SIMPLE} {
-            lappend files {*}[glob $library/asap7sc7p5t_${group}_${tag}VT_${letters}_nldm_*.lib.gz]
-        }
-        lappend files {*}[glob $library/asap7sc7p5t_SEQ_${tag}VT_${letters}_nldm_*.lib]
+foreach group $groups {
+    set files [lassign $group corner letters]
+    if {$corner eq "" || $letters eq "" || ![llength $files]} {
+        error "usage: tclsh stages/views.tcl OUT SDC SIGNOFF_DIR CORNER SPEF_CORNER LIBERTY... ?-- ...?"
     }
-    lappend files {*}$macros
+    foreach file $files {
+        if {![file readable $file]} { error "cannot read $file" }
+    }
     set spef [file join $signoff parasitics $letters.spef]
     if {![file exists $spef]} { error "no $spef: run signoff's parasitics first" }
     dict set corners $corner [dict create liberty [lsort $files] spef [file normalize $spef]]

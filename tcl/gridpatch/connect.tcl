@@ -446,6 +446,9 @@ proc gridpatch::connect::write_report {result nets dir {notes {}}} {
         puts $opens [join {net component shapes xlo ylo xhi yhi first_pin} "\t"]
 
         puts $report "Rail connectivity of [[ord::get_db_block] getName]"
+        if {![llength $notes] && !$gridpatch::index::stock_known} {
+            set notes [list "no reference database was given, so supply shapes that no change list explains read as grid, and hand edits cannot be told from the stock grid"]
+        }
         foreach note $notes {
             puts $report "Note: $note"
         }

@@ -188,7 +188,7 @@ proc gridpatch::origin_options {options} {
 
 proc gridpatch::origin_notes {options} {
     if {![dict exists $options -reference]} {
-        return [list "no reference database was given, so every supply shape that no change list explains reads as a hand edit"]
+        return [list "no reference database was given, so every supply shape that no change list explains reads as grid, and a hand edit cannot be told from the stock grid"]
     }
     return {}
 }

@@ -30,6 +30,8 @@ namespace eval gridpatch::index {
     # Block and kit hash the index was built for
     variable state {}
     variable conducting {signal clock shield supply pin tool}
+    # Whether the origins were decided with a reference database, which alone tells the stock grid from hand edits
+    variable stock_known 0
 }
 
 proc gridpatch::index::clear {} {
@@ -888,8 +890,11 @@ proc gridpatch::index::origins {args} {
     assign_origins $supply_groups $reference $change_lists
 }
 
-# Origin of every supply shape: a line of a change list, the stock grid, or a hand edit
+# Origin of every supply shape: a line of a change list, the stock grid, or a hand edit. Without a reference
+# every shape that no list explains is taken as grid, because a stock shape called a hand edit would be named as
+# the suspect of a short that the tool's own shape made.
 proc gridpatch::index::assign_origins {made reference change_lists} {
+    variable stock_known [expr {$reference ne ""}]
     set stock {}
     if {$reference ne ""} {
         set lines [reference_shapes $reference]
@@ -916,7 +921,7 @@ proc gridpatch::index::assign_origins {made reference change_lists} {
             set origin list:[dict get $listed $key]
         } elseif {$tool ne ""} {
             set origin $tool
-        } elseif {[dict exists $stock $key]} {
+        } elseif {!$stock_known || [dict exists $stock $key]} {
             set origin grid
         } else {
             set origin hand

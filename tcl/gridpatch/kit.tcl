@@ -5,10 +5,14 @@ namespace eval gridpatch::kit {
     variable sha256 {}
     variable file {}
 
-    variable required {name rails strap_layers strap_widths macros clock_clearance settings}
+    variable required {name strap_layers strap_widths macros clock_clearance settings}
     variable known {name rails rail_pins strap_layers strap_widths cut_pitch cut_enclosure spanning_cuts upgrade_cuts clock_slew_limit_ps port_window
         resistance macros keepout_margin clock_clearance settings tech_lef rcx supply_volts}
     variable defaults {target_share 0.75 track_reserve 0.25}
+    # Settings that depend on the kit's grid, timing or macros, so that no default holds for every kit
+    variable per_kit {reserve_window_um gcell_um timing_margin_ps count_macros}
+    # Rail kinds that the kit file gives, by the kit's own rail names
+    variable kinds {}
 }
 
 proc gridpatch::kit::load {path} {
@@ -50,8 +54,15 @@ proc gridpatch::kit::load {path} {
             error "gridpatch: kit file $path has an unknown key $key"
         }
     }
-    if {[dict size [dict get $kit rails]] < 2} {
-        error "gridpatch: kit file $path must name both rails"
+    if {[dict exists $kit rails]} {
+        if {[catch {dict size [dict get $kit rails]}]} {
+            error "gridpatch: kit file $path: rails is {NAME KIND ...}"
+        }
+        dict for {net kind} [dict get $kit rails] {
+            if {$kind ni {POWER GROUND}} {
+                error "gridpatch: kit file $path gives the rail $net the kind $kind, where POWER or GROUND is meant"
+            }
+        }
     }
     foreach layer [dict get $kit strap_layers] {
         if {![dict exists $kit strap_widths $layer]} {
@@ -70,8 +81,9 @@ proc gridpatch::kit::load {path} {
             dict set kit $key $value
         }
     }
+    variable kinds [expr {[dict exists $kit rails] ? [dict get $kit rails] : {}}]
     if {[dict get $kit rail_pins] eq {}} {
-        foreach net [dict keys [dict get $kit rails]] {
+        foreach net [dict keys $kinds] {
             dict set kit rail_pins $net [list $net]
         }
     }
@@ -156,14 +168,75 @@ proc gridpatch::kit::setting {key} {
     error "gridpatch: the kit sets no $key"
 }
 
+# The rails of a run, NETS of the loaded design, checked against the kit's rail kinds where it gives them. Returns
+# KIT with its rails {NET KIND ...} and its rail pins filed under the run's nets by kind, and makes them current.
+proc gridpatch::kit::take_rails {kit nets} {
+    variable current
+    variable kinds
+    variable file
+    set block [ord::get_db_block]
+    if {![llength $nets]} {
+        error "gridpatch: no rails were given"
+    }
+    set rails {}
+    foreach net $nets {
+        set found [$block findNet $net]
+        if {$found eq "NULL" || $found eq ""} {
+            error "gridpatch: the design has no net $net to take as a rail"
+        }
+        set kind [$found getSigType]
+        if {$kind ni {POWER GROUND}} {
+            error "gridpatch: $net is a $kind net, so it cannot be a rail"
+        }
+        if {[dict size $kinds] && $kind ni [dict values $kinds]} {
+            error "gridpatch: $net is a $kind rail, and kit file $file has rails of the kinds [lsort -unique [dict values $kinds]] only"
+        }
+        dict set rails $net $kind
+    }
+    foreach kind [lsort -unique [dict values $kinds]] {
+        if {$kind ni [dict values $rails]} {
+            error "gridpatch: the kit's rails include a $kind rail, and none of [join $nets {, }] is one"
+        }
+    }
+
+    # Pins that the kit joins to a rail of each kind
+    set pins {}
+    dict for {net kind} $rails {
+        set names {}
+        dict for {name pin_list} [dict get $kit rail_pins] {
+            if {[dict exists $kinds $name] && [dict get $kinds $name] eq $kind} {
+                lappend names {*}$pin_list
+            }
+        }
+        dict set pins $net [expr {[llength $names] ? [lsort -unique $names] : [list $net]}]
+    }
+    dict set kit rails $rails
+    dict set kit rail_pins $pins
+    dict set current rails $rails
+    dict set current rail_pins $pins
+    return $kit
+}
+
+# The rails of the run, else the kit's rails where the loaded design has them all, else the design's supply nets
+# of the kit's kinds
 proc gridpatch::kit::rails {} {
     variable current
+    variable kinds
+    set block [ord::get_db_block]
     if {[dict exists $current rails]} {
-        return [dict keys [dict get $current rails]]
+        set nets [dict keys [dict get $current rails]]
+        set missing 0
+        foreach net $nets {
+            if {$block ne "NULL" && $block ne "" && [$block findNet $net] eq "NULL"} { incr missing }
+        }
+        if {!$missing} {
+            return $nets
+        }
     }
+    set wanted [expr {[dict size $kinds] ? [dict values $kinds] : {POWER GROUND}}]
     set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in $wanted && [$net getSigType] in {POWER GROUND}} {
             lappend nets [$net getName]
         }
     }

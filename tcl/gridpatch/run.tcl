@@ -17,6 +17,10 @@ namespace eval gridpatch::job {
     variable verification {}
     # Timing judge: kit, margin, the start's extraction and its judged result, the end's, and the last failure
     variable judged {}
+    # What the run knows so far, written out by a failed run too: the summary, the hot spots and those left out
+    variable summary {}
+    variable spots {}
+    variable left_out {}
 }
 
 proc gridpatch::job::log {message} {
@@ -217,7 +221,7 @@ proc gridpatch::run {args} {
         }
     }
     set options [gridpatch::parse_options gridpatch::run $words \
-        {-kit -drop_map -power -sources -out -target -views -reference -settings -dry -no_timing} \
+        {-kit -drop_map -power -sources -out -rails -target -views -reference -settings -dry -no_timing} \
         {-kit -drop_map -power -sources -out}]
     set gridpatch::job::started [clock milliseconds]
     set out [file normalize [dict get $options -out]]
@@ -231,12 +235,18 @@ proc gridpatch::run {args} {
         file delete -force [file join $out $name]
     }
     set gridpatch::job::log [open [file join $out gridpatch.log] w]
+    set gridpatch::job::summary {}
+    set gridpatch::job::spots {}
+    set gridpatch::job::left_out {}
     set state [dict create start_fingerprint {}]
     try {
         set result [gridpatch::job::body $options state]
     } on error {message details} {
         gridpatch::job::log "error: $message"
-        gridpatch::job::rollback $state
+        set restored [gridpatch::job::rollback $state]
+        if {[catch { gridpatch::job::evidence $message $restored } problem]} {
+            gridpatch::job::log "the failed run's summary and hot-spot record could not be written: $problem"
+        }
         close $gridpatch::job::log
         set gridpatch::job::log ""
         return -code error -errorinfo [dict get $details -errorinfo] $message
@@ -247,7 +257,9 @@ proc gridpatch::run {args} {
     return $result
 }
 
-# Any failure takes every tool shape back in reverse order, and leaves only the log and the start's connectivity report
+# Any failure takes every tool shape back in reverse order and removes the design outputs. The log, both
+# connectivity reports, the summary and the hot-spot record stay as the evidence. Returns yes when the design is
+# back at its start fingerprint, no when it is not and "" when no fingerprint was taken.
 proc gridpatch::job::rollback {state} {
     variable written
     variable work
@@ -259,13 +271,16 @@ proc gridpatch::job::rollback {state} {
     } message]} {
         log "rollback: $message"
     }
+    set restored ""
     set start [dict get $state start_fingerprint]
     if {$start ne {}} {
         set now [gridpatch::changes::fingerprint]
         if {[gridpatch::changes::identity $now] ne [gridpatch::changes::identity $start] || [dict get $now supply_shapes] != [dict get $start supply_shapes]} {
             log "rollback: the design differs from the start after every tool shape was taken back"
+            set restored no
         } else {
             log "rollback: every tool shape was taken back and the design is at its start fingerprint"
+            set restored yes
         }
     }
     # Children still at work (the router's checker, an extraction) are waited for before their folder goes
@@ -276,10 +291,66 @@ proc gridpatch::job::rollback {state} {
         file delete -force $path
     }
     file delete -force $work
+    return $restored
+}
+
+# summary.tsv and hotspots.tsv of a failed run: why it failed, what it had measured, and each hot spot as the
+# rollback left it, with the metal that was taken back
+proc gridpatch::job::evidence {message restored} {
+    variable out
+    variable summary
+    variable spots
+    variable left_out
+    set facts [dict create status failed error [string map {\t " " \n " "} $message]]
+    if {$restored ne ""} {
+        dict set facts restored $restored
+    }
+    dict for {key value} $summary {
+        if {$key ni {status error restored}} {
+            dict set facts $key $value
+        }
+    }
+    dict set facts run_seconds [format %.1f [elapsed]]
+    dict set facts peak_memory_mb [peak_mb]
+    write_summary [file join $out summary.tsv] $facts
+
+    set rows {}
+    foreach spot $spots {
+        set made [expr {[dict get $spot straps] + [dict get $spot vias]}]
+        set counts [join [lmap {name count} [dict get $spot reasons] {format "%s %d" $name $count}] {, }]
+        if {$made} {
+            set detail "[dict get $spot straps] straps and [dict get $spot vias] vias here were taken back, at [mv [dict get $spot now]] mV"
+        } else {
+            set detail "no metal stood here when the run failed"
+        }
+        if {$counts ne ""} {
+            append detail " (candidates turned down: $counts)"
+        }
+        foreach key {straps pads vias} {
+            dict set spot $key 0
+        }
+        dict set spot now [dict get $spot start]
+        dict set spot status left
+        dict set spot reason failed
+        dict set spot detail $detail
+        lappend rows $spot
+    }
+    write_hotspots [file join $out hotspots.tsv] $rows $left_out
+    log "wrote summary.tsv and hotspots.tsv of the failed run"
+}
+
+proc gridpatch::job::write_summary {path summary} {
+    set channel [open $path w]
+    puts $channel "key\tvalue"
+    dict for {key value} $summary {
+        puts $channel "$key\t$value"
+    }
+    close $channel
 }
 
 proc gridpatch::job::body {options state_name} {
     upvar 1 $state_name state
+    upvar #0 gridpatch::job::summary summary gridpatch::job::spots spots gridpatch::job::left_out left_out
     variable work
     variable final_figures
     variable instances
@@ -304,14 +375,28 @@ proc gridpatch::job::body {options state_name} {
         dict set gridpatch::kit::current settings $settings
     }
     set settings [dict get $kit settings]
-    foreach {key value} {reserve_window_um 5.4 timing_margin_ps 0 solver_tolerance_pct 5.0 max_batches 100 batch_size 8
-        count_macros 0 gcell_um 1.0 time_limit_min 30 target_guard 0.05 feed_radius_um 3.0
-        spot_attempts 6 checker_processes 4 verify_rounds 1} {
+    foreach key $gridpatch::kit::per_kit {
+        if {![dict exists $settings $key]} {
+            error "gridpatch: kit file $kit_file sets no $key, which depends on the kit and has no default; set it in the kit's settings or with -settings"
+        }
+    }
+    foreach {key value} {solver_tolerance_pct 5.0 max_batches 100 batch_size 8 time_limit_min 30 target_guard 0.05
+        feed_radius_um 3.0 spot_attempts 6 checker_processes 4 verify_rounds 1} {
         if {![dict exists $settings $key]} { dict set settings $key $value }
     }
     dict set kit settings $settings
-    set rails [dict keys [dict get $kit rails]]
-    log "kit [dict get $kit name] ([file normalize $kit_file]), settings $settings"
+
+    # Rails: as given, else those of the drop map
+    if {[llength [dict get $options -drop_map]] % 2} {
+        error "gridpatch: -drop_map is {NET FILE ...}"
+    }
+    if {[dict exists $options -rails]} {
+        set rails [dict get $options -rails]
+    } else {
+        set rails [dict keys [dict get $options -drop_map]]
+    }
+    set kit [gridpatch::kit::take_rails $kit $rails]
+    log "kit [dict get $kit name] ([file normalize $kit_file]), rails [dict get $kit rails], settings $settings"
 
     # Timing views come first, so that the index takes its clock nets from the timer
     set timing_on 0
@@ -395,7 +480,7 @@ proc gridpatch::job::body {options state_name} {
     set tolerance [dict get $settings solver_tolerance_pct]
     set difference 0.0
     set rail_state [dict create]
-    set summary [dict create]
+    set summary [dict create status passed]
     foreach net $rails {
         set names [counted $inputs $net]
         lassign [gridpatch::solver::worst [dict get $solved $net drops] $names] ours ours_at
@@ -405,13 +490,14 @@ proc gridpatch::job::body {options state_name} {
         }
         set percent [expr {100.0 * abs($ours - $theirs) / $theirs}]
         log "$net: worst counted drop [mv $ours] mV at $ours_at, drop map [mv $theirs] mV at $theirs_at, [format %.2f $percent]% apart"
-        if {$percent > $tolerance} {
-            error "gridpatch: the solver and the drop map disagree on $net by [format %.2f $percent]% (tolerance $tolerance%); decisions on this solve would be worthless"
-        }
-        set difference [expr {max($difference, $percent)}]
         dict set summary map_mv_$net [mv $theirs]
         dict set summary start_mv_$net [mv $ours]
         dict set summary solver_diff_pct_$net [format %.3f $percent]
+        if {$percent > $tolerance} {
+            dict set summary solver_tolerance_pct $tolerance
+            error "gridpatch: the solver and the drop map disagree on $net by [format %.2f $percent]% (tolerance $tolerance%); decisions on this solve would be worthless"
+        }
+        set difference [expr {max($difference, $percent)}]
         set em {}
         if {[dict size $gridpatch::solver::limits]} {
             set em [gridpatch::solver::em_violations $net [dict get $solved $net current]]
@@ -577,7 +663,8 @@ proc gridpatch::job::body {options state_name} {
     drc_settle
     set step_started [elapsed]
     set end_rails [gridpatch::connect::check $rails $sources_dbu]
-    gridpatch::connect::write_report $end_rails $rails [output rails_end]
+    # The end's report stays on failure, since its chains name the shapes that made a new short
+    gridpatch::connect::write_report $end_rails $rails [file join $gridpatch::job::out rails_end]
     dict set spent connectivity [expr {[elapsed] - $step_started}]
     set end_shorts [llength [dict get $end_rails shorts]]
     set end_opens [llength [dict get $end_rails opens]]
@@ -632,17 +719,12 @@ proc gridpatch::job::body {options state_name} {
     gridpatch::changes::write [output changes.tcl] $used
     write_db [output patched.odb]
     write_def [output patched.def]
-    write_hotspots [output hotspots.tsv] $spots $left_out
+    write_hotspots [file join $gridpatch::job::out hotspots.tsv] $spots $left_out
     dict set spent outputs [expr {[elapsed] - $step_started}]
     log "final checks took [format %.0f [tcl::mathop::+ {*}[dict values $spent]]] s against [format %.0f [dict get $budget total]] s budgeted: [spent_text $spent]"
     dict set summary run_seconds [format %.1f [elapsed]]
     dict set summary peak_memory_mb [peak_mb]
-    set channel [open [output summary.tsv] w]
-    puts $channel "key\tvalue"
-    dict for {key value} $summary {
-        puts $channel "$key\t$value"
-    }
-    close $channel
+    write_summary [file join $gridpatch::job::out summary.tsv] $summary
     file delete -force $work
     log "wrote [llength $live] shapes ($straps straps, $pads pads, $vias vias) to changes.tcl, patched.odb and patched.def"
     return $summary

@@ -20,20 +20,29 @@ if [ -n "$only" ]; then
         [ "$(grep -v -e '^#' -e '^file' "$table" | sed -n "${row}p" | cut -f4)" = "$only" ] && echo "$row"
     done)
 fi
+# an equivalent row stays in the table but is never run
+list=$(for row in $list; do
+    if [ "$(grep -v -e '^#' -e '^file' "$table" | sed -n "${row}p" | cut -f4)" = equivalent ]; then
+        echo "fault $row is equivalent and not run" >&2
+    else
+        echo "$row"
+    fi
+done)
 units=$(for row in $list; do grep -v -e '^#' -e '^file' "$table" | sed -n "${row}p" | cut -f4; done | grep -c '^unit$')
 
-# the clean project's unit results, against which a unit row is judged
-# (GRIDPATCH_CLEAN_LOG names the output of a unit run made just before, else one is made)
+# The clean project's unit results, file by file in GRIDPATCH_TEST_BUILD (else build/tests), against which a unit
+# row is judged. GRIDPATCH_CLEAN_LOG names the output of a unit run made there just before, else one is made.
+clean_build=${GRIDPATCH_TEST_BUILD:-$root/build/tests}
 clean=${GRIDPATCH_CLEAN_LOG:-}
 if [ -z "$clean" ] && [ "$units" -gt 0 ]; then
     clean=$work/clean.log
     mkdir -p "$work"
-    (cd "$root" && sh tests/run.sh -j 4) > "$clean" 2>&1
+    (cd "$root" && GRIDPATCH_TEST_BUILD=$clean_build sh tests/run.sh -j 4) > "$clean" 2>&1
 fi
 
 unit_jobs=${GRIDPATCH_FAULT_JOBS:-4}
 # the clean run's per-file statuses and times, from its own build folder
-clean_logs=${GRIDPATCH_CLEAN_LOGS:-$root/build/tests/logs}
+clean_logs=${GRIDPATCH_CLEAN_LOGS:-$clean_build/logs}
 caught=0
 missed=0
 for row in $list; do
@@ -55,16 +64,22 @@ for row in $list; do
         # the cases are the same scripts, so the copy starts from their built databases;
         # a hang counts as a failure, so a shorter time-out serves
         mkdir -p "$copy/build/tests"
-        cp -a "$root/build/tests/cases" "$copy/build/tests/" 2>/dev/null
+        cp -a "$clean_build/cases" "$copy/build/tests/" 2>/dev/null
         (cd "$copy" && GRIDPATCH_TEST_BUILD=$copy/build/tests GRIDPATCH_TEST_CLEAN_TIMES=$clean_logs \
             exec setsid sh tests/run.sh -j "$unit_jobs") >> "$log" 2>&1 &
         suite=$!
         # The suite stops at the first test that passes on the clean project and fails here, or at the first
-        # file that ends badly here and ended well on the clean project
+        # file that ends badly here and ended well on the clean project. Each file is compared with its own
+        # clean log because test names repeat across files.
         lost=""
         while kill -0 "$suite" 2>/dev/null; do
             sleep 5
-            lost=$(cat "$copy"/build/tests/logs/*.log 2>/dev/null | sed -n 's/^FAIL \([^ ]*\).*/PASS \1/p' | grep -xF -f - "$clean" | head -n 3)
+            for file in "$copy"/build/tests/logs/*.log; do
+                name=$(basename "$file" .log)
+                [ -f "$copy/tests/unit/$name.test.tcl" ] && [ -f "$clean_logs/$name.log" ] || continue
+                found=$(sed -n 's/^FAIL \([^ ]*\).*/PASS \1/p' "$file" | grep -xF -f - "$clean_logs/$name.log" | head -n 3 | tr '\n' ' ')
+                if [ -n "$found" ]; then lost="$lost${lost:+ }$name: ${found% }"; fi
+            done
             for status in "$copy"/build/tests/logs/*.status; do
                 [ -f "$status" ] || continue
                 name=$(basename "$status" .status)
@@ -80,7 +95,13 @@ for row in $list; do
         wait "$suite" 2>/dev/null
         # after a whole run, caught also when a test that passes on the clean project did not run here
         if [ -z "$lost" ]; then
-            lost=$(grep '^PASS ' "$clean" | while read -r line; do grep -qxF "$line" "$log" || echo "$line"; done | head -n 3)
+            lost=$(for status in "$clean_logs"/*.status; do
+                name=$(basename "$status" .status)
+                [ -f "$copy/tests/unit/$name.test.tcl" ] || continue
+                grep '^PASS ' "$clean_logs/$name.log" | while read -r line; do
+                    grep -qxF "$line" "$copy/build/tests/logs/$name.log" 2>/dev/null || echo "$name: $line"
+                done
+            done | head -n 3 | tr '\n' ' ')
         fi
         if [ -n "$lost" ]; then verdict=1; else verdict=0; fi
         echo "lost: $lost" >> "$log" ;;
