@@ -99,3 +99,15 @@ pktbuf_small-start,power_mw,8.80744
 pktbuf_small-start,setup_slack_ns,0.151958
 pktbuf_small-start,timed_endpoints,1494
 pktbuf_small-start,wire_length_um,16466.8
+pktbuf-tool,cell_area_um2,7886.74
+pktbuf-tool,core_area_um2,19457.3
+pktbuf-tool,die_area_um2,20649.7
+pktbuf-tool,excepted_endpoints,4256
+pktbuf-tool,exceptions,10
+pktbuf-tool,hold_slack_ns,0.019651
+pktbuf-tool,max_delays_ns,0.88
+pktbuf-tool,period_ns,0.88
+pktbuf-tool,power_mw,64.5401
+pktbuf-tool,setup_slack_ns,-0.084057
+pktbuf-tool,timed_endpoints,13651
+pktbuf-tool,wire_length_um,264591

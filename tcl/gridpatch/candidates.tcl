@@ -492,7 +492,8 @@ proc gridpatch::candidates::critical_neighbour {net layer rect margin_ps rails} 
 # Delay estimate on every net the shapes load. Shielded and dont_touch nets take no load at all. A net at or
 # above the margin must stay there, while a net already below it may lose more, since the round's timing judge
 # holds the block's figures rather than each net's. Load on a clock net is left to the judge alone, because it
-# moves the tree's sinks by different amounts and no single slack stands for that.
+# moves the tree's sinks by different amounts and no single slack stands for that. Returns {} when the shapes
+# pass, else {REASON DETAIL} with REASON clock or slack.
 proc gridpatch::candidates::slack_check {records margin_ps rails {loads_name ""}} {
     if {![gridpatch::timing::active]} {
         return {}
@@ -504,7 +505,7 @@ proc gridpatch::candidates::slack_check {records margin_ps rails {loads_name ""}
     }
     foreach name [dict keys $loads] {
         if {[gridpatch::index::clock_kind $name] eq "shield"} {
-            return "clock:$name (shielded or dont_touch net) would take [format %.4f [dict get $loads $name]] fF"
+            return [list clock "$name (shielded or dont_touch net) would take [format %.4f [dict get $loads $name]] fF"]
         }
     }
     dict for {name femtofarads} $loads {
@@ -514,7 +515,7 @@ proc gridpatch::candidates::slack_check {records margin_ps rails {loads_name ""}
         if {$slack eq "Inf" || $slack < $margin_ps} continue
         set delay [expr {[dict get $info resistance] * $femtofarads}]
         if {$slack - $delay < $margin_ps} {
-            return "$name would lose [format %.3f $delay] ps of [format %.1f $slack] ps slack, below the [format %.1f $margin_ps] ps margin"
+            return [list slack "$name would lose [format %.3f $delay] ps of [format %.1f $slack] ps slack, below the [format %.1f $margin_ps] ps margin"]
         }
     }
     return {}
@@ -895,7 +896,7 @@ proc gridpatch::candidates::commit {candidate context} {
     }
     set problem [slack_check [list [list 0 $layer {*}$rect]] $margin $rails]
     if {$problem ne ""} {
-        return [dict create ok 0 reason [expr {[string match clock:* $problem] ? "clock" : "slack"}] detail [string map {clock: {}} $problem]]
+        return [dict create ok 0 reason [lindex $problem 0] detail [lindex $problem 1]]
     }
 
     set strap [gridpatch::edit::strap $net $layer $rect]
@@ -941,7 +942,7 @@ proc gridpatch::candidates::commit {candidate context} {
         foreach id [lreverse $ids] {
             gridpatch::edit::undo $id
         }
-        return [dict create ok 0 reason [expr {[string match clock:* $problem] ? "clock" : "slack"}] detail [string map {clock: {}} $problem]]
+        return [dict create ok 0 reason [lindex $problem 0] detail [lindex $problem 1]]
     }
     dict create ok 1 ids $ids connections $connections records $records rect $rect loads $loads depends $depends
 }

@@ -111,7 +111,7 @@ proc gridpatch::hotspots::find {net drops instances names threshold} {
                 set box [list [expr {min($a, $e)}] [expr {min($b, $f)}] [expr {max($c, $g)}] [expr {max($d, $h)}]]
             }
         }
-        lappend spots [dict create net $net tiles [lsort -dictionary $members] box $box worst $worst where $where]
+        lappend spots [make $net [lsort -dictionary $members] $box $worst $where]
     }
     set spots [lsort -command gridpatch::hotspots::compare $spots]
 
@@ -135,10 +135,72 @@ proc gridpatch::hotspots::find {net drops instances names threshold} {
     }
     set result {}
     foreach spot $spots group_names $members {
-        dict set spot instances $group_names
+        set_field spot instances $group_names
         lappend result $spot
     }
     return $result
+}
+
+# Hot-spot record
+#
+# find gives net, tiles, box, worst, where and instances. A run adds its own fields in begin, and later reason,
+# size, fails and exhausted as it needs them.
+
+proc gridpatch::hotspots::make {net tiles box worst where} {
+    dict create net $net tiles $tiles box $box worst $worst where $where
+}
+
+proc gridpatch::hotspots::begin {spot status} {
+    dict set spot start [dict get $spot worst]
+    dict set spot now [dict get $spot worst]
+    dict set spot status $status
+    dict set spot straps 0
+    dict set spot pads 0
+    dict set spot vias 0
+    dict set spot reasons {}
+    dict set spot rejected {}
+    dict set spot detail ""
+    return $spot
+}
+
+# A field's value, or DEFAULT where the record has none
+proc gridpatch::hotspots::field {spot name args} {
+    if {[llength $args] && ![dict exists $spot $name]} {
+        return [lindex $args 0]
+    }
+    dict get $spot $name
+}
+
+proc gridpatch::hotspots::has {spot name} {
+    dict exists $spot $name
+}
+
+proc gridpatch::hotspots::set_field {spot_name name value} {
+    upvar 1 $spot_name spot
+    dict set spot $name $value
+}
+
+proc gridpatch::hotspots::unset_field {spot_name name} {
+    upvar 1 $spot_name spot
+    dict unset spot $name
+}
+
+# Straps, pads or vias added (or, with a negative count, taken back)
+proc gridpatch::hotspots::add {spot_name name count} {
+    upvar 1 $spot_name spot
+    dict incr spot $name $count
+}
+
+# Candidates turned down for a reason, counted by reason
+proc gridpatch::hotspots::turned_down {spot_name reason {count 1}} {
+    upvar 1 $spot_name spot
+    dict set spot reasons $reason [expr {([dict exists $spot reasons $reason] ? [dict get $spot reasons $reason] : 0) + $count}]
+}
+
+# What became of one candidate, by its key: kept, or why it went
+proc gridpatch::hotspots::mark {spot_name key outcome} {
+    upvar 1 $spot_name spot
+    dict set spot rejected $key $outcome
 }
 
 proc gridpatch::hotspots::compare {a b} {

@@ -448,11 +448,64 @@ proc gridpatch::index::add_via {via x y kind owner origin} {
     return $ids
 }
 
+# Names of the opcodes that odb::dbWireDecoder next returns, as in its OpCode enum
+proc gridpatch::index::wire_opcode {code} {
+    switch -- $code {
+        0 {
+            return path
+        }
+        1 {
+            return junction
+        }
+        2 {
+            return short
+        }
+        3 {
+            return vwire
+        }
+        4 {
+            return point
+        }
+        5 {
+            return point_ext
+        }
+        6 {
+            return via
+        }
+        7 {
+            return tech_via
+        }
+        8 {
+            return rect
+        }
+        9 {
+            return iterm
+        }
+        10 {
+            return bterm
+        }
+        11 {
+            return rule
+        }
+        12 {
+            return end_decode
+        }
+    }
+    return ""
+}
+
+namespace eval gridpatch::index {
+    variable wire_opcodes [apply {{} {
+        lmap code {0 1 2 3 4 5 6 7 8 9 10 11 12} { gridpatch::index::wire_opcode $code }
+    }}]
+}
+
 # Signal wiring of one net, decoded as dbWire::getSegment does it: half the
 # width beyond each end unless an extension is given, and a default-width
 # segment against the preferred direction at the layer's wrong-way width
 proc gridpatch::index::add_wire {wire kind owner} {
     variable wire_layers
+    variable wire_opcodes
     set decoder [odb::dbWireDecoder]
     $decoder begin $wire
     set layer ""
@@ -468,29 +521,29 @@ proc gridpatch::index::add_wire {wire kind owner} {
     set has_pext 0
     set count 0
     while 1 {
-        set op [$decoder next]
+        set op [lindex $wire_opcodes [$decoder next]]
         switch -- $op {
-            12 {
+            end_decode {
                 break
             }
-            0 - 1 - 2 - 3 {
+            path - junction - short - vwire {
                 set layer [[$decoder getLayer] getName]
                 lassign $wire_layers($layer) half wrong horizontal
                 set default 1
                 set points 0
-                if {$op == 1} {
+                if {$op eq "junction"} {
                     set pext 0
                     set has_pext 0
                 }
             }
-            11 {
+            rule {
                 set half [expr {[[$decoder getRule] getWidth] >> 1}]
                 set wrong $half
                 set default 0
                 set has_width 1
             }
-            4 - 5 {
-                if {$op == 5} {
+            point - point_ext {
+                if {$op eq "point_ext"} {
                     lassign [$decoder getPoint_ext] x y ext
                     set has_ext 1
                 } else {
@@ -546,8 +599,8 @@ proc gridpatch::index::add_wire {wire kind owner} {
                 set pext $ext
                 set has_pext $has_ext
             }
-            6 - 7 {
-                set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+            via - tech_via {
+                set via [expr {$op eq "via" ? [$decoder getVia] : [$decoder getTechVia]}]
                 set layer [[$decoder getLayer] getName]
                 if {!$has_width} {
                     lassign $wire_layers($layer) half wrong horizontal
@@ -559,7 +612,7 @@ proc gridpatch::index::add_wire {wire kind owner} {
                 add_via $via $px $py $kind $owner route
                 incr count
             }
-            8 {
+            rect {
                 # Patch rectangle relative to the last point; the decoder's getter fills references
                 set at [$decoder getJunctionId]
                 set x1 [$wire getData $at]

@@ -194,6 +194,13 @@ proc gridpatch::timing::snapshot {} {
     return $figures_start
 }
 
+# A reason of the verdict, as a dict: kind figure (check a figure's key, at a corner) or endpoint (check setup
+# or hold, at a pin), the values before and after, and the text for the log
+proc gridpatch::timing::reason {kind check where before after text} {
+    dict create kind $kind check $check [expr {$kind eq "figure" ? "corner" : "pin"}] $where \
+        before $before after $after text $text
+}
+
 # Figures of END worse than those of START: every corner's worst setup slack, setup TNS and worst hold slack,
 # positive or not, at the judge's 0.001 ps and with no allowance, since an unedited rerun shows no noise
 proc gridpatch::timing::worse_figures {start end} {
@@ -204,16 +211,16 @@ proc gridpatch::timing::worse_figures {start end} {
             set before [format %.3f [dict get $start $corner $key]]
             set after [format %.3f [dict get $values $key]]
             if {$after < $before} {
-                lappend worse "$key $corner $before -> $after ps"
+                lappend worse [reason figure $key $corner $before $after "$key $corner $before -> $after ps"]
             }
         }
     }
     return $worse
 }
 
-# Why the estimate breaks the timing verdict, or "" when it does not. A failing endpoint may trade slack with
-# others as long as the corner's figures hold, but an endpoint that met the margin must stay at or above it.
-# Without the figures only that last rule is judged.
+# Why the estimate breaks the timing verdict, as reasons; none when it does not. A failing endpoint may trade
+# slack with others as long as the corner's figures hold, but an endpoint that met the margin must stay at or
+# above it. Without the figures only that last rule is judged.
 proc gridpatch::timing::verdict {margin_ps {with_figures 1}} {
     variable start
     variable figures_start
@@ -226,7 +233,8 @@ proc gridpatch::timing::verdict {margin_ps {with_figures 1}} {
         foreach check {setup hold} before [dict get $start $pin] after $pair {
             if {$before eq "Inf" || $after eq "Inf"} continue
             if {$before >= $margin_ps && $after < $margin_ps} {
-                lappend reasons "$check at $pin [format %.3f $before] -> [format %.3f $after] ps, below the margin"
+                lappend reasons [reason endpoint $check $pin $before $after \
+                    "$check at $pin [format %.3f $before] -> [format %.3f $after] ps, below the margin"]
             }
         }
     }

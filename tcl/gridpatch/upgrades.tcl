@@ -276,7 +276,7 @@ proc gridpatch::upgrades::build {net crossing plan context} {
         }
         set problem [gridpatch::candidates::slack_check [new_metal $net $records] $margin $rails loads]
         if {$problem ne ""} {
-            set failure [list [expr {[string match clock:* $problem] ? "clock" : "slack"}] [string map {clock: {}} $problem]]
+            set failure $problem
         }
     }
     if {$failure ne {}} {

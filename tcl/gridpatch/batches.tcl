@@ -1,0 +1,816 @@
+# Batches of straps and the rounds that judge them
+
+# Straps, pads and vias among tool shape ids
+proc gridpatch::job::shape_counts {ids} {
+    set straps 0
+    set pads 0
+    set vias 0
+    foreach id $ids {
+        lassign [gridpatch::edit::shape $id] kind net layer rect extra
+        if {$kind eq "via"} {
+            incr vias
+        } elseif {$extra eq "pad"} {
+            incr pads
+        } else {
+            incr straps
+        }
+    }
+    list $straps $pads $vias
+}
+
+# Indices of the units that land on shapes of the given units, and of those that land on theirs
+proc gridpatch::job::with_dependents {units indices} {
+    set result $indices
+    set queue $indices
+    while {[llength $queue]} {
+        set queue [lassign $queue index]
+        set owned [dict create]
+        foreach record [dict get [lindex $units $index] records] {
+            dict set owned [lindex $record 0] 1
+        }
+        for {set other 0} {$other < [llength $units]} {incr other} {
+            if {$other in $result} continue
+            foreach id [dict get [lindex $units $other] depends] {
+                if {[dict exists $owned $id]} {
+                    lappend result $other
+                    lappend queue $other
+                    break
+                }
+            }
+        }
+    }
+    lsort -integer -unique $result
+}
+
+# Whether any shape of a hot spot's kept batches still stands; a crossing upgrade has vias and pads only
+proc gridpatch::job::standing {spot} {
+    expr {[gridpatch::hotspots::field $spot straps] + [gridpatch::hotspots::field $spot vias] > 0}
+}
+
+# A unit's name in the log, from its candidate key
+proc gridpatch::job::label {key} {
+    if {[lindex $key 3] eq "upgrade"} {
+        lassign $key cut x y
+        return [format "upgrade of %s at %.3f, %.3f" $cut [gridpatch::tech::dbu2um $x] [gridpatch::tech::dbu2um $y]]
+    }
+    format "strap %s at %.3f" [lindex $key 0] [gridpatch::tech::dbu2um [lindex $key 2]]
+}
+
+proc gridpatch::job::undo_ids {ids} {
+    foreach id [lreverse $ids] {
+        if {$id in [gridpatch::edit::live]} {
+            gridpatch::edit::undo $id
+        }
+    }
+}
+
+proc gridpatch::job::dominant {reasons fallback} {
+    set best $fallback
+    set count 0
+    foreach name [lsort [dict keys $reasons]] {
+        if {[dict get $reasons $name] > $count} {
+            set best $name
+            set count [dict get $reasons $name]
+        }
+    }
+    return $best
+}
+
+# Nets on the worst setup and hold paths into the given endpoints
+proc gridpatch::job::path_nets {pins} {
+    set nets [dict create]
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            set pin [get_ports -quiet $name]
+        }
+        if {![llength $pin]} continue
+        foreach delay {max min} {
+            ends_nets [find_timing_paths -to $pin -path_delay $delay -group_path_count 1] nets
+        }
+    }
+    dict keys $nets
+}
+
+# Nets along each path end, the capture clock's tree too, since its load moves the required time
+proc gridpatch::job::ends_nets {ends nets_name} {
+    upvar 1 $nets_name nets
+    foreach end $ends {
+        set steps [[$end path] pins]
+        set clock [$end target_clk_path]
+        if {$clock ne "NULL" && $clock ne ""} {
+            lappend steps {*}[$clock pins]
+        }
+        foreach step $steps {
+            set net [$step net]
+            if {$net ne "NULL" && $net ne ""} {
+                dict set nets [get_full_name $net] 1
+            }
+        }
+    }
+}
+
+# Centre of the hot spot's worst cell in the current solution
+proc gridpatch::job::worst_point {spot drops} {
+    variable instances
+    set worst -1.0
+    set where ""
+    foreach name [gridpatch::hotspots::field $spot instances] {
+        if {[dict exists $drops $name] && [dict get $drops $name] > $worst} {
+            set worst [dict get $drops $name]
+            set where $name
+        }
+    }
+    if {$where eq ""} {
+        lassign [gridpatch::hotspots::field $spot box] xlo ylo xhi yhi
+    } else {
+        lassign [dict get $instances $where box] xlo ylo xhi yhi
+    }
+    list [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]
+}
+
+proc gridpatch::job::update_rail {state_name net drops current} {
+    upvar 1 $state_name rail_state
+    set entry [dict get $rail_state $net]
+    lassign [gridpatch::solver::worst $drops [dict get $entry names]] worst
+    dict set entry drops $drops
+    dict set entry worst $worst
+    dict set entry current $current
+    dict set rail_state $net $entry
+}
+
+# Batches until the targets are met or the time is up, each time followed by the final checks, and again
+# after a repair that leaves a target unmet
+proc gridpatch::job::rounds {run_name} {
+    upvar 1 $run_name run
+    variable costs
+    variable spots
+    set kit [dict get $run kit]
+    set settings [dict get $run settings]
+    set rails [dict get $run rails]
+    set dry [dict get $run dry]
+    set timing_on [dict get $run timing_on]
+    set start_spefs [dict get $run start_spefs]
+    set cut_ohms [dict get $run cut_ohms]
+    set rail_state [dict get $run rail_state]
+    set units {}
+    dict set run batches 0
+    dict set run kept 0
+    dict set run removed 0
+    set limit [expr {[dict get $settings time_limit_min] * 60.0}]
+    dict set run limit $limit
+    set budget [final_budget $units]
+    set deadline [expr {$limit - [dict get $budget total] - [dict get $costs solve] - [dict get $costs write]}]
+    log "batches stop at [format %.0f $deadline] s of the [format %.0f $limit] s limit"
+    set spent [dict create checker 0.0 extraction 0.0 solves 0.0 connectivity 0.0 outputs 0.0]
+    set verified {}
+    for {set round 1} {$round <= 3} {incr round} {
+        dict set run units $units
+        dict set run rail_state $rail_state
+        set stop [batch_loop run]
+        set units [dict get $run units]
+        set rail_state [dict get $run rail_state]
+        if {$dry} break
+        # A later round that kept nothing new leaves the design as the last checks found it
+        if {$round > 1 && [gridpatch::edit::live] eq $verified} break
+
+        # Final checks of what stands
+        set budget [final_budget $units]
+        log "final checks budgeted at [format %.0f [dict get $budget total]] s: [budget_text $budget]"
+        set step_started [elapsed]
+        set repaired [drc_guard $round spots units]
+        dict set spent checker [expr {[dict get $spent checker] + [elapsed] - $step_started}]
+        set step_started [elapsed]
+        if {[verified]} {
+            log "the last round's extraction saw exactly the shapes that stand, so it is the final timing"
+            verified_figures
+        } elseif {$timing_on && [final_timing $kit $settings $rails $start_spefs $cut_ohms spots rail_state units]} {
+            set repaired 1
+        }
+        dict set spent extraction [expr {[dict get $spent extraction] + [elapsed] - $step_started}]
+        set verified [gridpatch::edit::live]
+        if {!$repaired} break
+
+        # Shapes came out, so both rails are solved again, unless none is left and the start's solve stands
+        set step_started [elapsed]
+        if {[llength $verified]} {
+            set solved [gridpatch::solver::solve $rails repair$round]
+        } else {
+            set solved [dict get $run start_solved]
+        }
+        dict set spent solves [expr {[dict get $spent solves] + [elapsed] - $step_started}]
+        set unmet 0
+        foreach net $rails {
+            update_rail rail_state $net [dict get $solved $net drops] [dict get $solved $net current]
+            if {[dict get $rail_state $net worst] > [dict get $rail_state $net target]} { incr unmet }
+        }
+        for {set index 0} {$index < [llength $spots]} {incr index} {
+            set spot [lindex $spots $index]
+            gridpatch::hotspots::set_field spot now \
+                [gridpatch::hotspots::worst $spot [dict get $rail_state [gridpatch::hotspots::field $spot net] drops]]
+            lset spots $index $spot
+        }
+        if {!$unmet || $stop eq "limit"} break
+
+        log "a target is unmet after the repair; back to the candidates"
+        for {set index 0} {$index < [llength $spots]} {incr index} {
+            set spot [lindex $spots $index]
+            if {[gridpatch::hotspots::field $spot status] eq "patched"
+                && [gridpatch::hotspots::field $spot now] > [dict get $rail_state [gridpatch::hotspots::field $spot net] target]} {
+                gridpatch::hotspots::set_field spot status open
+                gridpatch::hotspots::unset_field spot exhausted
+                lset spots $index $spot
+            }
+        }
+    }
+
+    # A dry run leaves the loop before the final checks, so its timing is checked here
+    if {$dry && $timing_on} {
+        set step_started [elapsed]
+        final_timing $kit $settings $rails $start_spefs $cut_ohms spots rail_state units
+        dict set spent extraction [expr {[dict get $spent extraction] + [elapsed] - $step_started}]
+    }
+    dict set run units $units
+    dict set run rail_state $rail_state
+    dict set run budget $budget
+    dict set run spent $spent
+}
+
+# Batches: one per rail at a time, both rails solved together. RUN gives the kit, settings, rails, dry,
+# timing_on and the time limit, and carries rail_state, units and the counts of batches, kept and removed.
+proc gridpatch::job::batch_loop {run_name} {
+    upvar 1 $run_name run
+    variable costs
+    variable verification
+    variable spots
+    set settings [dict get $run settings]
+    set timing_on [dict get $run timing_on]
+    set limit [dict get $run limit]
+    set rail_state [dict get $run rail_state]
+    set units [dict get $run units]
+    set batches [dict get $run batches]
+    set kept [dict get $run kept]
+    set removed [dict get $run removed]
+    set batch_size [dict get $settings batch_size]
+    set stop done
+    set round_number $batches
+    # A batch is begun only when it and the final checks of everything committed so far still fit in the limit
+    set longest [expr {[dict get $costs solve] + [dict get $costs write]}]
+    set began ""
+    while 1 {
+        if {$began ne ""} {
+            set longest [expr {max($longest, [elapsed] - $began)}]
+        }
+        if {$batches >= [dict get $settings max_batches]} {
+            set stop limit
+            log "stopping at the batch limit [dict get $settings max_batches]"
+            break
+        }
+        set final [dict get [final_budget $units] total]
+        set began [elapsed]
+        if {$began + $longest + $final > $limit} {
+            set stop limit
+            log "stopping at the time limit"
+            break
+        }
+
+        set picked [pick_spots $rail_state]
+        if {![dict size $picked]} {
+            break
+        }
+        set batch [dict create]
+        foreach net [lsort [dict keys $picked]] {
+            set index [dict get $picked $net]
+            set made [spot_batch $run $rail_state $index]
+            if {[llength $made]} {
+                dict set batch $net [list $index $made]
+            }
+        }
+        if {![dict size $batch]} {
+            continue
+        }
+
+        # Solve the rails that changed, together, while the round is extracted from the same copy
+        incr round_number
+        set blamed {}
+        set annotated [dict get $verification on]
+        if {$annotated} {
+            set odb [file join $gridpatch::job::work round$round_number.odb]
+            write_db $odb
+            set check [gridpatch::timing::extract_spawn [dict get $verification kit] [file join $gridpatch::job::work extract] \
+                round$round_number $odb [dict get $verification cut_ohms]]
+            set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number $odb]
+            set blamed [round_check $check $odb $batch round$round_number]
+            file delete -force $odb
+        } else {
+            set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number]
+        }
+
+        # Each batch kept or taken out
+        set dropped 0
+        set round_kept {}
+        dict for {net entry} $batch {
+            lassign $entry index made
+            set spot [lindex $spots $index]
+            set drops [dict get $solved $net drops]
+            gridpatch::hotspots::set_field spot now [gridpatch::hotspots::worst $spot [dict get $rail_state $net drops]]
+            set named {}
+            if {[dict exists $blamed $net]} {
+                set named [dict get $blamed $net units]
+                set verdict [list 0 timing_extracted [dict get $blamed $net detail] {}]
+            } else {
+                set verdict [keep_verdict $spot $net $drops rail_state [dict get $solved $net current]]
+            }
+            lassign $verdict keep reason detail em
+            set ids [concat {*}[lmap unit $made { dict get $unit ids }]]
+            lassign [shape_counts $ids] straps pads vias
+            incr batches
+            set size [gridpatch::hotspots::field $spot size $batch_size]
+            if {$keep} {
+                gridpatch::hotspots::set_field spot fails 0
+                gridpatch::hotspots::set_field spot size [expr {min($batch_size, 2 * $size)}]
+                incr kept
+                set before [gridpatch::hotspots::field $spot now]
+                update_rail rail_state $net $drops [dict get $solved $net current]
+                dict set rail_state $net em $em
+                dict set rail_state $net tiles [gridpatch::hotspots::tiles $drops $gridpatch::job::instances [dict keys $drops]]
+                gridpatch::hotspots::set_field spot now [gridpatch::hotspots::worst $spot $drops]
+                gridpatch::hotspots::set_field spot status patched
+                gridpatch::hotspots::add spot straps $straps
+                gridpatch::hotspots::add spot pads $pads
+                gridpatch::hotspots::add spot vias $vias
+                foreach unit $made {
+                    lassign [shape_counts [dict get $unit ids]] unit_straps unit_pads unit_vias
+                    lappend units [dict merge $unit [dict create net $net spot $index straps $unit_straps pads $unit_pads vias $unit_vias]]
+                    lappend round_kept [dict get $unit loads]
+                    gridpatch::hotspots::mark spot [dict get $unit key] kept
+                }
+                log "batch $batches on $net kept: hot spot [mv $before] -> [mv [gridpatch::hotspots::field $spot now]] mV, rail worst [mv [dict get $rail_state $net worst]] mV ($straps straps, $vias vias)"
+                log_units $made
+                lset spots $index $spot
+                for {set other 0} {$other < [llength $spots]} {incr other} {
+                    set entry [lindex $spots $other]
+                    if {[gridpatch::hotspots::field $entry net] eq $net} {
+                        gridpatch::hotspots::set_field entry now [gridpatch::hotspots::worst $entry $drops]
+                        lset spots $other $entry
+                    }
+                }
+                set spot [lindex $spots $index]
+            } else {
+                incr removed
+                set dropped 1
+                undo_ids $ids
+                # A round's extraction has already taken the place of its charges
+                if {$timing_on && !$annotated} {
+                    foreach unit $made {
+                        gridpatch::timing::uncharge [dict get $unit loads]
+                    }
+                }
+                # A batch of several straps is tried again at half the size, and only a single strap is refused for good.
+                # Straps that the round's extraction named are refused at once, and the rest keep the batch's size.
+                if {[llength $named]} {
+                    foreach at [with_dependents $made $named] {
+                        gridpatch::hotspots::mark spot [dict get [lindex $made $at] key] timing_extracted
+                    }
+                    gridpatch::hotspots::set_field spot size $size
+                } elseif {[llength $made] > 1} {
+                    gridpatch::hotspots::set_field spot size [expr {max(1, [llength $made] / 2)}]
+                } else {
+                    gridpatch::hotspots::set_field spot size 1
+                    gridpatch::hotspots::mark spot [dict get [lindex $made 0] key] $reason
+                    # A spot whose single straps keep failing is left, so that it does not use up the time of the rest
+                    gridpatch::hotspots::set_field spot fails [expr {[gridpatch::hotspots::field $spot fails 0] + 1}]
+                    if {[gridpatch::hotspots::field $spot fails] >= [dict get $settings spot_attempts]} {
+                        gridpatch::hotspots::set_field spot exhausted 1
+                        if {![standing $spot]} {
+                            gridpatch::hotspots::set_field spot status left
+                            gridpatch::hotspots::set_field spot reason $reason
+                        }
+                    }
+                }
+                gridpatch::hotspots::turned_down spot $reason
+                gridpatch::hotspots::set_field spot detail $detail
+                log "batch $batches on $net removed: $reason ($detail); next batch [gridpatch::hotspots::field $spot size] straps"
+            }
+            lset spots $index $spot
+        }
+        if {$annotated} {
+            round_settle $blamed $dropped $round_kept
+        }
+    }
+    leave_spots $rail_state $stop
+    dict set run rail_state $rail_state
+    dict set run units $units
+    dict set run batches $batches
+    dict set run kept $kept
+    dict set run removed $removed
+    return $stop
+}
+
+# The worst open hot spot of each rail that is still above its target, dict NET INDEX
+proc gridpatch::job::pick_spots {rail_state} {
+    variable spots
+    set picked [dict create]
+    for {set index 0} {$index < [llength $spots]} {incr index} {
+        set spot [lindex $spots $index]
+        if {[gridpatch::hotspots::field $spot status] ni {open patched}} continue
+        set net [gridpatch::hotspots::field $spot net]
+        if {[gridpatch::hotspots::field $spot now] <= [dict get $rail_state $net target]} continue
+        if {[gridpatch::hotspots::has $spot exhausted]} continue
+        if {![dict exists $picked $net] || [gridpatch::hotspots::field $spot now] > [gridpatch::hotspots::field [lindex $spots [dict get $picked $net]] now]} {
+            dict set picked $net $index
+        }
+    }
+    return $picked
+}
+
+# Candidates of the hot spot at INDEX, committed up to its batch size and screened by the timing estimate.
+# Returns the units that stand, each a dict of key, ids, records, connections, loads and depends.
+proc gridpatch::job::spot_batch {run rail_state index} {
+    variable spots
+    set kit [dict get $run kit]
+    set settings [dict get $run settings]
+    set rails [dict get $run rails]
+    set dry [dict get $run dry]
+    set spot [lindex $spots $index]
+    set net [gridpatch::hotspots::field $spot net]
+    set focus [worst_point $spot [dict get $rail_state $net drops]]
+    set context [dict create net $net spot $spot kit $kit settings $settings rails $rails focus $focus \
+        feeds [expr {[dict exists $gridpatch::job::feeds $net] ? [dict get $gridpatch::job::feeds $net] : {}}] \
+        tiles [dict get $rail_state $net tiles] top_level [feed_level $net] rejected [gridpatch::hotspots::field $spot rejected] \
+        threshold [dict get $rail_state $net threshold] current [dict get $rail_state $net current]]
+    lassign [gridpatch::candidates::generate $context] candidates stats
+    dict for {reason count} $stats {
+        gridpatch::hotspots::turned_down spot $reason $count
+    }
+    set made {}
+    set size [gridpatch::hotspots::field $spot size [dict get $settings batch_size]]
+    set upgrades 0
+    set upgrades_made 0
+    set refused [dict create]
+    foreach candidate $candidates {
+        if {[dict get $candidate mode] ne "upgrade"} continue
+        incr upgrades
+        foreach reason [dict get $candidate refused] {
+            dict incr refused $reason
+        }
+    }
+    if {!$dry} {
+        foreach candidate $candidates {
+            if {[llength $made] >= $size} break
+            set result [gridpatch::candidates::commit $candidate $context]
+            if {[dict get $result ok]} {
+                if {[dict get $candidate mode] eq "upgrade"} { incr upgrades_made }
+                lappend made [dict create key [dict get $candidate key] ids [dict get $result ids] \
+                    records [dict get $result records] connections [dict get $result connections] \
+                    loads [dict get $result loads] depends [dict get $result depends]]
+            } else {
+                set reason [dict get $result reason]
+                gridpatch::hotspots::mark spot [dict get $candidate key] $reason
+                gridpatch::hotspots::turned_down spot $reason
+                gridpatch::hotspots::set_field spot detail [dict get $result detail]
+            }
+        }
+    }
+    lassign [gridpatch::hotspots::field $spot box] xlo ylo
+    log "hot spot [format %.3f [gridpatch::tech::dbu2um $xlo]],[format %.3f [gridpatch::tech::dbu2um $ylo]] of $net at [mv [gridpatch::hotspots::field $spot now]] mV: [llength $candidates] candidates, [llength $made] committed (crossing upgrades: $upgrades candidates, $upgrades_made committed[expr {[dict size $refused] ? ", larger arrays refused for [join [lmap {name count} $refused {format "%s %d" $name $count}] {, }]" : ""}])[expr {$dry ? " (dry run, none committed)" : ""}]"
+
+    # Timing of the batch, shedding the riskiest strap until no endpoint is worse
+    if {[dict get $run timing_on] && [llength $made]} {
+        set made [timed_batch $made $rails [dict get $settings timing_margin_ps] spot]
+    }
+    if {![llength $made]} {
+        if {[gridpatch::hotspots::field $spot status] eq "open" && ![standing $spot]} {
+            gridpatch::hotspots::set_field spot status left
+            gridpatch::hotspots::set_field spot reason [dominant [gridpatch::hotspots::field $spot reasons] no_track]
+        } else {
+            gridpatch::hotspots::set_field spot exhausted 1
+        }
+    }
+    lset spots $index $spot
+    return $made
+}
+
+# Log lines of the units of a kept batch
+proc gridpatch::job::log_units {made} {
+    foreach unit $made {
+        lassign [lindex [dict get $unit records] 0] - layer xlo ylo xhi yhi
+        set scan [expr {[llength [dict get $unit key]] > 3 ? [lindex [dict get $unit key] 3] : "local"}]
+        if {$scan eq "upgrade"} {
+            lassign [shape_counts [dict get $unit ids]] - unit_pads
+            log "  [label [dict get $unit key]]: [dict get $unit connections] new cuts, $unit_pads pads"
+            continue
+        }
+        log "  $scan strap on $layer ([join [lmap value [list $xlo $ylo $xhi $yhi] { format %.3f [gridpatch::tech::dbu2um $value] }] {, }]), [dict get $unit connections] connections"
+    }
+}
+
+# Whatever is still above its target is left, with its reason
+proc gridpatch::job::leave_spots {rail_state stop} {
+    variable spots
+    for {set index 0} {$index < [llength $spots]} {incr index} {
+        set spot [lindex $spots $index]
+        set net [gridpatch::hotspots::field $spot net]
+        if {[gridpatch::hotspots::field $spot status] eq "open" && [standing $spot]} {
+            gridpatch::hotspots::set_field spot status patched
+            lset spots $index $spot
+        } elseif {[gridpatch::hotspots::field $spot status] eq "open"} {
+            gridpatch::hotspots::set_field spot status left
+            if {[gridpatch::hotspots::field $spot now] <= [dict get $rail_state $net target]} {
+                gridpatch::hotspots::set_field spot reason at_target
+            } elseif {$stop eq "limit"} {
+                gridpatch::hotspots::set_field spot reason limit
+            } else {
+                gridpatch::hotspots::set_field spot reason [dominant [gridpatch::hotspots::field $spot reasons] no_track]
+            }
+            lset spots $index $spot
+        }
+    }
+}
+
+# Endpoint of the session that lost most slack since the start, those below the margin first; "" when none lost any
+proc gridpatch::job::most_lost {margin} {
+    set start $gridpatch::timing::start
+    set best ""
+    set best_key {0 0.0}
+    dict for {pin pair} [gridpatch::timing::endpoint_slacks] {
+        if {![dict exists $start $pin]} continue
+        foreach before [dict get $start $pin] after $pair {
+            if {$before eq "Inf" || $after eq "Inf" || $after >= $before} continue
+            set key [list [expr {$after < $margin}] [expr {$before - $after}]]
+            if {[lindex $key 0] > [lindex $best_key 0] || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] > [lindex $best_key 1])} {
+                set best $pin
+                set best_key $key
+            }
+        }
+    }
+    return $best
+}
+
+# Charge a batch's loads; while the estimate breaks the verdict, take out the strap that loads the first worsened
+# path most
+proc gridpatch::job::timed_batch {made rails margin spot_name} {
+    upvar 1 $spot_name spot
+    set loads_of {}
+    foreach unit $made {
+        set loads [dict get $unit loads]
+        lappend loads_of $loads
+        gridpatch::timing::charge $loads
+    }
+    while {[llength $made]} {
+        # The figures are left to the judge. The estimate charges no clock net, so it would count a strap's
+        # losses on the data paths and never the setup that its load on a capture clock gives back.
+        set reasons [gridpatch::timing::verdict $margin 0]
+        if {![llength $reasons]} {
+            return $made
+        }
+        # The strap that loads the nets of the first worse path most goes first
+        set worst -1
+        set worst_risk -1e30
+        set pin ""
+        foreach reason $reasons {
+            if {[dict get $reason kind] eq "endpoint"} {
+                set pin [dict get $reason pin]
+                break
+            }
+        }
+        # A corner's figure names no endpoint, so the one that lost most stands for its path
+        if {$pin eq ""} {
+            set pin [most_lost $margin]
+        }
+        if {$pin ne ""} {
+            set nets [path_nets [list $pin]]
+            for {set index 0} {$index < [llength $made]} {incr index} {
+                set load 0.0
+                foreach name $nets {
+                    if {[dict exists [lindex $loads_of $index] $name]} {
+                        set load [expr {$load + [dict get [lindex $loads_of $index] $name]}]
+                    }
+                }
+                if {$load > 0 && $load > $worst_risk} {
+                    set worst $index
+                    set worst_risk $load
+                }
+            }
+        }
+        for {set index 0} {$worst < 0 && $index < [llength $made]} {incr index} {
+            set risk 0.0
+            dict for {name femtofarads} [lindex $loads_of $index] {
+                set info [gridpatch::timing::net $name]
+                set slack [dict get $info slack]
+                if {$slack eq "Inf"} continue
+                set delay [expr {[dict get $info resistance] * $femtofarads}]
+                set risk [expr {max($risk, $delay / max(1e-3, abs($slack) + 1.0) + ($slack < $margin ? 1e3 * $delay : 0))}]
+            }
+            if {$risk > $worst_risk} {
+                set best $index
+                set worst_risk $risk
+            }
+        }
+        if {$worst < 0} {
+            set worst $best
+        }
+        set unit [lindex $made $worst]
+        set first [dict get [lindex $reasons 0] text]
+        log "timing: [label [dict get $unit key]] taken out ($first)"
+        gridpatch::hotspots::mark spot [dict get $unit key] slack
+        gridpatch::hotspots::turned_down spot slack
+        gridpatch::hotspots::set_field spot detail $first
+        foreach index [lsort -integer -decreasing [with_dependents $made [list $worst]]] {
+            gridpatch::timing::uncharge [lindex $loads_of $index]
+            undo_ids [dict get [lindex $made $index] ids]
+            set made [lreplace $made $index $index]
+            set loads_of [lreplace $loads_of $index $index]
+        }
+    }
+    return {}
+}
+
+# Figures of a judged result as one line for the log
+proc gridpatch::job::judged_text {result} {
+    set parts {}
+    dict for {corner figures} [gridpatch::judge::figures $result] {
+        lappend parts "$corner {$figures}"
+    }
+    join $parts { }
+}
+
+# The judge times a written copy from its extraction, one session a corner, while the loaded session annotates the
+# same extraction for the estimates and the path facts. Returns {RESULT FINDINGS FIGURES SLACKS}, the last two
+# being the session's.
+proc gridpatch::job::judge_copy {odb spefs tag} {
+    variable judged
+    variable work
+    set judging [gridpatch::judge::spawn $gridpatch::timing::views $odb $spefs [file join $work judge] $tag]
+    lassign [gridpatch::timing::annotate $spefs] figures slacks
+    set result [gridpatch::judge::finish $judging]
+    # A full block's sessions write megabytes each, and a run has many rounds
+    foreach file [glob -nocomplain -directory [file join $work judge] $tag.*] {
+        file delete -force $file
+    }
+    set findings [gridpatch::judge::verdict [dict get $judged start] $result [dict get $judged margin] [dict get $judged kit]]
+    if {[llength $findings]} {
+        dict set judged failed [list $tag $findings]
+    }
+    list $result $findings $figures $slacks
+}
+
+proc gridpatch::job::findings_text {findings {count 3}} {
+    set texts [lmap finding [lrange $findings 0 [expr {$count - 1}]] { dict get $finding text }]
+    set text [join $texts {; }]
+    if {[llength $findings] > $count} {
+        append text " and [expr {[llength $findings] - $count}] more"
+    }
+    return $text
+}
+
+# Straps among UNITS that a failed judge names, with the session annotated with the same extraction.
+# Returns {NAMED FACTS NEIGHBOURS}, NAMED as gridpatch::repair::name_straps gives it.
+proc gridpatch::job::named {units result findings spefs} {
+    variable judged
+    set start [dict get $judged start]
+    set endpoints [gridpatch::repair::worsened $start $result $findings]
+    set facts [gridpatch::repair::facts $endpoints $findings $start $result]
+    set moves [gridpatch::judge::moves $start $result]
+    set grown [gridpatch::repair::growth [dict get $judged spefs] $spefs]
+    set neighbours [gridpatch::repair::unit_neighbours $units]
+    set named [gridpatch::repair::name_straps $findings $moves $facts $grown $neighbours]
+    set moved 0
+    if {[dict exists $moves arrivals]} {
+        dict for {corner pins} [dict get $moves arrivals] {
+            incr moved [dict size $pins]
+        }
+    }
+    set references [expr {[dict exists $moves references] ? [llength [dict get $moves references]] : 0}]
+    log "naming: [llength $endpoints] worsened endpoints, $references changed references, $moved moved clock arrivals,\
+        [dict size $grown] nets grew; [dict size $named] of [llength $units] straps named"
+    list $named $facts $neighbours
+}
+
+proc gridpatch::job::named_text {reason} {
+    format "%s +%.4f fF on %s, %s" [dict get $reason net] [dict get $reason delta] [dict get $reason layer] [dict get $reason why]
+}
+
+# The round's extraction judged against the start's. Returns dict NET {detail TEXT units INDICES}: the straps of
+# each batch that the findings name, or, where none is named, every batch of the round with no indices.
+proc gridpatch::job::round_check {check odb batch tag} {
+    variable verification
+    set spefs [gridpatch::timing::extract_finish $check]
+    lassign [judge_copy $odb $spefs $tag] result findings figures
+    dict incr verification checks
+    log "round judged: [judged_text $result]"
+    if {![llength $findings]} {
+        log "round extraction: $figures"
+        set_passed $spefs
+        dict set verification round_figures $figures
+        dict set verification round_result $result
+        return {}
+    }
+    dict incr verification failures
+    set detail "judge: [dict get [lindex $findings 0] text]"
+    log "the round's extraction times worse than the start's: [findings_text $findings]"
+
+    set units {}
+    set owners {}
+    dict for {net entry} $batch {
+        set made [lindex $entry 1]
+        for {set index 0} {$index < [llength $made]} {incr index} {
+            lappend units [lindex $made $index]
+            lappend owners [list $net $index]
+        }
+    }
+    lassign [named $units $result $findings $spefs] named
+    set blamed [dict create]
+    dict for {index reason} $named {
+        lassign [lindex $owners $index] net at
+        log "  [label [dict get [lindex $units $index] key]]: [named_text $reason]"
+        dict set blamed $net detail "$detail; [dict get $reason net] +[format %.4f [dict get $reason delta]] fF on [dict get $reason layer]"
+        dict lappend blamed $net units $at
+    }
+    if {![dict size $blamed]} {
+        foreach net [dict keys $batch] {
+            dict set blamed $net [dict create detail $detail units {}]
+        }
+    }
+    foreach spef [lsort -unique [dict values $spefs]] {
+        file delete -force $spef
+    }
+    return $blamed
+}
+
+# SPEFs of the last round that timed no worse than the start; the older ones go, except the start's
+proc gridpatch::job::set_passed {spefs} {
+    variable verification
+    set keep [concat [dict values [dict get $verification start_spefs]] [dict values $spefs]]
+    foreach spef [dict values [dict get $verification passed]] {
+        if {$spef ni $keep} {
+            file delete -force $spef
+        }
+    }
+    dict set verification passed $spefs
+}
+
+# After the round: a failed round's parasitics give way to the last passed ones with the batches that stay
+# charged on top, and a round that passed with nothing taken out is the exact state of the design
+proc gridpatch::job::round_settle {blamed dropped round_kept} {
+    variable verification
+    if {[dict size $blamed]} {
+        gridpatch::timing::annotate [dict get $verification passed]
+        foreach loads $round_kept {
+            gridpatch::timing::charge $loads
+        }
+    } elseif {!$dropped} {
+        dict set verification live [gridpatch::edit::live]
+        dict set verification end_figures [dict get $verification round_figures]
+        dict set verification end_result [dict get $verification round_result]
+    }
+}
+
+# A batch stays when its own hot spot improves, the rail's worst counted drop has not risen, no counted
+# pin that met the target is now above it, and no segment newly breaks a current density limit or
+# breaks it by more than before
+proc gridpatch::job::keep_verdict {spot net drops rail_name current_file} {
+    upvar 1 $rail_name rail_state
+    set entry [dict get $rail_state $net]
+    set old [dict get $entry drops]
+    set target [dict get $entry target]
+    set eps 1e-6
+    set before [gridpatch::hotspots::worst $spot $old]
+    set after [gridpatch::hotspots::worst $spot $drops]
+    if {$after >= $before - $eps} {
+        return [list 0 no_gain "hot spot [mv $before] -> [mv $after] mV" {}]
+    }
+    lassign [gridpatch::solver::worst $drops [dict get $entry names]] worst where
+    if {$worst > [dict get $entry worst] + $eps} {
+        return [list 0 worst_rose "rail worst [mv [dict get $entry worst]] -> [mv $worst] mV at $where" {}]
+    }
+    # A pin that met the target may pass it only while it stays under what is left of this hot spot. Straps that
+    # double the landing straps draw their current near the feed points, so a strict target here refused them all.
+    set bound [expr {max($target, $after)}]
+    foreach name [dict get $entry names] {
+        if {![dict exists $old $name] || ![dict exists $drops $name]} continue
+        if {[dict get $old $name] <= $target && [dict get $drops $name] > $bound + $eps} {
+            return [list 0 worst_rose "$name met the target of [mv $target] mV at [mv [dict get $old $name]] mV and rose to [mv [dict get $drops $name]] mV, above the hot spot's [mv $after] mV" {}]
+        }
+    }
+    set em {}
+    if {[dict size $gridpatch::solver::limits]} {
+        set em [gridpatch::solver::em_violations $net $current_file]
+        set known [dict create]
+        foreach item [dict get $entry em] {
+            dict set known [lrange $item 0 2] [lindex $item 3]
+        }
+        foreach item $em {
+            lassign $item layer x y density limit
+            set key [lrange $item 0 2]
+            if {![dict exists $known $key]} {
+                return [list 0 em "$layer at $x,$y carries $density against $limit" $em]
+            }
+            # Currents and densities both come to four figures, so a rise within 0.1% is rounding and not growth.
+            if {$density > 1.001 * [dict get $known $key]} {
+                return [list 0 em "$layer at $x,$y carries $density against $limit, up from [dict get $known $key]" $em]
+            }
+        }
+    }
+    list 1 {} {} $em
+}

@@ -307,3 +307,40 @@ and the wrapper had left it running). Both processes wrote into `build/pktbuf/to
 work folder at its end, and run 8 stopped in its second round on a missing solver log, with every shape taken back.
 Its first round had passed the judge (slow WNS -84.074 ps and TNS -11,323.458 ps, both better than the start). Full
 runs are now made from a separate worktree of the committed tree, in their own process group.
+
+## gridpatch with the timing judge, run 9
+
+Run 9 was made at `3df4230` from a separate worktree of the committed tree (`make pktbuf-tool`, then
+`make build/pktbuf/judged/tool.done` with power, ir, routing, lvs, timing, drc, placement and equiv, recorded with
+`--record`). Every round's extraction was timed by the judge and every round passed, so the last round's figures
+are the final timing and no shape was taken out after the batches:
+
+    round judged: slow {setup_worst_ps -84.074 setup_tns_ps -11323.458 hold_worst_ps 27.406 ...}
+    batch 1 on VDD kept: hot spot 17.293 -> 16.106 mV, rail worst 16.106 mV (8 straps, 47 vias)
+    batch 3 on VDD kept: hot spot 16.106 -> 11.650 mV, rail worst 13.268 mV (6 straps, 25 vias)
+    batch 6 on VSS kept: hot spot 16.858 -> 11.250 mV, rail worst 13.312 mV (7 straps, 48 vias)
+    round judged: slow {setup_worst_ps -84.057 setup_tns_ps -11308.312 hold_worst_ps 27.406 ...}
+    batch 7 on VDD kept: hot spot 13.014 -> 10.838 mV, rail worst 12.451 mV (6 straps, 51 vias)
+    wrote 352 shapes (48 straps, 42 pads, 262 vias) to changes.tcl, patched.odb and patched.def
+
+The estimate screen took out 8 straps, each for taking an endpoint that met the 3 ps margin below it (for example
+`core.rx_packets[94]$_DFFE_PN0P_/D` from 3.023 to 2.576 ps). The run ended in 15 min 47 s (944 s by the tool's
+summary); its own process peaked at 9.2 GB, and the judge's three sessions add about 3.3 GB while a round is
+timed (1.1 GB each, measured on the start).
+
+| Figure | Start | Owner's script | gridpatch, run 9 |
+|---|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV | 14.392 mV (-16.8%) | 12.454 mV (-28.0%) |
+| Worst VSS drop, standard cells | 17.946 mV | 16.734 mV (-6.8%) | 13.313 mV (-25.8%) |
+| Slow setup WNS | -84.176 ps | -84.929 ps | -84.057 ps |
+| Slow setup TNS | -11,329.011 ps | -11,999.100 ps | -11,308.312 ps |
+| Slow / fast hold WNS | 27.406 / 19.651 ps | 27.031 / 19.634 ps | 27.406 / 19.651 ps |
+| Fast setup WNS | 352.362 ps | 352.043 ps | 352.426 ps |
+| Typical setup / hold worst (the judge) | 210.400 / 27.457 ps | | 210.492 / 27.457 ps |
+| Routing, LVS, DRC, placement, equiv, electrical, clocks | pass | pass | pass |
+| Shapes added | | 131 straps, 7,288 vias | 48 straps, 262 vias, 42 pads |
+
+Signoff passes 14 checks and `slack` is open as on the start. Both rails meet the 20% cut (13.834 and 14.357 mV)
+and beat the owner's script, and no timing figure is worse than the start's at any corner. The worst cells are now
+other clock leaf buffers (`clkbuf_leaf_260_clk_core_regs` on VDD, `clkbuf_leaf_183_clk_core_regs` on VSS). The
+hot-spot record has 4 patched, 17 `at_target` and 7 `not_counted` (SRAM pins only).

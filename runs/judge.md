@@ -1,0 +1,29 @@
+# The timing judge against sign-off
+
+`tcl/gridpatch/judge.tcl` times a layout in one fresh OpenROAD session per corner, set up as sign-off's timing
+check. `tests/judge_start.sh BLOCK` judges the frozen start three ways: on sign-off's own SPEF, on the tool's own
+extraction (`gridpatch::timing::extract_spawn`, the cut resistances from the kit), and, as a check that the
+comparison can fail, on the owner's script's SPEF, which must differ. The reference is sign-off's `report.json`
+(setup and hold slack per corner, in ns to six places) and the block's timing judge for TNS. The runs below were
+made at `90c29dc`; CI runs the same script on the small block.
+
+| Start | Corner | Worst setup (ps) | Worst hold (ps) | Setup TNS (ps) | Difference |
+|---|---|---|---|---|---|
+| pktbuf | slow (SS) | -84.176 | 27.406 | -11,329.011 | 0.000 |
+| pktbuf | fast (FF) | 352.362 | 19.651 | 0.000 | 0.000 |
+| pktbuf | typical (TT) | 210.400 | 27.457 | | 0.000 |
+| hdrparse | slow | -609.240 | 53.657 | -3,029.641 | 0.000 |
+| hdrparse | fast | 3,558.432 | 10.504 | 0.000 | 0.000 |
+| hdrparse | typical | 2,552.515 | 35.029 | | 0.000 |
+
+The figures are the same on sign-off's SPEF and on the tool's own extraction, whose files differ from sign-off's
+only in the date line. The port-budget reference pins, the port-register window and pktbuf's worst typical
+clock-pin slew (25.352 ps) also equal sign-off's. On the owner's script's SPEF every check finds the difference
+(pktbuf slow TNS -670.089 ps, hdrparse slow setup -2.872 ps), and the script exits non-zero.
+
+On the full pktbuf the three sessions ran side by side in 59 to 64 s, each with a peak of 1.1 GB; extraction took
+19.5 s. On hdrparse a session took 13 to 17 s and 0.33 GB.
+
+The hdrparse block judge (`blocks/hdrparse/flow/timing.tcl`, OpenSTA on the netlist) gives the fast corner's worst
+setup slack as 3,558.455 ps where sign-off and the judge give 3,558.432 ps; its slow figures and every hold figure
+agree. The cause was not traced. The bar is judged on sign-off's figures and the tool's on its judge, which agree.
