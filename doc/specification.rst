@@ -294,11 +294,12 @@ Method
    written once, and from that copy the rails are solved while the round is
    extracted and timed by the timing judge (*Timing judge*), exactly as
    sign-off times a layout. A round whose judged figures pass the verdict is
-   kept. A round that fails loses the straps that the judge's findings name
-   (*Naming the straps of a failed round*), with the reason
-   ``timing_extracted``. Those straps are barred, and the rest of their batch
-   comes back at the same size. When no strap is named at all, every batch
-   of the round is taken out and tried again at half its size. The tool's
+   kept. A round that fails loses every batch, so that the design always
+   stands on rounds that the judge passed. The straps that the judge's
+   findings name (*Naming the straps of a failed round*) are barred with the
+   reason ``timing_extracted``, and the other straps come back at the same
+   batch size. When no strap is named at all, every batch of the round is
+   tried again at half its size. The tool's
    own session then takes the last passed round's extraction, with the
    estimates of the batches that stay charged on top. A round that passed
    and lost no batch to the solve is an exact check of the shapes that

@@ -373,6 +373,8 @@ proc gridpatch::job::batch_loop {run_name} {
                         gridpatch::hotspots::mark spot [dict get [lindex $made $at] key] timing_extracted
                     }
                     gridpatch::hotspots::set_field spot size $size
+                } elseif {[dict exists $blamed $net retry]} {
+                    gridpatch::hotspots::set_field spot size $size
                 } elseif {[llength $made] > 1} {
                     gridpatch::hotspots::set_field spot size [expr {max(1, [llength $made] / 2)}]
                 } else {
@@ -727,9 +729,16 @@ proc gridpatch::job::round_check {check odb batch tag} {
         dict set blamed $net detail "$detail; [dict get $reason net] +[format %.4f [dict get $reason delta]] fF on [dict get $reason layer]"
         dict lappend blamed $net units $at
     }
+    # A failed round leaves no batch standing, so that the design is always one that the judge passed
     if {![dict size $blamed]} {
         foreach net [dict keys $batch] {
             dict set blamed $net [dict create detail $detail units {}]
+        }
+    } else {
+        foreach net [dict keys $batch] {
+            if {![dict exists $blamed $net]} {
+                dict set blamed $net [dict create detail "$detail; no strap of this batch named" units {} retry 1]
+            }
         }
     }
     foreach spef [lsort -unique [dict values $spefs]] {
