@@ -24,7 +24,7 @@ HDRPARSE_JUDGE_CHECKS ?= power,ir,routing,lvs,timing
 .PRECIOUS: $(HDRPARSE_BUILD)/judged/%.drop.tsv
 $(HDRPARSE_BUILD)/judged/%.drop.tsv: $(HDRPARSE_BUILD)/%/hdrparse.gds
 	mkdir -p $(dir $@)
-	-signoff run signoff/hdrparse.toml -D stage=$* --only $(HDRPARSE_JUDGE_CHECKS) --record --out build/signoff/hdrparse-$* \
+	-signoff run signoff/hdrparse.toml -D stage=$* --only $(HDRPARSE_JUDGE_CHECKS) $(SIGNOFF_RECORD) --out build/signoff/hdrparse-$* \
 		> $(HDRPARSE_BUILD)/judged/$*.log 2>&1
 	tail -n 1 $(HDRPARSE_BUILD)/judged/$*.log
 	DROP_ODB=$(HDRPARSE_BUILD)/$*/hdrparse.odb DROP_DIR=build/signoff/hdrparse-$*/ir DROP_VOLTS=1.2 DROP_MACROS=1 \

@@ -3,6 +3,8 @@
 # $(7) SDC, $(8) macro Liberty, $(9) supply volts
 
 JUDGE_CHECKS ?= power,ir,routing,lvs,timing
+# Judged runs are written to runs/signoff.csv; signoff refuses to write that record under CI, which only compares
+SIGNOFF_RECORD ?= $(if $(CI),,--record)
 # The tool's time limit in minutes; CI gives the small block a shorter one
 TOOL_MINUTES ?= 30
 # Further tool settings, such as more checker processes where the machine has the cores to spare
@@ -22,7 +24,7 @@ define block_stages
 # check still leaves its figures, so only a missing voltage file stops the stage
 $(1)/judged/%.drop.tsv: $(1)/%/$(2).gds
 	mkdir -p $(1)/judged
-	-signoff run $(3) -D stage=$$* --only $$(JUDGE_CHECKS) --record --out build/signoff/$(2)-$$* > $(1)/judged/$$*.log 2>&1
+	-signoff run $(3) -D stage=$$* --only $$(JUDGE_CHECKS) $$(SIGNOFF_RECORD) --out build/signoff/$(2)-$$* > $(1)/judged/$$*.log 2>&1
 	tail -n 1 $(1)/judged/$$*.log
 	DROP_ODB=$(1)/$$*/$(2).odb DROP_DIR=build/signoff/$(2)-$$*/ir DROP_VOLTS=$(9) DROP_OUT=$$@.new \
 		openroad -exit -no_init -no_splash stages/drop.tcl > $(1)/judged/$$*.drop.log 2>&1
