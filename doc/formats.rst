@@ -148,7 +148,9 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
        ``target_share 0.75``, ``track_reserve 0.25``,
        ``solver_tolerance_pct 5.0``, ``max_batches 100``, ``batch_size 8``,
        ``time_limit_min 30``, ``checker_processes 4`` (router's checker
-       processes a design in the final checks), ``verify_rounds 1`` (extract
+       processes a design in the final checks, fewer where they would take
+       the tool and its children past ``memory_limit_mb 16000``),
+       ``verify_rounds 1`` (extract
        and time every round against the start's own extraction; 0 leaves it
        to the final check)
 

@@ -259,13 +259,18 @@ proc gridpatch::job::drc_cut {box count} {
 
 # Estimated seconds of each box and the groups that share them out. A box that would hold up the others is cut
 # first. Fewer processes are used where those of both designs, each sized for its largest box, would take more
-# than half the memory now free.
+# than half the memory now free, or would take the run past its memory limit.
 proc gridpatch::job::drc_plan {boxes} {
     variable costs
     set rates [drc_rates]
     set estimate {expr {[dict get $rates call] + [checked_area $box] * [dict get $rates rate]}}
     set estimates [lmap box $boxes $estimate]
-    set free [free_mb]
+    set room [expr {0.5 * [free_mb]}]
+    set limit [expr {[dict exists $costs memory_limit] ? [dict get $costs memory_limit] : 0}]
+    if {$limit > 0} {
+        set left [expr {max(0.0, $limit - [resident_mb])}]
+        set room [expr {$room > 0 ? min($room, $left) : $left}]
+    }
     for {set count [dict get $costs processes]} {$count >= 1} {incr count -1} {
         set share [expr {max(1e-3, [tcl::mathop::+ {*}$estimates] / $count)}]
         set pieces {}
@@ -274,13 +279,23 @@ proc gridpatch::job::drc_plan {boxes} {
         }
         set areas [lmap box $pieces { checked_area $box }]
         set each [expr {[dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas]}]
-        if {$count == 1 || $free <= 0 || 2 * $count * $each <= 0.5 * $free} break
+        if {$count == 1 || (!$limit && $room <= 0) || 2 * $count * $each <= $room} break
     }
     set boxes $pieces
     set estimates [lmap box $boxes $estimate]
     lassign [drc_share $estimates $count] groups loads
     set seconds [expr {[dict get $rates fixed] + [tcl::mathfunc::max {*}$loads]}]
     dict create boxes $boxes groups $groups areas $areas seconds $seconds memory $each
+}
+
+# Resident memory of this process now, in MB
+proc gridpatch::job::resident_mb {} {
+    if {[catch {open /proc/self/status} channel]} {
+        return 0
+    }
+    set text [read $channel]
+    close $channel
+    expr {[regexp {VmRSS:\s+(\d+)} $text - kb] ? $kb / 1024.0 : 0}
 }
 
 proc gridpatch::job::free_mb {} {

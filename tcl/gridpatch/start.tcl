@@ -74,7 +74,7 @@ proc gridpatch::job::setup_kit {run_name options} {
         }
     }
     foreach {key value} {solver_tolerance_pct 5.0 max_batches 100 batch_size 8 time_limit_min 30 target_guard 0.05
-        feed_radius_um 3.0 spot_attempts 6 checker_processes 4 verify_rounds 1} {
+        feed_radius_um 3.0 spot_attempts 6 checker_processes 4 verify_rounds 1 memory_limit_mb 16000} {
         if {![dict exists $settings $key]} { dict set settings $key $value }
     }
     dict set kit settings $settings
@@ -139,7 +139,8 @@ proc gridpatch::job::check_start {run_name options} {
     set sources_dbu [gridpatch::connect::read_sources [dict get $options -sources]]
     set gridpatch::job::feeds $sources_dbu
     dict set run sources $sources_dbu
-    set costs [dict create timing [dict get $run timing_on] processes [dict get $run settings checker_processes]]
+    set costs [dict create timing [dict get $run timing_on] processes [dict get $run settings checker_processes] \
+        memory_limit [dict get $run settings memory_limit_mb]]
 
     set connect_started [elapsed]
     set start_rails [gridpatch::connect::check $rails $sources_dbu]
