@@ -285,7 +285,12 @@ proc gridpatch::job::drc_plan {boxes} {
     set estimates [lmap box $boxes $estimate]
     lassign [drc_share $estimates $count] groups loads
     set seconds [expr {[dict get $rates fixed] + [tcl::mathfunc::max {*}$loads]}]
-    dict create boxes $boxes groups $groups areas $areas seconds $seconds memory $each
+    # Where even one process a design would pass the limit, the two designs are checked one after the other
+    set together [expr {!$limit || 2 * $count * $each <= $room}]
+    if {!$together} {
+        set seconds [expr {2 * $seconds}]
+    }
+    dict create boxes $boxes groups $groups areas $areas seconds $seconds memory $each together $together
 }
 
 # Resident memory of this process now, in MB
@@ -317,7 +322,8 @@ proc gridpatch::job::drc_guard {round spots_name units_name} {
     if {![llength $units]} {
         return 0
     }
-    # The start and the edited design are checked on the same boxes, side by side, each over a few processes
+    # The start and the edited design are checked on the same boxes, each over a few processes, side by side
+    # where the memory limit allows
     set started [elapsed]
     set plan [drc_plan [drc_boxes $units]]
     set boxes [dict get $plan boxes]
@@ -325,14 +331,23 @@ proc gridpatch::job::drc_guard {round spots_name units_name} {
     set edited [file join $work drc$round.odb]
     write_db $edited
     set start_checks {}
-    set edited_checks {}
     set part 0
     foreach group [dict get $plan groups] {
         incr part
         lappend start_checks [drc_spawn [dict get $drc start_odb] $boxes $group start$round.$part]
+    }
+    if {![dict get $plan together]} {
+        set start_result [drc_collect $start_checks]
+    }
+    set edited_checks {}
+    set part 0
+    foreach group [dict get $plan groups] {
+        incr part
         lappend edited_checks [drc_spawn $edited $boxes $group edited$round.$part]
     }
-    set start_result [drc_collect $start_checks]
+    if {[dict get $plan together]} {
+        set start_result [drc_collect $start_checks]
+    }
     set edited_result [drc_collect $edited_checks]
     set start [dict get $start_result markers]
     set found [dict get $edited_result markers]
