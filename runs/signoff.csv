@@ -111,3 +111,36 @@ pktbuf-tool,power_mw,64.5401
 pktbuf-tool,setup_slack_ns,-0.084057
 pktbuf-tool,timed_endpoints,13651
 pktbuf-tool,wire_length_um,264591
+pktbuf-replay,excepted_endpoints,4256
+pktbuf-replay,exceptions,10
+pktbuf-replay,hold_slack_ns,0.019651
+pktbuf-replay,max_delays_ns,0.88
+pktbuf-replay,period_ns,0.88
+pktbuf-replay,power_mw,64.5401
+pktbuf-replay,setup_slack_ns,-0.084057
+pktbuf-replay,timed_endpoints,13651
+pktbuf-replay,wire_length_um,264591
+hdrparse-tool,cell_area_um2,361871
+hdrparse-tool,core_area_um2,783755
+hdrparse-tool,die_area_um2,850010
+hdrparse-tool,excepted_endpoints,4
+hdrparse-tool,exceptions,2
+hdrparse-tool,hold_slack_ns,0.010504
+hdrparse-tool,max_delays_ns,7.8
+hdrparse-tool,period_ns,7.8
+hdrparse-tool,power_mw,36.7295
+hdrparse-tool,setup_slack_ns,-0.60924
+hdrparse-tool,timed_endpoints,5838
+hdrparse-tool,wire_length_um,1.02149e+06
+pktbuf-tool,cell_area_um2,7886.74
+pktbuf-tool,core_area_um2,19457.3
+pktbuf-tool,die_area_um2,20649.7
+pktbuf-tool,excepted_endpoints,4256
+pktbuf-tool,exceptions,10
+pktbuf-tool,hold_slack_ns,0.019651
+pktbuf-tool,max_delays_ns,0.88
+pktbuf-tool,period_ns,0.88
+pktbuf-tool,power_mw,64.5401
+pktbuf-tool,setup_slack_ns,-0.084057
+pktbuf-tool,timed_endpoints,13651
+pktbuf-tool,wire_length_um,264591

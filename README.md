@@ -9,7 +9,7 @@ connectivity report of both rails with a short tracer.
     bin/gridpatch run -db start.odb -views views.tcl -kit kits/asap7.tcl \
         -drop_map "VDD ir/VDD.voltage.csv VSS ir/VSS.voltage.csv" \
         -power power/instances.tsv -sources feeds.toml -reference 2_floorplan.odb \
-        -target "VDD 5.77 VSS 5.85" -out run/
+        -target "VDD 14.392 VSS 16.734" -out run/
 
 | Document | Contents |
 |---|---|
@@ -29,89 +29,117 @@ connectivity report of both rails with a short tracer.
 | `kits/` | Kit files for ASAP7 and IHP SG13G2 |
 | `blocks/pktbuf/`, `blocks/hdrparse/` | RTL, bench, flow settings, owner's strap script and freeze manifest of each test block |
 | `signoff/` | Sign-off configurations of each block and stage, feed points |
-| `stages/` | Judging of a stage (signoff, worst standard-cell drop, TNS) and the tool stage |
+| `stages/` | Judging of a stage (signoff, worst drop, TNS, current density), the tool stage, and the whole-job targets (replay, planted short, hot-spot counts) |
 | `tests/` | Unit suite, its case builders, planted faults, CI driver |
 | `runs/` | Figures and a short record of each run that decided something; `runs/signoff.csv` is written by `signoff run --record` |
 
 ## Testing
 
 The test command is `make test` (`.ci/run` installs the Debian packages it
-needs and calls it). It runs the freeze checks of both blocks (and a planted
-change, removal and addition that the check must catch), the current density
-judge on typed-in cases, the unit suite, the
-small pktbuf (`pktbuf_small`) from RTL through the stock flow, the owner's
-script, the tool and signoff, and the planted faults. Each item prints PASS or
-FAIL and the last line is `N passed, N failed`. The command fails when a
-failure is not listed in `tests/known_failures.tsv`, which gives each listed
-one its reason.
+needs, `git` among them, and calls it). It runs the freeze checks of both
+blocks (and a planted change, removal and addition that the check must
+catch), the current density judge, the tests of the CI's own verdict and
+comparison scripts, the unit suite, the small pktbuf (`pktbuf_small`) from RTL
+through the stock flow, the owner's script, the tool and signoff (with `drc`),
+the timing judge against sign-off on the small start, the user guide's example
+as printed, and the planted faults. Each item prints PASS or FAIL and the last
+line is `N passed, N failed`.
 
-The unit suite and its planted faults run beside the small block's flow, and a
-unit fault stops its suite at the first test that it breaks. The SDC fault runs
-beside the small block's judges, and the tool gets 4 minutes on the block
-(`CI_TOOL_MINUTES`). Full-size runs are outside CI:
+The command fails when a failure is not listed in `tests/known_failures.tsv`,
+when a listed item passes, does not run, or fails without matching its row's
+pattern (the third column), and when a bar or a sign-off check that was asked
+for could not be judged (`tests/compare.tcl` and `tests/check_report.sh`).
+The small block's drop bars are listed misses, so unlisted bars hold its drop
+and every timing figure no worse than the start's at 0.001 ps.
+
+The unit suite and its planted faults run beside the small block's flow. The
+SDC fault runs beside the small block's judges, and the tool gets 4 minutes on
+the block (`CI_TOOL_MINUTES`). Full-size runs are outside CI:
 `make pktbuf-start` builds the frozen start, `make pktbuf-baseline` the owner's
 script on it, `make pktbuf-rerun` the unedited rerun, `make pktbuf-tool` the
-tool's result and `make pktbuf-judged` builds and judges every stage. The
-`hdrparse-` targets do the same for the IHP block. The flow
-stages and the tool stage run again only when the content of their inputs changes.
+tool's result, `make pktbuf-judged` builds and judges every stage, and `make
+pktbuf-whole-job` replays the change list on a fresh start, plants a hand-drawn
+short for the connectivity report and counts the hot-spot record. The
+`hdrparse-` targets do the same for the IHP block. The stages run again only
+when the content of their inputs changes.
 
 ## Status
 
-The first release is not met. On the full-size pktbuf the tool runs end to
-end within its 30 minutes with no short or open and timing unchanged, but it
-keeps little metal: the latest run (run 5) cut the worst drop by 0.9% on VDD
-and not at all on VSS, where the bar asks for 20% and the owner's script takes
-16.8% and 6.8%. Every strap near the worst cells either loads a clock net,
-which the tool never loads, or costs a failing endpoint a fraction of a
-picosecond of TNS. Since run 5 each round of straps is extracted and timed as
-it is made, so what the final timing check used to take out afterwards is now
-turned down before it is committed. CI runs the
-whole chain on a small one-port pktbuf within its 20 minutes (18 min 29 s on
-the CI runner for `ff51f8c`, 11 min 3 s on this machine for `9dced71`). The starts are frozen and
-signed off, with their baselines and an unedited rerun of the full block.
+Release 1.0 (the whole job on the full pktbuf) is not declared yet: every bar
+is met on the full block by run 9, but the full-size targets have not been run
+from a clean checkout at one release commit.
+
+On the full-size pktbuf, run 9 (`3df4230`) cut the worst drop by 28.0% on VDD
+and 25.8% on VSS, beating the owner's script on both rails, with every timing
+figure at every corner no worse than the start's (WNS and TNS better) and no
+short or open. Each round of straps is now timed as sign-off times a layout,
+in one fresh session per corner, and clock nets may take load. The earlier
+runs kept almost nothing, because the tool refused any load on a clock net and
+any loss at a failing endpoint. A run with every timing rule off (the ceiling)
+reached the same figures, so the free tracks, not the timing, set the limit
+now.
 
 The IHP SG13G2 block, hdrparse, is frozen and signed off with its owner's
 script and rerun (`06a8bd6`, `runs/hdrparse/start.md`). There the tool adds
-cuts beside the single TopVia2 cut where the top two straps of a rail cross,
-with pads on signal-free layers only. Its run 4 (`56f0d96`) cut the worst drop
-by 17.3% on VDD and 21.3% on VSS with every timing figure, LVS, DRC and current
-density as at the start. That beats the owner's script on both rails and meets
-the 20% cut on VSS, but not on VDD. Figures below name the commit and the run
-they came from.
+cuts beside the single TopVia2 cut where the top two straps of a rail cross.
+Its run 6 (`cef0a7e`) with the timing judge cut the worst drop by 16.9% on VDD
+and 17.8% on VSS with every timing figure, LVS, DRC and current density as at
+the start. That beats the owner's script on both rails and misses the 20% cut
+on both. Run 4 went further (-17.3% and -21.3%) under the former verdict, but
+lowered the fast corner's positive worst setup slack by 0.008 ps, which the
+every-corner rule no longer allows.
+
+CI runs the whole chain on a small one-port pktbuf. The local run of
+`.ci/run` at `adc3a85` with an empty HOME took 19 min 13 s beside a
+full-size run: 446 passed and 42 failed, every failure listed in
+`tests/known_failures.tsv` and matching its pattern, and all seven planted
+faults that can change a result caught (one drawn row is equivalent). Figures below
+name the commit and the run they came from.
 
 ### Full-size pktbuf
 
 Four ports, three queues a port, 12 SRAMs, core clock 880 ps, 57,366 cells
 after routing (taps and fill left out), 63% of the core with taps and SRAMs.
 The start was built from the settings of `7269e47` and frozen in `184436b`
-(`blocks/pktbuf/MANIFEST.sha256`, checked in CI). The manifest was written
-again in `fcc0809` when the shared bench gained the small block's
-configuration. The start, the owner's script and the rerun were judged again
-after that change and gave the same figures (`runs/pktbuf/small.md`).
+(`blocks/pktbuf/MANIFEST.sha256`, checked in CI, which also holds the judges).
 Each figure is from signoff's run of that stage (`make
-build/pktbuf/judged/STAGE.done`), with TNS from `blocks/pktbuf/flow/timing.tcl`
-on signoff's SPEF. The record is `runs/pktbuf/full.md`, the placement picture
+build/pktbuf/judged/STAGE.done`, recorded in `runs/signoff.csv`), with TNS from
+`blocks/pktbuf/flow/timing.tcl` on signoff's SPEF at 0.001 ps. The start,
+owner's script and rerun were judged again at `f244ea1` with the same figures.
+The record is `runs/pktbuf/full.md`, the placement picture
 `runs/pktbuf/start.png`.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`870bc62`) | gridpatch, run 5 (`77004fe`) |
+| Figure | Start | Owner's script | Unedited rerun | Ceiling, no timing rules (`e9a686c`) | gridpatch, run 9 (`3df4230`) |
 |---|---|---|---|---|---|
-| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 17.293 mV (0.0%) | 17.144 mV (-0.9%) |
-| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 17.946 mV (0.0%) | 17.939 mV (0.0%) |
-| Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.176 ps | -84.176 ps |
-| Slow setup TNS | -11,329.0 ps | -11,999.1 ps | -11,329.0 ps | -11,329.0 ps | -11,329.0 ps |
-| Hold WNS (fast) | +19.651 ps | +19.634 ps | +19.651 ps | +19.651 ps | +19.651 ps |
-| Routing and LVS | pass | pass | pass | pass | pass |
-| DRC (42 of 210 windows) | pass | pass | not run | pass | pass |
-| Shapes added | | 131 straps, 7,288 vias | none | none | 5 straps, 24 vias, 7 pads |
-| Run time | flow about 2 h 15 min | 94 s | | 27 min 28 s, 9.6 GB | 17 min 58 s, 8.0 GB |
+| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 12.465 mV (-27.9%) | 12.454 mV (-28.0%) |
+| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 13.374 mV (-25.5%) | 13.313 mV (-25.8%) |
+| Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.077 ps | -84.057 ps |
+| Slow setup TNS | -11,329.011 ps | -11,999.100 ps | -11,329.011 ps | -11,288.980 ps | -11,308.312 ps |
+| Hold WNS, slow / fast | 27.406 / 19.651 ps | 27.031 / 19.634 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps |
+| Fast setup WNS | 352.362 ps | 352.043 ps | 352.362 ps | 352.411 ps | 352.426 ps |
+| Routing, LVS | pass | pass | pass | pass | pass |
+| DRC (42 of 210 windows), placement, equiv | pass | pass (DRC) | not run | pass | pass |
+| Shapes added | | 131 straps, 7,288 vias | none | 56 straps, 311 vias, 54 pads | 48 straps, 262 vias, 42 pads |
+| Run time | flow about 2 h 15 min | 94 s | | 15 min 21 s | 15 min 47 s, 9.2 GB (its own process) |
 
-Run 4 made the same batches as run 3 (VSS down 10.3% with one strap), and its
-final repair then took every strap out, since the last 0.07 ps of TNS came
-with no net that the extraction named. Run 5 extracted each round beside its
-solve and charged couplings four layers deep at batch time. Both of its rounds
-passed their extraction, so the final checks made no extraction of their own,
-and it stopped at 966 s because every hot spot above the target had run out
-of candidates. Run 1 (`184436b`) kept 3 straps for -0.1% on VDD.
+The start was signed off with every check at `f244ea1`: 25 pass, among them
+`bench`, `coverage`, `mutants`, `gatesim`, `drc` and `equiv`, and `slack` and
+`frozen` are open as designed (`runs/pktbuf/full.md`). Runs 1 to 6 (`184436b` to
+`4b904dd`) kept at most 5 straps (-0.9% VDD) under the former rules, run 7 was
+stopped because its estimate screen refused every strap near the worst cells,
+and run 8 failed when a stopped run still wrote into its folder.
+
+`make pktbuf-whole-job` on run 9's result replayed its change list on a fresh
+copy of the start in 171 s with identical supply shapes, and signoff gave the
+replayed layout run 9's figures to the last digit. A second replay was
+refused. A hand-drawn VDD strap with a via onto VSS on the start was found by
+the connectivity report, and the traced chain names that via as a hand edit
+(check and trace 280 s of the 600 s budget). The hot-spot record holds 4
+patched, 17 `at_target` and 7 `not_counted` (SRAM pins only).
+
+Run 11 (`af31d8d`, with the router's checker held within the memory limit)
+wrote the same 352 shapes, with the same supply hash, in 21 min 34 s beside a
+CI run, and took 14.3 GB at most with all its child processes.
 
 ### Small pktbuf (CI)
 
@@ -119,38 +147,29 @@ One port, two SRAMs, 16 cells of 4 words, core clock 880 ps, 4,234 cells from
 synthesis, the same SDC, flow settings and owner's script as the full block.
 It was frozen in `fcc0809` with its start and owner's figures before the tool
 ran on it (`runs/pktbuf/small.md`, placement picture `runs/pktbuf/small.png`).
-The gridpatch column is from the local run of `.ci/run` at `bc033fa` (4-minute
-limit, folders `build/pktbuf_small/judged` and `build/signoff/pktbuf_small-*`
-of that clone).
-
-| Figure | Start | Owner's script | gridpatch, 4 min (CI) |
+| Figure | Start | Owner's script | gridpatch, 4 min (local CI at `635194e`) |
 |---|---|---|---|
-| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.583 mV (-1.1%) |
-| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.651 mV (-1.0%) |
-| Slow setup WNS / TNS | +152.0 ps / 0 | +151.1 ps / 0 | +152.0 ps / 0 |
-| Hold WNS, slow / fast | +21.4 / +15.4 ps | +21.9 / +15.4 ps | +21.4 / +15.4 ps |
-| Routing and LVS | pass | pass | pass |
-| Shapes added | | 28 straps, 3,442 vias | 25 straps, 157 vias, 58 pads |
-| Tool run | | 14 s | 171 s, 1.4 GB |
+| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.668 mV (0.0%) |
+| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.725 mV (0.0%) |
+| Slow setup WNS / TNS | +151.958 ps / 0 | +151.1 ps / 0 | +151.958 ps / 0 |
+| Hold WNS, slow / fast | +21.412 / +15.385 ps | +21.9 / +15.4 ps | +21.412 / +15.385 ps |
+| Routing, LVS, DRC | pass | pass | pass |
+| Shapes added | | 28 straps, 3,442 vias | none |
 
-At the worst hot spots most candidates load a clock trunk up to four layers
-down and are turned down by the clock rule. The local runs of `.ci/run` at
-`9fe358c`, `bc033fa` and `9dced71` took 10 min 2 s, 10 min 34 s and 11 min 3 s
-on this machine, with 255, 275 and 307 passed and 7 failed each, every failure
-listed in `tests/known_failures.tsv`, and all four planted faults caught. The
-first two gave the tool's figures above, and `9dced71`, whose timing verdict
-allows no loss of 0.001 ps, gave 7.604 and 7.673 mV (-0.8% and -0.7%). Earlier runs on a slower machine took 20 to 22 minutes
-(`870bc62` to `07368e4`), and the CI runner took 18 min 29 s for `ff51f8c`.
+The small block's worst paths pass with +152 ps of setup slack, and every
+round near its worst cells lowers a positive worst slack at some corner by a
+few hundredths of a ps, so the tool keeps nothing there in CI's 4 minutes
+(listed misses). Before the timing judge the same block gave -1.1% and -1.0%
+(`bc033fa`).
 
 ### Reduced pktbuf (development)
 
 Two ports, two SRAMs, core clock 880 ps, 7,549 cells from synthesis and
 10,083 counted standard-cell pins. The figures are from `make
 pktbuf-mini-tool TOOL_MINUTES=30` at `e4667e5`, judged by signoff the same
-way. At `4346fd0` a 10-minute run ended in 468 s with 10 straps kept, 8.591 and
-9.291 mV by the tool's own solve (not judged by signoff).
+way, before the timing judge existed. It was not run with the present tool.
 
-| Figure | Start | Owner's script | gridpatch, 30 min |
+| Figure | Start | Owner's script | gridpatch, 30 min (`e4667e5`) |
 |---|---|---|---|
 | Worst VDD drop, standard cells | 8.902 mV (1.272%) | 7.324 mV (-17.7%) | 7.844 mV (-11.9%) |
 | Worst VSS drop, standard cells | 9.386 mV (1.341%) | 7.666 mV (-18.3%) | 7.902 mV (-15.8%) |
@@ -166,69 +185,70 @@ One clock at 7.8 ns, two 256 x 64 SRAMs, 20,563 cells from synthesis. The start
 frozen in `06a8bd6` and passes 26 signoff checks with `slack` and `frozen` open
 (`signoff/pending`). The drop counts every supply pin, SRAMs included
 (`stages/drop.tcl` with `DROP_MACROS=1`). Figures are from `make
-build/hdrparse/judged/STAGE.done` (`runs/hdrparse/start.md`): the start, owner's
-script and rerun at `67a0401`, the tool's runs at the commits named.
+build/hdrparse/judged/STAGE.done` (`runs/hdrparse/start.md`), with timing from
+`blocks/hdrparse/flow/timing.tcl` at 0.001 ps.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 2 (`bc033fa`) | gridpatch, run 4 (`56f0d96`) |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`56f0d96`) | gridpatch, run 6 (`cef0a7e`) |
 |---|---|---|---|---|---|
-| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.716 mV (-11.8%) | 1.610 mV (-17.3%) |
-| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.676 mV (-12.3%) | 1.504 mV (-21.3%) |
-| Slow setup WNS / TNS | -0.60924 / -3.030 ns | -0.61211 / -3.047 ns | -0.60924 / -3.030 ns | -0.609 / -3.030 ns | -0.60924 / -3.030 ns |
-| Hold WNS, fast | +0.010504 ns | +0.010692 ns | +0.010504 ns | +0.0105 ns | +0.010504 ns |
+| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.610 mV (-17.3%) | 1.618 mV (-16.9%) |
+| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.504 mV (-21.3%) | 1.571 mV (-17.8%) |
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
+| Fast setup WNS | 3,558.455 ps | 3,557.832 ps | 3,558.455 ps | 3,558.447 ps | 3,558.456 ps |
+| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
 | Current density violations | 0 | 0 | 0 | 0 | 0 |
 | Routing and LVS | pass | pass | pass | pass | pass |
-| DRC, placement, frozen | pass (frozen open) | pass | not run | pass | pass |
-| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 336 vias, 42 pads | 904 vias, 119 pads |
-| Run time | flow about 11 min | 20 s | | 7 min 0 s, 3.7 GB | 18 min 38 s, 7.1 GB |
+| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | not run | pass | pass |
+| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 904 vias, 119 pads | 1 strap, 460 vias, 59 pads |
+| Run time | flow about 11 min | 20 s | | 18 min 38 s, 7.1 GB | 26 min 57 s, 7.3 GB |
 
-Run 1 (`67a0401`, straps only) kept nothing. Run 2 upgraded crossings within
-one reserve window of each hot spot and ran out of them. Run 3 (`c52df32`,
-two windows) reached -17.3% and -20.9% but let the fast corner's hold fall by
-1 fs under a 0.001 ps allowance, which run 4 no longer gives. No strap passed
-in any run, and what is left of the drop lies mostly in the Via1 to Via4
-stacks and the followpins.
+Run 6 timed 20 rounds with the judge and 12 failed, mostly for the slow
+corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst
+setup slack falling by 0.008 to 0.04 ps, and it stopped at its 30-minute limit.
+Run 5 (`8bc1e63`) kept nothing: a batch left standing after a failed round made
+the final check fail, which led to the rule that a failed round takes out every
+batch. The current density judge was run again on every stage after its cuts
+were grouped (R30), with 0 violations each.
 
 ### Bars
 
-| Bar | Full pktbuf | Small pktbuf (CI) | hdrparse |
+| Bar | Full pktbuf (run 9) | Small pktbuf (CI) | hdrparse (run 6) |
 |---|---|---|---|
-| Drop at most 80% of the start on both rails | Not met: run 5 VDD -0.9%, VSS 0.0% | Not met: -1.1% and -1.0% in 4 minutes | VSS met (run 4, -21.3%), VDD not met (-17.3%) |
-| Drop no worse than the owner's script | Not met: 17.144 against 14.392 mV, 17.939 against 16.734 mV | Not met: 7.583 against 6.226 mV, 7.651 against 6.282 mV | Met: 1.610 against 1.697 mV, 1.504 against 1.724 mV |
+| Drop at most 80% of the start on both rails | Met: 12.454 mV (-28.0%) and 13.313 mV (-25.8%) | Not met: 0.0% on both in 4 minutes | Not met: -16.9% and -17.8% (run 4 reached -17.3% and -21.3% under the former verdict) |
+| Drop no worse than the owner's script | Met: 12.454 against 14.392 mV, 13.313 against 16.734 mV | Not met: 7.668 against 6.226 mV, 7.725 against 6.282 mV | Met: 1.618 against 1.697 mV, 1.571 against 1.724 mV |
 | No short or open (signoff routing and LVS) | Met | Met | Met |
-| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and hold equal the start's | Met: WNS, TNS and hold equal the start's | Met: equal to the start's |
+| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS and TNS better, hold equal, every corner | Met: equal | Met: every figure equal or better |
 | Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | Met: 0 violations, as at the start |
-| Placement, DRC and equivalence | Met | not run in CI | Placement, DRC and frozen met; equivalence not run (the netlist is frozen and signoff's frozen check holds it) |
-| Tool run within 30 minutes and 16 GB | Met: run 5 17 min 58 s, 8.0 GB (run 3 at `1ab952e` took 33 min 13 s) | Met: 171 s of a 4-minute limit | Met: run 4 18 min 38 s, 7.1 GB |
+| Placement, DRC and equivalence | Met | DRC met; placement and equivalence not run in CI | Placement, DRC and frozen met; equivalence not run (the netlist is held by signoff's frozen check) |
+| Tool run within 30 minutes and 16 GB | Met: run 9 15 min 47 s; run 11 (`af31d8d`, the same 352 shapes) 21 min 34 s beside CI, 14.3 GB with all its child processes | Met: about 2 minutes of a 4-minute limit | Met in time (26 min 57 s); the tool's process 7.3 GB, children not summed |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Drop bar missed on the full block | Both rails' worst cells surround the clock leaf buffer `clkbuf_leaf_1_clk_core` in the channel between two SRAM columns, among 825 failing endpoints. The tool never loads a clock net and never lets a failing endpoint lose slack, and the bar's noise is zero. Four attempts missed: straps across the hot spots (run 1, -0.1%), straps that double the landing straps between feed points (runs 2 to 4, VSS -10.3% in the batches, all taken out by the final repair for 0.07 to 0.3 ps of TNS), and, in run 5, couplings charged four layers deep with every round checked by its own extraction (-0.9% VDD, 0.0% VSS). In run 5 every candidate at the worst cells loads a clock net that OpenRCX couples up to four layers away, or costs TNS (`runs/pktbuf/full.md`). |
-| Drop bar missed on the reduced and small blocks | On the reduced block over half of the worst drop is taken along the M7 landing straps between the rows of feed points (`runs/pktbuf/attribution.md`); straps that double them cut the worst drop by 12 to 16% in 30 minutes (`e4667e5`, before round checks). On the small block the worst cells sit at clock buffers, and OpenRCX couples almost every strap near them to a clock trunk up to four layers down (`runs/rcx_reach.md`), so the clock rule turns them down (364 of 368 candidates at the worst VDD hot spot in a 4-minute run). |
-| Unit test `feed_scan_offers_no_strap_beyond_a_window` | The test holds feed-scan straps within one reserve window of the hot spot across the track, where the specification bounds the feed layer's tracks by the nearest landing strap and puts the one-window limit along the track. Listed in `tests/known_failures.tsv`. |
-| Two V6 rule tests | Their premise, a square V6 cut on a 0.288 um M7 strap, is illegal under the deck's V6.M7.AUX.2, which the rules enforce (`unit:v6_cut_*`). |
-| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 4 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches, so a batch longer than every earlier one can carry the run past its limit. |
-| Estimate under dense signal wiring | The batch-time estimate charges a wire up to four layers from a strap unless a supply shape lies between. Full signal tracks on the layer right above the wire shield it in OpenRCX too, which the estimate does not model, so it overcharges there and turns down straps that would pass (`runs/rcx_reach.md`). |
-| Final repair's reach | The final repair names straps up to two layers from a net that grew (three from its third pass), while the estimate and OpenRCX reach four. With round checks the repair runs only after a round that was not an exact check. |
-| Round checks untested in part | No unit case makes a failing round name a strap, so the barring of named straps is not covered by a test, nor is the final repair's fallback to the shapes of the last round that passed (`tests/unit/rounds.test.tcl`). A strap widened after a round's extraction would stand unchecked, but widening is not built. |
-| Clock load refused | The worst cells of every block sit at clock buffers, where almost every strap loads a clock net up to four layers away. Letting clock nets take load judged by timing was tried on the full block (one VDD batch at the worst hot spot, -1.2%, TNS 0.024 ps better in a fresh timing) and not adopted: the tool's two-corner session picks other reference registers for the port budgets than sign-off, and incremental timing misses a generated clock's latency (`doc/design_review.rst`, R22 to R25). It needs each round timed in fresh sessions of one corner each. |
-| Slew and capacitance not checked | The tool checks slack only, so a strap that loads a net at its slew or capacitance limit would be kept and fail sign-off's electrical check. Sign-off's `electrical` check passes on the full block's run 5. |
+| Release 1.0 not run from a clean checkout | Every bar is met on the full pktbuf by run 9 (`3df4230`) and its replay, but the full-size targets (start, owner's script, rerun, tool, judges and whole job, about three hours) have not been run from a clean checkout at one release commit. Run 9 was made from a worktree of the committed tree on the start frozen at `184436b`, which was rebuilt from an empty folder at `67a0401` with the same figures. |
+| Memory measured on one run | The sum over the tool and its child processes was sampled every 2 s on run 11 only (`af31d8d`, 14.3 GB at most). Run 10 (`e85d9ea`) showed 19.2 GB in the final checks, where the router's checker ran both designs side by side, and the fix runs them in turn when they would pass `memory_limit_mb`. The checker's memory estimate runs low (4.5 GB planned, 5.4 GB taken). hdrparse's run 6 gives only the tool's own process (7.3 GB). |
+| Drop bar missed on hdrparse | Run 6 (`cef0a7e`) cut 16.9% on VDD and 17.8% on VSS (the bar is 1.557 and 1.530 mV) and beats the owner's script. Its rounds failed mostly because the slow corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst setup slack (+3,558 ps) fell by 0.008 to 0.04 ps, which the every-corner rule refuses, and the naming often found no grown net to bar, so batches were halved until the 30-minute limit. Run 4 (`56f0d96`) reached -17.3% and -21.3% under the former verdict, which let a corner other than sign-off's lowest lose positive slack. What is left of the drop lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`). |
+| Small block's drop bars missed | The bar holds every corner's worst setup and hold slack, even far above the margin, at 0.001 ps. On the small block (+152 ps of setup at the slow corner) every round near the worst cells lowers a positive worst slack by a few hundredths of a ps, and the judge names straps next to the clock root, so nothing is kept in the 4 minutes of CI. The same holds for the unit cases `metal_was_added`, `worst_drop_falls_somewhere` and four crossing-scan tests (`tests/known_failures.tsv`). On the full block, whose worst paths fail, the same rule kept 48 straps. |
+| Estimate screen blind to clock gains | The estimate charges no clock net, since it would give every sink the same delay, so it cannot see the setup that a strap's load on a capture clock gives back. It therefore screens only the margin of endpoints that met it, and the slack figures are left to the judge, which costs a full round (about 90 s on the full block) for each strap set that fails. |
+| Tests of removed procedures and former rules | Eleven tests call `gridpatch::repair::culprits` or `path_nets`, replaced by `name_straps` (their cases are ported to `tests/unit/naming.test.tcl`, except `path_nets`, whose facts now come from `gridpatch::repair::facts` and have no test of their own). Seven verdict tests expect a corner other than the lowest to lose positive slack, two rules tests the former clearance from every clock net, five rounds tests a failing round that names no strap, and one case test a final extraction of one corner. All are listed with their reasons. |
+| Naming from paths | `gridpatch::repair::pointed_nets` takes the check (setup or hold) from the path facts it is given, which hold only the failed checks in a run, and `near_paths` leaves out the clock paths of the facts. Neither was seen to matter in a run. |
+| IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |
+| hdrparse block judge | `blocks/hdrparse/flow/timing.tcl` gives the start's fast-corner worst setup slack as 3,558.455 ps where sign-off and the tool's judge give 3,558.432 ps (`runs/judge.md`); the cause was not traced. The slow figures and every hold figure agree. |
+| No new candidate forms | The drop at pktbuf's worst cells lies in the landing strap next to the feed point, the M6 straps into the channel and the followpins. Widening the landing strap is illegal on ASAP7 (the M7 width table ends at its 0.544 um, and M7 shapes must be rectangles), and the feed scan already makes the other forms, which reach the bar, so none was added. |
+| Reduced block not run with the present tool | `pktbuf_mini` was last run at `e4667e5`, before the timing judge; CI runs the small block instead. |
+| Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
+| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 4 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches. |
+| Estimate under dense signal wiring | The estimate charges a wire up to four layers from a strap unless a supply shape lies between. Full signal tracks right above the wire shield it in OpenRCX too, which the estimate does not model, so it overcharges there (`runs/rcx_reach.md`). It now decides only the margin screen. |
 | Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
-| Signoff checks not run on the frozen start | `bench`, `coverage` and `mutants` were run on pktbuf's RTL and bench before the period was settled and not again; `gatesim` was not run. `antenna`, `levels`, `goals`, `lock` and `rebuilt` have nothing to judge here (N/A), and `frozen` is open on the start, which is its own reference (`signoff/pending`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
-| CI time on slower machines | The CI runner took 18 min 29 s for `ff51f8c`, and local runs on an earlier, slower machine 20 min 2 s to 21 min 47 s (`870bc62` to `23e6679`), against the aim of 20 minutes. On the present machine `.ci/run` takes about 10.5 minutes. The small block's flow is the longest part, with 5 minutes of detailed routing on the slower machine. |
-| Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs (`blocks/pktbuf/design_small.json`). Only the workload run serves CI, for power. |
+| Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs. Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
-| Drop bar missed on hdrparse VDD | Run 4 (`56f0d96`) cut VDD by 17.3% (1.610 against the bar's 1.557 mV) and VSS by 21.3%. The worst VDD hot spot ran out of crossings within two windows at 1.621 mV. What is left lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`), which only more straps with stacks through the signal layers can relieve, and every such strap crosses a clock wire that OpenRCX couples to it, or loads a net within the 10 ps timing margin that the flow's repair left many nets in. With the clock refusal switched off in a scratch copy (run 1's code) the margin rule bound at every hot spot instead. Attempts on this block: straps alone (run 1, nothing kept), crossing upgrades within one window (run 2, -11.8%) and within two (runs 3 and 4, -17.3%). |
-| Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. The upgrades' pads lie over their own straps and load no net by the estimate, so the rounds gave no estimate error to measure. |
-| Full pktbuf with the latest tool judged in part | Run 6 (`4b904dd`, `runs/pktbuf/full.md`) gave run 5's figures again (17.144 / 17.940 mV, timing equal to the start, routing and LVS pass), but DRC, placement and equivalence were not run on it. |
 | Solver tolerance of the upgrade case | The `ihp_upgrade` unit case's own drop map and the tool's solver differ by up to 5.6% on VSS, where the two agree to 0.00% on the real block, so the crossing-scan tests run at an 8% solver tolerance instead of the kit's 2%. The cause was not found. |
-| Hold figure at one corner only | The verdict holds the worst setup and hold slack strictly only at the corner where sign-off's figure lies, and other corners to the timing margin. Run 4 lowered no judged figure, but the slow corner's worst hold slack may fall by fractions of a picosecond (+53.657 ps at the start). |
-| Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within two reserve windows of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing, whose two-cut arrays leave no site on their grid (R28). |
-| hdrparse checks not run | `drc` ran the kit's main rules only; the extra rules (a release run) and the density rules, which need metal fill, were not run. The tool's result was judged with power, ir, routing, lvs and timing only, since it has no shape. |
+| Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within two reserve windows of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing (R28). |
+| Equivalent planted fault | Row 6 of `tests/faults/table.tsv` (a constant in `gridpatch::connect::check`) is equivalent, since the value is only read through `dict keys`; it stays listed and row 8 was drawn in its place. |
+| hdrparse checks not run | `drc` ran the kit's main rules only; the extra rules (a release run) and the density rules, which need metal fill, were not run. `equiv` was not run on the tool's result; the netlist is held by signoff's `frozen` check. |
 | hdrparse counter stage | The bench measured a counted packet holding the counter stage for 6 cycles, 7 with a counter-table access, where the specification's rate section gives at most 6 of 8. The rate holds, and neither the RTL nor the sentence was changed. |
-| hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs, and its lifetime pass dropped some of the bench's assignments. A check of the bench's build for dropped assignments was run by hand, not in CI. |
+| hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs. A check of the bench's build for dropped assignments was run by hand, not in CI. |

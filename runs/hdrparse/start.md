@@ -223,3 +223,34 @@ The current density judge `stages/em.tcl` groups the cuts of one layer pair that
 pitch (review row R30) since `fe7c76b`. It was run again on the same four stages: 0 violations on each, worst ratio
 0.269 / 0.317 (start and rerun), 0.299 / 0.291 (owner's script) and 0.260 / 0.289 (run 4) of the Metal1 limit on
 VDD / VSS.
+
+## gridpatch with the timing judge, runs 5 and 6
+
+Each round is now timed by the timing judge, and the verdict holds every corner's worst setup and hold slack at
+0.001 ps. Run 4 above would not pass it: its fast corner's worst setup slack is 0.008 ps below the start's (by the
+block judge) although every other figure is equal.
+
+Run 5 (`8bc1e63`) kept nothing. A failed round named straps of one batch only, the other batch stayed unchecked,
+and the final check found the slow corner's WNS 0.042 ps worse (-609.282 against -609.240 ps, at
+`flow_write$_DFF_PN0_/D`), named no strap and took out all 86 straps. From `cef0a7e` a failed round takes out every
+batch, bars the named straps and tries the rest again, so the design always stands on rounds that passed.
+
+Run 6 (`cef0a7e`, `make hdrparse-tool`, judged with power, ir, routing, lvs, timing, drc, placement, frozen,
+antenna and electrical, recorded): 20 rounds were timed, 12 failed, mostly for the slow corner's WNS at
+`flow_write$_DFF_PN0_/D` or the fast corner's positive worst setup slack falling by 0.008 to 0.04 ps, and the run
+stopped at its 30-minute limit (1,617 s). It kept 1 strap, 59 pads and 460 vias, nearly all crossing upgrades.
+
+| Figure | Start | Owner's script | gridpatch, run 4 (`56f0d96`) | gridpatch, run 6 (`cef0a7e`) |
+|---|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.697 mV (-12.8%) | 1.610 mV (-17.3%) | 1.618 mV (-16.9%) |
+| Worst VSS drop | 1.912 mV | 1.724 mV (-9.8%) | 1.504 mV (-21.3%) | 1.571 mV (-17.8%) |
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
+| Fast setup WNS (block judge) | 3,558.455 ps | 3,557.832 ps | 3,558.447 ps | 3,558.456 ps |
+| Fast setup WNS (sign-off) | 3,558.432 ps | | | 3,558.433 ps |
+| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
+| Current density violations | 0 | 0 | 0 | 0 |
+| Routing, LVS, DRC, placement, frozen, antenna, electrical | pass | pass | pass | pass |
+
+Run 6 beats the owner's script on both rails with no timing figure worse than the start's at any corner, and
+misses the 20% cut on both (the bar is 1.557 and 1.530 mV). Under the every-corner rule the rounds that would have
+taken VSS past 20%, as in run 4, lower a positive worst slack somewhere by a few thousandths of a ps.

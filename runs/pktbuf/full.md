@@ -344,3 +344,40 @@ Signoff passes 14 checks and `slack` is open as on the start. Both rails meet th
 and beat the owner's script, and no timing figure is worse than the start's at any corner. The worst cells are now
 other clock leaf buffers (`clkbuf_leaf_260_clk_core_regs` on VDD, `clkbuf_leaf_183_clk_core_regs` on VSS). The
 hot-spot record has 4 patched, 17 `at_target` and 7 `not_counted` (SRAM pins only).
+
+## The whole job on run 9's result
+
+`make pktbuf-whole-job` (`stages/whole_job.mk`, at `3df4230`) on run 9's folder:
+
+| Step | Result | Time |
+|---|---|---|
+| Replay of `changes.tcl` on a fresh copy of the start | 352 shapes; supply shape count and hash equal the trailer; the streamed layout equals the tool's own stream record by record (only 187 dated records differ) | 171 s replay, 53 s check in a fresh process |
+| A second replay on the replayed database | refused: "written for another design (its supply differs)", nothing written | 46 s |
+| Planted hand edit: a VDD M7 strap at (74.560, 62.350) to (75.104, 67.580) um with a V6 via onto a VDD M6 strap and one onto a VSS M6 strap | `rails.rpt` reports one short on each rail and no open; the chain and the suspect name the planted via as a `hand` VDD shape, the VSS M6 strap as `grid` | check and trace 280 s of the 600 s budget |
+| Hot-spot counts | 4 patched (3 VDD, 1 VSS), 17 `at_target`, 7 `not_counted` (SRAM pins only) | |
+
+The trace between the two M6 straps:
+
+    step  layer      xlo ylo xhi yhi (um)                     net          kind        origin
+       1  M6         2.484 62.313 143.004 62.601              VDD          supply      grid
+       2  V6         74.646 62.361 75.018 62.553              VDD          supply      hand
+       3  M7         74.560 62.350 75.104 67.580              VDD          supply      hand
+       4  V6         74.646 67.377 75.018 67.569              VDD          supply      hand
+       5  M6         2.292 67.329 142.812 67.617              VSS          supply      grid  <- net changes
+
+The replayed layout was signed off (`make build/pktbuf/judged/replay.done` with power, ir, routing, lvs, timing
+and drc): its figures equal run 9's to the last digit (12.454 / 13.313 mV, WNS -84.057 ps, TNS -11,308.312 ps, hold
+27.406 / 19.651 ps), and routing, LVS and DRC pass.
+
+## Runs 10 and 11: memory of the whole run
+
+Run 10 (`e85d9ea`) repeated run 9 with the total resident memory of the tool and all its child processes sampled
+every 2 s. It peaked at 19.2 GB in the final checks, where the router's checker ran one process for each of the two
+designs side by side (5.4 GB each, planned at 4.5 GB) beside the tool's own 9 GB. An earlier repeat, before the
+checker took the memory limit into account, ran three processes a design and peaked at 24.8 GB. From `af31d8d` the
+checker runs the two designs one after the other when they would not fit within `memory_limit_mb` (16,000) less
+the tool's resident memory.
+
+Run 11 (`af31d8d`, beside a CI run) wrote the same 352 shapes with the same supply hash as run 9 (`ce603c23...`),
+whose replay signoff judged equal to run 9, so its figures are run 9's. It took 21 min 34 s, the checker 213 s on
+its two designs in turn, and 14.3 GB at most over all processes; the tool's own process peaked at 9.2 GB.
