@@ -315,7 +315,11 @@ Method
    straps that its findings name are removed with everything that depends on
    them (vias and pads left as stubs, straps left as dead ends), barred from
    coming back, and the design is judged again. When the findings name no
-   strap, the straps within coupling reach of any net on a worsened path go.
+   strap, the straps within coupling reach of any net on a worsened path go,
+   and when none lies there, the newest strap. Since a failed round takes out
+   every batch, this step runs only when the last round judged other shapes
+   than those that stand: a batch that its solve turned down, or shapes that
+   the router's checker took out.
    Both rails are then solved again, and if a target is no longer met the run
    returns to step 5 with the barred shapes left out. Because every pass
    bars at least one shape, the repair ends. Last, the connectivity check
