@@ -231,7 +231,8 @@ in ``detail``.
    * - ``keepout``
      - Every candidate fell inside a macro keep-out
    * - ``clock``
-     - Every candidate came too near a clock, shielded or dont_touch net
+     - Every candidate came too near a shielded or dont_touch net, or inside
+       a clock's non-default spacing
    * - ``reserve``
      - Every candidate would take tracks from the reserve
    * - ``slack``
@@ -284,15 +285,17 @@ made::
       feed strap on M7 (48.640, 12.960, 48.800, 56.160), 9 connections
       local strap on M5 (12.384, 33.367, 12.504, 41.057), 13 connections
 
-Each round is extracted while its rails are solved, and the log gives the
-round's timing figures, or the figure that got worse and the nets that grew
-on the worsened paths. A round that times worse loses its batches, which come
-back at half their size::
+Each round is extracted while its rails are solved and timed by the timing
+judge, one fresh session a corner. The log gives the judge's figures, and for
+a round that times worse the findings, the straps they name and why. A round
+that times worse loses all its batches. Its named straps are barred and the
+rest come back at the same size, or at half the size when nothing is named.
+These lines are from the small pktbuf::
 
-    round extraction: slow {setup_wns_ps 0.000 setup_tns_ps 0.000 ... hold_worst_ps 21.391} fast {...}
-    the round's extraction times worse than the start's: hold_worst_ps slow 21.391 -> 21.379 ps
-    3 nets on the worsened paths grew: clknet_0_clk_line +0.074 fF (slow), clk_line +0.027 fF (slow), ...
-    batch 1 on VDD removed: timing_extracted (extraction: hold_worst_ps slow 21.391 -> 21.379 ps); next batch 4 straps
+    round judged: slow {setup_worst_ps 151.972 setup_tns_ps 0.000 hold_worst_ps 21.387 hold_tns_ps 0.000} fast {...} typical {...}
+    the round's extraction times worse than the start's: slow: hold_worst_ps fell from 21.412 to 21.387 ps (worst endpoint buffer.g_port[0].tx.tx_abort$_DFF_PN0_/D); ...
+    naming: 2 worsened endpoints, 0 changed references, 1314 moved clock arrivals, 131 nets grew; 3 of 3 straps named
+    batch 1 on VDD removed: timing_extracted (judge: slow: hold_worst_ps fell from 21.412 to 21.387 ps (worst endpoint buffer.g_port[0].tx.tx_abort$_DFF_PN0_/D); clk_line +0.0850 fF on M6); next batch 8 straps
 
 After the batches the log shows the final checks. The first line gives their
 budget, measured on the start earlier in the run, and the batches stop early
