@@ -132,15 +132,30 @@ hdrparse-tool,power_mw,36.7295
 hdrparse-tool,setup_slack_ns,-0.60924
 hdrparse-tool,timed_endpoints,5838
 hdrparse-tool,wire_length_um,1.02149e+06
-pktbuf-tool,cell_area_um2,7886.74
-pktbuf-tool,core_area_um2,19457.3
-pktbuf-tool,die_area_um2,20649.7
-pktbuf-tool,excepted_endpoints,4256
-pktbuf-tool,exceptions,10
-pktbuf-tool,hold_slack_ns,0.019651
-pktbuf-tool,max_delays_ns,0.88
-pktbuf-tool,period_ns,0.88
-pktbuf-tool,power_mw,64.5401
-pktbuf-tool,setup_slack_ns,-0.084057
-pktbuf-tool,timed_endpoints,13651
-pktbuf-tool,wire_length_um,264591
+pktbuf_mini-baseline,excepted_endpoints,778
+pktbuf_mini-baseline,exceptions,10
+pktbuf_mini-baseline,hold_slack_ns,0.011124
+pktbuf_mini-baseline,max_delays_ns,0.88
+pktbuf_mini-baseline,period_ns,0.88
+pktbuf_mini-baseline,power_mw,11.2695
+pktbuf_mini-baseline,setup_slack_ns,0.031863
+pktbuf_mini-baseline,timed_endpoints,2817
+pktbuf_mini-baseline,wire_length_um,32519.8
+pktbuf_mini-start,excepted_endpoints,778
+pktbuf_mini-start,exceptions,10
+pktbuf_mini-start,hold_slack_ns,0.011074
+pktbuf_mini-start,max_delays_ns,0.88
+pktbuf_mini-start,period_ns,0.88
+pktbuf_mini-start,power_mw,11.2658
+pktbuf_mini-start,setup_slack_ns,0.032358
+pktbuf_mini-start,timed_endpoints,2817
+pktbuf_mini-start,wire_length_um,32519.8
+pktbuf_mini-tool,excepted_endpoints,778
+pktbuf_mini-tool,exceptions,10
+pktbuf_mini-tool,hold_slack_ns,0.011219
+pktbuf_mini-tool,max_delays_ns,0.88
+pktbuf_mini-tool,period_ns,0.88
+pktbuf_mini-tool,power_mw,11.2667
+pktbuf_mini-tool,setup_slack_ns,0.032442
+pktbuf_mini-tool,timed_endpoints,2817
+pktbuf_mini-tool,wire_length_um,32519.8

@@ -165,18 +165,25 @@ few hundredths of a ps, so the tool keeps nothing there in CI's 4 minutes
 ### Reduced pktbuf (development)
 
 Two ports, two SRAMs, core clock 880 ps, 7,549 cells from synthesis and
-10,083 counted standard-cell pins. The figures are from `make
-pktbuf-mini-tool TOOL_MINUTES=30` at `e4667e5`, judged by signoff the same
-way, before the timing judge existed. It was not run with the present tool.
+10,083 counted standard-cell pins. Its start was built again from an empty
+folder at `82bd386` (the drop and timing figures equal the frozen ones), and
+the tool's result of `make build/pktbuf_mini/judged/tool.done` at the same
+commit was judged by signoff (power, ir, routing, lvs, timing, drc). The
+timing judge equals sign-off on this start at every corner (`runs/judge.md`).
 
-| Figure | Start | Owner's script | gridpatch, 30 min (`e4667e5`) |
-|---|---|---|---|
-| Worst VDD drop, standard cells | 8.902 mV (1.272%) | 7.324 mV (-17.7%) | 7.844 mV (-11.9%) |
-| Worst VSS drop, standard cells | 9.386 mV (1.341%) | 7.666 mV (-18.3%) | 7.902 mV (-15.8%) |
-| Slow setup WNS / TNS | +32.4 ps / 0 | +31.9 ps / 0 | +32.4 ps / 0 |
-| Hold WNS, slow / fast | +26.1 / +11.1 ps | +26.1 / +11.1 ps | +26.9 / +11.3 ps |
-| Shapes added | | 29 straps, 2,964 vias | 120 straps, 1,023 vias, 438 pads |
-| Tool run | | 18 s | 1,916 s, 1.9 GB |
+| Figure | Start | Owner's script | gridpatch, 30 min (`e4667e5`, former rules) | gridpatch, 30 min (`82bd386`) |
+|---|---|---|---|---|
+| Worst VDD drop, standard cells | 8.902 mV (1.272%) | 7.324 mV (-17.7%) | 7.844 mV (-11.9%) | 8.524 mV (-4.2%) |
+| Worst VSS drop, standard cells | 9.386 mV (1.341%) | 7.666 mV (-18.3%) | 7.902 mV (-15.8%) | 8.826 mV (-6.0%) |
+| Slow setup WNS / TNS | +32.358 ps / 0 | +31.863 ps / 0 | +32.4 ps / 0 | +32.442 ps / 0 |
+| Hold WNS, slow / fast | +26.080 / +11.074 ps | +26.105 / +11.124 ps | +26.9 / +11.3 ps | +26.080 / +11.219 ps |
+| Routing, LVS, DRC | pass | pass | pass | pass |
+| Shapes added | | 29 straps, 2,964 vias | 120 straps, 1,023 vias, 438 pads | 16 straps, 239 vias, 108 pads |
+| Tool run | | 18 s | 1,916 s, 1.9 GB | 1,705 s, 8.4 GB (its own process) |
+
+Of 46 rounds only the first passed. The others lowered the fast corner's
+positive worst setup slack (+438 ps at the output `tx_data[60]`) by 0.004 to 0.014 ps, as on
+the small block.
 
 ### hdrparse (IHP SG13G2)
 
@@ -235,7 +242,7 @@ were grouped (R30), with 0 violations each.
 | IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |
 | hdrparse block judge | `blocks/hdrparse/flow/timing.tcl` gives the start's fast-corner worst setup slack as 3,558.455 ps where sign-off and the tool's judge give 3,558.432 ps (`runs/judge.md`); the cause was not traced. The slow figures and every hold figure agree. |
 | No new candidate forms | The drop at pktbuf's worst cells lies in the landing strap next to the feed point, the M6 straps into the channel and the followpins. Widening the landing strap is illegal on ASAP7 (the M7 width table ends at its 0.544 um, and M7 shapes must be rectangles), and the feed scan already makes the other forms, which reach the bar, so none was added. |
-| Reduced block not run with the present tool | `pktbuf_mini` was last run at `e4667e5`, before the timing judge; CI runs the small block instead. |
+| Reduced block far from its bars | Under the every-corner rule the reduced block kept one round (-4.2% and -6.0%) in 30 minutes, where the former rules gave -11.9% and -15.8%; 45 of its 46 rounds lowered the positive worst setup slack of the fast corner by 0.004 to 0.014 ps. Its tool process also grew to 8.4 GB over those rounds, against 1.9 GB before, which was not looked into. |
 | Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
 | Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 4 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches. |

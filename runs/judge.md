@@ -4,14 +4,18 @@
 check. `tests/judge_start.sh BLOCK` judges the frozen start three ways: on sign-off's own SPEF, on the tool's own
 extraction (`gridpatch::timing::extract_spawn`, the cut resistances from the kit), and, as a check that the
 comparison can fail, on the owner's script's SPEF, which must differ. The reference is sign-off's `report.json`
-(setup and hold slack per corner, in ns to six places) and the block's timing judge for TNS. The runs below were
-made at `90c29dc`; CI runs the same script on the small block.
+(setup and hold slack per corner, in ns to six places) and the block's timing judge for TNS. The pktbuf and
+hdrparse runs below were made at `90c29dc`, the reduced block's at `82bd386` on its start rebuilt from an empty
+folder (its drop and timing figures equal the frozen ones); CI runs the same script on the small block.
 
 | Start | Corner | Worst setup (ps) | Worst hold (ps) | Setup TNS (ps) | Difference |
 |---|---|---|---|---|---|
 | pktbuf | slow (SS) | -84.176 | 27.406 | -11,329.011 | 0.000 |
 | pktbuf | fast (FF) | 352.362 | 19.651 | 0.000 | 0.000 |
 | pktbuf | typical (TT) | 210.400 | 27.457 | | 0.000 |
+| pktbuf_mini (reduced) | slow (SS) | 32.358 | 26.080 | 0.000 | 0.000 |
+| pktbuf_mini (reduced) | fast (FF) | 438.431 | 11.074 | 0.000 | 0.000 |
+| pktbuf_mini (reduced) | typical (TT) | 298.162 | 24.295 | | 0.000 |
 | hdrparse | slow | -609.240 | 53.657 | -3,029.641 | 0.000 |
 | hdrparse | fast | 3,558.432 | 10.504 | 0.000 | 0.000 |
 | hdrparse | typical | 2,552.515 | 35.029 | | 0.000 |
