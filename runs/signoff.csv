@@ -37,6 +37,21 @@ hdrparse-start,setup_slack_ns,-0.60924
 hdrparse-start,synth_cells,20563
 hdrparse-start,timed_endpoints,5838
 hdrparse-start,wire_length_um,1.02149e+06
+hdrparse-tool,cell_area_um2,361871
+hdrparse-tool,core_area_um2,783755
+hdrparse-tool,die_area_um2,850010
+hdrparse-tool,excepted_endpoints,4
+hdrparse-tool,exceptions,2
+hdrparse-tool,hold_slack_ns,0.010504
+hdrparse-tool,max_delays_ns,7.8
+hdrparse-tool,period_ns,7.8
+hdrparse-tool,power_mw,36.7295
+hdrparse-tool,setup_slack_ns,-0.60924
+hdrparse-tool,timed_endpoints,5838
+hdrparse-tool,wire_length_um,1.02149e+06
+pktbuf-baseline,cell_area_um2,7886.74
+pktbuf-baseline,core_area_um2,19457.3
+pktbuf-baseline,die_area_um2,20649.7
 pktbuf-baseline,excepted_endpoints,4256
 pktbuf-baseline,exceptions,10
 pktbuf-baseline,hold_slack_ns,0.019634
@@ -58,6 +73,21 @@ pktbuf-ceiling1,power_mw,64.54
 pktbuf-ceiling1,setup_slack_ns,-0.084077
 pktbuf-ceiling1,timed_endpoints,13651
 pktbuf-ceiling1,wire_length_um,264591
+pktbuf-replay,cell_area_um2,7886.74
+pktbuf-replay,core_area_um2,19457.3
+pktbuf-replay,die_area_um2,20649.7
+pktbuf-replay,excepted_endpoints,4256
+pktbuf-replay,exceptions,10
+pktbuf-replay,hold_slack_ns,0.019651
+pktbuf-replay,max_delays_ns,0.88
+pktbuf-replay,period_ns,0.88
+pktbuf-replay,power_mw,64.5401
+pktbuf-replay,setup_slack_ns,-0.084057
+pktbuf-replay,timed_endpoints,13651
+pktbuf-replay,wire_length_um,264591
+pktbuf-rerun,cell_area_um2,7886.74
+pktbuf-rerun,core_area_um2,19457.3
+pktbuf-rerun,die_area_um2,20649.7
 pktbuf-rerun,excepted_endpoints,4256
 pktbuf-rerun,exceptions,10
 pktbuf-rerun,hold_slack_ns,0.019651
@@ -81,24 +111,6 @@ pktbuf-start,setup_slack_ns,-0.084176
 pktbuf-start,synth_cells,49602
 pktbuf-start,timed_endpoints,13651
 pktbuf-start,wire_length_um,264591
-pktbuf_small-baseline,excepted_endpoints,488
-pktbuf_small-baseline,exceptions,10
-pktbuf_small-baseline,hold_slack_ns,0.015437
-pktbuf_small-baseline,max_delays_ns,0.88
-pktbuf_small-baseline,period_ns,0.88
-pktbuf_small-baseline,power_mw,8.81005
-pktbuf_small-baseline,setup_slack_ns,0.151134
-pktbuf_small-baseline,timed_endpoints,1494
-pktbuf_small-baseline,wire_length_um,16466.8
-pktbuf_small-start,excepted_endpoints,488
-pktbuf_small-start,exceptions,10
-pktbuf_small-start,hold_slack_ns,0.015385
-pktbuf_small-start,max_delays_ns,0.88
-pktbuf_small-start,period_ns,0.88
-pktbuf_small-start,power_mw,8.80744
-pktbuf_small-start,setup_slack_ns,0.151958
-pktbuf_small-start,timed_endpoints,1494
-pktbuf_small-start,wire_length_um,16466.8
 pktbuf-tool,cell_area_um2,7886.74
 pktbuf-tool,core_area_um2,19457.3
 pktbuf-tool,die_area_um2,20649.7
@@ -111,27 +123,6 @@ pktbuf-tool,power_mw,64.5401
 pktbuf-tool,setup_slack_ns,-0.084057
 pktbuf-tool,timed_endpoints,13651
 pktbuf-tool,wire_length_um,264591
-pktbuf-replay,excepted_endpoints,4256
-pktbuf-replay,exceptions,10
-pktbuf-replay,hold_slack_ns,0.019651
-pktbuf-replay,max_delays_ns,0.88
-pktbuf-replay,period_ns,0.88
-pktbuf-replay,power_mw,64.5401
-pktbuf-replay,setup_slack_ns,-0.084057
-pktbuf-replay,timed_endpoints,13651
-pktbuf-replay,wire_length_um,264591
-hdrparse-tool,cell_area_um2,361871
-hdrparse-tool,core_area_um2,783755
-hdrparse-tool,die_area_um2,850010
-hdrparse-tool,excepted_endpoints,4
-hdrparse-tool,exceptions,2
-hdrparse-tool,hold_slack_ns,0.010504
-hdrparse-tool,max_delays_ns,7.8
-hdrparse-tool,period_ns,7.8
-hdrparse-tool,power_mw,36.7295
-hdrparse-tool,setup_slack_ns,-0.60924
-hdrparse-tool,timed_endpoints,5838
-hdrparse-tool,wire_length_um,1.02149e+06
 pktbuf_mini-baseline,excepted_endpoints,778
 pktbuf_mini-baseline,exceptions,10
 pktbuf_mini-baseline,hold_slack_ns,0.011124
@@ -159,3 +150,21 @@ pktbuf_mini-tool,power_mw,11.2667
 pktbuf_mini-tool,setup_slack_ns,0.032442
 pktbuf_mini-tool,timed_endpoints,2817
 pktbuf_mini-tool,wire_length_um,32519.8
+pktbuf_small-baseline,excepted_endpoints,488
+pktbuf_small-baseline,exceptions,10
+pktbuf_small-baseline,hold_slack_ns,0.015437
+pktbuf_small-baseline,max_delays_ns,0.88
+pktbuf_small-baseline,period_ns,0.88
+pktbuf_small-baseline,power_mw,8.81005
+pktbuf_small-baseline,setup_slack_ns,0.151134
+pktbuf_small-baseline,timed_endpoints,1494
+pktbuf_small-baseline,wire_length_um,16466.8
+pktbuf_small-start,excepted_endpoints,488
+pktbuf_small-start,exceptions,10
+pktbuf_small-start,hold_slack_ns,0.015385
+pktbuf_small-start,max_delays_ns,0.88
+pktbuf_small-start,period_ns,0.88
+pktbuf_small-start,power_mw,8.80744
+pktbuf_small-start,setup_slack_ns,0.151958
+pktbuf_small-start,timed_endpoints,1494
+pktbuf_small-start,wire_length_um,16466.8

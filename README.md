@@ -65,15 +65,20 @@ when the content of their inputs changes.
 
 ## Status
 
-Release 1.0 (the whole job on the full pktbuf) is not declared yet: every bar
-is met on the full block by run 9, but the full-size targets have not been run
-from a clean checkout at one release commit.
+Release 1.0 is commit `506ca1b`. Both full-size blocks were run from a clean
+checkout of that commit with an empty build folder: each start from RTL, the
+owner's script, the unedited rerun, the tool and every judge, and on pktbuf
+the whole job (replay, planted short, hot-spot counts), in 1 h 52 min
+(`runs/release.md`). On the full pktbuf every bar is met. On hdrparse the
+20% cut is missed on both rails (-17.0% and -18.8%), every other bar that was
+judged there is met, and the whole job was not run. The small CI block misses
+its drop bars. Each miss is in the known issues.
 
-On the full-size pktbuf, run 9 (`3df4230`) cut the worst drop by 28.0% on VDD
+On the full-size pktbuf, the release run cut the worst drop by 28.0% on VDD
 and 25.8% on VSS, beating the owner's script on both rails, with every timing
 figure at every corner no worse than the start's (WNS and TNS better) and no
-short or open. Each round of straps is now timed as sign-off times a layout,
-in one fresh session per corner, and clock nets may take load. The earlier
+short or open. It wrote the same 352 shapes as run 9 (`3df4230`). Each round
+of straps is timed as sign-off times a layout, in one fresh session per corner, and clock nets may take load. The earlier
 runs kept almost nothing, because the tool refused any load on a clock net and
 any loss at a failing endpoint. A run with every timing rule off (the ceiling)
 reached the same figures, so the free tracks, not the timing, set the limit
@@ -82,14 +87,15 @@ now.
 The IHP SG13G2 block, hdrparse, is frozen and signed off with its owner's
 script and rerun (`06a8bd6`, `runs/hdrparse/start.md`). There the tool adds
 cuts beside the single TopVia2 cut where the top two straps of a rail cross.
-Its run 6 (`cef0a7e`) with the timing judge cut the worst drop by 16.9% on VDD
-and 17.8% on VSS with every timing figure, LVS, DRC and current density as at
-the start. That beats the owner's script on both rails and misses the 20% cut
-on both. Run 4 went further (-17.3% and -21.3%) under the former verdict, but
+The release run cut the worst drop by 17.0% on VDD and 18.8% on VSS (run 6,
+`cef0a7e`: 16.9% and 17.8%) with every timing figure, LVS, DRC and current
+density as at the start. That beats the owner's script on both rails and
+misses the 20% cut on both. Run 4 went further (-17.3% and -21.3%) under the former verdict, but
 lowered the fast corner's positive worst setup slack by 0.008 ps, which the
 every-corner rule no longer allows.
 
-CI runs the whole chain on a small one-port pktbuf. The local run of
+CI runs the whole chain on a small one-port pktbuf. It passed on the runner
+at the landing of `506ca1b` (763 s). The local run of
 `.ci/run` at `adc3a85` with an empty HOME took 19 min 13 s beside a
 full-size run: 446 passed and 42 failed, every failure listed in
 `tests/known_failures.tsv` and matching its pattern, and all seven planted
@@ -105,11 +111,12 @@ The start was built from the settings of `7269e47` and frozen in `184436b`
 Each figure is from signoff's run of that stage (`make
 build/pktbuf/judged/STAGE.done`, recorded in `runs/signoff.csv`), with TNS from
 `blocks/pktbuf/flow/timing.tcl` on signoff's SPEF at 0.001 ps. The start,
-owner's script and rerun were judged again at `f244ea1` with the same figures.
+owner's script and rerun were judged again at `f244ea1`, and rebuilt from a
+clean checkout at `506ca1b` (`runs/release.md`), with the same figures.
 The record is `runs/pktbuf/full.md`, the placement picture
 `runs/pktbuf/start.png`.
 
-| Figure | Start | Owner's script | Unedited rerun | Ceiling, no timing rules (`e9a686c`) | gridpatch, run 9 (`3df4230`) |
+| Figure | Start | Owner's script | Unedited rerun | Ceiling, no timing rules (`e9a686c`) | gridpatch, release 1.0 (`506ca1b`) and run 9 (`3df4230`) |
 |---|---|---|---|---|---|
 | Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 12.465 mV (-27.9%) | 12.454 mV (-28.0%) |
 | Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 13.374 mV (-25.5%) | 13.313 mV (-25.8%) |
@@ -120,7 +127,7 @@ The record is `runs/pktbuf/full.md`, the placement picture
 | Routing, LVS | pass | pass | pass | pass | pass |
 | DRC (42 of 210 windows), placement, equiv | pass | pass (DRC) | not run | pass | pass |
 | Shapes added | | 131 straps, 7,288 vias | none | 56 straps, 311 vias, 54 pads | 48 straps, 262 vias, 42 pads |
-| Run time | flow about 2 h 15 min | 94 s | | 15 min 21 s | 15 min 47 s, 9.2 GB (its own process) |
+| Run time | flow 59 min on 10 cores (release run) | 94 s | | 15 min 21 s | release 15 min 52 s, 9.2 GB in its own process, 14.3 GB with its children; run 9 15 min 47 s |
 
 The start was signed off with every check at `f244ea1`: 25 pass, among them
 `bench`, `coverage`, `mutants`, `gatesim`, `drc` and `equiv`, and `slack` and
@@ -129,12 +136,13 @@ The start was signed off with every check at `f244ea1`: 25 pass, among them
 stopped because its estimate screen refused every strap near the worst cells,
 and run 8 failed when a stopped run still wrote into its folder.
 
-`make pktbuf-whole-job` on run 9's result replayed its change list on a fresh
-copy of the start in 171 s with identical supply shapes, and signoff gave the
-replayed layout run 9's figures to the last digit. A second replay was
-refused. A hand-drawn VDD strap with a via onto VSS on the start was found by
-the connectivity report, and the traced chain names that via as a hand edit
-(check and trace 280 s of the 600 s budget). The hot-spot record holds 4
+`make pktbuf-whole-job` on the release run's result replayed its change list
+on a fresh copy of the start in 172 s with identical supply shapes, and
+signoff gave the replayed layout the tool's figures to the last digit. A
+second replay was refused. A hand-drawn VDD strap with a via onto VSS on the
+start was found by the connectivity report, and the traced chain names that
+via as a hand edit (check and trace 189 s of the 600 s budget; 280 s on run
+9's whole job beside other runs). The hot-spot record holds 4
 patched, 17 `at_target` and 7 `not_counted` (SRAM pins only).
 
 Run 11 (`af31d8d`, with the router's checker held within the memory limit)
@@ -192,21 +200,29 @@ One clock at 7.8 ns, two 256 x 64 SRAMs, 20,563 cells from synthesis. The start
 frozen in `06a8bd6` and passes 26 signoff checks with `slack` and `frozen` open
 (`signoff/pending`). The drop counts every supply pin, SRAMs included
 (`stages/drop.tcl` with `DROP_MACROS=1`). Figures are from `make
-build/hdrparse/judged/STAGE.done` (`runs/hdrparse/start.md`), with timing from
-`blocks/hdrparse/flow/timing.tcl` at 0.001 ps.
+build/hdrparse/judged/STAGE.done` (`runs/hdrparse/start.md`; the release
+run's in `runs/release.md`), with timing from `blocks/hdrparse/flow/timing.tcl`
+at 0.001 ps. The release run rebuilt the start, owner's script and rerun from
+a clean checkout with the same figures.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`56f0d96`) | gridpatch, run 6 (`cef0a7e`) |
-|---|---|---|---|---|---|
-| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.610 mV (-17.3%) | 1.618 mV (-16.9%) |
-| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.504 mV (-21.3%) | 1.571 mV (-17.8%) |
-| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
-| Fast setup WNS | 3,558.455 ps | 3,557.832 ps | 3,558.455 ps | 3,558.447 ps | 3,558.456 ps |
-| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
-| Current density violations | 0 | 0 | 0 | 0 | 0 |
-| Routing and LVS | pass | pass | pass | pass | pass |
-| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | not run | pass | pass |
-| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 904 vias, 119 pads | 1 strap, 460 vias, 59 pads |
-| Run time | flow about 11 min | 20 s | | 18 min 38 s, 7.1 GB | 26 min 57 s, 7.3 GB |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`56f0d96`) | gridpatch, run 6 (`cef0a7e`) | gridpatch, release 1.0 (`506ca1b`) |
+|---|---|---|---|---|---|---|
+| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.610 mV (-17.3%) | 1.618 mV (-16.9%) | 1.615 mV (-17.0%) |
+| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.504 mV (-21.3%) | 1.571 mV (-17.8%) | 1.553 mV (-18.8%) |
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
+| Fast setup WNS | 3,558.455 ps | 3,557.832 ps | 3,558.455 ps | 3,558.447 ps | 3,558.456 ps | 3,558.456 ps |
+| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
+| Current density violations | 0 | 0 | 0 | 0 | 0 | 0 |
+| Routing and LVS | pass | pass | pass | pass | pass | pass |
+| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | pass; frozen refused (the same database as the start) | pass | pass | pass |
+| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 904 vias, 119 pads | 1 strap, 460 vias, 59 pads | 2 straps, 504 vias, 64 pads |
+| Run time | flow about 11 min (15 min on 5 cores, release run) | 20 s | | 18 min 38 s, 7.1 GB | 26 min 57 s, 7.3 GB | 28 min 18 s, 10.9 GB in its own process, 13.3 GB with its children |
+
+The release run made 64 batches in its 30 minutes and timed 32 rounds with
+the judge, of which 20 failed; it kept 21 batches, all TopVia2 cuts with
+TopMetal2 pads where the top straps of a rail cross, and two straps. It ran
+longer than run 6 and used more memory (10.9 GB in its own process against
+7.3 GB), which was not looked into.
 
 Run 6 timed 20 rounds with the judge and 12 failed, mostly for the slow
 corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst
@@ -218,23 +234,23 @@ were grouped (R30), with 0 violations each.
 
 ### Bars
 
-| Bar | Full pktbuf (run 9) | Small pktbuf (CI) | hdrparse (run 6) |
+| Bar | Full pktbuf (release 1.0, `506ca1b`) | Small pktbuf (CI) | hdrparse (release 1.0, `506ca1b`) |
 |---|---|---|---|
-| Drop at most 80% of the start on both rails | Met: 12.454 mV (-28.0%) and 13.313 mV (-25.8%) | Not met: 0.0% on both in 4 minutes | Not met: -16.9% and -17.8% (run 4 reached -17.3% and -21.3% under the former verdict) |
-| Drop no worse than the owner's script | Met: 12.454 against 14.392 mV, 13.313 against 16.734 mV | Not met: 7.668 against 6.226 mV, 7.725 against 6.282 mV | Met: 1.618 against 1.697 mV, 1.571 against 1.724 mV |
+| Drop at most 80% of the start on both rails | Met: 12.454 mV (-28.0%) and 13.313 mV (-25.8%), as run 9 | Not met: 0.0% on both in 4 minutes | Not met: -17.0% and -18.8% (run 6 -16.9% and -17.8%; run 4 reached -17.3% and -21.3% under the former verdict) |
+| Drop no worse than the owner's script | Met: 12.454 against 14.392 mV, 13.313 against 16.734 mV | Not met: 7.668 against 6.226 mV, 7.725 against 6.282 mV | Met: 1.615 against 1.697 mV, 1.553 against 1.724 mV |
 | No short or open (signoff routing and LVS) | Met | Met | Met |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS and TNS better, hold equal, every corner | Met: equal | Met: every figure equal or better |
 | Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | Met: 0 violations, as at the start |
 | Placement, DRC and equivalence | Met | DRC met; placement and equivalence not run in CI | Placement, DRC and frozen met; equivalence not run (the netlist is held by signoff's frozen check) |
-| Tool run within 30 minutes and 16 GB | Met: run 9 15 min 47 s; run 11 (`af31d8d`, the same 352 shapes) 21 min 34 s beside CI, 14.3 GB with all its child processes | Met: about 2 minutes of a 4-minute limit | Met in time (26 min 57 s); the tool's process 7.3 GB, children not summed |
+| Replay, second replay refused, planted short traced in 10 minutes | Met: identical shapes and signoff figures, refused, 189 s | Not run in CI | Not run on this block |
+| Tool run within 30 minutes and 16 GB | Met: 15 min 52 s, 14.3 GB with all its child processes (run 9 15 min 47 s; run 11 21 min 34 s beside CI, 14.3 GB) | Met: about 2 minutes of a 4-minute limit | Met: 28 min 18 s, 13.3 GB with all its child processes |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Release 1.0 not run from a clean checkout | Every bar is met on the full pktbuf by run 9 (`3df4230`) and its replay, but the full-size targets (start, owner's script, rerun, tool, judges and whole job, about three hours) have not been run from a clean checkout at one release commit. Run 9 was made from a worktree of the committed tree on the start frozen at `184436b`, which was rebuilt from an empty folder at `67a0401` with the same figures. |
-| Memory measured on one run | The sum over the tool and its child processes was sampled every 2 s on run 11 only (`af31d8d`, 14.3 GB at most). Run 10 (`e85d9ea`) showed 19.2 GB in the final checks, where the router's checker ran both designs side by side, and the fix runs them in turn when they would pass `memory_limit_mb`. The checker's memory estimate runs low (4.5 GB planned, 5.4 GB taken). hdrparse's run 6 gives only the tool's own process (7.3 GB). |
-| Drop bar missed on hdrparse | Run 6 (`cef0a7e`) cut 16.9% on VDD and 17.8% on VSS (the bar is 1.557 and 1.530 mV) and beats the owner's script. Its rounds failed mostly because the slow corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst setup slack (+3,558 ps) fell by 0.008 to 0.04 ps, which the every-corner rule refuses, and the naming often found no grown net to bar, so batches were halved until the 30-minute limit. Run 4 (`56f0d96`) reached -17.3% and -21.3% under the former verdict, which let a corner other than sign-off's lowest lose positive slack. What is left of the drop lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`). |
+| Memory measured on few runs | The sum over the tool and its child processes was sampled every 2 s on run 11 (`af31d8d`, 14.3 GB at most) and on both tool runs of the release (14.3 GB on pktbuf, 13.3 GB on hdrparse), each time on one run only. Run 10 (`e85d9ea`) showed 19.2 GB in the final checks, where the router's checker ran both designs side by side, and the fix runs them in turn when they would pass `memory_limit_mb`. The checker's memory estimate runs low (4.5 GB planned, 5.4 GB taken). hdrparse's tool process took 10.9 GB in the release run against 7.3 GB in run 6, which timed 20 rounds against 32; the growth over the batches was not looked into. |
+| Drop bar missed on hdrparse | The release run (`506ca1b`) cut 17.0% on VDD and 18.8% on VSS, and run 6 (`cef0a7e`) 16.9% and 17.8% (the bar is 1.557 and 1.530 mV); both beat the owner's script. In both, rounds failed mostly because the slow corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst setup slack (+3,558 ps) fell by 0.008 to 0.04 ps, which the every-corner rule refuses, and the naming often found no grown net to bar, so batches were halved until the 30-minute limit (in the release run 20 of 32 rounds failed, two of them for 0.001 ps of slow-corner hold at `u_count_ram/A_DIN[1]`). Run 4 (`56f0d96`) reached -17.3% and -21.3% under the former verdict, which let a corner other than sign-off's lowest lose positive slack. What is left of the drop lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`). |
 | Small block's drop bars missed | The bar holds every corner's worst setup and hold slack, even far above the margin, at 0.001 ps. On the small block (+152 ps of setup at the slow corner) every round near the worst cells lowers a positive worst slack by a few hundredths of a ps, and the judge names straps next to the clock root, so nothing is kept in the 4 minutes of CI. The same holds for the unit cases `metal_was_added`, `worst_drop_falls_somewhere` and four crossing-scan tests (`tests/known_failures.tsv`). On the full block, whose worst paths fail, the same rule kept 48 straps. |
 | Estimate screen blind to clock gains | The estimate charges no clock net, since it would give every sink the same delay, so it cannot see the setup that a strap's load on a capture clock gives back. It therefore screens only the margin of endpoints that met it, and the slack figures are left to the judge, which costs a full round (about 90 s on the full block) for each strap set that fails. |
 | Tests of removed procedures and former rules | Eleven tests call `gridpatch::repair::culprits` or `path_nets`, replaced by `name_straps` (their cases are ported to `tests/unit/naming.test.tcl`, except `path_nets`, whose facts now come from `gridpatch::repair::facts` and have no test of their own). Seven verdict tests expect a corner other than the lowest to lose positive slack, two rules tests the former clearance from every clock net, five rounds tests a failing round that names no strap, and one case test a final extraction of one corner. All are listed with their reasons. |
@@ -256,6 +272,7 @@ were grouped (R30), with 0 violations each.
 | Solver tolerance of the upgrade case | The `ihp_upgrade` unit case's own drop map and the tool's solver differ by up to 5.6% on VSS, where the two agree to 0.00% on the real block, so the crossing-scan tests run at an 8% solver tolerance instead of the kit's 2%. The cause was not found. |
 | Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within two reserve windows of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing (R28). |
 | Equivalent planted fault | Row 6 of `tests/faults/table.tsv` (a constant in `gridpatch::connect::check`) is equivalent, since the value is only read through `dict keys`; it stays listed and row 8 was drawn in its place. |
+| `frozen` refused on the hdrparse rerun | The unedited rerun's database is byte for byte the start's, so signoff's `frozen` check ends in an error ("frozen.start is the final layout itself") and the rerun's signoff verdict is FAIL. Every other check and figure of the rerun equals the start's. pktbuf's judges do not ask for `frozen`. |
 | hdrparse checks not run | `drc` ran the kit's main rules only; the extra rules (a release run) and the density rules, which need metal fill, were not run. `equiv` was not run on the tool's result; the netlist is held by signoff's `frozen` check. |
 | hdrparse counter stage | The bench measured a counted packet holding the counter stage for 6 cycles, 7 with a counter-table access, where the specification's rate section gives at most 6 of 8. The rate holds, and neither the RTL nor the sentence was changed. |
 | hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs. A check of the bench's build for dropped assignments was run by hand, not in CI. |

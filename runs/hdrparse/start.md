@@ -254,3 +254,9 @@ stopped at its 30-minute limit (1,617 s). It kept 1 strap, 59 pads and 460 vias,
 Run 6 beats the owner's script on both rails with no timing figure worse than the start's at any corner, and
 misses the 20% cut on both (the bar is 1.557 and 1.530 mV). Under the every-corner rule the rounds that would have
 taken VSS past 20%, as in run 4, lower a positive worst slack somewhere by a few thousandths of a ps.
+
+## Release 1.0
+
+The start, owner's script, rerun and tool were made again from a clean checkout of `506ca1b` with an empty build
+folder, and judged (`runs/release.md`). The start, owner's script and rerun give the frozen figures. The tool cut
+the worst drop by 17.0% on VDD (1.615 mV) and 18.8% on VSS (1.553 mV) with no timing figure worse than the start's.

@@ -381,3 +381,9 @@ the tool's resident memory.
 Run 11 (`af31d8d`, beside a CI run) wrote the same 352 shapes with the same supply hash as run 9 (`ce603c23...`),
 whose replay signoff judged equal to run 9, so its figures are run 9's. It took 21 min 34 s, the checker 213 s on
 its two designs in turn, and 14.3 GB at most over all processes; the tool's own process peaked at 9.2 GB.
+
+## Release 1.0
+
+The start, owner's script, rerun, tool and whole job were made again from a clean checkout of `506ca1b` with an
+empty build folder, and judged (`runs/release.md`). Every figure equals the frozen one, and the tool wrote the same
+352 shapes as run 9 with the same supply hash.
