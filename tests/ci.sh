@@ -102,6 +102,7 @@ step em_judge sh tests/em_test.sh
 step compare_test sh tests/compare_test.sh
 step check_report_test sh tests/check_report_test.sh
 step verdict_test sh tests/verdict_test.sh
+step block_judge_test sh tests/block_judge_test.sh
 cat "$results" > "$logs/part_freeze.txt"
 
 # The unit suite and then its planted faults run beside the small block's flow, each writing its own part

@@ -1,6 +1,10 @@
-# Setup and hold of an hdrparse layout on sign-off's own parasitics, one fresh sta per corner.
+# Setup and hold of an hdrparse layout on sign-off's own parasitics, one fresh OpenROAD session per corner.
 # Usage: tclsh timing.tcl SIGNOFF_OUT [REPORT]
-#   SIGNOFF_OUT is the --out folder of a signoff run that timed the layout (layout/final.v, parasitics/CORNER.spef).
+#   SIGNOFF_OUT is the --out folder of a signoff run that timed the layout (layout/final.odb, parasitics/CORNER.spef).
+# The session reads the database, as sign-off does, not the netlist: the SDC's port budgets take the register
+# nearest the tree's mean arrival, and only with the database can the SDC helper tell the SRAMs' clock pins from
+# registers and leave them out of that mean. Read from the netlist in sta, the SRAMs counted, another register was
+# taken, and the fast corner's worst setup slack came out 0.023 ps above sign-off's on the start.
 # Prints and writes one line per corner: corner setup_wns_ps setup_tns_ps hold_wns_ps hold_tns_ps, to 0.001 ps.
 
 set flow [file dirname [file normalize [info script]]]
@@ -12,9 +16,9 @@ if {[info commands read_liberty] eq ""} {
   }
   set out [file normalize [lindex $argv 0]]
   set report [expr {[llength $argv] > 1 ? [lindex $argv 1] : "$out/timing.tsv"}]
-  set netlist $out/layout/final.v
-  if {![file exists $netlist]} {
-    puts stderr "timing.tcl: no $netlist"
+  set odb $out/layout/final.odb
+  if {![file exists $odb]} {
+    puts stderr "timing.tcl: no $odb"
     exit 1
   }
 
@@ -27,9 +31,13 @@ if {[info commands read_liberty] eq ""} {
       exit 1
     }
     set ::env(HDRPARSE_CORNER) $corner
-    set ::env(HDRPARSE_NETLIST) $netlist
+    set ::env(HDRPARSE_ODB) $odb
     set ::env(HDRPARSE_SPEF) $spef
-    set log [exec sta -no_init -exit [info script] 2>@1]
+    if {[catch {exec openroad -no_init -no_splash -exit [info script] 2>@1} log]} {
+      puts stderr $log
+      puts stderr "timing.tcl: the $corner corner's session failed"
+      exit 1
+    }
     if {![regexp -line {^HDRPARSE_TIMING (.*)$} $log -> figures]} {
       puts stderr $log
       puts stderr "timing.tcl: no figures from the $corner corner"
@@ -52,9 +60,7 @@ set condition [dict get {slow {1p08V_125C 1p08V_125C} fast {1p32V_m40C 1p32V_m55
 read_liberty $libs/sg13g2_stdcell_${corner}_[lindex $condition 0].lib
 read_liberty $libs/RM_IHPSG13_1P_256x64_c2_bm_bist_${corner}_[lindex $condition 1].lib
 
-read_verilog $::env(HDRPARSE_NETLIST)
-regexp -line {^module\s+(\S+)} [exec grep -m1 {^module } $::env(HDRPARSE_NETLIST)] -> top
-link_design $top
+read_db $::env(HDRPARSE_ODB)
 
 # Parasitics before the SDC, as sign-off reads them: the port budgets count from the tree's mean arrival,
 # which the SDC measures while it is read.
