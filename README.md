@@ -39,7 +39,7 @@ The test command is `make test` (`.ci/run` installs the Debian packages it
 needs, `git` among them, and calls it). It runs the freeze checks of both
 blocks (and a planted change, removal and addition that the check must
 catch), the current density judge, the tests of the CI's own verdict and
-comparison scripts, the unit suite, the small pktbuf (`pktbuf_small`) from RTL
+comparison scripts, the refusals of hdrparse's timing judge, the unit suite, the small pktbuf (`pktbuf_small`) from RTL
 through the stock flow, the owner's script, the tool and signoff (with `drc`),
 the timing judge against sign-off on the small start, the user guide's example
 as printed, and the planted faults. Each item prints PASS or FAIL and the last
@@ -203,14 +203,20 @@ frozen in `06a8bd6` and passes 26 signoff checks with `slack` and `frozen` open
 build/hdrparse/judged/STAGE.done` (`runs/hdrparse/start.md`; the release
 run's in `runs/release.md`), with timing from `blocks/hdrparse/flow/timing.tcl`
 at 0.001 ps. The release run rebuilt the start, owner's script and rerun from
-a clean checkout with the same figures.
+a clean checkout with the same figures. The fast setup row is from that judge
+as corrected at `144dfc4`, which reads the database as sign-off does and
+equals sign-off's worst setup and hold at both corners on every stage judged
+again (the start, owner's script, rerun, run 6 and the release run). The
+former judge gave 0.023 ps more on the start and 0.029 ps more on the owner's
+script; run 4's sign-off folder was not kept, so its figure is the former
+judge's. Every other row is unchanged.
 
 | Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`56f0d96`) | gridpatch, run 6 (`cef0a7e`) | gridpatch, release 1.0 (`506ca1b`) |
 |---|---|---|---|---|---|---|
 | Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.610 mV (-17.3%) | 1.618 mV (-16.9%) | 1.615 mV (-17.0%) |
 | Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.504 mV (-21.3%) | 1.571 mV (-17.8%) | 1.553 mV (-18.8%) |
 | Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
-| Fast setup WNS | 3,558.455 ps | 3,557.832 ps | 3,558.455 ps | 3,558.447 ps | 3,558.456 ps | 3,558.456 ps |
+| Fast setup WNS | 3,558.432 ps | 3,557.803 ps | 3,558.432 ps | 3,558.447 ps (former judge) | 3,558.433 ps | 3,558.433 ps |
 | Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
 | Current density violations | 0 | 0 | 0 | 0 | 0 | 0 |
 | Routing and LVS | pass | pass | pass | pass | pass | pass |
@@ -256,7 +262,7 @@ were grouped (R30), with 0 violations each.
 | Tests of removed procedures and former rules | Eleven tests call `gridpatch::repair::culprits` or `path_nets`, replaced by `name_straps` (their cases are ported to `tests/unit/naming.test.tcl`, except `path_nets`, whose facts now come from `gridpatch::repair::facts` and have no test of their own). Seven verdict tests expect a corner other than the lowest to lose positive slack, two rules tests the former clearance from every clock net, five rounds tests a failing round that names no strap, and one case test a final extraction of one corner. All are listed with their reasons. |
 | Naming from paths | `gridpatch::repair::pointed_nets` takes the check (setup or hold) from the path facts it is given, which hold only the failed checks in a run, and `near_paths` leaves out the clock paths of the facts. Neither was seen to matter in a run. |
 | IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |
-| hdrparse block judge | `blocks/hdrparse/flow/timing.tcl` gives the start's fast-corner worst setup slack as 3,558.455 ps where sign-off and the tool's judge give 3,558.432 ps (`runs/judge.md`); the cause was not traced. The slow figures and every hold figure agree. |
+| pktbuf block judge reads the netlist | `blocks/pktbuf/flow/timing.tcl` times the netlist in sta, where the SDC helper cannot tell SRAMs from registers when it takes the register nearest the mean clock arrival. pktbuf's SDC takes that mean for `clk_line` and `clk_reg` only, which clock no SRAM, so the judge equals sign-off (`runs/judge.md`); hdrparse's judge had this fault and now reads the database (`144dfc4`). |
 | No new candidate forms | The drop at pktbuf's worst cells lies in the landing strap next to the feed point, the M6 straps into the channel and the followpins. Widening the landing strap is illegal on ASAP7 (the M7 width table ends at its 0.544 um, and M7 shapes must be rectangles), and the feed scan already makes the other forms, which reach the bar, so none was added. |
 | Reduced block far from its bars | Under the every-corner rule the reduced block kept one round (-4.2% and -6.0%) in 30 minutes, where the former rules gave -11.9% and -15.8%; 45 of its 46 rounds lowered the positive worst setup slack of the fast corner by 0.004 to 0.014 ps. Its tool process also grew to 8.4 GB over those rounds, against 1.9 GB before, which was not looked into. |
 | Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. |

@@ -28,6 +28,25 @@ clock-pin slew (25.352 ps) also equal sign-off's. On the owner's script's SPEF e
 On the full pktbuf the three sessions ran side by side in 59 to 64 s, each with a peak of 1.1 GB; extraction took
 19.5 s. On hdrparse a session took 13 to 17 s and 0.33 GB.
 
-The hdrparse block judge (`blocks/hdrparse/flow/timing.tcl`, OpenSTA on the netlist) gives the fast corner's worst
-setup slack as 3,558.455 ps where sign-off and the judge give 3,558.432 ps; its slow figures and every hold figure
-agree. The cause was not traced. The bar is judged on sign-off's figures and the tool's on its judge, which agree.
+The hdrparse block judge (`blocks/hdrparse/flow/timing.tcl`) gave the fast corner's worst setup slack as
+3,558.455 ps where sign-off and the tool's judge give 3,558.432 ps; its slow figures and every hold figure agreed.
+The cause: it timed the netlist in sta. The SDC sets the port budgets from the register nearest the clock tree's
+mean arrival (`at_mean_arrival clk`), and the signoff helper leaves the SRAMs' clock pins out of that mean only when
+it can see the database. Without it the SRAMs counted, `u_parser.out_key[207]$_DFFE_PN0P_/CLK` was taken instead
+of sign-off's `stats[82]$_DFFE_PN0P_/CLK`, and the input budgets moved by 0.02 ps. The same session with the helper
+told the SRAM master gave 3,558.432 ps. From `144dfc4` the judge reads `layout/final.odb` in OpenROAD, as sign-off
+does. On the release run's sign-off folders (`runs/release.md`) and run 6's, its worst setup and hold at both
+corners equal sign-off's (`timing/func/CORNER/sta.tsv`) to 0.001 ps:
+
+| Stage | Slow setup WNS / TNS (ps) | Slow hold (ps) | Fast setup (ps) | Fast hold (ps) |
+|---|---|---|---|---|
+| Start | -609.240 / -3,029.641 | 53.657 | 3,558.432 | 10.504 |
+| Owner's script | -612.112 / -3,046.539 | 54.232 | 3,557.803 | 10.692 |
+| Unedited rerun | -609.240 / -3,029.641 | 53.657 | 3,558.432 | 10.504 |
+| gridpatch, run 6 (`cef0a7e`) | -609.240 / -3,029.641 | 53.657 | 3,558.433 | 10.504 |
+| gridpatch, release 1.0 (`506ca1b`) | -609.240 / -3,029.641 | 53.657 | 3,558.433 | 10.504 |
+
+Only the fast setup figures moved (start and rerun -0.023 ps, owner's script -0.029 ps, run 6 and the release
+run -0.023 ps), so no comparison between stages changed sign. `tests/block_judge_test.sh` checks the judge's
+refusals in CI and fails on the former judge. pktbuf's block judge still times the netlist in sta; its SDC takes
+the mean only for `clk_line` and `clk_reg`, which clock no SRAM, and it equals sign-off on every start above.

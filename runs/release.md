@@ -89,6 +89,10 @@ batches: 504 TopVia2 cuts with 64 TopMetal2 pads, where the top straps of a rail
 | Signoff checks | 14 pass; `slack`, `frozen` open | 15 pass, `slack` open | 14 pass, `slack` open, `frozen` error | 15 pass, `slack` open |
 | Shapes added | | 48 straps, 3,780 vias | none | 2 straps, 64 pads, 504 vias |
 
+The fast setup row is the judge of `506ca1b`. From `144dfc4` the judge reads the database as sign-off does, and
+gives 3,558.432 (start and rerun), 3,557.803 (owner's script) and 3,558.433 ps (gridpatch), equal to sign-off's
+(`runs/judge.md`); every other row is unchanged.
+
 The checks that pass: placement, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks, electrical,
 sdc, constrained and exceptions, and `frozen` on the owner's script and the tool's result. On the rerun, signoff
 would not run `frozen` ("frozen.start is the final layout itself"): the rerun's database is byte for byte the

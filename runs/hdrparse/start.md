@@ -260,3 +260,12 @@ taken VSS past 20%, as in run 4, lower a positive worst slack somewhere by a few
 The start, owner's script, rerun and tool were made again from a clean checkout of `506ca1b` with an empty build
 folder, and judged (`runs/release.md`). The start, owner's script and rerun give the frozen figures. The tool cut
 the worst drop by 17.0% on VDD (1.615 mV) and 18.8% on VSS (1.553 mV) with no timing figure worse than the start's.
+
+## The block judge reads the database
+
+From `144dfc4`, `blocks/hdrparse/flow/timing.tcl` reads sign-off's `layout/final.odb` in OpenROAD instead of the
+netlist in sta, so that the SDC leaves the SRAMs' clock pins out of the mean clock arrival, as sign-off does
+(`runs/judge.md`). It was run again on the sign-off folders of the release run's start, owner's script, rerun and
+tool result, and of run 6. Only the fast setup figures moved: 3,558.432 ps (start, rerun), 3,557.803 ps (owner's
+script), 3,558.433 ps (run 6 and the release run), each equal to sign-off's. The tables above keep the figures of
+the judge that made them; run 4's sign-off folder was not kept.
