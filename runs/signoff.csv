@@ -11,6 +11,18 @@ hdrparse-baseline,power_mw,36.7338
 hdrparse-baseline,setup_slack_ns,-0.612112
 hdrparse-baseline,timed_endpoints,5838
 hdrparse-baseline,wire_length_um,1.02149e+06
+hdrparse-ceiling1,cell_area_um2,361871
+hdrparse-ceiling1,core_area_um2,783755
+hdrparse-ceiling1,die_area_um2,850010
+hdrparse-ceiling1,excepted_endpoints,4
+hdrparse-ceiling1,exceptions,2
+hdrparse-ceiling1,hold_slack_ns,0.012186
+hdrparse-ceiling1,max_delays_ns,7.8
+hdrparse-ceiling1,period_ns,7.8
+hdrparse-ceiling1,power_mw,36.7384
+hdrparse-ceiling1,setup_slack_ns,-0.61115
+hdrparse-ceiling1,timed_endpoints,5838
+hdrparse-ceiling1,wire_length_um,1.02149e+06
 hdrparse-rerun,cell_area_um2,361871
 hdrparse-rerun,core_area_um2,783755
 hdrparse-rerun,die_area_um2,850010

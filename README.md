@@ -96,8 +96,8 @@ every-corner rule no longer allows.
 
 CI runs the whole chain on a small one-port pktbuf. It passed on the runner
 at the landing of `506ca1b` (763 s). The local run of
-`.ci/run` at `adc3a85` with an empty HOME took 19 min 13 s beside a
-full-size run: 446 passed and 42 failed, every failure listed in
+`.ci/run` at `0ec1cb6` with an empty HOME took 13 min 18 s on an otherwise
+idle machine: 447 passed and 42 failed, every failure listed in
 `tests/known_failures.tsv` and matching its pattern, and all seven planted
 faults that can change a result caught (one drawn row is equivalent). Figures below
 name the commit and the run they came from.
@@ -256,7 +256,7 @@ were grouped (R30), with 0 violations each.
 | Item | Reason |
 |---|---|
 | Memory measured on few runs | The sum over the tool and its child processes was sampled every 2 s on run 11 (`af31d8d`, 14.3 GB at most) and on both tool runs of the release (14.3 GB on pktbuf, 13.3 GB on hdrparse), each time on one run only. Run 10 (`e85d9ea`) showed 19.2 GB in the final checks, where the router's checker ran both designs side by side, and the fix runs them in turn when they would pass `memory_limit_mb`. The checker's memory estimate runs low (4.5 GB planned, 5.4 GB taken). hdrparse's tool process took 10.9 GB in the release run against 7.3 GB in run 6, which timed 20 rounds against 32; the growth over the batches was not looked into. |
-| Drop bar missed on hdrparse | The release run (`506ca1b`) cut 17.0% on VDD and 18.8% on VSS, and run 6 (`cef0a7e`) 16.9% and 17.8% (the bar is 1.557 and 1.530 mV); both beat the owner's script. In both, rounds failed mostly because the slow corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst setup slack (+3,558 ps) fell by 0.008 to 0.04 ps, which the every-corner rule refuses, and the naming often found no grown net to bar, so batches were halved until the 30-minute limit (in the release run 20 of 32 rounds failed, two of them for 0.001 ps of slow-corner hold at `u_count_ram/A_DIN[1]`). Run 4 (`56f0d96`) reached -17.3% and -21.3% under the former verdict, which let a corner other than sign-off's lowest lose positive slack. What is left of the drop lies in the Via1 to Via4 stacks and the followpins (`runs/hdrparse/start.md`). |
+| Drop bar missed on hdrparse | The release run (`506ca1b`) cut 17.0% on VDD and 18.8% on VSS, and run 6 (`cef0a7e`) 16.9% and 17.8% (the bar is 1.557 and 1.530 mV); both beat the owner's script. In both, rounds failed mostly because the slow corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst setup slack (+3,558 ps) fell by 0.008 to 0.04 ps, which the every-corner rule refuses, and the naming often found no grown net to bar, so batches were halved until the 30-minute limit (in the release run 20 of 32 rounds failed, two of them for 0.001 ps of slow-corner hold at `u_count_ram/A_DIN[1]`). Run 4 (`56f0d96`) reached -17.3% and -21.3% under the former verdict, which let a corner other than sign-off's lowest lose positive slack. A run with every timing rule off (the ceiling, a diagnostic from the release checkout) reached -23.9% and -22.2% with straps from Metal2 to TopMetal2, but lost 1.910 ps of slow WNS, 8.401 ps of TNS and 0.497 ps of fast setup, so on this block the timing rule, not the free tracks, sets the limit (`runs/hdrparse/start.md`). |
 | Small block's drop bars missed | The bar holds every corner's worst setup and hold slack, even far above the margin, at 0.001 ps. On the small block (+152 ps of setup at the slow corner) every round near the worst cells lowers a positive worst slack by a few hundredths of a ps, and the judge names straps next to the clock root, so nothing is kept in the 4 minutes of CI. The same holds for the unit cases `metal_was_added`, `worst_drop_falls_somewhere` and four crossing-scan tests (`tests/known_failures.tsv`). On the full block, whose worst paths fail, the same rule kept 48 straps. |
 | Estimate screen blind to clock gains | The estimate charges no clock net, since it would give every sink the same delay, so it cannot see the setup that a strap's load on a capture clock gives back. It therefore screens only the margin of endpoints that met it, and the slack figures are left to the judge, which costs a full round (about 90 s on the full block) for each strap set that fails. |
 | Tests of removed procedures and former rules | Eleven tests call `gridpatch::repair::culprits` or `path_nets`, replaced by `name_straps` (their cases are ported to `tests/unit/naming.test.tcl`, except `path_nets`, whose facts now come from `gridpatch::repair::facts` and have no test of their own). Seven verdict tests expect a corner other than the lowest to lose positive slack, two rules tests the former clearance from every clock net, five rounds tests a failing round that names no strap, and one case test a final extraction of one corner. All are listed with their reasons. |

@@ -269,3 +269,28 @@ netlist in sta, so that the SDC leaves the SRAMs' clock pins out of the mean clo
 tool result, and of run 6. Only the fast setup figures moved: 3,558.432 ps (start, rerun), 3,557.803 ps (owner's
 script), 3,558.433 ps (run 6 and the release run), each equal to sign-off's. The tables above keep the figures of
 the judge that made them; run 4's sign-off folder was not kept.
+
+## Ceiling: the free tracks without timing rules (diagnostic)
+
+To see whether the tool's candidate forms can reach the bar on this block at all, it was run on the start with
+every timing rule off (`-no_timing`) and the bar's figures as targets (1.557 and 1.530 mV), from the release
+checkout (the tool's sources of `506ca1b`). This is a diagnostic, not a result: the tool did not look at timing.
+It kept 33 of 53 batches (20 removed for no gain), wrote 3,516 shapes (150 straps, 415 pads, 2,951 vias: straps on
+Metal2 to TopMetal2, most on Metal5 and the top metals, and 2,254 TopVia2 vias) and stopped in 868 s with both
+targets met, 2.2 GB in its own process. Signoff judged the result (`make build/hdrparse/judged/ceiling1.done` with
+power, ir, routing, lvs, timing, drc, placement, frozen, antenna and electrical, recorded): 15 checks pass and
+`slack` is open as on the start. Timing by the block judge of `144dfc4`, equal to sign-off's worst figures:
+
+| Figure | Start | Ceiling | gridpatch, release 1.0 |
+|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.480 mV (-23.9%) | 1.615 mV (-17.0%) |
+| Worst VSS drop | 1.912 mV | 1.487 mV (-22.2%) | 1.553 mV (-18.8%) |
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -611.150 / -3,038.042 ps | -609.240 / -3,029.641 ps |
+| Fast setup WNS | 3,558.432 ps | 3,557.935 ps | 3,558.433 ps |
+| Hold WNS, slow / fast | 53.657 / 10.504 ps | 58.757 / 12.186 ps | 53.657 / 10.504 ps |
+| Current density violations | 0 | 0 (worst 0.268 / 0.288 of the Metal1 limit) | 0 |
+
+The free tracks reach the 20% cut on both rails, but the straps that do it cost setup: slow WNS 1.910 ps and TNS
+8.401 ps worse, fast setup 0.497 ps less (hold improves). Unlike pktbuf, where the ceiling's straps improved WNS
+and TNS, here the timing rule, not the free tracks, sets the limit. Which nets the ceiling's straps loaded was not
+traced.
