@@ -147,7 +147,14 @@ A kit file is a Tcl script that sets one dict, ``kit``. Keys:
        ``-settings`` gives them. The others have defaults:
        ``target_share 0.75``, ``track_reserve 0.25``,
        ``solver_tolerance_pct 5.0``, ``max_batches 100``, ``batch_size 8``,
-       ``time_limit_min 30``, ``checker_processes 4`` (router's checker
+       ``max_rounds 8`` (judged rounds a run), ``spot_candidates 48``
+       (candidates judged a hot spot), ``spots_per_round 4`` (batches a rail
+       and round), ``spot_apart_windows 4`` (reserve windows between two hot
+       spots of one rail in a round), ``protect_band_ps 2.0`` and
+       ``protect_paths 200`` (protected paths, see the specification),
+       ``repair_passes 8`` (passes of the final timing repair),
+       ``time_limit_min 30`` (a guard: a run past it fails),
+       ``checker_processes 4`` (router's checker
        processes a design in the final checks, fewer where they would take
        the tool and its children past ``memory_limit_mb 16000``),
        ``verify_rounds 1`` (extract
@@ -276,8 +283,12 @@ Hot-spot record
      - For ``left``: one of ``at_target``, ``no_track``, ``dead_end``,
        ``rules``, ``keepout``, ``clock``, ``slack``, ``reserve``,
        ``no_gain``, ``worst_rose``, ``timing_extracted``,
-       ``timing_backout``, ``em``, ``not_counted``, ``limit``, or
-       ``failed`` when the run failed and took its metal back
+       ``timing_backout``, ``em``, ``protected`` (near a protected path),
+       ``port_reference`` (would move a port budget's reference),
+       ``round_limit``, ``candidate_limit``, ``not_counted``, or
+       ``failed`` when the run failed and took its metal back. For
+       ``patched`` and still above the rail's target: why its work ended,
+       one of the same words; empty when it met the target
    * - ``detail``
      - Free text, the counts behind the reason
 

@@ -289,26 +289,53 @@ Method
 
    A batch that fails is removed and its hot spot recorded with the reason.
 
-   A round commits one batch on each rail that has an open hot spot. With
-   ``verify_rounds`` on (the default when timing is checked), the round is
-   written once, and from that copy the rails are solved while the round is
-   extracted and timed by the timing judge (*Timing judge*), exactly as
-   sign-off times a layout. A round whose judged figures pass the verdict is
-   kept. A round that fails loses every batch, so that the design always
-   stands on rounds that the judge passed. The straps that the judge's
-   findings name (*Naming the straps of a failed round*) are barred with the
-   reason ``timing_extracted``, and the other straps come back at the same
-   batch size. When no strap is named at all, every batch of the round is
-   tried again at half its size. The tool's
-   own session then takes the last passed round's extraction, with the
-   estimates of the batches that stay charged on top. A round that passed
-   and lost no batch to the solve is an exact check of the shapes that
-   stand, so when no shape has been added or taken out since, step 10 uses
-   its figures instead of judging again.
+   Before a candidate is drawn, it is compared with the protected paths
+   (*Protected paths*). A candidate whose strap or vias lie within coupling
+   reach of a protected net is not offered, and the hot spot counts it
+   under ``protected``.
 
-#. **Stop** when both rails are at or below their targets or no candidate is
-   left. A rail's target is the lower of ``target_share`` (0.75) of its start
-   and the target passed in, less the solver margin.
+   A round commits a batch for every hot spot that its solve can judge
+   apart. On each rail the worst open hot spots above the target are taken
+   in rank order, each at least ``spot_apart_windows`` (4) reserve windows
+   from every one taken before it on that rail, up to ``spots_per_round``
+   (3) a rail. Each batch must lower its own hot spot's worst drop. The
+   other three conditions above are judged once for the rail, and when one
+   fails every batch of that rail goes and the next round takes that rail's
+   hot spots one at a time. When some batches of a rail stay and others go,
+   the rail is solved again with the ones that stay, so that the next round
+   starts from an exact solution.
+
+   Before the round is written, its batches are screened for the port
+   budgets' references (*Port budgets*). With ``verify_rounds`` on (the
+   default when timing is checked), the round is written once, and from
+   that copy the rails are solved while the round is extracted and timed by
+   the timing judge (*Timing judge*), exactly as sign-off times a layout. A
+   round whose judged figures pass the verdict is kept. A round that fails
+   loses every batch, so that the design always stands on rounds that the
+   judge passed. The straps that the judge's findings name (*Naming the
+   straps of a failed round*) are barred with the reason
+   ``timing_extracted``, and the other straps come back at the same batch
+   size. When no strap is named at all, every batch of the round is tried
+   again at half its size, which bisects the round. The tool's own session
+   then takes the last passed round's extraction, with the estimates of the
+   batches that stay charged on top. A round that passed and lost no batch
+   to the solve is an exact check of the shapes that stand, so when no
+   shape has been added or taken out since, step 10 uses its figures
+   instead of judging again.
+
+#. **Stop** when both rails are at or below their targets, no candidate is
+   left or the work is spent. A rail's target is the lower of
+   ``target_share`` (0.75) of its start and the target passed in, less the
+   solver margin. The work is bounded by counts of the kit file, never by
+   the clock: at most ``max_rounds`` judged rounds a run and
+   ``spot_candidates`` candidates judged a hot spot, so the same inputs give
+   the same change list on any machine (*Work bound*). The wall-clock limit
+   ``time_limit_min`` stays only as a guard. A run that passes it fails
+   plainly, takes its metal back and says so in every hot spot's record.
+   Every hot spot still above its target at the end says why in the
+   hot-spot record, a patched one too: ``round_limit``,
+   ``candidate_limit``, or the reason most of its candidates were turned
+   down for.
 #. **Verify before writing.** Unless the last round was an exact check,
    the patched design is extracted and timed by the timing judge, and the
    whole verdict is applied, not only the slack figures. While it fails, the
@@ -322,7 +349,10 @@ Method
    the router's checker took out.
    Both rails are then solved again, and if a target is no longer met the run
    returns to step 5 with the barred shapes left out. Because every pass
-   bars at least one shape, the repair ends. Last, the connectivity check
+   bars at least one shape, the repair ends. It is also bounded by
+   ``repair_passes`` (8): at the last pass but one, the design goes back to
+   the shapes of the last round that the judge passed where they all still
+   stand, and to the start otherwise. Last, the connectivity check
    runs again. A new short or open is a fault of the tool: the run fails,
    every tool shape is removed in reverse order, the start fingerprint is
    checked and no database or change list is written. The log, the
@@ -386,27 +416,97 @@ the bar is the block's figures. Each failure is a finding with its kind,
 corner, subject (an endpoint, pin, net or clock) and the values before and
 after, and the log prints its text.
 
+Protected paths
+---------------
+
+Most failed rounds of the first hdrparse runs lost a few hundredths of a ps
+on the path that set a corner's worst figure, and halving batches until the
+time ran out found nothing else to blame. The tool therefore keeps loads off
+those paths from the start. For each corner that the judge times, the
+endpoints whose worst setup slack lies within ``protect_band_ps`` of the
+corner's worst setup slack, and likewise for hold, are taken from the
+start's judge (at most ``protect_paths`` a corner and check). The judge's
+figures are used and not the tool's own session, because a session that
+holds two corners counts the port budgets from other reference registers.
+Each endpoint's worst path is traced in the session, and its nets are
+protected on the side that a load can hurt:
+
+* for setup, every data net, every other input of the cells that drive the
+  data path (the timer keeps the largest slew over a cell's inputs, so a
+  load on a side input can set the path's slew), and the launch clock's nets
+  beyond the point it shares with the capture clock,
+* for hold, the capture clock's nets beyond that point, and the last data
+  net into the check, since a hold constraint rises with the data slew.
+
+Load on a data net delays the data, which helps hold, and load that both
+clocks share is removed by the common path pessimism removal. A port has no
+clock pin, and its budget counts from the clock's reference register with no
+common path removed, so on a path from or to a port the reference
+registers' clock paths and the register's own are protected whole.
+
+The band is the largest slack change that one round caused on a path it
+loaded. The estimate of one pktbuf batch lowered an endpoint by up to
+1.901 ps (``core.queue_in_packets[30]``, release run), and every strap that
+the free tracks of hdrparse take together lowered its worst setup by
+1.910 ps (the ceiling run). Both kits therefore take 2.0 ps.
+
+Port budgets
+~~~~~~~~~~~~
+
+Sign-off's SDC takes the register nearest each clock's mean arrival as the
+reference of the clock's port budgets, so a load anywhere on that clock's
+tree moves the mean and can make another register the nearest. Every port
+budget of the clock then moves with no strap near its path (review row P3).
+Before a round is judged, the tool predicts the move. For each clock with a
+reference at each corner of the start's judge, it takes the registers'
+arrivals, the mean and the eight registers nearest it. A strap's added
+capacitance on a clock net times the net driver's resistance gives that
+net's added delay. The mean moves by each net's delay times its share of
+the clock's registers below it, and a watched register moves by the delay
+of every net on its own clock path. While another register comes out
+nearer the new mean than the reference, the strap with the largest share of
+the move is taken out with whatever depends on it, and its hot spot counts
+it under ``port_reference``.
+
 Naming the straps of a failed round
 -----------------------------------
 
-Each net's total capacitance is read from the start's SPEF and the round's,
-and a net has grown when it rose by 0.01 fF, or by any amount on a clock
-path (R25). A strap is named when a grown net lies within its coupling reach
-(the calibrated same-layer reach, or overlapping it up to four layers away)
-and the findings point at that net as follows.
+A failed round is traced on the paths that set each failing figure only:
 
-* A worsened endpoint points at the nets of its worst data path at that
-  corner. It points at its clock paths only on the side that hurts the
-  check, and only where the arrival there moved that way: a later launch or
-  an earlier capture for setup, a later capture or an earlier launch for
-  hold. A strap that loads the capture clock of a setup loss and gave it
-  slack is thus never barred for a loss on the data path.
+* for a worst-slack figure, the worst path at that corner and check in the
+  round and the worst path at the start,
+* for TNS, the endpoints that lost most, until their losses cover the fall
+  in TNS,
+* for an endpoint's margin, a limit, a clock-pin slew or a port window, the
+  pin or register that breached it.
+
+Tracing every worsened path would also bar every clock strap, because a leaf
+strap always worsens some hold path by a little far from the worst figure
+(review row P4). Each net's total capacitance is read from the start's SPEF
+and the round's. A strap is named when a net that grew by any amount lies
+within its coupling reach (the calibrated same-layer reach, or overlapping
+it up to four layers away) and the traced paths point at that net as
+follows.
+
+* A setup path points at its data nets and the other inputs of the cells
+  that drive them. A hold path points at its last data net. A path points
+  at its clock paths only on the side that hurts the check, and only where
+  the arrival there moved that way: a later launch or an earlier capture for
+  setup, a later capture or an earlier launch for hold. A strap that loads
+  the capture clock of a setup loss and gave it slack is thus never barred
+  for a loss on the data path.
 * A port budget whose reference pin changed points at the clock paths of the
-  old and the new reference register. A round that keeps the reference but
-  moves its arrival points at that register's clock path.
+  old and the new reference register, and names the straps with the largest
+  share of the estimated move of the clock's mean (*Port budgets*) until
+  they hold half of it. A round that keeps the reference but moves its
+  arrival points at that register's clock path.
 * A slew, capacitance, fanout or margin breach points at the net of the pin.
 * A clock-pin slew or port-window breach points at the register's clock
   path.
+
+When nothing is named, the round is bisected (step 8), and the log prints
+each traced path as the judge reports it in the start's session and in the
+round's, arc by arc, with each pin's slew, load and delay.
 
 Rules for a shape or via
 ------------------------
@@ -752,8 +852,8 @@ Settings
      - 0
      - 1
    * - ``time_limit_min``
-     - 30
-     - 30
+     - 30 (a guard only)
+     - 30 (a guard only)
 
 ``upgrade_cuts`` is ``TopVia2`` on IHP and empty on ASAP7. On hdrparse's start
 the drop between the TopMetal1 and TopMetal2 straps comes mostly from the
@@ -768,18 +868,58 @@ well beyond the nearest ones. With one window the scan ran out of crossings at
 -11.8% and -12.3%, against -20.6% and -23.1% for every crossing upgraded, and
 with two it reached -17.2% and -20.9% by the tool's own solve.
 
-The time limit is the bar's. Batches stop early enough for the final checks,
-which are budgeted from times measured earlier in the same run: the start's
-connectivity check for the final one, the start's solve for each of three
-solves, the start's extraction for each of three extraction passes, and the
-router's checker at the rate that a probe of the start around the worst hot
-spots gave, spread over up to ``checker_processes`` (4) processes a design. A
-batch starts only when the longest batch so far and this budget still fit in
-the limit. With round checks, a round's time includes its extraction, and
-the budget holds one extraction pass and no annotation of the start. The
-final timing repair takes every strap out once another extraction would run
-past the limit, or, with round checks, goes back to the shapes of the last
-round that passed where they all still stand.
+Work bound
+~~~~~~~~~~
+
+A run is bounded by work so that its result does not depend on the
+machine's load. A result cut short by the clock does: on a clean checkout
+of the first release, the full pktbuf beside two sign-off judges made four
+batches in two rounds before its time budget stopped it, against seven
+batches in four rounds on an idle machine, and missed the cut on VSS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - ASAP7
+     - IHP SG13G2
+   * - ``max_rounds``
+     - 4
+     - 12
+   * - ``spots_per_round``
+     - 3
+     - 3
+   * - ``spot_apart_windows``
+     - 4
+     - 4
+   * - ``spot_candidates``
+     - 48
+     - 48
+   * - ``protect_band_ps``
+     - 2.0
+     - 2.0
+   * - ``repair_passes``
+     - 8
+     - 8
+
+The counts must fit the 30 minutes of the bar on a loaded machine. On the
+full pktbuf an idle run spent 295 s before its first round, 90 to 110 s a
+round and 263 s in the final checks, and the loaded run spent 502 s and
+about 200 s a round. Four rounds then take 502 + 4 x 200 + 2 x 263 = 1,828 s
+at that load at worst, and the rounds end earlier when the targets are met
+(four rounds of one batch a rail met them on an idle machine). On hdrparse
+the release run spent 86 s before its first round, 48 s a round and 60 s in
+the final checks, so twelve rounds take 722 s idle and about twice that
+loaded. Four reserve windows apart (21.6 um on ASAP7, 302.4 um on IHP), two
+hot spots share no local-scan strap, so the solve can credit each drop to
+its own batch. ``spot_candidates`` allows six full batches a hot spot.
+
+``time_limit_min`` (30) is the bar's and only a guard. A run that passes it
+fails with a message that names the step, rolls its metal back and records
+every hot spot as ``failed``. The final checks are still budgeted from times
+measured earlier in the same run (the start's connectivity check, solve and
+extraction, and the router's checker at the rate of a probe of the start),
+and the budget is logged, but it decides nothing.
 
 Electromigration
 ~~~~~~~~~~~~~~~~

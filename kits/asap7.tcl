@@ -63,6 +63,13 @@ dict set kit settings {
     solver_tolerance_pct 2.0
     max_batches 200
     batch_size 8
+    max_rounds 4
+    spots_per_round 3
+    spot_apart_windows 4
+    spot_candidates 48
+    protect_band_ps 2.0
+    protect_paths 200
+    repair_passes 8
     count_macros 0
     gcell_um 0.54
 }

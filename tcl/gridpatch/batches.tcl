@@ -139,8 +139,8 @@ proc gridpatch::job::update_rail {state_name net drops current} {
     dict set rail_state $net $entry
 }
 
-# Batches until the targets are met or the time is up, each time followed by the final checks, and again
-# after a repair that leaves a target unmet
+# Rounds until the targets are met, no candidate is left or the round count is spent, each time followed by the
+# final checks, and again after a repair that leaves a target unmet
 proc gridpatch::job::rounds {run_name} {
     upvar 1 $run_name run
     variable costs
@@ -157,11 +157,12 @@ proc gridpatch::job::rounds {run_name} {
     dict set run batches 0
     dict set run kept 0
     dict set run removed 0
+    dict set run rounds 0
+    dict set run single {}
     set limit [expr {[dict get $settings time_limit_min] * 60.0}]
     dict set run limit $limit
     set budget [final_budget $units]
-    set deadline [expr {$limit - [dict get $budget total] - [dict get $costs solve] - [dict get $costs write]}]
-    log "batches stop at [format %.0f $deadline] s of the [format %.0f $limit] s limit"
+    log "rounds are bounded by max_rounds [dict get $settings max_rounds] and spot_candidates [dict get $settings spot_candidates]; the run fails past [format %.0f $limit] s"
     set spent [dict create checker 0.0 extraction 0.0 solves 0.0 connectivity 0.0 outputs 0.0]
     set verified {}
     for {set round 1} {$round <= 3} {incr round} {
@@ -210,7 +211,8 @@ proc gridpatch::job::rounds {run_name} {
                 [gridpatch::hotspots::worst $spot [dict get $rail_state [gridpatch::hotspots::field $spot net] drops]]
             lset spots $index $spot
         }
-        if {!$unmet || $stop eq "limit"} break
+        guard $limit "after the final checks of round [dict get $run rounds]"
+        if {!$unmet || $stop eq "rounds"} break
 
         log "a target is unmet after the repair; back to the candidates"
         for {set index 0} {$index < [llength $spots]} {incr index} {
@@ -236,11 +238,11 @@ proc gridpatch::job::rounds {run_name} {
     dict set run spent $spent
 }
 
-# Batches: one per rail at a time, both rails solved together. RUN gives the kit, settings, rails, dry,
-# timing_on and the time limit, and carries rail_state, units and the counts of batches, kept and removed.
+# Rounds of batches. A round takes every hot spot that pick_spots gives, both rails solved together from one
+# written copy while the copy is extracted and judged. RUN gives the kit, settings, rails, dry, timing_on and the
+# time guard, and carries rail_state, units, single and the counts of rounds, batches, kept and removed.
 proc gridpatch::job::batch_loop {run_name} {
     upvar 1 $run_name run
-    variable costs
     variable verification
     variable spots
     set settings [dict get $run settings]
@@ -248,153 +250,120 @@ proc gridpatch::job::batch_loop {run_name} {
     set limit [dict get $run limit]
     set rail_state [dict get $run rail_state]
     set units [dict get $run units]
-    set batches [dict get $run batches]
-    set kept [dict get $run kept]
-    set removed [dict get $run removed]
-    set batch_size [dict get $settings batch_size]
     set stop done
-    set round_number $batches
-    # A batch is begun only when it and the final checks of everything committed so far still fit in the limit
-    set longest [expr {[dict get $costs solve] + [dict get $costs write]}]
-    set began ""
     while 1 {
-        if {$began ne ""} {
-            set longest [expr {max($longest, [elapsed] - $began)}]
+        guard $limit "before round [expr {[dict get $run rounds] + 1}]"
+        if {[dict get $run rounds] >= [dict get $settings max_rounds]} {
+            set stop rounds
+            log "stopping at the round limit [dict get $settings max_rounds]"
+            break
         }
-        if {$batches >= [dict get $settings max_batches]} {
-            set stop limit
+        if {[dict get $run batches] >= [dict get $settings max_batches]} {
+            set stop rounds
             log "stopping at the batch limit [dict get $settings max_batches]"
             break
         }
-        set final [dict get [final_budget $units] total]
-        set began [elapsed]
-        if {$began + $longest + $final > $limit} {
-            set stop limit
-            log "stopping at the time limit"
-            break
-        }
-
-        set picked [pick_spots $rail_state]
-        if {![dict size $picked]} {
+        set picked [pick_spots $rail_state $settings [dict get $run single]]
+        dict set run single {}
+        if {![llength $picked]} {
             break
         }
         set batch [dict create]
-        foreach net [lsort [dict keys $picked]] {
-            set index [dict get $picked $net]
+        foreach index $picked {
             set made [spot_batch $run $rail_state $index]
             if {[llength $made]} {
-                dict set batch $net [list $index $made]
+                dict set batch $index $made
             }
         }
-        if {![dict size $batch]} {
+        if {[dict get $run dry] || ![dict size $batch]} {
+            if {[dict get $run dry]} break
             continue
+        }
+        if {$timing_on && [dict get $verification on]} {
+            set batch [reference_screen $batch]
+            if {![dict size $batch]} continue
         }
 
         # Solve the rails that changed, together, while the round is extracted from the same copy
-        incr round_number
+        dict incr run rounds
+        set round [dict get $run rounds]
+        set nets [lsort -unique [lmap index [dict keys $batch] { gridpatch::hotspots::field [lindex $spots $index] net }]]
         set blamed {}
         set annotated [dict get $verification on]
         if {$annotated} {
-            set odb [file join $gridpatch::job::work round$round_number.odb]
+            set odb [file join $gridpatch::job::work round$round.odb]
             write_db $odb
             set check [gridpatch::timing::extract_spawn [dict get $verification kit] [file join $gridpatch::job::work extract] \
-                round$round_number $odb [dict get $verification cut_ohms]]
-            set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number $odb]
-            set blamed [round_check $check $odb $batch round$round_number]
+                round$round $odb [dict get $verification cut_ohms]]
+            set solved [gridpatch::solver::solve $nets batch$round $odb]
+            set blamed [round_check $check $odb $batch round$round]
             file delete -force $odb
         } else {
-            set solved [gridpatch::solver::solve [dict keys $batch] batch$round_number]
+            set solved [gridpatch::solver::solve $nets batch$round]
         }
+        log "round $round: [dict size $batch] batches on [join $nets { and }]"
 
-        # Each batch kept or taken out
+        # Each batch kept or taken out; a failed round takes out every batch
         set dropped 0
         set round_kept {}
-        dict for {net entry} $batch {
-            lassign $entry index made
-            set spot [lindex $spots $index]
+        foreach net $nets {
+            set indices {}
+            foreach index [lsort -integer [dict keys $batch]] {
+                if {[gridpatch::hotspots::field [lindex $spots $index] net] eq $net} { lappend indices $index }
+            }
             set drops [dict get $solved $net drops]
-            gridpatch::hotspots::set_field spot now [gridpatch::hotspots::worst $spot [dict get $rail_state $net drops]]
-            set named {}
-            if {[dict exists $blamed $net]} {
-                set named [dict get $blamed $net units]
-                set verdict [list 0 timing_extracted [dict get $blamed $net detail] {}]
+            set current [dict get $solved $net current]
+            set verdicts [dict create]
+            if {[dict size $blamed]} {
+                foreach index $indices {
+                    set entry [dict get $blamed $index]
+                    dict set verdicts $index [list 0 timing_extracted [dict get $entry detail] {} [dict get $entry units] \
+                        [dict exists $entry retry]]
+                }
             } else {
-                set verdict [keep_verdict $spot $net $drops rail_state [dict get $solved $net current]]
+                set verdicts [rail_verdicts $net $indices $drops $current rail_state]
             }
-            lassign $verdict keep reason detail em
-            set ids [concat {*}[lmap unit $made { dict get $unit ids }]]
-            lassign [shape_counts $ids] straps pads vias
-            incr batches
-            set size [gridpatch::hotspots::field $spot size $batch_size]
-            if {$keep} {
-                gridpatch::hotspots::set_field spot fails 0
-                gridpatch::hotspots::set_field spot size [expr {min($batch_size, 2 * $size)}]
-                incr kept
-                set before [gridpatch::hotspots::field $spot now]
-                update_rail rail_state $net $drops [dict get $solved $net current]
-                dict set rail_state $net em $em
-                dict set rail_state $net tiles [gridpatch::hotspots::tiles $drops $gridpatch::job::instances [dict keys $drops]]
-                gridpatch::hotspots::set_field spot now [gridpatch::hotspots::worst $spot $drops]
-                gridpatch::hotspots::set_field spot status patched
-                gridpatch::hotspots::add spot straps $straps
-                gridpatch::hotspots::add spot pads $pads
-                gridpatch::hotspots::add spot vias $vias
-                foreach unit $made {
-                    lassign [shape_counts [dict get $unit ids]] unit_straps unit_pads unit_vias
-                    lappend units [dict merge $unit [dict create net $net spot $index straps $unit_straps pads $unit_pads vias $unit_vias]]
-                    lappend round_kept [dict get $unit loads]
-                    gridpatch::hotspots::mark spot [dict get $unit key] kept
-                }
-                log "batch $batches on $net kept: hot spot [mv $before] -> [mv [gridpatch::hotspots::field $spot now]] mV, rail worst [mv [dict get $rail_state $net worst]] mV ($straps straps, $vias vias)"
-                log_units $made
-                lset spots $index $spot
-                for {set other 0} {$other < [llength $spots]} {incr other} {
-                    set entry [lindex $spots $other]
-                    if {[gridpatch::hotspots::field $entry net] eq $net} {
-                        gridpatch::hotspots::set_field entry now [gridpatch::hotspots::worst $entry $drops]
-                        lset spots $other $entry
-                    }
-                }
-                set spot [lindex $spots $index]
-            } else {
-                incr removed
-                set dropped 1
-                undo_ids $ids
-                # A round's extraction has already taken the place of its charges
-                if {$timing_on && !$annotated} {
-                    foreach unit $made {
-                        gridpatch::timing::uncharge [dict get $unit loads]
-                    }
-                }
-                # A batch of several straps is tried again at half the size, and only a single strap is refused for good.
-                # Straps that the round's extraction named are refused at once, and the rest keep the batch's size.
-                if {[llength $named]} {
-                    foreach at [with_dependents $made $named] {
-                        gridpatch::hotspots::mark spot [dict get [lindex $made $at] key] timing_extracted
-                    }
-                    gridpatch::hotspots::set_field spot size $size
-                } elseif {[dict exists $blamed $net retry]} {
-                    gridpatch::hotspots::set_field spot size $size
-                } elseif {[llength $made] > 1} {
-                    gridpatch::hotspots::set_field spot size [expr {max(1, [llength $made] / 2)}]
+            set kept_here {}
+            foreach index $indices {
+                lassign [dict get $verdicts $index] keep reason detail em named retry
+                set made [dict get $batch $index]
+                if {$keep} {
+                    lappend kept_here $index
+                    keep_batch run $index $net $made units
+                    foreach unit $made { lappend round_kept [dict get $unit loads] }
                 } else {
-                    gridpatch::hotspots::set_field spot size 1
-                    gridpatch::hotspots::mark spot [dict get [lindex $made 0] key] $reason
-                    # A spot whose single straps keep failing is left, so that it does not use up the time of the rest
-                    gridpatch::hotspots::set_field spot fails [expr {[gridpatch::hotspots::field $spot fails 0] + 1}]
-                    if {[gridpatch::hotspots::field $spot fails] >= [dict get $settings spot_attempts]} {
-                        gridpatch::hotspots::set_field spot exhausted 1
-                        if {![standing $spot]} {
-                            gridpatch::hotspots::set_field spot status left
-                            gridpatch::hotspots::set_field spot reason $reason
-                        }
-                    }
+                    set dropped 1
+                    remove_batch run $index $net $made $reason $detail $named $retry $annotated
                 }
-                gridpatch::hotspots::turned_down spot $reason
-                gridpatch::hotspots::set_field spot detail $detail
-                log "batch $batches on $net removed: $reason ($detail); next batch [gridpatch::hotspots::field $spot size] straps"
             }
-            lset spots $index $spot
+            if {![llength $kept_here]} continue
+
+            # Drops of the rail as it now stands: the round's solve where every batch on it stayed, else a solve
+            # of the batches that stayed
+            if {[llength $kept_here] < [llength $indices]} {
+                set again [gridpatch::solver::solve [list $net] settle$round]
+                set drops [dict get $again $net drops]
+                set current [dict get $again $net current]
+                set em [expr {[dict size $gridpatch::solver::limits] ? [gridpatch::solver::em_violations $net $current] : {}}]
+            } else {
+                set em [lindex [dict get $verdicts [lindex $kept_here 0]] 3]
+            }
+            set before [dict get $rail_state $net worst]
+            update_rail rail_state $net $drops $current
+            dict set rail_state $net em $em
+            dict set rail_state $net tiles [gridpatch::hotspots::tiles $drops $gridpatch::job::instances [dict keys $drops]]
+            for {set other 0} {$other < [llength $spots]} {incr other} {
+                set entry [lindex $spots $other]
+                if {[gridpatch::hotspots::field $entry net] eq $net} {
+                    gridpatch::hotspots::set_field entry now [gridpatch::hotspots::worst $entry $drops]
+                    lset spots $other $entry
+                }
+            }
+            foreach index $kept_here {
+                set spot [lindex $spots $index]
+                log "batch on $net at [spot_text $spot] kept: hot spot [mv [gridpatch::hotspots::field $spot before]] -> [mv [gridpatch::hotspots::field $spot now]] mV, rail worst [mv $before] -> [mv [dict get $rail_state $net worst]] mV"
+                log_units [dict get $batch $index]
+            }
         }
         if {$annotated} {
             round_settle $blamed $dropped $round_kept
@@ -403,27 +372,229 @@ proc gridpatch::job::batch_loop {run_name} {
     leave_spots $rail_state $stop
     dict set run rail_state $rail_state
     dict set run units $units
-    dict set run batches $batches
-    dict set run kept $kept
-    dict set run removed $removed
     return $stop
 }
 
-# The worst open hot spot of each rail that is still above its target, dict NET INDEX
-proc gridpatch::job::pick_spots {rail_state} {
+# The run fails plainly once it passes its wall-clock guard, because a result cut short by the clock would
+# depend on the machine's load
+proc gridpatch::job::guard {limit where} {
+    if {[elapsed] > $limit} {
+        error "gridpatch: the run passed its wall-clock guard of [format %.0f $limit] s $where; the rounds and candidates are bounded by the kit's counts, so the machine was too slow for them"
+    }
+}
+
+proc gridpatch::job::spot_text {spot} {
+    lassign [gridpatch::hotspots::field $spot box] xlo ylo
+    format "%.3f,%.3f" [gridpatch::tech::dbu2um $xlo] [gridpatch::tech::dbu2um $ylo]
+}
+
+# Verdicts of the batches of one rail that its solve judged, dict INDEX {KEEP REASON DETAIL EM NAMED RETRY}. Each
+# batch must lower its own hot spot. The rail's worst drop, the pins that met the target and the current limits
+# are judged once for the rail; a breach there takes out every batch of the rail, and the next round tries
+# the rail's hot spots one at a time.
+proc gridpatch::job::rail_verdicts {net indices drops current rail_name} {
+    upvar 1 $rail_name rail_state
+    upvar 1 run run
     variable spots
-    set picked [dict create]
+    set entry [dict get $rail_state $net]
+    set old [dict get $entry drops]
+    set eps 1e-6
+    set verdicts [dict create]
+    set afters {}
+    foreach index $indices {
+        set spot [lindex $spots $index]
+        set before [gridpatch::hotspots::worst $spot $old]
+        set after [gridpatch::hotspots::worst $spot $drops]
+        gridpatch::hotspots::set_field spot before $before
+        lset spots $index $spot
+        if {$after >= $before - $eps} {
+            dict set verdicts $index [list 0 no_gain "hot spot [mv $before] -> [mv $after] mV" {} {} 0]
+        } else {
+            lappend afters $after
+        }
+    }
+    if {![llength $afters]} {
+        return $verdicts
+    }
+    lassign [rail_check $net $drops $current [tcl::mathfunc::max {*}$afters] rail_state] keep reason detail em
+    if {!$keep && [llength $indices] > 1} {
+        dict set run single $net 1
+        append detail " (with [llength $indices] batches on the rail, the next round takes its hot spots one at a time)"
+    }
+    foreach index $indices {
+        if {[dict exists $verdicts $index]} continue
+        dict set verdicts $index [list $keep $reason $detail $em {} 0]
+    }
+    return $verdicts
+}
+
+# The rail's worst counted drop has not risen, no counted pin that met the target is above it and above BOUND,
+# and no segment newly breaks a current density limit or breaks it by more than before
+proc gridpatch::job::rail_check {net drops current_file bound rail_name} {
+    upvar 1 $rail_name rail_state
+    set entry [dict get $rail_state $net]
+    set old [dict get $entry drops]
+    set target [dict get $entry target]
+    set eps 1e-6
+    lassign [gridpatch::solver::worst $drops [dict get $entry names]] worst where
+    if {$worst > [dict get $entry worst] + $eps} {
+        return [list 0 worst_rose "rail worst [mv [dict get $entry worst]] -> [mv $worst] mV at $where" {}]
+    }
+    # A pin that met the target may pass it only while it stays under what is left of the hot spots. Straps that
+    # double the landing straps draw their current near the feed points, so a strict target here refused them all.
+    set bound [expr {max($target, $bound)}]
+    foreach name [dict get $entry names] {
+        if {![dict exists $old $name] || ![dict exists $drops $name]} continue
+        if {[dict get $old $name] <= $target && [dict get $drops $name] > $bound + $eps} {
+            return [list 0 worst_rose "$name met the target of [mv $target] mV at [mv [dict get $old $name]] mV and rose to [mv [dict get $drops $name]] mV, above the hot spot's [mv $bound] mV" {}]
+        }
+    }
+    set em {}
+    if {[dict size $gridpatch::solver::limits]} {
+        set em [gridpatch::solver::em_violations $net $current_file]
+        set known [dict create]
+        foreach item [dict get $entry em] {
+            dict set known [lrange $item 0 2] [lindex $item 3]
+        }
+        foreach item $em {
+            lassign $item layer x y density limit
+            set key [lrange $item 0 2]
+            if {![dict exists $known $key]} {
+                return [list 0 em "$layer at $x,$y carries $density against $limit" $em]
+            }
+            # Currents and densities both come to four figures, so a rise within 0.1% is rounding and not growth.
+            if {$density > 1.001 * [dict get $known $key]} {
+                return [list 0 em "$layer at $x,$y carries $density against $limit, up from [dict get $known $key]" $em]
+            }
+        }
+    }
+    list 1 {} {} $em
+}
+
+# A kept batch joins the units and its hot spot's record; the rail's drops are updated by the caller
+proc gridpatch::job::keep_batch {run_name index net made units_name} {
+    upvar 1 $run_name run $units_name units
+    variable spots
+    set settings [dict get $run settings]
+    set spot [lindex $spots $index]
+    set ids [concat {*}[lmap unit $made { dict get $unit ids }]]
+    lassign [shape_counts $ids] straps pads vias
+    dict incr run batches
+    dict incr run kept
+    set size [gridpatch::hotspots::field $spot size [dict get $settings batch_size]]
+    gridpatch::hotspots::set_field spot fails 0
+    gridpatch::hotspots::set_field spot size [expr {min([dict get $settings batch_size], 2 * $size)}]
+    gridpatch::hotspots::set_field spot status patched
+    gridpatch::hotspots::add spot straps $straps
+    gridpatch::hotspots::add spot pads $pads
+    gridpatch::hotspots::add spot vias $vias
+    foreach unit $made {
+        lassign [shape_counts [dict get $unit ids]] unit_straps unit_pads unit_vias
+        lappend units [dict merge $unit [dict create net $net spot $index straps $unit_straps pads $unit_pads vias $unit_vias]]
+        gridpatch::hotspots::mark spot [dict get $unit key] kept
+    }
+    lset spots $index $spot
+}
+
+# A removed batch's shapes are taken back. A batch of several straps is tried again at half the size, and only a
+# single strap is refused for good. Straps that the round's judge named are refused at once, and the rest keep the
+# batch's size.
+proc gridpatch::job::remove_batch {run_name index net made reason detail named retry annotated} {
+    upvar 1 $run_name run
+    variable spots
+    set settings [dict get $run settings]
+    set spot [lindex $spots $index]
+    set ids [concat {*}[lmap unit $made { dict get $unit ids }]]
+    dict incr run batches
+    dict incr run removed
+    undo_ids $ids
+    # A round's extraction has already taken the place of its charges
+    if {[dict get $run timing_on] && !$annotated} {
+        foreach unit $made {
+            gridpatch::timing::uncharge [dict get $unit loads]
+        }
+    }
+    set size [gridpatch::hotspots::field $spot size [dict get $settings batch_size]]
+    if {[llength $named]} {
+        foreach at [with_dependents $made $named] {
+            gridpatch::hotspots::mark spot [dict get [lindex $made $at] key] timing_extracted
+        }
+        gridpatch::hotspots::set_field spot size $size
+    } elseif {$retry} {
+        gridpatch::hotspots::set_field spot size $size
+    } elseif {[llength $made] > 1} {
+        gridpatch::hotspots::set_field spot size [expr {max(1, [llength $made] / 2)}]
+    } else {
+        gridpatch::hotspots::set_field spot size 1
+        gridpatch::hotspots::mark spot [dict get [lindex $made 0] key] $reason
+        # A spot whose single straps keep failing is left, so that its attempts go to the others
+        gridpatch::hotspots::set_field spot fails [expr {[gridpatch::hotspots::field $spot fails 0] + 1}]
+        if {[gridpatch::hotspots::field $spot fails] >= [dict get $settings spot_attempts]} {
+            gridpatch::hotspots::set_field spot exhausted 1
+            if {![standing $spot]} {
+                gridpatch::hotspots::set_field spot status left
+                gridpatch::hotspots::set_field spot reason $reason
+            }
+        }
+    }
+    gridpatch::hotspots::turned_down spot $reason
+    gridpatch::hotspots::set_field spot detail $detail
+    log "batch on $net at [spot_text $spot] removed: $reason ($detail); next batch [gridpatch::hotspots::field $spot size] straps"
+    lset spots $index $spot
+}
+
+# Hot spots of the next round: on each rail the worst open ones above the target, each at least spot_apart_windows
+# reserve windows from every one picked before it on the same rail, so that the rail's solve judges each batch
+# apart, up to spots_per_round a rail (one on a rail in SINGLE). A hot spot that has had spot_candidates
+# candidates judged is exhausted. Returns the indices, worst first.
+proc gridpatch::job::pick_spots {rail_state settings single} {
+    variable spots
+    set apart [gridpatch::tech::um2dbu [expr {[dict get $settings spot_apart_windows] * [dict get $settings reserve_window_um]}]]
+    set open {}
     for {set index 0} {$index < [llength $spots]} {incr index} {
         set spot [lindex $spots $index]
         if {[gridpatch::hotspots::field $spot status] ni {open patched}} continue
         set net [gridpatch::hotspots::field $spot net]
         if {[gridpatch::hotspots::field $spot now] <= [dict get $rail_state $net target]} continue
         if {[gridpatch::hotspots::has $spot exhausted]} continue
-        if {![dict exists $picked $net] || [gridpatch::hotspots::field $spot now] > [gridpatch::hotspots::field [lindex $spots [dict get $picked $net]] now]} {
-            dict set picked $net $index
+        if {[gridpatch::hotspots::field $spot judged 0] >= [dict get $settings spot_candidates]} {
+            gridpatch::hotspots::set_field spot exhausted 1
+            gridpatch::hotspots::set_field spot count_spent 1
+            lset spots $index $spot
+            continue
         }
+        lappend open [list $index [gridpatch::hotspots::field $spot now]]
+    }
+    set picked {}
+    set taken [dict create]
+    foreach entry [lsort -real -decreasing -index 1 $open] {
+        set index [lindex $entry 0]
+        set spot [lindex $spots $index]
+        set net [gridpatch::hotspots::field $spot net]
+        set most [expr {[dict exists $single $net] ? 1 : [dict get $settings spots_per_round]}]
+        set others [expr {[dict exists $taken $net] ? [dict get $taken $net] : {}}]
+        if {[llength $others] >= $most} continue
+        set box [gridpatch::hotspots::field $spot box]
+        set near 0
+        foreach other $others {
+            if {[box_distance $box [gridpatch::hotspots::field [lindex $spots $other] box]] < $apart} {
+                set near 1
+                break
+            }
+        }
+        if {$near} continue
+        dict lappend taken $net $index
+        lappend picked $index
     }
     return $picked
+}
+
+proc gridpatch::job::box_distance {first second} {
+    lassign $first axlo aylo axhi ayhi
+    lassign $second bxlo bylo bxhi byhi
+    set dx [expr {max(0, max($axlo - $bxhi, $bxlo - $axhi))}]
+    set dy [expr {max(0, max($aylo - $byhi, $bylo - $ayhi))}]
+    expr {hypot($dx, $dy)}
 }
 
 # Candidates of the hot spot at INDEX, committed up to its batch size and screened by the timing estimate.
@@ -449,6 +620,7 @@ proc gridpatch::job::spot_batch {run rail_state index} {
     set size [gridpatch::hotspots::field $spot size [dict get $settings batch_size]]
     set upgrades 0
     set upgrades_made 0
+    set protected 0
     set refused [dict create]
     foreach candidate $candidates {
         if {[dict get $candidate mode] ne "upgrade"} continue
@@ -460,8 +632,28 @@ proc gridpatch::job::spot_batch {run rail_state index} {
     if {!$dry} {
         foreach candidate $candidates {
             if {[llength $made] >= $size} break
+            # The strap alone is asked first, so that most protected candidates are never drawn
+            if {[dict exists $candidate rect]} {
+                set hit [gridpatch::protect::hit [list [list 0 [dict get $candidate layer] {*}[dict get $candidate rect]]] 0]
+                if {$hit ne ""} {
+                    gridpatch::hotspots::mark spot [dict get $candidate key] protected
+                    gridpatch::hotspots::turned_down spot protected
+                    gridpatch::hotspots::set_field spot detail "within coupling reach of [lindex $hit 0], on the [lindex $hit 1]"
+                    incr protected
+                    continue
+                }
+            }
             set result [gridpatch::candidates::commit $candidate $context]
             if {[dict get $result ok]} {
+                set hit [gridpatch::protect::hit [dict get $result records]]
+                if {$hit ne ""} {
+                    undo_ids [dict get $result ids]
+                    gridpatch::hotspots::mark spot [dict get $candidate key] protected
+                    gridpatch::hotspots::turned_down spot protected
+                    gridpatch::hotspots::set_field spot detail "within coupling reach of [lindex $hit 0], on the [lindex $hit 1]"
+                    incr protected
+                    continue
+                }
                 if {[dict get $candidate mode] eq "upgrade"} { incr upgrades_made }
                 lappend made [dict create key [dict get $candidate key] ids [dict get $result ids] \
                     records [dict get $result records] connections [dict get $result connections] \
@@ -475,12 +667,13 @@ proc gridpatch::job::spot_batch {run rail_state index} {
         }
     }
     lassign [gridpatch::hotspots::field $spot box] xlo ylo
-    log "hot spot [format %.3f [gridpatch::tech::dbu2um $xlo]],[format %.3f [gridpatch::tech::dbu2um $ylo]] of $net at [mv [gridpatch::hotspots::field $spot now]] mV: [llength $candidates] candidates, [llength $made] committed (crossing upgrades: $upgrades candidates, $upgrades_made committed[expr {[dict size $refused] ? ", larger arrays refused for [join [lmap {name count} $refused {format "%s %d" $name $count}] {, }]" : ""}])[expr {$dry ? " (dry run, none committed)" : ""}]"
+    log "hot spot [format %.3f [gridpatch::tech::dbu2um $xlo]],[format %.3f [gridpatch::tech::dbu2um $ylo]] of $net at [mv [gridpatch::hotspots::field $spot now]] mV: [llength $candidates] candidates, [llength $made] committed, $protected near protected paths (crossing upgrades: $upgrades candidates, $upgrades_made committed[expr {[dict size $refused] ? ", larger arrays refused for [join [lmap {name count} $refused {format "%s %d" $name $count}] {, }]" : ""}])[expr {$dry ? " (dry run, none committed)" : ""}]"
 
     # Timing of the batch, shedding the riskiest strap until no endpoint is worse
     if {[dict get $run timing_on] && [llength $made]} {
         set made [timed_batch $made $rails [dict get $settings timing_margin_ps] spot]
     }
+    gridpatch::hotspots::set_field spot judged [expr {[gridpatch::hotspots::field $spot judged 0] + [llength $made]}]
     if {![llength $made]} {
         if {[gridpatch::hotspots::field $spot status] eq "open" && ![standing $spot]} {
             gridpatch::hotspots::set_field spot status left
@@ -507,26 +700,32 @@ proc gridpatch::job::log_units {made} {
     }
 }
 
-# Whatever is still above its target is left, with its reason
+# Whatever is still above its target says why: the round count ran out, its own candidate count ran out, or the
+# reason most of its candidates were turned down for. A patched hot spot above its target says so too.
 proc gridpatch::job::leave_spots {rail_state stop} {
     variable spots
     for {set index 0} {$index < [llength $spots]} {incr index} {
         set spot [lindex $spots $index]
         set net [gridpatch::hotspots::field $spot net]
-        if {[gridpatch::hotspots::field $spot status] eq "open" && [standing $spot]} {
+        set status [gridpatch::hotspots::field $spot status]
+        if {$status eq "open" && [standing $spot]} {
+            set status patched
             gridpatch::hotspots::set_field spot status patched
-            lset spots $index $spot
-        } elseif {[gridpatch::hotspots::field $spot status] eq "open"} {
-            gridpatch::hotspots::set_field spot status left
-            if {[gridpatch::hotspots::field $spot now] <= [dict get $rail_state $net target]} {
-                gridpatch::hotspots::set_field spot reason at_target
-            } elseif {$stop eq "limit"} {
-                gridpatch::hotspots::set_field spot reason limit
-            } else {
-                gridpatch::hotspots::set_field spot reason [dominant [gridpatch::hotspots::field $spot reasons] no_track]
-            }
-            lset spots $index $spot
         }
+        if {$status ni {open patched}} continue
+        if {$status eq "open"} {
+            gridpatch::hotspots::set_field spot status left
+        }
+        if {[gridpatch::hotspots::field $spot now] <= [dict get $rail_state $net target]} {
+            gridpatch::hotspots::set_field spot reason [expr {$status eq "open" ? "at_target" : ""}]
+        } elseif {[gridpatch::hotspots::has $spot count_spent]} {
+            gridpatch::hotspots::set_field spot reason candidate_limit
+        } elseif {$stop eq "rounds" && ![gridpatch::hotspots::has $spot exhausted]} {
+            gridpatch::hotspots::set_field spot reason round_limit
+        } else {
+            gridpatch::hotspots::set_field spot reason [dominant [gridpatch::hotspots::field $spot reasons] no_track]
+        }
+        lset spots $index $spot
     }
 }
 
@@ -677,6 +876,31 @@ proc gridpatch::job::named {units result findings spefs} {
     set grown [gridpatch::repair::growth [dict get $judged spefs] $spefs]
     set neighbours [gridpatch::repair::unit_neighbours $units]
     set named [gridpatch::repair::name_straps $findings $moves $facts $grown $neighbours]
+    # A changed reference names the straps by their share of the clock's move, the largest first, until they hold
+    # half of it
+    set references [gridpatch::protect::references $start]
+    foreach change [gridpatch::repair::part $moves references] {
+        lassign $change corner clock old new
+        if {![dict exists $references $corner $clock]} continue
+        set only [dict create $corner [dict create $clock [dict get $references $corner $clock]]]
+        lassign [gridpatch::protect::predict $only [lmap unit $units { dict get $unit loads }]] - shares
+        set total [tcl::mathop::+ 0.0 {*}[lmap share $shares { expr {abs($share)} }]]
+        if {$total <= 0} continue
+        set order {}
+        for {set index 0} {$index < [llength $shares]} {incr index} {
+            if {abs([lindex $shares $index]) > 0} { lappend order [list $index [expr {abs([lindex $shares $index])}]] }
+        }
+        set held 0.0
+        foreach entry [lsort -real -decreasing -index 1 [lsort -integer -index 0 $order]] {
+            lassign $entry index share
+            if {![dict exists $named $index]} {
+                dict set named $index [dict create net $clock delta $share layer tree nets [list $clock] \
+                    why "reference of $clock ($corner) $old -> $new, [format %.4f $share] ps of the estimated move"]
+            }
+            set held [expr {$held + $share}]
+            if {$held >= 0.5 * $total} break
+        }
+    }
     set moved 0
     if {[dict exists $moves arrivals]} {
         dict for {corner pins} [dict get $moves arrivals] {
@@ -684,17 +908,52 @@ proc gridpatch::job::named {units result findings spefs} {
         }
     }
     set references [expr {[dict exists $moves references] ? [llength [dict get $moves references]] : 0}]
-    log "naming: [llength $endpoints] worsened endpoints, $references changed references, $moved moved clock arrivals,\
+    log "naming: [llength $endpoints] traced endpoints, $references changed references, $moved moved clock arrivals,\
         [dict size $grown] nets grew; [dict size $named] of [llength $units] straps named"
-    list $named $facts $neighbours
+    dict set facts traced $endpoints
+    list $named $facts $neighbours $grown
+}
+
+# A failed round that names no strap: the traced paths in the start's judge and the round's, arc by arc, in the log
+proc gridpatch::job::log_traced {facts odb spefs tag} {
+    variable judged
+    variable drc
+    variable work
+    set trace {}
+    foreach entry [gridpatch::repair::part $facts traced] {
+        lassign $entry corner pin check
+        lappend trace [list $check $pin]
+    }
+    set trace [lsort -unique $trace]
+    if {![llength $trace] || ![dict exists $drc start_odb]} {
+        log "no strap is named and no path was traced"
+        return
+    }
+    set directory [file join $work trace]
+    set before [gridpatch::judge::spawn $gridpatch::timing::views [dict get $drc start_odb] [dict get $judged spefs] $directory $tag.start $trace]
+    set after [gridpatch::judge::spawn $gridpatch::timing::views $odb $spefs $directory $tag.round $trace]
+    set results [list start [gridpatch::judge::finish $before] round [gridpatch::judge::finish $after]]
+    log "no strap is named; the traced paths in both sessions follow"
+    foreach entry [gridpatch::repair::part $facts traced] {
+        lassign $entry corner pin check
+        foreach {stage result} $results {
+            if {![dict exists $result $corner traces "$check $pin"]} continue
+            log "  $stage, $check at $pin ($corner):"
+            foreach line [dict get $result $corner traces "$check $pin"] {
+                log "    $line"
+            }
+        }
+    }
+    file delete -force $directory
 }
 
 proc gridpatch::job::named_text {reason} {
     format "%s +%.4f fF on %s, %s" [dict get $reason net] [dict get $reason delta] [dict get $reason layer] [dict get $reason why]
 }
 
-# The round's extraction judged against the start's. Returns dict NET {detail TEXT units INDICES}: the straps of
-# each batch that the findings name, or, where none is named, every batch of the round with no indices.
+# The round's extraction judged against the start's. BATCH is dict SPOT UNITS. Returns dict SPOT {detail TEXT units
+# INDICES ?retry 1?}: the straps of each batch that the findings name, or, where none is named, every batch of the
+# round with no indices.
 proc gridpatch::job::round_check {check odb batch tag} {
     variable verification
     set spefs [gridpatch::timing::extract_finish $check]
@@ -714,30 +973,31 @@ proc gridpatch::job::round_check {check odb batch tag} {
 
     set units {}
     set owners {}
-    dict for {net entry} $batch {
-        set made [lindex $entry 1]
+    dict for {spot made} $batch {
         for {set index 0} {$index < [llength $made]} {incr index} {
             lappend units [lindex $made $index]
-            lappend owners [list $net $index]
+            lappend owners [list $spot $index]
         }
     }
-    lassign [named $units $result $findings $spefs] named
+    lassign [named $units $result $findings $spefs] named facts
     set blamed [dict create]
     dict for {index reason} $named {
-        lassign [lindex $owners $index] net at
+        lassign [lindex $owners $index] spot at
         log "  [label [dict get [lindex $units $index] key]]: [named_text $reason]"
-        dict set blamed $net detail "$detail; [dict get $reason net] +[format %.4f [dict get $reason delta]] fF on [dict get $reason layer]"
-        dict lappend blamed $net units $at
+        dict set blamed $spot detail "$detail; [dict get $reason net] +[format %.4f [dict get $reason delta]] fF on [dict get $reason layer]"
+        dict lappend blamed $spot units $at
     }
-    # A failed round leaves no batch standing, so that the design is always one that the judge passed
+    # A failed round leaves no batch standing, so that the design is always one that the judge passed. When no
+    # strap is named, every batch is tried again at half its size, and the log shows what the judge traced.
     if {![dict size $blamed]} {
-        foreach net [dict keys $batch] {
-            dict set blamed $net [dict create detail $detail units {}]
+        log_traced $facts $odb $spefs $tag
+        foreach spot [dict keys $batch] {
+            dict set blamed $spot [dict create detail $detail units {}]
         }
     } else {
-        foreach net [dict keys $batch] {
-            if {![dict exists $blamed $net]} {
-                dict set blamed $net [dict create detail "$detail; no strap of this batch named" units {} retry 1]
+        foreach spot [dict keys $batch] {
+            if {![dict exists $blamed $spot]} {
+                dict set blamed $spot [dict create detail "$detail; no strap of this batch named" units {} retry 1]
             }
         }
     }
@@ -775,51 +1035,75 @@ proc gridpatch::job::round_settle {blamed dropped round_kept} {
     }
 }
 
-# A batch stays when its own hot spot improves, the rail's worst counted drop has not risen, no counted
-# pin that met the target is now above it, and no segment newly breaks a current density limit or
-# breaks it by more than before
+# One hot spot's batch judged on its own: the spot must improve, and the rail as rail_check says
 proc gridpatch::job::keep_verdict {spot net drops rail_name current_file} {
     upvar 1 $rail_name rail_state
-    set entry [dict get $rail_state $net]
-    set old [dict get $entry drops]
-    set target [dict get $entry target]
-    set eps 1e-6
+    set old [dict get $rail_state $net drops]
     set before [gridpatch::hotspots::worst $spot $old]
     set after [gridpatch::hotspots::worst $spot $drops]
-    if {$after >= $before - $eps} {
+    if {$after >= $before - 1e-6} {
         return [list 0 no_gain "hot spot [mv $before] -> [mv $after] mV" {}]
     }
-    lassign [gridpatch::solver::worst $drops [dict get $entry names]] worst where
-    if {$worst > [dict get $entry worst] + $eps} {
-        return [list 0 worst_rose "rail worst [mv [dict get $entry worst]] -> [mv $worst] mV at $where" {}]
+    rail_check $net $drops $current_file $after rail_state
+}
+
+# Batches screened for the port budgets' references. While the estimate makes another register the nearest to a
+# clock's mean arrival at some corner, the unit with the largest share of the move goes, with what depends on it.
+# BATCH is dict SPOT UNITS; returns it as screened.
+proc gridpatch::job::reference_screen {batch} {
+    variable judged
+    variable spots
+    set references [gridpatch::protect::references [dict get $judged start]]
+    if {![dict size $references]} {
+        return $batch
     }
-    # A pin that met the target may pass it only while it stays under what is left of this hot spot. Straps that
-    # double the landing straps draw their current near the feed points, so a strict target here refused them all.
-    set bound [expr {max($target, $after)}]
-    foreach name [dict get $entry names] {
-        if {![dict exists $old $name] || ![dict exists $drops $name]} continue
-        if {[dict get $old $name] <= $target && [dict get $drops $name] > $bound + $eps} {
-            return [list 0 worst_rose "$name met the target of [mv $target] mV at [mv [dict get $old $name]] mV and rose to [mv [dict get $drops $name]] mV, above the hot spot's [mv $after] mV" {}]
-        }
-    }
-    set em {}
-    if {[dict size $gridpatch::solver::limits]} {
-        set em [gridpatch::solver::em_violations $net $current_file]
-        set known [dict create]
-        foreach item [dict get $entry em] {
-            dict set known [lrange $item 0 2] [lindex $item 3]
-        }
-        foreach item $em {
-            lassign $item layer x y density limit
-            set key [lrange $item 0 2]
-            if {![dict exists $known $key]} {
-                return [list 0 em "$layer at $x,$y carries $density against $limit" $em]
-            }
-            # Currents and densities both come to four figures, so a rise within 0.1% is rounding and not growth.
-            if {$density > 1.001 * [dict get $known $key]} {
-                return [list 0 em "$layer at $x,$y carries $density against $limit, up from [dict get $known $key]" $em]
+    while 1 {
+        set loads {}
+        set owners {}
+        dict for {index made} $batch {
+            for {set at 0} {$at < [llength $made]} {incr at} {
+                lappend loads [dict get [lindex $made $at] loads]
+                lappend owners [list $index $at]
             }
         }
+        if {![llength $loads]} {
+            return $batch
+        }
+        lassign [gridpatch::protect::predict $references $loads] flips shares
+        if {![llength $flips]} {
+            return $batch
+        }
+        set most -1
+        set largest 0.0
+        for {set at 0} {$at < [llength $shares]} {incr at} {
+            if {abs([lindex $shares $at]) > $largest} {
+                set largest [expr {abs([lindex $shares $at])}]
+                set most $at
+            }
+        }
+        set text [join [lmap flip $flips { lassign $flip corner clock old new; format "%s of %s (%s) -> %s" $old $clock $corner $new }] {, }]
+        if {$most < 0} {
+            log "reference: the estimate moves $text with no strap on the clock's tree; left to the judge"
+            return $batch
+        }
+        lassign [lindex $owners $most] index at
+        set made [dict get $batch $index]
+        set spot [lindex $spots $index]
+        log "reference: [label [dict get [lindex $made $at] key]] taken out ([format %.4f $largest] ps of the move), it would make $text"
+        foreach gone [lsort -integer -decreasing [with_dependents $made [list $at]]] {
+            set unit [lindex $made $gone]
+            gridpatch::timing::uncharge [dict get $unit loads]
+            undo_ids [dict get $unit ids]
+            gridpatch::hotspots::mark spot [dict get $unit key] port_reference
+            gridpatch::hotspots::turned_down spot port_reference
+            set made [lreplace $made $gone $gone]
+        }
+        gridpatch::hotspots::set_field spot detail "the estimate makes another register the reference of a port budget: $text"
+        lset spots $index $spot
+        if {[llength $made]} {
+            dict set batch $index $made
+        } else {
+            dict unset batch $index
+        }
     }
-    list 1 {} {} $em
 }

@@ -72,7 +72,9 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         log "start extraction: $figures_start"
     }
     set repaired 0
-    for {set pass 1} {$pass <= 8} {incr pass} {
+    set passes [dict get $settings repair_passes]
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        guard [expr {60.0 * [dict get $settings time_limit_min]}] "in pass $pass of the final timing check"
         set odb [file join $work final$pass.odb]
         set pass_started [elapsed]
         write_db $odb
@@ -98,12 +100,10 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
             set culprits [gridpatch::repair::near_paths $facts $neighbours]
             log "no strap is named, so the [llength $culprits] straps within reach of the worsened paths go"
         }
-        set limit [expr {[dict exists $settings time_limit_min] ? 60.0 * [dict get $settings time_limit_min] : Inf}]
         set revert 0
-        if {$pass == 7 || [elapsed] + 1.5 * $pass_seconds + [after_repair_seconds] > $limit} {
-            # The repair has not converged, or another pass with the solve and the end connectivity after it
-            # would run past the time limit. The design goes back to the last shapes that a round's judge
-            # passed where they all stand, and to the start otherwise.
+        if {$pass >= $passes - 1} {
+            # The repair has not converged within its passes. The design goes back to the last shapes that a
+            # round's judge passed where they all stand, and to the start otherwise.
             set culprits [lsearch -all $units *]
             if {$checked} {
                 set standing [dict create]
@@ -297,7 +297,7 @@ proc gridpatch::job::write_hotspots {path spots left_out} {
         incr rank
         lassign [gridpatch::hotspots::field $spot box] xlo ylo xhi yhi
         set action [expr {[gridpatch::hotspots::field $spot status] eq "patched" && [standing $spot] ? "patched" : "left"}]
-        set reason [expr {$action eq "patched" ? "" : [gridpatch::hotspots::field $spot reason no_gain]}]
+        set reason [expr {$action eq "patched" ? [gridpatch::hotspots::field $spot reason ""] : [gridpatch::hotspots::field $spot reason no_gain]}]
         set detail [string map {\t { } \n { }} [gridpatch::hotspots::field $spot detail]]
         set counts [join [lmap {name count} [gridpatch::hotspots::field $spot reasons] {format "%s %d" $name $count}] {, }]
         if {$action eq "patched"} {

@@ -225,7 +225,7 @@ proc gridpatch::prepare {kit_path args} {
 foreach part {kit tech index rules edit connect changes} {
     source [file join $gridpatch::home $part.tcl]
 }
-foreach part {inputs solver timing judge repair hotspots candidates upgrades run start batches final budget drc} {
+foreach part {inputs solver timing judge repair protect hotspots candidates upgrades run start batches final budget drc} {
     if {[file exists [file join $gridpatch::home $part.tcl]]} {
         source [file join $gridpatch::home $part.tcl]
     }

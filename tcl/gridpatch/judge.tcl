@@ -14,7 +14,8 @@ proc gridpatch::judge::processors {} {
 }
 
 # Starts one session per corner of VIEWS, side by side, on ODB with the corner's SPEF from SPEFS
-proc gridpatch::judge::spawn {views odb spefs work tag} {
+# TRACE, {CHECK PIN} each, asks every session for the full report of the worst path into each pin.
+proc gridpatch::judge::spawn {views odb spefs work tag {trace {}}} {
     variable threads
     file mkdir $work
     set corners [dict keys [dict get $views corners]]
@@ -49,7 +50,7 @@ proc gridpatch::judge::spawn {views odb spefs work tag} {
         foreach {name value} [list \
                 corner $corner role $role odb [file normalize $odb] spef $spef \
                 libs [unique_files [dict get $entry liberty]] sdc [file normalize [dict get $views sdc]] \
-                out [file normalize $base.tsv]] {
+                out [file normalize $base.tsv] trace $trace] {
             puts $driver [list set ::judge::$name $value]
         }
         puts $driver [session_wrapper [session_script]]
@@ -129,7 +130,7 @@ proc gridpatch::judge::read_file {path} {
     if {[lindex $lines end] eq ""} {
         set lines [lrange $lines 0 end-1]
     }
-    set result [dict create role "" figures {} endpoints {} arrivals {} references {} limits {} clock_slew {} windows {}]
+    set result [dict create role "" figures {} endpoints {} arrivals {} references {} limits {} clock_slew {} windows {} traces {}]
     set ended 0
     set number 0
     foreach line $lines {
@@ -187,6 +188,13 @@ proc gridpatch::judge::read_file {path} {
                 lassign $fields clock period mean pin off
                 dict set result windows $clock [dict create period [number $path $number $period] \
                     mean [number $path $number $mean] pin $pin off [number $path $number $off]]
+            }
+            trace {
+                expect $path $number $count 3
+                lassign $fields check pin text
+                set key "$check $pin"
+                set lines [expr {[dict exists $result traces $key] ? [dict get $result traces $key] : {}}]
+                dict set result traces $key [linsert $lines end $text]
             }
             end {
                 expect $path $number $count 0
@@ -674,6 +682,15 @@ set ::judge::sinks [::judge::arrivals]
 ::judge::limits
 if {$::judge::role eq "typical"} { ::judge::clock_slews }
 ::judge::windows $::judge::sinks
+foreach ::judge::item $::judge::trace {
+    lassign $::judge::item ::judge::check ::judge::pin
+    sta::redirect_string_begin
+    report_checks -path_delay [expr {$::judge::check eq "setup" ? "max" : "min"}] -to $::judge::pin \
+        -format full_clock_expanded -fields {slew cap input_pins nets fanout} -digits 4
+    foreach ::judge::line [split [sta::redirect_string_end] \n] {
+        if {[string trim $::judge::line] ne ""} { ::judge::emit trace $::judge::check $::judge::pin [string map {\t " "} $::judge::line] }
+    }
+}
 ::judge::emit end
 close $::judge::channel
 set ::judge::peak unknown

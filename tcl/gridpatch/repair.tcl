@@ -12,10 +12,9 @@ namespace eval gridpatch::repair {
     variable made_on {}
     # Routing layers above and below a shape whose overlapping wires count as within reach
     variable span 4
-    # Growth in fF by which a net off the clock paths counts as grown
-    variable threshold_ff 0.01
-    # Endpoints followed for each finding on a corner's figure
-    variable endpoint_count 50
+    # Growth in fF by which a net counts as grown: any rise at all, since the nets asked about are only those of
+    # the paths that set a failing figure
+    variable threshold_ff 0.0
 }
 
 # SPEF names escape every special character with a backslash, the timer and the database do not
@@ -206,8 +205,8 @@ proc gridpatch::repair::reach {layer width} {
 
 # Signal nets within coupling reach of a unit's shapes: the same-layer reach on a shape's own layer,
 # overlap up to the span of layers away. Returns dict NET LAYER. Signal wiring does not move during a run, so
-# the answer is kept for each set of records.
-proc gridpatch::repair::neighbours {records} {
+# the answer is kept for each set of records unless KEEP is 0.
+proc gridpatch::repair::neighbours {records {keep 1}} {
     variable neighbours
     if {[dict exists $neighbours $records]} {
         return [dict get $neighbours $records]
@@ -239,7 +238,9 @@ proc gridpatch::repair::neighbours {records} {
             }
         }
     }
-    dict set neighbours $records $found
+    if {$keep} {
+        dict set neighbours $records $found
+    }
     return $found
 }
 
@@ -291,11 +292,10 @@ proc gridpatch::repair::growth {start_spefs spefs} {
     return $result
 }
 
-# Endpoints that the findings make worsened: {CORNER PIN CHECK} each. An endpoint finding names its own; a
-# corner's worst slack or TNS names the endpoints that lost slack and now set the worst figure or add to the TNS,
-# those that lost most first.
+# Endpoints of the paths that set each failing figure: {CORNER PIN CHECK} each. An endpoint finding names its own.
+# A worst-slack figure names the new worst endpoint at that corner and check and the start's. TNS names the
+# endpoints that lost most, until their losses cover the fall in TNS.
 proc gridpatch::repair::worsened {start now findings} {
-    variable endpoint_count
     set result {}
     foreach finding $findings {
         set corner [dict get $finding corner]
@@ -311,9 +311,23 @@ proc gridpatch::repair::worsened {start now findings} {
         }
         if {![dict exists $start $corner endpoints] || ![dict exists $now $corner endpoints]} continue
         set column [expr {$check eq "setup" ? 0 : 1}]
-        set floor 0.0
         if {$kind ne "setup_tns"} {
-            set floor [dict get $start $corner figures ${check}_worst_ps]
+            foreach stage [list $now $start] {
+                set worst ""
+                set worst_pin ""
+                dict for {pin pair} [dict get $stage $corner endpoints] {
+                    set value [lindex $pair $column]
+                    if {![string is double -strict $value]} continue
+                    if {$worst eq "" || $value < $worst || ($value == $worst && $pin < $worst_pin)} {
+                        set worst $value
+                        set worst_pin $pin
+                    }
+                }
+                if {$worst_pin ne ""} {
+                    lappend result [list $corner $worst_pin $check]
+                }
+            }
+            continue
         }
         set losses {}
         dict for {pin pair} [dict get $now $corner endpoints] {
@@ -321,12 +335,18 @@ proc gridpatch::repair::worsened {start now findings} {
             set after [lindex $pair $column]
             set before [lindex [dict get $start $corner endpoints $pin] $column]
             if {![string is double -strict $after] || ![string is double -strict $before]} continue
-            if {$after < $before && $after < $floor} {
-                lappend losses [list $pin [expr {$before - $after}]]
+            # TNS counts only what lies below zero
+            set lost [expr {min($before, 0.0) - min($after, 0.0)}]
+            if {$lost > 0} {
+                lappend losses [list $pin $lost]
             }
         }
-        foreach entry [lrange [lsort -real -decreasing -index 1 $losses] 0 [expr {$endpoint_count - 1}]] {
+        set shortfall [expr {abs([dict get $finding before] - [dict get $finding after])}]
+        set covered 0.0
+        foreach entry [lsort -real -decreasing -index 1 [lsort -index 0 $losses]] {
             lappend result [list $corner [lindex $entry 0] $check]
+            set covered [expr {$covered + [lindex $entry 1]}]
+            if {$covered >= $shortfall - 1e-9} break
         }
     }
     lsort -unique $result
@@ -382,22 +402,25 @@ proc gridpatch::repair::clock_path_nets {name} {
 }
 
 # Worst path into an endpoint at one corner of the session, split at the registers' clock pins:
-# {data NETS launch PIN launch_nets NETS capture PIN capture_nets NETS}
+# {data NETS side NETS last NET launch PIN launch_nets NETS capture PIN capture_nets NETS}, side being the other
+# inputs of the cells that drive the data path and last the net into the endpoint
 proc gridpatch::repair::path_split {pin corner check} {
     set delay [expr {$check eq "setup" ? "max" : "min"}]
     set end [lindex [find_timing_paths -to $pin -path_delay $delay -scenes $corner -group_path_count 1] 0]
-    set facts [dict create data {} launch "" launch_nets {} capture "" capture_nets {}]
+    set facts [dict create data {} side {} last "" launch "" launch_nets {} capture "" capture_nets {}]
     if {$end eq ""} {
         return $facts
     }
     # The path runs from the endpoint back through the launching register to the clock source
     set data {}
+    set data_pins {}
     set launch_nets {}
     set launch ""
     foreach step [[$end path] pins] {
         if {$launch eq "" && [register_clock $step]} {
             set launch [get_full_name $step]
         }
+        if {$launch eq ""} { lappend data_pins $step }
         set net [pin_net $step]
         if {$net eq ""} continue
         if {$launch eq ""} { lappend data $net } else { lappend launch_nets $net }
@@ -418,8 +441,9 @@ proc gridpatch::repair::path_split {pin corner check} {
             if {$net ne ""} { lappend capture_nets $net }
         }
     }
-    dict create data [lsort -unique $data] launch $launch launch_nets [lsort -unique $launch_nets] \
-        capture $capture capture_nets [lsort -unique $capture_nets]
+    set last [pin_net [$end pin]]
+    dict create data [lsort -unique $data] side [gridpatch::protect::side_nets $data_pins] last $last \
+        launch $launch launch_nets [lsort -unique $launch_nets] capture $capture capture_nets [lsort -unique $capture_nets]
 }
 
 # Facts of the loaded session for the naming, a dict of
@@ -442,10 +466,10 @@ proc gridpatch::repair::facts {endpoints findings start now} {
                 set merged $split
                 continue
             }
-            foreach key {data launch_nets capture_nets} {
+            foreach key {data side launch_nets capture_nets} {
                 dict set merged $key [lsort -unique [concat [dict get $merged $key] [dict get $split $key]]]
             }
-            foreach key {launch capture} {
+            foreach key {launch capture last} {
                 if {[dict get $merged $key] eq ""} { dict set merged $key [dict get $split $key] }
             }
         }
@@ -527,7 +551,14 @@ proc gridpatch::repair::pointed_nets {findings moves facts} {
     dict for {corner pins} [part $facts paths] {
         dict for {pin checks} $pins {
             dict for {check path} $checks {
-                point pointed [dict get $path data] 0 "$check at $pin ($corner)"
+                # Load on the data path slows the data, which costs setup and gives hold; a hold check's
+                # constraint still rises with the slew of its last data net
+                if {$check eq "setup"} {
+                    point pointed [dict get $path data] 0 "$check at $pin ($corner)"
+                    point pointed [part $path side] 0 "side input of $check at $pin ($corner)"
+                } elseif {[part $path last] ne ""} {
+                    point pointed [list [dict get $path last]] 0 "last data net of $check at $pin ($corner)"
+                }
                 foreach side {launch capture} {
                     set register [dict get $path $side]
                     if {$register eq "" || ![dict exists $arrivals $corner $register]} continue
@@ -599,8 +630,7 @@ proc gridpatch::repair::name_straps {findings moves facts grown neighbours} {
     dict for {net entry} [pointed_nets $findings $moves $facts] {
         if {![dict exists $grown $net]} continue
         set delta [dict get $grown $net]
-        # Clock loads of a few thousandths of a fF move arrivals, so growth on a clock path counts at any size
-        if {$delta <= 0 || (![dict get $entry clock] && $delta < $threshold_ff - 1e-9)} continue
+        if {$delta <= $threshold_ff} continue
         dict set wanted $net [dict merge $entry [dict create delta $delta]]
     }
     set named [dict create]
@@ -632,7 +662,7 @@ proc gridpatch::repair::near_paths {facts neighbours} {
     dict for {corner pins} [part $facts paths] {
         dict for {pin checks} $pins {
             dict for {check path} $checks {
-                foreach net [concat [dict get $path data] [dict get $path launch_nets] [dict get $path capture_nets]] {
+                foreach net [concat [dict get $path data] [part $path side] [part $path last] [dict get $path launch_nets] [dict get $path capture_nets]] {
                     dict set nets $net 1
                 }
             }

@@ -226,6 +226,8 @@ proc gridpatch::job::body {options state_name} {
     check_inputs run $options
     check_start run $options
     solve_start run
+    check_start_rails run
+    solve_start_finish run
     compare_start run
     set_targets run $options
     time_start run

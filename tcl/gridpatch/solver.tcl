@@ -204,9 +204,13 @@ proc gridpatch::solver::setup {kit inputs work_dir} {
 
 # Solve the nets on the design as it stands; returns {NET {drops DICT voltage FILE current FILE seconds S worst V}}
 proc gridpatch::solver::solve {nets tag {odb ""}} {
+    solve_finish [solve_spawn $nets $tag $odb]
+}
+
+# Starts one solve a rail on ODB, or on a copy of the loaded design written here. Returns a handle for solve_finish.
+proc gridpatch::solver::solve_spawn {nets tag {odb ""}} {
     variable work
     variable threads
-    variable times
     variable placed
 
     set start [clock milliseconds]
@@ -234,6 +238,14 @@ proc gridpatch::solver::solve {nets tag {odb ""}} {
         file delete -force $stem.voltage.csv $stem.current.csv
         dict set pipes $net [spawn [list openroad -exit -no_init -threads $threads $stem.run.tcl] $stem.log]
     }
+    dict create nets $nets tag $tag odb $odb own $own pipes $pipes start $start written $written
+}
+
+proc gridpatch::solver::solve_finish {handle} {
+    variable work
+    variable times
+    variable placed
+    dict with handle {}
     set broken [wait_all [dict values $pipes]]
     set failed {}
     foreach net $nets {

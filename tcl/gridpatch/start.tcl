@@ -74,7 +74,9 @@ proc gridpatch::job::setup_kit {run_name options} {
         }
     }
     foreach {key value} {solver_tolerance_pct 5.0 max_batches 100 batch_size 8 time_limit_min 30 target_guard 0.05
-        feed_radius_um 3.0 spot_attempts 6 checker_processes 4 verify_rounds 1 memory_limit_mb 16000} {
+        feed_radius_um 3.0 spot_attempts 6 checker_processes 4 verify_rounds 1 memory_limit_mb 16000
+        max_rounds 8 spot_candidates 48 spots_per_round 4 spot_apart_windows 4 protect_band_ps 2.0 protect_paths 200
+        repair_passes 8} {
         if {![dict exists $settings $key]} { dict set settings $key $value }
     }
     dict set kit settings $settings
@@ -141,7 +143,14 @@ proc gridpatch::job::check_start {run_name options} {
     dict set run sources $sources_dbu
     set costs [dict create timing [dict get $run timing_on] processes [dict get $run settings checker_processes] \
         memory_limit [dict get $run settings memory_limit_mb]]
+}
 
+# The start's connectivity, checked while the start is solved and extracted
+proc gridpatch::job::check_start_rails {run_name} {
+    upvar 1 $run_name run
+    variable costs
+    set rails [dict get $run rails]
+    set sources_dbu [dict get $run sources]
     set connect_started [elapsed]
     set start_rails [gridpatch::connect::check $rails $sources_dbu]
     # The start's report stays even when the run fails, since it describes the design as given
@@ -157,7 +166,7 @@ proc gridpatch::job::check_start {run_name options} {
     dict set run opens $opens
 }
 
-# Start solve of both rails, while the start is extracted and its extraction judged
+# Start solve of both rails, while the start is extracted and its connectivity checked
 proc gridpatch::job::solve_start {run_name} {
     upvar 1 $run_name run
     variable work
@@ -187,7 +196,19 @@ proc gridpatch::job::solve_start {run_name} {
     if {$timing_on} {
         set extraction [gridpatch::timing::extract_spawn $kit [file join $work extract] start $start_odb $cut_ohms]
     }
-    set solved [gridpatch::solver::solve $rails start $start_odb]
+    dict set run extraction $extraction
+    dict set run solving [gridpatch::solver::solve_spawn $rails start $start_odb]
+}
+
+proc gridpatch::job::solve_start_finish {run_name} {
+    upvar 1 $run_name run
+    variable work
+    variable costs
+    set rails [dict get $run rails]
+    set timing_on [dict get $run timing_on]
+    set extraction [dict get $run extraction]
+    set start_odb [dict get $run start_odb]
+    set solved [gridpatch::solver::solve_finish [dict get $run solving]]
     dict set run start_solved $solved
     set start_spefs {}
     dict set run judging {}
@@ -313,6 +334,14 @@ proc gridpatch::job::time_start {run_name} {
             start [gridpatch::judge::finish [dict get $run judging]]]
         dict set costs judge [expr {[elapsed] - [dict get $run judge_started]}]
         log "start judged: [judged_text [dict get $judged start]]"
+    }
+
+    # Paths near each corner's worst slacks, from the start's extraction in the session
+    gridpatch::protect::clear
+    if {$timing_on && ![dict get $run dry] && [dict get $settings verify_rounds]} {
+        set protect_started [elapsed]
+        gridpatch::protect::collect [dict get $settings protect_band_ps] [dict get $settings protect_paths] [dict get $judged start]
+        log "protected [dict size $gridpatch::protect::nets] nets in [format %.1f [expr {[elapsed] - $protect_started}]] s: [gridpatch::protect::counts_text]"
     }
 }
 
