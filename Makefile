@@ -17,27 +17,29 @@ define stamp
 endef
 
 # Staged ORFS run of one block
-# $(1) make prefix, $(2) build folder, $(3) design name, $(4) flow config, $(5) cores, $(6) rtl files
+# $(1) make prefix, $(2) build folder, $(3) design name, $(4) flow config, $(5) cores, $(6) rtl files,
+# $(7) folder of the shared flow scripts when it is not the config's own
 # Each stage holds a lock on the build folder, so that a second make (a later stage's target started meanwhile) waits
 # instead of writing the same results at the same time.
 define orfs_block
 $(1)_ORFS = mkdir -p $(2) && flock $(2)/.flow.lock $$(MAKE) --no-print-directory -C $$(FLOW_HOME) DESIGN_CONFIG=$$(abspath $(4)) \
 	WORK_HOME=$$(abspath $(2)) NUM_CORES=$(5) $(if $(6),PKTBUF_RTL="$$(abspath $(6))")
 $(1)_RESULTS = $$(abspath $(2))/results/asap7/$(3)/base
-$(1)_SETTINGS = $(sort $(4) $(dir $(4))config.mk)
+$(1)_FLOW = $(if $(7),$(7),$(dir $(4)))
+$(1)_SETTINGS = $(sort $(4) $$($(1)_FLOW)config.mk $(wildcard $(dir $(4))pins.tcl))
 
 $(2)/stamps/synth.sha: FORCE
-	$$(call stamp,$(6) $$($(1)_SETTINGS) $$(dir $(4))pktbuf.sdc)
+	$$(call stamp,$(6) $$($(1)_SETTINGS) $$($(1)_FLOW)pktbuf.sdc)
 $(2)/stamps/floorplan.sha: FORCE
-	$$(call stamp,$$($(1)_SETTINGS) $$(dir $(4))macro_place.tcl $$(dir $(4))pdn.tcl)
+	$$(call stamp,$$($(1)_SETTINGS) $$($(1)_FLOW)macro_place.tcl $$($(1)_FLOW)pdn.tcl)
 $(2)/stamps/place.sha: FORCE
 	$$(call stamp,$$($(1)_SETTINGS))
 $(2)/stamps/cts.sha: FORCE
-	$$(call stamp,$$($(1)_SETTINGS) $$(dir $(4))post_cts.tcl $$(dir $(4))timing_summary.tcl $$(dir $(4))pktbuf.sdc)
+	$$(call stamp,$$($(1)_SETTINGS) $$($(1)_FLOW)post_cts.tcl $$($(1)_FLOW)timing_summary.tcl $$($(1)_FLOW)pktbuf.sdc)
 $(2)/stamps/route.sha: FORCE
-	$$(call stamp,$$($(1)_SETTINGS) $$(dir $(4))post_global_route.tcl $$(dir $(4))timing_summary.tcl)
+	$$(call stamp,$$($(1)_SETTINGS) $$($(1)_FLOW)post_global_route.tcl $$($(1)_FLOW)timing_summary.tcl)
 $(2)/stamps/finish.sha: FORCE
-	$$(call stamp,$$($(1)_SETTINGS) $$(dir $(4))pre_final_report.tcl)
+	$$(call stamp,$$($(1)_SETTINGS) $$($(1)_FLOW)pre_final_report.tcl)
 
 $(2)/stamps/synth.done: $(2)/stamps/synth.sha
 	rm -f $$($(1)_RESULTS)/clock_period.txt
@@ -69,11 +71,11 @@ $(2)/start/$(3).gds: $(2)/stamps/finish.done
 
 # Unedited rerun: the start read and written again, then streamed as any patched database
 $(2)/stamps/rerun.sha: FORCE
-	$$(call stamp,$(2)/start/$(3).odb $$(dir $(4))rewrite.tcl $$(dir $(4))stream.sh)
+	$$(call stamp,$(2)/start/$(3).odb $$($(1)_FLOW)rewrite.tcl $$($(1)_FLOW)stream.sh)
 $(2)/rerun/$(3).gds: $(2)/stamps/rerun.sha $(2)/start/$(3).gds
 	mkdir -p $$(dir $$@)
-	REWRITE_IN=$(2)/start/$(3).odb REWRITE_OUT=$(2)/rerun/$(3).odb openroad -exit -no_init $$(dir $(4))rewrite.tcl
-	$$(dir $(4))stream.sh $(2)/rerun/$(3).odb $$@
+	REWRITE_IN=$(2)/start/$(3).odb REWRITE_OUT=$(2)/rerun/$(3).odb openroad -exit -no_init $$($(1)_FLOW)rewrite.tcl
+	$$($(1)_FLOW)stream.sh $(2)/rerun/$(3).odb $$@
 endef
 
 # pktbuf
@@ -84,16 +86,21 @@ PKTBUF_TOPS := blocks/pktbuf/rtl/pktbuf_mini.sv blocks/pktbuf/rtl/pktbuf_small.s
 PKTBUF_RTL := $(filter-out $(PKTBUF_TOPS),$(sort $(wildcard blocks/pktbuf/rtl/*.sv)))
 PKTBUF_MINI_RTL := $(sort $(PKTBUF_RTL) blocks/pktbuf/rtl/pktbuf_mini.sv)
 PKTBUF_SMALL_RTL := $(sort $(PKTBUF_RTL) blocks/pktbuf/rtl/pktbuf_small.sv)
+PKTBUF_V2_CORES ?= 11
+PKTBUF_V2_RTL := $(sort $(PKTBUF_RTL) blocks/pktbuf_v2/rtl/pktbuf_v2.sv)
 
 $(eval $(call orfs_block,PKTBUF,build/pktbuf,pktbuf,blocks/pktbuf/flow/config.mk,$(PKTBUF_CORES),$(PKTBUF_RTL)))
 $(eval $(call orfs_block,PKTBUF_MINI,build/pktbuf_mini,pktbuf_mini,blocks/pktbuf/flow/config_mini.mk,$(PKTBUF_MINI_CORES),$(PKTBUF_MINI_RTL)))
 $(eval $(call orfs_block,PKTBUF_SMALL,build/pktbuf_small,pktbuf_small,blocks/pktbuf/flow/config_small.mk,$(PKTBUF_SMALL_CORES),$(PKTBUF_SMALL_RTL)))
+$(eval $(call orfs_block,PKTBUF_V2,build/pktbuf_v2,pktbuf_v2,blocks/pktbuf_v2/flow/config.mk,$(PKTBUF_V2_CORES),$(PKTBUF_V2_RTL),blocks/pktbuf/flow/))
 
-.PHONY: pktbuf-start pktbuf-mini-start pktbuf-small-start pktbuf-rerun pktbuf-mini-rerun
+.PHONY: pktbuf-start pktbuf-mini-start pktbuf-small-start pktbuf-rerun pktbuf-mini-rerun pktbuf-v2-start pktbuf-v2-rerun
 pktbuf-start: build/pktbuf/start/pktbuf.gds
 pktbuf-mini-start: build/pktbuf_mini/start/pktbuf_mini.gds
 pktbuf-small-start: build/pktbuf_small/start/pktbuf_small.gds
 pktbuf-rerun: build/pktbuf/rerun/pktbuf.gds
+pktbuf-v2-start: build/pktbuf_v2/start/pktbuf_v2.gds
+pktbuf-v2-rerun: build/pktbuf_v2/rerun/pktbuf_v2.gds
 pktbuf-mini-rerun: build/pktbuf_mini/rerun/pktbuf_mini.gds
 
 # Owner's straps (the baseline): the start with the block owner's straps, streamed as any patched database
@@ -111,14 +118,18 @@ endef
 $(eval $(call owner_baseline,build/pktbuf,pktbuf))
 $(eval $(call owner_baseline,build/pktbuf_mini,pktbuf_mini))
 $(eval $(call owner_baseline,build/pktbuf_small,pktbuf_small))
+$(eval $(call owner_baseline,build/pktbuf_v2,pktbuf_v2))
 
-.PHONY: pktbuf-baseline pktbuf-mini-baseline pktbuf-small-baseline
+.PHONY: pktbuf-baseline pktbuf-mini-baseline pktbuf-small-baseline pktbuf-v2-baseline
 pktbuf-baseline: build/pktbuf/baseline/pktbuf.gds
 pktbuf-mini-baseline: build/pktbuf_mini/baseline/pktbuf_mini.gds
 pktbuf-small-baseline: build/pktbuf_small/baseline/pktbuf_small.gds
+pktbuf-v2-baseline: build/pktbuf_v2/baseline/pktbuf_v2.gds
 include stages/stages.mk
 -include blocks/hdrparse/flow/hdrparse.mk
 ifneq ($(wildcard blocks/hdrparse/flow/hdrparse.mk),)
 include stages/hdrparse.mk
 endif
+include stages/pktbuf_v2.mk
 include stages/whole_job.mk
+include stages/verdict.mk

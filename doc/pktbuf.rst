@@ -13,6 +13,8 @@ The RTL is in ``blocks/pktbuf/rtl``. ``pktbuf_mini`` and ``pktbuf_small`` are
 the same design with smaller parameters. We develop the tool on
 ``pktbuf_mini``, and CI takes ``pktbuf_small`` through the flow, because a
 7,500-cell block alone needs 21 to 25 minutes of flow on the CI machine.
+``pktbuf_v2`` is the netlist drop, the full block with a fourth queue on every
+transmit port (see `Four queues a port`_).
 
 Operation
 ---------
@@ -82,33 +84,40 @@ Parameters
      - pktbuf
      - pktbuf_mini
      - pktbuf_small
+     - pktbuf_v2
      - Meaning
    * - ``PORTS``
      - 4
      - 2
      - 1
+     - 4
      - Receive and transmit ports
    * - ``QUEUES``
      - 3
      - 2
      - 2
+     - 4
      - Queues per transmit port
    * - ``BANKS``
      - 12
      - 2
      - 2
+     - 12
      - ``fakeram7_256x32`` macros. One holds link words
    * - ``CELLS``
      - 256
      - 32
      - 16
+     - 256
      - Cells, one bank row each
    * - ``MAX_WORDS``
      - 64
      - 8
      - 4
+     - 64
      - Longest packet in words
    * - ``QUANTUM``
+     - 64
      - 64
      - 64
      - 64
@@ -117,11 +126,13 @@ Parameters
      - 8
      - 4
      - 4
+     - 8
      - Words in each port FIFO
    * - ``COUNTER_WIDTH``
      - 32
      - 12
      - 8
+     - 32
      - Bits of each statistics counter
 
 At full size the buffer holds 256 cells of 11 words, 2816 words in all.
@@ -455,12 +466,148 @@ The flow adds buffers, clock tree and hold fixes on top. Most of the area is
 in the port FIFOs, the cell assembly and drain registers (11 words per port
 each way), and the 32-bit counters (four per queue and four per port).
 
+Four queues a port
+------------------
+
+The netlist drop adds a fourth queue to every transmit port.
+``blocks/pktbuf_v2/rtl/pktbuf_v2.sv`` instantiates ``pktbuf`` as ``buffer``
+with ``QUEUES = 4`` and every other parameter as in the full block, so no
+module changes. The block keeps ``pktbuf``'s floorplan: the same die, pins,
+SRAM placement, grid, feed points and SDC.
+
+``QW`` is 2 for three queues and for four, so the ports keep their widths. The
+code 3 on ``rx_queue`` and ``tx_queue``, which names no queue in ``pktbuf``,
+is the fourth queue here.
+
+Each transmit port runs the deficit round robin described above over queues 0
+to 3. The turn pointer now uses all four of its codes and moves from queue 3
+back to queue 0. The new queue has the same state as the others, in the core
+and in its port's scheduler:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Bits
+     - Held in
+   * - Head and tail cell
+     - 8 each
+     - Core
+   * - Depth in packets
+     - 9
+     - Core
+   * - Head packet's length and its valid flag
+     - 7, 1
+     - Core
+   * - Quantum
+     - 12
+     - Core
+   * - ``IN_PACKETS``, ``IN_WORDS``, ``OUT_PACKETS``, ``OUT_WORDS``
+     - 32 each
+     - Core
+   * - Deficit
+     - 13
+     - Port's scheduler
+
+That is 186 bits a queue, so the four new queues add 744 flip-flops in the
+RTL. The queue index is ``i = 4p + q``, which is the port number and the queue
+number side by side, so the core's multiply by ``QUEUES`` in the link and read
+indices becomes plain wiring. The index stays 4 bits wide.
+
+The register map keeps its layout, but the queue block grows from 12 to 16
+queues, and every queue of ports 1 to 3 moves. Software must take ``QUEUES``
+from ``INFO`` rather than assume 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - pktbuf
+     - pktbuf_v2
+   * - Queues in all
+     - 12
+     - 16
+   * - ``INFO``
+     - 0x04030C40
+     - 0x04040C40
+   * - Queue registers
+     - 0x100 to 0x15D
+     - 0x100 to 0x17D
+   * - First unmapped address after the queues
+     - 0x160
+     - 0x180
+   * - ``QUANTUM`` of queue ``q`` of port ``p``
+     - 0x100 + 24p + 8q
+     - 0x100 + 32p + 8q
+   * - Queue 1 of port 2
+     - ``i = 7``, 0x138
+     - ``i = 9``, 0x148
+
+The new queue of port ``p`` is ``i = 4p + 3``, at these addresses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``i``
+     - QUANTUM
+     - IN_PACKETS
+     - IN_WORDS
+     - OUT_PACKETS
+     - OUT_WORDS
+     - DEPTH
+   * - 0
+     - 3
+     - 0x118
+     - 0x119
+     - 0x11A
+     - 0x11B
+     - 0x11C
+     - 0x11D
+   * - 1
+     - 7
+     - 0x138
+     - 0x139
+     - 0x13A
+     - 0x13B
+     - 0x13C
+     - 0x13D
+   * - 2
+     - 11
+     - 0x158
+     - 0x159
+     - 0x15A
+     - 0x15B
+     - 0x15C
+     - 0x15D
+   * - 3
+     - 15
+     - 0x178
+     - 0x179
+     - 0x17A
+     - 0x17B
+     - 0x17C
+     - 0x17D
+
+The bench runs ``pktbuf_v2`` with the define ``V2``. Random destinations would
+leave a queue empty in a short run now and then, so each sender's first 16
+packets visit every queue of every port once, and every run but backpressure
+fails if a queue of any port has sent no packet. The drr run stops every
+transmit port, and receive port ``q`` fills queue ``q`` of each port in turn
+with 10 packets of one cell. Each of the 16 queues gets its own quantum of
+``2(q + 1)`` to ``2(q + 1) + 3`` words, so that a port's turn wraps from queue 3
+to queue 0 many times with deficits carried over, and the order of every
+port's packets must equal the scheduler model's. The stats run also checks
+that 0x180 reads 0 and that a write there leaves queue 0's quantum alone. The
+backpressure run fills queue 3 of port 2.
+
 Verification
 ------------
 
 ``blocks/pktbuf/tb/pktbuf_tb.sv`` is a self-checking testbench with a
 reference model. The same bench serves ``pktbuf_mini`` with the define
-``MINI`` and ``pktbuf_small`` with ``SMALL``. The drr run fills one queue from
+``MINI``, ``pktbuf_small`` with ``SMALL`` and ``pktbuf_v2`` with ``V2``, whose
+runs differ as `Four queues a port`_ says. The drr run fills one queue from
 each receive port, so it needs two ports and is left out of
 ``pktbuf_small``'s runs. ``blocks/pktbuf/tb/fakeram7_256x32.sv`` models the macro with a
 plain write, since the kit's model ORs new data into the old word.

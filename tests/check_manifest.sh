@@ -20,9 +20,19 @@ manifest=blocks/$block/MANIFEST.sha256
 
 # Frozen files: sources, bench and workload, flow settings, owner's script, sign-off settings and feed points,
 # and the judges that turn sign-off's files into the bars' figures
+# A block version made from another (blocks/BLOCK/base names it) holds that block's files too. Sign-off settings
+# of another block with a folder of its own belong to that block.
 frozen() {
     find "blocks/$block" -type f ! -name MANIFEST.sha256 ! -name '*~' -print
-    find signoff -maxdepth 1 -type f \( -name "$block.*" -o -name "${block}_*.*" \) -print
+    if [ -f "blocks/$block/base" ]; then
+        find "blocks/$(cat "blocks/$block/base")" -type f ! -name MANIFEST.sha256 ! -name '*~' -print
+    fi
+    find signoff -maxdepth 1 -type f \( -name "$block.*" -o -name "${block}_*.*" \) -print | while read -r file; do
+        name=$(basename "$file")
+        name=${name%%.*}
+        if [ "$name" != "$block" ] && [ -d "blocks/$name" ]; then continue; fi
+        echo "$file"
+    done
     for judge in stages/drop.tcl stages/em.tcl stages/views.tcl stages/views_typical.tcl stages/cap_scale.tcl \
         stages/stages.mk stages/hdrparse.mk; do
         echo "$judge"

@@ -8,6 +8,9 @@ module pktbuf_tb;
 `elsif SMALL
   localparam int PORTS = 1, QUEUES = 2, BANKS = 2, CELLS = 16, MAX_WORDS = 4, COUNT_BITS = 8;
   localparam int QW = 1;
+`elsif V2
+  localparam int PORTS = 4, QUEUES = 4, BANKS = 12, CELLS = 256, MAX_WORDS = 64, COUNT_BITS = 32;
+  localparam int QW = 2;
 `else
   localparam int PORTS = 4, QUEUES = 3, BANKS = 12, CELLS = 256, MAX_WORDS = 64, COUNT_BITS = 32;
   localparam int QW = 2;
@@ -38,6 +41,8 @@ module pktbuf_tb;
   pktbuf_mini dut (.*);
 `elsif SMALL
   pktbuf_small dut (.*);
+`elsif V2
+  pktbuf_v2 dut (.*);
 `else
   pktbuf dut (.*);
 `endif
@@ -157,6 +162,9 @@ module pktbuf_tb;
   bit hold_tx = 0;
   int oversize_percent = 0;
   int length_cap = MAX_WORDS;
+`ifdef V2
+  bit dest_in_turn = 0;
+`endif
 
   // sender state
   bit send_have [PORTS];
@@ -194,6 +202,16 @@ module pktbuf_tb;
     packet.serial   = send_serial[p]++;
     packet.dest     = fixed_dest[p] >= 0 ? fixed_dest[p] : pick(PORTS);
     packet.queue    = fixed_queue[p] >= 0 ? fixed_queue[p] : pick(QUEUES);
+`ifdef V2
+    // The drr run spreads each sender over the ports in turn. In other runs a
+    // sender's first packets visit every queue of every port once, so that
+    // even a short run carries traffic through each port's fourth queue.
+    if (dest_in_turn) packet.dest = packet.serial % PORTS;
+    else if (fixed_dest[p] < 0 && fixed_queue[p] < 0 && packet.serial < NQ) begin
+      packet.dest  = (packet.serial / QUEUES + p) % PORTS;
+      packet.queue = packet.serial % QUEUES;
+    end
+`endif
     kind = pick(100);
     if (kind < oversize_percent) begin
       packet.words    = MAX_WORDS + 1 + pick(8);
@@ -768,11 +786,51 @@ module pktbuf_tb;
         expect_reg(QUEUE_BASE + 8 * (NQ - 1), quantum, "quantum written");
         expect_reg('h3ff, 0, "unmapped register");
         expect_reg(QUEUE_BASE + 6, 0, "unmapped queue register");
+`ifdef V2
+        reg_write_checked(QUEUE_BASE + 8 * NQ, 1);
+        expect_reg(QUEUE_BASE + 8 * NQ, 0, "register past the last queue");
+        expect_reg(QUEUE_BASE, QUANTUM, "quantum after a write past the last queue");
+`endif
         start_traffic(packets);
         wait_quiet();
         check_counters("");
       end
 
+`ifdef V2
+      // Each sender fills its own queue number on every port in turn, and
+      // every queue gets its own small quantum, so that each port's schedule
+      // wraps from the fourth queue many times with deficits carried over.
+      "drr": begin
+        int quantum [PORTS][QUEUES];
+        int per_queue;
+        per_queue = 10;
+        reg_write_checked(CONTROL, 0);
+        for (int d = 0; d < PORTS; d++)
+          for (int q = 0; q < QUEUES; q++) begin
+            quantum[d][q] = 2 * (q + 1) + pick(4);
+            reg_write_checked(QUEUE_BASE + 8 * (d * QUEUES + q), quantum[d][q]);
+          end
+        dest_in_turn = 1;
+        for (int p = 0; p < PORTS; p++) begin
+          fixed_queue[p] = p;
+          send_quota[p]  = per_queue * PORTS;
+        end
+        length_cap = 3;
+        do begin
+          repeat (50) @(posedge clk_reg);
+          value = 0;
+          for (int i = 0; i < NQ; i++) begin
+            logic [31:0] depth;
+            reg_read_checked(QUEUE_BASE + 8 * i + 5, depth);
+            value += depth;
+          end
+        end while (value < NQ * per_queue);
+        reg_write_checked(CONTROL, (1 << PORTS) - 1);
+        wait_quiet();
+        for (int d = 0; d < PORTS; d++) check_schedule(d, quantum[d]);
+        check_counters("");
+      end
+`else
       "drr": begin
         int quantum [QUEUES];
         int per_queue;
@@ -802,6 +860,7 @@ module pktbuf_tb;
         check_schedule(0, quantum);
         check_counters("");
       end
+`endif
 
       "backpressure": begin
         int held = 0, longest = 0;
@@ -872,6 +931,18 @@ module pktbuf_tb;
       default: fail($sformatf("no test %s", test));
     endcase
 
+`ifdef V2
+    // every queue of every port carried traffic
+    if (test != "backpressure") begin
+      bit carried [NQ];
+      for (int i = 0; i < NQ; i++) carried[i] = 0;
+      foreach (book[id])
+        if (book[id].delivered) carried[book[id].dest * QUEUES + book[id].queue] = 1;
+      for (int i = 0; i < NQ; i++)
+        if (!carried[i]) fail($sformatf("no packet left port %0d from queue %0d", i / QUEUES, i % QUEUES));
+    end
+
+`endif
     repeat (20) @(posedge clk_line);
     foreach (book[id]) begin
       if (book[id].complete && !book[id].oversize && !book[id].delivered) lost_packets++;

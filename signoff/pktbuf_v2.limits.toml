@@ -1,0 +1,75 @@
+# pktbuf_v2: the specification's limits of the block with four queues a port
+kind = "block"
+kit = "asap7"
+cells = 45000
+
+[limits]
+ir_drop_pct = 3.0
+
+[timing]
+max_delay_ns = 0.88
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.01, 0.02]
+period_ns = 2.0
+
+[[timing.clock]]
+name = "clk_core"
+period_ns = 0.88
+
+[[timing.clock]]
+name = "clk_line"
+period_ns = 1.0
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "rx_*"
+input_ns = [0.03, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "tx_*"
+input_ns = [0.03, 0.3]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = "reg_*"
+input_ns = [0.06, 0.6]
+output_ns = [0.0, 0.6]
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_line_n", "rst_reg_n"]
+reason = "each reset is asserted asynchronously and released through two flops in every domain it reaches"
+
+[[crossing]]
+scheme = "reset"
+from = ["buffer.line_link.reset_a.rst_n", "buffer.line_link.reset_b.rst_n", "buffer.reg_link.reset_a.rst_n", "buffer.reg_link.reset_b.rst_n"]
+reason = "the released link reset of one side is synchronized on the other side before that side reports up"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["buffer.g_port[*].in_fifo.wr_gray", "buffer.g_port[*].in_fifo.rd_gray", "buffer.g_port[*].out_fifo.wr_gray", "buffer.g_port[*].out_fifo.rd_gray",
+        "buffer.g_port[*].in_fifo.wr_bin", "buffer.g_port[*].in_fifo.rd_bin", "buffer.g_port[*].out_fifo.wr_bin", "buffer.g_port[*].out_fifo.rd_bin"]
+reason = "Gray-coded FIFO pointers; synthesis shares the top Gray bit with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["buffer.g_port[*].in_fifo.store", "buffer.g_port[*].out_fifo.store"]
+reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["buffer.bridge.request", "buffer.bridge.acknowledge"]
+reason = "four-phase register handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["buffer.bridge.access_write", "buffer.bridge.access_addr", "buffer.bridge.access_wdata", "buffer.core.reg_rdata"]
+reason = "held while the request or the acknowledge is high"
