@@ -100,6 +100,7 @@ step manifest_hdrparse sh tests/check_manifest.sh hdrparse
 step manifest_fault sh tests/manifest_fault.sh pktbuf
 step em_judge sh tests/em_test.sh
 step compare_test sh tests/compare_test.sh
+step full_verdict_test sh tests/full_verdict_test.sh
 step check_report_test sh tests/check_report_test.sh
 step verdict_test sh tests/verdict_test.sh
 step block_judge_test sh tests/block_judge_test.sh

@@ -1,13 +1,16 @@
 # The bars on a judged block: the tool's stage against the start, the owner's script and the noise.
-#   tclsh tests/compare.tcl JUDGED_DIR SIGNOFF_TOOL_OUT
+#   tclsh tests/compare.tcl ?-em? JUDGED_DIR SIGNOFF_TOOL_OUT
 # JUDGED_DIR holds STAGE.drop.tsv and STAGE.timing.tsv of the stages start, baseline and tool,
 # and of rerun where it was made. Prints PASS or FAIL a bar, then the count of bars judged.
 # The exit status is 1 when a bar could not be judged, whatever the others gave.
+# -em adds the current density bar from STAGE.em.tsv of the start and the tool (IHP blocks).
 
 package require json
 
+set em [expr {[lindex $argv 0] eq "-em"}]
+if {$em} { set argv [lrange $argv 1 end] }
 if {[llength $argv] != 2} {
-    puts stderr "usage: tclsh tests/compare.tcl JUDGED_DIR SIGNOFF_TOOL_OUT"
+    puts stderr "usage: tclsh tests/compare.tcl ?-em? JUDGED_DIR SIGNOFF_TOOL_OUT"
     exit 2
 }
 lassign $argv judged signoff
@@ -21,6 +24,9 @@ foreach net {VDD VSS} {
 lappend expected routing lvs drc
 foreach corner {slow fast} {
     foreach figure $figures { lappend expected ${figure}_$corner }
+}
+if {$em} {
+    foreach net {VDD VSS} { lappend expected em_violations_$net }
 }
 
 # Judged tables, read once each. A missing file, a short line or a repeated key makes every
@@ -143,6 +149,17 @@ foreach corner {slow fast} {
             set noise 0
             if {$have_rerun} { set noise [expr {abs([thousandths [figure rerun.timing.tsv $corner $figure]] - $start)}] }
             list [expr {$tool >= $start - $noise}] "[print $tool] ps against [print $start] ps, noise [print $noise] ps"
+        }
+    }
+}
+
+# Current density violations against the start's
+if {$em} {
+    foreach net {VDD VSS} {
+        bar em_violations_$net {
+            set start [figure start.em.tsv $net violations]
+            set tool [figure tool.em.tsv $net violations]
+            list [expr {$tool <= $start}] "$tool violations against $start at the start"
         }
     }
 }

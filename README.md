@@ -63,6 +63,20 @@ short for the connectivity report and counts the hot-spot record. The
 `hdrparse-` targets do the same for the IHP block. The stages run again only
 when the content of their inputs changes.
 
+`make pktbuf-judged` and `make hdrparse-judged` end with the block's verdict,
+and `make pktbuf-verdict` or `make hdrparse-verdict` runs it alone on what is
+already judged (`stages/verdict.mk`). Every stage is judged with the checks
+that bear on a bar: power, ir, routing, lvs, the timing group, drc, placement
+and equiv, and on hdrparse antenna and frozen too. The verdict needs a status
+for each of them on the start, the owner's script, the rerun and the tool's
+result, and then judges the bars with `tests/compare.tcl`, on hdrparse with the
+current density bar as well. A failure is allowed only when its row in
+`stages/known_misses.tsv` names the block and the item and its pattern
+matches, as in CI, so an unlisted failure, a check that could not run and a
+listed item that passes all fail the target. A stage judged earlier with fewer
+checks shows the others as could not run and must be judged again. The
+results are written to `build/BLOCK/verdict/`.
+
 ## Status
 
 Release 1.0 is commit `506ca1b`. Both full-size blocks were run from a clean
