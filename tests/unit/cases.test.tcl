@@ -280,13 +280,14 @@ test em_hot_run_ends_with_no_more_violations_and_no_grown_excess {
 
 # Final timing repair
 #
-# On asap7_method, three batches of one strap each are live and charged with
-# made-up loads: the first loads long_n7 on the long path, the later two load
-# nets of short paths. The extraction is replaced by one that times the long
-# path 4 ps worse while the first strap is in and like the start once it is
-# out. Its SPEF shows no net grown, so the repair falls back on the
-# estimate. A repair that took out the newest batches would remove the third
-# and the second before the first, and lose all three.
+# On asap7_method, three batches of one M6 strap each are live. The first
+# lies over long_n7 of the long path, the later two over b7_n4 and long_fb,
+# nets of other paths. Extraction and the judge's sessions are replaced: the
+# SPEF shows each strap's net 0.5 fF up while the strap stands, and the
+# judge times the long path 4 ps worse at slow while the first strap stands
+# and like the start once it is out. A repair that took out the newest
+# batches would remove the third and the second before the first, and lose
+# all three.
 
 set repair_script {
     set kit [gridpatch::kit::load [harness::kit_file asap7]]
@@ -294,53 +295,81 @@ set repair_script {
     gridpatch::tech::build
     gridpatch::timing::load [harness::case_file asap7_method views]
     gridpatch::index::build
+    gridpatch::timing::calibrate $kit [harness::scratch calibration]
     set gridpatch::job::work [harness::scratch repair_work]
     file mkdir $gridpatch::job::work
+    set gridpatch::job::started [clock milliseconds]
 
     set straps {{10000 13888 20000 14048} {10000 15872 20000 16032} {10000 17856 20000 18016}}
-    set loads {{long_n7 0.8} {b3_n2 0.5} {a1_n1 0.5}}
+    set ::strap_nets {long_n7 b7_n4 long_fb}
+    set ::strap_ids {}
     set spots {}
     set units {}
-    foreach rect $straps load $loads {
+    foreach rect $straps {
         set id [gridpatch::edit::strap VDD M6 $rect]
+        lappend ::strap_ids $id
         set index [llength $spots]
         lappend spots [dict create net VDD status patched straps 1 pads 0 vias 0 reasons {} rejected {} detail "" \
             instances {} box $rect start 0.02 now 0.015 tiles {}]
         lappend units [dict create key [list M6 160 [expr {([lindex $rect 1] + [lindex $rect 3]) / 2}]] \
-            ids [list $id] records [list [gridpatch::index::get $id]] connections 2 loads $load depends {} \
+            ids [list $id] records [list [gridpatch::index::get $id]] connections 2 depends {} \
             net VDD spot $index straps 1 pads 0 vias 0]
     }
-    set first [lindex [dict get [lindex $units 0] ids] 0]
+    set in_reach [lmap near [gridpatch::repair::unit_neighbours $units] net $::strap_nets { expr {$net in $near} }]
     set rails {}
 
-    # Every extraction gives the same capacitance, so no net grew and the estimate names the culprit
+    # Extraction, one file for both corners
     source [harness::repo tests lib repair.tcl]
-    set same {{long_n7 1.0} {b3_n2 1.0} {a1_n1 1.0}}
-    set start_spefs [dict create slow [repair::spef {1 FF} $same]]
-    set ::same_spef [repair::spef {1 FF} $same]
-    proc ::gridpatch::timing::extract_spawn {kit work tag odb cut_ohms} { return $tag }
-    proc ::gridpatch::timing::extract_finish {extraction} { dict create slow $::same_spef }
-    set ::first_strap $first
-    set ::start_spefs $start_spefs
-    proc ::gridpatch::timing::annotate {spefs} {
-        set setup -5.0
-        if {$spefs ne $::start_spefs && $::first_strap in [gridpatch::edit::live]} { set setup -9.0 }
-        set figures [dict create slow [dict create setup_wns_ps $setup setup_tns_ps $setup hold_wns_ps 0.0]]
-        set slacks [dict create long_dst/D [list $setup 20.0] b3_dst/D {40.0 20.0} a1_dst/D {40.0 20.0}]
-        list $figures $slacks
+    proc ::extracted {} {
+        set live [gridpatch::edit::live]
+        set nets [lmap id $::strap_ids net $::strap_nets { list $net [expr {$id in $live ? 1.5 : 1.0}] }]
+        set spef [repair::spef {1 FF} $nets]
+        dict create slow $spef fast $spef
     }
+    set start_file [repair::spef {1 FF} [lmap net $::strap_nets { list $net 1.0 }]]
+    set start_spefs [dict create slow $start_file fast $start_file]
+    proc ::gridpatch::timing::extract_spawn {kit work tag odb cut_ohms} { return $tag }
+    proc ::gridpatch::timing::extract_finish {extraction} { ::extracted }
+    proc ::gridpatch::timing::annotate {spefs} {
+        list {slow {setup_wns_ps -5.0 setup_tns_ps -5.0 hold_wns_ps 0.0}} {long_dst/D {-5.0 20.0}}
+    }
+
+    # Judge, with long_dst/D setting the slow figures and fast far clear
+    proc ::judged {setup} {
+        set slow [dict create \
+            figures [dict create setup_worst_ps $setup setup_tns_ps $setup hold_worst_ps 20.0 hold_tns_ps 0.0] \
+            endpoints [dict create long_dst/D [list $setup 20.0] b7_dst/D {40.0 20.0} long_src/D {40.0 20.0}]]
+        set fast [dict create \
+            figures {setup_worst_ps 30.0 setup_tns_ps 0.0 hold_worst_ps 20.0 hold_tns_ps 0.0} \
+            endpoints {long_dst/D {30.0 20.0} b7_dst/D {60.0 20.0} long_src/D {60.0 20.0}}]
+        set result {}
+        foreach corner {slow fast} {
+            dict set result $corner [dict merge [set $corner] [dict create role $corner arrivals {} references {} \
+                limits {} clock_slew {} windows {}]]
+        }
+        return $result
+    }
+    proc ::gridpatch::judge::spawn {views odb spefs work tag} {
+        if {[lsort [dict keys $spefs]] ne [lsort [dict keys [dict get $views corners]]]} {
+            error "the judge was given [dict keys $spefs] for the corners [dict keys [dict get $views corners]]"
+        }
+        expr {[lindex $::strap_ids 0] in [gridpatch::edit::live] ? -9.0 : -5.0}
+    }
+    proc ::gridpatch::judge::finish {setup} { ::judged $setup }
+    set gridpatch::job::judged [dict create kit $kit margin [dict get $settings timing_margin_ps] spefs $start_spefs \
+        start [::judged -5.0]]
 
     set repaired [gridpatch::job::final_timing $kit $settings {VDD VSS} $start_spefs {} spots rails units]
     set kept [lmap unit $units { lindex [dict get $unit key] 2 }]
     set records [lmap spot $spots {
         list [dict get $spot status] [expr {[dict exists $spot reason] ? [dict get $spot reason] : ""}]
     }]
-    list repaired $repaired live [llength [gridpatch::edit::live]] kept $kept spots $records
+    list in_reach $in_reach repaired $repaired live [llength [gridpatch::edit::live]] kept $kept spots $records
 }
 
-test final_repair_removes_only_the_batch_that_loads_the_worse_path {
+test final_repair_names_only_the_batch_that_loads_the_worse_path {
     harness::child asap7_method $repair_script
-} {repaired 1 live 2 kept {15952 17936} spots {{left timing_backout} {patched {}} {patched {}}}}
+} {in_reach {1 1 1} repaired 1 live 2 kept {15952 17936} spots {{left timing_backout} {patched {}} {patched {}}}}
 
 # Dead ends
 #

@@ -293,9 +293,38 @@ test reach_setup {
 
 set over_m3 [repair::unit M4 {20000 10940 21600 11060}]
 set over_m2 [repair::unit M4 {17000 10245 18000 10365}]
+set three_away [repair::unit M5 {17400 10000 17520 10600}]
 set over_both [repair::unit M4 {20000 10940 21600 11060} M4 {20000 12200 21600 12320}]
 set beside_clock [repair::unit M4 {300 15048 2500 15168}]
 set far_from_clock [repair::unit M4 {300 15600 2500 15720}]
+
+proc box_of {unit {record 0}} {
+    lrange [lindex [dict get $unit records] $record] 2 5
+}
+
+# Premises, read from the database rather than the index
+
+test premise_straps_over_long_n5 {
+    list [repair::net_layers_near long_n5 [box_of $over_m3] 0] \
+        [repair::net_layers_near long_n5 [box_of $over_m2] 0] \
+        [repair::net_layers_near long_n5 [box_of $three_away] 1000] \
+        [repair::net_layers_near long_n6 [box_of $over_m3] 0] \
+        [repair::net_layers_near long_n5 [box_of $over_both 1] 0] \
+        [repair::net_layers_near long_n6 [box_of $over_both 1] 0]
+} {M3 M2 M2 {} {} M3}
+
+test premise_straps_beside_the_clock {
+    set widest 0
+    foreach width [dict keys [dict get $gridpatch::timing::calibration M4]] {
+        foreach entry [dict get $gridpatch::timing::calibration M4 $width same] {
+            set widest [expr {max($widest, [lindex $entry 0])}]
+        }
+    }
+    list [repair::net_layers_near clk [box_of $beside_clock] 0] \
+        [repair::net_layers_near clk [box_of $beside_clock] 48] \
+        [expr {"M4" in [repair::net_layers_near clk [box_of $far_from_clock] 590]}] \
+        [expr {$widest < 590}]
+} {{} M4 0 1}
 
 set long_path [split_path {long_n4 long_n5 long_n6} launch/CLK {clk} long_dst/CLK {clk}]
 set long_facts [dict create \
@@ -337,22 +366,28 @@ test reach_beside_the_clock_that_moved_for_the_check {
 # M4 between, so the net is in reach. The same box on M7 is five layers off.
 
 test reach_three_layers_over_a_wire_with_nothing_between {
-    set box {17400 10000 17520 10600}
+    set box [box_of $three_away]
     set between [lmap line [harness::supply_shapes] {
         lassign $line - layer xlo ylo xhi yhi
         if {$layer ni {M3 M4} || ![harness::overlaps [list $xlo $ylo $xhi $yhi] $box]} continue
         set line
     }]
-    list $between [reasons [list [repair::unit M5 $box]] {long_n5 2.5}]
+    list $between [reasons [list $three_away] {long_n5 2.5}]
 } {{} {0 {long_n5 2.500 M2 long_n5}}}
 
 test reach_five_layers_over_a_wire_not_named {
     reasons [list [repair::unit M7 {17400 10000 17520 10600}]] {long_n5 2.5}
 } {}
 
+# long_n5 grows most at fast and long_n6 at slow, so each net counts with its
+# own largest growth
 test reach_names_the_largest_growth {
-    reasons [list $over_both] {long_n5 1.2 long_n6 3.0}
-} {0 {long_n6 3.000 M3 {long_n5 long_n6}}}
+    set start [repair::spef "1 FF" {{long_n5 2.0} {long_n6 2.0}}]
+    set slow [repair::spef "1 FF" {{long_n5 3.0} {long_n6 5.0}}]
+    set fast [repair::spef "1 FF" {{long_n5 3.2} {long_n6 2.5}}]
+    set grown [gridpatch::repair::growth [list slow $start fast $start] [list slow $slow fast $fast]]
+    list [format %.3f [dict get $grown long_n5]] [reasons [list $over_both] $grown]
+} {1.200 {0 {long_n6 3.000 M3 {long_n5 long_n6}}}}
 
 test reach_grown_net_off_the_path_not_named {
     set facts [dict replace $long_facts paths \
@@ -369,8 +404,8 @@ test reach_beyond_the_calibrated_reach_not_named {
 } {}
 
 test reach_picks_exactly_the_straps_in_reach {
-    dict keys [reasons [list $over_m3 $beside_clock $far_from_clock $over_m2] {long_n5 2.5 clk 4.0}]
-} {0 1 3}
+    dict keys [reasons [list $over_m3 $three_away $beside_clock $far_from_clock $over_m2] {long_n5 2.5 clk 4.0}]
+} {0 1 2 4}
 
 # No data net of the case is routed above M3, so a wire of long_n9 is filed
 # into the index on M6, away from every other shape of the net. The strap
@@ -389,7 +424,25 @@ test reach_from_two_extractions_to_the_straps {
     set start [repair::spef "1 PF" {{long_n5 0.002} {long_n6 0.003} {clk 0.010}}]
     set end [repair::spef "1 PF" {{long_n5 0.0045} {long_n6 0.0031} {clk 0.010}}]
     set grown [gridpatch::repair::growth [list slow $start] [list slow $end]]
-    dict keys [reasons [list $over_m3 $over_m2] $grown]
-} {0 1}
+    dict keys [reasons [list $three_away $over_m3 $over_m2] $grown]
+} {0 1 2}
+
+# Path facts of the session
+#
+# The worst setup path into long_dst/D runs from long_src through the
+# fourteen inverters, and the worst hold path into a0_dst/D from a0_src
+# through four. Both registers take clk.
+
+test facts_split_the_paths_into_data_and_clock_nets {
+    set facts [gridpatch::repair::facts {{slow long_dst/D setup} {fast a0_dst/D hold}} {} {} {}]
+    set long [dict get $facts paths slow long_dst/D setup]
+    set short [dict get $facts paths fast a0_dst/D hold]
+    set long_data {}
+    for {set stage 0} {$stage <= 14} {incr stage} { lappend long_data long_n$stage }
+    list [expr {[dict get $long data] eq [lsort $long_data]}] \
+        [dict get $long launch] [dict get $long launch_nets] [dict get $long capture] [dict get $long capture_nets] \
+        [dict get $short data] \
+        [dict get $short launch] [dict get $short launch_nets] [dict get $short capture] [dict get $short capture_nets]
+} {1 long_src/CLK clk long_dst/CLK clk {a0_n0 a0_n1 a0_n2 a0_n3 a0_n4} a0_src/CLK clk a0_dst/CLK clk}
 
 harness::finish

@@ -139,9 +139,11 @@ test via_onto_sram_supply_pin_of_other_net {
 
 # Clock clearance
 #
-# The clock wire on M6 spans y 20032 to 20064. A 0.16 um strap is tried on
-# the nearest M6 track inside the kit's clearance and on the nearest one
-# outside it (tracks at 0.016 um plus a 0.064 um pitch).
+# The clock wire on M6 spans y 20032 to 20064 and has no non-default rule, so
+# it keeps the ordinary spacing only. The kit's clearance holds for the
+# dont_touch wire. A 0.16 um strap is tried on the nearest M6 track inside the
+# clearance and on the nearest one outside it (tracks at 0.016 um plus a
+# 0.064 um pitch).
 
 proc clearance {} {
     set values [kit_figure { harness::kit_values asap7 }]
@@ -163,10 +165,10 @@ proc strap_below {edge inside} {
     list [expr {$centre - 80}] [expr {$centre + 80}]
 }
 
-test strap_inside_clock_clearance {
+test strap_inside_clearance_beside_a_clock_without_rule {
     lassign [strap_below 20032 1] low high
-    harness::names [shape -net VDD -layer M6 -rect [list 15000 $low 20000 $high]] clock
-} 1
+    judged -net VDD -layer M6 -rect [list 15000 $low 20000 $high]
+} legal
 
 test strap_outside_clock_clearance {
     lassign [strap_below 20032 0] low high
@@ -224,9 +226,14 @@ test free_spans_stop_short_of_obstruction {
     list $clear $left [expr {[llength $spans] >= 2}]
 } {1 1 1}
 
-test free_spans_empty_beside_clock {
+test free_spans_whole_inside_clearance_beside_a_clock_without_rule {
     lassign [strap_below 20032 1] low high
     gridpatch::rules::free_spans VDD M6 160 [expr {($low + $high) / 2}] 15000 20000
+} {{15000 20000}}
+
+test free_spans_empty_inside_dont_touch_clearance {
+    lassign [strap_below 24000 1] low high
+    gridpatch::rules::free_spans VDD M6 160 [expr {($low + $high) / 2}] 26500 29500
 } {}
 
 test check_shape_leaves_design_unchanged {

@@ -3,8 +3,6 @@
 source [file join [file dirname [info script]] .. lib harness.tcl]
 harness::start ""
 
-set margin_ps 10
-
 # Figures of one corner in ps. WNS, TNS and hold WNS follow from the worst
 # slacks unless given, as one failing endpoint would leave them.
 proc corner {setup_worst hold_worst args} {
@@ -25,11 +23,6 @@ proc changed {start args} {
     return $start
 }
 
-proc judge {start end} {
-    set reasons [gridpatch::timing::worse_figures $start $end $::margin_ps]
-    expr {[llength $reasons] ? "worse" : "none"}
-}
-
 proc judge_figures {start end} {
     set reasons [gridpatch::timing::worse_figures $start $end]
     expr {[llength $reasons] ? "worse" : "none"}
@@ -45,14 +38,6 @@ test nothing_changes_with_slow_failing {
     judge_figures $failing $failing
 } none
 
-test fast_worst_falls_far_above_the_margin {
-    judge $failing [changed $failing fast setup_worst_ps 3557.99]
-} none
-
-test fast_worst_falls_a_long_way_but_stays_above_the_margin {
-    judge $failing [changed $failing fast setup_worst_ps 10.5]
-} none
-
 test fast_worst_falls_below_the_margin {
     judge_figures $failing [changed $failing fast setup_worst_ps 9.99]
 } worse
@@ -64,10 +49,6 @@ test slow_setup_wns_falls {
 test slow_setup_tns_falls_with_wns_unchanged {
     judge_figures $failing [changed $failing slow setup_tns_ps -41260]
 } worse
-
-test slow_hold_worst_falls_above_the_margin {
-    judge $failing [changed $failing slow hold_worst_ps 20]
-} none
 
 test fast_hold_worst_falls_while_positive {
     judge_figures $failing [changed $failing fast hold_worst_ps 5.5]
@@ -90,10 +71,9 @@ test every_figure_improves {
 
 # Both corners positive
 #
-# The lowest corner carries sign-off's slack, so its worst path may not fall
-# at all. Below, the lowest corner is named slow and then fast, so the verdict
-# must find it from the figures and not from the name. Here fast also has the
-# lower hold slack, within the margin.
+# The lowest corner carries sign-off's slack. Below, the lowest corner is
+# named slow and then fast. Here fast also has the lower hold slack, within
+# the margin.
 
 set clear [dict create \
     slow [corner 152 21] \
@@ -111,10 +91,6 @@ test lowest_corner_positive_worst_falls_by_0.01 {
     judge_figures $clear [changed $clear slow setup_worst_ps 151.99]
 } worse
 
-test other_corner_worst_falls_by_0.01 {
-    judge $clear [changed $clear fast setup_worst_ps 398.99]
-} none
-
 test lowest_corner_positive_worst_falls_by_0.001 {
     judge_figures $clear [changed $clear slow setup_worst_ps 151.999]
 } worse
@@ -127,10 +103,6 @@ test fast_as_lowest_corner_worst_falls_by_0.01 {
     judge_figures $clear_fast_lowest [changed $clear_fast_lowest fast setup_worst_ps 151.99]
 } worse
 
-test slow_as_other_corner_worst_falls_by_0.01 {
-    judge $clear_fast_lowest [changed $clear_fast_lowest slow setup_worst_ps 398.99]
-} none
-
 test other_corner_worst_falls_below_the_margin {
     judge_figures $clear [changed $clear fast setup_worst_ps 9.5]
 } worse
@@ -142,8 +114,7 @@ test hold_worst_falls_with_setup_clear {
 # Hold clear of the margin at both corners
 #
 # Sign-off's hold figure is the lowest worst hold slack over the corners. It
-# lies at fast, while slow has the lower setup slack, so each figure must find
-# its own lowest corner. Slow's hold is held to the margin only.
+# lies at fast, while slow has the lower setup slack.
 
 set hold_clear [dict create \
     slow [corner 152 53.657] \
@@ -159,14 +130,6 @@ test lowest_hold_corner_worst_falls_by_0.001 {
 
 test lowest_hold_corner_worst_falls_under_eps {
     judge_figures $hold_clear [changed $hold_clear fast hold_worst_ps 10.5036]
-} none
-
-test other_hold_corner_worst_falls_by_0.001 {
-    judge $hold_clear [changed $hold_clear slow hold_worst_ps 53.656]
-} none
-
-test other_hold_corner_worst_falls_a_long_way_but_stays_above_the_margin {
-    judge $hold_clear [changed $hold_clear slow hold_worst_ps 10.6]
 } none
 
 test other_hold_corner_worst_falls_below_the_margin {
@@ -221,8 +184,32 @@ test far_clear_corner_worst_setup_falls_by_0.001 {
     judge_figures $failing [changed $failing fast setup_worst_ps 3557.999]
 } worse
 
+test far_clear_corner_worst_setup_falls_by_0.01 {
+    judge_figures $failing [changed $failing fast setup_worst_ps 3557.99]
+} worse
+
+test far_clear_corner_worst_setup_falls_to_just_above_the_margin {
+    judge_figures $failing [changed $failing fast setup_worst_ps 10.5]
+} worse
+
+test other_corner_positive_worst_setup_falls_by_0.01 {
+    judge_figures $clear [changed $clear fast setup_worst_ps 398.99]
+} worse
+
+test slow_as_other_corner_worst_setup_falls_by_0.01 {
+    judge_figures $clear_fast_lowest [changed $clear_fast_lowest slow setup_worst_ps 398.99]
+} worse
+
+test slow_hold_worst_falls_by_1_above_the_margin {
+    judge_figures $failing [changed $failing slow hold_worst_ps 20]
+} worse
+
 test other_corner_worst_hold_falls_by_0.001 {
     judge_figures $hold_clear [changed $hold_clear slow hold_worst_ps 53.656]
+} worse
+
+test other_corner_worst_hold_falls_to_just_above_the_margin {
+    judge_figures $hold_clear [changed $hold_clear slow hold_worst_ps 10.6]
 } worse
 
 test other_corner_setup_tns_falls_by_0.001 {
