@@ -419,6 +419,15 @@ of the hand-drawn via, sitting on the VSS strap. Where the suspect is
 fixed and replayed on a fresh start. Without ``-reference`` every supply
 shape reads as ``hand``, and the report says so in a note at its top.
 
+A short against a signal route is reported the same way, with the signal's
+net as the second label, and in the rail table only the rail that it
+touches counts a short. On the IHP block, ``make hdrparse-whole-job`` drops
+a VDD via from a TopMetal1 strap onto a Metal5 wire of net ``_14995_``. The
+chain is then the via's Metal5 pad (``VDD supply hand``) followed by the
+wire (``_14995_ signal route``), and the suspect is that pad. The same
+target also draws a TopMetal2 strap with a TopVia2 onto a VSS strap of
+TopMetal1, which reads as the M7 example above does.
+
 The report's chain is the shortest one between the two nets, which can be a
 single overlap. To see how a particular pair of points or pins is joined,
 give each end as a layer and a point in micrometres, or as an instance and a

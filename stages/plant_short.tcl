@@ -1,11 +1,12 @@
-# A hand-drawn VDD strap that shorts the rails, and the check that the connectivity report finds it
-#   openroad -exit -no_init stages/plant_short.tcl   with PLANT_IN, PLANT_OUT, PLANT_KIT, PLANT_RECORD, PLANT_LAYER (M7)
+# A hand-drawn VDD edit that makes a short, and the check that the connectivity report finds it
+#   openroad -exit -no_init stages/plant_short.tcl   with PLANT_IN, PLANT_OUT, PLANT_KIT, PLANT_RECORD,
+#       PLANT_KIND (rails or signal), PLANT_LAYER (M7) and PLANT_GAP (2 12, in um)
 #   tclsh stages/plant_short.tcl check RECORD CHECK_DIR TRACE_LOG
 
 # Record of the planted shapes
 #
 # One line per shape, "ITEM LAYER XLO YLO XHI YHI" in um as the report prints them, and the two ends of the trace
-# as "ITEM LAYER X Y".
+# as "ITEM LAYER X Y". A via onto a signal wire also names that wire's net as "victim NET".
 
 proc read_record {path} {
     set record {}
@@ -17,12 +18,26 @@ proc read_record {path} {
         dict set record [lindex $line 0] [lrange $line 1 end]
     }
     close $channel
-    foreach item {strap via_vdd_below via_vdd_cut via_vdd_above via_vss_below via_vss_cut via_vss_above from to} {
+    foreach item [concat [planted_items $record] from to] {
         if {![dict exists $record $item]} {
             error "plant record $path lacks $item"
         }
     }
     return $record
+}
+
+# Items of the planted shapes, and of the via that makes the short
+proc planted_items {record} {
+    if {[dict exists $record victim]} {
+        return {via_signal_below via_signal_cut via_signal_above}
+    }
+    return {strap via_vdd_below via_vdd_cut via_vdd_above via_vss_below via_vss_cut via_vss_above}
+}
+proc shorting_items {record} {
+    if {[dict exists $record victim]} {
+        return {via_signal_below via_signal_cut via_signal_above}
+    }
+    return {via_vss_below via_vss_cut via_vss_above}
 }
 
 # Chain lines of a report or trace: step, layer, rectangle, net, kind, origin
@@ -48,12 +63,21 @@ if {[llength $argv] && [lindex $argv 0] eq "check"} {
     lassign $argv - record_path check_dir trace_log
     set record [read_record $record_path]
     set via_shapes {}
-    foreach item {via_vss_below via_vss_cut via_vss_above} {
+    foreach item [shorting_items $record] {
         lappend via_shapes [dict get $record $item]
     }
     set planted {}
-    foreach item {strap via_vdd_below via_vdd_cut via_vdd_above via_vss_below via_vss_cut via_vss_above} {
+    foreach item [planted_items $record] {
         lappend planted [dict get $record $item]
+    }
+
+    # A via onto a signal wire shorts VDD alone, and the rails' own short shows on both
+    if {[dict exists $record victim]} {
+        set victim [lindex [dict get $record victim] 0]
+        set expected {VDD {1 0} VSS {0 0}}
+    } else {
+        set victim VSS
+        set expected {VDD {1 0} VSS {1 0}}
     }
     set failures {}
 
@@ -69,7 +93,7 @@ if {[llength $argv] && [lindex $argv 0] eq "check"} {
         return ""
     }
 
-    # Rail table: one short on each rail, no open
+    # Rail table
     set report [file join $check_dir rails.rpt]
     set rails {}
     set channel [open $report]
@@ -86,13 +110,14 @@ if {[llength $argv] && [lindex $argv 0] eq "check"} {
             continue
         }
         lassign [dict get $rails $net] shapes components shorts opens
+        lassign [dict get $expected $net] planted_shorts planted_opens
         puts "rails.rpt $net: $shapes shapes, $components components, $shorts shorts, $opens opens"
-        if {$shorts != 1 || $opens != 0} {
-            lappend failures "rails.rpt gives $net $shorts shorts and $opens opens, where the plant makes 1 and 0"
+        if {$shorts != $planted_shorts || $opens != $planted_opens} {
+            lappend failures "rails.rpt gives $net $shorts shorts and $opens opens, where the plant makes $planted_shorts and $planted_opens"
         }
     }
 
-    # shorts.tsv: the two rails merged
+    # shorts.tsv: VDD merged with the victim
     set channel [open [file join $check_dir shorts.tsv]]
     gets $channel header
     set rows {}
@@ -100,8 +125,8 @@ if {[llength $argv] && [lindex $argv 0] eq "check"} {
         lappend rows [split $line "\t"]
     }
     close $channel
-    if {[llength $rows] != 1 || [lindex $rows 0 1] ne "VDD,VSS"} {
-        lappend failures "shorts.tsv holds [llength $rows] rows ([join [lmap row $rows {lindex $row 1}] {; }]), not one short of VDD and VSS"
+    if {[llength $rows] != 1 || [lsort [split [lindex $rows 0 1] ,]] ne [lsort [list VDD $victim]]} {
+        lappend failures "shorts.tsv holds [llength $rows] rows ([join [lmap row $rows {lindex $row 1}] {; }]), not one short of VDD and $victim"
     } else {
         puts "shorts.tsv: [join [lindex $rows 0] { | }]"
     }
@@ -141,7 +166,7 @@ if {[llength $argv] && [lindex $argv 0] eq "check"} {
         lappend failures "rails.rpt names no suspect on the planted via ([llength $suspects] suspect lines)"
     }
 
-    # Trace: from VDD to VSS through the planted via, net changing once
+    # Trace: from VDD to the victim through the planted via, net changing once
     set chain [chain_shapes $trace_log]
     if {![llength $chain]} {
         lappend failures "the trace printed no chain"
@@ -160,8 +185,8 @@ if {[llength $argv] && [lindex $argv 0] eq "check"} {
             set previous $net
         }
         puts "trace: [llength $chain] shapes from [lindex $chain 0 5] to [lindex $chain end 5], net changes $changes times"
-        if {[lindex $chain 0 5] ne "VDD" || [lindex $chain end 5] ne "VSS" || $changes != 1} {
-            lappend failures "the trace does not run from VDD to VSS with one change of net"
+        if {[lindex $chain 0 5] ne "VDD" || [lindex $chain end 5] ne $victim || $changes != 1} {
+            lappend failures "the trace does not run from VDD to $victim with one change of net"
         }
         if {!$through} {
             lappend failures "the trace does not pass the planted via as a VDD hand edit"
@@ -184,9 +209,11 @@ if {[llength $argv] && [lindex $argv 0] eq "check"} {
 
 # Planting
 #
-# The site is found with the shape index: a track of the strap layer that is empty to the layer's widest spacing
-# along a VDD and a VSS strap of the layer below, with no other cut near either crossing. The strap and both vias
-# are then drawn by odb as one special wire of VDD, without the tool's origin property, as a block owner would.
+# Between the rails (PLANT_KIND rails), the site is found with the shape index: a track of the strap layer that is
+# empty to the layer's widest spacing along a VDD and a VSS strap of the layer below, with no other cut near either
+# crossing. The strap and both vias are then drawn by odb as one special wire of VDD, without the tool's origin
+# property, as a block owner would. Onto a signal wire (PLANT_KIND signal), one via of the same kind is dropped
+# from a VDD strap of the strap layer onto a signal wire that crosses under it.
 
 lappend auto_path [file join [file dirname [file dirname [file normalize [info script]]]] tcl]
 package require gridpatch
@@ -196,6 +223,10 @@ gridpatch::prepare $::env(PLANT_KIT)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set layer [expr {[info exists ::env(PLANT_LAYER)] ? $::env(PLANT_LAYER) : "M7"}]
+set plant_kind [expr {[info exists ::env(PLANT_KIND)] ? $::env(PLANT_KIND) : "rails"}]
+if {$plant_kind ni {rails signal}} {
+    error "plant: PLANT_KIND is rails or signal, not $plant_kind"
+}
 set cut [gridpatch::tech::get $layer below]
 set lower [gridpatch::tech::get $cut below]
 set vertical [expr {[gridpatch::tech::get $layer dir] eq "V"}]
@@ -264,8 +295,157 @@ proc placed_via {x y} {
     return $shapes
 }
 
-# Supply straps of the lower layer, long and as wide as the via's landing
+# Rectangles and points in um, printed as the report prints them
+proc um_text {values} {
+    join [lmap value $values {format %.3f [gridpatch::tech::dbu2um $value]}]
+}
+
 set minimum_length [gridpatch::tech::um2dbu 10.0]
+set cut_space [expr {2 * max([gridpatch::tech::get $cut spacing], [gridpatch::tech::um2dbu 0.077])}]
+
+# Via onto a signal wire
+if {$plant_kind eq "signal"} {
+    # Coordinates turned so that the strap runs upright
+    proc upright {values} {
+        if {$::vertical} {
+            return $values
+        }
+        set turned {}
+        foreach {a b} $values {
+            lappend turned $b $a
+        }
+        return $turned
+    }
+    lassign [upright $relative($layer)] a b c d
+    set pad_width [expr {$c - $a}]
+    set pad_length [expr {$d - $b}]
+
+    # VDD straps of the strap layer
+    set straps {}
+    foreach id [gridpatch::index::ids] {
+        lassign [gridpatch::index::get $id] - record_layer xlo ylo xhi yhi kind owner
+        if {$record_layer ne $layer || $kind ne "supply" || $owner ne "VDD"} {
+            continue
+        }
+        lassign [upright [list $xlo $ylo $xhi $yhi]] a b c d
+        if {$d - $b >= $minimum_length && $c - $a >= $pad_width} {
+            lappend straps [list $xlo $ylo $xhi $yhi]
+        }
+    }
+    puts "plant: [llength $straps] VDD straps on $layer"
+
+    # Sites: a signal wire of the lower layer across the whole width of a strap, nearest the die centre first
+    #
+    # Net names that a Tcl list or a report column could split are passed over.
+    lassign [gridpatch::index::die] die_xlo die_ylo die_xhi die_yhi
+    lassign [upright [list [expr {($die_xlo + $die_xhi) / 2}] [expr {($die_ylo + $die_yhi) / 2}]]] centre_across centre_along
+    set sites {}
+    foreach strap $straps {
+        lassign [upright $strap] sa sb sc sd
+        foreach record [gridpatch::index::query $lower {*}$strap c] {
+            lassign $record id - xlo ylo xhi yhi kind owner
+            if {$kind ne "signal" || ![regexp {^[A-Za-z0-9_./\[\]]+$} $owner]} {
+                continue
+            }
+            lassign [upright [list $xlo $ylo $xhi $yhi]] a b c d
+            if {$a >= $sa || $c <= $sc || $b < $sb || $d > $sd} {
+                continue
+            }
+            set across [expr {($sa + $sc) / 2}]
+            set along [expr {($b + $d) / 2}]
+            set distance [expr {abs($across - $centre_across) + abs($along - $centre_along)}]
+            lappend sites [list $distance $id $across $along $strap]
+        }
+    }
+    set sites [lsort -integer -index 0 [lsort -integer -index 1 $sites]]
+    puts "plant: [llength $sites] signal wires on $lower cross a VDD strap of $layer"
+
+    set layer_space [gridpatch::tech::max_spacing $layer]
+    set chosen {}
+    set tried 0
+    foreach site $sites {
+        lassign $site - wire_id across along strap
+        incr tried
+        lassign [gridpatch::index::get $wire_id] - - xlo ylo xhi yhi - victim
+        set wire [list $xlo $ylo $xhi $yhi]
+        set placed [placed_via {*}[upright [list $across $along]]]
+        set shapes [lrange $placed 2 end]
+        set upper_pad [dict get $shapes $layer]
+        set lower_pad [dict get $shapes $lower]
+        if {![gridpatch::geometry::inside $upper_pad $strap]} {
+            continue
+        }
+
+        # The upper pad sees VDD alone, the lower pad the wire's net alone, and no other cut is near
+        set clear 1
+        foreach {pad_layer pad net} [list $layer $upper_pad VDD $lower $lower_pad $victim] {
+            foreach record [gridpatch::index::query $pad_layer {*}$pad] {
+                if {[lindex $record 7] ne $net || ![gridpatch::index::conducts $record]} {
+                    set clear 0
+                }
+            }
+        }
+        if {[llength [gridpatch::index::query $cut {*}[gridpatch::geometry::grow [dict get $shapes $cut] $cut_space]]]} {
+            set clear 0
+        }
+        if {!$clear} {
+            continue
+        }
+
+        # Trace ends: the strap beyond the via, and the wire beyond the strap on its longer side
+        set from {}
+        foreach step [list [expr {2 * $pad_length + $layer_space}] [expr {-2 * $pad_length - $layer_space}]] {
+            set point [upright [list $across [expr {$along + $step}]]]
+            set records [gridpatch::index::query $layer {*}$point {*}$point c]
+            if {[gridpatch::geometry::inside [concat $point $point] $strap] && [llength $records]
+                    && [llength [lsearch -all -inline -exact -not -index 7 $records VDD]] == 0} {
+                set from $point
+                break
+            }
+        }
+        lassign [upright $wire] a b c d
+        lassign [upright $strap] sa sb sc sd
+        set beyond [expr {$c - $sc >= $sa - $a ? ($sc + $c) / 2 : ($a + $sa) / 2}]
+        set point [upright [list $beyond $along]]
+        set records [gridpatch::index::query $lower {*}$point {*}$point c]
+        set to {}
+        if {[llength $records] && [llength [lsearch -all -inline -exact -not -index 7 $records $victim]] == 0} {
+            set to $point
+        }
+        if {$from eq {} || $to eq {}} {
+            continue
+        }
+        set chosen [list $placed $wire $victim $from $to]
+        break
+    }
+    if {$chosen eq {}} {
+        error "plant: none of [llength $sites] crossings has room for a via that touches one signal wire alone"
+    }
+    lassign $chosen placed wire victim from to
+    puts "plant: site found after $tried crossings"
+
+    # Drawing
+    set swire [odb::dbSWire_create [$block findNet VDD] ROUTED]
+    odb::dbSBox_create $swire $via {*}[lrange $placed 0 1] STRIPE
+    write_db $::env(PLANT_OUT)
+
+    # Record
+    set shapes [lrange $placed 2 end]
+    set record [open $::env(PLANT_RECORD) w]
+    puts $record "# item layer xlo ylo xhi yhi (um), or item layer x y"
+    foreach {item name} [list below $lower cut $cut above $layer] {
+        puts $record "via_signal_$item $name [um_text [dict get $shapes $name]]"
+    }
+    puts $record "victim $victim"
+    puts $record "wire $lower [um_text $wire]"
+    puts $record "from $layer [um_text $from]"
+    puts $record "to $lower [um_text $to]"
+    close $record
+    puts "plant: VDD via $via_name at [um_text [dict get $shapes $cut]] um onto $victim on $lower"
+    exit 0
+}
+
+# Supply straps of the lower layer, long and as wide as the via's landing
 set straps {}
 foreach id [gridpatch::index::ids] {
     lassign [gridpatch::index::get $id] - record_layer xlo ylo xhi yhi kind owner
@@ -280,16 +460,17 @@ foreach id [gridpatch::index::ids] {
 }
 puts "plant: [llength $straps] supply straps on $lower"
 
-# Sites: a VSS strap, a VDD strap at least 2 um away, and a track over both, nearest the die centre first
+# Sites: a VSS strap, the nearest VDD strap within the gap, and a track over both, nearest the die centre first
 #
-# The stock grid pairs each VSS strap with a VDD strap 0.4 um away, which would give a stub rather than a strap,
-# so the strap runs to the next pair and crosses the two straps between without a via.
+# The ASAP7 stock grid pairs each VSS strap with a VDD strap 0.4 um away, which would give a stub rather than a
+# strap, so there the strap runs to the next pair and crosses the two straps between without a via.
 lassign [gridpatch::index::die] die_xlo die_ylo die_xhi die_yhi
 set centre_x [expr {($die_xlo + $die_xhi) / 2}]
 set centre_y [expr {($die_ylo + $die_yhi) / 2}]
 set track_patterns [gridpatch::tech::tracks $layer]
-set minimum_gap [gridpatch::tech::um2dbu 2.0]
-set maximum_gap [gridpatch::tech::um2dbu 12.0]
+set gap [expr {[info exists ::env(PLANT_GAP)] ? $::env(PLANT_GAP) : "2.0 12.0"}]
+set minimum_gap [gridpatch::tech::um2dbu [lindex $gap 0]]
+set maximum_gap [gridpatch::tech::um2dbu [lindex $gap 1]]
 set sites {}
 foreach vss $straps {
     lassign $vss owner sxlo sylo sxhi syhi
@@ -335,7 +516,6 @@ puts "plant: [llength $sites] tracks over a VSS strap and its VDD neighbour"
 
 set strap_space [gridpatch::tech::max_spacing $layer]
 set lower_space [gridpatch::tech::max_spacing $lower]
-set cut_space [expr {2 * max([gridpatch::tech::get $cut spacing], [gridpatch::tech::um2dbu 0.077])}]
 set chosen {}
 set tried 0
 foreach site $sites {
@@ -361,10 +541,10 @@ foreach site $sites {
             break
         }
 
-        # The landing sees its own strap only, and no other cut is near
+        # The landing sees its own strap (or the rail's pin on it) only, and no other cut is near
         foreach record [gridpatch::index::query $lower {*}[gridpatch::geometry::grow $landing $lower_space]] {
             lassign $record - - - - - - kind owner
-            if {$owner ne $net || $kind ne "supply"} {
+            if {$owner ne $net || $kind ni {supply pin}} {
                 set clear 0
             }
         }
@@ -397,10 +577,7 @@ foreach {net placed} $vias {
 }
 write_db $::env(PLANT_OUT)
 
-# Record, with rectangles printed as the report prints them
-proc um_text {values} {
-    join [lmap value $values {format %.3f [gridpatch::tech::dbu2um $value]}]
-}
+# Record
 set record [open $::env(PLANT_RECORD) w]
 puts $record "# item layer xlo ylo xhi yhi (um), or item layer x y"
 puts $record "strap $layer [um_text $strap]"

@@ -1,115 +1,131 @@
-# Whole job on the full pktbuf: replay of the tool's change list, a planted hand edit, and the hot-spot counts
+# Whole job on a full block: replay of the tool's change list, planted hand edits, and the hot-spot counts
 
-PKTBUF_TOOL_RUN ?= build/pktbuf/tool/run
-PKTBUF_REPLAY ?= build/pktbuf/replay
-PKTBUF_PLANTED ?= build/pktbuf/planted
-PKTBUF_COUNTS ?= build/pktbuf/counts
-PKTBUF_START_ODB ?= build/pktbuf/start/pktbuf.odb
-PKTBUF_REFERENCE ?= build/pktbuf/results/asap7/pktbuf/base/2_floorplan.odb
-# Replay wants exactly the kit that the list names by hash, so a list from an older checkout needs that
-# checkout's kit file
-PKTBUF_KIT ?= kits/asap7.tcl
-# The tool stage's own stream of its patched database, against which the replay's layout is compared
-PKTBUF_TOOL_GDS ?= $(patsubst %/,%,$(dir $(PKTBUF_TOOL_RUN)))/pktbuf.gds
 # Connectivity report and trace on a full block, in seconds
 CHECK_BUDGET_S ?= 600
-
-GRIDPATCH_SOURCES := bin/gridpatch $(wildcard tcl/gridpatch/*.tcl) $(PKTBUF_KIT)
 
 # Wall time of one step, appended to a times table
 # $(1) table, $(2) step, $(3) command
 timed = started=$$(date +%s.%N); $(3); \
 	awk -v step=$(2) -v from=$$started -v to=$$(date +%s.%N) 'BEGIN { printf "%s\t%.1f\n", step, to - from }' >> $(1)
 
+# One block's whole job
+# $(1) variable prefix, $(2) build folder, $(3) design name, $(4) kit, $(5) flow folder holding stream.sh,
+# $(6) planted shorts, each as FOLDER:KIND:LAYER or FOLDER:KIND:LAYER:GAP_MIN:GAP_MAX (gaps in um)
+# The targets are named after the design, with dashes for underscores (pktbuf-whole-job, hdrparse-whole-job).
+define whole_job
+$(1)_TOOL_RUN ?= $(2)/tool/run
+$(1)_REPLAY ?= $(2)/replay
+$(1)_COUNTS ?= $(2)/counts
+$(1)_START_ODB ?= $(2)/start/$(3).odb
+$(1)_REFERENCE ?= $(2)/results/$(4)/$(3)/base/2_floorplan.odb
+# Replay wants exactly the kit that the list names by hash, so a list from an older checkout needs that
+# checkout's kit file
+$(1)_KIT ?= kits/$(4).tcl
+# The tool stage's own stream of its patched database, against which the replay's layout is compared
+$(1)_TOOL_GDS ?= $$(patsubst %/,%,$$(dir $$($(1)_TOOL_RUN)))/$(3).gds
+$(1)_GRIDPATCH_SOURCES := bin/gridpatch $$(wildcard tcl/gridpatch/*.tcl) $$($(1)_KIT)
+$(1)_PLANT_VERDICTS := $(foreach plant,$(6),$(2)/$(word 1,$(subst :, ,$(plant)))/verdict.txt)
+$(foreach plant,$(6),$(eval $(1)_PLANT_$(word 1,$(subst :, ,$(plant))) := $(wordlist 2,5,$(subst :, ,$(plant)))))
+
 # Replay
 # Before it writes, the replay command checks the kit hash and the start fingerprint of the list's header,
 # applies every line through the legality rules, allows no more shorts or opens than the start has, and compares
-# the shape count and the supply shape count and hash with the trailer. stages/replay.tcl judges the written file again in a fresh process. A second
-# replay on the replayed database must stop at the fingerprint, because its supply shapes are no longer the
-# start's, and must write nothing. The streamed layout must equal the tool stage's record by record.
-$(PKTBUF_REPLAY)/verdict.txt: $(PKTBUF_TOOL_RUN)/changes.tcl $(PKTBUF_START_ODB) $(GRIDPATCH_SOURCES) \
-		stages/replay.tcl blocks/pktbuf/flow/stream.sh signoff/pktbuf.feeds.toml
-	rm -rf $(PKTBUF_REPLAY)
-	mkdir -p $(PKTBUF_REPLAY)
-	printf 'step\tseconds\n' > $(PKTBUF_REPLAY)/times.tsv
-	cp $(PKTBUF_START_ODB) $(PKTBUF_REPLAY)/start.odb
-	$(call timed,$(PKTBUF_REPLAY)/times.tsv,replay,bin/gridpatch replay -db $(PKTBUF_REPLAY)/start.odb \
-		$(PKTBUF_TOOL_RUN)/changes.tcl -kit $(PKTBUF_KIT) -sources signoff/pktbuf.feeds.toml -write $(PKTBUF_REPLAY)/pktbuf.odb \
-		> $(PKTBUF_REPLAY)/replay.log 2>&1 || { tail -n 20 $(PKTBUF_REPLAY)/replay.log; exit 1; })
-	tail -n 1 $(PKTBUF_REPLAY)/replay.log
-	cmp -s $(PKTBUF_START_ODB) $(PKTBUF_REPLAY)/start.odb || { echo "the replay wrote its input"; exit 1; }
-	rm $(PKTBUF_REPLAY)/start.odb
+# the shape count and the supply shape count and hash with the trailer. stages/replay.tcl judges the written file
+# again in a fresh process. A second replay on the replayed database must stop at the fingerprint, because its
+# supply shapes are no longer the start's, and must write nothing. The streamed layout must equal the tool stage's
+# record by record.
+$$($(1)_REPLAY)/verdict.txt: $$($(1)_TOOL_RUN)/changes.tcl $$($(1)_START_ODB) $$($(1)_GRIDPATCH_SOURCES) \
+		stages/replay.tcl $(5)/stream.sh signoff/$(3).feeds.toml
+	rm -rf $$($(1)_REPLAY)
+	mkdir -p $$($(1)_REPLAY)
+	printf 'step\tseconds\n' > $$($(1)_REPLAY)/times.tsv
+	cp $$($(1)_START_ODB) $$($(1)_REPLAY)/start.odb
+	$$(call timed,$$($(1)_REPLAY)/times.tsv,replay,bin/gridpatch replay -db $$($(1)_REPLAY)/start.odb \
+		$$($(1)_TOOL_RUN)/changes.tcl -kit $$($(1)_KIT) -sources signoff/$(3).feeds.toml -write $$($(1)_REPLAY)/$(3).odb \
+		> $$($(1)_REPLAY)/replay.log 2>&1 || { tail -n 20 $$($(1)_REPLAY)/replay.log; exit 1; })
+	tail -n 1 $$($(1)_REPLAY)/replay.log
+	cmp -s $$($(1)_START_ODB) $$($(1)_REPLAY)/start.odb || { echo "the replay wrote its input"; exit 1; }
+	rm $$($(1)_REPLAY)/start.odb
 
-	$(call timed,$(PKTBUF_REPLAY)/times.tsv,trailer_check,REPLAY_ODB=$(PKTBUF_REPLAY)/pktbuf.odb \
-		REPLAY_CHANGES=$(PKTBUF_TOOL_RUN)/changes.tcl REPLAY_KIT=$(PKTBUF_KIT) REPLAY_OUT=$(PKTBUF_REPLAY)/replay.tsv \
-		openroad -exit -no_init -no_splash stages/replay.tcl > $(PKTBUF_REPLAY)/replay_check.log 2>&1 \
-		|| { tail -n 20 $(PKTBUF_REPLAY)/replay_check.log; exit 1; })
-	cat $(PKTBUF_REPLAY)/replay.tsv
+	$$(call timed,$$($(1)_REPLAY)/times.tsv,trailer_check,REPLAY_ODB=$$($(1)_REPLAY)/$(3).odb \
+		REPLAY_CHANGES=$$($(1)_TOOL_RUN)/changes.tcl REPLAY_KIT=$$($(1)_KIT) REPLAY_OUT=$$($(1)_REPLAY)/replay.tsv \
+		openroad -exit -no_init -no_splash stages/replay.tcl > $$($(1)_REPLAY)/replay_check.log 2>&1 \
+		|| { tail -n 20 $$($(1)_REPLAY)/replay_check.log; exit 1; })
+	cat $$($(1)_REPLAY)/replay.tsv
 
-	$(call timed,$(PKTBUF_REPLAY)/times.tsv,second_replay,status=0; bin/gridpatch replay -db $(PKTBUF_REPLAY)/pktbuf.odb \
-		$(PKTBUF_TOOL_RUN)/changes.tcl -kit $(PKTBUF_KIT) -write $(PKTBUF_REPLAY)/second.odb \
-		> $(PKTBUF_REPLAY)/second_replay.log 2>&1 || status=$$?); \
-	cat $(PKTBUF_REPLAY)/second_replay.log; \
-	if [ $$status -eq 0 ] || [ -e $(PKTBUF_REPLAY)/second.odb ]; then echo "a second replay was accepted"; exit 1; fi
-	grep -q "written for another design (its supply differs)" $(PKTBUF_REPLAY)/second_replay.log \
+	$$(call timed,$$($(1)_REPLAY)/times.tsv,second_replay,status=0; bin/gridpatch replay -db $$($(1)_REPLAY)/$(3).odb \
+		$$($(1)_TOOL_RUN)/changes.tcl -kit $$($(1)_KIT) -write $$($(1)_REPLAY)/second.odb \
+		> $$($(1)_REPLAY)/second_replay.log 2>&1 || status=$$$$?); \
+	cat $$($(1)_REPLAY)/second_replay.log; \
+	if [ $$$$status -eq 0 ] || [ -e $$($(1)_REPLAY)/second.odb ]; then echo "a second replay was accepted"; exit 1; fi
+	grep -q "written for another design (its supply differs)" $$($(1)_REPLAY)/second_replay.log \
 		|| { echo "the second replay failed for another reason"; exit 1; }
 
-	$(call timed,$(PKTBUF_REPLAY)/times.tsv,stream,blocks/pktbuf/flow/stream.sh $(PKTBUF_REPLAY)/pktbuf.odb \
-		$(PKTBUF_REPLAY)/pktbuf.gds > $(PKTBUF_REPLAY)/stream.log 2>&1 || { tail -n 20 $(PKTBUF_REPLAY)/stream.log; exit 1; })
+	$$(call timed,$$($(1)_REPLAY)/times.tsv,stream,$(5)/stream.sh $$($(1)_REPLAY)/$(3).odb \
+		$$($(1)_REPLAY)/$(3).gds > $$($(1)_REPLAY)/stream.log 2>&1 || { tail -n 20 $$($(1)_REPLAY)/stream.log; exit 1; })
 
-	[ -s $(PKTBUF_TOOL_GDS) ] || { echo "no stream of the tool's database at $(PKTBUF_TOOL_GDS)"; exit 1; }
-	$(call timed,$(PKTBUF_REPLAY)/times.tsv,layout_compare,tclsh stages/replay.tcl gds $(PKTBUF_TOOL_GDS) \
-		$(PKTBUF_REPLAY)/pktbuf.gds > $(PKTBUF_REPLAY)/compare.log 2>&1 || { cat $(PKTBUF_REPLAY)/compare.log; exit 1; })
-	{ tail -n 1 $(PKTBUF_REPLAY)/replay.log; awk -F '\t' 'NR > 1 { print $$1 ": " $$4 }' $(PKTBUF_REPLAY)/replay.tsv; \
-		echo "second replay refused: $$(cat $(PKTBUF_REPLAY)/second_replay.log)"; cat $(PKTBUF_REPLAY)/compare.log; } > $@.new
-	mv $@.new $@
-	cat $@ $(PKTBUF_REPLAY)/times.tsv
+	[ -s $$($(1)_TOOL_GDS) ] || { echo "no stream of the tool's database at $$($(1)_TOOL_GDS)"; exit 1; }
+	$$(call timed,$$($(1)_REPLAY)/times.tsv,layout_compare,tclsh stages/replay.tcl gds $$($(1)_TOOL_GDS) \
+		$$($(1)_REPLAY)/$(3).gds > $$($(1)_REPLAY)/compare.log 2>&1 || { cat $$($(1)_REPLAY)/compare.log; exit 1; })
+	{ tail -n 1 $$($(1)_REPLAY)/replay.log; awk -F '\t' 'NR > 1 { print $$$$1 ": " $$$$4 }' $$($(1)_REPLAY)/replay.tsv; \
+		echo "second replay refused: $$$$(cat $$($(1)_REPLAY)/second_replay.log)"; cat $$($(1)_REPLAY)/compare.log; } > $$@.new
+	mv $$@.new $$@
+	cat $$@ $$($(1)_REPLAY)/times.tsv
 
-# Planted short
-# A VDD strap with a via onto VSS, drawn by odb on a copy of the start, must show in the connectivity report as
-# one short whose chain and suspect name the via as a hand edit, and the trace between the two rails must run
-# through it. The check exits with status 3 when it reports a fault.
-$(PKTBUF_PLANTED)/verdict.txt: $(PKTBUF_START_ODB) $(PKTBUF_REFERENCE) $(GRIDPATCH_SOURCES) stages/plant_short.tcl \
-		signoff/pktbuf.feeds.toml
-	rm -rf $(PKTBUF_PLANTED)
-	mkdir -p $(PKTBUF_PLANTED)
-	printf 'step\tseconds\n' > $(PKTBUF_PLANTED)/times.tsv
-	cp $(PKTBUF_START_ODB) $(PKTBUF_PLANTED)/start.odb
-	$(call timed,$(PKTBUF_PLANTED)/times.tsv,plant,PLANT_IN=$(PKTBUF_PLANTED)/start.odb PLANT_OUT=$(PKTBUF_PLANTED)/pktbuf.odb \
-		PLANT_KIT=$(PKTBUF_KIT) PLANT_RECORD=$(PKTBUF_PLANTED)/plant.txt \
-		openroad -exit -no_init -no_splash stages/plant_short.tcl > $(PKTBUF_PLANTED)/plant.log 2>&1 \
-		|| { tail -n 20 $(PKTBUF_PLANTED)/plant.log; exit 1; })
-	rm $(PKTBUF_PLANTED)/start.odb
-	cat $(PKTBUF_PLANTED)/plant.txt
+# Planted shorts, each in its own folder
+# A rails plant draws a VDD strap with a via onto VSS, and a signal plant a VDD via onto a routed signal wire, by
+# odb on a copy of the start. Each must show in the connectivity report as one short whose chain and suspect name
+# the shorting via as a hand edit, and the trace from VDD to the other net must run through it. The check exits
+# with status 3 when it reports a fault.
+$$($(1)_PLANT_VERDICTS): $(2)/%/verdict.txt: $$($(1)_START_ODB) $$($(1)_REFERENCE) $$($(1)_GRIDPATCH_SOURCES) \
+		stages/plant_short.tcl signoff/$(3).feeds.toml
+	rm -rf $(2)/$$*
+	mkdir -p $(2)/$$*
+	printf 'step\tseconds\n' > $(2)/$$*/times.tsv
+	cp $$($(1)_START_ODB) $(2)/$$*/start.odb
+	$$(call timed,$(2)/$$*/times.tsv,plant,PLANT_IN=$(2)/$$*/start.odb PLANT_OUT=$(2)/$$*/$(3).odb \
+		PLANT_KIT=$$($(1)_KIT) PLANT_RECORD=$(2)/$$*/plant.txt PLANT_KIND=$$(word 1,$$($(1)_PLANT_$$*)) \
+		PLANT_LAYER=$$(word 2,$$($(1)_PLANT_$$*)) $$(if $$(word 3,$$($(1)_PLANT_$$*)),PLANT_GAP="$$(wordlist 3,4,$$($(1)_PLANT_$$*))") \
+		openroad -exit -no_init -no_splash stages/plant_short.tcl > $(2)/$$*/plant.log 2>&1 \
+		|| { tail -n 20 $(2)/$$*/plant.log; exit 1; })
+	rm $(2)/$$*/start.odb
+	cat $(2)/$$*/plant.txt
 
-	$(call timed,$(PKTBUF_PLANTED)/times.tsv,check,status=0; bin/gridpatch check -db $(PKTBUF_PLANTED)/pktbuf.odb \
-		-nets "VDD VSS" -sources signoff/pktbuf.feeds.toml -out $(PKTBUF_PLANTED)/check -reference $(PKTBUF_REFERENCE) \
-		> $(PKTBUF_PLANTED)/check.log 2>&1 || status=$$?); \
-	if [ $$status -ne 3 ]; then tail -n 20 $(PKTBUF_PLANTED)/check.log; echo "check exited with $$status, not 3"; exit 1; fi
+	$$(call timed,$(2)/$$*/times.tsv,check,status=0; bin/gridpatch check -db $(2)/$$*/$(3).odb \
+		-nets "VDD VSS" -sources signoff/$(3).feeds.toml -out $(2)/$$*/check -reference $$($(1)_REFERENCE) \
+		> $(2)/$$*/check.log 2>&1 || status=$$$$?); \
+	if [ $$$$status -ne 3 ]; then tail -n 20 $(2)/$$*/check.log; echo "check exited with $$$$status, not 3"; exit 1; fi
 
-	from=$$(awk '$$1 == "from" { print $$2, $$3, $$4 }' $(PKTBUF_PLANTED)/plant.txt); \
-	to=$$(awk '$$1 == "to" { print $$2, $$3, $$4 }' $(PKTBUF_PLANTED)/plant.txt); \
-	$(call timed,$(PKTBUF_PLANTED)/times.tsv,trace,bin/gridpatch trace -db $(PKTBUF_PLANTED)/pktbuf.odb \
-		-from "$$from" -to "$$to" -reference $(PKTBUF_REFERENCE) > $(PKTBUF_PLANTED)/trace.log 2>&1 || { tail -n 20 $(PKTBUF_PLANTED)/trace.log; exit 1; })
-	cat $(PKTBUF_PLANTED)/trace.log
+	from=$$$$(awk '$$$$1 == "from" { print $$$$2, $$$$3, $$$$4 }' $(2)/$$*/plant.txt); \
+	to=$$$$(awk '$$$$1 == "to" { print $$$$2, $$$$3, $$$$4 }' $(2)/$$*/plant.txt); \
+	$$(call timed,$(2)/$$*/times.tsv,trace,bin/gridpatch trace -db $(2)/$$*/$(3).odb \
+		-from "$$$$from" -to "$$$$to" -reference $$($(1)_REFERENCE) > $(2)/$$*/trace.log 2>&1 || { tail -n 20 $(2)/$$*/trace.log; exit 1; })
+	cat $(2)/$$*/trace.log
 
-	tclsh stages/plant_short.tcl check $(PKTBUF_PLANTED)/plant.txt $(PKTBUF_PLANTED)/check $(PKTBUF_PLANTED)/trace.log \
-		> $@.new || { cat $@.new; exit 1; }
-	awk -F '\t' -v budget=$(CHECK_BUDGET_S) '$$1 == "check" || $$1 == "trace" { total += $$2 } \
+	tclsh stages/plant_short.tcl check $(2)/$$*/plant.txt $(2)/$$*/check $(2)/$$*/trace.log \
+		> $$@.new || { cat $$@.new; exit 1; }
+	awk -F '\t' -v budget=$$(CHECK_BUDGET_S) '$$$$1 == "check" || $$$$1 == "trace" { total += $$$$2 } \
 		END { printf "check and trace: %.1f s of %d s\n", total, budget; exit !(total <= budget) }' \
-		$(PKTBUF_PLANTED)/times.tsv >> $@.new || { cat $@.new; echo "over the time budget"; exit 1; }
-	mv $@.new $@
-	cat $@
+		$(2)/$$*/times.tsv >> $$@.new || { cat $$@.new; echo "over the time budget"; exit 1; }
+	mv $$@.new $$@
+	cat $$@
 
 # Hot-spot record
-$(PKTBUF_COUNTS)/hotspot_counts.tsv: $(PKTBUF_TOOL_RUN)/hotspots.tsv stages/hotspot_counts.tcl
-	mkdir -p $(PKTBUF_COUNTS)
-	tclsh stages/hotspot_counts.tcl $< $@.new
-	mv $@.new $@
-	cat $@
+$$($(1)_COUNTS)/hotspot_counts.tsv: $$($(1)_TOOL_RUN)/hotspots.tsv stages/hotspot_counts.tcl
+	mkdir -p $$($(1)_COUNTS)
+	tclsh stages/hotspot_counts.tcl $$< $$@.new
+	mv $$@.new $$@
+	cat $$@
 
-.PHONY: pktbuf-replay pktbuf-planted pktbuf-hotspot-counts pktbuf-whole-job
-pktbuf-replay: $(PKTBUF_REPLAY)/verdict.txt
-pktbuf-planted: $(PKTBUF_PLANTED)/verdict.txt
-pktbuf-hotspot-counts: $(PKTBUF_COUNTS)/hotspot_counts.tsv
-pktbuf-whole-job: pktbuf-replay pktbuf-planted pktbuf-hotspot-counts
+.PHONY: $(subst _,-,$(3))-replay $(subst _,-,$(3))-planted $(subst _,-,$(3))-hotspot-counts $(subst _,-,$(3))-whole-job
+$(subst _,-,$(3))-replay: $$($(1)_REPLAY)/verdict.txt
+$(subst _,-,$(3))-planted: $$($(1)_PLANT_VERDICTS)
+$(subst _,-,$(3))-hotspot-counts: $$($(1)_COUNTS)/hotspot_counts.tsv
+$(subst _,-,$(3))-whole-job: $(subst _,-,$(3))-replay $(subst _,-,$(3))-planted $(subst _,-,$(3))-hotspot-counts
+endef
+
+# On IHP the VDD and VSS straps of TopMetal1 stand 37.8 um apart, and signals are routed up to Metal5, where a
+# via from a TopMetal1 strap can land on them.
+$(eval $(call whole_job,PKTBUF,build/pktbuf,pktbuf,asap7,blocks/pktbuf/flow,planted:rails:M7))
+$(eval $(call whole_job,HDRPARSE,build/hdrparse,hdrparse,ihp-sg13g2,blocks/hdrparse/flow,planted_rails:rails:TopMetal2:2:40 planted_signal:signal:TopMetal1))
+$(eval $(call whole_job,PKTBUF_V2,build/pktbuf_v2,pktbuf_v2,asap7,blocks/pktbuf/flow,planted:rails:M7))

@@ -28,6 +28,7 @@ case "$design" in
     pktbuf) config=$flow/config.mk ;;
     pktbuf_mini) config=$flow/config_mini.mk ;;
     pktbuf_small) config=$flow/config_small.mk ;;
+    pktbuf_v2) config=$flow/../../pktbuf_v2/flow/config.mk ;;
     *) echo "stream.sh: $input holds '$design', not a pktbuf block" >&2; exit 1 ;;
 esac
 
