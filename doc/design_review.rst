@@ -548,6 +548,89 @@ found by reading ``stages/em.tcl``.
        summed cuts.
      - tests/em_test.sh (neighbouring_cuts_share_the_current)
 
+Protected paths and work bound
+------------------------------
+
+The second release changed the method in three ways: paths near each corner's
+worst slacks are protected before a batch is formed, a failed round is traced
+only on the paths that set its failing figures, and a run is bounded by counts
+instead of the clock (*Protected paths*, *Port budgets*, *Naming the straps of
+a failed round* and *Work bound* in the specification). The same change brings
+the netlist drop into pktbuf's floorplan. A reviewer who had no part in it
+worked rows P1 to P5 through the changed plan before it was built. Row P6
+comes from a run of the first release's tool on a loaded machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A NAND2 on hdrparse's worst slow path takes its output slew from a
+       40-load enable net on its other input. A strap adds 0.3 fF to the
+       enable net, the gate's output slew rises about 0.1 ps and WNS falls
+       0.02 ps. No strap lies beside the path, so the round is neither
+       named nor halved and fails until the time runs out. The final repair
+       has the same hole and no bound.
+     - High
+     - The other inputs of the cells that drive a protected or traced path
+       are protected and traced too. A round that names nothing is bisected,
+       and the final repair is bounded by ``repair_passes``.
+     - tests/unit/traced.test.tcl, tests/unit/protect.test.tcl
+   * - P2
+     - hdrparse's worst slow hold lies at an SRAM data input. Protecting
+       every net of that path bars straps across the write-data nets at the
+       SRAM edge, where the worst VSS cell lies.
+     - High
+     - Protection is by side: setup protects the data nets, their side
+       inputs and the launch clock beyond the common point, hold the capture
+       clock beyond that point and the last data net.
+     - tests/unit/protect.test.tcl
+   * - P3
+     - A leaf strap on a clock of 2,000 registers delays 40 sinks by 0.6 ps,
+       moves the mean by 0.012 ps and makes another register the nearest.
+       Every port budget of that clock moves by 0.008 ps, no protected net
+       or traced arc explains the failure, and halving never helps.
+     - Medium
+     - Before judging, the tool predicts each clock's mean and reference
+       from the batch's estimated arrivals and takes out the strap with the
+       largest share of the move while the reference would change. A changed
+       reference names straps by their share of the mean's shift.
+     - The small block's tool log (``reference:`` lines); no unit case
+   * - P4
+     - A leaf strap always worsens some hold path by a little, far above the
+       worst figure. When only TNS fails because of a data-net strap,
+       tracing every worsened path also bars the leaf strap.
+     - Medium
+     - Only the paths that set each failing figure are traced.
+     - tests/unit/traced.test.tcl
+   * - P5
+     - pktbuf's slow WNS is 9.57% of its 880 ps period, 3.8 ps from the 10%
+       edge. One more arbiter level in the scheduler costs about 10 to 15 ps,
+       and the frozen SDC then gives a start outside 5% to 10% with no
+       allowed next step.
+     - Medium
+     - The period stays. A start outside the window is brought back once
+       before freezing, by the RTL where it can be and otherwise by the
+       period, with the arithmetic recorded.
+     - The pktbuf_v2 start (``runs/pktbuf/v2.md``)
+   * - P6
+     - On a clean checkout of the first release, the full pktbuf beside two
+       sign-off judges made four batches in two rounds before its time
+       budget stopped it and missed the cut on VSS, where an idle machine
+       made seven in four rounds. Two runs on the same inputs can write
+       different change lists.
+     - High
+     - Rounds and candidates are bounded by counts of the kit file, the
+       wall-clock limit is a guard whose breach fails the run, and a round
+       takes every hot spot of a rail that its solve can judge apart.
+     - tests/unit/work_bound.test.tcl; idle and loaded runs of both full
+       blocks
+
 hdrparse
 --------
 

@@ -484,9 +484,11 @@ Tracing every worsened path would also bar every clock strap, because a leaf
 strap always worsens some hold path by a little far from the worst figure
 (review row P4). Each net's total capacitance is read from the start's SPEF
 and the round's. A strap is named when a net that grew by any amount lies
-within its coupling reach (the calibrated same-layer reach, or overlapping
-it up to four layers away) and the traced paths point at that net as
-follows.
+within its coupling reach (the calibrated same-layer reach around it, on its
+own layer and up to four layers away) and the traced paths point at that net
+as follows. OpenRCX couples a wire beside a strap on another layer as well as
+one under it: on the method case a strap beside the protected path's wires
+grew them by 0.0002 to 0.0006 fF and cost 0.008 ps of setup.
 
 * A setup path points at its data nets and the other inputs of the cells
   that drive them. A hold path points at its last data net. A path points

@@ -361,7 +361,7 @@ proc gridpatch::job::batch_loop {run_name} {
             }
             foreach index $kept_here {
                 set spot [lindex $spots $index]
-                log "batch on $net at [spot_text $spot] kept: hot spot [mv [gridpatch::hotspots::field $spot before]] -> [mv [gridpatch::hotspots::field $spot now]] mV, rail worst [mv $before] -> [mv [dict get $rail_state $net worst]] mV"
+                log "batch [gridpatch::hotspots::field $spot number] on $net at [spot_text $spot] kept: hot spot [mv [gridpatch::hotspots::field $spot before]] -> [mv [gridpatch::hotspots::field $spot now]] mV, rail worst [mv $before] -> [mv [dict get $rail_state $net worst]] mV"
                 log_units [dict get $batch $index]
             }
         }
@@ -481,6 +481,7 @@ proc gridpatch::job::keep_batch {run_name index net made units_name} {
     lassign [shape_counts $ids] straps pads vias
     dict incr run batches
     dict incr run kept
+    gridpatch::hotspots::set_field spot number [dict get $run batches]
     set size [gridpatch::hotspots::field $spot size [dict get $settings batch_size]]
     gridpatch::hotspots::set_field spot fails 0
     gridpatch::hotspots::set_field spot size [expr {min([dict get $settings batch_size], 2 * $size)}]
@@ -539,7 +540,7 @@ proc gridpatch::job::remove_batch {run_name index net made reason detail named r
     }
     gridpatch::hotspots::turned_down spot $reason
     gridpatch::hotspots::set_field spot detail $detail
-    log "batch on $net at [spot_text $spot] removed: $reason ($detail); next batch [gridpatch::hotspots::field $spot size] straps"
+    log "batch [dict get $run batches] on $net at [spot_text $spot] removed: $reason ($detail); next batch [gridpatch::hotspots::field $spot size] straps"
     lset spots $index $spot
 }
 

@@ -72,9 +72,10 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         log "start extraction: $figures_start"
     }
     set repaired 0
-    set passes [dict get $settings repair_passes]
+    set passes [expr {[dict exists $settings repair_passes] ? [dict get $settings repair_passes] : 8}]
+    set limit [expr {[dict exists $settings time_limit_min] ? 60.0 * [dict get $settings time_limit_min] : Inf}]
     for {set pass 1} {$pass <= $passes} {incr pass} {
-        guard [expr {60.0 * [dict get $settings time_limit_min]}] "in pass $pass of the final timing check"
+        guard $limit "in pass $pass of the final timing check"
         set odb [file join $work final$pass.odb]
         set pass_started [elapsed]
         write_db $odb

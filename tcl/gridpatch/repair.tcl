@@ -203,8 +203,8 @@ proc gridpatch::repair::reach {layer width} {
     return $result
 }
 
-# Signal nets within coupling reach of a unit's shapes: the same-layer reach on a shape's own layer,
-# overlap up to the span of layers away. Returns dict NET LAYER. Signal wiring does not move during a run, so
+# Signal nets within coupling reach of a unit's shapes: the calibrated same-layer reach around each shape, on
+# its own layer and up to the span of layers away. Returns dict NET LAYER. Signal wiring does not move during a run, so
 # the answer is kept for each set of records unless KEEP is 0.
 proc gridpatch::repair::neighbours {records {keep 1}} {
     variable neighbours
@@ -219,18 +219,14 @@ proc gridpatch::repair::neighbours {records {keep 1}} {
         set at [lsearch -exact $routing $layer]
         if {$at < 0} continue
         set grow [reach $layer [expr {min($xhi - $xlo, $yhi - $ylo)}]]
+        # OpenRCX couples a wire on another layer beside the shape as well as under it, so the same reach holds
+        # on every layer within the span
+        set box [gridpatch::geometry::grow [list $xlo $ylo $xhi $yhi] $grow]
         foreach other [lrange $routing [expr {max(0, $at - $span)}] [expr {$at + $span}]] {
-            if {$other eq $layer} {
-                set box [gridpatch::geometry::grow [list $xlo $ylo $xhi $yhi] $grow]
-            } elseif {[shielded $layer $other [list $xlo $ylo $xhi $yhi]]} {
-                continue
-            } else {
-                set box [list $xlo $ylo $xhi $yhi]
-            }
+            if {$other ne $layer && [shielded $layer $other [list $xlo $ylo $xhi $yhi]]} continue
             foreach near [gridpatch::index::query $other {*}$box c] {
                 lassign $near - - nxlo nylo nxhi nyhi kind owner
                 if {$kind ni {signal clock shield pin}} continue
-                if {$other ne $layer && ($nxhi <= $xlo || $nxlo >= $xhi || $nyhi <= $ylo || $nylo >= $yhi)} continue
                 set name [plain $owner]
                 if {![dict exists $found $name]} {
                     dict set found $name $other

@@ -98,7 +98,7 @@ test hotspot_table_columns {
 
 test hotspot_rows_are_consistent {
     set reasons {at_target no_track dead_end rules keepout clock slack reserve no_gain worst_rose
-        timing_backout em not_counted limit}
+        timing_extracted timing_backout em protected port_reference round_limit candidate_limit not_counted}
     set faults {}
     set rank 0
     foreach row [harness::read_table [file join $out hotspots.tsv]] {

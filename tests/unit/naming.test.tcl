@@ -39,7 +39,7 @@ proc pointed {findings moves facts} {
 # for the findings.
 
 proc path_facts {check} {
-    set path [split_path {d1 d2} tx/CLK {ck_launch} rx/CLK {ck_capture}]
+    set path [dict merge [split_path {d1 d2} tx/CLK {ck_launch} rx/CLK {ck_capture}] {side {} last d2}]
     dict create paths [dict create slow [dict create rx/D [dict create $check $path]]] pins {rx/D {net d2 clock 0}}
 }
 set setup_facts [path_facts setup]
@@ -63,9 +63,9 @@ test data_net_grown_by_0.01_is_named {
     named $setup_loss [moves {} {}] $setup_facts {d1 0.01} $path_straps
 } 1
 
-test data_net_grown_by_0.009_is_not_named {
+test data_net_grown_by_0.009_is_named {
     named $setup_loss [moves {} {}] $setup_facts {d1 0.009} $path_straps
-} {}
+} 1
 
 test data_net_that_did_not_grow_is_not_named {
     named $setup_loss [moves {} {}] $setup_facts {ck_capture 0.004 stray 0.5} $path_straps
@@ -127,23 +127,27 @@ test setup_worst_and_endpoint_findings_point_alike {
 
 test hold_loss_capture_later_names_the_capture_strap {
     named $hold_loss [arrivals rx/CLK 0.004] $hold_facts $path_grown $path_straps
-} {0 1}
+} 0
 
 test hold_loss_capture_earlier_keeps_the_capture_strap {
     named $hold_loss [arrivals rx/CLK -0.004] $hold_facts $path_grown $path_straps
-} 1
+} {}
 
 test hold_loss_launch_earlier_names_the_launch_strap {
     named $hold_loss [arrivals tx/CLK -0.003] $hold_facts $path_grown $path_straps
-} {1 2}
+} 2
 
 test hold_loss_launch_later_keeps_the_launch_strap {
     named $hold_loss [arrivals tx/CLK 0.003] $hold_facts $path_grown $path_straps
-} 1
+} {}
 
 test endpoint_hold_finding_points_as_hold {
     named [list [finding endpoint_hold slow rx/D]] [arrivals rx/CLK 0.004 tx/CLK 0.003] $hold_facts $path_grown $path_straps
-} {0 1}
+} 0
+
+test hold_loss_names_a_strap_beside_the_last_data_net {
+    named $hold_loss [moves {} {}] $hold_facts {d2 0.001} {{d2 M2} {d1 M3}}
+} 0
 
 # Pointed nets
 
@@ -157,7 +161,7 @@ test pointed_setup_launch_later {
 
 test pointed_hold_capture_later {
     pointed $hold_loss [arrivals rx/CLK 0.004] $hold_facts
-} {{ck_capture 1} {d1 0} {d2 0}}
+} {{ck_capture 1} {d2 0}}
 
 # Port budget references
 #
@@ -224,9 +228,9 @@ test slew_breach_on_a_clock_net_named_at_0.002 {
     named [list [finding slew typical rq/CLK]] [moves {} {}] $pin_facts $pin_grown $pin_straps
 } 3
 
-test slew_breach_on_a_data_net_grown_by_0.009_is_not_named {
+test slew_breach_on_a_data_net_grown_by_0.009_is_named {
     named [list [finding slew slow u5/A]] [moves {} {}] $pin_facts {n_slew 0.009} $pin_straps
-} {}
+} 0
 
 # Clock checks
 #

@@ -262,7 +262,7 @@ test checked_turned_down_batch_retried_at_half_size {
 
 test checked_hotspot_reasons_are_known {
     set reasons {at_target no_track dead_end rules keepout clock slack reserve no_gain worst_rose
-        timing_extracted timing_backout em not_counted limit}
+        timing_extracted timing_backout em protected port_reference round_limit candidate_limit not_counted}
     set faults {}
     foreach row [harness::read_table [file join $checked hotspots.tsv]] {
         if {[dict get $row action] eq "left" && [dict get $row reason] ni $reasons} {
