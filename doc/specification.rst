@@ -438,8 +438,14 @@ protected on the side that a load can hurt:
 * for hold, the capture clock's nets beyond that point, and the last data
   net into the check, since a hold constraint rises with the data slew.
 
-Load on a data net delays the data, which helps hold, and load that both
-clocks share is removed by the common path pessimism removal. A port has no
+The clock net where the launch and capture paths part, whose loads take
+them apart, is protected for both checks, because a load on it reaches the
+two ends through different wire and moves them by different amounts. On the
+crossing-scan case a strap beside the one clock net of the block, which
+drives both registers of its only path, cost that path 0.001 ps of setup.
+Load on a data net delays the data, which helps hold, and load on the nets
+that both clocks share before that is removed by the common path pessimism
+removal. A port has no
 clock pin, and its budget counts from the clock's reference register with no
 common path removed, so on a path from or to a port the reference
 registers' clock paths and the register's own are protected whole.
@@ -886,7 +892,7 @@ batches in four rounds on an idle machine, and missed the cut on VSS.
      - ASAP7
      - IHP SG13G2
    * - ``max_rounds``
-     - 4
+     - 6
      - 12
    * - ``spots_per_round``
      - 3
@@ -904,17 +910,16 @@ batches in four rounds on an idle machine, and missed the cut on VSS.
      - 8
      - 8
 
-The counts must fit the 30 minutes of the bar on a loaded machine. On the
-full pktbuf an idle run spent 295 s before its first round, 90 to 110 s a
-round and 263 s in the final checks, and the loaded run spent 502 s and
-about 200 s a round. Four rounds then take 502 + 4 x 200 + 2 x 263 = 1,828 s
-at that load at worst, and the rounds end earlier when the targets are met
-(four rounds of one batch a rail met them on an idle machine). On hdrparse
-the release run spent 86 s before its first round, 48 s a round and 60 s in
-the final checks, so twelve rounds take 722 s idle and about twice that
-loaded. Four reserve windows apart (21.6 um on ASAP7, 302.4 um on IHP), two
-hot spots share no local-scan strap, so the solve can credit each drop to
-its own batch. ``spot_candidates`` allows six full batches a hot spot.
+The counts must fit the 30 minutes of the bar on a loaded machine. A
+development run of the full pktbuf (``e553de0``) beside a block's flow and
+other tool runs, at a load average near 30 on 15 cores, spent 326 s before
+its first round, 100 to 130 s a round and 277 s in the final checks, so six
+rounds take 326 + 6 x 130 + 277 = 1,383 s there. The rounds end earlier when
+the targets are met. hdrparse's run of the same commit took 1,083 s for all
+twelve of its rounds and its final checks. Four reserve windows apart
+(21.6 um on ASAP7, 302.4 um on IHP), two hot spots of one rail share no
+local-scan strap, so the solve can credit each drop to its own batch.
+``spot_candidates`` allows six full batches a hot spot.
 
 ``time_limit_min`` (30) is the bar's and only a guard. A run that passes it
 fails with a message that names the step, rolls its metal back and records

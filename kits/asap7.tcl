@@ -63,7 +63,7 @@ dict set kit settings {
     solver_tolerance_pct 2.0
     max_batches 200
     batch_size 8
-    max_rounds 4
+    max_rounds 6
     spots_per_round 3
     spot_apart_windows 4
     spot_candidates 48

@@ -94,7 +94,8 @@ proc gridpatch::protect::collect {band_ps count start} {
                     set end [lindex [find_timing_paths -to $pin -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
                         -scenes $scene -group_path_count 1] 0]
                     if {$end eq ""} continue
-                    lassign [split_path $end] data launch capture
+                    lassign [split_path $end] data launch capture parting
+                    foreach net $parting { add $net "clock net where the launch and capture of the $why part" }
                     # A port budget counts from its reference register's arrival, and no common path is removed
                     # between that register and the other end, so both clock paths are protected whole
                     set port [expr {([llength $data] && [sta::Pin_is_top_level_port [lindex $data end]])
@@ -126,7 +127,9 @@ proc gridpatch::protect::collect {band_ps count start} {
     return $nets
 }
 
-# Data pins, launch clock nets and capture clock nets of a path end
+# Data pins, launch clock nets, capture clock nets and the clock nets where the two part, of a path end. The two
+# clock paths share every net up to the one whose loads take them apart; a load on that net reaches the two loads
+# through different wire, so it moves the launch and the capture by different amounts and counts on both sides.
 proc gridpatch::protect::split_path {end} {
     set data {}
     set launch {}
@@ -138,22 +141,39 @@ proc gridpatch::protect::split_path {end} {
         if {$register eq ""} {
             lappend data $pin
         } else {
-            set net [gridpatch::repair::pin_net $pin]
-            if {$net ne ""} { lappend launch $net }
+            lappend launch $pin
         }
     }
     if {$register ne ""} {
-        lappend launch {*}[gridpatch::repair::clock_path_nets $register]
+        lappend launch {*}[gridpatch::repair::clock_path_pins $register]
     }
     set capture {}
     set clock [$end target_clk_path]
     if {$clock ne "NULL" && $clock ne ""} {
-        foreach pin [$clock pins] {
-            set net [gridpatch::repair::pin_net $pin]
-            if {$net ne ""} { lappend capture $net }
+        set capture [$clock pins]
+    }
+    set launch_loads [net_loads $launch]
+    set capture_loads [net_loads $capture]
+    set parting {}
+    dict for {net loads} $launch_loads {
+        if {[dict exists $capture_loads $net] && [lsort -unique [dict get $capture_loads $net]] ne [lsort -unique $loads]} {
+            lappend parting $net
         }
     }
-    list $data [lsort -unique $launch] [lsort -unique $capture]
+    list $data [lsort [dict keys $launch_loads]] [lsort [dict keys $capture_loads]] [lsort $parting]
+}
+
+# dict NET {LOAD PIN ...} of the nets that a list of path pins runs through
+proc gridpatch::protect::net_loads {pins} {
+    set loads [dict create]
+    foreach pin $pins {
+        set net [gridpatch::repair::pin_net $pin]
+        if {$net eq ""} continue
+        if {![dict exists $loads $net]} { dict set loads $net {} }
+        if {![sta::Pin_is_top_level_port $pin] && [sta::Pin_is_driver $pin]} continue
+        dict lappend loads $net [get_full_name $pin]
+    }
+    return $loads
 }
 
 proc gridpatch::protect::counts_text {} {

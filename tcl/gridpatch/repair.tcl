@@ -377,24 +377,31 @@ proc gridpatch::repair::find_pin {name} {
 
 # Nets of the clock tree from its source to a register's clock pin, early and late
 proc gridpatch::repair::clock_path_nets {name} {
+    set nets [dict create]
+    foreach step [clock_path_pins $name] {
+        set net [pin_net $step]
+        if {$net ne ""} { dict set nets $net 1 }
+    }
+    dict keys $nets
+}
+
+# Pins of the clock tree from its source to a register's clock pin, early and late
+proc gridpatch::repair::clock_path_pins {name} {
     set pin [find_pin $name]
     if {$pin eq ""} {
         return {}
     }
-    set nets [dict create]
     set vertex [lindex [sta::Pin_vertices $pin] 0]
     if {$vertex eq "NULL" || $vertex eq ""} {
         return {}
     }
+    set pins {}
     foreach delay {max min} {
         set path [sta::vertex_worst_arrival_path $vertex $delay]
         if {$path eq "NULL" || $path eq ""} continue
-        foreach step [$path pins] {
-            set net [pin_net $step]
-            if {$net ne ""} { dict set nets $net 1 }
-        }
+        lappend pins {*}[$path pins]
     }
-    dict keys $nets
+    return $pins
 }
 
 # Worst path into an endpoint at one corner of the session, split at the registers' clock pins:

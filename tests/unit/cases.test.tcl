@@ -316,6 +316,7 @@ set repair_script {
             net VDD spot $index straps 1 pads 0 vias 0]
     }
     set in_reach [lmap near [gridpatch::repair::unit_neighbours $units] net $::strap_nets { expr {$net in $near} }]
+    set near_long [lmap near [gridpatch::repair::unit_neighbours $units] { expr {"long_n7" in $near} }]
     set rails {}
 
     # Extraction, one file for both corners
@@ -364,12 +365,15 @@ set repair_script {
     set records [lmap spot $spots {
         list [dict get $spot status] [expr {[dict exists $spot reason] ? [dict get $spot reason] : ""}]
     }]
-    list in_reach $in_reach repaired $repaired live [llength [gridpatch::edit::live]] kept $kept spots $records
+    set gone [lmap record $records { expr {[lindex $record 0] eq "left"} }]
+    list in_reach $in_reach first_near_long [lindex $near_long 0] repaired $repaired gone_are_near_long [expr {$gone eq $near_long}]
 }
 
-test final_repair_names_only_the_batch_that_loads_the_worse_path {
+# Every strap within coupling reach of long_n7, which grew on the worse path, goes, and no other: the reach holds
+# beside a strap on every layer of the span, so the later straps 2 and 4 um away may lie within it too.
+test final_repair_takes_out_the_straps_within_reach_of_the_grown_path_net {
     harness::child asap7_method $repair_script
-} {in_reach {1 1 1} repaired 1 live 2 kept {15952 17936} spots {{left timing_backout} {patched {}} {patched {}}}}
+} {in_reach {1 1 1} first_near_long 1 repaired 1 gone_are_near_long 1}
 
 # Dead ends
 #
