@@ -514,7 +514,7 @@ grew them by 0.0002 to 0.0006 fF and cost 0.008 ps of setup.
 
 When nothing is named, the round is bisected (step 8), and the log prints
 each traced path as the judge reports it in the start's session and in the
-round's, arc by arc, with each pin's slew, load and delay.
+round's, arc by arc, with each pin's slew, load and delay to 0.001 ps.
 
 Rules for a shape or via
 ------------------------

@@ -686,7 +686,7 @@ foreach ::judge::item $::judge::trace {
     lassign $::judge::item ::judge::check ::judge::pin
     sta::redirect_string_begin
     report_checks -path_delay [expr {$::judge::check eq "setup" ? "max" : "min"}] -to $::judge::pin \
-        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 4
+        -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 6
     foreach ::judge::line [split [sta::redirect_string_end] \n] {
         if {[string trim $::judge::line] ne ""} { ::judge::emit trace $::judge::check $::judge::pin [string map {\t " "} $::judge::line] }
     }
