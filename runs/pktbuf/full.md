@@ -387,3 +387,36 @@ its two designs in turn, and 14.3 GB at most over all processes; the tool's own 
 The start, owner's script, rerun, tool and whole job were made again from a clean checkout of `506ca1b` with an
 empty build folder, and judged (`runs/release.md`). Every figure equals the frozen one, and the tool wrote the same
 352 shapes as run 9 with the same supply hash.
+
+## Run 12: release 1.0's tool on a loaded machine
+
+A worktree of `fd7d85c` (the tool as released) ran `make pktbuf-tool` on the frozen start beside two sign-off
+judges of the owner's script and the rerun, while the four-queue block's flow (10 cores) and other runs and tests
+shared the machine; the load average stood between 20 and 33 on 15 cores. The tool's result was then judged by
+signoff (power, ir, routing, lvs, timing, drc, placement, equiv).
+
+The time budget decided the result. The steps before the first batch took 616 s against 295 s in run 9: the index
+116 s, the start's connectivity check 116 s, the start solve 170 s, the timing snapshot and the start's extraction
+in the session 150 s. The budget then let one round run, and the run stopped after it:
+
+    batches stop at 757 s of the 1800 s limit
+    batch 1 on VDD kept: hot spot 17.293 -> 16.106 mV, rail worst 16.106 mV (8 straps, 47 vias)
+    batch 2 on VSS kept: hot spot 17.946 -> 17.631 mV, rail worst 17.631 mV (8 straps, 27 vias)
+    stopping at the time limit
+    wrote 102 shapes (16 straps, 12 pads, 74 vias) to changes.tcl, patched.odb and patched.def
+
+| Figure | Start | Owner's script | Run 9 (idle) | Run 12 (loaded, same tool) |
+|---|---|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV | 14.392 mV | 12.454 mV (-28.0%) | 16.121 mV (-6.8%) |
+| Worst VSS drop, standard cells | 17.946 mV | 16.734 mV | 13.313 mV (-25.8%) | 17.648 mV (-1.7%) |
+| Slow setup WNS / TNS | -84.176 / -11,329.011 ps | -84.929 / -11,999.100 ps | -84.057 / -11,308.312 ps | -84.074 / -11,323.458 ps |
+| Hold WNS, slow / fast | 27.406 / 19.651 ps | 27.031 / 19.634 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps |
+| Fast setup WNS | 352.362 ps | 352.043 ps | 352.426 ps | 352.382 ps |
+| Signoff checks | | | 14 pass, slack open | 14 pass, slack open |
+| Run time, memory over all processes | | | 15 min 47 s | 14 min 48 s, 16.3 GB at most |
+
+The same tool on the same inputs wrote 352 shapes on an idle machine and 102 here, and both rails miss the 20%
+cut. The hot-spot record calls the worst hot spots of both rails `patched` with nothing that says the time ran out.
+Memory over the tool and all its children peaked at 16,286 MB, above the 16 GB budget, while the start solve, the
+start's extraction and the judge's sessions ran beside the tool's own 7.7 GB. The fix is the bound by work
+(specification, *Work bound*): the counts of the kit file decide the rounds, and the clock only guards.
