@@ -83,7 +83,9 @@ proc gridpatch::timing::active {} {
     expr {$loaded ne "" && !$disabled}
 }
 
-proc gridpatch::timing::read_spef_file {corner spef} {
+# A corner read before is read again into its own parasitics by name, since OpenSTA names them after the corner.
+# A second -corner read makes a new set and never frees the old one, so every re-annotation grew the process.
+proc gridpatch::timing::read_spef_file {corner spef {again 0}} {
     set divider /
     set channel [open $spef]
     while {[gets $channel line] >= 0} {
@@ -92,7 +94,11 @@ proc gridpatch::timing::read_spef_file {corner spef} {
     }
     close $channel
     sta::set_path_divider $divider
-    read_spef -corner $corner $spef
+    if {$again} {
+        read_spef -name $corner -corner $corner $spef
+    } else {
+        read_spef -corner $corner $spef
+    }
     sta::set_path_divider /
 }
 
@@ -835,7 +841,7 @@ proc gridpatch::timing::annotate {spefs} {
     set start [clock milliseconds]
     clear
     foreach corner $corners {
-        read_spef_file $corner [dict get $spefs $corner]
+        read_spef_file $corner [dict get $spefs $corner] 1
     }
     set result [list [figures] [endpoint_slacks]]
     set annotate_seconds [expr {([clock milliseconds] - $start) / 1000.0}]
