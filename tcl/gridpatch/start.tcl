@@ -338,7 +338,7 @@ proc gridpatch::job::time_start {run_name} {
 
     # Paths near each corner's worst slacks, from the start's extraction in the session
     gridpatch::protect::clear
-    if {$timing_on && ![dict get $run dry] && [dict get $settings verify_rounds]} {
+    if {$timing_on && ![dict get $run dry]} {
         set protect_started [elapsed]
         gridpatch::protect::collect [dict get $settings protect_band_ps] [dict get $settings protect_paths] [dict get $judged start]
         log "protected [dict size $gridpatch::protect::nets] nets in [format %.1f [expr {[elapsed] - $protect_started}]] s: [gridpatch::protect::counts_text]"

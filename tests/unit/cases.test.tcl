@@ -316,7 +316,12 @@ set repair_script {
             net VDD spot $index straps 1 pads 0 vias 0]
     }
     set in_reach [lmap near [gridpatch::repair::unit_neighbours $units] net $::strap_nets { expr {$net in $near} }]
-    set near_long [lmap near [gridpatch::repair::unit_neighbours $units] { expr {"long_n7" in $near} }]
+    # The worse path's data nets and the other inputs of its cells, as the session traces them
+    set split [gridpatch::repair::path_split [gridpatch::repair::find_pin long_dst/D] slow setup]
+    set traced [concat [dict get $split data] [dict get $split side]]
+    set near_long [lmap near [gridpatch::repair::unit_neighbours $units] {
+        expr {[llength [lmap net [dict keys $near] { if {$net in $traced} { set net } else continue }]] > 0}
+    }]
     set rails {}
 
     # Extraction, one file for both corners
@@ -369,8 +374,8 @@ set repair_script {
     list in_reach $in_reach first_near_long [lindex $near_long 0] repaired $repaired gone_are_near_long [expr {$gone eq $near_long}]
 }
 
-# Every strap within coupling reach of long_n7, which grew on the worse path, goes, and no other: the reach holds
-# beside a strap on every layer of the span, so the later straps 2 and 4 um away may lie within it too.
+# Every strap within coupling reach of a net that grew on the worse path or on a side input of its cells goes, and
+# no other. The reach holds beside a strap on every layer of the span, and side inputs are traced too.
 test final_repair_takes_out_the_straps_within_reach_of_the_grown_path_net {
     harness::child asap7_method $repair_script
 } {in_reach {1 1 1} first_near_long 1 repaired 1 gone_are_near_long 1}

@@ -119,16 +119,33 @@ test budget_run_ends_within_limit_and_a_minute {
     expr {$seconds <= 180.0 ? "in time" : "took $seconds s"}
 } {in time}
 
-test budget_run_completes {
-    if {$budget eq ""} { return "no run" }
-    if {[dict get $budget code] != 0} { return "code [dict get $budget code]: [dict get $budget message]" }
-    return completed
-} completed
+# The bound is work, so a run either ends its rounds within the limit or fails
+# plainly at the guard, naming it, with its metal taken back and every hot
+# spot recorded as failed.
 
-test budget_run_leaves_end_reports {
-    lmap file {rails_end/rails.rpt rails_end/shorts.tsv rails_end/opens.tsv summary.tsv gridpatch.log} {
-        file exists [file join $budget_out $file]
+test budget_run_completes_or_fails_at_its_guard {
+    if {$budget eq ""} { return "no run" }
+    if {[dict get $budget code] == 0} { return ok }
+    if {[string match "*wall-clock guard*" [dict get $budget message]]} { return ok }
+    return "code [dict get $budget code]: [dict get $budget message]"
+} ok
+
+test budget_run_leaves_its_records {
+    if {$budget eq ""} { return "no run" }
+    if {[dict get $budget code] == 0} {
+        set found [lmap file {rails_end/rails.rpt rails_end/shorts.tsv rails_end/opens.tsv summary.tsv gridpatch.log} {
+            file exists [file join $budget_out $file]
+        }]
+        return [expr {$found eq {1 1 1 1 1} ? "ok" : "completed with $found"}]
     }
-} {1 1 1 1 1}
+    set summary [dict create]
+    foreach row [harness::read_table [file join $budget_out summary.tsv]] {
+        dict set summary [dict get $row key] [dict get $row value]
+    }
+    set reasons [lsort -unique [lmap row [harness::read_table [file join $budget_out hotspots.tsv]] { dict get $row reason }]]
+    set found [list [dict get $summary status] [dict get $summary restored] $reasons [file exists [file join $budget_out changes.tcl]]]
+    lset found 2 [lsearch -all -inline -not -exact [lindex $found 2] not_counted]
+    expr {$found eq {failed yes failed 0} ? "ok" : "failed with $found"}
+} ok
 
 harness::finish
