@@ -81,7 +81,7 @@ variable must name the flow folder of OpenROAD-flow-scripts.
        -sources signoff/pktbuf_small.feeds.toml \
        -reference build/pktbuf_small/results/asap7/pktbuf_small/base/2_floorplan.odb \
        -target "VDD 6.226 VSS 6.282" \
-       -settings "time_limit_min 3" \
+       -settings "max_rounds 2" \
        -out build/gridpatch/pktbuf_small
 
 Every option takes exactly one shell word, so a value that holds spaces
@@ -91,12 +91,15 @@ any word that belongs to no option, before it reads anything.
 
 The run exits with status 0 when every final check passed and
 ``patched.odb`` was written, and with status 1 otherwise. The input database
-is never written. The example's ``-settings "time_limit_min 3"`` limits the
-run to three minutes, and the batches stop early enough to leave time for the
-final checks, so the run ends in under two minutes on the small pktbuf. A run
-this short may keep few straps or none, and ``hotspots.tsv`` then gives the
-reason for each hot spot. A real run leaves the setting out and gets the
-default of 30 minutes.
+is never written. The example's ``-settings "max_rounds 2"`` allows two
+judged rounds where the kit allows six, so the run ends in about two minutes on
+the small pktbuf. The work of a run is bounded by such counts and never by the
+clock, so the same inputs give the same change list on a busy machine as on an
+idle one. ``time_limit_min`` (30) is only a guard: a run that passes it fails,
+takes its metal back and records every hot spot as ``failed``. A short run may
+keep few straps or none, and ``hotspots.tsv`` then gives the reason for each hot
+spot, ``round_limit`` where the rounds ran out. A real run leaves the setting
+out.
 
 The target is the worst drop that the owner's script reached on the small
 pktbuf (6.226 mV on VDD and 6.282 mV on VSS, against 7.668 and 7.725 mV at
@@ -126,7 +129,7 @@ file written as above. Inside Tcl a list is quoted with braces as usual::
         -power build/signoff/pktbuf_small-start/power/instances.tsv \
         -sources signoff/pktbuf_small.feeds.toml \
         -reference build/pktbuf_small/results/asap7/pktbuf_small/base/2_floorplan.odb \
-        -settings {time_limit_min 3} -out build/gridpatch/pktbuf_small
+        -settings {max_rounds 2} -out build/gridpatch/pktbuf_small
 
 After a successful run the loaded design holds the patch. After a failed one
 it is exactly as it was loaded.
@@ -213,7 +216,8 @@ beside a stock via where two straps of the rail cross. The log names each one
 (``upgrade of TopVia2 at 749.560, 297.100: 8 new cuts, 1 pads``), and each hot
 spot's line counts the upgrades offered and committed and why larger arrays
 were turned down. A ``left`` row gives the reason, with the counts behind it
-in ``detail``.
+in ``detail``. A ``patched`` row still above its rail's target gives the
+reason its work ended too.
 
 .. list-table::
    :header-rows: 1
@@ -250,8 +254,18 @@ in ``detail``.
      - Its shapes were removed by the final timing repair
    * - ``not_counted``
      - Only pins that the drop bar does not count, such as ASAP7's SRAMs
-   * - ``limit``
-     - The run reached its batch or time limit first
+   * - ``protected``
+     - Every candidate lay within coupling reach of a path near a corner's
+       worst slack, which the run protects
+   * - ``port_reference``
+     - The estimate said the strap would make another register the reference
+       of a port budget
+   * - ``round_limit``
+     - The run's rounds (``max_rounds``) or batches ran out first
+   * - ``candidate_limit``
+     - The hot spot had ``spot_candidates`` candidates judged
+   * - ``failed``
+     - The run failed, at its guard or a final check, and took its metal back
 
 A hot spot left for ``no_track``, ``reserve`` or ``slack`` is one where the
 routing or the timing leaves no room, and is usually better fixed at the
