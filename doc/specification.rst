@@ -445,7 +445,17 @@ crossing-scan case a strap beside the one clock net of the block, which
 drives both registers of its only path, cost that path 0.001 ps of setup.
 Load on a data net delays the data, which helps hold, and load on the nets
 that both clocks share before that is removed by the common path pessimism
-removal. A port has no
+removal.
+
+Protection asks for a narrower reach than the naming: the same-layer reach on
+the candidate's own layer, and on the layers up to four away only the wires
+that lie under or over it. A wire beside the candidate on another layer picks
+up a few thousandths of a fF at most, which a round's judge catches and the
+naming then puts on the right strap. Protecting that reach too refused most
+candidates at hdrparse's worst cells (266 of 279 at one VSS hot spot). By the
+tool's own solve, twelve rounds then reached 1.643 and 1.651 mV, against 1.612
+and 1.513 mV with the narrower reach and without the parting clock net
+(development runs at ``9de31fd`` and ``e553de0``). A port has no
 clock pin, and its budget counts from the clock's reference register with no
 common path removed, so on a path from or to a port the reference
 registers' clock paths and the register's own are protected whole.

@@ -188,13 +188,14 @@ proc gridpatch::protect::counts_text {} {
     join $parts {; }
 }
 
-# The first protected net within coupling reach of a unit's shapes, as {NET WHY}, or "" where none is
+# The first protected net within coupling reach of a unit's shapes, on its own layer or under or over it, as
+# {NET WHY}, or "" where none is
 proc gridpatch::protect::hit {records {keep 1}} {
     variable nets
     if {![dict size $nets]} {
         return ""
     }
-    foreach net [lsort [dict keys [gridpatch::repair::neighbours $records $keep]]] {
+    foreach net [lsort [dict keys [gridpatch::repair::neighbours $records $keep 0]]] {
         if {[dict exists $nets $net]} {
             return [list $net [dict get $nets $net]]
         }

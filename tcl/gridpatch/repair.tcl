@@ -203,13 +203,15 @@ proc gridpatch::repair::reach {layer width} {
     return $result
 }
 
-# Signal nets within coupling reach of a unit's shapes: the calibrated same-layer reach around each shape, on
-# its own layer and up to the span of layers away. Returns dict NET LAYER. Signal wiring does not move during a run, so
-# the answer is kept for each set of records unless KEEP is 0.
-proc gridpatch::repair::neighbours {records {keep 1}} {
+# Signal nets within coupling reach of a unit's shapes. With BESIDE 1 that is the calibrated same-layer reach
+# around each shape, on its own layer and up to the span of layers away, as the naming uses it; with BESIDE 0 the
+# other layers count only where they lie under or over the shape, as the protected paths use it. Returns dict NET
+# LAYER. Signal wiring does not move during a run, so the answer is kept for each set of records unless KEEP is 0.
+proc gridpatch::repair::neighbours {records {keep 1} {beside 1}} {
     variable neighbours
-    if {[dict exists $neighbours $records]} {
-        return [dict get $neighbours $records]
+    set key [list $beside $records]
+    if {[dict exists $neighbours $key]} {
+        return [dict get $neighbours $key]
     }
     variable span
     set routing [gridpatch::tech::routing_layers]
@@ -219,14 +221,15 @@ proc gridpatch::repair::neighbours {records {keep 1}} {
         set at [lsearch -exact $routing $layer]
         if {$at < 0} continue
         set grow [reach $layer [expr {min($xhi - $xlo, $yhi - $ylo)}]]
-        # OpenRCX couples a wire on another layer beside the shape as well as under it, so the same reach holds
-        # on every layer within the span
-        set box [gridpatch::geometry::grow [list $xlo $ylo $xhi $yhi] $grow]
+        # OpenRCX couples a wire on another layer beside the shape as well as under it, a little
+        set grown [gridpatch::geometry::grow [list $xlo $ylo $xhi $yhi] $grow]
         foreach other [lrange $routing [expr {max(0, $at - $span)}] [expr {$at + $span}]] {
             if {$other ne $layer && [shielded $layer $other [list $xlo $ylo $xhi $yhi]]} continue
+            set box [expr {$other eq $layer || $beside ? $grown : [list $xlo $ylo $xhi $yhi]}]
             foreach near [gridpatch::index::query $other {*}$box c] {
                 lassign $near - - nxlo nylo nxhi nyhi kind owner
                 if {$kind ni {signal clock shield pin}} continue
+                if {$other ne $layer && !$beside && ($nxhi <= $xlo || $nxlo >= $xhi || $nyhi <= $ylo || $nylo >= $yhi)} continue
                 set name [plain $owner]
                 if {![dict exists $found $name]} {
                     dict set found $name $other
@@ -235,7 +238,7 @@ proc gridpatch::repair::neighbours {records {keep 1}} {
         }
     }
     if {$keep} {
-        dict set neighbours $records $found
+        dict set neighbours $key $found
     }
     return $found
 }
