@@ -171,8 +171,9 @@ test setup_protects_the_side_input_of_the_nand {
     absent en
 } {}
 
+# ck_root drives both leaves, so it is the net where launch and capture part, and is protected for both checks
 test setup_protects_the_launch_clock_beyond_the_common_point {
-    list [absent ck_a] [present {ck_root clk}]
+    list [absent {ck_a ck_root}] [present clk]
 } {{} {}}
 
 test setup_leaves_the_capture_clock {
@@ -234,7 +235,12 @@ set candidate_nets {s7 en ck_a ck_b h1 h2 ck_c}
 
 test candidates_premise_each_lies_beside_its_net_alone {
     gridpatch::protect::collect 2.0 200 [endpoints]
-    lmap net $candidate_nets { lsort [dict keys [gridpatch::repair::neighbours [strap_over $net] 0]] }
+    lmap net $candidate_nets {
+        lsort [lmap near [dict keys [gridpatch::repair::neighbours [strap_over $net] 0 0]] {
+            if {$near in {VDD VSS}} continue
+            set near
+        }]
+    }
 } {s7 en ck_a ck_b h1 h2 ck_c}
 
 proc refused {net} {

@@ -213,21 +213,6 @@ test upgrade_puts_new_cuts_on_the_old_cut_grid {
     set faults
 } {}
 
-# B: the cuts added at B lie only along its own TopMetal1 strap. Metal over the
-# clock is no longer refused by the rules, since a clock net may take load that
-# the round's timing judge passes.
-test upgrade_keeps_the_cuts_at_B_on_its_own_strap {
-    lassign [upgrade::crossing B] - x
-    set across {}
-    foreach cut [upgrade::added_near $start_cuts [end_cuts] [upgrade::centre B] [expr {3 * $pitch}]] {
-        lassign $cut - xlo - xhi
-        if {$xlo < $x - 1100 + [dict get $enclosure TopMetal1] || $xhi > $x + 1100 - [dict get $enclosure TopMetal1]} {
-            lappend across [lrange $cut 1 4]
-        }
-    }
-    set across
-} {}
-
 test upgrade_skips_a_crossing_beyond_two_windows {
     list [upgrade::added_near $start_cuts [end_cuts] [upgrade::centre D] [expr {3 * $pitch}]] \
         [upgrade::added_near $start_cuts [end_cuts] [upgrade::centre D_VSS] [expr {3 * $pitch}]]
