@@ -438,12 +438,14 @@ protected on the side that a load can hurt:
 * for hold, the capture clock's nets beyond that point, and the last data
   net into the check, since a hold constraint rises with the data slew.
 
-The clock net where the launch and capture paths part, whose loads take
-them apart, is protected for both checks, because a load on it reaches the
-two ends through different wire and moves them by different amounts. On the
-crossing-scan case a strap beside the one clock net of the block, which
-drives both registers of its only path, cost that path 0.001 ps of setup.
-Load on a data net delays the data, which helps hold, and load on the nets
+The clock net where the launch and capture paths part is left to the
+naming, though a load on it reaches the two ends through different wire and
+moves them by different amounts (on the crossing-scan case a strap beside the
+one clock net of the block cost its only path 0.001 ps of setup). On pktbuf
+those nets are the leaves of the worst cells, which are clock leaf buffers:
+protecting them left the worst VSS hot spot without a candidate that gained,
+and the VSS cut stopped at 11.8% (development run at ``dd7b43f``). Load on a
+data net delays the data, which helps hold, and load on the nets
 that both clocks share before that is removed by the common path pessimism
 removal.
 
@@ -454,8 +456,8 @@ up a few thousandths of a fF at most, which a round's judge catches and the
 naming then puts on the right strap. Protecting that reach too refused most
 candidates at hdrparse's worst cells (266 of 279 at one VSS hot spot). By the
 tool's own solve, twelve rounds then reached 1.643 and 1.651 mV, against 1.612
-and 1.513 mV with the narrower reach and without the parting clock net
-(development runs at ``9de31fd`` and ``e553de0``). A port has no
+and 1.513 mV with the narrower reach (development runs at ``9de31fd`` and
+``e553de0``). A port has no
 clock pin, and its budget counts from the clock's reference register with no
 common path removed, so on a path from or to a port the reference
 registers' clock paths and the register's own are protected whole.

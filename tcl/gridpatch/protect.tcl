@@ -94,8 +94,7 @@ proc gridpatch::protect::collect {band_ps count start} {
                     set end [lindex [find_timing_paths -to $pin -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
                         -scenes $scene -group_path_count 1] 0]
                     if {$end eq ""} continue
-                    lassign [split_path $end] data launch capture parting
-                    foreach net $parting { add $net "clock net where the launch and capture of the $why part" }
+                    lassign [split_path $end] data launch capture
                     # A port budget counts from its reference register's arrival, and no common path is removed
                     # between that register and the other end, so both clock paths are protected whole
                     set port [expr {([llength $data] && [sta::Pin_is_top_level_port [lindex $data end]])
@@ -128,8 +127,7 @@ proc gridpatch::protect::collect {band_ps count start} {
 }
 
 # Data pins, launch clock nets, capture clock nets and the clock nets where the two part, of a path end. The two
-# clock paths share every net up to the one whose loads take them apart; a load on that net reaches the two loads
-# through different wire, so it moves the launch and the capture by different amounts and counts on both sides.
+# clock paths share every net up to the one whose loads take them apart.
 proc gridpatch::protect::split_path {end} {
     set data {}
     set launch {}

@@ -171,9 +171,8 @@ test setup_protects_the_side_input_of_the_nand {
     absent en
 } {}
 
-# ck_root drives both leaves, so it is the net where launch and capture part, and is protected for both checks
 test setup_protects_the_launch_clock_beyond_the_common_point {
-    list [absent {ck_a ck_root}] [present clk]
+    list [absent ck_a] [present {ck_root clk}]
 } {{} {}}
 
 test setup_leaves_the_capture_clock {
