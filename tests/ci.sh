@@ -101,6 +101,7 @@ step manifest_fault sh tests/manifest_fault.sh pktbuf
 step em_judge sh tests/em_test.sh
 step compare_test sh tests/compare_test.sh
 step full_verdict_test sh tests/full_verdict_test.sh
+step cut_floor_test sh tests/cut_floor_test.sh
 step check_report_test sh tests/check_report_test.sh
 step verdict_test sh tests/verdict_test.sh
 step block_judge_test sh tests/block_judge_test.sh
@@ -122,11 +123,11 @@ flow_cores=$((cores - unit_jobs > 2 ? cores - unit_jobs : 2))
 ) &
 side=$!
 
-# Small pktbuf end to end. The SDC faults need its start, and run beside its judges. The tool has a shorter time
-# limit, which every make call below must see so that the tool stage is not run again.
+# Small pktbuf end to end. The SDC faults need its start, and run beside its judges. The tool's wall-clock guard
+# is set here, and every make call below must see it so that the tool stage is not run again.
 : > "$results"
 : > "$logs/part_sdc.txt"
-export TOOL_MINUTES="${CI_TOOL_MINUTES:-4}"
+export TOOL_MINUTES="${CI_TOOL_MINUTES:-10}"
 # The make rules that judge a stage read these checks, and each judged stage's report must hold every one
 export JUDGE_CHECKS=power,ir,routing,lvs,timing,drc
 # The unit suite is done by then, so the router's checker gets twice the default processes
@@ -153,6 +154,8 @@ if step small_flow make pktbuf-small-start PKTBUF_SMALL_CORES="$flow_cores"; the
             item FAIL small:compare
             tail -n 3 "$logs/compare.log" | sed 's/^/    | /' | tee -a "$results"
         fi
+        # The cut must not fall below the one that the bound by work first gave the small block
+        step small_cut_floor sh tests/cut_floor.sh build/pktbuf_small/judged tests/small_cut_floor.tsv
         # The timing judge against sign-off on the small start, and the user guide's example as printed
         step small_judge_equal sh tests/judge_start.sh pktbuf_small "$logs/judge_start"
         step user_guide sh tests/user_guide_test.sh

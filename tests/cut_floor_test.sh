@@ -1,0 +1,45 @@
+#!/bin/sh
+# tests/cut_floor.sh on hand-made judged folders: each case must give the verdict it names
+set -u
+root=$(cd "$(dirname "$0")/.." && pwd)
+scratch=${GRIDPATCH_TEST_BUILD:-$root/build/tests}/cut_floor
+rm -rf "$scratch"
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+table() {
+    printf 'net\tdrop_mv\tdrop_pct\tinstance\tx_um\ty_um\tpins\n'
+    printf 'VDD\t%s\t1.0\tu1\t1.0\t1.0\t10\n' "$1"
+    printf 'VSS\t%s\t1.0\tu2\t1.0\t1.0\t10\n' "$2"
+}
+
+# case NAME WANTED(0|1) START_VDD START_VSS TOOL_VDD TOOL_VSS FLOORS
+case_of() {
+    name=$1; wanted=$2
+    dir=$scratch/$name
+    mkdir -p "$dir"
+    table "$3" "$4" > "$dir/start.drop.tsv"
+    [ "$5" = none ] || table "$5" "$6" > "$dir/tool.drop.tsv"
+    printf 'net\tfloor_pct\n%b' "$7" > "$dir/floors.tsv"
+    sh "$root/tests/cut_floor.sh" "$dir" "$dir/floors.tsv" > "$dir/out.txt" 2>&1
+    got=$?
+    if [ "$got" -eq "$wanted" ]; then
+        echo "PASS $name"
+        passed=$((passed + 1))
+    else
+        echo "FAIL $name"
+        sed 's/^/    /' "$dir/out.txt"
+        failed=$((failed + 1))
+    fi
+}
+
+case_of both_above_the_floor 0 8.0 8.0 7.8 7.9 'VDD\t2.0\nVSS\t1.0\n'
+case_of vdd_below_the_floor 1 8.0 8.0 7.9 7.9 'VDD\t2.0\nVSS\t1.0\n'
+case_of vss_below_the_floor 1 8.0 8.0 7.8 8.0 'VDD\t2.0\nVSS\t1.0\n'
+case_of no_tool_table 1 8.0 8.0 none none 'VDD\t2.0\nVSS\t1.0\n'
+case_of rail_missing_from_the_tables 1 8.0 8.0 7.8 7.9 'VDD\t2.0\nVCC\t1.0\n'
+case_of floors_name_no_rail 1 8.0 8.0 7.8 7.9 ''
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
