@@ -57,7 +57,7 @@ hdrparse-tool,exceptions,2
 hdrparse-tool,hold_slack_ns,0.010504
 hdrparse-tool,max_delays_ns,7.8
 hdrparse-tool,period_ns,7.8
-hdrparse-tool,power_mw,36.7295
+hdrparse-tool,power_mw,36.7296
 hdrparse-tool,setup_slack_ns,-0.60924
 hdrparse-tool,timed_endpoints,5838
 hdrparse-tool,wire_length_um,1.02149e+06
@@ -132,7 +132,7 @@ pktbuf-tool,hold_slack_ns,0.019651
 pktbuf-tool,max_delays_ns,0.88
 pktbuf-tool,period_ns,0.88
 pktbuf-tool,power_mw,64.5401
-pktbuf-tool,setup_slack_ns,-0.084057
+pktbuf-tool,setup_slack_ns,-0.08409
 pktbuf-tool,timed_endpoints,13651
 pktbuf-tool,wire_length_um,264591
 pktbuf_mini-baseline,excepted_endpoints,778

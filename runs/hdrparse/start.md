@@ -294,3 +294,33 @@ The free tracks reach the 20% cut on both rails, but the straps that do it cost 
 8.401 ps worse, fast setup 0.497 ps less (hold improves). Unlike pktbuf, where the ceiling's straps improved WNS
 and TNS, here the timing rule, not the free tracks, sets the limit. Which nets the ceiling's straps loaded was not
 traced.
+
+## gridpatch, run 7: bounded by work
+
+Run 7 is the third attempt at the 20% cut, after the crossing upgrades (run 4) and the every-corner judge (run 6).
+It was made from a worktree of `0374622`, whose run is bounded by the kit's counts (twelve rounds on IHP), takes
+every hot spot of a rail that its solve can judge apart, protects the paths near each corner's worst slacks and
+names the straps of a failed round from the paths that set each failing figure. It ran beside two sign-off judges,
+pktbuf's tool run (run 13 of `runs/pktbuf/full.md`) and a block's routing, at a load average of 23.4 on 15 cores, and
+was judged by signoff with power, ir, routing, lvs, timing, drc, placement, equiv, antenna and frozen, recorded with
+`--record`, and by the current density judge.
+
+| Figure | Start | Owner's script | Release 1.0 | Run 7 (`0374622`) |
+|---|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.697 mV | 1.615 mV (-17.0%) | 1.613 mV (-17.1%) |
+| Worst VSS drop | 1.912 mV | 1.724 mV | 1.553 mV (-18.8%) | 1.556 mV (-18.6%) |
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
+| Fast setup WNS | 3,558.432 ps | 3,557.803 ps | 3,558.433 ps | 3,558.433 ps |
+| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
+| Current density violations | 0 | 0 | 0 | 0 |
+| Signoff checks | | | 15 pass, slack open | 16 pass (equiv included), slack open |
+| Shapes | | 48 straps, 3,780 vias | 2 straps, 504 vias, 64 pads | 7 straps, 603 vias, 75 pads |
+| Run time, memory | | | 28 min 18 s, 10.9 GB own process | 19 min 31 s, 2.6 GB own process, 5.5 GB over all processes |
+
+Seven of the twelve rounds failed, and the run stopped at its round count. The first failure was a side input's slew
+on the path into `flow_enable`, which the naming found and barred; the last six followed a flip of the port budget's
+reference at the fast corner, which neither the screen nor the naming could put on a strap (`runs/hdrparse/trace.md`).
+Both rails miss the cut again (bar 1.557 and 1.530 mV) and beat the owner's script. This is the third attempt, so the
+tool is not tuned further on this block; the README's known issues give the best figures and what limits them. The
+tool's own process stayed at 2.6 GB over its rounds, against 10.9 GB in the release run, since a round's parasitics
+are now read into the corner's own set. The change list's hash is `fc8346da...`, its supply hash `e72c8265...`.

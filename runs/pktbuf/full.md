@@ -420,3 +420,40 @@ cut. The hot-spot record calls the worst hot spots of both rails `patched` with 
 Memory over the tool and all its children peaked at 16,286 MB, above the 16 GB budget, while the start solve, the
 start's extraction and the judge's sessions ran beside the tool's own 7.7 GB. The fix is the bound by work
 (specification, *Work bound*): the counts of the kit file decide the rounds, and the clock only guards.
+
+## Run 13: bounded by work, beside two sign-off judges
+
+From `0374622` the run is bounded by counts of the kit file (six rounds on ASAP7, 48 candidates a hot spot), a
+round takes every hot spot of a rail that its solve can judge apart, paths near each corner's worst slacks are
+protected, and the wall clock is only a guard (specification, *Work bound* and *Protected paths*). Run 13 was made
+from a worktree of that commit (`make pktbuf-tool`) beside two sign-off judges of the owner's scripts of pktbuf and
+hdrparse, the hdrparse tool run, the four-queue block's routing and a unit-test run; the load average was 23.4 on
+15 cores (13.9 to 38.9, sampled every 30 s). Its result was judged by signoff with power, ir, routing, lvs, timing,
+drc, placement and equiv, recorded with `--record`.
+
+Every round passed, and the targets (12.970 and 13.459 mV by the tool's solve) were met after five:
+
+    round 1: 3 batches on VDD and VSS
+    batch 1 on VDD at 129.960,112.290 kept: hot spot 17.293 -> 16.009 mV, rail worst 17.293 -> 16.009 mV
+    batch 2 on VDD at 129.960,30.780 kept: hot spot 13.278 -> 12.296 mV, rail worst 17.293 -> 16.009 mV
+    batch 5 on VSS at 129.390,111.720 kept: hot spot 17.428 -> 11.209 mV, rail worst 17.428 -> 13.541 mV
+    batch 7 on VSS at 132.810,127.110 kept: hot spot 13.541 -> 10.746 mV, rail worst 13.541 -> 13.218 mV
+    batch 9 on VDD at 131.100,126.540 kept: hot spot 12.987 -> 11.211 mV, rail worst 12.987 -> 12.459 mV
+    wrote 452 shapes (64 straps, 56 pads, 332 vias) to changes.tcl, patched.odb and patched.def
+
+| Figure | Start | Owner's script | Run 9 (release tool, idle) | Run 13 (`0374622`, loaded) |
+|---|---|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV | 14.392 mV | 12.454 mV (-28.0%) | 12.461 mV (-27.9%) |
+| Worst VSS drop, standard cells | 17.946 mV | 16.734 mV | 13.313 mV (-25.8%) | 13.221 mV (-26.3%) |
+| Slow setup WNS / TNS | -84.176 / -11,329.011 ps | -84.929 / -11,999.100 ps | -84.057 / -11,308.312 ps | -84.090 / -11,278.169 ps |
+| Hold WNS, slow / fast | 27.406 / 19.651 ps | 27.031 / 19.634 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps |
+| Fast setup WNS | 352.362 ps | 352.043 ps | 352.426 ps | 352.396 ps |
+| Signoff checks | | | 14 pass, slack open | 14 pass, slack open |
+| Run time, memory | | | 15 min 47 s | 24 min 4 s; 7.0 GB own process, 12.1 GB over all processes |
+
+Both rails meet the 20% cut (13.834 and 14.357 mV) and beat the owner's script, and no timing figure is worse than
+the start's at any corner: WNS, TNS and fast setup are better and hold is equal. The steps before the first round
+took 399 s (run 12: 616 s at a similar load), because the start solve and extraction now run beside the start's
+connectivity check; the rounds took 120 to 150 s each and the final checks 290 s. The hot-spot record holds 5
+patched, 16 `at_target` and 7 `not_counted`. The change list's hash is `2a2b8142...` and its trailer's supply hash
+`29ad5d78...`; the run on an idle machine that must give the same list is in the next section.
