@@ -498,6 +498,22 @@ since it was written. A list of no shapes changes nothing and can be
 replayed again. Without ``-sources`` each rail is taken as fed at its block
 pins for the connectivity comparison.
 
+After a netlist drop
+--------------------
+
+A new netlist in the same floorplan keeps the die, the pins, the SRAMs and the
+stock grid, so its supply shapes are those of the old start, but its instances
+and signal wiring are new. An old change list is then refused before anything is
+applied, and the database is left as it was. Release 1.0's list for pktbuf on the
+four-queue block's start gives::
+
+    gridpatch::replay: .../pktbuf/tool/run/changes.tcl was written for another design (its instances differ)
+
+After a drop the block is signed off again, and the tool is run on the new start
+with the new drop map, power file and owner's figure as its target, exactly as on
+the first netlist. The old list and hot-spot record only show where the hot spots
+were, and the new run decides again where metal goes.
+
 Writing a views file for a new block
 ------------------------------------
 

@@ -307,7 +307,8 @@ proc gridpatch::replay {path args} {
     set expected [dict get $header fingerprint]
     foreach key [lsort [dict keys [gridpatch::changes::identity $before]]] {
         if {![dict exists $expected $key] || [dict get $expected $key] ne [dict get $before $key]} {
-            error "gridpatch::replay: $path was written for another design (its $key differs)"
+            set what [expr {$key eq "instances" ? "instances differ" : "$key differs"}]
+            error "gridpatch::replay: $path was written for another design (its $what)"
         }
     }
     set line [expr {$gridpatch::changes::header_lines}]

@@ -50,17 +50,21 @@ when a listed item passes, does not run, or fails without matching its row's
 pattern (the third column), and when a bar or a sign-off check that was asked
 for could not be judged (`tests/compare.tcl` and `tests/check_report.sh`).
 The small block's drop bars are listed misses, so unlisted bars hold its drop
-and every timing figure no worse than the start's at 0.001 ps.
+and every timing figure no worse than the start's at 0.001 ps, and
+`tests/cut_floor.sh` fails the run when its cut on either rail falls below the
+one first recorded in `tests/small_cut_floor.tsv` (1.2% and 0.9%).
 
 The unit suite and its planted faults run beside the small block's flow. The
-SDC fault runs beside the small block's judges, and the tool gets 4 minutes on
-the block (`CI_TOOL_MINUTES`). Full-size runs are outside CI:
+SDC fault runs beside the small block's judges. The tool's work is bounded by
+the kit's counts, and its wall-clock guard is 10 minutes in CI
+(`CI_TOOL_MINUTES`). Full-size runs are outside CI:
 `make pktbuf-start` builds the frozen start, `make pktbuf-baseline` the owner's
 script on it, `make pktbuf-rerun` the unedited rerun, `make pktbuf-tool` the
 tool's result, `make pktbuf-judged` builds and judges every stage, and `make
 pktbuf-whole-job` replays the change list on a fresh start, plants a hand-drawn
 short for the connectivity report and counts the hot-spot record. The
-`hdrparse-` targets do the same for the IHP block. The stages run again only
+`hdrparse-` targets do the same for the IHP block, and `pktbuf-v2-` those of
+the block after the four-queue netlist drop. The stages run again only
 when the content of their inputs changes.
 
 `make pktbuf-judged` and `make hdrparse-judged` end with the block's verdict,
