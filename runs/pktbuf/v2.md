@@ -1,0 +1,41 @@
+# pktbuf after the netlist drop: the four-queue start
+
+The netlist drop gives every port of pktbuf a fourth queue (`QUEUES` 4 through the wrapper `pktbuf_v2`) and goes
+into pktbuf's own floorplan: the frozen start's die, core and pins (`blocks/pktbuf_v2/flow/pins.tcl`, written
+from the start by `write_pins.tcl`), the same SRAM placement script, stock grid script, SDC and flow settings, with
+placement, clock tree and routing redone by the stock flow and its repair steps. The feed points written from the
+new floorplan equal pktbuf's. Bench, coverage and mutants pass on the new configuration of the shared bench
+(signoff at the RTL: 12 runs, 100% of lines and branches, 27 of 30 mutants caught).
+
+`make pktbuf-v2-start` (at `14a4a08`, 10 cores, beside other runs) took 2 h 13 min. The start, its owner's script
+and its unedited rerun were judged with power, ir, routing, lvs, the timing group, drc, placement and equiv.
+
+| Figure | pktbuf start | Four-queue start |
+|---|---|---|
+| Placed cells, utilization | 57,366 | 63,338, 66.6% of the core |
+| Sequential cells | | 9,906 |
+| Slow setup WNS | -84.176 ps (9.6% of 880 ps) | -98.432 ps (11.2%) |
+| Hold WNS, slow / fast | 27.406 / 19.651 ps | 35.469 / 18.273 ps |
+| Worst VDD / VSS drop, standard cells | 17.293 / 17.946 mV | 18.368 / 17.627 mV |
+| Wire length | 264,591 um | 281,999 um |
+| Electrical (slew at the slow corner) | pass | 34 pins over the 320 ps limit, worst 347.1 ps at `_55412_/A` |
+| Routing | pass | shorts and opens pass; the rules item did not finish on the start (openroad killed while the machine was loaded) and passed on the rerun |
+
+The slow setup WNS lies outside the window of 5% to 10% of the period, 1.2% beyond its edge, and the stock repair
+left 34 pins over the slew limit, so the start is not frozen and the tool has not run on it. As on pktbuf, the
+routed path is about the tree-stage path less 20 ps: the tree stage read -104.8 ps and global route -123.8 ps
+(pktbuf: -88.2 and -102.1 ps, routed -84.2 ps). The failing endpoints are the core's per-queue counters and
+depth registers (`buffer.core.depth[115]`, `rx_packets[121]`, `queue_in_packets[159]`), which the new queue widens
+from 12 to 16 entries.
+
+## Bringing it back
+
+The specification allows one change before freezing, by the RTL where it can be and otherwise by the period. The
+failing paths lie in `pktbuf_core`, which the frozen pktbuf shares, so an RTL change means a parameter that keeps
+pktbuf's netlist as it is, the bench's reference model following a new pipeline stage, and the flow run again.
+Taken by the period instead, a routed path P lands inside the window when the period lies between P / 1.10 and
+P / 1.05. A path of 960 to 1,000 ps (978 ps now) then needs 909 to 914 ps, and 910 ps puts it between -5.5% and
+-9.9%. The SDC holds the
+period for both blocks and the block judge `blocks/pktbuf/flow/timing.tcl` reads pktbuf's SDC, so either way the
+judge and the SDC need a block-level period first. Neither change was made in this session; the four-queue start
+is open in the README's known issues.
