@@ -580,7 +580,9 @@ comes from a run of the first release's tool on a loaded machine.
      - The other inputs of the cells that drive a protected or traced path
        are protected and traced too. A round that names nothing is bisected,
        and the final repair is bounded by ``repair_passes``.
-     - tests/unit/traced.test.tcl, tests/unit/protect.test.tcl
+     - tests/unit/traced.test.tcl, tests/unit/protect.test.tcl; hdrparse
+       run 7 named a side input of the path into ``flow_enable``
+       (``runs/hdrparse/trace.md``)
    * - P2
      - hdrparse's worst slow hold lies at an SRAM data input. Protecting
        every net of that path bars straps across the write-data nets at the
@@ -600,7 +602,9 @@ comes from a run of the first release's tool on a loaded machine.
        from the batch's estimated arrivals and takes out the strap with the
        largest share of the move while the reference would change. A changed
        reference names straps by their share of the mean's shift.
-     - The small block's tool log (``reference:`` lines); no unit case
+     - tests/unit/protect.test.tcl (the prediction and the screen on a small
+       routed block); the full hdrparse run 7, where the screen took out 16
+       straps but missed one flip (``runs/hdrparse/trace.md``)
    * - P4
      - A leaf strap always worsens some hold path by a little, far above the
        worst figure. When only TNS fails because of a data-net strap,
@@ -617,7 +621,8 @@ comes from a run of the first release's tool on a loaded machine.
      - The period stays. A start outside the window is brought back once
        before freezing, by the RTL where it can be and otherwise by the
        period, with the arithmetic recorded.
-     - The pktbuf_v2 start (``runs/pktbuf/v2.md``)
+     - The pktbuf_v2 start (``runs/pktbuf/v2.md``): it came out at 11.2%
+       of the period; the change that brings it back is not made yet
    * - P6
      - On a clean checkout of the first release, the full pktbuf beside two
        sign-off judges made four batches in two rounds before its time
@@ -628,8 +633,9 @@ comes from a run of the first release's tool on a loaded machine.
      - Rounds and candidates are bounded by counts of the kit file, the
        wall-clock limit is a guard whose breach fails the run, and a round
        takes every hot spot of a rail that its solve can judge apart.
-     - tests/unit/work_bound.test.tcl; idle and loaded runs of both full
-       blocks
+     - tests/unit/work_bound.test.tcl; loaded runs of both full blocks at
+       ``0374622`` (``runs/pktbuf/full.md``, run 13; ``runs/hdrparse/start.md``,
+       run 7) and their repeat on an idle machine
 
 hdrparse
 --------
