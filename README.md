@@ -87,38 +87,47 @@ Release 1.0 is commit `506ca1b`. Both full-size blocks were run from a clean
 checkout of that commit with an empty build folder: each start from RTL, the
 owner's script, the unedited rerun, the tool and every judge, and on pktbuf
 the whole job (replay, planted short, hot-spot counts), in 1 h 52 min
-(`runs/release.md`). On the full pktbuf every bar is met. On hdrparse the
-20% cut is missed on both rails (-17.0% and -18.8%), every other bar that was
-judged there is met, and the whole job was not run. The small CI block misses
-its drop bars. Each miss is in the known issues.
+(`runs/release.md`). On the full pktbuf every bar was met on an idle machine.
+On hdrparse the 20% cut was missed on both rails (-17.0% and -18.8%). Release
+2.0 is not made yet.
 
-On the full-size pktbuf, the release run cut the worst drop by 28.0% on VDD
-and 25.8% on VSS, beating the owner's script on both rails, with every timing
-figure at every corner no worse than the start's (WNS and TNS better) and no
-short or open. It wrote the same 352 shapes as run 9 (`3df4230`). Each round
-of straps is timed as sign-off times a layout, in one fresh session per corner, and clock nets may take load. The earlier
-runs kept almost nothing, because the tool refused any load on a clock net and
-any loss at a failing endpoint. A run with every timing rule off (the ceiling)
-reached the same figures, so the free tracks, not the timing, set the limit
-now.
+Release 1.0's result depended on the machine's load. Its batches stopped at a
+time budget, and the same tool on the same pktbuf, run beside two sign-off
+judges and a block's flow, kept one round and cut 6.8% and 1.7% (run 12,
+`runs/pktbuf/full.md`). From `0374622` a run is bounded by counts of the kit
+file (rounds, and candidates a hot spot), the wall clock is only a guard whose
+breach fails the run, a round takes every hot spot of a rail that its solve
+can judge apart, the paths near each corner's worst slacks are protected on
+the side that a load can hurt, a failed round names straps from the paths
+that set each failing figure, side inputs included, and the estimate screens
+out straps that would move a port budget's reference (specification,
+*Protected paths*, *Port budgets*, *Work bound*; review rows P1 to P6).
 
-The IHP SG13G2 block, hdrparse, is frozen and signed off with its owner's
-script and rerun (`06a8bd6`, `runs/hdrparse/start.md`). There the tool adds
-cuts beside the single TopVia2 cut where the top two straps of a rail cross.
-The release run cut the worst drop by 17.0% on VDD and 18.8% on VSS (run 6,
-`cef0a7e`: 16.9% and 17.8%) with every timing figure, LVS, DRC and current
-density as at the start. That beats the owner's script on both rails and
-misses the 20% cut on both. Run 4 went further (-17.3% and -21.3%) under the former verdict, but
-lowered the fast corner's positive worst setup slack by 0.008 ps, which the
-every-corner rule no longer allows.
+On the full pktbuf the changed tool, run beside two sign-off judges at a load
+average of 23, cut the worst drop by 27.9% on VDD and 26.3% on VSS, beating the
+owner's script, with WNS, TNS and fast setup better than the start's and hold
+equal, in 24 min and 12.1 GB over all its processes (run 13). The same commit
+on an idle machine is run 14 below. On hdrparse this third attempt at the cut
+reached 17.1% and 18.6% with timing and current density as at the start, so
+the cut stays missed, and the tool is not tuned further on it
+(`runs/hdrparse/trace.md` gives what limits it). The tool's own process now
+stays flat over its rounds (2.6 GB on hdrparse, 10.9 GB in the release run),
+since a round's parasitics are read into the corner's own set.
 
-CI runs the whole chain on a small one-port pktbuf. It passed on the runner
-at the landing of `506ca1b` (763 s). The local run of
-`.ci/run` at `0ec1cb6` with an empty HOME took 13 min 18 s on an otherwise
-idle machine: 447 passed and 42 failed, every failure listed in
-`tests/known_failures.tsv` and matching its pattern, and all seven planted
-faults that can change a result caught (one drawn row is equivalent). Figures below
-name the commit and the run they came from.
+The whole job now runs on hdrparse as on pktbuf: on the release result the
+replay gave identical shapes and sign-off figures, a second replay was
+refused, and a short between the rails and one between a rail and a Metal5
+signal wire were each traced to the planted via, in 130 s and 110 s of the
+600 s budget (`runs/hdrparse/whole_job.md`). The four-queue netlist drop
+(`pktbuf_v2`) was built into pktbuf's floorplan and its bench, coverage and
+mutants pass, but its start came out at -98.4 ps (11.2% of the period, outside
+the window) with 34 slew violations, so it is not frozen and the tool has not
+run on it (`runs/pktbuf/v2.md`). Release 1.0's change list is refused on it
+with the design untouched.
+
+CI runs the whole chain on a small one-port pktbuf, where the tool now keeps
+metal (1.3% and 0.9%, judged by signoff at `0374622`) and CI fails below that
+cut. Figures below name the commit and the run they came from.
 
 ### Full-size pktbuf
 
@@ -134,18 +143,18 @@ clean checkout at `506ca1b` (`runs/release.md`), with the same figures.
 The record is `runs/pktbuf/full.md`, the placement picture
 `runs/pktbuf/start.png`.
 
-| Figure | Start | Owner's script | Unedited rerun | Ceiling, no timing rules (`e9a686c`) | gridpatch, release 1.0 (`506ca1b`) and run 9 (`3df4230`) |
-|---|---|---|---|---|---|
-| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 12.465 mV (-27.9%) | 12.454 mV (-28.0%) |
-| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 13.374 mV (-25.5%) | 13.313 mV (-25.8%) |
-| Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.077 ps | -84.057 ps |
-| Slow setup TNS | -11,329.011 ps | -11,999.100 ps | -11,329.011 ps | -11,288.980 ps | -11,308.312 ps |
-| Hold WNS, slow / fast | 27.406 / 19.651 ps | 27.031 / 19.634 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps |
-| Fast setup WNS | 352.362 ps | 352.043 ps | 352.362 ps | 352.411 ps | 352.426 ps |
-| Routing, LVS | pass | pass | pass | pass | pass |
-| DRC (42 of 210 windows), placement, equiv | pass | pass (DRC) | not run | pass | pass |
-| Shapes added | | 131 straps, 7,288 vias | none | 56 straps, 311 vias, 54 pads | 48 straps, 262 vias, 42 pads |
-| Run time | flow 59 min on 10 cores (release run) | 94 s | | 15 min 21 s | release 15 min 52 s, 9.2 GB in its own process, 14.3 GB with its children; run 9 15 min 47 s |
+| Figure | Start | Owner's script | Unedited rerun | Ceiling, no timing rules (`e9a686c`) | gridpatch, release 1.0 (`506ca1b`) and run 9 (`3df4230`) | gridpatch, run 13 (`0374622`, loaded) |
+|---|---|---|---|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV (2.470%) | 14.392 mV (-16.8%) | 17.293 mV | 12.465 mV (-27.9%) | 12.454 mV (-28.0%) | 12.461 mV (-27.9%) |
+| Worst VSS drop, standard cells | 17.946 mV (2.564%) | 16.734 mV (-6.8%) | 17.946 mV | 13.374 mV (-25.5%) | 13.313 mV (-25.8%) | 13.221 mV (-26.3%) |
+| Slow setup WNS | -84.176 ps (-9.6%) | -84.929 ps | -84.176 ps | -84.077 ps | -84.057 ps | -84.090 ps |
+| Slow setup TNS | -11,329.011 ps | -11,999.100 ps | -11,329.011 ps | -11,288.980 ps | -11,308.312 ps | -11,278.169 ps |
+| Hold WNS, slow / fast | 27.406 / 19.651 ps | 27.031 / 19.634 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps |
+| Fast setup WNS | 352.362 ps | 352.043 ps | 352.362 ps | 352.411 ps | 352.426 ps | 352.396 ps |
+| Routing, LVS | pass | pass | pass | pass | pass | pass |
+| DRC (42 of 210 windows), placement, equiv | pass | pass (DRC) | not run | pass | pass | pass |
+| Shapes added | | 131 straps, 7,288 vias | none | 56 straps, 311 vias, 54 pads | 48 straps, 262 vias, 42 pads | 64 straps, 332 vias, 56 pads |
+| Run time | flow 59 min on 10 cores (release run) | 94 s | | 15 min 21 s | release 15 min 52 s, 9.2 GB in its own process, 14.3 GB with its children; run 9 15 min 47 s | 24 min 4 s at a load average of 23, 7.0 GB own process, 12.1 GB with its children |
 
 The start was signed off with every check at `f244ea1`: 25 pass, among them
 `bench`, `coverage`, `mutants`, `gatesim`, `drc` and `equiv`, and `slack` and
@@ -173,20 +182,21 @@ One port, two SRAMs, 16 cells of 4 words, core clock 880 ps, 4,234 cells from
 synthesis, the same SDC, flow settings and owner's script as the full block.
 It was frozen in `fcc0809` with its start and owner's figures before the tool
 ran on it (`runs/pktbuf/small.md`, placement picture `runs/pktbuf/small.png`).
-| Figure | Start | Owner's script | gridpatch, 4 min (local CI at `635194e`) |
-|---|---|---|---|
-| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.668 mV (0.0%) |
-| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.725 mV (0.0%) |
-| Slow setup WNS / TNS | +151.958 ps / 0 | +151.1 ps / 0 | +151.958 ps / 0 |
-| Hold WNS, slow / fast | +21.412 / +15.385 ps | +21.9 / +15.4 ps | +21.412 / +15.385 ps |
-| Routing, LVS, DRC | pass | pass | pass |
-| Shapes added | | 28 straps, 3,442 vias | none |
 
-The small block's worst paths pass with +152 ps of setup slack, and every
-round near its worst cells lowers a positive worst slack at some corner by a
-few hundredths of a ps, so the tool keeps nothing there in CI's 4 minutes
-(listed misses). Before the timing judge the same block gave -1.1% and -1.0%
-(`bc033fa`).
+| Figure | Start | Owner's script | gridpatch, 4 min (local CI at `635194e`) | gridpatch, bounded by work (`0374622`) |
+|---|---|---|---|---|
+| Worst VDD drop, standard cells | 7.668 mV (1.095%) | 6.226 mV (-18.8%) | 7.668 mV (0.0%) | 7.570 mV (-1.3%) |
+| Worst VSS drop, standard cells | 7.725 mV (1.104%) | 6.282 mV (-18.7%) | 7.725 mV (0.0%) | 7.652 mV (-0.9%) |
+| Slow setup WNS / TNS | +151.958 ps / 0 | +151.1 ps / 0 | +151.958 ps / 0 | +151.962 ps / 0 |
+| Hold WNS, slow / fast | +21.412 / +15.385 ps | +21.9 / +15.4 ps | +21.412 / +15.385 ps | +21.412 / +15.385 ps |
+| Routing, LVS, DRC | pass | pass | pass | pass |
+| Shapes added | | 28 straps, 3,442 vias | none | 24 straps, 169 vias, 78 pads |
+
+The small block's worst cells are clock buffers of `clk_line`, whose nets lie
+on the port paths near each corner's worst slack, so protection refuses every
+candidate at the worst hot spot of each rail; the straps kept elsewhere cut
+about 1% (listed misses). The last column is the tool stage of `0374622`
+judged by signoff outside CI, which set CI's cut floor.
 
 ### Reduced pktbuf (development)
 
@@ -229,24 +239,26 @@ former judge gave 0.023 ps more on the start and 0.029 ps more on the owner's
 script; run 4's sign-off folder was not kept, so its figure is the former
 judge's. Every other row is unchanged.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`56f0d96`) | gridpatch, run 6 (`cef0a7e`) | gridpatch, release 1.0 (`506ca1b`) |
-|---|---|---|---|---|---|---|
-| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.610 mV (-17.3%) | 1.618 mV (-16.9%) | 1.615 mV (-17.0%) |
-| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.504 mV (-21.3%) | 1.571 mV (-17.8%) | 1.553 mV (-18.8%) |
-| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
-| Fast setup WNS | 3,558.432 ps | 3,557.803 ps | 3,558.432 ps | 3,558.447 ps (former judge) | 3,558.433 ps | 3,558.433 ps |
-| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
-| Current density violations | 0 | 0 | 0 | 0 | 0 | 0 |
-| Routing and LVS | pass | pass | pass | pass | pass | pass |
-| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | pass; frozen refused (the same database as the start) | pass | pass | pass |
-| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 904 vias, 119 pads | 1 strap, 460 vias, 59 pads | 2 straps, 504 vias, 64 pads |
-| Run time | flow about 11 min (15 min on 5 cores, release run) | 20 s | | 18 min 38 s, 7.1 GB | 26 min 57 s, 7.3 GB | 28 min 18 s, 10.9 GB in its own process, 13.3 GB with its children |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, run 4 (`56f0d96`) | gridpatch, run 6 (`cef0a7e`) | gridpatch, release 1.0 (`506ca1b`) | gridpatch, run 7 (`0374622`, loaded) |
+|---|---|---|---|---|---|---| --- |
+| Worst VDD drop | 1.946 mV (0.162%) | 1.697 mV (-12.8%) | 1.946 mV | 1.610 mV (-17.3%) | 1.618 mV (-16.9%) | 1.615 mV (-17.0%) | 1.613 mV (-17.1%) |
+| Worst VSS drop | 1.912 mV (0.159%) | 1.724 mV (-9.8%) | 1.912 mV | 1.504 mV (-21.3%) | 1.571 mV (-17.8%) | 1.553 mV (-18.8%) | 1.556 mV (-18.6%) |
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
+| Fast setup WNS | 3,558.432 ps | 3,557.803 ps | 3,558.432 ps | 3,558.447 ps (former judge) | 3,558.433 ps | 3,558.433 ps | 3,558.433 ps |
+| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
+| Current density violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Routing and LVS | pass | pass | pass | pass | pass | pass | pass |
+| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | pass; frozen refused (the same database as the start) | pass | pass | pass | pass, equiv too |
+| Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 904 vias, 119 pads | 1 strap, 460 vias, 59 pads | 2 straps, 504 vias, 64 pads | 7 straps, 603 vias, 75 pads |
+| Run time | flow about 11 min (15 min on 5 cores, release run) | 20 s | | 18 min 38 s, 7.1 GB | 26 min 57 s, 7.3 GB | 28 min 18 s, 10.9 GB in its own process, 13.3 GB with its children | 19 min 31 s, 2.6 GB own process, 5.5 GB with its children |
 
 The release run made 64 batches in its 30 minutes and timed 32 rounds with
 the judge, of which 20 failed; it kept 21 batches, all TopVia2 cuts with
 TopMetal2 pads where the top straps of a rail cross, and two straps. It ran
 longer than run 6 and used more memory (10.9 GB in its own process against
-7.3 GB), which was not looked into.
+7.3 GB): every round's re-annotation of the tool's session leaked a set of
+parasitics, which `9de31fd` stopped. Run 7 is described in
+`runs/hdrparse/start.md` and its failed rounds in `runs/hdrparse/trace.md`.
 
 Run 6 timed 20 rounds with the judge and 12 failed, mostly for the slow
 corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst
@@ -258,45 +270,48 @@ were grouped (R30), with 0 violations each.
 
 ### Bars
 
-| Bar | Full pktbuf (release 1.0, `506ca1b`) | Small pktbuf (CI) | hdrparse (release 1.0, `506ca1b`) |
+| Bar | Full pktbuf (run 13, `0374622`) | Small pktbuf (tool stage, `0374622`) | hdrparse (run 7, `0374622`) |
 |---|---|---|---|
-| Drop at most 80% of the start on both rails | Met: 12.454 mV (-28.0%) and 13.313 mV (-25.8%), as run 9 | Not met: 0.0% on both in 4 minutes | Not met: -17.0% and -18.8% (run 6 -16.9% and -17.8%; run 4 reached -17.3% and -21.3% under the former verdict) |
-| Drop no worse than the owner's script | Met: 12.454 against 14.392 mV, 13.313 against 16.734 mV | Not met: 7.668 against 6.226 mV, 7.725 against 6.282 mV | Met: 1.615 against 1.697 mV, 1.553 against 1.724 mV |
+| Drop at most 80% of the start on both rails | Met: 12.461 mV (-27.9%) and 13.221 mV (-26.3%); release 1.0 -28.0% and -25.8% | Not met: -1.3% and -0.9% | Not met: -17.1% and -18.6% (release 1.0 -17.0% and -18.8%; run 4 reached -17.3% and -21.3% under the former verdict) |
+| Drop no worse than the owner's script | Met: 12.461 against 14.392 mV, 13.221 against 16.734 mV | Not met: 7.570 against 6.226 mV, 7.652 against 6.282 mV | Met: 1.613 against 1.697 mV, 1.556 against 1.724 mV |
 | No short or open (signoff routing and LVS) | Met | Met | Met |
-| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS and TNS better, hold equal, every corner | Met: equal | Met: every figure equal or better |
+| Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and fast setup better, hold equal | Met: setup better, hold equal | Met: every figure equal or better |
 | Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | Met: 0 violations, as at the start |
-| Placement, DRC and equivalence | Met | DRC met; placement and equivalence not run in CI | Placement, DRC and frozen met; equivalence not run (the netlist is held by signoff's frozen check) |
-| Replay, second replay refused, planted short traced in 10 minutes | Met: identical shapes and signoff figures, refused, 189 s | Not run in CI | Not run on this block |
-| Tool run within 30 minutes and 16 GB | Met: 15 min 52 s, 14.3 GB with all its child processes (run 9 15 min 47 s; run 11 21 min 34 s beside CI, 14.3 GB) | Met: about 2 minutes of a 4-minute limit | Met: 28 min 18 s, 13.3 GB with all its child processes |
+| Placement, DRC and equivalence | Met (DRC on signoff's 42 of 210 windows) | DRC met; placement and equivalence not run in CI | Met: placement, DRC, equiv, antenna and frozen pass |
+| Replay, second replay refused, planted short traced in 10 minutes | Met on release 1.0's result: identical shapes and signoff figures, refused, 189 s | Not run in CI | Met on release 1.0's result: identical, refused, 130 s (rails) and 110 s (rail and signal) |
+| Same change list on an idle and a loaded machine | Run 14 below | Not run | Run 14 below |
+| Tool run within 30 minutes and 16 GB | Met: 24 min 4 s at a load average of 23, 12.1 GB with all its child processes | Met: under 5 minutes of a 10-minute guard | Met: 19 min 31 s, 5.5 GB with all its child processes |
 
 ## Known issues
 
 | Item | Reason |
 |---|---|
-| Memory measured on few runs | The sum over the tool and its child processes was sampled every 2 s on run 11 (`af31d8d`, 14.3 GB at most) and on both tool runs of the release (14.3 GB on pktbuf, 13.3 GB on hdrparse), each time on one run only. Run 10 (`e85d9ea`) showed 19.2 GB in the final checks, where the router's checker ran both designs side by side, and the fix runs them in turn when they would pass `memory_limit_mb`. The checker's memory estimate runs low (4.5 GB planned, 5.4 GB taken). hdrparse's tool process took 10.9 GB in the release run against 7.3 GB in run 6, which timed 20 rounds against 32; the growth over the batches was not looked into. |
-| Drop bar missed on hdrparse | The release run (`506ca1b`) cut 17.0% on VDD and 18.8% on VSS, and run 6 (`cef0a7e`) 16.9% and 17.8% (the bar is 1.557 and 1.530 mV); both beat the owner's script. In both, rounds failed mostly because the slow corner's WNS at `flow_write$_DFF_PN0_/D` or the fast corner's positive worst setup slack (+3,558 ps) fell by 0.008 to 0.04 ps, which the every-corner rule refuses, and the naming often found no grown net to bar, so batches were halved until the 30-minute limit (in the release run 20 of 32 rounds failed, two of them for 0.001 ps of slow-corner hold at `u_count_ram/A_DIN[1]`). Run 4 (`56f0d96`) reached -17.3% and -21.3% under the former verdict, which let a corner other than sign-off's lowest lose positive slack. A run with every timing rule off (the ceiling, a diagnostic from the release checkout) reached -23.9% and -22.2% with straps from Metal2 to TopMetal2, but lost 1.910 ps of slow WNS, 8.401 ps of TNS and 0.497 ps of fast setup, so on this block the timing rule, not the free tracks, sets the limit (`runs/hdrparse/start.md`). |
-| Small block's drop bars missed | The bar holds every corner's worst setup and hold slack, even far above the margin, at 0.001 ps. On the small block (+152 ps of setup at the slow corner) every round near the worst cells lowers a positive worst slack by a few hundredths of a ps, and the judge names straps next to the clock root, so nothing is kept in the 4 minutes of CI. The same holds for the unit cases `metal_was_added`, `worst_drop_falls_somewhere` and four crossing-scan tests (`tests/known_failures.tsv`). On the full block, whose worst paths fail, the same rule kept 48 straps. |
+| Memory measured on few runs | The sum over the tool and its child processes was sampled every 2 s on run 11 (`af31d8d`, 14.3 GB at most), on both tool runs of the release (14.3 GB on pktbuf, 13.3 GB on hdrparse), on run 12 (16.3 GB on pktbuf with the release tool under load, above the budget) and on runs 13 and 7 (`0374622`: 12.1 and 5.5 GB). The tool's own process grew over its rounds because OpenSTA keeps every set of parasitics that `read_spef -corner` makes; from `9de31fd` a round is read into the corner's own set by name, and the process stays flat (2.6 GB on hdrparse against 10.9 GB). That relies on OpenSTA naming a corner's parasitics after the corner, which nothing checks. The checker's memory estimate runs low (4.5 GB planned, 5.4 GB taken). |
+| Drop bar missed on hdrparse | Three well-founded attempts have missed the 20% cut (bar 1.557 and 1.530 mV), and the tool is not tuned further on this block: the crossing upgrades (run 4, `56f0d96`, -17.3% and -21.3% under a verdict since tightened), the every-corner judge (release 1.0, `506ca1b`, -17.0% and -18.8%) and the bound by work with protected paths (run 7, `0374622`, -17.1% and -18.6%). The best figures under today's verdict are 1.613 mV on VDD (run 7) and 1.553 mV on VSS (release 1.0), and all beat the owner's script. In run 7 the worst VDD hot spot had 367 candidates refused near protected paths and its 48 judged candidates ran out, and six of its twelve rounds failed on a flip of the fast corner's port-budget reference (`stats[82]` to `u_hash.key_q[127]`) that the screen did not predict and the naming could not put on a strap (`runs/hdrparse/trace.md`). The ceiling with every timing rule off reached -23.9% and -22.2% at a cost of 1.910 ps of slow WNS, so the timing bar at 0.001 ps, not the free tracks, sets the limit. |
+| Small block's drop bars missed | The small block's worst cells are clock buffers of `clk_line`, whose nets lie on the port paths near each corner's worst slack, so protection refuses every candidate at the worst hot spot of each rail (366 of 366 on VDD). The straps kept elsewhere cut 1.3% and 0.9% (`0374622`), and CI fails below 1.2% and 0.9%. The method case `metal_was_added` keeps nothing within its two rounds (`max_batches 4`): each round loses 0.008 to 0.016 ps of setup to a strap beside the protected path's wires, which the naming bars; it and three tests that need a passed round are listed. |
 | Estimate screen blind to clock gains | The estimate charges no clock net, since it would give every sink the same delay, so it cannot see the setup that a strap's load on a capture clock gives back. It therefore screens only the margin of endpoints that met it, and the slack figures are left to the judge, which costs a full round (about 90 s on the full block) for each strap set that fails. |
-| Tests of removed procedures and former rules | Eleven tests call `gridpatch::repair::culprits` or `path_nets`, replaced by `name_straps` (their cases are ported to `tests/unit/naming.test.tcl`, except `path_nets`, whose facts now come from `gridpatch::repair::facts` and have no test of their own). Seven verdict tests expect a corner other than the lowest to lose positive slack, two rules tests the former clearance from every clock net, five rounds tests a failing round that names no strap, and one case test a final extraction of one corner. All are listed with their reasons. |
-| Naming from paths | `gridpatch::repair::pointed_nets` takes the check (setup or hold) from the path facts it is given, which hold only the failed checks in a run, and `near_paths` leaves out the clock paths of the facts. Neither was seen to matter in a run. |
+| Tests of removed procedures and former rules | The tests of removed procedures and reversed rules were ported to the current tool with the results the specification gives (naming, verdict, clock clearance, final repair, the time budget, hold naming and hot-spot reasons). Three rows remain that test former rules, not misses of the tool: `v6_cut_closer_than_deck_pitch` and `v6_cut_at_deck_pitch` put a square V6 cut on an M7 strap, which the deck's V6.M7.AUX.2 no longer allows, and `feed_scan_offers_no_strap_beyond_a_window` expects the former one-window bound of the feed layer's tracks. They are not ported yet. Two rounds tests (`checked_failed_round_naming_no_strap_loses_every_batch`, `checked_turned_down_batch_retried_at_half_size`) wait for a failed round that names no strap, which the method case does not reach. |
+| Naming from paths | A round that names nothing is bisected by halving its batches, and the log prints the traced paths from both judges to 0.001 ps. The share of a port budget's move is estimated from the drivers' resistance and the added capacitance, which cannot separate two registers that lie almost equally far from the mean (hdrparse run 7). The reach of the naming is wider than that of protection (specification, *Protected paths*), so a strap beside a protected wire on another layer is offered and can fail a round before the naming bars it. |
+| Same change list on an idle and a loaded machine | Run 13 (pktbuf) and run 7 (hdrparse) were made at `0374622` beside two sign-off judges; the repeat of both on an idle machine is run 14 (see the Status). |
+| Four-queue start outside its window | The netlist drop (`pktbuf_v2`, `runs/pktbuf/v2.md`) came out at -98.4 ps of slow setup WNS, 11.2% of 880 ps, with 34 pins over the slew limit at the slow corner. The specification allows one change before freezing, by the RTL or else by the period (910 ps by the recorded arithmetic), and either needs a period or a judge per block first. It was not made, so the block is not frozen, its owner's script and rerun are not judged as final, and the tool, the whole job and release 2.0 have not run on it. |
+| Parting clock nets left to the naming | The clock net where a path's launch and capture part is not protected, though a load on it moves the two ends by different amounts: protecting it kept every gaining candidate off pktbuf's worst VSS cell (VSS stopped at -11.8% in a development run). The crossing-scan unit case loses 0.001 ps this way before the naming bars the strap. |
 | IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |
 | pktbuf block judge reads the netlist | `blocks/pktbuf/flow/timing.tcl` times the netlist in sta, where the SDC helper cannot tell SRAMs from registers when it takes the register nearest the mean clock arrival. pktbuf's SDC takes that mean for `clk_line` and `clk_reg` only, which clock no SRAM, so the judge equals sign-off (`runs/judge.md`); hdrparse's judge had this fault and now reads the database (`144dfc4`). |
 | No new candidate forms | The drop at pktbuf's worst cells lies in the landing strap next to the feed point, the M6 straps into the channel and the followpins. Widening the landing strap is illegal on ASAP7 (the M7 width table ends at its 0.544 um, and M7 shapes must be rectangles), and the feed scan already makes the other forms, which reach the bar, so none was added. |
-| Reduced block far from its bars | Under the every-corner rule the reduced block kept one round (-4.2% and -6.0%) in 30 minutes, where the former rules gave -11.9% and -15.8%; 45 of its 46 rounds lowered the positive worst setup slack of the fast corner by 0.004 to 0.014 ps. Its tool process also grew to 8.4 GB over those rounds, against 1.9 GB before, which was not looked into. |
+| Reduced block far from its bars | The reduced block was last run before the bound by work (`82bd386`: one round kept, -4.2% and -6.0%; 45 of its 46 rounds lowered the fast corner's positive worst setup slack by 0.004 to 0.014 ps). It was not run again with the changed method; its tool process's growth to 8.4 GB over those rounds was the parasitics leak fixed in `9de31fd` (20 rounds: 4,593 MB before, 1,694 MB after, the same change list). |
 | Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
-| Time-limited results | The batch phase stops at a wall-clock limit, so a run on a loaded machine makes fewer batches and can end with a different result. CI gives the small block 4 minutes instead of 30. The final checks are budgeted from times measured in the same run, and the budget is only checked between batches. |
 | Estimate under dense signal wiring | The estimate charges a wire up to four layers from a strap unless a supply shape lies between. Full signal tracks right above the wire shield it in OpenRCX too, which the estimate does not model, so it overcharges there (`runs/rcx_reach.md`). It now decides only the margin screen. |
 | Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
 | DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs. Only the workload run serves CI, for power. |
-| Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). |
+| Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). The four-queue configuration (`V2`) went in later the same way: the preprocessed bench of pktbuf, pktbuf_mini and pktbuf_small is byte for byte unchanged, and pktbuf's manifest was written again for the file's new bytes, with `stream.sh`'s new line for pktbuf_v2. |
 | Solver tolerance of the upgrade case | The `ihp_upgrade` unit case's own drop map and the tool's solver differ by up to 5.6% on VSS, where the two agree to 0.00% on the real block, so the crossing-scan tests run at an 8% solver tolerance instead of the kit's 2%. The cause was not found. |
 | Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within two reserve windows of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing (R28). |
 | Equivalent planted fault | Row 6 of `tests/faults/table.tsv` (a constant in `gridpatch::connect::check`) is equivalent, since the value is only read through `dict keys`; it stays listed and row 8 was drawn in its place. |
 | `frozen` refused on the hdrparse rerun | The unedited rerun's database is byte for byte the start's, so signoff's `frozen` check ends in an error ("frozen.start is the final layout itself") and the rerun's signoff verdict is FAIL. Every other check and figure of the rerun equals the start's. pktbuf's judges do not ask for `frozen`. |
-| hdrparse checks not run | `drc` ran the kit's main rules only; the extra rules (a release run) and the density rules, which need metal fill, were not run. `equiv` was not run on the tool's result; the netlist is held by signoff's `frozen` check. |
+| hdrparse checks not run | `drc` ran the kit's main rules only on the judged stages; the extra rules (a release run) and the density rules, which need metal fill, were not run there. `equiv` is now asked for on every stage and passes on run 7's result; the start, owner's script and rerun were judged before it was asked for. |
 | hdrparse counter stage | The bench measured a counted packet holding the counter stage for 6 cycles, 7 with a counter-table access, where the specification's rate section gives at most 6 of 8. The rate holds, and neither the RTL nor the sentence was changed. |
 | hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs. A check of the bench's build for dropped assignments was run by hand, not in CI. |
