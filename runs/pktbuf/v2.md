@@ -20,6 +20,8 @@ and its unedited rerun were judged with power, ir, routing, lvs, the timing grou
 | Wire length | 264,591 um | 281,999 um |
 | Electrical (slew at the slow corner) | pass | 34 pins over the 320 ps limit, worst 347.1 ps at `_55412_/A` |
 | Routing | pass | shorts and opens pass; the rules item did not finish on the start (openroad killed while the machine was loaded) and passed on the rerun |
+| Owner's script, worst VDD / VSS drop | 14.392 / 16.734 mV | 15.438 / 16.855 mV (-16.0% / -4.4%) |
+| Unedited rerun | every figure as the start | every drop and timing figure as the start |
 
 The slow setup WNS lies outside the window of 5% to 10% of the period, 1.2% beyond its edge, and the stock repair
 left 34 pins over the slew limit, so the start is not frozen and the tool has not run on it. As on pktbuf, the
