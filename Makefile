@@ -133,3 +133,4 @@ endif
 include stages/pktbuf_v2.mk
 include stages/whole_job.mk
 include stages/verdict.mk
+include stages/drc.mk

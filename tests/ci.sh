@@ -137,6 +137,10 @@ if step small_flow make pktbuf-small-start PKTBUF_SMALL_CORES="$flow_cores"; the
         sh tests/faults/run.sh --check sdc > "$logs/faults_sdc.log" 2>&1
         grep -E '^(PASS|FAIL) ' "$logs/faults_sdc.log" > "$logs/part_sdc.txt"
         grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/faults_sdc.log" || echo "FAIL faults:sdc_closing_line" >> "$logs/part_sdc.txt"
+        # The deck where the tool drew, on cuts of the small start with planted faults
+        sh tests/drc_windows_test.sh > "$logs/drc_windows.log" 2>&1
+        grep -E '^(PASS|FAIL) ' "$logs/drc_windows.log" | sed 's/^\(PASS\|FAIL\) /\1 drc:/' >> "$logs/part_sdc.txt"
+        grep -qE '^[0-9]+ passed, [0-9]+ failed$' "$logs/drc_windows.log" || echo "FAIL drc:closing_line" >> "$logs/part_sdc.txt"
     ) &
     sdc=$!
     if step small_baseline make pktbuf-small-baseline &&

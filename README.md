@@ -302,16 +302,16 @@ were grouped (R30), with 0 violations each.
 | Timing margin on IHP unconfirmed | The specification sets IHP's `timing_margin_ps` at 10 ps until this block's extraction confirms a figure. |
 | Electromigration widening | A batch over a current limit is removed; widening the strap or adding cuts first is not built. ASAP7 has no current limits, so pktbuf is not touched. |
 | Estimate under dense signal wiring | The estimate charges a wire up to four layers from a strap unless a supply shape lies between. Full signal tracks right above the wire shield it in OpenRCX too, which the estimate does not model, so it overcharges there (`runs/rcx_reach.md`). It now decides only the margin screen. |
-| Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. |
+| Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. On release 1.0's pktbuf result the tool's cuts add 228 such markers (V2.M3.AUX.2 1,117 to 1,135, V4.M5.AUX.2 3,844 to 3,880, V5.M6.AUX.2 1,193 to 1,367), every one on a cut of the change list; `stages/drc_windows.py` reports these four rules apart and does not judge them. |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
-| DRC sampling | Signoff's `drc` runs the deck on 42 of the full block's 210 windows; the whole-die run was made on the reduced block only. |
+| DRC sampling | Signoff's `drc` runs the deck on 42 of the full pktbuf's 210 windows, which need not hold a tool shape. `stages/drc_windows.py` (`make pktbuf-drc`, `make hdrparse-drc`) runs the kit's deck on the start and the tool's result wherever the tool drew and fails on any new marker (`runs/drc_windows.md`). On release 1.0's results it was run by hand with the targets' arguments, because the targets rerun the tool stage: pktbuf 13 windows of 20 um, no new marker under any judged rule; hdrparse the whole die with the extra rules, no new marker. Run 13's and run 7's results were not checked this way. The whole die of pktbuf was stopped after 16 minutes, a third of the way, so windows serve there. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs. Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). The four-queue configuration (`V2`) went in later the same way: the preprocessed bench of pktbuf, pktbuf_mini and pktbuf_small is byte for byte unchanged, and pktbuf's manifest was written again for the file's new bytes, with `stream.sh`'s new line for pktbuf_v2. |
 | Solver tolerance of the upgrade case | The `ihp_upgrade` unit case's own drop map and the tool's solver differ by up to 5.6% on VSS, where the two agree to 0.00% on the real block, so the crossing-scan tests run at an 8% solver tolerance instead of the kit's 2%. The cause was not found. |
 | Crossing upgrades only on stock vias | The crossing scan upgrades stock vias that join two stock straps, within two reserve windows of the hot spot's worst point. A via that the tool added is never upgraded, nor a ring crossing (R28). |
 | Equivalent planted fault | Row 6 of `tests/faults/table.tsv` (a constant in `gridpatch::connect::check`) is equivalent, since the value is only read through `dict keys`; it stays listed and row 8 was drawn in its place. |
 | `frozen` refused on the hdrparse rerun | The unedited rerun's database is byte for byte the start's, so signoff's `frozen` check ends in an error ("frozen.start is the final layout itself") and the rerun's signoff verdict is FAIL. Every other check and figure of the rerun equals the start's. pktbuf's judges do not ask for `frozen`. |
-| hdrparse checks not run | `drc` ran the kit's main rules only on the judged stages; the extra rules (a release run) and the density rules, which need metal fill, were not run there. `equiv` is now asked for on every stage and passes on run 7's result; the start, owner's script and rerun were judged before it was asked for. |
+| hdrparse checks not run | The density rules, which need metal fill, and the antenna rules, which are off by default, were not run. The extra rules ran on the whole die of release 1.0's start and result with no new marker (`runs/drc_windows.md`); signoff's `drc` on the judged stages runs the main rules. `equiv` is now asked for on every stage and passes on run 7's result; the start, owner's script and rerun were judged before it was asked for. |
 | hdrparse counter stage | The bench measured a counted packet holding the counter stage for 6 cycles, 7 with a counter-table access, where the specification's rate section gives at most 6 of 8. The rate holds, and neither the RTL nor the sentence was changed. |
 | hdrparse bench on Verilator 5.046 | The bench drives the ports from module code, because Verilator 5.046 did not settle the design after class methods wrote its inputs. A check of the bench's build for dropped assignments was run by hand, not in CI. |
