@@ -278,7 +278,9 @@ proc gridpatch::job::drc_plan {boxes} {
             lappend pieces {*}[drc_cut $box [expr {int(ceil($seconds / $share))}]]
         }
         set areas [lmap box $pieces { checked_area $box }]
-        set each [expr {[dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas]}]
+        # The probe's rate ran low on the full pktbuf (4,510 MB planned, 5,414 MB taken), so the estimate carries a
+        # quarter more
+        set each [expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas])}]
         if {$count == 1 || (!$limit && $room <= 0) || 2 * $count * $each <= $room} break
     }
     set boxes $pieces
