@@ -324,3 +324,7 @@ Both rails miss the cut again (bar 1.557 and 1.530 mV) and beat the owner's scri
 tool is not tuned further on this block; the README's known issues give the best figures and what limits them. The
 tool's own process stayed at 2.6 GB over its rounds, against 10.9 GB in the release run, since a round's parasitics
 are now read into the corner's own set. The change list's hash is `fc8346da...`, its supply hash `e72c8265...`.
+
+The same commit on an idle machine (load average 2.6, at most 4.7), right after pktbuf's run 14, wrote the same
+change list byte for byte (`fc8346da...`), the same hot-spot record and the same judged figure and verdict in every
+round, in 16 min 34 s with 5.6 GB at most over all its processes.

@@ -457,3 +457,24 @@ took 399 s (run 12: 616 s at a similar load), because the start solve and extrac
 connectivity check; the rounds took 120 to 150 s each and the final checks 290 s. The hot-spot record holds 5
 patched, 16 `at_target` and 7 `not_counted`. The change list's hash is `2a2b8142...` and its trailer's supply hash
 `29ad5d78...`; the run on an idle machine that must give the same list is in the next section.
+
+## Run 14: the same commit on an idle machine
+
+Run 14 repeated run 13 from a fresh worktree of `0374622` with nothing else running (load average 2.8 on average,
+4.6 at most). It wrote the same change list, byte for byte:
+
+    2a2b8142f2093e38ac14d11d980084ee6e627bd226e30855eaf224971c8b9d19  run 13 (loaded) changes.tcl
+    2a2b8142f2093e38ac14d11d980084ee6e627bd226e30855eaf224971c8b9d19  run 14 (idle) changes.tcl
+
+The hot-spot records are identical, and so is every round's judged figure and every batch's verdict in the two
+logs. Its sign-off figures are therefore run 13's. It took 16 min 52 s against 24 min 4 s under load: 262 s before
+the first round, five rounds of about 100 s, and 186 s of final checks.
+
+Memory over all its processes peaked at 17.3 GB, above the 16 GB budget, in the router's final check: on the idle
+machine the check planned 4,510 MB a process, so it checked the two designs side by side, and each took 5,414 MB
+beside the tool's own 7.0 GB. Under load the plan had checked them in turn, and run 13 peaked at 12.1 GB. From
+`89d6d59` the plan carries a quarter more memory a process; run 15 below measures it.
+
+hdrparse's run 7 was repeated the same way right after (load average 2.6, at most 4.7) and also wrote the same
+change list (`fc8346da...`), hot-spot record, judged figures and verdicts, in 16 min 34 s against 19 min 31 s, with
+5.6 GB at most over all its processes.
