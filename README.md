@@ -293,7 +293,7 @@ were grouped (R30), with 0 violations each.
 | Estimate screen blind to clock gains | The estimate charges no clock net, since it would give every sink the same delay, so it cannot see the setup that a strap's load on a capture clock gives back. It therefore screens only the margin of endpoints that met it, and the slack figures are left to the judge, which costs a full round (about 90 s on the full block) for each strap set that fails. |
 | Tests of removed procedures and former rules | The tests of removed procedures and reversed rules were ported to the current tool with the results the specification gives (naming, verdict, clock clearance, final repair, the time budget, hold naming and hot-spot reasons). Three rows remain that test former rules, not misses of the tool: `v6_cut_closer_than_deck_pitch` and `v6_cut_at_deck_pitch` put a square V6 cut on an M7 strap, which the deck's V6.M7.AUX.2 no longer allows, and `feed_scan_offers_no_strap_beyond_a_window` expects the former one-window bound of the feed layer's tracks. They are not ported yet. Two rounds tests (`checked_failed_round_naming_no_strap_loses_every_batch`, `checked_turned_down_batch_retried_at_half_size`) wait for a failed round that names no strap, which the method case does not reach. |
 | Naming from paths | A round that names nothing is bisected by halving its batches, and the log prints the traced paths from both judges to 0.001 ps. The share of a port budget's move is estimated from the drivers' resistance and the added capacitance, which cannot separate two registers that lie almost equally far from the mean (hdrparse run 7). The reach of the naming is wider than that of protection (specification, *Protected paths*), so a strap beside a protected wire on another layer is offered and can fail a round before the naming bars it. |
-| Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; `89d6d59` plans a quarter more (run 15). |
+| Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; at `89d6d59`, which plans a quarter more, the idle run peaked at 12.1 GB and wrote the same list again (run 15). |
 | Four-queue start outside its window | The netlist drop (`pktbuf_v2`, `runs/pktbuf/v2.md`) came out at -98.4 ps of slow setup WNS, 11.2% of 880 ps, with 34 pins over the slew limit at the slow corner. The specification allows one change before freezing, by the RTL or else by the period (910 ps by the recorded arithmetic), and either needs a period or a judge per block first. It was not made, so the block is not frozen, its owner's script and rerun are not judged as final, and the tool, the whole job and release 2.0 have not run on it. |
 | Parting clock nets left to the naming | The clock net where a path's launch and capture part is not protected, though a load on it moves the two ends by different amounts: protecting it kept every gaining candidate off pktbuf's worst VSS cell (VSS stopped at -11.8% in a development run). The crossing-scan unit case loses 0.001 ps this way before the naming bars the strap. |
 | IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |

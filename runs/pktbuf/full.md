@@ -478,3 +478,9 @@ beside the tool's own 7.0 GB. Under load the plan had checked them in turn, and 
 hdrparse's run 7 was repeated the same way right after (load average 2.6, at most 4.7) and also wrote the same
 change list (`fc8346da...`), hot-spot record, judged figures and verdicts, in 16 min 34 s against 19 min 31 s, with
 5.6 GB at most over all its processes.
+
+## Run 15: the router's check within the memory budget
+
+Run 15 repeated run 14 on an idle machine at `89d6d59`, whose router's check plans a quarter more memory a process
+(5,638 MB against the 5,414 MB taken). It checked the two designs one after the other (187 s), peaked at 12.1 GB
+over all processes, took 17 min 52 s, and wrote run 13's change list again (`2a2b8142...`).
