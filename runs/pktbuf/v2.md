@@ -41,3 +41,5 @@ P / 1.05. A path of 960 to 1,000 ps (978 ps now) then needs 909 to 914 ps, and 9
 period for both blocks and the block judge `blocks/pktbuf/flow/timing.tcl` reads pktbuf's SDC, so either way the
 judge and the SDC need a block-level period first. Neither change was made in this session; the four-queue start
 is open in the README's known issues.
+
+The placement picture with its grid is `runs/pktbuf/v2.png` (`blocks/pktbuf/flow/snapshot.py` on the start's GDS).
