@@ -111,7 +111,7 @@ proc rounds::rounds {messages} {
         } elseif {[regexp {^the round's extraction times worse than the start's} $message]} {
             if {[llength $round]} { lappend result $round }
             set round [dict create check failed figures {} batches {}]
-        } elseif {[regexp {^batch (\d+) on (\S+) (kept|removed)(.*)$} $message - number net outcome rest]} {
+        } elseif {[regexp {^batch (\d+) on (\S+)(?: at \S+)? (kept|removed)(.*)$} $message - number net outcome rest]} {
             if {![llength $round]} continue
             set batch [dict create number $number net $net outcome $outcome reason {} next {} named 0 \
                 attempt [expr {[dict exists $attempts $net] ? [dict get $attempts $net] : {}}]]
