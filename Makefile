@@ -26,7 +26,7 @@ $(1)_ORFS = mkdir -p $(2) && flock $(2)/.flow.lock $$(MAKE) --no-print-directory
 	WORK_HOME=$$(abspath $(2)) NUM_CORES=$(5) $(if $(6),PKTBUF_RTL="$$(abspath $(6))")
 $(1)_RESULTS = $$(abspath $(2))/results/asap7/$(3)/base
 $(1)_FLOW = $(if $(7),$(7),$(dir $(4)))
-$(1)_SETTINGS = $(sort $(4) $$($(1)_FLOW)config.mk $(wildcard $(dir $(4))pins.tcl))
+$(1)_SETTINGS = $(sort $(4) $$($(1)_FLOW)config.mk $(wildcard $(dir $(4))pins.tcl $(dir $(4))*.sdc))
 
 $(2)/stamps/synth.sha: FORCE
 	$$(call stamp,$(6) $$($(1)_SETTINGS) $$($(1)_FLOW)pktbuf.sdc)

@@ -66,7 +66,8 @@ link_design $top
 # which the SDC measures while it is read.
 read_spef $::env(PKTBUF_SPEF)
 set ::clock_tree_built 1
-read_sdc $flow/pktbuf.sdc
+# A block version with its own period names its SDC
+read_sdc [expr {[info exists ::env(PKTBUF_JUDGE_SDC)] ? $::env(PKTBUF_JUDGE_SDC) : "$flow/pktbuf.sdc"}]
 
 set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]

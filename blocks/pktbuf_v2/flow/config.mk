@@ -9,3 +9,8 @@ export CORE_AREA     = 2.052 2.16 147.636 135.81
 export FOOTPRINT_TCL = $(V2_FLOW)/pins.tcl
 
 include $(V2_FLOW)/../../pktbuf/flow/config.mk
+
+# The new start missed setup by 11.2% of 880 ps, outside the window, so the block takes its own period
+# (runs/pktbuf/v2.md).
+export SDC_FILE   = $(V2_FLOW)/pktbuf_v2.sdc
+export PKTBUF_SDC = $(SDC_FILE)
