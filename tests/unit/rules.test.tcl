@@ -80,20 +80,22 @@ test via_lower_end_on_opposite_rail {
 
 # Cut pitch
 #
-# The stock V6 array has cuts at x 32843 to 32953 and y 15883 to 15993. A
-# cut 0.040 um away meets the technology LEF's 0.034 um but not the deck's
+# The stock V6 array has cuts at x 32843 to 32953 and y 15883 to 15993, under
+# the M7 VDD stripe at x 32832 to 33120. A V6 cut must be as wide as the M7
+# wire over it, so a new cut spans the stripe (288 by 32 nm). One 0.040 um
+# above the array meets the technology LEF's 0.034 um but not the deck's
 # 0.045 um, which the kit's cut pitch carries.
 
-test v6_cut_closer_than_deck_pitch {
-    judged -net VDD -cut V6 -rect {32993 15883 33025 15915} -array {1 1 32 32 78 78}
+test v6_spanning_cut_closer_than_deck_pitch {
+    judged -net VDD -cut V6 -rect {32832 16033 33120 16065} -array {1 1 288 32 288 78}
 } {illegal cut_spacing}
 
-test v6_cut_at_deck_pitch {
+test v6_spanning_cut_at_deck_pitch {
     set values [kit_figure { harness::kit_values asap7 }]
-    set pitch [lindex [dict get $values cut_pitch V6] 0]
+    set pitch [lindex [dict get $values cut_pitch V6] 1]
     set gap [expr {max(45, [harness::dbu $pitch] - 32) + 5}]
-    set x [expr {32953 + $gap}]
-    judged -net VDD -cut V6 -rect [list $x 15883 [expr {$x + 32}] 15915] -array {1 1 32 32 78 78}
+    set y [expr {15993 + $gap}]
+    judged -net VDD -cut V6 -rect [list 32832 $y 33120 [expr {$y + 32}]] -array {1 1 288 32 288 78}
 } legal
 
 # Minimum area, M5 needs 0.002 um2
