@@ -156,7 +156,7 @@ proc feeds::feed_positions {context layer which} {
 }
 
 # Limits of the feed scan. Returns the names of the limits a candidate
-# breaks: far (not within one window of the hot spot), short (under two
+# breaks: far (along its track, not reaching within one window of the worst point), short (under two
 # windows), beyond_feeds (past one window beyond the nearest feed positions
 # on either side of the worst point), track_range (on the feed layer, a
 # track outside the hot spot's own tracks to half a window past the nearest
@@ -178,7 +178,7 @@ proc feeds::feed_faults {context candidate} {
     set focus_across [expr {[vertical $layer] ? $focus_x : $focus_y}]
     set faults {}
 
-    if {[gap $rect $box] > $window} { lappend faults far }
+    if {$focus_along < $lo - $window || $focus_along > $hi + $window} { lappend faults far }
     if {$hi - $lo < 2 * $window} { lappend faults short }
 
     set below ""

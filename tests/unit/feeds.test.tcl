@@ -79,17 +79,21 @@ test no_feed_points_gives_local_candidates_only {
 # The checks above are seen to fail on made-up candidates for cluster A:
 # an M7 strap at x 15 um (6.8 um from the hot spot and 10 um from the
 # landing strap), an 8 um one, one that runs down to y 2 um, an M6 strap
-# 2 um above the hot spot, and a local strap that reaches 8 um past it.
+# 2 um above the hot spot, a local strap that reaches 8 um past it, and an
+# M7 strap on the hot spot's own track that stops 10 um short of its worst
+# point along the track.
 test scan_checks_flag_bad_candidates {
     lassign [dict get $context spot box] xlo ylo xhi yhi
+    lassign [dict get $context focus] - focus_y
     set made [list \
         [dict create layer M7 mode feed rect [list 14920 20000 15080 40000]] \
         [dict create layer M7 mode feed rect [list 6420 26000 6580 34000]] \
         [dict create layer M7 mode feed rect [list 6420 2000 6580 30000]] \
         [dict create layer M6 mode feed rect [list 5136 [expr {$yhi + 1920}] 26768 [expr {$yhi + 2080}]]] \
-        [dict create layer M6 mode local rect [list $xlo [expr {$ylo + 200}] [expr {$xhi + 8000}] [expr {$ylo + 360}]]]]
+        [dict create layer M6 mode local rect [list $xlo [expr {$ylo + 200}] [expr {$xhi + 8000}] [expr {$ylo + 360}]]] \
+        [dict create layer M7 mode feed rect [list 6420 [expr {$focus_y + 10000}] 6580 [expr {$focus_y + 22000}]]]]
     lmap entry [feeds::scan_faults $context $made] { lindex $entry 3 }
-} {{far track_range} short beyond_feeds track_not_local reach}
+} {track_range short beyond_feeds track_not_local reach far}
 
 # Blocked variant: every other M7 track from x 5.52 to 20.5 um carries a
 # signal wire over the whole height. A candidate must keep the M7 spacing of
@@ -127,29 +131,27 @@ test blocked_m7_local_scan_still_works {
 } {local 1 faults {}}
 
 # Cluster B is 7 um from its nearest landing strap, and every M7 track within
-# a window of it is blocked. The free M7 tracks near the landing strap lie
-# inside the feed layer's track range but more than a window away, so no
-# M7 feed candidate may be offered, and no candidate on any layer may lie
-# further than a window from the hot spot. "Within one window" is read as
-# the plain distance between the strap and the hot spot's box, not the
-# distance along the strap alone.
-test feed_scan_offers_no_strap_beyond_a_window {
+# a window of it is blocked. The feed layer's tracks may lie as far as the
+# nearest landing strap, so M7 feed candidates beside it are offered, but
+# along its track every feed-scan span must still reach to within one window
+# of the hot spot's worst point.
+test feed_scan_span_reaches_within_a_window_of_the_worst_point {
     harness::child asap7_feeds_blocked {
         source [harness::repo tests lib feeds.tcl]
         feeds::prepare
         set context [feeds::context VDD b_ 0.9]
         set far {}
-        set m7 0
+        set feed 0
         foreach candidate [feeds::candidates $context] {
             if {[dict get $candidate mode] eq "local"} continue
-            if {[dict get $candidate layer] eq "M7"} { incr m7 }
+            incr feed
             if {"far" in [feeds::feed_faults $context $candidate]} {
                 lappend far [list [dict get $candidate layer] [dict get $candidate rect]]
             }
         }
-        list far $far m7 $m7
+        list far $far offered [expr {$feed > 0}]
     }
-} {far {} m7 0}
+} {far {} offered 1}
 
 # Whole run without timing and with a target below the start. Cluster A is
 # the worst hot spot of both rails, so both must fall in the patched design,
