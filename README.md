@@ -131,8 +131,10 @@ metal (1.3% and 0.9%, judged by signoff at `0374622`) and CI fails below that
 cut. The local run of `.ci/run` at `d5cca29` with an empty HOME took 15 min 6 s
 on an otherwise idle machine: 576 passed and 13 failed, every failure listed in
 `tests/known_failures.tsv` and matching its pattern, and all seven planted
-faults that can change a result caught (one drawn row is equivalent). Figures
-below name the commit and the run they came from.
+faults that can change a result caught (one drawn row is equivalent). Later
+commits ported tests; the unit suite at `615be98` gave 530 passed and 7
+failed, every failure listed. Figures below name the commit and the run they
+came from.
 
 ### Full-size pktbuf
 
