@@ -24,7 +24,7 @@ and its unedited rerun were judged with power, ir, routing, lvs, the timing grou
 | Unedited rerun | every figure as the start | every drop and timing figure as the start |
 
 The slow setup WNS lies outside the window of 5% to 10% of the period, 1.2% beyond its edge, and the stock repair
-left 34 pins over the slew limit, so the start is not frozen and the tool has not run on it. As on pktbuf, the
+left 34 pins over the slew limit, so that start was not frozen and the tool has not run on it. As on pktbuf, the
 routed path is about the tree-stage path less 20 ps: the tree stage read -104.8 ps and global route -123.8 ps
 (pktbuf: -88.2 and -102.1 ps, routed -84.2 ps). The failing endpoints are the core's per-queue counters and
 depth registers (`buffer.core.depth[115]`, `rx_packets[121]`, `queue_in_packets[159]`), which the new queue widens
@@ -38,8 +38,22 @@ pktbuf's netlist as it is, the bench's reference model following a new pipeline 
 Taken by the period instead, a routed path P lands inside the window when the period lies between P / 1.10 and
 P / 1.05. A path of 960 to 1,000 ps (978 ps now) then needs 909 to 914 ps, and 910 ps puts it between -5.5% and
 -9.9%. The SDC holds the
-period for both blocks and the block judge `blocks/pktbuf/flow/timing.tcl` reads pktbuf's SDC, so either way the
-judge and the SDC need a block-level period first. Neither change was made in this session; the four-queue start
-is open in the README's known issues.
+period for both blocks and the block judge `blocks/pktbuf/flow/timing.tcl` read pktbuf's SDC, so the block first
+got a period of its own.
+
+We took 910 ps (`b053dcd`). `blocks/pktbuf_v2/flow/pktbuf_v2.sdc` is pktbuf's SDC with that period, written by
+`write_sdc.sh`, the block judge reads the SDC that `PKTBUF_JUDGE_SDC` names, and the bench's workload and the
+design file follow the period. The 880 ps start is kept outside the build folder for reference. The flow from RTL
+at 910 ps on an idle machine (14 cores) read, in its stage hooks:
+
+| Stage | 880 ps | 910 ps |
+|---|---|---|
+| Clock tree, end of repair | -104.8 ps (11.9%) | -67.5 ps (7.4%) |
+| Global route, end of repair | -123.8 ps (14.1%) | -82.2 ps (9.0%) |
+| Routed, sign-off | -98.432 ps (11.2%) | not judged yet |
+
+On pktbuf the routed figure came out 18 ps better than global route, which would put the 910 ps start near
+-64 ps (7.0%). Detailed routing was still running when this was written, so the new start is neither judged
+nor frozen, and the tool has not run on it.
 
 The placement picture with its grid is `runs/pktbuf/v2.png` (`blocks/pktbuf/flow/snapshot.py` on the start's GDS).
