@@ -622,8 +622,8 @@ comes from a run of the first release's tool on a loaded machine.
        before freezing, by the RTL where it can be and otherwise by the
        period, with the arithmetic recorded.
      - The pktbuf_v2 start (``runs/pktbuf/v2.md``): it came out at 11.2%
-       of the period and was brought back by the period (910 ps); the new
-       start is not judged yet
+       of the period and was brought back by the period (910 ps), where
+       sign-off reads -71.559 ps (7.9%)
    * - P6
      - On a clean checkout of the first release, the full pktbuf beside two
        sign-off judges made four batches in two rounds before its time

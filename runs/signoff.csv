@@ -180,39 +180,39 @@ pktbuf_small-start,power_mw,8.80744
 pktbuf_small-start,setup_slack_ns,0.151958
 pktbuf_small-start,timed_endpoints,1494
 pktbuf_small-start,wire_length_um,16466.8
-pktbuf_v2-baseline,cell_area_um2,8628.06
+pktbuf_v2-baseline,cell_area_um2,8597.27
 pktbuf_v2-baseline,core_area_um2,19457.3
 pktbuf_v2-baseline,die_area_um2,20649.7
 pktbuf_v2-baseline,excepted_endpoints,4352
 pktbuf_v2-baseline,exceptions,10
-pktbuf_v2-baseline,hold_slack_ns,0.018273
-pktbuf_v2-baseline,max_delays_ns,0.88
-pktbuf_v2-baseline,period_ns,0.88
-pktbuf_v2-baseline,power_mw,66.1303
-pktbuf_v2-baseline,setup_slack_ns,-0.099303
+pktbuf_v2-baseline,hold_slack_ns,0.019407
+pktbuf_v2-baseline,max_delays_ns,0.91
+pktbuf_v2-baseline,period_ns,0.91
+pktbuf_v2-baseline,power_mw,64.3469
+pktbuf_v2-baseline,setup_slack_ns,-0.071778
 pktbuf_v2-baseline,timed_endpoints,15135
-pktbuf_v2-baseline,wire_length_um,281999
-pktbuf_v2-rerun,cell_area_um2,8628.06
+pktbuf_v2-baseline,wire_length_um,281105
+pktbuf_v2-rerun,cell_area_um2,8597.27
 pktbuf_v2-rerun,core_area_um2,19457.3
 pktbuf_v2-rerun,die_area_um2,20649.7
 pktbuf_v2-rerun,excepted_endpoints,4352
 pktbuf_v2-rerun,exceptions,10
-pktbuf_v2-rerun,hold_slack_ns,0.018273
-pktbuf_v2-rerun,max_delays_ns,0.88
-pktbuf_v2-rerun,period_ns,0.88
-pktbuf_v2-rerun,power_mw,66.1139
-pktbuf_v2-rerun,setup_slack_ns,-0.098432
+pktbuf_v2-rerun,hold_slack_ns,0.019396
+pktbuf_v2-rerun,max_delays_ns,0.91
+pktbuf_v2-rerun,period_ns,0.91
+pktbuf_v2-rerun,power_mw,64.3308
+pktbuf_v2-rerun,setup_slack_ns,-0.071559
 pktbuf_v2-rerun,timed_endpoints,15135
-pktbuf_v2-rerun,wire_length_um,281999
-pktbuf_v2-start,cell_area_um2,8628.06
+pktbuf_v2-rerun,wire_length_um,281105
+pktbuf_v2-start,cell_area_um2,8597.27
 pktbuf_v2-start,core_area_um2,19457.3
 pktbuf_v2-start,die_area_um2,20649.7
 pktbuf_v2-start,excepted_endpoints,4352
 pktbuf_v2-start,exceptions,10
-pktbuf_v2-start,hold_slack_ns,0.018273
-pktbuf_v2-start,max_delays_ns,0.88
-pktbuf_v2-start,period_ns,0.88
-pktbuf_v2-start,power_mw,66.1139
-pktbuf_v2-start,setup_slack_ns,-0.098432
+pktbuf_v2-start,hold_slack_ns,0.019396
+pktbuf_v2-start,max_delays_ns,0.91
+pktbuf_v2-start,period_ns,0.91
+pktbuf_v2-start,power_mw,64.3308
+pktbuf_v2-start,setup_slack_ns,-0.071559
 pktbuf_v2-start,timed_endpoints,15135
-pktbuf_v2-start,wire_length_um,281999
+pktbuf_v2-start,wire_length_um,281105

@@ -6,8 +6,10 @@ cells = 45000
 [limits]
 ir_drop_pct = 3.0
 
+# The four-queue start missed setup by 11.2% of 880 ps, so its core period was brought back to 910 ps
+# (runs/pktbuf/v2.md).
 [timing]
-max_delay_ns = 0.88
+max_delay_ns = 0.91
 
 [[timing.clock]]
 name = "*"
@@ -16,7 +18,7 @@ period_ns = 2.0
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.88
+period_ns = 0.91
 
 [[timing.clock]]
 name = "clk_line"

@@ -122,8 +122,8 @@ signal wire were each traced to the planted via, in 130 s and 110 s of the
 600 s budget (`runs/hdrparse/whole_job.md`). The four-queue netlist drop
 (`pktbuf_v2`) was built into pktbuf's floorplan and its bench, coverage and
 mutants pass, but its start came out at -98.4 ps (11.2% of the period, outside
-the window) with 34 slew violations. It is being brought back by the period
-(910 ps), which was not judged before this landing, so it is not frozen and the
+the window) with 34 slew violations. Brought back by the period (910 ps), it
+reads -71.559 ps (7.9%) with no slew violation, but it is not frozen yet and the
 tool has not run on it (`runs/pktbuf/v2.md`). Release 1.0's change list is refused on it
 with the design untouched.
 
@@ -301,7 +301,7 @@ were grouped (R30), with 0 violations each.
 | Tests of removed procedures and former rules | The tests of removed procedures and reversed rules were ported to the current tool with the results the specification gives (naming, verdict, clock clearance, final repair, the time budget, hold naming, hot-spot reasons, the V6 cut pitch and the feed scan's window), each named in its commit. Three rounds tests (`checked_a_round_fails_naming_no_strap`, `checked_failed_round_naming_no_strap_loses_every_batch`, `checked_turned_down_batch_retried_at_half_size`) wait for a failed round that names no strap, which the method case does not reach, so the bisection of such a round has no passing test; the first of them had passed on no evidence until `310f39b`, because the test reader missed the batch lines' new form. They are not misses of the tool either, and stay listed until a case reaches that round. |
 | Naming from paths | A round that names nothing is bisected by halving its batches, and the log prints the traced paths from both judges to 0.001 ps. The share of a port budget's move is estimated from the drivers' resistance and the added capacitance, which cannot separate two registers that lie almost equally far from the mean (hdrparse run 7). The reach of the naming is wider than that of protection (specification, *Protected paths*), so a strap beside a protected wire on another layer is offered and can fail a round before the naming bars it. |
 | Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; at `89d6d59`, which plans a quarter more, the idle run peaked at 12.1 GB and wrote the same list again (run 15). |
-| Four-queue start not frozen | The netlist drop (`pktbuf_v2`, `runs/pktbuf/v2.md`) came out at -98.4 ps of slow setup WNS at 880 ps, 11.2% of the period, with 34 pins over the slew limit at the slow corner. It was brought back by the period, 910 ps by the recorded arithmetic (`b053dcd`), and the flow at 910 ps read -67.5 ps after the clock tree and -82.2 ps after global route; the routed start was not judged before this landing. So the block is not frozen, its owner's script and rerun are not judged as final, and the tool, the whole job and release 2.0 have not run on it. |
+| Four-queue start not frozen | The netlist drop (`pktbuf_v2`, `runs/pktbuf/v2.md`) came out at -98.4 ps of slow setup WNS at 880 ps, 11.2% of the period, with 34 pins over the slew limit. It was brought back by the period, 910 ps by the recorded arithmetic (`b053dcd`): signoff gives the new start -71.559 ps (7.9%), inside the window, with electrical, routing, LVS, DRC, placement and equiv passing, but its `sdc` check failed against the 880 ps that the block's limits file still held (now 910 ps, not judged again). Its owner's script was not judged and the block is not frozen, so the tool, the whole job and release 2.0 have not run on it. |
 | Parting clock nets left to the naming | The clock net where a path's launch and capture part is not protected, though a load on it moves the two ends by different amounts: protecting it kept every gaining candidate off pktbuf's worst VSS cell (VSS stopped at -11.8% in a development run). The crossing-scan unit case loses 0.001 ps this way before the naming bars the strap. |
 | IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |
 | pktbuf block judge reads the netlist | `blocks/pktbuf/flow/timing.tcl` times the netlist in sta, where the SDC helper cannot tell SRAMs from registers when it takes the register nearest the mean clock arrival. pktbuf's SDC takes that mean for `clk_line` and `clk_reg` only, which clock no SRAM, so the judge equals sign-off (`runs/judge.md`); hdrparse's judge had this fault and now reads the database (`144dfc4`). |

@@ -50,10 +50,14 @@ at 910 ps on an idle machine (14 cores) read, in its stage hooks:
 |---|---|---|
 | Clock tree, end of repair | -104.8 ps (11.9%) | -67.5 ps (7.4%) |
 | Global route, end of repair | -123.8 ps (14.1%) | -82.2 ps (9.0%) |
-| Routed, sign-off | -98.432 ps (11.2%) | not judged yet |
+| Routed, sign-off | -98.432 ps (11.2%) | -71.559 ps (7.9%) |
 
-On pktbuf the routed figure came out 18 ps better than global route, which would put the 910 ps start near
--64 ps (7.0%). Detailed routing was still running when this was written, so the new start is neither judged
-nor frozen, and the tool has not run on it.
+Signoff judged the 910 ps start (power, ir, routing, lvs, the timing group, drc, placement, equiv): 62,852 placed
+cells, 66.4% of the core, slow setup WNS -71.559 ps, inside the window, hold +19.396 ps, worst drop 17.544 mV on
+VDD and 15.837 mV on VSS, and the slew violations of the 880 ps start gone (electrical passes). Routing, LVS, DRC,
+placement and equiv pass on the start and the unedited rerun. Their `sdc` check failed only because the block's
+limits file still held pktbuf's 880 ps period; it now gives 910 ps, and the start was not judged again with it.
+The owner's script's judge and the freeze were still to come when this was written, so the tool has not run on
+the block.
 
 The placement picture with its grid is `runs/pktbuf/v2.png` (`blocks/pktbuf/flow/snapshot.py` on the start's GDS).
