@@ -37,6 +37,9 @@ frozen() {
         stages/stages.mk stages/hdrparse.mk; do
         echo "$judge"
     done
+    if [ -f "stages/$block.mk" ] && [ "$block" != hdrparse ]; then
+        echo "stages/$block.mk"
+    fi
 }
 
 if [ "${1:-}" = "--write" ]; then
