@@ -134,3 +134,19 @@ include stages/pktbuf_v2.mk
 include stages/whole_job.mk
 include stages/verdict.mk
 include stages/drc.mk
+
+# Four-queue start signed off with every check, before the tool first runs on it
+build/pktbuf_v2/judged/start.signoff.done: build/pktbuf_v2/start/pktbuf_v2.gds
+	mkdir -p $(dir $@)
+	signoff run signoff/pktbuf_v2.toml -D stage=start $(SIGNOFF_RECORD) --out build/signoff/pktbuf_v2-start-every \
+		> build/pktbuf_v2/judged/start.signoff.log 2>&1 || { tail -n 40 build/pktbuf_v2/judged/start.signoff.log; exit 1; }
+	tail -n 1 build/pktbuf_v2/judged/start.signoff.log
+	touch $@
+
+# Release: every full-size block from RTL to its verdict, with the whole job, the judge of the replayed layout and
+# DRC where the tool drew. Run it with -k, so that one block's missed bar does not stop the others.
+RELEASE_BLOCKS := pktbuf pktbuf_v2 hdrparse
+.PHONY: release pktbuf-v2-start-signoff
+pktbuf-v2-start-signoff: build/pktbuf_v2/judged/start.signoff.done
+release: pktbuf-v2-start-signoff $(foreach block,$(RELEASE_BLOCKS),$(subst _,-,$(block))-judged \
+	$(subst _,-,$(block))-whole-job build/$(block)/judged/replay.done $(subst _,-,$(block))-drc)

@@ -27,6 +27,11 @@ $(1)_GRIDPATCH_SOURCES := bin/gridpatch $$(wildcard tcl/gridpatch/*.tcl) $$($(1)
 $(1)_PLANT_VERDICTS := $(foreach plant,$(6),$(2)/$(word 1,$(subst :, ,$(plant)))/verdict.txt)
 $(foreach plant,$(6),$(eval $(1)_PLANT_$(word 1,$(subst :, ,$(plant))) := $(wordlist 2,5,$(subst :, ,$(plant)))))
 
+# Files that the start and the tool stage write beside their layouts
+$(2)/start/$(3).odb $(2)/results/$(4)/$(3)/base/2_floorplan.odb: | $(2)/start/$(3).gds ;
+$(2)/tool/run/changes.tcl $(2)/tool/run/hotspots.tsv: | $(2)/tool/$(3).gds ;
+$$($(1)_REPLAY)/$(3).gds: | $$($(1)_REPLAY)/verdict.txt ;
+
 # Replay
 # Before it writes, the replay command checks the kit hash and the start fingerprint of the list's header,
 # applies every line through the legality rules, allows no more shorts or opens than the start has, and compares
