@@ -286,9 +286,11 @@ reach cases of ``runs/rcx_reach.md`` with dense signal wiring between.
        reach. Those are barred, the rest of their batch keeps its size, and
        a batch that no net names stays until the next round's check. Only
        when no strap is named does every batch go at half size.
-     - ``tests/unit/rounds.test.tcl``: a failed round that names no strap
-       loses every batch and is retried at half size. No case there names a
-       strap, so the barring is not covered by a test.
+     - ``tests/unit/rounds.test.tcl``: in a run of the method case whose
+       naming is replaced by one that names nothing, a failed round loses
+       every batch and each comes back at half size. Which straps a round
+       names is covered by ``tests/unit/naming.test.tcl``; that the rest of
+       a named batch keeps its size is not asserted by any test.
    * - R17
      - The last round loses a batch to the solve, or the router's checker
        takes a strap out, so the final extraction runs unbudgeted, and a

@@ -8,9 +8,10 @@ namespace eval rounds {}
 # Each run is a fresh openroad on the asap7_method case under a hard
 # time-out. A shell around it writes the exit status, so a killed or crashed
 # child still ends the wait, and its missing answer reads as a run that did
-# not end.
+# not end. A preamble, when given, runs after the package is loaded and
+# before the run.
 
-proc rounds::launch {name options kill_seconds} {
+proc rounds::launch {name options kill_seconds {preamble ""}} {
     set file [harness::scratch $name.run.tcl]
     set answer [harness::scratch $name.result]
     set status [harness::scratch $name.status]
@@ -19,6 +20,7 @@ proc rounds::launch {name options kill_seconds} {
     append script [list set harness::scratch [harness::scratch]]\n
     append script {lappend ::auto_path [harness::repo tcl]} \n
     append script {package require gridpatch} \n
+    append script $preamble\n
     append script [list harness::load asap7_method]\n
     append script [list set options $options]\n
     append script [list set answer $answer]\n

@@ -6,16 +6,40 @@ source [harness::repo tests lib case.tcl]
 source [harness::repo tests lib rounds.tcl]
 harness::start ""
 
-# Two whole runs on the method case, started first and side by side, since
+# Three whole runs on the method case, started first and side by side, since
 # each takes minutes. The checked run has six batches, enough for a round
 # that the extraction turns down and the retry after it. The unchecked one
-# stops after its first round.
+# stops after its first round. The bisected run is the checked one with the
+# naming stubbed.
 
 set run_seconds 600
 set checked [harness::scratch checked]
 set unchecked [harness::scratch unchecked]
+set bisected [harness::scratch bisected]
 rounds::launch checked [method::options $checked -settings {max_batches 6}] $run_seconds
 rounds::launch unchecked [method::options $unchecked -settings {max_batches 2 verify_rounds 0}] $run_seconds
+
+# Naming is stubbed in the bisected run so that the bisection is reached.
+# On this case every round that the extraction turns down names a strap
+# beside the protected path's M1 wires, so the tool itself never takes the
+# path where nothing is named. The stand-in names no strap by a grown net
+# nor by a port budget's reference share, in the round check and in the
+# final check alike.
+set naming_stub {
+    proc gridpatch::repair::name_straps {findings moves facts grown neighbours} {
+        dict create
+    }
+    rename gridpatch::job::named gridpatch::job::judged_names
+    proc gridpatch::job::named {units result findings spefs} {
+        set answer [judged_names $units $result $findings $spefs]
+        if {[dict size [lindex $answer 0]]} {
+            log "naming stubbed: [dict size [lindex $answer 0]] straps named by a reference share are not barred"
+        }
+        lset answer 0 [dict create]
+        return $answer
+    }
+}
+rounds::launch bisected [method::options $bisected -settings {max_batches 6}] $run_seconds $naming_stub
 
 # Reach of the estimate
 #
@@ -173,35 +197,6 @@ test checked_end_timing_equals_a_fresh_judge {
     rounds::end_against_fresh $checked [rounds::fresh_judge $checked [method::input views]]
 } {}
 
-# Rounds turned down by the extraction. On this case the estimate passes
-# straps over region B that the extraction finds slower, while no net on the
-# worsened paths grows enough to name a strap, so every batch of such a
-# round goes and comes back at half its size. A round that names straps
-# takes out only the batches that hold them, which this case does not reach.
-
-test checked_a_round_fails_naming_no_strap {
-    set found 0
-    foreach round $round_list {
-        if {[dict get $round check] eq "failed" && ![rounds::names_straps $round]} { incr found }
-    }
-    expr {$found > 0}
-} 1
-
-test checked_failed_round_naming_no_strap_loses_every_batch {
-    set faults {}
-    set batches 0
-    foreach round $round_list {
-        if {[dict get $round check] ne "failed" || [rounds::names_straps $round]} continue
-        foreach batch [dict get $round batches] {
-            incr batches
-            if {[dict get $batch outcome] ne "removed" || [dict get $batch reason] ne "timing_extracted"} {
-                lappend faults "batch [dict get $batch number] [dict get $batch outcome] [dict get $batch reason]"
-            }
-        }
-    }
-    list [expr {$batches > 0}] $faults
-} {1 {}}
-
 test checked_passed_round_loses_nothing_to_timing_extracted {
     set faults {}
     foreach round $round_list {
@@ -227,13 +222,68 @@ test checked_passed_rounds_time_no_worse_than_start {
     set faults
 } {}
 
+test checked_hotspot_reasons_are_known {
+    set reasons {at_target no_track dead_end rules keepout clock slack reserve no_gain worst_rose
+        timing_extracted timing_backout em protected port_reference round_limit candidate_limit not_counted}
+    set faults {}
+    foreach row [harness::read_table [file join $checked hotspots.tsv]] {
+        if {[dict get $row action] eq "left" && [dict get $row reason] ni $reasons} {
+            lappend faults "[dict get $row rank] [dict get $row reason]"
+        }
+    }
+    set faults
+} {}
+
+# The bisected run
+#
+# Rounds turned down by the extraction that name no strap. Every batch of
+# such a round goes and comes back at half its size.
+
+set bisected_run [rounds::collect bisected $run_seconds]
+set bisected_messages {}
+set bisected_rounds {}
+
+test bisected_run_completes {
+    if {[dict get $bisected_run code] != 0} { return "code [dict get $bisected_run code]: [dict get $bisected_run message]" }
+    return completed
+} completed
+
+test bisected_outputs_read {
+    set bisected_messages [rounds::messages $bisected]
+    set bisected_rounds [rounds::rounds $bisected_messages]
+    list [expr {[llength $bisected_messages] > 0}] [expr {[llength $bisected_rounds] > 0}]
+} {1 1}
+
+test checked_a_round_fails_naming_no_strap {
+    set found 0
+    foreach round $bisected_rounds {
+        if {[dict get $round check] eq "failed" && ![rounds::names_straps $round]} { incr found }
+    }
+    expr {$found > 0}
+} 1
+
+test checked_failed_round_naming_no_strap_loses_every_batch {
+    set faults {}
+    set batches 0
+    foreach round $bisected_rounds {
+        if {[dict get $round check] ne "failed" || [rounds::names_straps $round]} continue
+        foreach batch [dict get $round batches] {
+            incr batches
+            if {[dict get $batch outcome] ne "removed" || [dict get $batch reason] ne "timing_extracted"} {
+                lappend faults "batch [dict get $batch number] [dict get $batch outcome] [dict get $batch reason]"
+            }
+        }
+    }
+    list [expr {$batches > 0}] $faults
+} {1 {}}
+
 # A batch of several straps comes back at half its size, a single strap
 # alone, and the hot spot's next attempt commits no more than that. Batches
 # turned down just before the batch limit are not tried again.
 test checked_turned_down_batch_retried_at_half_size {
     set faults {}
     set retries 0
-    foreach round $round_list {
+    foreach round $bisected_rounds {
         if {[dict get $round check] ne "failed" || [rounds::names_straps $round]} continue
         foreach batch [dict get $round batches] {
             lassign [dict get $batch attempt] spot committed made
@@ -242,10 +292,10 @@ test checked_turned_down_batch_retried_at_half_size {
             if {[dict get $batch next] != $wanted} {
                 lappend faults "batch [dict get $batch number] of $made straps: next [dict get $batch next]"
             }
-            set attempts [rounds::attempts $messages $net]
-            set index [rounds::attempts_before $messages $net [dict get $batch number]]
+            set attempts [rounds::attempts $bisected_messages $net]
+            set index [rounds::attempts_before $bisected_messages $net [dict get $batch number]]
             if {$index >= [llength $attempts]} {
-                if {![rounds::stops_after $messages [dict get $batch number]]} {
+                if {![rounds::stops_after $bisected_messages [dict get $batch number]]} {
                     lappend faults "batch [dict get $batch number] not tried again"
                 }
                 continue
@@ -259,18 +309,6 @@ test checked_turned_down_batch_retried_at_half_size {
     }
     list [expr {$retries > 0}] $faults
 } {1 {}}
-
-test checked_hotspot_reasons_are_known {
-    set reasons {at_target no_track dead_end rules keepout clock slack reserve no_gain worst_rose
-        timing_extracted timing_backout em protected port_reference round_limit candidate_limit not_counted}
-    set faults {}
-    foreach row [harness::read_table [file join $checked hotspots.tsv]] {
-        if {[dict get $row action] eq "left" && [dict get $row reason] ni $reasons} {
-            lappend faults "[dict get $row rank] [dict get $row reason]"
-        }
-    }
-    set faults
-} {}
 
 # The unchecked run keeps the final extraction
 

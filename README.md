@@ -298,7 +298,7 @@ were grouped (R30), with 0 violations each.
 | Drop bar missed on hdrparse | Three well-founded attempts have missed the 20% cut (bar 1.557 and 1.530 mV), and the tool is not tuned further on this block: the crossing upgrades (run 4, `56f0d96`, -17.3% and -21.3% under a verdict since tightened), the every-corner judge (release 1.0, `506ca1b`, -17.0% and -18.8%) and the bound by work with protected paths (run 7, `0374622`, -17.1% and -18.6%). The best figures under today's verdict are 1.613 mV on VDD (run 7) and 1.553 mV on VSS (release 1.0), and all beat the owner's script. In run 7 the worst VDD hot spot had 367 candidates refused near protected paths and its 48 judged candidates ran out, and six of its twelve rounds failed on a flip of the fast corner's port-budget reference (`stats[82]` to `u_hash.key_q[127]`) that the screen did not predict and the naming could not put on a strap (`runs/hdrparse/trace.md`). The ceiling with every timing rule off reached -23.9% and -22.2% at a cost of 1.910 ps of slow WNS, so the timing bar at 0.001 ps, not the free tracks, sets the limit. |
 | Small block's drop bars missed | The small block's worst cells are clock buffers of `clk_line`, whose nets lie on the port paths near each corner's worst slack, so protection refuses every candidate at the worst hot spot of each rail (366 of 366 on VDD). The straps kept elsewhere cut 1.3% and 0.9% (`0374622`), and CI fails below 1.2% and 0.9%. The method case `metal_was_added` keeps nothing within its two rounds (`max_batches 4`): each round loses 0.008 to 0.016 ps of setup to a strap beside the protected path's wires, which the naming bars; it and three tests that need a passed round are listed. |
 | Estimate screen blind to clock gains | The estimate charges no clock net, since it would give every sink the same delay, so it cannot see the setup that a strap's load on a capture clock gives back. It therefore screens only the margin of endpoints that met it, and the slack figures are left to the judge, which costs a full round (about 90 s on the full block) for each strap set that fails. |
-| Tests of removed procedures and former rules | The tests of removed procedures and reversed rules were ported to the current tool with the results the specification gives (naming, verdict, clock clearance, final repair, the time budget, hold naming, hot-spot reasons, the V6 cut pitch and the feed scan's window), each named in its commit. Three rounds tests (`checked_a_round_fails_naming_no_strap`, `checked_failed_round_naming_no_strap_loses_every_batch`, `checked_turned_down_batch_retried_at_half_size`) wait for a failed round that names no strap, which the method case does not reach, so the bisection of such a round has no passing test; the first of them had passed on no evidence until `310f39b`, because the test reader missed the batch lines' new form. They are not misses of the tool either, and stay listed until a case reaches that round. |
+| Tests of removed procedures and former rules | The tests of removed procedures and reversed rules were ported to the current tool with the results the specification gives (naming, verdict, clock clearance, final repair, the time budget, hold naming, hot-spot reasons, the V6 cut pitch and the feed scan's window), each named in its commit. The three rounds tests of a failed round that names no strap now read a run of the method case whose naming is replaced by one that names nothing, since on the case itself every failed round names a strap beside the protected path's wires. There they pass, and each was seen to fail on a tool that retries a removed batch at full size, keeps the batches of such a round or bars every strap instead of bisecting. That a named round keeps the rest of its batches is not asserted by any test. |
 | Naming from paths | A round that names nothing is bisected by halving its batches, and the log prints the traced paths from both judges to 0.001 ps. The share of a port budget's move is estimated from the drivers' resistance and the added capacitance, which cannot separate two registers that lie almost equally far from the mean (hdrparse run 7). The reach of the naming is wider than that of protection (specification, *Protected paths*), so a strap beside a protected wire on another layer is offered and can fail a round before the naming bars it. |
 | Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; at `89d6d59`, which plans a quarter more, the idle run peaked at 12.1 GB and wrote the same list again (run 15). |
 | Four-queue start not frozen | The netlist drop (`pktbuf_v2`, `runs/pktbuf/v2.md`) came out at -98.4 ps of slow setup WNS at 880 ps, 11.2% of the period, with 34 pins over the slew limit. It was brought back by the period, 910 ps by the recorded arithmetic (`b053dcd`): signoff gives the new start -71.559 ps (7.9%), inside the window, with electrical, routing, LVS, DRC, placement and equiv passing, but its `sdc` check failed against the 880 ps that the block's limits file still held (now 910 ps, not judged again). Its owner's script was not judged and the block is not frozen, so the tool, the whole job and release 2.0 have not run on it. |
