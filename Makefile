@@ -148,5 +148,5 @@ build/pktbuf_v2/judged/start.signoff.done: build/pktbuf_v2/start/pktbuf_v2.gds
 RELEASE_BLOCKS := pktbuf pktbuf_v2 hdrparse
 .PHONY: release pktbuf-v2-start-signoff
 pktbuf-v2-start-signoff: build/pktbuf_v2/judged/start.signoff.done
-release: pktbuf-v2-start-signoff $(foreach block,$(RELEASE_BLOCKS),$(subst _,-,$(block))-judged \
+release: pktbuf-v2-start-signoff pktbuf-v2-old-list $(foreach block,$(RELEASE_BLOCKS),$(subst _,-,$(block))-judged \
 	$(subst _,-,$(block))-whole-job build/$(block)/judged/replay.done $(subst _,-,$(block))-drc)

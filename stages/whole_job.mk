@@ -134,3 +134,24 @@ endef
 $(eval $(call whole_job,PKTBUF,build/pktbuf,pktbuf,asap7,blocks/pktbuf/flow,planted:rails:M7))
 $(eval $(call whole_job,HDRPARSE,build/hdrparse,hdrparse,ihp-sg13g2,blocks/hdrparse/flow,planted_rails:rails:TopMetal2:2:40 planted_signal:signal:TopMetal1))
 $(eval $(call whole_job,PKTBUF_V2,build/pktbuf_v2,pktbuf_v2,asap7,blocks/pktbuf/flow,planted:rails:M7))
+
+# The first netlist's change list on the four-queue start must stop at the fingerprint, write nothing and leave the
+# start as it was
+OLD_LIST := build/pktbuf_v2/old_list
+$(OLD_LIST)/verdict.txt: build/pktbuf/tool/run/changes.tcl build/pktbuf_v2/start/pktbuf_v2.odb $(PKTBUF_GRIDPATCH_SOURCES)
+	rm -rf $(OLD_LIST)
+	mkdir -p $(OLD_LIST)
+	cp build/pktbuf_v2/start/pktbuf_v2.odb $(OLD_LIST)/start.odb
+	status=0; bin/gridpatch replay -db $(OLD_LIST)/start.odb build/pktbuf/tool/run/changes.tcl -kit kits/asap7.tcl \
+		-sources signoff/pktbuf_v2.feeds.toml -write $(OLD_LIST)/replayed.odb > $(OLD_LIST)/replay.log 2>&1 || status=$$?; \
+	cat $(OLD_LIST)/replay.log; \
+	if [ $$status -eq 0 ] || [ -e $(OLD_LIST)/replayed.odb ]; then echo "the old list was accepted"; exit 1; fi
+	grep -q "written for another design (its instances differ)" $(OLD_LIST)/replay.log \
+		|| { echo "the old list failed for another reason"; exit 1; }
+	cmp -s build/pktbuf_v2/start/pktbuf_v2.odb $(OLD_LIST)/start.odb || { echo "the refused replay changed the start"; exit 1; }
+	rm $(OLD_LIST)/start.odb
+	{ echo "old list refused: $$(tail -n 1 $(OLD_LIST)/replay.log)"; echo "start unchanged: sha256 $$(sha256sum build/pktbuf_v2/start/pktbuf_v2.odb | cut -c1-16)"; } > $@
+	cat $@
+
+.PHONY: pktbuf-v2-old-list
+pktbuf-v2-old-list: $(OLD_LIST)/verdict.txt
