@@ -23,6 +23,18 @@ hdrparse-ceiling1,power_mw,36.7384
 hdrparse-ceiling1,setup_slack_ns,-0.61115
 hdrparse-ceiling1,timed_endpoints,5838
 hdrparse-ceiling1,wire_length_um,1.02149e+06
+hdrparse-replay,cell_area_um2,361871
+hdrparse-replay,core_area_um2,783755
+hdrparse-replay,die_area_um2,850010
+hdrparse-replay,excepted_endpoints,4
+hdrparse-replay,exceptions,2
+hdrparse-replay,hold_slack_ns,0.010504
+hdrparse-replay,max_delays_ns,7.8
+hdrparse-replay,period_ns,7.8
+hdrparse-replay,power_mw,36.7296
+hdrparse-replay,setup_slack_ns,-0.60924
+hdrparse-replay,timed_endpoints,5838
+hdrparse-replay,wire_length_um,1.02149e+06
 hdrparse-rerun,cell_area_um2,361871
 hdrparse-rerun,core_area_um2,783755
 hdrparse-rerun,die_area_um2,850010
@@ -94,7 +106,7 @@ pktbuf-replay,hold_slack_ns,0.019651
 pktbuf-replay,max_delays_ns,0.88
 pktbuf-replay,period_ns,0.88
 pktbuf-replay,power_mw,64.5401
-pktbuf-replay,setup_slack_ns,-0.084057
+pktbuf-replay,setup_slack_ns,-0.08409
 pktbuf-replay,timed_endpoints,13651
 pktbuf-replay,wire_length_um,264591
 pktbuf-rerun,cell_area_um2,7886.74
@@ -192,6 +204,18 @@ pktbuf_v2-baseline,power_mw,64.3469
 pktbuf_v2-baseline,setup_slack_ns,-0.071778
 pktbuf_v2-baseline,timed_endpoints,15135
 pktbuf_v2-baseline,wire_length_um,281105
+pktbuf_v2-replay,cell_area_um2,8597.27
+pktbuf_v2-replay,core_area_um2,19457.3
+pktbuf_v2-replay,die_area_um2,20649.7
+pktbuf_v2-replay,excepted_endpoints,4352
+pktbuf_v2-replay,exceptions,10
+pktbuf_v2-replay,hold_slack_ns,0.019396
+pktbuf_v2-replay,max_delays_ns,0.91
+pktbuf_v2-replay,period_ns,0.91
+pktbuf_v2-replay,power_mw,64.3323
+pktbuf_v2-replay,setup_slack_ns,-0.071559
+pktbuf_v2-replay,timed_endpoints,15135
+pktbuf_v2-replay,wire_length_um,281105
 pktbuf_v2-rerun,cell_area_um2,8597.27
 pktbuf_v2-rerun,core_area_um2,19457.3
 pktbuf_v2-rerun,die_area_um2,20649.7
@@ -204,6 +228,7 @@ pktbuf_v2-rerun,power_mw,64.3308
 pktbuf_v2-rerun,setup_slack_ns,-0.071559
 pktbuf_v2-rerun,timed_endpoints,15135
 pktbuf_v2-rerun,wire_length_um,281105
+pktbuf_v2-start,bench_cycles,3911
 pktbuf_v2-start,cell_area_um2,8597.27
 pktbuf_v2-start,core_area_um2,19457.3
 pktbuf_v2-start,die_area_um2,20649.7
@@ -214,5 +239,18 @@ pktbuf_v2-start,max_delays_ns,0.91
 pktbuf_v2-start,period_ns,0.91
 pktbuf_v2-start,power_mw,64.3308
 pktbuf_v2-start,setup_slack_ns,-0.071559
+pktbuf_v2-start,synth_cells,54383
 pktbuf_v2-start,timed_endpoints,15135
 pktbuf_v2-start,wire_length_um,281105
+pktbuf_v2-tool,cell_area_um2,8597.27
+pktbuf_v2-tool,core_area_um2,19457.3
+pktbuf_v2-tool,die_area_um2,20649.7
+pktbuf_v2-tool,excepted_endpoints,4352
+pktbuf_v2-tool,exceptions,10
+pktbuf_v2-tool,hold_slack_ns,0.019396
+pktbuf_v2-tool,max_delays_ns,0.91
+pktbuf_v2-tool,period_ns,0.91
+pktbuf_v2-tool,power_mw,64.3323
+pktbuf_v2-tool,setup_slack_ns,-0.071559
+pktbuf_v2-tool,timed_endpoints,15135
+pktbuf_v2-tool,wire_length_um,281105

@@ -1,4 +1,187 @@
-# Release 1.0: full-size targets from a clean checkout
+# Releases: full-size targets from a clean checkout
+
+## Release 2.0
+
+The repository was cloned from `ed12eb6` into a new folder on a newly set-up machine (15 cores, 48 GB), with
+`build/` linked to an empty folder, and every stage below was made there from committed files: the three starts
+from RTL through the stock flow, the owner's scripts, the unedited reruns, the tool, every judge with `--record`,
+the whole job, DRC where the tool drew, and each block's verdict. The checkout was fast-forwarded while it ran, to `079a9b9`
+before the first judge, to `3094c4a` for the old list's target and to `3b48dec` before the four-queue block's
+verdict. The commits in between add the release and DRC targets, the four-queue block's manifest
+and allowed misses, and test changes. None touches a start's input, the tool or a kit file, so no stage made
+before them was made again (every stage reruns only on new input content). The three blocks ran side by side, so
+each step shared the machine with the others.
+
+### Commands and times
+
+Each block's steps after its start were run in this order by one script (`make -k -j4` for the judges of the
+start, owner's script and rerun, then one target at a time). The times are wall times on the shared machine.
+
+| Step | pktbuf | pktbuf_v2 | hdrparse |
+|---|---|---|---|
+| Start from RTL | `make pktbuf-start PKTBUF_CORES=6`: 1 h 37 min 30 s | `make pktbuf-v2-start PKTBUF_V2_CORES=6`: 1 h 40 min 26 s until detailed route was killed, then 23 min 11 s for detailed route and fill on 10 cores and 2 min 32 s to finish | `make hdrparse-start HDRPARSE_CORES=3`: 26 min 49 s |
+| Judges of start, owner's script and rerun (`build/B/judged/{start,baseline,rerun}.done`) | 18 min 0 s | 14 min 46 s with the sign-off of every check (`make pktbuf-v2-start-signoff`), after a first try of 23 min 35 s lost to memory; the rerun's judge again 7 min 25 s | 26 min 56 s |
+| Tool (`make B-tool`) | 18 min 12 s (the tool 1,079.0 s) | 20 min 44 s (the tool 1,225.5 s) | 15 min 22 s (the tool 910.8 s) |
+| Judge of the tool's result | 7 min 8 s | 7 min 19 s | 14 min 54 s |
+| Whole job (`make B-whole-job`) | 11 min 1 s | 13 min 18 s, and under 2 minutes for the first netlist's list (`make pktbuf-v2-old-list`) | 5 min 7 s |
+| Judge of the replayed layout | 10 min 7 s | 8 min 53 s | 14 min 20 s |
+| DRC where the tool drew (`make B-drc`) | 11 min 5 s | 15 min 52 s | 1 h 10 min 12 s |
+| Verdict (`make B-judged`) | PASS | PASS (6 listed misses, both VSS drop bars among them) | PASS (8 listed misses) |
+
+The four-queue start's detailed route was killed by the kernel for memory at 18.4 GB, 34 minutes in, while the
+other two blocks' flows and judges ran beside it. It was run again from its global route result with the flow's
+own steps (`do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc` with the target's settings), and then `make
+pktbuf-v2-start` finished the start. The first judges of its start and rerun lost a routing tile each to memory
+in the same way, and its first sign-off with every check was killed whole. The script had meanwhile started the tool on
+the start, which was stopped after about eight minutes, before any result, and its folder removed. The start's judge and the sign-off were run again, and the tool
+was started after them. The rerun's judge lost a routing tile again in that second try and was run a third time, beside the tool. Every figure of the start equals the
+earlier build's at `b053dcd`. `runs/signoff.csv` holds the failed records too.
+
+### pktbuf
+
+Every figure of the rebuilt start, owner's script and rerun equals the frozen one. The tool wrote the change list
+of runs 13 to 15 byte for byte (sha256 `2a2b8142...`, 452 shapes: 64 straps, 56 pads, 332 vias) in nine batches
+over five rounds, all kept and none failed. It took 1,079.0 s and 12.1 GB at most over its process and all its
+children (sampled every 2 s), 7.0 GB in its own process.
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Replay of its change list |
+|---|---|---|---|---|---|
+| Worst VDD drop, standard cells | 17.293 mV | 14.392 mV (-16.8%) | 17.293 mV | 12.461 mV (-27.9%) | 12.461 mV |
+| Worst VSS drop, standard cells | 17.946 mV | 16.734 mV (-6.8%) | 17.946 mV | 13.221 mV (-26.3%) | 13.221 mV |
+| Slow setup WNS | -84.176 ps | -84.929 ps | -84.176 ps | -84.090 ps | -84.090 ps |
+| Slow setup TNS | -11,329.011 ps | -11,999.100 ps | -11,329.011 ps | -11,278.169 ps | -11,278.169 ps |
+| Hold WNS, slow / fast | 27.406 / 19.651 ps | 27.031 / 19.634 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps | 27.406 / 19.651 ps |
+| Fast setup WNS | 352.362 ps | 352.043 ps | 352.362 ps | 352.396 ps | 352.396 ps |
+| Signoff checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open |
+
+The 14 checks are equiv, placement, routing, power, ir, drc (42 of 210 windows), lvs, corners, parasitics, clocks,
+electrical, sdc, constrained and exceptions. `slack` is open on each, as the start misses setup by design.
+
+Whole job (`build/pktbuf/replay/verdict.txt`, `build/pktbuf/planted/verdict.txt`):
+
+    gridpatch: replayed 452 shapes
+    tool_shapes: same / supply_shapes: same / supply_hash: same / die, tech, units, instances, signal: same
+    second replay refused: gridpatch::replay: build/pktbuf/tool/run/changes.tcl was written for another design (its supply differs)
+    replay check: the layouts are equal (68039040 bytes, 188 dated records differ)
+    rails.rpt VDD: 185301 shapes, 1 components, 1 shorts, 0 opens
+    Suspect: VDD supply (hand) at M6 74.635 67.329 75.029 67.617
+    trace: 5 shapes from VDD to VSS, net changes 1 times
+    plant check: the short, its chain and the trace name the planted via as a hand edit
+    check and trace: 213.0 s of 600 s
+
+The hot-spot record holds 5 patched (3 VDD, 2 VSS), 16 `at_target` and 7 `not_counted` (SRAM pins only). DRC
+where the tool drew ran the flow's deck on the 13 windows of 20 um that hold the list's shapes: no new marker under
+any judged rule (the four via rules reported apart rose by 25, 0, 102 and 208, as in the known issues).
+
+### hdrparse
+
+Every figure of the rebuilt start, owner's script and rerun equals the frozen one, and the tool wrote run 7's
+change list byte for byte (sha256 `fc8346da...`, 685 shapes: 7 straps, 75 pads, 603 vias). It made 25 batches in
+12 rounds, of which 7 failed, and kept 11 batches, in 910.8 s with 2.6 GB in its own process. Its memory over all
+processes was not sampled in this run (run 7 of the same list: 5.5 GB).
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Replay of its change list |
+|---|---|---|---|---|---|
+| Worst VDD drop | 1.946 mV | 1.697 mV (-12.8%) | 1.946 mV | 1.613 mV (-17.1%) | 1.613 mV |
+| Worst VSS drop | 1.912 mV | 1.724 mV (-9.8%) | 1.912 mV | 1.556 mV (-18.6%) | 1.556 mV |
+| Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
+| Fast setup WNS | 3,558.432 ps | 3,557.803 ps | 3,558.432 ps | 3,558.433 ps | 3,558.433 ps |
+| Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
+| Current density violations | 0 | 0 | 0 | 0 | 0 |
+| Signoff checks | 15 pass; `slack`, `frozen` open | 16 pass, `slack` open | 15 pass, `slack` open, `frozen` error | 16 pass, `slack` open | 16 pass, `slack` open |
+
+The 16 checks are equiv, frozen, placement, routing, antenna, power, ir, drc, lvs, corners, parasitics, clocks,
+electrical, sdc, constrained and exceptions, so `equiv` now passes on every stage. The 20% cut (1.557 and
+1.530 mV) is missed on both rails, as listed in the verdict's allowed misses.
+
+Whole job: the replay gave the tool's 685 shapes with the same supply hash and an equal layout (201 dated
+records differ), a second replay was refused, and both planted shorts were found and traced to the planted via,
+the one between the rails in 74.9 s and the one between VDD and a Metal5 route of `_14995_` in 74.1 s of the
+600 s budget. The hot-spot record holds 5 patched (3 VDD, 2 VSS), 9 `at_target` and 2 `round_limit`. The kit's
+full rule set without density ran on the whole die of the start and the tool's result (2,074 s and 2,134 s, 862
+rules) with no new marker; the one rule with markers, `metal1_pin_Offgrid`, has 2,048 on both.
+
+### pktbuf_v2
+
+The block was frozen at `61232bf` before this run. Its rebuilt start gives the figures of the earlier build at
+`b053dcd`, and its sign-off with every check passes 25 checks (`bench` 17 of 17, `coverage`, `mutants`, `gatesim`
+24 of 24, `sdc` at 910 ps, `drc`, `routing`, `lvs`, `equiv` and the rest), with `slack` and `frozen` open. This is
+the tool's first run on the block, recorded as it came. It made 20 batches in six rounds, kept 10, and no round
+failed, in 1,225.5 s, 7.6 GB in its own process and 16,108 MB at most over all its processes (in the router's
+check around the edits, 8,912 MB in its process).
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Replay of its change list |
+|---|---|---|---|---|---|
+| Worst VDD drop, standard cells | 17.544 mV | 15.962 mV (-9.0%) | 17.544 mV | 13.060 mV (-25.6%) | 13.060 mV |
+| Worst VSS drop, standard cells | 15.837 mV | 14.333 mV (-9.5%) | 15.837 mV | 15.675 mV (-1.0%) | 15.675 mV |
+| Slow setup WNS | -71.559 ps | -71.778 ps | -71.559 ps | -71.559 ps | -71.559 ps |
+| Slow setup TNS | -12,491.408 ps | -12,994.804 ps | -12,491.408 ps | -12,471.346 ps | -12,471.346 ps |
+| Hold WNS, slow / fast | 26.914 / 19.396 ps | 26.751 / 19.407 ps | 26.914 / 19.396 ps | 26.914 / 19.396 ps | 26.914 / 19.396 ps |
+| Fast setup WNS | 308.073 ps | 307.719 ps | 308.073 ps | 308.080 ps | 308.080 ps |
+| Signoff checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open |
+| Shapes added | | | none | 64 straps, 219 pads, 555 vias | the same 838 |
+
+The bar's 20% cut is 14.035 mV on VDD and 12.670 mV on VSS. VDD meets it and beats the owner's script, and VSS
+misses both VSS bars. The worst VSS hot spot (182 tiles around `clkbuf_leaf_211_clk_core_regs`, beside the SRAM
+column) turned down 1,573 candidates as `no_track`, 243 as `dead_end`, 40 for rules, 38 as protected and 4 as
+`no_gain`. Its committed batches of eight, four and two straps each raised the hot spot in the tool's solve:
+
+    batch 4 on VSS at 129.390,95.760 removed: no_gain (hot spot 15.837 -> 16.122 mV); next batch 4 straps
+    batch 8 on VSS at 129.390,95.760 kept: hot spot 15.837 -> 15.679 mV, rail worst 15.837 -> 15.679 mV
+    batch 11 on VSS at 129.390,95.760 removed: no_gain (hot spot 15.679 -> 16.278 mV); next batch 4 straps
+    batch 15 on VSS at 129.390,95.760 removed: no_gain (hot spot 15.679 -> 16.368 mV); next batch 2 straps
+    batch 17 on VSS at 129.390,95.760 removed: no_gain (hot spot 15.679 -> 16.139 mV); next batch 1 straps
+    batch 20 on VSS at 129.390,95.760 kept: hot spot 15.679 -> 15.668 mV, rail worst 15.679 -> 15.668 mV
+
+Each failed VSS batch also took the rail's other two batches of its round with it (`worst_rose`), and the six
+rounds ran out with seven VSS hot spots left at `round_limit`.
+
+To see what the removed batches held, the tool was run once more on the same inputs outside the repository with
+`max_rounds 1` and a preamble that logs the straps of every removed batch, and stopped after its round. Its round
+was the release run's first, batch for batch (batch 4 again took the hot spot from 15.837 to 16.122 mV). Batch 4
+held six M5 straps in the channel between the two right SRAM columns (x 127.3 to 139.3 um), running up to the
+feed at y = 120.96 um, and two M6 straps at y = 98 and 99 um from x = 130.2 um across the right SRAM column to the
+die edge at 149.644 um:
+
+    feed strap on M5 (136.416, 94.955, 136.632, 120.960), 16 connections
+    feed strap on M5 (136.944, 89.051, 137.160, 120.960), 25 connections
+    feed strap on M6 (130.232, 97.984, 149.644, 98.272), 3 connections
+    feed strap on M6 (130.232, 99.072, 149.644, 99.360), 3 connections
+
+The kept batch 8, which lowered the hot spot, holds four M5 straps of nearly the same places and no M6 strap. So
+the rise most likely comes from the M6 straps that join the hot spot's grid across the SRAM column, whose supply
+pins sit at 16.4 mV, above the hot spot. That was not confirmed by a solve without them. The hot-spot record holds 7 patched (6 VDD, 1 VSS), 10 `at_target`, 7 `round_limit` and 8
+`not_counted` (SRAM pins only).
+
+Whole job (`build/pktbuf_v2/replay/verdict.txt`, `build/pktbuf_v2/planted/verdict.txt`,
+`build/pktbuf_v2/old_list/verdict.txt`):
+
+    gridpatch: replayed 838 shapes
+    tool_shapes: same / supply_shapes: same / supply_hash: same / die, tech, units, instances, signal: same
+    second replay refused: gridpatch::replay: build/pktbuf_v2/tool/run/changes.tcl was written for another design (its supply differs)
+    replay check: the layouts are equal (73852310 bytes, 188 dated records differ)
+    rails.rpt VDD: 189898 shapes, 1 components, 1 shorts, 0 opens
+    Suspect: VDD supply (hand) at M6 74.635 67.329 75.029 67.617
+    trace: 5 shapes from VDD to VSS, net changes 1 times
+    plant check: the short, its chain and the trace name the planted via as a hand edit
+    check and trace: 331.8 s of 600 s
+    old list refused: gridpatch::replay: build/pktbuf/tool/run/changes.tcl was written for another design (its instances differ)
+    start unchanged: sha256 ad1371bfedd4b92e
+
+The first netlist's list is pktbuf's list of this release, replayed with the same kit file, so the refusal comes
+from the fingerprint of the instances alone. DRC where the tool drew ran the flow's deck on the 14 windows of 20 um that hold the list's shapes (650 s on
+4 processes): no new marker under any judged rule, and the four via rules reported apart rose by 107, 0, 219 and
+261.
+
+### Not run here
+
+- The starts of pktbuf and hdrparse were not signed off with every check again. Their `bench`, `coverage`,
+  `mutants` and `gatesim` ran on the same frozen sources at `f244ea1` (`runs/pktbuf/full.md`) and when hdrparse
+  was frozen (`runs/hdrparse/start.md`, 26 checks passed).
+- The small and reduced pktbuf are not full-size targets. The small block runs in CI.
+- The tool's memory over all processes was not sampled on hdrparse.
+
+## Release 1.0
 
 Release commit: `506ca1b`. The repository was cloned at that commit into a new folder, and its `build/` was
 linked to an empty folder, so every stage below was made from committed files: both starts from RTL through the
@@ -6,7 +189,7 @@ stock flow, the owner's scripts, the unedited reruns, the tool, every judge, and
 blocks ran side by side on one machine (15 cores, 48 GB), with `SIGNOFF_RECORD` at its default (`--record`), so
 `runs/signoff.csv` holds each stage's record from this run.
 
-## Commands and times
+### Commands and times
 
 pktbuf (ASAP7), `JUDGE_CHECKS=power,ir,routing,lvs,timing,drc,placement,equiv` on every judged stage:
 
@@ -31,7 +214,7 @@ hdrparse (IHP SG13G2), `HDRPARSE_JUDGE_CHECKS=power,ir,routing,lvs,timing,drc,pl
 
 From the first command to the last judge: 1 h 52 min.
 
-## pktbuf
+### pktbuf
 
 Every figure of the rebuilt start, owner's script and rerun equals the frozen one at 0.001 ps and 0.001 mV. The
 tool wrote the same 352 shapes as run 9 (`3df4230`), with the same supply hash (`ce603c23...`), in seven batches,
@@ -72,7 +255,7 @@ Replay 172.1 s, trailer check in a fresh process 43.7 s, second replay 42.9 s; p
 connectivity check 151.3 s, trace 38.1 s. The hot-spot record holds 4 patched (3 VDD, 1 VSS), 17 `at_target`
 (8 VDD, 9 VSS) and 7 `not_counted` (SRAM pins only).
 
-## hdrparse
+### hdrparse
 
 Every figure of the rebuilt start, owner's script and rerun equals the frozen one. The tool is limited by time
 here: it made 64 batches in its 30 minutes, timed 32 rounds with the judge, of which 20 failed, and kept 21
@@ -102,7 +285,7 @@ start's (sha256 `b5f5aef2...` for both), so there is nothing to compare, and the
 The tool took 1,697.7 s, 10.9 GB in its own process and 13.3 GB at most over it and all its children. Its hot-spot
 record holds 3 patched (2 VDD, 1 VSS), 9 `at_target` and 4 `limit` (the time limit ended the batches first).
 
-## Not run here
+### Not run here
 
 - The ceiling run on pktbuf (a diagnostic with every timing rule off) was not repeated.
 - The start's `bench`, `coverage`, `mutants` and `gatesim` were not run again here; they ran at `f244ea1` on the

@@ -60,4 +60,29 @@ limits file still held pktbuf's 880 ps period; it now gives 910 ps, and the star
 The owner's script's judge and the freeze were still to come when this was written, so the tool has not run on
 the block.
 
+## Frozen and signed off
+
+The block was frozen at `61232bf` (`blocks/pktbuf_v2/MANIFEST.sha256`, 55 files: its own sources, settings,
+SDC, pins and sign-off files, pktbuf's files that it is made from, the judges and `stages/pktbuf_v2.mk`, checked in
+CI). Its start was then built again from RTL in the release run (`runs/release.md`) and gave the figures above to
+the last digit. Before the tool first ran on it, the start was signed off with every check (`make
+pktbuf-v2-start-signoff`, `signoff run signoff/pktbuf_v2.toml -D stage=start --record`): 25 checks pass, among
+them `bench` (17 of 17), `coverage`, `mutants`, `gatesim` (24 of 24), `sdc` against the 910 ps limits, `drc`,
+`routing`, `lvs` and `equiv`, and `slack` and `frozen` are open as on pktbuf. The owner's script and the unedited
+rerun were judged with the verdict's checks.
+
+| Figure | Start | Owner's script | Unedited rerun |
+|---|---|---|---|
+| Worst VDD drop, standard cells | 17.544 mV (2.506%) | 15.962 mV (-9.0%) | 17.544 mV |
+| Worst VSS drop, standard cells | 15.837 mV (2.262%) | 14.333 mV (-9.5%) | 15.837 mV |
+| Slow setup WNS / TNS | -71.559 / -12,491.408 ps | -71.778 / -12,994.804 ps | -71.559 / -12,491.408 ps |
+| Hold WNS, slow / fast | 26.914 / 19.396 ps | 26.751 / 19.407 ps | 26.914 / 19.396 ps |
+| Fast setup WNS | 308.073 ps | 307.719 ps | 308.073 ps |
+
+The bar's 20% cut is 14.035 mV on VDD and 12.670 mV on VSS, below the owner's 15.962 and 14.333 mV. Two of the
+release run's judges of the start and rerun lost their routing `rules` item to the machine's memory (openroad
+killed with signal 9 while the three blocks ran side by side), and the first sign-off with every check was
+killed whole. The start's judge and the sign-off were run again before the tool ran, and the rerun's judge beside
+the tool, with the same figures and routing passing.
+
 The placement picture with its grid is `runs/pktbuf/v2.png` (`blocks/pktbuf/flow/snapshot.py` on the start's GDS).
