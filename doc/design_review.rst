@@ -84,7 +84,11 @@ cover says what has been run; the unit results are those of the suite in CI.
        Rules.)
      - ``tests/unit/rules.test.tcl``: an under-declared abstract, a via of
        the other net onto an SRAM supply pin. hdrparse full-size run at an
-       SRAM edge. The unit cases pass; the hdrparse run is not made yet.
+       SRAM edge. The unit cases pass. Release 2.0's hdrparse result
+       holds nine shapes over or within 10 um of an SRAM (a TopMetal2 pad
+       and its TopVia2 cuts over the upper SRAM) and passes DRC, LVS and
+       routing, but no kept shape lands on the Metal5 stripes or the
+       Metal4 pins of the case (``runs/release.md``).
    * - R5
      - A batch written to the list and later removed still replays. Replay
        is given neither the kit nor the settings, so a list made with a
