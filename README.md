@@ -239,8 +239,8 @@ signed off with every check (25 pass, among them `bench`, `coverage`, `mutants` 
 
 The worst VSS cells are clock leaf buffers of `clk_core` in the channel beside the SRAM column
 (`clkbuf_leaf_211_clk_core_regs`). There the hot-spot record turns down 1,573 candidates for want of a free
-track, and every batch of two to eight straps that was committed raised the hot spot in the tool's own solve
-(15.68 mV to between 16.14 and 16.37 mV), so four of the six rounds spent a VSS batch for nothing and the rounds
+track, and four of its six committed batches (of eight, eight, four and two straps) raised the hot spot in the
+tool's own solve (to between 16.12 and 16.37 mV), so four of the six rounds spent a VSS batch for nothing and the rounds
 ran out. The batch that raised it held two M6 straps across the right SRAM column to the die edge, and the kept
 one that lowered it only M5 straps in the channel, so joining the hot spot's grid to the SRAMs' supply, at
 16.4 mV, is the likely cause (`runs/release.md`). VDD's worst cells lie in the same channel and reached -25.6%.
@@ -320,7 +320,7 @@ verdict (`make B-judged`) compares them with the bars and the allowed misses of 
 | Tests of removed procedures and former rules | The tests of removed procedures and reversed rules were ported to the current tool with the results the specification gives (naming, verdict, clock clearance, final repair, the time budget, hold naming, hot-spot reasons, the V6 cut pitch and the feed scan's window), each named in its commit. The three rounds tests of a failed round that names no strap now read a run of the method case whose naming is replaced by one that names nothing, since on the case itself every failed round names a strap beside the protected path's wires. There they pass, and each was seen to fail on a tool that retries a removed batch at full size, keeps the batches of such a round or bars every strap instead of bisecting. That a named round keeps the rest of its batches is not asserted by any test. |
 | Naming from paths | A round that names nothing is bisected by halving its batches, and the log prints the traced paths from both judges to 0.001 ps. The share of a port budget's move is estimated from the drivers' resistance and the added capacitance, which cannot separate two registers that lie almost equally far from the mean (hdrparse run 7). The reach of the naming is wider than that of protection (specification, *Protected paths*), so a strap beside a protected wire on another layer is offered and can fail a round before the naming bars it. |
 | Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; at `89d6d59`, which plans a quarter more, the idle run peaked at 12.1 GB and wrote the same list again (run 15). |
-| VSS drop bars missed on pktbuf_v2 | The tool's first run on the four-queue block (release 2.0) cut VSS by 1.0% (15.675 mV against 12.670 mV for the cut and the owner's 14.333 mV) while VDD reached -25.6%. At the worst VSS cells, clock leaf buffers of `clk_core` beside the SRAM column, 1,573 candidates had no free track, and each batch of two to eight straps there raised the hot spot in the tool's own solve (15.68 mV to 16.14-16.37 mV), so four of the six rounds spent their VSS batch for nothing. A diagnostic rerun of the first round, logging the removed straps, showed that the batch that raised the hot spot held two M6 straps running from the channel across the right SRAM column to the die edge, while the kept batch that lowered it held only M5 straps in the channel (`runs/release.md`). Joining the hot spot's grid to the SRAMs' supply, at 16.4 mV, is the likely cause, not confirmed by a solve without those straps. This is the first attempt on the block, and the tool was not changed after it. |
+| VSS drop bars missed on pktbuf_v2 | The tool's first run on the four-queue block (release 2.0) cut VSS by 1.0% (15.675 mV against 12.670 mV for the cut and the owner's 14.333 mV) while VDD reached -25.6%. At the worst VSS cells, clock leaf buffers of `clk_core` beside the SRAM column, 1,573 candidates had no free track, and four of six batches there raised the hot spot in the tool's own solve (to 16.12-16.37 mV), so four of the six rounds spent their VSS batch for nothing. A diagnostic rerun of the first round, logging the removed straps, showed that the batch that raised the hot spot held two M6 straps running from the channel across the right SRAM column to the die edge, while the kept batch that lowered it held only M5 straps in the channel (`runs/release.md`). Joining the hot spot's grid to the SRAMs' supply, at 16.4 mV, is the likely cause, not confirmed by a solve without those straps. This is the first attempt on the block, and the tool was not changed after it. |
 | Four-queue start rebuilt in parts | In the release run the four-queue start's detailed route was killed for memory (18.4 GB, while two other blocks ran beside it) and was run again by hand from its global route result with the flow's own steps (`do-5_2_route do-5_3_fillcell do-5_route`), after which `make pktbuf-v2-start` finished the start. The start's figures equal those of the earlier build at `b053dcd` to the last digit. The first judges of the start and the rerun, and the first sign-off with every check, lost a routing tile or the whole run to memory in the same way The start's judge and its sign-off with every check were run again before the tool ran, and the rerun's judge, which lost a tile again in the second try, a third time beside the tool, with the same figures and routing passing. |
 | Parting clock nets left to the naming | The clock net where a path's launch and capture part is not protected, though a load on it moves the two ends by different amounts: protecting it kept every gaining candidate off pktbuf's worst VSS cell (VSS stopped at -11.8% in a development run). The crossing-scan unit case loses 0.001 ps this way before the naming bars the strap. |
 | IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |

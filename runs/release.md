@@ -124,7 +124,7 @@ check around the edits, 8,912 MB in its process).
 The bar's 20% cut is 14.035 mV on VDD and 12.670 mV on VSS. VDD meets it and beats the owner's script, and VSS
 misses both VSS bars. The worst VSS hot spot (182 tiles around `clkbuf_leaf_211_clk_core_regs`, beside the SRAM
 column) turned down 1,573 candidates as `no_track`, 243 as `dead_end`, 40 for rules, 38 as protected and 4 as
-`no_gain`. Its committed batches of eight, four and two straps each raised the hot spot in the tool's solve:
+`no_gain`. Four of its six committed batches raised the hot spot in the tool's solve, and two lowered it:
 
     batch 4 on VSS at 129.390,95.760 removed: no_gain (hot spot 15.837 -> 16.122 mV); next batch 4 straps
     batch 8 on VSS at 129.390,95.760 kept: hot spot 15.837 -> 15.679 mV, rail worst 15.837 -> 15.679 mV
