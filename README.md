@@ -120,8 +120,8 @@ since a round's parasitics are read into the corner's own set (`9de31fd`).
 CI runs the whole chain on a small one-port pktbuf, where the tool keeps metal (1.3% and 0.9%, judged by signoff
 at `0374622`) and CI fails below that cut. The local run of `.ci/run` at `075886f` with an empty HOME gave 584
 passed and 8 failed, every failure listed in `tests/known_failures.tsv` and matching its pattern, and caught
-every planted fault. It ran at the lowest priority beside the three full-size flows and took 29 min 16 s, so it
-says nothing of CI's time; the last idle local run (`d5cca29`) took 15 min 6 s. Figures below name the commit
+every planted fault. That run shared the machine with the three full-size flows; the same run at `66ffb99` on the idle
+machine took 15 min 20 s with the same 584 passed and 8 failed, all listed. Figures below name the commit
 and the run they came from.
 
 ### Full-size pktbuf
