@@ -644,6 +644,60 @@ comes from a run of the first release's tool on a loaded machine.
        ``0374622`` (``runs/pktbuf/full.md``, run 13; ``runs/hdrparse/start.md``,
        run 7) and their repeat on an idle machine
 
+Macros beside a hot spot
+------------------------
+
+The tool's first run on pktbuf_v2 cut VSS by 1.0%. Its worst VSS cells lie in
+the channel between the two right SRAM columns, 0.7 um right of the last VSS
+landing strap, and four of the six batches there raised the hot spot in the
+tool's own solve. A diagnostic rerun of the first round logged the straps of
+each removed batch. The rows below come from that record and from reading
+the candidate step; they were fixed in the specification before the tool's
+second run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The worst VSS cell of pktbuf_v2 lies right of the last VSS landing
+       strap, so the feed scan's M6 span ran from a window left of that
+       strap to the die's edge, across the right SRAM column. Both M6 straps
+       of the first round's batch there did so, and that batch raised its
+       hot spot from 15.837 to 16.122 mV.
+     - High
+     - A feed position within one window of the worst point is passed over,
+       and a side with none ends one window past the hot spot. (Method,
+       step 5.)
+     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+   * - M2
+     - An empty tile reads 0 mV, so a strap's connections over an SRAM
+       looked like the coolest point of the rail, and those straps were
+       ranked first by current. The SRAM's own pins stood at 16.399 mV, above
+       the hot spot's 15.837 mV, and the drop bar does not count them, so no
+       verdict saw the SRAM's current drawn towards the hot spot's feed.
+     - High
+     - A point over a macro reads the macro's drop. Over an uncounted macro
+       whose drop is above the hot spot's, no connection is made, and a
+       strap is cut back to its outermost connections. (Method, steps 5
+       and 7.)
+     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+   * - M3
+     - The batch that raised the worst hot spot stayed in the solve that
+       judged the two other VSS batches of its round, so they were removed
+       for the rail's rise (``worst_rose``) in rounds 1, 3 and 5, and the
+       second and third VSS hot spots kept nothing in the whole run.
+     - Medium
+     - When a rail fails with a batch among it that did not lower its own
+       hot spot, that batch goes first and the rail is solved again before
+       the others are judged. (Method, step 8.)
+     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+
 hdrparse
 --------
 

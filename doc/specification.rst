@@ -223,7 +223,14 @@ Method
      from the worst point to the nearest landing straps on either side, in
      tracks within a quarter window of the worst point. Along its track, a
      feed-scan span must reach to within one window of the worst point, and
-     it must be at least two windows long.
+     it must be at least two windows long. A feed position (a row of points
+     on the feed layer, a landing strap on the others) within one window of
+     the worst point along the span already lies under the hot spot, so the
+     span runs on to the next position on that side. A side with no
+     position ends one window past the hot spot, not at the die's edge: on
+     pktbuf_v2 the worst VSS cells lie 0.7 um right of the last VSS landing
+     strap, and the spans that ran on to the die's edge crossed an SRAM
+     column and raised the hot spot (review row M1).
 
    * The crossing scan takes every via of the rail that joins two supply
      shapes at a crossing on a cut layer that the kit names in
@@ -254,6 +261,18 @@ Method
    same-net shape it can reach through a legal via or via stack: straps on
    the layers above and below, grid straps further down, and followpins. A
    via stack is legal only where a landing pad fits on every layer between.
+   A point inside a macro's box reads the worst drop of the macro's supply
+   pins, since its pins spread under the whole box; elsewhere a point reads
+   its tile's drop, or that of the worst tile within three tiles, and 0
+   where none lies near. Over a macro that the drop bar does not count (the
+   SRAMs on ASAP7), no connection is made where the macro's drop is above
+   the hot spot's worst drop: the macro would send its own current through
+   the strap towards the hot spot's feed, and the batch's verdict would not
+   see the macro rise (review row M2). A strap is then cut back along its
+   length to its outermost connections, keeping past each the larger of its
+   width and two tracks so that an end via keeps its enclosure, since metal
+   beyond the last connection carries no current and only loads the wires
+   beside it.
 #. **Judge each shape and via** by the rules of the next section. A candidate
    that fails is trimmed to its legal part or dropped, and the reason is
    kept. A strap with fewer than two connections left after trimming is a
@@ -261,7 +280,10 @@ Method
 #. **Score** what is left by estimated benefit per track taken. A strap
    between two grid points at different voltages carries current from the
    cooler one, so its benefit grows with the voltage difference between its
-   connections and with its conductance. Feed-scan candidates are ranked by
+   connections and with its conductance. Each connection's drop is read as
+   in step 5, so a connection over a macro takes the macro's drop and not
+   the 0 of an empty tile, which made an SRAM look like the rail's coolest
+   point. Feed-scan candidates are ranked by
    the estimated current alone, since what they add is conductance. Crossing
    upgrades come ahead of straps in a batch, since they take no track, and
    are ranked by the voltage they save: the solved current through the old
@@ -301,8 +323,12 @@ Method
    (3) a rail. Each batch must lower its own hot spot's worst drop. The
    other three conditions above are judged once for the rail, and when one
    fails every batch of that rail goes and the next round takes that rail's
-   hot spots one at a time. When some batches of a rail stay and others go,
-   the rail is solved again with the ones that stay, so that the next round
+   hot spots one at a time. A batch that did not lower its own hot spot
+   stood in the solve that judged the rail, so when the rail's conditions
+   fail and such a batch is among its batches, those batches are taken out
+   first, the rail is solved again, and the others are judged on that solve
+   (review row M3). When some batches of a rail stay and others go, the
+   rail is solved again with the ones that stay, so that the next round
    starts from an exact solution.
 
    Before the round is written, its batches are screened for the port

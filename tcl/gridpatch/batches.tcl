@@ -314,6 +314,7 @@ proc gridpatch::job::batch_loop {run_name} {
             set drops [dict get $solved $net drops]
             set current [dict get $solved $net current]
             set verdicts [dict create]
+            set exact 0
             if {[dict size $blamed]} {
                 foreach index $indices {
                     set entry [dict get $blamed $index]
@@ -322,6 +323,32 @@ proc gridpatch::job::batch_loop {run_name} {
                 }
             } else {
                 set verdicts [rail_verdicts $net $indices $drops $current rail_state]
+                # A batch that raised its own hot spot stood in the solve that judged the others, so its rise was
+                # charged to them too. Where that took them out, it goes first and the rail is solved again.
+                set lost [lmap index $indices {
+                    if {[lindex [dict get $verdicts $index] 1] ne "no_gain"} continue
+                    set index
+                }]
+                set others [lmap index $indices { if {$index in $lost} continue; set index }]
+                set refused 0
+                foreach index $others {
+                    if {![lindex [dict get $verdicts $index] 0]} { set refused 1 }
+                }
+                if {[llength $lost] && $refused} {
+                    foreach index $lost {
+                        undo_ids [concat {*}[lmap unit [dict get $batch $index] { dict get $unit ids }]]
+                    }
+                    set apart [gridpatch::solver::solve [list $net] apart$round]
+                    set drops [dict get $apart $net drops]
+                    set current [dict get $apart $net current]
+                    set exact 1
+                    if {[dict exists $run single $net]} { dict unset run single $net }
+                    log "round $round: [llength $lost] batches on $net raised their own hot spots and the rail's other batches failed beside them; those go and $net is solved again"
+                    set again [rail_verdicts $net $others $drops $current rail_state]
+                    foreach index $others {
+                        dict set verdicts $index [dict get $again $index]
+                    }
+                }
             }
             set kept_here {}
             foreach index $indices {
@@ -338,9 +365,10 @@ proc gridpatch::job::batch_loop {run_name} {
             }
             if {![llength $kept_here]} continue
 
-            # Drops of the rail as it now stands: the round's solve where every batch on it stayed, else a solve
-            # of the batches that stayed
-            if {[llength $kept_here] < [llength $indices]} {
+            # Drops of the rail as it now stands: the round's solve where every batch on it stayed, or the solve
+            # without the batches that raised their hot spots where the others all stayed, else a solve of the
+            # batches that stayed
+            if {[llength $kept_here] < [llength $indices] && !($exact && [llength $kept_here] == [llength $others])} {
                 set again [gridpatch::solver::solve [list $net] settle$round]
                 set drops [dict get $again $net drops]
                 set current [dict get $again $net current]
@@ -612,7 +640,8 @@ proc gridpatch::job::spot_batch {run rail_state index} {
     set context [dict create net $net spot $spot kit $kit settings $settings rails $rails focus $focus \
         feeds [expr {[dict exists $gridpatch::job::feeds $net] ? [dict get $gridpatch::job::feeds $net] : {}}] \
         tiles [dict get $rail_state $net tiles] top_level [feed_level $net] rejected [gridpatch::hotspots::field $spot rejected] \
-        threshold [dict get $rail_state $net threshold] current [dict get $rail_state $net current]]
+        threshold [dict get $rail_state $net threshold] current [dict get $rail_state $net current] \
+        macros [macro_drops [dict get $rail_state $net drops]]]
     lassign [gridpatch::candidates::generate $context] candidates stats
     dict for {reason count} $stats {
         gridpatch::hotspots::turned_down spot $reason $count
@@ -685,6 +714,17 @@ proc gridpatch::job::spot_batch {run rail_state index} {
     }
     lset spots $index $spot
     return $made
+}
+
+# Macros of the rail in the current solution, {XLO YLO XHI YHI VOLTS COUNTED} each, for the candidates' sites
+proc gridpatch::job::macro_drops {drops} {
+    variable instances
+    set macros {}
+    dict for {name info} $instances {
+        if {![dict get $info macro] || ![dict exists $drops $name]} continue
+        lappend macros [list {*}[dict get $info box] [dict get $drops $name] [dict get $info counted]]
+    }
+    return $macros
 }
 
 # Log lines of the units of a kept batch

@@ -256,7 +256,34 @@ proc gridpatch::candidates::near_feed {feeds layer x y radius} {
     return 0
 }
 
-proc gridpatch::candidates::sites {net layer rect top_level {tiles {}} {threshold 0} {load_level 0} {radius 0} {feeds {}}} {
+# Drop of the macro whose box holds a point, {VOLTS COUNTED}, or {} where none does. MACROS is a list of
+# {XLO YLO XHI YHI VOLTS COUNTED}, the worst drop of each macro's supply pins.
+proc gridpatch::candidates::macro_at {macros x y} {
+    foreach macro $macros {
+        lassign $macro xlo ylo xhi yhi volts counted
+        if {$x >= $xlo && $x <= $xhi && $y >= $ylo && $y <= $yhi} {
+            return [list $volts $counted]
+        }
+    }
+    return {}
+}
+
+# Drop at a point for scoring: the tile's, or the macro's over a macro, whose pins spread under its whole box. A
+# tile with no pin near reads 0, which over an SRAM made the macro look like the coolest point of the rail.
+proc gridpatch::candidates::site_drop {tiles macros x y} {
+    set drop [gridpatch::hotspots::drop_at $tiles $x $y]
+    set macro [macro_at $macros $x $y]
+    if {[llength $macro]} {
+        set drop [expr {max($drop, [lindex $macro 0])}]
+    }
+    return $drop
+}
+
+# Sites of a strap: one per crossing with the rail's shapes on the other layers, up to the feed layer. A site
+# over a macro that the drop bar does not count is left out where the macro's drop is above CEILING, the hot
+# spot's worst drop: the macro would send its own current through the strap towards the hot spot's feed, and the
+# batch's verdict cannot see the macro rise.
+proc gridpatch::candidates::sites {net layer rect top_level {tiles {}} {threshold 0} {load_level 0} {radius 0} {feeds {}} {macros {}} {ceiling {}}} {
     variable max_sites
     variable site_step
     set level [gridpatch::tech::get $layer level]
@@ -314,6 +341,10 @@ proc gridpatch::candidates::sites {net layer rect top_level {tiles {}} {threshol
             lassign $cross cxlo cylo cxhi cyhi
             set x [expr {($cxlo + $cxhi) / 2}]
             set y [expr {($cylo + $cyhi) / 2}]
+            if {$ceiling ne {}} {
+                set macro [macro_at $macros $x $y]
+                if {[llength $macro] && ![lindex $macro 1] && [lindex $macro 0] > $ceiling} continue
+            }
             if {$other_level <= $load_level} {
                 if {[gridpatch::hotspots::drop_at $tiles $x $y] <= $threshold} continue
             } elseif {$radius > 0 && [gridpatch::hotspots::drop_at $tiles $x $y] <= $threshold && ![near_feed $feeds $other $x $y $radius]} {
@@ -346,6 +377,32 @@ proc gridpatch::candidates::sites {net layer rect top_level {tiles {}} {threshol
     return $kept
 }
 
+# A strap cut back along its length to its outermost sites, since metal past the last connection carries no
+# current and only loads the wires beside it. Each end keeps a margin past its site's crossing, the larger of the
+# strap's width and two tracks, so that an end via keeps its enclosure, and stays on the manufacturing grid.
+proc gridpatch::candidates::to_sites {layer rect sites} {
+    set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
+    lassign $rect xlo ylo xhi yhi
+    set margin [expr {max($horizontal ? $yhi - $ylo : $xhi - $xlo, 2 * [gridpatch::tech::get $layer pitch])}]
+    set lo {}
+    set hi {}
+    foreach site $sites {
+        lassign [dict get $site cross] cxlo cylo cxhi cyhi
+        set a [expr {$horizontal ? $cxlo : $cylo}]
+        set b [expr {$horizontal ? $cxhi : $cyhi}]
+        if {$lo eq {} || $a < $lo} { set lo $a }
+        if {$hi eq {} || $b > $hi} { set hi $b }
+    }
+    if {$lo eq {}} {
+        return $rect
+    }
+    if {$horizontal} {
+        list [expr {max($xlo, [snap_down [expr {$lo - $margin}]])}] $ylo [expr {min($xhi, [snap_up [expr {$hi + $margin}]])}] $yhi
+    } else {
+        list $xlo [expr {max($ylo, [snap_down [expr {$lo - $margin}]])}] $xhi [expr {min($yhi, [snap_up [expr {$hi + $margin}]])}]
+    }
+}
+
 proc gridpatch::candidates::along {horizontal a b} {
     set at [expr {$horizontal ? 0 : 1}]
     set pa [lindex [dict get $a cross] $at]
@@ -372,7 +429,7 @@ proc gridpatch::candidates::stack_ohms {from to} {
 
 # Estimated current per track-micrometre taken: each site is fed from the coolest one over the strap and
 # the two stacks, and a site's drop is the tile's scaled down towards the feed layer.
-proc gridpatch::candidates::score {layer width rect sites tiles top_level} {
+proc gridpatch::candidates::score {layer width rect sites tiles top_level {macros {}}} {
     set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
     set level [gridpatch::tech::get $layer level]
     set sheet [dict get $gridpatch::solver::ohms $layer]
@@ -382,7 +439,7 @@ proc gridpatch::candidates::score {layer width rect sites tiles top_level} {
         lassign [dict get $site cross] xlo ylo xhi yhi
         set site_level [gridpatch::tech::get [dict get $site layer] level]
         set share [expr {$top_level > 1 ? max(0.0, min(1.0, double($top_level - $site_level) / ($top_level - 1))) : 1.0}]
-        set drop [expr {[gridpatch::hotspots::drop_at $tiles [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]] * $share}]
+        set drop [expr {[site_drop $tiles $macros [expr {($xlo + $xhi) / 2}] [expr {($ylo + $yhi) / 2}]] * $share}]
         lappend drops [list $drop [expr {$horizontal ? ($xlo + $xhi) / 2 : ($ylo + $yhi) / 2}] $site_level]
     }
     set cool [lindex [lsort -real -index 0 $drops] 0]
@@ -543,6 +600,8 @@ proc gridpatch::candidates::generate {context} {
     set load_level [expr {[gridpatch::tech::get [lindex [dict get $kit strap_layers] 0] level] - 1}]
     set radius [gridpatch::tech::um2dbu [expr {[dict exists $settings feed_radius_um] ? [dict get $settings feed_radius_um] : 3.0}]]
     set feeds [expr {[dict exists $context feeds] ? [dict get $context feeds] : {}}]
+    set macros [expr {[dict exists $context macros] ? [dict get $context macros] : {}}]
+    set ceiling [expr {[dict exists $spot now] ? [dict get $spot now] : {}}]
 
     # Two scans of each strap layer. The local scan takes short straps across the hot spot. The feed scan takes
     # straps that run from the hot spot to the rail's nearest feed points, which doubles the upper grid where its
@@ -626,12 +685,14 @@ proc gridpatch::candidates::generate {context} {
                     dict incr stats no_track
                     continue
                 }
-                set sites [sites $net $layer $rect $top_level $tiles [dict get $context threshold] $load_level $radius $feeds]
+                set sites [sites $net $layer $rect $top_level $tiles [dict get $context threshold] $load_level $radius $feeds \
+                    $macros $ceiling]
                 if {[llength $sites] < 2} {
                     dict incr stats dead_end
                     continue
                 }
-                lassign [score $layer $width $rect $sites $tiles $top_level] value current tracks
+                set rect [to_sites $layer $rect $sites]
+                lassign [score $layer $width $rect $sites $tiles $top_level $macros] value current tracks
                 if {$value <= 0} {
                     dict incr stats no_gain
                     continue
@@ -669,8 +730,11 @@ proc gridpatch::candidates::by_current {a b} {
 # The feed scan of LAYER for a hot spot: {feed LAYER ACROSS_LO ACROSS_HI LO HI SPOT_LO SPOT_HI}, or {} when the rail
 # has no feed point to run towards. Along the layer, the strap may run from the nearest feed position below the
 # focus to the nearest above (rows of points on the feed layer, landing straps on the others), a window beyond
-# each. Across, it stays within a quarter window of the focus, the hot spot's worst point, and on the feed layer it
-# may also lie anywhere between the focus and a quarter window past the nearest landing strap.
+# each. A position within a window of the focus already lies under the hot spot, so the strap runs on to the next
+# one; a side with no position ends a window past the hot spot rather than at the die's edge, where a strap would
+# only gather the current of what lies beyond. Across, it stays within a quarter window of the focus, the hot
+# spot's worst point, and on the feed layer it may also lie anywhere between the focus and a quarter window past
+# the nearest landing strap.
 proc gridpatch::candidates::feed_scan {layer feeds focus spot window} {
     if {![llength $feeds]} {
         return {}
@@ -689,8 +753,8 @@ proc gridpatch::candidates::feed_scan {layer feeds focus spot window} {
         lassign $feed feed_layer x y
         if {$feed_layer eq $layer} { set on_layer 1 }
         set along [expr {$horizontal ? $x : $y}]
-        if {$along <= $along_at && ($below eq {} || $along > $below)} { set below $along }
-        if {$along >= $along_at && ($above eq {} || $along < $above)} { set above $along }
+        if {$along <= $along_at - $window && ($below eq {} || $along > $below)} { set below $along }
+        if {$along >= $along_at + $window && ($above eq {} || $along < $above)} { set above $along }
         if {$feed_layer eq $layer} {
             set across [expr {$horizontal ? $y : $x}]
             if {$nearest eq {} || abs($across - $across_at) < abs($nearest - $across_at)} { set nearest $across }
@@ -699,11 +763,11 @@ proc gridpatch::candidates::feed_scan {layer feeds focus spot window} {
     # A hot spot can spread over much of a block, so the scan centres on its worst point
     set margin [expr {$window / 4}]
     if {$horizontal} {
-        set lo [expr {$below eq {} ? $dxlo : max($dxlo, $below - $window)}]
-        set hi [expr {$above eq {} ? $dxhi : min($dxhi, $above + $window)}]
+        set lo [expr {max($dxlo, ($below eq {} ? $hxlo : $below) - $window)}]
+        set hi [expr {min($dxhi, ($above eq {} ? $hxhi : $above) + $window)}]
     } else {
-        set lo [expr {$below eq {} ? $dylo : max($dylo, $below - $window)}]
-        set hi [expr {$above eq {} ? $dyhi : min($dyhi, $above + $window)}]
+        set lo [expr {max($dylo, ($below eq {} ? $hylo : $below) - $window)}]
+        set hi [expr {min($dyhi, ($above eq {} ? $hyhi : $above) + $window)}]
     }
     set across_lo [expr {$across_at - $margin}]
     set across_hi [expr {$across_at + $margin}]
