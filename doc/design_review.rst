@@ -697,6 +697,17 @@ second run.
        hot spot, that batch goes first and the rail is solved again before
        the others are judged. (Method, step 8.)
      - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+   * - M4
+     - The router's checker around the edits of the same run planned one
+       process of 10,451 MB for its single 4,669 um2 box, beside the
+       tool's own 7.6 GB. With one process a design the plan had nothing
+       left to lower, so it ran over the memory limit, and the run peaked at
+       16,108 MB over all its processes.
+     - Medium
+     - Where even one process would pass the limit, the boxes are cut into
+       pieces that one process checks in turn. (Sizes and margins, Work
+       bound.)
+     - tests/unit/checker_plan.test.tcl; pktbuf_v2's second tool run
 
 hdrparse
 --------

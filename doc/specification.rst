@@ -966,6 +966,16 @@ measured earlier in the same run (the start's connectivity check, solve and
 extraction, and the router's checker at the rate of a probe of the start),
 and the budget is logged, but it decides nothing.
 
+Memory is bounded by ``memory_limit_mb`` (16,000) over the tool and its
+children. The router's checker runs in child processes, each of which grows
+with the largest box it has checked, by the rate that the probe of the start
+measured, plus a quarter. The plan uses the most processes (up to
+``checker_processes``) that fit within half the free memory and what the
+limit leaves beside the tool's own process. Where even one process would not
+fit, the boxes are cut into pieces that one process checks in turn, each
+small enough to fit, and the start and the edited design are then checked
+one after the other.
+
 Electromigration
 ~~~~~~~~~~~~~~~~
 

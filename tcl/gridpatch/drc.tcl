@@ -283,6 +283,21 @@ proc gridpatch::job::drc_plan {boxes} {
         set each [expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas])}]
         if {$count == 1 || (!$limit && $room <= 0) || 2 * $count * $each <= $room} break
     }
+    # A single process over the memory limit checks smaller pieces in turn, since its memory grows with the
+    # largest piece and not with their sum. On pktbuf_v2 one 4,669 um2 box was planned at 10,451 MB beside the
+    # tool's own 7.6 GB.
+    if {$limit > 0 && $each > $room && [dict get $rates growth] > 0} {
+        set most [expr {($room / 1.25 - [dict get $rates base]) / [dict get $rates growth]}]
+        if {$most > 0} {
+            set cut {}
+            foreach box $pieces {
+                lappend cut {*}[drc_cut $box [expr {int(ceil([checked_area $box] / $most))}]]
+            }
+            set pieces $cut
+            set areas [lmap box $pieces { checked_area $box }]
+            set each [expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas])}]
+        }
+    }
     set boxes $pieces
     set estimates [lmap box $boxes $estimate]
     lassign [drc_share $estimates $count] groups loads
