@@ -271,6 +271,8 @@ proc gridpatch::job::drc_plan {boxes} {
         set left [expr {max(0.0, $limit - [resident_mb])}]
         set room [expr {$room > 0 ? min($room, $left) : $left}]
     }
+    # Without a limit and without a reading of free memory nothing bounds the plan
+    set bounded [expr {$limit > 0 || $room > 0}]
     for {set count [dict get $costs processes]} {$count >= 1} {incr count -1} {
         set share [expr {max(1e-3, [tcl::mathop::+ {*}$estimates] / $count)}]
         set pieces {}
@@ -281,17 +283,25 @@ proc gridpatch::job::drc_plan {boxes} {
         # The probe's rate ran low on the full pktbuf (4,510 MB planned, 5,414 MB taken), so the estimate carries a
         # quarter more
         set each [expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas])}]
-        if {$count == 1 || (!$limit && $room <= 0) || 2 * $count * $each <= $room} break
+        if {$count == 1 || !$bounded || 2 * $count * $each <= $room} break
     }
     # A single process over the memory limit checks smaller pieces in turn, since its memory grows with the
     # largest piece and not with their sum. On pktbuf_v2 one 4,669 um2 box was planned at 10,451 MB beside the
-    # tool's own 7.6 GB.
-    if {$limit > 0 && $each > $room && [dict get $rates growth] > 0} {
+    # tool's own 7.6 GB. Pieces are whole tiles, and a piece above a cut takes in one more row, so the count grows
+    # until they fit.
+    if {$bounded && $each > $room && [dict get $rates growth] > 0} {
         set most [expr {($room / 1.25 - [dict get $rates base]) / [dict get $rates growth]}]
         if {$most > 0} {
             set cut {}
             foreach box $pieces {
-                lappend cut {*}[drc_cut $box [expr {int(ceil([checked_area $box] / $most))}]]
+                set count_here [expr {int(ceil([checked_area $box] / $most))}]
+                while 1 {
+                    set parts [drc_cut $box $count_here]
+                    set largest [tcl::mathfunc::max {*}[lmap part $parts { checked_area $part }]]
+                    if {$largest <= $most || [llength $parts] < $count_here || $count_here >= 64} break
+                    incr count_here
+                }
+                lappend cut {*}$parts
             }
             set pieces $cut
             set areas [lmap box $pieces { checked_area $box }]
@@ -303,7 +313,7 @@ proc gridpatch::job::drc_plan {boxes} {
     lassign [drc_share $estimates $count] groups loads
     set seconds [expr {[dict get $rates fixed] + [tcl::mathfunc::max {*}$loads]}]
     # Where even one process a design would pass the limit, the two designs are checked one after the other
-    set together [expr {!$limit || 2 * $count * $each <= $room}]
+    set together [expr {!$bounded || 2 * $count * $each <= $room}]
     if {!$together} {
         set seconds [expr {2 * $seconds}]
     }
