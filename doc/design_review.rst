@@ -671,9 +671,9 @@ second run.
        of the first round's batch there did so, and that batch raised its
        hot spot from 15.837 to 16.122 mV.
      - High
-     - A feed position within one window of the worst point is passed over,
-       and a side with none ends one window past the hot spot. (Method,
-       step 5.)
+     - Off the feed layer, a landing strap within one window of the worst
+       point is passed over, and a side with none ends one window past the
+       hot spot. (Method, step 5.)
      - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
    * - M2
      - An empty tile reads 0 mV, so a strap's connections over an SRAM
@@ -708,6 +708,21 @@ second run.
        pieces that one process checks in turn. (Sizes and margins, Work
        bound.)
      - tests/unit/checker_plan.test.tcl; pktbuf_v2's second tool run
+   * - M5
+     - With M1 to M3 fixed, the worst VSS cells of pktbuf_v2 moved after
+       three rounds to 3.8 um below a feed point. Their current reaches the
+       point only along the last micrometres of the landing strap, which
+       carry the current of a whole row pitch there (0.74 ohm a um of M7).
+       No scan offered a track at the row itself, and the hot spot stayed
+       near 14.9 mV. A first trial that also passed over a row within a
+       window on the feed layer lost VDD's M7 straps past the row, and VDD's
+       first batch gained 0.91 mV where it had gained 1.18 mV.
+     - High
+     - A row scan on the layer just below the feed layer takes tracks at a
+       row within two windows of the worst point, so that a strap's via
+       lands on the feed point. On the feed layer a span still runs a
+       window past the nearest row. (Method, step 5.)
+     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
 
 hdrparse
 --------

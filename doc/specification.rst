@@ -223,14 +223,28 @@ Method
      from the worst point to the nearest landing straps on either side, in
      tracks within a quarter window of the worst point. Along its track, a
      feed-scan span must reach to within one window of the worst point, and
-     it must be at least two windows long. A feed position (a row of points
-     on the feed layer, a landing strap on the others) within one window of
-     the worst point along the span already lies under the hot spot, so the
-     span runs on to the next position on that side. A side with no
+     it must be at least two windows long. On the other layers, a landing
+     strap within one window of the worst point already lies under the hot
+     spot, so the span runs on to the next landing strap on that side, and
+     no feed-scan span is made where it would reach no further than the
+     local scan. On the feed layer the span still runs a window past the
+     nearest row, since the current enters there. A side with no feed
      position ends one window past the hot spot, not at the die's edge: on
      pktbuf_v2 the worst VSS cells lie 0.7 um right of the last VSS landing
      strap, and the spans that ran on to the die's edge crossed an SRAM
      column and raised the hot spot (review row M1).
+
+   * The row scan is made on the layer just below the feed layer where that
+     layer runs along the rows of feed points (M6 on ASAP7). When the
+     nearest point of a row lies within two windows of the worst point
+     across the layer, the scan takes tracks within a quarter window of the
+     row, from the hot spot to that point and one window beyond both. Such a
+     strap crosses the landing strap at the feed point, so its via takes
+     current into the point without passing along the landing strap, whose
+     last micrometres before the point carry the current of a whole row
+     pitch. On pktbuf_v2 the worst VSS cells after the first rounds lay
+     3.8 um from a point (review row M5). Row-scan candidates are ranked
+     with the feed-scan ones, and their tracks nearest the row come first.
 
    * The crossing scan takes every via of the rail that joins two supply
      shapes at a crossing on a cut layer that the kit names in
@@ -252,7 +266,7 @@ Method
      the crossing a ninth of the old resistance. A 2 x 2 array cannot be
      centred on the old cut and would stand beside it.
 
-   The two strap scans answer the two parts of the drop. A static solve on pktbuf
+   The local and feed scans answer the two parts of the drop. A static solve on pktbuf
    with each layer's resistance cut to a hundredth in turn showed that over
    half of the worst drop comes from the landing straps between the rows of
    feed points, which a short strap across the hot spot cannot relieve
@@ -262,9 +276,10 @@ Method
    the layers above and below, grid straps further down, and followpins. A
    via stack is legal only where a landing pad fits on every layer between.
    A point inside a macro's box reads the worst drop of the macro's supply
-   pins, since its pins spread under the whole box; elsewhere a point reads
-   its tile's drop, or that of the worst tile within three tiles, and 0
-   where none lies near. Over a macro that the drop bar does not count (the
+   pins, since its pins spread under the whole box. Elsewhere a point reads
+   its tile's drop or, where that tile is empty, the worst drop of the
+   nearest ring of tiles around it that holds one, up to three tiles out,
+   and 0 where none lies near. Over a macro that the drop bar does not count (the
    SRAMs on ASAP7), no connection is made where the macro's drop is above
    the hot spot's worst drop: the macro would send its own current through
    the strap towards the hot spot's feed, and the batch's verdict would not

@@ -622,6 +622,10 @@ proc gridpatch::candidates::generate {context} {
         if {$scan ne {}} {
             lappend scans $scan
         }
+        set scan [row_scan $layer $feeds $focus [list $hxlo $hylo $hxhi $hyhi] $window]
+        if {$scan ne {}} {
+            lappend scans $scan
+        }
     }
 
     foreach scan $scans {
@@ -637,6 +641,9 @@ proc gridpatch::candidates::generate {context} {
                 if {![dict exists $rejected $key]} { lappend open $axis }
             }
             set focus_axis [expr {$horizontal ? [lindex $focus 1] : [lindex $focus 0]}]
+            if {$mode eq "row"} {
+                set focus_axis [expr {($across_lo + $across_hi) / 2}]
+            }
             set near [lrange [lsort -integer -command [list gridpatch::candidates::closer $focus_axis] $open] 0 [expr {$max_tracks / 2 - 1}]]
             set rest [lmap axis $open { if {$axis in $near} continue; set axis }]
             foreach axis [concat $near [spread $rest [expr {$max_tracks - [llength $near]}]]] {
@@ -730,9 +737,10 @@ proc gridpatch::candidates::by_current {a b} {
 # The feed scan of LAYER for a hot spot: {feed LAYER ACROSS_LO ACROSS_HI LO HI SPOT_LO SPOT_HI}, or {} when the rail
 # has no feed point to run towards. Along the layer, the strap may run from the nearest feed position below the
 # focus to the nearest above (rows of points on the feed layer, landing straps on the others), a window beyond
-# each. A position within a window of the focus already lies under the hot spot, so the strap runs on to the next
-# one; a side with no position ends a window past the hot spot rather than at the die's edge, where a strap would
-# only gather the current of what lies beyond. Across, it stays within a quarter window of the focus, the hot
+# each. A landing strap within a window of the focus already lies under the hot spot, so the strap runs on to the
+# next one, while on the feed layer a strap still runs a window past the nearest row. A side with no position ends a
+# window past the hot spot rather than at the die's edge, where a strap would only gather the current of what lies
+# beyond. Across, it stays within a quarter window of the focus, the hot
 # spot's worst point, and on the feed layer it may also lie anywhere between the focus and a quarter window past
 # the nearest landing strap.
 proc gridpatch::candidates::feed_scan {layer feeds focus spot window} {
@@ -753,8 +761,9 @@ proc gridpatch::candidates::feed_scan {layer feeds focus spot window} {
         lassign $feed feed_layer x y
         if {$feed_layer eq $layer} { set on_layer 1 }
         set along [expr {$horizontal ? $x : $y}]
-        if {$along <= $along_at - $window && ($below eq {} || $along > $below)} { set below $along }
-        if {$along >= $along_at + $window && ($above eq {} || $along < $above)} { set above $along }
+        set reach [expr {$feed_layer eq $layer ? 0 : $window}]
+        if {$along <= $along_at - $reach && ($below eq {} || $along > $below)} { set below $along }
+        if {$along >= $along_at + $reach && ($above eq {} || $along < $above)} { set above $along }
         if {$feed_layer eq $layer} {
             set across [expr {$horizontal ? $y : $x}]
             if {$nearest eq {} || abs($across - $across_at) < abs($nearest - $across_at)} { set nearest $across }
@@ -784,6 +793,46 @@ proc gridpatch::candidates::feed_scan {layer feeds focus spot window} {
         return {}
     }
     list feed $layer $across_lo $across_hi $lo $hi $spot_lo $spot_hi
+}
+
+# The row scan of LAYER: {row LAYER ACROSS_LO ACROSS_HI LO HI SPOT_LO SPOT_HI} or {}. On the layer just below the
+# feed layer that runs along the rows of points, a strap within a quarter window of a row's own track crosses the
+# landing strap at its feed point, so its via takes current into the point without the landing strap's own
+# resistance, which near the point carries the current of the whole row pitch. The row must lie within two windows
+# of the focus, and the strap runs from the hot spot to the row's nearest point and a window beyond both.
+proc gridpatch::candidates::row_scan {layer feeds focus spot window} {
+    set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
+    set level [gridpatch::tech::get $layer level]
+    lassign $focus fx fy
+    lassign $spot hxlo hylo hxhi hyhi
+    lassign [gridpatch::index::die] dxlo dylo dxhi dyhi
+    set across_at [expr {$horizontal ? $fy : $fx}]
+    set along_at [expr {$horizontal ? $fx : $fy}]
+    set best {}
+    foreach feed $feeds {
+        lassign $feed feed_layer x y
+        if {[gridpatch::tech::get $feed_layer level] != $level + 1} continue
+        if {[gridpatch::tech::get $feed_layer dir] eq [gridpatch::tech::get $layer dir]} continue
+        set row [expr {$horizontal ? $y : $x}]
+        set at [expr {$horizontal ? $x : $y}]
+        if {abs($row - $across_at) > 2 * $window} continue
+        set distance [expr {hypot($row - $across_at, $at - $along_at)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance $row $at]
+        }
+    }
+    if {$best eq {}} {
+        return {}
+    }
+    lassign $best - row at
+    set margin [expr {$window / 4}]
+    set spot_lo [expr {$horizontal ? $hxlo : $hylo}]
+    set spot_hi [expr {$horizontal ? $hxhi : $hyhi}]
+    set edge_lo [expr {$horizontal ? $dxlo : $dylo}]
+    set edge_hi [expr {$horizontal ? $dxhi : $dyhi}]
+    set lo [expr {max($edge_lo, min($spot_lo, $at) - $window)}]
+    set hi [expr {min($edge_hi, max($spot_hi, $at) + $window)}]
+    list row $layer [expr {$row - $margin}] [expr {$row + $margin}] $lo $hi $along_at $along_at
 }
 
 proc gridpatch::candidates::closer {focus a b} {
