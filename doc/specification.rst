@@ -244,7 +244,7 @@ Method
      last micrometres before the point carry the current of a whole row
      pitch. On pktbuf_v2 the worst VSS cells after the first rounds lay
      3.8 um from a point (review row M5). Row-scan candidates are ranked
-     with the feed-scan ones, and their tracks nearest the row come first.
+     with the feed-scan ones.
 
    * The crossing scan takes every via of the rail that joins two supply
      shapes at a crossing on a cut layer that the kit names in
@@ -276,7 +276,8 @@ Method
    the layers above and below, grid straps further down, and followpins. A
    via stack is legal only where a landing pad fits on every layer between.
    A point inside a macro's box reads the worst drop of the macro's supply
-   pins, since its pins spread under the whole box. Elsewhere a point reads
+   pins where its tile reads less, since the macro's pins spread under the
+   whole box. Elsewhere a point reads
    its tile's drop or, where that tile is empty, the worst drop of the
    nearest ring of tiles around it that holds one, up to three tiles out,
    and 0 where none lies near. Over a macro that the drop bar does not count (the
