@@ -1,6 +1,110 @@
 # Releases: full-size targets from a clean checkout
 
-## Release 2.0
+## Release 2.0, second tool run
+
+The tool's first run on pktbuf_v2 missed both VSS bars, so the tool was changed (review rows M1 to M5) and run
+again on all three blocks. The release checkout was fast-forwarded from `3b48dec` to `3c8db20`. The starts, the
+owner's scripts, the unedited reruns and their judges have the same inputs as before and were not made again. The
+tool, its judge, the whole job, the judge of the replayed layout, DRC where the tool drew and the verdict were
+made again on each block, pktbuf_v2 and hdrparse side by side from 03:25 and pktbuf from 03:40, so every step
+shared the machine with one or two others.
+
+### The change
+
+At the worst VSS cells of pktbuf_v2, in the channel between the two right SRAM columns, the first run's feed scan
+ran M6 straps from the last VSS landing strap to the die's edge, across the right SRAM column, whose supply pins
+stand at 16.4 mV, above the hot spot's 15.8 mV. The score read the empty tiles over the SRAM as 0 mV, the coolest
+point of the rail, so those straps ranked first, and the batches that held them raised the hot spot. The change:
+
+- Off the feed layer, a landing strap within one window of the worst point is passed over, and a side with no
+  landing strap ends one window past the hot spot, not at the die's edge (M1).
+- A point over a macro reads the macro's drop. No connection is made over an uncounted macro whose drop is above
+  the hot spot's, and a strap ends at its last connection (M2).
+- A batch that raised its own hot spot leaves the rail before the rail's other batches are judged (M3).
+- The router's checker cuts its boxes into pieces when one process a design would pass the memory limit (M4).
+- A row scan on the layer below the feed layer puts straps at a row of feed points, so that their vias land on
+  the point (M5).
+
+Each step was tried on pktbuf_v2 with a copy of the tool outside the repository, on the frozen start and with the
+block's own inputs, before it was committed. These trials ran beside each other and beside the release steps.
+
+| Tool | VDD | VSS | Kept batches | Note |
+|---|---|---|---|---|
+| First run (`3b48dec`, release 2.0) | 13.060 mV | 15.675 mV | 10 of 20 | judged by sign-off |
+| M1 to M3 (`7653809`) | 13.435 mV | 14.851 mV | 13 of 17 | the tool's own solve; the feed layer also passed over rows within a window |
+| The same, the score reading tiles only | 13.297 mV | 14.851 mV | 13 of 17 | the tool's own solve; not adopted |
+| M1 to M5 (`ebb689a`) | 12.931 mV | 14.532 mV | 17 of 17 | the tool's own solve; the release run below wrote its change list byte for byte |
+| The same, row straps kept off the other rail's feed points | | 14.810 mV after four rounds | | stopped; the adopted tool stood at 14.601 mV after four rounds, so not adopted |
+
+The first trial lost VDD's M7 straps past the row above the hot spot, since it passed over that row too, and its
+VDD batch at the worst cells gained 0.91 mV where the first run's gained 1.18 mV. On the feed layer the span
+therefore still runs past the nearest row. In the last trial VSS got the row tracks next to its own feed point,
+which VDD's row straps had taken, and still fell more slowly, so the row tracks are not what holds VSS.
+
+### Commands and times
+
+| Step | pktbuf | pktbuf_v2 | hdrparse |
+|---|---|---|---|
+| Tool (`make B-tool`) | 11 min 11 s (the tool 658.0 s) | 21 min 19 s (the tool 1,264.8 s) | 13 min 55 s (the tool 827.7 s) |
+| Judge of the tool's result | 7 min 22 s | 7 min 57 s | 12 min 56 s |
+| Whole job (`make B-whole-job`) | 9 min 37 s | 10 min 20 s | 5 min 17 s |
+| Judge of the replayed layout | 7 min 55 s | 7 min 41 s | 11 min 41 s |
+| DRC where the tool drew (`make B-drc`) | DRC_PKTBUF | DRC_V2 | DRC_HDR |
+| Verdict (`make B-judged`) | VERDICT_PKTBUF | VERDICT_V2 | VERDICT_HDR |
+
+### Results
+
+Every figure is sign-off's on the judged stage; the replayed layout gave the same figures on every block.
+
+| Figure | pktbuf | pktbuf_v2 | hdrparse |
+|---|---|---|---|
+| Worst VDD drop: start, owner's script | 17.293, 14.392 mV | 17.544, 15.962 mV | 1.946, 1.697 mV |
+| Worst VDD drop: first run, this run | 12.461 (-27.9%), 12.544 mV (-27.5%) | 13.060 (-25.6%), 12.940 mV (-26.2%) | 1.613 (-17.1%), 1.613 mV (-17.1%) |
+| Worst VSS drop: start, owner's script | 17.946, 16.734 mV | 15.837, 14.333 mV | 1.912, 1.724 mV |
+| Worst VSS drop: first run, this run | 13.221 (-26.3%), 13.243 mV (-26.2%) | 15.675 (-1.0%), 14.549 mV (-8.1%) | 1.556 (-18.6%), 1.527 mV (-20.1%) |
+| Slow setup WNS / TNS: start | -84.176 / -11,329.011 ps | -71.559 / -12,491.408 ps | -609.240 / -3,029.641 ps |
+| Slow setup WNS / TNS: this run | -84.090 / -11,293.825 ps | -71.559 / -12,472.918 ps | -609.240 / -3,029.641 ps |
+| Hold WNS slow / fast: start and this run | 27.406 / 19.651 ps, equal | 26.914 / 19.396 ps, equal | 53.657 / 10.504 ps, equal |
+| Fast setup WNS: start, this run | 352.362, 352.390 ps | 308.073, 308.080 ps | 3,558.432, 3,558.433 ps |
+| Sign-off checks of the tool's result | 14 pass, `slack` open | 14 pass, `slack` open | 16 pass, `slack` open |
+| Shapes added | 37 straps, 26 pads, 190 vias | 127 straps, 367 pads, 988 vias | 5 straps, 82 pads, 652 vias |
+| Batches kept, rounds | 5 of 5, 2 rounds | 17 of 17, 6 rounds | 12 of 25, 12 rounds (6 failed) |
+| Memory over all the tool's processes | 15,196 MB | 12,110 MB | 5,784 MB |
+| Change list (sha256) | `e1eb08cf...` | `f90181b2...` | `d128b90f...` |
+
+pktbuf stopped after two rounds with both rails at their targets, so it made less metal than the first run for
+about the same drop. Its peak memory came in the router's check around the edits (4,317 MB a process at most,
+4,555 MB planned), which the plan allowed for both designs side by side within the 16,000 MB limit beside the
+tool's own process. On pktbuf_v2 the checker cut its box in two (4,990
+MB a process, 5,805 MB planned), and the run peaked at 12,110 MB where the first run took 16,108 MB.
+
+On pktbuf_v2 VDD meets both bars again and VSS misses both, now by less: 14.549 mV against 12.670 mV for the cut
+and 14.333 mV for the owner's script. No batch raised its hot spot. The six rounds ran out with the worst VSS hot
+spot (18 tiles at 129.39 to 136.80 by 111.72 to 112.86 um, 3.8 um below a VSS feed point) at `round_limit`, its
+last two batches gaining 0.064 and 0.005 mV. Its record turns down 1,691 candidates for want of a free track, 307
+as dead ends, 125 as protected and 81 for no gain. On hdrparse the VSS cut is now met, and VDD still misses it
+by the margin of the earlier releases.
+
+Where pktbuf_v2's remaining drop lies was measured on the tool's result with `stages/attribution.tcl`, which
+solves each rail again with one layer's resistance cut to a hundredth (the tool's own solve, 14.532 mV on VSS and
+12.931 mV on VDD). A share is the fall of the worst drop, and the shares overlap.
+
+| Layer cut | VSS worst | Share | VDD worst | Share |
+|---|---|---|---|---|
+| M7 | 8.778 mV | 39.6% | 6.175 mV | 52.2% |
+| M6 | 10.426 mV | 28.3% | 9.807 mV | 24.2% |
+| M2 | 11.084 mV | 23.7% | 10.346 mV | 20.0% |
+| M1 | 11.141 mV | 23.3% | 10.463 mV | 19.1% |
+| V6 | 12.349 mV | 15.0% | 11.311 mV | 12.5% |
+| V1 | 12.586 mV | 13.4% | 10.933 mV | 15.5% |
+| M5 | 13.402 mV | 7.8% | 10.938 mV | 15.4% |
+| V2 to V5 | 13.750 to 14.368 mV | 1.1% to 5.4% | 12.475 to 12.768 mV | 1.3% to 3.5% |
+| M3, M4 | 14.532, 14.606 mV | 0.0%, -0.5% | 12.931, 12.926 mV | 0.0%, 0.0% |
+
+The largest share of what is left on VSS is the M7 landing strap between the feed point and the hot spot, which
+cannot be widened on ASAP7 and has the VDD landing strap 1.09 um beside it, then the M6 straps into the channel.
+
+## Release 2.0, first tool run
 
 The repository was cloned from `ed12eb6` into a new folder on a newly set-up machine (15 cores, 48 GB), with
 `build/` linked to an empty folder, and every stage below was made there from committed files: the three starts
