@@ -653,7 +653,7 @@ landing strap, and four of the six batches there raised the hot spot in the
 tool's own solve. A diagnostic rerun of the first round logged the straps of
 each removed batch. The rows below come from that record and from reading
 the candidate step; they were fixed in the specification before the tool's
-second run.
+second run. Row M5 comes from a trial of the fixed tool on the same block.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +674,8 @@ second run.
      - Off the feed layer, a landing strap within one window of the worst
        point is passed over, and a side with none ends one window past the
        hot spot. (Method, step 5.)
-     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+     - tests/unit/macro_sites.test.tcl; release 2.0's second run, where
+       no pktbuf_v2 batch raised its hot spot (``runs/release.md``)
    * - M2
      - An empty tile reads 0 mV, so a strap's connections over an SRAM
        looked like the coolest point of the rail, and those straps were
@@ -682,11 +683,14 @@ second run.
        the hot spot's 15.837 mV, and the drop bar does not count them, so no
        verdict saw the SRAM's current drawn towards the hot spot's feed.
      - High
-     - A point over a macro reads the macro's drop. Over an uncounted macro
-       whose drop is above the hot spot's, no connection is made, and a
-       strap is cut back to its outermost connections. (Method, steps 5
-       and 7.)
-     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+     - A point over a macro reads the macro's drop, and a strap is cut back
+       to its outermost connections. A first fix also left out every
+       connection over an uncounted macro hotter than the hot spot. It
+       changed nothing on pktbuf_v2 and took the small pktbuf's VDD cut from
+       1.3% to 0.3%, because there the straps that reach over an SRAM feed
+       the rail's worst cells beside it, so it was withdrawn. (Method, steps
+       5 and 7.)
+     - tests/unit/macro_sites.test.tcl; release 2.0's second run
    * - M3
      - The batch that raised the worst hot spot stayed in the solve that
        judged the two other VSS batches of its round, so they were removed
@@ -696,7 +700,8 @@ second run.
      - When a rail fails with a batch among it that did not lower its own
        hot spot, that batch goes first and the rail is solved again before
        the others are judged. (Method, step 8.)
-     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+     - tests/unit/macro_sites.test.tcl (through a whole run with one
+       batch's solve altered)
    * - M4
      - The router's checker around the edits of the same run planned one
        process of 10,451 MB for its single 4,669 um2 box, beside the
@@ -707,7 +712,8 @@ second run.
      - Where even one process would pass the limit, the boxes are cut into
        pieces that one process checks in turn. (Sizes and margins, Work
        bound.)
-     - tests/unit/checker_plan.test.tcl; pktbuf_v2's second tool run
+     - tests/unit/checker_plan.test.tcl; release 2.0's second run, where
+       pktbuf_v2's check ran in two pieces and the run took 12,110 MB
    * - M5
      - With M1 to M3 fixed, the worst VSS cells of pktbuf_v2 moved after
        three rounds to 3.8 um below a feed point. Their current reaches the
@@ -722,7 +728,8 @@ second run.
        row within two windows of the worst point, so that a strap's via
        lands on the feed point. On the feed layer a span still runs a
        window past the nearest row. (Method, step 5.)
-     - tests/unit/macro_sites.test.tcl; pktbuf_v2's second tool run
+     - tests/unit/macro_sites.test.tcl; release 2.0's second run, where
+       VSS fell from 15.675 to 14.549 mV, short of both VSS bars
 
 hdrparse
 --------

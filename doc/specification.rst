@@ -280,11 +280,10 @@ Method
    whole box. Elsewhere a point reads
    its tile's drop or, where that tile is empty, the worst drop of the
    nearest ring of tiles around it that holds one, up to three tiles out,
-   and 0 where none lies near. Over a macro that the drop bar does not count (the
-   SRAMs on ASAP7), no connection is made where the macro's drop is above
-   the hot spot's worst drop: the macro would send its own current through
-   the strap towards the hot spot's feed, and the batch's verdict would not
-   see the macro rise (review row M2). A strap is then cut back along its
+   and 0 where none lies near (review row M2). A connection over a macro is
+   kept whatever the macro's drop: on the small pktbuf, leaving out the
+   connections over an SRAM hotter than the hot spot cut the straps that
+   relieve the rail's worst cells beside that SRAM. A strap is cut back along its
    length to its outermost connections, keeping past each the larger of its
    width and two tracks so that an end via keeps its enclosure, since metal
    beyond the last connection carries no current and only loads the wires

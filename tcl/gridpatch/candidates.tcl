@@ -279,11 +279,8 @@ proc gridpatch::candidates::site_drop {tiles macros x y} {
     return $drop
 }
 
-# Sites of a strap: one per crossing with the rail's shapes on the other layers, up to the feed layer. A site
-# over a macro that the drop bar does not count is left out where the macro's drop is above CEILING, the hot
-# spot's worst drop: the macro would send its own current through the strap towards the hot spot's feed, and the
-# batch's verdict cannot see the macro rise.
-proc gridpatch::candidates::sites {net layer rect top_level {tiles {}} {threshold 0} {load_level 0} {radius 0} {feeds {}} {macros {}} {ceiling {}}} {
+# Sites of a strap: one per crossing with the rail's shapes on the other layers, up to the feed layer
+proc gridpatch::candidates::sites {net layer rect top_level {tiles {}} {threshold 0} {load_level 0} {radius 0} {feeds {}}} {
     variable max_sites
     variable site_step
     set level [gridpatch::tech::get $layer level]
@@ -341,10 +338,6 @@ proc gridpatch::candidates::sites {net layer rect top_level {tiles {}} {threshol
             lassign $cross cxlo cylo cxhi cyhi
             set x [expr {($cxlo + $cxhi) / 2}]
             set y [expr {($cylo + $cyhi) / 2}]
-            if {$ceiling ne {}} {
-                set macro [macro_at $macros $x $y]
-                if {[llength $macro] && ![lindex $macro 1] && [lindex $macro 0] > $ceiling} continue
-            }
             if {$other_level <= $load_level} {
                 if {[gridpatch::hotspots::drop_at $tiles $x $y] <= $threshold} continue
             } elseif {$radius > 0 && [gridpatch::hotspots::drop_at $tiles $x $y] <= $threshold && ![near_feed $feeds $other $x $y $radius]} {
@@ -601,7 +594,6 @@ proc gridpatch::candidates::generate {context} {
     set radius [gridpatch::tech::um2dbu [expr {[dict exists $settings feed_radius_um] ? [dict get $settings feed_radius_um] : 3.0}]]
     set feeds [expr {[dict exists $context feeds] ? [dict get $context feeds] : {}}]
     set macros [expr {[dict exists $context macros] ? [dict get $context macros] : {}}]
-    set ceiling [expr {[dict exists $spot now] ? [dict get $spot now] : {}}]
 
     # Two scans of each strap layer. The local scan takes short straps across the hot spot. The feed scan takes
     # straps that run from the hot spot to the rail's nearest feed points, which doubles the upper grid where its
@@ -692,8 +684,7 @@ proc gridpatch::candidates::generate {context} {
                     dict incr stats no_track
                     continue
                 }
-                set sites [sites $net $layer $rect $top_level $tiles [dict get $context threshold] $load_level $radius $feeds \
-                    $macros $ceiling]
+                set sites [sites $net $layer $rect $top_level $tiles [dict get $context threshold] $load_level $radius $feeds]
                 if {[llength $sites] < 2} {
                     dict incr stats dead_end
                     continue
