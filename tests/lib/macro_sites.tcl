@@ -208,13 +208,18 @@ proc macro_sites::behind_local {candidates} {
 
 # Drop readings
 #
-# Inside a macro's box a point reads the macro's drop. Elsewhere it reads
-# its own tile, else the worst tile of the nearest ring around it that holds
-# one, up to three tiles out, else 0.
+# A point reads its own tile, else the worst tile of the nearest ring around
+# it that holds one, up to three tiles out, else 0. Inside a macro's box the
+# macro's drop stands where that reading is less.
 proc macro_sites::expected_drop {tiles macros x y} {
+    set reading [tile_drop $tiles $x $y]
     foreach macro $macros {
-        if {[holds [lrange $macro 0 3] $x $y]} { return [lindex $macro 4] }
+        if {[holds [lrange $macro 0 3] $x $y]} { return [expr {max($reading, [lindex $macro 4])}] }
     }
+    return $reading
+}
+
+proc macro_sites::tile_drop {tiles x y} {
     lassign [gridpatch::hotspots::tile_of $x $y] i j
     if {[dict exists $tiles [list $i $j]]} { return [lindex [dict get $tiles [list $i $j]] 0] }
     for {set ring 1} {$ring <= 3} {incr ring} {
@@ -247,20 +252,36 @@ proc macro_sites::reading_faults {tiles macros readings} {
 
 # Sites and straps
 #
-# A site whose crossing centre lies over a macro that the drop bar does not
-# count, where the macro's drop is above the ceiling, breaks the rule.
-proc macro_sites::site_faults {sites macros ceiling} {
-    set faults {}
-    foreach site $sites {
-        lassign [centre [dict get $site cross]] x y
-        foreach macro $macros {
-            lassign $macro xlo ylo xhi yhi volts counted
-            if {!$counted && $ceiling ne "" && $volts > $ceiling && [holds [list $xlo $ylo $xhi $yhi] $x $y]} {
-                lappend faults [list [dict get $site layer] [dict get $site cross]]
-            }
+# A connection over a macro is kept whatever the macro's drop. The expected
+# crossings of a strap are the rail's own shapes on LAYERS that run across
+# its whole width with the crossing's centre inside BOX, as {LAYER CROSS}.
+proc macro_sites::crossings {net layer rect layers box} {
+    lassign [across $layer $rect] left right
+    lassign [along $layer $rect] start end
+    set found {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach wire [$swire getWires] {
+            if {[$wire isVia] || [[$wire getTechLayer] getName] ni $layers} continue
+            set shape [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            lassign [along $layer $shape] shape_lo shape_hi
+            lassign [across $layer $shape] shape_left shape_right
+            if {$shape_left > $left || $shape_right < $right || $shape_hi < $start || $shape_lo > $end} continue
+            set lo [expr {max($shape_lo, $start)}]
+            set hi [expr {min($shape_hi, $end)}]
+            set cross [expr {[vertical $layer] ? [list $left $lo $right $hi] : [list $lo $left $hi $right]}]
+            if {[holds $box {*}[centre $cross]]} { lappend found [list [[$wire getTechLayer] getName] $cross] }
         }
     }
-    return $faults
+    lsort -unique $found
+}
+
+# Crossings {LAYER CROSS} that no site of the list stands on
+proc macro_sites::site_faults {sites crossings} {
+    set keys [site_keys $sites]
+    lmap crossing $crossings {
+        if {$crossing in $keys} continue
+        set crossing
+    }
 }
 
 proc macro_sites::over {sites box} {
@@ -313,10 +334,10 @@ proc macro_sites::cut_faults {layer rect sites result} {
     lsort -unique $faults
 }
 
-# Candidates of the candidate step that break the macro or cut-back rule,
-# as {LAYER RECT FAULTS}: a site over a hot macro that is not counted, a
-# site outside the strap, or metal past the margin beyond the outermost site
-proc macro_sites::candidate_faults {candidates macros ceiling} {
+# Candidates of the candidate step that break the cut-back rule, as {LAYER
+# RECT FAULTS}: a site outside the strap, or metal past the margin beyond
+# the outermost site
+proc macro_sites::candidate_faults {candidates} {
     set grid [grid]
     set found {}
     foreach candidate $candidates {
@@ -325,7 +346,6 @@ proc macro_sites::candidate_faults {candidates macros ceiling} {
         set rect [dict get $candidate rect]
         set sites [dict get $candidate sites]
         set faults {}
-        if {[llength [site_faults $sites $macros $ceiling]]} { lappend faults hot_macro }
         lassign [along $layer $rect] lo hi
         set margin [margin $layer $rect]
         set first ""
@@ -340,6 +360,57 @@ proc macro_sites::candidate_faults {candidates macros ceiling} {
         if {[llength $faults]} { lappend found [list $layer $rect [lsort -unique $faults]] }
     }
     return $found
+}
+
+# Candidates whose sites differ from those made with no macro at all, as
+# {KEY FAULT}: missing (no candidate of that key), added (one that PLAIN
+# lacks) and sites (another site list)
+proc macro_sites::site_changes {candidates plain} {
+    set made [dict create]
+    foreach candidate $candidates {
+        if {![dict exists $candidate sites]} continue
+        dict set made [dict get $candidate key] [lsort [site_keys [dict get $candidate sites]]]
+    }
+    set found {}
+    foreach candidate $plain {
+        if {![dict exists $candidate sites]} continue
+        set key [dict get $candidate key]
+        if {![dict exists $made $key]} {
+            lappend found [list $key missing]
+        } elseif {[dict get $made $key] ne [lsort [site_keys [dict get $candidate sites]]]} {
+            lappend found [list $key sites]
+        }
+        dict unset made $key
+    }
+    foreach key [dict keys $made] { lappend found [list $key added] }
+    return $found
+}
+
+# Faults of the scores of the candidates that reach over BOX: not_as_macro
+# (one differs from the score read with MACROS) and reads_empty (each equals
+# the score read with no macro, as if the sites stood on empty tiles)
+proc macro_sites::score_faults {candidates box context macros} {
+    set faults {}
+    set differs 0
+    foreach candidate $candidates {
+        if {![dict exists $candidate sites]} continue
+        set sites [dict get $candidate sites]
+        if {![llength [over $sites $box]]} continue
+        set made [list [dict get $candidate score] [dict get $candidate current]]
+        set arguments [list [dict get $candidate layer] [dict get $candidate width] [dict get $candidate rect] $sites \
+            [dict get $context tiles] [dict get $context top_level]]
+        if {![same_score $made [gridpatch::candidates::score {*}$arguments $macros]]} { lappend faults not_as_macro }
+        if {![same_score $made [gridpatch::candidates::score {*}$arguments {}]]} { set differs 1 }
+    }
+    if {!$differs} { lappend faults reads_empty }
+    lsort -unique $faults
+}
+
+proc macro_sites::same_score {first second} {
+    foreach a [lrange $first 0 1] b [lrange $second 0 1] {
+        if {abs($a - $b) > 1e-9 * max(abs($a), abs($b))} { return 0 }
+    }
+    return 1
 }
 
 # Candidates whose sites include one over BOX

@@ -235,6 +235,15 @@ test site_drop_empty_tile_reads_the_nearest_ring_that_holds_a_tile {
         faults [macro_sites::reading_faults $probe_tiles $probe_macros [probe_readings [lrange $probes 3 end]]]
 } {readings {0.0040 0.0000 0.0000 0.0060 0.0020} faults {}}
 
+# A 20 mV tile under the 16.4 mV macro reads its own drop, and the check
+# flags a made-up reading of the macro's drop there.
+test site_drop_over_a_macro_reads_its_tile_where_the_tile_is_hotter {
+    set tiles [dict create [gridpatch::hotspots::tile_of 5000 5000] {0.020 under}]
+    set reading [list 5000 5000 [gridpatch::candidates::site_drop $tiles $probe_macros 5000 5000]]
+    list reading [format %.4f [lindex $reading 2]] faults [macro_sites::reading_faults $tiles $probe_macros [list $reading]] \
+        made [llength [macro_sites::reading_faults $tiles $probe_macros {{5000 5000 0.0164}}]]
+} {reading 0.0200 faults {} made 1}
+
 test site_drop_reads_zero_far_from_every_tile {
     lmap probe [lrange $probes 4 5] { format %.4f [gridpatch::candidates::site_drop $probe_tiles {} {*}$probe] }
 } {0.0000 0.0000}
@@ -255,49 +264,52 @@ test reading_check_flags_made_up_readings {
 # A VDD M6 strap at y 27.008 um from x 1.148 to 27.328 um crosses the M5
 # straps, the M7 landing straps and the M2 followpins. A made-up macro from
 # (15, 20) to (22, 34) um holds its M5 crossing at x 18.6 um and the
-# followpin crossings beside it. The ceiling is the hot spot's worst drop,
-# 15 mV here.
+# followpin crossings beside it. A connection over a macro is kept whatever
+# the macro's drop, so the site step takes no macro list at all.
 
 set strap_rect {1148 27008 27328 27296}
 set macro_box {15000 20000 22000 34000}
-proc strap_sites {macros ceiling} {
-    gridpatch::candidates::sites VDD M6 $::strap_rect $::top_level {} 0 0 0 {} $macros $ceiling
+proc strap_sites {} {
+    gridpatch::candidates::sites VDD M6 $::strap_rect $::top_level {} 0 0 0 {}
 }
 set plain_sites {}
+set macro_crossings {}
 
 test sites_premise_the_strap_crosses_the_macro {
-    set plain_sites [strap_sites {} {}]
+    set plain_sites [strap_sites]
     set inside [llength [macro_sites::over $plain_sites $macro_box]]
     list layers [lsort -unique [lmap site [macro_sites::over $plain_sites $macro_box] { dict get $site layer }]] \
         outside [expr {[llength $plain_sites] - $inside > 0}]
 } {layers {M2 M5} outside 1}
 
-test sites_none_over_an_uncounted_macro_above_the_ceiling {
-    set hot [list [list {*}$macro_box 0.0164 0]]
-    set sites [strap_sites $hot 0.015]
-    set kept [lmap site $plain_sites { if {[llength [macro_sites::over [list $site] $macro_box]]} continue; set site }]
-    list faults [macro_sites::site_faults $sites $hot 0.015] \
-        rest_kept [expr {[macro_sites::site_keys $sites] eq [macro_sites::site_keys $kept]}]
-} {faults {} rest_kept 1}
+test sites_keep_every_strap_crossing_over_a_macro {
+    set macro_crossings [macro_sites::crossings VDD M6 $strap_rect {M5 M7} $macro_box]
+    list arguments [info args gridpatch::candidates::sites] crossings $macro_crossings \
+        faults [macro_sites::site_faults $plain_sites $macro_crossings]
+} {arguments {net layer rect top_level tiles threshold load_level radius feeds} crossings {{M5 {18552 27008 18672 27296}}} faults {}}
 
-test sites_kept_over_a_counted_macro_or_one_at_or_below_the_ceiling {
-    set found {}
-    foreach {volts counted ceiling} {0.0164 1 0.015 0.015 0 0.015 0.010 0 0.015 0.0164 0 {}} {
-        set sites [strap_sites [list [list {*}$macro_box $volts $counted]] $ceiling]
-        lappend found [expr {[macro_sites::site_keys $sites] eq [macro_sites::site_keys $plain_sites]}]
-    }
-    return $found
-} {1 1 1 1}
+# Every crossing of the strap with an M5 or M7 strap, over the macro or
+# not, has its site.
+test sites_keep_every_strap_crossing_whatever_lies_under_it {
+    set die [[ord::get_db_block] getDieArea]
+    set every [macro_sites::crossings VDD M6 $strap_rect {M5 M7} [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
+    list crossings [llength $every] faults [macro_sites::site_faults $plain_sites $every]
+} {crossings 7 faults {}}
 
-# The site check flags every site of the strap's full list that lies over
-# the hot macro, and the comparison with the full list flags a list that
-# left out the sites over a macro that should keep them.
+# The site check flags a made-up list that left out the sites over the
+# macro, as the withdrawn rule did over a hot macro, and one whose M5 site
+# over the macro moved by a track.
 test site_check_flags_a_made_up_site_list {
-    set faults [macro_sites::site_faults $plain_sites [list [list {*}$macro_box 0.0164 0]] 0.015]
     set short [lmap site $plain_sites { if {[llength [macro_sites::over [list $site] $macro_box]]} continue; set site }]
-    list [expr {[llength $faults] > 0}] [expr {[llength $faults] == [llength [macro_sites::over $plain_sites $macro_box]]}] \
+    set moved [lmap site $plain_sites {
+        if {[dict get $site layer] eq "M5" && [llength [macro_sites::over [list $site] $macro_box]]} {
+            dict set site cross [lreplace [dict get $site cross] 0 0 [expr {[lindex [dict get $site cross] 0] + 96}]]
+        }
+        set site
+    }]
+    list [macro_sites::site_faults $short $macro_crossings] [macro_sites::site_faults $moved $macro_crossings] \
         [expr {[macro_sites::site_keys $short] eq [macro_sites::site_keys $plain_sites]}]
-} {1 1 0}
+} {{{M5 {18552 27008 18672 27296}}} {{M5 {18552 27008 18672 27296}}} 0}
 
 # Strap ends
 #
@@ -362,21 +374,14 @@ proc strap_score {macros fill} {
     gridpatch::candidates::score M6 288 $::score_rect $sites [score_tiles $fill] $::top_level $macros
 }
 
-proc same_score {first second} {
-    foreach a [lrange $first 0 1] b [lrange $second 0 1] {
-        if {abs($a - $b) > 1e-9 * max(abs($a), abs($b))} { return 0 }
-    }
-    return 1
-}
-
 # Faults of the strap's score read over MACROS: reads_empty (it equals the
 # score with the far sites read as empty tiles) and not_as_macro (it
 # differs from the score with the macro's drop written into its tiles)
 proc coolest_faults {macros} {
     set read [strap_score $macros 0]
     set faults {}
-    if {[same_score $read [strap_score {} 0]]} { lappend faults reads_empty }
-    if {![same_score $read [strap_score {} 1]]} { lappend faults not_as_macro }
+    if {[macro_sites::same_score $read [strap_score {} 0]]} { lappend faults reads_empty }
+    if {![macro_sites::same_score $read [strap_score {} 1]]} { lappend faults not_as_macro }
     return $faults
 }
 
@@ -393,7 +398,9 @@ test score_check_flags_a_macro_list_that_misses_the_strap {
 #
 # Cluster A of asap7_feeds at its worst drop (19.9 mV on VDD), with a
 # made-up macro over the right half of the block, which holds the landing
-# straps at x 25.68 and 26.768 um.
+# straps at x 25.68 and 26.768 um. The spot's now holds its worst drop, as
+# in a run. Whatever the macro's drop and whether the drop bar counts it,
+# every candidate keeps the sites it has with no macro at all.
 
 set right_half {15000 0 30240 47520}
 proc macro_context {macros} {
@@ -402,30 +409,63 @@ proc macro_context {macros} {
     dict set context macros $macros
     return $context
 }
+set plain_candidates {}
+set hot_context {}
+set hot_candidates {}
 
-test candidates_make_no_site_over_a_hot_uncounted_macro_and_end_at_their_sites {
-    set context [macro_context [list [list {*}$right_half 0.025 0]]]
-    set found [feeds::candidates $context]
-    list ceiling [format %.4f [dict get $context spot now]] candidates [expr {[llength $found] > 0}] \
-        faults [macro_sites::candidate_faults $found [dict get $context macros] [dict get $context spot now]]
-} {ceiling 0.0199 candidates 1 faults {}}
+test candidates_premise_straps_reach_the_right_half_with_no_macro {
+    set plain_candidates [feeds::candidates [macro_context {}]]
+    list candidates [expr {[llength $plain_candidates] > 0}] \
+        reaching [expr {[macro_sites::reaching $plain_candidates $right_half] > 0}]
+} {candidates 1 reaching 1}
 
-test candidates_reach_a_counted_macro_or_one_below_the_ceiling {
+test candidates_keep_their_sites_over_a_hot_uncounted_macro_and_end_at_them {
+    set hot_context [macro_context [list [list {*}$right_half 0.025 0]]]
+    set hot_candidates [feeds::candidates $hot_context]
+    list now [format %.4f [dict get $hot_context spot now]] candidates [expr {[llength $hot_candidates] > 0}] \
+        reaching [expr {[macro_sites::reaching $hot_candidates $right_half] > 0}] \
+        changes [macro_sites::site_changes $hot_candidates $plain_candidates] \
+        faults [macro_sites::candidate_faults $hot_candidates]
+} {now 0.0199 candidates 1 reaching 1 changes {} faults {}}
+
+test candidates_reach_a_macro_whatever_its_drop_or_count {
     set found {}
-    foreach {volts counted} {0.025 1 0.010 0} {
-        set context [macro_context [list [list {*}$right_half $volts $counted]]]
-        set candidates [feeds::candidates $context]
+    foreach {volts counted} {0.025 1 0.0199 0 0.010 0} {
+        set candidates [feeds::candidates [macro_context [list [list {*}$right_half $volts $counted]]]]
         lappend found [expr {[macro_sites::reaching $candidates $right_half] > 0}] \
-            [macro_sites::candidate_faults $candidates [dict get $context macros] [dict get $context spot now]]
+            [macro_sites::site_changes $candidates $plain_candidates] [macro_sites::candidate_faults $candidates]
     }
     return $found
-} {1 {} 1 {}}
+} {1 {} {} 1 {} {} 1 {} {}}
 
-# The candidate check flags made-up candidates: one with a site over the hot
-# macro, one that runs 2 um past its last site, and one whose site lies
-# past its end.
+# Each candidate that reaches over the hot macro scores as the score step
+# reads its sites with the macro, and not as it reads them on empty tiles.
+test candidates_score_their_sites_over_a_hot_uncounted_macro_at_its_drop {
+    macro_sites::score_faults $hot_candidates $right_half $hot_context [dict get $hot_context macros]
+} {}
+
+# The score check flags made-up candidates scored as if no macro lay under
+# their far sites.
+test candidate_score_check_flags_scores_read_without_the_macro {
+    set made [lmap candidate $hot_candidates {
+        if {[dict exists $candidate sites]} {
+            lassign [gridpatch::candidates::score [dict get $candidate layer] [dict get $candidate width] \
+                [dict get $candidate rect] [dict get $candidate sites] [dict get $hot_context tiles] \
+                [dict get $hot_context top_level]] score current
+            dict set candidate score $score
+            dict set candidate current $current
+        }
+        set candidate
+    }]
+    macro_sites::score_faults $made $right_half $hot_context [dict get $hot_context macros]
+} {not_as_macro reads_empty}
+
+# The candidate check flags made-up candidates that run 2 um past their
+# last site or have a site past their end, and not one with a site over the
+# hot macro. The comparison with the candidates made with no macro flags a
+# list in which a strap lost its sites over the macro, as the withdrawn rule
+# made it, one in which a strap is missing and one with a strap added.
 test candidate_check_flags_made_up_candidates {
-    set hot [list [list {*}$right_half 0.025 0]]
     set made [list \
         [dict create layer M6 rect {2064 27008 27328 27296} sites [list [site M5 {2352 27008 2472 27296}] \
             [site M7 {26496 27008 27040 27296}]]] \
@@ -433,8 +473,20 @@ test candidate_check_flags_made_up_candidates {
             [site M5 {7752 27008 7872 27296}]]] \
         [dict create layer M6 rect {2064 27008 7000 27296} sites [list [site M5 {2352 27008 2472 27296}] \
             [site M5 {7752 27008 7872 27296}]]]]
-    lmap entry [macro_sites::candidate_faults $made $hot 0.0199] { lindex $entry 2 }
-} {hot_macro long outside}
+    set index [lsearch -exact [lmap candidate $plain_candidates {
+        expr {[dict exists $candidate sites] && [llength [macro_sites::over [dict get $candidate sites] $right_half]] > 0}
+    }] 1]
+    set cut [lindex $plain_candidates $index]
+    set key [dict get $cut key]
+    dict set cut sites [lmap site [dict get $cut sites] {
+        if {[llength [macro_sites::over [list $site] $right_half]]} continue
+        set site
+    }]
+    list [lmap entry [macro_sites::candidate_faults $made] { list [lindex $entry 1] [lindex $entry 2] }] \
+        [expr {[macro_sites::site_changes [lreplace $plain_candidates $index $index $cut] $plain_candidates] eq [list [list $key sites]]}] \
+        [expr {[macro_sites::site_changes [lreplace $plain_candidates $index $index] $plain_candidates] eq [list [list $key missing]]}] \
+        [macro_sites::site_changes [concat $plain_candidates [list [dict create key {M6 288 1 feed} sites {}]]] $plain_candidates]
+} {{{{2064 27008 9872 27296} long} {{2064 27008 7000 27296} outside}} 1 1 {{{M6 288 1 feed} added}}}
 
 # Cluster B (x 12.2 to 13.23 um) with VDD's feed points at x 26.768 um
 # taken out and made-up ones added at x 10.5 um, so that its worst point
