@@ -686,9 +686,10 @@ second run. Row M5 comes from a trial of the fixed tool on the same block.
      - A point over a macro reads the macro's drop, and a strap is cut back
        to its outermost connections. A first fix also left out every
        connection over an uncounted macro hotter than the hot spot. It
-       changed nothing on pktbuf_v2 and took the small pktbuf's VDD cut from
-       1.3% to 0.3%, because there the straps that reach over an SRAM feed
-       the rail's worst cells beside it, so it was withdrawn. (Method, steps
+       changed pktbuf_v2's result by less than 0.01 mV in the tool's own
+       solve and took the small pktbuf's VDD cut from 1.3% to 0.3%, because
+       there the straps that reach over an SRAM feed the rail's worst cells
+       beside it, so it was withdrawn. (Method, steps
        5 and 7.)
      - tests/unit/macro_sites.test.tcl; release 2.0's second run
    * - M3

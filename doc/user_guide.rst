@@ -291,9 +291,9 @@ gridpatch.log
 
 ``gridpatch.log`` follows the run step by step with the elapsed time. Each
 kept batch is followed by one line a strap, naming the scan that found it
-(``feed`` for a strap along or towards the landing straps, ``local`` for one
-across the hot spot), its layer and box in micrometres and the connections it
-made::
+(``feed`` for a strap along or towards the landing straps, ``row`` for one
+that lands on a feed point from below, ``local`` for one across the hot spot),
+its layer and box in micrometres and the connections it made::
 
     batch 1 on VDD kept: hot spot 8.902 -> 8.344 mV, rail worst 8.566 mV (8 straps, 268 vias)
       feed strap on M7 (48.640, 12.960, 48.800, 56.160), 9 connections

@@ -31,7 +31,7 @@ hdrparse-replay,exceptions,2
 hdrparse-replay,hold_slack_ns,0.010504
 hdrparse-replay,max_delays_ns,7.8
 hdrparse-replay,period_ns,7.8
-hdrparse-replay,power_mw,36.7296
+hdrparse-replay,power_mw,36.7295
 hdrparse-replay,setup_slack_ns,-0.60924
 hdrparse-replay,timed_endpoints,5838
 hdrparse-replay,wire_length_um,1.02149e+06
@@ -69,7 +69,7 @@ hdrparse-tool,exceptions,2
 hdrparse-tool,hold_slack_ns,0.010504
 hdrparse-tool,max_delays_ns,7.8
 hdrparse-tool,period_ns,7.8
-hdrparse-tool,power_mw,36.7296
+hdrparse-tool,power_mw,36.7295
 hdrparse-tool,setup_slack_ns,-0.60924
 hdrparse-tool,timed_endpoints,5838
 hdrparse-tool,wire_length_um,1.02149e+06
@@ -105,7 +105,7 @@ pktbuf-replay,exceptions,10
 pktbuf-replay,hold_slack_ns,0.019651
 pktbuf-replay,max_delays_ns,0.88
 pktbuf-replay,period_ns,0.88
-pktbuf-replay,power_mw,64.5401
+pktbuf-replay,power_mw,64.5395
 pktbuf-replay,setup_slack_ns,-0.08409
 pktbuf-replay,timed_endpoints,13651
 pktbuf-replay,wire_length_um,264591
@@ -143,7 +143,7 @@ pktbuf-tool,exceptions,10
 pktbuf-tool,hold_slack_ns,0.019651
 pktbuf-tool,max_delays_ns,0.88
 pktbuf-tool,period_ns,0.88
-pktbuf-tool,power_mw,64.5401
+pktbuf-tool,power_mw,64.5395
 pktbuf-tool,setup_slack_ns,-0.08409
 pktbuf-tool,timed_endpoints,13651
 pktbuf-tool,wire_length_um,264591
@@ -212,7 +212,7 @@ pktbuf_v2-replay,exceptions,10
 pktbuf_v2-replay,hold_slack_ns,0.019396
 pktbuf_v2-replay,max_delays_ns,0.91
 pktbuf_v2-replay,period_ns,0.91
-pktbuf_v2-replay,power_mw,64.3323
+pktbuf_v2-replay,power_mw,64.3327
 pktbuf_v2-replay,setup_slack_ns,-0.071559
 pktbuf_v2-replay,timed_endpoints,15135
 pktbuf_v2-replay,wire_length_um,281105
@@ -250,7 +250,7 @@ pktbuf_v2-tool,exceptions,10
 pktbuf_v2-tool,hold_slack_ns,0.019396
 pktbuf_v2-tool,max_delays_ns,0.91
 pktbuf_v2-tool,period_ns,0.91
-pktbuf_v2-tool,power_mw,64.3323
+pktbuf_v2-tool,power_mw,64.3327
 pktbuf_v2-tool,setup_slack_ns,-0.071559
 pktbuf_v2-tool,timed_endpoints,15135
 pktbuf_v2-tool,wire_length_um,281105

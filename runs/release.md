@@ -3,11 +3,17 @@
 ## Release 2.0, second tool run
 
 The tool's first run on pktbuf_v2 missed both VSS bars, so the tool was changed (review rows M1 to M5) and run
-again on all three blocks. The release checkout was fast-forwarded from `3b48dec` to `3c8db20`. The starts, the
-owner's scripts, the unedited reruns and their judges have the same inputs as before and were not made again. The
-tool, its judge, the whole job, the judge of the replayed layout, DRC where the tool drew and the verdict were
-made again on each block, pktbuf_v2 and hdrparse side by side from 03:25 and pktbuf from 03:40, so every step
-shared the machine with one or two others.
+again on all three blocks. The release checkout was fast-forwarded from `3b48dec` to `3c8db20` and every tool
+stage was made on the three blocks. CI at that commit then failed on the small pktbuf, whose VDD cut fell from
+1.3% to 0.3%, below its floor of 1.2%. The cause was the part of M2 that left out every connection over an
+uncounted SRAM hotter than the hot spot: on the small block the straps that reach over an SRAM feed the worst
+cells beside it. That part was withdrawn at `0082009`, the checkout was fast-forwarded to it, and every tool stage
+was made again on the three blocks. The figures below are from `0082009` unless they name `3c8db20`.
+
+The starts, the owner's scripts, the unedited reruns and their judges have the same inputs as before and were not
+made again. The tool, its judge, the whole job, the judge of the replayed layout, DRC where the tool drew and the
+verdict were made again on each block, pktbuf_v2 and hdrparse side by side from 05:08 and pktbuf from 05:33, with
+CI beside them from 05:14 to 05:36, so every step shared the machine.
 
 ### The change
 
@@ -18,8 +24,8 @@ point of the rail, so those straps ranked first, and the batches that held them 
 
 - Off the feed layer, a landing strap within one window of the worst point is passed over, and a side with no
   landing strap ends one window past the hot spot, not at the die's edge (M1).
-- A point over a macro reads the macro's drop. No connection is made over an uncounted macro whose drop is above
-  the hot spot's, and a strap ends at its last connection (M2).
+- A point over a macro reads the macro's drop, and a strap ends at its last connection (M2). At `3c8db20` no
+  connection was made over an uncounted macro hotter than the hot spot either; `0082009` withdrew that.
 - A batch that raised its own hot spot leaves the rail before the rail's other batches are judged (M3).
 - The router's checker cuts its boxes into pieces when one process a design would pass the memory limit (M4).
 - A row scan on the layer below the feed layer puts straps at a row of feed points, so that their vias land on
@@ -33,8 +39,9 @@ block's own inputs, before it was committed. These trials ran beside each other 
 | First run (`3b48dec`, release 2.0) | 13.060 mV | 15.675 mV | 10 of 20 | judged by sign-off |
 | M1 to M3 (`7653809`) | 13.435 mV | 14.851 mV | 13 of 17 | the tool's own solve; the feed layer also passed over rows within a window |
 | The same, the score reading tiles only | 13.297 mV | 14.851 mV | 13 of 17 | the tool's own solve; not adopted |
-| M1 to M5 (`ebb689a`) | 12.931 mV | 14.532 mV | 17 of 17 | the tool's own solve; the release run below wrote its change list byte for byte |
+| M1 to M5 (`ebb689a`) | 12.931 mV | 14.532 mV | 17 of 17 | the tool's own solve; the release run at `3c8db20` wrote its change list byte for byte |
 | The same, row straps kept off the other rail's feed points | | 14.810 mV after four rounds | | stopped; the adopted tool stood at 14.601 mV after four rounds, so not adopted |
+| M1 to M5, M2's exclusion withdrawn (`0082009`) | 12.940 mV | 14.538 mV | 16 of 17 | the tool's own solve in the release run |
 
 The first trial lost VDD's M7 straps past the row above the hot spot, since it passed over that row too, and its
 VDD batch at the worst cells gained 0.91 mV where the first run's gained 1.18 mV. On the feed layer the span
@@ -45,49 +52,53 @@ which VDD's row straps had taken, and still fell more slowly, so the row tracks 
 
 | Step | pktbuf | pktbuf_v2 | hdrparse |
 |---|---|---|---|
-| Tool (`make B-tool`) | 11 min 11 s (the tool 658.0 s) | 21 min 19 s (the tool 1,264.8 s) | 13 min 55 s (the tool 827.7 s) |
-| Judge of the tool's result | 7 min 22 s | 7 min 57 s | 12 min 56 s |
-| Whole job (`make B-whole-job`) | 9 min 37 s | 10 min 20 s | 5 min 17 s |
-| Judge of the replayed layout | 7 min 55 s | 7 min 41 s | 11 min 41 s |
-| DRC where the tool drew (`make B-drc`) | DRC_PKTBUF | DRC_V2 | DRC_HDR |
-| Verdict (`make B-judged`) | VERDICT_PKTBUF | VERDICT_V2 | VERDICT_HDR |
+| Tool (`make B-tool`) | 12 min 27 s (the tool 730.5 s) | 25 min 14 s (the tool 1,501.5 s) | 18 min 46 s (the tool 1,117.9 s) |
+| Judge of the tool's result | 9 min 43 s | 8 min 49 s | 11 min 47 s |
+| Whole job (`make B-whole-job`) | 9 min 39 s | 11 min 35 s | 6 min 19 s |
+| Judge of the replayed layout | 9 min 50 s | 7 min 49 s | 13 min 59 s |
+| DRC where the tool drew (`make B-drc`) | 12 min 59 s: 11 windows, no new marker | 22 min 58 s: 17 windows, no new marker | still running when this record was written |
+| Verdict (`make B-judged`) | PASS (4 listed misses, `slack` of each stage) | PASS (6 listed misses, both VSS drop bars among them) | not yet made |
+
+At `3c8db20` the same steps took 11 min 11 s, 21 min 19 s and 13 min 55 s for the tool on pktbuf, pktbuf_v2 and
+hdrparse, beside one or two other blocks and no CI.
 
 ### Results
 
-Every figure is sign-off's on the judged stage; the replayed layout gave the same figures on every block.
+Every figure is sign-off's on the judged stage, and the replayed layout gave the same figures on every block.
 
 | Figure | pktbuf | pktbuf_v2 | hdrparse |
 |---|---|---|---|
 | Worst VDD drop: start, owner's script | 17.293, 14.392 mV | 17.544, 15.962 mV | 1.946, 1.697 mV |
-| Worst VDD drop: first run, this run | 12.461 (-27.9%), 12.544 mV (-27.5%) | 13.060 (-25.6%), 12.940 mV (-26.2%) | 1.613 (-17.1%), 1.613 mV (-17.1%) |
+| Worst VDD drop: first run, `3c8db20`, `0082009` | 12.461 (-27.9%), 12.544, 12.544 mV (-27.5%) | 13.060 (-25.6%), 12.940, 12.949 mV (-26.2%) | 1.613, 1.613, 1.613 mV (-17.1%) |
 | Worst VSS drop: start, owner's script | 17.946, 16.734 mV | 15.837, 14.333 mV | 1.912, 1.724 mV |
-| Worst VSS drop: first run, this run | 13.221 (-26.3%), 13.243 mV (-26.2%) | 15.675 (-1.0%), 14.549 mV (-8.1%) | 1.556 (-18.6%), 1.527 mV (-20.1%) |
+| Worst VSS drop: first run, `3c8db20`, `0082009` | 13.221 (-26.3%), 13.243, 13.243 mV (-26.2%) | 15.675 (-1.0%), 14.549, 14.560 mV (-8.1%) | 1.556 (-18.6%), 1.527, 1.527 mV (-20.1%) |
 | Slow setup WNS / TNS: start | -84.176 / -11,329.011 ps | -71.559 / -12,491.408 ps | -609.240 / -3,029.641 ps |
-| Slow setup WNS / TNS: this run | -84.090 / -11,293.825 ps | -71.559 / -12,472.918 ps | -609.240 / -3,029.641 ps |
-| Hold WNS slow / fast: start and this run | 27.406 / 19.651 ps, equal | 26.914 / 19.396 ps, equal | 53.657 / 10.504 ps, equal |
-| Fast setup WNS: start, this run | 352.362, 352.390 ps | 308.073, 308.080 ps | 3,558.432, 3,558.433 ps |
+| Slow setup WNS / TNS: `0082009` | -84.090 / -11,293.825 ps | -71.559 / -12,475.304 ps | -609.240 / -3,029.641 ps |
+| Hold WNS slow / fast: start and `0082009` | 27.406 / 19.651 ps, equal | 26.914 / 19.396 ps, equal | 53.657 / 10.504 ps, equal |
+| Fast setup WNS: start, `0082009` | 352.362, 352.390 ps | 308.073, 308.080 ps | 3,558.432, 3,558.433 ps |
 | Sign-off checks of the tool's result | 14 pass, `slack` open | 14 pass, `slack` open | 16 pass, `slack` open |
-| Shapes added | 37 straps, 26 pads, 190 vias | 127 straps, 367 pads, 988 vias | 5 straps, 82 pads, 652 vias |
-| Batches kept, rounds | 5 of 5, 2 rounds | 17 of 17, 6 rounds | 12 of 25, 12 rounds (6 failed) |
-| Memory over all the tool's processes | 15,196 MB | 12,110 MB | 5,784 MB |
-| Change list (sha256) | `e1eb08cf...` | `f90181b2...` | `d128b90f...` |
+| Shapes added | 37 straps, 26 pads, 190 vias | 121 straps, 363 pads, 963 vias | 5 straps, 82 pads, 652 vias |
+| Batches kept, rounds | 5 of 5, 2 rounds | 16 of 17, 6 rounds | 12 of 25, 12 rounds (6 failed) |
+| Memory over all the tool's processes | 15,246 MB | 12,109 MB | 5,658 MB |
+| Change list (sha256) | `0ef0e96e...` (`3c8db20`: `e1eb08cf...`) | `26d6b39d...` (`3c8db20`: `f90181b2...`) | `d128b90f...`, the same at both commits |
 
 pktbuf stopped after two rounds with both rails at their targets, so it made less metal than the first run for
 about the same drop. Its peak memory came in the router's check around the edits (4,317 MB a process at most,
 4,555 MB planned), which the plan allowed for both designs side by side within the 16,000 MB limit beside the
-tool's own process. On pktbuf_v2 the checker cut its box in two (4,990
-MB a process, 5,805 MB planned), and the run peaked at 12,110 MB where the first run took 16,108 MB.
+tool's own process. On pktbuf_v2 the checker cut its box in two (4,989 MB a process, 5,804 MB planned), and the
+run peaked at 12,109 MB where the first run took 16,108 MB.
 
-On pktbuf_v2 VDD meets both bars again and VSS misses both, now by less: 14.549 mV against 12.670 mV for the cut
-and 14.333 mV for the owner's script. No batch raised its hot spot. The six rounds ran out with the worst VSS hot
-spot (18 tiles at 129.39 to 136.80 by 111.72 to 112.86 um, 3.8 um below a VSS feed point) at `round_limit`, its
-last two batches gaining 0.064 and 0.005 mV. Its record turns down 1,691 candidates for want of a free track, 307
-as dead ends, 125 as protected and 81 for no gain. On hdrparse the VSS cut is now met, and VDD still misses it
-by the margin of the earlier releases.
+On pktbuf_v2 VDD meets both bars again and VSS misses both, now by less: 14.560 mV against 12.670 mV for the cut
+and 14.333 mV for the owner's script. The six rounds ran out with the worst VSS hot spot (18 tiles at 129.39 to
+136.80 by 111.72 to 112.86 um, 3.8 um below a VSS feed point) at `round_limit`. Its last kept batch gained 0.063
+mV, and the one after it was the only batch of the run that raised its hot spot (14.538 to 14.545 mV), alone on
+its rail in that round. Its record turns down 1,691 candidates for want of a free track, 307 as dead ends, 125 as
+protected and 82 for no gain. Withdrawing M2's exclusion changed pktbuf_v2's result by 0.011 mV on VSS and 0.009
+mV on VDD. On hdrparse the VSS cut is now met, and VDD still misses it by the margin of the earlier releases.
 
-Where pktbuf_v2's remaining drop lies was measured on the tool's result with `stages/attribution.tcl`, which
-solves each rail again with one layer's resistance cut to a hundredth (the tool's own solve, 14.532 mV on VSS and
-12.931 mV on VDD). A share is the fall of the worst drop, and the shares overlap.
+Where pktbuf_v2's remaining drop lies was measured on the tool's result at `3c8db20` with
+`stages/attribution.tcl`, which solves each rail again with one layer's resistance cut to a hundredth (the tool's
+own solve, 14.532 mV on VSS and 12.931 mV on VDD). A share is the fall of the worst drop, and the shares overlap.
 
 | Layer cut | VSS worst | Share | VDD worst | Share |
 |---|---|---|---|---|
