@@ -282,9 +282,9 @@ judge's. Every other row is unchanged.
 | Slow setup WNS / TNS | -609.240 / -3,029.641 ps | -612.112 / -3,046.539 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps | -609.240 / -3,029.641 ps |
 | Fast setup WNS | 3,558.432 ps | 3,557.803 ps | 3,558.432 ps | 3,558.447 ps (former judge) | 3,558.433 ps | 3,558.433 ps | 3,558.433 ps | 3,558.433 ps |
 | Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
-| Current density violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | HDR_EM_CELL |
+| Current density violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Routing and LVS | pass | pass | pass | pass | pass | pass | pass | pass |
-| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | pass; frozen refused (the same database as the start) | pass | pass | pass | pass, equiv too (release 2.0: equiv on every stage) | HDR_DRC_CELL |
+| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | pass; frozen refused (the same database as the start) | pass | pass | pass | pass, equiv too (release 2.0: equiv on every stage) | pass, equiv too; the deck where the tool drew still running when this was written |
 | Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 904 vias, 119 pads | 1 strap, 460 vias, 59 pads | 2 straps, 504 vias, 64 pads | 7 straps, 603 vias, 75 pads | 5 straps, 652 vias, 82 pads |
 | Run time | flow about 11 min (15 min on 5 cores, release run) | 20 s | | 18 min 38 s, 7.1 GB | 26 min 57 s, 7.3 GB | 28 min 18 s, 10.9 GB in its own process, 13.3 GB with its children | run 7 19 min 31 s, 2.6 GB own process, 5.5 GB with its children; release 2.0 15 min 22 s | 18 min 46 s (the tool 1,117.9 s) beside two other blocks and CI, 5,658 MB with its children |
 
@@ -319,8 +319,8 @@ block's verdict (`make B-judged`) compares them with the bars and the allowed mi
 | Drop no worse than the owner's script | Met: 12.544 against 14.392 mV, 13.243 against 16.734 mV | VDD met: 12.949 against 15.962 mV; VSS not met: 14.560 against 14.333 mV | Met: 1.613 against 1.697 mV, 1.527 against 1.724 mV | Not met: 7.566 against 6.226 mV, 7.599 against 6.282 mV |
 | No short or open (signoff routing and LVS) | Met | Met | Met | Met |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and fast setup better, hold equal | Met: WNS and hold equal, TNS and fast setup better | Met: every figure equal or better | Met: setup better, hold equal |
-| Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | HDR_EM | ASAP7 has no current limits |
-| Placement, DRC and equivalence | Met (DRC on signoff's 42 of 210 windows, and the deck on the 11 windows that hold the tool's shapes: no new marker) | Met: placement, DRC and equiv pass; the deck on the 17 windows that hold the tool's shapes: no new marker | HDR_DRC | DRC met; placement and equivalence not run in CI |
+| Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | Met: 0 violations, as at the start | ASAP7 has no current limits |
+| Placement, DRC and equivalence | Met (DRC on signoff's 42 of 210 windows, and the deck on the 11 windows that hold the tool's shapes: no new marker) | Met: placement, DRC and equiv pass; the deck on the 17 windows that hold the tool's shapes: no new marker | Placement, DRC and equiv pass; the deck on the whole die with the extra rules still running when this was written | DRC met; placement and equivalence not run in CI |
 | Replay, second replay refused, planted short traced in 10 minutes | Met: identical shapes and signoff figures, refused, 227 s | Met: identical shapes and signoff figures, refused, 273 s; the first netlist's list refused with the start unchanged | Met: identical, refused, 91 s (rails) and 80 s (rail and signal) | Not run in CI |
 | Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; at `89d6d59`, which plans a quarter more, the idle run peaked at 12.1 GB and wrote the same list again (run 15). The changed tool of release 2.0's second run was run once on pktbuf and hdrparse, beside other blocks, and not yet on an idle machine; on pktbuf_v2 a trial outside the repository, beside other runs, and the release run wrote the same list. |
 | Tool run within 30 minutes and 16 GB | Met: 12 min 27 s, 15,246 MB with all its child processes | Met: 25 min 14 s, 12,109 MB with all its child processes (the first run took 16,108 MB) | Met: 18 min 46 s, 5,658 MB with all its child processes | Met: under 5 minutes of a 10-minute guard |
