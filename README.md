@@ -284,7 +284,7 @@ judge's. Every other row is unchanged.
 | Hold WNS, slow / fast | 53.657 / 10.504 ps | 54.232 / 10.692 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps | 53.657 / 10.504 ps |
 | Current density violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
 | Routing and LVS | pass | pass | pass | pass | pass | pass | pass | pass |
-| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | pass; frozen refused (the same database as the start) | pass | pass | pass | pass, equiv too (release 2.0: equiv on every stage) | pass, equiv too; the deck where the tool drew still running when this was written |
+| DRC, placement, frozen, antenna, electrical | pass (frozen open) | pass | pass; frozen refused (the same database as the start) | pass | pass | pass | pass, equiv too (release 2.0: equiv on every stage) | pass, equiv too; the kit's full rule set on the whole die: no new marker |
 | Shapes added | | 48 straps, 3,780 vias (500 stacks) | none | 904 vias, 119 pads | 1 strap, 460 vias, 59 pads | 2 straps, 504 vias, 64 pads | 7 straps, 603 vias, 75 pads | 5 straps, 652 vias, 82 pads |
 | Run time | flow about 11 min (15 min on 5 cores, release run) | 20 s | | 18 min 38 s, 7.1 GB | 26 min 57 s, 7.3 GB | 28 min 18 s, 10.9 GB in its own process, 13.3 GB with its children | run 7 19 min 31 s, 2.6 GB own process, 5.5 GB with its children; release 2.0 15 min 22 s | 18 min 46 s (the tool 1,117.9 s) beside two other blocks and CI, 5,658 MB with its children |
 
@@ -320,7 +320,7 @@ block's verdict (`make B-judged`) compares them with the bars and the allowed mi
 | No short or open (signoff routing and LVS) | Met | Met | Met | Met |
 | Timing no worse than the start beyond the rerun's noise (zero) | Met: WNS, TNS and fast setup better, hold equal | Met: WNS and hold equal, TNS and fast setup better | Met: every figure equal or better | Met: setup better, hold equal |
 | Electromigration no worse than the start | ASAP7 has no current limits | ASAP7 has no current limits | Met: 0 violations, as at the start | ASAP7 has no current limits |
-| Placement, DRC and equivalence | Met (DRC on signoff's 42 of 210 windows, and the deck on the 11 windows that hold the tool's shapes: no new marker) | Met: placement, DRC and equiv pass; the deck on the 17 windows that hold the tool's shapes: no new marker | Placement, DRC and equiv pass; the deck on the whole die with the extra rules still running when this was written | DRC met; placement and equivalence not run in CI |
+| Placement, DRC and equivalence | Met (DRC on signoff's 42 of 210 windows, and the deck on the 11 windows that hold the tool's shapes: no new marker) | Met: placement, DRC and equiv pass; the deck on the 17 windows that hold the tool's shapes: no new marker | Met: placement, DRC, equiv, antenna and frozen pass; the kit's full rule set on the whole die: no new marker | DRC met; placement and equivalence not run in CI |
 | Replay, second replay refused, planted short traced in 10 minutes | Met: identical shapes and signoff figures, refused, 227 s | Met: identical shapes and signoff figures, refused, 273 s; the first netlist's list refused with the start unchanged | Met: identical, refused, 91 s (rails) and 80 s (rail and signal) | Not run in CI |
 | Same change list on an idle and a loaded machine | Met: a second run at a load average of 1 to 4 wrote the release run's list byte for byte | Met: the same, in 24 min 52 s | Met for the first run's tool (run 7's list byte for byte); the second run's list was written at `3c8db20` and at `0082009`, both times beside other blocks | Not run |
 | Tool run within 30 minutes and 16 GB | Met: 12 min 27 s, 15,246 MB with all its child processes | Met: 25 min 14 s, 12,109 MB with all its child processes (the first run took 16,108 MB) | Met: 18 min 46 s, 5,658 MB with all its child processes | Met: under 5 minutes of a 10-minute guard |
@@ -350,7 +350,7 @@ block's verdict (`make B-judged`) compares them with the bars and the allowed mi
 | Deck markers on V2 to V5 | Tool via stacks add markers under the platform deck's V2.M3.AUX.2, V3.M4.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the stock grid's own vias and the owner's script also break and which signoff does not judge. On release 1.0's pktbuf result the tool's cuts add 228 such markers (V2.M3.AUX.2 1,117 to 1,135, V4.M5.AUX.2 3,844 to 3,880, V5.M6.AUX.2 1,193 to 1,367), every one on a cut of the change list; `stages/drc_windows.py` reports these four rules apart and does not judge them. Release 2.0's second run adds 10, 0, 20 and 132 of them on pktbuf and 175, 0, 414 and 402 on pktbuf_v2. |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. The reduced one has 7,549 from synthesis, and CI's small block 4,234 with one port. |
 | Attribution on six layers | The layer shares of the full start's drop were taken for M1, M2, M5, M6, M7 and V6 only (`runs/pktbuf/attribution.md`). |
-| DRC sampling | Signoff's `drc` runs the deck on 42 of the full pktbuf's 210 windows, which need not hold a tool shape. `stages/drc_windows.py` (`make pktbuf-drc`, `make pktbuf-v2-drc`, `make hdrparse-drc`) runs the kit's deck on the start and the tool's result wherever the tool drew and fails on any new marker (`runs/drc_windows.md`). In release 2.0's first run it passed on all three blocks (pktbuf on 13 windows of 20 um, pktbuf_v2 on 14, hdrparse on the whole die with the extra rules), and in its second run on pktbuf's 11 windows and pktbuf_v2's 17, with hdrparse's whole die still running when this was written. The whole die of pktbuf was stopped after 16 minutes, a third of the way, in an earlier trial, so windows serve there. |
+| DRC sampling | Signoff's `drc` runs the deck on 42 of the full pktbuf's 210 windows, which need not hold a tool shape. `stages/drc_windows.py` (`make pktbuf-drc`, `make pktbuf-v2-drc`, `make hdrparse-drc`) runs the kit's deck on the start and the tool's result wherever the tool drew and fails on any new marker (`runs/drc_windows.md`). In release 2.0's first run it passed on all three blocks (pktbuf on 13 windows of 20 um, pktbuf_v2 on 14, hdrparse on the whole die with the extra rules), and in its second run on pktbuf's 11 windows and pktbuf_v2's 17, with no new marker on hdrparse's whole die. The whole die of pktbuf was stopped after 16 minutes, a third of the way, in an earlier trial, so windows serve there. |
 | Small block without the drr run | The bench's drr run fills one queue from each receive port, so it needs two ports and is left out of `pktbuf_small`'s runs. Only the workload run serves CI, for power. |
 | Shared bench changed after the freeze | The small block's configuration went into the bench that `pktbuf` and `pktbuf_mini` share. Their preprocessed bench is unchanged, and their starts and the full block's owner's script and unedited rerun were judged again with the same figures (`runs/pktbuf/small.md`). The four-queue configuration (`V2`) went in later the same way: the preprocessed bench of pktbuf, pktbuf_mini and pktbuf_small is byte for byte unchanged, and pktbuf's manifest was written again for the file's new bytes, with `stream.sh`'s new line for pktbuf_v2. |
 | Solver tolerance of the upgrade case | The `ihp_upgrade` unit case's own drop map and the tool's solver differ by up to 5.6% on VSS, where the two agree to 0.00% on the real block, so the crossing-scan tests run at an 8% solver tolerance instead of the kit's 2%. The cause was not found. |

@@ -56,8 +56,8 @@ which VDD's row straps had taken, and still fell more slowly, so the row tracks 
 | Judge of the tool's result | 9 min 43 s | 8 min 49 s | 11 min 47 s |
 | Whole job (`make B-whole-job`) | 9 min 39 s | 11 min 35 s | 6 min 19 s |
 | Judge of the replayed layout | 9 min 50 s | 7 min 49 s | 13 min 59 s |
-| DRC where the tool drew (`make B-drc`) | 12 min 59 s: 11 windows, no new marker | 22 min 58 s: 17 windows, no new marker | still running when this record was written |
-| Verdict (`make B-judged`) | PASS (4 listed misses, `slack` of each stage) | PASS (6 listed misses, both VSS drop bars among them) | not yet made |
+| DRC where the tool drew (`make B-drc`) | 12 min 59 s: 11 windows, no new marker | 22 min 58 s: 17 windows, no new marker | 1 h 16 min 5 s: the kit's full rule set on the whole die, no new marker |
+| Verdict (`make B-judged`) | PASS (4 listed misses, `slack` of each stage) | PASS (6 listed misses, both VSS drop bars among them) | PASS (7 listed misses, the VDD cut among them) |
 
 At `3c8db20` the same steps took 11 min 11 s, 21 min 19 s and 13 min 55 s for the tool on pktbuf, pktbuf_v2 and
 hdrparse, beside one or two other blocks and no CI.
