@@ -675,7 +675,8 @@ second run. Row M5 comes from a trial of the fixed tool on the same block.
        point is passed over, and a side with none ends one window past the
        hot spot. (Method, step 5.)
      - tests/unit/macro_sites.test.tcl; release 2.0's second run, where
-       no pktbuf_v2 batch raised its hot spot (``runs/release.md``)
+       one pktbuf_v2 batch of 17 raised its hot spot, by 0.007 mV
+       (``runs/release.md``)
    * - M2
      - An empty tile reads 0 mV, so a strap's connections over an SRAM
        looked like the coolest point of the rail, and those straps were
