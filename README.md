@@ -118,10 +118,10 @@ and cut 6.8% and 1.7% beside other runs, `runs/pktbuf/full.md`). The tool proces
 since a round's parasitics are read into the corner's own set (`9de31fd`).
 
 CI runs the whole chain on a small one-port pktbuf, where the tool keeps metal (1.3% and 1.6% at `6d4361b`) and
-CI fails below 1.2% and 0.9%. The local run of `.ci/run` at `6d4361b` with an empty HOME, beside two full-size
-tool runs, took 21 min 49 s and gave 664 passed and 8 failed, every failure listed in `tests/known_failures.tsv`
-and matching its pattern, and caught every planted fault. The last run on an idle machine, at `66ffb99`, took
-15 min 20 s (584 passed, 8 failed, all listed). Figures below name the commit
+CI fails below 1.2% and 0.9%. The local run of `.ci/run` at `6a90361` with an empty HOME on the idle machine took
+16 min 26 s and gave 664 passed and 8 failed, every failure listed in `tests/known_failures.tsv` and matching its
+pattern, and caught every planted fault. The run at `6d4361b`, beside two full-size tool runs, took 21 min 49 s
+with the same counts. Figures below name the commit
 and the run they came from.
 
 ### Full-size pktbuf
