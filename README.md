@@ -336,7 +336,7 @@ block's verdict (`make B-judged`) compares them with the bars and the allowed mi
 | Tests of removed procedures and former rules | The tests of removed procedures and reversed rules were ported to the current tool with the results the specification gives (naming, verdict, clock clearance, final repair, the time budget, hold naming, hot-spot reasons, the V6 cut pitch and the feed scan's window), each named in its commit. The three rounds tests of a failed round that names no strap now read a run of the method case whose naming is replaced by one that names nothing, since on the case itself every failed round names a strap beside the protected path's wires. There they pass, and each was seen to fail on a tool that retries a removed batch at full size, keeps the batches of such a round or bars every strap instead of bisecting. That a named round keeps the rest of its batches is not asserted by any test. |
 | Naming from paths | A round that names nothing is bisected by halving its batches, and the log prints the traced paths from both judges to 0.001 ps. The share of a port budget's move is estimated from the drivers' resistance and the added capacitance, which cannot separate two registers that lie almost equally far from the mean (hdrparse run 7). The reach of the naming is wider than that of protection (specification, *Protected paths*), so a strap beside a protected wire on another layer is offered and can fail a round before the naming bars it. |
 | Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; at `89d6d59`, which plans a quarter more, the idle run peaked at 12.1 GB and wrote the same list again (run 15). The changed tool of `0082009` was run again on pktbuf and pktbuf_v2 after the release run, side by side at a load average of 1 to 4 against 9 to 16 in the release run, and wrote the release run's lists byte for byte (pktbuf in 13 min 10 s and 14,591 MB, pktbuf_v2 in 24 min 52 s and 12,106 MB). hdrparse was not run again at `0082009`. |
-| VSS drop bars missed on pktbuf_v2 | Two attempts. The first run (release 2.0 at `3b48dec`) cut VSS by 1.0%: its feed scan ran M6 straps from the worst cells across the right SRAM column to the die's edge, and the score read the SRAM's empty tiles as the rail's coolest point, so four of six batches raised the hot spot (review rows M1 to M3). The changed tool (`0082009`, rows M1 to M5) cut VSS by 8.1% to 14.560 mV, against 12.670 mV for the cut and the owner's 14.333 mV, while VDD reached -26.2%. The six rounds ran out at the worst VSS cells, 3.8 um below a feed point, where 1,691 candidates had no free track and the last kept batch gained 0.063 mV. Cutting one layer's resistance to a hundredth on the result at `3c8db20` (VSS 14.532 mV in the tool's solve) lowers the worst VSS drop most for M7 (39.6%), M6 (28.3%), M2 and M1 (about 23% each): the landing strap next to the point carries a row pitch's current and cannot be widened on ASAP7, and the VDD landing strap lies 1.09 um beside it (`runs/release.md`). A trial that kept VDD's row straps off the VSS feed point fell more slowly on VSS and was not adopted. |
+| VSS drop bars missed on pktbuf_v2 | Two attempts. The first run (release 2.0 at `3b48dec`) cut VSS by 1.0%: its feed scan ran M6 straps from the worst cells across the right SRAM column to the die's edge, and the score read the SRAM's empty tiles as the rail's coolest point, so four of six batches raised the hot spot (review rows M1 to M3). The changed tool (`0082009`, rows M1 to M5) cut VSS by 8.1% to 14.560 mV, against 12.670 mV for the cut and the owner's 14.333 mV, while VDD reached -26.2%. The six rounds ran out at the worst VSS cells, 3.8 um below a feed point, where 1,691 candidates had no free track and the last kept batch gained 0.063 mV. Cutting one layer's resistance to a hundredth on the result at `3c8db20` (VSS 14.532 mV in the tool's solve) lowers the worst VSS drop most for M7 (39.6%), M6 (28.3%), M2 and M1 (about 23% each): the landing strap next to the point carries a row pitch's current and cannot be widened on ASAP7, and the VDD landing strap lies 1.09 um beside it (`runs/release.md`). A trial that kept VDD's row straps off the VSS feed point fell more slowly on VSS and was not adopted. A diagnostic run of the same tool with `max_rounds 10` (outside the repository, not a setting of any block) took the tool's own VSS figure only from 14.538 to 14.533 mV in four more rounds, three of whose VSS batches gained nothing, so the round bound is not what holds VSS. |
 | pktbuf_v2's tool time | The changed tool takes 25 minutes on pktbuf_v2 (1,501.5 s in the release run and 1,488.1 s at a load average of 1 to 4) of the 30-minute bar, where the first run took 20 min 44 s: its six rounds take about 1,180 s, and the router's check around the edits, now in two pieces checked in turn, about 230 s. A loaded machine could take it past the bar, where the run fails plainly. |
 | Four-queue start rebuilt in parts | In the release run the four-queue start's detailed route was killed for memory (18.4 GB, while two other blocks ran beside it) and was run again by hand from its global route result with the flow's own steps (`do-5_2_route do-5_3_fillcell do-5_route`), after which `make pktbuf-v2-start` finished the start. The start's figures equal those of the earlier build at `b053dcd` to the last digit. The first judges of the start and the rerun, and the first sign-off with every check, lost a routing tile or the whole run to memory in the same way The start's judge and its sign-off with every check were run again before the tool ran, and the rerun's judge, which lost a tile again in the second try, a third time beside the tool, with the same figures and routing passing. |
 | Parting clock nets left to the naming | The clock net where a path's launch and capture part is not protected, though a load on it moves the two ends by different amounts: protecting it kept every gaining candidate off pktbuf's worst VSS cell (VSS stopped at -11.8% in a development run). The crossing-scan unit case loses 0.001 ps this way before the naming bars the strap. |

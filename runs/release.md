@@ -112,6 +112,11 @@ own solve, 14.532 mV on VSS and 12.931 mV on VDD). A share is the fall of the wo
 | V2 to V5 | 13.750 to 14.368 mV | 1.1% to 5.4% | 12.475 to 12.768 mV | 1.3% to 3.5% |
 | M3, M4 | 14.532, 14.606 mV | 0.0%, -0.5% | 12.931, 12.926 mV | 0.0%, 0.0% |
 
+A diagnostic run of the `0082009` tool on pktbuf_v2 with `max_rounds 10`, outside the repository and beside no
+other block, repeated the release run's first six rounds and then took the worst VSS drop in the tool's solve only
+from 14.538 to 14.533 mV: three of its four further VSS batches gained nothing (14.538 to 14.545, 14.539 and
+14.542 mV) and the last two gained 0.003 and 0.002 mV. The six-round bound is therefore not what holds VSS.
+
 The largest share of what is left on VSS is the M7 landing strap between the feed point and the hot spot, which
 cannot be widened on ASAP7 and has the VDD landing strap 1.09 um beside it, then the M6 straps into the channel.
 
