@@ -654,6 +654,10 @@ tool's own solve. A diagnostic rerun of the first round logged the straps of
 each removed batch. The rows below come from that record and from reading
 the candidate step; they were fixed in the specification before the tool's
 second run. Row M5 comes from a trial of the fixed tool on the same block.
+Rows M6 and M7 come from solving release 2.0's result again with every node
+kept (``stages/pg_solve.cpp`` on the grid that ``write_pg_spice`` writes,
+which gave sign-off's 14.560 mV for the worst VSS cell) and from a trial of
+the M6 fix.
 
 .. list-table::
    :header-rows: 1
@@ -732,6 +736,38 @@ second run. Row M5 comes from a trial of the fixed tool on the same block.
        window past the nearest row. (Method, step 5.)
      - tests/unit/macro_sites.test.tcl; release 2.0's second run, where
        VSS fell from 15.675 to 14.549 mV, short of both VSS bars
+   * - M6
+     - The release 2.0 result of pktbuf_v2 was solved again with every
+       node's voltage kept, and the path of steepest current from its worst
+       VSS cell was followed to the feed point. Half of the 14.560 mV lay in
+       the last two micrometres: 3.48 mV in the stock V6 array where the M6
+       strap above the point meets the landing strap (2.545 mA through six
+       cuts, 1.367 ohm), and 1.49 mV in the landing strap itself. The row
+       strap that the tool had drawn through the point had nine connections
+       and none to the landing strap. Its V6 there fitted as a 0.160, 0.288
+       or 0.032 um cut first, which break the rule that a cut spans the wire
+       above it, and a stack is tried only three times. The first legal cut,
+       0.544 um wide, came seventh. No change list of any block held a V6
+       onto a landing strap. The same solve with that one via added read
+       12.48 mV.
+     - High
+     - Where the kit asks a cut layer's cuts to span the wire above them
+       and that wire is a fixed end of the stack, the cut arrays as wide as
+       that wire are tried first. (Method, step 5.)
+     - tests/unit/spanning_sites.test.tcl
+   * - M7
+     - With M6 fixed, a trial on pktbuf_v2 joined VSS straps to the landing
+       strap below the point, but none at the point, and VSS stopped at
+       13.492 mV, under the owner's 14.333 mV and over the cut's 12.670 mV.
+       VDD's row straps had taken the track through the VSS point from
+       136.16 um to the right, which left a free span of 5.9 um from the hot
+       spot to just past the point. The feed scan's rule that a span be two
+       windows (10.8 um) long refused it. The solve of that trial's result
+       with such a strap added read 12.14 mV.
+     - High
+     - A row-scan span must run past the point on both sides and land a
+       connection on it, and need not be two windows long. (Method, step 5.)
+     - tests/unit/row_span.test.tcl
 
 hdrparse
 --------

@@ -243,8 +243,13 @@ Method
      current into the point without passing along the landing strap, whose
      last micrometres before the point carry the current of a whole row
      pitch. On pktbuf_v2 the worst VSS cells after the first rounds lay
-     3.8 um from a point (review row M5). Row-scan candidates are ranked
-     with the feed-scan ones.
+     3.8 um from a point (review row M5). A row-scan span must run past the
+     point on both sides, and a candidate is kept only where one of its
+     connections above crosses it at the point. Such a span need not be two
+     windows long, since its worth is the via on the point: on pktbuf_v2 the
+     VDD row straps left VSS a free span of 5.9 um through its point, and
+     the two-window rule refused it (review row M7). Row-scan candidates are
+     ranked with the feed-scan ones.
 
    * The crossing scan takes every via of the rail that joins two supply
      shapes at a crossing on a cut layer that the kit names in
@@ -275,6 +280,16 @@ Method
    same-net shape it can reach through a legal via or via stack: straps on
    the layers above and below, grid straps further down, and followpins. A
    via stack is legal only where a landing pad fits on every layer between.
+   Each cut layer of a stack tries the cut arrays that fit the crossing, and
+   a stack is tried at most three times, each time with the next array of
+   every cut layer. Where the kit asks a cut layer's cuts to span the wire
+   above them exactly (``spanning_cuts``) and that wire is one end of the
+   stack, the arrays whose cuts are as wide as that wire are tried first, in
+   their usual order, and the others after them. On ASAP7 a V6 cut onto a
+   0.544 um M7 landing strap must be 0.544 um wide, and the first such
+   array came seventh of those that fit, so before this rule no strap was
+   ever joined to a landing strap, not even at its feed point (review row
+   M6).
    A point inside a macro's box reads the worst drop of the macro's supply
    pins where its tile reads less, since the macro's pins spread under the
    whole box. Elsewhere a point reads

@@ -623,6 +623,9 @@ proc gridpatch::candidates::generate {context} {
     foreach scan $scans {
         lassign $scan mode layer across_lo across_hi lo hi spot_lo spot_hi
         set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
+        if {$mode eq "row"} {
+            set point [row_point $layer $feeds $focus $across_lo $across_hi]
+        }
         foreach width_um [dict get $kit strap_widths $layer] {
             set width [gridpatch::tech::um2dbu $width_um]
             set half [expr {$width / 2}]
@@ -646,6 +649,8 @@ proc gridpatch::candidates::generate {context} {
                     lassign $span start end
                     if {$mode eq "local"} {
                         set overlap [expr {min($end, $spot_hi) - max($start, $spot_lo)}]
+                    } elseif {$mode eq "row" && ($start >= $point || $end <= $point)} {
+                        set overlap 0
                     } elseif {min($end, $spot_hi + $window) > max($start, $spot_lo - $window)} {
                         # A feed strap must come near the hot spot, and the longer it runs towards the feed the better
                         set overlap [expr {$end - $start}]
@@ -657,7 +662,9 @@ proc gridpatch::candidates::generate {context} {
                         set best_overlap $overlap
                     }
                 }
-                if {$mode ne "local" && $best_overlap < 2 * $window} {
+                # A row strap is worth its via on the feed point however short it is, and on pktbuf_v2 the other
+                # rail's row straps left VSS only 5.9 um of the track through its point (review row M7)
+                if {$mode eq "feed" && $best_overlap < 2 * $window} {
                     set best {}
                 }
                 if {$best eq {}} {
@@ -685,7 +692,7 @@ proc gridpatch::candidates::generate {context} {
                     continue
                 }
                 set sites [sites $net $layer $rect $top_level $tiles [dict get $context threshold] $load_level $radius $feeds]
-                if {[llength $sites] < 2} {
+                if {[llength $sites] < 2 || ($mode eq "row" && ![lands_on_point $sites $horizontal $point])} {
                     dict incr stats dead_end
                     continue
                 }
@@ -826,6 +833,37 @@ proc gridpatch::candidates::row_scan {layer feeds focus spot window} {
     list row $layer [expr {$row - $margin}] [expr {$row + $margin}] $lo $hi $along_at $along_at
 }
 
+# Position along LAYER of the feed point on the row between ACROSS_LO and ACROSS_HI nearest the focus, the one that
+# the row scan chose
+proc gridpatch::candidates::row_point {layer feeds focus across_lo across_hi} {
+    set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
+    lassign $focus fx fy
+    set best {}
+    foreach feed $feeds {
+        lassign $feed feed_layer x y
+        if {[gridpatch::tech::get $feed_layer level] != [gridpatch::tech::get $layer level] + 1} continue
+        set row [expr {$horizontal ? $y : $x}]
+        if {$row < $across_lo || $row > $across_hi} continue
+        set distance [expr {hypot($x - $fx, $y - $fy)}]
+        if {$best eq {} || $distance < [lindex $best 0]} {
+            set best [list $distance [expr {$horizontal ? $x : $y}]]
+        }
+    }
+    lindex $best 1
+}
+
+# Whether a site above the strap crosses it at POINT along the strap, as a row strap's via on the feed point must
+proc gridpatch::candidates::lands_on_point {sites horizontal point} {
+    foreach site $sites {
+        if {[dict get $site side] ne "above"} continue
+        lassign [dict get $site cross] xlo ylo xhi yhi
+        if {$horizontal ? ($xlo <= $point && $xhi >= $point) : ($ylo <= $point && $yhi >= $point)} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc gridpatch::candidates::closer {focus a b} {
     set da [expr {abs($a - $focus)}]
     set db [expr {abs($b - $focus)}]
@@ -838,6 +876,31 @@ proc gridpatch::candidates::by_score {a b} {
     set sb [dict get $b score]
     if {$sa != $sb} { return [expr {$sa > $sb ? -1 : 1}] }
     string compare [dict get $a key] [dict get $b key]
+}
+
+# Where CUT must span the wire above it (the kit's spanning_cuts) and that wire is a fixed end of the stack, the
+# cut arrays whose cuts are exactly as wide as that wire come first, in their own order, then the rest. The stack
+# tries only the first few fits of each cut, and on ASAP7 a V6 onto a 0.544 um M7 landing strap fitted as a
+# 0.160, 0.288 or 0.032 um cut first: the 0.544 um cut, the only legal one, came seventh and was never tried, so
+# no strap was ever joined to a landing strap at its feed point (review row M6).
+proc gridpatch::candidates::spanning_first {cut above ends fits} {
+    if {$cut ni [gridpatch::kit::get spanning_cuts {}] || ![dict exists $ends $above]} {
+        return $fits
+    }
+    lassign [dict get $ends $above] xlo ylo xhi yhi
+    set vertical [expr {[gridpatch::tech::get $above dir] eq "V"}]
+    set wire [expr {$vertical ? $xhi - $xlo : $yhi - $ylo}]
+    set spanning {}
+    set others {}
+    foreach fit $fits {
+        lassign [lindex $fit 0] rows cols width height
+        if {($vertical ? $width : $height) == $wire} {
+            lappend spanning $fit
+        } else {
+            lappend others $fit
+        }
+    }
+    concat $spanning $others
 }
 
 # Build one connection: pads on the layers between, then the cuts from the far end. Returns the new ids or {} and a reason.
@@ -897,6 +960,7 @@ proc gridpatch::candidates::build_site {net layer strap site} {
                 set last_detail "no cut array of $cut fits the crossing"
                 break
             }
+            set fits [spanning_first $cut $above $ends $fits]
             lappend arrays [lindex $fits [expr {min($attempt, [llength $fits] - 1)}]]
         }
         if {!$ok} break
