@@ -754,7 +754,8 @@ the M6 fix.
      - Where the kit asks a cut layer's cuts to span the wire above them
        and that wire is a fixed end of the stack, the cut arrays as wide as
        that wire are tried first. (Method, step 5.)
-     - tests/unit/spanning_sites.test.tcl
+     - tests/unit/spanning_sites.test.tcl; release 2.0's third run, whose
+       pktbuf_v2 list holds V6 cuts onto the landing straps
    * - M7
      - With M6 fixed, a trial on pktbuf_v2 joined VSS straps to the landing
        strap below the point, but none at the point, and VSS stopped at
@@ -767,7 +768,8 @@ the M6 fix.
      - High
      - A row-scan span must run past the point on both sides and land a
        connection on it, and need not be two windows long. (Method, step 5.)
-     - tests/unit/row_span.test.tcl
+     - tests/unit/row_span.test.tcl; release 2.0's third run, where VSS
+       fell to 11.816 mV
 
 hdrparse
 --------

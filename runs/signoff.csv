@@ -105,8 +105,8 @@ pktbuf-replay,exceptions,10
 pktbuf-replay,hold_slack_ns,0.019651
 pktbuf-replay,max_delays_ns,0.88
 pktbuf-replay,period_ns,0.88
-pktbuf-replay,power_mw,64.5395
-pktbuf-replay,setup_slack_ns,-0.08409
+pktbuf-replay,power_mw,64.5392
+pktbuf-replay,setup_slack_ns,-0.084126
 pktbuf-replay,timed_endpoints,13651
 pktbuf-replay,wire_length_um,264591
 pktbuf-rerun,cell_area_um2,7886.74
@@ -143,8 +143,8 @@ pktbuf-tool,exceptions,10
 pktbuf-tool,hold_slack_ns,0.019651
 pktbuf-tool,max_delays_ns,0.88
 pktbuf-tool,period_ns,0.88
-pktbuf-tool,power_mw,64.5395
-pktbuf-tool,setup_slack_ns,-0.08409
+pktbuf-tool,power_mw,64.5392
+pktbuf-tool,setup_slack_ns,-0.084126
 pktbuf-tool,timed_endpoints,13651
 pktbuf-tool,wire_length_um,264591
 pktbuf_mini-baseline,excepted_endpoints,778
@@ -212,7 +212,7 @@ pktbuf_v2-replay,exceptions,10
 pktbuf_v2-replay,hold_slack_ns,0.019396
 pktbuf_v2-replay,max_delays_ns,0.91
 pktbuf_v2-replay,period_ns,0.91
-pktbuf_v2-replay,power_mw,64.3327
+pktbuf_v2-replay,power_mw,64.3323
 pktbuf_v2-replay,setup_slack_ns,-0.071559
 pktbuf_v2-replay,timed_endpoints,15135
 pktbuf_v2-replay,wire_length_um,281105
@@ -250,7 +250,7 @@ pktbuf_v2-tool,exceptions,10
 pktbuf_v2-tool,hold_slack_ns,0.019396
 pktbuf_v2-tool,max_delays_ns,0.91
 pktbuf_v2-tool,period_ns,0.91
-pktbuf_v2-tool,power_mw,64.3327
+pktbuf_v2-tool,power_mw,64.3323
 pktbuf_v2-tool,setup_slack_ns,-0.071559
 pktbuf_v2-tool,timed_endpoints,15135
 pktbuf_v2-tool,wire_length_um,281105
