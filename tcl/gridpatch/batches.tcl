@@ -58,7 +58,7 @@ proc gridpatch::job::label {key} {
 
 proc gridpatch::job::undo_ids {ids} {
     foreach id [lreverse $ids] {
-        if {$id in [gridpatch::edit::live]} {
+        if {[gridpatch::edit::is_live $id]} {
             gridpatch::edit::undo $id
         }
     }
@@ -270,6 +270,8 @@ proc gridpatch::job::batch_loop {run_name} {
         }
         set batch [dict create]
         foreach index $picked {
+            # A hot spot's candidates take a while on a loaded machine, so the guard is asked before each one
+            guard $limit "in round [expr {[dict get $run rounds] + 1}], before a hot spot of [gridpatch::hotspots::field [lindex $spots $index] net]"
             set made [spot_batch $run $rail_state $index]
             if {[llength $made]} {
                 dict set batch $index $made

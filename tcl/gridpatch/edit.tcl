@@ -154,8 +154,10 @@ proc gridpatch::edit::undo {id} {
     foreach record $ids {
         gridpatch::index::remove $record
     }
+    # Shapes before the one taken out keep their lines, so only the later ones are renumbered
+    set position [lsearch -exact [dict keys $live] $id]
     dict unset live $id
-    renumber
+    renumber $position
 }
 
 proc gridpatch::edit::undo_all {} {
@@ -168,6 +170,11 @@ proc gridpatch::edit::undo_all {} {
 proc gridpatch::edit::live {} {
     variable live
     dict keys $live
+}
+
+proc gridpatch::edit::is_live {id} {
+    variable live
+    dict exists $live $id
 }
 
 # {kind net layer rect role|array} of a live shape
@@ -185,11 +192,12 @@ proc gridpatch::edit::records {id} {
     lindex [dict get $live $id] 6
 }
 
-proc gridpatch::edit::renumber {} {
+# Lines of the live shapes from position FROM on (0, the first, by default)
+proc gridpatch::edit::renumber {{from 0}} {
     variable live
     variable property
-    set line $gridpatch::changes::header_lines
-    foreach id [dict keys $live] {
+    set line [expr {$gridpatch::changes::header_lines + $from}]
+    foreach id [lrange [dict keys $live] $from end] {
         incr line
         lassign [dict get $live $id] kind net layer rect extra swire ids
         set origin list:$line
