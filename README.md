@@ -87,7 +87,7 @@ results are written to `build/BLOCK/verdict/`.
 
 ## Status
 
-Release 2.0 is commit `e062142`, at which the release checkout made the tool stages of all three blocks; the commits after it change the allowed misses, tests and documents only. On a newly set-up machine, a clean checkout with an empty build folder built and
+Release 2.0 is commit `e062142`, at which the release checkout made the tool stages of all three blocks. The commits after it change the allowed misses, tests and documents, and at `10e4fcd` the tool's undo and time guard, after which the tool wrote the release's three change lists byte for byte (`runs/release.md`, *undo and time guard*). On a newly set-up machine, a clean checkout with an empty build folder built and
 judged all three full-size blocks: pktbuf, pktbuf after the four-queue netlist drop (`pktbuf_v2`) and hdrparse,
 each start from RTL, the owner's script, the unedited rerun, the tool, every judge with `--record`, the whole job,
 DRC where the tool drew and the block's verdict (`runs/release.md`, `make -k release`). The tool's first run on
@@ -122,11 +122,10 @@ since a round's parasitics are read into the corner's own set (`9de31fd`).
 
 CI runs the whole chain on a small one-port pktbuf, where CI fails below a cut of 1.2% on VDD and 0.9% on VSS.
 At `e062142` the tool cuts it by 0.5% and 1.5%, so the VDD floor is missed and listed (known issues); at
-`0082009` it cut 1.3% and 1.6%. The local run of `.ci/run` at `a6fdee4` with an empty HOME, beside hdrparse's
-DRC, took 15 min 28 s and gave 693 passed and 9 failed, every failure listed in `tests/known_failures.tsv` and
-matching its pattern, and caught every planted fault. An earlier run at the same commit, beside the release steps
-of two blocks (load average 9 to 17), took 21 min 4 s and failed one more test,
-`unit:budget_run_ends_within_limit_and_a_minute`, in 186 s against its 180 s (known issues). Figures below name the commit and the run they came from.
+`0082009` it cut 1.3% and 1.6%. The project's CI failed at `a6fdee4` on the three time-budget unit tests, which
+`10e4fcd` mends (known issues). The local run of `.ci/run` at `10e4fcd` with an empty HOME, partly beside a
+pktbuf_v2 tool run, took 17 min 41 s and gave 719 passed and 9 failed, every failure listed in
+`tests/known_failures.tsv` and matching its pattern, and caught every planted fault. Figures below name the commit and the run they came from.
 
 ### Full-size pktbuf
 
@@ -355,7 +354,7 @@ Each full-size block's verdict (`make B-judged`) compares them with the bars and
 | Naming from paths | A round that names nothing is bisected by halving its batches, and the log prints the traced paths from both judges to 0.001 ps. The share of a port budget's move is estimated from the drivers' resistance and the added capacitance, which cannot separate two registers that lie almost equally far from the mean (hdrparse run 7). The reach of the naming is wider than that of protection (specification, *Protected paths*), so a strap beside a protected wire on another layer is offered and can fail a round before the naming bars it. |
 | Same change list on an idle and a loaded machine | Met at `0374622`: pktbuf and hdrparse each wrote the same change list, hot-spot record and round verdicts beside two sign-off judges (load average 23) and on an idle machine (2.6 to 2.8). The idle pktbuf run peaked at 17.3 GB over all processes, above the budget, because the router's check ran both designs side by side on a low memory plan; at `89d6d59`, which plans a quarter more, the idle run peaked at 12.1 GB and wrote the same list again (run 15). The changed tool of `0082009` was run again on pktbuf and pktbuf_v2 after the release run, side by side at a load average of 1 to 4 against 9 to 16 in the release run, and wrote the release run's lists byte for byte (pktbuf in 13 min 10 s and 14,591 MB, pktbuf_v2 in 24 min 52 s and 12,106 MB). hdrparse was not run again at `0082009`. At `e062142` the trials of pktbuf and pktbuf_v2, side by side with the unit tests, and the release run, beside another block and CI, wrote the same lists. A repeat of pktbuf at `e062142` at a load average of 2 to 7 wrote its list byte for byte again; pktbuf_v2 was not repeated at low load at `e062142`. |
 | pktbuf_v2's tool time | The tool takes about 25 minutes on pktbuf_v2 of the 30-minute bar (1,491.8 s in the third release run beside another block and CI, 1,399.8 s in its trial, 1,501.5 s in the second run), where the first run took 20 min 44 s: its six rounds take about 1,050 s, and the router's check around the edits, in two pieces checked in turn, about 230 s. A loaded machine could take it past the bar, where the run fails plainly. |
-| Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` gives a whole run on the method case two minutes and allows three. In the local CI run at `a6fdee4`, beside two full-size blocks at a load average of up to 17, it took 186 s and failed; its file passed when run again alone at a load average of 9, and it passed in every other CI run. It is not listed, so CI fails when the machine is that loaded. |
+| Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` gives a whole run on the method case two minutes and allows three. At `a6fdee4` it took 186 s in one local CI run, and the project's CI failed all three budget tests. The run asked its guard only between rounds, and each undo renumbered every live shape, so the case's first hot spot took about 60 s. From `10e4fcd` an undo renumbers only the shapes after it and the guard is asked before each hot spot: the first hot spot takes 20 s, and the run stops at its guard after 122 s (136 s at a load average of 8), with pktbuf's and pktbuf_v2's change lists unchanged. The test still measures the wall clock, so a machine several times slower than this one could fail it. |
 | Four-queue start rebuilt in parts | In the release run the four-queue start's detailed route was killed for memory (18.4 GB, while two other blocks ran beside it) and was run again by hand from its global route result with the flow's own steps (`do-5_2_route do-5_3_fillcell do-5_route`), after which `make pktbuf-v2-start` finished the start. The start's figures equal those of the earlier build at `b053dcd` to the last digit. The first judges of the start and the rerun, and the first sign-off with every check, lost a routing tile or the whole run to memory in the same way The start's judge and its sign-off with every check were run again before the tool ran, and the rerun's judge, which lost a tile again in the second try, a third time beside the tool, with the same figures and routing passing. |
 | Parting clock nets left to the naming | The clock net where a path's launch and capture part is not protected, though a load on it moves the two ends by different amounts: protecting it kept every gaining candidate off pktbuf's worst VSS cell (VSS stopped at -11.8% in a development run). The crossing-scan unit case loses 0.001 ps this way before the naming bars the strap. |
 | IHP port window | The IHP kit gives sign-off's port-register window for a block with macros (3% or 500 ps), which hdrparse is. A block without macros is held to 2% or 300 ps by sign-off, so a kit file for it would need the tighter figure. |

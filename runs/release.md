@@ -1,5 +1,27 @@
 # Releases: full-size targets from a clean checkout
 
+## Release 2.0, undo and time guard
+
+The project's CI failed at `a6fdee4` on the three time-budget unit tests. The budget run on the method case asked
+its wall-clock guard only between rounds, and each undo renumbered every live shape, so its first hot spot
+(360 candidates, 24,786 undos) took about 60 s and a loaded runner could not stop the run within the limit and a
+minute. From `10e4fcd` an undo renumbers only the shapes after it, and the guard is asked before each hot spot.
+The first hot spot then took 20 s, and the run stopped at its guard after 122 s.
+
+The changed tool was run by hand on the three full-size starts of the release checkout, with the release
+commands, and wrote the release's change lists and hot-spot records byte for byte:
+
+| Block | Change list | Tool time at `e062142` | Tool time at `10e4fcd` |
+|---|---|---|---|
+| pktbuf | `b6a91896...` | 659 s | 690 s |
+| pktbuf_v2 | `daab2c09...` | 1,491 s | 1,474 s |
+| hdrparse | `d128b90f...` | 1,026 s | 954 s |
+
+The full-size hot spots commit few shapes a candidate, so their time hardly changed, and the differences follow
+the machine's load (pktbuf and pktbuf_v2 ran side by side with the unit suite). The judges, whole job and DRC
+were not run again, since the lists are the release's. The local run of `.ci/run` at `10e4fcd` with an empty
+HOME took 17 min 41 s and gave 719 passed and 9 failed, every failure listed.
+
 ## Release 2.0, third tool run
 
 The second run left pktbuf_v2's VSS at 14.560 mV, short of the cut's 12.670 mV and the owner's 14.333 mV. We
