@@ -352,7 +352,7 @@ test live_shapes_after_the_mix {
     expr {[gridpatch::edit::live] eq [list $::id(A) $::id(E) $::id(I) $::id(J) $::id(F) $::id(L)]}
 } 1
 
-# Lists edited from the last good one, so that every fault the helper
+# Lists edited from the last good one, so that every fault that origin_faults
 # knows is seen once
 
 proc good_lines {} {
