@@ -106,6 +106,7 @@ step cut_floor_test sh tests/cut_floor_test.sh
 step check_report_test sh tests/check_report_test.sh
 step verdict_test sh tests/verdict_test.sh
 step block_judge_test sh tests/block_judge_test.sh
+step no_block_names_test sh tests/no_block_names_test.sh
 cat "$results" > "$logs/part_freeze.txt"
 
 # The unit suite and then its planted faults run beside the small block's flow, each writing its own part
@@ -159,8 +160,10 @@ if step small_flow make pktbuf-small-start PKTBUF_SMALL_CORES="$flow_cores"; the
             item FAIL small:compare
             tail -n 3 "$logs/compare.log" | sed 's/^/    | /' | tee -a "$results"
         fi
-        # The cut must not fall below the one that the bound by work first gave the small block
-        step small_cut_floor sh tests/cut_floor.sh build/pktbuf_small/judged tests/small_cut_floor.tsv
+        # The cut must not fall below the one that the bound by work first gave the small block. Each rail is an
+        # item of its own, so that a listed miss on one rail cannot hide a fall on the other.
+        step small_cut_floor_VDD sh tests/cut_floor.sh build/pktbuf_small/judged tests/small_cut_floor.tsv VDD
+        step small_cut_floor_VSS sh tests/cut_floor.sh build/pktbuf_small/judged tests/small_cut_floor.tsv VSS
         # The timing judge against sign-off on the small start, and the user guide's example as printed
         step small_judge_equal sh tests/judge_start.sh pktbuf_small "$logs/judge_start"
         step user_guide sh tests/user_guide_test.sh

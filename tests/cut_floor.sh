@@ -1,12 +1,13 @@
 #!/bin/sh
 # The small block's cut of each rail's worst drop against the floor that CI first recorded for it.
-#   tests/cut_floor.sh JUDGED_DIR FLOOR_TSV
-# FLOOR_TSV: net and floor_pct a line. Prints PASS or FAIL a rail; exits 1 on a fall below the floor or a rail
-# that cannot be read.
+#   tests/cut_floor.sh JUDGED_DIR FLOOR_TSV [NET]
+# FLOOR_TSV: net and floor_pct a line. Prints PASS or FAIL a rail (only NET when it is given); exits 1 on a fall
+# below the floor or a rail that cannot be read.
 
 set -u
 judged=$1
 floors=$2
+only=${3:-}
 status=0
 if [ ! -f "$floors" ]; then
     echo "FAIL cut_floor: no $floors"
@@ -18,9 +19,9 @@ for file in "$judged/start.drop.tsv" "$judged/tool.drop.tsv"; do
         exit 1
     fi
 done
-rails=$(awk 'NR > 1 && NF { print $1 }' "$floors")
+rails=$(awk -v only="$only" 'NR > 1 && NF && (only == "" || $1 == only) { print $1 }' "$floors")
 if [ -z "$rails" ]; then
-    echo "FAIL cut_floor: $floors names no rail"
+    echo "FAIL cut_floor: $floors names no rail${only:+ $only}"
     exit 1
 fi
 for net in $rails; do

@@ -662,8 +662,8 @@ proc gridpatch::candidates::generate {context} {
                         set best_overlap $overlap
                     }
                 }
-                # A row strap is worth its via on the feed point however short it is, and on pktbuf_v2 the other
-                # rail's row straps left VSS only 5.9 um of the track through its point (review row M7)
+                # A row strap is worth its via on the feed point however short it is. Where the other rail's row
+                # straps leave only a few microns of the track through the point, a short one is still taken.
                 if {$mode eq "feed" && $best_overlap < 2 * $window} {
                     set best {}
                 }

@@ -280,14 +280,13 @@ proc gridpatch::job::drc_plan {boxes} {
             lappend pieces {*}[drc_cut $box [expr {int(ceil($seconds / $share))}]]
         }
         set areas [lmap box $pieces { checked_area $box }]
-        # The probe's rate ran low on the full pktbuf (4,510 MB planned, 5,414 MB taken), so the estimate carries a
-        # quarter more
+        # The probe on a small box underestimates the growth on a large one, so the estimate carries a quarter more
         set each [expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas])}]
         if {$count == 1 || !$bounded || 2 * $count * $each <= $room} break
     }
     # A single process over the memory limit checks smaller pieces in turn, since its memory grows with the
-    # largest piece and not with their sum. On pktbuf_v2 one 4,669 um2 box was planned at 10,451 MB beside the
-    # tool's own 7.6 GB. Pieces are whole tiles, and a piece above a cut takes in one more row, so the count grows
+    # largest piece and not with their sum. A large box can otherwise be planned above the room that the tool's
+    # own process leaves. Pieces are whole tiles, and a piece above a cut takes in one more row, so the count grows
     # until they fit.
     if {$bounded && $each > $room && [dict get $rates growth] > 0} {
         set most [expr {($room / 1.25 - [dict get $rates base]) / [dict get $rates growth]}]
