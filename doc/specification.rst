@@ -287,9 +287,10 @@ Method
    stack, the arrays whose cuts are as wide as that wire are tried first, in
    their usual order, and the others after them. On ASAP7 a V6 cut onto a
    0.544 um M7 landing strap must be 0.544 um wide, and the first such
-   array came seventh of those that fit, so before this rule no strap was
-   ever joined to a landing strap, not even at its feed point (review row
-   M6).
+   array comes seventh of those that fit, so in the usual order a stack's
+   three tries never reach it and no strap is joined to a landing strap,
+   not even at its feed point (review row M6, history in
+   ``runs/history.md``).
    A point inside a macro's box reads the worst drop of the macro's supply
    pins where its tile reads less, since the macro's pins spread under the
    whole box. Elsewhere a point reads
@@ -475,15 +476,16 @@ after, and the log prints its text.
 Protected paths
 ---------------
 
-Most failed rounds of the first hdrparse runs lost a few hundredths of a ps
-on the path that set a corner's worst figure, and halving batches until the
-time ran out found nothing else to blame. The tool therefore keeps loads off
-those paths from the start. For each corner that the judge times, the
-endpoints whose worst setup slack lies within ``protect_band_ps`` of the
-corner's worst setup slack, and likewise for hold, are taken from the
-start's judge (at most ``protect_paths`` a corner and check). The judge's
-figures are used and not the tool's own session, because a session that
-holds two corners counts the port budgets from other reference registers.
+A load on the path that sets a corner's worst figure can fail a round by a
+few hundredths of a ps, and halving the round's batches then finds nothing
+else to blame (``runs/hdrparse/trace.md``, history in ``runs/history.md``).
+The tool therefore keeps loads off those paths from the start. For each
+corner that the judge times, the endpoints whose worst setup slack lies
+within ``protect_band_ps`` of the corner's worst setup slack, and likewise
+for hold, are taken from the start's judge (at most ``protect_paths`` a
+corner and check). The judge's figures are used and not the tool's own
+session, because a session that holds two corners counts the port budgets
+from other reference registers.
 Each endpoint's worst path is traced in the session, and its nets are
 protected on the side that a load can hurt:
 
@@ -948,10 +950,9 @@ Work bound
 ~~~~~~~~~~
 
 A run is bounded by work so that its result does not depend on the
-machine's load. A result cut short by the clock does: on a clean checkout
-of the first release, the full pktbuf beside two sign-off judges made four
-batches in two rounds before its time budget stopped it, against seven
-batches in four rounds on an idle machine, and missed the cut on VSS.
+machine's load. A result cut short by the clock does, because a loaded
+machine gets through fewer rounds in the same time (run 12 of
+``runs/pktbuf/full.md``, history in ``runs/history.md``).
 
 .. list-table::
    :header-rows: 1

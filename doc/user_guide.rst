@@ -504,8 +504,8 @@ After a netlist drop
 A new netlist in the same floorplan keeps the die, the pins, the SRAMs and the
 stock grid, so its supply shapes are those of the old start, but its instances
 and signal wiring are new. An old change list is then refused before anything is
-applied, and the database is left as it was. Release 1.0's list for pktbuf on the
-four-queue block's start gives::
+applied, and the database is left as it was. pktbuf's change list on the
+four-queue block's start gives (``runs/release.md``)::
 
     gridpatch::replay: .../pktbuf/tool/run/changes.tcl was written for another design (its instances differ)
 
