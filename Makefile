@@ -130,6 +130,10 @@ include stages/stages.mk
 ifneq ($(wildcard blocks/hdrparse/flow/hdrparse.mk),)
 include stages/hdrparse.mk
 endif
+-include blocks/macarray/flow/macarray.mk
+ifneq ($(wildcard blocks/macarray/flow/macarray.mk),)
+include stages/macarray.mk
+endif
 include stages/pktbuf_v2.mk
 include stages/whole_job.mk
 include stages/verdict.mk
@@ -142,6 +146,16 @@ build/pktbuf_v2/judged/start.signoff.done: build/pktbuf_v2/start/pktbuf_v2.gds
 		> build/pktbuf_v2/judged/start.signoff.log 2>&1 || { tail -n 40 build/pktbuf_v2/judged/start.signoff.log; exit 1; }
 	tail -n 1 build/pktbuf_v2/judged/start.signoff.log
 	touch $@
+
+# macarray start signed off with every check, before the tool first runs on it
+build/macarray/judged/start.signoff.done: build/macarray/start/macarray.gds
+	mkdir -p $(dir $@)
+	signoff run signoff/macarray.toml -D stage=start $(SIGNOFF_RECORD) --out build/signoff/macarray-start-every \
+		> build/macarray/judged/start.signoff.log 2>&1 || { tail -n 40 build/macarray/judged/start.signoff.log; exit 1; }
+	tail -n 1 build/macarray/judged/start.signoff.log
+	touch $@
+.PHONY: macarray-start-signoff
+macarray-start-signoff: build/macarray/judged/start.signoff.done
 
 # Release: every full-size block from RTL to its verdict, with the whole job, the judge of the replayed layout and
 # DRC where the tool drew. Run it with -k, so that one block's missed bar does not stop the others.

@@ -858,8 +858,20 @@ free and a 25% reserve would shut out nearly every gcell, which is why the
 window is a grid pitch wide. On M4 and M5 (pitch 0.048 um, narrowest strap
 0.12 um, spacing 0.072 um) a strap also takes 5 tracks, of 112.
 
-**Open:** the M6 and M7 track usage in the start's hot spots, to be shown
-below 92%, is measured on the frozen start.
+The track usage in the hot spots' windows was measured on the frozen starts
+of pktbuf and pktbuf_v2 (``stages/track_usage.tcl``, ``runs/track_usage.md``).
+The busiest window uses 44.7% of its tracks on M6 and 25.9% on M7, so the
+narrowest strap fits in every window of every hot spot.
+
+The tracks free at the start are those that no shape of the start blocks, and
+the tool's own shapes, earlier straps and the one being judged, count against
+the reserve. A shape blocks every track on which a minimum-width wire would
+break the spacing that the shape's own width asks for, so a 0.288 um strap
+blocks 7 tracks. Every gcell-long window that holds a track of the strap is
+judged, not only the one centred on it, since a window centred on an earlier
+strap gains the new strap's tracks too. Judging each strap against the tracks
+still free when it is tried would let every strap wear the reserve down by a
+quarter of what is left.
 
 Solver tolerance and margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -24,10 +24,12 @@ $(eval $(call drc_windows,build/pktbuf_v2,pktbuf_v2,asap7,$(ASAP7_DRC_APART)))
 $(eval $(call drc_windows,build/pktbuf_mini,pktbuf_mini,asap7,$(ASAP7_DRC_APART)))
 $(eval $(call drc_windows,build/pktbuf_small,pktbuf_small,asap7,$(ASAP7_DRC_APART)))
 $(eval $(call drc_windows,build/hdrparse,hdrparse,ihp-sg13g2,))
+$(eval $(call drc_windows,build/macarray,macarray,ihp-sg13g2,))
 
-.PHONY: pktbuf-drc pktbuf-v2-drc pktbuf-mini-drc pktbuf-small-drc hdrparse-drc
+.PHONY: pktbuf-drc pktbuf-v2-drc pktbuf-mini-drc pktbuf-small-drc hdrparse-drc macarray-drc
 pktbuf-drc: build/pktbuf/drc/verdict.txt
 pktbuf-v2-drc: build/pktbuf_v2/drc/verdict.txt
 pktbuf-mini-drc: build/pktbuf_mini/drc/verdict.txt
 pktbuf-small-drc: build/pktbuf_small/drc/verdict.txt
 hdrparse-drc: build/hdrparse/drc/verdict.txt
+macarray-drc: build/macarray/drc/verdict.txt

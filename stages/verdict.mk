@@ -24,3 +24,4 @@ endef
 $(eval $(call block_verdict,pktbuf,build/pktbuf,pktbuf,JUDGE_CHECKS,$(ASAP7_VERDICT_CHECKS)))
 $(eval $(call block_verdict,pktbuf-v2,build/pktbuf_v2,pktbuf_v2,JUDGE_CHECKS,$(ASAP7_VERDICT_CHECKS)))
 $(eval $(call block_verdict,hdrparse,build/hdrparse,hdrparse,HDRPARSE_JUDGE_CHECKS,$(IHP_VERDICT_CHECKS),-em))
+$(eval $(call block_verdict,macarray,build/macarray,macarray,MACARRAY_JUDGE_CHECKS,$(IHP_VERDICT_CHECKS),-em))

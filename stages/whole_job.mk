@@ -133,6 +133,7 @@ endef
 # via from a TopMetal1 strap can land on them.
 $(eval $(call whole_job,PKTBUF,build/pktbuf,pktbuf,asap7,blocks/pktbuf/flow,planted:rails:M7))
 $(eval $(call whole_job,HDRPARSE,build/hdrparse,hdrparse,ihp-sg13g2,blocks/hdrparse/flow,planted_rails:rails:TopMetal2:2:40 planted_signal:signal:TopMetal1))
+$(eval $(call whole_job,MACARRAY,build/macarray,macarray,ihp-sg13g2,blocks/macarray/flow,planted_rails:rails:TopMetal2:2:40 planted_signal:signal:TopMetal1))
 $(eval $(call whole_job,PKTBUF_V2,build/pktbuf_v2,pktbuf_v2,asap7,blocks/pktbuf/flow,planted:rails:M7))
 
 # The first netlist's change list on the four-queue start must stop at the fingerprint, write nothing and leave the

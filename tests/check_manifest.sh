@@ -27,6 +27,10 @@ frozen() {
     if [ -f "blocks/$block/base" ]; then
         find "blocks/$(cat "blocks/$block/base")" -type f ! -name MANIFEST.sha256 ! -name '*~' -print
     fi
+    # Files of another block that this one runs as they are (blocks/BLOCK/uses, one path a line)
+    if [ -f "blocks/$block/uses" ]; then
+        grep -v '^ *$' "blocks/$block/uses"
+    fi
     find signoff -maxdepth 1 -type f \( -name "$block.*" -o -name "${block}_*.*" \) -print | while read -r file; do
         name=$(basename "$file")
         name=${name%%.*}

@@ -451,10 +451,15 @@ proc gridpatch::candidates::score {layer width rect sites tiles top_level {macro
     list [expr {$current / max(1e-6, $tracks * $length)}] $current $tracks
 }
 
-# Track reserve across the strap, window by window: the reserved share of the free tracks stays free
+# Track reserve across the strap, window by window
+# A window is reserve_window_um across the strap and one gcell along it. The reserve is a share of the tracks that
+# the start's own shapes leave free, and the tool's shapes (earlier ones and this strap) count against it, so that
+# straps placed one by one cannot wear it down. Every window that holds a track of this strap is judged, not only
+# the one centred on it, since a window centred on an earlier strap gains this strap's tracks too.
 proc gridpatch::candidates::reserve {net layer rect settings} {
     set share [dict get $settings track_reserve]
     set window [expr {max([gridpatch::tech::um2dbu [dict get $settings reserve_window_um]], [gridpatch::tech::get $layer pitch])}]
+    set length [expr {max(1, [gridpatch::tech::um2dbu [dict get $settings gcell_um]])}]
     set horizontal [expr {[gridpatch::tech::get $layer dir] eq "H"}]
     lassign $rect xlo ylo xhi yhi
     set low [expr {$horizontal ? $ylo : $xlo}]
@@ -463,47 +468,85 @@ proc gridpatch::candidates::reserve {net layer rect settings} {
     set end [expr {$horizontal ? $xhi : $yhi}]
     set centre [expr {($low + $high) / 2}]
     set minimum [gridpatch::tech::get $layer width]
-    set spacing [gridpatch::tech::get $layer spacing]
     set wide_spacing [gridpatch::tech::spacing $layer [expr {$high - $low}] $minimum [expr {$end - $start}]]
-    set tracks [track_positions $layer [expr {$centre - $window / 2}] [expr {$centre + $window / 2}]]
-    set count [llength $tracks]
-    if {$count < 2} {
+    set size [llength [track_positions $layer [expr {$centre - $window / 2}] [expr {$centre + $window / 2}]]]
+    if {$size < 2} {
         return {}
     }
+
+    # Tracks of the band that every such window lies in, and the strap's own among them
+    set tracks [track_positions $layer [expr {$low - $window}] [expr {$high + $window}]]
+    set count [llength $tracks]
     set first_track [lindex $tracks 0]
     set step [expr {[lindex $tracks 1] - $first_track}]
-    for {set from $start} {$from < $end} {incr from $window} {
-        set to [expr {min($end, $from + $window)}]
-        if {$horizontal} {
-            set box [list $from [expr {$centre - $window / 2}] $to [expr {$centre + $window / 2}]]
-        } else {
-            set box [list [expr {$centre - $window / 2}] $from [expr {$centre + $window / 2}] $to]
+    set own {}
+    for {set index 0} {$index < $count} {incr index} {
+        set track [expr {$first_track + $index * $step}]
+        if {$track > $low - $wide_spacing - $minimum / 2 && $track < $high + $wide_spacing + $minimum / 2} {
+            dict set own $index 1
         }
-        set busy [dict create]
-        set reach [expr {$spacing + $minimum / 2}]
-        foreach record [gridpatch::index::query $layer {*}$box] {
-            lassign $record - - a b c d
-            set lo [expr {($horizontal ? $b : $a) - $reach}]
-            set hi [expr {($horizontal ? $d : $c) + $reach}]
-            set first [expr {max(0, int(floor(double($lo - $first_track) / $step)) + 1)}]
-            for {set index $first} {$index < $count} {incr index} {
-                set track [expr {$first_track + $index * $step}]
-                if {$track >= $hi} break
-                dict set busy $index 1
+    }
+    if {![dict size $own]} {
+        return {}
+    }
+    set own_first [tcl::mathfunc::min {*}[dict keys $own]]
+    set own_last [tcl::mathfunc::max {*}[dict keys $own]]
+    set last [expr {max(0, ($end - $start - 1) / $length)}]
+
+    # Busy tracks by gcell, the start's shapes apart from the tool's
+    set band_low [expr {$first_track - $step}]
+    set band_high [expr {$first_track + $count * $step}]
+    if {$horizontal} {
+        set box [list $start $band_low $end $band_high]
+    } else {
+        set box [list $band_low $start $band_high $end]
+    }
+    foreach record [gridpatch::index::query $layer {*}$box] {
+        lassign $record - - a b c d kind
+        # A minimum-width wire through the window keeps the spacing that the shape's own width asks for
+        set across [expr {$horizontal ? $d - $b : $c - $a}]
+        set along [expr {min($length, $horizontal ? $c - $a : $d - $b)}]
+        set reach [expr {[gridpatch::tech::spacing $layer $across $minimum $along] + $minimum / 2}]
+        set lo [expr {($horizontal ? $b : $a) - $reach}]
+        set hi [expr {($horizontal ? $d : $c) + $reach}]
+        set first [expr {max(0, int(floor(double($lo - $first_track) / $step)) + 1)}]
+        set from [expr {max(0, (($horizontal ? $a : $b) - $start) / $length)}]
+        set to [expr {min($last, (($horizontal ? $c : $d) - $start) / $length)}]
+        set group [expr {$kind eq "tool" ? "tool" : "start"}]
+        for {set index $first} {$index < $count} {incr index} {
+            if {$first_track + $index * $step >= $hi} break
+            for {set slot $from} {$slot <= $to} {incr slot} {
+                dict set busy($group,$slot) $index 1
             }
         }
-        set free [expr {$count - [dict size $busy]}]
+    }
+
+    # Every window of the band's size that holds one of the strap's tracks, in every gcell
+    set lowest [expr {max(0, $own_last - $size + 1)}]
+    set highest [expr {min($own_first, $count - $size)}]
+    for {set slot 0} {$slot <= $last} {incr slot} {
+        set taken_start [expr {[info exists busy(start,$slot)] ? $busy(start,$slot) : {}}]
+        set taken_tool [expr {[info exists busy(tool,$slot)] ? $busy(tool,$slot) : {}}]
+        set free_sum {0}
+        set taken_sum {0}
+        set free 0
         set taken 0
         for {set index 0} {$index < $count} {incr index} {
-            if {[dict exists $busy $index]} continue
-            set track [expr {$first_track + $index * $step}]
-            if {$track > $low - $wide_spacing - $minimum / 2 && $track < $high + $wide_spacing + $minimum / 2} {
-                incr taken
+            if {![dict exists $taken_start $index]} {
+                incr free
+                if {[dict exists $taken_tool $index] || [dict exists $own $index]} { incr taken }
             }
+            lappend free_sum $free
+            lappend taken_sum $taken
         }
-        if {$free - $taken < $share * $free} {
-            return [format "%d of %d tracks free, %d taken, %d left below the %.0f%% reserve" \
-                $free $count $taken [expr {$free - $taken}] [expr {100 * $share}]]
+        for {set from $lowest} {$from <= $highest} {incr from} {
+            set to [expr {$from + $size}]
+            set free [expr {[lindex $free_sum $to] - [lindex $free_sum $from]}]
+            set taken [expr {[lindex $taken_sum $to] - [lindex $taken_sum $from]}]
+            if {$free - $taken < $share * $free} {
+                return [format "%d of %d tracks free at the start, %d taken by the tool with this strap, %d left below the %.0f%% reserve" \
+                    $free $size $taken [expr {$free - $taken}] [expr {100 * $share}]]
+            }
         }
     }
     return {}

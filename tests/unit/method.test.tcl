@@ -70,6 +70,102 @@ test reserve_refuses_strap_taking_every_free_track {
     reserve_verdict 0
 } refused
 
+# The tool's own shapes count against the start's free tracks
+#
+# With 7 spare tracks the window has 12 free at the start, and a quarter of
+# them (3) must stay free. Tool straps on 4 of the spare tracks leave 3 with
+# this strap and are allowed; on 5 they leave 2 and are refused, although a
+# count of what is free now (7, of which the strap leaves 2 against 1.75)
+# would let it in. A gcell-long window is judged on its own, so start wires
+# that fill the window over one gcell alone refuse the strap too.
+
+proc spare_tracks {spare} {
+    set centre 13968
+    set found {}
+    for {set track [expr {$centre - 42 * 64}]} {$track <= $centre + 42 * 64} {incr track 64} {
+        if {abs($track - $centre) <= 128} continue
+        if {[llength $found] < $spare && abs($track - $centre) >= 1280} { lappend found $track }
+    }
+    return $found
+}
+
+proc tool_reserve_verdict {spare used} {
+    set ids [fill_window $spare]
+    foreach track [lrange [spare_tracks $spare] 0 [expr {$used - 1}]] {
+        lappend ids [gridpatch::index::add [list 0 M6 10000 [expr {$track - 16}] 20000 [expr {$track + 16}] \
+            tool VDD earlier]]
+    }
+    set settings [dict get $gridpatch::kit::current settings]
+    try {
+        set problem [gridpatch::candidates::reserve VDD M6 $::reserve_strap $settings]
+    } finally {
+        foreach id $ids { gridpatch::index::remove $id }
+    }
+    expr {$problem eq "" ? "allowed" : "refused"}
+}
+
+test reserve_allows_tool_straps_leaving_a_quarter_of_the_start {
+    tool_reserve_verdict 7 4
+} allowed
+
+test reserve_refuses_tool_straps_wearing_the_start_reserve_down {
+    tool_reserve_verdict 7 5
+} refused
+
+test reserve_ignores_tool_straps_beyond_the_strap {
+    set ids [fill_window 7]
+    foreach track [spare_tracks 7] {
+        lappend ids [gridpatch::index::add [list 0 M6 30000 [expr {$track - 16}] 40000 [expr {$track + 16}] \
+            tool VDD earlier]]
+    }
+    set settings [dict get $gridpatch::kit::current settings]
+    try {
+        set problem [gridpatch::candidates::reserve VDD M6 $::reserve_strap $settings]
+    } finally {
+        foreach id $ids { gridpatch::index::remove $id }
+    }
+    expr {$problem eq "" ? "allowed" : "refused"}
+} allowed
+
+# A window beside the strap is judged too: with every track below the strap
+# busy but one, and the tracks above it free, the window centred on the
+# strap keeps plenty, while the one that ends at the strap's top track keeps
+# one of six free tracks against the quarter's 1.5.
+test reserve_judges_windows_beside_the_strap {
+    set settings [dict get $gridpatch::kit::current settings]
+    set centre 13968
+    set ids {}
+    for {set track [expr {$centre - 84 * 64}]} {$track <= $centre - 3 * 64} {incr track 64} {
+        if {$track == $centre - 20 * 64} continue
+        lappend ids [gridpatch::index::add [list 0 M6 10000 [expr {$track - 16}] 20000 [expr {$track + 16}] \
+            signal fill route]]
+    }
+    try {
+        set problem [gridpatch::candidates::reserve VDD M6 $::reserve_strap $settings]
+    } finally {
+        foreach id $ids { gridpatch::index::remove $id }
+    }
+    list [expr {$problem eq "" ? "allowed" : "refused"}] $problem
+} {refused {6 of 85 tracks free at the start, 5 taken by the tool with this strap, 1 left below the 25% reserve}}
+
+test reserve_judges_each_gcell_along_the_strap {
+    set settings [dict get $gridpatch::kit::current settings]
+    set gcell [gridpatch::tech::um2dbu [dict get $settings gcell_um]]
+    set centre 13968
+    set ids {}
+    for {set track [expr {$centre - 42 * 64}]} {$track <= $centre + 42 * 64} {incr track 64} {
+        if {abs($track - $centre) <= 128} continue
+        lappend ids [gridpatch::index::add [list 0 M6 15000 [expr {$track - 16}] [expr {15000 + $gcell / 2}] \
+            [expr {$track + 16}] signal fill route]]
+    }
+    try {
+        set problem [gridpatch::candidates::reserve VDD M6 $::reserve_strap $settings]
+    } finally {
+        foreach id $ids { gridpatch::index::remove $id }
+    }
+    list [expr {$problem eq "" ? "allowed" : "refused"}] [string match "*free at the start*" $problem]
+} {refused 1}
+
 # Normal run
 
 set start_hash [harness::sha256_file $database]
