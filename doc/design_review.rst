@@ -891,3 +891,75 @@ below has run.
      - Both rows corrected. The total stays about 25,000 cells, with the
        core at 66%. (Cells. Area and core.)
      - Cell count of the first flow trial. Not run yet.
+
+Track reserve and macarray
+--------------------------
+
+The measurement of track usage in the hot spots (``runs/track_usage.md``)
+and the first trials of the third test block, macarray
+(``runs/macarray/trials.md``), gave these rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Thirteen M6 straps are placed side by side at one pktbuf hot spot.
+       Each is judged against the tracks still free when it is tried, in
+       the window centred on it alone, and busy tracks are counted with the
+       layer's minimum spacing. Each strap passes, yet a window across them
+       keeps 15 of its 71 free tracks, under the quarter that the reserve
+       promises a later ECO.
+     - High
+     - The reserve is a share of the tracks free at the start, the tool's
+       shapes count against it, a shape blocks the tracks that its own
+       width's spacing reaches, and every gcell-long window that holds one
+       of the strap's tracks is judged. (Track reserve.)
+     - tests/unit/method.test.tcl (reserve_*), and stages/track_usage.tcl
+       on the tool's results.
+   * - X1
+     - The 1024 x 16 macro takes 7.53 ns from clock to ``A_DOUT`` at the
+       slow corner. Its data went through the bank select and the tile-word
+       decode into 288 shadow flops and missed a 7.0 ns period by 2.7 ns
+       after the tree, which repair cannot take back.
+     - Medium
+     - A read data register straight after the macros. The period is set
+       from the macro's path. (macarray, Clock period.)
+     - Flow trials 1 to 4.
+   * - X2
+     - The tree places the macros' clock pins 0.1 ns after to 0.22 ns
+       before the read data flops from one synthesis to the next, so a
+       period chosen on one trial lands the sign-off WNS outside the 5% to
+       10% window on the next (-11.0% at 7.33 ns).
+     - Medium
+     - The period (7.55 ns) is chosen so that both ends of that spread lie
+       in the window. (macarray, Clock period.)
+     - Sign-off's slack on the frozen start.
+   * - X3
+     - Sign-off reads the SRAM input paths up to 0.25 ns shorter than the
+       flow does, and the macros need 0.85 ns of hold at the slow corner, so
+       a 0.15 ns margin left ``A_DIN`` 0.106 ns short. A 0.4 ns margin for
+       the whole block stopped detailed placement.
+     - Medium
+     - One delay cell on each net that drives an SRAM input, after the tree.
+       (macarray, Flow settings.)
+     - Sign-off's slack on the frozen start.
+   * - X4
+     - An 8 by 8 array synthesizes to 53,670 cells, over the 45,000 that a
+       test block may have.
+     - Low
+     - 6 by 6 elements, 32,438 cells. (macarray, Size.)
+     - The flow's synthesis of the frozen start.
+   * - X5
+     - The specification did not say whether a vector taken in the same
+       cycle as a SWAP request uses the old or the new weights, and
+       ``in_ready`` is a register, so the block cannot refuse that vector.
+     - Low
+     - It counts as an earlier vector. The testbench never offers one in
+       that cycle. (macarray, Weight banks and tiles.)
+     - Testbench runs ``banks`` and ``stalls``.

@@ -98,6 +98,7 @@ step() {
 step manifest sh tests/check_manifest.sh pktbuf
 step manifest_hdrparse sh tests/check_manifest.sh hdrparse
 step manifest_pktbuf_v2 sh tests/check_manifest.sh pktbuf_v2
+step manifest_macarray sh tests/check_manifest.sh macarray
 step manifest_fault sh tests/manifest_fault.sh pktbuf
 step em_judge sh tests/em_test.sh
 step compare_test sh tests/compare_test.sh

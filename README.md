@@ -19,6 +19,7 @@ connectivity report of both rails with a short tracer.
 | `doc/design_review.rst` | Failing cases found in the plan, their fixes and what covers them |
 | `doc/pktbuf.rst` | The first test block, a shared-memory packet buffer on ASAP7 |
 | `doc/hdrparse.rst` | The second test block, a packet header parser on IHP SG13G2 |
+| `doc/macarray.rst` | The third test block, an int8 systolic matrix engine on IHP SG13G2 |
 
 ## Repository
 
@@ -27,7 +28,7 @@ connectivity report of both rails with a short tracer.
 | `tcl/gridpatch/` | The package (`package require gridpatch`) |
 | `bin/gridpatch` | Shell wrapper around OpenROAD |
 | `kits/` | Kit files for ASAP7 and IHP SG13G2 |
-| `blocks/pktbuf/`, `blocks/pktbuf_v2/`, `blocks/hdrparse/` | RTL, bench, flow settings, owner's strap script and freeze manifest of each test block (`pktbuf_v2` is pktbuf after the four-queue netlist drop, made from pktbuf's files) |
+| `blocks/pktbuf/`, `blocks/pktbuf_v2/`, `blocks/hdrparse/`, `blocks/macarray/` | RTL, bench, flow settings, owner's strap script and freeze manifest of each test block (`pktbuf_v2` is pktbuf after the four-queue netlist drop, made from pktbuf's files) |
 | `signoff/` | Sign-off configurations of each block and stage, feed points |
 | `stages/` | Judging of a stage (signoff, worst drop, TNS, current density), the tool stage, and the whole-job targets (replay, planted short, hot-spot counts) |
 | `tests/` | Unit suite, its case builders, planted faults, CI driver |
