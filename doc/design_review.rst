@@ -946,8 +946,9 @@ and the first trials of the third test block, macarray
        a 0.15 ns margin left ``A_DIN`` 0.106 ns short. A 0.4 ns margin for
        the whole block stopped detailed placement.
      - Medium
-     - One delay cell on each net that drives an SRAM input, after the tree.
-       (macarray, Flow settings.)
+     - A delay cell at each SRAM input pin, beside the macro, after the
+       tree. One cell a net, near its driver, left 0.9 ns of slew at the
+       pins. (macarray, Flow settings.)
      - Sign-off's slack on the frozen start.
    * - X4
      - An 8 by 8 array synthesizes to 53,670 cells, over the 45,000 that a

@@ -225,8 +225,10 @@ Flow settings
 
 The settings are hdrparse's, by stage, with three changes. The floorplan
 places the macros in the middle. The macro grid names the 1024 × 16 macro.
-After the tree, ``post_cts.tcl`` puts one ``sg13g2_dlygate4sd1_1`` on each of
-the 39 nets that drive a macro input, because the macros need about 0.85 ns
-of hold at the slow corner and sign-off's extraction reads those paths up to
-0.25 ns shorter than the flow does. A hold margin of 0.4 ns for the whole
-block instead put in 430 hold buffers and stopped detailed placement.
+After the tree, ``post_cts.tcl`` puts one ``sg13g2_dlygate4sd3_1`` at each
+of the 58 macro input pins, 45 um below the pin, because the macros need
+about 0.85 ns of hold at the slow corner and sign-off's extraction reads
+those paths up to 0.25 ns shorter than the flow does. A hold margin of 0.4 ns
+for the whole block instead put in 430 hold buffers and stopped detailed
+placement, and one weaker delay cell for both banks' pins of a net, placed
+near its driver, broke the macros' slew limit.

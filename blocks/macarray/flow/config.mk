@@ -62,7 +62,7 @@ export CAP_MARGIN = 40
 # count from the tree's mean arrival. The hold margin (ns) covers the difference between the flow's timing and
 # sign-off's extraction. The SRAM inputs need about 0.85 ns of hold at the slow corner, and at 0.15 ns sign-off
 # found A_DIN 0.106 ns short where the flow had read +0.147 ns. A margin of 0.4 ns for every register put 430 hold
-# buffers in before detailed placement failed, so post_cts.tcl puts a delay cell on each SRAM input net instead.
+# buffers in before detailed placement failed, so post_cts.tcl puts a delay cell at each SRAM input pin instead.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export HOLD_SLACK_MARGIN      = 0.15

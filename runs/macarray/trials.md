@@ -12,7 +12,8 @@ wall clock on 8 to 10 cores of a shared machine.
 | 3 | as trial 2 | 7.2 ns | period | -0.840 ns at the tree |
 | 4 | as trial 2 | 7.33 ns | period, routed | -0.709 ns at the tree, -0.808 ns (11.0%) at sign-off |
 | 5 | as trial 2 | 7.55 ns | hold margin 0.4 ns | detailed placement failed after the tree (DPL-0036) |
-| 6 | as trial 2 | 7.55 ns | hold margin 0.15 ns, a delay cell on each SRAM input net | see `start.md` |
+| 6 | as trial 2 | 7.55 ns | hold margin 0.15 ns, a delay cell on each SRAM input net | -0.388 ns at the tree, -0.467 ns (6.2%) at sign-off |
+| 7 | as trial 2 | 7.55 ns | a delay cell at each SRAM input pin, beside the macro | see `start.md` |
 
 ## Trial 1: the SRAM's clock-to-output
 
@@ -50,10 +51,22 @@ hold at the SRAM inputs, which the flow had read as met:
 
 A path of 7.9 to 8.15 ns at sign-off lies 5% to 10% over a period from 7.5 to 7.6 ns, so the period is 7.55 ns.
 
-## Trial 5 and 6: hold at the SRAM inputs
+## Trials 5 to 7: hold at the SRAM inputs
 
 The macros need about 0.85 ns of hold at the slow corner, and the flow's parasitics read these short paths up
 to 0.25 ns longer than sign-off's extraction. A hold margin of 0.4 ns for the whole block put 430 hold buffers
 in after the tree, with 3,196 endpoints below the margin, and detailed placement then failed on 334 cells
 (DPL-0036). Trial 6 keeps the 0.15 ns margin and puts one `sg13g2_dlygate4sd1_1` on each of the 39 nets that
 drive an SRAM input (`post_cts.tcl`), which costs those paths nothing that matters for setup.
+
+Trial 6 met the setup window at sign-off (-0.4665 ns, 6.2% of 7.55 ns) and was judged on every stage, but
+its delay cells, one for the pins of both banks on a net, were placed near their drivers and drove the long
+wire to the middle of the core. Sign-off's `electrical` failed on every stage, and hold still missed at the
+fast corner, where the cell gave only 0.14 ns:
+
+    fail slew/func/slow_1p08V_125C: 12 pins over; worst u_bank1/A_ADDR[2] 0.9056 ns (at most 0.5952)
+    fail hold/func/fast_1p32V_m40C: -0.028941 ns, bank_addr[1]$_DFFE_PN0P_/Q to u_bank0/A_ADDR[1]; 3 of 3536 endpoints miss
+
+Trial 7 gives each of the 58 SRAM input pins its own `sg13g2_dlygate4sd3_1` (0.29 ns at the fast corner and
+0.66 ns at the slow one into 23 fF), put 45 um below the pin, just outside the rows' cut, so that it drives
+one pin over a short wire.
