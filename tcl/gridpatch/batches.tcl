@@ -188,6 +188,7 @@ proc gridpatch::job::rounds {run_name} {
         } elseif {$timing_on && [final_timing $kit $settings $rails $start_spefs $cut_ohms spots rail_state units]} {
             set repaired 1
         }
+        final_ahead_drop
         dict set spent extraction [expr {[dict get $spent extraction] + [elapsed] - $step_started}]
         set verified [gridpatch::edit::live]
         if {!$repaired} break
@@ -297,8 +298,10 @@ proc gridpatch::job::batch_loop {run_name} {
             write_db $odb
             set check [gridpatch::timing::extract_spawn [dict get $verification kit] [file join $gridpatch::job::work extract] \
                 round$round $odb [dict get $verification cut_ohms]]
-            set solved [gridpatch::solver::solve $nets batch$round $odb]
+            # The round is judged while the rails are still being solved
+            set solving [gridpatch::solver::solve_spawn $nets batch$round $odb]
             set blamed [round_check $check $odb $batch round$round]
+            set solved [gridpatch::solver::solve_finish $solving]
             file delete -force $odb
         } else {
             set solved [gridpatch::solver::solve $nets batch$round]
@@ -880,12 +883,16 @@ proc gridpatch::job::judged_text {result} {
 }
 
 # The judge times a written copy from its extraction, one session a corner, while the loaded session annotates the
-# same extraction for the estimates and the path facts. Returns {RESULT FINDINGS FIGURES SLACKS}, the last two
-# being the session's.
-proc gridpatch::job::judge_copy {odb spefs tag} {
+# same extraction for the estimates and the path facts. JUDGING is the judge when it was started with the
+# extraction. Returns {RESULT FINDINGS FIGURES SLACKS}, the last two being the session's.
+proc gridpatch::job::judge_copy {odb spefs tag {judging ""}} {
     variable judged
     variable work
-    set judging [gridpatch::judge::spawn $gridpatch::timing::views $odb $spefs [file join $work judge] $tag]
+    if {$judging eq ""} {
+        set judging [gridpatch::judge::spawn $gridpatch::timing::views $odb $spefs [file join $work judge] $tag]
+    } else {
+        gridpatch::judge::release $judging go
+    }
     lassign [gridpatch::timing::annotate $spefs] figures slacks
     set result [gridpatch::judge::finish $judging]
     # A full block's sessions write megabytes each, and a run has many rounds
@@ -999,8 +1006,8 @@ proc gridpatch::job::named_text {reason} {
 # round with no indices.
 proc gridpatch::job::round_check {check odb batch tag} {
     variable verification
-    set spefs [gridpatch::timing::extract_finish $check]
-    lassign [judge_copy $odb $spefs $tag] result findings figures
+    set spefs [extraction_judged $check $odb $tag judging]
+    lassign [judge_copy $odb $spefs $tag $judging] result findings figures
     dict incr verification checks
     log "round judged: [judged_text $result]"
     if {![llength $findings]} {
@@ -1048,6 +1055,22 @@ proc gridpatch::job::round_check {check odb batch tag} {
         file delete -force $spef
     }
     return $blamed
+}
+
+# The extraction's SPEFs, with the judge's sessions started beside it, so that they read their libraries and the
+# database meanwhile. They are told to stop when the extraction fails.
+proc gridpatch::job::extraction_judged {check odb tag judging_name} {
+    upvar 1 $judging_name judging
+    variable work
+    set judging [gridpatch::judge::spawn $gridpatch::timing::views $odb [dict get $check spefs] [file join $work judge] $tag {} 1]
+    try {
+        set spefs [gridpatch::timing::extract_finish $check]
+    } on error {message options} {
+        gridpatch::judge::release $judging stop
+        catch { gridpatch::judge::finish $judging }
+        return -options $options $message
+    }
+    return $spefs
 }
 
 # SPEFs of the last round that timed no worse than the start; the older ones go, except the start's

@@ -1,6 +1,9 @@
 # Connectivity of the rails from geometry, and the short tracer
 
-namespace eval gridpatch::connect {}
+namespace eval gridpatch::connect {
+    # A check made ahead of time, with the state of the shapes it saw
+    variable ahead {}
+}
 
 # Conducting records joined to RECORD: touching on its own layer, overlapping on the layers above and below
 proc gridpatch::connect::neighbours {record} {
@@ -65,7 +68,34 @@ proc gridpatch::connect::feed_records {nets sources} {
     return $feeds
 }
 
+# Components, shorts and opens of the rails. A check made ahead on the same shapes stands for it.
 proc gridpatch::connect::check {nets sources} {
+    variable ahead
+    set made $ahead
+    set ahead {}
+    if {[dict exists $made key] && [dict get $made key] eq [state $nets $sources]} {
+        return [dict get $made result]
+    }
+    components $nets $sources
+}
+
+# The check made now, kept for the next call of check while the shapes stay as they are
+proc gridpatch::connect::check_ahead {nets sources} {
+    variable ahead
+    set ahead {}
+    set result [components $nets $sources]
+    set ahead [dict create key [state $nets $sources] result $result]
+    return $result
+}
+
+# What a check depends on besides the stock shapes: the rails, the feed points, the index's origins and every
+# tool shape with its id, since an undo renumbers the shapes after it
+proc gridpatch::connect::state {nets sources} {
+    list $nets $sources $gridpatch::index::options [gridpatch::index::count] \
+        [lmap id [gridpatch::edit::live] { list $id [gridpatch::edit::shape $id] }]
+}
+
+proc gridpatch::connect::components {nets sources} {
     # Seeds: every rail shape and rail pin
     set seeds {}
     foreach id [gridpatch::index::ids] {

@@ -116,6 +116,17 @@ puts "GRIDPATCH_DRC_DONE [clock milliseconds]"}
         stem $stem indices $indices spawned [clock milliseconds]
 }
 
+# One process a group of boxes
+proc gridpatch::job::drc_spawn_all {odb boxes groups tag} {
+    set checks {}
+    set part 0
+    foreach group $groups {
+        incr part
+        lappend checks [drc_spawn $odb $boxes $group $tag.$part]
+    }
+    return $checks
+}
+
 # Markers of finished checks, dict INDEX {{TYPE LAYER X0 Y0 X1 Y1 SOURCES} ...}, with each box's seconds, the
 # process's peak memory after it in MB, and the longest process's seconds
 proc gridpatch::job::drc_collect {checks} {
@@ -260,7 +271,7 @@ proc gridpatch::job::drc_cut {box count} {
 # Estimated seconds of each box and the groups that share them out. A box that would hold up the others is cut
 # first. Fewer processes are used where those of both designs, each sized for its largest box, would take more
 # than half the memory now free, or would take the run past its memory limit.
-proc gridpatch::job::drc_plan {boxes} {
+proc gridpatch::job::drc_plan {boxes {reserve 0}} {
     variable costs
     set rates [drc_rates]
     set estimate {expr {[dict get $rates call] + [checked_area $box] * [dict get $rates rate]}}
@@ -273,41 +284,32 @@ proc gridpatch::job::drc_plan {boxes} {
     }
     # Without a limit and without a reading of free memory nothing bounds the plan
     set bounded [expr {$limit > 0 || $room > 0}]
+    # RESERVE megabytes are left to a child that runs beside the checker
+    set room [expr {max(0.0, $room - $reserve)}]
     for {set count [dict get $costs processes]} {$count >= 1} {incr count -1} {
-        set share [expr {max(1e-3, [tcl::mathop::+ {*}$estimates] / $count)}]
-        set pieces {}
-        foreach box $boxes seconds $estimates {
-            lappend pieces {*}[drc_cut $box [expr {int(ceil($seconds / $share))}]]
-        }
-        set areas [lmap box $pieces { checked_area $box }]
-        # The probe on a small box underestimates the growth on a large one, so the estimate carries a quarter more
-        set each [expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas])}]
+        set pieces [drc_balance $boxes $estimates $count]
+        set each [drc_memory $rates $pieces]
         if {$count == 1 || !$bounded || 2 * $count * $each <= $room} break
     }
-    # A single process over the memory limit checks smaller pieces in turn, since its memory grows with the
-    # largest piece and not with their sum. A large box can otherwise be planned above the room that the tool's
-    # own process leaves. Pieces are whole tiles, and a piece above a cut takes in one more row, so the count grows
-    # until they fit.
+    # A single process over the memory limit would check smaller pieces in turn, since its memory grows with the
+    # largest piece and not with their sum, and that is slow on a large box. The pieces are therefore shared out
+    # over as many processes as the room holds, each sized for its largest piece, where that is quicker.
     if {$bounded && $each > $room && [dict get $rates growth] > 0} {
-        set most [expr {($room / 1.25 - [dict get $rates base]) / [dict get $rates growth]}]
-        if {$most > 0} {
-            set cut {}
-            foreach box $pieces {
-                set count_here [expr {int(ceil([checked_area $box] / $most))}]
-                while 1 {
-                    set parts [drc_cut $box $count_here]
-                    set largest [tcl::mathfunc::max {*}[lmap part $parts { checked_area $part }]]
-                    if {$largest <= $most || [llength $parts] < $count_here || $count_here >= 64} break
-                    incr count_here
-                }
-                lappend cut {*}$parts
+        set best {}
+        for {set count [dict get $costs processes]} {$count >= 1} {incr count -1} {
+            set cut [drc_fit $rates [drc_balance $boxes $estimates $count] [expr {$room / $count}]]
+            set cut_each [drc_memory $rates $cut]
+            if {$count > 1 && $count * $cut_each > $room} continue
+            lassign [drc_share [lmap box $cut $estimate] $count] - loads
+            set seconds [tcl::mathfunc::max {*}$loads]
+            if {![llength $best] || $seconds < [lindex $best 0]} {
+                set best [list $seconds $count $cut $cut_each]
             }
-            set pieces $cut
-            set areas [lmap box $pieces { checked_area $box }]
-            set each [expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * [tcl::mathfunc::max {*}$areas])}]
         }
+        lassign $best - count pieces each
     }
     set boxes $pieces
+    set areas [lmap box $boxes { checked_area $box }]
     set estimates [lmap box $boxes $estimate]
     lassign [drc_share $estimates $count] groups loads
     set seconds [expr {[dict get $rates fixed] + [tcl::mathfunc::max {*}$loads]}]
@@ -317,6 +319,47 @@ proc gridpatch::job::drc_plan {boxes} {
         set seconds [expr {2 * $seconds}]
     }
     dict create boxes $boxes groups $groups areas $areas seconds $seconds memory $each together $together
+}
+
+# Boxes cut so that COUNT processes share them about evenly
+proc gridpatch::job::drc_balance {boxes estimates count} {
+    set share [expr {max(1e-3, [tcl::mathop::+ {*}$estimates] / $count)}]
+    set pieces {}
+    foreach box $boxes seconds $estimates {
+        lappend pieces {*}[drc_cut $box [expr {int(ceil($seconds / $share))}]]
+    }
+    return $pieces
+}
+
+# Planned megabytes of a checker process, which grow with the largest piece it checks
+# The probe on a small box underestimates the growth on a large one, so the estimate carries a quarter more
+proc gridpatch::job::drc_memory {rates pieces} {
+    set largest [tcl::mathfunc::max {*}[lmap box $pieces { checked_area $box }]]
+    expr {1.25 * ([dict get $rates base] + [dict get $rates growth] * $largest)}
+}
+
+# Pieces cut until a process checking the largest of them fits in ROOM megabytes. Pieces are whole tiles, and a
+# piece above a cut takes in one more row, so the count grows until they fit.
+proc gridpatch::job::drc_fit {rates pieces room} {
+    if {[dict get $rates growth] <= 0} {
+        return $pieces
+    }
+    set most [expr {($room / 1.25 - [dict get $rates base]) / [dict get $rates growth]}]
+    if {$most <= 0} {
+        return $pieces
+    }
+    set cut {}
+    foreach box $pieces {
+        set count_here [expr {int(ceil([checked_area $box] / $most))}]
+        while 1 {
+            set parts [drc_cut $box $count_here]
+            set largest [tcl::mathfunc::max {*}[lmap part $parts { checked_area $part }]]
+            if {$largest <= $most || [llength $parts] < $count_here || $count_here >= 64} break
+            incr count_here
+        }
+        lappend cut {*}$parts
+    }
+    return $cut
 }
 
 # Resident memory of this process now, in MB
@@ -351,34 +394,33 @@ proc gridpatch::job::drc_guard {round spots_name units_name} {
     # The start and the edited design are checked on the same boxes, each over a few processes, side by side
     # where the memory limit allows
     set started [elapsed]
-    set plan [drc_plan [drc_boxes $units]]
+    final_ahead_drop
+    set ahead_mb [final_ahead_mb]
+    set plan [drc_plan [drc_boxes $units] $ahead_mb]
     set boxes [dict get $plan boxes]
     set indices [lsearch -all $boxes *]
     set edited [file join $work drc$round.odb]
     write_db $edited
-    set start_checks {}
-    set part 0
-    foreach group [dict get $plan groups] {
-        incr part
-        lappend start_checks [drc_spawn [dict get $drc start_odb] $boxes $group start$round.$part]
-    }
-    if {![dict get $plan together]} {
-        set start_result [drc_collect $start_checks]
-    }
-    set edited_checks {}
-    set part 0
-    foreach group [dict get $plan groups] {
-        incr part
-        lappend edited_checks [drc_spawn $edited $boxes $group edited$round.$part]
+    set start_checks [drc_spawn_all [dict get $drc start_odb] $boxes [dict get $plan groups] start$round]
+    if {$ahead_mb > 0} {
+        final_ahead_spawn $edited
     }
     if {[dict get $plan together]} {
+        set edited_checks [drc_spawn_all $edited $boxes [dict get $plan groups] edited$round]
+        end_connectivity_ahead
         set start_result [drc_collect $start_checks]
+    } else {
+        end_connectivity_ahead
+        set start_result [drc_collect $start_checks]
+        set edited_checks [drc_spawn_all $edited $boxes [dict get $plan groups] edited$round]
     }
     set edited_result [drc_collect $edited_checks]
     set start [dict get $start_result markers]
     set found [dict get $edited_result markers]
     set peak [tcl::mathfunc::max {*}[dict values [dict get $start_result memory]] {*}[dict values [dict get $edited_result memory]]]
-    file delete -force $edited
+    if {$ahead_mb <= 0} {
+        file delete -force $edited
+    }
     log [format "router's checker on %d boxes (%.0f um2 checked) in %d processes a design: %.1f s and %.0f MB a process at most, %.1f s and %.0f MB estimated" \
         [llength $boxes] [tcl::mathop::+ {*}[dict get $plan areas]] [llength [dict get $plan groups]] \
         [expr {[elapsed] - $started}] $peak [expr {[dict get $costs write] + [dict get $plan seconds]}] [dict get $plan memory]]

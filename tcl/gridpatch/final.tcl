@@ -78,8 +78,13 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
         guard $limit "in pass $pass of the final timing check"
         set odb [file join $work final$pass.odb]
         set pass_started [elapsed]
-        write_db $odb
-        set spefs [gridpatch::timing::extract_finish [gridpatch::timing::extract_spawn $kit [file join $work extract] final$pass $odb $cut_ohms]]
+        set ahead [expr {$pass == 1 ? [final_ahead_take] : {}}]
+        if {[llength $ahead]} {
+            lassign $ahead odb spefs
+        } else {
+            write_db $odb
+            set spefs [gridpatch::timing::extract_finish [gridpatch::timing::extract_spawn $kit [file join $work extract] final$pass $odb $cut_ohms]]
+        }
         lassign [judge_copy $odb $spefs final$pass] result findings figures
         file delete -force $odb
         set pass_seconds [expr {[elapsed] - $pass_started}]
@@ -194,6 +199,64 @@ proc gridpatch::job::final_timing {kit settings rails start_spefs cut_ohms spots
     }
     set_final_figures $figures_start $figures $result
     return $repaired
+}
+
+# The final extraction, made from the checker's copy while the checker runs: the MB it takes, or 0 when no final
+# timing is due or the extraction's size is not known yet
+proc gridpatch::job::final_ahead_mb {} {
+    variable verification
+    if {![gridpatch::timing::active] || ![dict exists $verification on] || ![dict get $verification on] || [verified]} {
+        return 0
+    }
+    return $gridpatch::timing::extract_mb
+}
+
+proc gridpatch::job::final_ahead_spawn {odb} {
+    variable verification
+    variable final_ahead
+    variable work
+    set check [gridpatch::timing::extract_spawn [dict get $verification kit] [file join $work extract] final.ahead $odb \
+        [dict get $verification cut_ohms]]
+    set final_ahead [dict create odb $odb check $check shapes [gridpatch::connect::state {} {}]]
+}
+
+# The extraction made ahead, {ODB SPEFS}, where the tool shapes are still those it saw, else {}
+proc gridpatch::job::final_ahead_take {} {
+    variable final_ahead
+    if {![dict exists $final_ahead shapes] || [dict get $final_ahead shapes] ne [gridpatch::connect::state {} {}]} {
+        final_ahead_drop
+        return {}
+    }
+    set ahead $final_ahead
+    set final_ahead {}
+    list [dict get $ahead odb] [gridpatch::timing::extract_finish [dict get $ahead check]]
+}
+
+# An extraction made ahead and not used is waited for and removed
+proc gridpatch::job::final_ahead_drop {} {
+    variable final_ahead
+    if {![dict exists $final_ahead check]} {
+        return
+    }
+    set check [dict get $final_ahead check]
+    gridpatch::solver::wait_all [dict get $check pipes]
+    dict for {key spef} [dict get $check jobs] {
+        file delete -force $spef $spef.raw
+    }
+    file delete -force [dict get $final_ahead odb]
+    set final_ahead {}
+}
+
+# The end's connectivity, checked in this process while the router's checker runs in its children. It stands
+# for the end check while the shapes stay as they are.
+proc gridpatch::job::end_connectivity_ahead {} {
+    variable ahead
+    if {![dict exists $ahead rails]} {
+        return
+    }
+    set started [elapsed]
+    gridpatch::connect::check_ahead [dict get $ahead rails] [dict get $ahead sources]
+    log "end connectivity checked beside the router's checker in [format %.1f [expr {[elapsed] - $started}]] s"
 }
 
 # Final connectivity and current density

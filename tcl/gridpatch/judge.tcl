@@ -15,7 +15,9 @@ proc gridpatch::judge::processors {} {
 
 # Starts one session per corner of VIEWS, side by side, on ODB with the corner's SPEF from SPEFS
 # TRACE, {CHECK PIN} each, asks every session for the full report of the worst path into each pin.
-proc gridpatch::judge::spawn {views odb spefs work tag {trace {}}} {
+# With READY the SPEFs may still be in the making: each session reads its libraries and the database, and waits
+# until release names the word go.
+proc gridpatch::judge::spawn {views odb spefs work tag {trace {}} {ready 0}} {
     variable threads
     file mkdir $work
     set corners [dict keys [dict get $views corners]]
@@ -33,6 +35,11 @@ proc gridpatch::judge::spawn {views odb spefs work tag {trace {}}} {
     # Every driver is written before the first session starts, so that a bad input leaves nothing running
     set commands {}
     set sessions {}
+    set word ""
+    if {$ready} {
+        set word [file normalize [file join $work $tag.ready]]
+        file delete -force $word
+    }
     foreach corner $corners {
         if {![dict exists $spefs $corner]} {
             error "gridpatch: no SPEF was given for the corner $corner"
@@ -40,7 +47,7 @@ proc gridpatch::judge::spawn {views odb spefs work tag {trace {}}} {
         set entry [dict get $views corners $corner]
         set role [expr {[dict exists $entry role] ? [dict get $entry role] : [default_role $corner]}]
         set spef [file normalize [dict get $spefs $corner]]
-        if {![file readable $spef]} {
+        if {!$ready && ![file readable $spef]} {
             error "gridpatch: the judge cannot read the SPEF $spef of $corner"
         }
         set base [file join $work $tag.$corner]
@@ -50,7 +57,7 @@ proc gridpatch::judge::spawn {views odb spefs work tag {trace {}}} {
         foreach {name value} [list \
                 corner $corner role $role odb [file normalize $odb] spef $spef \
                 libs [unique_files [dict get $entry liberty]] sdc [file normalize [dict get $views sdc]] \
-                out [file normalize $base.tsv] trace $trace] {
+                out [file normalize $base.tsv] trace $trace ready $word] {
             puts $driver [list set ::judge::$name $value]
         }
         puts $driver [session_wrapper [session_script]]
@@ -61,11 +68,25 @@ proc gridpatch::judge::spawn {views odb spefs work tag {trace {}}} {
     dict for {corner command} $commands {
         dict set sessions $corner job [gridpatch::solver::spawn $command [dict get $sessions $corner log]]
     }
-    dict create sessions $sessions started [clock milliseconds]
+    dict create sessions $sessions started [clock milliseconds] ready $word
+}
+
+# Lets waiting sessions go on (go) or stop (any other word). The word is renamed into place, so that a session
+# never reads it half written.
+proc gridpatch::judge::release {handle word} {
+    set path [expr {[dict exists $handle ready] ? [dict get $handle ready] : ""}]
+    if {$path eq "" || [file exists $path]} {
+        return
+    }
+    set channel [open $path.part w]
+    puts $channel $word
+    close $channel
+    file rename -force $path.part $path
 }
 
 # Waits for every session and reads its file: dict CORNER RESULT
 proc gridpatch::judge::finish {handle} {
+    release $handle go
     set sessions [dict get $handle sessions]
     set jobs [dict create]
     dict for {corner session} $sessions {
@@ -445,6 +466,19 @@ namespace eval ::judge {
         return $value
     }
 
+    # A session started before its extraction ended waits for the word, an hour at most
+    proc wait_ready {} {
+        set waited 0
+        while {![file exists $::judge::ready]} {
+            if {[incr waited 100] > 3600000} { error "no word came in $::judge::ready" }
+            after 100
+        }
+        set channel [open $::judge::ready]
+        set word [string trim [read $channel]]
+        close $channel
+        if {$word ne "go"} { error "the extraction that this session waits for did not end ($word)" }
+    }
+
     proc collect {iterator} {
         set found {}
         while {[$iterator has_next]} { lappend found [$iterator next] }
@@ -640,6 +674,7 @@ set ::judge::started [clock milliseconds]
 suppress_message STA 1212
 foreach lib $::judge::libs { read_liberty $lib }
 read_db $::judge::odb
+if {$::judge::ready ne ""} { ::judge::wait_ready }
 ::judge::read_parasitics
 set ::clock_tree_built 1
 

@@ -12,6 +12,10 @@ namespace eval gridpatch::job {
     variable drc {}
     variable feeds {}
     variable costs {}
+    # Rails and feed points of the end connectivity check made beside the router's checker
+    variable ahead {}
+    # The final extraction made beside the router's checker, with the shapes it saw
+    variable final_ahead {}
     # Round checks by extraction: on, the start's figures and slacks in the session, the SPEFs of the last
     # round that passed and the tool shapes that the last exact check saw
     variable verification {}
@@ -99,6 +103,8 @@ proc gridpatch::run {args} {
     set gridpatch::job::summary {}
     set gridpatch::job::spots {}
     set gridpatch::job::left_out {}
+    set gridpatch::job::ahead {}
+    set gridpatch::job::final_ahead {}
     set state [dict create start_fingerprint {}]
     try {
         set result [gridpatch::job::body $options state]

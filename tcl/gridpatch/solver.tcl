@@ -260,9 +260,13 @@ proc gridpatch::solver::solve_finish {handle} {
     }
 
     set results [dict create]
+    set ends {}
     foreach net $nets {
         set stem [file join $work $tag.$net]
         set log [read_file $stem.log]
+        if {[regexp -line {^GRIDPATCH_ENDED (\d+)} $log - ended]} {
+            lappend ends $ended
+        }
         # Only the last round counts, since the child moves any source that found no node and solves again
         set last [string last "GRIDPATCH_ROUND " $log]
         if {[regexp {PSM-007[123]\]} [string range $log [expr {max(0, $last)}] end]]} {
@@ -275,7 +279,12 @@ proc gridpatch::solver::solve_finish {handle} {
         dict set results $net [dict create drops [read_voltages $net $stem.voltage.csv] \
             voltage $stem.voltage.csv current $stem.current.csv]
     }
-    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    # A solve can be collected well after it ended, so its time runs to the children's own end
+    set end [clock milliseconds]
+    if {[llength $ends] == [llength $nets]} {
+        set end [tcl::mathfunc::max {*}$ends]
+    }
+    set seconds [expr {($end - $start) / 1000.0}]
     lappend times [list $tag $nets [expr {($written - $start) / 1000.0}] $seconds]
     foreach net $nets {
         dict set results $net seconds $seconds
@@ -738,5 +747,6 @@ for {set round 0} {$round < 4} {incr round} {
     odb::dbBPin_destroy $pin
 }
 puts "GRIDPATCH_SOLVED $net_name sources $sources"
+puts "GRIDPATCH_ENDED [clock milliseconds]"
 }
 }

@@ -149,8 +149,10 @@ proc gridpatch::job::check_start {run_name options} {
 proc gridpatch::job::check_start_rails {run_name} {
     upvar 1 $run_name run
     variable costs
+    variable ahead
     set rails [dict get $run rails]
     set sources_dbu [dict get $run sources]
+    set ahead [dict create rails $rails sources $sources_dbu]
     set connect_started [elapsed]
     set start_rails [gridpatch::connect::check $rails $sources_dbu]
     # The start's report stays even when the run fails, since it describes the design as given

@@ -9,9 +9,15 @@ namespace eval gridpatch::timing {
     variable charged {}
     variable models {}
     variable nets {}
+    variable structures {}
+    variable structures_block ""
     variable calibration {}
     variable disabled 0
+    # Threads of the session's timer, up to four; more gained little on the full block
+    variable threads ""
     variable extract_seconds 0
+    # Largest memory of an extraction so far, in MB
+    variable extract_mb 0
     variable annotate_seconds 0
     # Routing layers above and below a strap that the calibration and the estimate cover. OpenRCX couples a
     # supply shape to signal wiring four layers off (an ASAP7 M7 strap to M3) unless a supply shape lies between,
@@ -122,6 +128,7 @@ proc gridpatch::timing::load {views_file} {
     variable views
     variable loaded
     variable corners
+    variable threads
     if {$loaded eq [file normalize $views_file]} {
         return
     }
@@ -130,6 +137,7 @@ proc gridpatch::timing::load {views_file} {
     }
     set views [read_views $views_file]
     set corners [session_corners $views]
+    sta::set_thread_count [expr {$threads eq "" ? min(4, [gridpatch::judge::processors]) : $threads}]
     define_corners {*}$corners
     foreach corner $corners {
         foreach lib [dict get $views corners $corner liberty] {
@@ -167,8 +175,8 @@ proc gridpatch::timing::endpoint_slacks {} {
     set scale [ps_per_unit]
     set slacks [dict create]
     foreach pin [sta::endpoints] {
-        set setup [in_ps [get_property $pin slack_max] $scale]
-        set hold [in_ps [get_property $pin slack_min] $scale]
+        set setup [in_ps [sta::pin_property $pin slack_max] $scale]
+        set hold [in_ps [sta::pin_property $pin slack_min] $scale]
         dict set slacks [get_full_name $pin] [list $setup $hold]
     }
     return $slacks
@@ -253,7 +261,33 @@ proc gridpatch::timing::net {name} {
     if {[dict exists $nets $name]} {
         return [dict get $nets $name]
     }
-    set info [dict create drivers {} loads {} slack Inf resistance 0.0]
+    set info [structure $name]
+    set slack Inf
+    set scale [ps_per_unit]
+    foreach pin [dict get $info drivers] {
+        set value [in_ps [sta::pin_property $pin slack_max] $scale]
+        if {$value ne "Inf" && ($slack eq "Inf" || $value < $slack)} { set slack $value }
+    }
+    set info [dict create drivers [dict get $info drivers] loads [dict get $info loads] slack $slack \
+        resistance [dict get $info resistance]]
+    dict set nets $name $info
+    return $info
+}
+
+# Drivers, loads and drive resistance of a net. The netlist never changes under a run, so they are kept across
+# extractions and only the slack is asked again.
+proc gridpatch::timing::structure {name} {
+    variable structures
+    variable structures_block
+    set block [ord::get_db_block]
+    if {$structures_block ne $block} {
+        set structures {}
+        set structures_block $block
+    }
+    if {[dict exists $structures $name]} {
+        return [dict get $structures $name]
+    }
+    set info [dict create drivers {} loads {} resistance 0.0]
     set net [get_nets -quiet $name]
     if {[llength $net] == 1} {
         set drivers {}
@@ -267,24 +301,19 @@ proc gridpatch::timing::net {name} {
             if {[sta::Pin_is_driver $pin]} { lappend drivers $pin }
             if {[sta::Pin_is_load $pin]} { lappend loads $pin }
         }
-        set slack Inf
         set resistance 0.0
-        set scale [ps_per_unit]
         foreach pin $drivers {
-            set value [in_ps [get_property $pin slack_max] $scale]
-            if {$value ne "Inf" && ($slack eq "Inf" || $value < $slack)} { set slack $value }
             set port [$pin liberty_port]
             if {$port ne "NULL" && $port ne ""} {
-                set value [get_property $port drive_resistance]
+                set value [sta::liberty_port_property $port drive_resistance]
                 if {[string is double -strict $value]} { set resistance [expr {max($resistance, $value)}] }
             }
         }
         dict set info drivers $drivers
         dict set info loads $loads
-        dict set info slack $slack
         dict set info resistance $resistance
     }
-    dict set nets $name $info
+    dict set structures $name $info
     return $info
 }
 
@@ -790,6 +819,11 @@ proc gridpatch::timing::extract_spawn {kit work tag odb cut_ohms} {
         puts $channel "define_process_corner -ext_model_index 0 X"
         puts $channel [list extract_parasitics -ext_model_file $rules]
         puts $channel [list write_spef $spef.raw]
+        puts $channel {catch {
+    set status [open /proc/self/status]
+    if {[regexp {VmHWM:\s+(\d+)} [read $status] - peak_kb]} { puts "GRIDPATCH_PEAK_KB $peak_kb" }
+    close $status
+}}
         close $channel
         lappend pipes [gridpatch::solver::spawn [list openroad -exit -no_init -threads 1 $driver] [file rootname $spef].log]
     }
@@ -799,6 +833,7 @@ proc gridpatch::timing::extract_spawn {kit work tag odb cut_ohms} {
 # Waits for the extraction and returns dict CORNER SPEF
 proc gridpatch::timing::extract_finish {extraction} {
     variable extract_seconds
+    variable extract_mb
     set failed [gridpatch::solver::wait_all [dict get $extraction pipes]]
     if {[llength $failed]} {
         error "gridpatch: OpenRCX failed; see the logs in [dict get $extraction work]"
@@ -807,6 +842,9 @@ proc gridpatch::timing::extract_finish {extraction} {
         lassign $key rules scale
         if {![file exists $spef.raw]} {
             error "gridpatch: OpenRCX wrote no SPEF; see [file rootname $spef].log"
+        }
+        if {[regexp -line {^GRIDPATCH_PEAK_KB (\d+)} [gridpatch::solver::read_file [file rootname $spef].log] - kb]} {
+            set extract_mb [expr {max($extract_mb, $kb / 1024.0)}]
         }
         fix_spef $spef.raw $spef $scale
         file delete -force $spef.raw
@@ -818,19 +856,30 @@ proc gridpatch::timing::extract_finish {extraction} {
 # The capacitance unit carries the corner's scale. A flat netlist with a slash in its names gets another divider,
 # since the reader would look for a module there.
 proc gridpatch::timing::fix_spef {raw spef scale} {
-    set in [open $raw]
-    set text [read $in]
-    close $in
-    if {![string match {*\*D_NET*} $text] || ![regexp {\*C_UNIT 1 PF} $text]} {
+    # Only the header is read as text and edited. The nets are copied as they are, since reading a full block's
+    # SPEF into a string and writing it out took two seconds a round.
+    set in [open $raw rb]
+    set text ""
+    set first -1
+    while {$first < 0 && ![eof $in]} {
+        set from [expr {max(0, [string length $text] - 6)}]
+        append text [read $in 1048576]
+        set first [string first *D_NET $text $from]
+    }
+    set head [string range $text 0 $first]
+    if {$first < 0 || ![regexp {\*C_UNIT 1 PF} $head]} {
+        close $in
         error "gridpatch: OpenRCX found no routed net ($raw)"
     }
-    regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text
-    set head [string range $text 0 [string first *D_NET $text]]
+    regsub {\*C_UNIT 1 PF} $head "*C_UNIT $scale PF" head
     if {[regexp -line {^\*\d+ \S*[^\\\s]/} $head]} {
-        regsub {\*DIVIDER /} $text {*DIVIDER |} text
+        regsub {\*DIVIDER /} $head {*DIVIDER |} head
     }
-    set out [open $spef w]
-    puts -nonewline $out $text
+    set out [open $spef wb]
+    puts -nonewline $out $head
+    puts -nonewline $out [string range $text [expr {$first + 1}] end]
+    fcopy $in $out
+    close $in
     close $out
 }
 
