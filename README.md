@@ -114,6 +114,24 @@ The local run of `.ci/run` at `10e4fcd` with an empty HOME, partly beside a
 pktbuf_v2 tool run, took 17 min 41 s and gave 719 passed and 9 failed, every
 failure listed, and caught every planted fault.
 
+Since release 2.0 the tool has changed twice, and release 3.0 has not been
+run. At `eb45f74` the track reserve is counted as the specification states it
+(tracks free at the start, the tool's shapes with their own spacing, every
+gcell-long window that holds the strap), after the measurement in
+`runs/track_usage.md` found release 2.0's straps taking more than three
+quarters of a window's free tracks in 85 windows on pktbuf and 58 on
+pktbuf_v2. Trial runs of that tool on the release checkout's starts, not yet
+judged by sign-off, left 0 and 1 such windows and reached 12.726 / 13.192 mV
+(pktbuf), 13.973 / 12.360 mV (pktbuf_v2) and 1.609 / 1.527 mV (hdrparse) by
+the tool's own solve. At `3f60445` a round's solve, judge and annotation
+overlap and the final checks run side by side (`runs/speed.md`), which took
+pktbuf_v2 from 1,474 s to 1,036 to 1,213 s with the old reserve and the same
+change list. The third IHP block, macarray, was frozen at `e31df63` and the
+tool's first run on it used the tool of that commit (below). The local run of
+`.ci/run` at `e31df63` with an empty HOME, beside four sign-off runs of
+macarray, took 25 min 7 s and gave 736 passed and 15 failed, every failure
+listed, with every planted fault caught.
+
 ### pktbuf (ASAP7)
 
 Four ports, three queues a port, 12 SRAMs, core clock 880 ps, 57,366 cells
@@ -218,7 +236,14 @@ files named below are in `runs/`.
 | Tests of removed procedures and former rules | Ported to the current tool. The three tests of a round that names no strap read a run whose naming names nothing, and none asserts that a named round keeps its other batches. | |
 | Naming from paths | The share of a port budget's move cannot separate two registers almost equally far from the mean (hdrparse run 7), and a strap beside a protected wire on another layer can fail a round before the naming bars it. | `hdrparse/trace.md` |
 | Same change list on an idle and a loaded machine | Met at `0374622` (pktbuf, hdrparse), `0082009` and `e062142` (pktbuf, pktbuf_v2). hdrparse was not run again at `0082009`, nor pktbuf_v2 at low load at `e062142`. | `pktbuf/full.md`, `release.md` |
-| pktbuf_v2's tool time | About 25 of the 30 minutes (1,491.8 s), six rounds taking about 1,050 s, so a loaded machine could pass the bar and fail the run. | `release.md` |
+| pktbuf_v2's tool time | About 25 of the 30 minutes at release 2.0 (1,491.8 s). With the faster final checks and rounds of `3f60445` it took 1,036 to 1,213 s at load averages of 10 to 20, the same change list, but the trial of the new reserve (`eb45f74`, before that speed-up) took 1,884 s beside four sign-off runs, past the bar. The combined tool has not run on this block yet. | `speed.md`, `track_usage.md` |
+| Tool changes not judged on the full blocks | The reserve of `eb45f74` changes the lists of pktbuf, pktbuf_v2 and hdrparse, and only trial runs have measured them, by the tool's own solve. pktbuf_v2's VDD ends 0.4% inside its bar there (13.973 mV against 14.035 mV), so sign-off may find it over. Release 3.0 (`make -k release` on all four blocks) has not been run. | `track_usage.md` |
+| One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
+| Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
+| Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
+| macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
+| Timing ECO after the tool not run | The owner's post-route timing repair on pktbuf_v2 and macarray, start and tool result, its comparison and its repeat run have not landed, so the track reserve is not yet shown to serve an ECO. | |
+| CI time under load | The local CI at `e31df63` took 25 min 7 s beside four sign-off runs of a full block, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. | |
 | Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` took 186 s at `a6fdee4`, as the guard was asked only between rounds and every undo renumbered every shape. From `10e4fcd` the run stops after 122 s, but the test still reads the wall clock. | `release.md` |
 | Four-queue start rebuilt in parts | Its detailed route was killed for memory (18.4 GB) in the release run and run again by hand, and the start equals the build at `b053dcd`. | `release.md` |
 | Parting clock nets left to the naming | The clock net where launch and capture part is not protected, since that kept every gaining candidate off pktbuf's worst VSS cell (-11.8%). | Specification, *Protected paths* |

@@ -1,0 +1,59 @@
+# macarray: frozen start, owner's script, rerun and the tool's first run
+
+The start is trial 7 of `trials.md`, built by `make macarray-start` (12 cores, 16 minutes) from the files frozen
+in `e31df63` (`blocks/macarray/MANIFEST.sha256`, checked in CI). The tool had not run on the block before. Every
+stage was judged by `make build/macarray/judged/STAGE.done` with the checks that bear on a bar (power, ir,
+routing, lvs, the timing group, drc, placement, equiv, antenna and frozen) and `--record`, then the worst drop
+over every supply pin with the SRAMs counted (`stages/drop.tcl`), current density (`stages/em.tcl`) and TNS
+(`blocks/macarray/flow/timing.tcl`).
+
+## Start
+
+Sign-off with every check and `--record` (`make build/macarray/judged/start.signoff.done`):
+
+    SIGNOFF FAIL macarray-start (not signed off): 25 passed; failed: structure; open: frozen, slack
+    FAIL  structure    4 of 6 items passed, 35 s
+            fail constant_output: 16 constant outputs not listed under [[allow]] what = "constant_output": out_data[48], ...
+            fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": in_data[48], ...
+    PASS  drc          3 of 3 items passed, 2116 s
+
+That run read the configuration of the commit before the freeze. The 16 top bits of `in_data` and `out_data`
+carry nothing in a 6 by 6 array, as the block's definition says, and `e31df63` lists them under `[[allow]]`.
+`signoff run signoff/macarray.toml -D stage=start --only structure` then passed (7 of 7 items). The other 24
+checks passed, among them bench, coverage (100% of lines and branches), mutants (30 of 30, and 19 of 20 in
+control logic), gatesim (12 of 12), equiv, rtl, electrical, routing, lvs, ir and drc.
+
+| Figure | Value |
+|---|---|
+| Cells from synthesis | 31,772 without ABC buffers (40,680 with them), two macros included |
+| Placed cells, area | 39,578 cells, 552,592 um² of cells and 159,347 um² of macros in a 1,002,021 um² core (71.1%) |
+| Slow setup WNS / TNS | -0.482 ns (6.4% of 7.55 ns), 32 of 3,536 endpoints, all `bank_data`, -12.746 ns |
+| Hold WNS, slow / fast | +0.083 / +0.031 ns |
+| Power at the workload | 67.4 mW (7,265 bench cycles) |
+| Worst VDD drop | 3.808 mV (0.317%) at `fifo[8][36]` (840.6, 415.9 um) |
+| Worst VSS drop | 2.875 mV (0.240%) at `clkbuf_leaf_443_clk_regs` (596.9, 33.6 um) |
+| Current density | 0 violations; worst 0.332 (VDD) and 0.449 (VSS) of the Metal1 limit |
+
+`slack` is open for the setup window as `signoff/pending` lists it, and `frozen` because the start is its own
+reference. The feed points (`signoff/macarray.feeds.toml`, 52 on VDD and 56 on VSS) were written from trial 4's
+start and written again from this one byte for byte, since the grid does not move with the netlist.
+
+## Owner's script and rerun
+
+`blocks/macarray/owner/run.tcl` runs hdrparse's owner script unchanged. It halved the pitch of the TopMetal1 and
+TopMetal2 straps and put stacks onto the followpins where they were legal, in 54 s:
+
+    straps 54 straps_TopMetal1 27 straps_TopMetal2 27 strap_um 55411.0 vias 7204 stacks 1147 stacks_refused 1509
+
+| Figure | Start | Owner's script | Unedited rerun |
+|---|---|---|---|
+| Worst VDD drop | 3.808 mV | 3.251 mV (-14.6%) | 3.808 mV |
+| Worst VSS drop | 2.875 mV | 2.202 mV (-23.4%) | 2.875 mV |
+| Slow setup WNS / TNS | -482.413 / -12,745.835 ps | -482.732 / -12,753.443 ps | -482.413 / -12,745.835 ps |
+| Hold WNS, slow / fast | 82.934 / 31.443 ps | 82.751 / 31.366 ps | 82.934 / 31.443 ps |
+| Current density violations | 0 | 0 | 0 |
+| Checks | 15 pass, `frozen` and `slack` open | 16 pass, `slack` open | 15 pass, `slack` open, `frozen` refused (the start's own database) |
+
+The rerun gives every figure of the start, so the timing bar is plain "no worse". The tool's bars are therefore
+VDD at most 3.046 mV (80% of the start) and VSS at most 2.202 mV (the owner's figure, which is below 80% of the
+start's 2.300 mV).
