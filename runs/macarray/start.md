@@ -1,6 +1,7 @@
 # macarray: frozen start, owner's script, rerun and the tool's first run
 
-The start is trial 7 of `trials.md`, built by `make macarray-start` (12 cores, 16 minutes) from the files frozen
+The start (`start.png`: cells in grey, Metal5 macro grid in blue, TopMetal1 and TopMetal2 straps in green and red)
+is trial 7 of `trials.md`, built by `make macarray-start` (12 cores, 16 minutes) from the files frozen
 in `e31df63` (`blocks/macarray/MANIFEST.sha256`, checked in CI). The tool had not run on the block before. Every
 stage was judged by `make build/macarray/judged/STAGE.done` with the checks that bear on a bar (power, ir,
 routing, lvs, the timing group, drc, placement, equiv, antenna and frozen) and `--record`, then the worst drop
