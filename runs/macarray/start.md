@@ -58,3 +58,31 @@ TopMetal2 straps and put stacks onto the followpins where they were legal, in 54
 The rerun gives every figure of the start, so the timing bar is plain "no worse". The tool's bars are therefore
 VDD at most 3.046 mV (80% of the start) and VSS at most 2.202 mV (the owner's figure, which is below 80% of the
 start's 2.300 mV).
+
+## gridpatch, first run
+
+`make macarray-tool` with the tool of the freeze commit `e31df63` (the reserve of `eb45f74`), the owner's
+figures passed in as targets, 30-minute guard. It is the first run of the tool on this block, and the tool had
+not been changed for it. It ran in 21 min 50 s (1,307.5 s in the tool) with 3.7 GB in the tool's process, kept
+batches in 12 rounds and stopped at the round limit:
+
+    gridpatch: VDD: target 2.856 mV, hot spots from 2.713 mV
+    gridpatch: VSS: target 2.156 mV, hot spots from 2.048 mV
+    gridpatch: wrote 710 shapes (12 straps, 91 pads, 607 vias) to changes.tcl, patched.odb and patched.def
+
+| Figure (the tool's own solve) | Start | gridpatch | Bar |
+|---|---|---|---|
+| Worst VDD drop | 3.808 mV | 3.256 mV (-14.5%) | at most 3.046 mV: missed |
+| Worst VSS drop | 2.875 mV | 2.315 mV (-19.5%) | at most 2.202 mV: missed |
+
+Both rails miss. Nearly all of the gain came from crossing upgrades: the first batch at the worst VDD hot spot
+(835.2, 410.4 um, just right of the right macro's halo) upgraded eight TopVia2 arrays on the TopMetal1 columns at
+x 900.76 and 976.36 um, the second of which carries a column of feed points, and took that hot spot from 3.808 to
+3.266 mV. Every later batch there was taken back: one for 0.002 ps of fast setup on `saturated[31]`, and three as
+`no_gain`, where the straps raised the hot spot by 0.002 to 0.007 mV. The hot-spot record ends it with
+`no_track`, so no strap candidate was left there. The worst VSS hot spots lie along the core's bottom edge
+(367.2, 21.6 um), where the round limit stopped them, and above the macros' top halo (331.2, 727.2 um), where the
+candidate limit did, with up to 99 candidates a batch near protected paths. The record thus points to the
+TopVia2 crossings and the rows cut short beside the macros as the limit, rather than the free tracks of the
+strap layers. A fix has not been tried: under the rules for this block it must be general and be judged again
+on all four blocks.
