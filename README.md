@@ -226,6 +226,7 @@ sign-off judge of that stage lands.
 | Current density violations | 0 | 0 | 0 | judge running | No more |
 | Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | judge running | |
 | Tool time and memory | | 54 s | | 21 min 50 s, 3.7 GB in the tool's process | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical, second replay refused, planted shorts traced in 145 s (rails) and 131 s (rail and signal) | Trace in 10 min: met |
 
 The first run misses both drop bars. Its gain came almost all from TopVia2
 crossing upgrades, and later strap batches at the worst VDD hot spot, beside

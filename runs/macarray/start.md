@@ -86,3 +86,18 @@ candidate limit did, with up to 99 candidates a batch near protected paths. The 
 TopVia2 crossings and the rows cut short beside the macros as the limit, rather than the free tracks of the
 strap layers. A fix has not been tried: under the rules for this block it must be general and be judged again
 on all four blocks.
+
+### Whole job
+
+`make macarray-whole-job` on the first run's list: the replay on a fresh copy of the start gave the tool's
+layout (710 shapes, the same supply hash, the GDS equal but for dates, 154.9 s), the second replay was refused
+("written for another design (its supply differs)", 50.3 s), and both planted shorts were found and traced:
+
+    rails.rpt VDD: 209617 shapes, 1 components, 1 shorts, 0 opens
+    trace: 5 shapes from VDD to VSS, net changes 1 times
+    plant check: the short, its chain and the trace name the planted via as a hand edit
+    check and trace: 144.8 s of 600 s
+
+The rail-signal short (VDD to `_28119_` on Metal5) was traced in 131.4 s of 600 s. Of the 20 hot spots, 7 were patched (3
+with no reason to stop, 2 at the round limit, 1 at the candidate limit, 1 with no track left) and 13 left (11
+at target, 2 at the round limit).
