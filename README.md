@@ -99,6 +99,7 @@ and why release 2.0 took three tool runs, are in `runs/history.md`.
 | pktbuf (ASAP7) | PASS, 4 listed misses (`slack`) | -26.2% / -26.5% | None |
 | pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`) | -22.1% / -25.4% | None |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.1% / -20.1% | The 20% cut on VDD |
+| macarray (IHP SG13G2), first run (`e31df63`) | PASS, 10 listed misses | -14.5% / -19.5% | All four drop bars |
 | Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor |
 
 Each full-size block has a table of the same form. The start, owner's script
@@ -214,17 +215,18 @@ the core, one clock at 7.55 ns, 31,772 cells from synthesis, frozen at
 `e31df63` and signed off with every check before the tool first ran on it
 (`runs/macarray/start.md`). The drop counts every supply pin, SRAMs included.
 The tool's column is its first run on the block, with the tool of the freeze
-commit, recorded as it came. Its figures are the tool's own solve until the
-sign-off judge of that stage lands.
+commit, recorded as it came and judged by sign-off like every other stage.
+`make macarray-judged` gives verdict PASS with 10 listed misses, the four drop
+bars among them.
 
 | Figure | Start | Owner's script | Unedited rerun | gridpatch, first run (`e31df63`) | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 3.808 (0.317%) | 3.251 (-14.6%) | 3.808 | 3.256 (-14.5%), tool's solve | At most 3.046: missed |
-| Worst VSS drop (mV) | 2.875 (0.240%) | 2.202 (-23.4%) | 2.875 | 2.315 (-19.5%), tool's solve | At most 2.202: missed |
-| Slow setup WNS / TNS (ps) | -482.413 / -12,745.835 | -482.732 / -12,753.443 | -482.413 / -12,745.835 | judge running | No worse |
-| Hold WNS, slow / fast (ps) | 82.934 / 31.443 | 82.751 / 31.366 | 82.934 / 31.443 | judge running | No worse |
-| Current density violations | 0 | 0 | 0 | judge running | No more |
-| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | judge running | |
+| Worst VDD drop (mV) | 3.808 (0.317%) | 3.251 (-14.6%) | 3.808 | 3.256 (-14.5%) | At most 3.046 and 3.251: missed |
+| Worst VSS drop (mV) | 2.875 (0.240%) | 2.202 (-23.4%) | 2.875 | 2.315 (-19.5%) | At most 2.300 and 2.202: missed |
+| Slow setup WNS / TNS (ps) | -482.413 / -12,745.835 | -482.732 / -12,753.443 | -482.413 / -12,745.835 | -482.413 / -12,745.530 | No worse: met, TNS better |
+| Hold WNS, slow / fast (ps) | 82.934 / 31.443 | 82.751 / 31.366 | 82.934 / 31.443 | 82.934 / 31.443 | No worse: met, equal |
+| Current density violations | 0 | 0 | 0 | 0 | No more: met |
+| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open | No short, open or new marker: met |
 | Tool time and memory | | 54 s | | 21 min 50 s, 3.7 GB in the tool's process | 30 min, 16 GB: met |
 | Whole job | | | | Replay identical, second replay refused, planted shorts traced in 145 s (rails) and 131 s (rail and signal) | Trace in 10 min: met |
 
@@ -266,7 +268,7 @@ files named below are in `runs/`.
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
 | Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
 | Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
-| macarray's first run misses both drop bars | By the tool's own solve it reaches 3.256 mV on VDD and 2.315 mV on VSS against bars of 3.046 and 2.202 mV. The hot-spot record points to the TopVia2 crossings and the rows cut short beside the macros, where strap batches gave no gain and the worst VDD hot spot ran out of candidates. No fix has been tried. | `macarray/start.md` |
+| macarray's first run misses both drop bars | Sign-off reads 3.256 mV on VDD and 2.315 mV on VSS against bars of 3.046 and 2.202 mV, a 14.5% and 19.5% cut. The hot-spot record points to the TopVia2 crossings and the rows cut short beside the macros, where strap batches gave no gain and the worst VDD hot spot ran out of candidates. No fix has been tried. | `macarray/start.md` |
 | macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
 | Timing ECO after the tool not run | The owner's post-route timing repair on pktbuf_v2 and macarray, start and tool result, its comparison and its repeat run have not landed, so the track reserve is not yet shown to serve an ECO. | |
 | CI time under load | The local CI at `e31df63` took 25 min 7 s beside four sign-off runs of a full block, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. | |

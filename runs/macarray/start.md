@@ -101,3 +101,23 @@ layout (710 shapes, the same supply hash, the GDS equal but for dates, 154.9 s),
 The rail-signal short (VDD to `_28119_` on Metal5) was traced in 131.4 s of 600 s. Of the 20 hot spots, 7 were patched (3
 with no reason to stop, 2 at the round limit, 1 at the candidate limit, 1 with no track left) and 13 left (11
 at target, 2 at the round limit).
+
+### Sign-off judge
+
+`make build/macarray/judged/tool.done` (the stage's checks with `--record`), then `make macarray-verdict`:
+
+    SIGNOFF PARTIAL macarray-tool (not signed off): 16 passed; open: slack
+    PASS  drc          3 of 3 items passed, 934 s
+    FAIL drop_cut_VDD (3.256 mV against 3.808 mV at the start, 14.5% less)
+    FAIL drop_vs_owner_VDD (3.256 mV against 3.251 mV after the owner's script)
+    FAIL drop_cut_VSS (2.315 mV against 2.875 mV at the start, 19.5% less)
+    FAIL drop_vs_owner_VSS (2.315 mV against 2.202 mV after the owner's script)
+    19 of 19 bars judged
+    macarray: verdict PASS
+
+Sign-off's drop equals the tool's own solve to the microvolt on both rails. Slow WNS and both hold figures equal
+the start's, slow TNS is 0.3 ps better (-12,745.530 ps), current density has no violation (worst 0.311 and 0.396
+of the limit), and routing, LVS, DRC, equiv, antenna, placement and frozen pass. The verdict passes only because
+`stages/known_misses.tsv` lists the four drop bars with their cause, as well as each stage's setup miss and the
+start's and rerun's `frozen`. The kit's full rule set on the whole die where the tool drew (`make macarray-drc`)
+was still running when this was written.
