@@ -131,7 +131,9 @@ change list. The third IHP block, macarray, was frozen at `e31df63` and the
 tool's first run on it used the tool of that commit (below). The local run of
 `.ci/run` at `e31df63` with an empty HOME, beside four sign-off runs of
 macarray, took 25 min 7 s and gave 736 passed and 15 failed, every failure
-listed, with every planted fault caught.
+listed, with every planted fault caught. At `2e38f48`, with the faster tool
+of `3f60445`, beside a full-die DRC and a timing ECO route, it took 21 min
+44 s with the same result.
 
 ### pktbuf (ASAP7)
 
@@ -271,7 +273,7 @@ files named below are in `runs/`.
 | macarray's first run misses both drop bars | Sign-off reads 3.256 mV on VDD and 2.315 mV on VSS against bars of 3.046 and 2.202 mV, a 14.5% and 19.5% cut. The hot-spot record points to the TopVia2 crossings and the rows cut short beside the macros, where strap batches gave no gain and the worst VDD hot spot ran out of candidates. No fix has been tried. | `macarray/start.md` |
 | macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
 | Timing ECO after the tool not run | The owner's post-route timing repair on pktbuf_v2 and macarray, start and tool result, its comparison and its repeat run have not landed, so the track reserve is not yet shown to serve an ECO. | |
-| CI time under load | The local CI at `e31df63` took 25 min 7 s beside four sign-off runs of a full block, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. | |
+| CI time under load | The local CI took 25 min 7 s at `e31df63` beside four sign-off runs of a full block and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. | |
 | Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` took 186 s at `a6fdee4`, as the guard was asked only between rounds and every undo renumbered every shape. From `10e4fcd` the run stops after 122 s, but the test still reads the wall clock. | `release.md` |
 | Four-queue start rebuilt in parts | Its detailed route was killed for memory (18.4 GB) in the release run and run again by hand, and the start equals the build at `b053dcd`. | `release.md` |
 | Parting clock nets left to the naming | The clock net where launch and capture part is not protected, since that kept every gaining candidate off pktbuf's worst VSS cell (-11.8%). | Specification, *Protected paths* |
