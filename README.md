@@ -228,7 +228,7 @@ bars among them.
 | Slow setup WNS / TNS (ps) | -482.413 / -12,745.835 | -482.732 / -12,753.443 | -482.413 / -12,745.835 | -482.413 / -12,745.530 | No worse: met, TNS better |
 | Hold WNS, slow / fast (ps) | 82.934 / 31.443 | 82.751 / 31.366 | 82.934 / 31.443 | 82.934 / 31.443 | No worse: met, equal |
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
-| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open | No short, open or new marker: met |
+| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open, and no new marker from the kit's full rule set on the whole die | No short, open or new marker: met |
 | Tool time and memory | | 54 s | | 21 min 50 s, 3.7 GB in the tool's process | 30 min, 16 GB: met |
 | Whole job | | | | Replay identical, second replay refused, planted shorts traced in 145 s (rails) and 131 s (rail and signal) | Trace in 10 min: met |
 

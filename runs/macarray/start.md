@@ -119,5 +119,12 @@ Sign-off's drop equals the tool's own solve to the microvolt on both rails. Slow
 the start's, slow TNS is 0.3 ps better (-12,745.530 ps), current density has no violation (worst 0.311 and 0.396
 of the limit), and routing, LVS, DRC, equiv, antenna, placement and frozen pass. The verdict passes only because
 `stages/known_misses.tsv` lists the four drop bars with their cause, as well as each stage's setup miss and the
-start's and rerun's `frozen`. The kit's full rule set on the whole die where the tool drew (`make macarray-drc`)
-was still running when this was written.
+start's and rerun's `frozen`. `make macarray-drc` then ran the kit's full rule set (862 rules) on the whole die of the start and of the
+tool's result, 3,116 s and 2,970 s, and compared the markers in the 274 windows of 20 um that hold the tool's
+710 shapes:
+
+    rule	start	result	new
+    metal1_pin_Offgrid	512	512	0
+    PASS: no new marker
+
+The one rule with markers, `metal1_pin_Offgrid`, is the start's own (512 markers on both layouts).
