@@ -138,6 +138,7 @@ include stages/pktbuf_v2.mk
 include stages/whole_job.mk
 include stages/verdict.mk
 include stages/drc.mk
+include stages/eco.mk
 
 # Four-queue start signed off with every check, before the tool first runs on it
 build/pktbuf_v2/judged/start.signoff.done: build/pktbuf_v2/start/pktbuf_v2.gds
@@ -157,10 +158,14 @@ build/macarray/judged/start.signoff.done: build/macarray/start/macarray.gds
 .PHONY: macarray-start-signoff
 macarray-start-signoff: build/macarray/judged/start.signoff.done
 
-# Release: every full-size block from RTL to its verdict, with the whole job, the judge of the replayed layout and
-# DRC where the tool drew. Run it with -k, so that one block's missed bar does not stop the others.
-RELEASE_BLOCKS := pktbuf pktbuf_v2 hdrparse
+# Release: every full-size block from RTL to its verdict, with the whole job, the judge of the replayed layout,
+# DRC where the tool drew and the owner's timing ECO on the start and the tool's result of the blocks that have one.
+# Run it with -k, so that one block's missed bar does not stop the others.
+RELEASE_BLOCKS := pktbuf pktbuf_v2 hdrparse macarray
+RELEASE_ECO_BLOCKS := pktbuf_v2 macarray
 .PHONY: release pktbuf-v2-start-signoff
 pktbuf-v2-start-signoff: build/pktbuf_v2/judged/start.signoff.done
-release: pktbuf-v2-start-signoff pktbuf-v2-old-list $(foreach block,$(RELEASE_BLOCKS),$(subst _,-,$(block))-judged \
-	$(subst _,-,$(block))-whole-job build/$(block)/judged/replay.done $(subst _,-,$(block))-drc)
+release: pktbuf-v2-start-signoff macarray-start-signoff pktbuf-v2-old-list \
+	$(foreach block,$(RELEASE_BLOCKS),$(subst _,-,$(block))-judged \
+	$(subst _,-,$(block))-whole-job build/$(block)/judged/replay.done $(subst _,-,$(block))-drc) \
+	$(foreach block,$(RELEASE_ECO_BLOCKS),$(subst _,-,$(block))-eco)

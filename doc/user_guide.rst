@@ -514,6 +514,83 @@ with the new drop map, power file and owner's figure as its target, exactly as o
 the first netlist. The old list and hot-spot record only show where the hot spots
 were, and the new run decides again where metal goes.
 
+Before and after a timing ECO
+-----------------------------
+
+The tool's straps and vias are special wiring of VDD and VSS, so the router
+treats them as it treats the stock grid. A post-route timing ECO on the tool's
+result therefore needs nothing from the tool. Before the ECO, keep the change
+list, the hot-spot record and the sign-off figures of the patched layout, and
+give the repair the patched layout's own sign-off parasitics, not the start's.
+
+``stages/eco.tcl`` is the ECO that the test blocks are judged with. It is the
+flow's own repair in two sessions:
+
+#. Read the views of the slow and fast corners and sign-off's SPEF of each
+   with ``read_spef -corner``, remove the fillers, and start an incremental
+   global route.
+#. ``repair_timing -setup -hold`` with the block's margins. On a routed block
+   the repair's buffering stops with RSZ-0074 on both kits, so it runs with
+   Vt swap (ASAP7), sizing and pin swaps, and hold repair still inserts its
+   buffers.
+#. Legalize with every unchanged cell locked, so that only new and resized
+   cells move, and take the wire off every net whose pins changed.
+#. ``global_route -end_incremental``, then ``detailed_route`` in a session of
+   its own, fill and ``global_connect``. Where the router stops with DRT-1231
+   on a net the ECO did not touch, that net loses its wire too and the route
+   runs again, three times at most.
+
+Both sessions write their figures (``repair.tsv``, ``eco.tsv``), the changed
+cells (``eco_cells.tsv``), the ECO nets with their length and vias
+(``eco_nets.tsv``) and every supply shape before and after
+(``supply_before.tsv``, ``supply_after.tsv``). The route session fails when a
+single supply shape differs.
+
+After the ECO, sign the layout off again and read both rails' drop. Where a
+rail's drop has risen past its bar, run the tool on the ECO's layout as on a new start, with
+the new drop map and power file. The old change list cannot be replayed there,
+since the ECO's hold buffers change the instances and the list is refused as
+after a netlist drop. It is not needed either, because its shapes are still in
+the layout.
+
+``make pktbuf-v2-eco`` and ``make macarray-eco`` run the ECO on the start and
+on the tool's result, judge both with sign-off, run it a second time on the
+start, and compare (``stages/eco_compare.tcl``). The comparison passes when:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bar
+     - Passes when
+   * - ``clean_route_violations``
+     - The detailed router's own count of violations after the ECO
+       (``eco.tsv``) is 0 on the tool's result, or not 0 on the start either
+   * - ``clean_routing_rules``, ``clean_routing_opens``,
+       ``clean_routing_shorts``, ``clean_lvs_shorts``, ``clean_lvs_opens``,
+       ``clean_drc_violations``, ``clean_antenna_nets``
+     - sign-off's count after the ECO is 0 on the tool's result, or not 0 on
+       the start either. The DRC and antenna bars apply where the block's ECO
+       judge runs those checks (DRC on both kits, antennas on IHP SG13G2)
+   * - ``every_eco_net_routed``
+     - No ECO net with two pins or more is left without a wire, on either
+       layout
+   * - ``supply_untouched``
+     - The ECO changed no supply shape on either layout
+   * - ``tool_shapes_exact``
+     - Every shape that the tool's result has and the start lacks is still
+       there after the ECO, the tool's result lacks no shape of the start, and
+       the supply shape count is unchanged
+
+A bar that cannot be judged, for a missing file, figure or sign-off check,
+fails, and the comparison fails as well when any figure of its table
+(``pair.tsv``) is missing. The gains of setup WNS at every corner and of slow TNS are printed for
+both layouts. Where the tool's result gains less, ``detours.tsv`` splits the
+ECO nets by whether their pins reach into a reserve window of a tool strap (the
+kit's window across the strap, along its span), with their routed length over
+the global route's, and ``net_pairs.tsv`` lists each net routed to another
+length on the two layouts. The second run is compared cell by cell and wire by
+wire in ``repeat.tsv``.
+
 Writing a views file for a new block
 ------------------------------------
 

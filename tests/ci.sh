@@ -108,6 +108,7 @@ step check_report_test sh tests/check_report_test.sh
 step verdict_test sh tests/verdict_test.sh
 step block_judge_test sh tests/block_judge_test.sh
 step no_block_names_test sh tests/no_block_names_test.sh
+step eco_compare_test sh tests/eco_compare_test.sh
 cat "$results" > "$logs/part_freeze.txt"
 
 # The unit suite and then its planted faults run beside the small block's flow, each writing its own part
