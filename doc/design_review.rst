@@ -964,3 +964,57 @@ and the first trials of the third test block, macarray
      - It counts as an earlier vector. The testbench never offers one in
        that cycle. (macarray, Weight banks and tiles.)
      - Testbench runs ``banks`` and ``stalls``.
+
+Timing ECO after the tool
+-------------------------
+
+The owner's timing ECO (``stages/eco.tcl``, user guide, *Before and after a
+timing ECO*) was first tried on pktbuf_v2 and macarray before it was made a
+release stage. These rows came from those trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``repair_timing`` on the routed database stops with RSZ-0074 (a net's
+       global route reaches two of its three pins) as soon as buffering or
+       buffer removal is allowed, on pktbuf_v2 and on macarray alike, and
+       the ECO changes nothing.
+     - High
+     - The repair runs with Vt swap (ASAP7), sizing and pin swaps, which
+       keep every net's tree. Hold repair still inserts its buffers.
+     - ``make pktbuf-v2-eco`` and ``make macarray-eco``.
+   * - E2
+     - macarray misses setup only on the SRAMs' read data, which no sizing
+       reaches, so with the flow's margins the ECO changes no cell.
+     - Medium
+     - The block's setup margin is 2.5 ns, a third of the period, which
+       puts about 900 endpoints under repair and changes about 830 cells,
+       and its hold margin 50 ps. pktbuf_v2 keeps the flow's margins (0 and
+       20 ps), which change about 900 cells there.
+     - ``eco.tsv`` of each ECO run.
+   * - E3
+     - The detailed router of the ECO on pktbuf_v2 peaks at about 18 GB,
+       and with the timing views and parasitics in the same session it
+       peaked about 2.3 GB higher.
+     - Medium
+     - The route runs in a session of its own, from the repair session's
+       database. The release runs one pktbuf_v2 ECO at a time.
+     - ``route.log`` of each ECO run (peak memory).
+   * - E4
+     - The first comparison stopped with a Tcl error, and printed no bar,
+       when a report, check or file was missing, and judged unrouted nets
+       and changed supply shapes only from the route session's own counts.
+     - Medium
+     - Every input is read on its own. A bar that needs a missing one
+       fails, a missing figure of the table fails the comparison, and
+       unrouted nets and supply changes are also counted from the net table
+       and the shape lists.
+     - ``tests/eco_compare_test.sh`` (31 cases; 9 failed on the first
+       version).

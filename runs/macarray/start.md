@@ -128,3 +128,42 @@ tool's result, 3,116 s and 2,970 s, and compared the markers in the 274 windows 
     PASS: no new marker
 
 The one rule with markers, `metal1_pin_Offgrid`, is the start's own (512 markers on both layouts).
+
+## Two changes tried on the misses
+
+The hot-spot record and the log of the first run were read again, with the voltage of every supply pin of the
+result. Three causes stand out.
+
+- At the worst VDD hot spot the straps were hardly tried. A batch puts crossing upgrades first, and a batch that
+  gains nothing is halved, so after round 2 every batch there held only the spot's remaining TopVia2 upgrades
+  (8, 4, 2, 1, 1 ...). Those upgrades raised the hot spot, since each added conductance drew current from the
+  TopMetal2 path that also feeds it. The log's "next batch N straps" counts upgrades as straps.
+- The worst VDD pins sit on a Metal1 rail from the right macro's halo edge (x 835.2 um) to the first stack at
+  x 900.76 um. They all read 3.256 mV from x 834 to 858 um, against 1.96 mV at x 864 um. The TopMetal1 straps
+  that would put a stack onto that stretch are taken out by the port-budget screen
+  (`reference: strap TopMetal1 at 856.460 taken out (0.1720 ps of the move)`). The owner's script does not reach
+  it either (its worst VDD pin is at 854, 415.3 um).
+- On VSS the stock via stacks hold the drop. A stack from TopMetal1 down to Metal1 is about 18 ohm, against about
+  0.7 ohm for 75.6 um of TopMetal1 strap. The bottom-edge hot spot is a plateau of 2.29 to 2.30 mV from x 512 to
+  624 um, and a single strap does not move its worst pin
+  (`batch 29 on VSS at 367.200,21.600 removed: no_gain (hot spot 2.300 -> 2.299 mV); next batch 1 straps`). The
+  owner's script doubles the grid and adds 1,147 stacks, so the current is shared, and it reads 1.79 to 1.88 mV
+  along the same row. No candidate of the tool adds cuts to a stack or stacks beside one.
+
+Two general changes to the batch order were run on the frozen start with the `macarray-tool` command (tool's own
+solve, not judged by sign-off, neither kept):
+
+| Run | VDD | VSS | Time | Shapes | Stop |
+|---|---|---|---|---|---|
+| First run (`e31df63`) | 3.256 mV (-14.5%) | 2.315 mV (-19.5%) | 1,308.1 s | 710 | round limit |
+| Upgrades behind straps at a hot spot once an upgrade batch gains nothing | 3.258 mV (-14.4%) | 2.569 mV (-10.6%) | 998.6 s | 564 | round limit |
+| A batch that gains nothing is barred whole, the next one full size | 3.241 mV (-14.9%) | 2.343 mV (-18.5%) | 986.8 s | 800 | round limit |
+| Bar | 3.046 mV | 2.202 mV | | | |
+
+Neither reaches a cut bar. The second beats the owner's VDD by 0.010 mV but loses 0.028 mV of VSS, so it was not
+kept. In both, round 5 failed on slow TNS (0.022 ps at `bank_data[25]`) after round 4's VDD feed straps over the
+right macro, and a failed round that names no strap halves every batch of the round. Both changes passed the unit
+tests of rounds, upgrades, work bound and method, except for the ten rows already in `tests/known_failures.tsv`.
+The record points at the stacks as what is missing: VSS needs stacks spread over the hot area, and the VDD
+stretch is held by the port-budget screen rather than by the candidates. That is a new candidate kind, which was
+not built in this release.
