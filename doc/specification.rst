@@ -873,6 +873,14 @@ strap gains the new strap's tracks too. Judging each strap against the tracks
 still free when it is tried would let every strap wear the reserve down by a
 quarter of what is left.
 
+The owner's timing ECO (user guide, *Before and after a timing ECO*) was run
+on the start and on the tool's result of pktbuf_v2 and macarray
+(``runs/eco.md``). On each pair the repair made the same changes, every ECO
+net was routed, no supply shape changed, and the ECO nets whose pins reach
+into a reserve window of a tool strap were routed at 1.025 to 1.031 times
+their global length, as on the start. The ECO found room round the straps,
+so the reserve stands as derived.
+
 Solver tolerance and margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -12,7 +12,8 @@ $(1)/stamps/$(4).sha: FORCE
 	@mkdir -p $$(dir $$@)
 	@{ sha256sum $(1)/$(3)/$(2).odb $$(foreach corner,$$($(5)_SLOW) $$($(5)_FAST),build/signoff/$(2)-$(3)/parasitics/$$(corner).spef) \
 		stages/eco.tcl $$($(5)_SDC) $$($(5)_STREAM); \
-		echo "margins $$($(5)_SETUP_MARGIN) $$($(5)_HOLD_MARGIN) $$($(5)_SEQUENCE)"; } | sha256sum > $$@.new
+		echo "margins $$($(5)_SETUP_MARGIN) $$($(5)_HOLD_MARGIN) $$($(5)_SEQUENCE) $$($(5)_ANTENNA_PASSES)"; } \
+		| sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp $$@ changed"; fi
 $(1)/$(4)/$(2).gds: $(1)/stamps/$(4).sha $(1)/$(3)/$(2).gds $(1)/judged/$(3).drop.tsv
 	rm -rf $(1)/$(4)
@@ -25,7 +26,7 @@ $(1)/$(4)/$(2).gds: $(1)/stamps/$(4).sha $(1)/$(3)/$(2).gds $(1)/judged/$(3).dro
 		ECO_SEQUENCE=$$($(5)_SEQUENCE) ECO_DONT_USE="$$($(5)_DONT_USE)" \
 		/usr/bin/time -v openroad -threads $$(ECO_CORES) -exit -no_init -no_splash stages/eco.tcl \
 		> $(1)/$(4)/repair.log 2>&1 || { tail -n 30 $(1)/$(4)/repair.log; exit 1; }
-	ECO_STEP=route ECO_OUT=$(1)/$(4)/$(2).odb ECO_FILL_CELLS="$$($(5)_FILL_CELLS)" \
+	ECO_STEP=route ECO_OUT=$(1)/$(4)/$(2).odb ECO_FILL_CELLS="$$($(5)_FILL_CELLS)" ECO_ANTENNA_PASSES=$$($(5)_ANTENNA_PASSES) \
 		/usr/bin/time -v openroad -threads $$(ECO_CORES) -exit -no_init -no_splash stages/eco.tcl \
 		> $(1)/$(4)/route.log 2>&1 || { tail -n 30 $(1)/$(4)/route.log; exit 1; }
 	cat $(1)/$(4)/eco.tsv
@@ -78,6 +79,8 @@ PKTBUF_V2_ECO_STREAM := $(PKTBUF_FLOW_DIR)/stream.sh
 PKTBUF_V2_ECO_SETUP_MARGIN ?= 0
 PKTBUF_V2_ECO_HOLD_MARGIN ?= 20
 PKTBUF_V2_ECO_SEQUENCE ?= vt_swap,sizeup,swap
+# The kit's LEF has no antenna rules
+PKTBUF_V2_ECO_ANTENNA_PASSES := 0
 PKTBUF_V2_ECO_CHECKS := $(ECO_CHECKS)
 $(eval $(call eco_block,build/pktbuf_v2,pktbuf_v2,PKTBUF_V2_ECO,JUDGE_CHECKS,pktbuf-v2,kits/asap7.tcl))
 
@@ -97,6 +100,8 @@ MACARRAY_ECO_STREAM := $(MACARRAY_FLOW)/stream.sh
 MACARRAY_ECO_SETUP_MARGIN ?= 2500
 MACARRAY_ECO_HOLD_MARGIN ?= 50
 MACARRAY_ECO_SEQUENCE ?= sizeup,swap
+# Rerouted nets broke the antenna rule on four nets (ratios 215 to 524 against 200) before this repair
+MACARRAY_ECO_ANTENNA_PASSES := 3
 MACARRAY_ECO_CHECKS := $(ECO_CHECKS),antenna
 ifneq ($(wildcard blocks/macarray/flow/macarray.mk),)
 $(eval $(call eco_block,$(MACARRAY_BUILD),macarray,MACARRAY_ECO,MACARRAY_JUDGE_CHECKS,macarray,kits/ihp-sg13g2.tcl))

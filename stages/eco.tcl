@@ -2,7 +2,8 @@
 #   openroad -exit -no_init stages/eco.tcl   with ECO_STEP=repair, ECO_IN, ECO_OUT, ECO_SDC, ECO_SLOW_LIBERTY,
 #       ECO_FAST_LIBERTY, ECO_SLOW_SPEF, ECO_FAST_SPEF, ECO_LAYER_RC (the kit's set_layer_rc script),
 #       ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ps), ECO_SEQUENCE (repair_timing's moves), ECO_DONT_USE
-#   openroad -exit -no_init stages/eco.tcl   with ECO_STEP=route, ECO_OUT, ECO_FILL_CELLS
+#   openroad -exit -no_init stages/eco.tcl   with ECO_STEP=route, ECO_OUT, ECO_FILL_CELLS, ECO_ANTENNA_PASSES
+#       (the flow's antenna repair after detailed route, 0 where the kit has no antenna rules)
 # Both steps write into the folder of ECO_OUT. The detailed router runs in a session of its own, without the
 # timing views and parasitics, which keeps those off its peak memory.
 
@@ -255,33 +256,55 @@ foreach line [read_lines $out/global_route.tsv] {
 
 # The router can stop with DRT-1231 at a pin of a net that the ECO did not touch, whose access a moved neighbour
 # took. That net loses its wire too and the route runs again, three times at most.
+proc route_detailed {} {
+    global block eco_nets global_lengths out route_log attempts
+    set tries 1
+    while {[catch {tee -file $route_log -append [list detailed_route -output_drc $out/route_drc.rpt \
+            -droute_end_iter 64 -verbose 1]} message]} {
+        set stream [open $route_log]
+        set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} \
+            [read $stream]] { set pin }]]
+        close $stream
+        set nets {}
+        foreach pin $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "detailed_route stopped ($message) at $pin" }
+            set net [$iterm getNet]
+            if {![dict exists $eco_nets [$net getName]]} { lappend nets $net }
+        }
+        if {$tries == 3 || ![llength $nets]} { error "detailed_route stopped ($message), pins $pins" }
+        foreach net $nets {
+            dict set eco_nets [$net getName] access
+            dict set global_lengths [$net getName] ""
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        incr tries
+        incr attempts
+    }
+}
+
 set started [clock seconds]
 set route_log $out/detailed_route.log
 set attempts 1
-while {[catch {tee -file $route_log -append [list detailed_route -output_drc $out/route_drc.rpt -droute_end_iter 64 \
-        -verbose 1]} message]} {
-    set stream [open $route_log]
-    set pins [lsort -unique [lmap {line pin} [regexp -all -inline -line {Pin (\S+) does not have access point} \
-        [read $stream]] { set pin }]]
-    close $stream
-    set nets {}
-    foreach pin $pins {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$split + 1}] end]]}]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "detailed_route stopped ($message) at $pin" }
-        set net [$iterm getNet]
-        if {![dict exists $eco_nets [$net getName]]} { lappend nets $net }
+route_detailed
+
+# Antenna repair as the flow does it after its own detailed route: diodes, then the router again
+set cells_routed [llength [$block getInsts]]
+set antenna_passes 0
+set antenna_nets -
+if {$::env(ECO_ANTENNA_PASSES) > 0} {
+    while {$antenna_passes < $::env(ECO_ANTENNA_PASSES) && [check_antennas] > 0} {
+        incr antenna_passes
+        if {![repair_antennas]} break
+        route_detailed
     }
-    if {$attempts == 3 || ![llength $nets]} { error "detailed_route stopped ($message), pins $pins" }
-    foreach net $nets {
-        dict set eco_nets [$net getName] access
-        dict set global_lengths [$net getName] ""
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    incr attempts
+    set antenna_nets [check_antennas -report_file $out/antennas.rpt]
 }
+set antenna_diodes [expr {[llength [$block getInsts]] - $cells_routed}]
+
 set route_seconds [expr {[clock seconds] - $started}]
 set stream [open $route_log]
 set violations [lindex [regexp -all -inline -line {Number of violations = (\d+)\.} [read $stream]] end]
@@ -365,6 +388,9 @@ lappend figures \
     eco_hpwl_um [um [dict get $totals hpwl]] \
     route_violations $violations \
     route_attempts $attempts \
+    antenna_passes $antenna_passes \
+    antenna_diodes $antenna_diodes \
+    antenna_nets_left $antenna_nets \
     route_seconds $route_seconds \
     supply_shapes_before [llength $supply_before] \
     supply_shapes_after [llength $supply_after] \
