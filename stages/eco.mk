@@ -3,7 +3,6 @@
 ECO_CORES ?= 6
 # sign-off's router and rule checks bear on the ECO's routing, the stage's checks on its timing and drop
 ECO_CHECKS := power,ir,routing,lvs,timing,drc
-ECO_SIGNOFF_RECORD ?= $(SIGNOFF_RECORD)
 
 # One ECO run on a judged stage, with that stage's sign-off parasitics
 # $(1) build folder, $(2) design name, $(3) input stage, $(4) ECO stage, $(5) variable prefix of the block's ECO
@@ -42,7 +41,6 @@ $(call eco_run,$(1),$(2),tool,eco_tool,$(3))
 $(call eco_run,$(1),$(2),start,eco_start_again,$(3))
 
 $(1)/judged/eco_%.drop.tsv: $(4) = $$($(3)_CHECKS)
-$(1)/judged/eco_%.drop.tsv: SIGNOFF_RECORD = $$(ECO_SIGNOFF_RECORD)
 
 # A second run on the same start, compared with the first cell by cell and wire by wire
 $(1)/eco/repeat.tsv: $(1)/eco_start/$(2).gds $(1)/eco_start_again/$(2).gds stages/eco_compare.tcl
