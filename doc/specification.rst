@@ -875,8 +875,8 @@ quarter of what is left.
 
 The owner's timing ECO (user guide, *Before and after a timing ECO*) was run
 on the start and on the tool's result of pktbuf_v2 and macarray
-(``runs/eco.md``). On each pair the repair made the same changes, every ECO
-net was routed, no supply shape changed, and the ECO nets whose pins reach
+(``runs/eco.md``). On each pair the repair made the same changes (all 832 on
+macarray, 900 of 901 on pktbuf_v2), every ECO net was routed, no supply shape changed, and the ECO nets whose pins reach
 into a reserve window of a tool strap were routed at 1.025 to 1.031 times
 their global length, as on the start. The ECO found room round the straps,
 so the reserve stands as derived.

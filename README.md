@@ -43,7 +43,8 @@ catch), the current density judge, the tests of the CI's own verdict and
 comparison scripts, the refusals of hdrparse's timing judge, the unit suite, the small pktbuf (`pktbuf_small`) from RTL
 through the stock flow, the owner's script, the tool and signoff (with `drc`),
 the timing judge against sign-off on the small start, the user guide's example
-as printed, and the planted faults. Each item prints PASS or FAIL and the last
+as printed, the ECO comparison's bars on hand-written folders
+(`tests/eco_compare_test.sh`), and the planted faults. Each item prints PASS or FAIL and the last
 line is `N passed, N failed`.
 
 The command fails when a failure is not listed in `tests/known_failures.tsv`,
@@ -69,14 +70,16 @@ The stages run again only when the content of their inputs changes.
 | `make pktbuf-judged` | Every stage, built and judged, then the block's verdict |
 | `make pktbuf-whole-job` | A replay of the change list on a fresh start, a hand-drawn short planted for the connectivity report, and the hot-spot counts |
 | `make pktbuf-verdict` | The verdict alone, on what is already judged (`stages/verdict.mk`) |
-| `make -k release` | Every result of all three blocks from committed files, with the whole jobs and the judge of each replayed layout, DRC where the tool drew, the four-queue start's sign-off with every check and the refusal of the first netlist's list on it |
+| `make pktbuf-v2-eco`, `make macarray-eco` | The owner's timing ECO (`stages/eco.tcl`) on the start and on the tool's result, both judged, a second run on the start, and the comparison with its bars (`stages/eco_compare.tcl`, written to `build/BLOCK/eco/`) |
+| `make -k release` | Every result of all four blocks from committed files, with the whole jobs and the judge of each replayed layout, DRC where the tool drew, both ECO comparisons, the sign-off of the four-queue and macarray starts with every check, and the refusal of the first netlist's list on the four-queue start |
 
-`make pktbuf-judged`, `make pktbuf-v2-judged` and `make hdrparse-judged` end
-with the verdict. Every stage is judged with the checks that bear on a bar: power, ir, routing, lvs, the timing group, drc, placement and equiv, and
-on hdrparse antenna and frozen too. The verdict needs a status for each of
+`make pktbuf-judged`, `make pktbuf-v2-judged`, `make hdrparse-judged` and
+`make macarray-judged` end with the verdict. Every stage is judged with the
+checks that bear on a bar: power, ir, routing, lvs, the timing group, drc,
+placement and equiv, and on the IHP blocks antenna and frozen too. The verdict needs a status for each of
 them on the start, the owner's script, the rerun and the tool's result, and
-then judges the bars with `tests/compare.tcl`, on hdrparse with the current
-density bar as well. A failure is allowed only when its row in
+then judges the bars with `tests/compare.tcl`, on the IHP blocks with the
+current density bar as well. A failure is allowed only when its row in
 `stages/known_misses.tsv` names the block and the item and its pattern
 matches, as in CI, so an unlisted failure, a check that could not run and a
 listed item that passes all fail the target. A stage judged earlier with fewer
@@ -85,55 +88,60 @@ checks must be judged again. The results are written to
 
 ## Status
 
-Release 2.0 is commit `e062142`, at which the release checkout, a clean clone
-on a newly set-up machine, made the tool stages of all three full-size blocks.
-It had built their starts from RTL on the same inputs and judged every stage
-with `--record` (`make -k release`, `runs/release.md`). At `10e4fcd` the
-tool's undo and time guard changed, and the changed tool wrote the release's
-three change lists byte for byte, so the figures below stand for it too
-(*Release 2.0, undo and time guard*). Release 1.0 is `506ca1b`. Earlier runs,
-and why release 2.0 took three tool runs, are in `runs/history.md`.
+Release 3.0 is commit `c4331b3`. Its tool is that of `3f60445` (the track
+reserve of `eb45f74` and the faster rounds of `3f60445`), and the commits
+after `c4331b3` change records and documents only. The release run
+(`runs/release.md`, *Release 3.0*) began from a clean clone of `f127d31` with
+an empty build folder, which built the four starts from RTL and was
+fast-forwarded to `c3aeb2f`, `f20deac` and `c4331b3`. None of those commits
+touches a start's input, the tool or a kit file. Sign-off judged every start,
+owner's script, rerun and tool result, and each start gave its frozen
+figures. The run was not finished when this record was written: pktbuf_v2's
+first tool try passed its 30-minute guard in the final timing check (1,996 s,
+at load averages of 25 to 56), its second try came too late for its whole
+job, DRC and ECO, and the kit's full rule set on the whole die of hdrparse and
+macarray was not reached, so only pktbuf's verdict was made. The table gives each
+block's current result and the run that made it.
 
-| Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met |
-|---|---|---|---|
-| pktbuf (ASAP7) | PASS, 4 listed misses (`slack`) | -26.2% / -26.5% | None |
-| pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`) | -22.1% / -25.4% | None |
-| hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.1% / -20.1% | The 20% cut on VDD |
-| macarray (IHP SG13G2), first run (`e31df63`) | PASS, 10 listed misses | -14.5% / -19.5% | All four drop bars |
-| Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor |
+| Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
+|---|---|---|---|---|
+| pktbuf (ASAP7) | FAIL only for `routing` that could not run on the owner's script (a router tile killed for memory), every bar passing; release 2.0 PASS | -26.4% / -26.5% | None | Release 3.0 |
+| pktbuf_v2 (ASAP7) | Not made in release 3.0 (no whole job or DRC); release 2.0 PASS | -20.2% / -21.8% | None | Release 3.0 (tool's second try) |
+| hdrparse (IHP SG13G2) | Not made in release 3.0; release 2.0 PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
+| macarray (IHP SG13G2) | PASS, 10 listed misses (first run) | -14.5% / -19.5% | All four drop bars | First run (`e31df63`) and release 3.0, the same list |
+| Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor | Local CI |
 
-Each full-size block has a table of the same form. The start, owner's script
-and rerun are the release checkout's, equal to the frozen ones
-(`runs/release.md`, *Release 2.0, first tool run*), and gridpatch is release
-2.0's third tool run (*Release 2.0, third tool run*) unless a cell names
-another. Figures are sign-off's, TNS the block judge's at 0.001 ps, and the
-replayed layout gave the same. A drop must be at most 80% of the start and the
+Each full-size block has a table of the same form. Figures are sign-off's, TNS
+the block judge's at 0.001 ps. A drop must be at most 80% of the start and the
 owner's figure. The rerun moved no timing figure, so timing must be no worse
-than the start.
+than the start. Release 2.0's results and earlier runs are in `runs/release.md`
+and `runs/history.md`.
 
-The local run of `.ci/run` at `10e4fcd` with an empty HOME, partly beside a
-pktbuf_v2 tool run, took 17 min 41 s and gave 719 passed and 9 failed, every
-failure listed, and caught every planted fault.
+The owner's timing ECO after the tool (user guide, *Before and after a timing
+ECO*) was run on macarray's start and release 3.0 result in the release run,
+and before it on pktbuf_v2's start and release 2.0 result (`runs/eco.md`).
 
-Since release 2.0 the tool has changed twice, and release 3.0 has not been
-run. At `eb45f74` the track reserve is counted as the specification states it
-(tracks free at the start, the tool's shapes with their own spacing, every
-gcell-long window that holds the strap), after the measurement in
-`runs/track_usage.md` found release 2.0's straps taking more than three
-quarters of a window's free tracks in 85 windows on pktbuf and 58 on
-pktbuf_v2. Trial runs of that tool on the release checkout's starts, not yet
-judged by sign-off, left 0 and 1 such windows and reached 12.726 / 13.192 mV
-(pktbuf), 13.973 / 12.360 mV (pktbuf_v2) and 1.609 / 1.527 mV (hdrparse) by
-the tool's own solve. At `3f60445` a round's solve, judge and annotation
-overlap and the final checks run side by side (`runs/speed.md`), which took
-pktbuf_v2 from 1,474 s to 1,036 to 1,213 s with the old reserve and the same
-change list. The third IHP block, macarray, was frozen at `e31df63` and the
-tool's first run on it used the tool of that commit (below). The local run of
-`.ci/run` at `e31df63` with an empty HOME, beside four sign-off runs of
-macarray, took 25 min 7 s and gave 736 passed and 15 failed, every failure
-listed, with every planted fault caught. At `2e38f48`, with the faster tool
-of `3f60445`, beside a full-die DRC and a timing ECO route, it took 21 min
-44 s with the same result.
+| Figure | pktbuf_v2 (release 2.0 result) | macarray (release 3.0) | Bar |
+|---|---|---|---|
+| Cells changed, and alike on both layouts | 901 (259 resized, 637 pin swaps, 5 added), 900 alike | 832 (526 resized, 303 pin swaps, 3 added), all alike | At least a few hundred: met |
+| ECO nets routed, router violations | 3,011 and 3,012 of 3,011 and 3,012, 0 | 1,934 of 1,934 on both, 0 | Every net, clean where the start is: met |
+| sign-off shorts, opens, rules, DRC, antennas | 0 (DRC not run, and the kit has no antenna rules) | 0 | Clean where the start is: met |
+| Supply shapes changed, tool shapes kept | 0, 1,171 of 1,171 | 0, 710 of 710 | Exactly as they were: met |
+| Slow setup WNS gain, start / tool's result | 0.693 / 0.379 ps | 2.258 / 2.258 ps | Traced where less: no detour near the straps |
+| Worst drop after the ECO, start / tool's result (VDD, VSS) | 17.543, 15.838 / 13.670, 11.814 mV | 3.802, 2.888 / 3.249, 2.323 mV | |
+| Repeat on one database | | byte for byte | |
+
+The ECO nets whose pins reach into a reserve window of a tool strap were
+routed at the same length over their global route as on the start (1.0259
+against 1.0251 on pktbuf_v2, 1.0317 on both on macarray), so the smaller WNS
+gain on pktbuf_v2's result is in the routing, not in detours.
+
+The last complete local run of `.ci/run` with an empty HOME is at `2e38f48`
+(736 passed and 15 failed, every failure listed, 21 min 44 s under load).
+Runs at `f20deac` and `c4331b3` beside the release were stopped, after 32 and
+23 minutes, to free memory for the release's detailed routes and tool runs,
+with every step until then passing or listed. CI time is therefore not
+measured for release 3.0.
 
 ### pktbuf (ASAP7)
 
@@ -142,22 +150,22 @@ after routing without taps and fill, 63% of the core with taps and SRAMs.
 The start was built from the settings of `7269e47`, frozen in `184436b`
 (`blocks/pktbuf/MANIFEST.sha256`, checked in CI) and signed off with every
 check at `f244ea1` (`runs/pktbuf/full.md`). The drop counts standard cells
-only, here and on pktbuf_v2.
+only, here and on pktbuf_v2. The release run's start, owner's script and rerun
+gave the frozen figures to the last digit.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch (`e062142`) | Bar |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, release 3.0 | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 17.293 (2.470%) | 14.392 (-16.8%) | 17.293 | 12.763 (-26.2%) | At most 13.834 and 14.392: met |
-| Worst VSS drop (mV) | 17.946 (2.564%) | 16.734 (-6.8%) | 17.946 | 13.193 (-26.5%) | At most 14.357 and 16.734: met |
-| Slow setup WNS / TNS (ps) | -84.176 / -11,329.011 | -84.929 / -11,999.100 | -84.176 / -11,329.011 | -84.126 / -11,298.698 | No worse: met, better |
+| Worst VDD drop (mV) | 17.293 (2.470%) | 14.392 (-16.8%) | 17.293 | 12.726 (-26.4%) | At most 13.834 and 14.392: met |
+| Worst VSS drop (mV) | 17.946 (2.564%) | 16.734 (-6.8%) | 17.946 | 13.196 (-26.5%) | At most 14.357 and 16.734: met |
+| Slow setup WNS / TNS (ps) | -84.176 / -11,329.011 | -84.929 / -11,999.100 | -84.176 / -11,329.011 | -84.129 / -11,300.673 | No worse: met, better |
 | Hold WNS, slow / fast (ps) | 27.406 / 19.651 | 27.031 / 19.634 | 27.406 / 19.651 | 27.406 / 19.651 | No worse: met, equal |
 | Fast setup WNS (ps) | 352.362 | 352.043 | 352.362 | 352.390 | No worse: met, better |
-| Shorts, opens (routing, LVS) | pass | pass | pass | pass | None: met |
-| DRC, placement, equiv | pass | pass | pass | pass, and no new deck marker in the 11 windows of its shapes | No new marker: met |
-| Tool time and memory | | 94 s | | 11 min 3 s, 14,124 MB with its children (the tool 659.5 s) | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical, second replay refused, planted short traced in 228 s | Trace in 10 min: met |
+| Checks | 14 pass, `slack` open (judged twice, the first lost a router tile to memory) | 13 pass, `routing` not run (a router tile killed for memory, twice), `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open, and no new deck marker where the tool drew | No short, open or new marker: met on the tool's result |
+| Tool time and memory | | | | 8 min 52 s, 6.9 GB (the tool 528.4 s) | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical, second replay refused, planted short traced in 197.5 s | Trace in 10 min: met |
 
-The tool stopped after two rounds at both targets, with 32 straps, 20 pads and
-175 vias (21 V6 cuts onto landing straps).
+The release list has 32 straps, 20 pads and 166 vias, byte for byte the list of
+the reserve's trial run (`runs/track_usage.md`).
 
 ### pktbuf_v2 (ASAP7)
 
@@ -168,47 +176,52 @@ of 880 ps), so the period was brought back once to 910 ps
 (`blocks/pktbuf_v2/MANIFEST.sha256`, checked in CI) and signed off with every
 check (25 pass, `slack` and `frozen` open) before the tool first ran on it.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch (`e062142`) | Bar |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, release 3.0 | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 17.544 (2.506%) | 15.962 (-9.0%) | 17.544 | 13.671 (-22.1%) | At most 14.035 and 15.962: met |
-| Worst VSS drop (mV) | 15.837 (2.262%) | 14.333 (-9.5%) | 15.837 | 11.816 (-25.4%) | At most 12.670 and 14.333: met |
-| Slow setup WNS / TNS (ps) | -71.559 / -12,491.408 | -71.778 / -12,994.804 | -71.559 / -12,491.408 | -71.559 / -12,473.815 | No worse: met, TNS better |
+| Worst VDD drop (mV) | 17.544 (2.506%) | 15.962 (-9.0%) | 17.544 | 13.994 (-20.2%) | At most 14.035 and 15.962: met |
+| Worst VSS drop (mV) | 15.837 (2.262%) | 14.333 (-9.5%) | 15.837 | 12.378 (-21.8%) | At most 12.670 and 14.333: met |
+| Slow setup WNS / TNS (ps) | -71.559 / -12,491.408 | -71.778 / -12,994.804 | -71.559 / -12,491.408 | -71.559 / -12,472.831 | No worse: met, TNS better |
 | Hold WNS, slow / fast (ps) | 26.914 / 19.396 | 26.751 / 19.407 | 26.914 / 19.396 | 26.914 / 19.396 | No worse: met, equal |
 | Fast setup WNS (ps) | 308.073 | 307.719 | 308.073 | 308.076 | No worse: met, better |
-| Shorts, opens (routing, LVS) | pass | pass | pass | pass | None: met |
-| DRC, placement, equiv | pass | pass | pass | pass, and no new deck marker in the 13 windows of its shapes | No new marker: met |
-| Tool time and memory | | | | 24 min 54 s beside another block and CI, 12,166 MB with its children (the tool 1,491.8 s) | 30 min, 16 GB: met |
-| Whole job | | | | Replay of 1,171 shapes identical, second replay and the first netlist's list refused, planted short traced in 249 s | Trace in 10 min: met |
+| Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met. DRC where the tool drew not run in release 3.0 |
+| Tool time and memory | | | | 18 min 7 s beside other blocks, 7.5 GB (the tool 1,072.8 s), after a first try that passed the 30-minute guard at 1,996 s | 30 min, 16 GB: met on the second try |
+| Whole job | | | | Not run in release 3.0. Release 2.0: replay identical, second replay and the first netlist's list refused, planted short traced in 249 s | Trace in 10 min |
 
-The tool kept 10 of 14 batches in 6 rounds, with 78 straps, 317 pads and 776
-vias (29 V6 cuts onto landing straps). The first run (`3b48dec`) and the
-second (`0082009`) had cut VSS by only 1.0% and 8.1%, which led to review
-rows M1 to M7 (`runs/release.md`).
+The release list has 89 straps, 317 pads and 819 vias, byte for byte the list
+of the reserve's trial run, whose own solve read 13.973 / 12.360 mV. VDD meets
+its 20% cut by 0.041 mV. Release 3.0's start, owner's script and rerun gave
+the frozen figures to the last digit. The first tool try ran its rounds for
+1,430 s at load averages of 25 to 56, with the router's checker in one process
+for want of memory, passed the 30-minute guard at 1,996 s and took its metal
+back (`runs/release.md`). Release 2.0's result (-22.1% / -25.4%) is in
+`runs/release.md`.
 
 ### hdrparse (IHP SG13G2)
 
 One clock at 7.8 ns, two 256 x 64 SRAMs, 20,563 cells from synthesis. The
 start (trial 5 of `runs/hdrparse/trials.md`) was frozen in `06a8bd6` and
 passes 26 signoff checks, `slack` and `frozen` open. The drop counts every
-supply pin, SRAMs included (`stages/drop.tcl` with `DROP_MACROS=1`). Timing is from the block judge as corrected at `144dfc4`,
-which equals sign-off (`runs/judge.md`).
+supply pin, SRAMs included (`stages/drop.tcl` with `DROP_MACROS=1`). The
+release run's start, owner's script and rerun gave the frozen figures to the
+last digit.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch (`e062142`) | Bar |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, release 3.0 | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 1.946 (0.162%) | 1.697 (-12.8%) | 1.946 | 1.613 (-17.1%) | At most 1.557: not met, a listed miss. At most 1.697: met |
+| Worst VDD drop (mV) | 1.946 (0.162%) | 1.697 (-12.8%) | 1.946 | 1.609 (-17.3%) | At most 1.557: not met, a listed miss. At most 1.697: met |
 | Worst VSS drop (mV) | 1.912 (0.159%) | 1.724 (-9.8%) | 1.912 | 1.527 (-20.1%) | At most 1.530 and 1.724: met |
 | Slow setup WNS / TNS (ps) | -609.240 / -3,029.641 | -612.112 / -3,046.539 | -609.240 / -3,029.641 | -609.240 / -3,029.641 | No worse: met, equal |
 | Hold WNS, slow / fast (ps) | 53.657 / 10.504 | 54.232 / 10.692 | 53.657 / 10.504 | 53.657 / 10.504 | No worse: met, equal |
 | Fast setup WNS (ps) | 3,558.432 | 3,557.803 | 3,558.432 | 3,558.433 | No worse: met, better |
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
-| Shorts, opens (routing, LVS) | pass | pass | pass | pass | None: met |
-| DRC, placement, equiv, antenna, frozen | pass (`frozen` open) | pass | pass, `frozen` refused (the start's own database) | pass, and no new marker from the kit's full rule set on the whole die | No new marker: met |
-| Tool time and memory | | 20 s | | 17 min 8 s, 5,607 MB with its children (the tool 1,026.1 s) | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical, second replay refused, planted shorts traced in 79 s (rails) and 68 s (rail and signal) | Trace in 10 min: met |
+| Checks | 15 pass, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused (the start's own database) | 16 pass (routing, LVS, DRC, placement, equiv, antenna, frozen among them), `slack` open | No short, open or new marker: met |
+| Tool time and memory | | | | 14 min 9 s, 2.6 GB (the tool 846.7 s) | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical, second replay refused, planted shorts traced in 85.5 s (rails) and 77.4 s (rail and signal) | Trace in 10 min: met |
 
-The third run wrote the second run's change list byte for byte (`d128b90f...`,
-5 straps, 82 pads and 652 vias), since IHP lists no spanning cut. It kept 12
-of 25 batches in 12 rounds, 6 of which failed.
+The release list has 9 straps, 82 pads and 670 vias, and is byte for byte the
+list of the reserve's trial run (`runs/track_usage.md`). The replayed layout
+judged as the tool's result (16 pass). The kit's full rule set on the whole
+die was not run in release 3.0 (*Release 3.0* in `runs/release.md`), so the
+verdict was not made.
 
 ### macarray (IHP SG13G2)
 
@@ -216,25 +229,25 @@ A 6 by 6 int8 systolic matrix engine with two 1024 x 16 SRAMs in the middle of
 the core, one clock at 7.55 ns, 31,772 cells from synthesis, frozen at
 `e31df63` and signed off with every check before the tool first ran on it
 (`runs/macarray/start.md`). The drop counts every supply pin, SRAMs included.
-The tool's column is its first run on the block, with the tool of the freeze
-commit, recorded as it came and judged by sign-off like every other stage.
-`make macarray-judged` gives verdict PASS with 10 listed misses, the four drop
-bars among them.
+The first run used the tool of the freeze commit and is recorded as it came.
+Release 3.0's tool wrote the first run's change list byte for byte, so its
+sign-off figures are the same.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, first run (`e31df63`) | Bar |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch, first run (`e31df63`) and release 3.0 | Bar |
 |---|---|---|---|---|---|
 | Worst VDD drop (mV) | 3.808 (0.317%) | 3.251 (-14.6%) | 3.808 | 3.256 (-14.5%) | At most 3.046 and 3.251: missed |
 | Worst VSS drop (mV) | 2.875 (0.240%) | 2.202 (-23.4%) | 2.875 | 2.315 (-19.5%) | At most 2.300 and 2.202: missed |
 | Slow setup WNS / TNS (ps) | -482.413 / -12,745.835 | -482.732 / -12,753.443 | -482.413 / -12,745.835 | -482.413 / -12,745.530 | No worse: met, TNS better |
 | Hold WNS, slow / fast (ps) | 82.934 / 31.443 | 82.751 / 31.366 | 82.934 / 31.443 | 82.934 / 31.443 | No worse: met, equal |
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
-| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open, and no new marker from the kit's full rule set on the whole die | No short, open or new marker: met |
-| Tool time and memory | | 54 s | | 21 min 50 s, 3.7 GB in the tool's process | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical, second replay refused, planted shorts traced in 145 s (rails) and 131 s (rail and signal) | Trace in 10 min: met |
+| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open, and no new marker from the kit's full rule set on the whole die (first run) | No short, open or new marker: met |
+| Tool time and memory | | 54 s | | First run 21 min 50 s, 3.7 GB. Release 3.0 17 min 44 s, 3.8 GB (the tool 1,060.7 s), after a first try that passed the 30-minute guard under a load average of 50 to 90 | 30 min, 16 GB: met in the first run and the release's second try |
+| Whole job | | | | Replay identical, second replay refused, planted shorts traced in 145 s and 131 s (first run), and in 113.5 s and 100.7 s (release 3.0, whose replayed layout sign-off judged as the tool's result) | Trace in 10 min: met |
 
-The first run misses both drop bars. Its gain came almost all from TopVia2
-crossing upgrades, and later strap batches at the worst VDD hot spot, beside
-the right macro's halo, gave no gain (`runs/macarray/start.md`, *first run*).
+Both runs miss both drop bars. The gain came almost all from TopVia2 crossing
+upgrades. The record shows the stock via stacks holding the VSS drop and the
+port-budget screen holding the worst VDD rail, and two changes to the batch
+order that were tried did not reach a bar (`runs/macarray/start.md`).
 
 ### Small pktbuf (CI)
 
@@ -265,14 +278,17 @@ files named below are in `runs/`.
 | Tests of removed procedures and former rules | Ported to the current tool. The three tests of a round that names no strap read a run whose naming names nothing, and none asserts that a named round keeps its other batches. | |
 | Naming from paths | The share of a port budget's move cannot separate two registers almost equally far from the mean (hdrparse run 7), and a strap beside a protected wire on another layer can fail a round before the naming bars it. | `hdrparse/trace.md` |
 | Same change list on an idle and a loaded machine | Met at `0374622` (pktbuf, hdrparse), `0082009` and `e062142` (pktbuf, pktbuf_v2). hdrparse was not run again at `0082009`, nor pktbuf_v2 at low load at `e062142`. | `pktbuf/full.md`, `release.md` |
-| pktbuf_v2's tool time | About 25 of the 30 minutes at release 2.0 (1,491.8 s). With the faster final checks and rounds of `3f60445` it took 1,036 to 1,213 s at load averages of 10 to 20, the same change list, but the trial of the new reserve (`eb45f74`, before that speed-up) took 1,884 s beside four sign-off runs, past the bar. The combined tool has not run on this block yet. | `speed.md`, `track_usage.md` |
-| Tool changes not judged on the full blocks | The reserve of `eb45f74` changes the lists of pktbuf, pktbuf_v2 and hdrparse, and only trial runs have measured them, by the tool's own solve. pktbuf_v2's VDD ends 0.4% inside its bar there (13.973 mV against 14.035 mV), so sign-off may find it over. Release 3.0 (`make -k release` on all four blocks) has not been run. | `track_usage.md` |
+| pktbuf_v2's tool time | About 25 of the 30 minutes at release 2.0 (1,491.8 s), and 1,036 to 1,213 s with the speed-up of `3f60445` at the old reserve. In release 3.0 the first try, beside three other blocks at load averages of 25 to 56, ran the router's checker in one process for want of memory and passed the 30-minute guard at 1,996 s. The second, at 17 to 26, took 18 min 7 s (1,072.8 s in the tool), so 20 minutes beside another block holds only while memory lets the checker split. | `speed.md`, `release.md` |
+| Release 3.0 not finished | The run lost 1 h 45 min to a fault of the session that ran it and then ran short of memory with four blocks side by side, which killed sign-off router tiles and pktbuf_v2's ECO route. Sign-off judged every stage's layout on all four blocks, and the ECO comparison and its repeat ran on macarray. pktbuf_v2's whole job, DRC and ECO, the full-die DRC of hdrparse and macarray, pktbuf_v2's sign-off with every check, the first netlist's refusal and three verdicts were not made, so `make -k release` did not reach its end. | `release.md` |
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
 | Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
 | Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
-| macarray's first run misses both drop bars | Sign-off reads 3.256 mV on VDD and 2.315 mV on VSS against bars of 3.046 and 2.202 mV, a 14.5% and 19.5% cut. The hot-spot record points to the TopVia2 crossings and the rows cut short beside the macros, where strap batches gave no gain and the worst VDD hot spot ran out of candidates. No fix has been tried. | `macarray/start.md` |
+| macarray misses both drop bars | Sign-off reads 3.256 mV on VDD and 2.315 mV on VSS in the first run and in release 3.0 (the same list), against bars of 3.046 and 2.202 mV, a 14.5% and 19.5% cut. The stock via stacks (about 18 ohm each from TopMetal1 to Metal1) hold the VSS drop, and the port-budget screen refuses the TopMetal1 straps over the worst VDD rail. Two changes to the batch order reached 3.258 / 2.569 and 3.241 / 2.343 mV and were not kept. A candidate that adds stacks is not built. | `macarray/start.md` |
 | macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
-| Timing ECO after the tool not run | The owner's post-route timing repair on pktbuf_v2 and macarray, start and tool result, its comparison and its repeat run have not landed, so the track reserve is not yet shown to serve an ECO. | |
+| ECO gains little setup | The repair cannot buffer on the routed blocks (RSZ-0074 on both kits, review row E1), so it sizes and swaps pins. On pktbuf_v2 it took slow WNS up by 0.7 ps on the start and 0.4 ps on release 2.0's result (TNS by 2.7 and 3.2 ns), and on macarray, whose misses are the SRAMs' read data, by 2.0 ps on both. That shows the ECO routes round the tool's metal, not that a buffering ECO would. | `eco.md` |
+| ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |
+| macarray's ECO margin | The flow's margins change no cell on macarray, so its ECO runs with a setup margin of 2.5 ns (a third of the period) and a hold margin of 50 ps to change about 830 cells (review row E2). | `eco.md` |
+| macarray's tool past its guard under load | The release run's first try on macarray passed the 30-minute guard in round 7 (30 min 12 s) at load averages of 50 to 90 and took its metal back. The second try, at about 15, took 17 min 44 s and wrote the first run's list byte for byte. | `release.md` |
 | CI time under load | The local CI took 25 min 7 s at `e31df63` beside four sign-off runs of a full block and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. | |
 | Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` took 186 s at `a6fdee4`, as the guard was asked only between rounds and every undo renumbered every shape. From `10e4fcd` the run stops after 122 s, but the test still reads the wall clock. | `release.md` |
 | Four-queue start rebuilt in parts | Its detailed route was killed for memory (18.4 GB) in the release run and run again by hand, and the start equals the build at `b053dcd`. | `release.md` |
@@ -284,7 +300,7 @@ files named below are in `runs/`.
 | Timing margin on IHP unconfirmed | `timing_margin_ps` is 10 ps until hdrparse's extraction confirms one. | Specification, *Timing margin* |
 | Electromigration widening | A batch over a current limit is removed, since widening or adding cuts is not built. | Review row R21 |
 | Estimate under dense signal wiring | Wires up to four layers away are charged unless a supply shape lies between, but full signal tracks above a wire shield it in OpenRCX too, so the estimate overcharges there. | `rcx_reach.md` |
-| Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. The third run adds 6, 0, 12 and 96 on pktbuf and 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
+| Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. Release 3.0 adds 6, 0, 12 and 100 on pktbuf, and release 2.0 added 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. | `pktbuf/full.md` |
 | Attribution on six layers | The full start's layer shares were taken for M1, M2, M5, M6, M7 and V6 only. | `pktbuf/attribution.md` |
 | DRC sampling | Signoff's `drc` samples 42 of pktbuf's 210 windows, so the deck runs wherever the tool drew. The whole die was stopped a third of the way after 16 minutes. | `drc_windows.md` |

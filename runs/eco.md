@@ -34,7 +34,7 @@ antennas as well, and ran before the antenna repair of the route session was add
 | Repair, route time | 4 min 52 s, 25 min 26 s | 5 min 39 s, 27 min 56 s | 1 min 29 s, 10 min 37 s | 1 min 51 s, 11 min 0 s |
 | Peak memory of the route | 18.7 GB | 18.2 GB | 1.9 GB | 1.9 GB |
 
-On both blocks the repair made the same changes on both layouts, every ECO net was routed, and the route left
+On both blocks the repair made the same changes on both layouts (900 of pktbuf_v2's 901, all of macarray's 832), every ECO net was routed, and the route left
 every supply shape as it was. On macarray every bar of the comparison passed:
 
     PASS clean_drc_violations (0 on the tool's result, 0 on the start)
@@ -84,3 +84,56 @@ repair session from the run above, the second ran both sessions afresh), and the
     database   55980269  55980269  yes
 
 The databases are equal byte for byte, so the ECO repeats on one database.
+
+## Release 3.0, macarray
+
+`make macarray-eco` in the release run (`runs/release.md`, *Release 3.0*), on the release's start and on its tool
+result, which is the first run's list byte for byte. The route session repaired antennas on both layouts (2
+passes, 6 diodes each), and every bar passed:
+
+| Figure | Start | ECO on the start | Tool's result | ECO on the tool's result |
+|---|---|---|---|---|
+| Cells resized / pins swapped / added | | 526 / 303 / 3 | | 526 / 303 / 3 |
+| ECO nets, wire length, vias | | 1,934, 88,072.315 um, 15,134 | | 1,934, 88,069.035 um, 15,142 |
+| Routed over global length | | 1.0375 | | 1.0375 |
+| Router violations, global overflow | | 0, 0 | | 0, 0 |
+| sign-off routing, LVS, DRC | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
+| Antenna nets | 0 | 0 | 0 | 0 |
+| Supply shapes | 22,198 | 22,198 | 22,908 | 22,908, the 710 of the tool all kept |
+| Slow setup WNS / TNS (ps) | -482.413 / -12,745.835 | -480.155 / -12,697.681 | -482.413 / -12,745.530 | -480.155 / -12,697.305 |
+| Typical, fast setup WNS (ps) | 2,243.393, 3,284.525 | 1,970.237, 3,096.776 | 2,243.393, 3,284.525 | 1,970.437, 3,096.883 |
+| Hold WNS slow / typical / fast (ps) | 82.934 / 52.187 / 31.443 | 122.624 / 84.656 / 56.363 | 82.934 / 52.187 / 31.443 | 122.624 / 84.656 / 56.363 |
+| Worst VDD / VSS drop (mV) | 3.808 / 2.875 | 3.802 / 2.888 | 3.256 / 2.315 | 3.249 / 2.323 |
+| Repair, route time | | 2 min 0 s, 36 min 47 s | | 1 min 35 s, 20 min 58 s |
+| Peak memory, repair and route | | 1.1, 2.5 GB | | 1.1, 2.4 GB |
+
+    PASS clean_drc_violations (0 on the tool's result, 0 on the start)
+    PASS clean_antenna_nets (0 on the tool's result, 0 on the start)
+    PASS every_eco_net_routed (0 and 0 unrouted of 1934 and 1934)
+    PASS supply_untouched (0 and 0 supply shapes changed)
+    PASS tool_shapes_exact (710 of 710 tool shapes kept, 0 stock shapes missing from the tool's input)
+    gain setup_wns_slow_1p08V_125C: 2.258 ps on the start, 2.258 ps on the tool's result
+    gain slow_setup_tns: 48.154 ps on the start, 48.225 ps on the tool's result
+
+The other six bars (router, sign-off rules, opens and shorts, LVS shorts and opens) passed with 0 on both. The
+ECO gains the same on both layouts, and its nets near the tool's straps were routed at 1.0317 times their global
+length on both, against 1.0455 for the others, so nothing detoured round the straps. The setup margin of 2.5 ns
+upsizes cells on paths with slack to spare, which costs the typical and fast corners about 270 and 190 ps of
+their large setup slack, equally on both layouts. The drop moves by at most 0.013 mV.
+
+The second ECO run on the same start (`eco_start_again`, 1 min 57 s and 37 min 2 s) gave the same database
+byte for byte:
+
+    item       first     second    same
+    cells      94425     94425     yes
+    placement  94425     94425     yes
+    wires      39326     39326     yes
+    changes    832       832       yes
+    nets       1934      1934      yes
+    database   55980269  55980269  yes
+
+The route times follow the machine's load, which reached averages of 50 to 90 while the first and third ran.
+
+pktbuf_v2's ECO was not made in the release run. Its run on the start was killed by the kernel for memory in
+the detailed route (16 GB), 35 minutes in, and the tool's result came only from the tool's second try, too late
+for the ECO on it. The comparison above on release 2.0's result is the one that stands for pktbuf_v2.

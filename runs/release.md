@@ -1,5 +1,78 @@
 # Releases: full-size targets from a clean checkout
 
+## Release 3.0
+
+The repository was cloned from `f127d31` into a new folder with `build/` linked to an empty one, and each block's
+steps were run there by a script, one block beside the other. The checkout was fast-forwarded to `c3aeb2f` while
+the starts were built, to `f20deac` before the first judge and to `c4331b3` before the tool ran on pktbuf and
+pktbuf_v2. Those commits add the ECO stage, its comparison and its test, and change documents. None touches a
+start's input, the tool or a kit file, so no stage made before them was made again. The tool is that of `3f60445`
+on every block.
+
+Every run was stopped at 03:47 by a fault of the session that ran them, 1 h 45 min in. The starts of hdrparse and
+macarray were finished by then (51 min 22 s and 51 min 35 s from RTL), and pktbuf and pktbuf_v2 were in their
+clock tree step. The same targets were started again at 03:48, and the flow went on from its last finished
+step (placement), so each of the two lost one clock tree step.
+
+The machine has 15 cores and 47 GB, and four blocks side by side took it to load averages of 50 to 90 and to the
+end of its memory several times. The kernel then killed two routing tiles of sign-off's router check, in the
+judges of pktbuf's start and owner's script, whose `routing` check therefore failed to run, and later the detailed
+route of pktbuf_v2's ECO on its start. To keep the detailed routes alive, the sign-off of pktbuf_v2's start with
+every check, the judge of hdrparse's replayed layout and two local CI runs were stopped. pktbuf's two judges were
+run again once memory was free (the owner's script's lost a tile again and was run a third time), and hdrparse's
+replayed layout was judged at the end.
+
+### Commands and times
+
+Wall times on the shared machine. `B` is the block's target prefix.
+
+| Step | pktbuf | pktbuf_v2 | hdrparse | macarray |
+|---|---|---|---|---|
+| Start from RTL (`make B-start`) | 1 h 45 min to the fault, then 1 h 54 min 33 s from placement (5 cores) | 1 h 45 min to the fault, then 2 h 2 min 52 s from placement (6 cores) | 51 min 22 s (2 cores) | 51 min 35 s (3 cores) |
+| Judges of start, owner's script and rerun | 32 min 44 s; the start's and owner's script's `routing` lost a tile to memory | 34 min 21 s; the sign-off with every check was stopped | 43 min 36 s | 1 h 2 min 57 s, with the sign-off of every check |
+| Tool (`make B-tool`) | 9 min 2 s (the tool 528.4 s, 6.9 GB) | failed at 1,996 s (wall-clock guard in the final timing check), then 18 min 7 s (the tool 1,072.8 s, 7.5 GB) | 14 min 15 s (the tool 846.7 s, 2.6 GB) | failed at 30 min 12 s (guard in round 7), then 17 min 51 s (the tool 1,060.7 s, 3.8 GB) |
+| Judge of the tool's result | 13 min 49 s | 10 min 55 s | 14 min 25 s | 23 min 58 s |
+| Whole job (`make B-whole-job`) | 9 min 5 s | | 5 min 15 s | 43 min 34 s beside the ECO on the tool's result |
+| Judge of the replayed layout | 10 min 37 s | | 12 min 17 s, at the end: 16 pass, the tool's drop | 17 min 13 s beside the ECO comparison and repeat: 16 pass, the tool's drop |
+| ECO (`make B-eco`) | | the ECO on the start was killed for memory in its detailed route (16 GB), 35 minutes in | | 36 min 47 s and 37 min 2 s for the two runs on the start beside the tool, 20 min 58 s on the tool's result; comparison and repeat passed |
+| DRC where the tool drew (`make B-drc`) | 8 min 33 s, no new marker | | not run | not run |
+| Verdict | FAIL on `routing` of the start and owner's script, which could not run; every bar passed. The start's judge run again passed `routing`, the owner's script's lost a tile once more | | not made | not made |
+
+### Figures
+
+| Figure | pktbuf | pktbuf_v2 | hdrparse | macarray |
+|---|---|---|---|---|
+| Start, owner's script, rerun: VDD / VSS (mV) | 17.293 / 17.946, 14.392 / 16.734, 17.293 / 17.946 | 17.544 / 15.837, 15.962 / 14.333, 17.544 / 15.837 | 1.946 / 1.912, 1.697 / 1.724, 1.946 / 1.912 | 3.808 / 2.875, 3.251 / 2.202, 3.808 / 2.875 |
+| The tool's result: VDD / VSS (mV) | 12.726 / 13.196 (-26.4% / -26.5%) | 13.994 / 12.378 (-20.2% / -21.8%) | 1.609 / 1.527 (-17.3% / -20.1%) | 3.256 / 2.315 (-14.5% / -19.5%) |
+| Slow setup WNS / TNS (ps) of the tool's result | -84.129 / -11,300.673 (start -84.176 / -11,329.011) | -71.559 / -12,472.831 (start -71.559 / -12,491.408) | -609.240 / -3,029.641 (equal) | -482.413 / -12,745.530 (start -482.413 / -12,745.835) |
+| Hold WNS slow / fast (ps) | 27.406 / 19.651 (equal) | 26.914 / 19.396 (equal) | 53.657 / 10.504 (equal) | 82.934 / 31.443 (equal) |
+| Change list | 32 straps, 20 pads, 166 vias | 89 straps, 317 pads, 819 vias | 9 straps, 82 pads, 670 vias | 12 straps, 91 pads, 607 vias |
+| Same list as | the reserve's trial (`track_usage.md`) | the reserve's trial | the reserve's trial | the first run (`e31df63`) |
+| Whole job | replay identical, second refused, short traced in 197.5 s | | replay identical, second refused, shorts traced in 85.5 s and 77.4 s | replay identical, second refused, shorts traced in 113.5 s and 100.7 s |
+
+Every start, owner's script and rerun gave its frozen figures to the last digit. The tool's result on pktbuf,
+pktbuf_v2 and hdrparse is byte for byte the list that the trial of the new reserve wrote before the speed-up of `3f60445`, and
+on macarray the first run's list, so the speed-up changed no list. The replayed layouts of pktbuf, hdrparse and
+macarray judged as their tool results did. The tool's result passed 14 checks on pktbuf
+and pktbuf_v2 and 16 on hdrparse and macarray, `slack` open as on the start. On pktbuf_v2 VDD meets its 20% cut
+by 0.041 mV (13.994 against 14.035 mV).
+
+### What the run shows
+
+Both tool runs that failed did so at the wall-clock guard and took their metal back, as the specification asks.
+On macarray the first try spent its 30 minutes in 7 of its 12 rounds at load averages of 50 to 90, and the second
+try, at about 15, finished in 17 min 44 s with the first run's list. On pktbuf_v2 the rounds took 1,430 s, and the
+final checks were budgeted at 1,756 s, since the router's checker ran in one process for want of memory: it
+took 566 s, and the guard stopped the final timing check at 1,996 s. The second try, at load averages of 17 to
+26 beside macarray's ECO comparison and judges of pktbuf and hdrparse, took 1,072.8 s and wrote the list of the
+reserve's trial run byte for byte (89 straps, 317 pads, 819 vias). The tool's time on pktbuf_v2 beside other blocks
+therefore still depends on the load and on free memory (README, known issues).
+
+The ECO comparison on macarray is in `eco.md`. Not made in this run: pktbuf_v2's whole job, its ECO (the run on
+the start was killed for memory), its repeat and DRC; hdrparse's DRC; macarray's DRC (the
+kit's full rule set on the whole die, about 100 minutes, still running when this was written); the sign-off of pktbuf_v2's start with every check; the refusal of the first netlist's list on the
+four-queue start; and every verdict but those named above. `make -k release` was therefore not run to its end.
+
 ## Release 2.0, undo and time guard
 
 The project's CI failed at `a6fdee4` on the three time-budget unit tests. The budget run on the method case asked
