@@ -31,7 +31,7 @@ hdrparse-replay,exceptions,2
 hdrparse-replay,hold_slack_ns,0.010504
 hdrparse-replay,max_delays_ns,7.8
 hdrparse-replay,period_ns,7.8
-hdrparse-replay,power_mw,36.7295
+hdrparse-replay,power_mw,36.7296
 hdrparse-replay,setup_slack_ns,-0.60924
 hdrparse-replay,timed_endpoints,5838
 hdrparse-replay,wire_length_um,1.02149e+06
@@ -69,7 +69,7 @@ hdrparse-tool,exceptions,2
 hdrparse-tool,hold_slack_ns,0.010504
 hdrparse-tool,max_delays_ns,7.8
 hdrparse-tool,period_ns,7.8
-hdrparse-tool,power_mw,36.7295
+hdrparse-tool,power_mw,36.7296
 hdrparse-tool,setup_slack_ns,-0.60924
 hdrparse-tool,timed_endpoints,5838
 hdrparse-tool,wire_length_um,1.02149e+06
@@ -85,6 +85,36 @@ macarray-baseline,power_mw,67.3664
 macarray-baseline,setup_slack_ns,-0.482732
 macarray-baseline,timed_endpoints,4707
 macarray-baseline,wire_length_um,1.06897e+06
+macarray-eco_start,excepted_endpoints,4
+macarray-eco_start,exceptions,2
+macarray-eco_start,hold_slack_ns,0.056363
+macarray-eco_start,max_delays_ns,7.55
+macarray-eco_start,period_ns,7.55
+macarray-eco_start,power_mw,67.508
+macarray-eco_start,setup_slack_ns,-0.480155
+macarray-eco_start,timed_endpoints,4707
+macarray-eco_start,wire_length_um,1.07261e+06
+macarray-eco_tool,excepted_endpoints,4
+macarray-eco_tool,exceptions,2
+macarray-eco_tool,hold_slack_ns,0.056363
+macarray-eco_tool,max_delays_ns,7.55
+macarray-eco_tool,period_ns,7.55
+macarray-eco_tool,power_mw,67.5083
+macarray-eco_tool,setup_slack_ns,-0.480155
+macarray-eco_tool,timed_endpoints,4707
+macarray-eco_tool,wire_length_um,1.07261e+06
+macarray-replay,cell_area_um2,552592
+macarray-replay,core_area_um2,1.00202e+06
+macarray-replay,die_area_um2,1.07676e+06
+macarray-replay,excepted_endpoints,4
+macarray-replay,exceptions,2
+macarray-replay,hold_slack_ns,0.031443
+macarray-replay,max_delays_ns,7.55
+macarray-replay,period_ns,7.55
+macarray-replay,power_mw,67.3559
+macarray-replay,setup_slack_ns,-0.482413
+macarray-replay,timed_endpoints,4707
+macarray-replay,wire_length_um,1.06897e+06
 macarray-rerun,cell_area_um2,552592
 macarray-rerun,core_area_um2,1.00202e+06
 macarray-rerun,die_area_um2,1.07676e+06
@@ -156,7 +186,7 @@ pktbuf-replay,hold_slack_ns,0.019651
 pktbuf-replay,max_delays_ns,0.88
 pktbuf-replay,period_ns,0.88
 pktbuf-replay,power_mw,64.5392
-pktbuf-replay,setup_slack_ns,-0.084126
+pktbuf-replay,setup_slack_ns,-0.084129
 pktbuf-replay,timed_endpoints,13651
 pktbuf-replay,wire_length_um,264591
 pktbuf-rerun,cell_area_um2,7886.74
@@ -194,7 +224,7 @@ pktbuf-tool,hold_slack_ns,0.019651
 pktbuf-tool,max_delays_ns,0.88
 pktbuf-tool,period_ns,0.88
 pktbuf-tool,power_mw,64.5392
-pktbuf-tool,setup_slack_ns,-0.084126
+pktbuf-tool,setup_slack_ns,-0.084129
 pktbuf-tool,timed_endpoints,13651
 pktbuf-tool,wire_length_um,264591
 pktbuf_mini-baseline,excepted_endpoints,778
@@ -300,7 +330,7 @@ pktbuf_v2-tool,exceptions,10
 pktbuf_v2-tool,hold_slack_ns,0.019396
 pktbuf_v2-tool,max_delays_ns,0.91
 pktbuf_v2-tool,period_ns,0.91
-pktbuf_v2-tool,power_mw,64.3323
+pktbuf_v2-tool,power_mw,64.3324
 pktbuf_v2-tool,setup_slack_ns,-0.071559
 pktbuf_v2-tool,timed_endpoints,15135
 pktbuf_v2-tool,wire_length_um,281105

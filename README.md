@@ -100,12 +100,12 @@ figures. The run was not finished when this record was written: pktbuf_v2's
 first tool try passed its 30-minute guard in the final timing check (1,996 s,
 at load averages of 25 to 56), its second try came too late for its whole
 job, DRC and ECO, and the kit's full rule set on the whole die of hdrparse and
-macarray was not reached, so only pktbuf's verdict was made. The table gives each
+macarray was not reached, so only pktbuf's verdict was made (PASS). The table gives each
 block's current result and the run that made it.
 
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
-| pktbuf (ASAP7) | FAIL only for `routing` that could not run on the owner's script (a router tile killed for memory), every bar passing; release 2.0 PASS | -26.4% / -26.5% | None | Release 3.0 |
+| pktbuf (ASAP7) | PASS, 4 listed misses (`slack`) | -26.4% / -26.5% | None | Release 3.0 |
 | pktbuf_v2 (ASAP7) | Not made in release 3.0 (no whole job or DRC); release 2.0 PASS | -20.2% / -21.8% | None | Release 3.0 (tool's second try) |
 | hdrparse (IHP SG13G2) | Not made in release 3.0; release 2.0 PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses (first run) | -14.5% / -19.5% | All four drop bars | First run (`e31df63`) and release 3.0, the same list |
@@ -160,7 +160,7 @@ gave the frozen figures to the last digit.
 | Slow setup WNS / TNS (ps) | -84.176 / -11,329.011 | -84.929 / -11,999.100 | -84.176 / -11,329.011 | -84.129 / -11,300.673 | No worse: met, better |
 | Hold WNS, slow / fast (ps) | 27.406 / 19.651 | 27.031 / 19.634 | 27.406 / 19.651 | 27.406 / 19.651 | No worse: met, equal |
 | Fast setup WNS (ps) | 352.362 | 352.043 | 352.362 | 352.390 | No worse: met, better |
-| Checks | 14 pass, `slack` open (judged twice, the first lost a router tile to memory) | 13 pass, `routing` not run (a router tile killed for memory, twice), `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open, and no new deck marker where the tool drew | No short, open or new marker: met on the tool's result |
+| Checks | 14 pass, `slack` open (judged twice, the first lost a router tile to memory) | 14 pass, `slack` open (judged three times, the first two lost a router tile) | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open, and no new deck marker where the tool drew | No short, open or new marker: met on the tool's result |
 | Tool time and memory | | | | 8 min 52 s, 6.9 GB (the tool 528.4 s) | 30 min, 16 GB: met |
 | Whole job | | | | Replay identical, second replay refused, planted short traced in 197.5 s | Trace in 10 min: met |
 
@@ -271,13 +271,13 @@ files named below are in `runs/`.
 
 | Issue | Figure and cause | Record |
 |---|---|---|
-| Memory measured on few runs | Sampled on few runs, last in release 2.0's third (14,124, 12,166 and 5,607 MB). The tool's process stays flat because a round's parasitics go into the corner's own set by name (`9de31fd`), which `tests/unit/parasitics_per_corner.test.tcl` now checks over three rounds. | `release.md` |
+| Memory measured on few runs | Sampled on few runs, last in release 3.0, where the largest process of the tool's run peaked at 6.9 GB (pktbuf), 7.5 GB (pktbuf_v2), 2.6 GB (hdrparse) and 3.8 GB (macarray). The tool's process stays flat because a round's parasitics go into the corner's own set by name (`9de31fd`), which `tests/unit/parasitics_per_corner.test.tcl` checks over three rounds. | `release.md` |
 | VDD drop bar missed on hdrparse | Every attempt missed the 20% cut (1.557 mV), best 1.610 mV (-17.3%, run 4, `56f0d96`), so the tool is not tuned further here. The free tracks alone reach -23.9% at 1.910 ps of slow WNS, so the timing bar sets the limit. | `hdrparse/start.md` |
 | Small block's drop bars missed | The worst cells are `clk_line` buffers on port paths near the worst slacks, where protection refuses every candidate, so the cut is 0.5% and 1.5% at `e062142`, under the 1.2% VDD floor. The method case's `metal_was_added` and three tests that need a passed round fail likewise and are listed. | `release.md` |
 | Estimate screen blind to clock gains | It charges no clock net, so it misses the setup that load on a capture clock gives back, and each strap set that fails costs a judged round (about 90 s on pktbuf). | `pktbuf/full.md` |
 | Tests of removed procedures and former rules | Ported to the current tool. The three tests of a round that names no strap read a run whose naming names nothing, and none asserts that a named round keeps its other batches. | |
 | Naming from paths | The share of a port budget's move cannot separate two registers almost equally far from the mean (hdrparse run 7), and a strap beside a protected wire on another layer can fail a round before the naming bars it. | `hdrparse/trace.md` |
-| Same change list on an idle and a loaded machine | Met at `0374622` (pktbuf, hdrparse), `0082009` and `e062142` (pktbuf, pktbuf_v2). hdrparse was not run again at `0082009`, nor pktbuf_v2 at low load at `e062142`. | `pktbuf/full.md`, `release.md` |
+| Same change list on an idle and a loaded machine | Met at `0374622` (pktbuf, hdrparse), `0082009` and `e062142` (pktbuf, pktbuf_v2). In release 3.0 all four blocks wrote the lists of earlier runs at other loads byte for byte (the reserve's trials, macarray's first run). | `pktbuf/full.md`, `release.md` |
 | pktbuf_v2's tool time | About 25 of the 30 minutes at release 2.0 (1,491.8 s), and 1,036 to 1,213 s with the speed-up of `3f60445` at the old reserve. In release 3.0 the first try, beside three other blocks at load averages of 25 to 56, ran the router's checker in one process for want of memory and passed the 30-minute guard at 1,996 s. The second, at 17 to 26, took 18 min 7 s (1,072.8 s in the tool), so 20 minutes beside another block holds only while memory lets the checker split. | `speed.md`, `release.md` |
 | Release 3.0 not finished | The run lost 1 h 45 min to a fault of the session that ran it and then ran short of memory with four blocks side by side, which killed sign-off router tiles and pktbuf_v2's ECO route. Sign-off judged every stage's layout on all four blocks, and the ECO comparison and its repeat ran on macarray. pktbuf_v2's whole job, DRC and ECO, the full-die DRC of hdrparse and macarray, pktbuf_v2's sign-off with every check, the first netlist's refusal and three verdicts were not made, so `make -k release` did not reach its end. | `release.md` |
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
@@ -289,7 +289,7 @@ files named below are in `runs/`.
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |
 | macarray's ECO margin | The flow's margins change no cell on macarray, so its ECO runs with a setup margin of 2.5 ns (a third of the period) and a hold margin of 50 ps to change about 830 cells (review row E2). | `eco.md` |
 | macarray's tool past its guard under load | The release run's first try on macarray passed the 30-minute guard in round 7 (30 min 12 s) at load averages of 50 to 90 and took its metal back. The second try, at about 15, took 17 min 44 s and wrote the first run's list byte for byte. | `release.md` |
-| CI time under load | The local CI took 25 min 7 s at `e31df63` beside four sign-off runs of a full block and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. | |
+| CI time under load | The local CI took 25 min 7 s at `e31df63` beside four sign-off runs of a full block and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. The runs at `f20deac` and `c4331b3` were stopped for memory beside the release run, so release 3.0's CI time was not measured here. | |
 | Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` took 186 s at `a6fdee4`, as the guard was asked only between rounds and every undo renumbered every shape. From `10e4fcd` the run stops after 122 s, but the test still reads the wall clock. | `release.md` |
 | Four-queue start rebuilt in parts | Its detailed route was killed for memory (18.4 GB) in the release run and run again by hand, and the start equals the build at `b053dcd`. | `release.md` |
 | Parting clock nets left to the naming | The clock net where launch and capture part is not protected, since that kept every gaining candidate off pktbuf's worst VSS cell (-11.8%). | Specification, *Protected paths* |

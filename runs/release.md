@@ -36,7 +36,7 @@ Wall times on the shared machine. `B` is the block's target prefix.
 | Judge of the replayed layout | 10 min 37 s | | 12 min 17 s, at the end: 16 pass, the tool's drop | 17 min 13 s beside the ECO comparison and repeat: 16 pass, the tool's drop |
 | ECO (`make B-eco`) | | the ECO on the start was killed for memory in its detailed route (16 GB), 35 minutes in | | 36 min 47 s and 37 min 2 s for the two runs on the start beside the tool, 20 min 58 s on the tool's result; comparison and repeat passed |
 | DRC where the tool drew (`make B-drc`) | 8 min 33 s, no new marker | | not run | not run |
-| Verdict | FAIL on `routing` of the start and owner's script, which could not run; every bar passed. The start's judge run again passed `routing`, the owner's script's lost a tile once more | | not made | not made |
+| Verdict | First FAIL on `routing` of the start and owner's script, which could not run, every bar passing; after the judges ran again (the owner's script's twice, the last 7 min 4 s) PASS with 4 listed misses (`slack`), 73 passed and 17 of 17 bars judged | | not made | not made |
 
 ### Figures
 
@@ -71,7 +71,7 @@ therefore still depends on the load and on free memory (README, known issues).
 The ECO comparison on macarray is in `eco.md`. Not made in this run: pktbuf_v2's whole job, its ECO (the run on
 the start was killed for memory), its repeat and DRC; hdrparse's DRC; macarray's DRC (the
 kit's full rule set on the whole die, about 100 minutes, still running when this was written); the sign-off of pktbuf_v2's start with every check; the refusal of the first netlist's list on the
-four-queue start; and every verdict but those named above. `make -k release` was therefore not run to its end.
+four-queue start; and the verdicts of pktbuf_v2, hdrparse and macarray. `make -k release` was therefore not run to its end.
 
 ## Release 2.0, undo and time guard
 
