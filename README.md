@@ -246,8 +246,9 @@ sign-off figures are the same.
 
 Both runs miss both drop bars. The gain came almost all from TopVia2 crossing
 upgrades. The record shows the stock via stacks holding the VSS drop and the
-port-budget screen holding the worst VDD rail, and two changes to the batch
-order that were tried did not reach a bar (`runs/macarray/start.md`).
+port-budget screen and the Metal1 rail holding the worst VDD pin. Three
+general changes were tried, two to the batch order and stacks beside the stock
+ones, and none reached a bar (`runs/macarray/start.md`), so the misses stand.
 
 ### Small pktbuf (CI)
 
@@ -283,7 +284,7 @@ files named below are in `runs/`.
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
 | Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
 | Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
-| macarray misses both drop bars | Sign-off reads 3.256 mV on VDD and 2.315 mV on VSS in the first run and in release 3.0 (the same list), against bars of 3.046 and 2.202 mV, a 14.5% and 19.5% cut. The stock via stacks (about 18 ohm each from TopMetal1 to Metal1) hold the VSS drop, and the port-budget screen refuses the TopMetal1 straps over the worst VDD rail. Two changes to the batch order reached 3.258 / 2.569 and 3.241 / 2.343 mV and were not kept. A candidate that adds stacks is not built. | `macarray/start.md` |
+| macarray misses both drop bars | Sign-off reads 3.256 mV on VDD and 2.315 mV on VSS in the first run and in release 3.0 (the same list), against bars of 3.046 and 2.202 mV, a 14.5% and 19.5% cut. The stock via stacks (about 18 ohm each from TopMetal1 to Metal1) hold the VSS drop, and the port-budget screen refuses the TopMetal1 straps over the worst VDD rail. Three general changes were tried, the most allowed: two to the batch order (3.258 / 2.569 and 3.241 / 2.343 mV) and stacks beside the stock ones (3.270 / 2.387 and 3.265 / 2.560 mV by the tool's solve), and none was kept. On VDD 63% of the worst pin's drop lies in its Metal1 rail. | `macarray/start.md` |
 | macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
 | ECO gains little setup | The repair cannot buffer on the routed blocks (RSZ-0074 on both kits, review row E1), so it sizes and swaps pins. On pktbuf_v2 it took slow WNS up by 0.7 ps on the start and 0.4 ps on release 2.0's result (TNS by 2.7 and 3.2 ns), and on macarray, whose misses are the SRAMs' read data, by 2.0 ps on both. That shows the ECO routes round the tool's metal, not that a buffering ECO would. | `eco.md` |
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |

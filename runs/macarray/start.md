@@ -165,5 +165,58 @@ kept. In both, round 5 failed on slow TNS (0.022 ps at `bank_data[25]`) after ro
 right macro, and a failed round that names no strap halves every batch of the round. Both changes passed the unit
 tests of rounds, upgrades, work bound and method, except for the ten rows already in `tests/known_failures.tsv`.
 The record points at the stacks as what is missing: VSS needs stacks spread over the hot area, and the VDD
-stretch is held by the port-budget screen rather than by the candidates. That is a new candidate kind, which was
-not built in this release.
+stretch is held by the port-budget screen rather than by the candidates.
+
+## A third change: stacks beside the stock ones
+
+Before building a new kind we solved the first run's rails again with one group of layers at a hundredth of its
+resistance, and read how much of the worst pin's drop went away. The groups overlap, so the shares do not add up.
+
+| Group at 1/100 of its resistance | VDD, start (3.808 mV) | VSS, start (2.875 mV) | VDD, first run (3.256 mV) | VSS, first run (2.315 mV) |
+|---|---|---|---|---|
+| Stacks, Via1 to TopVia1 | 22.1% | 59.0% | 29.9% | 82.2% |
+| Via1 to Via4 only | 19.1% | 50.0% | 26.1% | 72.8% |
+| Metal1 | 58.4% | 42.6% | 63.1% | 36.8% |
+| Metal2 to Metal5 | 0.0% | 0.1% | 0.0% | 0.4% |
+| TopMetal1, TopVia2 and TopMetal2 | 23.8% | 35.2% | 11.1% | 15.1% |
+
+A stock stack has five cuts a level on Via1 to Via4 (about 4 ohm a level) and two TopVia1 cuts (2 ohm), 18 ohm in
+all. On VSS the stacks hold the drop, as the record said: the stack over the worst cell (`_45969_`, at 711.76,
+729.54 um) carries 110 uA, about 2 mV of the cell's 2.315 mV. On VDD the record needed a correction. The worst
+pin's drop lies mostly in the Metal1 rail (63%), which runs 65 um from the halo edge at x 835.2 um to its only
+stack at x 900.76 um, and less in the stack (30%).
+
+The third change added a candidate kind for that: a copy of a stock stack beside it on the same rail (a twin),
+from the rail up to the strap above, with pads on Metal2 to Metal5 and TopMetal1, every shape judged by the
+tool's rules, the track reserve and the critical-neighbour check, and written to the change list as ordinary pads
+and vias. Twins were taken from stock stacks within one reserve window of the hot spot's worst point, ranked by
+the solved current of the stack times its resistance, and put ahead of crossing upgrades in a batch. A kit
+setting named the straps above (TopMetal1 on IHP, none on ASAP7, where V2 to V4 carry about 1% each of the worst
+drop). On the first run's result, 14 VSS twins around `_45969_` took it from 2.315 to 1.811 mV by the tool's
+solve, and the worst VSS pin moved to the bottom-edge plateau at 2.300 mV. 12 VDD twins took VDD only from 3.256
+to 3.097 mV.
+
+On the frozen start with `macarray-tool` (tool's own solve, not judged by sign-off):
+
+| Run | VDD | VSS | Time | Shapes | Stop |
+|---|---|---|---|---|---|
+| First run (`e31df63`) | 3.256 mV (-14.5%) | 2.315 mV (-19.5%) | 1,308.1 s | 710 | round limit |
+| Twins from the stack's own tile (stopped after round 1) | 3.269 mV | 2.569 mV | 240 s | | stopped |
+| Twins from the rail near the spot | 3.270 mV (-14.1%) | 2.387 mV (-17.0%) | 977.7 s, 3.77 GB | 724 | round limit, 9 of 12 rounds failed |
+| Twins shared between spots, none on a clock net's load | 3.265 mV (-14.3%) | 2.560 mV (-11.0%) | 906.1 s, 3.73 GB | 604 | round limit, 1 round failed |
+| Bar | 3.046 mV | 2.202 mV | | | |
+
+The first version took twins only where the stack's own tile was hot, and none reached the worst VDD stretch. The
+second cut local spots sharply (one from 2.869 to 2.059 mV, another from 2.903 to 1.667 mV), but rounds 4 to 12
+failed the judge by 0.001 to 0.002 ps (fast setup at `saturated[31]`, slow WNS at `bank_data[25]`), since the
+twins' pads loaded clock wires, which moved the port budgets' reference register, and the same twins were named
+again from other spots. The third passed its rounds, but the two twins at the worst VDD stretch no longer found a legal place, and
+the VSS batches at 597.6, 115.2 um raised their own hot spot. Timing was never worse than the start. The unit
+suite passed but for the rows already listed (685 passed, 10 failed), although in the upgrade case twins then
+took the whole batch. None of the three runs reaches a bar and each is worse than the first run on a rail, so the
+change was not kept.
+
+This was the third change tried on the block, so the four drop bars stay missed and listed with the first run's
+figures. The shares above suggest what a fourth would need: on VDD, metal on the Metal1 rail itself or a stack
+nearer the halo edge, which the port-budget screen refuses; on VSS, twins over the whole bottom-edge plateau at
+once, which the batch and timing screens split up.
