@@ -284,6 +284,24 @@ pktbuf_v2-baseline,power_mw,64.3469
 pktbuf_v2-baseline,setup_slack_ns,-0.071778
 pktbuf_v2-baseline,timed_endpoints,15135
 pktbuf_v2-baseline,wire_length_um,281105
+pktbuf_v2-eco_start,excepted_endpoints,4352
+pktbuf_v2-eco_start,exceptions,10
+pktbuf_v2-eco_start,hold_slack_ns,0.020081
+pktbuf_v2-eco_start,max_delays_ns,0.91
+pktbuf_v2-eco_start,period_ns,0.91
+pktbuf_v2-eco_start,power_mw,64.3353
+pktbuf_v2-eco_start,setup_slack_ns,-0.070866
+pktbuf_v2-eco_start,timed_endpoints,15135
+pktbuf_v2-eco_start,wire_length_um,281113
+pktbuf_v2-eco_tool,excepted_endpoints,4352
+pktbuf_v2-eco_tool,exceptions,10
+pktbuf_v2-eco_tool,hold_slack_ns,0.020081
+pktbuf_v2-eco_tool,max_delays_ns,0.91
+pktbuf_v2-eco_tool,period_ns,0.91
+pktbuf_v2-eco_tool,power_mw,64.3368
+pktbuf_v2-eco_tool,setup_slack_ns,-0.07118
+pktbuf_v2-eco_tool,timed_endpoints,15135
+pktbuf_v2-eco_tool,wire_length_um,281105
 pktbuf_v2-replay,cell_area_um2,8597.27
 pktbuf_v2-replay,core_area_um2,19457.3
 pktbuf_v2-replay,die_area_um2,20649.7
@@ -292,7 +310,7 @@ pktbuf_v2-replay,exceptions,10
 pktbuf_v2-replay,hold_slack_ns,0.019396
 pktbuf_v2-replay,max_delays_ns,0.91
 pktbuf_v2-replay,period_ns,0.91
-pktbuf_v2-replay,power_mw,64.3323
+pktbuf_v2-replay,power_mw,64.3324
 pktbuf_v2-replay,setup_slack_ns,-0.071559
 pktbuf_v2-replay,timed_endpoints,15135
 pktbuf_v2-replay,wire_length_um,281105

@@ -90,25 +90,24 @@ checks must be judged again. The results are written to
 
 Release 3.0 is commit `c4331b3`. Its tool is that of `3f60445` (the track
 reserve of `eb45f74` and the faster rounds of `3f60445`), and the commits
-after `c4331b3` change records and documents only. The release run
-(`runs/release.md`, *Release 3.0*) began from a clean clone of `f127d31` with
-an empty build folder, which built the four starts from RTL and was
-fast-forwarded to `c3aeb2f`, `f20deac` and `c4331b3`. None of those commits
-touches a start's input, the tool or a kit file. Sign-off judged every start,
-owner's script, rerun and tool result, and each start gave its frozen
-figures. The run was not finished when this record was written: pktbuf_v2's
-first tool try passed its 30-minute guard in the final timing check (1,996 s,
-at load averages of 25 to 56), its second try came too late for its whole
-job, DRC and ECO, and the kit's full rule set on the whole die of hdrparse and
-macarray was not reached, so only pktbuf's verdict was made (PASS). The table gives each
-block's current result and the run that made it.
+after `c4331b3` change records, documents and the reasons of listed misses
+only. The release run (`runs/release.md`, *Release 3.0*) began from a clean
+clone of `f127d31` with an empty build folder, which built the four starts
+from RTL and was fast-forwarded to `c3aeb2f`, `f20deac`, `c4331b3`, `d9c52af`
+and `8e8a5bf` while it ran. None of those commits touches a start's input,
+the tool or a kit file. Sign-off judged every start, owner's script, rerun,
+tool result and replayed layout, and each start gave its frozen figures. The
+run lost steps to a fault of the session that ran it and to memory with four
+blocks side by side, and those steps were made again on the same checkout. A last
+`make -k release` over it at `8e8a5bf` (*Final pass*) ended with every
+block's verdict. The table gives each block's result and the run that made it.
 
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
 | pktbuf (ASAP7) | PASS, 4 listed misses (`slack`) | -26.4% / -26.5% | None | Release 3.0 |
-| pktbuf_v2 (ASAP7) | Not made in release 3.0 (no whole job or DRC); release 2.0 PASS | -20.2% / -21.8% | None | Release 3.0 (tool's second try) |
-| hdrparse (IHP SG13G2) | Not made in release 3.0; release 2.0 PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
-| macarray (IHP SG13G2) | PASS, 10 listed misses (first run) | -14.5% / -19.5% | All four drop bars | First run (`e31df63`) and release 3.0, the same list |
+| pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`) | -20.2% / -21.8% | None | Release 3.0 (tool's second try) |
+| hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
+| macarray (IHP SG13G2) | PASS, 10 listed misses | -14.5% / -19.5% | All four drop bars | First run (`e31df63`) and release 3.0, the same list |
 | Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor | Local CI |
 
 Each full-size block has a table of the same form. Figures are sign-off's, TNS
@@ -118,30 +117,27 @@ than the start. Release 2.0's results and earlier runs are in `runs/release.md`
 and `runs/history.md`.
 
 The owner's timing ECO after the tool (user guide, *Before and after a timing
-ECO*) was run on macarray's start and release 3.0 result in the release run,
-and before it on pktbuf_v2's start and release 2.0 result (`runs/eco.md`).
+ECO*) was run on the start and the release 3.0 result of pktbuf_v2 and
+macarray (`runs/eco.md`). Every bar passed on both.
 
-| Figure | pktbuf_v2 (release 2.0 result) | macarray (release 3.0) | Bar |
+| Figure | pktbuf_v2 | macarray | Bar |
 |---|---|---|---|
-| Cells changed, and alike on both layouts | 901 (259 resized, 637 pin swaps, 5 added), 900 alike | 832 (526 resized, 303 pin swaps, 3 added), all alike | At least a few hundred: met |
-| ECO nets routed, router violations | 3,011 and 3,012 of 3,011 and 3,012, 0 | 1,934 of 1,934 on both, 0 | Every net, clean where the start is: met |
-| sign-off shorts, opens, rules, DRC, antennas | 0 (DRC not run, and the kit has no antenna rules) | 0 | Clean where the start is: met |
-| Supply shapes changed, tool shapes kept | 0, 1,171 of 1,171 | 0, 710 of 710 | Exactly as they were: met |
-| Slow setup WNS gain, start / tool's result | 0.693 / 0.379 ps | 2.258 / 2.258 ps | Traced where less: no detour near the straps |
-| Worst drop after the ECO, start / tool's result (VDD, VSS) | 17.543, 15.838 / 13.670, 11.814 mV | 3.802, 2.888 / 3.249, 2.323 mV | |
-| Repeat on one database | | byte for byte | |
+| Cells changed, and alike on both layouts | 901 on the start, 900 on the tool's result (259 resized, 637 and 636 pin swaps, 5 added), 899 alike | 832 (526 resized, 303 pin swaps, 3 added), all alike | At least a few hundred: met |
+| ECO nets routed, router violations | 3,011 and 3,008 of 3,011 and 3,008, 0 | 1,934 of 1,934 on both, 0 | Every net, clean where the start is: met |
+| sign-off shorts, opens, rules, DRC, antennas | 0 (the kit has no antenna rules) | 0 | Clean where the start is: met |
+| Supply shapes changed, tool shapes kept | 0, 1,225 of 1,225 | 0, 710 of 710 | Exactly as they were: met |
+| Slow setup WNS gain, start / tool's result | 0.693 / 0.379 ps (TNS 2.744 / 3.182 ns) | 2.258 / 2.258 ps | Traced where less: no detour near the straps |
+| Worst drop after the ECO, start / tool's result (VDD, VSS) | 17.543, 15.838 / 13.993, 12.377 mV | 3.802, 2.888 / 3.249, 2.323 mV | |
+| Repeat on one database | byte for byte | byte for byte | |
 
 The ECO nets whose pins reach into a reserve window of a tool strap were
-routed at the same length over their global route as on the start (1.0259
-against 1.0251 on pktbuf_v2, 1.0317 on both on macarray), so the smaller WNS
+routed at the same length over their global route as on the start (1.0248
+against 1.0259 on pktbuf_v2, 1.0317 on both on macarray), so the smaller WNS
 gain on pktbuf_v2's result is in the routing, not in detours.
 
-The last complete local run of `.ci/run` with an empty HOME is at `2e38f48`
-(736 passed and 15 failed, every failure listed, 21 min 44 s under load).
-Runs at `f20deac` and `c4331b3` beside the release were stopped, after 32 and
-23 minutes, to free memory for the release's detailed routes and tool runs,
-with every step until then passing or listed. CI time is therefore not
-measured for release 3.0.
+The project's CI passed at `d9c52af` in 819 s. The last complete local run of `.ci/run`
+with an empty HOME is at `2e38f48` (736 passed and 15 failed, every failure
+listed, 21 min 44 s beside a full-die DRC and an ECO route).
 
 ### pktbuf (ASAP7)
 
@@ -183,9 +179,9 @@ check (25 pass, `slack` and `frozen` open) before the tool first ran on it.
 | Slow setup WNS / TNS (ps) | -71.559 / -12,491.408 | -71.778 / -12,994.804 | -71.559 / -12,491.408 | -71.559 / -12,472.831 | No worse: met, TNS better |
 | Hold WNS, slow / fast (ps) | 26.914 / 19.396 | 26.751 / 19.407 | 26.914 / 19.396 | 26.914 / 19.396 | No worse: met, equal |
 | Fast setup WNS (ps) | 308.073 | 307.719 | 308.073 | 308.076 | No worse: met, better |
-| Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met. DRC where the tool drew not run in release 3.0 |
+| Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open, and no new deck marker where the tool drew | No short, open or new marker: met |
 | Tool time and memory | | | | 18 min 7 s beside other blocks, 7.5 GB (the tool 1,072.8 s), after a first try that passed the 30-minute guard at 1,996 s | 30 min, 16 GB: met on the second try |
-| Whole job | | | | Not run in release 3.0. Release 2.0: replay identical, second replay and the first netlist's list refused, planted short traced in 249 s | Trace in 10 min |
+| Whole job | | | | Replay identical (1,225 shapes), second replay and the first netlist's list refused, planted short traced in 294.6 s, and sign-off judged the replayed layout as the tool's result | Trace in 10 min: met |
 
 The release list has 89 straps, 317 pads and 819 vias, byte for byte the list
 of the reserve's trial run, whose own solve read 13.973 / 12.360 mV. VDD meets
@@ -220,8 +216,8 @@ last digit.
 The release list has 9 straps, 82 pads and 670 vias, and is byte for byte the
 list of the reserve's trial run (`runs/track_usage.md`). The replayed layout
 judged as the tool's result (16 pass). The kit's full rule set on the whole
-die was not run in release 3.0 (*Release 3.0* in `runs/release.md`), so the
-verdict was not made.
+die found no new marker (327 windows of 20 um hold the tool's shapes, and
+the start's 2,048 `metal1_pin_Offgrid` markers stand on both layouts).
 
 ### macarray (IHP SG13G2)
 
@@ -240,7 +236,7 @@ sign-off figures are the same.
 | Slow setup WNS / TNS (ps) | -482.413 / -12,745.835 | -482.732 / -12,753.443 | -482.413 / -12,745.835 | -482.413 / -12,745.530 | No worse: met, TNS better |
 | Hold WNS, slow / fast (ps) | 82.934 / 31.443 | 82.751 / 31.366 | 82.934 / 31.443 | 82.934 / 31.443 | No worse: met, equal |
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
-| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open, and no new marker from the kit's full rule set on the whole die (first run) | No short, open or new marker: met |
+| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open, and no new marker from the kit's full rule set on the whole die (first run and release 3.0) | No short, open or new marker: met |
 | Tool time and memory | | 54 s | | First run 21 min 50 s, 3.7 GB. Release 3.0 17 min 44 s, 3.8 GB (the tool 1,060.7 s), after a first try that passed the 30-minute guard under a load average of 50 to 90 | 30 min, 16 GB: met in the first run and the release's second try |
 | Whole job | | | | Replay identical, second replay refused, planted shorts traced in 145 s and 131 s (first run), and in 113.5 s and 100.7 s (release 3.0, whose replayed layout sign-off judged as the tool's result) | Trace in 10 min: met |
 
@@ -280,7 +276,8 @@ files named below are in `runs/`.
 | Naming from paths | The share of a port budget's move cannot separate two registers almost equally far from the mean (hdrparse run 7), and a strap beside a protected wire on another layer can fail a round before the naming bars it. | `hdrparse/trace.md` |
 | Same change list on an idle and a loaded machine | Met at `0374622` (pktbuf, hdrparse), `0082009` and `e062142` (pktbuf, pktbuf_v2). In release 3.0 all four blocks wrote the lists of earlier runs at other loads byte for byte (the reserve's trials, macarray's first run). | `pktbuf/full.md`, `release.md` |
 | pktbuf_v2's tool time | About 25 of the 30 minutes at release 2.0 (1,491.8 s), and 1,036 to 1,213 s with the speed-up of `3f60445` at the old reserve. In release 3.0 the first try, beside three other blocks at load averages of 25 to 56, ran the router's checker in one process for want of memory and passed the 30-minute guard at 1,996 s. The second, at 17 to 26, took 18 min 7 s (1,072.8 s in the tool), so 20 minutes beside another block holds only while memory lets the checker split. | `speed.md`, `release.md` |
-| Release 3.0 not finished | The run lost 1 h 45 min to a fault of the session that ran it and then ran short of memory with four blocks side by side, which killed sign-off router tiles and pktbuf_v2's ECO route. Sign-off judged every stage's layout on all four blocks, and the ECO comparison and its repeat ran on macarray. pktbuf_v2's whole job, DRC and ECO, the full-die DRC of hdrparse and macarray, pktbuf_v2's sign-off with every check, the first netlist's refusal and three verdicts were not made, so `make -k release` did not reach its end. | `release.md` |
+| Release 3.0 made in pieces | `make -k release` did not run in one go from the empty build folder. A fault of the session that ran it stopped every step 1 h 45 min in, and with four blocks side by side memory ran out and killed sign-off router tiles and pktbuf_v2's ECO route. The lost steps were made again on the same checkout, two blocks at a time, and a last `make -k release` over it ended with all four verdicts. | `release.md` |
+| Tool stage follows its judges' dates | The tool stage runs again when the start's or the owner's script's judge is newer than its result, even with the same figures. In release 3.0 pktbuf's start was judged again after memory took a router tile, so the first netlist's list refusal, which reads pktbuf's list, reran pktbuf's tool (the same list byte for byte) and the last pass judged its result, whole job and DRC again. A content stamp would change `stages/stages.mk`, `stages/hdrparse.mk` and `stages/macarray.mk`, which are frozen with the four blocks, and the CI's manifest checks failed on it, so it was not kept. | `release.md` |
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
 | Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
 | Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
@@ -290,7 +287,7 @@ files named below are in `runs/`.
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |
 | macarray's ECO margin | The flow's margins change no cell on macarray, so its ECO runs with a setup margin of 2.5 ns (a third of the period) and a hold margin of 50 ps to change about 830 cells (review row E2). | `eco.md` |
 | macarray's tool past its guard under load | The release run's first try on macarray passed the 30-minute guard in round 7 (30 min 12 s) at load averages of 50 to 90 and took its metal back. The second try, at about 15, took 17 min 44 s and wrote the first run's list byte for byte. | `release.md` |
-| CI time under load | The local CI took 25 min 7 s at `e31df63` beside four sign-off runs of a full block and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route, over the 20 minutes aimed at; at `10e4fcd`, beside one tool run, it took 17 min 41 s. The runs at `f20deac` and `c4331b3` were stopped for memory beside the release run, so release 3.0's CI time was not measured here. | |
+| CI time under load | The project's CI passed at `d9c52af` in 819 s. Local runs beside full-size blocks took longer than the 20 minutes aimed at: 25 min 7 s at `e31df63` beside four sign-off runs and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route. | |
 | Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` took 186 s at `a6fdee4`, as the guard was asked only between rounds and every undo renumbered every shape. From `10e4fcd` the run stops after 122 s, but the test still reads the wall clock. | `release.md` |
 | Four-queue start rebuilt in parts | Its detailed route was killed for memory (18.4 GB) in the release run and run again by hand, and the start equals the build at `b053dcd`. | `release.md` |
 | Parting clock nets left to the naming | The clock net where launch and capture part is not protected, since that kept every gaining candidate off pktbuf's worst VSS cell (-11.8%). | Specification, *Protected paths* |

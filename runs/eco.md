@@ -134,6 +134,49 @@ byte for byte:
 
 The route times follow the machine's load, which reached averages of 50 to 90 while the first and third ran.
 
-pktbuf_v2's ECO was not made in the release run. Its run on the start was killed by the kernel for memory in
-the detailed route (16 GB), 35 minutes in, and the tool's result came only from the tool's second try, too late
-for the ECO on it. The comparison above on release 2.0's result is the one that stands for pktbuf_v2.
+## Release 3.0, pktbuf_v2
+
+The release run's first ECO on pktbuf_v2's start was killed by the kernel for memory in its detailed route
+(16 GB), 35 minutes in, beside three other blocks. `make pktbuf-v2-eco` was run again on the same checkout with
+no other detailed route beside it, on the start and on the release's tool result (89 straps, 317 pads, 819 vias),
+and every bar passed:
+
+| Figure | Start | ECO on the start | Tool's result | ECO on the tool's result |
+|---|---|---|---|---|
+| Cells resized / pins swapped / added | | 259 / 637 / 5 | | 259 / 636 / 5 |
+| Changes alike on both layouts | | 899 | | 899 |
+| ECO nets, wire length, vias | | 3,011, 16,933.956 um, 43,867 | | 3,008, 16,909.863 um, 43,850 |
+| Routed over global length | | 1.0549 | | 1.0544 |
+| Router violations, global overflow | | 0, 4 | | 0, 4 |
+| sign-off routing, LVS, DRC | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 | pass, pass, 0 |
+| Supply shapes | 46,288 | 46,288 | 47,513 | 47,513, the 1,225 of the tool all kept |
+| Slow setup WNS / TNS (ps) | -71.559 / -12,491.408 | -70.866 / -9,747.723 | -71.559 / -12,472.831 | -71.180 / -9,291.152 |
+| Typical, fast setup WNS (ps) | 182.014, 308.073 | 221.580, 349.532 | 182.018, 308.076 | 221.400, 349.843 |
+| Hold WNS slow / typical / fast (ps) | 26.914 / 25.159 / 19.396 | 26.928 / 25.161 / 20.081 | 26.914 / 25.159 / 19.396 | 26.928 / 25.161 / 20.081 |
+| Worst VDD / VSS drop (mV) | 17.544 / 15.837 | 17.543 / 15.838 | 13.994 / 12.378 | 13.993 / 12.377 |
+| Repair, route time | | 5 min 31 s, 25 min 41 s | | 5 min 4 s, 24 min 43 s |
+| Peak memory, repair and route | | 2.8, 18.5 GB | | 2.8, 18.7 GB |
+
+    PASS clean_drc_violations (0 on the tool's result, 0 on the start)
+    PASS every_eco_net_routed (0 and 0 unrouted of 3011 and 3008)
+    PASS supply_untouched (0 and 0 supply shapes changed)
+    PASS tool_shapes_exact (1225 of 1225 tool shapes kept, 0 stock shapes missing from the tool's input)
+    gain setup_wns_SS: 0.693 ps on the start, 0.379 ps on the tool's result, less (see detours.tsv)
+    gain setup_wns_TT: 39.566 ps on the start, 39.382 ps on the tool's result, less (see detours.tsv)
+    gain setup_wns_FF: 41.459 ps on the start, 41.767 ps on the tool's result
+    gain slow_setup_tns: 2743.685 ps on the start, 3181.679 ps on the tool's result
+
+The other six bars passed with 0 on both. The slow WNS gains less on the tool's result, as it did on release
+2.0's, while TNS gains more. The nets that reach into one of the 406 reserve windows of the tool's straps were
+routed at 1.0248 times their global length on the tool's result and 1.0259 on the start, and the others at
+1.0565 and 1.0570. Of the near nets that both runs share, 10 are longer on the tool's result, 9 shorter and 187
+alike, so they did not detour round the straps, and the 0.3 ps difference lies in how the router laid nearly the same
+changes. The third run, on the start again (5 min 5 s and 24 min 54 s), gave the first's database byte for byte:
+
+    item       first      second     same
+    cells      132313     132313     yes
+    placement  132313     132313     yes
+    wires      62955      62955      yes
+    changes    901        901        yes
+    nets       3011       3011       yes
+    database   102388532  102388532  yes

@@ -22,6 +22,12 @@ every check, the judge of hdrparse's replayed layout and two local CI runs were 
 run again once memory was free (the owner's script's lost a tile again and was run a third time), and hdrparse's
 replayed layout was judged at the end.
 
+The steps that were still missing were made later on the same checkout, fast-forwarded to `d9c52af` (records
+only), in two lanes so that at most one detailed route ran at a time: pktbuf_v2's whole job, judges, ECO and DRC
+in one, the full-die DRC of hdrparse and macarray side by side in the other. Load averages stayed between 4 and
+18, and no process was lost to memory. A last `make -k release` then ran over the whole checkout (*Final pass*
+below).
+
 ### Commands and times
 
 Wall times on the shared machine. `B` is the block's target prefix.
@@ -32,11 +38,11 @@ Wall times on the shared machine. `B` is the block's target prefix.
 | Judges of start, owner's script and rerun | 32 min 44 s; the start's and owner's script's `routing` lost a tile to memory | 34 min 21 s; the sign-off with every check was stopped | 43 min 36 s | 1 h 2 min 57 s, with the sign-off of every check |
 | Tool (`make B-tool`) | 9 min 2 s (the tool 528.4 s, 6.9 GB) | failed at 1,996 s (wall-clock guard in the final timing check), then 18 min 7 s (the tool 1,072.8 s, 7.5 GB) | 14 min 15 s (the tool 846.7 s, 2.6 GB) | failed at 30 min 12 s (guard in round 7), then 17 min 51 s (the tool 1,060.7 s, 3.8 GB) |
 | Judge of the tool's result | 13 min 49 s | 10 min 55 s | 14 min 25 s | 23 min 58 s |
-| Whole job (`make B-whole-job`) | 9 min 5 s | | 5 min 15 s | 43 min 34 s beside the ECO on the tool's result |
-| Judge of the replayed layout | 10 min 37 s | | 12 min 17 s, at the end: 16 pass, the tool's drop | 17 min 13 s beside the ECO comparison and repeat: 16 pass, the tool's drop |
-| ECO (`make B-eco`) | | the ECO on the start was killed for memory in its detailed route (16 GB), 35 minutes in | | 36 min 47 s and 37 min 2 s for the two runs on the start beside the tool, 20 min 58 s on the tool's result; comparison and repeat passed |
-| DRC where the tool drew (`make B-drc`) | 8 min 33 s, no new marker | | not run | not run |
-| Verdict | First FAIL on `routing` of the start and owner's script, which could not run, every bar passing; after the judges ran again (the owner's script's twice, the last 7 min 4 s) PASS with 4 listed misses (`slack`), 73 passed and 17 of 17 bars judged | | not made | not made |
+| Whole job (`make B-whole-job`) | 9 min 5 s | 14 min 14 s, beside the start's sign-off with every check and the first netlist's list refusal | 5 min 15 s | 43 min 34 s beside the ECO on the tool's result |
+| Judge of the replayed layout | 10 min 37 s | 39 min 6 s beside the ECO on the start: 14 pass, the tool's drop | 12 min 17 s, at the end: 16 pass, the tool's drop | 17 min 13 s beside the ECO comparison and repeat: 16 pass, the tool's drop |
+| ECO (`make B-eco`) | | first try on the start killed for memory in its detailed route (16 GB), 35 minutes in. Made again: repair 5 min 31 s, 5 min 4 s and 5 min 5 s (2.8 GB), route 25 min 41 s, 24 min 43 s and 24 min 54 s (18.5 to 18.7 GB) on the start, the tool's result and the start again; comparison and repeat passed | | 36 min 47 s and 37 min 2 s for the two runs on the start beside the tool, 20 min 58 s on the tool's result; comparison and repeat passed |
+| DRC where the tool drew (`make B-drc`) | 8 min 33 s, no new marker | about 11 min beside the ECO on the tool's result: 14 windows of 20 um, no new marker | 1 h 7 min 34 s, the kit's full rule set on the whole die (327 windows hold the tool's shapes), no new marker | 1 h 33 min 25 s beside hdrparse's (274 windows), no new marker |
+| Verdict | First FAIL on `routing` of the start and owner's script, which could not run, every bar passing; after the judges ran again (the owner's script's twice, the last 7 min 4 s) PASS with 4 listed misses (`slack`), 73 passed and 17 of 17 bars judged | PASS, 73 passed, 4 listed misses (`slack`), 17 of 17 bars judged | PASS, 80 passed, 7 listed misses (`slack`, `frozen`, the VDD cut) | PASS, 77 passed, 10 listed misses (`slack`, `frozen`, the four drop bars) |
 
 ### Figures
 
@@ -48,7 +54,7 @@ Wall times on the shared machine. `B` is the block's target prefix.
 | Hold WNS slow / fast (ps) | 27.406 / 19.651 (equal) | 26.914 / 19.396 (equal) | 53.657 / 10.504 (equal) | 82.934 / 31.443 (equal) |
 | Change list | 32 straps, 20 pads, 166 vias | 89 straps, 317 pads, 819 vias | 9 straps, 82 pads, 670 vias | 12 straps, 91 pads, 607 vias |
 | Same list as | the reserve's trial (`track_usage.md`) | the reserve's trial | the reserve's trial | the first run (`e31df63`) |
-| Whole job | replay identical, second refused, short traced in 197.5 s | | replay identical, second refused, shorts traced in 85.5 s and 77.4 s | replay identical, second refused, shorts traced in 113.5 s and 100.7 s |
+| Whole job | replay identical, second refused, short traced in 197.5 s | replay identical (1,225 shapes), second refused, the first netlist's list refused with the start unchanged, short traced in 294.6 s | replay identical, second refused, shorts traced in 85.5 s and 77.4 s | replay identical, second refused, shorts traced in 113.5 s and 100.7 s |
 
 Every start, owner's script and rerun gave its frozen figures to the last digit. The tool's result on pktbuf,
 pktbuf_v2 and hdrparse is byte for byte the list that the trial of the new reserve wrote before the speed-up of `3f60445`, and
@@ -68,10 +74,33 @@ took 566 s, and the guard stopped the final timing check at 1,996 s. The second 
 reserve's trial run byte for byte (89 straps, 317 pads, 819 vias). The tool's time on pktbuf_v2 beside other blocks
 therefore still depends on the load and on free memory (README, known issues).
 
-The ECO comparison on macarray is in `eco.md`. Not made in this run: pktbuf_v2's whole job, its ECO (the run on
-the start was killed for memory), its repeat and DRC; hdrparse's DRC; macarray's DRC (the
-kit's full rule set on the whole die, about 100 minutes, still running when this was written); the sign-off of pktbuf_v2's start with every check; the refusal of the first netlist's list on the
-four-queue start; and the verdicts of pktbuf_v2, hdrparse and macarray. `make -k release` was therefore not run to its end.
+Both ECO comparisons are in `eco.md`. On pktbuf_v2 the ECO changed 901 cells on the start and 900 on the tool's
+result, 899 of them alike, routed every ECO net with no violation, changed no supply shape and kept the tool's
+1,225 shapes, and a second run on the start gave the same database byte for byte. The sign-off of pktbuf_v2's
+start with every check gave 25 passes with `slack` and `frozen` open, as at the freeze. The kit's full rule set
+found on the whole die of hdrparse and macarray only the start's own `metal1_pin_Offgrid` markers (2,048 and
+512), equal on both layouts. On pktbuf_v2 the deck ran on the 14 windows that hold the tool's shapes, and the
+markers reported apart under V2.M3.AUX.2 to V5.M6.AUX.2 rose by 157, 0, 416 and 296.
+
+### Final pass
+
+`make -k release` was then run once over the whole checkout at `8e8a5bf`. It ended with exit status 0 after
+32 min 51 s and all four verdicts PASS:
+
+    pktbuf: verdict PASS       73 passed, 4 failed (listed)
+    pktbuf_v2: verdict PASS    73 passed, 4 failed (listed)
+    hdrparse: verdict PASS     80 passed, 7 failed (listed)
+    macarray: verdict PASS     77 passed, 10 failed (listed)
+
+Every start, judge, ECO and full-die DRC was up to date, and the verdicts were written again since
+`stages/known_misses.tsv` had changed. pktbuf's tool result was not. The first netlist's list refusal reads
+pktbuf's change list, and the tool stage follows the dates of the start's and owner's judges, which had been
+judged again after memory took their router tiles. So the lane that made the refusal ran pktbuf's tool again
+first (439.2 s), which wrote the release's list byte for byte (`443334b2...`, the reserve's trial list), and the
+final pass judged that result (14 pass, 12.726 / 13.196 mV as before), replayed its list (identical layout),
+judged the replayed layout and ran the deck on the 11 windows that hold the list's shapes (no new marker). The
+tool stage cannot follow content instead without changing `stages/stages.mk`, which is frozen with the blocks
+(README, known issues).
 
 ## Release 2.0, undo and time guard
 
