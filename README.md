@@ -135,9 +135,9 @@ routed at the same length over their global route as on the start (1.0248
 against 1.0259 on pktbuf_v2, 1.0317 on both on macarray), so the smaller WNS
 gain on pktbuf_v2's result is in the routing, not in detours.
 
-The project's CI passed at `d9c52af` in 819 s. The last complete local run of `.ci/run`
-with an empty HOME is at `2e38f48` (736 passed and 15 failed, every failure
-listed, 21 min 44 s beside a full-die DRC and an ECO route).
+The project's CI passed at `d9c52af` in 819 s. The local run of `.ci/run`
+with an empty HOME at `7fda6f3`, on an otherwise idle machine, gave 737
+passed and 15 failed, every failure listed, in 18 min 20 s.
 
 ### pktbuf (ASAP7)
 
@@ -251,7 +251,7 @@ ones, and none reached a bar (`runs/macarray/start.md`), so the misses stand.
 One port, two SRAMs, 4,234 cells from synthesis, with the full block's SDC,
 settings and owner's script, frozen in `fcc0809` (`runs/pktbuf/small.md`).
 The start drops 7.668 and 7.725 mV, the owner's script 6.226 and 6.282 mV
-(-18.8% and -18.7%). In local CI at `a6fdee4` the tool reached 7.632 and
+(-18.8% and -18.7%). In local CI at `a6fdee4` and again at `7fda6f3` the tool reached 7.632 and
 7.606 mV (-0.5% and -1.5%) within 5 minutes of its 10-minute guard, with
 setup and slow hold better, fast hold equal and DRC passing. Both drop bars
 and the 1.2% VDD floor of `tests/small_cut_floor.tsv` are listed misses, and
@@ -287,7 +287,7 @@ files named below are in `runs/`.
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |
 | macarray's ECO margin | The flow's margins change no cell on macarray, so its ECO runs with a setup margin of 2.5 ns (a third of the period) and a hold margin of 50 ps to change about 830 cells (review row E2). | `eco.md` |
 | macarray's tool past its guard under load | The release run's first try on macarray passed the 30-minute guard in round 7 (30 min 12 s) at load averages of 50 to 90 and took its metal back. The second try, at about 15, took 17 min 44 s and wrote the first run's list byte for byte. | `release.md` |
-| CI time under load | The project's CI passed at `d9c52af` in 819 s. Local runs beside full-size blocks took longer than the 20 minutes aimed at: 25 min 7 s at `e31df63` beside four sign-off runs and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route. | |
+| CI time under load | The project's CI passed at `d9c52af` in 819 s, and a local run at `7fda6f3` on an idle machine took 18 min 20 s. Local runs beside full-size blocks took longer than the 20 minutes aimed at: 25 min 7 s at `e31df63` beside four sign-off runs and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route. | |
 | Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` took 186 s at `a6fdee4`, as the guard was asked only between rounds and every undo renumbered every shape. From `10e4fcd` the run stops after 122 s, but the test still reads the wall clock. | `release.md` |
 | Four-queue start rebuilt in parts | Its detailed route was killed for memory (18.4 GB) in the release run and run again by hand, and the start equals the build at `b053dcd`. | `release.md` |
 | Parting clock nets left to the naming | The clock net where launch and capture part is not protected, since that kept every gaining candidate off pktbuf's worst VSS cell (-11.8%). | Specification, *Protected paths* |
