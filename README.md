@@ -275,15 +275,15 @@ files named below are in `runs/`.
 | Tests of removed procedures and former rules | Ported to the current tool. The three tests of a round that names no strap read a run whose naming names nothing, and none asserts that a named round keeps its other batches. | |
 | Naming from paths | The share of a port budget's move cannot separate two registers almost equally far from the mean (hdrparse run 7), and a strap beside a protected wire on another layer can fail a round before the naming bars it. | `hdrparse/trace.md` |
 | Same change list on an idle and a loaded machine | Met at `0374622` (pktbuf, hdrparse), `0082009` and `e062142` (pktbuf, pktbuf_v2). In release 3.0 all four blocks wrote the lists of earlier runs at other loads byte for byte (the reserve's trials, macarray's first run). | `pktbuf/full.md`, `release.md` |
-| pktbuf_v2's tool time | About 25 of the 30 minutes at release 2.0 (1,491.8 s), and 1,036 to 1,213 s with the speed-up of `3f60445` at the old reserve. In release 3.0 the first try, beside three other blocks at load averages of 25 to 56, ran the router's checker in one process for want of memory and passed the 30-minute guard at 1,996 s. The second, at 17 to 26, took 18 min 7 s (1,072.8 s in the tool), so 20 minutes beside another block holds only while memory lets the checker split. | `speed.md`, `release.md` |
-| Release 3.0 made in pieces | `make -k release` did not run in one go from the empty build folder. A fault of the session that ran it stopped every step 1 h 45 min in, and with four blocks side by side memory ran out and killed sign-off router tiles and pktbuf_v2's ECO route. The lost steps were made again on the same checkout, two blocks at a time, and a last `make -k release` over it ended with all four verdicts. | `release.md` |
-| Tool stage follows its judges' dates | The tool stage runs again when the start's or the owner's script's judge is newer than its result, even with the same figures. In release 3.0 pktbuf's start was judged again after memory took a router tile, so the first netlist's list refusal, which reads pktbuf's list, reran pktbuf's tool (the same list byte for byte) and the last pass judged its result, whole job and DRC again. A content stamp would change `stages/stages.mk`, `stages/hdrparse.mk` and `stages/macarray.mk`, which are frozen with the four blocks, and the CI's manifest checks failed on it, so it was not kept. | `release.md` |
+| pktbuf_v2's tool time | In release 3.0 the first try, beside three other blocks and short of memory, ran the router's checker in one process and passed the 30-minute guard at 1,996 s. The second, beside one block's ECO and judges, took 18 min 7 s (1,072.8 s in the tool), so 20 minutes holds only while memory lets the checker split. | `speed.md`, `release.md` |
+| Release 3.0 made in pieces | `make -k release` did not run in one go from the empty build folder, since a session fault and then memory with four blocks side by side stopped steps. They were made again on the same checkout two blocks at a time, and a last `make -k release` over it ended with all four verdicts PASS. | `release.md` |
+| Tool stage follows its judges' dates | The tool stage runs again when the start's or owner's judge is newer than its result, so judging pktbuf's start again reran its tool in release 3.0 (the same list byte for byte). A content stamp would change `stages/stages.mk`, `stages/hdrparse.mk` and `stages/macarray.mk`, which are frozen with the blocks (the CI's manifest checks failed on it), so it was not kept. | `release.md` |
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
 | Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
 | Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
-| macarray misses both drop bars | Sign-off reads 3.256 mV on VDD and 2.315 mV on VSS in the first run and in release 3.0 (the same list), against bars of 3.046 and 2.202 mV, a 14.5% and 19.5% cut. The stock via stacks (about 18 ohm each from TopMetal1 to Metal1) hold the VSS drop, and the port-budget screen refuses the TopMetal1 straps over the worst VDD rail. Three general changes were tried, the most allowed: two to the batch order (3.258 / 2.569 and 3.241 / 2.343 mV) and stacks beside the stock ones (3.270 / 2.387 and 3.265 / 2.560 mV by the tool's solve), and none was kept. On VDD 63% of the worst pin's drop lies in its Metal1 rail. | `macarray/start.md` |
+| macarray misses both drop bars | Sign-off reads 3.256 and 2.315 mV (-14.5% and -19.5%) against 3.046 and 2.202 mV, since the stock via stacks hold the VSS drop and the worst VDD pin sits on a Metal1 rail (63% of its drop) whose straps the port-budget screen refuses. The three general changes allowed, two batch orders and stacks beside the stock ones, reached at best 3.241 mV and 2.343 mV and were not kept. | `macarray/start.md` |
 | macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
-| ECO gains little setup | The repair cannot buffer on the routed blocks (RSZ-0074 on both kits, review row E1), so it sizes and swaps pins. On pktbuf_v2 it took slow WNS up by 0.7 ps on the start and 0.4 ps on release 2.0's result (TNS by 2.7 and 3.2 ns), and on macarray, whose misses are the SRAMs' read data, by 2.0 ps on both. That shows the ECO routes round the tool's metal, not that a buffering ECO would. | `eco.md` |
+| ECO gains little setup | The repair cannot buffer on the routed blocks (RSZ-0074, review row E1), so it sizes and swaps pins, and gained 0.7 / 0.4 ps of slow WNS on pktbuf_v2's start and tool result and 2.3 ps on both of macarray's. That shows the ECO routes round the tool's metal, not that a buffering ECO would. | `eco.md` |
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |
 | macarray's ECO margin | The flow's margins change no cell on macarray, so its ECO runs with a setup margin of 2.5 ns (a third of the period) and a hold margin of 50 ps to change about 830 cells (review row E2). | `eco.md` |
 | macarray's tool past its guard under load | The release run's first try on macarray passed the 30-minute guard in round 7 (30 min 12 s) at load averages of 50 to 90 and took its metal back. The second try, at about 15, took 17 min 44 s and wrote the first run's list byte for byte. | `release.md` |
