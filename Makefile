@@ -140,6 +140,16 @@ include stages/verdict.mk
 include stages/drc.mk
 include stages/eco.mk
 
+# pktbuf's start signed off with every check, before the tool first runs on it
+build/pktbuf/judged/start.signoff.done: build/pktbuf/start/pktbuf.gds
+	mkdir -p $(dir $@)
+	signoff run signoff/pktbuf.toml -D stage=start $(SIGNOFF_RECORD) --out build/signoff/pktbuf-start-every \
+		> build/pktbuf/judged/start.signoff.log 2>&1 || { tail -n 40 build/pktbuf/judged/start.signoff.log; exit 1; }
+	tail -n 1 build/pktbuf/judged/start.signoff.log
+	touch $@
+.PHONY: pktbuf-start-signoff
+pktbuf-start-signoff: build/pktbuf/judged/start.signoff.done
+
 # Four-queue start signed off with every check, before the tool first runs on it
 build/pktbuf_v2/judged/start.signoff.done: build/pktbuf_v2/start/pktbuf_v2.gds
 	mkdir -p $(dir $@)
@@ -165,7 +175,7 @@ RELEASE_BLOCKS := pktbuf pktbuf_v2 hdrparse macarray
 RELEASE_ECO_BLOCKS := pktbuf_v2 macarray
 .PHONY: release pktbuf-v2-start-signoff
 pktbuf-v2-start-signoff: build/pktbuf_v2/judged/start.signoff.done
-release: pktbuf-v2-start-signoff macarray-start-signoff pktbuf-v2-old-list \
+release: pktbuf-start-signoff pktbuf-v2-start-signoff macarray-start-signoff pktbuf-v2-old-list \
 	$(foreach block,$(RELEASE_BLOCKS),$(subst _,-,$(block))-judged \
 	$(subst _,-,$(block))-whole-job build/$(block)/judged/replay.done $(subst _,-,$(block))-drc) \
 	$(foreach block,$(RELEASE_ECO_BLOCKS),$(subst _,-,$(block))-eco)

@@ -326,7 +326,7 @@ Descriptor output
      - out
      - 96
      - clk
-     - Descriptor
+     - Descriptor. A descriptor once offered stays unchanged until it is taken
 
 Register port
 ~~~~~~~~~~~~~
@@ -530,10 +530,11 @@ count descriptors as they are taken on the output, wrap at
 A table access waits only while a lookup (for the flow table) or a counter
 read and write-back (for the counter table) is in progress, and it goes ahead
 of the next packet's. A finished packet held in a stage by ``out_ready``
-therefore never blocks it. For a packet that is already in the pipeline when
-a write to ``TABLE_CMD`` or ``CONTROL`` is accepted, the order is free: it
-sees the table or ``LEARN`` either before or after the write. A packet whose
-first word is taken after ``reg_done`` sees the result. For example, software
+therefore never blocks it. For a packet whose first word is taken up to the
+cycle of the ``reg_done`` of a write to ``TABLE_CMD`` or ``CONTROL``, the
+order is free: it sees the table or ``LEARN`` either before or after the
+write. A packet whose first word is taken after ``reg_done`` sees the result.
+For example, software
 deletes a flow by writing 0 to ``TABLE_HI`` and ``TABLE_LO`` and then
 ``0x200 + row`` to ``TABLE_CMD``. A descriptor does not show whether its
 packet saw ``LEARN`` on a full bucket, or came before a software write to its

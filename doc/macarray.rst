@@ -78,7 +78,12 @@ word ``k`` of the tile holds weight ``2k`` in bits 7:0 and weight ``2k + 1``
 in bits 15:8. A tile takes ``TILE_WORDS = ROWS * COLS / 2`` words, and tile
 ``t`` starts at word ``t * TILE_WORDS`` of its bank. At 6 by 6 a tile is 18
 words, so each bank holds tiles 0 to 55, and a LOAD of tile 56 or above loads
-nothing. Bank contents are not cleared by reset.
+nothing. Bank contents are not cleared by reset. A reset that arrives while
+a bank write is in flight can cancel that write, but it never moves it to
+another word, because the bank's address and data registers have no reset.
+The word being written then holds its old value or the new one, or an
+undefined value if the reset falls within the macro's setup and hold window
+of that clock edge. No other word changes.
 
 Software writes the banks through BANK_ADDR and BANK_DATA. LOAD copies one
 tile into the shadow weights, one word a cycle, while vectors keep flowing
@@ -131,7 +136,8 @@ Registers
 
 Registers are 32 bits wide at word addresses. Unmapped addresses, BIAS
 addresses at or above ``COLS`` and undefined bits read 0, and writes to
-them are ignored. Every register resets to 0 except INFO.
+them are ignored. A read of LOAD, SWAP or CLEAR returns 0 and does nothing.
+Every register resets to 0 except INFO.
 
 .. csv-table::
    :header: "Address", "Name", "Access", "Fields"
@@ -153,8 +159,9 @@ A read returns the state of the cycle after its acceptance. A read of
 VECTORS or SATURATED therefore counts every vector taken up to and including
 the cycle in which the read was accepted, and a CLEAR drops those same
 vectors and counts from the next cycle. STATUS bit 0 falls
-``TILE_WORDS + 3`` cycles after the ``reg_done`` of a LOAD. Bit 1 is set
-only while a SWAP is waiting, and no other access can be accepted then, so a
+``TILE_WORDS + 3`` cycles after the ``reg_done`` of a LOAD. A LOAD that
+loads nothing leaves bit 0 at 0. Bit 1 is set only while a SWAP is waiting,
+and no other access can be accepted then, so a
 read always returns it as 0. CONTROL and BIAS act on the post stages at once,
 so software must change them only while no vector is in flight.
 

@@ -28,8 +28,9 @@ The buffer holds ``CELLS`` cells. A cell is one row of every bank: the last
 bank holds the cell's link word and the other ``BANKS - 1`` banks hold data
 words, so a full-size cell carries 11 words. The core packs a packet's words
 into cells and writes each cell in one cycle. Within a packet the link word
-names the next cell. We always hold the next cell before writing one, so the
-link is written together with the data and a cell is never written twice.
+names the next cell. We hold the next cell before writing any cell but a
+packet's last, so the link is written together with the data and a cell is
+never written twice.
 When the last cell is written, the packet is appended to its queue by one more
 operation that writes the link word of the queue's tail, which is the last
 cell of the previous packet, as ``{words, first cell}``. A queue is therefore
@@ -42,11 +43,16 @@ the operation from registers one cycle after it is granted, and read data
 returns one cycle after that.
 
 Free cells are kept in a bitmap. Two cells are kept aside ahead of need, so
-allocation never waits on the search. Before its first word is taken, a
-packet reserves ``RESERVE = MAX_WORDS / (BANKS - 1) + 1`` cells (6 at full
-size), which covers the longest packet plus the cell taken ahead. A packet in
-progress can therefore always finish. When the buffer is full, receive ports
-are held back at packet starts and no packet is lost.
+allocation never waits on the search. Before the core takes a packet's
+first word from the ingress FIFO, it reserves for the packet
+``RESERVE = MAX_WORDS / (BANKS - 1) + 1`` cells (6 at full size). That is
+the most cells a packet can take, an oversize one included: one at its first
+word and one more each time a cell fills before its last word. The write of
+a packet's last cell takes no cell and waits for no spare one, so a packet in
+progress can always finish. For example, at full size a 64-word packet takes
+6 cells, the last holding 9 words, even when those are the last 6 free cells. When the buffer is full, a packet waits at its start
+in the ingress FIFO, and the receive port is held once that FIFO is full,
+which can be inside a packet. No packet is lost.
 
 A packet longer than ``MAX_WORDS`` is dropped whole. Its cells are freed, the
 rest of it is taken and thrown away, and it is counted in ``RX_OVERSIZE``.
@@ -58,7 +64,8 @@ queue 0, every deficit is zero and a visit begins. While the port is idle,
 enabled and its crossing is up, one step is taken per core cycle:
 
 1. If the queue at the turn is empty, its deficit is cleared, and the turn
-   moves on if any other queue of the port holds a packet.
+   moves on if any other queue of the port holds a packet. If the turn stays,
+   the visit goes on.
 2. Otherwise, on the first step of a visit, the queue's ``QUANTUM`` is added to
    its deficit.
 3. Otherwise, if the head packet's length in words is at most the deficit,
@@ -191,7 +198,8 @@ each at least 1. Port ``p`` uses bit ``p`` of each one-bit signal and slice
      - out
      - 32 P
      - line
-     - Transmit word
+     - Transmit word. A word once offered stays, with ``tx_valid``, unchanged
+       until it is taken, unless a reset cuts its packet
    * - ``tx_last``
      - out
      - P
@@ -201,8 +209,8 @@ each at least 1. Port ``p`` uses bit ``p`` of each one-bit signal and slice
      - out
      - P
      - line
-     - The word closes a packet cut by a core reset. ``tx_last`` is high and
-       ``tx_data`` is 0
+     - The word closes a packet cut by a core reset. ``tx_last`` is high, and
+       ``tx_data`` and ``tx_queue`` are 0
    * - ``tx_queue``
      - out
      - QW P
@@ -237,7 +245,9 @@ each at least 1. Port ``p`` uses bit ``p`` of each one-bit signal and slice
      - out
      - 32
      - reg
-     - Read data, valid with ``reg_done`` and held until the next access
+     - Read data, valid with ``reg_done`` and held until the next access.
+       After a write it holds the register's value from before the write (0
+       where unmapped)
 
 One register access is in flight at a time: ``reg_ready`` stays low from the
 accepted request until ``reg_done`` and the end of the handshake behind it.
@@ -262,8 +272,10 @@ Clocks and resets
      - Register port
 
 The clocks are unrelated. Their periods are set in ``blocks/pktbuf/design.json``
-and the SDC. Each reset is asserted asynchronously and released synchronously
-by two flops in every domain it reaches.
+and the SDC. Each reset is asserted asynchronously and released by two flops
+in its own domain. It reaches the other domains only through the link state
+of each crossing (see `Resets of one domain`_). At power-up the three resets
+must be asserted together.
 
 Register map
 ------------
@@ -298,9 +310,10 @@ wrap at ``2**COUNTER_WIDTH`` and are cleared only by the core reset.
    * - 0x003
      - CONTROL
      - RW
-     - all ones
+     - ``2**PORTS - 1``
      - Bit ``p`` lets transmit port ``p`` start packets. A port that is
-       stopped finishes the packet it is sending
+       stopped finishes the packet it is sending. Bits above ``PORTS - 1``
+       read 0 and ignore writes
    * - 0x040 + 4p
      - RX_PACKETS
      - R
@@ -387,35 +400,104 @@ Every signal that crosses between clocks passes one of these.
      - Same handshake. The acknowledge is synchronized by two flops, and the
        read data is held while it is high
      - 1 control, 32 held
-   * - Crossing resets, line and core
+   * - Link state, line and core
      - both ways
-     - Each side's crossing reset, synchronized by two flops into the other
-       side as its "up" condition
-     - 1 each way
-   * - Crossing resets, register and core
+     - Each side's state, Gray-coded so that one bit moves a step,
+       synchronized by two flops on the other side
+     - 2 each way
+   * - Link state, register and core
      - both ways
      - As above
-     - 1 each way
+     - 2 each way
    * - Resets
      - pins, each domain
-     - Asynchronous assertion, release through two flops
-     - 1 per domain reached
+     - Asynchronous assertion, release through two flops in the pin's own
+       domain. The two pins of a crossing, when both are low, clear its link
+       state and FIFO pointers, released through two flops on each side
+     - 1 per domain, 1 per crossing side
 
 Resets of one domain
 --------------------
 
-Every crossing has a reset of its own, asserted whenever either domain's reset
-is, and released in each domain by that domain's clock. Each side reports the
-crossing up only after it has seen the other side released. While a crossing
-is not up, the ports behind it accept nothing: ``rx_ready`` and ``reg_ready``
-are low and ``tx_valid`` is low except for an abort word. Because both sides'
-pointers are cleared by the same reset, a FIFO never delivers stale words. For
-example, if the ingress FIFO is empty with both pointers at 5 and only the core
-is reset, the line side's pointers are cleared at the same moment, and the
-core sees an empty FIFO after the reset.
+Each crossing, line to core and register to core, has a link state on each
+side, which steps through STOP, CLEAR, RUN and HALT and round again. A side
+steps on its own clock, and only when it sees the other side, through a
+two-flop synchronizer, in the same state or one ahead, so the two sides are
+never more than one step apart. A side leaves STOP and CLEAR only while its
+own reset is released, and it leaves RUN for HALT when its own reset is
+asserted or when it sees the other side in HALT. The crossing is up on a side
+while that side is in RUN and its own reset is released. A reset of one
+domain therefore reaches another domain only as a state seen through a
+synchronizer on that domain's clock. Every port output changes on an edge of
+its own clock, except that a domain's own reset clears its outputs at once.
+While a crossing is not up on a side, the ports there take nothing:
+``rx_ready``, ``reg_ready`` and ``reg_done`` are low, and ``tx_valid`` is low
+except for an abort word.
 
-A request held on a port from the first cycle after a reset ends is taken as
-soon as its crossing is up, and then completes normally.
+Each side clears its FIFO pointers as it enters CLEAR, when the other side is
+in STOP or CLEAR and does not use them, and watches the other side's pointers
+only in RUN. No reset of one domain clears a pointer, so a FIFO never delivers
+a stale word. For example, if the ingress FIFO holds two words with the write
+pointer at 7 and only the core is reset, the line side keeps its pointer at 7
+until it leaves RUN, the core reads nothing meanwhile, and both pointers are
+cleared before either side runs again. The register crossing's request and
+acknowledge are cleared the same way.
+
+The ports stop and start at these times. An edge is a rising edge of the
+named clock, counted after the event, and the figures include one cycle for
+a synchronizer that settles late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Ports
+     - Last transfer taken
+   * - A domain's own reset asserted
+     - The ports of that domain
+     - None after the reset falls
+   * - ``rst_core_n`` falls
+     - Receive and transmit ports
+     - At the latest on the fourth ``clk_line`` edge after the first
+       ``clk_core`` edge
+   * - ``rst_core_n`` falls
+     - Register port
+     - At the latest on the fourth ``clk_reg`` edge after the first
+       ``clk_core`` edge
+   * - ``rst_line_n`` or ``rst_reg_n`` falls
+     - The core side of that crossing
+     - At the latest on the fourth ``clk_core`` edge after the first edge of
+       the reset's own clock
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Up on both sides after any reset's release, at the latest
+     - At the SDC's periods
+   * - Line and core
+     - 9 ``clk_core`` cycles plus 9 ``clk_line`` cycles
+     - 16.9 ns
+   * - Register and core
+     - 9 ``clk_core`` cycles plus 9 ``clk_reg`` cycles
+     - 25.9 ns
+
+The longest case is a short reset, since the other side must first reach
+HALT and the two sides then step round together. A reset held until the
+other side is in CLEAR is shorter: the reset's own side is up on the fourth
+edge of its clock after the release.
+
+Words that a receive port takes after ``rst_core_n`` falls, before its side
+stops, belong to the packets the reset cuts and are lost like them. A
+transmit port sends words from its egress FIFO until its side stops, and a
+packet it finishes by then is sent whole.
+
+Each reset must be held low for at least five cycles of the slowest of the
+three clocks, 10 ns at the SDC's periods. Every port of the other domains has
+then stopped before the reset ends, so a request held on a port from the
+first cycle after a reset ends is taken as soon as its crossing is up, and
+then completes normally. A shorter reset can end while a port of another
+domain still takes transfers, and an access accepted then is lost.
 
 Core reset alone
    All packets in the buffer, the queues and both FIFOs of every port are lost,
@@ -424,14 +506,19 @@ Core reset alone
    received on a receive port is dropped: once the crossing is up, the port
    takes the rest of the packet, throws it away and counts it once in
    ``RX_CUT``. The model's rule is plain: every packet not sent whole before
-   the reset is lost. A register access in flight gets no ``reg_done``.
+   the transmit port stops is lost. A register access in flight gets no
+   ``reg_done``, and a write that the core took before the reset is undone
+   with every other register.
 
 Line reset alone
-   The port logic and both sides of every port FIFO are cleared. A packet
-   partly received is dropped, and so is any packet still whole in an
-   ingress FIFO. A packet that the core was storing when the reset hit is
-   counted in ``RX_CUT``, and the packets of a port that were stored are
-   exactly the first ``RX_PACKETS`` of those it sent. On the transmit side,
+   The port logic and both sides of every port FIFO are cleared. The
+   line-side sources and sinks are reset with the port logic, so after the
+   reset the next word taken starts a packet, and no abort word is sent. A
+   packet partly received is dropped, and so is any packet still whole in an
+   ingress FIFO when the core side stops. A packet that the core was storing when the reset hit is
+   counted in ``RX_CUT``, and one that it was dropping as oversize counts in
+   ``RX_OVERSIZE`` alone. The packets of a port that were stored are exactly
+   the first ``RX_PACKETS`` of those it sent. On the transmit side,
    packets that the scheduler had taken from their queue but not sent whole
    are lost: the one being handed over counts in ``TX_CUT`` and any already
    in the egress FIFO are lost without a count. In each queue these are the
@@ -443,7 +530,7 @@ Register reset alone
    The register port and both sides of its crossing are cleared. An access in
    flight gets no ``reg_done``. A write in flight has been done whole or not
    at all, because the core takes address and data in one cycle from held
-   registers. Traffic goes on untouched.
+   registers, which no reset clears. Traffic goes on untouched.
 
 Size
 ----
@@ -620,9 +707,15 @@ bench reads every counter and compares it with the model, and ``FREE`` must be
 back to ``CELLS``. In the reset runs the model applies the rules above. For a
 line reset it uses ``RX_PACKETS`` to find the packets that were still whole in
 an ingress FIFO, and requires every other lost packet to lie right after what
-its queue had sent before the reset. Monitors check that no port is ready
-while its reset is asserted or before the core side of its crossing has been
-out of reset for two core cycles. A watchdog ends a run that hangs.
+its queue had sent before the reset. The bench decides every handshake from
+the outputs as they stood 300 ps before each line edge and 600 ps before each
+register edge, which is what a register outside with the SDC's output budget
+captures, and it fails when a line or register output changes between edges
+of its clock other than through its own reset. Monitors check that no port
+takes a transfer while its own reset is asserted, that after a core reset the
+ports stop by the times given in `Resets of one domain`_, and that they stay
+stopped until the core has been out of reset for two core cycles. Every reset
+is held for the minimum given there. A watchdog ends a run that hangs.
 
 .. list-table::
    :header-rows: 1
@@ -643,10 +736,18 @@ out of reset for two core cycles. A watchdog ends a run that hangs.
    * - backpressure
      - All transmit ports stopped until the buffer is full, receive must be
        held back for 500 line cycles, ``FREE`` must be under
-       ``(PORTS + 1) * RESERVE``, then everything must drain
+       ``(PORTS + 1) * RESERVE``, then everything must drain. Then queue 0
+       of port 0, stopped by a quantum of 0, holds all but ``RESERVE`` cells,
+       and a ``MAX_WORDS`` packet to the last queue of the last port must be
+       sent
    * - reset_line, reset_core, reset_reg
      - One reset alone in mid-traffic, asserted between clock edges, with a
-       register access offered in the first cycle after it ends
+       register access offered in the first cycle after it ends. reset_core
+       also drops the core reset 20 to 280 ps before the line edge of a
+       packet's first or last word, with two packets right behind it.
+       reset_reg also drops the register reset just before the core edges at
+       which the core can take a write to ``QUANTUM`` or ``CONTROL``, which
+       must then be done whole or not at all
    * - the same, slow_core
      - The same with a core clock slower than the line clock
    * - stats_near_clocks

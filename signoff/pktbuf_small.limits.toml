@@ -46,18 +46,19 @@ output_ns = [0.0, 0.6]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_line_n", "rst_reg_n"]
-reason = "each reset is asserted asynchronously and released through two flops in every domain it reaches"
+reason = "each reset is asserted asynchronously and released through two flops in its own domain; the two pins of a crossing, both low, clear it through two flops on each side"
 
 [[crossing]]
-scheme = "reset"
-from = ["buffer.line_link.reset_a.rst_n", "buffer.line_link.reset_b.rst_n", "buffer.reg_link.reset_a.rst_n", "buffer.reg_link.reset_b.rst_n"]
-reason = "the released link reset of one side is synchronized on the other side before that side reports up"
+scheme = "synchroniser"
+from = ["buffer.line_link.side_a.phase", "buffer.line_link.side_b.phase", "buffer.reg_link.side_a.phase", "buffer.reg_link.side_b.phase"]
+reason = "link state, Gray-coded so that one bit moves a step"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["buffer.g_port[*].in_fifo.wr_gray", "buffer.g_port[*].in_fifo.rd_gray", "buffer.g_port[*].out_fifo.wr_gray", "buffer.g_port[*].out_fifo.rd_gray",
-        "buffer.g_port[*].in_fifo.wr_bin", "buffer.g_port[*].in_fifo.rd_bin", "buffer.g_port[*].out_fifo.wr_bin", "buffer.g_port[*].out_fifo.rd_bin"]
-reason = "Gray-coded FIFO pointers; synthesis shares the top Gray bit with the binary count's"
+        "buffer.g_port[*].in_fifo.wr_bin[2]", "buffer.g_port[*].in_fifo.rd_bin[2]", "buffer.g_port[*].out_fifo.wr_bin[2]", "buffer.g_port[*].out_fifo.rd_bin[2]"]
+gated_by = ["buffer.line_link.side_a.phase", "buffer.line_link.side_b.phase", "buffer.reg_link.side_a.phase", "buffer.reg_link.side_b.phase"]
+reason = "Gray-coded FIFO pointers, watched only while the link is in RUN; synthesis shares the top Gray bit with the binary count's, which is that bit alone"
 
 [[crossing]]
 scheme = "qualified"
@@ -67,7 +68,8 @@ reason = "FIFO words, read only behind the synchronized write pointer"
 [[crossing]]
 scheme = "synchroniser"
 from = ["buffer.bridge.request", "buffer.bridge.acknowledge"]
-reason = "four-phase register handshake"
+gated_by = ["buffer.reg_link.side_a.phase", "buffer.reg_link.side_b.phase"]
+reason = "four-phase register handshake, watched only while the link is in RUN"
 
 [[crossing]]
 scheme = "qualified"

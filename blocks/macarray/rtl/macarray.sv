@@ -329,18 +329,22 @@ module macarray #(
     end
   end
 
+  // A reset may cancel a bank access in flight but must never move it, so
+  // the address and data registers have no reset. Their inputs hold while
+  // the block is in reset.
   always_ff @(posedge clk or negedge reset_n)
     if (!reset_n) begin
       bank_enable <= '0;
       bank_write  <= 1'b0;
-      bank_addr   <= '0;
-      bank_din    <= '0;
     end else begin
       bank_enable <= bank_enable_d;
       bank_write  <= bank_write_d;
-      bank_addr   <= bank_addr_d;
-      bank_din    <= bank_din_d;
     end
+
+  always_ff @(posedge clk) begin
+    bank_addr <= bank_addr_d;
+    bank_din  <= bank_din_d;
+  end
 
   RM_IHPSG13_1P_1024x16_c2_bm_bist u_bank0 (
     .A_CLK       (clk),

@@ -13,6 +13,11 @@ module macarray_tb;
   localparam int SIDE = 8, WEIGHTS = 64, BANK_WORDS = 1024;
   localparam int DONE_LIMIT = 64, LATENCY_LIMIT = 64, HISTORY = 1024;
 
+  // Word 1000 (tile 55 at 6 by 6) has six address bits set. An address that a reset clears part way
+  // through the write would move it to a word made of some of those bits, such as 992, 960 or 0
+  // (tiles 55, 53 and 0).
+  localparam logic [9:0] TORN_WORD = 10'd1000;
+
   // read checks
   localparam int EXACT = 0, INFO_FIRST = 1, STATUS_READ = 2, COUNTER_READ = 3;
 
@@ -148,6 +153,13 @@ module macarray_tb;
   // clock edges
   int release_edges = 0, reset_edges = 0;
   bit rst_at_edge = 0;
+  real edge_ns = 0, accepted_edge_ns = 0;
+
+  // bank words read back, and the contents kept across a reset
+  logic [10:0] read_word = '0;
+  logic [10:0] changed_words [$];
+  logic [15:0] kept [2][BANK_WORDS];
+  bit          kept_known [2][BANK_WORDS];
 
   // Procedures and tasks are static members of one class, so that Verilator compiles each once
   // instead of inlining it into the control process at every call. Nothing in the class returns a
@@ -232,6 +244,7 @@ module macarray_tb;
           INFO: if (rows == 0) read_kind = INFO_FIRST;
           BANK_DATA: begin
             if (!bank_known[bank_select][word_address]) read_mask = 32'hFFFF_0000;
+            read_word = {bank_select, word_address};
             step_address();
           end
           STATUS: read_kind = STATUS_READ;
@@ -349,9 +362,16 @@ module macarray_tb;
         STATUS_READ: check_status(data);
         COUNTER_READ: check_counter(request.address, data);
         default:
-          if ((data & read_mask) != (read_expect & read_mask))
-            fail($sformatf("register 0x%h read %h, expected %h", request.address, data & read_mask,
-                           read_expect & read_mask));
+          if ((data & read_mask) != (read_expect & read_mask)) begin
+            if (request.address == BANK_DATA) begin
+              fail($sformatf("bank %0d word %0d read %h, expected %h", read_word[10], read_word[9:0],
+                             data & read_mask, read_expect & read_mask));
+              changed_words.push_back(read_word);
+            end else begin
+              fail($sformatf("register 0x%h read %h, expected %h", request.address, data & read_mask,
+                             read_expect & read_mask));
+            end
+          end
       endcase
     endfunction
 
@@ -443,6 +463,7 @@ module macarray_tb;
       if (request_taken && reg_phase == 1) begin
         reg_phase = 2;
         accepted_at = cycle_count;
+        accepted_edge_ns = edge_ns;
         holding = 0;
         accepted(current);
       end
@@ -559,6 +580,25 @@ module macarray_tb;
 
     static function void set_hold(bit on);
       hold_output = on;
+    endfunction
+
+    static function void keep_banks();
+      kept = bank;
+      kept_known = bank_known;
+      changed_words.delete();
+    endfunction
+
+    // The banks are not cleared by reset, so the model takes back what it had before, with the word
+    // whose write the reset cut left open until it is read.
+    static function void restore_banks(logic which, logic [9:0] word);
+      bank = kept;
+      bank_known = kept_known;
+      bank_known[which][word] = 0;
+    endfunction
+
+    static function void set_word(logic which, logic [9:0] word, logic [15:0] value);
+      bank[which][word] = value;
+      bank_known[which][word] = 1;
     endfunction
 
     static task tick(int count = 1);
@@ -1275,6 +1315,90 @@ module macarray_tb;
       read_all();
     endtask
 
+    // A BANK_DATA write to TORN_WORD of bank 0, with rst_n falling at offset ns from the edge at which
+    // the registered write reaches the bank (the second edge after acceptance). The word written may
+    // keep its old value or take the new one, and every other word of the bank must stay as it was.
+    static task reset_in_write(real offset);
+      logic [15:0] old_value, new_value, found;
+      string outcome, words;
+      int id;
+      keep_banks();
+      old_value = bank[0][TORN_WORD];
+      new_value = 16'(random());
+      if (new_value == old_value) new_value = ~old_value;
+      write_reg(BANK_ADDR, random() & 32'hFFFE_FC00 | 32'(TORN_WORD));
+      id = post(1, BANK_DATA, {16'(random()), new_value});
+
+      // Looked at a little after the falling edge, when the cycle's checks have run, so that the
+      // acceptance is seen half a period after its edge.
+      while (!(reg_phase == 2 && current.id == 16'(id))) begin
+        tick();
+        #(period_ns * 0.05);
+      end
+      #(accepted_edge_ns + 2 * period_ns + offset - $realtime);
+      set_reset(0);
+      tick(2);
+      release_with_offers();
+
+      // the word written
+      restore_banks(0, TORN_WORD);
+      write_reg(BANK_ADDR, 32'(TORN_WORD));
+      read_reg(BANK_DATA);
+      found = held[15:0];
+      outcome = found == old_value ? "old" : found == new_value ? "new" : "neither";
+      if (found != old_value && found != new_value)
+        fail($sformatf("reset at %.2f ns: word %0d read %h, written %h over %h", offset, TORN_WORD, found,
+                       new_value, old_value));
+      set_word(0, TORN_WORD, found);
+
+      // every word of the bank
+      for (int start = 0; start < BANK_WORDS; start += 256) check_bank_words(0, start, 256);
+      words = "";
+      foreach (changed_words[k]) words = {words, $sformatf(" %0d", changed_words[k][9:0])};
+      $display("reset at %.2f ns from the write's edge: word %0d %s, other words changed:%s", offset, TORN_WORD,
+               outcome, changed_words.size() == 0 ? " none" : words);
+
+      // a moved write is put right, so that the next offset starts clean
+      foreach (changed_words[k]) begin
+        write_reg(BANK_ADDR, {15'b0, changed_words[k][10], 6'b0, changed_words[k][9:0]});
+        write_reg(BANK_DATA, {16'(random()), kept[changed_words[k][10]][changed_words[k][9:0]]});
+      end
+    endtask
+
+    static task run_bank_reset();
+      int id;
+      int tiles [3];
+      set_stream(0, 0);
+
+      // every word of bank 0 and three tiles of bank 1
+      write_reg(BANK_ADDR, random() & 32'hFFFE_FC00);
+      for (int word = 0; word < BANK_WORDS; word++) begin
+        id = post(1, BANK_DATA, random());
+        if (word % 256 == 255) finish_request(id);
+      end
+      tiles = '{0, 960 / tile_words, int'(TORN_WORD) / tile_words};
+      foreach (tiles[k]) begin
+        fill_random();
+        write_tile(1, tiles[k]);
+      end
+
+      // 0.1 ns steps across the macros' setup and hold window, half a step off the edge itself so that
+      // a zero-delay simulation has no race to settle, then the other edges of the access
+      for (int step = -10; step <= 10; step++) reset_in_write(0.1 * step - 0.05);
+      reset_in_write(-period_ns - 0.05);
+      reset_in_write(period_ns - 0.05);
+      reset_in_write(2 * period_ns - 0.05);
+
+      // what a LOAD copies from those tiles
+      for (int which = 0; which < 2; which++)
+        foreach (tiles[k]) begin
+          load(which, tiles[k]);
+          swap();
+          stream(12, 0);
+          drain();
+        end
+    endtask
+
     static task run();
       @(negedge clk);
       self_test();
@@ -1286,6 +1410,7 @@ module macarray_tb;
         "saturate": run_saturate();
         "regs": run_regs();
         "reset": run_reset();
+        "bank_reset": run_bank_reset();
         default: fail($sformatf("unknown test %s", test));
       endcase
       closing();
@@ -1431,6 +1556,7 @@ module macarray_tb;
 
   // edge bookkeeping
   always @(posedge clk) begin
+    edge_ns = $realtime;
     rst_at_edge = rst_n;
     if (!rst_n) begin
       release_edges = 0;

@@ -51,23 +51,29 @@ module pktbuf #(
   localparam int OW = 32 + 1 + QW;
 
   // resets
-  logic core_rst_n, line_rst_n;
-  logic link_line_rst_n, link_core_rst_n, line_up, core_up;
-  logic bridge_reg_rst_n, bridge_core_rst_n, bridge_reg_up, bridge_core_up;
+  logic core_rst_n, line_rst_n, reg_rst_n;
+  logic link_line_rst_n, link_core_rst_n, line_up, line_live, line_clear, core_up, core_live, core_clear;
+  logic bridge_reg_up, bridge_reg_live, bridge_reg_clear;
+  logic bridge_core_up, bridge_core_live, bridge_core_clear;
 
   pktbuf_reset_sync core_reset (.clk(clk_core), .arst_n(rst_core_n), .rst_n(core_rst_n));
   pktbuf_reset_sync line_reset (.clk(clk_line), .arst_n(rst_line_n), .rst_n(line_rst_n));
+  pktbuf_reset_sync reg_reset (.clk(clk_reg), .arst_n(rst_reg_n), .rst_n(reg_rst_n));
 
   pktbuf_link_reset line_link (
-    .clk_a(clk_line), .rst_a_n(rst_line_n), .clk_b(clk_core), .rst_b_n(rst_core_n),
+    .clk_a(clk_line), .rst_a_n(rst_line_n), .reset_a_n(line_rst_n),
+    .clk_b(clk_core), .rst_b_n(rst_core_n), .reset_b_n(core_rst_n),
     .link_a_rst_n(link_line_rst_n), .link_b_rst_n(link_core_rst_n),
-    .up_a(line_up), .up_b(core_up)
+    .up_a(line_up), .live_a(line_live), .clear_a(line_clear),
+    .up_b(core_up), .live_b(core_live), .clear_b(core_clear)
   );
 
   pktbuf_link_reset reg_link (
-    .clk_a(clk_reg), .rst_a_n(rst_reg_n), .clk_b(clk_core), .rst_b_n(rst_core_n),
-    .link_a_rst_n(bridge_reg_rst_n), .link_b_rst_n(bridge_core_rst_n),
-    .up_a(bridge_reg_up), .up_b(bridge_core_up)
+    .clk_a(clk_reg), .rst_a_n(rst_reg_n), .reset_a_n(reg_rst_n),
+    .clk_b(clk_core), .rst_b_n(rst_core_n), .reset_b_n(core_rst_n),
+    .link_a_rst_n(), .link_b_rst_n(),
+    .up_a(bridge_reg_up), .live_a(bridge_reg_live), .clear_a(bridge_reg_clear),
+    .up_b(bridge_core_up), .live_b(bridge_core_live), .clear_b(bridge_core_clear)
   );
 
   // line side and port FIFOs
@@ -85,16 +91,16 @@ module pktbuf #(
     );
 
     pktbuf_async_fifo #(.WIDTH(IW), .DEPTH(FIFO_DEPTH)) in_fifo (
-      .wr_clk(clk_line), .wr_rst_n(link_line_rst_n), .wr_en(in_wr[p]),
+      .wr_clk(clk_line), .wr_rst_n(link_line_rst_n), .wr_clear(line_clear), .wr_live(line_live), .wr_en(in_wr[p]),
       .wr_data(in_wdata[p*IW +: IW]), .wr_full(in_full[p]),
-      .rd_clk(clk_core), .rd_rst_n(link_core_rst_n), .rd_en(in_rd[p]),
+      .rd_clk(clk_core), .rd_rst_n(link_core_rst_n), .rd_clear(core_clear), .rd_live(core_live), .rd_en(in_rd[p]),
       .rd_data(in_rdata[p*IW +: IW]), .rd_empty(in_empty[p])
     );
 
     pktbuf_async_fifo #(.WIDTH(OW), .DEPTH(FIFO_DEPTH)) out_fifo (
-      .wr_clk(clk_core), .wr_rst_n(link_core_rst_n), .wr_en(out_wr[p]),
+      .wr_clk(clk_core), .wr_rst_n(link_core_rst_n), .wr_clear(core_clear), .wr_live(core_live), .wr_en(out_wr[p]),
       .wr_data(out_wdata[p*OW +: OW]), .wr_full(out_full[p]),
-      .rd_clk(clk_line), .rd_rst_n(link_line_rst_n), .rd_en(out_rd[p]),
+      .rd_clk(clk_line), .rd_rst_n(link_line_rst_n), .rd_clear(line_clear), .rd_live(line_live), .rd_en(out_rd[p]),
       .rd_data(out_rdata[p*OW +: OW]), .rd_empty(out_empty[p])
     );
 
@@ -112,9 +118,10 @@ module pktbuf #(
   logic [31:0] access_wdata, access_rdata;
 
   pktbuf_reg_bridge bridge (
-    .clk_reg, .reg_rst_n(bridge_reg_rst_n), .reg_up(bridge_reg_up),
+    .clk_reg, .reg_rst_n, .reg_up(bridge_reg_up), .reg_live(bridge_reg_live), .reg_clear(bridge_reg_clear),
     .reg_valid, .reg_ready, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata,
-    .clk_core, .core_rst_n(bridge_core_rst_n), .core_up(bridge_core_up),
+    .clk_core, .core_rst_n, .core_up(bridge_core_up), .core_live(bridge_core_live),
+    .core_clear(bridge_core_clear),
     .access, .access_write, .access_addr, .access_wdata, .access_rdata
   );
 

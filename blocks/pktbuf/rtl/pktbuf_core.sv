@@ -98,8 +98,9 @@ module pktbuf_core #(
   logic [PW-1:0]             winner_port;
   logic [1:0]                kind;
 
+  // The write of a packet's last cell takes no cell, so it needs no spare
   for (genvar p = 0; p < PORTS; p++) begin : g_need
-    assign needs_spare[p] = op_kind[p] == ALLOCATE || op_kind[p] == WRITE;
+    assign needs_spare[p] = op_kind[p] == ALLOCATE || (op_kind[p] == WRITE && !cell_last[p]);
   end
 
   assign requests = {read_req, op_req & (~needs_spare | {PORTS{spare_valid}})};
@@ -466,14 +467,16 @@ module pktbuf_core #(
       read_value = 32'(enable);
   end
 
+  // Read data is held behind the acknowledge and needs no reset
+  always_ff @(posedge clk)
+    if (reg_access) reg_rdata <= read_value;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      reg_rdata <= '0;
       scratch   <= '0;
       enable    <= '1;
       for (int i = 0; i < NQ; i++) quantum[i] <= KW'(QUANTUM);
     end else if (reg_access) begin
-      reg_rdata <= read_value;
       if (reg_write) begin
         if (reg_addr == 10'h002) scratch <= reg_wdata;
         if (reg_addr == 10'h003) enable  <= reg_wdata[PORTS-1:0];

@@ -1,31 +1,86 @@
-// Reset pair for one clock crossing.
-// Either domain's reset clears both sides of the crossing at once. Each side
-// releases on its own clock and reports up only once it has seen the other
-// side released too, so neither side moves while the other is still clear.
+// Link state of one clock crossing.
+// Each side steps through STOP, CLEAR, RUN and HALT on its own clock and may
+// only step when it sees the other side in the same phase or one ahead, so
+// the two sides are never more than one phase apart. A side clears its FIFO
+// pointers as it enters CLEAR and uses the crossing only in RUN. A reset of
+// one domain reaches the other side only as the phase it sees, through a
+// synchronizer on its own clock.
 
 module pktbuf_link_reset (
   input  logic clk_a,
   input  logic rst_a_n,
+  input  logic reset_a_n,
   input  logic clk_b,
   input  logic rst_b_n,
+  input  logic reset_b_n,
   output logic link_a_rst_n,
   output logic link_b_rst_n,
   output logic up_a,
-  output logic up_b
+  output logic live_a,
+  output logic clear_a,
+  output logic up_b,
+  output logic live_b,
+  output logic clear_b
 );
 
-  logic both_n;
-  logic peer_a, peer_b;
+  // Only when both pins are low can both sides be cleared at once, because
+  // neither side is running then. This is the power-up state.
+  logic either_n;
+  logic [1:0] phase_a, phase_b;
 
-  assign both_n = rst_a_n & rst_b_n;
+  assign either_n = rst_a_n | rst_b_n;
 
-  pktbuf_reset_sync reset_a (.clk(clk_a), .arst_n(both_n), .rst_n(link_a_rst_n));
-  pktbuf_reset_sync reset_b (.clk(clk_b), .arst_n(both_n), .rst_n(link_b_rst_n));
+  pktbuf_reset_sync power_a (.clk(clk_a), .arst_n(either_n), .rst_n(link_a_rst_n));
+  pktbuf_reset_sync power_b (.clk(clk_b), .arst_n(either_n), .rst_n(link_b_rst_n));
 
-  pktbuf_sync sync_a (.clk(clk_a), .rst_n(link_a_rst_n), .in(link_b_rst_n), .out(peer_b));
-  pktbuf_sync sync_b (.clk(clk_b), .rst_n(link_b_rst_n), .in(link_a_rst_n), .out(peer_a));
+  pktbuf_link_side side_a (
+    .clk(clk_a), .power_rst_n(link_a_rst_n), .rst_n(reset_a_n), .peer(phase_b),
+    .phase(phase_a), .up(up_a), .live(live_a), .clear(clear_a)
+  );
 
-  assign up_a = link_a_rst_n & peer_b;
-  assign up_b = link_b_rst_n & peer_a;
+  pktbuf_link_side side_b (
+    .clk(clk_b), .power_rst_n(link_b_rst_n), .rst_n(reset_b_n), .peer(phase_a),
+    .phase(phase_b), .up(up_b), .live(live_b), .clear(clear_b)
+  );
+
+endmodule
+
+module pktbuf_link_side (
+  input  logic       clk,
+  input  logic       power_rst_n,
+  input  logic       rst_n,
+  input  logic [1:0] peer,
+  output logic [1:0] phase,
+  output logic       up,
+  output logic       live,
+  output logic       clear
+);
+
+  // Gray-coded, so the other side's synchronizer sees one bit move per step
+  localparam logic [1:0] STOP = 2'b00, CLEAR = 2'b01, RUN = 2'b11, HALT = 2'b10;
+
+  logic [1:0] stage, seen, next;
+
+  always_ff @(posedge clk or negedge power_rst_n)
+    if (!power_rst_n) {seen, stage} <= '0;
+    else              {seen, stage} <= {stage, peer};
+
+  always_comb begin
+    next = phase;
+    case (phase)
+      STOP:  if (rst_n && (seen == STOP || seen == CLEAR)) next = CLEAR;
+      CLEAR: if (rst_n && (seen == CLEAR || seen == RUN)) next = RUN;
+      RUN:   if ((!rst_n || seen == HALT) && (seen == RUN || seen == HALT)) next = HALT;
+      HALT:  if (seen == HALT || seen == STOP) next = STOP;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge power_rst_n)
+    if (!power_rst_n) phase <= STOP;
+    else              phase <= next;
+
+  assign live  = phase == RUN;
+  assign up    = live && rst_n;
+  assign clear = next == CLEAR;
 
 endmodule

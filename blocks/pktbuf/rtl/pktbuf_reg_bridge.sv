@@ -1,11 +1,15 @@
 // Register access crossing from the register clock to the core clock.
 // A four-phase handshake: the address and data are held while the request is
 // high, and the read data is held by the core while the acknowledge is high.
+// The held registers have no reset, so a reset of either side can stop an
+// access but never change the one the core takes.
 
 module pktbuf_reg_bridge (
   input  logic        clk_reg,
   input  logic        reg_rst_n,
   input  logic        reg_up,
+  input  logic        reg_live,
+  input  logic        reg_clear,
 
   input  logic        reg_valid,
   output logic        reg_ready,
@@ -18,6 +22,8 @@ module pktbuf_reg_bridge (
   input  logic        clk_core,
   input  logic        core_rst_n,
   input  logic        core_up,
+  input  logic        core_live,
+  input  logic        core_clear,
 
   output logic        access,
   output logic        access_write,
@@ -31,38 +37,47 @@ module pktbuf_reg_bridge (
   state_t state;
   logic   request, request_seen;
   logic   acknowledge, acknowledge_seen;
+  logic   done;
 
   // register side
+  // The crossing can go down on the edge that sets done, and then the access
+  // is lost, so done is shown only while the crossing is up.
   assign reg_ready = reg_up && state == IDLE;
+  assign reg_done  = reg_up && done;
 
   pktbuf_sync sync_acknowledge (
-    .clk(clk_reg), .rst_n(reg_rst_n), .in(acknowledge), .out(acknowledge_seen)
+    .clk(clk_reg), .rst_n(reg_rst_n), .live(reg_live), .in(acknowledge), .out(acknowledge_seen)
   );
+
+  always_ff @(posedge clk_reg)
+    if (reg_valid && reg_ready) begin
+      access_write <= reg_write;
+      access_addr  <= reg_addr;
+      access_wdata <= reg_wdata;
+    end
 
   always_ff @(posedge clk_reg or negedge reg_rst_n)
     if (!reg_rst_n) begin
-      state        <= IDLE;
-      request      <= 1'b0;
-      reg_done     <= 1'b0;
-      reg_rdata    <= '0;
-      access_write <= 1'b0;
-      access_addr  <= '0;
-      access_wdata <= '0;
+      state     <= IDLE;
+      request   <= 1'b0;
+      done      <= 1'b0;
+      reg_rdata <= '0;
+    end else if (!reg_up) begin
+      state <= IDLE;
+      done  <= 1'b0;
+      if (reg_clear) request <= 1'b0;
     end else begin
-      reg_done <= 1'b0;
+      done <= 1'b0;
       case (state)
         IDLE:
           if (reg_valid && reg_ready) begin
-            access_write <= reg_write;
-            access_addr  <= reg_addr;
-            access_wdata <= reg_wdata;
-            request      <= 1'b1;
-            state        <= WAIT;
+            request <= 1'b1;
+            state   <= WAIT;
           end
         WAIT:
           if (acknowledge_seen) begin
             reg_rdata <= access_rdata;
-            reg_done  <= 1'b1;
+            done      <= 1'b1;
             request   <= 1'b0;
             state     <= CLOSE;
           end
@@ -73,13 +88,14 @@ module pktbuf_reg_bridge (
 
   // core side
   pktbuf_sync sync_request (
-    .clk(clk_core), .rst_n(core_rst_n), .in(request), .out(request_seen)
+    .clk(clk_core), .rst_n(core_rst_n), .live(core_live), .in(request), .out(request_seen)
   );
 
   assign access = core_up && request_seen && !acknowledge;
 
   always_ff @(posedge clk_core or negedge core_rst_n)
     if (!core_rst_n)        acknowledge <= 1'b0;
+    else if (core_clear)    acknowledge <= 1'b0;
     else if (access)        acknowledge <= 1'b1;
     else if (!request_seen) acknowledge <= 1'b0;
 
