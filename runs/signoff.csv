@@ -73,18 +73,18 @@ hdrparse-tool,power_mw,36.7296
 hdrparse-tool,setup_slack_ns,-0.60924
 hdrparse-tool,timed_endpoints,5838
 hdrparse-tool,wire_length_um,1.02149e+06
-macarray-baseline,cell_area_um2,552592
+macarray-baseline,cell_area_um2,554348
 macarray-baseline,core_area_um2,1.00202e+06
 macarray-baseline,die_area_um2,1.07676e+06
 macarray-baseline,excepted_endpoints,4
 macarray-baseline,exceptions,2
-macarray-baseline,hold_slack_ns,0.031366
+macarray-baseline,hold_slack_ns,0.062544
 macarray-baseline,max_delays_ns,7.55
 macarray-baseline,period_ns,7.55
-macarray-baseline,power_mw,67.3664
-macarray-baseline,setup_slack_ns,-0.482732
-macarray-baseline,timed_endpoints,4707
-macarray-baseline,wire_length_um,1.06897e+06
+macarray-baseline,power_mw,67.5626
+macarray-baseline,setup_slack_ns,-0.410892
+macarray-baseline,timed_endpoints,4681
+macarray-baseline,wire_length_um,1.08017e+06
 macarray-eco_start,excepted_endpoints,4
 macarray-eco_start,exceptions,2
 macarray-eco_start,hold_slack_ns,0.056363
@@ -115,44 +115,44 @@ macarray-replay,power_mw,67.3559
 macarray-replay,setup_slack_ns,-0.482413
 macarray-replay,timed_endpoints,4707
 macarray-replay,wire_length_um,1.06897e+06
-macarray-rerun,cell_area_um2,552592
+macarray-rerun,cell_area_um2,554348
 macarray-rerun,core_area_um2,1.00202e+06
 macarray-rerun,die_area_um2,1.07676e+06
 macarray-rerun,excepted_endpoints,4
 macarray-rerun,exceptions,2
-macarray-rerun,hold_slack_ns,0.031443
+macarray-rerun,hold_slack_ns,0.06173
 macarray-rerun,max_delays_ns,7.55
 macarray-rerun,period_ns,7.55
-macarray-rerun,power_mw,67.3556
-macarray-rerun,setup_slack_ns,-0.482413
-macarray-rerun,timed_endpoints,4707
-macarray-rerun,wire_length_um,1.06897e+06
+macarray-rerun,power_mw,67.5514
+macarray-rerun,setup_slack_ns,-0.411585
+macarray-rerun,timed_endpoints,4681
+macarray-rerun,wire_length_um,1.08017e+06
 macarray-start,bench_cycles,7265
-macarray-start,cell_area_um2,552592
+macarray-start,cell_area_um2,554348
 macarray-start,core_area_um2,1.00202e+06
 macarray-start,die_area_um2,1.07676e+06
 macarray-start,excepted_endpoints,4
 macarray-start,exceptions,2
-macarray-start,hold_slack_ns,0.031443
+macarray-start,hold_slack_ns,0.06173
 macarray-start,max_delays_ns,7.55
 macarray-start,period_ns,7.55
-macarray-start,power_mw,67.3556
-macarray-start,setup_slack_ns,-0.482413
-macarray-start,synth_cells,40680
-macarray-start,timed_endpoints,4707
-macarray-start,wire_length_um,1.06897e+06
-macarray-tool,cell_area_um2,552592
+macarray-start,power_mw,67.5514
+macarray-start,setup_slack_ns,-0.411585
+macarray-start,synth_cells,41273
+macarray-start,timed_endpoints,4681
+macarray-start,wire_length_um,1.08017e+06
+macarray-tool,cell_area_um2,554348
 macarray-tool,core_area_um2,1.00202e+06
 macarray-tool,die_area_um2,1.07676e+06
 macarray-tool,excepted_endpoints,4
 macarray-tool,exceptions,2
-macarray-tool,hold_slack_ns,0.031443
+macarray-tool,hold_slack_ns,0.06173
 macarray-tool,max_delays_ns,7.55
 macarray-tool,period_ns,7.55
-macarray-tool,power_mw,67.3559
-macarray-tool,setup_slack_ns,-0.482413
-macarray-tool,timed_endpoints,4707
-macarray-tool,wire_length_um,1.06897e+06
+macarray-tool,power_mw,67.5514
+macarray-tool,setup_slack_ns,-0.411585
+macarray-tool,timed_endpoints,4681
+macarray-tool,wire_length_um,1.08017e+06
 pktbuf-baseline,cell_area_um2,7886.74
 pktbuf-baseline,core_area_um2,19457.3
 pktbuf-baseline,die_area_um2,20649.7

@@ -1,5 +1,40 @@
 # Releases: full-size targets from a clean checkout
 
+## Layouts of the reset mends
+
+The RTL mends of `6c4f5d5` (the last reserve, the link state of each crossing, the held registers without reset
+in pktbuf, the bank address and data without reset in macarray) change the netlists of pktbuf, pktbuf_v2,
+the small pktbuf and macarray, so each was laid out again by the stock flow from its frozen settings, on a
+machine whose build folder was empty, and frozen as a new block version. hdrparse's RTL was not changed and
+was not laid out again. The tool is that of `3f60445`, as in release 3.0.
+
+### Commands and times
+
+| Step | macarray |
+|---|---|
+| Start from RTL (`make macarray-start MACARRAY_CORES=5`) | 24 min 21 s beside pktbuf's start |
+| Judges of start, owner's script and rerun (`make -j3`, ten checks each) | 26 min 44 s |
+| Sign-off of the start with every check | 17 min 20 s: 26 pass, `slack` and `frozen` open |
+| Tool (`make macarray-tool`) | 15 min 23 s (the tool 915 s, 3.8 GB) |
+| Verdict | PASS, 77 passed, 10 listed misses (`slack`, `frozen`, the four drop bars), 19 of 19 bars judged |
+
+A first start of the every-check sign-off through make ran beside the tool's make on the same block and stopped at
+once on a stamp race (`finish.sha.new` gone); the same `signoff run` was then started by hand.
+
+### macarray
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
+|---|---|---|---|---|---|
+| Worst VDD drop (mV) | 4.083 (0.340%) | 2.930 (-28.2%) | 4.083 | 3.648 (-10.7%) | At most 3.266 and 2.930: missed |
+| Worst VSS drop (mV) | 2.856 (0.238%) | 2.500 (-12.5%) | 2.856 | 2.657 (-7.0%) | At most 2.284 and 2.500: missed |
+| Slow setup WNS / TNS (ps) | -411.585 / -12,335.391 | -410.892 / -12,318.796 | -411.585 / -12,335.391 | -411.585 / -12,335.373 | No worse: met, TNS better |
+| Hold WNS, slow / fast (ps) | 148.719 / 61.730 | 149.674 / 62.544 | 148.719 / 61.730 | 148.723 / 61.730 | No worse: met |
+
+The start has 32,153 logic cells (41,273 from synthesis with buffers), 71.2% utilization and 67.6 mW, and its slow
+WNS is 5.5% of the 7.55 ns period. The tool kept 7 of 27 batches, 56 pads and 448 vias and no strap, and stopped
+well short of both rails' bars. The four drop bars were already listed misses after three general changes on the
+earlier block version, so they stay listed with these figures (`stages/known_misses.tsv`).
+
 ## Release 3.0
 
 The repository was cloned from `f127d31` into a new folder with `build/` linked to an empty one, and each block's
