@@ -88,6 +88,18 @@ checks must be judged again. The results are written to
 
 ## Status
 
+The RTL mends of `6c4f5d5` (a longest packet into the last reserve, resets
+of one domain reaching another only through synchronizers on its clock,
+register and bank writes that a reset cannot tear) changed the netlists of
+pktbuf, pktbuf_v2, the small pktbuf and macarray, which were frozen again as
+new block versions and are laid out again by the stock flow
+(`runs/release.md`, *Layouts of the reset mends*). macarray's new version and
+the small pktbuf are laid out and judged, and their tables below give the new
+figures. The new versions of pktbuf and pktbuf_v2 are being laid out, and
+until their tables say otherwise the figures below for those two blocks are
+release 3.0's, made from the RTL before `6c4f5d5`. hdrparse's RTL did not
+change.
+
 Release 3.0 is commit `c4331b3`. Its tool is that of `3f60445` (the track
 reserve of `eb45f74` and the faster rounds of `3f60445`), and the commits
 after `c4331b3` change records, documents and the reasons of listed misses
@@ -107,7 +119,7 @@ block's verdict. The table gives each block's result and the run that made it.
 | pktbuf (ASAP7) | PASS, 4 listed misses (`slack`) | -26.4% / -26.5% | None | Release 3.0 |
 | pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`) | -20.2% / -21.8% | None | Release 3.0 (tool's second try) |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
-| macarray (IHP SG13G2) | PASS, 10 listed misses | -14.5% / -19.5% | All four drop bars | First run (`e31df63`) and release 3.0, the same list |
+| macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends (`5a0929a`); release 3.0 gave -14.5% / -19.5% on the earlier version |
 | Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor | Local CI |
 
 Each full-size block has a table of the same form. Figures are sign-off's, TNS
@@ -222,43 +234,41 @@ the start's 2,048 `metal1_pin_Offgrid` markers stand on both layouts).
 ### macarray (IHP SG13G2)
 
 A 6 by 6 int8 systolic matrix engine with two 1024 x 16 SRAMs in the middle of
-the core, one clock at 7.55 ns, 31,772 cells from synthesis, frozen at
-`e31df63` and signed off with every check before the tool first ran on it
-(`runs/macarray/start.md`). The drop counts every supply pin, SRAMs included.
-The first run used the tool of the freeze commit and is recorded as it came.
-Release 3.0's tool wrote the first run's change list byte for byte, so its
-sign-off figures are the same.
+the core, one clock at 7.55 ns. The version of the reset mends has 32,153
+logic cells, 71.2% utilization, and was frozen at `6c4f5d5` and signed off
+with every check (26 pass, `slack` and `frozen` open) before the tool ran on
+it (`runs/release.md`, *Layouts of the reset mends*). The drop counts every
+supply pin, SRAMs included.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, first run (`e31df63`) and release 3.0 | Bar |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 3.808 (0.317%) | 3.251 (-14.6%) | 3.808 | 3.256 (-14.5%) | At most 3.046 and 3.251: missed |
-| Worst VSS drop (mV) | 2.875 (0.240%) | 2.202 (-23.4%) | 2.875 | 2.315 (-19.5%) | At most 2.300 and 2.202: missed |
-| Slow setup WNS / TNS (ps) | -482.413 / -12,745.835 | -482.732 / -12,753.443 | -482.413 / -12,745.835 | -482.413 / -12,745.530 | No worse: met, TNS better |
-| Hold WNS, slow / fast (ps) | 82.934 / 31.443 | 82.751 / 31.366 | 82.934 / 31.443 | 82.934 / 31.443 | No worse: met, equal |
+| Worst VDD drop (mV) | 4.083 (0.340%) | 2.930 (-28.2%) | 4.083 | 3.648 (-10.7%) | At most 3.266 and 2.930: missed |
+| Worst VSS drop (mV) | 2.856 (0.238%) | 2.500 (-12.5%) | 2.856 | 2.657 (-7.0%) | At most 2.284 and 2.500: missed |
+| Slow setup WNS / TNS (ps) | -411.585 / -12,335.391 | -410.892 / -12,318.796 | -411.585 / -12,335.391 | -411.585 / -12,335.373 | No worse: met, TNS better |
+| Hold WNS, slow / fast (ps) | 148.719 / 61.730 | 149.674 / 62.544 | 148.719 / 61.730 | 148.723 / 61.730 | No worse: met |
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
-| Checks | 25 of 26 on every check, `structure` passing on its own run, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open, and no new marker from the kit's full rule set on the whole die (first run and release 3.0) | No short, open or new marker: met |
-| Tool time and memory | | 54 s | | First run 21 min 50 s, 3.7 GB. Release 3.0 17 min 44 s, 3.8 GB (the tool 1,060.7 s), after a first try that passed the 30-minute guard under a load average of 50 to 90 | 30 min, 16 GB: met in the first run and the release's second try |
-| Whole job | | | | Replay identical, second replay refused, planted shorts traced in 145 s and 131 s (first run), and in 113.5 s and 100.7 s (release 3.0, whose replayed layout sign-off judged as the tool's result) | Trace in 10 min: met |
+| Checks | 26 of 28 on every check, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open | No short or open: met |
+| Tool time and memory | | | | 15 min 23 s, 3.8 GB (the tool 915 s) | 30 min, 16 GB: met |
 
-Both runs miss both drop bars. The gain came almost all from TopVia2 crossing
-upgrades. The record shows the stock via stacks holding the VSS drop and the
-port-budget screen and the Metal1 rail holding the worst VDD pin. Three
-general changes were tried, two to the batch order and stacks beside the stock
-ones, and none reached a bar (`runs/macarray/start.md`), so the misses stand.
+The tool kept 7 of its 27 batches (56 pads and 448 vias, no strap) and misses
+all four drop bars. On the earlier version it reached 3.256 / 2.315 mV (-14.5%
+and -19.5%) against 3.808 / 2.875 mV, and three general changes tried there
+(two batch orders and stacks beside the stock ones) met no bar
+(`runs/macarray/start.md`), so the misses stand with the new figures. The
+whole job, the DRC of the kit's full rule set and the owner's timing ECO were
+not yet run on the new version; the ECO table above is the earlier version's.
 
 ### Small pktbuf (CI)
 
-One port, two SRAMs, 4,234 cells from synthesis, with the full block's SDC,
-settings and owner's script, frozen in `fcc0809` (`runs/pktbuf/small.md`).
-The start drops 7.668 and 7.725 mV, the owner's script 6.226 and 6.282 mV
-(-18.8% and -18.7%). In local CI at `a6fdee4` and again at `7fda6f3` the tool reached 7.632 and
-7.606 mV (-0.5% and -1.5%) within 5 minutes of its 10-minute guard, with
-setup and slow hold better, fast hold equal and DRC passing. Both drop bars
-and the 1.2% VDD floor of `tests/small_cut_floor.tsv` are listed misses, and
-the 0.9% VSS floor is met. Each rail's floor is a CI item of its own, and the
-listed VDD item (`small_cut_floor_VDD`) admits only cuts from the 0.5% of now
-up to the floor, so any further fall fails CI. Placement, equivalence and the whole job are not
-run in CI. Earlier figures of this block, and of the reduced two-port
+One port, two SRAMs, with the full block's SDC, settings and owner's script
+(`runs/pktbuf/small.md`). On the version of the reset mends, in local CI at
+`6c4f5d5`, the start drops 7.783 and 7.943 mV and the owner's script 6.251
+and 6.396 mV, and the tool reached 7.675 and 7.895 mV (-1.4% and -0.6%).
+Both drop bars are listed misses. The VDD cut is over its 1.2% floor of
+`tests/small_cut_floor.tsv`, and the VSS cut is under its 0.9% floor, a
+listed miss whose pattern admits only cuts from the 0.6% of now up to the
+floor, so any further fall fails CI. Placement, equivalence and the whole job
+are not run in CI. Earlier figures of this block, and of the reduced two-port
 `pktbuf_mini`, are in `runs/history.md`.
 
 ## Known issues
@@ -268,6 +278,11 @@ files named below are in `runs/`.
 
 | Issue | Figure and cause | Record |
 |---|---|---|
+| pktbuf and pktbuf_v2 of the reset mends | Their new layouts, sign-off with every check, judges and tool runs were under way when this was written, so their tables are release 3.0's, made from the RTL before `6c4f5d5`. | `release.md` |
+| A packet right behind a core reset can be lost | A port hears of another domain's reset only through its synchronizer, so it takes words until the fourth edge of its clock after the first core edge. A packet begun in that time is cut with the reset: in the bench's case of a core reset at the edge of a packet's last word, the packet right behind it was lost in 21 of 40 cases. | `pktbuf/reset_tests.md` |
+| Minimum reset width | Each reset must be held for five cycles of the slowest clock. A shorter one can end while another domain's port still takes transfers, and an access accepted then is lost. | Specification of pktbuf, *Resets of one domain* |
+| hdrparse's SRAM inputs take the reset | The address and data registers of both SRAMs are cleared with their enables, so a reset in a write's window can move it. The flow table is cleared after every release and a counter row is written when its flow is learned again, so no moved word is read. hdrparse was not changed, and its specification states every flip-flop takes the reset. | `macarray/reset_tear.md` |
+| Reset tears shown only with added delays | The torn register write and the moved bank write show in zero-delay simulation only on copies of the earlier RTL with delays added by hand; the new RTL was run with the same kind of delay, not with extracted delays. | `pktbuf/reset_tests.md`, `macarray/reset_tear.md` |
 | Memory measured on few runs | Sampled on few runs, last in release 3.0, where the largest process of the tool's run peaked at 6.9 GB (pktbuf), 7.5 GB (pktbuf_v2), 2.6 GB (hdrparse) and 3.8 GB (macarray). The tool's process stays flat because a round's parasitics go into the corner's own set by name (`9de31fd`), which `tests/unit/parasitics_per_corner.test.tcl` checks over three rounds. | `release.md` |
 | VDD drop bar missed on hdrparse | Every attempt missed the 20% cut (1.557 mV), best 1.610 mV (-17.3%, run 4, `56f0d96`), so the tool is not tuned further here. The free tracks alone reach -23.9% at 1.910 ps of slow WNS, so the timing bar sets the limit. | `hdrparse/start.md` |
 | Small block's drop bars missed | The worst cells are `clk_line` buffers on port paths near the worst slacks, where protection refuses every candidate, so the cut is 0.5% and 1.5% at `e062142`, under the 1.2% VDD floor. The method case's `metal_was_added` and three tests that need a passed round fail likewise and are listed. | `release.md` |
@@ -281,7 +296,7 @@ files named below are in `runs/`.
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
 | Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
 | Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
-| macarray misses both drop bars | Sign-off reads 3.256 and 2.315 mV (-14.5% and -19.5%) against 3.046 and 2.202 mV, since the stock via stacks hold the VSS drop and the worst VDD pin sits on a Metal1 rail (63% of its drop) whose straps the port-budget screen refuses. The three general changes allowed, two batch orders and stacks beside the stock ones, reached at best 3.241 mV and 2.343 mV and were not kept. | `macarray/start.md` |
+| macarray misses both drop bars | On the version of the reset mends sign-off reads 3.648 and 2.657 mV (-10.7% and -7.0%) against 3.266 / 2.930 and 2.284 / 2.500 mV. On the earlier version the stock via stacks held the VSS drop and the worst VDD pin sat on a Metal1 rail whose straps the port-budget screen refuses, and the three general changes allowed reached at best 3.241 and 2.343 mV there. | `release.md`, `macarray/start.md` |
 | macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
 | ECO gains little setup | The repair cannot buffer on the routed blocks (RSZ-0074, review row E1), so it sizes and swaps pins, and gained 0.7 / 0.4 ps of slow WNS on pktbuf_v2's start and tool result and 2.3 ps on both of macarray's. That shows the ECO routes round the tool's metal, not that a buffering ECO would. | `eco.md` |
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |
