@@ -103,18 +103,18 @@ macarray-eco_tool,power_mw,67.5083
 macarray-eco_tool,setup_slack_ns,-0.480155
 macarray-eco_tool,timed_endpoints,4707
 macarray-eco_tool,wire_length_um,1.07261e+06
-macarray-replay,cell_area_um2,552592
+macarray-replay,cell_area_um2,554348
 macarray-replay,core_area_um2,1.00202e+06
 macarray-replay,die_area_um2,1.07676e+06
 macarray-replay,excepted_endpoints,4
 macarray-replay,exceptions,2
-macarray-replay,hold_slack_ns,0.031443
+macarray-replay,hold_slack_ns,0.06173
 macarray-replay,max_delays_ns,7.55
 macarray-replay,period_ns,7.55
-macarray-replay,power_mw,67.3559
-macarray-replay,setup_slack_ns,-0.482413
-macarray-replay,timed_endpoints,4707
-macarray-replay,wire_length_um,1.06897e+06
+macarray-replay,power_mw,67.5514
+macarray-replay,setup_slack_ns,-0.411585
+macarray-replay,timed_endpoints,4681
+macarray-replay,wire_length_um,1.08017e+06
 macarray-rerun,cell_area_um2,554348
 macarray-rerun,core_area_um2,1.00202e+06
 macarray-rerun,die_area_um2,1.07676e+06
@@ -153,18 +153,18 @@ macarray-tool,power_mw,67.5514
 macarray-tool,setup_slack_ns,-0.411585
 macarray-tool,timed_endpoints,4681
 macarray-tool,wire_length_um,1.08017e+06
-pktbuf-baseline,cell_area_um2,7886.74
-pktbuf-baseline,core_area_um2,19457.3
-pktbuf-baseline,die_area_um2,20649.7
-pktbuf-baseline,excepted_endpoints,4256
+pktbuf-baseline,cell_area_um2,7934.84
+pktbuf-baseline,core_area_um2,19540
+pktbuf-baseline,die_area_um2,20751.6
+pktbuf-baseline,excepted_endpoints,4270
 pktbuf-baseline,exceptions,10
-pktbuf-baseline,hold_slack_ns,0.019634
+pktbuf-baseline,hold_slack_ns,0.016616
 pktbuf-baseline,max_delays_ns,0.88
 pktbuf-baseline,period_ns,0.88
-pktbuf-baseline,power_mw,64.5558
-pktbuf-baseline,setup_slack_ns,-0.084929
-pktbuf-baseline,timed_endpoints,13651
-pktbuf-baseline,wire_length_um,264591
+pktbuf-baseline,power_mw,64.6619
+pktbuf-baseline,setup_slack_ns,-0.124874
+pktbuf-baseline,timed_endpoints,13611
+pktbuf-baseline,wire_length_um,271103
 pktbuf-ceiling1,cell_area_um2,7886.74
 pktbuf-ceiling1,core_area_um2,19457.3
 pktbuf-ceiling1,die_area_um2,20649.7
@@ -189,44 +189,44 @@ pktbuf-replay,power_mw,64.5392
 pktbuf-replay,setup_slack_ns,-0.084129
 pktbuf-replay,timed_endpoints,13651
 pktbuf-replay,wire_length_um,264591
-pktbuf-rerun,cell_area_um2,7886.74
-pktbuf-rerun,core_area_um2,19457.3
-pktbuf-rerun,die_area_um2,20649.7
-pktbuf-rerun,excepted_endpoints,4256
+pktbuf-rerun,cell_area_um2,7934.84
+pktbuf-rerun,core_area_um2,19540
+pktbuf-rerun,die_area_um2,20751.6
+pktbuf-rerun,excepted_endpoints,4270
 pktbuf-rerun,exceptions,10
-pktbuf-rerun,hold_slack_ns,0.019651
+pktbuf-rerun,hold_slack_ns,0.016645
 pktbuf-rerun,max_delays_ns,0.88
 pktbuf-rerun,period_ns,0.88
-pktbuf-rerun,power_mw,64.5381
-pktbuf-rerun,setup_slack_ns,-0.084176
-pktbuf-rerun,timed_endpoints,13651
-pktbuf-rerun,wire_length_um,264591
+pktbuf-rerun,power_mw,64.645
+pktbuf-rerun,setup_slack_ns,-0.124623
+pktbuf-rerun,timed_endpoints,13611
+pktbuf-rerun,wire_length_um,271103
 pktbuf-start,bench_cycles,3449
-pktbuf-start,cell_area_um2,7886.74
-pktbuf-start,core_area_um2,19457.3
-pktbuf-start,die_area_um2,20649.7
-pktbuf-start,excepted_endpoints,4256
+pktbuf-start,cell_area_um2,7934.84
+pktbuf-start,core_area_um2,19540
+pktbuf-start,die_area_um2,20751.6
+pktbuf-start,excepted_endpoints,4270
 pktbuf-start,exceptions,10
-pktbuf-start,hold_slack_ns,0.019651
+pktbuf-start,hold_slack_ns,0.016645
 pktbuf-start,max_delays_ns,0.88
 pktbuf-start,period_ns,0.88
-pktbuf-start,power_mw,64.5381
-pktbuf-start,setup_slack_ns,-0.084176
+pktbuf-start,power_mw,64.645
+pktbuf-start,setup_slack_ns,-0.124623
 pktbuf-start,synth_cells,49602
-pktbuf-start,timed_endpoints,13651
-pktbuf-start,wire_length_um,264591
-pktbuf-tool,cell_area_um2,7886.74
-pktbuf-tool,core_area_um2,19457.3
-pktbuf-tool,die_area_um2,20649.7
-pktbuf-tool,excepted_endpoints,4256
+pktbuf-start,timed_endpoints,13611
+pktbuf-start,wire_length_um,271103
+pktbuf-tool,cell_area_um2,7934.84
+pktbuf-tool,core_area_um2,19540
+pktbuf-tool,die_area_um2,20751.6
+pktbuf-tool,excepted_endpoints,4270
 pktbuf-tool,exceptions,10
-pktbuf-tool,hold_slack_ns,0.019651
+pktbuf-tool,hold_slack_ns,0.016645
 pktbuf-tool,max_delays_ns,0.88
 pktbuf-tool,period_ns,0.88
-pktbuf-tool,power_mw,64.5392
-pktbuf-tool,setup_slack_ns,-0.084129
-pktbuf-tool,timed_endpoints,13651
-pktbuf-tool,wire_length_um,264591
+pktbuf-tool,power_mw,64.6467
+pktbuf-tool,setup_slack_ns,-0.124623
+pktbuf-tool,timed_endpoints,13611
+pktbuf-tool,wire_length_um,271103
 pktbuf_mini-baseline,excepted_endpoints,778
 pktbuf_mini-baseline,exceptions,10
 pktbuf_mini-baseline,hold_slack_ns,0.011124

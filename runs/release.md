@@ -21,6 +21,31 @@ was not laid out again. The tool is that of `3f60445`, as in release 3.0.
 A first start of the every-check sign-off through make ran beside the tool's make on the same block and stopped at
 once on a stamp race (`finish.sha.new` gone); the same `signoff run` was then started by hand.
 
+### pktbuf
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
+|---|---|---|---|---|---|
+| Worst VDD drop (mV) | 16.070 (2.296%) | 14.643 (-8.9%) | 16.070 | 14.031 (-12.7%) | At most 12.856 and 14.643: the cut missed, the owner's met |
+| Worst VSS drop (mV) | 14.693 (2.099%) | 13.348 (-9.2%) | 14.693 | 12.570 (-14.4%) | At most 11.754 and 13.348: the cut missed, the owner's met |
+| Slow setup WNS / TNS (ps) | -124.623 / -96,666.199 | -124.874 / -97,834.509 | -124.623 / -96,666.199 | -124.623 / -96,640.250 | No worse: met, TNS better |
+| Hold WNS, slow / fast (ps) | 45.240 / 16.645 | 45.051 / 16.616 | 45.240 / 16.645 | 45.240 / 16.645 | No worse: met, equal |
+| Fast setup WNS (ps) | 327.905 | 327.704 | 327.905 | 327.910 | No worse: met |
+| Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
+| Tool time and memory | | | | 18 min 37 s, 7.1 GB | 30 min, 16 GB: met |
+
+The start has 57,949 cells, 62.7% utilization and 64.6 mW. Its slow setup WNS is 14.2% of the 880 ps period,
+outside the 5% to 10% window that the start must meet, and it also misses slow recovery by 75.27 ps from the core
+reset synchronizer's output to the counters' reset pins; the earlier version was at 9.6% and met recovery. The
+worst path runs from an ingress cell count to a queue depth through the bank arbiter (1,866 endpoints miss, -96.7
+ns in all, against 825 and -11.3 ns before). The window is listed as missed; a new run would bring the period
+back, as pktbuf_v2's was, or shorten that path, and neither was run here.
+
+The tool kept 10 batches in its first two rounds (60 straps, 686 pads and 1,209 vias) and lost every batch of
+rounds 3 to 6: each lowered the slow corner's worst hold slack from 45.240 to 45.220 ps at
+`g_port[2].in_fifo.store[6][30]`, which the hold bar refuses, at the hot spots beside `clkbuf_leaf_1_clk_core`,
+the worst cell of both rails as on the earlier version. Both 20% cuts are therefore missed (12.7% and 14.4%),
+listed in `stages/known_misses.tsv`, and both owner's bars are met. No change was tried on this version.
+
 ### macarray
 
 | Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
