@@ -177,18 +177,18 @@ pktbuf-ceiling1,power_mw,64.54
 pktbuf-ceiling1,setup_slack_ns,-0.084077
 pktbuf-ceiling1,timed_endpoints,13651
 pktbuf-ceiling1,wire_length_um,264591
-pktbuf-replay,cell_area_um2,7886.74
-pktbuf-replay,core_area_um2,19457.3
-pktbuf-replay,die_area_um2,20649.7
-pktbuf-replay,excepted_endpoints,4256
+pktbuf-replay,cell_area_um2,7934.84
+pktbuf-replay,core_area_um2,19540
+pktbuf-replay,die_area_um2,20751.6
+pktbuf-replay,excepted_endpoints,4270
 pktbuf-replay,exceptions,10
-pktbuf-replay,hold_slack_ns,0.019651
+pktbuf-replay,hold_slack_ns,0.016645
 pktbuf-replay,max_delays_ns,0.88
 pktbuf-replay,period_ns,0.88
-pktbuf-replay,power_mw,64.5392
-pktbuf-replay,setup_slack_ns,-0.084129
-pktbuf-replay,timed_endpoints,13651
-pktbuf-replay,wire_length_um,264591
+pktbuf-replay,power_mw,64.6467
+pktbuf-replay,setup_slack_ns,-0.124623
+pktbuf-replay,timed_endpoints,13611
+pktbuf-replay,wire_length_um,271103
 pktbuf-rerun,cell_area_um2,7934.84
 pktbuf-rerun,core_area_um2,19540
 pktbuf-rerun,die_area_um2,20751.6
@@ -212,7 +212,7 @@ pktbuf-start,max_delays_ns,0.88
 pktbuf-start,period_ns,0.88
 pktbuf-start,power_mw,64.645
 pktbuf-start,setup_slack_ns,-0.124623
-pktbuf-start,synth_cells,49602
+pktbuf-start,synth_cells,50209
 pktbuf-start,timed_endpoints,13611
 pktbuf-start,wire_length_um,271103
 pktbuf-tool,cell_area_um2,7934.84
@@ -272,18 +272,18 @@ pktbuf_small-start,power_mw,8.80744
 pktbuf_small-start,setup_slack_ns,0.151958
 pktbuf_small-start,timed_endpoints,1494
 pktbuf_small-start,wire_length_um,16466.8
-pktbuf_v2-baseline,cell_area_um2,8597.27
+pktbuf_v2-baseline,cell_area_um2,8614.32
 pktbuf_v2-baseline,core_area_um2,19457.3
 pktbuf_v2-baseline,die_area_um2,20649.7
-pktbuf_v2-baseline,excepted_endpoints,4352
+pktbuf_v2-baseline,excepted_endpoints,4364
 pktbuf_v2-baseline,exceptions,10
-pktbuf_v2-baseline,hold_slack_ns,0.019407
+pktbuf_v2-baseline,hold_slack_ns,0.019308
 pktbuf_v2-baseline,max_delays_ns,0.91
 pktbuf_v2-baseline,period_ns,0.91
-pktbuf_v2-baseline,power_mw,64.3469
-pktbuf_v2-baseline,setup_slack_ns,-0.071778
-pktbuf_v2-baseline,timed_endpoints,15135
-pktbuf_v2-baseline,wire_length_um,281105
+pktbuf_v2-baseline,power_mw,64.3982
+pktbuf_v2-baseline,setup_slack_ns,-0.068521
+pktbuf_v2-baseline,timed_endpoints,15095
+pktbuf_v2-baseline,wire_length_um,284630
 pktbuf_v2-eco_start,excepted_endpoints,4352
 pktbuf_v2-eco_start,exceptions,10
 pktbuf_v2-eco_start,hold_slack_ns,0.020081
@@ -327,19 +327,19 @@ pktbuf_v2-rerun,setup_slack_ns,-0.071559
 pktbuf_v2-rerun,timed_endpoints,15135
 pktbuf_v2-rerun,wire_length_um,281105
 pktbuf_v2-start,bench_cycles,3911
-pktbuf_v2-start,cell_area_um2,8597.27
+pktbuf_v2-start,cell_area_um2,8614.32
 pktbuf_v2-start,core_area_um2,19457.3
 pktbuf_v2-start,die_area_um2,20649.7
-pktbuf_v2-start,excepted_endpoints,4352
+pktbuf_v2-start,excepted_endpoints,4364
 pktbuf_v2-start,exceptions,10
-pktbuf_v2-start,hold_slack_ns,0.019396
+pktbuf_v2-start,hold_slack_ns,0.019336
 pktbuf_v2-start,max_delays_ns,0.91
 pktbuf_v2-start,period_ns,0.91
-pktbuf_v2-start,power_mw,64.3308
-pktbuf_v2-start,setup_slack_ns,-0.071559
-pktbuf_v2-start,synth_cells,54383
-pktbuf_v2-start,timed_endpoints,15135
-pktbuf_v2-start,wire_length_um,281105
+pktbuf_v2-start,power_mw,64.3814
+pktbuf_v2-start,setup_slack_ns,-0.068259
+pktbuf_v2-start,synth_cells,54705
+pktbuf_v2-start,timed_endpoints,15095
+pktbuf_v2-start,wire_length_um,284630
 pktbuf_v2-tool,cell_area_um2,8597.27
 pktbuf_v2-tool,core_area_um2,19457.3
 pktbuf_v2-tool,die_area_um2,20649.7

@@ -116,7 +116,7 @@ block's verdict. The table gives each block's result and the run that made it.
 
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
-| pktbuf (ASAP7) | PASS, 4 listed misses (`slack`) | -26.4% / -26.5% | None | Release 3.0 |
+| pktbuf (ASAP7) | see the block's table | -12.7% / -14.4% | Both 20% cuts; the start's setup window | Layouts of the reset mends; release 3.0 gave -26.4% / -26.5% on the earlier version |
 | pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`) | -20.2% / -21.8% | None | Release 3.0 (tool's second try) |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends (`5a0929a`); release 3.0 gave -14.5% / -19.5% on the earlier version |
@@ -153,27 +153,31 @@ passed and 15 failed, every failure listed, in 18 min 20 s.
 
 ### pktbuf (ASAP7)
 
-Four ports, three queues a port, 12 SRAMs, core clock 880 ps, 57,366 cells
-after routing without taps and fill, 63% of the core with taps and SRAMs.
-The start was built from the settings of `7269e47`, frozen in `184436b`
-(`blocks/pktbuf/MANIFEST.sha256`, checked in CI) and signed off with every
-check at `f244ea1` (`runs/pktbuf/full.md`). The drop counts standard cells
-only, here and on pktbuf_v2. The release run's start, owner's script and rerun
-gave the frozen figures to the last digit.
+Four ports, three queues a port, 12 SRAMs, core clock 880 ps. The version of
+the reset mends has 57,949 cells and 62.7% utilization, was frozen at
+`6c4f5d5` and signed off with every check before the tool ran on it: 24 pass,
+`slack` and `frozen` open, and `mutants` at 25 of 30 (83%, the bar 85%), a
+listed miss (`runs/release.md`, *Layouts of the reset mends*). The drop counts
+standard cells only, here and on pktbuf_v2.
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, release 3.0 | Bar |
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 17.293 (2.470%) | 14.392 (-16.8%) | 17.293 | 12.726 (-26.4%) | At most 13.834 and 14.392: met |
-| Worst VSS drop (mV) | 17.946 (2.564%) | 16.734 (-6.8%) | 17.946 | 13.196 (-26.5%) | At most 14.357 and 16.734: met |
-| Slow setup WNS / TNS (ps) | -84.176 / -11,329.011 | -84.929 / -11,999.100 | -84.176 / -11,329.011 | -84.129 / -11,300.673 | No worse: met, better |
-| Hold WNS, slow / fast (ps) | 27.406 / 19.651 | 27.031 / 19.634 | 27.406 / 19.651 | 27.406 / 19.651 | No worse: met, equal |
-| Fast setup WNS (ps) | 352.362 | 352.043 | 352.362 | 352.390 | No worse: met, better |
-| Checks | 14 pass, `slack` open (judged twice, the first lost a router tile to memory) | 14 pass, `slack` open (judged three times, the first two lost a router tile) | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open, and no new deck marker where the tool drew | No short, open or new marker: met on the tool's result |
-| Tool time and memory | | | | 8 min 52 s, 6.9 GB (the tool 528.4 s) | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical, second replay refused, planted short traced in 197.5 s | Trace in 10 min: met |
+| Worst VDD drop (mV) | 16.070 (2.296%) | 14.643 (-8.9%) | 16.070 | 14.031 (-12.7%) | At most 12.856: missed, listed. At most 14.643: met |
+| Worst VSS drop (mV) | 14.693 (2.099%) | 13.348 (-9.2%) | 14.693 | 12.570 (-14.4%) | At most 11.754: missed, listed. At most 13.348: met |
+| Slow setup WNS / TNS (ps) | -124.623 / -96,666.199 | -124.874 / -97,834.509 | -124.623 / -96,666.199 | -124.623 / -96,640.250 | No worse: met, TNS better |
+| Hold WNS, slow / fast (ps) | 45.240 / 16.645 | 45.051 / 16.616 | 45.240 / 16.645 | 45.240 / 16.645 | No worse: met, equal |
+| Fast setup WNS (ps) | 327.905 | 327.704 | 327.905 | 327.910 | No worse: met, better |
+| Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
+| Tool time and memory | | | | 18 min 46 s, 7.1 GB | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical (1,955 shapes), second replay refused, planted short traced in 363.2 s | Trace in 10 min: met |
 
-The release list has 32 straps, 20 pads and 166 vias, byte for byte the list of
-the reserve's trial run (`runs/track_usage.md`).
+The start misses the window it must meet: its slow setup WNS is 14.2% of the
+period against 5% to 10%, and slow recovery misses by 75 ps from the core
+reset synchronizer to the counters' resets. The tool kept its first two
+rounds (60 straps, 686 pads, 1,209 vias) and lost rounds 3 to 6 to a 0.02 ps
+fall of the slow corner's worst hold slack at the worst hot spot, so both cuts
+are missed. On the earlier version (release 3.0, `c4331b3`) it cut 26.4% and
+26.5% with every bar met.
 
 ### pktbuf_v2 (ASAP7)
 
@@ -278,7 +282,10 @@ files named below are in `runs/`.
 
 | Issue | Figure and cause | Record |
 |---|---|---|
-| pktbuf and pktbuf_v2 of the reset mends | Their new layouts, sign-off with every check, judges and tool runs were under way when this was written, so their tables are release 3.0's, made from the RTL before `6c4f5d5`. | `release.md` |
+| pktbuf's start outside its window | The start of the reset mends misses slow setup by 124.6 ps, 14.2% of the 880 ps period against the 5% to 10% it must, and slow recovery by 75 ps from the core reset synchronizer to the counters' resets. A new run would bring the period back, as pktbuf_v2's was, or shorten the worst path (ingress cell count to queue depth through the bank arbiter); neither was run. | `release.md` |
+| pktbuf's cuts on the new start | The tool cut 12.7% and 14.4%, against 20%: rounds 3 to 6 each lowered the slow corner's worst hold slack by 0.02 ps at the worst hot spot, which the hold bar refuses. No change has been tried on this version; the earlier version met every bar. | `release.md` |
+| pktbuf's mutants | On the start of the reset mends the bench caught 25 of 30 mutants (83%, the bar 85%). Two sit on the power-up clear of the link state, which the bench's zero start cannot show, and one on a pointer synchronizer's hold outside RUN, which shows only with skew. | `signoff/pending` |
+| pktbuf_v2's slew | The four-queue start of the reset mends leaves 48 slow-corner pins over the 0.32 ns slew limit (worst 0.3435 ns), which the stock flow's repair did not mend, so `electrical` fails on every stage and is listed. | `release.md` |
 | A packet right behind a core reset can be lost | A port hears of another domain's reset only through its synchronizer, so it takes words until the fourth edge of its clock after the first core edge. A packet begun in that time is cut with the reset: in the bench's case of a core reset at the edge of a packet's last word, the packet right behind it was lost in 21 of 40 cases. | `pktbuf/reset_tests.md` |
 | Minimum reset width | Each reset must be held for five cycles of the slowest clock. A shorter one can end while another domain's port still takes transfers, and an access accepted then is lost. | Specification of pktbuf, *Resets of one domain* |
 | hdrparse's SRAM inputs take the reset | The address and data registers of both SRAMs are cleared with their enables, so a reset in a write's window can move it. The flow table is cleared after every release and a counter row is written when its flow is learned again, so no moved word is read. hdrparse was not changed, and its specification states every flip-flop takes the reset. | `macarray/reset_tear.md` |

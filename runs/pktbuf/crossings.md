@@ -10,12 +10,15 @@ synchroniser, and the link state as what gates the pointer and handshake synchro
 outside RUN.
 
 `signoff run signoff/CONFIG.toml --only crossings --out build/signoff/CONFIG-crossings` on the start of each
-small configuration, built from the RTL of this change:
+small configuration, and the sign-off of the full-size starts with every check, all built from the RTL of the
+reset mends:
 
 | Configuration | Result | Pointer crossings | Link-state crossings | Handshake crossings |
 |---|---|---|---|---|
 | pktbuf_small | PASS, 8 of 8 items, 1,592 crossings | 12 | 8 | 2 |
 | pktbuf_mini | PASS, 8 of 8 items | 24 | 8 | 2 |
+| pktbuf | PASS, 8 of 8 items, 33,424 crossings (sign-off of the start with every check) | 64 | 8 | 2 |
+| pktbuf_v2 | PASS, 8 of 8 items, 24,784 crossings (sign-off of the start with every check) | 64 | 8 | 2 |
 
 The check takes a single bit. With the entries moved to bit 2's neighbour, `wr_bin[1]` and the like, on
 `pktbuf_small`, it failed as it should:
@@ -23,5 +26,3 @@ The check takes a single bit. With the entries moved to bit 2's neighbour, `wr_b
     FAIL  crossings    6 of 8 items passed, 15 s
             fail unlisted/func: 4 crossings with no [[crossing]] entry: buffer.g_port[0].in_fifo.rd_bin[2] (clk_core) to buffer.g_port[0].in_fifo.rd_gray_w1[2] (clk_line), ...
             fail synchroniser/buffer.g_port[*].in_fifo.wr_gray: buffer.g_port[*].in_fifo.wr_bin[1], ...: matches no crossing that an earlier entry has not taken
-
-The full size and `pktbuf_v2` are judged with every check in their starts' sign-off (runs/release.md).
