@@ -116,8 +116,8 @@ block's verdict. The table gives each block's result and the run that made it.
 
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
-| pktbuf (ASAP7) | see the block's table | -12.7% / -14.4% | Both 20% cuts; the start's setup window | Layouts of the reset mends; release 3.0 gave -26.4% / -26.5% on the earlier version |
-| pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`) | -20.2% / -21.8% | None | Release 3.0 (tool's second try) |
+| pktbuf (ASAP7) | PASS, 6 listed misses (`slack`, both cuts) | -12.7% / -14.4% | Both 20% cuts; the start's setup window | Layouts of the reset mends; release 3.0 gave -26.4% / -26.5% on the earlier version |
+| pktbuf_v2 (ASAP7) | see the block's table | 0.0% / 0.0% | All four drop bars; the start's slew | Layouts of the reset mends; release 3.0 gave -20.2% / -21.8% on the earlier version |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends (`5a0929a`); release 3.0 gave -14.5% / -19.5% on the earlier version |
 | Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor | Local CI |
@@ -169,7 +169,8 @@ standard cells only, here and on pktbuf_v2.
 | Fast setup WNS (ps) | 327.905 | 327.704 | 327.905 | 327.910 | No worse: met, better |
 | Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
 | Tool time and memory | | | | 18 min 46 s, 7.1 GB | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical (1,955 shapes), second replay refused, planted short traced in 363.2 s | Trace in 10 min: met |
+| Whole job | | | | Replay identical (1,955 shapes), second replay refused, planted short traced in 363.2 s, and sign-off judged the replayed layout as the tool's result | Trace in 10 min: met |
+| DRC where the tool drew | | | | No new marker in 56 windows; 292 more markers each of V2.M3.AUX.2 and V5.M6.AUX.2, reported apart | No new marker: met |
 
 The start misses the window it must meet: its slow setup WNS is 14.2% of the
 period against 5% to 10%, and slow recovery misses by 75 ps from the core
@@ -182,31 +183,25 @@ are missed. On the earlier version (release 3.0, `c4331b3`) it cut 26.4% and
 ### pktbuf_v2 (ASAP7)
 
 pktbuf after the netlist drop that gives every port a fourth queue, in
-pktbuf's own floorplan. Its first start missed the window (-98.432 ps, 11.2%
-of 880 ps), so the period was brought back once to 910 ps
-(`runs/pktbuf/v2.md`). It was frozen at `61232bf`
-(`blocks/pktbuf_v2/MANIFEST.sha256`, checked in CI) and signed off with every
-check (25 pass, `slack` and `frozen` open) before the tool first ran on it.
+pktbuf's own floorplan, core clock 910 ps (`runs/pktbuf/v2.md`). The version
+of the reset mends has 62,977 cells and 66.5% utilization, was frozen at
+`6c4f5d5` and signed off with every check before the tool ran on it: 24 pass,
+`slack` and `frozen` open, and `electrical` failing on 48 slow-corner pins
+over the slew limit, a listed miss (`runs/release.md`, *Layouts of the reset
+mends*).
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch, release 3.0 | Bar |
-|---|---|---|---|---|---|
-| Worst VDD drop (mV) | 17.544 (2.506%) | 15.962 (-9.0%) | 17.544 | 13.994 (-20.2%) | At most 14.035 and 15.962: met |
-| Worst VSS drop (mV) | 15.837 (2.262%) | 14.333 (-9.5%) | 15.837 | 12.378 (-21.8%) | At most 12.670 and 14.333: met |
-| Slow setup WNS / TNS (ps) | -71.559 / -12,491.408 | -71.778 / -12,994.804 | -71.559 / -12,491.408 | -71.559 / -12,472.831 | No worse: met, TNS better |
-| Hold WNS, slow / fast (ps) | 26.914 / 19.396 | 26.751 / 19.407 | 26.914 / 19.396 | 26.914 / 19.396 | No worse: met, equal |
-| Fast setup WNS (ps) | 308.073 | 307.719 | 308.073 | 308.076 | No worse: met, better |
-| Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open, and no new deck marker where the tool drew | No short, open or new marker: met |
-| Tool time and memory | | | | 18 min 7 s beside other blocks, 7.5 GB (the tool 1,072.8 s), after a first try that passed the 30-minute guard at 1,996 s | 30 min, 16 GB: met on the second try |
-| Whole job | | | | Replay identical (1,225 shapes), second replay and the first netlist's list refused, planted short traced in 294.6 s, and sign-off judged the replayed layout as the tool's result | Trace in 10 min: met |
+| Figure | Start | Owner's script | gridpatch | Bar |
+|---|---|---|---|---|
+| Worst VDD drop (mV) | 17.874 (2.553%) | 16.009 (-10.4%) | 17.874 (no change kept) | At most 14.299 and 16.009: missed, listed |
+| Worst VSS drop (mV) | 16.358 (2.337%) | 13.873 (-15.2%) | 16.358 | At most 13.086 and 13.873: missed, listed |
+| Slow setup WNS / TNS (ps) | -68.259 / -28,551.032 | -68.521 / -29,333.574 | the start's | No worse: met |
+| Hold WNS, slow / fast (ps) | 31.565 / 19.336 | 31.378 / 19.308 | the start's | No worse: met |
+| Tool time and memory | | | 25 min 1 s, 7.6 GB | 30 min, 16 GB: met |
 
-The release list has 89 straps, 317 pads and 819 vias, byte for byte the list
-of the reserve's trial run, whose own solve read 13.973 / 12.360 mV. VDD meets
-its 20% cut by 0.041 mV. Release 3.0's start, owner's script and rerun gave
-the frozen figures to the last digit. The first tool try ran its rounds for
-1,430 s at load averages of 25 to 56, with the router's checker in one process
-for want of memory, passed the 30-minute guard at 1,996 s and took its metal
-back (`runs/release.md`). Release 2.0's result (-22.1% / -25.4%) is in
-`runs/release.md`.
+The tool kept none of its 36 batches, since every round lowered the slow
+corner's setup TNS by 5 to 15 ps behind the core side's link state, so all
+four drop bars are missed on this version. Release 3.0 met every bar on the
+earlier version (-20.2% and -21.8%).
 
 ### hdrparse (IHP SG13G2)
 
@@ -284,6 +279,7 @@ files named below are in `runs/`.
 |---|---|---|
 | pktbuf's start outside its window | The start of the reset mends misses slow setup by 124.6 ps, 14.2% of the 880 ps period against the 5% to 10% it must, and slow recovery by 75 ps from the core reset synchronizer to the counters' resets. A new run would bring the period back, as pktbuf_v2's was, or shorten the worst path (ingress cell count to queue depth through the bank arbiter); neither was run. | `release.md` |
 | pktbuf's cuts on the new start | The tool cut 12.7% and 14.4%, against 20%: rounds 3 to 6 each lowered the slow corner's worst hold slack by 0.02 ps at the worst hot spot, which the hold bar refuses. No change has been tried on this version; the earlier version met every bar. | `release.md` |
+| pktbuf_v2's drop bars on the new start | The tool kept none of its 36 batches, since every round lowered the slow setup TNS by 5 to 15 ps behind the core side's link state, whose decode fans out to every core-side port. A copy of the up condition registered for each port would take it off those paths; that was not tried. | `release.md` |
 | pktbuf's mutants | On the start of the reset mends the bench caught 25 of 30 mutants (83%, the bar 85%). Two sit on the power-up clear of the link state, which the bench's zero start cannot show, and one on a pointer synchronizer's hold outside RUN, which shows only with skew. | `signoff/pending` |
 | pktbuf_v2's slew | The four-queue start of the reset mends leaves 48 slow-corner pins over the 0.32 ns slew limit (worst 0.3435 ns), which the stock flow's repair did not mend, so `electrical` fails on every stage and is listed. | `release.md` |
 | A packet right behind a core reset can be lost | A port hears of another domain's reset only through its synchronizer, so it takes words until the fourth edge of its clock after the first core edge. A packet begun in that time is cut with the reset: in the bench's case of a core reset at the edge of a packet's last word, the packet right behind it was lost in 21 of 40 cases. | `pktbuf/reset_tests.md` |
@@ -320,7 +316,7 @@ files named below are in `runs/`.
 | Timing margin on IHP unconfirmed | `timing_margin_ps` is 10 ps until hdrparse's extraction confirms one. | Specification, *Timing margin* |
 | Electromigration widening | A batch over a current limit is removed, since widening or adding cuts is not built. | Review row R21 |
 | Estimate under dense signal wiring | Wires up to four layers away are charged unless a supply shape lies between, but full signal tracks above a wire shield it in OpenRCX too, so the estimate overcharges there. | `rcx_reach.md` |
-| Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. Release 3.0 adds 6, 0, 12 and 100 on pktbuf, and release 2.0 added 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
+| Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. The tool on the version of the reset mends adds 292 each of V2.M3.AUX.2 and V5.M6.AUX.2 on pktbuf, release 3.0 added 6, 0, 12 and 100 there, and release 2.0 added 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
 | Block size | The full block has 57,366 cells after routing against the planned 45,000. | `pktbuf/full.md` |
 | Attribution on six layers | The full start's layer shares were taken for M1, M2, M5, M6, M7 and V6 only. | `pktbuf/attribution.md` |
 | DRC sampling | Signoff's `drc` samples 42 of pktbuf's 210 windows, so the deck runs wherever the tool drew. The whole die was stopped a third of the way after 16 minutes. | `drc_windows.md` |

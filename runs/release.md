@@ -10,13 +10,21 @@ was not laid out again. The tool is that of `3f60445`, as in release 3.0.
 
 ### Commands and times
 
-| Step | macarray |
-|---|---|
-| Start from RTL (`make macarray-start MACARRAY_CORES=5`) | 24 min 21 s beside pktbuf's start |
-| Judges of start, owner's script and rerun (`make -j3`, ten checks each) | 26 min 44 s |
-| Sign-off of the start with every check | 17 min 20 s: 26 pass, `slack` and `frozen` open |
-| Tool (`make macarray-tool`) | 15 min 23 s (the tool 915 s, 3.8 GB) |
-| Verdict | PASS, 77 passed, 10 listed misses (`slack`, `frozen`, the four drop bars), 19 of 19 bars judged |
+| Step | pktbuf | pktbuf_v2 | macarray |
+|---|---|---|---|
+| Start from RTL (`make B-start`) | 2 h 18 min 42 s (9 cores) | 1 h 40 min to a detailed route killed for memory beside pktbuf's judges, then the detailed route and the rest by hand (32 min on 10 cores) | 24 min 21 s (5 cores) |
+| Judges of start and owner's script, then the rerun | 16 min 12 s (`-j2`), then 10 min 2 s | 22 min 29 s (`-j2`), then see the rerun below | 26 min 44 s (`-j3`, ten checks each) |
+| Sign-off of the start with every check | 14 min 54 s: 24 pass, `mutants` 25 of 30, `slack` and `frozen` open | 24 pass, `electrical` failing, `slack` and `frozen` open | 17 min 20 s: 26 pass, `slack` and `frozen` open |
+| Tool (`make B-tool`) | 18 min 46 s (7.1 GB) | 25 min 1 s (the tool 24 min 50 s, 7.6 GB) | 15 min 23 s (the tool 915 s, 3.8 GB) |
+| Judge of the tool's result | 8 min 56 s; the replayed layout's gave the same figures (14 pass, `slack` open) | | 19 min 26 s with the replay's |
+| Whole job | replay identical (1,955 shapes), second replay refused, short traced in 363.2 s | | 8 min 3 s: replay identical (504 shapes), second replay refused, shorts traced in 131.1 s (rails) and 112.1 s (signal) |
+| DRC where the tool drew | 29 min 6 s: 56 windows of 20 um, no new marker; 292 more V2.M3.AUX.2 and 292 more V5.M6.AUX.2 markers, reported apart | | 1 h 31 min 9 s, the kit's full rule set on the whole die (157 of 2,704 windows hold the tool's shapes): no new marker |
+| Verdict | PASS, 71 passed, 6 listed misses (`slack`, both 20% cuts), 17 of 17 bars judged | | PASS, 77 passed, 10 listed misses (`slack`, `frozen`, the four drop bars), 19 of 19 bars judged |
+
+Two heavy steps at once cost a rebuild: the first judges of pktbuf, started while pktbuf_v2's detailed route ran,
+took the machine to 294 MB free, and the kernel killed the route (18.2 GB). Its global route was kept, and the
+detailed route and the steps after it were run through the flow's own targets by hand. The judge of macarray's
+replayed layout gave the tool's figures (16 pass, `slack` open).
 
 A first start of the every-check sign-off through make ran beside the tool's make on the same block and stopped at
 once on a stamp race (`finish.sha.new` gone); the same `signoff run` was then started by hand.
@@ -45,6 +53,29 @@ rounds 3 to 6: each lowered the slow corner's worst hold slack from 45.240 to 45
 `g_port[2].in_fifo.store[6][30]`, which the hold bar refuses, at the hot spots beside `clkbuf_leaf_1_clk_core`,
 the worst cell of both rails as on the earlier version. Both 20% cuts are therefore missed (12.7% and 14.4%),
 listed in `stages/known_misses.tsv`, and both owner's bars are met. No change was tried on this version.
+
+### pktbuf_v2
+
+| Figure | Start | Owner's script | gridpatch | Bar |
+|---|---|---|---|---|
+| Worst VDD drop (mV) | 17.874 (2.553%) | 16.009 (-10.4%) | 17.874 (0.0%, no change kept) | At most 14.299 and 16.009: missed |
+| Worst VSS drop (mV) | 16.358 (2.337%) | 13.873 (-15.2%) | 16.358 (0.0%) | At most 13.086 and 13.873: missed |
+| Slow setup WNS / TNS (ps) | -68.259 / -28,551.032 | -68.521 / -29,333.574 | the start's | No worse |
+| Hold WNS, slow / fast (ps) | 31.565 / 19.336 | 31.378 / 19.308 | the start's | No worse |
+| Tool time and memory | | | 24 min 50 s, 7.6 GB | 30 min, 16 GB: met |
+
+The start has 62,977 cells, 66.5% utilization and 64.4 mW, and its slow WNS is 7.5% of the 910 ps period, inside
+the window. Signed off with every check it passes 24, with `slack` and `frozen` open and `electrical` failing: 48
+pins over the 0.32 ns slew limit at the slow corner (worst 0.3435 ns) and one at the fast corner, which the stock
+flow's repair left. The worst setup path starts at the core side's link state (`line_link.side_b.phase[1]`), whose
+decode is the crossing's up condition for every core-side port.
+
+The tool ran its six rounds of six batches each and kept none: every round lowered the slow corner's setup TNS by
+5 to 15 ps at endpoints behind that path (`buffer.core.rx_oversize[92]` the worst), which the TNS bar refuses. The
+result is the start, all four drop bars are missed and listed, and no change was tried on this version. The
+earlier version met every bar (-20.2% and -21.8%). A likely cause, not tested here, is that the up condition is
+one decode of the link state that fans out to every core-side port, so any strap near its tree moves many
+endpoints at once; registering a copy of it for each port would take it off those paths.
 
 ### macarray
 
