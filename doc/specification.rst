@@ -755,10 +755,10 @@ flow adds its cells, so the floorplan is set near 58% to end near 65%
 100 cells.
 
 The frozen start came out larger in cells and about as planned in area.
-Synthesis gave 49,602 cells and the routed block has 57,366 (taps and fill
-left out), 27% over the estimate, with most of the excess already in the
-synthesized netlist. They take 7,887 um²,
-so cells, taps and SRAMs fill 63% of the 19,457 um² core.
+Its first version had 57,366 cells after routing (taps and fill left out),
+27% over the estimate, with most of the excess already in the synthesized
+netlist. The start of the reset mends has 57,949 placed cells, and cells,
+taps and SRAMs fill 62.7% of the 19,540 um² core.
 
 Grid and feed points
 ~~~~~~~~~~~~~~~~~~~~
@@ -781,15 +781,15 @@ a point enters its landing strap at one place.
 gave a drop above the block's share and below 4% (next section). The sweep is
 not monotonic, because the worst cell moves with the phase of the array
 (32.4 um read worse than 43.2 um), and its record is in
-``runs/pktbuf/feeds.md``. The frozen 880 ps start, with the same points, drops
-17.293 mV (2.47%) on VDD and 17.946 mV (2.56%) on VSS, which is below the
-block's share of 3%. The points stay frozen with the start, since the bar is a
+``runs/pktbuf/feeds.md``. The frozen 880 ps start of the reset mends,
+with the same points, drops 16.070 mV (2.30%) on VDD and 14.693 mV (2.10%)
+on VSS, which is below the block's share of 3%. The points stay frozen with the start, since the bar is a
 cut against the start's own figure.
 
 Most of the block's power is in the SRAMs. The fakeram7 Liberty charges
 1.345 pJ on each clock edge, whatever ``ce_in`` is, which is about 3 mW a
 macro at 880 ps. Sign-off's instance power of the start gives the 12 macros
-38.5 mW of the block's 64.5 mW (60%), and that current reaches them through
+38.5 mW of the block's 64.6 mW (60%), and that current reaches them through
 the grid beside the worst cells in the channels between SRAM columns. The
 power model and the feed points are frozen with the start.
 
@@ -917,9 +917,11 @@ Each test block goes through the stock flow with its core clock near its
 limit. The start's slow-corner setup WNS after routing, as sign-off reports
 it, must be negative and between 5% and 10% of the core period in size.
 
-The frozen start of pktbuf has a core period of 880 ps. Sign-off reads a
-slow-corner setup WNS of -84.2 ps (-9.6% of the period, 825 of 9,645 endpoints
-failing, -11.3 ns in all) and a hold WNS of +19.7 ps. The trials that chose the
+The frozen start of pktbuf has a core period of 880 ps. On its first version
+sign-off read a slow-corner setup WNS of -84.2 ps (-9.6% of the period). The
+start of the reset mends reads -124.6 ps (-14.2%, 1,866 of 9,662 endpoints
+failing, -96.7 ns in all) and a hold WNS of +16.6 ps, outside the window, a
+listed miss in the README. The trials that chose the
 period are in the period record (``runs/pktbuf/period.md``).
 
 Settings
