@@ -91,14 +91,21 @@ checks must be judged again. The results are written to
 The RTL mends of `6c4f5d5` (a longest packet into the last reserve, resets
 of one domain reaching another only through synchronizers on its clock,
 register and bank writes that a reset cannot tear) changed the netlists of
-pktbuf, pktbuf_v2, the small pktbuf and macarray, which were frozen again as
-new block versions and are laid out again by the stock flow
-(`runs/release.md`, *Layouts of the reset mends*). macarray's new version and
-the small pktbuf are laid out and judged, and their tables below give the new
-figures. The new versions of pktbuf and pktbuf_v2 are being laid out, and
-until their tables say otherwise the figures below for those two blocks are
-release 3.0's, made from the RTL before `6c4f5d5`. hdrparse's RTL did not
-change.
+pktbuf, pktbuf_v2, the small pktbuf and macarray. Each was frozen again as a
+new block version, laid out by the stock flow from its frozen settings, signed
+off with every check and judged, and the tables below give the new figures
+(`runs/release.md`, *Layouts of the reset mends*). hdrparse's RTL did not
+change, so its figures are still release 3.0's. The tool is that of `3f60445`
+on every block. No ECO or metal patch was ever applied to a start, so no such
+script was retired with the old layouts. The owner's timing ECO was not run
+on the new versions, and the ECO table below is release 3.0's, on the earlier
+versions of pktbuf_v2 and macarray.
+
+On the new versions the tool does worse: pktbuf keeps both owner's bars but
+misses both 20% cuts, pktbuf_v2 keeps no change and misses all four drop
+bars, and macarray misses all four as before, by more. pktbuf's new start
+also misses its setup window. Each is a listed miss with its cause in
+*Known issues*, and none has had an attempt of its own yet.
 
 Release 3.0 is commit `c4331b3`. Its tool is that of `3f60445` (the track
 reserve of `eb45f74` and the faster rounds of `3f60445`), and the commits
@@ -248,14 +255,15 @@ supply pin, SRAMs included.
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
 | Checks | 26 of 28 on every check, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open | No short or open: met |
 | Tool time and memory | | | | 15 min 23 s, 3.8 GB (the tool 915 s) | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical (504 shapes), second replay refused, planted shorts traced in 131.1 s (rails) and 112.1 s (rail and signal), and sign-off judged the replayed layout as the tool's result | Trace in 10 min: met |
+| DRC | | | | The kit's full rule set on the whole die, 1 h 31 min: no new marker | No new marker: met |
 
 The tool kept 7 of its 27 batches (56 pads and 448 vias, no strap) and misses
 all four drop bars. On the earlier version it reached 3.256 / 2.315 mV (-14.5%
 and -19.5%) against 3.808 / 2.875 mV, and three general changes tried there
 (two batch orders and stacks beside the stock ones) met no bar
 (`runs/macarray/start.md`), so the misses stand with the new figures. The
-whole job, the DRC of the kit's full rule set and the owner's timing ECO were
-not yet run on the new version; the ECO table above is the earlier version's.
+owner's timing ECO was not run on the new version.
 
 ### Small pktbuf (CI)
 
