@@ -71,7 +71,7 @@ The stages run again only when the content of their inputs changes.
 | `make pktbuf-whole-job` | A replay of the change list on a fresh start, a hand-drawn short planted for the connectivity report, and the hot-spot counts |
 | `make pktbuf-verdict` | The verdict alone, on what is already judged (`stages/verdict.mk`) |
 | `make pktbuf-v2-eco`, `make macarray-eco` | The owner's timing ECO (`stages/eco.tcl`) on the start and on the tool's result, both judged, a second run on the start, and the comparison with its bars (`stages/eco_compare.tcl`, written to `build/BLOCK/eco/`) |
-| `make -k release` | Every result of all four blocks from committed files, with the whole jobs and the judge of each replayed layout, DRC where the tool drew, both ECO comparisons, the sign-off of the four-queue and macarray starts with every check, and the refusal of the first netlist's list on the four-queue start |
+| `make -k release` | Every result of all four blocks from committed files, with the whole jobs and the judge of each replayed layout, DRC where the tool drew, both ECO comparisons, the sign-off of the pktbuf, four-queue and macarray starts with every check, and the refusal of the first netlist's list on the four-queue start |
 
 `make pktbuf-judged`, `make pktbuf-v2-judged`, `make hdrparse-judged` and
 `make macarray-judged` end with the verdict. Every stage is judged with the
