@@ -296,7 +296,7 @@ files named below are in `runs/`.
 | Reset tears shown only with added delays | The torn register write and the moved bank write show in zero-delay simulation only on copies of the earlier RTL with delays added by hand; the new RTL was run with the same kind of delay, not with extracted delays. | `pktbuf/reset_tests.md`, `macarray/reset_tear.md` |
 | Memory measured on few runs | Sampled on few runs, last in release 3.0, where the largest process of the tool's run peaked at 6.9 GB (pktbuf), 7.5 GB (pktbuf_v2), 2.6 GB (hdrparse) and 3.8 GB (macarray). The tool's process stays flat because a round's parasitics go into the corner's own set by name (`9de31fd`), which `tests/unit/parasitics_per_corner.test.tcl` checks over three rounds. | `release.md` |
 | VDD drop bar missed on hdrparse | Every attempt missed the 20% cut (1.557 mV), best 1.610 mV (-17.3%, run 4, `56f0d96`), so the tool is not tuned further here. The free tracks alone reach -23.9% at 1.910 ps of slow WNS, so the timing bar sets the limit. | `hdrparse/start.md` |
-| Small block's drop bars missed | The worst cells are `clk_line` buffers on port paths near the worst slacks, where protection refuses every candidate, so the cut is 0.5% and 1.5% at `e062142`, under the 1.2% VDD floor. The method case's `metal_was_added` and three tests that need a passed round fail likewise and are listed. | `release.md` |
+| Small block's drop bars missed | On the version of the reset mends the tool cuts 1.4% and 0.6% (`6c4f5d5`), under the 0.9% VSS floor, which is listed; the VDD floor is met. On the earlier version the worst cells were `clk_line` buffers on port paths near the worst slacks, where protection refused every candidate; this version's cause was not traced. The method case's `metal_was_added` and three tests that need a passed round fail likewise and are listed. | `release.md` |
 | Estimate screen blind to clock gains | It charges no clock net, so it misses the setup that load on a capture clock gives back, and each strap set that fails costs a judged round (about 90 s on pktbuf). | `pktbuf/full.md` |
 | Tests of removed procedures and former rules | Ported to the current tool. The three tests of a round that names no strap read a run whose naming names nothing, and none asserts that a named round keeps its other batches. | |
 | Naming from paths | The share of a port budget's move cannot separate two registers almost equally far from the mean (hdrparse run 7), and a strap beside a protected wire on another layer can fail a round before the naming bars it. | `hdrparse/trace.md` |
@@ -319,13 +319,13 @@ files named below are in `runs/`.
 | Parting clock nets left to the naming | The clock net where launch and capture part is not protected, since that kept every gaining candidate off pktbuf's worst VSS cell (-11.8%). | Specification, *Protected paths* |
 | IHP port window | The IHP kit holds a block with macros to sign-off's 3% or 500 ps. A block without macros would need 2% or 300 ps. | |
 | pktbuf block judge reads the netlist | In the netlist the SDC cannot tell SRAMs from registers, but pktbuf's SDC takes the mean only for `clk_line` and `clk_reg`, which clock no SRAM, so the judge equals sign-off. | `judge.md` |
-| Candidate forms on ASAP7 | The 0.544 um M7 landing strap cannot be widened, nor a stock V6 crossing upgraded, and both rails compete for the M6 tracks at a feed row, so pktbuf_v2's VDD stops at -22.1% (-26.2% in the second run). | `release.md` |
+| Candidate forms on ASAP7 | The 0.544 um M7 landing strap cannot be widened, nor a stock V6 crossing upgraded, and both rails compete for the M6 tracks at a feed row, so pktbuf_v2's VDD stopped at -22.1% (-26.2% in the second run) on the earlier version. | `release.md` |
 | Reduced block far from its bars | Last run before the bound by work (`82bd386`, -4.2% and -6.0%). | |
 | Timing margin on IHP unconfirmed | `timing_margin_ps` is 10 ps until hdrparse's extraction confirms one. | Specification, *Timing margin* |
 | Electromigration widening | A batch over a current limit is removed, since widening or adding cuts is not built. | Review row R21 |
 | Estimate under dense signal wiring | Wires up to four layers away are charged unless a supply shape lies between, but full signal tracks above a wire shield it in OpenRCX too, so the estimate overcharges there. | `rcx_reach.md` |
 | Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. The tool on the version of the reset mends adds 292 each of V2.M3.AUX.2 and V5.M6.AUX.2 on pktbuf, release 3.0 added 6, 0, 12 and 100 there, and release 2.0 added 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
-| Block size | The full block has 57,366 cells after routing against the planned 45,000. | `pktbuf/full.md` |
+| Block size | The full block of the reset mends has 57,949 placed cells against the planned 45,000 (57,366 on the earlier version). | `pktbuf/full.md` |
 | Attribution on six layers | The full start's layer shares were taken for M1, M2, M5, M6, M7 and V6 only. | `pktbuf/attribution.md` |
 | DRC sampling | Signoff's `drc` samples 42 of pktbuf's 210 windows, so the deck runs wherever the tool drew. The whole die was stopped a third of the way after 16 minutes. | `drc_windows.md` |
 | Small block without the drr run | The drr run needs two ports, so only the workload run serves CI. | `pktbuf/small.md` |
