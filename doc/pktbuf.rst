@@ -559,8 +559,10 @@ Four queues a port
 The netlist drop adds a fourth queue to every transmit port.
 ``blocks/pktbuf_v2/rtl/pktbuf_v2.sv`` instantiates ``pktbuf`` as ``buffer``
 with ``QUEUES = 4`` and every other parameter as in the full block, so no
-module changes. The block keeps ``pktbuf``'s floorplan: the same die, pins,
-SRAM placement, grid, feed points and SDC.
+module changes. The block keeps the floorplan of ``pktbuf``'s first layout: its die of
+149.644 by 137.992 um, pins, SRAM placement, grid, feed points and SDC.
+``pktbuf`` sizes its core from its cells, so its own die can differ slightly
+(150.013 by 138.332 um for the start of the reset mends).
 
 ``QW`` is 2 for three queues and for four, so the ports keep their widths. The
 code 3 on ``rx_queue`` and ``tx_queue``, which names no queue in ``pktbuf``,

@@ -124,7 +124,7 @@ block's verdict. The table gives each block's result and the run that made it.
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
 | pktbuf (ASAP7) | PASS, 6 listed misses (`slack`, both cuts) | -12.7% / -14.4% | Both 20% cuts; the start's setup window | Layouts of the reset mends; release 3.0 gave -26.4% / -26.5% on the earlier version |
-| pktbuf_v2 (ASAP7) | see the block's table | 0.0% / 0.0% | All four drop bars; the start's slew | Layouts of the reset mends; release 3.0 gave -20.2% / -21.8% on the earlier version |
+| pktbuf_v2 (ASAP7) | PASS, 12 listed misses (`slack`, `electrical`, the four drop bars) | 0.0% / 0.0% | All four drop bars; the start's slew | Layouts of the reset mends; release 3.0 gave -20.2% / -21.8% on the earlier version |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends (`5a0929a`); release 3.0 gave -14.5% / -19.5% on the earlier version |
 | Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor | Local CI |
@@ -155,8 +155,8 @@ against 1.0259 on pktbuf_v2, 1.0317 on both on macarray), so the smaller WNS
 gain on pktbuf_v2's result is in the routing, not in detours.
 
 The project's CI passed at `d9c52af` in 819 s. The local run of `.ci/run`
-with an empty HOME at `7fda6f3`, on an otherwise idle machine, gave 737
-passed and 15 failed, every failure listed, in 18 min 20 s.
+with an empty HOME at `35e5f9e`, beside pktbuf_v2's judges and whole job,
+gave 737 passed and 15 failed, every failure listed, in 21 min 7 s.
 
 ### pktbuf (ASAP7)
 
@@ -204,6 +204,8 @@ mends*).
 | Slow setup WNS / TNS (ps) | -68.259 / -28,551.032 | -68.521 / -29,333.574 | the start's | No worse: met |
 | Hold WNS, slow / fast (ps) | 31.565 / 19.336 | 31.378 / 19.308 | the start's | No worse: met |
 | Tool time and memory | | | 25 min 1 s, 7.6 GB | 30 min, 16 GB: met |
+| Whole job | | | Replay identical (0 shapes), but a second replay of the empty list was accepted, so the target fails; the first netlist's list was refused, for its die | Second replay refused: not met, listed |
+| DRC where the tool drew | | | Nothing drawn, no new marker | Met |
 
 The tool kept none of its 36 batches, since every round lowered the slow
 corner's setup TNS by 5 to 15 ps behind the core side's link state, so all
@@ -290,6 +292,8 @@ files named below are in `runs/`.
 | pktbuf_v2's drop bars on the new start | The tool kept none of its 36 batches, since every round lowered the slow setup TNS by 5 to 15 ps behind the core side's link state, whose decode fans out to every core-side port. A copy of the up condition registered for each port would take it off those paths; that was not tried. | `release.md` |
 | pktbuf's mutants | On the start of the reset mends the bench caught 25 of 30 mutants (83%, the bar 85%). Two sit on the power-up clear of the link state, which the bench's zero start cannot show, and one on a pointer synchronizer's hold outside RUN, which shows only with skew. | `signoff/pending` |
 | pktbuf_v2's slew | The four-queue start of the reset mends leaves 48 slow-corner pins over the 0.32 ns slew limit (worst 0.3435 ns), which the stock flow's repair did not mend, so `electrical` fails on every stage and is listed. | `release.md` |
+| pktbuf_v2's whole job on an empty list | The tool kept no change on the new four-queue start, so its change list is empty, and a second replay of it onto the replayed layout is accepted, since nothing tells the two layouts apart; `make pktbuf-v2-whole-job` fails on that step. | `release.md` |
+| First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the reset mends has a die of 150.013 by 138.332 um, while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool is refused on the four-queue start for its die, which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
 | A packet right behind a core reset can be lost | A port hears of another domain's reset only through its synchronizer, so it takes words until the fourth edge of its clock after the first core edge. A packet begun in that time is cut with the reset: in the bench's case of a core reset at the edge of a packet's last word, the packet right behind it was lost in 21 of 40 cases. | `pktbuf/reset_tests.md` |
 | Minimum reset width | Each reset must be held for five cycles of the slowest clock. A shorter one can end while another domain's port still takes transfers, and an access accepted then is lost. | Specification of pktbuf, *Resets of one domain* |
 | hdrparse's SRAM inputs take the reset | The address and data registers of both SRAMs are cleared with their enables, so a reset in a write's window can move it. The flow table is cleared after every release and a counter row is written when its flow is learned again, so no moved word is read. hdrparse was not changed, and its specification states every flip-flop takes the reset. | `macarray/reset_tear.md` |

@@ -13,18 +13,21 @@ was not laid out again. The tool is that of `3f60445`, as in release 3.0.
 | Step | pktbuf | pktbuf_v2 | macarray |
 |---|---|---|---|
 | Start from RTL (`make B-start`) | 2 h 18 min 42 s (9 cores) | 1 h 40 min to a detailed route killed for memory beside pktbuf's judges, then the detailed route and the rest by hand (32 min on 10 cores) | 24 min 21 s (5 cores) |
-| Judges of start and owner's script, then the rerun | 16 min 12 s (`-j2`), then 10 min 2 s | 22 min 29 s (`-j2`), then see the rerun below | 26 min 44 s (`-j3`, ten checks each) |
-| Sign-off of the start with every check | 14 min 54 s: 24 pass, `mutants` 25 of 30, `slack` and `frozen` open | 24 pass, `electrical` failing, `slack` and `frozen` open | 17 min 20 s: 26 pass, `slack` and `frozen` open |
+| Judges of start and owner's script, then the rerun | 16 min 12 s (`-j2`), then 10 min 2 s | 22 min 29 s (`-j2`), then about 10 min; the owner's script's `routing` lost a router tile to memory and was judged again by hand (8 min 51 s) | 26 min 44 s (`-j3`, ten checks each) |
+| Sign-off of the start with every check | 14 min 54 s: 24 pass, `mutants` 25 of 30, `slack` and `frozen` open | 24 pass (crossings, gatesim and mutants among them), `electrical` failing, `slack` and `frozen` open | 17 min 20 s: 26 pass, `slack` and `frozen` open |
 | Tool (`make B-tool`) | 18 min 46 s (7.1 GB) | 25 min 1 s (the tool 24 min 50 s, 7.6 GB) | 15 min 23 s (the tool 915 s, 3.8 GB) |
-| Judge of the tool's result | 8 min 56 s; the replayed layout's gave the same figures (14 pass, `slack` open) | | 19 min 26 s with the replay's |
-| Whole job | replay identical (1,955 shapes), second replay refused, short traced in 363.2 s | | 8 min 3 s: replay identical (504 shapes), second replay refused, shorts traced in 131.1 s (rails) and 112.1 s (signal) |
-| DRC where the tool drew | 29 min 6 s: 56 windows of 20 um, no new marker; 292 more V2.M3.AUX.2 and 292 more V5.M6.AUX.2 markers, reported apart | | 1 h 31 min 9 s, the kit's full rule set on the whole die (157 of 2,704 windows hold the tool's shapes): no new marker |
-| Verdict | PASS, 71 passed, 6 listed misses (`slack`, both 20% cuts), 17 of 17 bars judged | | PASS, 77 passed, 10 listed misses (`slack`, `frozen`, the four drop bars), 19 of 19 bars judged |
+| Judge of the tool's result | 8 min 56 s; the replayed layout's gave the same figures (14 pass, `slack` open) | about 10 min: the start's figures, 13 pass, `slack` and `electrical` open | 19 min 26 s with the replay's |
+| Whole job | replay identical (1,955 shapes), second replay refused, short traced in 363.2 s | 9 min 15 s, failed: the replay of the empty list is identical, but a second replay was accepted. The first netlist's list was refused for its die (pktbuf's new start is 150.013 by 138.332 um, pktbuf_v2 keeps 149.644 by 137.992 um), and the target, which expects the instances' reason, failed | 8 min 3 s: replay identical (504 shapes), second replay refused, shorts traced in 131.1 s (rails) and 112.1 s (signal) |
+| DRC where the tool drew | 29 min 6 s: 56 windows of 20 um, no new marker; 292 more V2.M3.AUX.2 and 292 more V5.M6.AUX.2 markers, reported apart | 53 s: nothing drawn, no new marker | 1 h 31 min 9 s, the kit's full rule set on the whole die (157 of 2,704 windows hold the tool's shapes): no new marker |
+| Verdict | PASS, 71 passed, 6 listed misses (`slack`, both 20% cuts), 17 of 17 bars judged | PASS, 65 passed, 12 listed misses (`slack`, `electrical`, the four drop bars), 17 of 17 bars judged; a first verdict failed on the owner's script's lost router tile | PASS, 77 passed, 10 listed misses (`slack`, `frozen`, the four drop bars), 19 of 19 bars judged |
 
 Two heavy steps at once cost a rebuild: the first judges of pktbuf, started while pktbuf_v2's detailed route ran,
 took the machine to 294 MB free, and the kernel killed the route (18.2 GB). Its global route was kept, and the
 detailed route and the steps after it were run through the flow's own targets by hand. The judge of macarray's
-replayed layout gave the tool's figures (16 pass, `slack` open).
+replayed layout gave the tool's figures (16 pass, `slack` open). The local CI at `35e5f9e` (`.ci/run`, empty HOME),
+beside pktbuf_v2's judges and whole job, gave 737 passed and 15 failed, all listed, in 21 min 7 s; its first run at
+`6257eba` failed only `cut_floor_test`, which still read the VDD floor's row after that row gave way to the VSS
+floor's.
 
 A first start of the every-check sign-off through make ran beside the tool's make on the same block and stopped at
 once on a stamp race (`finish.sha.new` gone); the same `signoff run` was then started by hand.
@@ -60,8 +63,8 @@ listed in `stages/known_misses.tsv`, and both owner's bars are met. No change wa
 |---|---|---|---|---|
 | Worst VDD drop (mV) | 17.874 (2.553%) | 16.009 (-10.4%) | 17.874 (0.0%, no change kept) | At most 14.299 and 16.009: missed |
 | Worst VSS drop (mV) | 16.358 (2.337%) | 13.873 (-15.2%) | 16.358 (0.0%) | At most 13.086 and 13.873: missed |
-| Slow setup WNS / TNS (ps) | -68.259 / -28,551.032 | -68.521 / -29,333.574 | the start's | No worse |
-| Hold WNS, slow / fast (ps) | 31.565 / 19.336 | 31.378 / 19.308 | the start's | No worse |
+| Slow setup WNS / TNS (ps) | -68.259 / -28,551.032 | -68.521 / -29,333.574 | the start's | No worse: met, equal |
+| Hold WNS, slow / fast (ps) | 31.565 / 19.336 | 31.378 / 19.308 | the start's | No worse: met, equal |
 | Tool time and memory | | | 24 min 50 s, 7.6 GB | 30 min, 16 GB: met |
 
 The start has 62,977 cells, 66.5% utilization and 64.4 mW, and its slow WNS is 7.5% of the 910 ps period, inside
