@@ -147,3 +147,16 @@ CLEAR, the register port is up again on its fourth edge, before two core edges, 
 the core reset's release alone, which is when the core side leaves STOP. With both changes every run of the
 four configurations passes on the new RTL, and the previous RTL still fails backpressure and both reset_core
 runs of the full size as listed above.
+
+## Stop and bring-up times of the crossings
+
+The specification gives, for each crossing, the latest edge at which a port stops after another domain's reset
+and the longest time from a release until the crossing is up on both sides (9 cycles of each of its two clocks).
+Both follow from the link state: a step of one side is seen by the other at its third edge, or its fourth when
+the first synchronizer stage settles late, and after the shortest reset the core side goes through HALT, STOP,
+CLEAR and RUN while waiting each time on the other side (1 + 4 + 4 core edges and 4 + 4 line edges on the longest
+chain). `tests/cases/pktbuf_link/run.sh` checks them on pktbuf_small with 20 seeds, each with its own random
+clock periods (0.5 to 2.0 ns) and 300 resets of random domain, moment and width (10 ps to 12 ns). Every seed
+passed; the worst share of a bound was 0.93 for the stop and 0.79 for a bring-up. The simulation has no
+settling time, so the late-settling cycle in each bound is not exercised. With the CLEAR to RUN step made to
+wait for the other side in RUN, the same bench stops with `LINK FAIL: a crossing never came up`.
