@@ -60,6 +60,9 @@ The unit suite and its planted faults run beside the small block's flow, and
 the SDC fault beside its judges. The tool's wall-clock guard is 10 minutes in
 CI (`CI_TOOL_MINUTES`).
 
+The bounds of pktbuf's crossings on stop and bring-up are checked outside CI
+by `tests/cases/pktbuf_link/run.sh` (`runs/pktbuf/reset_tests.md`).
+
 Full-size runs are outside CI. The `hdrparse-` and `pktbuf-v2-` targets do
 for the IHP block and the four-queue block what the `pktbuf-` ones below do.
 The stages run again only when the content of their inputs changes.
