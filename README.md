@@ -122,15 +122,17 @@ tool result and replayed layout, and each start gave its frozen figures. The
 run lost steps to a fault of the session that ran it and to memory with four
 blocks side by side, and those steps were made again on the same checkout. A last
 `make -k release` over it at `8e8a5bf` (*Final pass*) ended with every
-block's verdict. The table gives each block's result and the run that made it.
+block's verdict. The table gives each block's result and the run that made
+it; the rows of the reset mends' versions come from the layouts of that name,
+made at `6c4f5d5` with the records committed up to `e2d8625`.
 
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
 | pktbuf (ASAP7) | PASS, 6 listed misses (`slack`, both cuts) | -12.7% / -14.4% | Both 20% cuts; the start's setup window | Layouts of the reset mends; release 3.0 gave -26.4% / -26.5% on the earlier version |
 | pktbuf_v2 (ASAP7) | PASS, 12 listed misses (`slack`, `electrical`, the four drop bars) | 0.0% / 0.0% | All four drop bars; the start's slew | Layouts of the reset mends; release 3.0 gave -20.2% / -21.8% on the earlier version |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
-| macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends (`5a0929a`); release 3.0 gave -14.5% / -19.5% on the earlier version |
-| Small pktbuf (CI) | CI passes, misses listed | -0.5% / -1.5% | Both drop bars, CI's VDD cut floor | Local CI |
+| macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends; release 3.0 gave -14.5% / -19.5% on the earlier version |
+| Small pktbuf (CI) | CI passes, misses listed | -1.4% / -0.6% | Both drop bars, CI's VSS cut floor | Local CI at `35e5f9e` |
 
 Each full-size block has a table of the same form. Figures are sign-off's, TNS
 the block judge's at 0.001 ps. A drop must be at most 80% of the start and the
