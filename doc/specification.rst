@@ -373,8 +373,9 @@ Method
    straps of a failed round*) are barred with the reason
    ``timing_extracted``, and the other straps come back at the same batch
    size. When no strap is named at all, every batch of the round is tried
-   again at half its size, which bisects the round. A batch that comes back
-   at its size and fails again is halved too, named or not, because a
+   again with half as many straps as it had, which bisects the round. A
+   batch that comes back at its size and fails again is halved too, named
+   or not, because a
    reference register can flip under the sum of many small loads that no
    one strap explains. The tool's own session
    then takes the last passed round's extraction, with the estimates of the
