@@ -229,10 +229,10 @@ cover says what has been run; the unit results are those of the suite in CI.
        while the write pointer stays at 5, and the core reads five old words
        as new.
      - High
-     - A reset of one domain alone clears both sides of every crossing it
-       touches and holds that crossing's ports not ready until both sides
-       are clear. No port accepts a transfer while the logic behind it is in
-       reset. (Test blocks.)
+     - A reset of one domain never clears a FIFO pointer. The words in each
+       FIFO survive it, and the packet boundaries travel in the words as
+       first and cut marks (rows X1 to X9 below). No port accepts a
+       transfer while the logic behind it is in reset. (Test blocks.)
      - pktbuf bench: each reset alone in mid-traffic, and an access in the
        first cycle after each reset ends. The bench passes on the RTL
        under signoff's bench check; on the routed netlist it is run by the
@@ -1018,3 +1018,112 @@ release stage. These rows came from those trials.
        and the shape lists.
      - ``tests/eco_compare_test.sh`` (31 cases; 9 failed on the first
        version).
+
+pktbuf's crossings across a reset of one domain
+-----------------------------------------------
+
+The crossings of pktbuf were changed so that the words in a port FIFO survive a
+reset of one domain, packet boundaries travel in the words as first and cut
+marks, and each domain's reset is asserted and released on its own clock edges
+(``doc/pktbuf.rst``, *Clocks and resets* and *Resets of one domain*). A
+reviewer who had no part in the change worked it through edge by edge before
+the RTL was settled, with a small event model of the link state and an
+Icarus case of one FIFO, and recomputed the bounds. The rows give the faults
+that the reviewer showed, and the fix that the RTL and the document carry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - The change first cleared a crossing's FIFO pointers whenever both of
+       its pins were low. ``rst_line_n`` low from 0 to 20 ns and
+       ``rst_core_n`` falling at 19.9 ns overlap for 100 ps, which empties
+       both FIFOs and loses a whole packet waiting in the ingress FIFO. With
+       the core pin falling 0.5 ns after the line pin, the clear also reached
+       the line side before its own reset, and ``tx_valid`` fell between
+       edges.
+     - High
+     - FIFO pointers, their synchronizers and the link states are cleared
+       only when all three pins are low at once (power-up). The event model
+       brought the link up after 20,000 random overlapping resets without
+       such a clear.
+     - Bench runs reset_line_fifos and reset_core_egress on all four
+       configurations. The link bound bench
+       (``tests/cases/pktbuf_link/run.sh``).
+   * - X2
+     - A domain reset that cleared ``wr_full`` and the pointer synchronizer
+       let the receive port's cut mark overrun a full FIFO: with the read
+       pointer at 3 and the write pointer at 11, the core read a packet twice
+       and three words outside any packet.
+     - High
+     - A domain's own reset touches no flop of a port FIFO. Only the
+       power-up reset clears them.
+     - The same runs.
+   * - X3
+     - Whether a cut mark in the run of words that the core throws away
+       after its own reset counts in ``RX_CUT`` was open. Counting it would
+       count one cut on every port at power-up.
+     - Medium
+     - A run of thrown-away data words counts once, and a cut mark outside
+       a packet never counts.
+     - Bench counter checks at the end of every reset run.
+   * - X4
+     - A packet whose last word the core took before a core reset, but had
+       not linked, is lost and leaves nothing in the FIFO to count.
+     - Medium
+     - The document states that such a packet is lost without a count.
+     - Stated in *Core reset alone*.
+   * - X5
+     - A packet whose first word the core wrote into the egress FIFO just
+       before its own reset can start on a transmit port after the reset. If
+       the core's cut mark waited for the next packet, the port would stay
+       in the packet indefinitely.
+     - High
+     - The core egress writes its cut mark on the first edge at which the
+       crossing is up and the FIFO has room, whatever follows, and the port
+       closes the packet there with one abort word.
+     - Bench run reset_core_egress.
+   * - X6
+     - With the reset asserted on edges, a port still takes transfers on
+       the edges after its own pin falls, and a register write offered in the
+       cycle in which ``rst_reg_n`` falls is carried out by the core with no
+       ``reg_done``.
+     - Medium
+     - The document states when each domain's ports stop and that such a
+       request is carried out without ``reg_done``. A source or sink reset
+       by ``rst_line_n`` must hold its handshake low from the fall.
+     - Bench run reset_reg; the stop table in the link bound bench.
+   * - X7
+     - A cleared flop's output, and the enable of a FIFO pointer that the
+       reset leaves alone, move after the reset's clock-to-output and
+       distribution, which OpenSTA does not time through the clear pins by
+       default.
+     - Medium
+     - Every enable of state that a domain's reset leaves alone is gated
+       directly by that domain's synchronized reset, so its fall is an
+       ordinary timed path from a flop, and the flops cleared behind it can
+       only push the enable the same way.
+     - RTL (``up`` in each enable). Not separately tested.
+   * - X8
+     - With the earlier minimum width of five cycles of the slowest clock
+       (10 ns), the register port can still accept a request 12.4 ns after
+       ``rst_core_n`` falls, so a request held from the first cycle after the
+       release is accepted, dropped and never done.
+     - High
+     - The minimum width is nine cycles of the slowest clock (18 ns at the
+       SDC's periods), above the longest stop of five core and four register
+       cycles.
+     - The link bound bench, with widths at and above the minimum.
+   * - X9
+     - Wording: the core's reset takes a third edge through its copies, one
+       core reset can close two packets on one port, and a request after a
+       reset is taken once the crossing is up and its FIFO has room.
+     - Low
+     - Stated in the document.
+     - Reviewed text.

@@ -168,7 +168,8 @@ each at least 1. Port ``p`` uses bit ``p`` of each one-bit signal and slice
      - in
      - 1
      -
-     - Resets, active low, asserted asynchronously
+     - Resets, active low. Each is asserted and released on edges of its
+       own domain's clock (see `Clocks and resets`_)
    * - ``rx_valid``, ``rx_ready``
      - in, out
      - P
@@ -199,7 +200,10 @@ each at least 1. Port ``p`` uses bit ``p`` of each one-bit signal and slice
      - 32 P
      - line
      - Transmit word. A word once offered stays, with ``tx_valid``, unchanged
-       until it is taken, unless a reset cuts its packet
+       until it is taken, unless a core reset stops the crossing first. A
+       word inside a packet is then replaced by an abort word, and a
+       packet's first word is withdrawn and offered again once the crossing
+       is up
    * - ``tx_last``
      - out
      - P
@@ -209,8 +213,8 @@ each at least 1. Port ``p`` uses bit ``p`` of each one-bit signal and slice
      - out
      - P
      - line
-     - The word closes a packet cut by a core reset. ``tx_last`` is high, and
-       ``tx_data`` and ``tx_queue`` are 0
+     - The word closes a packet that a core reset cut. ``tx_last`` is high,
+       and ``tx_data`` and ``tx_queue`` are 0
    * - ``tx_queue``
      - out
      - QW P
@@ -272,10 +276,30 @@ Clocks and resets
      - Register port
 
 The clocks are unrelated. Their periods are set in ``blocks/pktbuf/design.json``
-and the SDC. Each reset is asserted asynchronously and released by two flops
-in its own domain. It reaches the other domains only through the link state
-of each crossing (see `Resets of one domain`_). At power-up the three resets
-must be asserted together.
+and the SDC. Each reset pin passes two flops on its own domain's clock, so
+the domain's reset is asserted on the second rising edge after the pin falls
+and released on the second edge after it rises. Nothing is cleared between
+edges, because the state that a domain's own reset leaves alone (FIFO
+pointers, link states and the register crossing's held registers) must never
+see an enable move in mid-cycle. The clock of a domain must run while its
+pin is low. A reset reaches the other domains only through the link state of
+each crossing (see `Resets of one domain`_).
+
+The core reset takes one more edge. The synchronizer drives one stage of
+registered copies, one for each port's ingress, each port's egress, each
+queue's counters, the port counters and the rest of the core, which includes
+the core sides of both link states. That is ``2 PORTS + PORTS * QUEUES + 2``
+copies, 22 at full size. Every core flop takes its reset from a copy, so all
+of them see the reset on the same edge, the third after the pin moves, and
+each copy can be placed by its group. The copies carry a ``keep`` attribute,
+since synthesis would otherwise merge the equal flops back into one.
+
+When all three pins are low at once, the reset flops and copies are cleared
+at once, without a clock. So is each domain's power-up reset, which clears
+that domain's side of the FIFO pointers and link states and is released by
+two flops on its clock. This is the power-up reset. The three pins must then
+stay low together for at least the minimum reset width, and they may be
+released in any order.
 
 Register map
 ------------
@@ -323,7 +347,8 @@ wrap at ``2**COUNTER_WIDTH`` and are cleared only by the core reset.
      - RX_CUT
      - R
      - 0
-     - Packets from port ``p`` dropped because a reset cut them
+     - Packets from port ``p`` that a reset cut, counted once each when the
+       core drops them (see `Resets of one domain`_)
    * - 0x042 + 4p
      - RX_OVERSIZE
      - R
@@ -333,8 +358,8 @@ wrap at ``2**COUNTER_WIDTH`` and are cleared only by the core reset.
      - TX_CUT
      - R
      - 0
-     - Packets of transmit port ``p`` dropped while the core was handing them
-       to the line side
+     - Reads 0. A packet cut on a transmit port ends with an abort word,
+       which the core never sees
    * - 0x100 + 8i
      - QUANTUM
      - RW
@@ -385,11 +410,11 @@ Every signal that crosses between clocks passes one of these.
    * - Ingress FIFO, one per port
      - line, core
      - Asynchronous FIFO, Gray pointers, two-flop synchronizers
-     - 32 data, last, cut mark, ``PW`` dest, ``QW`` queue
+     - 32 data, last, first, cut mark, ``PW`` dest, ``QW`` queue
    * - Egress FIFO, one per port
      - core, line
      - Asynchronous FIFO, Gray pointers, two-flop synchronizers
-     - 32 data, last, ``QW`` queue
+     - 32 data, last, first, cut mark, ``QW`` queue
    * - Register request
      - reg, core
      - Four-phase handshake. The request level is synchronized by two flops,
@@ -411,41 +436,91 @@ Every signal that crosses between clocks passes one of these.
      - 2 each way
    * - Resets
      - pins, each domain
-     - Asynchronous assertion, release through two flops in the pin's own
-       domain. The two pins of a crossing, when both are low, clear its link
-       state and FIFO pointers, released through two flops on each side
-     - 1 per domain, 1 per crossing side
+     - Assertion and release through two flops in the pin's own domain, and
+       for the core one more stage of registered copies. All three pins low
+       at once clear these flops, and each domain's power-up reset, at once
+     - 1 per domain, and 1 power-up reset per domain
 
 Resets of one domain
 --------------------
+
+A reset of one domain leaves the words in both FIFOs of every port. The FIFO
+pointers and their synchronizers are cleared only by the power-up reset, and
+each side's synchronizer follows the other side's pointer all the time, so a
+reset of one domain neither loses a word nor lets a FIFO deliver a stale one.
+Packet boundaries travel with the words instead. The writer of each FIFO
+marks the first word of every packet, and a side that was reset writes one
+cut mark, a word in which only the cut bit counts, before its next word.
 
 Each crossing, line to core and register to core, has a link state on each
 side, which steps through STOP, CLEAR, RUN and HALT and round again. A side
 steps on its own clock, and only when it sees the other side, through a
 two-flop synchronizer, in the same state or one ahead, so the two sides are
 never more than one step apart. A side leaves STOP and CLEAR only while its
-own reset is released, and it leaves RUN for HALT when its own reset is
+own domain is out of reset, and it leaves RUN for HALT when its own reset is
 asserted or when it sees the other side in HALT. The crossing is up on a side
-while that side is in RUN and its own reset is released. A reset of one
-domain therefore reaches another domain only as a state seen through a
-synchronizer on that domain's clock. Every port output changes on an edge of
-its own clock, except that a domain's own reset clears its outputs at once.
-While a crossing is not up on a side, the ports there take nothing:
-``rx_ready``, ``reg_ready`` and ``reg_done`` are low, and ``tx_valid`` is low
-except for an abort word.
+while that side is in RUN and its own domain is out of reset. The link state
+only decides when the ports stop and start, and it clears the register
+crossing's acknowledge as the core side enters CLEAR. The register side keeps
+its request up while the crossing is down. Every port output
+changes only on an edge of its own clock, except at power-up and except
+``tx_data``, ``tx_last`` and ``tx_queue`` while ``tx_valid`` is low. While a
+crossing is not up on a side, the ports there take nothing: ``rx_ready``,
+``reg_ready`` and ``reg_done`` are low, and ``tx_valid`` is low except for an
+abort word.
 
-Each side clears its FIFO pointers as it enters CLEAR, when the other side is
-in STOP or CLEAR and does not use them, and watches the other side's pointers
-only in RUN. No reset of one domain clears a pointer, so a FIFO never delivers
-a stale word. For example, if the ingress FIFO holds two words with the write
-pointer at 7 and only the core is reset, the line side keeps its pointer at 7
-until it leaves RUN, the core reads nothing meanwhile, and both pointers are
-cleared before either side runs again. The register crossing's request and
-acknowledge are cleared the same way.
+Each side of a port handles a stop, its own reset and a cut mark as follows.
 
-The ports stop and start at these times. An edge is a rising edge of the
-named clock, counted after the event, and the figures include one cycle for
-a synchronizer that settles late.
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - While the crossing is down
+     - After its own reset
+     - Words from the FIFO
+   * - Receive port (line)
+     - Holds, with ``rx_ready`` low, and goes on with the same packet
+     - Writes one cut mark, on the first edge at which the crossing is up
+       and the FIFO has room, before it takes a word
+     -
+   * - Core ingress
+     - Pauses and keeps the packet it is storing
+     - Throws away every word up to the next first word, and counts such a
+       run once in ``RX_CUT``
+     - A cut mark ends the packet being stored. The packet is dropped, its
+       cells are freed, and it counts once in ``RX_CUT``, or only in
+       ``RX_OVERSIZE`` if it was already being dropped as oversize. A cut
+       mark outside a packet is thrown away
+   * - Core egress
+     - Pauses and then goes on with the packet it was handing over
+     - Writes one cut mark before the next word
+     -
+   * - Transmit port (line)
+     - Closes a packet it is in the middle of with one abort word at once,
+       and leaves it
+     - Throws away every word up to the next first word without offering it
+     - A cut mark in a packet closes it with one abort word. Outside a
+       packet, a cut mark and every word up to the next first word are
+       thrown away, so the rest of a closed packet never leaves
+
+``rx_ready`` is high while the crossing is up, the ingress FIFO has room and
+no cut mark is waiting, so after a line reset it rises one ``clk_line`` edge
+after the crossing is up. For example, at full size receive port 0 sends A
+(4 words to port 0), B and C back to back, and ``rst_core_n`` falls 20 ps
+before the line edge that takes A's last word. The core has taken A's first
+three words, and its copies of the reset fall on the third core edge. The
+line side goes on taking A's last word, all of B and the first words of C
+until it sees the core in HALT, and they wait in the FIFO. After the reset the core
+reads A's last word, which is not a first word, throws it away and counts it
+in ``RX_CUT``, and then stores B and C whole.
+
+The ports stop at these times. An edge is a rising edge of the named clock,
+counted after the event, and every synchronizer may settle one cycle late.
+For example, after ``rst_core_n`` falls the core's synchronizer output falls
+on core edge 2 (3 if it settles late), the copies on edge 3 (4), and the
+core sides of both link states enter HALT on edge 4 (5). The line side sees
+HALT through two flops and steps on its third edge after that (fourth), and
+the line ports stop with it.
 
 .. list-table::
    :header-rows: 1
@@ -453,84 +528,119 @@ a synchronizer that settles late.
    * - Event
      - Ports
      - Last transfer taken
-   * - A domain's own reset asserted
+   * - ``rst_line_n`` or ``rst_reg_n`` falls
      - The ports of that domain
-     - None after the reset falls
+     - At the latest on the third edge of its own clock
    * - ``rst_core_n`` falls
      - Receive and transmit ports
-     - At the latest on the fourth ``clk_line`` edge after the first
+     - At the latest on the fourth ``clk_line`` edge after the fifth
        ``clk_core`` edge
    * - ``rst_core_n`` falls
      - Register port
-     - At the latest on the fourth ``clk_reg`` edge after the first
+     - At the latest on the fourth ``clk_reg`` edge after the fifth
        ``clk_core`` edge
    * - ``rst_line_n`` or ``rst_reg_n`` falls
      - The core side of that crossing
-     - At the latest on the fourth ``clk_core`` edge after the first edge of
+     - At the latest on the fourth ``clk_core`` edge after the fourth edge of
        the reset's own clock
+
+Words that a receive port takes after ``rst_core_n`` falls wait in its
+ingress FIFO, and words that the core takes or writes after a line reset
+falls are kept as well. A source or sink that is reset by ``rst_line_n``
+itself must either hold ``rx_valid`` and ``tx_ready`` low from the fall or
+count the transfers on the edges before the port stops.
+
+Each reset must be held low for at least nine cycles of the slowest of the
+three clocks, 18 ns at the SDC's periods. The longest stop in the table, the
+register port after a core reset, takes at most five core and four register
+cycles (12.5 ns at the SDC's periods), and nine cycles of the slowest clock
+cover every stop at any periods. Every port of the other domains has then
+stopped before the reset ends, so a request held on a port from the first
+cycle after a reset ends is taken as soon as its crossing is up, and then
+completes normally. A shorter reset can end before the ports of the other
+domains have stopped, and the bounds below then do not hold. A pin low for
+less than two cycles of its own clock may not be seen at all.
 
 .. list-table::
    :header-rows: 1
 
    * - Crossing
-     - Up on both sides after any reset's release, at the latest
+     - Reset
+     - Up on both sides after the release, at the latest
      - At the SDC's periods
    * - Line and core
-     - 9 ``clk_core`` cycles plus 9 ``clk_line`` cycles
-     - 16.9 ns
+     - ``rst_core_n``
+     - 8 ``clk_core`` cycles plus 5 ``clk_line`` cycles
+     - 12.2 ns
+   * - Line and core
+     - ``rst_line_n``
+     - 5 ``clk_core`` cycles plus 8 ``clk_line`` cycles
+     - 12.5 ns
    * - Register and core
-     - 9 ``clk_core`` cycles plus 9 ``clk_reg`` cycles
-     - 25.9 ns
+     - ``rst_core_n``
+     - 8 ``clk_core`` cycles plus 5 ``clk_reg`` cycles
+     - 17.2 ns
+   * - Register and core
+     - ``rst_reg_n``
+     - 5 ``clk_core`` cycles plus 8 ``clk_reg`` cycles
+     - 20.5 ns
 
-The longest case is a short reset, since the other side must first reach
-HALT and the two sides then step round together. A reset held until the
-other side is in CLEAR is shorter: the reset's own side is up on the fourth
-edge of its clock after the release.
-
-Words that a receive port takes after ``rst_core_n`` falls, before its side
-stops, belong to the packets the reset cuts and are lost like them. A
-transmit port sends words from its egress FIFO until its side stops, and a
-packet it finishes by then is sent whole.
-
-Each reset must be held low for at least five cycles of the slowest of the
-three clocks, 10 ns at the SDC's periods. Every port of the other domains has
-then stopped before the reset ends, so a request held on a port from the
-first cycle after a reset ends is taken as soon as its crossing is up, and
-then completes normally. A shorter reset can end while a port of another
-domain still takes transfers, and an access accepted then is lost.
+The bounds assume a reset of at least the minimum width, which leaves both
+sides of the crossing out of RUN by the release. A step seen through a
+synchronizer takes up to four edges of the seeing clock. After a core reset
+the longest chain starts with the line side just entered HALT. The core sees
+it and steps to STOP (4 core edges), the line side sees STOP and steps to
+CLEAR (4 line edges), and the core sees CLEAR and steps to RUN (4 core
+edges), which makes 8 core and 4 line cycles. The core's own release takes 4
+core edges, and its steps to CLEAR and RUN one edge each, so the line side is
+in RUN at the latest 5 core and 4 line cycles after the release. When the
+line clock is more than four times slower, the chain through the line side's
+STOP, one line edge after its HALT, takes 4 core and 5 line cycles. The sum
+of 8 core and 5 line cycles covers all three. After a line reset the roles
+swap, and the register crossing counts the same way with ``clk_reg`` in place
+of ``clk_line``. At power-up the same bounds hold from the last pin's
+release.
 
 Core reset alone
-   All packets in the buffer, the queues and both FIFOs of every port are lost,
-   and the counters and registers return to their reset values. A packet
-   partly sent on a transmit port is closed by one abort word. A packet partly
-   received on a receive port is dropped: once the crossing is up, the port
-   takes the rest of the packet, throws it away and counts it once in
-   ``RX_CUT``. The model's rule is plain: every packet not sent whole before
-   the transmit port stops is lost. A register access in flight gets no
-   ``reg_done``, and a write that the core took before the reset is undone
-   with every other register.
+   Packets in the buffer and the queues are lost, and the counters and
+   registers return to their reset values. A packet whose first word the
+   core had taken is lost. Its rest is thrown away after the reset and
+   counted once in ``RX_CUT``, and one whose last word the core had also
+   taken is lost without a count. Every other word that a receive port
+   takes, before or after the reset, waits in its ingress FIFO and belongs
+   to a packet that is stored whole and sent. The core takes a word at the
+   earliest on its fourth edge after the word enters the FIFO, so only
+   packets whose first word a receive port took before the first core edge
+   after the fall can be lost. A packet partly sent when the line side stops
+   is closed by one abort word, and whole packets behind it in the egress
+   FIFO are sent. The packet that the core was handing over is sent up to
+   the cut mark that the core writes after the reset, and is closed there by
+   one abort word, so one core reset can close two packets on a port.
+   ``TX_CUT`` stays 0. A register access in flight, or accepted before the
+   register port stops, is carried out by the core once the crossing is up
+   again and then gets its ``reg_done``. A write that the core had already
+   taken is therefore done again after the reset, and a read returns a value
+   from after the reset.
 
 Line reset alone
-   The port logic and both sides of every port FIFO are cleared. The
-   line-side sources and sinks are reset with the port logic, so after the
-   reset the next word taken starts a packet, and no abort word is sent. A
-   packet partly received is dropped, and so is any packet still whole in an
-   ingress FIFO when the core side stops. A packet that the core was storing when the reset hit is
-   counted in ``RX_CUT``, and one that it was dropping as oversize counts in
-   ``RX_OVERSIZE`` alone. The packets of a port that were stored are exactly
-   the first ``RX_PACKETS`` of those it sent. On the transmit side,
-   packets that the scheduler had taken from their queue but not sent whole
-   are lost: the one being handed over counts in ``TX_CUT`` and any already
-   in the egress FIFO are lost without a count. In each queue these are the
-   packets right after the last one sent before the reset, and
-   ``OUT_PACKETS`` says how many were taken. Packets still queued are sent
-   after the reset. Counters and registers keep their values.
+   The port logic is reset with the line-side sources and sinks. The packet
+   being received is cut. The core drops it when it reaches the port's cut
+   mark and counts it once in ``RX_CUT``, or only in ``RX_OVERSIZE`` if it
+   was already being dropped as oversize. Packets whole in the ingress FIFO
+   are stored. The packet being sent on a transmit port is lost without a
+   count, since its sink is reset with the port, and its rest is thrown
+   away. Packets behind it in the egress FIFO, and the packet that the core
+   is handing over, are sent whole. Nothing else is lost, and counters and
+   registers keep their values.
 
 Register reset alone
    The register port and both sides of its crossing are cleared. An access in
    flight gets no ``reg_done``. A write in flight has been done whole or not
    at all, because the core takes address and data in one cycle from held
-   registers, which no reset clears. Traffic goes on untouched.
+   registers, which no reset clears. A request accepted on the edges before
+   the register port stops, up to the third ``clk_reg`` edge after
+   ``rst_reg_n`` falls, is carried out by the core and gets no
+   ``reg_done``. Traffic goes on untouched.
 
 Size
 ----
@@ -706,18 +816,23 @@ when its last word is taken. Every word that leaves is checked against the
 book, every packet must leave on the port and queue it named, and packets of
 one receive port and queue must leave in order. At the end of each run the
 bench reads every counter and compares it with the model, and ``FREE`` must be
-back to ``CELLS``. In the reset runs the model applies the rules above. For a
-line reset it uses ``RX_PACKETS`` to find the packets that were still whole in
-an ingress FIFO, and requires every other lost packet to lie right after what
-its queue had sent before the reset. The bench decides every handshake from
+back to ``CELLS``. In the reset runs the model applies the rules above. After
+a core reset it reads ``RX_PACKETS`` to find the packets that were stored
+after the reset, which must all be sent, and it allows a packet to be lost only
+if its first word was taken before the first core edge after the fall. After a
+line reset it counts ``RX_CUT`` exactly, one for each packet that a receive
+port was inside when it stopped, and requires every packet whole in an
+ingress FIFO to be sent. The bench decides every handshake from
 the outputs as they stood 300 ps before each line edge and 600 ps before each
 register edge, which is what a register outside with the SDC's output budget
 captures, and it fails when a line or register output changes between edges
-of its clock other than through its own reset. Monitors check that no port
-takes a transfer while its own reset is asserted, that after a core reset the
-ports stop by the times given in `Resets of one domain`_, and that they stay
-stopped until the core has been out of reset for two core cycles. Every reset
-is held for the minimum given there. A watchdog ends a run that hangs.
+of its clock other than at power-up. Monitors check that every port stops
+by the edge that the stop table in `Resets of one domain`_ gives, after its
+own reset and after the core's, and that a request held through a reset is
+taken once the crossing is up. Every reset is held for the minimum given
+there. A watchdog ends a run that hangs. ``tests/cases/pktbuf_link/run.sh``
+measures the stop and bring-up times against both tables on
+``pktbuf_small`` over 20 seeds of random clock periods.
 
 .. list-table::
    :header-rows: 1
@@ -750,6 +865,16 @@ is held for the minimum given there. A watchdog ends a run that hangs.
        reset_reg also drops the register reset just before the core edges at
        which the core can take a write to ``QUANTUM`` or ``CONTROL``, which
        must then be done whole or not at all
+   * - reset_core_egress
+     - An egress FIFO filled behind a held sink, then a core reset while the
+       port sends a packet: one abort word closes it, the whole packets
+       behind it leave, and a ``MAX_WORDS`` packet that the core was handing
+       over is closed by a second abort word
+   * - reset_line_fifos
+     - A line reset with whole packets waiting in an ingress FIFO, a receive
+       port inside a packet and the core inside a packet to a transmit port:
+       the waiting packets and the one being handed over are sent whole, the
+       cut one counts in ``RX_CUT``
    * - the same, slow_core
      - The same with a core clock slower than the line clock
    * - stats_near_clocks

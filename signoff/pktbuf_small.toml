@@ -12,7 +12,7 @@ gds = "build/pktbuf_small/$stage/pktbuf_small.gds"
 
 # The workload runs the core clock at the SDC's period; the bench takes +core_ps ahead of design.json's
 [power]
-workload = "workload +core_ps=880"
+workload = "workload +core_ps=900"
 
 # A later stage may add supply metal only
 [frozen]

@@ -48,7 +48,7 @@ output_ns = [0.0, 0.6]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_line_n", "rst_reg_n"]
-reason = "each reset is asserted asynchronously and released through two flops in its own domain; the two pins of a crossing, both low, clear it through two flops on each side"
+reason = "each pin is sampled by two flops in its own domain, which assert and release that domain's reset; all three pins low at once clear those flops and, through two flops in each domain, its power-up reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -59,8 +59,7 @@ reason = "link state, Gray-coded so that one bit moves a step"
 scheme = "synchroniser"
 from = ["buffer.g_port[*].in_fifo.wr_gray", "buffer.g_port[*].in_fifo.rd_gray", "buffer.g_port[*].out_fifo.wr_gray", "buffer.g_port[*].out_fifo.rd_gray",
         "buffer.g_port[*].in_fifo.wr_bin[3]", "buffer.g_port[*].in_fifo.rd_bin[3]", "buffer.g_port[*].out_fifo.wr_bin[3]", "buffer.g_port[*].out_fifo.rd_bin[3]"]
-gated_by = ["buffer.line_link.side_a.phase", "buffer.line_link.side_b.phase", "buffer.reg_link.side_a.phase", "buffer.reg_link.side_b.phase"]
-reason = "Gray-coded FIFO pointers, watched only while the link is in RUN; synthesis shares the top Gray bit with the binary count's, which is that bit alone"
+reason = "Gray-coded FIFO pointers, cleared only at power-up; synthesis shares the top Gray bit with the binary count's, which is that bit alone"
 
 [[crossing]]
 scheme = "qualified"

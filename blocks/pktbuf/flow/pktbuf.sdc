@@ -3,7 +3,7 @@ source /opt/signoff/sdc.tcl
 
 # Clocks
 # The flow takes synthesis's target from the first clk_period.
-set clk_period 880
+set clk_period 900
 create_clock -name clk_core -period $clk_period [get_ports clk_core]
 create_clock -name clk_line -period 1000 [get_ports clk_line]
 create_clock -name clk_reg -period 2000 [get_ports clk_reg]

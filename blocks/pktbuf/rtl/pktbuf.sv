@@ -47,32 +47,62 @@ module pktbuf #(
   output logic [31:0]          reg_rdata
 );
 
-  localparam int IW = 32 + 2 + PW + QW;
-  localparam int OW = 32 + 1 + QW;
+  localparam int IW = 32 + 3 + PW + QW;
+  localparam int OW = 32 + 3 + QW;
+  localparam int NQ = PORTS * QUEUES;
 
   // resets
+  // All three pins low at once is power-up, the only time that flops are
+  // cleared without a clock. Each domain's own reset is asserted and released
+  // by two flops on its own clock, so nothing that it leaves alone (FIFO
+  // pointers, link state, held registers) sees an enable move between edges.
+  logic power_n, core_power_n, line_power_n, reg_power_n;
   logic core_rst_n, line_rst_n, reg_rst_n;
-  logic link_line_rst_n, link_core_rst_n, line_up, line_live, line_clear, core_up, core_live, core_clear;
-  logic bridge_reg_up, bridge_reg_live, bridge_reg_clear;
+  logic line_up, core_up;
+  logic bridge_reg_up, bridge_reg_live;
   logic bridge_core_up, bridge_core_live, bridge_core_clear;
 
-  pktbuf_reset_sync core_reset (.clk(clk_core), .arst_n(rst_core_n), .rst_n(core_rst_n));
-  pktbuf_reset_sync line_reset (.clk(clk_line), .arst_n(rst_line_n), .rst_n(line_rst_n));
-  pktbuf_reset_sync reg_reset (.clk(clk_reg), .arst_n(rst_reg_n), .rst_n(reg_rst_n));
+  assign power_n = rst_core_n | rst_line_n | rst_reg_n;
+
+  pktbuf_reset_sync core_power (.clk(clk_core), .power_n, .pin_n(power_n), .rst_n(core_power_n));
+  pktbuf_reset_sync line_power (.clk(clk_line), .power_n, .pin_n(power_n), .rst_n(line_power_n));
+  pktbuf_reset_sync reg_power (.clk(clk_reg), .power_n, .pin_n(power_n), .rst_n(reg_power_n));
+
+  pktbuf_reset_sync core_reset (.clk(clk_core), .power_n, .pin_n(rst_core_n), .rst_n(core_rst_n));
+  pktbuf_reset_sync line_reset (.clk(clk_line), .power_n, .pin_n(rst_line_n), .rst_n(line_rst_n));
+  pktbuf_reset_sync reg_reset (.clk(clk_reg), .power_n, .pin_n(rst_reg_n), .rst_n(reg_rst_n));
+
+  // Registered copies of the core reset, one for each port's ingress and
+  // egress, each queue's counters, the port counters and the rest, so that
+  // each can be placed by its group. They are kept, since synthesis would
+  // otherwise merge them back into one flop.
+  localparam int COPIES = 2 * PORTS + NQ + 2;
+
+  logic [COPIES-1:0] core_copy_n;
+  logic [PORTS-1:0]  ingress_rst_n, egress_rst_n;
+  logic [NQ-1:0]     queue_count_rst_n;
+  logic              port_count_rst_n, control_rst_n;
+
+  for (genvar c = 0; c < COPIES; c++) begin : g_core_reset
+    (* keep *)
+    always_ff @(posedge clk_core or negedge core_power_n)
+      if (!core_power_n) core_copy_n[c] <= 1'b0;
+      else               core_copy_n[c] <= core_rst_n;
+  end
+
+  assign {control_rst_n, port_count_rst_n, queue_count_rst_n, egress_rst_n, ingress_rst_n} = core_copy_n;
 
   pktbuf_link_reset line_link (
-    .clk_a(clk_line), .rst_a_n(rst_line_n), .reset_a_n(line_rst_n),
-    .clk_b(clk_core), .rst_b_n(rst_core_n), .reset_b_n(core_rst_n),
-    .link_a_rst_n(link_line_rst_n), .link_b_rst_n(link_core_rst_n),
-    .up_a(line_up), .live_a(line_live), .clear_a(line_clear),
-    .up_b(core_up), .live_b(core_live), .clear_b(core_clear)
+    .clk_a(clk_line), .power_a_n(line_power_n), .reset_a_n(line_rst_n),
+    .clk_b(clk_core), .power_b_n(core_power_n), .reset_b_n(control_rst_n),
+    .up_a(line_up), .live_a(), .clear_a(),
+    .up_b(core_up), .live_b(), .clear_b()
   );
 
   pktbuf_link_reset reg_link (
-    .clk_a(clk_reg), .rst_a_n(rst_reg_n), .reset_a_n(reg_rst_n),
-    .clk_b(clk_core), .rst_b_n(rst_core_n), .reset_b_n(core_rst_n),
-    .link_a_rst_n(), .link_b_rst_n(),
-    .up_a(bridge_reg_up), .live_a(bridge_reg_live), .clear_a(bridge_reg_clear),
+    .clk_a(clk_reg), .power_a_n(reg_power_n), .reset_a_n(reg_rst_n),
+    .clk_b(clk_core), .power_b_n(core_power_n), .reset_b_n(control_rst_n),
+    .up_a(bridge_reg_up), .live_a(bridge_reg_live), .clear_a(),
     .up_b(bridge_core_up), .live_b(bridge_core_live), .clear_b(bridge_core_clear)
   );
 
@@ -91,16 +121,16 @@ module pktbuf #(
     );
 
     pktbuf_async_fifo #(.WIDTH(IW), .DEPTH(FIFO_DEPTH)) in_fifo (
-      .wr_clk(clk_line), .wr_rst_n(link_line_rst_n), .wr_clear(line_clear), .wr_live(line_live), .wr_en(in_wr[p]),
+      .wr_clk(clk_line), .wr_rst_n(line_power_n), .wr_en(in_wr[p]),
       .wr_data(in_wdata[p*IW +: IW]), .wr_full(in_full[p]),
-      .rd_clk(clk_core), .rd_rst_n(link_core_rst_n), .rd_clear(core_clear), .rd_live(core_live), .rd_en(in_rd[p]),
+      .rd_clk(clk_core), .rd_rst_n(core_power_n), .rd_en(in_rd[p]),
       .rd_data(in_rdata[p*IW +: IW]), .rd_empty(in_empty[p])
     );
 
     pktbuf_async_fifo #(.WIDTH(OW), .DEPTH(FIFO_DEPTH)) out_fifo (
-      .wr_clk(clk_core), .wr_rst_n(link_core_rst_n), .wr_clear(core_clear), .wr_live(core_live), .wr_en(out_wr[p]),
+      .wr_clk(clk_core), .wr_rst_n(core_power_n), .wr_en(out_wr[p]),
       .wr_data(out_wdata[p*OW +: OW]), .wr_full(out_full[p]),
-      .rd_clk(clk_line), .rd_rst_n(link_line_rst_n), .rd_clear(line_clear), .rd_live(line_live), .rd_en(out_rd[p]),
+      .rd_clk(clk_line), .rd_rst_n(line_power_n), .rd_en(out_rd[p]),
       .rd_data(out_rdata[p*OW +: OW]), .rd_empty(out_empty[p])
     );
 
@@ -118,9 +148,9 @@ module pktbuf #(
   logic [31:0] access_wdata, access_rdata;
 
   pktbuf_reg_bridge bridge (
-    .clk_reg, .reg_rst_n, .reg_up(bridge_reg_up), .reg_live(bridge_reg_live), .reg_clear(bridge_reg_clear),
+    .clk_reg, .reg_rst_n, .reg_up(bridge_reg_up), .reg_live(bridge_reg_live),
     .reg_valid, .reg_ready, .reg_write, .reg_addr, .reg_wdata, .reg_done, .reg_rdata,
-    .clk_core, .core_rst_n, .core_up(bridge_core_up), .core_live(bridge_core_live),
+    .clk_core, .core_rst_n(control_rst_n), .core_up(bridge_core_up), .core_live(bridge_core_live),
     .core_clear(bridge_core_clear),
     .access, .access_write, .access_addr, .access_wdata, .access_rdata
   );
@@ -135,7 +165,8 @@ module pktbuf #(
     .PORTS(PORTS), .QUEUES(QUEUES), .BANKS(BANKS), .CELLS(CELLS),
     .MAX_WORDS(MAX_WORDS), .QUANTUM(QUANTUM), .COUNTER_WIDTH(COUNTER_WIDTH), .PW(PW), .QW(QW), .IW(IW), .OW(OW)
   ) core (
-    .clk(clk_core), .rst_n(core_rst_n), .up(core_up),
+    .clk(clk_core), .up(core_up),
+    .rst_n(control_rst_n), .ingress_rst_n, .egress_rst_n, .queue_count_rst_n, .port_count_rst_n,
     .in_rd, .in_data(in_rdata), .in_empty,
     .out_wr, .out_data(out_wdata), .out_full,
     .mem_ce, .mem_we, .mem_addr, .mem_wdata, .mem_rdata,

@@ -1,7 +1,7 @@
 // Asynchronous FIFO with Gray-coded pointers.
-// The pointers are cleared only as the link enters CLEAR on each side, never
-// by a reset of one domain, so the other side can never see a stale pointer.
-// Each side watches the other's pointer only while its link is live.
+// The pointers and their synchronizers are cleared only by the power-up
+// reset of each side, never by a reset of one domain, so words in the FIFO
+// survive such a reset and no side ever sees a stale pointer.
 
 module pktbuf_async_fifo #(
   parameter int WIDTH = 32,
@@ -9,16 +9,12 @@ module pktbuf_async_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
-  input  logic             wr_clear,
-  input  logic             wr_live,
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
 
   input  logic             rd_clk,
   input  logic             rd_rst_n,
-  input  logic             rd_clear,
-  input  logic             rd_live,
   input  logic             rd_en,
   output logic [WIDTH-1:0] rd_data,
   output logic             rd_empty
@@ -45,11 +41,11 @@ module pktbuf_async_fifo #(
       rd_gray_w1 <= '0;
       rd_gray_w2 <= '0;
     end else begin
-      wr_bin     <= wr_clear ? '0 : wr_bin_next;
-      wr_gray    <= wr_clear ? '0 : wr_gray_next;
-      wr_full    <= !wr_clear && wr_gray_next == {~rd_gray_w2[AW:AW-1], rd_gray_w2[AW-2:0]};
-      rd_gray_w1 <= wr_live ? rd_gray : '0;
-      rd_gray_w2 <= wr_live ? rd_gray_w1 : '0;
+      wr_bin     <= wr_bin_next;
+      wr_gray    <= wr_gray_next;
+      wr_full    <= wr_gray_next == {~rd_gray_w2[AW:AW-1], rd_gray_w2[AW-2:0]};
+      rd_gray_w1 <= rd_gray;
+      rd_gray_w2 <= rd_gray_w1;
     end
 
   always_ff @(posedge wr_clk)
@@ -67,11 +63,11 @@ module pktbuf_async_fifo #(
       wr_gray_r1 <= '0;
       wr_gray_r2 <= '0;
     end else begin
-      rd_bin     <= rd_clear ? '0 : rd_bin_next;
-      rd_gray    <= rd_clear ? '0 : rd_gray_next;
-      rd_empty   <= rd_clear || rd_gray_next == wr_gray_r2;
-      wr_gray_r1 <= rd_live ? wr_gray : '0;
-      wr_gray_r2 <= rd_live ? wr_gray_r1 : '0;
+      rd_bin     <= rd_bin_next;
+      rd_gray    <= rd_gray_next;
+      rd_empty   <= rd_gray_next == wr_gray_r2;
+      wr_gray_r1 <= wr_gray;
+      wr_gray_r2 <= wr_gray_r1;
     end
 
   assign rd_data = store[rd_bin[AW-1:0]];

@@ -14,12 +14,18 @@ module pktbuf_core #(
   parameter int COUNTER_WIDTH = 32,
   parameter int PW            = 2,
   parameter int QW            = 2,
-  parameter int IW            = 32 + 2 + PW + QW,
-  parameter int OW            = 32 + 1 + QW
+  parameter int IW            = 32 + 3 + PW + QW,
+  parameter int OW            = 32 + 3 + QW
 ) (
   input  logic                  clk,
-  input  logic                  rst_n,
   input  logic                  up,
+
+  // registered copies of the core reset, one a group
+  input  logic                  rst_n,
+  input  logic [PORTS-1:0]      ingress_rst_n,
+  input  logic [PORTS-1:0]      egress_rst_n,
+  input  logic [PORTS*QUEUES-1:0] queue_count_rst_n,
+  input  logic                  port_count_rst_n,
 
   // ingress FIFOs, read side
   output logic [PORTS-1:0]      in_rd,
@@ -70,7 +76,7 @@ module pktbuf_core #(
   logic [QW-1:0]             packet_queue [PORTS];
   logic [LW-1:0]             packet_words [PORTS];
   logic [CW-1:0]             free_cell [PORTS];
-  logic [PORTS-1:0]          rx_cut_event, rx_oversize_event, tx_cut_event;
+  logic [PORTS-1:0]          rx_cut_event, rx_oversize_event;
 
   logic [PORTS-1:0]          read_req, read_first, read_last;
   logic [QW-1:0]             read_queue [PORTS];
@@ -334,7 +340,7 @@ module pktbuf_core #(
       .DW(DW), .CW(CW), .PW(PW), .QW(QW), .LW(LW),
       .MAX_WORDS(MAX_WORDS), .RESERVE(RESERVE), .RW(RW), .EW(IW)
     ) ingress (
-      .clk, .rst_n, .up,
+      .clk, .rst_n(ingress_rst_n[p]), .up,
       .fifo_rd(in_rd[p]), .fifo_data(in_data[p*IW +: IW]), .fifo_empty(in_empty[p]),
       .reserve_req(reserve_req[p]), .reserve_grant(reserve_grant[p]), .reserved(reserved[p]),
       .op_req(op_req[p]), .op_kind(op_kind[p]),
@@ -347,15 +353,14 @@ module pktbuf_core #(
     pktbuf_egress #(
       .DW(DW), .QUEUES(QUEUES), .CW(CW), .QW(QW), .LW(LW), .KW(KW), .EW(OW)
     ) egress (
-      .clk, .rst_n, .up, .enable(enable[p]),
+      .clk, .rst_n(egress_rst_n[p]), .up, .enable(enable[p]),
       .ready, .head_words(port_head_words), .quantum(port_quantum),
       .read_req(read_req[p]), .read_first(read_first[p]), .read_last(read_last[p]),
       .read_queue(read_queue[p]), .read_cell(read_cell[p]),
       .read_grant(reading && winner_port == PW'(p)),
       .read_capture(read_capture[p]), .read_data(mem_rdata[DW*32-1:0]),
       .read_next(CW'(link_word[15:0])),
-      .fifo_wr(out_wr[p]), .fifo_data(out_data[p*OW +: OW]), .fifo_full(out_full[p]),
-      .count_cut(tx_cut_event[p])
+      .fifo_wr(out_wr[p]), .fifo_data(out_data[p*OW +: OW]), .fifo_full(out_full[p])
     );
   end
 
@@ -369,7 +374,6 @@ module pktbuf_core #(
   logic [SW-1:0] rx_packets      [PORTS];
   logic [SW-1:0] rx_cut          [PORTS];
   logic [SW-1:0] rx_oversize     [PORTS];
-  logic [SW-1:0] tx_cut          [PORTS];
   logic [31:0]   scratch;
 
   // Counters are updated one cycle after the event, from registers.
@@ -397,36 +401,44 @@ module pktbuf_core #(
       count_in_port   <= winner_port;
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      for (int i = 0; i < NQ; i++) begin
-        queue_in_packets[i] <= '0;
-        queue_in_words[i]   <= '0;
-        queue_out_packets[i] <= '0;
-        queue_out_words[i]   <= '0;
+  for (genvar i = 0; i < NQ; i++) begin : g_queue_count
+    logic [SW-1:0] in_packets, in_words, out_packets, out_words;
+
+    always_ff @(posedge clk or negedge queue_count_rst_n[i])
+      if (!queue_count_rst_n[i]) begin
+        in_packets  <= '0;
+        in_words    <= '0;
+        out_packets <= '0;
+        out_words   <= '0;
+      end else begin
+        if (count_in && count_in_index == NQW'(i)) begin
+          in_packets <= in_packets + SW'(1);
+          in_words   <= in_words + SW'(count_in_words);
+        end
+        if (count_out && count_out_index == NQW'(i)) begin
+          out_packets <= out_packets + SW'(1);
+          out_words   <= out_words + SW'(count_out_words);
+        end
       end
+
+    assign queue_in_packets[i]  = in_packets;
+    assign queue_in_words[i]    = in_words;
+    assign queue_out_packets[i] = out_packets;
+    assign queue_out_words[i]   = out_words;
+  end
+
+  always_ff @(posedge clk or negedge port_count_rst_n)
+    if (!port_count_rst_n) begin
       for (int p = 0; p < PORTS; p++) begin
         rx_packets[p]  <= '0;
         rx_cut[p]      <= '0;
         rx_oversize[p] <= '0;
-        tx_cut[p]      <= '0;
       end
     end else begin
-      for (int i = 0; i < NQ; i++) begin
-        if (count_in && count_in_index == NQW'(i)) begin
-          queue_in_packets[i] <= queue_in_packets[i] + SW'(1);
-          queue_in_words[i]   <= queue_in_words[i] + SW'(count_in_words);
-        end
-        if (count_out && count_out_index == NQW'(i)) begin
-          queue_out_packets[i] <= queue_out_packets[i] + SW'(1);
-          queue_out_words[i]   <= queue_out_words[i] + SW'(count_out_words);
-        end
-      end
       for (int p = 0; p < PORTS; p++) begin
         if (count_in && count_in_port == PW'(p)) rx_packets[p] <= rx_packets[p] + SW'(1);
         if (rx_cut_event[p])      rx_cut[p]      <= rx_cut[p] + SW'(1);
         if (rx_oversize_event[p]) rx_oversize[p] <= rx_oversize[p] + SW'(1);
-        if (tx_cut_event[p])      tx_cut[p]      <= tx_cut[p] + SW'(1);
       end
     end
 
@@ -455,7 +467,7 @@ module pktbuf_core #(
         2'd0: read_value = 32'(rx_packets[reg_port]);
         2'd1: read_value = 32'(rx_cut[reg_port]);
         2'd2: read_value = 32'(rx_oversize[reg_port]);
-        2'd3: read_value = 32'(tx_cut[reg_port]);
+        default: ;
       endcase
     else if (reg_addr == 10'h000)
       read_value = {8'(PORTS), 8'(QUEUES), 8'(BANKS), 8'(MAX_WORDS)};

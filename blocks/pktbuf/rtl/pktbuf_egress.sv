@@ -1,8 +1,9 @@
 // Transmit port, core side.
 // A deficit round robin over the port's queues picks the next packet, whose
 // cells are then read one at a time along their links and fed word by word
-// into the egress FIFO. If the crossing is reset during a packet, we still
-// walk its cells so that the core frees them, but write nothing.
+// into the egress FIFO, the first word marked. While the crossing is down we
+// hold and then go on with the same packet. After a core reset the first
+// thing written is a cut mark, which closes whatever packet the reset cut.
 
 module pktbuf_egress #(
   parameter int DW     = 11,
@@ -11,7 +12,7 @@ module pktbuf_egress #(
   parameter int QW     = 2,
   parameter int LW     = 7,
   parameter int KW     = 12,
-  parameter int EW     = 32 + 1 + QW
+  parameter int EW     = 32 + 3 + QW
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -36,9 +37,7 @@ module pktbuf_egress #(
 
   output logic                 fifo_wr,
   output logic [EW-1:0]        fifo_data,
-  input  logic                 fifo_full,
-
-  output logic                 count_cut
+  input  logic                 fifo_full
 );
 
   typedef enum logic [2:0] {SCHEDULE, REQUEST, FETCH, LOAD, DRAIN} state_t;
@@ -53,12 +52,13 @@ module pktbuf_egress #(
   logic [CW-1:0]   next;
   logic [LW-1:0]   remaining;
   logic [FW-1:0]   index;
-  logic            cut;
+  logic            opening;
+  logic            mark_pending;
   logic [31:0]     buffer [DW];
 
   logic [LW-1:0]   turn_words;
   logic [KW-1:0]   turn_quantum;
-  logic            eligible, advance, final_word, last_cell;
+  logic            eligible, advance, final_word, last_cell, room;
 
   assign turn_words   = head_words[turn*LW +: LW];
   assign turn_quantum = quantum[turn*KW +: KW];
@@ -72,11 +72,11 @@ module pktbuf_egress #(
   assign read_cell  = next;
 
   assign final_word = last_cell ? LW'(index) == remaining - LW'(1) : index == FW'(DW - 1);
-  assign advance    = state == DRAIN && (cut || !up || !fifo_full);
-  assign fifo_wr    = state == DRAIN && up && !cut && !fifo_full;
-  assign fifo_data  = {queue, last_cell && final_word, buffer[index]};
-
-  assign count_cut = state != SCHEDULE && !up && !cut;
+  assign room       = up && !fifo_full;
+  assign advance    = state == DRAIN && room && !mark_pending;
+  assign fifo_wr    = room && (mark_pending || state == DRAIN);
+  assign fifo_data  = mark_pending ? {1'b1, (EW-1)'(0)}
+                                   : {1'b0, opening, last_cell && final_word, queue, buffer[index]};
 
   function automatic logic [QW-1:0] following(logic [QW-1:0] q);
     following = q == QW'(QUEUES - 1) ? '0 : q + QW'(1);
@@ -88,17 +88,19 @@ module pktbuf_egress #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      state     <= SCHEDULE;
-      turn      <= '0;
-      fresh     <= 1'b1;
+      state        <= SCHEDULE;
+      turn         <= '0;
+      fresh        <= 1'b1;
       for (int q = 0; q < QUEUES; q++) deficit[q] <= '0;
-      queue     <= '0;
-      next      <= '0;
-      remaining <= '0;
-      index     <= '0;
-      cut       <= 1'b0;
+      queue        <= '0;
+      next         <= '0;
+      remaining    <= '0;
+      index        <= '0;
+      opening      <= 1'b0;
+      mark_pending <= 1'b1;
     end else begin
-      if (count_cut) cut <= 1'b1;
+      if (room) mark_pending <= 1'b0;
+      if (advance) opening <= 1'b0;
 
       case (state)
         SCHEDULE:
@@ -119,7 +121,7 @@ module pktbuf_egress #(
               deficit[turn] <= deficit[turn] - (KW+1)'(turn_words);
               queue         <= turn;
               remaining     <= turn_words;
-              cut           <= 1'b0;
+              opening       <= 1'b1;
               state         <= REQUEST;
             end
           end

@@ -2,8 +2,9 @@
 // Words from the ingress FIFO are packed into cells of DW words, and each cell
 // is written with its link word in one cycle. A packet reserves cells for the
 // longest packet before its first word is taken, so it can always finish. A
-// packet that runs past MAX_WORDS, or whose crossing is reset before it is
-// whole, is dropped and its cells are freed one at a time.
+// packet that runs past MAX_WORDS, or that a cut mark ends, is dropped and its
+// cells are freed one at a time. Words outside a packet up to the next first
+// word are the rest of a packet that a reset cut, and are thrown away.
 
 module pktbuf_ingress #(
   parameter int DW        = 11,
@@ -14,7 +15,7 @@ module pktbuf_ingress #(
   parameter int MAX_WORDS = 64,
   parameter int RESERVE   = 6,
   parameter int RW        = 3,
-  parameter int EW        = 32 + 2 + PW + QW
+  parameter int EW        = 32 + 3 + PW + QW
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -51,32 +52,33 @@ module pktbuf_ingress #(
   localparam int FW = $clog2(DW + 1);
 
   logic [31:0]     word;
-  logic            word_last, word_cut;
+  logic            word_cut, word_first, word_last;
   logic [PW-1:0]   word_dest;
   logic [QW-1:0]   word_queue;
 
-  assign {word_cut, word_last, word_queue, word_dest, word} = fifo_data;
+  assign {word_cut, word_first, word_last, word_queue, word_dest, word} = fifo_data;
 
-  logic            in_packet, dropping, freeing, linking;
+  logic            in_packet, dropping, freeing, linking, stray;
   logic            full, slot_valid;
   logic [FW-1:0]   fill;
   logic [31:0]     assembly [DW];
   logic [CW-1:0]   cells [RESERVE];
   logic [RW-1:0]   cell_count, free_index;
 
-  logic            take, start, overflow, lost, store, consume;
+  logic            opening, take, start, overflow, store, consume;
 
   // word intake
-  assign reserve_req = up && !fifo_empty && !in_packet && !freeing && !word_cut;
+  assign opening     = word_first && !word_cut;
+  assign reserve_req = up && !fifo_empty && !in_packet && !freeing && opening;
   assign start       = reserve_req && reserve_grant;
   assign take        = up && !fifo_empty && !freeing && !full && !linking &&
-                       (in_packet || word_cut || reserve_grant);
+                       (in_packet || !opening || reserve_grant);
   assign fifo_rd     = take;
-  assign overflow    = take && in_packet && !dropping && packet_words == LW'(MAX_WORDS);
-  assign store       = take && in_packet && !dropping && !overflow;
-  assign lost        = in_packet && !up && !linking && !freeing;
+  assign overflow    = take && in_packet && !dropping && !word_cut && packet_words == LW'(MAX_WORDS);
+  assign store       = take && in_packet && !dropping && !word_cut && !overflow;
 
-  assign count_cut      = (take && !in_packet && word_cut) || (lost && !dropping);
+  // A cut mark in a packet ends it, and a run of stray words counts once
+  assign count_cut      = take && (in_packet ? word_cut && !dropping : !opening && !word_cut && !stray);
   assign count_oversize = overflow;
 
   // buffer operation
@@ -116,6 +118,7 @@ module pktbuf_ingress #(
       dropping     <= 1'b0;
       freeing      <= 1'b0;
       linking      <= 1'b0;
+      stray        <= 1'b0;
       full         <= 1'b0;
       cell_last    <= 1'b0;
       slot_valid   <= 1'b0;
@@ -140,9 +143,9 @@ module pktbuf_ingress #(
         free_index <= '0;
         reserved   <= '0;
       end
-    end else if (lost) begin
-      freeing <= 1'b1;
     end else begin
+      if (take && !in_packet) stray <= !opening && (stray || !word_cut);
+
       if (start) begin
         in_packet    <= 1'b1;
         reserved     <= RW'(RESERVE);
@@ -153,9 +156,9 @@ module pktbuf_ingress #(
         cell_last    <= word_last;
         full         <= word_last || DW == 1;
       end else if (take && in_packet) begin
-        if (overflow || dropping) begin
+        if (overflow || dropping || word_cut) begin
           dropping <= 1'b1;
-          if (word_last) freeing <= 1'b1;
+          if (word_last || word_cut) freeing <= 1'b1;
         end else begin
           packet_words <= packet_words + LW'(1);
           fill         <= fill + FW'(1);

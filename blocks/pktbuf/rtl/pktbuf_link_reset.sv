@@ -1,20 +1,19 @@
 // Link state of one clock crossing.
 // Each side steps through STOP, CLEAR, RUN and HALT on its own clock and may
 // only step when it sees the other side in the same phase or one ahead, so
-// the two sides are never more than one phase apart. A side clears its FIFO
-// pointers as it enters CLEAR and uses the crossing only in RUN. A reset of
-// one domain reaches the other side only as the phase it sees, through a
-// synchronizer on its own clock.
+// the two sides are never more than one phase apart. A side is up only in
+// RUN and while its own domain is out of reset. A reset of one domain
+// reaches the other side only as the phase it sees, through a synchronizer
+// on its own clock. The phases are cleared only by each side's power-up
+// reset.
 
 module pktbuf_link_reset (
   input  logic clk_a,
-  input  logic rst_a_n,
+  input  logic power_a_n,
   input  logic reset_a_n,
   input  logic clk_b,
-  input  logic rst_b_n,
+  input  logic power_b_n,
   input  logic reset_b_n,
-  output logic link_a_rst_n,
-  output logic link_b_rst_n,
   output logic up_a,
   output logic live_a,
   output logic clear_a,
@@ -23,23 +22,15 @@ module pktbuf_link_reset (
   output logic clear_b
 );
 
-  // Only when both pins are low can both sides be cleared at once, because
-  // neither side is running then. This is the power-up state.
-  logic either_n;
   logic [1:0] phase_a, phase_b;
 
-  assign either_n = rst_a_n | rst_b_n;
-
-  pktbuf_reset_sync power_a (.clk(clk_a), .arst_n(either_n), .rst_n(link_a_rst_n));
-  pktbuf_reset_sync power_b (.clk(clk_b), .arst_n(either_n), .rst_n(link_b_rst_n));
-
   pktbuf_link_side side_a (
-    .clk(clk_a), .power_rst_n(link_a_rst_n), .rst_n(reset_a_n), .peer(phase_b),
+    .clk(clk_a), .power_rst_n(power_a_n), .rst_n(reset_a_n), .peer(phase_b),
     .phase(phase_a), .up(up_a), .live(live_a), .clear(clear_a)
   );
 
   pktbuf_link_side side_b (
-    .clk(clk_b), .power_rst_n(link_b_rst_n), .rst_n(reset_b_n), .peer(phase_a),
+    .clk(clk_b), .power_rst_n(power_b_n), .rst_n(reset_b_n), .peer(phase_a),
     .phase(phase_b), .up(up_b), .live(live_b), .clear(clear_b)
   );
 

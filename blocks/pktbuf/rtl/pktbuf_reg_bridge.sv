@@ -9,7 +9,6 @@ module pktbuf_reg_bridge (
   input  logic        reg_rst_n,
   input  logic        reg_up,
   input  logic        reg_live,
-  input  logic        reg_clear,
 
   input  logic        reg_valid,
   output logic        reg_ready,
@@ -40,8 +39,9 @@ module pktbuf_reg_bridge (
   logic   done;
 
   // register side
-  // The crossing can go down on the edge that sets done, and then the access
-  // is lost, so done is shown only while the crossing is up.
+  // While the core side is down the request stays up and done waits, so an
+  // access accepted before a core reset is carried out once the crossing is
+  // up again and then shows its done.
   assign reg_ready = reg_up && state == IDLE;
   assign reg_done  = reg_up && done;
 
@@ -62,11 +62,7 @@ module pktbuf_reg_bridge (
       request   <= 1'b0;
       done      <= 1'b0;
       reg_rdata <= '0;
-    end else if (!reg_up) begin
-      state <= IDLE;
-      done  <= 1'b0;
-      if (reg_clear) request <= 1'b0;
-    end else begin
+    end else if (reg_up) begin
       done <= 1'b0;
       case (state)
         IDLE:

@@ -1,15 +1,17 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer: asserts and releases on the second clock edge after
+// the pin moves, and clears at once only on power-up
 
 module pktbuf_reset_sync (
   input  logic clk,
-  input  logic arst_n,
+  input  logic power_n,
+  input  logic pin_n,
   output logic rst_n
 );
 
   logic stage;
 
-  always_ff @(posedge clk or negedge arst_n)
-    if (!arst_n) {rst_n, stage} <= 2'b00;
-    else         {rst_n, stage} <= {stage, 1'b1};
+  always_ff @(posedge clk or negedge power_n)
+    if (!power_n) {rst_n, stage} <= 2'b00;
+    else          {rst_n, stage} <= {stage, pin_n};
 
 endmodule

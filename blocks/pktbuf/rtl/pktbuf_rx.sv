@@ -1,13 +1,13 @@
 // Receive port, line side.
-// Words go straight into the port's ingress FIFO. When the crossing is reset
-// from the core side in the middle of a packet, we keep taking the rest of
-// that packet from the line but throw it away, and write only its last word,
-// marked cut, so the core can count the loss.
+// Words go straight into the port's ingress FIFO, the first of each packet
+// marked. While the crossing is down the port holds and then goes on with the
+// same packet. After its own reset it first writes a cut mark, which ends in
+// the core whatever packet the reset cut.
 
 module pktbuf_rx #(
   parameter int PW = 2,
   parameter int QW = 2,
-  parameter int EW = 32 + 2 + PW + QW
+  parameter int EW = 32 + 3 + PW + QW
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -26,24 +26,25 @@ module pktbuf_rx #(
 );
 
   logic in_packet;
-  logic discard;
-  logic accept;
+  logic mark_pending;
+  logic accept, mark;
 
-  assign rx_ready = up && !fifo_full;
+  assign rx_ready = up && !fifo_full && !mark_pending;
   assign accept   = rx_valid && rx_ready;
+  assign mark     = mark_pending && up && !fifo_full;
 
-  assign fifo_wr   = accept && (!discard || rx_last);
-  assign fifo_data = {discard, rx_last, rx_queue, rx_dest, rx_data};
+  assign fifo_wr   = accept || mark;
+  assign fifo_data = mark_pending ? {1'b1, (EW-1)'(0)}
+                                  : {1'b0, !in_packet, rx_last, rx_queue, rx_dest, rx_data};
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      in_packet <= 1'b0;
-      discard   <= 1'b0;
-    end else if (!up) begin
-      discard   <= discard || in_packet;
+      in_packet    <= 1'b0;
+      mark_pending <= 1'b1;
+    end else if (mark) begin
+      mark_pending <= 1'b0;
     end else if (accept) begin
       in_packet <= !rx_last;
-      if (rx_last) discard <= 1'b0;
     end
 
 endmodule

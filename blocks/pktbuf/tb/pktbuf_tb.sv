@@ -4,16 +4,16 @@ module pktbuf_tb;
 
 `ifdef MINI
   localparam int PORTS = 2, QUEUES = 2, BANKS = 2, CELLS = 32, MAX_WORDS = 8, COUNT_BITS = 12;
-  localparam int QW = 1;
+  localparam int QW = 1, FIFO_DEPTH = 4;
 `elsif SMALL
   localparam int PORTS = 1, QUEUES = 2, BANKS = 2, CELLS = 16, MAX_WORDS = 4, COUNT_BITS = 8;
-  localparam int QW = 1;
+  localparam int QW = 1, FIFO_DEPTH = 4;
 `elsif V2
   localparam int PORTS = 4, QUEUES = 4, BANKS = 12, CELLS = 256, MAX_WORDS = 64, COUNT_BITS = 32;
-  localparam int QW = 2;
+  localparam int QW = 2, FIFO_DEPTH = 8;
 `else
   localparam int PORTS = 4, QUEUES = 3, BANKS = 12, CELLS = 256, MAX_WORDS = 64, COUNT_BITS = 32;
-  localparam int QW = 2;
+  localparam int QW = 2, FIFO_DEPTH = 8;
 `endif
   localparam int PW = PORTS > 1 ? $clog2(PORTS) : 1;
   localparam int NQ = PORTS * QUEUES;
@@ -117,11 +117,21 @@ module pktbuf_tb;
     $finish;
   end
 
+  // Reset timing, as the specification gives it. A port may still take a
+  // transfer on the first OWN_STOP edges of its clock after its own pin
+  // falls. After rst_core_n falls the line and register ports stop by their
+  // PEER_STOP-th edge after the CORE_STOP-th core edge. Every reset is held
+  // for MIN_RESET cycles of the slowest clock. A crossing is up again at the
+  // latest UP_BOUND cycles of each of its clocks after a release.
+  localparam int OWN_STOP = 3, CORE_STOP = 5, PEER_STOP = 4, MIN_RESET = 9, UP_BOUND = 8;
+
   // Outputs as the registers outside see them. The SDC leaves the far side
   // 300 ps of each line period and 600 ps of the 2000 ps register period
   // (30% where the register clock is faster), so every handshake is decided
   // from the value that long before the edge. Between edges an output must
-  // hold still unless its own domain's reset clears it.
+  // hold still, also through a reset of its own domain, which is asserted on
+  // an edge of its clock. Only the power-up reset, before the bench is armed,
+  // clears outputs at once.
   localparam real LINE_SETUP_NS = 0.3;
 
   typedef struct packed {
@@ -137,22 +147,15 @@ module pktbuf_tb;
 
   line_view_t line_seen = '0, line_after = '0, line_before = '0;
   reg_view_t  reg_seen = '0, reg_after = '0, reg_before = '0;
-  int         line_falls = 0, reg_falls = 0, line_mark = 0, reg_mark = 0;
-  bit         line_held = 0, reg_held = 0;
-
-  always @(negedge rst_line_n) line_falls++;
-  always @(negedge rst_reg_n) reg_falls++;
 
   always @(posedge clk_line) begin
     #0.001;
     line_after = {rx_ready, tx_valid, tx_last, tx_abort, tx_queue, tx_data};
-    line_held  = rst_line_n;
-    line_mark  = line_falls;
     #(line_ps / 1000.0 - LINE_SETUP_NS - 0.001);
     line_seen = {rx_ready, tx_valid, tx_last, tx_abort, tx_queue, tx_data};
     #(LINE_SETUP_NS - 0.001);
     line_before = {rx_ready, tx_valid, tx_last, tx_abort, tx_queue, tx_data};
-    if (armed && line_held && rst_line_n && line_falls == line_mark) begin
+    if (armed) begin
       string changed;
       changed = "";
       for (int p = 0; p < PORTS; p++) begin
@@ -167,32 +170,49 @@ module pktbuf_tb;
                   line_after.tx_data[p*32 +: 32] !== line_before.tx_data[p*32 +: 32]))
           changed = {changed, $sformatf(" tx word %0d", p)};
       end
-      if (changed != "") fail({"changed between line edges:", changed});
+      if (changed != "")
+        fail({"changed between line edges", rst_line_n ? ":" : " in a line reset:", changed});
     end
   end
 
   always @(posedge clk_reg) begin
     #0.001;
     reg_after = {reg_ready, reg_done, reg_rdata};
-    reg_held  = rst_reg_n;
-    reg_mark  = reg_falls;
     #(reg_ps / 1000.0 - reg_setup_ns - 0.001);
     reg_seen = {reg_ready, reg_done, reg_rdata};
     #(reg_setup_ns - 0.001);
     reg_before = {reg_ready, reg_done, reg_rdata};
-    if (armed && reg_held && rst_reg_n && reg_falls == reg_mark && reg_after !== reg_before)
-      fail($sformatf("register port outputs changed between register edges (ready %b to %b, done %b to %b)",
-                     reg_after.ready, reg_before.ready, reg_after.done, reg_before.done));
+    if (armed && reg_after !== reg_before)
+      fail($sformatf("register port outputs changed between register edges%s (ready %b to %b, done %b to %b)",
+                     rst_reg_n ? "" : " in a register reset", reg_after.ready, reg_before.ready,
+                     reg_after.done, reg_before.done));
   end
+
+  // Edges of the line and register clocks since their own reset pin fell,
+  // counted just after each edge, so that a block at an edge reads the
+  // edges before it.
+  int line_low_edges = 0, reg_low_edges = 0;
+
+  always @(posedge clk_line) #0.002 line_low_edges = rst_line_n ? 0 : line_low_edges + 1;
+  always @(posedge clk_reg) #0.002 reg_low_edges = rst_reg_n ? 0 : reg_low_edges + 1;
+
+  function automatic int line_reset_edge();
+    return rst_line_n ? 0 : line_low_edges + 1;
+  endfunction
+
+  function automatic int reg_reset_edge();
+    return rst_reg_n ? 0 : reg_low_edges + 1;
+  endfunction
 
   // packet book
   typedef struct {
     int      source, serial, dest, queue, words;
     bit      oversize;
-    int      position;
-    int      epoch;
-    bit      started, complete, cut, delivered;
-    realtime complete_at, delivered_at;
+    int      position, index;
+    bit      started, complete, cut, delivered, aborted;
+    bit      sink_cut, may_be_lost;
+    int      words_after_fall;
+    realtime first_at, complete_at, finished_at;
   } packet_t;
 
   packet_t     book [int];
@@ -205,20 +225,15 @@ module pktbuf_tb;
   int          accepted_order [PORTS][LOG];
   int          accepted_count [PORTS];
   int          oversize_sent [PORTS];
-  int          core_epoch = 0;
-  realtime     reset_at = 0, release_at = 0;
+  int          rx_cut_expected [PORTS];
+  int          takes [PORTS];
+  int          sink_count [PORTS], sink_after [PORTS];
+  int          port_aborts [PORTS], aborts_at_reset [PORTS];
+  realtime     reset_at = 0, release_at = 0, core_fall_at = 0, core_first_at = 0;
   bit          resetting = 0;
-  int          rx_cut_low [PORTS], rx_cut_high [PORTS];
   int          core_resets = 0, reg_resets = 0;
   int          delivered_packets = 0, delivered_words = 0, aborts = 0, lost_packets = 0;
   int          cut_packets = 0;
-  bit          core_fall_pending = 0;
-  realtime     first_core_edge_at = 0, line_stop_at = 0;
-  int          line_edges_after = 1000, reg_edges_after = 1000;
-
-  function automatic bit line_stopping();
-    return core_fall_pending || line_edges_after <= 4;
-  endfunction
 
   function automatic int packet_id(int source, int serial);
     return source * 65536 + serial;
@@ -232,13 +247,22 @@ module pktbuf_tb;
     return mix * 32'h2c1b_3c6d;
   endfunction
 
+  // packet named by a first word, or -1
+  function automatic int head_id(logic [31:0] head);
+    int id;
+    id = packet_id(int'(head[31:28]), int'(head[27:16]));
+    if (head[7:0] != 8'h5a || !book.exists(id)) return -1;
+    return id;
+  endfunction
+
   // traffic settings
   int send_quota [PORTS];
   int fixed_dest [PORTS];
   int fixed_queue [PORTS];
   int fixed_words [PORTS];
   int rx_stall = 20, tx_stall = 20;
-  bit hold_tx = 0;
+  bit hold_tx = 0, offer_held = 0;
+  int tx_pass [PORTS];
   int oversize_percent = 0;
   int length_cap = MAX_WORDS;
 `ifdef V2
@@ -246,7 +270,7 @@ module pktbuf_tb;
 `endif
 
   // packets given one by one, ahead of the random ones
-  localparam int PLAN = 4;
+  localparam int PLAN = 8;
   int plan_count [PORTS], plan_next [PORTS];
   int plan_dest [PORTS][PLAN], plan_queue [PORTS][PLAN], plan_words [PORTS][PLAN];
 
@@ -259,21 +283,26 @@ module pktbuf_tb;
   // Every table starts empty, whatever the simulator fills it with.
   initial begin
     for (int p = 0; p < PORTS; p++) begin
-      send_have[p]      = 0;
-      send_id[p]        = 0;
-      send_index[p]     = 0;
-      send_serial[p]    = 0;
-      send_quota[p]     = 0;
-      fixed_dest[p]     = -1;
-      fixed_queue[p]    = -1;
-      fixed_words[p]    = -1;
-      plan_count[p]     = 0;
-      plan_next[p]      = 0;
-      received_count[p] = 0;
-      accepted_count[p] = 0;
-      oversize_sent[p]  = 0;
-      rx_cut_low[p]     = 0;
-      rx_cut_high[p]    = 0;
+      send_have[p]       = 0;
+      send_id[p]         = 0;
+      send_index[p]      = 0;
+      send_serial[p]     = 0;
+      send_quota[p]      = 0;
+      fixed_dest[p]      = -1;
+      fixed_queue[p]     = -1;
+      fixed_words[p]     = -1;
+      plan_count[p]      = 0;
+      plan_next[p]       = 0;
+      received_count[p]  = 0;
+      accepted_count[p]  = 0;
+      oversize_sent[p]   = 0;
+      rx_cut_expected[p] = 0;
+      takes[p]           = 0;
+      tx_pass[p]         = 0;
+      sink_count[p]      = 0;
+      sink_after[p]      = 0;
+      port_aborts[p]     = 0;
+      aborts_at_reset[p] = 0;
       for (int d = 0; d < PORTS; d++)
         for (int q = 0; q < QUEUES; q++) begin
           stream_length[p][d][q]    = 0;
@@ -317,6 +346,7 @@ module pktbuf_tb;
     end
     packet.oversize = packet.words > MAX_WORDS;
     packet.position = -1;
+    packet.index    = -1;
     send_id[p]    = packet_id(p, packet.serial);
     book[send_id[p]] = packet;
     send_index[p] = 0;
@@ -324,10 +354,14 @@ module pktbuf_tb;
     send_quota[p]--;
   endfunction
 
-  // A packet that the line reset cuts is given up by its sender.
+  // A sender is reset with its port and gives up the packet it is inside.
+  // The port then writes a cut mark, so the core counts the packet in RX_CUT,
+  // or in RX_OVERSIZE alone once it has seen the word past MAX_WORDS.
   function automatic void abandon(int p);
     if (send_have[p] && send_index[p] > 0) begin
       book[send_id[p]].cut = 1;
+      if (book[send_id[p]].oversize && send_index[p] > MAX_WORDS) oversize_sent[p]++;
+      else rx_cut_expected[p]++;
       send_have[p] = 0;
     end
   endfunction
@@ -338,24 +372,21 @@ module pktbuf_tb;
     int id;
     id = send_id[p];
     packet = book[id];
-    packet.started = 1;
-    // A packet begun while a core reset is on its way is lost with it.
-    if (armed && (!rst_core_n || line_stopping()) && send_index[p] == 0 && !packet.cut) begin
-      packet.cut = 1;
-      rx_cut_high[p]++;
+    takes[p]++;
+    if (send_index[p] == 0) begin
+      packet.started  = 1;
+      packet.first_at = $realtime;
     end
     if (send_index[p] == packet.words - 1) begin
       send_have[p] = 0;
-      if (!packet.cut) begin
-        packet.complete    = 1;
-        packet.complete_at = $realtime;
-        packet.epoch       = core_epoch;
-        if (packet.oversize) oversize_sent[p]++;
-        else begin
-          packet.position = stream_length[p][packet.dest][packet.queue];
-          stream_length[p][packet.dest][packet.queue] = packet.position + 1;
-          accepted_order[p][accepted_count[p]++] = id;
-        end
+      packet.complete    = 1;
+      packet.complete_at = $realtime;
+      if (packet.oversize) oversize_sent[p]++;
+      else begin
+        packet.position = stream_length[p][packet.dest][packet.queue];
+        stream_length[p][packet.dest][packet.queue] = packet.position + 1;
+        packet.index = accepted_count[p];
+        accepted_order[p][accepted_count[p]++] = id;
       end
     end else begin
       send_index[p] = send_index[p] + 1;
@@ -369,9 +400,13 @@ module pktbuf_tb;
 
     // sender
     always @(posedge clk_line) begin
-      if (!rst_line_n) abandon(p);
+      int reset_edge;
+      reset_edge = line_reset_edge();
 
-      if (rst_line_n && rx_valid[p] && line_seen.rx_ready[p] && send_have[p]) take_word(p);
+      if (rx_valid[p] && line_seen.rx_ready[p] && send_have[p]) take_word(p);
+
+      // The source is reset with the port, once the port can take no more.
+      if (reset_edge >= OWN_STOP) abandon(p);
 
       if (!send_have[p] && send_quota[p] > 0) new_packet(p);
 
@@ -381,7 +416,7 @@ module pktbuf_tb;
         packet_t packet;
         packet = book[send_id[p]];
         if (!(rx_valid[p] && !line_seen.rx_ready[p]))
-          rx_valid[p] <= pick(100) >= rx_stall || !rst_line_n;
+          rx_valid[p] <= pick(100) >= rx_stall || !rst_line_n || offer_held;
         rx_data[p*32 +: 32]  <= word_of(p, packet.serial, packet.words, send_index[p]);
         rx_last[p]           <= send_index[p] == packet.words - 1;
         rx_dest[p*PW +: PW]  <= PW'(send_index[p] == 0 ? packet.dest : (packet.dest + 1) % PORTS);
@@ -393,31 +428,61 @@ module pktbuf_tb;
 
     // sink
     always @(posedge clk_line) begin
-      if (!rst_line_n) begin
-        if (armed && tx_valid[p]) fail($sformatf("tx %0d valid in line reset", p));
-        sink_words.delete();
-      end else if (line_seen.tx_valid[p] && tx_ready[p]) begin
+      int reset_edge;
+      reset_edge = line_reset_edge();
+
+      if (armed && reset_edge > OWN_STOP && (tx_valid[p] || line_seen.tx_valid[p]))
+        fail($sformatf("tx %0d valid in line reset", p));
+
+      if (line_seen.tx_valid[p] && tx_ready[p]) begin
+        if (hold_tx && tx_pass[p] > 0) tx_pass[p]--;
         if (line_seen.tx_abort[p]) begin
           if (!line_seen.tx_last[p]) fail($sformatf("tx %0d abort without last", p));
+          if (line_seen.tx_data[p*32 +: 32] != 0 || line_seen.tx_queue[p*QW +: QW] != 0)
+            fail($sformatf("tx %0d abort word carries data %h, queue %0d", p,
+                           line_seen.tx_data[p*32 +: 32], line_seen.tx_queue[p*QW +: QW]));
           if (sink_words.size() == 0) fail($sformatf("tx %0d abort outside a packet", p));
+          else check_aborted(p, int'(sink_queue), sink_words, sink_after[p]);
           aborts++;
+          port_aborts[p]++;
           sink_words.delete();
         end else begin
-          if (sink_words.size() == 0) sink_queue = line_seen.tx_queue[p*QW +: QW];
-          else if (line_seen.tx_queue[p*QW +: QW] != sink_queue)
+          if (sink_words.size() == 0) begin
+            sink_queue    = line_seen.tx_queue[p*QW +: QW];
+            sink_after[p] = 0;
+          end else if (line_seen.tx_queue[p*QW +: QW] != sink_queue)
             fail($sformatf("tx %0d queue changed in a packet", p));
           sink_words.push_back(line_seen.tx_data[p*32 +: 32]);
+          if ($realtime > core_fall_at) sink_after[p]++;
           if (line_seen.tx_last[p]) begin
-            check_packet(p, int'(sink_queue), sink_words);
+            check_packet(p, int'(sink_queue), sink_words, sink_after[p]);
             sink_words.delete();
           end
         end
+      end else if (reset_edge > 0 && line_seen.tx_valid[p] && !line_seen.tx_abort[p] &&
+                   sink_words.size() == 0) begin
+        // A first word on offer as the port's own reset falls may be lost.
+        int id;
+        id = head_id(line_seen.tx_data[p*32 +: 32]);
+        if (id >= 0) book[id].may_be_lost = 1;
       end
-      tx_ready[p] <= !hold_tx && pick(100) >= tx_stall;
+
+      // The sink is reset with the port, and the packet it is inside is lost.
+      if (reset_edge >= OWN_STOP) begin
+        if (sink_words.size() > 0) begin
+          int id;
+          id = head_id(sink_words[0]);
+          if (id >= 0) book[id].sink_cut = 1;
+        end
+        sink_words.delete();
+      end
+      sink_count[p] = sink_words.size();
+
+      tx_ready[p] <= hold_tx ? tx_pass[p] > 0 : pick(100) >= tx_stall;
     end
   end
 
-  task automatic check_packet(int port, int queue, logic [31:0] words [$]);
+  task automatic check_packet(int port, int queue, logic [31:0] words [$], int after_fall);
     logic [31:0] head;
     int id;
     packet_t packet;
@@ -428,10 +493,10 @@ module pktbuf_tb;
       return;
     end
     packet = book[id];
-    if (!packet.complete || packet.oversize || packet.delivered)
-      fail($sformatf("tx %0d packet %0d.%0d not expected (complete %0d oversize %0d delivered %0d)",
+    if (!packet.complete || packet.oversize || packet.delivered || packet.aborted)
+      fail($sformatf("tx %0d packet %0d.%0d not expected (complete %0d oversize %0d delivered %0d aborted %0d)",
                      port, packet.source, packet.serial, packet.complete, packet.oversize,
-                     packet.delivered));
+                     packet.delivered, packet.aborted));
     if (packet.dest != port || packet.queue != queue)
       fail($sformatf("packet %0d.%0d left on %0d.%0d, sent to %0d.%0d", packet.source,
                      packet.serial, port, queue, packet.dest, packet.queue));
@@ -447,29 +512,68 @@ module pktbuf_tb;
     if (packet.position < stream_delivered[packet.source][port][queue])
       fail($sformatf("packet %0d.%0d out of order", packet.source, packet.serial));
     stream_delivered[packet.source][port][queue] = packet.position + 1;
-    book[id].delivered    = 1;
-    book[id].delivered_at = $realtime;
+    book[id].delivered        = 1;
+    book[id].finished_at      = $realtime;
+    book[id].words_after_fall = after_fall;
     received[port][received_count[port]++] = id;
     delivered_packets++;
     delivered_words += words.size();
   endtask
 
-  // ports held while in reset
-  // A core reset stops the line and register ports at the latest on the
-  // fourth edge of their own clock after the first core edge that sees it,
-  // and words taken until then belong to the packets that the reset cuts.
-  // The core side of a crossing leaves STOP only once the core reset has been
-  // released for two core edges, and no port may be ready before that.
-  int core_edges_line = 0, core_edges_reg = 0;
+  // The words before an abort word must be the start of one packet that a
+  // source sent to this port and queue.
+  task automatic check_aborted(int port, int queue, logic [31:0] words [$], int after_fall);
+    int id;
+    packet_t packet;
+    id = head_id(words[0]);
+    if (id < 0) begin
+      fail($sformatf("tx %0d aborted an unknown packet %h, %0d words", port, words[0], words.size()));
+      return;
+    end
+    packet = book[id];
+    if (!packet.complete || packet.oversize || packet.delivered || packet.aborted)
+      fail($sformatf("tx %0d aborted packet %0d.%0d not expected (complete %0d oversize %0d delivered %0d aborted %0d)",
+                     port, packet.source, packet.serial, packet.complete, packet.oversize,
+                     packet.delivered, packet.aborted));
+    if (packet.dest != port || packet.queue != queue)
+      fail($sformatf("aborted packet %0d.%0d left on %0d.%0d, sent to %0d.%0d", packet.source,
+                     packet.serial, port, queue, packet.dest, packet.queue));
+    if (words.size() >= packet.words)
+      fail($sformatf("packet %0d.%0d aborted after %0d of its %0d words", packet.source,
+                     packet.serial, words.size(), packet.words));
+    foreach (words[i])
+      if (i < packet.words && words[i] !== word_of(packet.source, packet.serial, packet.words, i)) begin
+        fail($sformatf("aborted packet %0d.%0d word %0d is %h", packet.source, packet.serial, i, words[i]));
+        break;
+      end
+    book[id].aborted          = 1;
+    book[id].finished_at      = $realtime;
+    book[id].words_after_fall = after_fall;
+  endtask
 
-  always @(negedge rst_core_n) core_fall_pending = 1;
+  // Stop monitors. The line and register ports stop for their own reset by
+  // the OWN_STOP-th edge of their clock. After rst_core_n falls they may go
+  // on until the PEER_STOP-th edge of their clock after the CORE_STOP-th core
+  // edge, and they stay stopped until the core has been out of reset for two
+  // core edges.
+  bit      core_stop_pending = 0;
+  int      core_stop_edges = 0;
+  realtime core_down_at = 0;
+  int      line_edges_after = 1000, reg_edges_after = 1000;
+  int      core_edges_line = 0, core_edges_reg = 0;
+
+  function automatic bit line_stopping();
+    return core_stop_pending || line_edges_after <= PEER_STOP;
+  endfunction
 
   always @(posedge clk_core) begin
-    if (core_fall_pending) begin
-      core_fall_pending  = 0;
-      first_core_edge_at = $realtime;
-      line_edges_after   = 0;
-      reg_edges_after    = 0;
+    if (core_stop_pending) core_stop_edges++;
+    if (core_stop_pending && core_stop_edges == 1) core_first_at = $realtime;
+    if (core_stop_pending && core_stop_edges >= CORE_STOP) begin
+      core_stop_pending = 0;
+      core_down_at      = $realtime;
+      line_edges_after  = 0;
+      reg_edges_after   = 0;
     end
     if (!rst_core_n) core_edges_line = 0;
     else if (core_edges_line < 100) core_edges_line++;
@@ -478,14 +582,11 @@ module pktbuf_tb;
   end
 
   always @(posedge clk_line) begin
-    if (!core_fall_pending && $realtime > first_core_edge_at && line_edges_after < 1000) begin
+    if (!core_stop_pending && $realtime > core_down_at && line_edges_after < 1000)
       line_edges_after++;
-      if (line_edges_after == 4) line_stop_at = $realtime;
-      if (line_edges_after == 5)
-        for (int p = 0; p < PORTS; p++) rx_cut_low[p] = int'(send_have[p] && send_index[p] > 0);
-    end
     if (armed) begin
-      if (!rst_line_n && rx_ready != '0) fail("rx ready during line reset");
+      if (line_reset_edge() > OWN_STOP && (rx_ready != '0 || line_seen.rx_ready != '0))
+        fail("rx ready during line reset");
       if (!line_stopping() && !rst_core_n) begin
         if (line_seen.rx_ready != '0) fail("rx ready during core reset");
         if ((line_seen.tx_valid & ~line_seen.tx_abort) != '0) fail("tx word during core reset");
@@ -496,18 +597,18 @@ module pktbuf_tb;
   end
 
   always @(posedge clk_reg) begin
-    if (!core_fall_pending && $realtime > first_core_edge_at && reg_edges_after < 1000)
+    if (!core_stop_pending && $realtime > core_down_at && reg_edges_after < 1000)
       reg_edges_after++;
     if (armed) begin
-      if (!rst_reg_n && reg_ready) fail("reg ready during register reset");
-      if (!(core_fall_pending || reg_edges_after <= 4)) begin
+      if (reg_reset_edge() > OWN_STOP && (reg_ready || reg_seen.ready))
+        fail("reg ready during register reset");
+      if (!(core_stop_pending || reg_edges_after <= PEER_STOP)) begin
         if (!rst_core_n && reg_seen.ready) fail("reg ready during core reset");
         else if (core_edges_reg < 2 && reg_seen.ready)
           fail("register port ready before the core side is clear");
       end
     end
   end
-
   // register access
   // The port is driven from a clocked block, since a task that waits on the
   // clock may wake up after the design's flops have moved.
@@ -637,64 +738,94 @@ module pktbuf_tb;
     armed = 1;
   endtask
 
-  // Each reset is held for at least five cycles of the slowest clock, as the
-  // specification asks, so that every other port has stopped before it ends.
+  // Each reset is held for at least MIN_RESET cycles of the slowest clock, so
+  // that every other port has stopped before it ends.
   task automatic hold_reset(realtime since);
     int slowest = core_ps > line_ps ? core_ps : line_ps;
     realtime least;
     if (reg_ps > slowest) slowest = reg_ps;
-    least = 5 * slowest / 1000.0;
+    least = MIN_RESET * slowest / 1000.0;
     if ($realtime - since < least) #(least - ($realtime - since));
   endtask
 
-  // A packet that a receive port is inside when the core reset falls is
-  // lost, and so is every packet begun before the port stops. The port counts
-  // in RX_CUT the one it is inside once stopped (found on the fifth line
-  // edge), and may count those it finished in between.
   task automatic core_reset_assert();
-    for (int p = 0; p < PORTS; p++) begin
-      rx_cut_low[p]  = 0;
-      rx_cut_high[p] = 0;
-      if (send_have[p] && send_index[p] > 0) begin
-        book[send_id[p]].cut = 1;
-        rx_cut_high[p] = 1;
-      end
-    end
     core_resets++;
-    core_epoch++;
-    reset_at   = $realtime;
+    core_fall_at = $realtime;
+    reset_at     = $realtime;
+    core_stop_pending = 1;
+    core_stop_edges   = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      aborts_at_reset[p] = port_aborts[p];
+      sink_after[p]      = 0;
+    end
     rst_core_n = 0;
   endtask
 
-  // One domain's reset, asserted between clock edges in mid-traffic. An
-  // access is started in the first cycle after it ends.
-  task automatic pulse_reset(string domain, int cycles);
+  // Every receive port that holds a request from the first cycle after a
+  // reset ends must have it taken. With the FIFOs empty that is within the
+  // bring-up bound and two line edges, one for a cut mark and one for the
+  // take. In mid-traffic the core may hold the ingress FIFO full while it
+  // waits for cells, so the bound there is only a long one.
+  task automatic check_held_offers(string domain, bit tight);
+    bit waiting [PORTS];
+    int taken_before [PORTS];
+    realtime limit;
+    if (tight) limit = $realtime + (UP_BOUND * (core_ps + line_ps) + 2 * line_ps) / 1000.0;
+    else       limit = $realtime + 1000 * line_ps / 1000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      waiting[p] = send_have[p] && rx_valid[p];
+      taken_before[p] = takes[p];
+    end
+    forever begin
+      bit any = 0;
+      for (int p = 0; p < PORTS; p++) begin
+        if (takes[p] != taken_before[p]) waiting[p] = 0;
+        any |= waiting[p];
+      end
+      if (!any || $realtime > limit) break;
+      @(posedge clk_line);
+      #0.002;
+    end
+    for (int p = 0; p < PORTS; p++)
+      if (waiting[p])
+        fail($sformatf("rx %0d: request held from the end of the %s reset not taken within %0.1f ns",
+                       p, domain, limit - release_at));
+  endtask
+
+  // One domain's reset, asserted between clock edges. In the first cycle
+  // after it ends a register access is offered, and every receive port still
+  // holds the request it held through the reset. With offers 2, every sender
+  // begins two packets once its port has stopped, and the held first words
+  // must be taken within the bring-up bound.
+  task automatic reset_pulse(string domain, int cycles, int offers = 1);
     logic [31:0] value;
     bit done;
 
-    // Line and core resets are aimed at a moment when every sender is inside
-    // a packet, so that each port's cut path is taken.
-    for (int tries = 0; tries < 400; tries++) begin
-      bit busy = 1;
-      @(posedge clk_line);
-      for (int p = 0; p < PORTS; p++)
-        if (!(send_have[p] && send_index[p] > 0)) busy = 0;
-      if (busy || domain == "reg") break;
-    end
-    #(line_ps * 0.00031);
     reset_at  = $realtime;
     resetting = 1;
     case (domain)
       "line": begin
         rst_line_n = 0;
+        if (offers == 2) begin
+          repeat (OWN_STOP + 1) @(posedge clk_line);
+          start_traffic(2);
+        end
         repeat (cycles) @(posedge clk_line);
         hold_reset(reset_at);
         #(line_ps * 0.00027) rst_line_n = 1;
       end
       "core": begin
         // Transmit is held back so that an abort word must wait for ready.
-        hold_tx = 1;
+        hold_tx    = 1;
+        offer_held = 1;
         core_reset_assert();
+        if (offers == 2)
+          fork
+            begin
+              wait (!core_stop_pending && line_edges_after > PEER_STOP);
+              start_traffic(2);
+            end
+          join_none
         repeat (cycles) @(posedge clk_core);
         hold_reset(reset_at);
         #(core_ps * 0.00023) rst_core_n = 1;
@@ -714,12 +845,31 @@ module pktbuf_tb;
       end
     endcase
     release_at = $realtime;
-    if (domain != "line") begin
-      reg_access(0, SCRATCH, '0, value, done, 1);
-      if (!done) fail($sformatf("first access after %s reset lost", domain));
-      else if (value !== (domain == "core" ? 32'd0 : 32'h5ca7_c4ed))
-        fail($sformatf("scratch reads %h after %s reset", value, domain));
+
+    fork
+      if (offers > 0 && domain != "reg") check_held_offers(domain, offers == 2);
+      begin
+        reg_access(0, SCRATCH, '0, value, done, 1);
+        if (!done) fail($sformatf("first access after %s reset lost", domain));
+        else if (value !== (domain == "core" ? 32'd0 : 32'h5ca7_c4ed))
+          fail($sformatf("scratch reads %h after %s reset", value, domain));
+      end
+    join
+    offer_held = 0;
+  endtask
+
+  // Line and core resets in mid-traffic are aimed at a moment when every
+  // sender is inside a packet, so that each port's cut path is taken.
+  task automatic pulse_reset(string domain, int cycles);
+    for (int tries = 0; tries < 400; tries++) begin
+      bit busy = 1;
+      @(posedge clk_line);
+      for (int p = 0; p < PORTS; p++)
+        if (!(send_have[p] && send_index[p] > 0)) busy = 0;
+      if (busy || domain == "reg") break;
     end
+    #(line_ps * 0.00031);
+    reset_pulse(domain, cycles);
   endtask
 
   // traffic control
@@ -737,46 +887,48 @@ module pktbuf_tb;
     end
   endtask
 
+  task automatic wait_sent(int p);
+    wait (send_quota[p] == 0 && !send_have[p]);
+  endtask
+
   // final accounting against the counters
+  //
+  // After a core reset each port's packets are split where the core stood.
+  // Those it had begun to take before its reset were stored before it, and
+  // are sent or lost. Those after it are stored after the reset, so they
+  // must be sent, and they are exactly the last RX_PACKETS the port took.
+  // The core takes a word at the earliest on its fourth edge after the word
+  // enters the FIFO, so every packet begun from the first core edge after
+  // the fall is among them. The packet just before them is the only one
+  // whose rest the core can throw away.
   task automatic check_counters(string kind);
     logic [31:0] value;
     longint in_packets [NQ], in_words [NQ], out_packets [NQ], out_words [NQ];
     longint stored [PORTS];
-    int lost_tail [PORTS];
-    logic [31:0] rx_packets [PORTS];
+    int since [PORTS], old_words [PORTS];
+    logic [31:0] rx_packets [PORTS], rx_cut [PORTS];
 
     for (int p = 0; p < PORTS; p++) begin
       reg_read_checked(PORT_BASE + 4 * p, rx_packets[p]);
-      stored[p] = 0;
-      lost_tail[p] = 0;
-    end
-
-    // Packets whole on the line but not yet stored when a line reset hit
-    // are the last ones each port sent before the reset.
-    if (kind == "line")
-      for (int p = 0; p < PORTS; p++) begin
-        int lost;
-        int last;
-        lost = accepted_count[p] - int'(rx_packets[p]);
-        if (lost < 0) fail($sformatf("port %0d stored more packets than it took", p));
-        last = accepted_count[p] - 1;
-        while (last >= 0 && book[accepted_order[p][last]].complete_at > reset_at) last--;
-        for (int k = last; k >= 0 && lost > 0; k--, lost--) begin
-          packet_t packet;
-          packet = book[accepted_order[p][k]];
-          if (packet.delivered || packet.complete_at > reset_at)
-            fail($sformatf("packet %0d.%0d counted lost by port %0d", packet.source,
-                           packet.serial, p));
-          book[accepted_order[p][k]].complete = 0;
-          lost_tail[p]++;
+      reg_read_checked(PORT_BASE + 4 * p + 1, rx_cut[p]);
+      stored[p]    = 0;
+      old_words[p] = 0;
+      since[p]     = 0;
+      if (kind == "core") begin
+        since[p] = accepted_count[p] - int'(rx_packets[p]);
+        if (since[p] < 0) begin
+          fail($sformatf("port %0d stored %0d packets since the core reset, but took %0d in all", p,
+                         rx_packets[p], accepted_count[p]));
+          since[p] = 0;
         end
       end
+    end
 
     for (int i = 0; i < NQ; i++) begin
-      in_packets[i] = 0;
-      in_words[i]   = 0;
+      in_packets[i]  = 0;
+      in_words[i]    = 0;
       out_packets[i] = 0;
-      out_words[i]  = 0;
+      out_words[i]   = 0;
     end
 
     foreach (book[id]) begin
@@ -784,47 +936,40 @@ module pktbuf_tb;
       int i;
       packet = book[id];
       i = packet.dest * QUEUES + packet.queue;
-      if (packet.complete && packet.epoch != core_epoch && packet.delivered &&
-          packet.delivered_at > line_stop_at)
-        fail($sformatf("packet %0d.%0d left after the core reset", packet.source, packet.serial));
-      if (!packet.complete || packet.oversize || packet.epoch != core_epoch) continue;
+      if (!packet.complete || packet.oversize) continue;
+      if (packet.index < since[packet.source]) begin
+        if (packet.first_at >= core_first_at)
+          fail($sformatf("packet %0d.%0d was begun after the core reset fell but is not among the %0d port %0d stored since",
+                         packet.source, packet.serial, rx_packets[packet.source], packet.source));
+        if (packet.finished_at > core_fall_at) old_words[packet.dest] += packet.words_after_fall;
+        continue;
+      end
       stored[packet.source]++;
       in_packets[i]++;
       in_words[i] += packet.words;
-      if (packet.delivered) begin
+      if (packet.sink_cut && packet.delivered)
+        fail($sformatf("packet %0d.%0d, cut at its sink by the line reset, left again", packet.source,
+                       packet.serial));
+      if (packet.delivered || (kind == "line" && (packet.sink_cut || packet.may_be_lost))) begin
         out_packets[i]++;
         out_words[i] += packet.words;
-      end else if (kind == "core" && packet.complete_at < reset_at) begin
-        continue;
-      end else if (kind != "line" || packet.complete_at > reset_at || packet.delivered_at != 0) begin
-        fail($sformatf("packet %0d.%0d to %0d.%0d never left", packet.source, packet.serial,
-                       packet.dest, packet.queue));
+      end else begin
+        fail($sformatf("packet %0d.%0d to %0d.%0d never left%s", packet.source, packet.serial,
+                       packet.dest, packet.queue, packet.aborted ? " whole" : ""));
       end
     end
 
-    // Packets handed to an egress FIFO when a line reset hit are lost; each
-    // queue loses a run of them just after what it had delivered by then.
-    if (kind == "line") begin
-      foreach (book[id]) begin
-        packet_t packet;
-        int i;
-        packet = book[id];
-        i = packet.dest * QUEUES + packet.queue;
-        if (!packet.complete || packet.oversize || packet.delivered) continue;
-        if (packet.complete_at > reset_at) continue;
-        foreach (book[other]) begin
-          packet_t later;
-          later = book[other];
-          if (later.source == packet.source && later.dest == packet.dest &&
-              later.queue == packet.queue && later.delivered && later.complete &&
-              (later.position > packet.position) == (later.delivered_at < reset_at))
-            fail($sformatf("lost packet %0d.%0d is not next to the reset in its stream",
-                           packet.source, packet.serial));
-        end
-        out_packets[i]++;
-        out_words[i] += packet.words;
+    // A transmit port sends after a core reset only what its egress FIFO
+    // held, and what the core wrote before its reset took hold.
+    if (kind == "core")
+      for (int p = 0; p < PORTS; p++) begin
+        if (old_words[p] > FIFO_DEPTH + 4)
+          fail($sformatf("tx %0d sent %0d words of packets stored before the core reset, after it fell",
+                         p, old_words[p]));
+        if (port_aborts[p] - aborts_at_reset[p] > 2)
+          fail($sformatf("tx %0d sent %0d abort words after the core reset", p,
+                         port_aborts[p] - aborts_at_reset[p]));
       end
-    end
 
     for (int i = 0; i < NQ; i++) begin
       expect_reg(QUEUE_BASE + 8 * i + 1, counter(in_packets[i]), $sformatf("queue %0d in packets", i));
@@ -838,18 +983,24 @@ module pktbuf_tb;
       if (rx_packets[p] !== counter(stored[p]))
         fail($sformatf("port %0d rx packets %0d, expected %0d", p, rx_packets[p], stored[p]));
       expect_reg(PORT_BASE + 4 * p + 2, counter(oversize_sent[p]), $sformatf("port %0d oversize", p));
-      if (kind == "line") begin
-        reg_read_checked(PORT_BASE + 4 * p + 1, value);
-        if (value > 1) fail($sformatf("port %0d rx cut %0d", p, value));
-        reg_read_checked(PORT_BASE + 4 * p + 3, value);
-        if (value > 1) fail($sformatf("port %0d tx cut %0d", p, value));
-      end else begin
-        reg_read_checked(PORT_BASE + 4 * p + 1, value);
-        if (value < rx_cut_low[p] || value > rx_cut_high[p])
-          fail($sformatf("port %0d rx cut reads %0d, expected %0d to %0d", p, value,
-                         rx_cut_low[p], rx_cut_high[p]));
-        expect_reg(PORT_BASE + 4 * p + 3, 0, $sformatf("port %0d tx cut", p));
+      if (kind == "core") begin
+        if (rx_cut[p] > 1) fail($sformatf("port %0d rx cut %0d after one core reset", p, rx_cut[p]));
+        if (since[p] > 0) begin
+          packet_t last;
+          last = book[accepted_order[p][since[p] - 1]];
+          if (rx_cut[p] == 1 && last.delivered)
+            fail($sformatf("port %0d rx cut 1, but packet %0d.%0d, the last stored before the core reset, left",
+                           p, last.source, last.serial));
+          if (rx_cut[p] == 0 && !last.delivered && last.complete_at > core_fall_at)
+            fail($sformatf("port %0d rx cut 0, but packet %0d.%0d was lost with its last word taken after the core reset fell",
+                           p, last.source, last.serial));
+        end else if (rx_cut[p] != 0) begin
+          fail($sformatf("port %0d rx cut %0d with no packet lost", p, rx_cut[p]));
+        end
+      end else if (rx_cut[p] !== counter(rx_cut_expected[p])) begin
+        fail($sformatf("port %0d rx cut %0d, expected %0d", p, rx_cut[p], rx_cut_expected[p]));
       end
+      expect_reg(PORT_BASE + 4 * p + 3, 0, $sformatf("port %0d tx cut", p));
     end
 
     expect_reg(FREE, CELLS, "free cells");
@@ -976,10 +1127,13 @@ module pktbuf_tb;
 
   // Core reset a few picoseconds before the line edge that takes word
   // `index` of packet A on receive port 0, with B and C right behind it.
-  int edge_cases = 0, edge_failures = 0;
+  // B and C must leave whole. A is lost only if the core had taken its
+  // first word before its reset, and then its rest is counted once in
+  // RX_CUT. No partial or merged packet may leave.
+  int edge_cases = 0, edge_failures = 0, edge_lost = 0;
 
   task automatic reset_at_word(int index, int offset_ps);
-    int a, b, c, errors_before;
+    int a, b, c, errors_before, aborts_before, sent;
     logic [31:0] value;
     string name;
 
@@ -988,6 +1142,7 @@ module pktbuf_tb;
     tx_stall = 0;
     wait_quiet();
     errors_before = errors;
+    aborts_before = aborts;
 
     a = packet_id(0, send_serial[0]);
     b = a + 1;
@@ -1009,36 +1164,209 @@ module pktbuf_tb;
     #(line_ps / 1000.0 - 0.001 - offset_ps / 1000.0);
     core_reset_assert();
     repeat (8) @(posedge clk_core);
-    hold_reset(reset_at);
+    hold_reset(core_fall_at);
     #(core_ps * 0.00023) rst_core_n = 1;
     wait_quiet();
     plan_count[0] = 0;
     plan_next[0]  = 0;
 
+    // the aim
+    if (index == 0 && !(book[a].first_at > core_fall_at))
+      fail($sformatf("%s: A's first word was taken before the reset", name));
+    if (index > 0 && !(book[a].first_at < core_fall_at && book[a].complete_at > core_fall_at))
+      fail($sformatf("%s: A was not inside the port as the reset fell", name));
+
     // outcome
-    if (!book[a].cut) fail($sformatf("%s: A was whole before the reset", name));
-    if (book[a].delivered) fail($sformatf("%s: A left", name));
-    if (!book[b].cut && !book[b].delivered) fail($sformatf("%s: B never left", name));
-    if (!book[c].cut && !book[c].delivered) fail($sformatf("%s: C never left", name));
+    if (!book[b].delivered) fail($sformatf("%s: B never left", name));
+    if (!book[c].delivered) fail($sformatf("%s: C never left", name));
+    if (aborts != aborts_before) fail($sformatf("%s: %0d abort words", name, aborts - aborts_before));
     reg_read_checked(PORT_BASE + 1, value);
-    if (value < rx_cut_low[0] || value > rx_cut_high[0])
-      fail($sformatf("%s: RX_CUT reads %0d, expected %0d to %0d", name, value, rx_cut_low[0],
-                     rx_cut_high[0]));
+    if (value != (book[a].delivered ? 0 : 1))
+      fail($sformatf("%s: RX_CUT reads %0d with A %s", name, value, book[a].delivered ? "sent" : "lost"));
+    sent = int'(book[a].delivered) + int'(book[b].delivered) + int'(book[c].delivered);
     reg_read_checked(PORT_BASE, value);
-    if (value != int'(book[b].delivered) + int'(book[c].delivered))
-      fail($sformatf("%s: RX_PACKETS reads %0d with %0d of B and C sent", name, value,
-                     int'(book[b].delivered) + int'(book[c].delivered)));
+    if (value != sent)
+      fail($sformatf("%s: RX_PACKETS reads %0d with %0d of A, B and C sent", name, value, sent));
     expect_reg(FREE, CELLS, $sformatf("%s: free cells", name));
     edge_cases++;
+    if (!book[a].delivered) edge_lost++;
     if (errors != errors_before) edge_failures++;
     rx_stall = 20;
     tx_stall = 20;
   endtask
 
+  // The sink of transmit port `port` takes one word and then holds ready low,
+  // and the core gets time to write one more word into the egress FIFO.
+  task automatic pass_one_word(int port);
+    tx_pass[port] = 1;
+    wait (tx_pass[port] == 0);
+    repeat (50) @(posedge clk_core);
+  endtask
+
+  // Core reset with a packet partly sent on a transmit port. P, then one-word
+  // packets, then the longest packet Z go to one queue while the sink is
+  // held, so that the egress FIFO fills with P, the short packets and Z's
+  // first word. The sink then takes P's first word, which lets one more word
+  // of Z in. After the reset, one abort word closes P, the short packets
+  // leave whole, and Z's two words are closed by a second abort word at the
+  // core's cut mark.
+  task automatic reset_in_egress();
+    int target, first, count, aborts_before;
+    int p_id, z_id;
+
+    target = PORTS - 1;
+    count  = FIFO_DEPTH / 2 + 1;
+    rx_stall = 0;
+    tx_stall = 0;
+    hold_tx  = 1;
+    tx_pass[target] = 0;
+
+    first = send_serial[0];
+    for (int k = 0; k < count; k++) begin
+      plan_dest[0][k]  = target;
+      plan_queue[0][k] = 0;
+      plan_words[0][k] = k == 0 ? FIFO_DEPTH / 2 : k == count - 1 ? MAX_WORDS : 1;
+    end
+    plan_count[0] = count;
+    plan_next[0]  = 0;
+    send_quota[0] = count;
+    wait_sent(0);
+    repeat (200) @(posedge clk_core);
+    pass_one_word(target);
+    p_id = packet_id(0, first);
+    z_id = packet_id(0, first + count - 1);
+    if (sink_count[target] != 1 || !line_seen.tx_valid[target])
+      fail($sformatf("egress case: tx %0d holds %0d words of P, offered %0d", target,
+                     sink_count[target], line_seen.tx_valid[target]));
+
+    aborts_before = aborts;
+    #(line_ps * 0.00031);
+    reset_pulse("core", 8);
+    wait_quiet();
+    plan_count[0] = 0;
+    plan_next[0]  = 0;
+
+    if (book[p_id].delivered || !book[p_id].aborted)
+      fail("egress case: P was not closed by an abort word");
+    for (int k = 1; k < count - 1; k++)
+      if (!book[p_id + k].delivered)
+        fail($sformatf("egress case: packet %0d behind P, whole in the egress FIFO, never left", k));
+    if (book[z_id].delivered || !book[z_id].aborted)
+      fail("egress case: Z, partly in the egress FIFO, was not closed by an abort word");
+    if (aborts != aborts_before + 2)
+      fail($sformatf("egress case: %0d abort words, expected 2", aborts - aborts_before));
+    rx_stall = 20;
+    tx_stall = 20;
+  endtask
+
+  // Line reset with whole packets in an ingress FIFO and a packet being
+  // handed to a transmit port.
+  //
+  // Transmit side: H0, W and H1 go to the last queue of the last port while
+  // its sink is held. The egress FIFO fills with H0, W and H1's first words,
+  // and the core stops inside H1. The sink takes H0's first word.
+  //
+  // Receive side: queue 0 of port 0 is stopped and filled with one-word
+  // packets until RESERVE - 1 cells are free, so the core cannot begin
+  // another packet. Port 0 then sends W1, W2 and the longest packet X, and
+  // is held inside X once its ingress FIFO is full, with W1 and W2 whole in
+  // the FIFO. V follows X.
+  //
+  // After the reset H0 is lost without a count, W and H1 leave whole, W1,
+  // W2 and V are stored and sent, and X is cut and counted in RX_CUT.
+  task automatic reset_in_fifos();
+    int target, first, fill, held, x_id, v_id;
+    logic [31:0] free, stored, value;
+
+    target = PORTS - 1;
+    rx_stall = 0;
+    tx_stall = 0;
+    hold_tx  = 1;
+    tx_pass[target] = 0;
+
+    // transmit side
+    first = send_serial[0];
+    plan_dest[0][0] = target; plan_queue[0][0] = QUEUES - 1; plan_words[0][0] = FIFO_DEPTH / 2;
+    plan_dest[0][1] = target; plan_queue[0][1] = QUEUES - 1; plan_words[0][1] = 1;
+    plan_dest[0][2] = target; plan_queue[0][2] = QUEUES - 1; plan_words[0][2] = MAX_WORDS;
+    plan_count[0] = 3;
+    plan_next[0]  = 0;
+    send_quota[0] = 3;
+    wait_sent(0);
+    repeat (200) @(posedge clk_core);
+    pass_one_word(target);
+    if (sink_count[target] != 1 || !line_seen.tx_valid[target])
+      fail($sformatf("fifo case: tx %0d holds %0d words of H0, offered %0d", target,
+                     sink_count[target], line_seen.tx_valid[target]));
+
+    // buffer filled
+    reg_write_checked(QUEUE_BASE, 0);
+    reg_read_checked(FREE, free);
+    reg_read_checked(PORT_BASE, stored);
+    fill = int'(free) - RESERVE + 1;
+    fixed_dest[0]  = 0;
+    fixed_queue[0] = 0;
+    fixed_words[0] = 1;
+    send_quota[0]  = fill;
+    wait_sent(0);
+    fixed_dest[0]  = -1;
+    fixed_queue[0] = -1;
+    fixed_words[0] = -1;
+    for (int k = 0; k < 100; k++) begin
+      reg_read_checked(PORT_BASE, value);
+      if (value == stored + fill) break;
+    end
+    expect_reg(FREE, RESERVE - 1, "fifo case: free cells after the fill");
+    expect_reg(PORT_BASE, stored + fill, "fifo case: packets stored by the fill");
+
+    // receive side
+    x_id = packet_id(0, send_serial[0] + 2);
+    v_id = x_id + 1;
+    plan_dest[0][0] = 0;      plan_queue[0][0] = QUEUES - 1; plan_words[0][0] = 1;
+    plan_dest[0][1] = target; plan_queue[0][1] = QUEUES - 1; plan_words[0][1] = 1;
+    plan_dest[0][2] = 0;      plan_queue[0][2] = QUEUES - 1; plan_words[0][2] = MAX_WORDS;
+    plan_dest[0][3] = 0;      plan_queue[0][3] = QUEUES - 1; plan_words[0][3] = 2;
+    plan_count[0] = 4;
+    plan_next[0]  = 0;
+    send_quota[0] = 4;
+    held = 0;
+    for (int k = 0; k < 2000 && held < 20; k++) begin
+      @(posedge clk_line);
+      #0.002;
+      if (send_have[0] && send_id[0] == x_id && send_index[0] > 0 && rx_valid[0] &&
+          !line_seen.rx_ready[0]) held++;
+      else held = 0;
+    end
+    if (held < 20) fail("fifo case: port 0 never held inside X");
+    expect_reg(PORT_BASE, stored + fill, "fifo case: packets stored before the line reset");
+
+    #(line_ps * 0.00031);
+    reset_pulse("line", 8, 0);
+    hold_tx = 0;
+    reg_write_checked(QUEUE_BASE, QUANTUM);
+    wait_quiet();
+    plan_count[0] = 0;
+    plan_next[0]  = 0;
+
+    if (book[packet_id(0, first)].delivered || !book[packet_id(0, first)].sink_cut)
+      fail("fifo case: H0, partly taken by its sink, was not lost");
+    if (!book[packet_id(0, first + 1)].delivered)
+      fail("fifo case: W, whole in the egress FIFO, never left");
+    if (!book[packet_id(0, first + 2)].delivered)
+      fail("fifo case: H1, being handed over by the core, never left");
+    if (!book[x_id - 2].delivered) fail("fifo case: W1, whole in the ingress FIFO, never left");
+    if (!book[x_id - 1].delivered) fail("fifo case: W2, whole in the ingress FIFO, never left");
+    if (book[x_id].delivered || !book[x_id].cut) fail("fifo case: X was not cut");
+    if (!book[v_id].delivered) fail("fifo case: V, after the reset, never left");
+    rx_stall = 20;
+    tx_stall = 20;
+  endtask
+
   // Register reset while a write crosses to the core. The reset falls from
-  // 10 to 400 ps before each of the first five core edges after the register
-  // port takes the write, and the writable registers are read back: the write
-  // must be done whole or not at all.
+  // 10 to 400 ps before the register edge at which the port takes the write,
+  // and before each of the first five core edges after that, and the
+  // writable registers are read back: the write must be done whole or not at
+  // all.
   realtime core_edge_at = 0;
 
   always @(posedge clk_core) core_edge_at = $realtime;
@@ -1061,7 +1389,7 @@ module pktbuf_tb;
 
     trials      = 0;
     writes_done = 0;
-    for (int edge_count = 1; edge_count <= 5; edge_count++)
+    for (int edge_count = 0; edge_count <= 5; edge_count++)
       for (int step = 0; step < 8; step++)
         for (int kind = 0; kind < 2; kind++) begin
           bit control;
@@ -1075,14 +1403,23 @@ module pktbuf_tb;
           data    = control ? all_ports : 64;
           before_reset = control ? old_control : old_target;
 
-          at = $sformatf("%0d ps before core edge %0d", early_ps[step], edge_count);
+          at = edge_count == 0 ? $sformatf("%0d ps before the register edge that takes it", early_ps[step]) :
+                                 $sformatf("%0d ps before core edge %0d", early_ps[step], edge_count);
 
-          reg_begin(1, address, data);
-          wait (reg_state == REG_WAIT || reg_finished);
+          if (edge_count == 0) begin
+            wait (reg_state == REG_IDLE && reg_seen.ready);
+            @(posedge clk_reg);
+            #0.01;
+            reg_begin(1, address, data, 1);
+            wait_ns = (reg_ps - early_ps[step]) / 1000.0 - 0.01;
+          end else begin
+            reg_begin(1, address, data);
+            wait (reg_state == REG_WAIT || reg_finished);
+          end
           if (edge_count > 1) begin
             repeat (edge_count - 1) @(posedge clk_core);
             wait_ns = (core_ps - early_ps[step]) / 1000.0;
-          end else begin
+          end else if (edge_count == 1) begin
             wait_ns = core_edge_at + (core_ps - early_ps[step]) / 1000.0 - $realtime;
           end
           if (wait_ns > 0) #(wait_ns);
@@ -1112,8 +1449,9 @@ module pktbuf_tb;
           trials++;
         end
 
-    // The sweep must have crossed the edge at which the core takes the write.
-    if (writes_done == 0 || writes_done == trials)
+    // A register reset reaches the crossing only on its second register edge,
+    // so the core may have taken every write in the sweep. None taken fails.
+    if (writes_done == 0)
       fail($sformatf("register reset sweep: %0d of %0d writes done", writes_done, trials));
 
     // every writable register
@@ -1287,7 +1625,7 @@ module pktbuf_tb;
             while (!resetting) begin
               bit done;
               reg_access(0, SCRATCH, '0, value, done);
-              if (done && value !== 32'h5ca7_c4ed && core_epoch == 0)
+              if (done && value !== 32'h5ca7_c4ed && core_resets == 0)
                 fail($sformatf("scratch reads %h", value));
             end
           end
@@ -1296,26 +1634,46 @@ module pktbuf_tb;
         wait_quiet();
         check_counters(domain);
 
-        // A core reset with nothing in flight must close no packet.
-        if (domain == "core") begin
+        // A reset with nothing in flight, which must close no packet, and
+        // requests offered while it lasts
+        if (domain != "reg") begin
           int aborts_before;
           aborts_before = aborts;
           resetting = 0;
-          pulse_reset("core", 6);
+          @(posedge clk_line);
+          #(line_ps * 0.00031);
+          reset_pulse(domain, 6, 2);
           wait_quiet();
-          if (aborts != aborts_before) fail("abort after an idle core reset");
-          check_counters("core");
+          if (aborts != aborts_before) fail($sformatf("abort after an idle %s reset", domain));
+          check_counters(domain);
+        end
 
+        if (domain == "core") begin
           // core reset just before the edge of A's last word, then of its first
           for (int offset = 20; offset <= 280; offset += 65) begin
             reset_at_word(3, offset);
             reset_at_word(0, offset);
           end
           check_counters("core");
-          $display("core resets at a line edge: %0d of %0d cases failed", edge_failures, edge_cases);
+          $display("core resets at a line edge: %0d of %0d cases failed, A lost in %0d", edge_failures,
+                   edge_cases, edge_lost);
         end
 
         if (domain == "reg") check_torn_writes();
+      end
+
+      "reset_core_egress": begin
+        reset_in_egress();
+        start_traffic(8);
+        wait_quiet();
+        check_counters("core");
+      end
+
+      "reset_line_fifos": begin
+        reset_in_fifos();
+        start_traffic(8);
+        wait_quiet();
+        check_counters("line");
       end
 
       default: fail($sformatf("no test %s", test));
@@ -1323,7 +1681,7 @@ module pktbuf_tb;
 
 `ifdef V2
     // every queue of every port carried traffic
-    if (test != "backpressure") begin
+    if (test != "backpressure" && test != "reset_core_egress" && test != "reset_line_fifos") begin
       bit carried [NQ];
       for (int i = 0; i < NQ; i++) carried[i] = 0;
       foreach (book[id])

@@ -150,6 +150,9 @@ runs of the full size as listed above.
 
 ## Stop and bring-up times of the crossings
 
+These are the bounds of `6c4f5d5`. The crossings were changed after it (`runs/pktbuf/kept_words.md`), with
+new bounds.
+
 The specification gives, for each crossing, the latest edge at which a port stops after another domain's reset
 and the longest time from a release until the crossing is up on both sides (9 cycles of each of its two clocks).
 Both follow from the link state: a step of one side is seen by the other at its third edge, or its fourth when
