@@ -620,7 +620,8 @@ Core reset alone
    register port stops, is carried out by the core once the crossing is up
    again and then gets its ``reg_done``. A write that the core had already
    taken is therefore done again after the reset, and a read returns a value
-   from after the reset.
+   from after the reset. An access whose ``reg_done`` comes before the
+   register port stops was done before the reset, which undoes its write.
 
 Line reset alone
    The port logic is reset with the line-side sources and sinks. The packet
@@ -875,6 +876,11 @@ measures the stop and bring-up times against both tables on
        port inside a packet and the core inside a packet to a transmit port:
        the waiting packets and the one being handed over are sent whole, the
        cut one counts in ``RX_CUT``
+   * - reset_core_access
+     - Core resets swept over a write to ``QUANTUM`` and the access after it:
+       every access taken gets exactly one ``reg_done``, those still in
+       flight when the register port stops are carried out after the reset,
+       and the register port takes nothing while it is stopped
    * - the same, slow_core
      - The same with a core clock slower than the line clock
    * - stats_near_clocks

@@ -621,8 +621,12 @@ module pktbuf_tb;
   logic [31:0] reg_next_data = '0, reg_value = '0;
   int          reg_cycles = 0, reg_core_mark = 0, reg_reg_mark = 0;
 
+  // With reg_keep set, an access is followed through a core reset, which
+  // must carry it out, instead of being given up.
+  bit          reg_keep = 0;
+
   always @(posedge clk_reg) begin
-    if (reg_state != REG_IDLE &&
+    if (reg_state != REG_IDLE && !reg_keep &&
         (core_resets != reg_core_mark || reg_resets != reg_reg_mark)) begin
       reg_valid    <= 1'b0;
       reg_ok       = 0;
@@ -1466,6 +1470,232 @@ module pktbuf_tb;
     $display("register reset sweep: %0d of %0d writes done", writes_done, trials);
   endtask
 
+  // Core reset around register accesses. W, a write to the quantum of queue
+  // a, is offered just after a register edge. As soon as W is done a second
+  // access follows (a write to the quantum of queue b, or a read of either
+  // quantum or of SCRATCH), then reads of all three, and the three are read
+  // again once the reset is over. rst_core_n falls at an offset from W's
+  // edge, swept from before the register port stops to after the second
+  // access is done. The port's trace is checked against a model of the three
+  // registers in which the reset comes between the accesses done by the stop
+  // and the rest. Every access taken after the fall, or not done by the stop,
+  // must get its one reg_done after rst_core_n rises.
+  //
+  // A reg_done at the register edge just after the fall cannot be held back,
+  // since nothing has seen the reset yet. So an access taken before the fall
+  // and done by the stop was done before the reset, which undoes its write.
+  typedef struct {
+    realtime     at, previous;
+    bit          valid, write, ready, done;
+    logic [9:0]  address;
+    logic [31:0] wdata, rdata;
+  } reg_edge_t;
+
+  bit        reg_trace_on = 0;
+  reg_edge_t reg_trace [$];
+  realtime   reg_edge_last = 0;
+
+  always @(posedge clk_reg) begin
+    if (reg_trace_on) begin
+      reg_edge_t entry;
+      entry.at       = $realtime;
+      entry.previous = reg_edge_last;
+      entry.valid    = reg_valid;
+      entry.write    = reg_write;
+      entry.address  = reg_addr;
+      entry.wdata    = reg_wdata;
+      entry.ready    = reg_seen.ready;
+      entry.done     = reg_seen.done;
+      entry.rdata    = reg_seen.rdata;
+      reg_trace.push_back(entry);
+    end
+    reg_edge_last = $realtime;
+  end
+
+  localparam int ACCESSES = 8;
+  int around_trials = 0, around_in_flight = 0, around_read_in_flight = 0, around_held = 0;
+  int around_taken_writes = 0, around_taken_reads = 0, around_done_before = 0, around_done_early = 0;
+
+  task automatic access_around_reset(int offset_ps, int kind, int serial, bit reset,
+                                     output realtime span);
+    int          queue_a, queue_b, edges, delay_ps, taken_count, done_count;
+    bit          plan_write [ACCESSES];
+    int          plan_address [ACCESSES];
+    logic [31:0] plan_data [ACCESSES], rdata [ACCESSES];
+    realtime     offered [ACCESSES], taken [ACCESSES], done [ACCESSES];
+    realtime     base, fall, stop, released;
+    logic [31:0] model_a, model_b, model_scratch, expected;
+    bit          cleared, stopped_ok;
+    string       name, kinds [4];
+
+    queue_a = QUEUE_BASE + 8 * (NQ - 1);
+    queue_b = QUEUE_BASE;
+    kinds   = '{"a write to queue b", "a read of queue a", "a read of queue b", "a read of SCRATCH"};
+    name    = $sformatf("core reset %0d ps from W's edge, then %s", offset_ps, kinds[kind]);
+
+    // plan
+    for (int k = 0; k < ACCESSES; k++) begin
+      plan_write[k] = 0;
+      plan_data[k]  = '0;
+      offered[k]    = 0;
+      taken[k]      = 0;
+      done[k]       = 0;
+      rdata[k]      = '0;
+    end
+    plan_write[0]   = 1;
+    plan_address[0] = queue_a;
+    plan_data[0]    = 2000 + serial;
+    case (kind)
+      0: begin
+        plan_write[1]   = 1;
+        plan_address[1] = queue_b;
+        plan_data[1]    = 500 + serial;
+      end
+      1:       plan_address[1] = queue_a;
+      2:       plan_address[1] = queue_b;
+      default: plan_address[1] = SCRATCH;
+    endcase
+    for (int k = 2; k < ACCESSES; k++)
+      plan_address[k] = k % 3 == 2 ? queue_a : k % 3 == 0 ? queue_b : SCRATCH;
+
+    // values from before the reset
+    reg_write_checked(queue_a, 1000 + serial);
+    reg_write_checked(queue_b, 3000 + serial);
+    reg_write_checked(SCRATCH, 32'hc0de_0000 + serial);
+
+    // A negative offset puts the fall that far before the edge of W's offer.
+    edges    = offset_ps < 0 ? (reg_ps - 1 - offset_ps) / reg_ps : 0;
+    delay_ps = offset_ps + edges * reg_ps;
+    wait (reg_state == REG_IDLE && reg_seen.ready);
+    @(posedge clk_reg);
+    base     = $realtime;
+    fall     = 0;
+    stop     = 0;
+    released = 0;
+    reg_trace.delete();
+    reg_trace_on = 1;
+    reg_keep     = 1;
+
+    fork
+      if (reset) begin
+        #(delay_ps / 1000.0);
+        fall = $realtime;
+        core_reset_assert();
+        repeat (CORE_STOP) @(posedge clk_core);
+        repeat (PEER_STOP) @(posedge clk_reg);
+        stop = $realtime;
+        hold_reset(fall);
+        #(core_ps * 0.00023) rst_core_n = 1;
+        released = $realtime;
+      end
+      begin
+        logic [31:0] value;
+        bit          ok;
+        repeat (edges) @(posedge clk_reg);
+        #0.01;
+        for (int k = 0; k < 5; k++) reg_access(plan_write[k], plan_address[k], plan_data[k], value, ok, k == 0);
+      end
+    join
+    for (int k = 5; k < ACCESSES; k++) begin
+      logic [31:0] value;
+      bit          ok;
+      reg_access(plan_write[k], plan_address[k], plan_data[k], value, ok);
+    end
+    repeat (4) @(posedge clk_reg);
+    reg_trace_on = 0;
+    reg_keep     = 0;
+
+    // accesses and their reg_done, from the trace
+    taken_count = 0;
+    done_count  = 0;
+    stopped_ok  = 1;
+    foreach (reg_trace[i]) begin
+      reg_edge_t entry;
+      entry = reg_trace[i];
+      if (reset && stopped_ok && entry.at > stop && entry.at <= released && (entry.ready || entry.done)) begin
+        fail($sformatf("%s: reg_%s high at %0.3f ns, with the port stopped since %0.3f ns and rst_core_n low until %0.3f ns",
+                       name, entry.ready ? "ready" : "done", entry.at, stop, released));
+        stopped_ok = 0;
+      end
+      if (entry.done) begin
+        if (done_count == taken_count) begin
+          fail($sformatf("%s: reg_done at %0.3f ns with no access in flight", name, entry.at));
+        end else begin
+          done[done_count]  = entry.previous;
+          rdata[done_count] = entry.rdata;
+          done_count++;
+        end
+      end
+      if (entry.valid && taken_count < ACCESSES && offered[taken_count] == 0)
+        offered[taken_count] = entry.at;
+      if (entry.valid && entry.ready) begin
+        if (taken_count == ACCESSES) begin
+          fail($sformatf("%s: port took a request at %0.3f ns after all %0d", name, entry.at, ACCESSES));
+        end else begin
+          if (entry.write !== plan_write[taken_count] || entry.address !== 10'(plan_address[taken_count]) ||
+              (entry.write && entry.wdata !== plan_data[taken_count]))
+            fail($sformatf("%s: access %0d taken as write %b of 'h%h to 'h%h", name, taken_count,
+                           entry.write, entry.wdata, entry.address));
+          taken[taken_count] = entry.at;
+          taken_count++;
+        end
+      end
+    end
+    if (taken_count != ACCESSES || done_count != ACCESSES)
+      fail($sformatf("%s: %0d accesses taken and %0d done of %0d", name, taken_count, done_count, ACCESSES));
+
+    // Accesses done before the reset see the old values. The reset then
+    // clears the registers, and every later access sees what follows.
+    model_a       = 1000 + serial;
+    model_b       = 3000 + serial;
+    model_scratch = 32'hc0de_0000 + serial;
+    cleared       = 0;
+    for (int k = 0; k < done_count; k++) begin
+      string access;
+      bit    after;
+      access = $sformatf("%s %0d of 'h%h (taken at %0.3f ns)", plan_write[k] ? "write" : "read", k,
+                         plan_address[k], taken[k]);
+      after  = reset && (taken[k] > fall || done[k] > stop);
+      if (after && !cleared) begin
+        model_a       = QUANTUM;
+        model_b       = QUANTUM;
+        model_scratch = 0;
+        cleared       = 1;
+      end
+      if (after && done[k] <= released)
+        fail($sformatf("%s: %s got reg_done at %0.3f ns, before rst_core_n rose at %0.3f ns (fall %0.3f ns, stop %0.3f ns)",
+                       name, access, done[k], released, fall, stop));
+      if (after && offered[k] <= released && taken[k] > released + UP_BOUND * (core_ps + reg_ps) / 1000.0)
+        fail($sformatf("%s: %s, held from %0.3f ns, taken %0.3f ns after rst_core_n rose",
+                       name, access, offered[k], taken[k] - released));
+
+      expected = plan_address[k] == queue_a ? model_a : plan_address[k] == queue_b ? model_b : model_scratch;
+      if (rdata[k] !== expected)
+        fail($sformatf("%s: %s returned 'h%h with reg_done at %0.3f ns, expected 'h%h (reset fell at %0.3f ns)",
+                       name, access, rdata[k], done[k], expected, fall));
+      if (plan_write[k]) begin
+        if (plan_address[k] == queue_a) model_a = plan_data[k];
+        else                            model_b = plan_data[k];
+      end
+    end
+
+    if (reset) begin
+      around_trials++;
+      if (taken[0] < fall && done[0] > stop) around_in_flight++;
+      if (taken[0] < fall && done[0] > fall && done[0] <= stop) around_done_early++;
+      if (done[1] < fall) around_done_before++;
+      for (int k = 0; k < taken_count; k++) begin
+        if (!plan_write[k] && taken[k] < fall && done[k] > stop) around_read_in_flight++;
+        if (taken[k] > fall && taken[k] <= stop) begin
+          if (plan_write[k]) around_taken_writes++;
+          else               around_taken_reads++;
+        end
+        if (offered[k] <= released && taken[k] > released) around_held++;
+      end
+    end
+    span = done[1] - base;
+  endtask
+
   // runs
   initial begin
     logic [31:0] value;
@@ -1660,6 +1890,52 @@ module pktbuf_tb;
         end
 
         if (domain == "reg") check_torn_writes();
+      end
+
+      "reset_core_access": begin
+        realtime span;
+        int first, last, step, serial;
+
+        // span of W and the second access, without a reset
+        access_around_reset(0, 0, 0, 0, span);
+
+        // Offsets 2 ps short of a multiple of 5 ps keep the fall off every
+        // clock edge at the bench's periods. A lost reg_done costs 2000
+        // register cycles, so a failing sweep stops early rather than run
+        // into the watchdog.
+        first = -(CORE_STOP * core_ps + (PEER_STOP + 1) * reg_ps) - 2;
+        last  = int'(span * 1000.0) + 2 * reg_ps;
+        step  = 5 * ((7 * reg_ps / 100 + 2) / 5);
+        if (step < (last - first) / 400) step = 5 * ((last - first) / 2000 + 1);
+        if (step % 10 == 0) step += 5;
+        serial = 1;
+        for (int offset = first, kind = 0; offset <= last && errors < 50; offset += step, kind = (kind + 1) % 4) begin
+          access_around_reset(offset, kind, serial, 1, span);
+          serial = serial % 500 + 1;
+        end
+
+        // finer over the core cycles in which the core takes W
+        first = reg_ps - core_ps - 2;
+        last  = reg_ps + 3 * core_ps;
+        step  = 5 * (core_ps / 200) + 5;
+        if (step % 10 == 0) step += 5;
+        for (int offset = first, kind = 0; offset <= last && errors < 50; offset += step, kind = (kind + 1) % 4) begin
+          access_around_reset(offset, kind, serial, 1, span);
+          serial = serial % 500 + 1;
+        end
+
+        $display("core resets around register accesses: %0d trials, W in flight and done after the reset in %0d (done by the stop in %0d), a read likewise in %0d, %0d writes and %0d reads taken after the fall, %0d requests held through the reset, both done before the fall in %0d",
+                 around_trials, around_in_flight, around_done_early, around_read_in_flight,
+                 around_taken_writes, around_taken_reads, around_held, around_done_before);
+        if (around_in_flight == 0) fail("no core reset fell with W in flight and left it to be done after the reset");
+        if (around_read_in_flight == 0) fail("no core reset fell with a read in flight and left it to be done after the reset");
+        if (around_taken_writes + around_taken_reads == 0)
+          fail("no access was taken between the fall of rst_core_n and the stop of the register port");
+        if (around_held == 0) fail("no request was held through a core reset");
+
+        start_traffic(packets / 2);
+        wait_quiet();
+        check_counters("core");
       end
 
       "reset_core_egress": begin

@@ -42,5 +42,12 @@ ports (the bound is reached when the pin settles late), 0.89 for the line and re
 reset, and 0.63 for a bring-up. Two planted faults of the link state, a deadlock and a core side that sees its
 own reset six cycles late, fail it on every seed they run.
 
+A last case, `reset_core_access`, sweeps core resets over a write to `QUANTUM` and the access after it
+(452 trials at full size, 537 with the slow core clock). Every access gets exactly one `reg_done`, and those
+still in flight when the register port stops are carried out after the reset. With the register bridge of
+`6c4f5d5` both of its runs fail in all four configurations (about 55 errors each; the first at full size is a
+write taken 8.8 ns after the fall, before the port stopped at 10.8 ns, that never got `reg_done` and was
+lost), while every earlier run passed on that bridge. With it the four configurations run 71 runs, all pass.
+
 Not covered: oversize packets across a core reset (no reset run sends one), and sign-off's gate-level,
 coverage and mutant checks with the new bench, which run with the layouts.
