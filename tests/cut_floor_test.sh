@@ -64,11 +64,11 @@ only_of vdd_alone_passes 0 VDD VSS
 only_of vss_alone_fails 1 VSS VDD
 only_of unknown_rail_alone_fails 1 VCC VDD
 
-# The listed miss of the VSS floor admits the cut that the tool gives now and nothing lower
-pattern=$(awk -F '\t' '$1 == "small_cut_floor_VSS" { print $3 }' "$root/tests/known_failures.tsv")
+# The listed miss of the VDD floor admits the cut that the tool gives now and nothing lower
+pattern=$(awk -F '\t' '$1 == "small_cut_floor_VDD" { print $3 }' "$root/tests/known_failures.tsv")
 listed_of() {
     name=$1; wanted=$2; cut=$3
-    line="FAIL cut_floor_VSS (7.9 mV against 7.95 mV at the start, $cut% less, floor 0.9%)"
+    line="FAIL cut_floor_VDD (7.62 mV against 7.69 mV at the start, $cut% less, floor 1.2%)"
     if [ -n "$pattern" ] && printf '%s\n' "$line" | grep -Eq -- "$pattern"; then got=0; else got=1; fi
     if [ "$got" -eq "$wanted" ]; then
         echo "PASS $name"
@@ -78,9 +78,10 @@ listed_of() {
         failed=$((failed + 1))
     fi
 }
-listed_of listed_cut_now 0 0.6
-listed_of listed_cut_just_under_the_floor 0 0.8
-listed_of listed_cut_lower_fails 1 0.5
+listed_of listed_cut_now 0 0.8
+listed_of listed_cut_just_under_the_floor 0 1.1
+listed_of listed_cut_at_the_floor_fails 1 1.2
+listed_of listed_cut_lower_fails 1 0.7
 listed_of listed_no_cut_fails 1 0.0
 listed_of listed_drop_grew_fails 1 -0.5
 
