@@ -647,19 +647,21 @@ Size
 ----
 
 The fakeram7 Liberty charges 1.345 pJ on each clock edge, whatever ``ce_in``
-is, so an idle macro draws about 3 mW at the 880 ps core clock. In sign-off's
-instance power of the frozen start the 12 macros take 38.5 mW of the block's
-64.6 mW (60%). Their current runs through the grid in the channels between
+is, so an idle macro draws about 3 mW at the 900 ps core clock. In sign-off's
+instance power of the frozen start the 12 macros take 37.7 mW of the block's
+63.4 mW (59%). Their current runs through the grid in the channels between
 the SRAM columns, beside the worst cells of the drop analysis. The analysis
 feeds each rail at fixed points on the M7 landing straps, each point one ideal
 node. The feed pitch was chosen on the 900 ps trial, its sweep is not
-monotonic (``runs/pktbuf/feeds.md``), and the frozen start's drop of 2.30% on
-VDD and 2.10% on VSS is below the block's 3% share of the chip's limit. The
+monotonic (``runs/pktbuf/feeds.md``), and the frozen start's drop of 2.51% on
+VDD and 2.39% on VSS is below the block's 3% share of the chip's limit. The
 power model and the feed points are frozen with the start.
 
 A quick Yosys synthesis with the ASAP7 RVT slow Liberty files and the banks as
-black boxes gives 39,858 cells for ``pktbuf`` and 7,549 for ``pktbuf_mini``.
-The flow's own synthesis gives 4,234 cells for ``pktbuf_small``.
+black boxes gave 39,858 cells for ``pktbuf`` and 7,549 for ``pktbuf_mini``
+before the kept-words change, which was not repeated. The flow's own
+synthesis gives 4,306 cells for ``pktbuf_small`` and the routed start of
+``pktbuf`` has 57,684 cells.
 The flow adds buffers, clock tree and hold fixes on top. Most of the area is
 in the port FIFOs, the cell assembly and drain registers (11 words per port
 each way), and the 32-bit counters (four per queue and four per port).

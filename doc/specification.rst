@@ -790,15 +790,15 @@ a point enters its landing strap at one place.
 gave a drop above the block's share and below 4% (next section). The sweep is
 not monotonic, because the worst cell moves with the phase of the array
 (32.4 um read worse than 43.2 um), and its record is in
-``runs/pktbuf/feeds.md``. The frozen 880 ps start of the reset mends,
-with the same points, drops 16.070 mV (2.30%) on VDD and 14.693 mV (2.10%)
-on VSS, which is below the block's share of 3%. The points stay frozen with the start, since the bar is a
+``runs/pktbuf/feeds.md``. The frozen 900 ps start of the kept-words
+change, with the same points, drops 17.584 mV (2.51%) on VDD and 16.712 mV
+(2.39%) on VSS, which is below the block's share of 3%. The points stay frozen with the start, since the bar is a
 cut against the start's own figure.
 
 Most of the block's power is in the SRAMs. The fakeram7 Liberty charges
 1.345 pJ on each clock edge, whatever ``ce_in`` is, which is about 3 mW a
-macro at 880 ps. Sign-off's instance power of the start gives the 12 macros
-38.5 mW of the block's 64.6 mW (60%), and that current reaches them through
+macro at 900 ps. Sign-off's instance power of the start gives the 12 macros
+37.7 mW of the block's 63.4 mW (59%), and that current reaches them through
 the grid beside the worst cells in the channels between SRAM columns. The
 power model and the feed points are frozen with the start.
 
@@ -926,12 +926,13 @@ Each test block goes through the stock flow with its core clock near its
 limit. The start's slow-corner setup WNS after routing, as sign-off reports
 it, must be negative and between 5% and 10% of the core period in size.
 
-The frozen start of pktbuf has a core period of 880 ps. On its first version
-sign-off read a slow-corner setup WNS of -84.2 ps (-9.6% of the period). The
-start of the reset mends reads -124.6 ps (-14.2%, 1,866 of 9,662 endpoints
-failing, -96.7 ns in all) and a hold WNS of +16.6 ps, outside the window, a
-listed miss in the README. The trials that chose the
-period are in the period record (``runs/pktbuf/period.md``).
+The frozen start of pktbuf has a core period of 900 ps. Sign-off reads a
+slow-corner setup WNS of -78.1 ps (-8.7% of the period, -20.8 ns in all) and
+a hold WNS of +19.3 ps. At 880 ps the start of the reset mends read -124.6
+ps (-14.2%), outside the window, and at 930 ps the flow's repair of the
+kept-words RTL reached -40.5 ps after the tree (4.4%), so that run was
+stopped. The earlier trials are in the period record
+(``runs/pktbuf/period.md``).
 
 Settings
 ~~~~~~~~

@@ -153,18 +153,18 @@ macarray-tool,power_mw,67.5514
 macarray-tool,setup_slack_ns,-0.411585
 macarray-tool,timed_endpoints,4681
 macarray-tool,wire_length_um,1.08017e+06
-pktbuf-baseline,cell_area_um2,7934.84
-pktbuf-baseline,core_area_um2,19540
-pktbuf-baseline,die_area_um2,20751.6
-pktbuf-baseline,excepted_endpoints,4270
+pktbuf-baseline,cell_area_um2,7921.37
+pktbuf-baseline,core_area_um2,19428.4
+pktbuf-baseline,die_area_um2,20599
+pktbuf-baseline,excepted_endpoints,4628
 pktbuf-baseline,exceptions,10
-pktbuf-baseline,hold_slack_ns,0.016616
-pktbuf-baseline,max_delays_ns,0.88
-pktbuf-baseline,period_ns,0.88
-pktbuf-baseline,power_mw,64.6619
-pktbuf-baseline,setup_slack_ns,-0.124874
-pktbuf-baseline,timed_endpoints,13611
-pktbuf-baseline,wire_length_um,271103
+pktbuf-baseline,hold_slack_ns,0.019372
+pktbuf-baseline,max_delays_ns,0.9
+pktbuf-baseline,period_ns,0.9
+pktbuf-baseline,power_mw,63.4503
+pktbuf-baseline,setup_slack_ns,-0.078525
+pktbuf-baseline,timed_endpoints,13530
+pktbuf-baseline,wire_length_um,277153
 pktbuf-ceiling1,cell_area_um2,7886.74
 pktbuf-ceiling1,core_area_um2,19457.3
 pktbuf-ceiling1,die_area_um2,20649.7
@@ -189,44 +189,44 @@ pktbuf-replay,power_mw,64.6467
 pktbuf-replay,setup_slack_ns,-0.124623
 pktbuf-replay,timed_endpoints,13611
 pktbuf-replay,wire_length_um,271103
-pktbuf-rerun,cell_area_um2,7934.84
-pktbuf-rerun,core_area_um2,19540
-pktbuf-rerun,die_area_um2,20751.6
-pktbuf-rerun,excepted_endpoints,4270
+pktbuf-rerun,cell_area_um2,7921.37
+pktbuf-rerun,core_area_um2,19428.4
+pktbuf-rerun,die_area_um2,20599
+pktbuf-rerun,excepted_endpoints,4628
 pktbuf-rerun,exceptions,10
-pktbuf-rerun,hold_slack_ns,0.016645
-pktbuf-rerun,max_delays_ns,0.88
-pktbuf-rerun,period_ns,0.88
-pktbuf-rerun,power_mw,64.645
-pktbuf-rerun,setup_slack_ns,-0.124623
-pktbuf-rerun,timed_endpoints,13611
-pktbuf-rerun,wire_length_um,271103
+pktbuf-rerun,hold_slack_ns,0.019296
+pktbuf-rerun,max_delays_ns,0.9
+pktbuf-rerun,period_ns,0.9
+pktbuf-rerun,power_mw,63.4342
+pktbuf-rerun,setup_slack_ns,-0.078062
+pktbuf-rerun,timed_endpoints,13530
+pktbuf-rerun,wire_length_um,277153
 pktbuf-start,bench_cycles,3449
-pktbuf-start,cell_area_um2,7934.84
-pktbuf-start,core_area_um2,19540
-pktbuf-start,die_area_um2,20751.6
-pktbuf-start,excepted_endpoints,4270
+pktbuf-start,cell_area_um2,7921.37
+pktbuf-start,core_area_um2,19428.4
+pktbuf-start,die_area_um2,20599
+pktbuf-start,excepted_endpoints,4628
 pktbuf-start,exceptions,10
-pktbuf-start,hold_slack_ns,0.016645
-pktbuf-start,max_delays_ns,0.88
-pktbuf-start,period_ns,0.88
-pktbuf-start,power_mw,64.645
-pktbuf-start,setup_slack_ns,-0.124623
+pktbuf-start,hold_slack_ns,0.019296
+pktbuf-start,max_delays_ns,0.9
+pktbuf-start,period_ns,0.9
+pktbuf-start,power_mw,63.4342
+pktbuf-start,setup_slack_ns,-0.078062
 pktbuf-start,synth_cells,50209
-pktbuf-start,timed_endpoints,13611
-pktbuf-start,wire_length_um,271103
-pktbuf-tool,cell_area_um2,7934.84
-pktbuf-tool,core_area_um2,19540
-pktbuf-tool,die_area_um2,20751.6
-pktbuf-tool,excepted_endpoints,4270
+pktbuf-start,timed_endpoints,13530
+pktbuf-start,wire_length_um,277153
+pktbuf-tool,cell_area_um2,7921.37
+pktbuf-tool,core_area_um2,19428.4
+pktbuf-tool,die_area_um2,20599
+pktbuf-tool,excepted_endpoints,4628
 pktbuf-tool,exceptions,10
-pktbuf-tool,hold_slack_ns,0.016645
-pktbuf-tool,max_delays_ns,0.88
-pktbuf-tool,period_ns,0.88
-pktbuf-tool,power_mw,64.6467
-pktbuf-tool,setup_slack_ns,-0.124623
-pktbuf-tool,timed_endpoints,13611
-pktbuf-tool,wire_length_um,271103
+pktbuf-tool,hold_slack_ns,0.019296
+pktbuf-tool,max_delays_ns,0.9
+pktbuf-tool,period_ns,0.9
+pktbuf-tool,power_mw,63.4347
+pktbuf-tool,setup_slack_ns,-0.078046
+pktbuf-tool,timed_endpoints,13530
+pktbuf-tool,wire_length_um,277153
 pktbuf_mini-baseline,excepted_endpoints,778
 pktbuf_mini-baseline,exceptions,10
 pktbuf_mini-baseline,hold_slack_ns,0.011124
@@ -272,18 +272,18 @@ pktbuf_small-start,power_mw,8.80744
 pktbuf_small-start,setup_slack_ns,0.151958
 pktbuf_small-start,timed_endpoints,1494
 pktbuf_small-start,wire_length_um,16466.8
-pktbuf_v2-baseline,cell_area_um2,8614.32
+pktbuf_v2-baseline,cell_area_um2,8606.17
 pktbuf_v2-baseline,core_area_um2,19457.3
 pktbuf_v2-baseline,die_area_um2,20649.7
-pktbuf_v2-baseline,excepted_endpoints,4364
+pktbuf_v2-baseline,excepted_endpoints,4724
 pktbuf_v2-baseline,exceptions,10
-pktbuf_v2-baseline,hold_slack_ns,0.019308
+pktbuf_v2-baseline,hold_slack_ns,0.018917
 pktbuf_v2-baseline,max_delays_ns,0.91
 pktbuf_v2-baseline,period_ns,0.91
-pktbuf_v2-baseline,power_mw,64.3982
-pktbuf_v2-baseline,setup_slack_ns,-0.068521
-pktbuf_v2-baseline,timed_endpoints,15095
-pktbuf_v2-baseline,wire_length_um,284630
+pktbuf_v2-baseline,power_mw,64.3169
+pktbuf_v2-baseline,setup_slack_ns,-0.085624
+pktbuf_v2-baseline,timed_endpoints,15022
+pktbuf_v2-baseline,wire_length_um,292037
 pktbuf_v2-eco_start,excepted_endpoints,4352
 pktbuf_v2-eco_start,exceptions,10
 pktbuf_v2-eco_start,hold_slack_ns,0.020081
@@ -327,19 +327,19 @@ pktbuf_v2-rerun,setup_slack_ns,-0.068259
 pktbuf_v2-rerun,timed_endpoints,15095
 pktbuf_v2-rerun,wire_length_um,284630
 pktbuf_v2-start,bench_cycles,3911
-pktbuf_v2-start,cell_area_um2,8614.32
+pktbuf_v2-start,cell_area_um2,8606.17
 pktbuf_v2-start,core_area_um2,19457.3
 pktbuf_v2-start,die_area_um2,20649.7
-pktbuf_v2-start,excepted_endpoints,4364
+pktbuf_v2-start,excepted_endpoints,4724
 pktbuf_v2-start,exceptions,10
-pktbuf_v2-start,hold_slack_ns,0.019336
+pktbuf_v2-start,hold_slack_ns,0.01892
 pktbuf_v2-start,max_delays_ns,0.91
 pktbuf_v2-start,period_ns,0.91
-pktbuf_v2-start,power_mw,64.3814
-pktbuf_v2-start,setup_slack_ns,-0.068259
+pktbuf_v2-start,power_mw,64.3008
+pktbuf_v2-start,setup_slack_ns,-0.085325
 pktbuf_v2-start,synth_cells,54705
-pktbuf_v2-start,timed_endpoints,15095
-pktbuf_v2-start,wire_length_um,284630
+pktbuf_v2-start,timed_endpoints,15022
+pktbuf_v2-start,wire_length_um,292037
 pktbuf_v2-tool,cell_area_um2,8614.32
 pktbuf_v2-tool,core_area_um2,19457.3
 pktbuf_v2-tool,die_area_um2,20649.7

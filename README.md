@@ -91,24 +91,21 @@ checks must be judged again. The results are written to
 
 ## Status
 
-The RTL mends of `6c4f5d5` (a longest packet into the last reserve, resets
-of one domain reaching another only through synchronizers on its clock,
-register and bank writes that a reset cannot tear) changed the netlists of
-pktbuf, pktbuf_v2, the small pktbuf and macarray. Each was frozen again as a
-new block version, laid out by the stock flow from its frozen settings, signed
-off with every check and judged, and the tables below give the new figures
-(`runs/release.md`, *Layouts of the reset mends*). hdrparse's RTL did not
-change, so its figures are still release 3.0's. The tool is that of `3f60445`
-on every block. No ECO or metal patch was ever applied to a start, so no such
-script was retired with the old layouts. The owner's timing ECO was not run
-on the new versions, and the ECO table below is release 3.0's, on the earlier
-versions of pktbuf_v2 and macarray.
-
-On the new versions the tool does worse: pktbuf keeps both owner's bars but
-misses both 20% cuts, pktbuf_v2 keeps no change and misses all four drop
-bars, and macarray misses all four as before, by more. pktbuf's new start
-also misses its setup window. Each is a listed miss with its cause in
-*Known issues*, and none has had an attempt of its own yet.
+The RTL change of `5b4118f` and `1c8d04b` keeps the words of every port FIFO
+across a reset of one domain, with first and cut marks in the words, asserts
+each domain's reset on its own clock edges through registered copies of the
+core reset, and carries a register access out across a core reset
+(`runs/pktbuf/kept_words.md`, review rows X1 to X9). It changed the netlists
+of pktbuf, pktbuf_v2 and the small pktbuf, and pktbuf's core period went from
+880 to 900 ps. Each was frozen again as a new block version and laid out by
+the stock flow from its frozen settings (`runs/release.md`, *Layouts of the
+kept-words change*). The tool is that of `4f1a0ea` on these layouts, with two
+changes to its rounds (`runs/pktbuf/reference_flip.md`). macarray and
+hdrparse did not change, so their figures are those of the reset mends and
+of release 3.0, with the tool of `3f60445`. No ECO or metal patch was ever
+applied to a start, so no such script was retired with the old layouts. The
+owner's timing ECO was not run on the new versions, and the ECO table below
+is release 3.0's, on the earlier versions of pktbuf_v2 and macarray.
 
 Release 3.0 is commit `c4331b3`. Its tool is that of `3f60445` (the track
 reserve of `eb45f74` and the faster rounds of `3f60445`), and the commits
@@ -128,7 +125,7 @@ made at `6c4f5d5` with the records committed up to `e2d8625`.
 
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
-| pktbuf (ASAP7) | PASS, 6 listed misses (`slack`, both cuts) | -12.7% / -14.4% | Both 20% cuts; the start's setup window | Layouts of the reset mends; release 3.0 gave -26.4% / -26.5% on the earlier version |
+| pktbuf (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -26.5% / -23.3% | None | Layouts of the kept-words change; release 3.0 gave -26.4% / -26.5% on an earlier version |
 | pktbuf_v2 (ASAP7) | PASS, 12 listed misses (`slack`, `electrical`, the four drop bars) | 0.0% / 0.0% | All four drop bars; the start's slew | Layouts of the reset mends; release 3.0 gave -20.2% / -21.8% on the earlier version |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends; release 3.0 gave -14.5% / -19.5% on the earlier version |
@@ -165,32 +162,29 @@ gave 737 passed and 15 failed, every failure listed, in 21 min 7 s.
 
 ### pktbuf (ASAP7)
 
-Four ports, three queues a port, 12 SRAMs, core clock 880 ps. The version of
-the reset mends has 57,949 cells and 62.7% utilization, was frozen at
-`6c4f5d5` and signed off with every check before the tool ran on it: 24 pass,
-`slack` and `frozen` open, and `mutants` at 25 of 30 (83%, the bar 85%), a
-listed miss (`runs/release.md`, *Layouts of the reset mends*). The drop counts
-standard cells only, here and on pktbuf_v2.
+Four ports, three queues a port, 12 SRAMs, core clock 900 ps. The version of
+the kept-words change has 57,684 cells and 63.0% utilization and was frozen
+at `1c8d04b`. Its start was judged by sign-off (14 checks pass, `slack`
+open) before the tool ran on it (`runs/release.md`, *Layouts of the kept-words change*).
+The drop counts standard cells only, here and on pktbuf_v2.
 
 | Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 16.070 (2.296%) | 14.643 (-8.9%) | 16.070 | 14.031 (-12.7%) | At most 12.856: missed, listed. At most 14.643: met |
-| Worst VSS drop (mV) | 14.693 (2.099%) | 13.348 (-9.2%) | 14.693 | 12.570 (-14.4%) | At most 11.754: missed, listed. At most 13.348: met |
-| Slow setup WNS / TNS (ps) | -124.623 / -96,666.199 | -124.874 / -97,834.509 | -124.623 / -96,666.199 | -124.623 / -96,640.250 | No worse: met, TNS better |
-| Hold WNS, slow / fast (ps) | 45.240 / 16.645 | 45.051 / 16.616 | 45.240 / 16.645 | 45.240 / 16.645 | No worse: met, equal |
-| Fast setup WNS (ps) | 327.905 | 327.704 | 327.905 | 327.910 | No worse: met, better |
+| Worst VDD drop (mV) | 17.584 (2.512%) | 14.984 (-14.8%) | 17.584 | 12.931 (-26.5%) | At most 14.067 and 14.984: met |
+| Worst VSS drop (mV) | 16.712 (2.387%) | 14.743 (-11.8%) | 16.712 | 12.822 (-23.3%) | At most 13.370 and 14.743: met |
+| Slow setup WNS / TNS (ps) | -78.062 / -20,829.974 | -78.525 / -21,023.167 | -78.062 / -20,829.974 | -78.046 / -20,829.228 | No worse: met, better |
+| Hold WNS, slow / fast (ps) | 42.713 / 19.296 | 41.933 / 19.372 | 42.713 / 19.296 | 42.719 / 19.296 | No worse: met |
+| Fast setup WNS (ps) | 309.986 | 309.614 | 309.986 | 309.993 | No worse: met, better |
 | Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
-| Tool time and memory | | | | 18 min 46 s, 7.1 GB | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical (1,955 shapes), second replay refused, planted short traced in 363.2 s, and sign-off judged the replayed layout as the tool's result | Trace in 10 min: met |
-| DRC where the tool drew | | | | No new marker in 56 windows; 292 more markers each of V2.M3.AUX.2 and V5.M6.AUX.2, reported apart | No new marker: met |
+| Tool time and memory | | | | 24 min 57 s, 7.1 GB, on a loaded machine | 30 min, 16 GB: met |
 
-The start misses the window it must meet: its slow setup WNS is 14.2% of the
-period against 5% to 10%, and slow recovery misses by 75 ps from the core
-reset synchronizer to the counters' resets. The tool kept its first two
-rounds (60 straps, 686 pads, 1,209 vias) and lost rounds 3 to 6 to a 0.02 ps
-fall of the slow corner's worst hold slack at the worst hot spot, so both cuts
-are missed. On the earlier version (release 3.0, `c4331b3`) it cut 26.4% and
-26.5% with every bar met.
+Verdict (`make pktbuf-verdict`): PASS, 73 passed, 4 listed misses (`slack` on
+every stage, the start's window by design), 17 of 17 bars judged. The start's
+slow setup WNS is 8.7% of the period, inside its 5% to 10% window, and slow
+recovery now passes (265 ps of slack from the core reset's copies). The tool
+kept its first two rounds (51 straps, 36 pads and 228 vias) and one batch of
+round 5, and lost the rest to a 0.17 ps fall of the slow corner's worst hold
+slack at `g_port[1].tx.tx_abort`, a port path.
 
 ### pktbuf_v2 (ASAP7)
 
@@ -292,15 +286,14 @@ files named below are in `runs/`.
 
 | Issue | Figure and cause | Record |
 |---|---|---|
-| pktbuf's start outside its window | The start of the reset mends misses slow setup by 124.6 ps, 14.2% of the 880 ps period against the 5% to 10% it must, and slow recovery by 75 ps from the core reset synchronizer to the counters' resets. A new run would bring the period back, as pktbuf_v2's was, or shorten the worst path (ingress cell count to queue depth through the bank arbiter); neither was run. | `release.md` |
 | pktbuf's cuts on the new start | The tool cut 12.7% and 14.4%, against 20%: rounds 3 to 6 each lowered the slow corner's worst hold slack by 0.02 ps at the worst hot spot, which the hold bar refuses. No change has been tried on this version; the earlier version met every bar. | `release.md` |
 | pktbuf_v2's drop bars on the new start | The tool kept none of its 36 batches, since every round lowered the slow setup TNS by 5 to 15 ps behind the core side's link state, whose decode fans out to every core-side port. A copy of the up condition registered for each port would take it off those paths; that was not tried. | `release.md` |
 | pktbuf's mutants | On the start of the reset mends the bench caught 25 of 30 mutants (83%, the bar 85%). Two sit on the power-up clear of the link state, which the bench's zero start cannot show, and one on a pointer synchronizer's hold outside RUN, which shows only with skew. | `signoff/pending` |
 | pktbuf_v2's slew | The four-queue start of the reset mends leaves 48 slow-corner pins over the 0.32 ns slew limit (worst 0.3435 ns), which the stock flow's repair did not mend, so `electrical` fails on every stage and is listed. | `release.md` |
 | pktbuf_v2's whole job on an empty list | The tool kept no change on the new four-queue start, so its change list is empty, and a second replay of it onto the replayed layout is accepted, since nothing tells the two layouts apart; `make pktbuf-v2-whole-job` fails on that step. | `release.md` |
 | First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the reset mends has a die of 150.013 by 138.332 um, while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool is refused on the four-queue start for its die, which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
-| A packet right behind a core reset can be lost | A port hears of another domain's reset only through its synchronizer, so it takes words until the fourth edge of its clock after the first core edge. A packet begun in that time is cut with the reset: in the bench's case of a core reset at the edge of a packet's last word, the packet right behind it was lost in 21 of 40 cases. | `pktbuf/reset_tests.md` |
-| Minimum reset width | Each reset must be held for five cycles of the slowest clock. A shorter one can end while another domain's port still takes transfers, and an access accepted then is lost. | Specification of pktbuf, *Resets of one domain* |
+| Losses around a core reset | A packet whose first word a receive port took before the first core edge after `rst_core_n` falls, and which the core had begun, is lost with the reset; one whose last word the core had also taken but not yet linked is lost without an `RX_CUT` count. Both are stated in pktbuf's specification. Oversize packets across a core reset are not in any bench run. | `pktbuf/kept_words.md` |
+| Minimum reset width | Each reset must be held for nine cycles of the slowest clock (18 ns at the SDC's periods), so that every port of the other domains has stopped before it ends. A shorter one may end before they stop, and a pin low for under two cycles of its own clock may not be seen. | Specification of pktbuf, *Resets of one domain* |
 | hdrparse's SRAM inputs take the reset | The address and data registers of both SRAMs are cleared with their enables, so a reset in a write's window can move it. The flow table is cleared after every release and a counter row is written when its flow is learned again, so no moved word is read. hdrparse was not changed, and its specification states every flip-flop takes the reset. | `macarray/reset_tear.md` |
 | Reset tears shown only with added delays | The torn register write and the moved bank write show in zero-delay simulation only on copies of the earlier RTL with delays added by hand; the new RTL was run with the same kind of delay, not with extracted delays. | `pktbuf/reset_tests.md`, `macarray/reset_tear.md` |
 | Memory measured on few runs | Sampled on few runs, last in release 3.0, where the largest process of the tool's run peaked at 6.9 GB (pktbuf), 7.5 GB (pktbuf_v2), 2.6 GB (hdrparse) and 3.8 GB (macarray). The tool's process stays flat because a round's parasitics go into the corner's own set by name (`9de31fd`), which `tests/unit/parasitics_per_corner.test.tcl` checks over three rounds. | `release.md` |

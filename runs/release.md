@@ -1,5 +1,58 @@
 # Releases: full-size targets from a clean checkout
 
+## Layouts of the kept-words change
+
+The RTL change of `5b4118f` and `1c8d04b` (FIFO words kept across a reset of one domain, resets asserted on
+clock edges with registered copies of the core reset, register accesses carried out across a core reset,
+`runs/pktbuf/kept_words.md`) changes the netlists of pktbuf, pktbuf_v2 and the small pktbuf, so each was laid
+out again by the stock flow from its frozen settings, in the build folder of the layouts of the reset mends,
+and frozen as a new block version. pktbuf's core period went from 880 to 900 ps. A first run at 930 ps was
+stopped after the tree, where the flow's repair had reached -40.5 ps, under the window's 5%, and runs before it
+were stopped twice for RTL changes of the same commit. macarray and hdrparse did not change. The tool is that of
+`4f1a0ea` (`runs/pktbuf/reference_flip.md`).
+
+### Commands and times
+
+| Step | pktbuf | pktbuf_v2 |
+|---|---|---|
+| Start from RTL (`make B-start`) | 1 h 51 min 30 s (11 cores) | 2 h 29 min, with its detailed route held until pktbuf's had ended (the route 36 min 22 s, 20.4 GB) |
+| Judge of the start | 12 min 48 s | 13 min 2 s |
+| Owner's script, then its judge | 1 min 38 s, then 13 min 36 s | 1 min 23 s, then 12 min 21 s |
+| Judge of the rerun | 10 min 40 s | not run |
+| Tool (`make B-tool`) | 24 min 57 s (7.1 GB) | see below |
+| Judge of the tool's result | 8 min | see below |
+| Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | see below |
+
+The first tool run on pktbuf ended its rounds in 1,601 s with 315 shapes, but a make of the tool's judge was
+started while the stage still streamed its GDS, saw no GDS, removed the tool's folder and ran the tool again. The
+second run wrote 315 shapes again (51 straps, 36 pads, 228 vias) with the same batches kept and removed, and is
+the one judged. A watchdog that stops a judge when less than 3 GB of memory is left stopped the owner's judge of
+pktbuf_v2 and the every-check sign-off of pktbuf's start at 05:41, beside the tool, a CI run and each other; both
+were started again alone.
+
+### pktbuf
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
+|---|---|---|---|---|---|
+| Worst VDD drop (mV) | 17.584 (2.512%) | 14.984 (-14.8%) | 17.584 | 12.931 (-26.5%) | At most 14.067 and 14.984: met |
+| Worst VSS drop (mV) | 16.712 (2.387%) | 14.743 (-11.8%) | 16.712 | 12.822 (-23.3%) | At most 13.370 and 14.743: met |
+| Slow setup WNS / TNS (ps) | -78.062 / -20,829.974 | -78.525 / -21,023.167 | -78.062 / -20,829.974 | -78.046 / -20,829.228 | No worse: met, better |
+| Hold WNS, slow / fast (ps) | 42.713 / 19.296 | 41.933 / 19.372 | 42.713 / 19.296 | 42.719 / 19.296 | No worse: met |
+| Fast setup WNS (ps) | 309.986 | 309.614 | 309.986 | 309.993 | No worse: met |
+
+The start has 57,684 cells, 63.0% utilization and 63.4 mW, and its slow setup WNS is 8.7% of the 900 ps
+period, inside the window. The worst path now runs from a copy of the core reset (`control_rst_n`) through the
+crossing's up condition to a queue depth, 768 of 9,673 endpoints miss and -20.8 ns in all. Slow recovery passes
+with 265 ps to spare from the copies to the free map's resets, where the start of the reset mends missed it by
+75 ps from one synchronizer. The tool's own solve gave 12.930 and 12.820 mV, within 0.002 mV of sign-off's.
+
+The tool kept its first two rounds and one batch of round 5. Rounds 3, 4 and 6 each lowered the slow corner's
+worst hold slack from 42.713 to 42.540 ps at `g_port[1].tx.tx_abort`, a path to a port, and the naming named
+no strap or one on `clk_line`'s tree. The batches came back at their size once and were halved after, as the
+changed rounds do, but the fall was the same at every size, which fits a reference register that flips under
+the sum of the loads rather than under one strap. Since both cuts were met by the second round, the extra
+rounds cost time only.
+
 ## Layouts of the reset mends
 
 The RTL mends of `6c4f5d5` (the last reserve, the link state of each crossing, the held registers without reset
