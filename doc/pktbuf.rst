@@ -884,7 +884,10 @@ measures the stop and bring-up times against both tables on
        flight when the register port stops are carried out after the reset,
        and the register port takes nothing while it is stopped
    * - the same, slow_core
-     - The same with a core clock slower than the line clock
+     - The same with a core clock slower than the line clock. Sign-off takes
+       twelve runs from ``design.json``, so these six run as its extra
+       bench (``[[extra_bench]]`` in ``signoff/pktbuf.toml``), where coverage
+       and mutants count them
    * - stats_near_clocks
      - stats with three clocks within 2% of each other
 

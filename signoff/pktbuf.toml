@@ -22,3 +22,18 @@ keep = ["netlist", "placement", "pins", "outline"]
 
 [[macro]]
 name = "fakeram7_256x32"
+
+# The bench may list twelve runs. The reset runs with the core clock slower than the line clock run here,
+# where coverage and mutants count them too.
+[[extra_bench]]
+top = "pktbuf_tb"
+files = ["blocks/pktbuf/tb/fakeram7_256x32.sv", "blocks/pktbuf/tb/pktbuf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+    "+test=reset_line +seed=9 +core_ps=1300 +line_ps=800 +reg_ps=550",
+    "+test=reset_core +seed=10 +core_ps=1300 +line_ps=800 +reg_ps=550",
+    "+test=reset_reg +seed=11 +core_ps=1300 +line_ps=800 +reg_ps=550",
+    "+test=reset_core_egress +seed=15 +core_ps=1300 +line_ps=800 +reg_ps=550",
+    "+test=reset_line_fifos +seed=16 +core_ps=1300 +line_ps=800 +reg_ps=550",
+    "+test=reset_core_access +seed=18 +core_ps=1300 +line_ps=800 +reg_ps=550"
+]
