@@ -129,7 +129,7 @@ made at `6c4f5d5` with the records committed up to `e2d8625`.
 | pktbuf_v2 (ASAP7) | PASS, 12 listed misses (`slack`, `electrical`, the four drop bars) | 0.0% / 0.0% | All four drop bars; the start's slew | Layouts of the reset mends; release 3.0 gave -20.2% / -21.8% on the earlier version |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends; release 3.0 gave -14.5% / -19.5% on the earlier version |
-| Small pktbuf (CI) | CI passes, misses listed | -1.4% / -0.6% | Both drop bars, CI's VSS cut floor | Local CI at `35e5f9e` |
+| Small pktbuf (CI) | CI passes, misses listed | -0.8% / -4.6% | Both drop bars, CI's VDD cut floor | Local CI at `da26071` |
 
 Each full-size block has a table of the same form. Figures are sign-off's, TNS
 the block judge's at 0.001 ps. A drop must be at most 80% of the start and the
@@ -157,15 +157,19 @@ against 1.0259 on pktbuf_v2, 1.0317 on both on macarray), so the smaller WNS
 gain on pktbuf_v2's result is in the routing, not in detours.
 
 The project's CI passed at `d9c52af` in 819 s. The local run of `.ci/run`
-with an empty HOME at `35e5f9e`, beside pktbuf_v2's judges and whole job,
-gave 737 passed and 15 failed, every failure listed, in 21 min 7 s.
+with an empty HOME at `da26071`, beside the full-size judges and tools,
+gave 744 passed and 15 failed, every failure listed, in 30 min 38 s.
 
 ### pktbuf (ASAP7)
 
 Four ports, three queues a port, 12 SRAMs, core clock 900 ps. The version of
 the kept-words change has 57,684 cells and 63.0% utilization and was frozen
-at `1c8d04b`. Its start was judged by sign-off (14 checks pass, `slack`
-open) before the tool ran on it (`runs/release.md`, *Layouts of the kept-words change*).
+at `cc8f523`. Its start was judged by sign-off (14 checks pass, `slack`
+open) before the tool ran on it, and signed off with every check beside it:
+23 pass (crossings, gatesim, coverage and rtl among them), `slack` and
+`frozen` open, `mutants` at 25 of 30 (the bar 85%, listed), and `design`
+failed on 18 bench runs where it allows twelve, which passes once the six
+slow-core runs moved to sign-off's extra bench at `cc8f523` (`runs/release.md`, *Layouts of the kept-words change*).
 The drop counts standard cells only, here and on pktbuf_v2.
 
 | Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
@@ -177,6 +181,7 @@ The drop counts standard cells only, here and on pktbuf_v2.
 | Fast setup WNS (ps) | 309.986 | 309.614 | 309.986 | 309.993 | No worse: met, better |
 | Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
 | Tool time and memory | | | | 24 min 57 s, 7.1 GB, on a loaded machine | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical (315 shapes), second replay refused, planted short traced in 306.1 s | Trace in 10 min: met |
 
 Verdict (`make pktbuf-verdict`): PASS, 73 passed, 4 listed misses (`slack` on
 every stage, the start's window by design), 17 of 17 bars judged. The start's
@@ -269,12 +274,13 @@ owner's timing ECO was not run on the new version.
 ### Small pktbuf (CI)
 
 One port, two SRAMs, with the full block's SDC, settings and owner's script
-(`runs/pktbuf/small.md`). On the version of the reset mends, in local CI at
-`6c4f5d5`, the start drops 7.783 and 7.943 mV and the owner's script 6.251
-and 6.396 mV, and the tool reached 7.675 and 7.895 mV (-1.4% and -0.6%).
-Both drop bars are listed misses. The VDD cut is over its 1.2% floor of
-`tests/small_cut_floor.tsv`, and the VSS cut is under its 0.9% floor, a
-listed miss whose pattern admits only cuts from the 0.6% of now up to the
+(`runs/pktbuf/small.md`). On the version of the kept-words change, in local
+CI at `da26071` (744 passed, 15 failed, all listed, 30 min 38 s beside the
+full-size runs), the start drops 7.688 and 7.465 mV and the owner's script
+6.244 and 6.268 mV, and the tool reached 7.623 and 7.125 mV (-0.8% and
+-4.6%). Both drop bars are listed misses. The VSS cut is over its 0.9% floor
+of `tests/small_cut_floor.tsv`, and the VDD cut is under its 1.2% floor, a
+listed miss whose pattern admits only cuts from the 0.8% of now up to the
 floor, so any further fall fails CI. Placement, equivalence and the whole job
 are not run in CI. Earlier figures of this block, and of the reduced two-port
 `pktbuf_mini`, are in `runs/history.md`.
@@ -286,10 +292,8 @@ files named below are in `runs/`.
 
 | Issue | Figure and cause | Record |
 |---|---|---|
-| pktbuf's cuts on the new start | The tool cut 12.7% and 14.4%, against 20%: rounds 3 to 6 each lowered the slow corner's worst hold slack by 0.02 ps at the worst hot spot, which the hold bar refuses. No change has been tried on this version; the earlier version met every bar. | `release.md` |
 | pktbuf_v2's drop bars on the new start | The tool kept none of its 36 batches, since every round lowered the slow setup TNS by 5 to 15 ps behind the core side's link state, whose decode fans out to every core-side port. A copy of the up condition registered for each port would take it off those paths; that was not tried. | `release.md` |
-| pktbuf's mutants | On the start of the reset mends the bench caught 25 of 30 mutants (83%, the bar 85%). Two sit on the power-up clear of the link state, which the bench's zero start cannot show, and one on a pointer synchronizer's hold outside RUN, which shows only with skew. | `signoff/pending` |
-| pktbuf_v2's slew | The four-queue start of the reset mends leaves 48 slow-corner pins over the 0.32 ns slew limit (worst 0.3435 ns), which the stock flow's repair did not mend, so `electrical` fails on every stage and is listed. | `release.md` |
+| pktbuf's mutants | On the start of the kept-words change the bench caught 25 of 30 mutants (83%, the bar 85%), as on the version before it. Two sit on the power-up path (a power-up synchronizer stage stuck at 1, the core reset's copies never reset), which the bench's zero start cannot show, and a bit each of a queue depth, a cut counter and the free map escaped the runs. | `signoff/pending` |
 | pktbuf_v2's whole job on an empty list | The tool kept no change on the new four-queue start, so its change list is empty, and a second replay of it onto the replayed layout is accepted, since nothing tells the two layouts apart; `make pktbuf-v2-whole-job` fails on that step. | `release.md` |
 | First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the reset mends has a die of 150.013 by 138.332 um, while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool is refused on the four-queue start for its die, which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
 | Losses around a core reset | A packet whose first word a receive port took before the first core edge after `rst_core_n` falls, and which the core had begun, is lost with the reset; one whose last word the core had also taken but not yet linked is lost without an `RX_CUT` count. Both are stated in pktbuf's specification. Oversize packets across a core reset are not in any bench run. | `pktbuf/kept_words.md` |
@@ -298,7 +302,7 @@ files named below are in `runs/`.
 | Reset tears shown only with added delays | The torn register write and the moved bank write show in zero-delay simulation only on copies of the earlier RTL with delays added by hand; the new RTL was run with the same kind of delay, not with extracted delays. | `pktbuf/reset_tests.md`, `macarray/reset_tear.md` |
 | Memory measured on few runs | Sampled on few runs, last in release 3.0, where the largest process of the tool's run peaked at 6.9 GB (pktbuf), 7.5 GB (pktbuf_v2), 2.6 GB (hdrparse) and 3.8 GB (macarray). The tool's process stays flat because a round's parasitics go into the corner's own set by name (`9de31fd`), which `tests/unit/parasitics_per_corner.test.tcl` checks over three rounds. | `release.md` |
 | VDD drop bar missed on hdrparse | Every attempt missed the 20% cut (1.557 mV), best 1.610 mV (-17.3%, run 4, `56f0d96`), so the tool is not tuned further here. The free tracks alone reach -23.9% at 1.910 ps of slow WNS, so the timing bar sets the limit. | `hdrparse/start.md` |
-| Small block's drop bars missed | On the version of the reset mends the tool cuts 1.4% and 0.6% (`6c4f5d5`), under the 0.9% VSS floor, which is listed; the VDD floor is met. On the earlier version the worst cells were `clk_line` buffers on port paths near the worst slacks, where protection refused every candidate; this version's cause was not traced. The method case's `metal_was_added` and three tests that need a passed round fail likewise and are listed. | `release.md` |
+| Small block's drop bars missed | On the version of the kept-words change the tool cuts 0.8% and 4.6% (`da26071`), under the 1.2% VDD floor, which is listed; the VSS floor is met. On an earlier version the worst cells were `clk_line` buffers on port paths near the worst slacks, where protection refused every candidate; this version's cause was not traced. The method case's `metal_was_added` and three tests that need a passed round fail likewise and are listed. | `release.md` |
 | Estimate screen blind to clock gains | It charges no clock net, so it misses the setup that load on a capture clock gives back, and each strap set that fails costs a judged round (about 90 s on pktbuf). | `pktbuf/full.md` |
 | Tests of removed procedures and former rules | Ported to the current tool. The three tests of a round that names no strap read a run whose naming names nothing, and none asserts that a named round keeps its other batches. | |
 | Naming from paths | The share of a port budget's move cannot separate two registers almost equally far from the mean (hdrparse run 7), and a strap beside a protected wire on another layer can fail a round before the naming bars it. | `hdrparse/trace.md` |
@@ -315,7 +319,7 @@ files named below are in `runs/`.
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |
 | macarray's ECO margin | The flow's margins change no cell on macarray, so its ECO runs with a setup margin of 2.5 ns (a third of the period) and a hold margin of 50 ps to change about 830 cells (review row E2). | `eco.md` |
 | macarray's tool past its guard under load | The release run's first try on macarray passed the 30-minute guard in round 7 (30 min 12 s) at load averages of 50 to 90 and took its metal back. The second try, at about 15, took 17 min 44 s and wrote the first run's list byte for byte. | `release.md` |
-| CI time under load | The project's CI passed at `d9c52af` in 819 s, and a local run at `7fda6f3` on an idle machine took 18 min 20 s. Local runs beside full-size blocks took longer than the 20 minutes aimed at: 25 min 7 s at `e31df63` beside four sign-off runs and 21 min 44 s at `2e38f48` beside a full-die DRC and an ECO route. | |
+| CI time under load | The project's CI passed at `d9c52af` in 819 s, and a local run at `7fda6f3` on an idle machine took 18 min 20 s. Local runs beside full-size blocks took longer than the 20 minutes aimed at: 25 min 7 s at `e31df63` beside four sign-off runs, and 31 min 58 s and 30 min 38 s at `1c8d04b` and `da26071` beside two detailed routes, tools and judges. | |
 | Wall-clock unit test under load | `unit:budget_run_ends_within_limit_and_a_minute` took 186 s at `a6fdee4`, as the guard was asked only between rounds and every undo renumbered every shape. From `10e4fcd` the run stops after 122 s, but the test still reads the wall clock. | `release.md` |
 | Four-queue start rebuilt in parts | Its detailed route was killed for memory (18.4 GB) in the release run and run again by hand, and the start equals the build at `b053dcd`. | `release.md` |
 | Parting clock nets left to the naming | The clock net where launch and capture part is not protected, since that kept every gaining candidate off pktbuf's worst VSS cell (-11.8%). | Specification, *Protected paths* |
@@ -327,7 +331,7 @@ files named below are in `runs/`.
 | Electromigration widening | A batch over a current limit is removed, since widening or adding cuts is not built. | Review row R21 |
 | Estimate under dense signal wiring | Wires up to four layers away are charged unless a supply shape lies between, but full signal tracks above a wire shield it in OpenRCX too, so the estimate overcharges there. | `rcx_reach.md` |
 | Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. The tool on the version of the reset mends adds 292 each of V2.M3.AUX.2 and V5.M6.AUX.2 on pktbuf, release 3.0 added 6, 0, 12 and 100 there, and release 2.0 added 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
-| Block size | The full block of the reset mends has 57,949 placed cells against the planned 45,000 (57,366 on the earlier version). | `pktbuf/full.md` |
+| Block size | The full block of the kept-words change has 57,684 placed cells against the planned 45,000 (57,949 on the version of the reset mends). | `pktbuf/full.md` |
 | Attribution on six layers | The full start's layer shares were taken for M1, M2, M5, M6, M7 and V6 only. | `pktbuf/attribution.md` |
 | DRC sampling | Signoff's `drc` samples 42 of pktbuf's 210 windows, so the deck runs wherever the tool drew. The whole die was stopped a third of the way after 16 minutes. | `drc_windows.md` |
 | Small block without the drr run | The drr run needs two ports, so only the workload run serves CI. | `pktbuf/small.md` |

@@ -22,6 +22,8 @@ were stopped twice for RTL changes of the same commit. macarray and hdrparse did
 | Tool (`make B-tool`) | 24 min 57 s (7.1 GB) | see below |
 | Judge of the tool's result | 8 min | see below |
 | Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | see below |
+| Sign-off of the start with every check | 11 min 44 s: 23 pass, `mutants` 25 of 30, `slack` and `frozen` open, `design` failed on 18 bench runs (twelve allowed); after the six slow-core runs moved to the extra bench (`cc8f523`), `--only design,bench` passed both | not run |
+| Whole job (`make B-whole-job`) | 12 min 43 s: replay identical (315 shapes, 250.8 s), second replay refused, planted short checked and traced in 306.1 s | not run |
 
 The first tool run on pktbuf ended its rounds in 1,601 s with 315 shapes, but a make of the tool's judge was
 started while the stage still streamed its GDS, saw no GDS, removed the tool's folder and ran the tool again. The
