@@ -126,7 +126,7 @@ made at `6c4f5d5` with the records committed up to `e2d8625`.
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
 | pktbuf (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -26.5% / -23.3% | None | Layouts of the kept-words change; release 3.0 gave -26.4% / -26.5% on an earlier version |
-| pktbuf_v2 (ASAP7) | PASS, 12 listed misses (`slack`, `electrical`, the four drop bars) | 0.0% / 0.0% | All four drop bars; the start's slew | Layouts of the reset mends; release 3.0 gave -20.2% / -21.8% on the earlier version |
+| pktbuf_v2 (ASAP7) | Not yet run on this version | -27.8% / -22.9% | None by the judges that ran | Layouts of the kept-words change; release 3.0 gave -20.2% / -21.8% on an earlier version |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends; release 3.0 gave -14.5% / -19.5% on the earlier version |
 | Small pktbuf (CI) | CI passes, misses listed | -0.8% / -4.6% | Both drop bars, CI's VDD cut floor | Local CI at `da26071` |
@@ -195,26 +195,27 @@ slack at `g_port[1].tx.tx_abort`, a port path.
 
 pktbuf after the netlist drop that gives every port a fourth queue, in
 pktbuf's own floorplan, core clock 910 ps (`runs/pktbuf/v2.md`). The version
-of the reset mends has 62,977 cells and 66.5% utilization, was frozen at
-`6c4f5d5` and signed off with every check before the tool ran on it: 24 pass,
-`slack` and `frozen` open, and `electrical` failing on 48 slow-corner pins
-over the slew limit, a listed miss (`runs/release.md`, *Layouts of the reset
-mends*).
+of the kept-words change has 62,546 cells and 66.4% utilization and was
+frozen at `cc8f523`. Its start misses slow setup by 9.4% of the period,
+inside the window, and passes `electrical` now, so the slew miss of the
+version before it is gone (`runs/release.md`, *Layouts of the kept-words
+change*). Its sign-off with every check, the judges of the start and the
+owner's script with the pending row of that miss removed, the verdict and
+the whole job are given in the record as far as they ran.
 
 | Figure | Start | Owner's script | gridpatch | Bar |
 |---|---|---|---|---|
-| Worst VDD drop (mV) | 17.874 (2.553%) | 16.009 (-10.4%) | 17.874 (no change kept) | At most 14.299 and 16.009: missed, listed |
-| Worst VSS drop (mV) | 16.358 (2.337%) | 13.873 (-15.2%) | 16.358 | At most 13.086 and 13.873: missed, listed |
-| Slow setup WNS / TNS (ps) | -68.259 / -28,551.032 | -68.521 / -29,333.574 | the start's | No worse: met |
-| Hold WNS, slow / fast (ps) | 31.565 / 19.336 | 31.378 / 19.308 | the start's | No worse: met |
-| Tool time and memory | | | 25 min 1 s, 7.6 GB | 30 min, 16 GB: met |
-| Whole job | | | Replay identical (0 shapes), but a second replay of the empty list was accepted, so the target fails; the first netlist's list was refused, for its die | Second replay refused: not met, listed |
-| DRC where the tool drew | | | Nothing drawn, no new marker | Met |
+| Worst VDD drop (mV) | 17.617 (2.517%) | 16.202 (-8.0%) | 12.715 (-27.8%) | At most 14.094 and 16.202: met |
+| Worst VSS drop (mV) | 15.397 (2.200%) | 12.954 (-15.9%) | 11.869 (-22.9%) | At most 12.318 and 12.954: met |
+| Slow setup WNS / TNS (ps) | -85.325 / -36,986.169 | -85.624 / -37,721.346 | -85.325 / -36,960.703 | No worse: met, TNS better |
+| Hold WNS, slow / fast (ps) | 36.629 / 18.920 | 35.882 / 18.917 | 36.629 / 18.929 | No worse: met |
+| Fast setup WNS (ps) | 321.130 | 320.642 | 321.144 | No worse: met |
+| Checks | 13 pass, `slack` open | 13 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv, electrical among them), `slack` open | No short or open: met |
+| Tool time and memory | | | 20 min 46 s, 7.6 GB, on a loaded machine | 30 min, 16 GB: met |
 
-The tool kept none of its 36 batches, since every round lowered the slow
-corner's setup TNS by 5 to 15 ps behind the core side's link state, so all
-four drop bars are missed on this version. Release 3.0 met every bar on the
-earlier version (-20.2% and -21.8%).
+The start's and the owner's `electrical` failed only because the pending row
+of the earlier slew miss still stood when they ran ("nothing fails under the
+pending row"). The tool kept 1,372 shapes (103 straps, 330 pads, 939 vias).
 
 ### hdrparse (IHP SG13G2)
 
@@ -292,10 +293,9 @@ files named below are in `runs/`.
 
 | Issue | Figure and cause | Record |
 |---|---|---|
-| pktbuf_v2's drop bars on the new start | The tool kept none of its 36 batches, since every round lowered the slow setup TNS by 5 to 15 ps behind the core side's link state, whose decode fans out to every core-side port. A copy of the up condition registered for each port would take it off those paths; that was not tried. | `release.md` |
 | pktbuf's mutants | On the start of the kept-words change the bench caught 25 of 30 mutants (83%, the bar 85%), as on the version before it. Two sit on the power-up path (a power-up synchronizer stage stuck at 1, the core reset's copies never reset), which the bench's zero start cannot show, and a bit each of a queue depth, a cut counter and the free map escaped the runs. | `signoff/pending` |
-| pktbuf_v2's whole job on an empty list | The tool kept no change on the new four-queue start, so its change list is empty, and a second replay of it onto the replayed layout is accepted, since nothing tells the two layouts apart; `make pktbuf-v2-whole-job` fails on that step. | `release.md` |
-| First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the reset mends has a die of 150.013 by 138.332 um, while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool is refused on the four-queue start for its die, which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
+| pktbuf_v2 not judged through | On the version of the kept-words change the tool's result was judged (both 20% cuts and both owner's bars met, timing no worse), but the verdict, the whole job, the judge of the replayed layout, DRC where the tool drew and the owner's timing ECO were not run before this landing. On the version before it the tool kept nothing, so its whole job failed on a second replay of the empty list. | `release.md` |
+| First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the kept-words change has a die of 149.460 by 137.823 um (150.013 by 138.332 um on the version before it), while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool was refused on the four-queue start of the reset mends for its die (not run on the new versions), which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
 | Losses around a core reset | A packet whose first word a receive port took before the first core edge after `rst_core_n` falls, and which the core had begun, is lost with the reset; one whose last word the core had also taken but not yet linked is lost without an `RX_CUT` count. Both are stated in pktbuf's specification. Oversize packets across a core reset are not in any bench run. | `pktbuf/kept_words.md` |
 | Minimum reset width | Each reset must be held for nine cycles of the slowest clock (18 ns at the SDC's periods), so that every port of the other domains has stopped before it ends. A shorter one may end before they stop, and a pin low for under two cycles of its own clock may not be seen. | Specification of pktbuf, *Resets of one domain* |
 | hdrparse's SRAM inputs take the reset | The address and data registers of both SRAMs are cleared with their enables, so a reset in a write's window can move it. The flow table is cleared after every release and a counter row is written when its flow is learned again, so no moved word is read. hdrparse was not changed, and its specification states every flip-flop takes the reset. | `macarray/reset_tear.md` |
