@@ -19,9 +19,9 @@ were stopped twice for RTL changes of the same commit. macarray and hdrparse did
 | Judge of the start | 12 min 48 s | 13 min 2 s |
 | Owner's script, then its judge | 1 min 38 s, then 13 min 36 s | 1 min 23 s, then 12 min 21 s |
 | Judge of the rerun | 10 min 40 s | not run |
-| Tool (`make B-tool`) | 24 min 57 s (7.1 GB) | see below |
-| Judge of the tool's result | 8 min | see below |
-| Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | see below |
+| Tool (`make B-tool`) | 24 min 57 s (7.1 GB) | 20 min 46 s (7.6 GB) |
+| Judge of the tool's result | 8 min | about 12 min |
+| Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | not run before this record |
 | Sign-off of the start with every check | 11 min 44 s: 23 pass, `mutants` 25 of 30, `slack` and `frozen` open, `design` failed on 18 bench runs (twelve allowed); after the six slow-core runs moved to the extra bench (`cc8f523`), `--only design,bench` passed both | not run |
 | Whole job (`make B-whole-job`) | 12 min 43 s: replay identical (315 shapes, 250.8 s), second replay refused, planted short checked and traced in 306.1 s | not run |
 
@@ -54,6 +54,32 @@ no strap or one on `clk_line`'s tree. The batches came back at their size once a
 changed rounds do, but the fall was the same at every size, which fits a reference register that flips under
 the sum of the loads rather than under one strap. Since both cuts were met by the second round, the extra
 rounds cost time only.
+
+### pktbuf_v2
+
+| Figure | Start | Owner's script | gridpatch | Bar |
+|---|---|---|---|---|
+| Worst VDD drop (mV) | 17.617 (2.517%) | 16.202 (-8.0%) | 12.715 (-27.8%) | At most 14.094 and 16.202: met |
+| Worst VSS drop (mV) | 15.397 (2.200%) | 12.954 (-15.9%) | 11.869 (-22.9%) | At most 12.318 and 12.954: met |
+| Slow setup WNS / TNS (ps) | -85.325 / -36,986.169 | -85.624 / -37,721.346 | -85.325 / -36,960.703 | No worse: met |
+| Hold WNS, slow / fast (ps) | 36.629 / 18.920 | 35.882 / 18.917 | 36.629 / 18.929 | No worse: met |
+| Fast setup WNS (ps) | 321.130 | 320.642 | 321.144 | No worse: met |
+
+The four-queue start has 62,546 cells, 66.4% utilization and 64.3 mW, in the die of pktbuf's first layout, and
+its slow setup WNS is 9.4% of its 910 ps period. Its worst path runs from the core side's link state to a queue
+depth. The 48 slow-corner slew pins of the version before it are gone: the tool's judge, which ran after the
+pending row of that miss was removed, passes `electrical`, while the judges of the start and the owner's script,
+which ran before, failed it only for the stale row. The tool kept 1,372 shapes (103 straps, 330 pads, 939 vias),
+where on the version before it every round lowered the slow setup TNS behind the core side's link state and it
+kept none.
+
+### Small pktbuf
+
+Local CI at `da26071` (`.ci/run`, empty HOME, 744 passed and 15 failed, all listed, 30 min 38 s beside the
+full-size runs) laid the small block out from RTL and judged it: the start drops 7.688 and 7.465 mV, the owner's
+script 6.244 and 6.268 mV, and the tool reached 7.623 and 7.125 mV (-0.8% and -4.6%). The run before it, at
+`1c8d04b`, failed only on the VDD cut's floor (0.8% against 1.2%, now listed) and on the VSS floor's listed
+miss, which now passes.
 
 ## Layouts of the reset mends
 
