@@ -525,7 +525,7 @@ common path removed, so on a path from or to a port the reference
 registers' clock paths and the register's own are protected whole. So are
 the clock paths of the eight registers nearest each clock's mean arrival
 (*Port budgets*), since one of them becomes the reference when its own
-branch moves. On pktbuf's start the clk_line reference sat 0.0004 ps from the
+branch moves. On pktbuf's start of the reset mends the clk_line reference sat 0.0004 ps from the
 mean and the next register 0.0064 ps, and the straps over that port's FIFO
 made the second one the reference in every round from the third on.
 
