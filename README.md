@@ -182,6 +182,7 @@ The drop counts standard cells only, here and on pktbuf_v2.
 | Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
 | Tool time and memory | | | | 24 min 57 s, 7.1 GB, on a loaded machine | 30 min, 16 GB: met |
 | Whole job | | | | Replay identical (315 shapes), second replay refused, planted short traced in 306.1 s | Trace in 10 min: met |
+| DRC where the tool drew | | | | No new marker in the 15 windows of 20 um near its shapes; 16, 44 and 156 more markers of V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, reported apart | No new marker: met |
 
 Verdict (`make pktbuf-verdict`): PASS, 73 passed, 4 listed misses (`slack` on
 every stage, the start's window by design), 17 of 17 bars judged. The start's
@@ -330,7 +331,7 @@ files named below are in `runs/`.
 | Timing margin on IHP unconfirmed | `timing_margin_ps` is 10 ps until hdrparse's extraction confirms one. | Specification, *Timing margin* |
 | Electromigration widening | A batch over a current limit is removed, since widening or adding cuts is not built. | Review row R21 |
 | Estimate under dense signal wiring | Wires up to four layers away are charged unless a supply shape lies between, but full signal tracks above a wire shield it in OpenRCX too, so the estimate overcharges there. | `rcx_reach.md` |
-| Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. The tool on the version of the reset mends adds 292 each of V2.M3.AUX.2 and V5.M6.AUX.2 on pktbuf, release 3.0 added 6, 0, 12 and 100 there, and release 2.0 added 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
+| Deck markers on V2 to V5 | Tool stacks add markers under V2.M3.AUX.2 to V5.M6.AUX.2, which the stock grid breaks too and signoff does not judge. The tool on the version of the kept-words change adds 16, 44 and 156 of V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2 on pktbuf, on the version of the reset mends it added 292 each of V2.M3.AUX.2 and V5.M6.AUX.2, release 3.0 added 6, 0, 12 and 100 there, and release 2.0 added 157, 0, 314 and 271 on pktbuf_v2, reported apart. | `drc_windows.md` |
 | Block size | The full block of the kept-words change has 57,684 placed cells against the planned 45,000 (57,949 on the version of the reset mends). | `pktbuf/full.md` |
 | Attribution on six layers | The full start's layer shares were taken for M1, M2, M5, M6, M7 and V6 only. | `pktbuf/attribution.md` |
 | DRC sampling | Signoff's `drc` samples 42 of pktbuf's 210 windows, so the deck runs wherever the tool drew. The whole die was stopped a third of the way after 16 minutes. | `drc_windows.md` |

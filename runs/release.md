@@ -24,6 +24,7 @@ were stopped twice for RTL changes of the same commit. macarray and hdrparse did
 | Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | not run before this record |
 | Sign-off of the start with every check | 11 min 44 s: 23 pass, `mutants` 25 of 30, `slack` and `frozen` open, `design` failed on 18 bench runs (twelve allowed); after the six slow-core runs moved to the extra bench (`cc8f523`), `--only design,bench` passed both | not run |
 | Whole job (`make B-whole-job`) | 12 min 43 s: replay identical (315 shapes, 250.8 s), second replay refused, planted short checked and traced in 306.1 s | not run |
+| DRC where the tool drew (`make B-drc`) | 16 min 19 s: 15 of 56 windows of 20 um lie within 2 um of a tool shape, no new marker; 16 more V2.M3.AUX.2, 44 more V4.M5.AUX.2 and 156 more V5.M6.AUX.2 markers, reported apart | not run |
 
 The first tool run on pktbuf ended its rounds in 1,601 s with 315 shapes, but a make of the tool's judge was
 started while the stage still streamed its GDS, saw no GDS, removed the tool's folder and ran the tool again. The
