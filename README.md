@@ -199,10 +199,12 @@ pktbuf's own floorplan, core clock 910 ps (`runs/pktbuf/v2.md`). The version
 of the kept-words change has 62,546 cells and 66.4% utilization and was
 frozen at `cc8f523`. Its start misses slow setup by 9.4% of the period,
 inside the window, and passes `electrical` now, so the slew miss of the
-version before it is gone (`runs/release.md`, *Layouts of the kept-words
-change*). Its sign-off with every check, the judges of the start and the
-owner's script with the pending row of that miss removed, the verdict and
-the whole job are given in the record as far as they ran.
+version before it is gone. Signed off with every check it passes 25
+(crossings, gatesim, coverage, mutants at 90% and electrical among them),
+with `slack` and `frozen` open (`runs/release.md`, *Layouts of the
+kept-words change*). The judges of the start and the owner's script with the
+pending row of that miss removed, the verdict and the whole job are given in
+the record as far as they ran.
 
 | Figure | Start | Owner's script | gridpatch | Bar |
 |---|---|---|---|---|

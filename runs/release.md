@@ -22,7 +22,7 @@ were stopped twice for RTL changes of the same commit. macarray and hdrparse did
 | Tool (`make B-tool`) | 24 min 57 s (7.1 GB) | 20 min 46 s (7.6 GB) |
 | Judge of the tool's result | 8 min | about 12 min |
 | Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | not run before this record |
-| Sign-off of the start with every check | 11 min 44 s: 23 pass, `mutants` 25 of 30, `slack` and `frozen` open, `design` failed on 18 bench runs (twelve allowed); after the six slow-core runs moved to the extra bench (`cc8f523`), `--only design,bench` passed both | not run |
+| Sign-off of the start with every check | 11 min 44 s: 23 pass, `mutants` 25 of 30, `slack` and `frozen` open, `design` failed on 18 bench runs (twelve allowed); after the six slow-core runs moved to the extra bench (`cc8f523`), `--only design,bench` passed both | 16 min 1 s at `cc8f523`: 25 pass (mutants 90% by the design's own bench, electrical), `slack` and `frozen` open |
 | Whole job (`make B-whole-job`) | 12 min 43 s: replay identical (315 shapes, 250.8 s), second replay refused, planted short checked and traced in 306.1 s | not run |
 | DRC where the tool drew (`make B-drc`) | 16 min 19 s: 15 of 56 windows of 20 um lie within 2 um of a tool shape, no new marker; 16 more V2.M3.AUX.2, 44 more V4.M5.AUX.2 and 156 more V5.M6.AUX.2 markers, reported apart | not run |
 
