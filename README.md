@@ -107,6 +107,13 @@ applied to a start, so no such script was retired with the old layouts. The
 owner's timing ECO was not run on the new versions, and the ECO table below
 is release 3.0's, on the earlier versions of pktbuf_v2 and macarray.
 
+On the new versions the tool meets every bar on pktbuf (verdict PASS, cuts of
+26.5% and 23.3%, whole job and DRC met), and on pktbuf_v2 its result meets
+all four drop bars with timing no worse (cuts of 27.8% and 22.9%), though
+pktbuf_v2's verdict and whole job were not run before this landing. pktbuf's
+start is inside its setup window again. macarray still misses its four drop
+bars (*Known issues*).
+
 Release 3.0 is commit `c4331b3`. Its tool is that of `3f60445` (the track
 reserve of `eb45f74` and the faster rounds of `3f60445`), and the commits
 after `c4331b3` change records, documents and the reasons of listed misses
