@@ -201,7 +201,7 @@ pktbuf-rerun,power_mw,63.4342
 pktbuf-rerun,setup_slack_ns,-0.078062
 pktbuf-rerun,timed_endpoints,13530
 pktbuf-rerun,wire_length_um,277153
-pktbuf-start,bench_cycles,3449
+pktbuf-start,bench_cycles,3543
 pktbuf-start,cell_area_um2,7921.37
 pktbuf-start,core_area_um2,19428.4
 pktbuf-start,die_area_um2,20599
@@ -212,7 +212,7 @@ pktbuf-start,max_delays_ns,0.9
 pktbuf-start,period_ns,0.9
 pktbuf-start,power_mw,63.4342
 pktbuf-start,setup_slack_ns,-0.078062
-pktbuf-start,synth_cells,50209
+pktbuf-start,synth_cells,49453
 pktbuf-start,timed_endpoints,13530
 pktbuf-start,wire_length_um,277153
 pktbuf-tool,cell_area_um2,7921.37
@@ -314,18 +314,18 @@ pktbuf_v2-replay,power_mw,64.3324
 pktbuf_v2-replay,setup_slack_ns,-0.071559
 pktbuf_v2-replay,timed_endpoints,15135
 pktbuf_v2-replay,wire_length_um,281105
-pktbuf_v2-rerun,cell_area_um2,8614.32
+pktbuf_v2-rerun,cell_area_um2,8606.17
 pktbuf_v2-rerun,core_area_um2,19457.3
 pktbuf_v2-rerun,die_area_um2,20649.7
-pktbuf_v2-rerun,excepted_endpoints,4364
+pktbuf_v2-rerun,excepted_endpoints,4724
 pktbuf_v2-rerun,exceptions,10
-pktbuf_v2-rerun,hold_slack_ns,0.019336
+pktbuf_v2-rerun,hold_slack_ns,0.01892
 pktbuf_v2-rerun,max_delays_ns,0.91
 pktbuf_v2-rerun,period_ns,0.91
-pktbuf_v2-rerun,power_mw,64.3814
-pktbuf_v2-rerun,setup_slack_ns,-0.068259
-pktbuf_v2-rerun,timed_endpoints,15095
-pktbuf_v2-rerun,wire_length_um,284630
+pktbuf_v2-rerun,power_mw,64.3008
+pktbuf_v2-rerun,setup_slack_ns,-0.085325
+pktbuf_v2-rerun,timed_endpoints,15022
+pktbuf_v2-rerun,wire_length_um,292037
 pktbuf_v2-start,bench_cycles,3911
 pktbuf_v2-start,cell_area_um2,8606.17
 pktbuf_v2-start,core_area_um2,19457.3
@@ -337,18 +337,18 @@ pktbuf_v2-start,max_delays_ns,0.91
 pktbuf_v2-start,period_ns,0.91
 pktbuf_v2-start,power_mw,64.3008
 pktbuf_v2-start,setup_slack_ns,-0.085325
-pktbuf_v2-start,synth_cells,54705
+pktbuf_v2-start,synth_cells,54046
 pktbuf_v2-start,timed_endpoints,15022
 pktbuf_v2-start,wire_length_um,292037
-pktbuf_v2-tool,cell_area_um2,8614.32
+pktbuf_v2-tool,cell_area_um2,8606.17
 pktbuf_v2-tool,core_area_um2,19457.3
 pktbuf_v2-tool,die_area_um2,20649.7
-pktbuf_v2-tool,excepted_endpoints,4364
+pktbuf_v2-tool,excepted_endpoints,4724
 pktbuf_v2-tool,exceptions,10
-pktbuf_v2-tool,hold_slack_ns,0.019336
+pktbuf_v2-tool,hold_slack_ns,0.018929
 pktbuf_v2-tool,max_delays_ns,0.91
 pktbuf_v2-tool,period_ns,0.91
-pktbuf_v2-tool,power_mw,64.3814
-pktbuf_v2-tool,setup_slack_ns,-0.068259
-pktbuf_v2-tool,timed_endpoints,15095
-pktbuf_v2-tool,wire_length_um,284630
+pktbuf_v2-tool,power_mw,64.3021
+pktbuf_v2-tool,setup_slack_ns,-0.085325
+pktbuf_v2-tool,timed_endpoints,15022
+pktbuf_v2-tool,wire_length_um,292037

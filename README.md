@@ -109,8 +109,8 @@ is release 3.0's, on the earlier versions of pktbuf_v2 and macarray.
 
 On the new versions the tool meets every bar on pktbuf (verdict PASS, cuts of
 26.5% and 23.3%, whole job and DRC met), and on pktbuf_v2 its result meets
-all four drop bars with timing no worse (cuts of 27.8% and 22.9%), though
-pktbuf_v2's verdict and whole job were not run before this landing. pktbuf's
+all four drop bars with timing no worse (cuts of 27.8% and 22.9%, verdict
+PASS), though its whole job was not run before this landing. pktbuf's
 start is inside its setup window again. macarray still misses its four drop
 bars (*Known issues*).
 
@@ -133,7 +133,7 @@ made at `6c4f5d5` with the records committed up to `e2d8625`.
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
 | pktbuf (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -26.5% / -23.3% | None | Layouts of the kept-words change; release 3.0 gave -26.4% / -26.5% on an earlier version |
-| pktbuf_v2 (ASAP7) | Not yet run on this version | -27.8% / -22.9% | None by the judges that ran | Layouts of the kept-words change; release 3.0 gave -20.2% / -21.8% on an earlier version |
+| pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -27.8% / -22.9% | None | Layouts of the kept-words change; release 3.0 gave -20.2% / -21.8% on an earlier version |
 | hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Release 3.0 |
 | macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends; release 3.0 gave -14.5% / -19.5% on the earlier version |
 | Small pktbuf (CI) | CI passes, misses listed | -0.8% / -4.6% | Both drop bars, CI's VDD cut floor | Local CI at `da26071` |
@@ -209,9 +209,9 @@ inside the window, and passes `electrical` now, so the slew miss of the
 version before it is gone. Signed off with every check it passes 25
 (crossings, gatesim, coverage, mutants at 90% and electrical among them),
 with `slack` and `frozen` open (`runs/release.md`, *Layouts of the
-kept-words change*). The judges of the start and the owner's script with the
-pending row of that miss removed, the verdict and the whole job are given in
-the record as far as they ran.
+kept-words change*). Verdict (`stages/verdict.sh`, as `make
+pktbuf-v2-verdict` runs it): PASS, 73 passed, 4 listed misses (`slack` on
+every stage), 17 of 17 bars judged. The whole job was not run.
 
 | Figure | Start | Owner's script | gridpatch | Bar |
 |---|---|---|---|---|
@@ -220,12 +220,13 @@ the record as far as they ran.
 | Slow setup WNS / TNS (ps) | -85.325 / -36,986.169 | -85.624 / -37,721.346 | -85.325 / -36,960.703 | No worse: met, TNS better |
 | Hold WNS, slow / fast (ps) | 36.629 / 18.920 | 35.882 / 18.917 | 36.629 / 18.929 | No worse: met |
 | Fast setup WNS (ps) | 321.130 | 320.642 | 321.144 | No worse: met |
-| Checks | 13 pass, `slack` open | 13 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv, electrical among them), `slack` open | No short or open: met |
+| Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv, electrical among them), `slack` open | No short or open: met |
 | Tool time and memory | | | 20 min 46 s, 7.6 GB, on a loaded machine | 30 min, 16 GB: met |
 
-The start's and the owner's `electrical` failed only because the pending row
-of the earlier slew miss still stood when they ran ("nothing fails under the
-pending row"). The tool kept 1,372 shapes (103 straps, 330 pads, 939 vias).
+The first judges of the start and the owner's script failed `electrical`
+only because the pending row of the earlier slew miss still stood ("nothing
+fails under the pending row"), and were run again once it was removed. The
+tool kept 1,372 shapes (103 straps, 330 pads, 939 vias).
 
 ### hdrparse (IHP SG13G2)
 
@@ -307,7 +308,7 @@ files named below are in `runs/`.
 | Issue | Figure and cause | Record |
 |---|---|---|
 | pktbuf's mutants | On the start of the kept-words change the bench caught 25 of 30 mutants (83%, the bar 85%), as on the version before it. Two sit on the power-up path (a power-up synchronizer stage stuck at 1, the core reset's copies never reset), which the bench's zero start cannot show, and a bit each of a queue depth, a cut counter and the free map escaped the runs. | `signoff/pending` |
-| pktbuf_v2 not judged through | On the version of the kept-words change the tool's result was judged (both 20% cuts and both owner's bars met, timing no worse), but the verdict, the whole job, the judge of the replayed layout, DRC where the tool drew and the owner's timing ECO were not run before this landing. On the version before it the tool kept nothing, so its whole job failed on a second replay of the empty list. | `release.md` |
+| pktbuf_v2's whole job not run | On the version of the kept-words change the verdict passed, but the whole job, the judge of the replayed layout, DRC where the tool drew and the owner's timing ECO were not run before this landing. On the version before it the tool kept nothing, so its whole job failed on a second replay of the empty list. | `release.md` |
 | First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the kept-words change has a die of 149.460 by 137.823 um (150.013 by 138.332 um on the version before it), while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool was refused on the four-queue start of the reset mends for its die (not run on the new versions), which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
 | Losses around a core reset | A packet whose first word a receive port took before the first core edge after `rst_core_n` falls, and which the core had begun, is lost with the reset; one whose last word the core had also taken but not yet linked is lost without an `RX_CUT` count. Both are stated in pktbuf's specification. Oversize packets across a core reset are not in any bench run. | `pktbuf/kept_words.md` |
 | Minimum reset width | Each reset must be held for nine cycles of the slowest clock (18 ns at the SDC's periods), so that every port of the other domains has stopped before it ends. A shorter one may end before they stop, and a pin low for under two cycles of its own clock may not be seen. | Specification of pktbuf, *Resets of one domain* |

@@ -18,10 +18,10 @@ were stopped twice for RTL changes of the same commit. macarray and hdrparse did
 | Start from RTL (`make B-start`) | 1 h 51 min 30 s (11 cores) | 2 h 29 min, with its detailed route held until pktbuf's had ended (the route 36 min 22 s, 20.4 GB) |
 | Judge of the start | 12 min 48 s | 13 min 2 s |
 | Owner's script, then its judge | 1 min 38 s, then 13 min 36 s | 1 min 23 s, then 12 min 21 s |
-| Judge of the rerun | 10 min 40 s | not run |
+| Judge of the rerun | 10 min 40 s | about 15 min, beside two other judges |
 | Tool (`make B-tool`) | 24 min 57 s (7.1 GB) | 20 min 46 s (7.6 GB) |
 | Judge of the tool's result | 8 min | about 12 min |
-| Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | not run before this record |
+| Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged, after the start's and owner's judges were run again by hand without the stale pending row (`signoff run` with the stage's checks, about 14 and 12 min) |
 | Sign-off of the start with every check | 11 min 44 s: 23 pass, `mutants` 25 of 30, `slack` and `frozen` open, `design` failed on 18 bench runs (twelve allowed); after the six slow-core runs moved to the extra bench (`cc8f523`), `--only design,bench` passed both | 16 min 1 s at `cc8f523`: 25 pass (mutants 90% by the design's own bench, electrical), `slack` and `frozen` open |
 | Whole job (`make B-whole-job`) | 12 min 43 s: replay identical (315 shapes, 250.8 s), second replay refused, planted short checked and traced in 306.1 s | not run |
 | DRC where the tool drew (`make B-drc`) | 16 min 19 s: 15 of 56 windows of 20 um lie within 2 um of a tool shape, no new marker; 16 more V2.M3.AUX.2, 44 more V4.M5.AUX.2 and 156 more V5.M6.AUX.2 markers, reported apart | not run |
