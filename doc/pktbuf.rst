@@ -544,6 +544,11 @@ the line ports stop with it.
      - At the latest on the fourth ``clk_core`` edge after the fourth edge of
        the reset's own clock
 
+A core reset that falls while a crossing is down for a reset of its other
+domain, or before the crossing is up again after an earlier reset, does not
+stop that crossing's ports again. They can come up while the core is in
+reset, and what they take waits until the core is out of reset.
+
 Words that a receive port takes after ``rst_core_n`` falls wait in its
 ingress FIFO, and words that the core takes or writes after a line reset
 falls are kept as well. A source or sink that is reset by ``rst_line_n``
@@ -554,8 +559,8 @@ Each reset must be held low for at least nine cycles of the slowest of the
 three clocks, 18 ns at the SDC's periods. The longest stop in the table, the
 register port after a core reset, takes at most five core and four register
 cycles (12.5 ns at the SDC's periods), and nine cycles of the slowest clock
-cover every stop at any periods. Every port of the other domains has then
-stopped before the reset ends, so a request held on a port from the first
+cover every stop at any periods. Otherwise every port of the other domains
+has then stopped before the reset ends, so a request held on a port from the first
 cycle after a reset ends is taken as soon as its crossing is up, and then
 completes normally. A shorter reset can end before the ports of the other
 domains have stopped, and the bounds below then do not hold. A pin low for
@@ -630,13 +635,15 @@ Line reset alone
    was already being dropped as oversize. Packets whole in the ingress FIFO
    are stored. The packet being sent on a transmit port is lost without a
    count, since its sink is reset with the port, and its rest is thrown
-   away. Packets behind it in the egress FIFO, and the packet that the core
+   away. A packet none of whose words the sink has taken is sent whole after
+   the reset. Packets behind it in the egress FIFO, and the packet that the core
    is handing over, are sent whole. Nothing else is lost, and counters and
    registers keep their values.
 
 Register reset alone
    The register port and both sides of its crossing are cleared. An access in
-   flight gets no ``reg_done``. A write in flight has been done whole or not
+   flight gets its ``reg_done`` only if that comes before the register port
+   stops. A write in flight has been done whole or not
    at all, because the core takes address and data in one cycle from held
    registers, which no reset clears. A request accepted on the edges before
    the register port stops, up to the third ``clk_reg`` edge after

@@ -1146,8 +1146,7 @@ ports and 7,500 cells serves development, since its flow alone takes longer
 than CI's twenty minutes.
 
 Each of pktbuf's clock domains has its own reset. A reset of one domain alone
-clears both sides of every crossing that it touches and holds that
-crossing's ports not ready until both sides are clear, so an asynchronous
-FIFO never delivers a word written before the reset. No port accepts a
+keeps the words in the port FIFOs and stops the ports of the other domains
+within the times that pktbuf's specification gives. No port accepts a
 transfer while the logic behind it is in reset. The block's own
 specification gives the fate of packets that a reset cuts.
