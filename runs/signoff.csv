@@ -263,15 +263,20 @@ pktbuf_small-baseline,power_mw,8.81005
 pktbuf_small-baseline,setup_slack_ns,0.151134
 pktbuf_small-baseline,timed_endpoints,1494
 pktbuf_small-baseline,wire_length_um,16466.8
-pktbuf_small-start,excepted_endpoints,488
+pktbuf_small-start,bench_cycles,1216
+pktbuf_small-start,cell_area_um2,715.761
+pktbuf_small-start,core_area_um2,2977.29
+pktbuf_small-start,die_area_um2,3456
+pktbuf_small-start,excepted_endpoints,544
 pktbuf_small-start,exceptions,10
-pktbuf_small-start,hold_slack_ns,0.015385
-pktbuf_small-start,max_delays_ns,0.88
-pktbuf_small-start,period_ns,0.88
-pktbuf_small-start,power_mw,8.80744
-pktbuf_small-start,setup_slack_ns,0.151958
-pktbuf_small-start,timed_endpoints,1494
-pktbuf_small-start,wire_length_um,16466.8
+pktbuf_small-start,hold_slack_ns,0.015886
+pktbuf_small-start,max_delays_ns,0.9
+pktbuf_small-start,period_ns,0.9
+pktbuf_small-start,power_mw,8.72549
+pktbuf_small-start,setup_slack_ns,0.07646
+pktbuf_small-start,synth_cells,4321
+pktbuf_small-start,timed_endpoints,1473
+pktbuf_small-start,wire_length_um,17277.2
 pktbuf_v2-baseline,cell_area_um2,8606.17
 pktbuf_v2-baseline,core_area_um2,19457.3
 pktbuf_v2-baseline,die_area_um2,20649.7

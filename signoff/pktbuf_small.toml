@@ -22,6 +22,12 @@ keep = ["netlist", "placement", "pins", "outline"]
 [[macro]]
 name = "fakeram7_256x32"
 
+# One port: every packet goes to port 0, so the destination pin carries nothing
+[[allow]]
+what = "unread_input"
+names = ["rx_dest"]
+reason = "pktbuf_small has one transmit port, so the output port taken with the first word is always port 0 and rx_dest is not read"
+
 # The bench may list twelve runs. The reset runs with the core clock slower than the line clock run here,
 # where coverage and mutants count them too.
 [[extra_bench]]

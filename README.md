@@ -294,10 +294,12 @@ full-size runs), the start drops 7.688 and 7.465 mV and the owner's script
 of `tests/small_cut_floor.tsv`, and the VDD cut is under its 1.2% floor, a
 listed miss whose pattern admits only cuts from the 0.8% of now up to the
 floor, so any further fall fails CI. Placement, equivalence and the whole job
-are not run in CI. Signed off by hand with every check (6 min 16 s), the small
-start passes 25, and fails `structure` (its one port leaves `rx_dest` unread,
-with no `[[allow]]` entry), `frozen` (no pending row for the start's own
-reference) and `record` (run without `--record`), all listed. Earlier figures of this block, and of the reduced two-port
+are not run in CI. Signed off by hand with every check and `--record` (3 min
+33 s), the small start passes 26, with `frozen` open on its pending row (the
+start is its own reference). Its one port leaves `rx_dest` unread, which
+`signoff/pktbuf_small.toml` now allows with that reason; the entry changed a
+frozen file, so the start was judged again by that run and gave its figures
+of 7.688 and 7.465 mV unchanged. Earlier figures of this block, and of the reduced two-port
 `pktbuf_mini`, are in `runs/history.md`.
 
 ## Known issues
@@ -349,7 +351,6 @@ files named below are in `runs/`.
 | Attribution on six layers | The full start's layer shares were taken for M1, M2, M5, M6, M7 and V6 only. | `pktbuf/attribution.md` |
 | DRC sampling | Signoff's `drc` samples 42 of pktbuf's 210 windows, so the deck runs wherever the tool drew. The whole die was stopped a third of the way after 16 minutes. | `drc_windows.md` |
 | Small block without the drr run | The drr run needs two ports, so only the workload run serves CI. | `pktbuf/small.md` |
-| Small block's every-check sign-off | Run by hand on the start of the kept-words change: `structure` fails on `rx_dest`, which the one-port configuration never reads and `signoff/pktbuf_small.limits.toml` does not allow, and `frozen` has no pending row; neither was mended in this landing. | `release.md` |
 | Shared bench changed after the freeze | The small and four-queue configurations went into the shared bench, whose preprocessed text for the frozen blocks is byte for byte unchanged. | `pktbuf/small.md` |
 | Solver tolerance of the upgrade case | The `ihp_upgrade` case's map and the solver differ by up to 5.6% on VSS, so its tests run at 8%, not 2%. The cause was not found. | |
 | Crossing upgrades only on stock vias | Only stock vias that join two stock straps are upgraded, never a tool via or a ring crossing (R28). | Specification, *Method* |
