@@ -177,18 +177,18 @@ pktbuf-ceiling1,power_mw,64.54
 pktbuf-ceiling1,setup_slack_ns,-0.084077
 pktbuf-ceiling1,timed_endpoints,13651
 pktbuf-ceiling1,wire_length_um,264591
-pktbuf-replay,cell_area_um2,7934.84
-pktbuf-replay,core_area_um2,19540
-pktbuf-replay,die_area_um2,20751.6
-pktbuf-replay,excepted_endpoints,4270
+pktbuf-replay,cell_area_um2,7921.37
+pktbuf-replay,core_area_um2,19428.4
+pktbuf-replay,die_area_um2,20599
+pktbuf-replay,excepted_endpoints,4628
 pktbuf-replay,exceptions,10
-pktbuf-replay,hold_slack_ns,0.016645
-pktbuf-replay,max_delays_ns,0.88
-pktbuf-replay,period_ns,0.88
-pktbuf-replay,power_mw,64.6467
-pktbuf-replay,setup_slack_ns,-0.124623
-pktbuf-replay,timed_endpoints,13611
-pktbuf-replay,wire_length_um,271103
+pktbuf-replay,hold_slack_ns,0.019296
+pktbuf-replay,max_delays_ns,0.9
+pktbuf-replay,period_ns,0.9
+pktbuf-replay,power_mw,63.4347
+pktbuf-replay,setup_slack_ns,-0.078046
+pktbuf-replay,timed_endpoints,13530
+pktbuf-replay,wire_length_um,277153
 pktbuf-rerun,cell_area_um2,7921.37
 pktbuf-rerun,core_area_um2,19428.4
 pktbuf-rerun,die_area_um2,20599
@@ -307,18 +307,18 @@ pktbuf_v2-eco_tool,power_mw,64.3368
 pktbuf_v2-eco_tool,setup_slack_ns,-0.07118
 pktbuf_v2-eco_tool,timed_endpoints,15135
 pktbuf_v2-eco_tool,wire_length_um,281105
-pktbuf_v2-replay,cell_area_um2,8597.27
+pktbuf_v2-replay,cell_area_um2,8606.17
 pktbuf_v2-replay,core_area_um2,19457.3
 pktbuf_v2-replay,die_area_um2,20649.7
-pktbuf_v2-replay,excepted_endpoints,4352
+pktbuf_v2-replay,excepted_endpoints,4724
 pktbuf_v2-replay,exceptions,10
-pktbuf_v2-replay,hold_slack_ns,0.019396
+pktbuf_v2-replay,hold_slack_ns,0.018929
 pktbuf_v2-replay,max_delays_ns,0.91
 pktbuf_v2-replay,period_ns,0.91
-pktbuf_v2-replay,power_mw,64.3324
-pktbuf_v2-replay,setup_slack_ns,-0.071559
-pktbuf_v2-replay,timed_endpoints,15135
-pktbuf_v2-replay,wire_length_um,281105
+pktbuf_v2-replay,power_mw,64.3021
+pktbuf_v2-replay,setup_slack_ns,-0.085325
+pktbuf_v2-replay,timed_endpoints,15022
+pktbuf_v2-replay,wire_length_um,292037
 pktbuf_v2-rerun,cell_area_um2,8606.17
 pktbuf_v2-rerun,core_area_um2,19457.3
 pktbuf_v2-rerun,die_area_um2,20649.7

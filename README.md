@@ -110,7 +110,8 @@ is release 3.0's, on the earlier versions of pktbuf_v2 and macarray.
 On the new versions the tool meets every bar on pktbuf (verdict PASS, cuts of
 26.5% and 23.3%, whole job and DRC met), and on pktbuf_v2 its result meets
 all four drop bars with timing no worse (cuts of 27.8% and 22.9%, verdict
-PASS), though its whole job was not run before this landing. pktbuf's
+PASS, whole job and DRC met). On both, sign-off judged the replayed layout
+with every figure equal to the tool's result's. pktbuf's
 start is inside its setup window again. macarray still misses its four drop
 bars (*Known issues*).
 
@@ -188,7 +189,7 @@ The drop counts standard cells only, here and on pktbuf_v2.
 | Fast setup WNS (ps) | 309.986 | 309.614 | 309.986 | 309.993 | No worse: met, better |
 | Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
 | Tool time and memory | | | | 24 min 57 s, 7.1 GB, on a loaded machine | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical (315 shapes), second replay refused, planted short traced in 306.1 s | Trace in 10 min: met |
+| Whole job | | | | Replay identical (315 shapes), second replay refused, planted short traced in 306.1 s; the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
 | DRC where the tool drew | | | | No new marker in the 15 windows of 20 um near its shapes; 16, 44 and 156 more markers of V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, reported apart | No new marker: met |
 
 Verdict (`make pktbuf-verdict`): PASS, 73 passed, 4 listed misses (`slack` on
@@ -211,7 +212,7 @@ version before it is gone. Signed off with every check it passes 25
 with `slack` and `frozen` open (`runs/release.md`, *Layouts of the
 kept-words change*). Verdict (`stages/verdict.sh`, as `make
 pktbuf-v2-verdict` runs it): PASS, 73 passed, 4 listed misses (`slack` on
-every stage), 17 of 17 bars judged. The whole job was not run.
+every stage), 17 of 17 bars judged.
 
 | Figure | Start | Owner's script | gridpatch | Bar |
 |---|---|---|---|---|
@@ -222,6 +223,8 @@ every stage), 17 of 17 bars judged. The whole job was not run.
 | Fast setup WNS (ps) | 321.130 | 320.642 | 321.144 | No worse: met |
 | Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv, electrical among them), `slack` open | No short or open: met |
 | Tool time and memory | | | 20 min 46 s, 7.6 GB, on a loaded machine | 30 min, 16 GB: met |
+| Whole job | | | Replay identical (1,372 shapes), second replay refused, planted short traced in 318.4 s; the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
+| DRC where the tool drew | | | No new marker in the 16 windows of 20 um near its shapes; 141, 352 and 377 more markers of V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, reported apart | No new marker: met |
 
 The first judges of the start and the owner's script failed `electrical`
 only because the pending row of the earlier slew miss still stood ("nothing
@@ -310,8 +313,8 @@ files named below are in `runs/`.
 | Issue | Figure and cause | Record |
 |---|---|---|
 | pktbuf's mutants | On the start of the kept-words change the bench caught 25 of 30 mutants (83%, the bar 85%), as on the version before it. Two sit on the power-up path (a power-up synchronizer stage stuck at 1, the core reset's copies never reset), which the bench's zero start cannot show, and a bit each of a queue depth, a cut counter and the free map escaped the runs. | `signoff/pending` |
-| pktbuf_v2's whole job not run | On the version of the kept-words change the verdict passed, but the whole job, the judge of the replayed layout, DRC where the tool drew and the owner's timing ECO were not run before this landing. On the version before it the tool kept nothing, so its whole job failed on a second replay of the empty list. | `release.md` |
-| First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the kept-words change has a die of 149.460 by 137.823 um (150.013 by 138.332 um on the version before it), while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool was refused on the four-queue start of the reset mends for its die (not run on the new versions), which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
+| Owner's ECO not yet run on the new versions | The owner's timing ECO has not yet been run on the version of the kept-words change of pktbuf_v2 or on macarray's layouts of the reset mends; the ECO table is release 3.0's. | `eco.md` |
+| First netlist's list refused for its die | pktbuf sizes its core from its cells, so its start of the kept-words change has a die of 149.460 by 137.823 um (150.013 by 138.332 um on the version before it), while pktbuf_v2 keeps the 149.644 by 137.992 um die of pktbuf's first layout. The list of pktbuf's tool is refused on the four-queue start for its die, on the versions of the reset mends and of the kept-words change (1 min 2 s), which the replay checks first, and `make pktbuf-v2-old-list`, which expects the instances' reason, fails. | `release.md` |
 | Losses around a core reset | A packet whose first word a receive port took before the first core edge after `rst_core_n` falls, and which the core had begun, is lost with the reset; one whose last word the core had also taken but not yet linked is lost without an `RX_CUT` count. Both are stated in pktbuf's specification. Oversize packets across a core reset are not in any bench run. | `pktbuf/kept_words.md` |
 | Minimum reset width | Each reset must be held for nine cycles of the slowest clock (18 ns at the SDC's periods), so that every port of the other domains has stopped before it ends. A shorter one may end before they stop, and a pin low for under two cycles of its own clock may not be seen. | Specification of pktbuf, *Resets of one domain* |
 | hdrparse's SRAM inputs take the reset | The address and data registers of both SRAMs are cleared with their enables, so a reset in a write's window can move it. The flow table is cleared after every release and a counter row is written when its flow is learned again, so no moved word is read. hdrparse was not changed, and its specification states every flip-flop takes the reset. | `macarray/reset_tear.md` |

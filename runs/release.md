@@ -23,8 +23,10 @@ were stopped twice for RTL changes of the same commit. macarray and hdrparse did
 | Judge of the tool's result | 8 min | about 12 min |
 | Verdict | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged | PASS, 73 passed, 4 listed misses (`slack` on every stage), 17 of 17 bars judged, after the start's and owner's judges were run again by hand without the stale pending row (`signoff run` with the stage's checks, about 14 and 12 min) |
 | Sign-off of the start with every check | 11 min 44 s: 23 pass, `mutants` 25 of 30, `slack` and `frozen` open, `design` failed on 18 bench runs (twelve allowed); after the six slow-core runs moved to the extra bench (`cc8f523`), `--only design,bench` passed both | 16 min 1 s at `cc8f523`: 25 pass (mutants 90% by the design's own bench, electrical), `slack` and `frozen` open |
-| Whole job (`make B-whole-job`) | 12 min 43 s: replay identical (315 shapes, 250.8 s), second replay refused, planted short checked and traced in 306.1 s | not run |
-| DRC where the tool drew (`make B-drc`) | 16 min 19 s: 15 of 56 windows of 20 um lie within 2 um of a tool shape, no new marker; 16 more V2.M3.AUX.2, 44 more V4.M5.AUX.2 and 156 more V5.M6.AUX.2 markers, reported apart | not run |
+| Whole job (`make B-whole-job`) | 12 min 43 s: replay identical (315 shapes, 250.8 s), second replay refused, planted short checked and traced in 306.1 s | 13 min 48 s: replay identical (1,372 shapes, 274.2 s), second replay refused, planted short checked and traced in 318.4 s |
+| Judge of the replayed layout (`make build/B/judged/replay.done`) | 16 min 49 s, with the replay made again first (identical, 315 shapes, 253.0 s): every figure equal to the tool's result's, 14 checks pass, `slack` open | 12 min 26 s: every figure equal to the tool's result's, 14 checks pass, `slack` open |
+| DRC where the tool drew (`make B-drc`) | 16 min 19 s: 15 of 56 windows of 20 um lie within 2 um of a tool shape, no new marker; 16 more V2.M3.AUX.2, 44 more V4.M5.AUX.2 and 156 more V5.M6.AUX.2 markers, reported apart | 18 min 17 s: 16 of 56 windows, no new marker; 141 more V2.M3.AUX.2, 352 more V4.M5.AUX.2 and 377 more V5.M6.AUX.2 markers, reported apart |
+| pktbuf's list on the four-queue start (`make pktbuf-v2-old-list`) | | 1 min 2 s: refused for its die ("written for another design (its die differs)"), so the target, which expects the instances' reason, fails (listed) |
 
 The first tool run on pktbuf ended its rounds in 1,601 s with 315 shapes, but a make of the tool's judge was
 started while the stage still streamed its GDS, saw no GDS, removed the tool's folder and ran the tool again. The
@@ -73,6 +75,13 @@ pending row of that miss was removed, passes `electrical`, while the judges of t
 which ran before, failed it only for the stale row. The tool kept 1,372 shapes (103 straps, 330 pads, 939 vias),
 where on the version before it every round lowered the slow setup TNS behind the core side's link state and it
 kept none.
+
+The whole job replayed the list on a fresh copy of the start, which gave the tool stage's layout record for
+record; a second replay on the result stopped at the fingerprint and wrote nothing; and a hand-drawn M7 strap with
+vias down onto a VDD and a VSS strap of M6 was found as the one short, its chain and trace naming the via on VSS
+a hand edit. The hot-spot record
+holds 33 hot spots: 7 patched (2 VDD, 5 VSS, one of them at the round limit), 18 left at target and 8 not counted.
+The replayed layout was judged as the tool's result, and every figure equals that result's.
 
 ### Small pktbuf
 
