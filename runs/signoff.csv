@@ -87,22 +87,22 @@ macarray-baseline,timed_endpoints,4681
 macarray-baseline,wire_length_um,1.08017e+06
 macarray-eco_start,excepted_endpoints,4
 macarray-eco_start,exceptions,2
-macarray-eco_start,hold_slack_ns,0.056363
+macarray-eco_start,hold_slack_ns,0.060968
 macarray-eco_start,max_delays_ns,7.55
 macarray-eco_start,period_ns,7.55
-macarray-eco_start,power_mw,67.508
-macarray-eco_start,setup_slack_ns,-0.480155
-macarray-eco_start,timed_endpoints,4707
-macarray-eco_start,wire_length_um,1.07261e+06
+macarray-eco_start,power_mw,67.7409
+macarray-eco_start,setup_slack_ns,-0.413203
+macarray-eco_start,timed_endpoints,4681
+macarray-eco_start,wire_length_um,1.08405e+06
 macarray-eco_tool,excepted_endpoints,4
 macarray-eco_tool,exceptions,2
-macarray-eco_tool,hold_slack_ns,0.056363
+macarray-eco_tool,hold_slack_ns,0.060968
 macarray-eco_tool,max_delays_ns,7.55
 macarray-eco_tool,period_ns,7.55
-macarray-eco_tool,power_mw,67.5083
-macarray-eco_tool,setup_slack_ns,-0.480155
-macarray-eco_tool,timed_endpoints,4707
-macarray-eco_tool,wire_length_um,1.07261e+06
+macarray-eco_tool,power_mw,67.7409
+macarray-eco_tool,setup_slack_ns,-0.413203
+macarray-eco_tool,timed_endpoints,4681
+macarray-eco_tool,wire_length_um,1.08405e+06
 macarray-replay,cell_area_um2,554348
 macarray-replay,core_area_um2,1.00202e+06
 macarray-replay,die_area_um2,1.07676e+06
@@ -289,24 +289,24 @@ pktbuf_v2-baseline,power_mw,64.3169
 pktbuf_v2-baseline,setup_slack_ns,-0.085624
 pktbuf_v2-baseline,timed_endpoints,15022
 pktbuf_v2-baseline,wire_length_um,292037
-pktbuf_v2-eco_start,excepted_endpoints,4352
+pktbuf_v2-eco_start,excepted_endpoints,4724
 pktbuf_v2-eco_start,exceptions,10
-pktbuf_v2-eco_start,hold_slack_ns,0.020081
+pktbuf_v2-eco_start,hold_slack_ns,0.020042
 pktbuf_v2-eco_start,max_delays_ns,0.91
 pktbuf_v2-eco_start,period_ns,0.91
-pktbuf_v2-eco_start,power_mw,64.3353
-pktbuf_v2-eco_start,setup_slack_ns,-0.070866
-pktbuf_v2-eco_start,timed_endpoints,15135
-pktbuf_v2-eco_start,wire_length_um,281113
-pktbuf_v2-eco_tool,excepted_endpoints,4352
+pktbuf_v2-eco_start,power_mw,64.3115
+pktbuf_v2-eco_start,setup_slack_ns,-0.087404
+pktbuf_v2-eco_start,timed_endpoints,15022
+pktbuf_v2-eco_start,wire_length_um,292139
+pktbuf_v2-eco_tool,excepted_endpoints,4724
 pktbuf_v2-eco_tool,exceptions,10
-pktbuf_v2-eco_tool,hold_slack_ns,0.020081
+pktbuf_v2-eco_tool,hold_slack_ns,0.020042
 pktbuf_v2-eco_tool,max_delays_ns,0.91
 pktbuf_v2-eco_tool,period_ns,0.91
-pktbuf_v2-eco_tool,power_mw,64.3368
-pktbuf_v2-eco_tool,setup_slack_ns,-0.07118
-pktbuf_v2-eco_tool,timed_endpoints,15135
-pktbuf_v2-eco_tool,wire_length_um,281105
+pktbuf_v2-eco_tool,power_mw,64.3128
+pktbuf_v2-eco_tool,setup_slack_ns,-0.087404
+pktbuf_v2-eco_tool,timed_endpoints,15022
+pktbuf_v2-eco_tool,wire_length_um,292139
 pktbuf_v2-replay,cell_area_um2,8606.17
 pktbuf_v2-replay,core_area_um2,19457.3
 pktbuf_v2-replay,die_area_um2,20649.7

@@ -180,3 +180,71 @@ changes. The third run, on the start again (5 min 5 s and 24 min 54 s), gave the
     changes    901        901        yes
     nets       3011       3011       yes
     database   102388532  102388532  yes
+
+## Layouts of the kept-words change, and macarray with the tool of 5c16957
+
+`make pktbuf-v2-eco` on pktbuf_v2's version of the kept-words change (its start and the tool's result of
+`5c16957`, 103 straps, 330 pads and 939 vias), and `make macarray-eco` on macarray's layouts of the reset mends
+(its start and the tool's result of `5c16957`, 1 strap, 92 pads and 586 vias). They ran while the checkout went
+from `942a6b7` to `8e9607d`, whose commits change no input of the ECO or of the layouts, beside other full-size
+runs at load averages of up to about 45. The route session repaired antennas on macarray (1 pass, 2 diodes on
+each layout). Every bar of both comparisons passed:
+
+| Figure | pktbuf_v2 start, after its ECO | pktbuf_v2 tool's result, after its ECO | macarray start, after its ECO | macarray tool's result, after its ECO |
+|---|---|---|---|---|
+| Cells resized / pins swapped / added | 468 / 780 / 4 | 468 / 780 / 4 | 603 / 335 / 0 | 603 / 335 / 0 |
+| Changes alike on both layouts | 1,252 | 1,252 | 938 | 938 |
+| ECO nets, wire length, vias | 3,663, 22,678.504 um, 55,381 | the same | 2,137, 104,468.170 um, 18,098 | the same |
+| Routed over global length | 1.0514 | 1.0514 | 1.0325 | 1.0325 |
+| Router violations, global overflow | 0, 2 | 0, 2 | 0, 1 | 0, 1 |
+| sign-off routing, LVS, DRC, antennas | pass, pass, 0 (no antenna rules) | pass, pass, 0 | pass, pass, 0, 0 | pass, pass, 0, 0 |
+| Supply shapes, the tool's kept | 46,288 | 47,660, 1,372 of 1,372 | 22,198 | 22,877, 679 of 679 |
+| Slow setup WNS before, after (ps) | -85.325, -87.404 | -85.325, -87.404 | -411.585, -413.203 | -411.585, -413.203 |
+| Slow setup TNS before, after (ps) | -36,986.169, -30,932.927 | -36,960.703, -30,918.102 | -12,335.391, -12,274.127 | -12,335.373, -12,274.112 |
+| Typical, fast setup WNS after (ps) | 203.261, 316.696 | 203.283, 316.710 | 2,781.215, 3,910.929 | 2,781.215, 3,910.929 |
+| Hold WNS slow / typical / fast after (ps) | 35.860 / 33.317 / 20.042 | 35.860 / 33.317 / 20.042 | 147.779 / 95.728 / 60.968 | 147.784 / 95.728 / 60.968 |
+| Worst VDD / VSS drop before, after (mV) | 17.617 / 15.397, 17.616 / 15.396 | 12.715 / 11.869, 12.715 / 11.869 | 4.083 / 2.856, 4.088 / 2.842 | 3.627 / 2.615, 3.631 / 2.602 |
+| Repair, route time | 14 min 33 s, 30 min 14 s | 12 min 38 s, 26 min 0 s | 49 s, 9 min 55 s | 45 s, 9 min 21 s |
+| Peak memory, repair and route | 2.7, 17.2 GB | 2.7, 17.5 GB | 1.1, 2.3 GB | 1.1, 2.3 GB |
+
+    pktbuf_v2
+    PASS every_eco_net_routed (0 and 0 unrouted of 3663 and 3663)
+    PASS supply_untouched (0 and 0 supply shapes changed)
+    PASS tool_shapes_exact (1372 of 1372 tool shapes kept, 0 stock shapes missing from the tool's input)
+    gain setup_wns_SS: -2.079 ps on the start, -2.079 ps on the tool's result
+    gain slow_setup_tns: 6053.242 ps on the start, 6042.601 ps on the tool's result, less (see detours.tsv)
+    macarray
+    PASS clean_antenna_nets (0 on the tool's result, 0 on the start)
+    PASS every_eco_net_routed (0 and 0 unrouted of 2137 and 2137)
+    PASS supply_untouched (0 and 0 supply shapes changed)
+    PASS tool_shapes_exact (679 of 679 tool shapes kept, 0 stock shapes missing from the tool's input)
+    gain setup_wns_slow_1p08V_125C: -1.618 ps on the start, -1.618 ps on the tool's result
+    gain slow_setup_tns: 61.264 ps on the start, 61.261 ps on the tool's result, less (see detours.tsv)
+
+The other bars (router violations, sign-off rules, opens and shorts, LVS shorts and opens, DRC) passed with 0 on
+both layouts of both blocks. On each block the repair made the same changes on both layouts, and the router laid
+every ECO net the same on both: equal wire length and vias, and the nets inside a reserve window of a tool strap
+(140 of 3,663 on pktbuf_v2, 514 of 2,137 on macarray) alike to the last um, so nothing detoured round the straps.
+After the ECO the tool's result's TNS is still the better one (by 14.8 ps on pktbuf_v2, 0.015 ps on macarray);
+its gain is smaller by what it had gained before the ECO (25.5 and 0.018 ps).
+
+On both blocks the ECO now loses slow setup WNS as sign-off judges it, equally on both layouts. On pktbuf_v2 the
+repair's own view gained 5.3 ps (-85.325 to -80.018 ps) and sign-off, after the route, read 2.079 ps less than
+before: the worst path now starts at the link state's `phase[0]` (-87.4 ps) where it started at `phase[1]` (-85.3
+ps), into the same queue depth `core.depth[116]`, as sign-off's SS setup report shows. On macarray the repair's view moved no slow WNS, since the worst paths start at the SRAMs' read data,
+and sign-off read 1.618 ps less after the route. The loss is therefore the rerouting's, on both layouts alike,
+and not the tool's metal; TNS gains 6.05 ns and 61 ps. The flow's margins (setup 0, hold 20 ps) on pktbuf_v2
+resized 468 cells, where the release 3.0 version's start gave 259.
+
+The third run on each start (`eco_start_again`; pktbuf_v2 14 min 15 s and 25 min 6 s, macarray 46 s and 9 min 22 s)
+gave the first run's database byte for byte:
+
+    block      item       first      second     same
+    pktbuf_v2  cells      131462     131462     yes
+    pktbuf_v2  wires      62662      62662      yes
+    pktbuf_v2  changes    1252       1252       yes
+    pktbuf_v2  database   102997695  102997695  yes
+    macarray   cells      94309      94309      yes
+    macarray   wires      39664      39664      yes
+    macarray   changes    938        938        yes
+    macarray   database   56341247   56341247   yes

@@ -1,5 +1,69 @@
 # Releases: full-size targets from a clean checkout
 
+## Current tool on hdrparse and macarray
+
+The tool of `5c16957`, whose two round rules were made on pktbuf (`runs/pktbuf/reference_flip.md`), had run only
+on pktbuf and pktbuf_v2. It was run on macarray's layouts of the reset mends, whose tool stage ran again because
+its content stamp changed with the tool, and on hdrparse, whose start was laid out again from RTL into a build
+folder that held no start. The checkout went from `942a6b7` to `8e9607d` meanwhile; those commits change no input
+of a layout or of the tool. Each block then had its verdict, whole job, judge of the replayed layout and DRC where
+the tool drew, and macarray the owner's ECO (`runs/eco.md`).
+
+### Commands and times
+
+| Step | hdrparse | macarray |
+|---|---|---|
+| Start from RTL (the flow stages of `make hdrparse-judged`) | 15 min 47 s; the database is byte for byte the frozen start (sha256 `b5f5aef2...`) | not run: the layouts of the reset mends |
+| Judges of the start, the owner's script and the rerun | each gave its frozen figures to the last digit | up to date, not run again |
+| Tool (`make B-tool`) | 14 min 43 s, 2.6 GB (the tool 881.5 s) | 16 min 42 s, 3.8 GB |
+| Verdict | FAIL on the unlisted VSS cut; PASS once listed (79 passed, 8 listed misses, 19 of 19 bars judged) | PASS, 77 passed, 10 listed misses, 19 of 19 bars judged |
+| Whole job (`make B-whole-job`) | 4 min 57 s: replay identical (699 shapes, 60.6 s), second replay refused, planted shorts traced in 79.1 s (rails) and 67.7 s (rail and signal) | 8 min 37 s: replay identical (679 shapes, 141.2 s), second replay refused, planted shorts traced in 127.3 s and 118.5 s |
+| Judge of the replayed layout | 14 min 14 s: every figure equal to the tool's result's, 16 checks pass, `slack` open | 20 min 41 s: the same |
+| DRC where the tool drew (`make B-drc`) | running at this commit | 1 h 35 min 26 s: the kit's full rule set on the whole die (2,882 s on the start, 2,822 s on the result), no new marker |
+
+### hdrparse
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
+|---|---|---|---|---|---|
+| Worst VDD drop (mV) | 1.946 (0.162%) | 1.697 (-12.8%) | 1.946 | 1.623 (-16.6%) | At most 1.557 and 1.697: missed (listed) |
+| Worst VSS drop (mV) | 1.912 (0.159%) | 1.724 (-9.8%) | 1.912 | 1.542 (-19.4%) | At most 1.530 and 1.724: missed (listed) |
+| Slow setup WNS / TNS (ps) | -609.240 / -3,029.641 | -612.112 / -3,046.539 | -609.240 / -3,029.641 | -609.240 / -3,029.641 | No worse: met, equal |
+| Hold WNS, slow / fast (ps) | 53.657 / 10.504 | 54.232 / 10.692 | 53.657 / 10.504 | 53.657 / 10.504 | No worse: met, equal |
+| Fast setup WNS (ps) | 3,558.432 | 3,557.803 | 3,558.432 | 3,558.433 | No worse: met |
+
+The tool kept 699 shapes (13 straps, 75 pads, 611 vias) and stopped at its limit of 12 rounds. Release 3.0's tool
+(`3f60445`) met the VSS cut on this start with 1.528 mV (-20.1%). To find which change cost it, the tool was run
+twice more on the same start with the stage's own inputs (views, drop maps, power, feed points, reference and
+targets), each from a work tree of its own:
+
+| Tool | Shapes (straps, pads, vias) | Own solve, VDD / VSS (mV) | Batches kept, by round |
+|---|---|---|---|
+| `3f60445` | 761 (9, 82, 670), the count and figures of release 3.0's list (`runs/track_usage.md`) | 1.609 / 1.527 | rounds 1 to 3 and 6 to 8 |
+| `5c16957` without its protection change | 759 (8, 82, 669) | 1.610 / 1.531 | rounds 1 to 3, 6 to 8 and 12 |
+| `5c16957`, the stage | 699 (13, 75, 611) | 1.623 / 1.542 | rounds 1 to 3, 7, 9 and 10, VSS of 11 |
+
+All three lost rounds 4 and 5 to a 0.02 ps fall of slow setup at `flow_write`, and their last rounds to falls of
+0.001 to 0.011 ps (slow hold at an SRAM input, slow or fast setup). The stage lost round 6 as well and kept
+different batches from then on. Each rule costs part of the 0.015 mV: the halving rule alone ends 0.004 mV above
+the tool of `3f60445` on VSS, and both rules 0.015 mV, 0.012 mV short of the cut. Which batch choice costs the
+most was not traced. The rules were made for pktbuf's start of the reset mends, and pktbuf and pktbuf_v2 meet
+their bars with them; they were not run again without them, so the miss is listed (`stages/known_misses.tsv`)
+and not mended here.
+
+### macarray
+
+| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
+|---|---|---|---|---|---|
+| Worst VDD drop (mV) | 4.083 (0.340%) | 2.930 (-28.2%) | 4.083 | 3.627 (-11.2%) | At most 3.266 and 2.930: missed (listed) |
+| Worst VSS drop (mV) | 2.856 (0.238%) | 2.500 (-12.5%) | 2.856 | 2.615 (-8.4%) | At most 2.284 and 2.500: missed (listed) |
+| Slow setup WNS / TNS (ps) | -411.585 / -12,335.391 | -410.892 / -12,318.796 | -411.585 / -12,335.391 | -411.585 / -12,335.373 | No worse: met, TNS better |
+| Hold WNS, slow / fast (ps) | 148.719 / 61.730 | 149.674 / 62.544 | 148.719 / 61.730 | 148.723 / 61.730 | No worse: met |
+
+The tool kept 12 of 30 batches (1 strap, 92 pads, 586 vias), against 7 of 27 and 3.648 / 2.657 mV with the tool
+of `3f60445`. The hot-spot record holds 18 hot spots: 7 patched, 3 of them at the candidate limit, among them the
+worst of each rail, whose candidates were turned down mostly for no free track (1,222 on VDD, 1,386 on VSS), no
+gain or a dead end, and 11 left at target. No current density rule is broken on any stage.
+
 ## Layouts of the kept-words change
 
 The RTL change of `5b4118f` and `1c8d04b` (FIFO words kept across a reset of one domain, resets asserted on
