@@ -373,11 +373,7 @@ Method
    straps of a failed round*) are barred with the reason
    ``timing_extracted``, and the other straps come back at the same batch
    size. When no strap is named at all, every batch of the round is tried
-   again with half as many straps as it had, which bisects the round. A
-   batch that comes back at its size and fails again is halved too, named
-   or not, because a
-   reference register can flip under the sum of many small loads that no
-   one strap explains. The tool's own session
+   again at half its size, which bisects the round. The tool's own session
    then takes the last passed round's extraction, with the estimates of the
    batches that stay charged on top. A round that passed and lost no batch
    to the solve is an exact check of the shapes that stand, so when no
@@ -522,12 +518,7 @@ and 1.513 mV with the narrower reach (development runs at ``9de31fd`` and
 ``e553de0``). A port has no
 clock pin, and its budget counts from the clock's reference register with no
 common path removed, so on a path from or to a port the reference
-registers' clock paths and the register's own are protected whole. So are
-the clock paths of the eight registers nearest each clock's mean arrival
-(*Port budgets*), since one of them becomes the reference when its own
-branch moves. On pktbuf's start of the reset mends the clk_line reference sat 0.0004 ps from the
-mean and the next register 0.0064 ps, and the straps over that port's FIFO
-made the second one the reference in every round from the third on.
+registers' clock paths and the register's own are protected whole.
 
 The band is the largest slack change that one round caused on a path it
 loaded. The estimate of one pktbuf batch lowered an endpoint by up to

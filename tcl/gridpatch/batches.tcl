@@ -517,7 +517,6 @@ proc gridpatch::job::keep_batch {run_name index net made units_name} {
     gridpatch::hotspots::set_field spot number [dict get $run batches]
     set size [gridpatch::hotspots::field $spot size [dict get $settings batch_size]]
     gridpatch::hotspots::set_field spot fails 0
-    gridpatch::hotspots::set_field spot retried 0
     gridpatch::hotspots::set_field spot size [expr {min([dict get $settings batch_size], 2 * $size)}]
     gridpatch::hotspots::set_field spot status patched
     gridpatch::hotspots::add spot straps $straps
@@ -554,18 +553,12 @@ proc gridpatch::job::remove_batch {run_name index net made reason detail named r
         foreach at [with_dependents $made $named] {
             gridpatch::hotspots::mark spot [dict get [lindex $made $at] key] timing_extracted
         }
-    }
-    # The judge's naming can miss: a reference register that flips under the sum of many small loads follows no
-    # one strap. A batch that comes back at its size and fails again is therefore halved like any other.
-    set again [gridpatch::hotspots::field $spot retried 0]
-    if {([llength $named] || $retry) && !$again} {
         gridpatch::hotspots::set_field spot size $size
-        gridpatch::hotspots::set_field spot retried 1
+    } elseif {$retry} {
+        gridpatch::hotspots::set_field spot size $size
     } elseif {[llength $made] > 1} {
         gridpatch::hotspots::set_field spot size [expr {max(1, [llength $made] / 2)}]
-        gridpatch::hotspots::set_field spot retried 0
     } else {
-        gridpatch::hotspots::set_field spot retried 0
         gridpatch::hotspots::set_field spot size 1
         gridpatch::hotspots::mark spot [dict get [lindex $made 0] key] $reason
         # A spot whose single straps keep failing is left, so that its attempts go to the others

@@ -70,16 +70,6 @@ proc gridpatch::protect::collect {band_ps count start} {
         dict for {clock pins} [dict get $result references] {
             foreach pin $pins { lappend references {*}[gridpatch::repair::clock_path_nets $pin] }
         }
-        # The registers nearest the mean take the reference's place when their own branch moves, so their clock
-        # paths are kept as whole as the reference's
-        set watched [references [dict create $corner $result]]
-        if {[dict exists $watched $corner]} {
-            dict for {clock entry} [dict get $watched $corner] {
-                foreach name [dict get $entry nearest] {
-                    lappend references {*}[gridpatch::repair::clock_path_nets $name]
-                }
-            }
-        }
         set references [lsort -unique $references]
         set scenes [expr {$corner in $loaded ? [list $corner] : $loaded}]
         foreach check {setup hold} column {0 1} {

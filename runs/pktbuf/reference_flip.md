@@ -39,3 +39,20 @@ Round 6 failed on the same flip, now from a strap at the VSS hot spot at 18.240,
 spot stayed the rail's worst: its candidates were turned down for no free track (1,526), a dead end (742)
 or no gain (550), and the one strap a batch that it kept took 0.1 mV off. VSS is therefore still 16.4%
 under the start by the tool's own solve, short of the 20% cut. That run was not judged by sign-off.
+
+## Taken back
+
+Both rules were taken back, so the rounds are again those of `3f60445`. On the layouts that stand now they
+gained nothing and cost one bar. The tool of `3f60445` was run on the starts of the kept-words change with the
+tool stage's own inputs, each from a work tree of its own (`/usr/bin/time -v bin/gridpatch run` as the stage
+runs it):
+
+| Start | Tool of `5c16957` (the stage) | Tool of `3f60445` |
+|---|---|---|
+| pktbuf | 315 shapes, own solve 12.930 / 12.820 mV | 308 shapes, own solve 12.930 / 12.820 mV: the same batches, less batch 17 (7 shapes, 0.015 mV at a hot spot that is not the rail's worst) |
+| pktbuf_v2 | 1,372 shapes | the same list byte for byte (sha256 `bd0476a7...`) |
+| hdrparse | 699 shapes, 1.623 / 1.542 mV, the VSS cut missed (-19.4%) | 761 shapes, own solve 1.609 / 1.527 mV, release 3.0's count and figures, the VSS cut met |
+
+On pktbuf the reference flip of the start of the reset mends no longer binds: rounds 3 to 6 fail on a hold fall
+at `g_port[1].tx.tx_abort` with either tool, after both cuts were met by the second round. The layouts made with
+the tool as it now stands are recorded in `runs/release.md`.
