@@ -99,30 +99,29 @@ core reset, and carries a register access out across a core reset
 of pktbuf, pktbuf_v2 and the small pktbuf, and pktbuf's core period went from
 880 to 900 ps. Each was frozen again as a new block version and laid out by
 the stock flow from its frozen settings (`runs/release.md`, *Layouts of the
-kept-words change*). The tool is that of `4f1a0ea` on these layouts, with two
-changes to its rounds (`runs/pktbuf/reference_flip.md`). macarray and
-hdrparse did not change. The tool of `5c16957` was run on them too: on
-macarray's layouts of the reset mends, and on hdrparse's start, laid out again
-from RTL into the frozen database byte for byte (`runs/release.md`, *Current
-tool on hdrparse and macarray*). No ECO or metal patch was ever applied to a
-start, so no such script was retired with the old layouts. The owner's
-timing ECO was run on pktbuf_v2's new version and on macarray, with the
-tool's results of `5c16957`.
+kept-words change*). macarray and hdrparse did not change.
 
-On the new versions the tool meets every bar on pktbuf (verdict PASS, cuts of
-26.5% and 23.3%, whole job and DRC met), and on pktbuf_v2 its result meets
-all four drop bars with timing no worse (cuts of 27.8% and 22.9%, verdict
-PASS, whole job and DRC met). On both, sign-off judged the replayed layout
-with every figure equal to the tool's result's. pktbuf's
-start is inside its setup window again. macarray still misses its four drop
-bars, and on hdrparse the tool of `5c16957` now misses the VSS cut as well
-(19.4%, where release 3.0's tool met it with 20.1%), from the two round rules
-that it added (*Known issues*).
+The tool is that of `b1ce977`, whose rounds are those of `3f60445` again.
+Two round rules added at `5c16957` for pktbuf's start of the reset mends were
+taken back: on the layouts that stand they gained nothing on pktbuf and
+pktbuf_v2, and they cost hdrparse its VSS cut (19.4% against the 20% that
+release 3.0 met), as runs of both tools on the same starts showed
+(`runs/release.md`, *Round rules of 5c16957 taken back*). pktbuf, hdrparse
+and macarray were judged again with the tool of `b1ce977`; hdrparse's start
+was laid out again from RTL into the frozen database byte for byte. On
+pktbuf_v2 the same code wrote the judged list byte for byte, so its results
+stand. No ECO or metal patch was ever applied to a start, so no such script
+was retired with the old layouts.
+
+With it the tool meets every bar on pktbuf (verdict PASS, cuts of 26.5% and
+23.3%) and on pktbuf_v2 (cuts of 27.8% and 22.9%), with whole job met and
+the replayed layout judged equal to the result on both. hdrparse meets every
+bar but its 20% VDD cut (-17.3% / -20.1%, release 3.0's figures to the last
+digit), and macarray still misses its four drop bars (*Known issues*).
+pktbuf's start is inside its setup window again.
 
 Release 3.0 is commit `c4331b3`. Its tool is that of `3f60445` (the track
-reserve of `eb45f74` and the faster rounds of `3f60445`), and the commits
-after `c4331b3` change records, documents and the reasons of listed misses
-only. The release run (`runs/release.md`, *Release 3.0*) began from a clean
+reserve of `eb45f74` and the faster rounds of `3f60445`). The release run (`runs/release.md`, *Release 3.0*) began from a clean
 clone of `f127d31` with an empty build folder, which built the four starts
 from RTL and was fast-forwarded to `c3aeb2f`, `f20deac`, `c4331b3`, `d9c52af`
 and `8e8a5bf` while it ran. None of those commits touches a start's input,
@@ -131,17 +130,17 @@ tool result and replayed layout, and each start gave its frozen figures. The
 run lost steps to a fault of the session that ran it and to memory with four
 blocks side by side, and those steps were made again on the same checkout. A last
 `make -k release` over it at `8e8a5bf` (*Final pass*) ended with every
-block's verdict. The table gives each block's result and the run that made
-it; the rows of the reset mends' versions come from the layouts of that name,
-made at `6c4f5d5` with the records committed up to `e2d8625`.
+block's verdict. The table gives each block's result now and the run that
+made it; the layouts of the kept-words change were made at `cc8f523` and the
+reset mends' at `6c4f5d5`, and the tool's results at `b1ce977`.
 
 | Block | Verdict (`make B-judged`) | Worst drop cut, VDD / VSS | Bars not met | Run |
 |---|---|---|---|---|
-| pktbuf (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -26.5% / -23.3% | None | Layouts of the kept-words change; release 3.0 gave -26.4% / -26.5% on an earlier version |
-| pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -27.8% / -22.9% | None | Layouts of the kept-words change; release 3.0 gave -20.2% / -21.8% on an earlier version |
-| hdrparse (IHP SG13G2) | PASS, 8 listed misses | -16.6% / -19.4% | The 20% cut on VDD and on VSS | Start laid out again from RTL, the tool of `5c16957`; release 3.0's tool gave -17.3% / -20.1% |
-| macarray (IHP SG13G2) | PASS, 10 listed misses | -11.2% / -8.4% | All four drop bars | Layouts of the reset mends, the tool of `5c16957`; release 3.0 gave -14.5% / -19.5% on the earlier version |
-| Small pktbuf (CI) | CI passes, misses listed | -0.8% / -4.6% | Both drop bars, CI's VDD cut floor | Local CI at `da26071` and `1d6b7dc` |
+| pktbuf (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -26.5% / -23.3% | None | Layouts of the kept-words change, the tool of `b1ce977`; release 3.0 gave -26.4% / -26.5% on an earlier version |
+| pktbuf_v2 (ASAP7) | PASS, 4 listed misses (`slack`, by design) | -27.8% / -22.9% | None | Layouts of the kept-words change, the list that the tool of `b1ce977` writes; release 3.0 gave -20.2% / -21.8% on an earlier version |
+| hdrparse (IHP SG13G2) | PASS, 7 listed misses | -17.3% / -20.1% | The 20% cut on VDD | Start laid out again from RTL, the tool of `b1ce977`; release 3.0 gave the same |
+| macarray (IHP SG13G2) | PASS, 10 listed misses | -10.7% / -7.0% | All four drop bars | Layouts of the reset mends, the tool of `b1ce977`; release 3.0 gave -14.5% / -19.5% on the earlier version |
+| Small pktbuf (CI) | CI passes, misses listed | -0.8% / -4.6% | Both drop bars, CI's VDD cut floor | Local CI at `da26071`, `1d6b7dc` and `b1ce977` |
 
 Each full-size block has a table of the same form. Figures are sign-off's, TNS
 the block judge's at 0.001 ps. A drop must be at most 80% of the start and the
@@ -151,18 +150,19 @@ and `runs/history.md`.
 
 The owner's timing ECO after the tool (user guide, *Before and after a timing
 ECO*) was run on the start and the tool's result of pktbuf_v2's version of
-the kept-words change and of macarray's layouts of the reset mends, both with
-the tool of `5c16957` (`runs/eco.md`, *Layouts of the kept-words change, and macarray with the tool of 5c16957*).
-Every bar passed on both.
+the kept-words change (the list that the tool of `b1ce977` writes) and of
+macarray's layouts of the reset mends with the tool of `b1ce977` (`runs/eco.md`,
+*Layouts of the kept-words change, and macarray with the tool of 5c16957*,
+and *macarray with the tool of b1ce977*). Every bar passed on both.
 
 | Figure | pktbuf_v2 | macarray | Bar |
 |---|---|---|---|
 | Cells changed, and alike on both layouts | 1,252 (468 resized, 780 pin swaps, 4 added), all alike | 938 (603 resized, 335 pin swaps), all alike | At least a few hundred: met |
 | ECO nets routed, router violations | 3,663 of 3,663 on both, 0 | 2,137 of 2,137 on both, 0 | Every net, clean where the start is: met |
 | sign-off shorts, opens, rules, DRC, antennas | 0 (the kit has no antenna rules) | 0 | Clean where the start is: met |
-| Supply shapes changed, tool shapes kept | 0, 1,372 of 1,372 | 0, 679 of 679 | Exactly as they were: met |
+| Supply shapes changed, tool shapes kept | 0, 1,372 of 1,372 | 0, 504 of 504 | Exactly as they were: met |
 | Slow setup WNS gain, start / tool's result | -2.079 / -2.079 ps (TNS 6.053 / 6.043 ns) | -1.618 / -1.618 ps (TNS 61 ps on both) | Traced where less: no detour near the straps |
-| Worst drop after the ECO, start / tool's result (VDD, VSS) | 17.616, 15.396 / 12.715, 11.869 mV | 4.088, 2.842 / 3.631, 2.602 mV | |
+| Worst drop after the ECO, start / tool's result (VDD, VSS) | 17.616, 15.396 / 12.715, 11.869 mV | 4.088, 2.842 / 3.652, 2.643 mV | |
 | Repeat on one database | byte for byte | byte for byte | |
 
 The router laid every ECO net alike on both layouts of each block, to the
@@ -171,10 +171,11 @@ both blocks the ECO loses slow WNS as sign-off judges it after its route,
 alike on the start and the tool's result (*Known issues*).
 
 The project's CI passed at `d9c52af` in 819 s. The local run of `.ci/run`
-with an empty HOME at `1d6b7dc`, beside full-size ECO routes, judges and
-DRC, gave 744 passed and 15 failed, every failure listed, in 30 min 37 s;
-the commits after it change records, documents and the reasons of listed
-misses only.
+with an empty HOME at `b1ce977`, beside three full-size tool stages and
+their judges, gave 737 passed and 15 failed, every failure listed, in 27 min
+8 s (seven fewer tests than at `1d6b7dc`, where it gave 744 and 15: the unit
+tests of the two round rules went with them); the commits after it change
+records, documents and the reasons of listed misses only.
 
 ### pktbuf (ASAP7)
 
@@ -192,21 +193,23 @@ The drop counts standard cells only, here and on pktbuf_v2.
 |---|---|---|---|---|---|
 | Worst VDD drop (mV) | 17.584 (2.512%) | 14.984 (-14.8%) | 17.584 | 12.931 (-26.5%) | At most 14.067 and 14.984: met |
 | Worst VSS drop (mV) | 16.712 (2.387%) | 14.743 (-11.8%) | 16.712 | 12.822 (-23.3%) | At most 13.370 and 14.743: met |
-| Slow setup WNS / TNS (ps) | -78.062 / -20,829.974 | -78.525 / -21,023.167 | -78.062 / -20,829.974 | -78.046 / -20,829.228 | No worse: met, better |
-| Hold WNS, slow / fast (ps) | 42.713 / 19.296 | 41.933 / 19.372 | 42.713 / 19.296 | 42.719 / 19.296 | No worse: met |
+| Slow setup WNS / TNS (ps) | -78.062 / -20,829.974 | -78.525 / -21,023.167 | -78.062 / -20,829.974 | -78.046 / -20,829.253 | No worse: met, better |
+| Hold WNS, slow / fast (ps) | 42.713 / 19.296 | 41.933 / 19.372 | 42.713 / 19.296 | 42.715 / 19.296 | No worse: met |
 | Fast setup WNS (ps) | 309.986 | 309.614 | 309.986 | 309.993 | No worse: met, better |
 | Checks | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass, `slack` open | 14 pass (routing, LVS, DRC, placement, equiv among them), `slack` open | No short or open: met |
-| Tool time and memory | | | | 24 min 57 s, 7.1 GB, on a loaded machine | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical (315 shapes), second replay refused, planted short traced in 306.1 s; the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
+| Tool time and memory | | | | 22 min 7 s, 7.1 GB, on a loaded machine | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical (308 shapes), second replay refused, planted short traced in 270.2 s; the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
 | DRC where the tool drew | | | | No new marker in the 15 windows of 20 um near its shapes; 16, 44 and 156 more markers of V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, reported apart | No new marker: met |
 
 Verdict (`make pktbuf-verdict`): PASS, 73 passed, 4 listed misses (`slack` on
 every stage, the start's window by design), 17 of 17 bars judged. The start's
 slow setup WNS is 8.7% of the period, inside its 5% to 10% window, and slow
 recovery now passes (265 ps of slack from the core reset's copies). The tool
-kept its first two rounds (51 straps, 36 pads and 228 vias) and one batch of
-round 5, and lost the rest to a 0.17 ps fall of the slow corner's worst hold
-slack at `g_port[1].tx.tx_abort`, a port path.
+kept its first two rounds (50 straps, 36 pads and 222 vias) and lost rounds
+3 to 6 to a 0.17 ps fall of the slow corner's worst hold slack at
+`g_port[1].tx.tx_abort`, a port path; both cuts were met by then. The tool
+of `5c16957` kept one batch of round 5 as well (seven shapes at a hot spot
+that was not the rail's worst) and gave the same worst drops.
 
 ### pktbuf_v2 (ASAP7)
 
@@ -220,7 +223,8 @@ version before it is gone. Signed off with every check it passes 25
 with `slack` and `frozen` open (`runs/release.md`, *Layouts of the
 kept-words change*). Verdict (`stages/verdict.sh`, as `make
 pktbuf-v2-verdict` runs it): PASS, 73 passed, 4 listed misses (`slack` on
-every stage), 17 of 17 bars judged.
+every stage), 17 of 17 bars judged. The judged list is that of the tool of
+`5c16957`, and the tool of `b1ce977` writes it byte for byte.
 
 | Figure | Start | Owner's script | gridpatch | Bar |
 |---|---|---|---|---|
@@ -245,30 +249,27 @@ One clock at 7.8 ns, two 256 x 64 SRAMs, 20,563 cells from synthesis. The
 start (trial 5 of `runs/hdrparse/trials.md`) was frozen in `06a8bd6` and
 passes 26 signoff checks, `slack` and `frozen` open. The drop counts every
 supply pin, SRAMs included (`stages/drop.tcl` with `DROP_MACROS=1`). The
-start was laid out again from RTL for the tool of `5c16957` (15 min 47 s),
-into the frozen database byte for byte, and its start, owner's script and
-rerun gave the frozen figures to the last digit (`runs/release.md`, *Current
-tool on hdrparse and macarray*).
+start was laid out again from RTL (15 min 47 s), into the frozen database
+byte for byte, and its start, owner's script and rerun gave the frozen
+figures to the last digit (`runs/release.md`, *Round rules of 5c16957 taken
+back*).
 
 | Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 1.946 (0.162%) | 1.697 (-12.8%) | 1.946 | 1.623 (-16.6%) | At most 1.557: not met, a listed miss. At most 1.697: met |
-| Worst VSS drop (mV) | 1.912 (0.159%) | 1.724 (-9.8%) | 1.912 | 1.542 (-19.4%) | At most 1.530: not met, a listed miss. At most 1.724: met |
+| Worst VDD drop (mV) | 1.946 (0.162%) | 1.697 (-12.8%) | 1.946 | 1.609 (-17.3%) | At most 1.557: not met, a listed miss. At most 1.697: met |
+| Worst VSS drop (mV) | 1.912 (0.159%) | 1.724 (-9.8%) | 1.912 | 1.527 (-20.1%) | At most 1.530 and 1.724: met |
 | Slow setup WNS / TNS (ps) | -609.240 / -3,029.641 | -612.112 / -3,046.539 | -609.240 / -3,029.641 | -609.240 / -3,029.641 | No worse: met, equal |
 | Hold WNS, slow / fast (ps) | 53.657 / 10.504 | 54.232 / 10.692 | 53.657 / 10.504 | 53.657 / 10.504 | No worse: met, equal |
 | Fast setup WNS (ps) | 3,558.432 | 3,557.803 | 3,558.432 | 3,558.433 | No worse: met, better |
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
 | Checks | 15 pass, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused (the start's own database) | 16 pass (routing, LVS, DRC, placement, equiv, antenna, frozen among them), `slack` open | No short, open or new marker: met |
-| Tool time and memory | | | | 14 min 43 s, 2.6 GB (the tool 881.5 s) | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical (699 shapes), second replay refused, planted shorts traced in 79.1 s (rails) and 67.7 s (rail and signal), and sign-off judged the replayed layout with every figure equal to the tool's result's | Trace in 10 min: met |
-| DRC | | | | Running at this commit; release 3.0's list found no new marker with the kit's full rule set on the whole die | No new marker: not yet judged |
+| Tool time and memory | | | | 15 min 29 s, 2.6 GB (the tool 927.4 s) | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical (761 shapes), second replay refused, planted shorts traced in 90.7 s (rails) and 82.1 s (rail and signal); the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
+| DRC | | | | Not yet finished on this result; release 3.0's result of the same count and figures found no new marker with the kit's full rule set on the whole die | No new marker: open |
 
-The gridpatch column is the tool of `5c16957`, whose list has 13 straps, 75
-pads and 611 vias, and which stopped at its limit of 12 rounds. Release 3.0's
-tool (`3f60445`) reached 1.609 / 1.527 mV (-17.3% / -20.1%) and met the VSS
-cut; run again on this start it wrote a list of release 3.0's count and
-figures. The two round rules of `5c16957` cost the VSS cut here (*Known
-issues*).
+The list has 9 straps, 82 pads and 670 vias, the count and figures of
+release 3.0's. The tool of `5c16957` reached 1.623 / 1.542 mV here and
+missed the VSS cut, which is why its round rules were taken back.
 
 ### macarray (IHP SG13G2)
 
@@ -281,26 +282,25 @@ supply pin, SRAMs included.
 
 | Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
 |---|---|---|---|---|---|
-| Worst VDD drop (mV) | 4.083 (0.340%) | 2.930 (-28.2%) | 4.083 | 3.627 (-11.2%) | At most 3.266 and 2.930: missed |
-| Worst VSS drop (mV) | 2.856 (0.238%) | 2.500 (-12.5%) | 2.856 | 2.615 (-8.4%) | At most 2.284 and 2.500: missed |
+| Worst VDD drop (mV) | 4.083 (0.340%) | 2.930 (-28.2%) | 4.083 | 3.648 (-10.7%) | At most 3.266 and 2.930: missed |
+| Worst VSS drop (mV) | 2.856 (0.238%) | 2.500 (-12.5%) | 2.856 | 2.657 (-7.0%) | At most 2.284 and 2.500: missed |
 | Slow setup WNS / TNS (ps) | -411.585 / -12,335.391 | -410.892 / -12,318.796 | -411.585 / -12,335.391 | -411.585 / -12,335.373 | No worse: met, TNS better |
 | Hold WNS, slow / fast (ps) | 148.719 / 61.730 | 149.674 / 62.544 | 148.719 / 61.730 | 148.723 / 61.730 | No worse: met |
 | Current density violations | 0 | 0 | 0 | 0 | No more: met |
 | Checks | 26 of 28 on every check, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open | No short or open: met |
-| Tool time and memory | | | | 16 min 42 s, 3.8 GB | 30 min, 16 GB: met |
-| Whole job | | | | Replay identical (679 shapes), second replay refused, planted shorts traced in 127.3 s (rails) and 118.5 s (rail and signal), and sign-off judged the replayed layout with every figure equal to the tool's result's | Trace in 10 min: met |
-| DRC | | | | The kit's full rule set on the whole die, 1 h 35 min: no new marker | No new marker: met |
+| Tool time and memory | | | | 13 min 25 s, 3.8 GB | 30 min, 16 GB: met |
+| Whole job | | | | Replay identical (504 shapes), second replay refused, planted shorts traced in 147.0 s (rails) and 130.9 s (rail and signal); the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
+| DRC | | | | Not yet finished on this result; the tool of `5c16957`'s result found no new marker with the kit's full rule set on the whole die | No new marker: open |
 
-The gridpatch column is the tool of `5c16957` (`runs/release.md`, *Current
-tool on hdrparse and macarray*); that of `3f60445` reached 3.648 / 2.657 mV
-here. It kept 12 of 30 batches (1 strap, 92 pads, 586 vias) and misses all
-four drop bars: the worst hot spot of each rail ended at its candidate limit,
-with most candidates turned down for no free track, no gain or a dead end.
-On the earlier version the tool reached 3.256 / 2.315 mV (-14.5% and -19.5%)
-against 3.808 / 2.875 mV, and three general changes tried there (two batch
-orders and stacks beside the stock ones) met no bar (`runs/macarray/start.md`),
-so the misses stand with the new figures. The owner's timing ECO passed every
-bar (table above).
+The tool kept 7 of its 27 batches (56 pads and 448 vias, no strap), the
+figures of the reset mends' run to the last digit, and misses all four drop
+bars: the worst hot spot of each rail ends at its candidate limit, with most
+candidates turned down for no free track, no gain or a dead end. The tool of
+`5c16957` reached 3.627 / 2.615 mV here. On the earlier version the tool
+reached 3.256 / 2.315 mV (-14.5% and -19.5%) against 3.808 / 2.875 mV, and
+three general changes tried there (two batch orders and stacks beside the
+stock ones) met no bar (`runs/macarray/start.md`), so the misses stand with
+the new figures. The owner's timing ECO passed every bar on this result (table above).
 
 ### Small pktbuf (CI)
 
@@ -335,8 +335,7 @@ files named below are in `runs/`.
 | hdrparse's SRAM inputs take the reset | The address and data registers of both SRAMs are cleared with their enables, so a reset in a write's window can move it. The flow table is cleared after every release and a counter row is written when its flow is learned again, so no moved word is read. hdrparse was not changed, and its specification states every flip-flop takes the reset. | `macarray/reset_tear.md` |
 | Reset tears shown only with added delays | The torn register write and the moved bank write show in zero-delay simulation only on copies of the earlier RTL with delays added by hand; the new RTL was run with the same kind of delay, not with extracted delays. | `pktbuf/reset_tests.md`, `macarray/reset_tear.md` |
 | Memory measured on few runs | Sampled on few runs, last in release 3.0, where the largest process of the tool's run peaked at 6.9 GB (pktbuf), 7.5 GB (pktbuf_v2), 2.6 GB (hdrparse) and 3.8 GB (macarray). The tool's process stays flat because a round's parasitics go into the corner's own set by name (`9de31fd`), which `tests/unit/parasitics_per_corner.test.tcl` checks over three rounds. | `release.md` |
-| VDD drop bar missed on hdrparse | Every attempt missed the 20% cut (1.557 mV), best 1.610 mV (-17.3%, run 4, `56f0d96`), and the tool of `5c16957` reaches 1.623 mV (-16.6%), so the tool is not tuned further here. The free tracks alone reach -23.9% at 1.910 ps of slow WNS, so the timing bar sets the limit. | `hdrparse/start.md` |
-| VSS cut on hdrparse lost by the tool of `5c16957` | The tool of `5c16957` reaches 1.542 mV on hdrparse's VSS (-19.4%) against the 1.530 mV of the 20% cut, where release 3.0's tool (`3f60445`) reached 1.528 mV (-20.1%). On the same start, with the stage's own inputs, the tool of `3f60445` wrote release 3.0's list again (761 shapes, 1.527 mV by its own solve) and that of `5c16957` without its protection change 1.531 mV. Each of the two round rules of `5c16957`, which were made for pktbuf's start of the reset mends, costs part of it: the stage loses one round more to batches that the timing rule refuses, keeps other batches after that, and ends at its limit of 12 rounds. pktbuf and pktbuf_v2 meet their bars with them; they were not run again without them. Listed in `stages/known_misses.tsv`. | `release.md` |
+| VDD drop bar missed on hdrparse | Every attempt missed the 20% cut (1.557 mV), best 1.609 mV (-17.3%, release 3.0 and the tool of `b1ce977`; 1.610 mV in run 4, `56f0d96`), so the tool is not tuned further here. The free tracks alone reach -23.9% at 1.910 ps of slow WNS, so the timing bar sets the limit. | `hdrparse/start.md` |
 | Small block's drop bars missed | On the version of the kept-words change the tool cuts 0.8% and 4.6% (`da26071`), under the 1.2% VDD floor, which is listed; the VSS floor is met. On an earlier version the worst cells were `clk_line` buffers on port paths near the worst slacks, where protection refused every candidate; this version's cause was not traced. The method case's `metal_was_added` and three tests that need a passed round fail likewise and are listed. | `release.md` |
 | Estimate screen blind to clock gains | It charges no clock net, so it misses the setup that load on a capture clock gives back, and each strap set that fails costs a judged round (about 90 s on pktbuf). | `pktbuf/full.md` |
 | Tests of removed procedures and former rules | Ported to the current tool. The three tests of a round that names no strap read a run whose naming names nothing, and none asserts that a named round keeps its other batches. | |
@@ -348,7 +347,7 @@ files named below are in `runs/`.
 | One reserve window over on pktbuf_v2 | The measurement steps its windows by the database's gcell (0.57 um) from the gcell grid, the tool by the kit's 0.54 um from the strap's end, so one measured window keeps 16 of 71 free tracks against 17.75. Vias are not judged against the reserve at all. | `track_usage.md` |
 | Upgrade tests listed | Six tests of the `ihp_upgrade` case fail from `eb45f74`: the reserve refuses 9 of 276 candidates there, the batch that replaces them loads the clock net, the round is taken back and the case's two batches end the run with no upgrade kept. | `tests/known_failures.tsv` |
 | Router's checker in more pieces | From `3f60445` the checker of the final checks splits its boxes over up to four processes and reports 52 to 53 markers on pktbuf_v2 where two pieces reported 59, at the start and after the edits alike. Which markers the piece edges hide was not traced. | `speed.md` |
-| macarray misses both drop bars | On the version of the reset mends sign-off reads 3.627 and 2.615 mV with the tool of `5c16957` (-11.2% and -8.4%; 3.648 and 2.657 mV with that of `3f60445`) against 3.266 / 2.930 and 2.284 / 2.500 mV. The worst hot spot of each rail ends at its candidate limit, its candidates turned down mostly for no free track, no gain or a dead end. On the earlier version the stock via stacks held the VSS drop and the worst VDD pin sat on a Metal1 rail whose straps the port-budget screen refuses, and the three general changes allowed reached at best 3.241 and 2.343 mV there. | `release.md`, `macarray/start.md` |
+| macarray misses both drop bars | On the version of the reset mends sign-off reads 3.648 and 2.657 mV (-10.7% and -7.0%) against 3.266 / 2.930 and 2.284 / 2.500 mV. The worst hot spot of each rail ends at its candidate limit, its candidates turned down mostly for no free track, no gain or a dead end; the round rules of `5c16957`, since taken back, reached 3.627 and 2.615 mV. On the earlier version the stock via stacks held the VSS drop and the worst VDD pin sat on a Metal1 rail whose straps the port-budget screen refuses, and the three general changes allowed reached at best 3.241 and 2.343 mV there. | `release.md`, `macarray/start.md` |
 | macarray's utilization | The core was sized for 12% of growth over synthesis, and the tree, repair and the delay cells at the SRAM inputs added 25%, so the start is at 71.1% against the 65% planned. | `macarray/start.md` |
 | ECO loses slow setup WNS | The repair cannot buffer on the routed blocks (RSZ-0074, review row E1), so it sizes and swaps pins. On the layouts of the kept-words change and macarray's of the reset mends, sign-off reads the slow WNS 2.079 ps (pktbuf_v2) and 1.618 ps (macarray) worse after the ECO's route, alike on the start and the tool's result, while TNS gains 6.05 ns and 61 ps; pktbuf_v2's repair expected a gain of 5.3 ps; after the route its worst path starts at the link state's `phase[0]` instead of `phase[1]`, into the same queue depth (`core.depth[116]`). Release 3.0's runs on the earlier versions gained 0.7 / 0.4 and 2.3 ps. The runs show that the ECO routes round the tool's metal, not that a buffering ECO would, and the loss was not traced further. | `eco.md` |
 | ECO route's own supply check untested | `stages/eco.tcl` fails when a supply shape differs after the route, and no test plants such a change there. The comparison's `supply_untouched` bar, which reads the same shape lists, is tested on a planted change (`tests/eco_compare_test.sh`). | |

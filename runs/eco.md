@@ -248,3 +248,23 @@ gave the first run's database byte for byte:
     macarray   wires      39664      39664      yes
     macarray   changes    938        938        yes
     macarray   database   56341247   56341247   yes
+
+## macarray with the tool of b1ce977
+
+Once the round rules of `5c16957` were taken back (`runs/release.md`), `make macarray-eco` ran again at `b1ce977`
+on the new tool result (504 shapes: 56 pads and 448 vias). The start's two ECO runs were up to date and stand. The
+repair made the same 938 changes as on the start, the router laid every ECO net alike (373 of 2,137 inside a
+reserve window of a tool strap), and every bar passed:
+
+    PASS clean_antenna_nets (0 on the tool's result, 0 on the start)
+    PASS every_eco_net_routed (0 and 0 unrouted of 2137 and 2137)
+    PASS supply_untouched (0 and 0 supply shapes changed)
+    PASS tool_shapes_exact (504 of 504 tool shapes kept, 0 stock shapes missing from the tool's input)
+    gain setup_wns_slow_1p08V_125C: -1.618 ps on the start, -1.618 ps on the tool's result
+    gain slow_setup_tns: 61.264 ps on the start, 61.261 ps on the tool's result, less (see detours.tsv)
+
+The other bars passed with 0 on both layouts. Every timing figure after the ECO equals that of the result of
+`5c16957` above, and the worst drop after it is 3.652 / 2.643 mV (3.648 / 2.657 before). The repair took 1 min
+54 s and the route 20 min 42 s (2.4 GB), beside three other blocks' runs. A second make of the same target was
+started by mistake while the first judged the result; sign-off refused its run on the folder in use, the second
+make was stopped, and the first make's judge, whose drop figures were read again from its files by hand, stands.

@@ -1,42 +1,28 @@
 # Releases: full-size targets from a clean checkout
 
-## Current tool on hdrparse and macarray
+## Round rules of 5c16957 taken back
 
-The tool of `5c16957`, whose two round rules were made on pktbuf (`runs/pktbuf/reference_flip.md`), had run only
-on pktbuf and pktbuf_v2. It was run on macarray's layouts of the reset mends, whose tool stage ran again because
-its content stamp changed with the tool, and on hdrparse, whose start was laid out again from RTL into a build
-folder that held no start. The checkout went from `942a6b7` to `8e9607d` meanwhile; those commits change no input
-of a layout or of the tool. Each block then had its verdict, whole job, judge of the replayed layout and DRC where
-the tool drew, and macarray the owner's ECO (`runs/eco.md`).
+### The rules on hdrparse and macarray
 
-### Commands and times
+The tool of `5c16957`, whose two round rules were made on pktbuf's start of the reset mends
+(`runs/pktbuf/reference_flip.md`), had run only on pktbuf and pktbuf_v2. While the checkout went from `942a6b7` to
+`730972e`, whose commits change no input of a layout or of the tool, it was run on macarray's
+layouts of the reset mends, whose tool stage ran again because its content stamp changed with the tool, and on
+hdrparse, whose start was laid out again from RTL into a build folder that held no start: 15 min 47 s, into a
+database byte for byte the frozen start (sha256 `b5f5aef2...`), whose start, owner's and rerun judges gave the
+frozen figures to the last digit. Both results were judged, and had their whole jobs and replayed layouts judged;
+macarray's had DRC on the whole die (1 h 35 min 26 s, no new marker) and the owner's ECO (`runs/eco.md`).
 
-| Step | hdrparse | macarray |
-|---|---|---|
-| Start from RTL (the flow stages of `make hdrparse-judged`) | 15 min 47 s; the database is byte for byte the frozen start (sha256 `b5f5aef2...`) | not run: the layouts of the reset mends |
-| Judges of the start, the owner's script and the rerun | each gave its frozen figures to the last digit | up to date, not run again |
-| Tool (`make B-tool`) | 14 min 43 s, 2.6 GB (the tool 881.5 s) | 16 min 42 s, 3.8 GB |
-| Verdict | FAIL on the unlisted VSS cut; PASS once listed (79 passed, 8 listed misses, 19 of 19 bars judged) | PASS, 77 passed, 10 listed misses, 19 of 19 bars judged |
-| Whole job (`make B-whole-job`) | 4 min 57 s: replay identical (699 shapes, 60.6 s), second replay refused, planted shorts traced in 79.1 s (rails) and 67.7 s (rail and signal) | 8 min 37 s: replay identical (679 shapes, 141.2 s), second replay refused, planted shorts traced in 127.3 s and 118.5 s |
-| Judge of the replayed layout | 14 min 14 s: every figure equal to the tool's result's, 16 checks pass, `slack` open | 20 min 41 s: the same |
-| DRC where the tool drew (`make B-drc`) | running at this commit | 1 h 35 min 26 s: the kit's full rule set on the whole die (2,882 s on the start, 2,822 s on the result), no new marker |
+| Tool of `5c16957` | Shapes (straps, pads, vias) | Worst VDD / VSS drop (mV) | Verdict |
+|---|---|---|---|
+| hdrparse | 699 (13, 75, 611) | 1.623 (-16.6%) / 1.542 (-19.4%): the VSS cut missed | FAIL on the unlisted VSS cut |
+| macarray | 679 (1, 92, 586) | 3.627 (-11.2%) / 2.615 (-8.4%) | PASS, the four drop bars listed |
 
-### hdrparse
-
-| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
-|---|---|---|---|---|---|
-| Worst VDD drop (mV) | 1.946 (0.162%) | 1.697 (-12.8%) | 1.946 | 1.623 (-16.6%) | At most 1.557 and 1.697: missed (listed) |
-| Worst VSS drop (mV) | 1.912 (0.159%) | 1.724 (-9.8%) | 1.912 | 1.542 (-19.4%) | At most 1.530 and 1.724: missed (listed) |
-| Slow setup WNS / TNS (ps) | -609.240 / -3,029.641 | -612.112 / -3,046.539 | -609.240 / -3,029.641 | -609.240 / -3,029.641 | No worse: met, equal |
-| Hold WNS, slow / fast (ps) | 53.657 / 10.504 | 54.232 / 10.692 | 53.657 / 10.504 | 53.657 / 10.504 | No worse: met, equal |
-| Fast setup WNS (ps) | 3,558.432 | 3,557.803 | 3,558.432 | 3,558.433 | No worse: met |
-
-The tool kept 699 shapes (13 straps, 75 pads, 611 vias) and stopped at its limit of 12 rounds. Release 3.0's tool
-(`3f60445`) met the VSS cut on this start with 1.528 mV (-20.1%). To find which change cost it, the tool was run
-twice more on the same start with the stage's own inputs (views, drop maps, power, feed points, reference and
+Release 3.0's tool (`3f60445`) met hdrparse's VSS cut with 1.528 mV. To find which change cost it, the tool was
+run twice more on the same start with the stage's own inputs (views, drop maps, power, feed points, reference and
 targets), each from a work tree of its own:
 
-| Tool | Shapes (straps, pads, vias) | Own solve, VDD / VSS (mV) | Batches kept, by round |
+| Tool on hdrparse | Shapes (straps, pads, vias) | Own solve, VDD / VSS (mV) | Batches kept, by round |
 |---|---|---|---|
 | `3f60445` | 761 (9, 82, 670), the count and figures of release 3.0's list (`runs/track_usage.md`) | 1.609 / 1.527 | rounds 1 to 3 and 6 to 8 |
 | `5c16957` without its protection change | 759 (8, 82, 669) | 1.610 / 1.531 | rounds 1 to 3, 6 to 8 and 12 |
@@ -45,24 +31,41 @@ targets), each from a work tree of its own:
 All three lost rounds 4 and 5 to a 0.02 ps fall of slow setup at `flow_write`, and their last rounds to falls of
 0.001 to 0.011 ps (slow hold at an SRAM input, slow or fast setup). The stage lost round 6 as well and kept
 different batches from then on. Each rule costs part of the 0.015 mV: the halving rule alone ends 0.004 mV above
-the tool of `3f60445` on VSS, and both rules 0.015 mV, 0.012 mV short of the cut. Which batch choice costs the
-most was not traced. The rules were made for pktbuf's start of the reset mends, and pktbuf and pktbuf_v2 meet
-their bars with them; they were not run again without them, so the miss is listed (`stages/known_misses.tsv`)
-and not mended here.
+the tool of `3f60445` on VSS, and both rules 0.015 mV. The tool of `3f60445`, run the same way on the starts of the
+kept-words change, wrote pktbuf_v2's list byte for byte and reached pktbuf's worst drops by its own solve with one
+batch fewer (`runs/pktbuf/reference_flip.md`, *Taken back*). The rules therefore gained nothing on the layouts
+that stand and cost one bar, and `b1ce977` took them back: the rounds are again those of `3f60445`.
 
-### macarray
+### The tool of b1ce977
 
-| Figure | Start | Owner's script | Unedited rerun | gridpatch | Bar |
-|---|---|---|---|---|---|
-| Worst VDD drop (mV) | 4.083 (0.340%) | 2.930 (-28.2%) | 4.083 | 3.627 (-11.2%) | At most 3.266 and 2.930: missed (listed) |
-| Worst VSS drop (mV) | 2.856 (0.238%) | 2.500 (-12.5%) | 2.856 | 2.615 (-8.4%) | At most 2.284 and 2.500: missed (listed) |
-| Slow setup WNS / TNS (ps) | -411.585 / -12,335.391 | -410.892 / -12,318.796 | -411.585 / -12,335.391 | -411.585 / -12,335.373 | No worse: met, TNS better |
-| Hold WNS, slow / fast (ps) | 148.719 / 61.730 | 149.674 / 62.544 | 148.719 / 61.730 | 148.723 / 61.730 | No worse: met |
+At `b1ce977` the tool stages of pktbuf, hdrparse and macarray ran again on their stamps, with their judges,
+verdicts, whole jobs, judges of the replayed layouts and DRC where the tool drew, and macarray's owner's ECO on the
+new result, one block beside the other at load averages of 10 to 26. Each list is byte for byte the one that the
+same code wrote from its work tree (pktbuf `cc3a4003...`, hdrparse `b47873b6...`). pktbuf_v2's stage was not run
+again: the same code wrote its list byte for byte (`bd0476a7...`), so its results of *Layouts of the kept-words
+change* stand.
 
-The tool kept 12 of 30 batches (1 strap, 92 pads, 586 vias), against 7 of 27 and 3.648 / 2.657 mV with the tool
-of `3f60445`. The hot-spot record holds 18 hot spots: 7 patched, 3 of them at the candidate limit, among them the
-worst of each rail, whose candidates were turned down mostly for no free track (1,222 on VDD, 1,386 on VSS), no
-gain or a dead end, and 11 left at target. No current density rule is broken on any stage.
+| Step | pktbuf | hdrparse | macarray |
+|---|---|---|---|
+| Tool (`make B-judged` runs it) | 22 min 7 s, 7.1 GB | 15 min 29 s, 2.6 GB | 13 min 25 s, 3.8 GB |
+| Change list | 308 shapes (50 straps, 36 pads, 222 vias) | 761 (9, 82, 670) | 504 (0, 56, 448), the count of the reset mends' run |
+| Verdict | PASS, 73 passed, 4 listed misses (`slack`) | PASS, 80 passed, 7 listed misses | PASS, 77 passed, 10 listed misses |
+| Whole job (`make B-whole-job`) | 11 min 23 s: replay identical (226.3 s), second replay refused, planted short traced in 270.2 s | 5 min 42 s: replay identical (76.5 s), second refused, shorts traced in 90.7 s and 82.1 s | 8 min 40 s: replay identical (110.8 s), second refused, shorts traced in 147.0 s and 130.9 s |
+| Judge of the replayed layout | 18 min 45 s: every figure equal to the tool's result's, 14 checks pass, `slack` open | 13 min 23 s: every figure equal to the tool's result's, 16 checks pass, `slack` open | 32 min 41 s, its make's wall time beside three other blocks' runs: every figure equal to the tool's result's, 16 checks pass, `slack` open |
+| DRC where the tool drew (`make B-drc`) | 17 min 4 s: 15 of 56 windows of 20 um near the tool's shapes, no new marker; 16, 44 and 156 more V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2 markers, reported apart | not finished at this commit | not finished at this commit |
+
+| Figure | pktbuf | hdrparse | macarray |
+|---|---|---|---|
+| Worst VDD drop (mV) | 12.931 (-26.5%): met | 1.609 (-17.3%): 20% cut missed (listed), owner's met | 3.648 (-10.7%): missed (listed) |
+| Worst VSS drop (mV) | 12.822 (-23.3%): met | 1.527 (-20.1%): met | 2.657 (-7.0%): missed (listed) |
+| Slow setup WNS / TNS (ps) | -78.046 / -20,829.253 | -609.240 / -3,029.641 | -411.585 / -12,335.373 |
+| Hold WNS, slow / fast (ps) | 42.715 / 19.296 | 53.657 / 10.504 | 148.723 / 61.730 |
+| Fast setup WNS (ps) | 309.993 | 3,558.433 | 3,726.787 |
+
+Every timing figure is no worse than the start's (pktbuf's start: -78.062 / -20,829.974, 42.713 / 19.296, 309.986).
+hdrparse's and macarray's drops and timing are those of release 3.0 and of the reset mends' run to the last
+digit. On pktbuf the drops equal the figures of the tool of `5c16957`, whose seven more shapes lay at a hot spot
+that was not the rail's worst.
 
 ## Layouts of the kept-words change
 
