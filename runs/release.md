@@ -76,7 +76,8 @@ out again by the stock flow from its frozen settings, in the build folder of the
 and frozen as a new block version. pktbuf's core period went from 880 to 900 ps. A first run at 930 ps was
 stopped after the tree, where the flow's repair had reached -40.5 ps, under the window's 5%, and runs before it
 were stopped twice for RTL changes of the same commit. macarray and hdrparse did not change. The tool is that of
-`4f1a0ea` (`runs/pktbuf/reference_flip.md`).
+`4f1a0ea` (`runs/pktbuf/reference_flip.md`). Its two round rules were taken back later; pktbuf's result with the tool
+as it now stands is in *Round rules of 5c16957 taken back*, and pktbuf_v2's list is the same with either tool.
 
 ### Commands and times
 
