@@ -265,7 +265,7 @@ back*).
 | Checks | 15 pass, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused (the start's own database) | 16 pass (routing, LVS, DRC, placement, equiv, antenna, frozen among them), `slack` open | No short, open or new marker: met |
 | Tool time and memory | | | | 15 min 29 s, 2.6 GB (the tool 927.4 s) | 30 min, 16 GB: met |
 | Whole job | | | | Replay identical (761 shapes), second replay refused, planted shorts traced in 90.7 s (rails) and 82.1 s (rail and signal); the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
-| DRC | | | | Not yet finished on this result; release 3.0's result of the same count and figures found no new marker with the kit's full rule set on the whole die | No new marker: open |
+| DRC | | | | The kit's full rule set on the whole die, 1 h 18 min 27 s: no new marker (327 windows of 20 um hold the tool's shapes; the start's 2,048 `metal1_pin_Offgrid` markers stand on both) | No new marker: met |
 
 The list has 9 straps, 82 pads and 670 vias, the count and figures of
 release 3.0's. The tool of `5c16957` reached 1.623 / 1.542 mV here and
