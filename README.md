@@ -290,7 +290,7 @@ supply pin, SRAMs included.
 | Checks | 26 of 28 on every check, `slack` and `frozen` open | 16 pass, `slack` open | 15 pass, `frozen` refused | 16 pass with DRC, routing, LVS, equiv and frozen, `slack` open | No short or open: met |
 | Tool time and memory | | | | 13 min 25 s, 3.8 GB | 30 min, 16 GB: met |
 | Whole job | | | | Replay identical (504 shapes), second replay refused, planted shorts traced in 147.0 s (rails) and 130.9 s (rail and signal); the replayed layout judged with every figure equal to the tool's result's | Trace in 10 min: met |
-| DRC | | | | Not yet finished on this result; the tool of `5c16957`'s result found no new marker with the kit's full rule set on the whole die | No new marker: open |
+| DRC | | | | The kit's full rule set on the whole die, 1 h 45 min 16 s beside other runs: no new marker (157 windows of 20 um hold the tool's shapes) | No new marker: met |
 
 The tool kept 7 of its 27 batches (56 pads and 448 vias, no strap), the
 figures of the reset mends' run to the last digit, and misses all four drop

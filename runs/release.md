@@ -52,7 +52,7 @@ change* stand.
 | Verdict | PASS, 73 passed, 4 listed misses (`slack`) | PASS, 80 passed, 7 listed misses | PASS, 77 passed, 10 listed misses |
 | Whole job (`make B-whole-job`) | 11 min 23 s: replay identical (226.3 s), second replay refused, planted short traced in 270.2 s | 5 min 42 s: replay identical (76.5 s), second refused, shorts traced in 90.7 s and 82.1 s | 8 min 40 s: replay identical (110.8 s), second refused, shorts traced in 147.0 s and 130.9 s |
 | Judge of the replayed layout | 18 min 45 s: every figure equal to the tool's result's, 14 checks pass, `slack` open | 13 min 23 s: every figure equal to the tool's result's, 16 checks pass, `slack` open | 32 min 41 s, its make's wall time beside three other blocks' runs: every figure equal to the tool's result's, 16 checks pass, `slack` open |
-| DRC where the tool drew (`make B-drc`) | 17 min 4 s: 15 of 56 windows of 20 um near the tool's shapes, no new marker; 16, 44 and 156 more V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2 markers, reported apart | 1 h 18 min 27 s: the kit's full rule set on the whole die (2,472 s on the start, 2,231 s on the result; 327 windows of 20 um hold the tool's shapes), no new marker | not finished at this commit |
+| DRC where the tool drew (`make B-drc`) | 17 min 4 s: 15 of 56 windows of 20 um near the tool's shapes, no new marker; 16, 44 and 156 more V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2 markers, reported apart | 1 h 18 min 27 s: the kit's full rule set on the whole die (2,472 s on the start, 2,231 s on the result; 327 windows of 20 um hold the tool's shapes), no new marker | 1 h 45 min 16 s: the kit's full rule set on the whole die (3,265 s on the start, 3,048 s on the result; 157 windows of 20 um hold the tool's shapes), no new marker |
 
 | Figure | pktbuf | hdrparse | macarray |
 |---|---|---|---|
